@@ -1,0 +1,59 @@
+// ============================================================================
+// sram_64x64.sv : 64x64 single-port macro with read capture register
+// ============================================================================
+
+module sram_64x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        men,
+  input  logic        wen,
+  input  logic        ren,
+  input  logic [5:0]  addr,
+  input  logic [63:0] din,
+  input  logic [63:0] bm,
+  output logic [63:0] rdata,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [5:0]  bist_addr,
+  input  logic [63:0] bist_din,
+  input  logic [63:0] bist_bm
+);
+
+  logic [63:0] macro_dout;
+
+  RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (men),
+    .A_WEN       (wen),
+    .A_REN       (ren),
+    .A_ADDR      (addr),
+    .A_DIN       (din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        (bm),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_din),
+    .A_BIST_BM   (bist_bm)
+  );
+
+  // ---------------------------------------------------------------- capture register
+  // Loaded on every edge and placed at the macro pins, so the 5.2 ns access
+  // time ends in one short hop. rdata shows the word read at the previous edge.
+  always_ff @(posedge clk) begin
+    rdata <= macro_dout;
+  end
+
+  // ---------------------------------------------------------------- checks
+  // No access in the cycle before or after a change of A_BIST_EN
+  a_bist_switch_quiet : assert property (@(posedge clk) disable iff (!rst_n)
+      ($past(bist_en) === 1'b0 && bist_en === 1'b1) || ($past(bist_en) === 1'b1 && bist_en === 1'b0)
+      |-> !$past(men) && !$past(bist_men) && !men && !bist_men);
+
+endmodule

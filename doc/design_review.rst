@@ -1,0 +1,146 @@
+.. ============================================================================
+.. design_review.rst : findings of the plan review and their fixes
+.. ============================================================================
+
+==========================
+ternion-dcds design review
+==========================
+
+1. Review
+=========
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and worked from the specification and the plan alone. They worked concrete
+cases through the plan, recomputed its budgets and reported only faults that
+they could show with a failing case. Each finding was checked against the plan
+and the PDK's files, and the plan was fixed as stated below. Later changes to
+the architecture are reviewed the same way.
+
+2. Findings
+===========
+
+The findings of the review are given below with the test or run that covers
+each one.
+
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| ID  | Failing case                             | Severity | Fix                                  | Covered by             |
++=====+==========================================+==========+======================================+========================+
+| R1  | With u_coef_b at y 330 and u_coef_a at y | serious  | u_coef_b moved to the south core     | floorplan check        |
+|     | 950 the lane band was 784 x 556 um       |          | edge, which makes the band 784 x 841 | (region density after  |
+|     | (436,000 um2). The 330,000 um2 of the    |          | um and about 50% full. The weight    | global placement),     |
+|     | crosstalk array filled 76% of it before  |          | macros became a face-to-face pair at | utilization and        |
+|     | the clock tree and repair, and 88 to 93% |          | the north-east, the templates a row  | overflow in the run    |
+|     | after them, while the rest of the core   |          | at the south-east, and a clock       | table                  |
+|     | ran at 21 to 28%.                        |          | column was kept free.                |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| R2  | A four-byte write takes 1.6 us. With     | serious  | rst_n clears all spi_sck logic, the  | bench runs resets      |
+|     | rst_n low from 0.4 to 0.9 us into it,    |          | request flag and its clk-side copy.  | (rst_n at its minimum  |
+|     | the spi_sck shift register kept its bits |          | The target is armed only after       | length in every phase  |
+|     | and the write was applied after the      |          | spi_cs_n has been high following the | of a write and a read, |
+|     | reset. A request flag set just before    |          | release, so a transaction during a   | then a first           |
+|     | the reset ran as the first access after  |          | reset is dropped whole.              | transaction) and spi   |
+|     | it.                                      |          |                                      |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| R3  | With adc_clk stopped and the write       | serious  | The soft reset is a level held by    | bench run resets (soft |
+|     | pointer at 7, a soft reset cleared only  |          | the host for at least 1 us. It joins | reset with adc_clk     |
+|     | the read side of the input FIFO. After   |          | rst_n at the asynchronous clear of   | stopped mid-set and    |
+|     | the release the read side saw seven      |          | the adc_clk reset synchronizer, so   | running, in every step |
+|     | entries, and every later set was shifted |          | both FIFO sides are in reset         | of a FIFO transfer)    |
+|     | by seven channels. A one-cycle soft      |          | together, with adc_clk running or    |                        |
+|     | reset pulse was also missed by the       |          | stopped.                             |                        |
+|     | adc_clk synchronizer more than half the  |          |                                      |                        |
+|     | time.                                    |          |                                      |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| R4  | BIST started with acquisition idle. A    | minor    | While BIST runs, acquisition enable  | bench run bist,        |
+|     | weight write 2 us later was lost while   |          | and table writes are refused and     | assertions in the      |
+|     | A_BIST_EN was high, or, if held, reached |          | flagged. A_MEN and A_BIST_MEN stay   | memory wrappers and    |
+|     | the macro in the cycle after A_BIST_EN   |          | low for a cycle on each side of      | the BIST collar        |
+|     | fell, which the macro forbids.           |          | every A_BIST_EN edge.                |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| R5  | A 48-bit sum read over SPI takes 2.4 us  | minor    | A read of the sums while the monitor | bench run monitor      |
+|     | while the sums change every 320 ns, so a |          | runs returns 0 and is flagged.       |                        |
+|     | carry between two of its words gave a    |          |                                      |                        |
+|     | value 65,534 too high without any error. |          |                                      |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| R6  | With 4 sets per pixel and a strobe after | minor    | A strobe before the pixel is         | bench run strobes      |
+|     | 3 sets, the pixel took the first set of  |          | complete drops that pixel and sets   |                        |
+|     | the next one, and every later result     |          | STROBE_ERR. The result queue never   |                        |
+|     | spanned two pixels without a flag.       |          | wraps and flags an overflow.         |                        |
+|     | Restarting the pixel at every strobe     |          |                                      |                        |
+|     | instead overflowed the result queue at   |          |                                      |                        |
+|     | the third 3-set pixel.                   |          |                                      |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| R7  | The text had the array finish two cycles | minor    | The text gives two cycles for the    | bench run workload     |
+|     | after a set's last sample left the FIFO, |          | end of the broadcast and five for    | (result check and      |
+|     | while the latency table gave five. A     |          | the complete sums.                   | latency figure)        |
+|     | hold buffer timed from cycle 2 would     |          |                                      |                        |
+|     | take channel L+8 three cycles early.     |          |                                      |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+| R8  | Two 236.8 um templates in a 494 um row   | minor    | Edges without pins may abut, and     | floorplan check        |
+|     | and two 416.6 um weight macros in an 854 |          | channels of at least 100 um are kept | (channel and keep-out  |
+|     | um row left gaps of about 20 um, under   |          | only in front of pin edges. The      | figures)               |
+|     | the channel rule. The clk trunk from a   |          | floorplan keeps a clock column at x  |                        |
+|     | north pad near x 880 ran into u_coef_a   |          | 864 to 953.                          |                        |
+|     | or u_tmpl_a.                             |          |                                      |                        |
++-----+------------------------------------------+----------+--------------------------------------+------------------------+
+
+The review also worked the following cases, which held: FIFO occupancy at the
+full bus rate, coefficient addressing and the mapping of channels to lanes
+over the macros' pin order, SPI shadow writes against array reads, template
+and weight addressing, output bus load at 4 sets per pixel (85%), the peak of
+the result queue, the latency (18 cycles), the SRAM read slack (about 1 ns
+before skew), the DDR capture window, the margins of the forwarded output
+clock (5.07 ns and 3.26 ns), MISO on the rising edge (25 ns budget), March C-
+in 5,120 cycles, the core and die size, and the pad count per edge.
+
+3. Second pass
+==============
+
+A second pass over the fixed plan found the six cases below. Fixed means that
+the specification and the RTL carry the fix, and not built yet means that the
+specification carries it while the unit that implements it is not yet
+written. Whether a covering run passes is recorded in the run table.
+
++------+----------------------------------------+------------------------------------+-------------+--------------------+
+| Case | Failing case                           | Fix                                | Outcome     | Covered by         |
++======+========================================+====================================+=============+====================+
+| 1    | The shift mode was to be constrained   | Shift mode is constrained with     | fixed       | scan constraints   |
+|      | with scan_en at 1. The capture cycle,  | test_mode at 1 and scan_en free,   |             | in shift mode      |
+|      | with scan_en low and every domain on   | so shift and capture paths are     |             |                    |
+|      | clk at 25 MHz, was then untimed,       | both timed at 25 MHz.              |             |                    |
+|      | including the paths between domains    |                                    |             |                    |
+|      | that are asynchronous in operation.    |                                    |             |                    |
++------+----------------------------------------+------------------------------------+-------------+--------------------+
+| 2    | spi_cs_n cleared all spi_sck logic at  | spi_cs_n clears only the bit       | not built   | bench runs spi and |
+|      | once. A host that raised spi_cs_n      | counter and shift state. The       | yet         | resets             |
+|      | right after the 16th bit of a write    | request toggles and the held       |             |                    |
+|      | cleared the held word before the clk   | address and data are cleared by    |             |                    |
+|      | side had taken it, and the write was   | rst_n only, and a complete word is |             |                    |
+|      | lost.                                  | always applied.                    |             |                    |
++------+----------------------------------------+------------------------------------+-------------+--------------------+
+| 3    | A shadow-page write accepted between a | COEF and WEIGHT writes are refused | not built   | bench run          |
+|      | swap request and the swap could reach  | while a swap is pending, and a     | yet         | swap_race,         |
+|      | the macro after the swap, on the page  | swap waits until the write buffer  | (page_ctrl  | page_ctrl proof    |
+|      | that had just become active and that   | is empty.                          | built)      |                    |
+|      | the new pixel's sets read.             |                                    |             |                    |
++------+----------------------------------------+------------------------------------+-------------+--------------------+
+| 4    | With ACQ_EN at 1, BIST could start in  | BIST_START is accepted only with   | not built   | bench run bist     |
+|      | the gap between two pixels, when the   | ACQ_EN at 0, the data path idle    | yet         |                    |
+|      | data path was idle. The next pixel's   | and BIST not running. Otherwise it |             |                    |
+|      | sets then read macros under BIST and   | is refused and flagged.            |             |                    |
+|      | gave wrong results without a flag.     |                                    |             |                    |
++------+----------------------------------------+------------------------------------+-------------+--------------------+
+| 5    | A strobe that came after the pixel's   | A pixel starts only at a strobe,   | fixed       | bench runs strobes |
+|      | last set, following a gap such as a    | and samples after its last set are |             | and sets_4_64      |
+|      | line transfer, counted as disagreeing  | discarded without a flag until the |             |                    |
+|      | with the set count. Every pixel after  | next strobe.                       |             |                    |
+|      | a gap was dropped, or the gap samples  |                                    |             |                    |
+|      | were taken as a pixel without a        |                                    |             |                    |
+|      | strobe.                                |                                    |             |                    |
++------+----------------------------------------+------------------------------------+-------------+--------------------+
+| 6    | Lag products reached across the        | The history is cleared at the      | fixed       | bench run monitor  |
+|      | boundary between the overscan runs of  | first overscan sample of each      |             |                    |
+|      | two lines and paired samples a whole   | line, so a run of n samples gives  |             |                    |
+|      | line of image pixels apart, which      | n-k products for lag k.            |             |                    |
+|      | biased the sums.                       |                                    |             |                    |
++------+----------------------------------------+------------------------------------+-------------+--------------------+

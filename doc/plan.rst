@@ -1,0 +1,634 @@
+.. ============================================================================
+.. plan.rst : specification, floorplan and clocking of ternion
+.. ============================================================================
+
+==========================
+ternion-dcds specification
+==========================
+
+1. Design
+=========
+
+ternion is a sixteen-channel digital correlated-double-sampling (CDS) processor
+for spectrograph CCDs, built as a full chip in the IHP SG13G2 process. One chip
+serves four CCDs with four amplifiers each. The ADC board sends the 16 video
+channels multiplexed on an 8-bit double-data-rate bus, one 16-bit sample per
+cycle of a forwarded 50 MHz clock, so every channel is sampled at 3.125 MS/s.
+
+The chip removes the crosstalk between the channels, subtracts a
+clock-feedthrough template from every sample, multiplies it by the channel's
+optimal weight for that sample position and sums one value per channel per
+pixel. Each result (24 bits and a channel number) leaves as four bytes on an
+8-bit output bus with a forwarded half-rate clock. A noise monitor forms the lag
+0 to 15 autocorrelation sums of one channel over the overscan pixels, from which
+the host derives new weights. An SPI target loads the tables, swaps table pages
+at pixel boundaries, reads the monitor and starts the memory BIST.
+
+The core runs from one 117.5 MHz clock (8.5106 ns) and holds six single-port
+SRAM macros of the PDK. The chip is one flat level, ``ternion``, inside a pad
+ring of 50 pads with seal ring and fill. It has full scan in eight chains and a
+March C- BIST on every macro.
+
+A set is the 16 simultaneous samples of one sample position, one per channel.
+It arrives in 16 ADC clock cycles (320 ns, 37.6 core cycles). A pixel holds 4
+to 64 sets, as programmed. Pins, registers and arithmetic are specified in the
+interface document.
+
+2. Targets
+==========
+
+The specification sets the following targets. Each one is checked by the
+sign-off run or by a script of the project.
+
++----------------------------------------------------+--------------------------------------+
+| Target                                             | Limit                                |
++====================================================+======================================+
+| Core clock at the slow corner (1.08 V, 125 C) with | 117.5 MHz, 0.25 ns setup and 0.05 ns |
+| 5% OCV                                             | hold uncertainty                     |
++----------------------------------------------------+--------------------------------------+
+| Sustained input rate                               | 50 M samples/s, the full bus rate    |
++----------------------------------------------------+--------------------------------------+
+| Latency from a pixel's last sample leaving the     | 32 core cycles at most               |
+| input FIFO to the first byte of its channel-0      |                                      |
+| result at the pads                                 |                                      |
++----------------------------------------------------+--------------------------------------+
+| Setup slack on functional macro paths              | 0.5 ns at least                      |
++----------------------------------------------------+--------------------------------------+
+| March C- on all six macros at once                 | under 6,000 cycles                   |
++----------------------------------------------------+--------------------------------------+
+| Scan chain lengths                                 | within 5% of each other              |
++----------------------------------------------------+--------------------------------------+
+| Static IR drop                                     | 3% per rail (36 mV) at most          |
++----------------------------------------------------+--------------------------------------+
+| Standard cells                                     | about 31,000 (planned)               |
++----------------------------------------------------+--------------------------------------+
+
+3. Data path
+============
+
+3.1 Units
+---------
+
+The units are listed below, those of the data path in the order in which a
+sample passes them. The cell counts are estimates made before the first
+synthesis, which replaces them (section 11).
+
+=======================  =============  ==================================================  ======
+Unit                     Clock          Function                                             Cells
+=======================  =============  ==================================================  ======
+adc_rx                   adc_clk        DDR capture of one 16-bit sample and its strobes       300
+input_fifo               adc_clk, clk   asynchronous FIFO, 16 entries, Gray pointers           700
+xtalk_array              clk            sequencer, sample broadcast, coefficient read,      16,000
+                                        eight lanes
+weighting                clk            template subtraction, weight multiply, 16 pixel      3,000
+                                        accumulators
+noise_monitor            clk            lag 0 to 15 autocorrelation of one channel           3,500
+out_tx                   clk, clk_half  result queue of 16, byte serializer                  1,500
+spi_target and reg_file  spi_sck, clk   SPI target, registers, table write buffer,           2,000
+                                        interrupt
+page_ctrl                clk            active and shadow page, swap at pixel boundaries       200
+bist_ctrl                clk            six March C- collars, pass and fail                  2,500
+clock_reset              all            divider, test clock muxes, reset synchronizers         300
+memory wrappers          clk            capture registers at the macro pins                    300
+Total                                                                                       30,300
+=======================  =============  ==================================================  ======
+
+The total lies within the specification's estimate of about 31,000 cells. At
+20.6 um2 per cell that estimate is about 640,000 um2, the figure used for the
+floorplan.
+
+3.2 Crosstalk array
+-------------------
+
+Each lane holds one 16x16 multiplier and two accumulators. A sample is held on
+the broadcast bus for two cycles. In the first cycle every lane multiplies it
+by its coefficient for channel L, in the second by its coefficient for channel
+L+8. A set therefore takes 32 of its 37.6 core cycles. In each of these cycles
+the two coefficient macros are read together and deliver one 128-bit word, 16
+bits for each lane. The broadcast of a set ends two cycles after its last sample leaves
+the FIFO, and its 16 sums are complete three cycles later, when they move to a
+hold buffer.
+
+3.3 Weighting and monitor
+-------------------------
+
+The weighting unit takes the 16 values of a set from the hold buffer, one
+channel per cycle and channel 0 first. For each it reads the template and the
+weight of that channel and set position, subtracts, multiplies and adds the
+product to the channel's pixel accumulator. After the last set of a pixel the
+16 results go to the result queue. The noise monitor receives the
+template-subtracted value of the selected channel for every set of every
+overscan pixel.
+
+A page bit travels with every set through the array and the weighting unit, so
+a pixel is read wholly from one page of coefficients and weights.
+
+3.4 Throughput
+--------------
+
+The array takes one sample every two core cycles, so it sustains
+117.5 MHz x 8 / 16 = 58.75 M samples/s against the bus's 50 M samples/s and is
+busy 85% of the time. The input FIFO drains faster than it fills and holds
+only the few samples in transit between the clocks.
+
+The output bus sends one byte per clk_half cycle (17.02 ns), so a result of four
+bytes takes 68.1 ns and the 16 results of a pixel take 1.089 us. The table below
+gives the output load against the pixel length.
+
+==============  ============  ================  ======
+Sets per pixel  Pixel period  Output per pixel  Load
+==============  ============  ================  ======
+4               1.28 us       1.089 us          85%
+8               2.56 us       1.089 us          43%
+64              20.48 us      1.089 us          5.3%
+==============  ============  ================  ======
+
+At 4 sets per pixel the result queue has emptied 0.19 us before the next
+pixel's results arrive, so its 16 entries never overflow at the full input
+rate.
+
+4. Latency budget
+=================
+
+Latency is counted from the cycle in which a pixel's last sample leaves the
+FIFO (cycle 0) to the first byte of its channel-0 result at the pads. Channel 0
+is the first channel that the weighting unit takes, so its result completes
+first. The budget is given below.
+
++----------------------------------------------------------+--------+---------+
+| Step                                                     | Cycles | Ends at |
++==========================================================+========+=========+
+| Broadcast register, multiply (two stages), accumulate    | 5      | 5       |
+| channel L, accumulate channel L+8 one cycle behind       |        |         |
++----------------------------------------------------------+--------+---------+
+| Hold buffer                                              | 1      | 6       |
++----------------------------------------------------------+--------+---------+
+| Template and weight read, capture register at the macro, | 3      | 9       |
+| transport                                                |        |         |
++----------------------------------------------------------+--------+---------+
+| Subtract, multiply (two stages), accumulate, round and   | 5      | 14      |
+| saturate                                                 |        |         |
++----------------------------------------------------------+--------+---------+
+| Result queue, clk_half output register, output pad       | 4      | 18      |
++----------------------------------------------------------+--------+---------+
+
+The total is 18 of the 32 cycles allowed, a margin of 14 cycles. The last step
+includes up to one cycle of wait for the next clk_half edge.
+
+5. Memories
+===========
+
+5.1 Organization
+----------------
+
+The six macros are listed below. Each one sits behind a wrapper
+(``sram_64x64``, ``sram_512x16``, ``sram_512x32``) that holds the capture
+register for its read data, ties ``A_DLY`` high and clocks ``A_CLK`` and
+``A_BIST_CLK`` from clk. No test logic is placed on the functional pins, because
+BIST uses the macros' own BIST ports.
+
+========  ===================================  ======================  ==========================================
+Instance  Macro                                Address                 Content
+========  ===================================  ======================  ==========================================
+u_coef_a  RM_IHPSG13_1P_64x64_c2_bm_bist       {page, k[3:0], half}    lanes 0 to 3, M[8*half+L][k] in bits
+                                                                       16*L+15:16*L
+u_coef_b  RM_IHPSG13_1P_64x64_c2_bm_bist       {page, k[3:0], half}    lanes 4 to 7, M[8*half+L][k] in bits
+                                                                       16*(L-4)+15:16*(L-4)
+u_tmpl_a  RM_IHPSG13_1P_512x16_c2_bm_bist      {p[5:0], c[2:0]}        T[c][p], channels 0 to 7
+u_tmpl_b  RM_IHPSG13_1P_512x16_c2_bm_bist      {p[5:0], c[2:0]}        T[c+8][p], channels 8 to 15
+u_wgt_a   RM_IHPSG13_1P_512x32_c2_bm_bist      {p[5:0], c[3:1]}        page 0, W[c even][p] in 15:0,
+                                                                       W[c odd][p] in 31:16
+u_wgt_b   RM_IHPSG13_1P_512x32_c2_bm_bist      {p[5:0], c[3:1]}        page 1, same layout
+========  ===================================  ======================  ==========================================
+
+Here c is the channel, k the input sample of the crosstalk matrix, p the set
+position within the pixel and L the lane. Half 0 of a coefficient word serves
+channels 0 to 7 and half 1 channels 8 to 15. Both coefficient pages share one
+pair of macros, while the two weight pages have a macro each. Templates have no
+pages.
+
+Read data are valid in the cycle after the read edge: the address is taken at
+edge E, ``A_DOUT`` settles before edge E+1, and the capture register holds it
+after E+1. The BIST comparator reads the same capture register.
+
+5.2 Pages
+---------
+
+One page bit covers the coefficient matrix and the weights. New tables are
+written to the shadow page while acquisition runs on the active page. A swap
+takes effect at the next pixel start, and a write to the new shadow page waits
+until no set tagged with that page is left in the pipeline. A coefficient write
+also waits for a cycle in which the array does not read, because both pages sit
+in the same single-port macros. These rules are held by page_ctrl, and three of
+its properties are proved by IC3/PDR: a set never changes page, no write
+reaches a page that a set in flight carries, and a swap happens only at a pixel
+boundary (or at once when acquisition is disabled and the pipeline is empty).
+
+5.3 Read path budget
+--------------------
+
+The read path from the macro to its capture register limits the clock. The
+slow Liberty of the PDK gives a clock-to-``A_DOUT`` delay of 6.45 ns for the
+512x32 macro, 6.32 ns for the 512x16 and 5.22 ns for the 64x64, at a clock slew
+of about 0.1 ns and a load of 0.01 to 0.03 pF. The capture register is placed
+at the macro's pins, so the wire is short. The budget is given below for the
+slowest and the fastest macro.
+
+================================================  ========  ========
+Term (ns)                                         512x32    64x64
+================================================  ========  ========
+Clock period                                       8.51      8.51
+Clock to ``A_DOUT``                               -6.45     -5.22
+5% OCV on the read                                -0.32     -0.26
+``A_DOUT`` pin to capture register (estimate)     -0.10     -0.10
+Capture register setup (scan flop, slow corner)   -0.35     -0.35
+Setup uncertainty                                 -0.25     -0.25
+5% OCV on the unshared clock path (estimate)      -0.02     -0.02
+Slack                                              1.02      2.31
+Margin over the 0.5 ns target                      0.52      1.81
+================================================  ========  ========
+
+The macro's clock pin may be taken from the tree up to 0.3 ns ahead of its
+capture register. This adds to the read slack and eases hold on the macro's
+inputs, which need up to 1.38 ns (``A_ADDR``) at the slow corner and 0.68 ns at
+the fast corner. The address, enable and write paths into the macros have
+several nanoseconds to spare, since the largest input setup in the slow
+Liberty is 0.97 ns (``A_MEN``, ``A_WEN``).
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The clocks are listed below with the names that the constraints use.
+
+========  ===========================================  ==========  ==================
+Clock     Source                                       Period      Modes
+========  ===========================================  ==========  ==================
+clk       pad ``clk``                                  8.5106 ns   func, bist
+clk       pad ``clk``, scan shift                      40 ns       shift
+clk_half  divider on clk, through a test clock mux     17.0213 ns  func, bist
+out_clk   falling-edge register on clk, port           17.0213 ns  func, bist
+          ``out_clk``
+adc_clk   pad ``adc_clk``, both edges, through a mux   20 ns       func, bist
+spi_sck   pad ``spi_sck``, through a test clock mux    50 ns       func, bist
+========  ===========================================  ==========  ==================
+
+clk_half clocks only the output registers of out_tx. It is a divided clk, so
+its paths to and from clk are synchronous and timed. adc_clk and spi_sck are
+asynchronous to clk.
+
+6.2 Crossings
+-------------
+
+The clock domain crossings are listed below. Crossing paths are constrained to
+one core period (8.5 ns) of maximum delay.
+
+=====================  ==================  =============================================
+Signal                 Direction           Method
+=====================  ==================  =============================================
+samples and strobes    adc_clk to clk      input_fifo, Gray pointers through sync_2ff
+FIFO overflow          adc_clk to clk      sticky level through sync_2ff
+SPI requests           spi_sck to clk      request toggle through sync_2ff, address and
+                                           data held until taken
+SPI read data          clk to spi_sck      held stable from 4 clk cycles after the
+                                           request until the next request
+``spi_cs_n``           pad to clk          sync_2ff, arms the target
+soft reset             clk to adc_clk      asynchronous clear of the adc_clk reset
+                                           synchronizer
+=====================  ==================  =============================================
+
+6.3 Resets
+----------
+
+``rst_n`` is asserted asynchronously in every domain. It is released through a
+two-flop reset synchronizer on clk (``rst_clk_n``) and another on adc_clk
+(``rst_adc_n``). The data path reset ``rst_dp_n`` is ``rst_clk_n`` combined
+with the soft reset bit, registered once on clk. The clk_half logic uses
+``rst_dp_n`` as well. The soft reset also joins ``rst_n`` at the asynchronous
+clear of the adc_clk synchronizer, so both sides of the input FIFO enter reset
+together, and the adc_clk side stays in reset while its clock is stopped. The
+spi_sck bit counter and shift state are cleared by ``rst_n`` and while
+``spi_cs_n`` is high, while the request toggles and the held address and data
+are cleared by ``rst_n`` only. What each reset clears, its minimum length and
+the fate of a transfer during it are specified in the interface document.
+
+6.4 Modes
+---------
+
+The chip is timed in three modes. In func the chip runs normally. In shift
+(``test_mode`` and ``scan_en`` high) the scan chains shift at 25 MHz. In bist
+the March C- runs at 117.5 MHz on the BIST ports. In test mode every domain is
+clocked from clk, the divider is bypassed and the reset synchronizers are
+bypassed from ``rst_n``.
+
+The shift mode is constrained with ``test_mode`` at 1 and ``scan_en`` left
+free, so the scan shift paths and the capture paths are both timed at 25 MHz.
+
+7. Port timing
+==============
+
+7.1 ADC capture
+---------------
+
+The high byte and both strobes are launched at the rising edge of adc_clk and
+captured on the falling edge. The low byte is launched at the falling edge and
+captured on the next rising edge. Data are valid from 4.0 ns after the
+launching edge until 0.8 ns after the next edge, so each byte is taken on the
+edge that follows its launch. The margins at the pins follow.
+
+=============================================  ======
+Term                                           ns
+=============================================  ======
+Half period of adc_clk (50% duty cycle)        10.0
+Latest data change after the launching edge    4.0
+Setup margin at the pins                       6.0
+Data held after the capturing edge             0.8
+Hold margin at the pins                        0.8
+=============================================  ======
+
+Clock and data enter through the same input pad cell, so the pad delays cancel.
+If the clock reaches the capture registers later than the data by a
+difference D (clock mux and tree against the data wire), the setup slack is
+5.75 ns + D less the register's setup time, and the hold slack is 0.75 ns - D
+less its hold time, both after the 0.25 ns and 0.05 ns uncertainties. Hold is
+therefore the tight side. The capture registers are placed next to the ADC
+pads to keep D small, and any remaining hold shortfall is mended with delay
+cells on the data pins, which costs setup slack one for one. A duty cycle away
+from 50% comes off one of the two margins.
+
+7.2 Forwarded output clock
+--------------------------
+
+The output bytes are launched on the rising edge of clk_half. ``out_clk`` comes
+from a register on the falling edge of clk that loads the inverted divider
+state, so it rises 1.5 core periods (12.77 ns) after each launch edge. The
+board captures on the rising edge of ``out_clk`` with a setup of 7.7 ns and a
+hold of 1.0 ns. The table below compares this phase with the usual
+alternatives.
+
+=========================================  =====================  ==================  =================
+out_clk rising edge                        Setup at the board     Hold at the board   Worse margin
+=========================================  =====================  ==================  =================
+at the launch edge (edge-aligned)          17.02 - 7.7 = 9.32     0 - 1.0 = -1.0      -1.0
+half a period after it (centre-aligned)    8.51 - 7.7 = 0.81      8.51 - 1.0 = 7.51   0.81
+1.5 core periods after it (chosen)         12.77 - 7.7 = 5.07     4.26 - 1.0 = 3.26   3.26
+=========================================  =====================  ==================  =================
+
+The figures are in nanoseconds before pad skew and derates. All ten east pads
+are of one cell type (``sg13g2_IOPadOut16mA``) and drive the same 10 pF load,
+so their delays largely cancel. The remaining skew between the clk_half path
+(divider, clock mux, tree, output register) and the out_clk register is
+measured on the generated clock at the port and comes off the 5.07 ns and
+3.26 ns margins.
+
+7.3 SPI
+-------
+
+``spi_mosi`` and ``spi_cs_n`` arrive up to 20 ns after the rising edge of
+spi_sck and are sampled on the next rising edge, which leaves 30 ns of setup
+at the pins at 20 MHz. ``spi_miso`` changes on the rising edge of spi_sck.
+With an output delay of 25 ns, the path from the spi_sck pin through the clock
+mux, the tree, the register and the output pad has 50 - 25 = 25 ns. A launch on
+the falling edge would leave 25 - 25 = 0 ns, so the falling edge is not used.
+
+A read has one dummy byte between the address and the data. It gives the read
+request 8 SPI periods (400 ns, 47 core cycles) to cross into the clk domain,
+read the register and return, against about 8 core cycles needed (three for
+the synchronizer, four for the read and one for the data to settle).
+
+8. Floorplan
+============
+
+8.1 Core and die size
+---------------------
+
+The core is square at 53% starting utilization, taken as standard-cell and
+macro area over core area. The macro areas follow from the LEF sizes of the
+PDK.
+
+=====================================  ========================  =====  ===========
+Macro                                  Size (um)                 Count  Area (um2)
+=====================================  ========================  =====  ===========
+RM_IHPSG13_1P_64x64_c2_bm_bist         784.48 x 64.36            2      100,978
+RM_IHPSG13_1P_512x16_c2_bm_bist        236.80 x 191.34           2       90,619
+RM_IHPSG13_1P_512x32_c2_bm_bist        416.64 x 191.34           2      159,440
+Total                                                            6      351,037
+=====================================  ========================  =====  ===========
+
+With about 640,000 um2 of cells, the core needs
+(640,000 + 351,037) / 0.53 = 1,869,900 um2, a square of 1,367 um, rounded to
+1,370 um. The die adds the layers below on each side.
+
+===================================  ==========
+Layer from core to die edge          Width (um)
+===================================  ==========
+Core ring and clearance              60
+I/O pad cell                         180
+Bond pad                             70
+Bond pad to die edge, seal ring      70
+Total per side                       380
+===================================  ==========
+
+The die is therefore 1,370 + 2 x 380 = 2,130 um square. Between the corner
+cells each edge offers 2,130 - 2 x (70 + 70 + 180) = 1,490 um, which holds the
+15 pads of the busiest edge (1,200 um) with 290 um left for fillers. These
+figures rest on the planned cell count and are replaced after the first
+synthesis.
+
+8.2 Pads
+--------
+
+The 64-lead ceramic package and the board keep the previous part's pinout, so
+video enters on the west edge and leaves on the east edge. The pads per edge
+are given below, and their order is given in the pad map.
+
+=====  ========================================================  =============  ====
+Edge   Signal pads                                               Supply pairs   Pads
+=====  ========================================================  =============  ====
+west   adc_clk, adc_data[7:0], adc_frame, adc_pixel              1 core, 1 I/O  15
+east   out_clk, out_data[7:0], out_valid                         1 core, 1 I/O  14
+north  clk, rst_n, spi_sck, spi_cs_n, spi_mosi, spi_miso, irq,   1 core, 1 I/O  15
+       scan_en, test_mode, bist_done, bist_fail
+south  none                                                      2 core, 1 I/O  6
+=====  ========================================================  =============  ====
+
+8.3 Regions
+-----------
+
+The macros block Metal1 to Metal4, and Metal5 runs horizontally, so no signal
+can cross a macro vertically. Every macro therefore faces the logic that uses
+it with its pin edge, across a channel of at least 100 um. Edges without pins
+may abut, and every macro keeps a 10 um halo free of cells. The placement of the
+first floorplan is given below, for the 1,370 um core with its origin at the
+lower left corner.
+
+==============  ==========================  ==============================================================
+Region          Position (um)               Contents
+==============  ==========================  ==============================================================
+coef column     x 80 to 864                 u_coef_b at the south edge (MX, pins up, y 0 to 64), u_coef_a
+                                            above the lane band (R0, pins down, y 905 to 969)
+lane band       x 80 to 864, y 64 to 905    lanes 0 to 3 under u_coef_a, lanes 4 to 7 over u_coef_b,
+                                            broadcast bus along the middle, entering from the west
+west strip      x 0 to 80, y 64 to 905      adc_rx and input_fifo, next to the ADC pads
+north-west      x 0 to 864, y 990 to 1,370  spi_target, reg_file, page_ctrl, bist_ctrl, clock_reset
+weight pair     x 953 to 1,370              u_wgt_a at the north edge (R0, pins down, y 1,179 to 1,370),
+                                            u_wgt_b below it (MX, pins up, y 888 to 1,079)
+weight channel  x 953 to 1,370,             capture registers and page select between the weight macros
+                y 1,079 to 1,179
+template row    x 884 to 1,358, y 0 to 191  u_tmpl_a and u_tmpl_b side by side (MX, pins up)
+east centre     x 884 to 1,370, y 211       weighting, noise_monitor, result queue and out_tx, by the
+                to 868                      east pads
+clock column    x 864 to 953, y 868         clk trunk from its north pad to the core centre
+                to 1,370
+==============  ==========================  ==============================================================
+
+Each lane's 16 coefficient bits leave its macro over the 196 um of macro width
+that lies above or below that lane. The BIST collars are placed at their
+macros. The expected density of each logic region follows from the unit
+estimates at 20.6 um2 per cell.
+
+==============  ===========  ================  ==========
+Region          Area (um2)   Cells (estimate)  Density
+==============  ===========  ================  ==========
+lane band       659,300      16,000            50%
+west strip      67,300       1,000             31%
+north-west      328,300      5,000             31%
+east centre     319,300      8,000             52%
+==============  ===========  ================  ==========
+
+The lane band and the east centre are planned at about 50% before the clock
+tree and repair, which add 15 to 20% on this process. The north-west figure
+includes the BIST collars and falls when they move to their macros. Every
+region's density is measured after global placement by the floorplan check,
+since these figures are replaced after the first synthesis.
+
+8.4 Routing layers
+------------------
+
+Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry only the power
+ring and grid.
+
+9. Power
+========
+
+The core runs at 1.2 V on VDD and VSS, and the I/O cells at 3.3 V on IOVDD and
+IOVSS. ``VDDARRAY`` of every macro joins VDD. The core is fed from the five
+core pad pairs (one each on the west, east and north edges, two on the south).
+The static IR drop must stay within 3% of 1.2 V, 36 mV, on each rail, with the
+pads as the only feed points.
+
+The grid is given below. TopMetal2 lines wider than 5 um keep 5 um to any
+neighbour that runs beside them for more than 50 um (rule TM2.bR), in the ring
+and the straps as well.
+
+=============  ==========  ===========  ==========  ======================================
+Part           Layer       Direction    Width (um)  Spacing and pitch (um)
+=============  ==========  ===========  ==========  ======================================
+core ring      TopMetal1   vertical     10          VDD to VSS 6, 5 from the core
+core ring      TopMetal2   horizontal   10          VDD to VSS 6, 5 from the core
+straps         TopMetal1   vertical     5           75.6 per net
+straps         TopMetal2   horizontal   5           75.6 per net
+cell rails     Metal1      horizontal   0.44        3.78 (row height)
+macro straps   Metal5      horizontal   2           20 per net, across the Metal4 supply
+                                                    pins of every macro
+=============  ==========  ===========  ==========  ======================================
+
+The grid's resistance from the pads to the worst point of the core is
+estimated below for one rail, with the sheet resistances of the PDK's
+technology LEF (TopMetal1 0.021, TopMetal2 0.0145 and Metal1 0.135 ohm per
+square) and the current I spread evenly over the core.
+
++----------------------------------------------------------------+----------------+
+| Part                                                           | Drop           |
++================================================================+================+
+| Ring, 10 um of TopMetal1 between two feed pads 1,500 um apart, | 0.103 ohm x I  |
+| with 26% of the current fed from both ends (I R/8)             |                |
++----------------------------------------------------------------+----------------+
+| Mesh of 5 um straps at 75.6 um pitch (0.32 ohm per square),    | 0.023 ohm x I  |
+| centre of a square fed at its edge (0.074 I R)                 |                |
++----------------------------------------------------------------+----------------+
+| Metal1 rails between straps 75.6 um apart                      | 0.001 ohm x I  |
++----------------------------------------------------------------+----------------+
+| Total                                                          | 0.127 ohm x I  |
++----------------------------------------------------------------+----------------+
+
+The grid thus keeps the drop within 36 mV up to a core current of about
+0.28 A (0.34 W). The six macros draw about 11 mW in reads at the full input
+rate. The typical Liberty gives read energies of 39, 20 and 36 pJ for the
+64x64, 512x16 and 512x32 macros. Each coefficient macro is read 100 M times
+per second, and the template pair and the weight pair at most 50 M times per
+second each. The standard-cell power is taken from the testbench's workload
+activity after placement, and the static IR analysis of the sign-off run
+measures the real drop. The ring carries most of the drop, so a wider ring is
+the first remedy if the measured power comes close to this figure.
+
+10. Test
+========
+
+10.1 Scan
+---------
+
+Every flip-flop is a scan flop in one of eight chains. Chain i is shifted in on
+``adc_data[i]`` and out on ``out_data[i]``. The last flop of chain i is bit i
+of out_tx's output register, so no output multiplexer is needed. The chains
+are inserted by the flow, with the flop swap after the floorplan and the
+stitching by location after a first global placement. The longest chain may be
+at most 5% longer than the shortest. Falling-edge registers (the ADC high byte
+and strobe capture, the out_clk register) come first in their chains. A
+falling-edge flop placed after a rising-edge flop would take the bit that the
+rising-edge flop has just loaded, and the chain would lose a bit.
+
+Shift runs at 25 MHz (40 ns) with ``test_mode`` and ``scan_en`` high. In test
+mode every domain is clocked from clk and every reset comes straight from
+``rst_n``. The SRAM macros are not in the chains, but their capture registers
+are.
+
+10.2 Clock gates
+----------------
+
+Register banks of 8 bits or more with a common enable are clocked through the
+``clock_gate`` wrapper, which holds the PDK's integrated clock gate
+``sg13g2_slgcp_1``. Its test enable is ``scan_en``, so every gate is open
+during shift.
+
+10.3 Memory BIST
+----------------
+
+March C- (10N) runs on all six macros at once through their BIST ports, at
+117.5 MHz, with solid backgrounds of 0 and 1. Each of the ten operations per
+word takes one cycle, so the 512-word macros take 10 x 512 = 5,120 cycles
+(43.6 us) and the 64-word macros 640 cycles. A few cycles of entry, exit and
+read latency are added, which stays well under the 6,000-cycle target.
+``A_MEN`` and ``A_BIST_MEN`` are held low for a cycle on each side of every
+``A_BIST_EN`` edge, as the macros require.
+
+BIST starts only with acquisition disabled and the data path idle. While it
+runs, acquisition enable, table writes and swaps are refused and flagged. BIST
+overwrites every table. Its result appears on ``bist_done`` and ``bist_fail``
+and per macro in a register.
+
+11. Sizing
+==========
+
+The lane count ``LANES`` sets the size of the design, and the plan is
+``LANES`` = 8. Sixteen lanes would need a 256-bit coefficient word, which two
+64x64 macros cannot deliver, and four lanes would sustain only
+117.5 MHz x 4 / 16 = 29.4 M samples/s, below the bus rate. The planned count
+at eight lanes is about 31,000 standard cells (640,000 um2). The count from the
+first synthesis at eight lanes replaces this figure here. If it is far from
+the plan, the floorplan sizes are corrected, and the design is neither padded
+nor cut.
+
+12. Verification
+================
+
+The bit-exact reference model and the self-checking testbench are written from
+this specification and the interface document. The testbench's workload run
+sends whole frames at the full bus rate and measures the throughput and the
+latency. The sign-off level is ``ternion``. The project's own scripts cover
+what the sign-off run does not measure: scan shift through every chain, BIST
+on every macro at gate level, chain balance, macro path slack, the March C-
+cycle count, the floorplan and scan targets, rule TM2.bR, and a four-state
+simulation in which no control output is unknown after reset.

@@ -1,0 +1,113 @@
+# ============================================================================
+# setup.tcl : ternion settings for every layout stage
+# ============================================================================
+
+# Plain settings only, so that the floorplan check can read this file too.
+
+# ---------------------------------------------------------------- design
+set design_top    ternion
+set build_dir     [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/ternion"}]
+set netlist_file  [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "build/ternion/synth/synth.v"}]
+set sdc_file      [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "constraints/ternion_func.sdc"}]
+set pad_map_file  [expr {[info exists ::env(PAD_MAP)] ? $::env(PAD_MAP) : "flow/pad_map.tsv"}]
+set thread_count  8
+
+# ---------------------------------------------------------------- kit
+set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set corner        slow_1p08V_125C
+set tech_lef      $platform_dir/lef/sg13g2_tech.lef
+set cell_lef      $platform_dir/lef/sg13g2_stdcell.lef
+set pad_lef       $platform_dir/lef/sg13g2_io.lef
+set bond_lef      $platform_dir/lef/bondpad_70x70.lef
+set cell_lib      $platform_dir/lib/sg13g2_stdcell_$corner.lib
+set pad_lib       $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+set site_name     CoreSite
+set dont_use      {
+  sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+}
+
+# ---------------------------------------------------------------- floorplan
+set target_utilization  0.53
+set placed_utilization  0.68
+set region_density_max  0.80
+set pad_depth           180.0
+set corner_size         180.0
+set bond_size           70.0
+set seal_offset         70.0
+set pad_gap_min         5.0
+set pad_max_per_edge    15
+set ring_zone           60.0
+set macro_halo          10.0
+set pin_channel         100.0
+set clock_column_min    30.0
+set clock_column_density 50
+
+# Figures of the floorplan table in the ternion-dcds specification,
+# section 8.3, drawn for a 1,370 um core. The floorplan scales them with
+# the real core and takes all else from the macro sizes.
+set plan_core_side      1370.0
+set plan_west_strip     80.0
+set plan_lane_band      841.0
+
+# Orientations turn each SRAM's pin edge (south in R0) to its logic.
+# role    instance     master                            orientation
+set macro_table {
+  coef_a  *u_coef_a*   RM_IHPSG13_1P_64x64_c2_bm_bist    R0
+  coef_b  *u_coef_b*   RM_IHPSG13_1P_64x64_c2_bm_bist    MX
+  tmpl_a  *u_tmpl_a*   RM_IHPSG13_1P_512x16_c2_bm_bist   MX
+  tmpl_b  *u_tmpl_b*   RM_IHPSG13_1P_512x16_c2_bm_bist   MX
+  wgt_a   *u_wgt_a*    RM_IHPSG13_1P_512x32_c2_bm_bist   R0
+  wgt_b   *u_wgt_b*    RM_IHPSG13_1P_512x32_c2_bm_bist   MX
+}
+set sram_masters [lsort -unique [lmap {role pattern master orientation} $macro_table {set master}]]
+
+# ---------------------------------------------------------------- pads
+set pad_filler_masters {
+  sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+  sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+set pad_corner_master  sg13g2_Corner
+set bond_master        bondpad_70x70
+set supply_masters     {sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}
+
+# ---------------------------------------------------------------- routing
+set signal_layers      Metal1-Metal5
+set grid_layers        {TopMetal1 TopMetal2}
+set track_layers       {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x      0.48
+set track_pitch_y      0.42
+
+# ---------------------------------------------------------------- power grid
+set ring_width         10.0
+set ring_spacing       6.0
+set ring_core_offset   5.0
+set rail_width         0.44
+set strap_width_tm1    5.0
+set strap_width_tm2    5.0
+set strap_pitch        75.6
+set macro_strap_width  2.0
+set macro_strap_pitch  20.0
+set tm2_wide           5.0
+set tm2_spacing        5.0
+set tm2_parallel       50.0
+
+# ---------------------------------------------------------------- scan
+set scan_chain_count   8
+set scan_balance       0.05
+set scan_column_width  40.0
+set scan_twins {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_in_port       adc_data
+set scan_out_port      out_data
+set scan_enable_port   scan_en
+
+# ---------------------------------------------------------------- placement
+set place_density      0.60
+set timing_derate      0.05
+set report_path_count  20

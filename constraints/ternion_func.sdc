@@ -62,17 +62,6 @@ set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 
 set_input_delay  -clock spi_sck -max 20.0 $spi_inputs
 set_input_delay  -clock spi_sck -min  0.0 $spi_inputs
-
-# spi_cs_n is also sampled by the clk-side synchronizer, which arms the
-# target. Against clk the pin is asynchronous, so it gets a second arrival
-# at the clk edge and its path into the clk domain is bounded by one core
-# period from the pin. The spi_sck arrival of 20 ns says when the host may
-# change the pin relative to spi_sck and means nothing to the clk side,
-# so its paths into clk are cut.
-set_input_delay -clock clk -max 0.0 -add_delay [get_ports spi_cs_n]
-set_input_delay -clock clk -min 0.0 -add_delay [get_ports spi_cs_n]
-set_false_path -from [get_clocks spi_sck] -through [get_ports spi_cs_n] -to [get_clocks clk]
-set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk]
 set_output_delay -clock spi_sck -max 25.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min  0.0 [get_ports spi_miso]
 

@@ -29,7 +29,9 @@ module spi_target (
   } phase_t;
 
   // ---------------------------------------------------------------- frame state
-  // Cleared while spi_cs_n is high, so that a partial word is dropped
+  // Cleared while spi_cs_n is high, so that a partial word is dropped. rst_n
+  // does not clear it: a frame cut by a reset then keeps its bit count and
+  // cannot look like a new frame once the reset ends.
   logic        frame_rst_n;
   phase_t      phase;
   logic [3:0]  bit_index;
@@ -37,7 +39,7 @@ module spi_target (
   logic [15:0] shift_out;
   logic [15:0] word_in;
 
-  assign frame_rst_n = rst_n & ~spi_cs_n;
+  assign frame_rst_n = ~spi_cs_n;
   assign word_in     = {shift_in, spi_mosi};
 
   logic header_end;
@@ -115,6 +117,20 @@ module spi_target (
     end
   end
 
+  // ---------------------------------------------------------------- frame validity
+  // Set at the first bit of a frame, which only a high spi_cs_n can bring
+  // about, and cleared by rst_n. A frame in progress during a reset sends
+  // no request, so it is dropped whole.
+  logic frame_valid;
+
+  always_ff @(posedge spi_sck or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_valid <= 1'b0;
+    end else if (phase == HEADER && bit_index == 4'd0) begin
+      frame_valid <= 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------- request to clk
   // Reset by rst_n alone, so a write whose last bit has arrived survives the rise of
   // spi_cs_n that may follow within a nanosecond
@@ -164,32 +180,25 @@ module spi_target (
       write_toggle <= 1'b0;
       read_toggle  <= 1'b0;
     end else begin
-      write_toggle <= write_toggle ^ write_word;
-      read_toggle  <= read_toggle ^ read_request;
+      write_toggle <= write_toggle ^ (write_word & frame_valid);
+      read_toggle  <= read_toggle ^ (read_request & frame_valid);
     end
   end
 
   // ================================================================ clk domain
   logic write_sync;
   logic read_sync;
-  logic cs_n_sync;
 
   sync_2ff #(
-    .WIDTH (3)
+    .WIDTH (2)
   ) u_sync (
     .clk   (clk),
     .rst_n (clk_rst_n),
-    .d     ({spi_cs_n, read_toggle, write_toggle}),
-    .q     ({cs_n_sync, read_sync, write_sync})
+    .d     ({read_toggle, write_toggle}),
+    .q     ({read_sync, write_sync})
   );
 
-  // ---------------------------------------------------------------- arming
-  // Requests count only once spi_cs_n has been seen high after reset, so that a transfer
-  // in progress during a reset is dropped whole. The extra flop holds arming back by one
-  // cycle, because a toggle set just before spi_cs_n rose reaches its synchronizer later
-  // by the spi_sck insertion delay and may leave it one cycle after spi_cs_n.
-  logic cs_high_seen;
-  logic armed;
+  // ---------------------------------------------------------------- request edges
   logic write_seen;
   logic read_seen;
   logic write_new;
@@ -200,19 +209,15 @@ module spi_target (
 
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
-      cs_high_seen <= 1'b0;
-      armed        <= 1'b0;
       write_seen   <= 1'b0;
       read_seen    <= 1'b0;
       bus_wr_valid <= 1'b0;
       bus_rd_valid <= 1'b0;
     end else begin
-      cs_high_seen <= cs_n_sync;
-      armed        <= armed | cs_high_seen;
       write_seen   <= write_sync;
       read_seen    <= read_sync;
-      bus_wr_valid <= armed & write_new;
-      bus_rd_valid <= armed & read_new & ~write_new;
+      bus_wr_valid <= write_new;
+      bus_rd_valid <= read_new & ~write_new;
     end
   end
 
@@ -224,14 +229,14 @@ module spi_target (
 
   clock_gate u_bus_addr_gate (
     .clk         (clk),
-    .enable      (armed & (write_new | read_new)),
+    .enable      (write_new | read_new),
     .test_enable (test_enable),
     .gated_clk   (bus_addr_clk)
   );
 
   clock_gate u_bus_data_gate (
     .clk         (clk),
-    .enable      (armed & write_new),
+    .enable      (write_new),
     .test_enable (test_enable),
     .gated_clk   (bus_data_clk)
   );

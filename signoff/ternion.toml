@@ -123,7 +123,7 @@ scheme = "other"
 from   = ["rst_n"]
 to     = ["u_core.u_spi_target.*"]
 modes  = ["func", "bist"]
-reason = "the SPI side runs only inside a transfer and has no synchronizer. A transfer that a reset cuts is dropped whole, because the clk side arms only once spi_cs_n has been seen high"
+reason = "the SPI side runs only inside a transfer and has no synchronizer. A frame that a reset cuts sends no request, because only a frame that starts after the reset is marked valid"
 
 [[crossing]]
 scheme = "reset"
@@ -143,11 +143,6 @@ from   = ["spi_cs_n"]
 to     = ["u_core.u_spi_target.*"]
 modes  = ["shift"]
 reason = "in test mode the SPI target runs on clk, and the tester holds spi_cs_n steady while it clocks"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["spi_cs_n"]
-reason = "chip select, synchronized into clk to arm the SPI target once it has been seen high"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,0 +1,1842 @@
+// ============================================================================
+// ternion_tb.sv : pin-level self-checking testbench of the chip
+// ============================================================================
+
+module ternion_tb;
+  import ternion_model::*;
+
+  // --------------------------------------------------------------------------
+  // Bench constants
+  // --------------------------------------------------------------------------
+
+  localparam real RESET_MIN_NS      = 100.0;
+  localparam real SPI_PERIOD_NS     = 50.0;
+  localparam real SPI_GAP_NS        = 100.0;
+  localparam real ADC_DELAY_MIN_NS  = 0.8;
+  localparam real ADC_DELAY_MAX_NS  = 4.0;
+  localparam real OUT_CLK_LAG       = 1.5;
+
+  // Core cycles from the last sample's low byte at the pins until that sample
+  // can have left the input FIFO: the capture at the next adc_clk rising edge
+  // (under one core cycle, counted as none), two cycles of Gray-pointer
+  // synchronizer and one read cycle. The latency figure subtracts it, so the
+  // figure bounds the FIFO-to-pad latency from above.
+  localparam int MIN_INPUT_PATH_CYCLES = 3;
+
+  // cs_n stays high this long after rst_n rises before the first transaction:
+  // two cycles of reset synchronizer, two of cs_n synchronizer, one to arm
+  // the target and one for the phase of rst_n against clk.
+  localparam int SPI_ARM_CYCLES = 6;
+
+  // A register write has taken effect this many core cycles after the last
+  // sck edge of its word (request synchronizer, edge detect, register).
+  localparam int SPI_WRITE_CYCLES = 5;
+
+  localparam int MAX_ERRORS_SHOWN = 12;
+
+  localparam real POWER_UP_NS = 100.0;
+
+  // --------------------------------------------------------------------------
+  // Pins
+  // --------------------------------------------------------------------------
+
+  logic       clk       = 1'b0;
+  logic       rst_n     = 1'b1;
+  logic       adc_clk   = 1'b0;
+  logic [7:0] adc_data  = 8'h00;
+  logic       adc_frame = 1'b0;
+  logic       adc_pixel = 1'b0;
+  logic       spi_sck   = 1'b0;
+  logic       spi_cs_n  = 1'b1;
+  logic       spi_mosi  = 1'b0;
+  logic       scan_en   = 1'b0;
+  logic       test_mode = 1'b0;
+
+  wire        out_clk;
+  wire  [7:0] out_data;
+  wire        out_valid;
+  wire        spi_miso;
+  wire        irq;
+  wire        bist_done;
+  wire        bist_fail;
+
+  ternion dut (
+    .adc_clk   (adc_clk),
+    .adc_data  (adc_data),
+    .adc_frame (adc_frame),
+    .adc_pixel (adc_pixel),
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .spi_sck   (spi_sck),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .out_clk   (out_clk),
+    .out_data  (out_data),
+    .out_valid (out_valid),
+    .spi_miso  (spi_miso),
+    .irq       (irq),
+    .bist_done (bist_done),
+    .bist_fail (bist_fail)
+  );
+
+  // --------------------------------------------------------------------------
+  // Run settings
+  // --------------------------------------------------------------------------
+
+  string        test_name   = "workload";
+  int unsigned  seed        = 1;
+  real          clk_period  = 8.5106;
+  real          adc_period  = 20.0;
+  real          adc_phase   = 3.217;
+  real          spi_period  = SPI_PERIOD_NS;
+  real          watchdog_us = 3000.0;
+
+  random_source rng;
+  tables        table_set;
+  framer        frames;
+  monitor       mon;
+
+  int           errors      = 0;
+  string        first_error = "";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1)
+      first_error = message;
+    if (errors <= MAX_ERRORS_SHOWN)
+      $display("[%0.3f ns] CHECK FAILED: %s", $realtime, message);
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition)
+      fail(message);
+  endfunction
+
+  function automatic void phase(string what);
+    $display("[%0.3f ns] %s", $realtime, what);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("first failing check: %s", first_error);
+      $display("BENCH FAIL (%0d failed checks)", errors);
+    end
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  longint unsigned cycle_count = 0;
+  bit              adc_running = 1'b1;
+
+  always @(posedge clk)
+    cycle_count <= cycle_count + 1;
+
+  task automatic run_core_clock();
+    forever begin
+      #(clk_period / 2.0) clk = 1'b1;
+      #(clk_period / 2.0) clk = 1'b0;
+    end
+  endtask
+
+  // Stops only while low, so a stop never leaves a short pulse.
+  task automatic run_adc_clock();
+    #(adc_phase);
+    forever begin
+      if (!adc_running)
+        wait (adc_running);
+      adc_clk = 1'b1;
+      #(adc_period / 2.0);
+      adc_clk = 1'b0;
+      #(adc_period / 2.0);
+    end
+  endtask
+
+  task automatic wait_ns(real time_ns);
+    #(time_ns);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Bench-side state of the chip
+  // --------------------------------------------------------------------------
+
+  bit  acquiring      = 1'b0;
+  bit  active_page    = 1'b0;
+  bit  swap_pending   = 1'b0;
+  bit  race_swap      = 1'b0;
+  bit  optional_next  = 1'b0;
+  bit  pixel_race     = 1'b0;
+  bit  pixel_optional = 1'b0;
+  bit  monitor_on     = 1'b0;
+  bit  monitor_ended  = 1'b0;
+  int  frame_count    = 0;
+  int  pixel_count    = 0;
+
+  // --------------------------------------------------------------------------
+  // Expected results
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    result_t result;
+    result_t alternate;
+    bit      has_alternate;
+    bit      optional;
+    int      pixel;
+    int      samples;
+    realtime last_low;
+  } expect_t;
+
+  expect_t expected [$];
+
+  int      pixel_choice      = 0;
+  int      pixels_carried    = 0;
+  longint  samples_carried   = 0;
+  real     latency_max       = 0.0;
+  int      results_checked   = 0;
+  int      optional_dropped  = 0;
+
+  function automatic void expect_pixel();
+    channel_int_t value;
+    channel_int_t other_value;
+    int           difference [MAX_SETS][CHANNELS];
+    int           other_difference [MAX_SETS][CHANNELS];
+    bit           ambiguous;
+
+    ambiguous = pixel_race;
+    pixel_results(table_set, frames, value, difference);
+    if (ambiguous) begin
+      frames.pixel_page = !frames.pixel_page;
+      pixel_results(table_set, frames, other_value, other_difference);
+      frames.pixel_page = !frames.pixel_page;
+    end
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_t entry;
+      entry.result.channel     = c;
+      entry.result.value       = value[c];
+      entry.result.frame_start = frames.pixel_frame_start;
+      entry.result.line_start  = frames.pixel_line_start;
+      entry.alternate          = entry.result;
+      entry.alternate.value    = ambiguous ? other_value[c] : value[c];
+      entry.has_alternate      = ambiguous;
+      entry.optional           = pixel_optional;
+      entry.pixel              = pixel_count;
+      entry.samples            = frames.sets_per_pixel * CHANNELS;
+      entry.last_low           = $realtime;
+      expected.push_back(entry);
+    end
+
+    if (monitor_on && frames.pixel_overscan)
+      for (int p = 0; p < frames.sets_per_pixel; p++)
+        mon.feed(difference[p][mon.channel], frame_count * 4096 + frames.pixel_line);
+  endfunction
+
+  // Drops what a reset clears; results already on the pins are not expected.
+  function automatic void flush_expected();
+    expected.delete();
+    pixel_choice = 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // ADC bus driver
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    sample_t sample;
+    bit      frame;
+    bit      pixel;
+  } bus_word_t;
+
+  bus_word_t adc_queue [$];
+  longint    adc_pushed      = 0;
+  longint    adc_sent        = 0;
+  realtime   first_launch    = 0.0;
+  realtime   last_launch     = 0.0;
+  bit        window_open     = 1'b0;
+  bit        window_counting = 1'b0;
+
+  function automatic real draw_delay();
+    return ADC_DELAY_MIN_NS + real'(rng.below(3201)) / 1000.0;
+  endfunction
+
+  function automatic void model_sample(bus_word_t word);
+    frame_event_t outcome;
+    if (!acquiring)
+      return;
+    if (word.pixel && swap_pending) begin
+      active_page  = !active_page;
+      swap_pending = 1'b0;
+    end
+    if (word.pixel && word.frame)
+      frame_count++;
+    outcome = frames.push(word.sample, word.frame, word.pixel, active_page);
+    if (outcome == FRAME_STARTED) begin
+      pixel_count++;
+      pixel_race     = race_swap;
+      pixel_optional = optional_next;
+      race_swap      = 1'b0;
+      optional_next  = 1'b0;
+      if (monitor_on && mon.pixel_start(frames.pixel_line_start))
+        monitor_ended = 1'b1;
+    end
+    if (outcome == FRAME_DONE)
+      expect_pixel();
+  endfunction
+
+  // High byte and strobes after the rising edge, low byte after the falling edge.
+  task automatic drive_adc_bus();
+    bus_word_t word;
+    realtime   launch;
+    bit        queued;
+    forever begin
+      @(posedge adc_clk);
+      launch = $realtime;
+      queued = adc_queue.size() > 0;
+      if (queued) begin
+        word = adc_queue.pop_front();
+        if (window_counting) begin
+          if (!window_open)
+            first_launch = launch;
+          window_open = 1'b1;
+          last_launch = launch;
+        end
+      end else begin
+        word.sample = sample_t'(rng.next());
+        word.frame  = 1'b0;
+        word.pixel  = 1'b0;
+      end
+      #(draw_delay());
+      adc_data  = word.sample[15:8];
+      adc_frame = word.frame;
+      adc_pixel = word.pixel;
+      @(negedge adc_clk);
+      #(draw_delay());
+      adc_data = word.sample[7:0];
+      model_sample(word);
+      if (queued)
+        adc_sent++;
+    end
+  endtask
+
+  function automatic void push_word(sample_t sample, bit frame, bit pixel);
+    bus_word_t word;
+    word.sample = sample;
+    word.frame  = frame;
+    word.pixel  = pixel;
+    adc_queue.push_back(word);
+    adc_pushed++;
+  endfunction
+
+  // Video of one set: a common level with channel offsets and noise.
+  function automatic void push_set(bit frame, bit pixel, int samples = CHANNELS);
+    int level;
+    level = rng.between(2000, 60000);
+    for (int c = 0; c < samples; c++) begin
+      int value;
+      value = level + (c - 8) * 200 + rng.between(-1500, 1500);
+      if (value < 0)
+        value = 0;
+      if (value > 65535)
+        value = 65535;
+      push_word(sample_t'(value), c == 0 ? frame : 1'b0, c == 0 ? pixel : 1'b0);
+    end
+  endfunction
+
+  function automatic void push_pixel(bit frame, int sets);
+    for (int s = 0; s < sets; s++)
+      push_set(s == 0 ? frame : 1'b0, s == 0);
+  endfunction
+
+  // Words without strobes, which the chip ignores outside a pixel.
+  function automatic void push_gap(int count);
+    for (int i = 0; i < count; i++)
+      push_word(sample_t'(rng.next()), 1'b0, 1'b0);
+  endfunction
+
+  task automatic wait_adc_sent();
+    wait (adc_sent >= adc_pushed);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Output bus monitor
+  // --------------------------------------------------------------------------
+
+  bit      output_live   = 1'b0;
+  bit      output_ignore = 1'b0;
+  int      byte_index    = 0;
+  logic [7:0] byte_buffer [4];
+  realtime byte0_time    = 0.0;
+  realtime last_change   = 0.0;
+  realtime last_out_rise = 0.0;
+  int      unexpected    = 0;
+
+  always @(out_data or out_valid)
+    last_change = $realtime;
+
+  function automatic bit same_result(result_t a, result_t b);
+    return a.channel == b.channel && a.value == b.value
+        && a.frame_start == b.frame_start && a.line_start == b.line_start;
+  endfunction
+
+  function automatic void drop_front_pixel();
+    int pixel;
+    pixel = expected[0].pixel;
+    while (expected.size() > 0 && expected[0].pixel == pixel)
+      void'(expected.pop_front());
+    optional_dropped++;
+  endfunction
+
+  function automatic void take_result(result_t got, realtime started);
+    expect_t entry;
+    bit      primary;
+    bit      other;
+
+    forever begin
+      if (expected.size() == 0) begin
+        unexpected++;
+        fail($sformatf("result with no pixel expected: %s", result_text(got)));
+        return;
+      end
+      entry   = expected[0];
+      primary = same_result(entry.result, got);
+      other   = entry.has_alternate && same_result(entry.alternate, got);
+      if (entry.optional && entry.result.channel == 0 && !primary && !other) begin
+        drop_front_pixel();
+        continue;
+      end
+      break;
+    end
+
+    void'(expected.pop_front());
+    results_checked++;
+    if (entry.result.channel == 0)
+      pixel_choice = primary ? 1 : (other ? 2 : 0);
+    if (pixel_choice == 1 && !primary)
+      pixel_choice = 0;
+    if (pixel_choice == 2 && !other)
+      pixel_choice = 0;
+    if (pixel_choice == 0) begin
+      fail($sformatf("pixel %0d: got %s, expected %s%s", entry.pixel, result_text(got),
+                     result_text(entry.result),
+                     entry.has_alternate ? $sformatf(" or value %0d", entry.alternate.value) : ""));
+      pixel_choice = 3;
+    end
+
+    if (entry.result.channel == 0) begin
+      real cycles;
+      cycles = (started - entry.last_low) / clk_period;
+      if (cycles > latency_max)
+        latency_max = cycles;
+    end
+    if (entry.result.channel == CHANNELS - 1 && pixel_choice != 3) begin
+      pixels_carried++;
+      samples_carried += entry.samples;
+    end
+  endfunction
+
+  // Bytes are read at the out_clk rising edge, 1.5 core periods after they change.
+  always @(posedge out_clk) begin
+    realtime now;
+    now = $realtime;
+    if (output_live) begin
+      if (out_valid !== 1'b0 && out_valid !== 1'b1)
+        fail("out_valid is unknown");
+      if (last_change > last_out_rise && last_change < now) begin
+        real lag;
+        lag = (now - last_change) / clk_period;
+        if (lag < OUT_CLK_LAG - 0.02 || lag > OUT_CLK_LAG + 0.02)
+          fail($sformatf("out_clk rose %0.3f core periods after out_data changed", lag));
+      end
+      if (out_valid === 1'b1 && !output_ignore) begin
+        if (byte_index == 0)
+          byte0_time = now - OUT_CLK_LAG * clk_period;
+        byte_buffer[byte_index] = out_data;
+        byte_index++;
+        if (byte_index == 4) begin
+          result_t got;
+          byte_index = 0;
+          if (byte_buffer[0][7:6] !== 2'b00)
+            fail($sformatf("result byte 0 is %02h", byte_buffer[0]));
+          got.channel     = int'(byte_buffer[0][3:0]);
+          got.frame_start = byte_buffer[0][5];
+          got.line_start  = byte_buffer[0][4];
+          got.value       = int'(signed'({byte_buffer[1], byte_buffer[2], byte_buffer[3]}));
+          if ($isunknown({byte_buffer[0], byte_buffer[1], byte_buffer[2], byte_buffer[3]}))
+            fail("result bytes hold unknown bits");
+          else
+            take_result(got, byte0_time);
+        end
+      end
+    end
+    last_out_rise = now;
+  end
+
+  // Waits until every expected result has arrived; optional pixels may be left out.
+  task automatic wait_results(real limit_us = 200.0);
+    realtime deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    while ($realtime < deadline) begin
+      bit only_optional;
+      only_optional = 1'b1;
+      foreach (expected[i])
+        if (!expected[i].optional)
+          only_optional = 1'b0;
+      if (only_optional && byte_index == 0) begin
+        wait_cycles(200);
+        while (expected.size() > 0 && expected[0].optional && expected[0].result.channel == 0)
+          drop_front_pixel();
+        if (expected.size() == 0)
+          return;
+      end
+      wait_cycles(16);
+    end
+    fail($sformatf("%0d results missing, first %s of pixel %0d", expected.size(),
+                   result_text(expected[0].result), expected[0].pixel));
+    flush_expected();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // SPI host (mode 0)
+  // --------------------------------------------------------------------------
+
+  logic [15:0] spi_tx [$];
+  logic [15:0] spi_rx [$];
+  realtime     spi_word_time [$];
+  realtime     spi_end_time  = -1000.0;
+  realtime     spi_cs_time   = 0.0;
+
+  // MOSI is set after each falling edge and sampled by the chip at the rising
+  // edge. MISO changes at the rising edge, so it is read at the falling edge
+  // that follows and belongs to the next bit. cut_bits ends the frame early;
+  // quick_release raises cs_n right after the last rising edge.
+  task automatic spi_transfer(bit read, logic [14:0] address, int words,
+                              int cut_bits = -1, bit quick_release = 1'b0);
+    logic [15:0] header;
+    logic        out_bits [$];
+    logic [15:0] word;
+    int          total;
+    int          fill;
+    real         half;
+
+    half = spi_period / 2.0;
+    header = {read, address};
+    for (int i = 15; i >= 0; i--)
+      out_bits.push_back(header[i]);
+    if (read) begin
+      for (int i = 0; i < 8; i++)
+        out_bits.push_back(1'b0);
+      for (int i = 0; i < 16 * words; i++)
+        out_bits.push_back(1'b0);
+    end else begin
+      for (int w = 0; w < words; w++) begin
+        word = w < spi_tx.size() ? spi_tx[w] : 16'h0000;
+        for (int i = 15; i >= 0; i--)
+          out_bits.push_back(word[i]);
+      end
+    end
+    total = out_bits.size();
+    if (cut_bits >= 0 && cut_bits < total)
+      total = cut_bits;
+
+    if ($realtime < spi_end_time + SPI_GAP_NS)
+      #(spi_end_time + SPI_GAP_NS - $realtime);
+    spi_rx.delete();
+    spi_word_time.delete();
+    word = '0;
+    fill = 0;
+
+    spi_cs_n    = 1'b0;
+    spi_cs_time = $realtime;
+    spi_mosi    = out_bits[0];
+    #(half);
+    for (int b = 0; b < total; b++) begin
+      spi_sck = 1'b1;
+      if (!read && b >= 31 && (b - 31) % 16 == 0)
+        spi_word_time.push_back($realtime);
+      if (quick_release && b == total - 1) begin
+        #(1.0);
+        spi_cs_n = 1'b1;
+        #(half - 1.0);
+        spi_sck = 1'b0;
+        break;
+      end
+      #(half);
+      spi_sck = 1'b0;
+      if (read) begin
+        if (b + 1 < 24) begin
+          if (spi_miso !== 1'b0)
+            fail($sformatf("MISO is %b in bit %0d of a read header", spi_miso, b + 1));
+        end else if (b + 1 < 24 + 16 * words) begin
+          word = {word[14:0], spi_miso};
+          fill++;
+          if (fill == 16) begin
+            spi_rx.push_back(word);
+            fill = 0;
+          end
+        end
+      end
+      if (b + 1 < total)
+        spi_mosi = out_bits[b + 1];
+      #(half);
+    end
+    spi_cs_n     = 1'b1;
+    spi_mosi     = 1'b0;
+    spi_end_time = $realtime;
+
+    // The simulator can lose the rise of cs_n when a fork starts in the same
+    // time step, so the caller resumes a little later.
+    #(1.0);
+  endtask
+
+  task automatic reg_write(logic [14:0] address, logic [15:0] value);
+    spi_tx.delete();
+    spi_tx.push_back(value);
+    spi_transfer(1'b0, address, 1);
+  endtask
+
+  task automatic reg_read(logic [14:0] address, output logic [15:0] value);
+    spi_transfer(1'b1, address, 1);
+    value = spi_rx.size() > 0 ? spi_rx[0] : 16'hxxxx;
+  endtask
+
+  task automatic expect_reg(logic [14:0] address, logic [15:0] expected_value, string what,
+                            logic [15:0] mask = 16'hFFFF);
+    logic [15:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected_value & mask))
+      fail($sformatf("%s: register %04h reads %04h, expected %04h (mask %04h)",
+                     what, address, value, expected_value, mask));
+  endtask
+
+  // Checks the sticky flags, then clears them all.
+  task automatic expect_flags(logic [15:0] expected_value, string what,
+                              logic [15:0] mask = FLAGS_ALL);
+    expect_reg(REG_FLAGS, expected_value, {what, " flags"}, mask);
+    reg_write(REG_FLAGS, FLAGS_ALL);
+  endtask
+
+  task automatic burst_write(logic [14:0] address);
+    spi_transfer(1'b0, address, spi_tx.size());
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Chip set-up
+  // --------------------------------------------------------------------------
+
+  task automatic configure(int sets, int line_length, int overscan_first, int overscan_last);
+    spi_tx.delete();
+    spi_tx.push_back(16'(sets));
+    spi_tx.push_back(16'(line_length));
+    spi_tx.push_back(16'(overscan_first));
+    spi_tx.push_back(16'(overscan_last));
+    burst_write(REG_SETS_PER_PIXEL);
+    frames.sets_per_pixel = sets;
+    frames.line_length    = line_length;
+    frames.overscan_first = overscan_first;
+    frames.overscan_last  = overscan_last;
+  endtask
+
+  function automatic word_t draw_coef(int c, int k, bit harsh);
+    if (harsh && rng.below(4) == 0)
+      return word_t'(rng.next());
+    if (c == k)
+      return word_t'(16'h4000 + rng.between(-1024, 1024));
+    return word_t'(rng.between(-768, 768));
+  endfunction
+
+  function automatic word_t draw_template(bit harsh);
+    if (harsh && rng.below(3) == 0)
+      return word_t'(rng.next());
+    return word_t'(rng.between(-3000, 3000));
+  endfunction
+
+  function automatic word_t draw_weight(bit harsh);
+    if (harsh && rng.below(3) == 0)
+      return rng.below(2) ? word_t'(16'h7FFF) : word_t'(16'h8000);
+    return word_t'(rng.between(-24576, 24576));
+  endfunction
+
+  // Coefficients and weights go to the shadow page, one burst per table.
+  task automatic load_shadow(int sets, bit harsh);
+    bit shadow;
+    shadow = !active_page;
+    spi_tx.delete();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < CHANNELS; k++)
+        spi_tx.push_back(draw_coef(c, k, harsh));
+    burst_write(TABLE_COEF);
+    foreach (spi_tx[i])
+      void'(table_set.write(TABLE_COEF + 15'(i), spi_tx[i], shadow));
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [14:0] base;
+      if (sets < MAX_SETS || c == 0) begin
+        spi_tx.delete();
+        for (int line = (sets < MAX_SETS ? c : 0); line < (sets < MAX_SETS ? c + 1 : CHANNELS); line++)
+          for (int p = 0; p < (sets < MAX_SETS ? sets : MAX_SETS); p++)
+            spi_tx.push_back(draw_weight(harsh));
+        base = TABLE_WEIGHT + 15'((sets < MAX_SETS ? c : 0) * MAX_SETS);
+        burst_write(base);
+        foreach (spi_tx[i])
+          void'(table_set.write(base + 15'(i), spi_tx[i], shadow));
+      end
+    end
+  endtask
+
+  task automatic load_templates(int sets, bit harsh);
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [14:0] base;
+      if (sets < MAX_SETS || c == 0) begin
+        spi_tx.delete();
+        for (int line = (sets < MAX_SETS ? c : 0); line < (sets < MAX_SETS ? c + 1 : CHANNELS); line++)
+          for (int p = 0; p < (sets < MAX_SETS ? sets : MAX_SETS); p++)
+            spi_tx.push_back(draw_template(harsh));
+        base = TABLE_TEMPLATE + 15'((sets < MAX_SETS ? c : 0) * MAX_SETS);
+        burst_write(base);
+        foreach (spi_tx[i])
+          void'(table_set.write(base + 15'(i), spi_tx[i], 1'b0));
+      end
+    end
+  endtask
+
+  // With acquisition off and the data path idle a swap is immediate.
+  task automatic swap_now();
+    logic [15:0] status;
+    reg_write(REG_COMMAND, COMMAND_SWAP);
+    active_page = !active_page;
+    reg_read(REG_STATUS, status);
+    check(status[STATUS_ACTIVE_PAGE] == active_page && !status[STATUS_SWAP_PENDING],
+          $sformatf("idle swap: STATUS %04h, expected page %0d and no swap pending", status, active_page));
+  endtask
+
+  task automatic set_acquisition(bit enable);
+    reg_write(REG_CONTROL, enable ? CONTROL_ACQ_EN : 16'h0000);
+    acquiring = enable;
+    frames.restart();
+  endtask
+
+  task automatic prepare(int sets, int line_length, int overscan_first, int overscan_last, bit harsh);
+    configure(sets, line_length, overscan_first, overscan_last);
+    load_shadow(sets, harsh);
+    load_templates(sets, harsh);
+    swap_now();
+    set_acquisition(1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  // rst_n clears the registers, the page bit and the data path; tables stay.
+  task automatic pulse_reset(real length_ns = RESET_MIN_NS);
+    rst_n         = 1'b0;
+    output_ignore = 1'b1;
+    acquiring     = 1'b0;
+    active_page   = 1'b0;
+    swap_pending  = 1'b0;
+    race_swap     = 1'b0;
+    monitor_on    = 1'b0;
+    flush_expected();
+    frames.restart();
+    frames.sets_per_pixel = int'(RESET_SETS_PER_PIXEL);
+    frames.line_length    = int'(RESET_LINE_LENGTH);
+    frames.overscan_first = 0;
+    frames.overscan_last  = 0;
+    #(length_ns / 2.0);
+    check(out_valid === 1'b0, "out_valid is not low during rst_n");
+    check(bist_done === 1'b0 && bist_fail === 1'b0, "bist_done or bist_fail is not low during rst_n");
+    #(length_ns / 2.0);
+    rst_n         = 1'b1;
+    byte_index    = 0;
+    output_ignore = 1'b0;
+    if (spi_end_time < $realtime + SPI_ARM_CYCLES * clk_period - SPI_GAP_NS)
+      spi_end_time = $realtime + SPI_ARM_CYCLES * clk_period - SPI_GAP_NS;
+  endtask
+
+  // Soft reset through CONTROL; the data path holds no pixel afterwards.
+  task automatic soft_reset_on();
+    output_ignore = 1'b1;
+    reg_write(REG_CONTROL, (acquiring ? CONTROL_ACQ_EN : 16'h0000) | CONTROL_SOFT_RESET);
+    flush_expected();
+    frames.restart();
+    swap_pending = 1'b0;
+  endtask
+
+  task automatic soft_reset_off(bit enable);
+    reg_write(REG_CONTROL, enable ? CONTROL_ACQ_EN : 16'h0000);
+    flush_expected();
+    frames.restart();
+    acquiring     = enable;
+    byte_index    = 0;
+    output_ignore = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Model self-check against worked figures
+  // --------------------------------------------------------------------------
+
+  task automatic model_selfcheck();
+    matrix_t     matrix;
+    sample_set_t samples;
+    bit          overflow;
+    longint      sum;
+    monitor      lag_model;
+    framer       stream;
+    frame_event_t outcome;
+
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < CHANNELS; k++)
+        matrix[c][k] = (c == k) ? 16'sh4000 : 16'sh0000;
+    for (int k = 0; k < CHANNELS; k++)
+      samples[k] = 16'(1000 + k);
+    check(crosstalk_channel(matrix, samples, 3) == 1003, "model: unit matrix");
+
+    // 8192/16384 = 0.5 rounds up to 1; 8191 rounds to 0; -8192 rounds to 0; -8193 to -1
+    matrix[0][0] = 16'sh0001;
+    samples[0]   = 16'd8192;
+    check(crosstalk_channel(matrix, samples, 0) == 1, "model: half rounds up");
+    samples[0]   = 16'd8191;
+    check(crosstalk_channel(matrix, samples, 0) == 0, "model: below half");
+    matrix[0][0] = -16'sh0001;
+    samples[0]   = 16'd8192;
+    check(crosstalk_channel(matrix, samples, 0) == 0, "model: minus half");
+    samples[0]   = 16'd8193;
+    check(crosstalk_channel(matrix, samples, 0) == -1, "model: below minus half");
+
+    // 16 x 32767 x 65535 / 16384 = 2097056 saturates to 131071; with -32768 to -131072
+    for (int k = 0; k < CHANNELS; k++) begin
+      matrix[1][k] = 16'sh7FFF;
+      matrix[2][k] = 16'sh8000;
+      samples[k]   = 16'hFFFF;
+    end
+    check(crosstalk_channel(matrix, samples, 1) == 131071, "model: crosstalk high saturation");
+    check(crosstalk_channel(matrix, samples, 2) == -131072, "model: crosstalk low saturation");
+
+    // 0x2000 x 3 + 0xE000 x 5 (0.5 x 3 - 0.5 x 5) = -1, two inputs
+    for (int k = 0; k < CHANNELS; k++) begin
+      matrix[4][k] = 16'sh0000;
+      samples[k]   = 16'd0;
+    end
+    matrix[4][0] = 16'sh2000;
+    matrix[4][1] = 16'shE000;
+    samples[0]   = 16'd3;
+    samples[1]   = 16'd5;
+    check(crosstalk_channel(matrix, samples, 4) == -1, "model: mixed signs");
+
+    check(subtract_template(131071, -16'sd32768) == 131071, "model: template high saturation");
+    check(subtract_template(-131072, 16'sd32767) == -131072, "model: template low saturation");
+    check(subtract_template(100, 16'sd300) == -200, "model: template difference");
+
+    // -200 x 1.0 over four sets = -800; 131071 x 32767 x 64 / 16384 = 16776575 saturates
+    sum = 0;
+    for (int p = 0; p < 4; p++)
+      sum += weight_term(-200, 16'sh4000);
+    check(pixel_result(sum) == -800, "model: pixel sum");
+    sum = 0;
+    for (int p = 0; p < 64; p++)
+      sum += weight_term(131071, 16'sh7FFF);
+    check(sum == 64'sd274867421248, "model: 40-bit accumulator");
+    check(pixel_result(sum) == 8388607, "model: result high saturation");
+    sum = 0;
+    for (int p = 0; p < 64; p++)
+      sum += weight_term(131071, 16'sh8000);
+    check(pixel_result(sum) == -8388608, "model: result low saturation");
+    check(pixel_result(64'sd24576) == 2, "model: 1.5 rounds to 2");
+    check(pixel_result(-64'sd24576) == -1, "model: -1.5 rounds to -1");
+
+    // lag sums of a run 3, -2, 5 then a new line with 4: S0 = 54, S1 = -16, S2 = 15
+    lag_model = new();
+    lag_model.lines = 2;
+    lag_model.start();
+    void'(lag_model.pixel_start(1'b1));
+    lag_model.feed(3, 0);
+    lag_model.feed(-2, 0);
+    lag_model.feed(5, 0);
+    void'(lag_model.pixel_start(1'b1));
+    lag_model.feed(4, 1);
+    check(lag_model.sum[0] == 54 && lag_model.sum[1] == -16 && lag_model.sum[2] == 15
+          && lag_model.sum[3] == 0, "model: lag sums");
+    check(lag_model.pixel_start(1'b1) && !lag_model.running, "model: monitor stops after its lines");
+    check(lag_model.read_word(0) == 16'h0036 && lag_model.read_word(1) == 16'h0000
+          && lag_model.read_word(4) == 16'hFFF0 && lag_model.read_word(6) == 16'hFFFF
+          && lag_model.read_word(7) == 16'h0000, "model: sum words");
+
+    overflow = 1'b0;
+    sum = monitor_add((64'sd1 <<< 47) - 6, 64'sd10, overflow);
+    check(sum == (64'sd1 <<< 47) - 1 && overflow, "model: 48-bit saturation");
+
+    // framing: early strobe drops a pixel, late strobe leaves a gap
+    stream = new();
+    stream.sets_per_pixel = 4;
+    stream.line_length    = 2;
+    for (int i = 0; i < 48; i++)
+      void'(stream.push(16'(i), i == 0, i == 0, 1'b0));
+    outcome = stream.push(16'd1, 1'b0, 1'b1, 1'b0);
+    check(outcome == FRAME_STARTED && stream.strobe_errors == 1 && stream.dropped_pixels == 1,
+          "model: early strobe");
+    check(stream.pixel_column == 1 && !stream.pixel_line_start, "model: column after a dropped pixel");
+    for (int i = 1; i < 64; i++)
+      outcome = stream.push(16'(i), 1'b0, 1'b0, 1'b0);
+    check(outcome == FRAME_DONE, "model: pixel complete");
+    check(stream.push(16'd5, 1'b0, 1'b0, 1'b0) == FRAME_NONE, "model: gap ignored");
+    void'(stream.push(16'd5, 1'b0, 1'b1, 1'b0));
+    check(stream.pixel_column == 0 && stream.pixel_line == 1 && stream.pixel_line_start,
+          "model: next line");
+    void'(stream.push(16'd5, 1'b1, 1'b0, 1'b0));
+    check(stream.strobe_errors == 2, "model: frame strobe without pixel strobe");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Common start
+  // --------------------------------------------------------------------------
+
+  task automatic start_chip();
+    logic [15:0] value;
+
+    // The simulator fires an asynchronous clear only on an edge, so power
+    // comes up with rst_n high for a few cycles of every clock before it falls.
+    #(POWER_UP_NS);
+    rst_n = 1'b0;
+    #(RESET_MIN_NS + 0.37);
+    rst_n = 1'b1;
+    wait_cycles(SPI_ARM_CYCLES);
+    output_live = 1'b1;
+    check(bist_done === 1'b0 && bist_fail === 1'b0, "bist_done and bist_fail are not low after reset");
+    check(out_valid === 1'b0, "out_valid is not low after reset");
+    reg_read(REG_ID, value);
+    check(value === CHIP_ID, $sformatf("ID reads %04h", value));
+  endtask
+
+  task automatic report_flow_figures();
+    real throughput;
+    real window_us;
+    window_us  = (last_launch + adc_period - first_launch) / 1000.0;
+    throughput = window_us > 0.0 ? real'(samples_carried) / window_us : 0.0;
+    $display("FIGURE throughput_msps %0.3f", throughput);
+    $display("FIGURE latency_cycles %0d", $rtoi($ceil(latency_max)) - MIN_INPUT_PATH_CYCLES);
+    $display("pixels carried %0d, results checked %0d", pixels_carried, results_checked);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: workload
+  // --------------------------------------------------------------------------
+
+  // Two frames of three lines at the full bus rate, no gaps anywhere.
+  task automatic run_workload();
+    int lines;
+    int line_length;
+    logic [15:0] status;
+
+    lines       = 3;
+    line_length = 8;
+    prepare(4, line_length, 6, 7, 1'b0);
+    wait_cycles(20);
+
+    window_counting = 1'b1;
+    for (int frame = 0; frame < 2; frame++)
+      for (int pixel = 0; pixel < lines * line_length; pixel++)
+        push_pixel(pixel == 0, 4);
+    wait_adc_sent();
+    window_counting = 1'b0;
+    wait_results();
+
+    check(pixels_carried == 2 * lines * line_length,
+          $sformatf("%0d of %0d pixels carried", pixels_carried, 2 * lines * line_length));
+    check(irq === 1'b0, "irq with IRQ_MASK clear");
+    expect_flags(16'h0000, "workload");
+    reg_read(REG_STATUS, status);
+    check(status[STATUS_DP_IDLE] && status[STATUS_ACTIVE_PAGE] == active_page,
+          $sformatf("STATUS %04h after the workload", status));
+    report_flow_figures();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: sets64
+  // --------------------------------------------------------------------------
+
+  task automatic run_sets64();
+    prepare(64, 2, 1, 1, 1'b1);
+    wait_cycles(20);
+    push_pixel(1'b1, 64);
+    push_pixel(1'b0, 64);
+    push_pixel(1'b0, 64);
+    push_gap(37);
+    push_pixel(1'b0, 64);
+    wait_adc_sent();
+    wait_results();
+    check(pixels_carried == 4, $sformatf("%0d of 4 pixels carried", pixels_carried));
+    expect_flags(16'h0000, "64 sets");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: swaps
+  // --------------------------------------------------------------------------
+
+  // Queues a pixel so that its strobe reaches the pins about offset_ns after mark.
+  task automatic pixel_at(realtime mark, real offset_ns, bit frame);
+    realtime launch;
+    launch = mark + offset_ns - adc_period * 1.5;
+    if (launch > $realtime)
+      #(launch - $realtime);
+    push_pixel(frame, frames.sets_per_pixel);
+  endtask
+
+  // Time of the last sck edge of the first word of the transaction that starts next.
+  task automatic next_word_edge(output realtime mark);
+    if (spi_cs_n)
+      @(negedge spi_cs_n);
+    mark = spi_cs_time + spi_period / 2.0 + 31.0 * spi_period;
+  endtask
+
+  task automatic run_swaps();
+    logic [15:0] status;
+    logic [15:0] flags;
+    bit          old_page;
+    longint      base;
+    logic [15:0] burst_words [$];
+
+    prepare(4, 16, 14, 15, 1'b0);
+    load_shadow(4, 1'b0);
+
+    phase("Pages differ, so every pixel shows which one it used.");
+    push_pixel(1'b1, 4);
+    push_pixel(1'b0, 4);
+    wait_adc_sent();
+    wait_results();
+
+    phase("Swap pending: writes and a second swap are refused.");
+    reg_write(REG_COMMAND, COMMAND_SWAP);
+    swap_pending = 1'b1;
+    reg_read(REG_STATUS, status);
+    check(status[STATUS_SWAP_PENDING] && status[STATUS_ACTIVE_PAGE] == active_page,
+          $sformatf("pending swap: STATUS %04h", status));
+    reg_write(TABLE_WEIGHT + 15'd5, 16'h1234);
+    reg_write(TABLE_COEF + 15'd17, 16'h1234);
+    reg_write(REG_COMMAND, COMMAND_SWAP);
+    expect_flags((16'd1 << FLAG_WRITE_REFUSED) | (16'd1 << FLAG_SWAP_REFUSED), "pending swap");
+    push_pixel(1'b0, 4);
+    push_pixel(1'b0, 4);
+    wait_adc_sent();
+    wait_results();
+    check(!swap_pending, "bench: pending swap not taken");
+    reg_read(REG_STATUS, status);
+    check(!status[STATUS_SWAP_PENDING] && status[STATUS_ACTIVE_PAGE] == active_page,
+          $sformatf("after the swap: STATUS %04h", status));
+
+    phase("Shadow writes during traffic change nothing that is running.");
+    fork
+      begin
+        push_pixel(1'b0, 4);
+        push_pixel(1'b0, 4);
+        push_pixel(1'b0, 4);
+      end
+      begin
+        int c;
+        c = rng.below(CHANNELS);
+        spi_tx.delete();
+        for (int k = 0; k < CHANNELS; k++)
+          spi_tx.push_back(draw_coef(c, k, 1'b0));
+        burst_write(TABLE_COEF + 15'(c * CHANNELS));
+        foreach (spi_tx[k])
+          void'(table_set.write(TABLE_COEF + 15'(c * CHANNELS + k), spi_tx[k], !active_page));
+        spi_tx.delete();
+        for (int p = 0; p < 4; p++)
+          spi_tx.push_back(draw_weight(1'b0));
+        burst_write(TABLE_WEIGHT + 15'(c * MAX_SETS));
+        foreach (spi_tx[p])
+          void'(table_set.write(TABLE_WEIGHT + 15'(c * MAX_SETS + p), spi_tx[p], !active_page));
+      end
+    join
+    wait_adc_sent();
+    wait_results();
+
+    phase("Swap command racing the pixel strobe: that pixel takes either page, the next the new one.");
+    for (int offset = -12; offset <= 12; offset += 4) begin
+      realtime mark;
+      fork
+        reg_write(REG_COMMAND, COMMAND_SWAP);
+        begin
+          next_word_edge(mark);
+          pixel_at(mark, real'(offset) * clk_period, 1'b0);
+          swap_pending = 1'b1;
+          race_swap    = 1'b1;
+          push_pixel(1'b0, 4);
+        end
+      join
+      wait_adc_sent();
+      wait_results();
+      check(!race_swap && !swap_pending, "bench: race pixel not framed");
+      reg_read(REG_STATUS, status);
+      check(!status[STATUS_SWAP_PENDING] && status[STATUS_ACTIVE_PAGE] == active_page,
+            $sformatf("swap race %0d: STATUS %04h", offset, status));
+      expect_flags(16'h0000, "swap race");
+    end
+
+    // Weight write racing the swap: refused before it, taken into the new
+    // shadow page after it. The next round swaps back, so its pixels show
+    // whether the word was taken.
+    phase("weight write racing the swap");
+    for (int offset = -40; offset <= 40; offset += 10) begin
+      realtime     mark;
+      int          c;
+      int          p;
+      logic [14:0] address;
+      word_t       value;
+
+      reg_write(REG_COMMAND, COMMAND_SWAP);
+      swap_pending = 1'b1;
+      old_page     = active_page;
+      c            = rng.below(CHANNELS);
+      p            = rng.below(4);
+      address      = TABLE_WEIGHT + 15'(c * MAX_SETS + p);
+      value        = draw_weight(1'b0);
+      fork
+        reg_write(address, value);
+        begin
+          next_word_edge(mark);
+          pixel_at(mark, real'(offset) * clk_period, 1'b0);
+        end
+      join
+      wait_adc_sent();
+      wait_results();
+      reg_read(REG_FLAGS, flags);
+      if (!flags[FLAG_WRITE_REFUSED])
+        table_set.weight[old_page][c][p] = value;
+      check((flags & ~(16'd1 << FLAG_WRITE_REFUSED)) == 16'h0000,
+            $sformatf("write race %0d: FLAGS %04h", offset, flags));
+      reg_write(REG_FLAGS, FLAGS_ALL);
+    end
+    reg_write(REG_COMMAND, COMMAND_SWAP);
+    swap_pending = 1'b1;
+    push_pixel(1'b0, 4);
+    push_pixel(1'b0, 4);
+    wait_adc_sent();
+    wait_results();
+
+    // Words faster than the buffer drains, while the last set of the old
+    // page is still in flight after a swap. The SPI clock runs above its
+    // 20 MHz rating here, since at the rated clock a word never arrives
+    // while the buffer waits.
+    phase("fast burst after a swap");
+    old_page = active_page;
+    burst_words.delete();
+    for (int i = 0; i < 12; i++)
+      burst_words.push_back(draw_weight(1'b0));
+    base = adc_sent;
+    fork
+      begin
+        push_pixel(1'b0, 4);
+        push_pixel(1'b0, 4);
+        push_pixel(1'b0, 4);
+      end
+      begin
+        wait (adc_sent >= base + 4);
+        reg_write(REG_COMMAND, COMMAND_SWAP);
+        swap_pending = 1'b1;
+        wait (adc_sent >= base + 2 * CHANNELS * 4 - 12);
+        spi_tx = burst_words;
+        spi_period = 4.0;
+        burst_write(TABLE_WEIGHT);
+        spi_period = SPI_PERIOD_NS;
+      end
+    join
+    wait_adc_sent();
+    wait_results();
+    expect_flags((16'd1 << FLAG_WRITE_REFUSED) | (16'd1 << FLAG_WRITE_OVERRUN), "fast burst after a swap",
+                 ~(16'd1 << FLAG_STROBE_ERR));
+
+    phase("Rewrite those words at the rated clock, then show them.");
+    spi_tx = burst_words;
+    burst_write(TABLE_WEIGHT);
+    foreach (burst_words[i])
+      void'(table_set.write(TABLE_WEIGHT + 15'(i), burst_words[i], old_page));
+    reg_write(REG_COMMAND, COMMAND_SWAP);
+    swap_pending = 1'b1;
+    push_pixel(1'b0, 4);
+    push_pixel(1'b0, 4);
+    wait_adc_sent();
+    wait_results();
+    check(active_page == old_page, "bench: page after the fast burst");
+    expect_flags(16'h0000, "swaps end");
+
+    // An odd number of sets on a page exercises the count of sets in flight
+    // in a way that pixels of four sets do not.
+    phase("Five sets per pixel: a write to the page just left waits for its sets, then lands.");
+    set_acquisition(1'b0);
+    prepare(5, 16, 14, 15, 1'b0);
+    load_shadow(5, 1'b0);
+    old_page = active_page;
+    push_pixel(1'b0, 5);
+    wait_adc_sent();
+    reg_write(REG_COMMAND, COMMAND_SWAP);
+    swap_pending = 1'b1;
+    push_pixel(1'b0, 5);
+    wait_adc_sent();
+    wait_results();
+    check(!swap_pending && active_page != old_page, "bench: swap after the five-set pixel");
+    begin
+      int          c;
+      logic [14:0] address;
+      word_t       value;
+      c       = rng.below(CHANNELS);
+      address = TABLE_WEIGHT + 15'(c * MAX_SETS + 2);
+      value   = draw_weight(1'b0);
+      reg_write(address, value);
+      void'(table_set.write(address, value, old_page));
+    end
+    wait_cycles(40);
+    reg_read(REG_STATUS, status);
+    check(!status[STATUS_WRITE_BUSY], $sformatf("write to the page just left still waits: STATUS %04h", status));
+    reg_write(REG_COMMAND, COMMAND_SWAP);
+    swap_pending = 1'b1;
+    push_pixel(1'b0, 5);
+    push_pixel(1'b0, 5);
+    wait_adc_sent();
+    wait_results();
+    check(active_page == old_page, "bench: page after the five-set pixels");
+    expect_flags(16'h0000, "five sets per pixel");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: resets_spi
+  // --------------------------------------------------------------------------
+
+  task automatic after_spi_reset(string what);
+    logic [15:0] value;
+    spi_transfer(1'b1, REG_LINE_LENGTH, 2);
+    check(spi_rx.size() == 2 && spi_rx[0] === RESET_LINE_LENGTH && spi_rx[1] === 16'h0000,
+          $sformatf("%s: LINE_LENGTH, OVERSCAN_FIRST read %04h %04h after reset", what,
+                    spi_rx.size() > 0 ? spi_rx[0] : 16'hxxxx, spi_rx.size() > 1 ? spi_rx[1] : 16'hxxxx));
+    reg_read(REG_FLAGS, value);
+    check(value === 16'h0000, $sformatf("%s: FLAGS %04h after reset", what, value));
+  endtask
+
+  task automatic run_resets_spi();
+    logic [15:0] value;
+    logic [15:0] reset_value [12] = '{CHIP_ID, 16'h0000, 16'h0000, 16'd1 << STATUS_DP_IDLE, 16'h0000,
+                                      16'h0000, RESET_SETS_PER_PIXEL, RESET_LINE_LENGTH, 16'h0000,
+                                      16'h0000, 16'h0000, RESET_MON_LINES};
+    logic [15:0] changed_value [7] = '{16'h1A5A, 16'd37, 16'd2741, 16'd1234, 16'd3210, 16'd11, 16'd517};
+
+    phase("rst_n in each bit of a two-word write; the host clocks on regardless");
+    for (int bit_at = 1; bit_at <= 48; bit_at += (bit_at < 8 ? 3 : 4)) begin
+      spi_tx.delete();
+      spi_tx.push_back(16'h0155);
+      spi_tx.push_back(16'h0ABC);
+      fork
+        burst_write(REG_LINE_LENGTH);
+        begin
+          #(SPI_PERIOD_NS / 2.0 + (real'(bit_at) - 0.7) * SPI_PERIOD_NS);
+          pulse_reset();
+        end
+      join
+      after_spi_reset($sformatf("reset at write bit %0d", bit_at));
+    end
+
+    phase("rst_n in the cycles that carry a finished word into the core clock");
+    for (int step = 0; step < 10; step++) begin
+      spi_tx.delete();
+      spi_tx.push_back(16'h0155);
+      fork
+        burst_write(REG_LINE_LENGTH);
+        begin
+          #(SPI_PERIOD_NS / 2.0 + 31.0 * SPI_PERIOD_NS + real'(step) * clk_period * 0.7 - 2.0);
+          pulse_reset();
+        end
+      join
+      after_spi_reset($sformatf("reset %0d steps after the last write bit", step));
+    end
+
+    phase("rst_n in each phase of a read");
+    for (int bit_at = 2; bit_at <= 56; bit_at += 6) begin
+      fork
+        spi_transfer(1'b1, REG_ID, 2);
+        begin
+          #(SPI_PERIOD_NS / 2.0 + (real'(bit_at) - 0.4) * SPI_PERIOD_NS);
+          pulse_reset();
+        end
+      join
+      after_spi_reset($sformatf("reset at read bit %0d", bit_at));
+      reg_read(REG_ID, value);
+      check(value === CHIP_ID, $sformatf("ID after a reset in a read reads %04h", value));
+    end
+
+    phase("first transaction as soon as the target can be armed");
+    for (int round = 0; round < 3; round++) begin
+      pulse_reset();
+      spi_end_time = $realtime - SPI_GAP_NS;
+      wait_cycles(SPI_ARM_CYCLES);
+      reg_write(REG_LINE_LENGTH, 16'(77 + round));
+      expect_reg(REG_LINE_LENGTH, 16'(77 + round), "first write after rst_n");
+    end
+    pulse_reset();
+    spi_end_time = $realtime - SPI_GAP_NS;
+    wait_cycles(SPI_ARM_CYCLES);
+    reg_read(REG_ID, value);
+    check(value === CHIP_ID, $sformatf("first read after rst_n: ID %04h", value));
+
+    phase("rst_n returns every register to its reset value");
+    for (int i = 0; i < 7; i++)
+      check(changed_value[i] !== reset_value[5 + i], "bench: a changed value equals its reset value");
+    spi_tx.delete();
+    for (int i = 0; i < 7; i++)
+      spi_tx.push_back(changed_value[i]);
+    burst_write(REG_IRQ_MASK);
+    spi_transfer(1'b1, REG_IRQ_MASK, 7);
+    for (int i = 0; i < 7; i++)
+      check(i < spi_rx.size() && spi_rx[i] === changed_value[i],
+            $sformatf("register %0h reads %04h before the reset, written %04h", 5 + i,
+                      i < spi_rx.size() ? spi_rx[i] : 16'hxxxx, changed_value[i]));
+    set_acquisition(1'b1);
+    pulse_reset();
+    wait_cycles(SPI_ARM_CYCLES);
+    spi_transfer(1'b1, REG_ID, 12);
+    for (int i = 0; i < 12; i++)
+      check(i < spi_rx.size() && spi_rx[i] === reset_value[i],
+            $sformatf("register %0h after rst_n reads %04h, expected %04h", i,
+                      i < spi_rx.size() ? spi_rx[i] : 16'hxxxx, reset_value[i]));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: resets_data
+  // --------------------------------------------------------------------------
+
+  task automatic restore_after_reset();
+    logic [15:0] status;
+    reg_read(REG_STATUS, status);
+    check(status == (16'd1 << STATUS_DP_IDLE), $sformatf("STATUS %04h after rst_n", status));
+    configure(4, 3, 2, 2);
+    swap_now();
+    set_acquisition(1'b1);
+  endtask
+
+  // Drops what is still queued for the bus once the word on it has gone out.
+  task automatic drop_adc_queue();
+    adc_queue.delete();
+    #(adc_period * 1.5);
+    adc_pushed = adc_sent;
+  endtask
+
+  // Frames after any reset; the first may be lost whole when declared optional.
+  task automatic prove_pixels(bit first_optional = 1'b0);
+    optional_next = first_optional;
+    push_pixel(1'b1, 4);
+    push_pixel(1'b1, 4);
+    push_pixel(1'b0, 4);
+    push_pixel(1'b0, 4);
+    wait_adc_sent();
+    wait_results();
+  endtask
+
+  task automatic run_resets_data();
+    logic [15:0] value;
+    int          remainder [3] = '{3, 7, 12};
+
+    prepare(4, 3, 2, 2, 1'b0);
+    prove_pixels();
+
+    phase("rst_n in mid-traffic, stepped across a FIFO transfer");
+    for (int step = 0; step < 10; step++) begin
+      push_pixel(1'b1, 4);
+      push_pixel(1'b0, 4);
+      wait (adc_queue.size() < 70);
+      #(real'(step) * (adc_period + clk_period) / 10.0 + 0.13);
+      pulse_reset();
+      drop_adc_queue();
+      restore_after_reset();
+      prove_pixels();
+    end
+
+    // Soft reset with adc_clk running, stepped across a FIFO transfer. The
+    // first frame after the release is sent at once and may be lost whole.
+    phase("soft reset with adc_clk running");
+    for (int step = 0; step < 6; step++) begin
+      push_pixel(1'b1, 4);
+      push_pixel(1'b0, 4);
+      wait (adc_queue.size() < 90);
+      #(real'(step) * adc_period / 6.0);
+      soft_reset_on();
+      drop_adc_queue();
+      soft_reset_off(1'b1);
+      prove_pixels(1'b1);
+    end
+
+    phase("Soft reset with adc_clk stopped mid-set, at several write pointers");
+    foreach (remainder[i]) begin
+      push_set(1'b1, 1'b1);
+      push_set(1'b0, 1'b0, remainder[i]);
+      wait_adc_sent();
+      @(negedge adc_clk);
+      adc_running = 1'b0;
+      wait_ns(200.0);
+      soft_reset_on();
+      soft_reset_off(1'b1);
+      wait_ns(300.0);
+      adc_running = 1'b1;
+      push_gap(3);
+      prove_pixels();
+    end
+
+    phase("rst_n with adc_clk stopped mid-set");
+    push_set(1'b1, 1'b1);
+    push_set(1'b0, 1'b0, 9);
+    wait_adc_sent();
+    @(negedge adc_clk);
+    adc_running = 1'b0;
+    wait_ns(150.0);
+    pulse_reset();
+    wait_ns(250.0);
+    adc_running = 1'b1;
+    restore_after_reset();
+    prove_pixels();
+
+    phase("Both resets together, each at its minimum length");
+    push_pixel(1'b1, 4);
+    wait (adc_queue.size() < 30);
+    soft_reset_on();
+    wait_ns(1000.0);
+    pulse_reset();
+    drop_adc_queue();
+    reg_read(REG_CONTROL, value);
+    check(value == 16'h0000, $sformatf("CONTROL %04h after rst_n during soft reset", value));
+    restore_after_reset();
+    prove_pixels();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: bist
+  // --------------------------------------------------------------------------
+
+  task automatic run_bist();
+    logic [15:0] value;
+    longint unsigned start_cycle;
+    realtime start_time;
+    int cycles;
+
+    reg_write(REG_IRQ_MASK, 16'd1 << FLAG_BIST_DONE);
+
+    phase("refused while acquisition is enabled");
+    set_acquisition(1'b1);
+    reg_write(REG_COMMAND, COMMAND_BIST_START);
+    wait_cycles(20);
+    check(bist_done === 1'b0, "bist_done after a refused start");
+    reg_read(REG_STATUS, value);
+    check(!value[STATUS_BIST_RUNNING], $sformatf("BIST runs after a refused start, STATUS %04h", value));
+    expect_flags(16'd1 << FLAG_BIST_REFUSED, "BIST with ACQ_EN");
+    set_acquisition(1'b0);
+
+    phase("accepted start, timed from the last sck edge of the command word");
+    reg_write(REG_COMMAND, COMMAND_BIST_START);
+    start_time  = spi_word_time.size() > 0 ? spi_word_time[0] : $realtime;
+    start_cycle = cycle_count - longint'(($realtime - start_time) / clk_period);
+    wait_cycles(40);
+    check(bist_done === 1'b0 && bist_fail === 1'b0, "bist_done or bist_fail while BIST runs");
+    reg_read(REG_STATUS, value);
+    check(value[STATUS_BIST_RUNNING] && !value[STATUS_BIST_DONE],
+          $sformatf("STATUS %04h while BIST runs", value));
+
+    phase("everything that would reach the macros is refused");
+    reg_write(TABLE_WEIGHT + 15'd3, 16'h0F0F);
+    reg_write(TABLE_TEMPLATE + 15'd3, 16'h0F0F);
+    reg_write(TABLE_COEF + 15'd3, 16'h0F0F);
+    reg_write(REG_CONTROL, CONTROL_ACQ_EN);
+    reg_write(REG_COMMAND, COMMAND_BIST_START);
+    reg_write(REG_COMMAND, COMMAND_SWAP);
+    expect_reg(REG_CONTROL, 16'h0000, "ACQ_EN during BIST");
+    expect_flags((16'd1 << FLAG_WRITE_REFUSED) | (16'd1 << FLAG_ACQ_REFUSED)
+                 | (16'd1 << FLAG_BIST_REFUSED) | (16'd1 << FLAG_SWAP_REFUSED), "during BIST");
+    check(irq === 1'b0, "irq before BIST_DONE");
+
+    fork
+      wait (bist_done === 1'b1);
+      wait_ns(200000.0);
+    join_any
+    cycles = int'(cycle_count - start_cycle);
+    check(bist_done === 1'b1, "bist_done did not rise");
+    $display("FIGURE bist_cycles %0d", cycles);
+    check(cycles < 6000, $sformatf("March C- took %0d cycles", cycles));
+    check(bist_fail === 1'b0, "bist_fail with fault-free macros");
+    wait_cycles(4);
+    check(irq === 1'b1, "irq with BIST_DONE unmasked");
+    expect_reg(REG_BIST_RESULT, 16'h3F00, "BIST_RESULT");
+    reg_read(REG_STATUS, value);
+    check(!value[STATUS_BIST_RUNNING] && value[STATUS_BIST_DONE] && !value[STATUS_BIST_FAIL],
+          $sformatf("STATUS %04h after BIST", value));
+    expect_flags(16'd1 << FLAG_BIST_DONE, "after BIST");
+    wait_cycles(4);
+    check(irq === 1'b0, "irq after clearing BIST_DONE");
+    check(bist_done === 1'b1, "bist_done is a level");
+
+    phase("tables are rewritten after BIST, and acquisition runs again");
+    prepare(4, 4, 3, 3, 1'b0);
+    push_pixel(1'b1, 4);
+    push_pixel(1'b0, 4);
+    wait_adc_sent();
+    wait_results();
+    expect_flags(16'h0000, "acquisition after BIST");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: monitor
+  // --------------------------------------------------------------------------
+
+  task automatic run_monitor();
+    logic [15:0] value;
+    int line_length;
+    int sets;
+
+    line_length = 8;
+    sets        = 8;
+    prepare(sets, line_length, 6, 7, 1'b0);
+    reg_write(REG_MON_CHANNEL, 16'd5);
+    reg_write(REG_MON_LINES, 16'd2);
+    mon.channel = 5;
+    mon.lines   = 2;
+    reg_write(REG_COMMAND, COMMAND_MON_START);
+    mon.start();
+    monitor_on = 1'b1;
+
+    phase("two frames of two lines; the run takes the first two");
+    for (int frame = 0; frame < 2; frame++)
+      for (int pixel = 0; pixel < 2 * line_length; pixel++)
+        push_pixel(pixel == 0, sets);
+
+    wait (adc_queue.size() < (2 * 2 * line_length - 10) * sets * CHANNELS);
+    reg_read(REG_STATUS, value);
+    check(value[STATUS_MON_RUNNING], $sformatf("STATUS %04h during a monitor run", value));
+    spi_transfer(1'b1, TABLE_MON_SUM, 3);
+    check(spi_rx.size() == 3 && spi_rx[0] === 16'h0 && spi_rx[1] === 16'h0 && spi_rx[2] === 16'h0,
+          "sums read while the monitor runs are not 0");
+    reg_write(REG_COMMAND, COMMAND_MON_START);
+    reg_write(REG_MON_CHANNEL, 16'd9);
+    expect_flags((16'd1 << FLAG_MON_REFUSED) | (16'd1 << FLAG_CONFIG_REFUSED), "monitor running");
+    expect_reg(REG_MON_CHANNEL, 16'd5, "MON_CHANNEL written while running");
+
+    wait_adc_sent();
+    wait_results();
+    check(monitor_ended, "bench: monitor run did not end in the stream");
+    reg_read(REG_STATUS, value);
+    check(!value[STATUS_MON_RUNNING], $sformatf("STATUS %04h after the monitor run", value));
+    expect_flags(16'd1 << FLAG_MON_DONE, "monitor done");
+
+    spi_transfer(1'b1, TABLE_MON_SUM, 4 * LAGS);
+    check(spi_rx.size() == 4 * LAGS, "sum read length");
+    for (int i = 0; i < spi_rx.size(); i++)
+      if (spi_rx[i] !== mon.read_word(i))
+        fail($sformatf("MON_SUM word %0d (lag %0d) reads %04h, model %04h", i, i / 4,
+                       spi_rx[i], mon.read_word(i)));
+    $display("lag sums: S0 %0d S1 %0d S15 %0d", mon.sum[0], mon.sum[1], mon.sum[15]);
+    check(!mon.overflow, "bench: monitor overflow in a short run");
+    expect_flags(16'h0000, "monitor read");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: spi
+  // --------------------------------------------------------------------------
+
+  task automatic run_spi();
+    logic [15:0] value;
+    logic [14:0] empty [8] = '{15'h000D, 15'h0FFF, 15'h1000, 15'h2005, 15'h3010, 15'h4003, 15'h4040, 15'h7FFF};
+    logic [15:0] reset_value [13] = '{CHIP_ID, 16'h0000, 16'h0000, 16'd1 << STATUS_DP_IDLE, 16'h0000,
+                                      16'h0000, RESET_SETS_PER_PIXEL, RESET_LINE_LENGTH, 16'h0000,
+                                      16'h0000, 16'h0000, RESET_MON_LINES, 16'h0000};
+    int          bad_sets [4] = '{0, 3, 65, 255};
+
+    phase("reset values in one burst");
+    spi_transfer(1'b1, REG_ID, 13);
+    for (int i = 0; i < 13; i++)
+      check(i < spi_rx.size() && spi_rx[i] === reset_value[i],
+            $sformatf("register %0h after reset reads %04h, expected %04h", i,
+                      i < spi_rx.size() ? spi_rx[i] : 16'hxxxx, reset_value[i]));
+
+    phase("unmapped addresses and write-only tables read 0");
+    foreach (empty[i])
+      expect_reg(empty[i], 16'h0000, "unmapped or write-only");
+
+    phase("read-write registers, burst write and burst read");
+    reg_write(REG_IRQ_MASK, 16'h0A5A);
+    expect_reg(REG_IRQ_MASK, 16'h0A5A, "IRQ_MASK");
+    reg_write(REG_IRQ_MASK, 16'h0000);
+    spi_tx.delete();
+    spi_tx.push_back(16'd64);
+    spi_tx.push_back(16'd4095);
+    spi_tx.push_back(16'h0ABC);
+    spi_tx.push_back(16'h0DEF);
+    spi_tx.push_back(16'h000F);
+    spi_tx.push_back(16'hFFFF);
+    burst_write(REG_SETS_PER_PIXEL);
+    spi_transfer(1'b1, REG_SETS_PER_PIXEL, 6);
+    check(spi_rx.size() == 6 && spi_rx[0] == 16'd64 && spi_rx[1] == 16'd4095 && spi_rx[2] == 16'h0ABC
+          && spi_rx[3] == 16'h0DEF && spi_rx[4] == 16'h000F && spi_rx[5] == 16'hFFFF,
+          "burst write and read of the configuration");
+    expect_flags(16'h0000, "valid configuration");
+
+    phase("values out of range are refused");
+    foreach (bad_sets[i]) begin
+      reg_write(REG_SETS_PER_PIXEL, 16'(bad_sets[i]));
+      expect_reg(REG_SETS_PER_PIXEL, 16'd64, $sformatf("SETS_PER_PIXEL %0d", bad_sets[i]));
+      expect_flags(16'd1 << FLAG_CONFIG_REFUSED, $sformatf("SETS_PER_PIXEL %0d", bad_sets[i]));
+    end
+    reg_write(REG_SETS_PER_PIXEL, 16'd4);
+    expect_reg(REG_SETS_PER_PIXEL, 16'd4, "SETS_PER_PIXEL 4");
+    reg_write(REG_LINE_LENGTH, 16'd0);
+    expect_reg(REG_LINE_LENGTH, 16'd4095, "LINE_LENGTH 0");
+    reg_write(REG_MON_LINES, 16'd0);
+    expect_reg(REG_MON_LINES, 16'hFFFF, "MON_LINES 0");
+    expect_flags(16'd1 << FLAG_CONFIG_REFUSED, "zero lengths");
+
+    phase("read-only registers ignore writes");
+    reg_write(REG_ID, 16'h0000);
+    reg_write(REG_STATUS, 16'hFFFF);
+    reg_write(REG_BIST_RESULT, 16'hFFFF);
+    reg_write(15'h000D, 16'hFFFF);
+    reg_write(TABLE_MON_SUM, 16'hFFFF);
+    expect_reg(REG_ID, CHIP_ID, "ID after a write");
+    expect_reg(REG_STATUS, 16'd1 << STATUS_DP_IDLE, "STATUS after a write");
+    expect_reg(REG_BIST_RESULT, 16'h0000, "BIST_RESULT after a write");
+    expect_reg(REG_COMMAND, 16'h0000, "COMMAND");
+    expect_reg(15'h000D, 16'h0000, "unmapped address after a write");
+    expect_flags(16'h0000, "read-only writes");
+
+    phase("configuration and templates are locked while acquisition is enabled");
+    reg_write(REG_CONTROL, CONTROL_ACQ_EN);
+    expect_reg(REG_CONTROL, CONTROL_ACQ_EN, "CONTROL");
+    spi_tx.delete();
+    spi_tx.push_back(16'd8);
+    spi_tx.push_back(16'd100);
+    spi_tx.push_back(16'd1);
+    spi_tx.push_back(16'd2);
+    burst_write(REG_SETS_PER_PIXEL);
+    spi_transfer(1'b1, REG_SETS_PER_PIXEL, 4);
+    check(spi_rx.size() == 4 && spi_rx[0] == 16'd4 && spi_rx[1] == 16'd4095 && spi_rx[2] == 16'h0ABC
+          && spi_rx[3] == 16'h0DEF, "configuration written with ACQ_EN set");
+    reg_write(REG_MON_CHANNEL, 16'd3);
+    expect_reg(REG_MON_CHANNEL, 16'd3, "MON_CHANNEL with the monitor idle");
+    expect_flags(16'd1 << FLAG_CONFIG_REFUSED, "configuration with ACQ_EN");
+
+    phase("W1C flags and irq");
+    reg_write(TABLE_TEMPLATE, 16'h1111);
+    reg_write(REG_CONTROL, 16'h0000);
+    reg_write(REG_SETS_PER_PIXEL, 16'd2);
+    wait_cycles(8);
+    check(irq === 1'b0, "irq with IRQ_MASK clear");
+    reg_write(REG_IRQ_MASK, 16'd1 << FLAG_CONFIG_REFUSED);
+    wait_cycles(8);
+    check(irq === 1'b1, "irq with CONFIG_REFUSED unmasked");
+    reg_write(REG_FLAGS, 16'h0000);
+    expect_reg(REG_FLAGS, (16'd1 << FLAG_CONFIG_REFUSED) | (16'd1 << FLAG_WRITE_REFUSED), "FLAGS after writing 0");
+    reg_write(REG_FLAGS, 16'd1 << FLAG_WRITE_REFUSED);
+    expect_reg(REG_FLAGS, 16'd1 << FLAG_CONFIG_REFUSED, "FLAGS after clearing one bit");
+    check(irq === 1'b1, "irq held by its flag");
+    reg_write(REG_IRQ_MASK, 16'd1 << FLAG_WRITE_REFUSED);
+    wait_cycles(8);
+    check(irq === 1'b0, "irq with its flag masked");
+    reg_write(REG_IRQ_MASK, 16'd1 << FLAG_CONFIG_REFUSED);
+    wait_cycles(8);
+    check(irq === 1'b1, "irq with its flag unmasked again");
+    reg_write(REG_FLAGS, 16'd1 << FLAG_CONFIG_REFUSED);
+    wait_cycles(8);
+    check(irq === 1'b0, "irq after W1C");
+    expect_reg(REG_FLAGS, 16'h0000, "FLAGS after W1C");
+    reg_write(REG_IRQ_MASK, 16'h0000);
+
+    phase("partial words are dropped, whole words before them are kept");
+    reg_write(REG_OVERSCAN_FIRST, 16'h0011);
+    spi_tx.delete();
+    spi_tx.push_back(16'h0022);
+    spi_tx.push_back(16'h0033);
+    spi_transfer(1'b0, REG_OVERSCAN_FIRST, 2, 16 + 16 + 10);
+    spi_transfer(1'b1, REG_OVERSCAN_FIRST, 2);
+    check(spi_rx.size() == 2 && spi_rx[0] == 16'h0022 && spi_rx[1] == 16'h0DEF, "partial second word");
+    spi_tx.delete();
+    spi_tx.push_back(16'h0044);
+    spi_transfer(1'b0, REG_OVERSCAN_FIRST, 1, 16 + 15);
+    spi_transfer(1'b0, REG_OVERSCAN_FIRST, 1, 9);
+    expect_reg(REG_OVERSCAN_FIRST, 16'h0022, "partial word and partial address");
+    spi_transfer(1'b1, REG_ID, 1, 20);
+    expect_reg(REG_ID, CHIP_ID, "ID after a cut read");
+
+    phase("cs_n raised right after the last bit still writes");
+    spi_tx.delete();
+    spi_tx.push_back(16'h0123);
+    spi_transfer(1'b0, REG_OVERSCAN_LAST, 1, -1, 1'b1);
+    expect_reg(REG_OVERSCAN_LAST, 16'h0123, "cs_n raised after the last bit");
+    spi_tx.delete();
+    spi_tx.push_back(16'h0456);
+    spi_tx.push_back(16'h0007);
+    spi_transfer(1'b0, REG_OVERSCAN_LAST, 2, -1, 1'b1);
+    spi_transfer(1'b1, REG_OVERSCAN_LAST, 2);
+    check(spi_rx.size() == 2 && spi_rx[0] == 16'h0456 && spi_rx[1] == 16'h0007,
+          "burst with cs_n raised after the last bit");
+    expect_flags(16'h0000, "spi end");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: strobes
+  // --------------------------------------------------------------------------
+
+  task automatic run_strobes();
+    logic [15:0] value;
+
+    prepare(4, 4095, 4000, 4001, 1'b0);
+    push_pixel(1'b1, 4);
+    push_pixel(1'b0, 4);
+    wait_adc_sent();
+    wait_results();
+    expect_flags(16'h0000, "clean start");
+
+    phase("early strobe after three sets, and after two sets and five samples");
+    push_pixel(1'b0, 3);
+    push_pixel(1'b0, 4);
+    push_set(1'b0, 1'b1);
+    push_set(1'b0, 1'b0);
+    push_set(1'b0, 1'b0, 5);
+    push_pixel(1'b0, 4);
+    wait_adc_sent();
+    wait_results();
+    expect_flags(16'd1 << FLAG_STROBE_ERR, "early strobes");
+
+    phase("late strobe: one set too many, then a strobe; missing strobe: a whole pixel without one");
+    push_pixel(1'b0, 4);
+    push_set(1'b0, 1'b0);
+    push_pixel(1'b0, 4);
+    for (int s = 0; s < 4; s++)
+      push_set(1'b0, 1'b0);
+    push_pixel(1'b0, 4);
+    wait_adc_sent();
+    wait_results();
+    expect_flags(16'h0000, "late and missing strobes");
+
+    phase("frame strobe in the middle of a pixel starts a new frame");
+    push_pixel(1'b0, 4);
+    push_set(1'b0, 1'b1);
+    push_set(1'b0, 1'b0);
+    push_pixel(1'b1, 4);
+    push_pixel(1'b0, 4);
+    wait_adc_sent();
+    wait_results();
+    expect_flags(16'd1 << FLAG_STROBE_ERR, "frame strobe mid-pixel");
+
+    phase("frame strobe without a pixel strobe, in a gap and inside a pixel");
+    push_gap(10);
+    push_word(16'h1234, 1'b1, 1'b0);
+    push_gap(10);
+    wait_adc_sent();
+    wait_cycles(40);
+    expect_flags(16'd1 << FLAG_STROBE_ERR, "frame strobe in a gap");
+    push_set(1'b0, 1'b1);
+    push_word(16'h2345, 1'b1, 1'b0);
+    for (int i = 1; i < 16; i++)
+      push_word(16'(rng.next()), 1'b0, 1'b0);
+    push_set(1'b0, 1'b0);
+    push_set(1'b0, 1'b0);
+    push_pixel(1'b0, 4);
+    wait_adc_sent();
+    wait_results();
+    expect_flags(16'd1 << FLAG_STROBE_ERR, "frame strobe inside a pixel");
+
+    phase("strobes while acquisition is off are ignored; enabling mid-pixel waits for the next strobe");
+    set_acquisition(1'b0);
+    push_pixel(1'b1, 4);
+    push_pixel(1'b0, 4);
+    wait_adc_sent();
+    wait_cycles(200);
+    push_pixel(1'b1, 4);
+    push_pixel(1'b0, 4);
+    wait (adc_queue.size() < 100);
+    set_acquisition(1'b1);
+    wait_adc_sent();
+    push_pixel(1'b1, 4);
+    wait_adc_sent();
+    wait_results();
+    expect_flags(16'h0000, "acquisition enabled mid-pixel");
+
+    phase("input over-run: adc_clk far above the array's rate fills the FIFO");
+    output_ignore = 1'b1;
+    acquiring     = 1'b0;
+    adc_period    = 10.0;
+    push_pixel(1'b1, 16);
+    wait_adc_sent();
+    adc_period    = 20.0;
+    wait_cycles(400);
+    reg_read(REG_FLAGS, value);
+    check(value[FLAG_FIFO_OVERFLOW], $sformatf("FLAGS %04h after an input over-run", value));
+    acquiring = 1'b1;
+    soft_reset_on();
+    soft_reset_off(1'b1);
+    reg_write(REG_FLAGS, FLAGS_ALL);
+    expect_flags(16'h0000, "after soft reset");
+    push_gap(4);
+    push_pixel(1'b1, 4);
+    push_pixel(1'b0, 4);
+    wait_adc_sent();
+    wait_results();
+    expect_flags(16'h0000, "strobes end");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Top sequence
+  // --------------------------------------------------------------------------
+
+  initial begin
+    real value;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("adc_ns=%f", value))
+      adc_period = value;
+    if ($value$plusargs("adc_phase=%f", value))
+      adc_phase = value;
+    if ($value$plusargs("period_ns=%f", value))
+      clk_period = value;
+
+    rng       = new(seed);
+    table_set = new();
+    frames    = new();
+    mon       = new();
+    table_set.clear();
+
+    fork
+      run_core_clock();
+      run_adc_clock();
+      drive_adc_bus();
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog after %0.0f us in run %s", watchdog_us, test_name));
+        finish_run();
+      end
+    join_none
+
+    $display("run %s, seed %0d, clk %0.4f ns, adc_clk %0.4f ns", test_name, seed, clk_period, adc_period);
+    model_selfcheck();
+    start_chip();
+
+    case (test_name)
+      "workload":    run_workload();
+      "sets64":      run_sets64();
+      "swaps":       run_swaps();
+      "resets_spi":  run_resets_spi();
+      "resets_data": run_resets_data();
+      "bist":        run_bist();
+      "monitor":     run_monitor();
+      "spi":         run_spi();
+      "strobes":     run_strobes();
+      "model":       ;
+      default:       fail($sformatf("no run named %s", test_name));
+    endcase
+
+    wait_cycles(300);
+    check(expected.size() == 0, "results still expected at the end");
+    check(unexpected == 0, "results that no pixel explains");
+    finish_run();
+  end
+
+endmodule

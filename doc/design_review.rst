@@ -33,20 +33,20 @@ each one.
 |     | after them, while the rest of the core   |          | at the south-east, and a clock       | table                  |
 |     | ran at 21 to 28%.                        |          | column was kept free.                |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
-| R2  | A four-byte write takes 1.6 us. With     | serious  | rst_n clears all spi_sck logic, the  | bench runs resets      |
+| R2  | A four-byte write takes 1.6 us. With     | serious  | rst_n clears all spi_sck logic, the  | bench runs resets_spi  |
 |     | rst_n low from 0.4 to 0.9 us into it,    |          | request flag and its clk-side copy.  | (rst_n at its minimum  |
-|     | the spi_sck shift register kept its bits |          | The target is armed only after       | length in every phase  |
-|     | and the write was applied after the      |          | spi_cs_n has been high following the | of a write and a read, |
+|     | the spi_sck shift register kept its bits |          | A transaction sends requests only if | length in every phase  |
+|     | and the write was applied after the      |          | its first bit came after the         | of a write and a read, |
 |     | reset. A request flag set just before    |          | release, so a transaction during a   | then a first           |
 |     | the reset ran as the first access after  |          | reset is dropped whole.              | transaction) and spi   |
 |     | it.                                      |          |                                      |                        |
 +-----+------------------------------------------+----------+--------------------------------------+------------------------+
-| R3  | With adc_clk stopped and the write       | serious  | The soft reset is a level held by    | bench run resets (soft |
-|     | pointer at 7, a soft reset cleared only  |          | the host for at least 1 us. It joins | reset with adc_clk     |
-|     | the read side of the input FIFO. After   |          | rst_n at the asynchronous clear of   | stopped mid-set and    |
-|     | the release the read side saw seven      |          | the adc_clk reset synchronizer, so   | running, in every step |
-|     | entries, and every later set was shifted |          | both FIFO sides are in reset         | of a FIFO transfer)    |
-|     | by seven channels. A one-cycle soft      |          | together, with adc_clk running or    |                        |
+| R3  | With adc_clk stopped and the write       | serious  | The soft reset is a level held by    | bench run resets_data  |
+|     | pointer at 7, a soft reset cleared only  |          | the host for at least 1 us. It joins | (soft reset with       |
+|     | the read side of the input FIFO. After   |          | rst_n at the asynchronous clear of   | adc_clk stopped        |
+|     | the release the read side saw seven      |          | the adc_clk reset synchronizer, so   | mid-set and running,   |
+|     | entries, and every later set was shifted |          | both FIFO sides are in reset         | in every step of a     |
+|     | by seven channels. A one-cycle soft      |          | together, with adc_clk running or    | FIFO transfer)         |
 |     | reset pulse was also missed by the       |          | stopped.                             |                        |
 |     | adc_clk synchronizer more than half the  |          |                                      |                        |
 |     | time.                                    |          |                                      |                        |
@@ -96,42 +96,43 @@ in 5,120 cycles, the core and die size, and the pad count per edge.
 3. Second pass
 ==============
 
-A second pass over the fixed plan found the six cases below. Fixed means that
-the specification and the RTL carry the fix, and not built yet means that the
-specification carries it while the unit that implements it is not yet
-written. Whether a covering run passes is recorded in the run table.
+A second pass over the fixed plan found the six cases below. Each case now
+has a directed check, and each was run on the RTL as it stands. Fixed means
+that the specification, the reference model and the RTL carry the fix and
+that the covering check passes.
 
 +------+----------------------------------------+------------------------------------+-------------+--------------------+
 | Case | Failing case                           | Fix                                | Outcome     | Covered by         |
 +======+========================================+====================================+=============+====================+
-| 1    | The shift mode was to be constrained   | Shift mode is constrained with     | fixed       | scan constraints   |
-|      | with scan_en at 1. The capture cycle,  | test_mode at 1 and scan_en free,   |             | in shift mode      |
-|      | with scan_en low and every domain on   | so shift and capture paths are     |             |                    |
-|      | clk at 25 MHz, was then untimed,       | both timed at 25 MHz.              |             |                    |
-|      | including the paths between domains    |                                    |             |                    |
+| 1    | The shift mode was to be constrained   | Shift mode is constrained with     | fixed       | sign-off timing in |
+|      | with scan_en at 1. The capture cycle,  | test_mode at 1 and scan_en free,   |             | mode shift (setup  |
+|      | with scan_en low and every domain on   | so shift and capture paths are     |             | and hold at every  |
+|      | clk at 25 MHz, was then untimed,       | both timed at 25 MHz.              |             | corner), on the    |
+|      | including the paths between domains    |                                    |             | routed layout      |
 |      | that are asynchronous in operation.    |                                    |             |                    |
 +------+----------------------------------------+------------------------------------+-------------+--------------------+
-| 2    | spi_cs_n cleared all spi_sck logic at  | spi_cs_n clears only the bit       | not built   | bench runs spi and |
-|      | once. A host that raised spi_cs_n      | counter and shift state. The       | yet         | resets             |
-|      | right after the 16th bit of a write    | request toggles and the held       |             |                    |
-|      | cleared the held word before the clk   | address and data are cleared by    |             |                    |
+| 2    | spi_cs_n cleared all spi_sck logic at  | spi_cs_n clears only the bit       | fixed       | bench run spi      |
+|      | once. A host that raised spi_cs_n      | counter and shift state. The       |             | (cs_n raised right |
+|      | right after the 16th bit of a write    | request toggles and the held       |             | after the last     |
+|      | cleared the held word before the clk   | address and data are cleared by    |             | bit), resets_spi   |
 |      | side had taken it, and the write was   | rst_n only, and a complete word is |             |                    |
 |      | lost.                                  | always applied.                    |             |                    |
 +------+----------------------------------------+------------------------------------+-------------+--------------------+
-| 3    | A shadow-page write accepted between a | COEF and WEIGHT writes are refused | not built   | bench run          |
-|      | swap request and the swap could reach  | while a swap is pending, and a     | yet         | swap_race,         |
-|      | the macro after the swap, on the page  | swap waits until the write buffer  | (page_ctrl  | page_ctrl proof    |
-|      | that had just become active and that   | is empty.                          | built)      |                    |
-|      | the new pixel's sets read.             |                                    |             |                    |
+| 3    | A shadow-page write accepted between a | COEF and WEIGHT writes and a       | fixed       | bench run swaps    |
+|      | swap request and the swap could reach  | second swap are refused while a    |             | (writes while a    |
+|      | the macro after the swap, on the page  | swap is pending, STATUS shows      |             | swap is pending,   |
+|      | that had just become active and that   | SWAP_PENDING, and a swap waits     |             | swap racing the    |
+|      | the new pixel's sets read.             | until the write buffer is empty.   |             | strobe), page_ctrl |
+|      |                                        |                                    |             | proof              |
 +------+----------------------------------------+------------------------------------+-------------+--------------------+
-| 4    | With ACQ_EN at 1, BIST could start in  | BIST_START is accepted only with   | not built   | bench run bist     |
-|      | the gap between two pixels, when the   | ACQ_EN at 0, the data path idle    | yet         |                    |
-|      | data path was idle. The next pixel's   | and BIST not running. Otherwise it |             |                    |
-|      | sets then read macros under BIST and   | is refused and flagged.            |             |                    |
+| 4    | With ACQ_EN at 1, BIST could start in  | BIST_START is accepted only with   | fixed       | bench run bist     |
+|      | the gap between two pixels, when the   | ACQ_EN at 0, the data path idle    |             | (start with ACQ_EN |
+|      | data path was idle. The next pixel's   | and BIST not running. Otherwise it |             | at 1 and the data  |
+|      | sets then read macros under BIST and   | is refused and flagged.            |             | path idle)         |
 |      | gave wrong results without a flag.     |                                    |             |                    |
 +------+----------------------------------------+------------------------------------+-------------+--------------------+
 | 5    | A strobe that came after the pixel's   | A pixel starts only at a strobe,   | fixed       | bench runs strobes |
-|      | last set, following a gap such as a    | and samples after its last set are |             | and sets_4_64      |
+|      | last set, following a gap such as a    | and samples after its last set are |             | and sets64         |
 |      | line transfer, counted as disagreeing  | discarded without a flag until the |             |                    |
 |      | with the set count. Every pixel after  | next strobe.                       |             |                    |
 |      | a gap was dropped, or the gap samples  |                                    |             |                    |

@@ -83,8 +83,8 @@ The steps after power-up are given below.
 |      | running, then release it.                          | leaves reset within three of its     |
 |      |                                                    | clock edges.                         |
 +------+----------------------------------------------------+--------------------------------------+
-| 4    | Keep spi_cs_n high for at least six clk cycles (51 | The SPI target is armed.             |
-|      | ns) after rst_n rises.                             |                                      |
+| 4    | Start the first SPI transaction at least six clk   | The clk side takes SPI requests.     |
+|      | cycles (51 ns) after rst_n rises.                  |                                      |
 +------+----------------------------------------------------+--------------------------------------+
 | 5    | Read ID and STATUS.                                | ID reads 0x7E31 and STATUS 0x0008.   |
 +------+----------------------------------------------------+--------------------------------------+

@@ -645,9 +645,9 @@ What each of them does to the state of the chip is given below.
 | SPI word complete but not yet    | may be lost        | kept                   | kept, and        |
 | applied                          |                    |                        | applied          |
 +----------------------------------+--------------------+------------------------+------------------+
-| SPI target armed                 | disarmed until     | kept                   | kept             |
-|                                  | spi_cs_n has been  |                        |                  |
-|                                  | high               |                        |                  |
+| SPI frame in progress            | dropped whole,     | kept                   | ended            |
+|                                  | also after the     |                        |                  |
+|                                  | release            |                        |                  |
 +----------------------------------+--------------------+------------------------+------------------+
 
 9.2 Rules per reset
@@ -659,14 +659,16 @@ given below.
 **rst_n.** ``rst_n`` clears the chip asynchronously and may be asserted at any
 time and from any state. It must be held low for at least 100 ns. The clk
 and adc_clk domains leave reset within three rising edges of their own clock
-after ``rst_n`` rises, so each domain stays in reset until its clock runs. ADC samples during the reset
-are discarded, and after it ACQ_EN is 0, so no sample is used until the host
+after ``rst_n`` rises, so each domain stays in reset until its clock runs.
+ADC samples during the reset are discarded, and after it ACQ_EN is 0, so no sample is used until the host
 enables acquisition. An SPI transaction in progress during the reset is
-dropped whole, including any part of it after the release, because the target
-is armed only once ``spi_cs_n`` has been high after the release. The first
-transaction after a reset may begin with a falling edge of ``spi_cs_n`` six
-clk cycles (51 ns) or more after ``rst_n`` rises, provided that ``spi_cs_n``
-has been high since ``rst_n`` rose. A table word whose last bit arrived less than 1 us
+dropped whole, including any part of it after the release. The SPI side marks
+a transaction as valid at its first bit, and ``rst_n`` clears that mark, so a
+transaction whose first bit came before the release sends no request. Its bit
+counter is cleared only by ``spi_cs_n``, so the rest of it cannot be taken for
+a new transaction. The first transaction after a reset may begin with a
+falling edge of ``spi_cs_n`` six clk cycles (51 ns) or more after ``rst_n``
+rises. A table word whose last bit arrived less than 1 us
 before ``rst_n`` fell may or may not have been written.
 
 **Soft reset.** A write of CONTROL with SOFT_RESET at 1 resets the data path

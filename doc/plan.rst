@@ -294,7 +294,8 @@ SPI requests           spi_sck to clk      request toggle through sync_2ff, addr
                                            data held until taken
 SPI read data          clk to spi_sck      held stable from 4 clk cycles after the
                                            request until the next request
-``spi_cs_n``           pad to clk          sync_2ff, arms the target
+``rst_n``              pad to spi_sck      clears the transaction's valid mark, which
+                                           its first bit sets
 soft reset             clk to adc_clk      asynchronous clear of the adc_clk reset
                                            synchronizer
 =====================  ==================  =============================================

@@ -58,6 +58,20 @@ comma         := ,
 empty         :=
 space         := $(empty) $(empty)
 
+# A held port reaches the core through its input pad, which the checker
+# keeps as a box with a free output, so the constant would stop at the pad.
+# The pad of each held port is therefore replaced by its library function
+# (p2c = pad) in both designs and in the hints, and the candidate's pad must
+# sit on that port.
+EQUIV_PAD_IN  ?= sg13g2_IOPadIn
+EQUIV_HELD    = $(patsubst %:,%,$(filter %:,$(subst :,: ,$(subst $(comma),$(space),$(EQUIV_HOLD)))))
+EQUIV_OPEN_PAD = perl -0777 -pi -e 'BEGIN { ($$port, $$role) = splice @ARGV, 0, 2 } \
+    $$count = s{$(EQUIV_PAD_IN)\s+\\\S*\bu_pad_\Q$$port\E\.u_cell\s*\((.*?)\);}{ \
+        %pin = $$1 =~ /\.(\w+)\(\s*(.*?)\s*\)/g; \
+        die "$$ARGV: the pad of $$port is not on port $$port\n" if $$role eq "candidate" && $$pin{pad} ne $$port; \
+        "assign $$pin{p2c} = $$pin{pad};" }gse; \
+    die "$$ARGV: $$count pads of $$port\n" if $$role ne "hint" && $$count != 1;'
+
 .PHONY: equiv
 equiv:
 	@test -n "$(NETLIST)" || { echo "usage: make equiv NETLIST=path/to/netlist.v [EQUIV_HOLD='scan_en: 0']"; exit 1; }
@@ -69,6 +83,11 @@ equiv:
 	$(SYNTHESIZER) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SLOW_LIBS)) --threads $(TOOL_THREADS) \
 	    -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(RTL_FILES) \
 	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	for port in $(EQUIV_HELD); do \
+	    $(EQUIV_OPEN_PAD) $$port golden $(EQUIV_DIR)/in/ref.v && \
+	    $(EQUIV_OPEN_PAD) $$port candidate $(EQUIV_DIR)/in/net.v && \
+	    find $(EQUIV_DIR)/in/hints -name '*.v' -exec $(EQUIV_OPEN_PAD) $$port hint {} + || exit 1; \
+	done
 	sed -e 's|@TOP@|$(DESIGN_TOP)|' \
 	    -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|" \
 	    -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$(EQUIV_CLOCKS),'$(clock)'))|" \

@@ -7,7 +7,7 @@ include tools/tools.mk
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci ci-flow floorplan scan pdn place picture check-floorplan check-floorplan-bad
+.PHONY: FORCE ci ci-bench proof ci-equiv ci-early ci-flow floorplan scan pdn place picture check-floorplan check-floorplan-bad
 
 OPENROAD ?= openroad
 
@@ -22,9 +22,29 @@ FLOW_SETUP := flow/ternion/setup.tcl $(wildcard flow/lib/*.tcl)
 PLACED     := $(LAYOUT_DIR)/place/place
 
 # ---------------------------------------------------------------- landing checks
-ci: ci-flow
+# Sign-off on the lock, the design, the testbench and its mutants, the
+# page-swap proof, the flow through placement with its checks, equivalence
+# of the placed netlist with the RTL, and the early sign-off on the placed
+# layout.
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG ?= signoff/ternion.toml
+CI_CHECKS      ?= lock,design,bench,mutants
+
+ci: ci-bench proof ci-flow ci-equiv ci-early
+
+ci-bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
+
+proof:
+	$(MAKE) -C formal proof
 
 ci-flow: place check-floorplan check-floorplan-bad
+
+ci-equiv: place
+	$(MAKE) equiv NETLIST=$(PLACED).v EQUIV_HOLD='scan_en: 0'
+
+ci-early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED).def
 
 # ---------------------------------------------------------------- content stamps
 # A stage's stamp holds the checksums of its inputs and the tool command,

@@ -47,7 +47,7 @@ module ternion_tb;
   logic       adc_frame = 1'b0;
   logic       adc_pixel = 1'b0;
   logic       spi_sck   = 1'b0;
-  logic       spi_cs_n  = 1'b1;
+  logic       spi_cs_n  = 1'b0;
   logic       spi_mosi  = 1'b0;
   logic       scan_en   = 1'b0;
   logic       test_mode = 1'b0;
@@ -903,8 +903,11 @@ module ternion_tb;
     logic [15:0] value;
 
     // The simulator fires an asynchronous clear only on an edge, so power
-    // comes up with rst_n high for a few cycles of every clock before it falls.
-    #(POWER_UP_NS);
+    // comes up with rst_n high for a few cycles of every clock before it
+    // falls, and with spi_cs_n low until it rises.
+    #(POWER_UP_NS / 2.0);
+    spi_cs_n = 1'b1;
+    #(POWER_UP_NS / 2.0);
     rst_n = 1'b0;
     #(RESET_MIN_NS + 0.37);
     rst_n = 1'b1;

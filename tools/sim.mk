@@ -1,0 +1,26 @@
+# ============================================================================
+# sim.mk : simulator commands of the gate-level and testbench checks
+# ============================================================================
+
+SIM_THREADS ?= 3
+
+# ----------------------------------------------------------------------------
+# Four-state run of a netlist or the RTL
+# ----------------------------------------------------------------------------
+# The kit's cell models run without their specify blocks, so every register
+# and memory starts at X and no timing check fires. FUNCTIONAL selects the
+# untimed branch of the SRAM models. Any $error of the testbench gives exit
+# status 1.
+# Arguments: file list, top module, plusargs.
+gate_sim = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify +define+FUNCTIONAL \
+               --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(3)
+
+# ----------------------------------------------------------------------------
+# Testbench run
+# ----------------------------------------------------------------------------
+# Registers start at 0, as in the sign-off run of the testbench. From X the
+# testbench's power-up, which holds rst_n high for a few cycles, trips the
+# RTL's assertions before the reset arrives.
+# Arguments: file list, top module, plusargs.
+bench_sim = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify +define+FUNCTIONAL --x-initial 0 \
+                --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(3)

@@ -96,3 +96,181 @@ picture: $(PLACED).png
 
 $(PLACED).png: $(PLACED).odb scripts/picture.py
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -python -exit scripts/picture.py $(PLACED).def $@
+
+# ---------------------------------------------------------------- gate-level checks
+# Scan shift through every chain, memory BIST from the pins and a reset from
+# all-X on the netlist of a layout stage with the kit's models, the read slack
+# of the macros in that stage and the latency of the testbench's workload run.
+# Every check has a bad case that must fail, on a faulty copy made in the
+# check's own folder. The checks read the layout and never rebuild it.
+.PHONY: signoff-scripts check-scan-shift check-scan-shift-bad check-bist-gate check-bist-gate-bad \
+        check-reset-x check-reset-x-bad check-macro-slack check-macro-slack-bad \
+        check-latency check-latency-bad
+
+CHECK_STAGE     ?= place
+GATESIM_DIR     ?= build/gatesim
+GATESIM_NETLIST ?= $(LAYOUT_DIR)/$(CHECK_STAGE)/$(CHECK_STAGE).v
+GATESIM_CHAINS  ?= $(LAYOUT_DIR)/place/scan_chains.txt
+MACRO_READS     ?= $(LAYOUT_DIR)/$(CHECK_STAGE)/macro_reads.rpt
+
+KIT_VERILOG     := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                   $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+                   $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
+SRAM_CORE_MODEL := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# bad cases
+SCAN_BAD_CHAIN     := 3
+SCAN_BAD_SKIP      := 40
+RESET_BAD_REGISTER := u_core.u_bist_ctrl.done
+BIST_BAD_MACRO     := u_wgt_b
+BIST_BAD_CELL      := +stuck_address=300 +stuck_bit=17 +stuck_value=1
+BIST_BAD_RESULT    := 0x3f20
+SLACK_BAD_MACRO    := wgt_b
+
+# The checks run one after another, so that a parallel make starts one
+# simulation at a time.
+.NOTPARALLEL: signoff-scripts
+
+signoff-scripts: check-scan-shift check-scan-shift-bad check-bist-gate check-bist-gate-bad \
+                 check-reset-x check-reset-x-bad check-macro-slack check-macro-slack-bad \
+                 check-latency check-latency-bad
+
+# ------------------------------------------------ scan shift
+SCAN_SHIFT_DIR := $(GATESIM_DIR)/scan_shift
+SCAN_SHIFT_TB  := tb/scan_shift_tb.sv
+
+check-scan-shift: $(GATESIM_NETLIST) $(GATESIM_CHAINS) $(SCAN_SHIFT_TB)
+	@mkdir -p $(SCAN_SHIFT_DIR)
+	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(GATESIM_NETLIST) $(SCAN_SHIFT_TB) > $(SCAN_SHIFT_DIR)/good.f
+	$(call gate_sim,$(SCAN_SHIFT_DIR)/good.f,scan_shift_tb,+chains=$(GATESIM_CHAINS)) \
+	    2>&1 | tee $(SCAN_SHIFT_DIR)/good.log
+	grep "^scan shift PASS" $(SCAN_SHIFT_DIR)/good.log
+
+# The SI pin of the flop in the middle of the chain is moved to the SI net
+# of a flop further up, so the chain loses SCAN_BAD_SKIP flops, enough to
+# break the 5% balance as well.
+check-scan-shift-bad: $(GATESIM_NETLIST) $(GATESIM_CHAINS) $(SCAN_SHIFT_TB) scripts/netlist_fault.py
+	@mkdir -p $(SCAN_SHIFT_DIR)
+	python3 scripts/netlist_fault.py break-chain $(GATESIM_NETLIST) $(GATESIM_CHAINS) $(SCAN_BAD_CHAIN) \
+	    $(SCAN_BAD_SKIP) $(SCAN_SHIFT_DIR)/broken_chain.v
+	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(SCAN_SHIFT_DIR)/broken_chain.v $(SCAN_SHIFT_TB) \
+	    > $(SCAN_SHIFT_DIR)/bad.f
+	@if $(call gate_sim,$(SCAN_SHIFT_DIR)/bad.f,scan_shift_tb,+chains=$(GATESIM_CHAINS)) \
+	    > $(SCAN_SHIFT_DIR)/bad.log 2>&1; then \
+	  echo "scan shift passed a broken chain $(SCAN_BAD_CHAIN)"; exit 1; \
+	fi
+	grep -E "chain $(SCAN_BAD_CHAIN): length [0-9]+, chain list gives [0-9]+" $(SCAN_SHIFT_DIR)/bad.log
+	grep "chain lengths differ by" $(SCAN_SHIFT_DIR)/bad.log
+
+# ------------------------------------------------ memory BIST
+BIST_GATE_DIR := $(GATESIM_DIR)/bist_gate
+BIST_GATE_TB  := tb/bist_gate_tb.sv
+
+check-bist-gate: $(GATESIM_NETLIST) $(BIST_GATE_TB)
+	@mkdir -p $(BIST_GATE_DIR)
+	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(GATESIM_NETLIST) $(BIST_GATE_TB) > $(BIST_GATE_DIR)/good.f
+	$(call gate_sim,$(BIST_GATE_DIR)/good.f,bist_gate_tb,) 2>&1 | tee $(BIST_GATE_DIR)/good.log
+	grep "^bist PASS" $(BIST_GATE_DIR)/good.log
+
+# The SRAM model's copy has one stuck cell in one macro. bist_fail must rise
+# on its pad and BIST_RESULT must name that macro alone.
+check-bist-gate-bad: $(GATESIM_NETLIST) $(BIST_GATE_TB) scripts/netlist_fault.py
+	@mkdir -p $(BIST_GATE_DIR)
+	python3 scripts/netlist_fault.py stuck-bit $(SRAM_CORE_MODEL) $(BIST_GATE_DIR)/sram_stuck.sv
+	printf '%s\n' $(KIT_VERILOG) $(BIST_GATE_DIR)/sram_stuck.sv $(GATESIM_NETLIST) $(BIST_GATE_TB) \
+	    > $(BIST_GATE_DIR)/bad.f
+	@if $(call gate_sim,$(BIST_GATE_DIR)/bad.f,bist_gate_tb,+stuck_macro=$(BIST_BAD_MACRO). $(BIST_BAD_CELL)) \
+	    > $(BIST_GATE_DIR)/bad.log 2>&1; then \
+	  echo "BIST passed a stuck cell in $(BIST_BAD_MACRO)"; exit 1; \
+	fi
+	grep "^stuck cell in .*\.$(BIST_BAD_MACRO)\." $(BIST_GATE_DIR)/bad.log
+	grep "^bist_done 1  bist_fail 1" $(BIST_GATE_DIR)/bad.log
+	grep "^BIST_RESULT $(BIST_BAD_RESULT)" $(BIST_GATE_DIR)/bad.log
+
+# ------------------------------------------------ reset from X
+RESET_X_DIR := $(GATESIM_DIR)/reset_x
+RESET_X_TB  := tb/reset_x_tb.sv
+
+check-reset-x: $(GATESIM_NETLIST) $(RESET_X_TB) $(RTL_FILES)
+	@mkdir -p $(RESET_X_DIR)
+	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(GATESIM_NETLIST) $(RESET_X_TB) > $(RESET_X_DIR)/good.f
+	$(call gate_sim,$(RESET_X_DIR)/good.f,reset_x_tb,) 2>&1 | tee $(RESET_X_DIR)/good.log
+	grep "^reset X PASS" $(RESET_X_DIR)/good.log
+	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(RTL_FILES) $(RESET_X_TB) > $(RESET_X_DIR)/rtl.f
+	$(call gate_sim,$(RESET_X_DIR)/rtl.f,reset_x_tb,) 2>&1 | tee $(RESET_X_DIR)/rtl.log
+	grep "^reset X PASS" $(RESET_X_DIR)/rtl.log
+
+# The register behind bist_done loses its reset, so the pad must show X.
+check-reset-x-bad: $(GATESIM_NETLIST) $(RESET_X_TB) scripts/netlist_fault.py
+	@mkdir -p $(RESET_X_DIR)
+	python3 scripts/netlist_fault.py drop-reset $(GATESIM_NETLIST) $(RESET_BAD_REGISTER) \
+	    $(RESET_X_DIR)/dropped_reset.v
+	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(RESET_X_DIR)/dropped_reset.v $(RESET_X_TB) \
+	    > $(RESET_X_DIR)/bad.f
+	@if $(call gate_sim,$(RESET_X_DIR)/bad.f,reset_x_tb,) > $(RESET_X_DIR)/bad.log 2>&1; then \
+	  echo "reset check passed with no reset on $(RESET_BAD_REGISTER)"; exit 1; \
+	fi
+	grep "bist_done is x" $(RESET_X_DIR)/bad.log
+
+# ------------------------------------------------ macro read slack
+MACRO_SLACK_DIR   := $(GATESIM_DIR)/macro_slack
+MACRO_SLACK_LIMIT := 0.5
+MACRO_COUNT       := 6
+
+# Every macro needs a row, and a slack that is not a number fails.
+macro_slack = awk -v limit=$(MACRO_SLACK_LIMIT) -v count=$(MACRO_COUNT) ' \
+    NF == 0 { next } \
+    { rows++; bad = $$3 !~ /^-?[0-9.]+$$/ || $$3 < limit; faults += bad; \
+      print (bad ? "FAIL" : "ok  "), $$1, $$2, $$3 } \
+    END { if (rows != count) { print "FAIL", rows + 0, "macros in $(1),", count, "expected"; faults++ } \
+          exit faults > 0 }' $(1)
+
+check-macro-slack: $(MACRO_READS)
+	$(call macro_slack,$(MACRO_READS))
+
+check-macro-slack-bad: $(MACRO_READS)
+	@mkdir -p $(MACRO_SLACK_DIR)
+	awk '$$1 == "$(SLACK_BAD_MACRO)" { $$3 = "0.499" } { print }' $(MACRO_READS) > $(MACRO_SLACK_DIR)/bad.rpt
+	@if $(call macro_slack,$(MACRO_SLACK_DIR)/bad.rpt) > $(MACRO_SLACK_DIR)/bad.log; then \
+	  echo "slack check passed a read slack of 0.499 ns on $(SLACK_BAD_MACRO)"; exit 1; \
+	fi
+	grep "^FAIL $(SLACK_BAD_MACRO) " $(MACRO_SLACK_DIR)/bad.log
+
+# ------------------------------------------------ latency
+# The testbench's workload run on the RTL, at the first clock's period as in
+# the sign-off run.
+LATENCY_DIR   := $(GATESIM_DIR)/latency
+LATENCY_LIMIT := 32
+BENCH_TOP      = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILES    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+BENCH_CLOCK_NS = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+
+latency = awk -v limit=$(LATENCY_LIMIT) ' \
+    $$1 == "FIGURE" && $$2 == "latency_cycles" { cycles = $$3 } \
+    END { if (cycles == "") { print "FAIL no latency_cycles figure in $(1)"; exit 1 } \
+          print (cycles + 0 > limit ? "FAIL" : "ok  "), "latency", cycles, "cycles, limit", limit; \
+          exit cycles + 0 > limit }' $(1)
+
+check-latency: $(RTL_FILES) $(DESIGN_JSON)
+	@mkdir -p $(LATENCY_DIR)
+	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(RTL_FILES) $(BENCH_FILES) > $(LATENCY_DIR)/workload.f
+	$(call bench_sim,$(LATENCY_DIR)/workload.f,$(BENCH_TOP),+test=workload +period_ns=$(BENCH_CLOCK_NS)) \
+	    2>&1 | tee $(LATENCY_DIR)/workload.log
+	grep "^BENCH PASS" $(LATENCY_DIR)/workload.log
+	$(call latency,$(LATENCY_DIR)/workload.log)
+
+# The workload's log once without the figure and once with one cycle over
+# the limit.
+check-latency-bad: check-latency
+	grep -v "^FIGURE latency_cycles " $(LATENCY_DIR)/workload.log > $(LATENCY_DIR)/no_figure.log
+	awk '$$1 == "FIGURE" && $$2 == "latency_cycles" { $$3 = $(LATENCY_LIMIT) + 1 } { print }' \
+	    $(LATENCY_DIR)/workload.log > $(LATENCY_DIR)/late.log
+	@if $(call latency,$(LATENCY_DIR)/no_figure.log) > $(LATENCY_DIR)/bad.log; then \
+	  echo "latency check passed a log without the figure"; exit 1; \
+	fi
+	@if $(call latency,$(LATENCY_DIR)/late.log) >> $(LATENCY_DIR)/bad.log; then \
+	  echo "latency check passed $(LATENCY_LIMIT) + 1 cycles"; exit 1; \
+	fi
+	grep "^FAIL no latency_cycles figure" $(LATENCY_DIR)/bad.log
+	grep "^FAIL latency [0-9]* cycles" $(LATENCY_DIR)/bad.log

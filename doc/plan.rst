@@ -94,8 +94,9 @@ Total                                                                           
 =======================  =============  ==================================================  ======
 
 The total lies within the specification's estimate of about 31,000 cells. At
-20.6 um2 per cell that estimate is about 640,000 um2, the figure used for the
-floorplan.
+20.6 um2 per cell that estimate is about 640,000 um2. The first synthesis
+replaces these estimates (section 11), and the floorplan is sized from its
+510,467 um2 (section 8.1).
 
 3.2 Crosstalk array
 -------------------
@@ -418,25 +419,26 @@ RM_IHPSG13_1P_512x32_c2_bm_bist        416.64 x 191.34           2      159,440
 Total                                                            6      351,037
 =====================================  ========================  =====  ===========
 
-With about 640,000 um2 of cells, the core needs
-(640,000 + 351,037) / 0.53 = 1,869,900 um2, a square of 1,367 um, rounded to
-1,370 um. The die adds the layers below on each side.
+The first synthesis at eight lanes (run synth1) gives 29,338 cells with
+510,467 um2 of standard-cell area, against the 640,000 um2 planned. The core
+therefore needs (510,467 + 351,037) / 0.53 = 1,625,500 um2, a square of
+1,275 um. The floorplan rounds each side to the placement grid, which gives
+1,275.36 x 1,277.64 um and 52.87% utilization. The die adds the layers below
+on each side.
 
 ===================================  ==========
 Layer from core to die edge          Width (um)
 ===================================  ==========
-Core ring and clearance              60
+Core ring and clearance              61.1
 I/O pad cell                         180
 Bond pad                             70
 Bond pad to die edge, seal ring      70
-Total per side                       380
+Total per side                       381.1
 ===================================  ==========
 
-The die is therefore 1,370 + 2 x 380 = 2,130 um square. Between the corner
-cells each edge offers 2,130 - 2 x (70 + 70 + 180) = 1,490 um, which holds the
-15 pads of the busiest edge (1,200 um) with 290 um left for fillers. These
-figures rest on the planned cell count and are replaced after the first
-synthesis.
+The die is therefore 2,038 um square. Between the corner cells each edge
+offers 2,038 - 2 x (70 + 70 + 180) = 1,398 um, which holds the 15 pads of the
+busiest edge (1,200 um) with 198 um left for fillers.
 
 8.2 Pads
 --------
@@ -461,49 +463,58 @@ south  none                                                      2 core, 1 I/O  
 The macros block Metal1 to Metal4, and Metal5 runs horizontally, so no signal
 can cross a macro vertically. Every macro therefore faces the logic that uses
 it with its pin edge, across a channel of at least 100 um. Edges without pins
-may abut, and every macro keeps a 10 um halo free of cells. The placement of the
-first floorplan is given below, for the 1,370 um core with its origin at the
-lower left corner.
+may abut, and every macro keeps a 10 um halo free of cells. The regions of the
+floorplan are given below, with the origin at the lower left corner of the
+1,275.36 x 1,277.64 um core. They keep the arrangement of the review's
+floorplan for a 1,370 um core and take their sizes from the macros and the
+synthesized cell count.
 
-==============  ==========================  ==============================================================
-Region          Position (um)               Contents
-==============  ==========================  ==============================================================
-coef column     x 80 to 864                 u_coef_b at the south edge (MX, pins up, y 0 to 64), u_coef_a
-                                            above the lane band (R0, pins down, y 905 to 969)
-lane band       x 80 to 864, y 64 to 905    lanes 0 to 3 under u_coef_a, lanes 4 to 7 over u_coef_b,
-                                            broadcast bus along the middle, entering from the west
-west strip      x 0 to 80, y 64 to 905      adc_rx and input_fifo, next to the ADC pads
-north-west      x 0 to 864, y 990 to 1,370  spi_target, reg_file, page_ctrl, bist_ctrl, clock_reset
-weight pair     x 953 to 1,370              u_wgt_a at the north edge (R0, pins down, y 1,179 to 1,370),
-                                            u_wgt_b below it (MX, pins up, y 888 to 1,079)
-weight channel  x 953 to 1,370,             capture registers and page select between the weight macros
-                y 1,079 to 1,179
-template row    x 884 to 1,358, y 0 to 191  u_tmpl_a and u_tmpl_b side by side (MX, pins up)
-east centre     x 884 to 1,370, y 211       weighting, noise_monitor, result queue and out_tx, by the
-                to 868                      east pads
-clock column    x 864 to 953, y 868         clk trunk from its north pad to the core centre
-                to 1,370
-==============  ==========================  ==============================================================
+==============  ===============================  ==============================================================
+Region          Position (um)                    Contents
+==============  ===============================  ==============================================================
+coef column     x 16.3 to 800.8                  u_coef_b at the south edge (MX, pins up, y 0 to 64.4), u_coef_a
+                                                 above the lane band (R0, pins down, y 846.7 to 911.1)
+lane band       x 16.3 to 800.8, y 64.4 to       lanes 0 to 3 under u_coef_a, lanes 4 to 7 over u_coef_b,
+                846.7                            broadcast bus along the middle, entering from the west
+west strip      x 0 to 16.3, y 0 to 911.1        adc_rx and input_fifo, next to the ADC pads
+north-west      x 0 to 800.8, y 911.1 to         spi_target, reg_file, page_ctrl, bist_ctrl, clock_reset
+                1,277.6
+template row    x 801.1 to 1,275.0, y 0 to       u_tmpl_a and u_tmpl_b side by side (MX, pins up)
+                191.3
+east centre     x 800.8 to 1,275.4, y 191.3 to   weighting, noise_monitor, result queue and out_tx, by the
+                790.0                            east pads
+weight pair     x 858.2 to 1,275.4, y 790.0 to   u_wgt_b (MX, pins up, y 790.0 to 981.4) and u_wgt_a at the
+                1,277.6                          north edge (R0, pins down, y 1,084.9 to 1,276.2)
+weight channel  x 858.2 to 1,275.4, y 981.4 to   capture registers and page select between the weight macros,
+                1,084.9                          103.5 um
+clock column    x 800.8 to 858.2, y 790.0 to     clk trunk from its north pad to the core centre
+                1,277.6
+==============  ===============================  ==============================================================
+
+The west strip is narrower than the review's 80 um, because the lane band
+keeps the width of the coefficient macros (784.5 um) and the core is
+smaller. It holds adc_rx and input_fifo at about 37%.
 
 Each lane's 16 coefficient bits leave its macro over the 196 um of macro width
 that lies above or below that lane. The BIST collars are placed at their
-macros. The expected density of each logic region follows from the unit
-estimates at 20.6 um2 per cell.
+macros. Each region's density was measured after global placement (run
+place3), as standard-cell area over the row area that the region offers.
 
-==============  ===========  ================  ==========
-Region          Area (um2)   Cells (estimate)  Density
-==============  ===========  ================  ==========
-lane band       659,300      16,000            50%
-west strip      67,300       1,000             31%
-north-west      328,300      5,000             31%
-east centre     319,300      8,000             52%
-==============  ===========  ================  ==========
+==============  ===========  ===========  ==========
+Region          Rows (um2)   Cells (um2)  Density
+==============  ===========  ===========  ==========
+lane band       594,778      321,396      54.0%
+west strip      13,344       4,875        36.5%
+north-west      284,610      141,638      49.8%
+east centre     273,200      136,211      49.9%
+weight pair     33,111       15,950       48.2%
+clock column    22,990       0            0.0%
+==============  ===========  ===========  ==========
 
-The lane band and the east centre are planned at about 50% before the clock
-tree and repair, which add 15 to 20% on this process. The north-west figure
-includes the BIST collars and falls when they move to their macros. Every
-region's density is measured after global placement by the floorplan check,
-since these figures are replaced after the first synthesis.
+The lane band is the densest region, at 54% before the clock tree and
+repair, which add 15 to 20% on this process. The clock column is kept free
+of logic for the clock trunk. Placement as a whole reaches 59.6% of the core
+after scan and repair.
 
 8.4 Routing layers
 ------------------
@@ -616,11 +627,23 @@ and per macro in a register.
 The lane count ``LANES`` sets the size of the design, and the plan is
 ``LANES`` = 8. Sixteen lanes would need a 256-bit coefficient word, which two
 64x64 macros cannot deliver, and four lanes would sustain only
-117.5 MHz x 4 / 16 = 29.4 M samples/s, below the bus rate. The planned count
-at eight lanes is about 31,000 standard cells (640,000 um2). The count from the
-first synthesis at eight lanes replaces this figure here. If it is far from
-the plan, the floorplan sizes are corrected, and the design is neither padded
-nor cut.
+117.5 MHz x 4 / 16 = 29.4 M samples/s, below the bus rate. The first
+synthesis at eight lanes gives 29,338 cells, pads included, of which 5,675
+are registers, close to the planned 31,000. ``LANES`` = 8 therefore stands.
+The units contribute as below (cells after synthesis).
+
+===============  ======
+Unit             Cells
+===============  ======
+xtalk_array      16,029
+noise_monitor    5,208
+weighting        3,756
+bist_ctrl        1,286
+out_tx           1,140
+input_fifo       807
+reg_file         556
+spi_target       324
+===============  ======
 
 12. Verification
 ================

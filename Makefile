@@ -28,7 +28,7 @@ PLACED     := $(LAYOUT_DIR)/place/place
 # layout.
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG ?= signoff/ternion.toml
-CI_CHECKS      ?= lock,design,bench,mutants
+CI_CHECKS      ?= lock,design,bench,coverage,mutants
 
 ci: ci-bench proof ci-flow ci-equiv ci-early
 

@@ -637,7 +637,7 @@ What each of them does to the state of the chip is given below.
 | Result queue and output register | cleared, out_valid | cleared, out_valid low | kept             |
 |                                  | low                |                        |                  |
 +----------------------------------+--------------------+------------------------+------------------+
-| out_clk                          | held high          | runs                   | runs             |
+| out_clk                          | held high          | held high              | runs             |
 +----------------------------------+--------------------+------------------------+------------------+
 | SPI bit counter and shift        | cleared, spi_miso  | kept                   | cleared,         |
 | register                         | low                |                        | spi_miso low     |
@@ -678,7 +678,11 @@ transactions of at least 32 bits each, so they are at least 1.6 us apart at
 20 MHz and any pair of writes meets the minimum. ADC samples during the soft
 reset are discarded, including those in the input FIFO. ``out_valid`` falls
 within 100 ns of the last bit of the setting write, possibly in the middle of
-a result, whose remaining bytes are lost. The soft reset clears the input FIFO
+a result, whose remaining bytes are lost. ``out_clk`` stops high at the same
+time and restarts within 100 ns of the last bit of the releasing write, so
+the board sees ``out_valid`` low at its first rising edge after the release.
+The clock divider shares the data path's reset, which makes ``out_clk``
+restart in a fixed phase to the result registers. The soft reset clears the input FIFO
 on both sides at once, also while ``adc_clk`` is stopped. SPI transactions
 during the soft reset are carried out as usual under the rules of section 8.
 Samples that complete 150 ns or more after the last bit of the releasing write

@@ -451,7 +451,9 @@ module ternion_tb;
     if (output_live) begin
       if (out_valid !== 1'b0 && out_valid !== 1'b1)
         fail("out_valid is unknown");
-      if (last_change > last_out_rise && last_change < now) begin
+      // out_clk stops high in either reset, so the first rise after a stop
+      // has no fixed lag to the last change.
+      if (last_change > last_out_rise && last_change < now && now - last_out_rise < 5.0 * clk_period) begin
         real lag;
         lag = (now - last_change) / clk_period;
         if (lag < OUT_CLK_LAG - 0.02 || lag > OUT_CLK_LAG + 0.02)

@@ -74,6 +74,15 @@ $(eval $(call layout_stage,floorplan,$(LAYOUT_NETLIST) $(PAD_MAP),))
 $(eval $(call layout_stage,scan,$(LAYOUT_DIR)/floorplan/inputs.sum,floorplan))
 $(eval $(call layout_stage,pdn,$(LAYOUT_DIR)/scan/inputs.sum,scan))
 $(eval $(call layout_stage,place,$(LAYOUT_DIR)/pdn/inputs.sum $(LAYOUT_SDCS),pdn))
+# The clock and route stages repair the test modes' paths as well.
+LAYOUT_TEST_SDCS ?= constraints/ternion_shift.sdc constraints/ternion_bist.sdc
+export LAYOUT_TEST_SDCS
+
+$(eval $(call layout_stage,clock,$(LAYOUT_DIR)/place/inputs.sum $(LAYOUT_SDCS) $(LAYOUT_TEST_SDCS),place))
+$(eval $(call layout_stage,route,$(LAYOUT_DIR)/clock/inputs.sum,clock))
+$(eval $(call layout_stage,final,$(LAYOUT_DIR)/route/inputs.sum,route))
+
+.PHONY: clock route final
 
 # ---------------------------------------------------------------- floorplan check
 check-floorplan: $(LAYOUT_DIR)/floorplan/floorplan.odb $(PLACED).odb

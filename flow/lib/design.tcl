@@ -34,6 +34,63 @@ proc read_kit_libs {} {
   }
 }
 
+# Liberty files of the slow or the fast corner.
+proc corner_libs {name} {
+  if {$name eq "slow"} {
+    set libs [list $::cell_lib $::pad_lib]
+  } else {
+    set libs [list $::fast_cell_lib $::fast_pad_lib]
+  }
+  foreach master $::sram_masters {
+    set view [sram_view $master lib]
+    lappend libs [expr {$name eq "slow" ? $view : [string map [list $::corner $::fast_sram] $view]}]
+  }
+  return $libs
+}
+
+# Both corners in one session, for stages that repair hold: the slow one
+# for setup and the fast one for hold.
+proc read_corner_libs {} {
+  define_corners slow fast
+  foreach name {slow fast} {
+    foreach lib [corner_libs $name] {
+      read_liberty -corner $name $lib
+    }
+  }
+}
+
+# The functional constraints make the mode func, with the scenes slow and
+# fast. Each test mode is a mode of its own, named after its constraint
+# file, with the scenes MODE_slow and MODE_fast, so that repairs see its
+# paths too. Every clock is propagated, and commands go back to func.
+proc read_modes {} {
+  read_sdc -mode func $::sdc_file
+  set_propagated_clock [all_clocks]
+  set ::test_modes {}
+  foreach path $::test_sdcs {
+    regexp {_([a-z]+)\.sdc$} $path -> mode
+    lappend ::test_modes $mode
+    read_sdc -mode $mode $path
+    foreach name {slow fast} {
+      define_scene ${mode}_$name -mode $mode -liberty [corner_libs $name]
+    }
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+# Worst setup (max) or hold (min) slack over the scenes of one mode.
+proc mode_slack {mode side} {
+  set slacks {}
+  foreach scene [get_scenes -modes $mode] {
+    foreach end [find_timing_paths -path_delay $side -scenes [get_name $scene] -group_path_count 1 -sort_by_slack] {
+      lappend slacks [get_property $end slack]
+    }
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
 # ---------------------------------------------------------------- stage files
 proc stage_dir {stage} {
   file mkdir $::build_dir/$stage
@@ -49,6 +106,44 @@ proc save_stage {stage} {
   set folder [stage_dir $stage]
   write_db $folder/$stage.odb
   write_def $folder/$stage.def
+}
+
+# ---------------------------------------------------------------- parasitics
+# A copy of the kit's extraction rules with every capacitance scaled, for
+# the corners of high and low RC, as sign-off makes them. In a table of
+# resistance over width (RESOVER) the columns are distances and a
+# resistance. In the other tables the second and third columns are
+# capacitances and the fourth a resistance.
+proc write_scaled_rules {source scale path} {
+  set input [open $source]
+  set output [open $path w]
+  set table ""
+  while {[gets $input line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] eq "Metal"} {
+      set table [lindex $fields 2]
+    }
+    if {$table ne "RESOVER" && [llength $fields] == 4 && [string is double -strict [lindex $fields 0]]} {
+      lassign $fields distance coupling fringe resistance
+      set line "$distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance"
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+}
+
+# Extracts the routed layout at each corner of rc_scales and writes its
+# SPEF to the folder. Returns the corners and their files.
+proc write_corner_spefs {folder} {
+  set files {}
+  foreach {name scale} $::rc_scales {
+    write_scaled_rules $::extraction_rules $scale $folder/rc_$name.rules
+    extract_parasitics -ext_model_file $folder/rc_$name.rules
+    write_spef $folder/$::stage.$name.spef
+    lappend files $name $folder/$::stage.$name.spef
+  }
+  return $files
 }
 
 # ---------------------------------------------------------------- queries

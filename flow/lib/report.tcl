@@ -1,5 +1,5 @@
 # ============================================================================
-# report.tcl : region density and timing figures of a placed stage
+# report.tcl : density, timing and clock tree figures of a stage
 # ============================================================================
 
 # ---------------------------------------------------------------- regions
@@ -152,4 +152,167 @@ proc rise_arc_delay {cell} {
     error "rise_arc_delay: no rising arc through [get_full_name $cell]"
   }
   return $delay
+}
+
+# Worst setup and hold slack of the functional mode and of the test modes,
+# and the total negative slack over all of them, as figures with the prefix.
+proc report_mode_slacks {prefix} {
+  if {$prefix ne ""} {
+    append prefix _
+  }
+  set test_setup [tcl::mathfunc::min {*}[lmap mode $::test_modes {mode_slack $mode max}]]
+  set test_hold  [tcl::mathfunc::min {*}[lmap mode $::test_modes {mode_slack $mode min}]]
+  figure ${prefix}wns_ns           [format %.3f [mode_slack func max]]
+  figure ${prefix}hold_wns_ns      [format %.3f [mode_slack func min]]
+  figure ${prefix}test_wns_ns      [format %.3f $test_setup]
+  figure ${prefix}test_hold_wns_ns [format %.3f $test_hold]
+  figure ${prefix}tns_ns           [format %.3f [sta::total_negative_slack -max]]
+  figure ${prefix}hold_tns_ns      [format %.3f [sta::total_negative_slack -min]]
+}
+
+# ---------------------------------------------------------------- clock trees
+# Names of the clock pins of the registers that launch onto the given
+# output ports.
+proc port_register_clock_pins {ports} {
+  set pins {}
+  foreach start [get_fanin -to [get_ports $ports] -startpoints_only] {
+    if {[get_property $start is_register_clock]} {
+      lappend pins [get_full_name $start]
+    }
+  }
+  return $pins
+}
+
+# Source edge times of every clock, as {rise fall} in the session's unit.
+proc clock_edges {} {
+  set edges {}
+  foreach clock [all_clocks] {
+    set unit [expr {[get_property $clock period] / [$clock period]}]
+    dict set edges [get_name $clock] [lmap time [$clock waveform] {expr {$time * $unit}}]
+  }
+  return $edges
+}
+
+# Arrival of the rising edge at a pin in one scene, less the time of the
+# source edge, as {clock falling early late} for each clock edge that
+# reaches it. Every register of the kit takes the rising edge at its pin.
+proc pin_latencies {pin scene edges} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene -digits 4 $pin
+  set text [sta::redirect_string_end]
+  set result {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\((\S+) ([\^v])\) r (-?[0-9.]+):(-?[0-9.]+)} $line -> clock edge early late]} {
+      set falling [expr {$edge eq "v"}]
+      set time [lindex [dict get $edges $clock] $falling]
+      lappend result [list $clock $falling [expr {$early - $time}] [expr {$late - $time}]]
+    }
+  }
+  return $result
+}
+
+# Arrival at every register clock pin as {pin late early} by group, the late
+# one from the slow corner and the early one from the fast corner, each with
+# its derate. A group is a clock's rising-edge registers, its falling-edge
+# ones (suffix fall), its SRAMs (suffix sram) or the registers named in
+# ahead (suffix ahead). The last two are clocked ahead on purpose.
+proc clock_arrivals {ahead} {
+  set edges [clock_edges]
+  set result {}
+  foreach pin [get_pins [all_registers -clock_pins -edge_triggered]] {
+    set name [get_full_name $pin]
+    set macro [is_macro [[block] findInst [get_full_name [get_cells -of_objects $pin]]]]
+    set early {}
+    foreach row [pin_latencies $pin fast $edges] {
+      lassign $row clock falling first
+      dict set early $clock $falling $first
+    }
+    foreach row [pin_latencies $pin slow $edges] {
+      lassign $row clock falling first late
+      set group $clock
+      if {$macro} {
+        append group _sram
+      } elseif {$name in $ahead} {
+        append group _ahead
+      } elseif {$falling} {
+        append group _fall
+      }
+      dict lappend result $group [list $name $late [dict get $early $clock $falling]]
+    }
+  }
+  return $result
+}
+
+proc spread {values} {
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Insertion delay and skew of each group, then the arrival at every pin.
+proc report_clock_arrivals {ahead path} {
+  set arrivals [clock_arrivals $ahead]
+  set handle [open $path w]
+  puts $handle [format "%-14s %9s %10s %10s %8s %10s %10s %8s" group registers \
+    late_first late_last skew early_first early_last skew]
+  dict for {group rows} $arrivals {
+    lassign [spread [lmap row $rows {lindex $row 1}]] late_first late_last
+    lassign [spread [lmap row $rows {lindex $row 2}]] early_first early_last
+    puts $handle [format "%-14s %9d %10.3f %10.3f %8.3f %10.3f %10.3f %8.3f" $group [llength $rows] \
+      $late_first $late_last [expr {$late_last - $late_first}] \
+      $early_first $early_last [expr {$early_last - $early_first}]]
+    figure clock_${group}_insertion_ns [format "%.3f..%.3f" $late_first $late_last]
+    figure clock_${group}_skew_ns [format "%.3f fast %.3f" [expr {$late_last - $late_first}] [expr {$early_last - $early_first}]]
+  }
+  puts $handle ""
+  puts $handle [format "%-14s %9s %9s  %s" group late early pin]
+  dict for {group rows} $arrivals {
+    foreach row [lsort -real -index 1 $rows] {
+      lassign $row pin late early
+      puts $handle [format "%-14s %9.3f %9.3f  %s" $group $late $early $pin]
+    }
+  }
+  close $handle
+}
+
+# Late arrival at a pin from the first clock edge that reaches it, at the
+# slow corner.
+proc late_latency {pin edges} {
+  return [lindex [pin_latencies $pin slow $edges] 0 3]
+}
+
+# How far an SRAM's clock pin leads the clock pins of the registers that
+# capture its read data, at the slow corner: to the nearest and to the
+# farthest of them.
+proc macro_clock_lead {name} {
+  set edges [clock_edges]
+  set macro_arrival [late_latency [get_pins $name/A_CLK] $edges]
+  set leads {}
+  foreach end [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only] {
+    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_register_clock == 1"]
+    if {[llength $clock_pin] == 1} {
+      lappend leads [expr {[late_latency $clock_pin $edges] - $macro_arrival}]
+    }
+  }
+  if {[llength $leads] == 0} {
+    error "no register captures the read data of $name"
+  }
+  return [spread $leads]
+}
+
+# Counts the macros that lead by less than nothing or by more than the limit.
+proc report_macro_clock_leads {macro_table limit path} {
+  set faults 0
+  set handle [open $path w]
+  puts $handle [format "%-8s %-32s %9s %9s %9s" role macro clock lead_min lead_max]
+  foreach {role pattern master orientation} $macro_table {
+    set name [[find_macro $pattern $master] getName]
+    lassign [macro_clock_lead $name] lead_min lead_max
+    puts $handle [format "%-8s %-32s %9.3f %9.3f %9.3f" $role $name \
+      [late_latency [get_pins $name/A_CLK] [clock_edges]] $lead_min $lead_max]
+    figure macro_clock_lead_$role [format "%.3f..%.3f" $lead_min $lead_max]
+    if {$lead_min < 0.0 || $lead_max > $limit} {
+      incr faults
+    }
+  }
+  close $handle
+  return $faults
 }

@@ -9,6 +9,7 @@ set design_top    ternion
 set build_dir     [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/ternion"}]
 set netlist_file  [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "build/ternion/synth/synth.v"}]
 set sdc_file      [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "constraints/ternion_func.sdc"}]
+set test_sdcs     [expr {[info exists ::env(LAYOUT_TEST_SDCS)] ? $::env(LAYOUT_TEST_SDCS) : "constraints/ternion_shift.sdc constraints/ternion_bist.sdc"}]
 set pad_map_file  [expr {[info exists ::env(PAD_MAP)] ? $::env(PAD_MAP) : "flow/pad_map.tsv"}]
 set thread_count  8
 
@@ -22,6 +23,10 @@ set pad_lef       $platform_dir/lef/sg13g2_io.lef
 set bond_lef      $platform_dir/lef/bondpad_70x70.lef
 set cell_lib      $platform_dir/lib/sg13g2_stdcell_$corner.lib
 set pad_lib       $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+set fast_corner   fast_1p32V_m40C
+set fast_cell_lib $platform_dir/lib/sg13g2_stdcell_$fast_corner.lib
+set fast_pad_lib  $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+set fast_sram     fast_1p32V_m55C
 set site_name     CoreSite
 set dont_use      {
   sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
@@ -111,3 +116,30 @@ set scan_enable_port   scan_en
 set place_density      0.60
 set timing_derate      0.05
 set report_path_count  20
+
+# ---------------------------------------------------------------- clock tree
+set clock_port         clk
+set clock_root_cell    sg13g2_buf_16
+set clock_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_fanout       8
+set clock_max_skew     0.15
+set clock_column_inset 15.0
+set macro_clock_lead   0.3
+set macro_lead_guard   0.02
+set retap_radius       150.0
+set status_ports       {irq bist_done bist_fail}
+set status_clock_lead  0.3
+set bus_ports          {adc_data* adc_frame adc_pixel spi_mosi spi_cs_n}
+set port_skew_limit    0.3
+set setup_margin       0.1
+
+# Hold into the SRAMs needs 0.1 ns in hand, more than the routed wires take.
+set hold_margin        0.1
+
+# ---------------------------------------------------------------- route
+set layer_adjustments  {Metal1 0.8 Metal2 0.0 Metal3 0.5 Metal4 0.0 Metal5 0.15}
+set antenna_cell       sg13g2_antennanp
+set antenna_margin     10
+set filler_masters     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules   $platform_dir/rcx_patterns.rules
+set rc_scales          {slow 1.12 fast 0.88}

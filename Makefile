@@ -283,3 +283,98 @@ check-latency-bad: check-latency
 	fi
 	grep "^FAIL no latency_cycles figure" $(LATENCY_DIR)/bad.log
 	grep "^FAIL latency [0-9]* cycles" $(LATENCY_DIR)/bad.log
+
+# ---------------------------------------------------------------- GDS
+# The chip GDS: a stage's DEF streamed with the kit's layouts, the kit's
+# seal ring, and fill for the density rules. Then the TM2.bR measurement,
+# with its bad case. GDS_STAGE=place streams the placed layout, before the
+# final stage exists.
+.PHONY: gds check-tm2 check-tm2-bad
+
+GDS_STAGE    ?= final
+GDS_DIR      := $(LAYOUT_DIR)/final
+GDS_DB       := $(LAYOUT_DIR)/$(GDS_STAGE)/$(GDS_STAGE).odb
+GDS_DEF      := $(LAYOUT_DIR)/$(GDS_STAGE)/$(GDS_STAGE).def
+CHIP_GDS     := $(GDS_DIR)/$(DESIGN_TOP).gds
+SEAL_RING    := $(GDS_DIR)/sealring.gds
+GDS_THREADS  ?= 8
+GDS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT      ?= klayout
+KIT_KLAYOUT  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+gds: $(CHIP_GDS)
+
+# Width, height and origin of the die, in um, from the DEF's DIEAREA.
+DIE_BOX = $(shell awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } \
+    /^DIEAREA/ { print ($$7 - $$3) / unit, ($$8 - $$4) / unit, $$3 / unit, $$4 / unit; exit }' $(GDS_DEF))
+
+$(SEAL_RING): $(GDS_DB)
+	@mkdir -p $(@D)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd width=$(word 1,$(DIE_BOX)) -rd height=$(word 2,$(DIE_BOX)) \
+	    -rd offset_x=$(word 3,$(DIE_BOX)) -rd offset_y=$(word 4,$(DIE_BOX)) -rd output=$@ \
+	    > $(GDS_DIR)/sealring.log 2>&1 || { tail -5 $(GDS_DIR)/sealring.log; exit 1; }
+
+$(CHIP_GDS): $(GDS_DB) $(SEAL_RING) scripts/gds_merge.py
+	$(GDS_PYTHON) scripts/gds_merge.py --def $(GDS_DEF) --seal-ring $(SEAL_RING) --top $(DESIGN_TOP) \
+	    --threads $(GDS_THREADS) --out $@ 2>&1 | grep -v "No mapping for purpose 'BLOCKAGE'" | tee $(GDS_DIR)/gds_merge.log
+
+check-tm2: $(CHIP_GDS)
+	$(GDS_PYTHON) scripts/check_tm2_spacing.py $(CHIP_GDS) --top $(DESIGN_TOP) 2>&1 | tee $(GDS_DIR)/check_tm2.log
+
+# Two lines 4 um apart in the empty corner between the seal ring and the
+# corner pad must fail the check (status 1), and a missing file must stop
+# it (status 2).
+TM2_BAD_AT := 80 160
+
+check-tm2-bad: $(CHIP_GDS) tests/cases/tm2_bad_lines.py
+	$(GDS_PYTHON) tests/cases/tm2_bad_lines.py $(CHIP_GDS) $(GDS_DIR)/tm2_bad.gds $(TM2_BAD_AT)
+	$(GDS_PYTHON) scripts/check_tm2_spacing.py $(GDS_DIR)/tm2_bad.gds --top $(DESIGN_TOP) \
+	    > $(GDS_DIR)/check_tm2_bad.log 2>&1; test $$? -eq 1 || { echo "TM2.bR check passed the bad lines"; exit 1; }
+	grep "^TM2.bR  1 violations" $(GDS_DIR)/check_tm2_bad.log
+	grep "4.000 um apart over 130.0 um" $(GDS_DIR)/check_tm2_bad.log
+	$(GDS_PYTHON) scripts/check_tm2_spacing.py $(GDS_DIR)/missing.gds \
+	    >> $(GDS_DIR)/check_tm2_bad.log 2>&1; test $$? -eq 2 || { echo "TM2.bR check ran without a GDS"; exit 1; }
+	grep "^check_tm2_spacing: cannot run: no file" $(GDS_DIR)/check_tm2_bad.log
+
+# ---------------------------------------------------------------- hand-off views
+# LEF, Liberty and SPEF of each corner, the scan-inserted netlist, the
+# constraints of every mode and the GDS of the routed chip, in one folder.
+# Each corner's timing model is written in a session of its own.
+.PHONY: views signoff
+
+VIEW_CORNERS := slow typ fast
+VIEWS_DIR    := $(LAYOUT_DIR)/views
+VIEW_SDCS    := $(wildcard constraints/*.sdc)
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ternion_$(corner).lib) $(VIEWS_DIR)/ternion.v \
+       $(VIEWS_DIR)/ternion.gds $(addprefix $(VIEWS_DIR)/,$(notdir $(VIEW_SDCS)))
+
+$(VIEWS_DIR)/ternion_%.lib: $(LAYOUT_DIR)/final/final.odb flow/ternion/views.tcl $(LAYOUT_SDCS)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(PLACER_ROUTER) -exit flow/ternion/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/ternion.v: $(LAYOUT_DIR)/final/final.odb
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/final/final.v $@
+
+$(VIEWS_DIR)/ternion.gds: $(CHIP_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ---------------------------------------------------------------- sign-off
+# The whole flow to GDS and the hand-off views, the sign-off command, and
+# the project's own checks on the routed chip. A failing part does not stop
+# the others, and make fails at the end if any of them failed.
+signoff: views
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) signoff-scripts GATESIM_NETLIST=$(LAYOUT_DIR)/final/final.v \
+	    MACRO_READS=$(LAYOUT_DIR)/route/macro_reads.rpt || status=1; \
+	$(MAKE) check-floorplan check-floorplan-bad check-tm2 check-tm2-bad || status=1; \
+	exit $$status

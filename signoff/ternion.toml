@@ -7,7 +7,7 @@ design  = "design.json"
 
 [files]
 synth = "build/ternion/synth/synth.v"
-def   = "build/ternion/place/place.def"
+def   = "build/ternion/final/final.def"
 gds   = "build/ternion/final/ternion.gds"
 
 # ----------------------------------------------------------------------------
@@ -178,4 +178,4 @@ reason = "soft reset level, held for at least 1 us, joined to the asynchronous c
 # Power
 # ----------------------------------------------------------------------------
 [power]
-workload = "workload"
+workload = "test=workload"

@@ -101,10 +101,14 @@ check-floorplan-bad:
 	grep "^FAIL  orientation_coef_a " $(LAYOUT_DIR)/check_floorplan_bad.log
 
 # ---------------------------------------------------------------- picture
-picture: $(PLACED).png
+# PICTURE_STAGE=final draws the routed chip.
+PICTURE_STAGE ?= place
+PICTURE_BASE  := $(LAYOUT_DIR)/$(PICTURE_STAGE)/$(PICTURE_STAGE)
 
-$(PLACED).png: $(PLACED).odb scripts/picture.py
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -python -exit scripts/picture.py $(PLACED).def $@
+picture: $(PICTURE_BASE).png
+
+$(PICTURE_BASE).png: $(PICTURE_BASE).odb scripts/picture.py
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -python -exit scripts/picture.py $(PICTURE_BASE).def $@
 
 # ---------------------------------------------------------------- gate-level checks
 # Scan shift through every chain, memory BIST from the pins and a reset from

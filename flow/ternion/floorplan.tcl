@@ -18,11 +18,24 @@ read_kit_libs
 read_verilog $netlist_file
 link_design $design_top
 
+# ---------------------------------------------------------------- macro sizes
+foreach {role pattern master orientation} $macro_table {
+  set inst [find_macro $pattern $master]
+  set macro($role) $inst
+  set width($role)  [microns [[$inst getMaster] getWidth]]
+  set height($role) [microns [[$inst getMaster] getHeight]]
+  set orient($role) $orientation
+}
+
 # ---------------------------------------------------------------- core size
 # Square core at the target utilization, counted as standard-cell and macro
-# area over core area, rounded up to whole sites and rows.
+# area over core area, rounded up to whole sites and rows. The south edge
+# must also hold u_coef_b and both templates side by side, with the gaps
+# between macros and the narrowest west strip.
 lassign [cell_areas] cell_area macro_area
 set core_side [expr {sqrt(($cell_area + $macro_area) / $target_utilization)}]
+set south_row [expr {$west_strip_min + $width(coef_b) + $width(tmpl_a) + $width(tmpl_b) + 2 * $macro_gap}]
+set core_side [expr {max($core_side, $south_row)}]
 
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $site_name] ne "NULL"} {
@@ -132,13 +145,6 @@ remove_io_rows
 # The coefficient pair frames the lane band at the west, the weight pair
 # faces itself across the pin channel at the north-east, and the templates
 # sit at the south-east edge.
-foreach {role pattern master orientation} $macro_table {
-  set inst [find_macro $pattern $master]
-  set macro($role) $inst
-  set width($role)  [microns [[$inst getMaster] getWidth]]
-  set height($role) [microns [[$inst getMaster] getHeight]]
-  set orient($role) $orientation
-}
 
 proc snap_x {value} {
   return [expr {floor($value / $::site_width) * $::site_width}]
@@ -150,12 +156,13 @@ proc snap_y {value} {
 # The west strip and the clock column share the width that the coefficient
 # and weight macros leave, as they do in a 1,370 um core. The strip gives way
 # further where the templates would not fit beside u_coef_b on the south
-# edge; their facing side edges carry no pins and may abut.
+# edge. Their facing side edges carry no pins, so only the gap that the
+# macros' wells need is left between them.
 set spare      [expr {$core_width - $width(coef_a) - $width(wgt_a)}]
 set plan_spare [expr {$plan_core_side - $width(coef_a) - $width(wgt_a)}]
 set template_b [snap_x [expr {$core_width - $width(tmpl_b)}]]
-set template_a [snap_x [expr {$template_b - $width(tmpl_a)}]]
-set coef_x     [snap_x [expr {min($plan_west_strip * $spare / $plan_spare, $template_a - $width(coef_b))}]]
+set template_a [snap_x [expr {$template_b - $macro_gap - $width(tmpl_a)}]]
+set coef_x     [snap_x [expr {min($plan_west_strip * $spare / $plan_spare, $template_a - $macro_gap - $width(coef_b))}]]
 if {$coef_x < 0} {
   error "the templates and u_coef_b need [expr {-$coef_x}] um more than the core width"
 }

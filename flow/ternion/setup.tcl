@@ -45,6 +45,11 @@ set pad_gap_min         5.0
 set pad_max_per_edge    15
 set ring_zone           60.0
 set macro_halo          10.0
+# Side edges of macros without pins stand this far apart, because the
+# macros' wells run to their edges and the rules want 3.2 um of p-well
+# between n-buried-layer regions (NBL.c).
+set macro_gap           5.0
+set west_strip_min      16.0
 set pin_channel         100.0
 set clock_column_min    30.0
 set clock_column_density 50
@@ -137,7 +142,9 @@ set setup_margin       0.1
 set hold_margin        0.1
 
 # ---------------------------------------------------------------- route
-set layer_adjustments  {Metal1 0.8 Metal2 0.0 Metal3 0.5 Metal4 0.0 Metal5 0.15}
+# Metal3 keeps some room for the detailed router, whose run is short here
+# (8 s). At 0.5 one edge at the east end of u_coef_a overflowed by a track.
+set layer_adjustments  {Metal1 0.8 Metal2 0.0 Metal3 0.4 Metal4 0.0 Metal5 0.15}
 set antenna_cell       sg13g2_antennanp
 set antenna_margin     10
 set filler_masters     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

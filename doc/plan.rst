@@ -420,25 +420,27 @@ Total                                                            6      351,037
 =====================================  ========================  =====  ===========
 
 The first synthesis at eight lanes (run synth1) gives 29,338 cells with
-510,467 um2 of standard-cell area, against the 640,000 um2 planned. The core
-therefore needs (510,467 + 351,037) / 0.53 = 1,625,500 um2, a square of
-1,275 um. The floorplan rounds each side to the placement grid, which gives
-1,275.36 x 1,277.64 um and 52.87% utilization. The die adds the layers below
-on each side.
+510,467 um2 of standard-cell area, against the 640,000 um2 planned. At 53%
+the core needs (510,467 + 351,037) / 0.53 = 1,625,500 um2, a square of
+1,275 um. The south edge must also hold u_coef_b (784.48 um), both
+templates (236.8 um each), a 5 um gap between each two of them and a west
+strip of at least 16 um, 1,284.08 um in all, and this sets the side. Rounded
+up to the placement grid the core is 1,284.48 x 1,285.20 um, at 52.19%
+utilization. The die adds the layers below on each side.
 
 ===================================  ==========
 Layer from core to die edge          Width (um)
 ===================================  ==========
-Core ring and clearance              61.1
+Core ring and clearance              60.8
 I/O pad cell                         180
 Bond pad                             70
 Bond pad to die edge, seal ring      70
-Total per side                       381.1
+Total per side                       380.8
 ===================================  ==========
 
-The die is therefore 2,038 um square. Between the corner cells each edge
-offers 2,038 - 2 x (70 + 70 + 180) = 1,398 um, which holds the 15 pads of the
-busiest edge (1,200 um) with 198 um left for fillers.
+The die is therefore 2,046 um square. Between the corner cells each edge
+offers 2,046 - 2 x (70 + 70 + 180) = 1,406 um, which holds the 15 pads of the
+busiest edge (1,200 um) with 206 um left for fillers.
 
 8.2 Pads
 --------
@@ -463,57 +465,59 @@ south  none                                                      2 core, 1 I/O  
 The macros block Metal1 to Metal4, and Metal5 runs horizontally, so no signal
 can cross a macro vertically. Every macro therefore faces the logic that uses
 it with its pin edge, across a channel of at least 100 um. Edges without pins
-may abut, and every macro keeps a 10 um halo free of cells. The regions of the
+may abut, with 5 um between them, because the macros' wells reach their
+edges and the rules want 3.2 um of p-well between n-buried-layer regions
+(NBL.c). Every macro keeps a 10 um halo free of cells. The regions of the
 floorplan are given below, with the origin at the lower left corner of the
-1,275.36 x 1,277.64 um core. They keep the arrangement of the review's
+1,284.48 x 1,285.20 um core. They keep the arrangement of the review's
 floorplan for a 1,370 um core and take their sizes from the macros and the
 synthesized cell count.
 
 ==============  ===============================  ==============================================================
 Region          Position (um)                    Contents
 ==============  ===============================  ==============================================================
-coef column     x 16.3 to 800.8                  u_coef_b at the south edge (MX, pins up, y 0 to 64.4), u_coef_a
-                                                 above the lane band (R0, pins down, y 846.7 to 911.1)
-lane band       x 16.3 to 800.8, y 64.4 to       lanes 0 to 3 under u_coef_a, lanes 4 to 7 over u_coef_b,
-                846.7                            broadcast bus along the middle, entering from the west
-west strip      x 0 to 16.3, y 0 to 911.1        adc_rx and input_fifo, next to the ADC pads
-north-west      x 0 to 800.8, y 911.1 to         spi_target, reg_file, page_ctrl, bist_ctrl, clock_reset
-                1,277.6
-template row    x 801.1 to 1,275.0, y 0 to       u_tmpl_a and u_tmpl_b side by side (MX, pins up)
+coef column     x 15.8 to 800.3                  u_coef_b at the south edge (MX, pins up, y 0 to 64.4), u_coef_a
+                                                 above the lane band (R0, pins down, y 850.5 to 914.9)
+lane band       x 15.8 to 800.3, y 64.4 to       lanes 0 to 3 under u_coef_a, lanes 4 to 7 over u_coef_b,
+                850.5                            broadcast bus along the middle, entering from the west
+west strip      x 0 to 15.8, y 0 to 914.9        adc_rx and input_fifo, next to the ADC pads
+north-west      x 0 to 800.3, y 914.9 to         spi_target, reg_file, page_ctrl, bist_ctrl, clock_reset
+                1,285.2
+template row    x 805.4 to 1,284.2, y 0 to       u_tmpl_a and u_tmpl_b side by side, 5 um apart (MX, pins up)
                 191.3
-east centre     x 800.8 to 1,275.4, y 191.3 to   weighting, noise_monitor, result queue and out_tx, by the
-                790.0                            east pads
-weight pair     x 858.2 to 1,275.4, y 790.0 to   u_wgt_b (MX, pins up, y 790.0 to 981.4) and u_wgt_a at the
-                1,277.6                          north edge (R0, pins down, y 1,084.9 to 1,276.2)
-weight channel  x 858.2 to 1,275.4, y 981.4 to   capture registers and page select between the weight macros,
-                1,084.9                          103.5 um
-clock column    x 800.8 to 858.2, y 790.0 to     clk trunk from its north pad to the core centre
-                1,277.6
+east centre     x 800.3 to 1,284.5, y 191.3 to   weighting, noise_monitor, result queue and out_tx, by the
+                797.6                            east pads
+weight pair     x 867.8 to 1,284.5, y 797.6 to   u_wgt_b (MX, pins up, y 797.6 to 988.9) and u_wgt_a at the
+                1,285.2                          north edge (R0, pins down, y 1,092.4 to 1,283.8)
+weight channel  x 867.8 to 1,284.5, y 988.9 to   capture registers and page select between the weight macros,
+                1,092.4                          103.5 um
+clock column    x 800.3 to 867.8, y 797.6 to     clk trunk from its north pad to the core centre, half its
+                1,285.2                          sites kept free
 ==============  ===============================  ==============================================================
 
 The west strip is narrower than the review's 80 um, because the lane band
-keeps the width of the coefficient macros (784.5 um) and the core is
-smaller. It holds adc_rx and input_fifo at about 37%.
+keeps the width of the coefficient macros (784.5 um) and the south edge
+must hold three macros. It holds adc_rx and input_fifo at about 34%.
 
 Each lane's 16 coefficient bits leave its macro over the 196 um of macro width
 that lies above or below that lane. The BIST collars are placed at their
 macros. Each region's density was measured after global placement (run
-place3), as standard-cell area over the row area that the region offers.
+place4), as standard-cell area over the row area that the region offers.
 
 ==============  ===========  ===========  ==========
 Region          Rows (um2)   Cells (um2)  Density
 ==============  ===========  ===========  ==========
-lane band       594,778      321,396      54.0%
-west strip      13,344       4,875        36.5%
-north-west      284,610      141,638      49.8%
-east centre     273,200      136,211      49.9%
-weight pair     33,111       15,950       48.2%
-clock column    22,990       0            0.0%
+lane band       598,360      323,201      54.0%
+west strip      12,966       4,429        34.2%
+north-west      287,460      136,610      47.5%
+east centre     282,491      138,923      49.2%
+weight pair     33,073       16,464       49.8%
+clock column    27,905       0            0.0%
 ==============  ===========  ===========  ==========
 
 The lane band is the densest region, at 54% before the clock tree and
 repair, which add 15 to 20% on this process. The clock column is kept free
-of logic for the clock trunk. Placement as a whole reaches 59.6% of the core
+of logic for the clock trunk. Placement as a whole reaches 58.8% of the core
 after scan and repair.
 
 8.4 Routing layers

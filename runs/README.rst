@@ -23,10 +23,20 @@ place1  e7d6d13      detailed place     -0.954     -2.181    n/a      n/a       
 place2  e7d6d13      detailed place     +0.879     0.000     n/a      n/a       n/a    621,563 cells  `place1_forwarded_clock.rst`_
 early1  e7d6d13      early sign-off     n/a        n/a       n/a      n/a       n/a    n/a            `early1_spi_cs_n.rst`_
 place3  f385c3f      detailed place     +0.787     0.000     n/a      n/a       n/a    621,563 cells  `early1_spi_cs_n.rst`_
+cts1    748debc      clock tree         -0.51      n/a       -1.32    n/a       n/a    n/a            `cts1_clock_column.rst`_
+route1  748debc      global route       n/a        n/a       n/a      314       n/a    n/a            `route1_layer_adjustment.rst`_
+route2  8e91f99      detailed route     +0.296     0.000     +0.049   0         0      647,543 cells  `route1_layer_adjustment.rst`_
+so1     8e91f99      sign-off           +0.620     0.000     +0.045   0         n/a    643,180 cells  `signoff1_routed.rst`_
+decks1  f52be47      sign-off drc, lvs  n/a        n/a       n/a      n/a       12     n/a            `decks1_macro_gap.rst`_
+place4  a898d60      detailed place     +1.185     0.000     n/a      n/a       n/a    619,627 cells  `decks1_macro_gap.rst`_
+route3  a898d60      detailed route     +0.250     0.000     +0.061   0         0      646,583 cells  `decks1_macro_gap.rst`_
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
-area is standard cells alone after scan and repair.
+and routed areas are standard cells alone, after scan, the clock tree and
+repair, without fill. Routed figures are the flow's, at its own slow and
+fast corners; the sign-off rows give the sign-off command's figures, and
+their DRC column counts the broken rules.
 
 2. Verification runs
 ====================
@@ -46,3 +56,7 @@ mutants1  c21caa1      23, then 25 of 30 caught (bar 26)    `mutants1.rst`_
 .. _early1_spi_cs_n.rst: early1_spi_cs_n.rst
 .. _bench1_first_pass.rst: bench1_first_pass.rst
 .. _mutants1.rst: mutants1.rst
+.. _cts1_clock_column.rst: cts1_clock_column.rst
+.. _route1_layer_adjustment.rst: route1_layer_adjustment.rst
+.. _signoff1_routed.rst: signoff1_routed.rst
+.. _decks1_macro_gap.rst: decks1_macro_gap.rst

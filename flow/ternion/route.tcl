@@ -128,6 +128,49 @@ for {set round 1} {$round <= 3} {incr round} {
   read_extraction
 }
 
+# ---------------------------------------------------------------- slew and load on extracted wires
+# The router takes a few nets between the north-west and the lane band round
+# u_coef_a through the crowded clock column, at up to five times their
+# placed length, and their drivers then miss the library's slew limit.
+# They are repaired on the extracted wires and routed again. Pins of pads
+# and SRAMs are not counted: the output pads' limits lie below any board
+# load, and the 64x64 SRAM's Liberty gives A_DOUT a load limit that no
+# cell meets.
+proc electrical_violations {report} {
+  sta::redirect_file_begin $report
+  report_check_types -max_slew -max_capacitance -violators
+  sta::redirect_file_end
+  set count 0
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(\S+)/\S+\s.*\(VIOLATED\)} $line -> name]} {
+      set inst [[block] findInst $name]
+      if {$inst ne "NULL" && [is_core_cell $inst]} {
+        incr count
+      }
+    }
+  }
+  close $handle
+  return $count
+}
+
+set electrical [electrical_violations $folder/electrical_routed.rpt]
+figure electrical_violations_routed $electrical
+if {$electrical > 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  detailed_placement
+  global_route -end_incremental
+  filler_placement $filler_masters
+  global_connect
+  timed detailed_route_electrical {
+    detailed_route -output_drc $folder/drc.rpt -verbose 1
+  }
+  read_extraction
+}
+figure electrical_violations [electrical_violations $folder/electrical.rpt]
+
 set violations 0
 if {[file exists $folder/drc.rpt]} {
   set handle [open $folder/drc.rpt]

@@ -146,6 +146,8 @@ set hold_margin        0.1
 # (8 s). At 0.5 one edge at the east end of u_coef_a overflowed by a track.
 set layer_adjustments  {Metal1 0.8 Metal2 0.0 Metal3 0.4 Metal4 0.0 Metal5 0.15}
 set antenna_cell       sg13g2_antennanp
+set slew_margin        10
+set cap_margin         10
 set antenna_margin     10
 set filler_masters     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules   $platform_dir/rcx_patterns.rules

@@ -280,6 +280,20 @@ def on_grid(box):
     return (box.left + dx, box.bottom + dy, box.right + dx, box.top + dy)
 
 
+def apart(boxes, space):
+    """The boxes less those that stand closer than space to another one.
+    Separate polygons of the free area each get a grid of their own, so
+    boxes on both sides of a narrow keep-out can come too close."""
+    region = db.Region([db.Box(*box) for box in boxes])
+    close = db.Region()
+    for pair in region.space_check(micron(space), False).each():
+        close.insert(pair.first.bbox().enlarged(1, 1))
+        close.insert(pair.second.bbox().enlarged(1, 1))
+    if close.is_empty():
+        return boxes
+    return [box for box in boxes if not db.Region(db.Box(*box)).interacting(close).count()]
+
+
 def fill_tile(tile):
     """Fill boxes inside tile, and the area of drawn and fill shapes in it,
     for each fill layer. Each tile keeps half the fill space from its edges,
@@ -321,6 +335,7 @@ def fill_tile(tile):
     for name, placed in result.items():
         drawn = FILL[name][0] if name in FILL else ACTIV
         boxes = [on_grid(piece.bbox()) for piece in placed.each()]
+        boxes = apart(boxes, FILL[name][5] if name in FILL else FILL["GatPoly"][5])
         covered = ((nearby[drawn] & tile_region) + placed).merged().area()
         summary[name] = (drawn, boxes, covered)
     return summary

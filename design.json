@@ -69,7 +69,8 @@
       "+test=bist",
       "+test=monitor",
       "+test=spi",
-      "+test=strobes"
+      "+test=strobes",
+      "+test=bist_fault +sram_fault=u_tmpl_a +sram_fault_address=300 +sram_fault_bit=5 +sram_fault_value=0"
     ]
   },
   "spec": "doc/plan.rst",

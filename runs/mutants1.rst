@@ -40,6 +40,16 @@ No.    Mutant                                 Why no run fails
                                               runs in reset
 =====  =====================================  ==========================================
 
-The gate-level BIST check (``make check-bist-gate-bad``) does show a
-failing macro, with a stuck cell in u_wgt_b, but it is not part of the
-mutants check. The miss stands in signoff/pending with its figure.
+Three of them do show once a macro fails. The template macro now has a
+model of its own in the testbench build (tb/sram_512x16_fault.sv): the
+kit's behavioural core behind the macro's ports, with one read-data bit of
+the instance that ``+sram_fault`` names held at a value at one address.
+Without the plusargs it is the kit's model. The new run bist_fault holds
+bit 5 of address 300 of u_tmpl_a at 0 and expects ``bist_fail`` high and
+BIST_RESULT 0x3F04. A stuck-at-0 bit is found only by a March that writes
+ones, so survivor 2, whose March writes zeros alone, fails this run, and
+so does survivor 20.
+
+The third run (commit of this record) caught 27 of 30 over all modules
+(90%) and 18 of 20 in control logic (90%), and the mutants check passes.
+Survivors 14, 22 and 31 stand for the reasons in the table.

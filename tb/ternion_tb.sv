@@ -1491,6 +1491,39 @@ module ternion_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run: bist_fault
+  // --------------------------------------------------------------------------
+
+  // The SRAM model holds one read bit of the macro that +sram_fault names.
+  task automatic run_bist_fault();
+    string       faulty;
+    string       macros [6] = '{"u_coef_a", "u_coef_b", "u_tmpl_a", "u_tmpl_b", "u_wgt_a", "u_wgt_b"};
+    logic [15:0] expected_result;
+    logic [15:0] value;
+
+    if (!$value$plusargs("sram_fault=%s", faulty))
+      fail("bench: run bist_fault needs +sram_fault");
+    expected_result = 16'h3F00;
+    foreach (macros[i])
+      if (macros[i] == faulty)
+        expected_result[i] = 1'b1;
+    check(expected_result != 16'h3F00, $sformatf("bench: no macro named %s", faulty));
+
+    phase($sformatf("a stuck read bit in %s fails BIST on the pads and in BIST_RESULT", faulty));
+    reg_write(REG_COMMAND, COMMAND_BIST_START);
+    fork
+      wait (bist_done === 1'b1);
+      wait_ns(200000.0);
+    join_any
+    check(bist_done === 1'b1, "bist_done did not rise");
+    check(bist_fail === 1'b1, $sformatf("bist_fail stays low with a fault in %s", faulty));
+    expect_reg(REG_BIST_RESULT, expected_result, "BIST_RESULT with a faulty macro");
+    reg_read(REG_STATUS, value);
+    check(value[STATUS_BIST_DONE] && value[STATUS_BIST_FAIL], $sformatf("STATUS %04h after a failing BIST", value));
+    expect_flags(16'd1 << FLAG_BIST_DONE, "after a failing BIST");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run: monitor
   // --------------------------------------------------------------------------
 
@@ -1831,6 +1864,7 @@ module ternion_tb;
       "resets_spi":  run_resets_spi();
       "resets_data": run_resets_data();
       "bist":        run_bist();
+      "bist_fault":  run_bist_fault();
       "monitor":     run_monitor();
       "spi":         run_spi();
       "strobes":     run_strobes();

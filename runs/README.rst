@@ -49,7 +49,7 @@ Run       Commit       Result                               Record
 ========  ===========  ===================================  ==========================
 bench1    f385c3f      7 of 9 runs pass, then all 9         `bench1_first_pass.rst`_
 mutants1  c21caa1      23, then 25 of 30 caught (bar 26)    `mutants1.rst`_
-mutants2  (below)      27 of 30 and 18 of 20 caught, pass   `mutants1.rst`_
+mutants2  c406b98      27 of 30 and 18 of 20 caught, pass   `mutants1.rst`_
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst

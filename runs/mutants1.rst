@@ -50,6 +50,6 @@ BIST_RESULT 0x3F04. A stuck-at-0 bit is found only by a March that writes
 ones, so survivor 2, whose March writes zeros alone, fails this run, and
 so does survivor 20.
 
-The third run (commit of this record) caught 27 of 30 over all modules
+The third run (commit c406b98) caught 27 of 30 over all modules
 (90%) and 18 of 20 in control logic (90%), and the mutants check passes.
 Survivors 14, 22 and 31 stand for the reasons in the table.

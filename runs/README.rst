@@ -30,6 +30,9 @@ so1     8e91f99      sign-off           +0.620     0.000     +0.045   0         
 decks1  f52be47      sign-off drc, lvs  n/a        n/a       n/a      n/a       12     n/a            `decks1_macro_gap.rst`_
 place4  a898d60      detailed place     +1.185     0.000     n/a      n/a       n/a    619,627 cells  `decks1_macro_gap.rst`_
 route3  a898d60      detailed route     +0.250     0.000     +0.061   0         0      646,583 cells  `decks1_macro_gap.rst`_
+so2     a898d60      sign-off, whole    +0.579     0.000     +0.064   0         4      646,580 cells  `signoff2_whole.rst`_
+route4  8303343      detailed route     +0.251     0.000     +0.061   0         0      646,727 cells  `signoff2_whole.rst`_
+so3     443d15a      sign-off, whole    +0.579     0.000     +0.064   0         0      646,727 cells  `signoff2_whole.rst`_
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
@@ -61,3 +64,4 @@ mutants2  c406b98      27 of 30 and 18 of 20 caught, pass   `mutants1.rst`_
 .. _route1_layer_adjustment.rst: route1_layer_adjustment.rst
 .. _signoff1_routed.rst: signoff1_routed.rst
 .. _decks1_macro_gap.rst: decks1_macro_gap.rst
+.. _signoff2_whole.rst: signoff2_whole.rst

@@ -1,0 +1,17 @@
+name,figure,value
+ternion,bench_bist_cycles,5133
+ternion,bench_latency_cycles,21
+ternion,bench_throughput_msps,50
+ternion,cell_area_um2,646727
+ternion,core_area_um2,1.65081e+06
+ternion,die_area_um2,4.18612e+06
+ternion,excepted_endpoints,4200
+ternion,exceptions,13
+ternion,hold_slack_ns,0.064018
+ternion,max_delays_ns,8.5
+ternion,period_ns,8.5106
+ternion,power_mw,21.2203
+ternion,setup_slack_ns,0.579095
+ternion,synth_cells,29332
+ternion,timed_endpoints,47631
+ternion,wire_length_um,1.71117e+06

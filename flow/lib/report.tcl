@@ -216,18 +216,22 @@ proc pin_latencies {pin scene edges} {
 # its derate. A group is a clock's rising-edge registers, its falling-edge
 # ones (suffix fall), its SRAMs (suffix sram) or the registers named in
 # ahead (suffix ahead). The last two are clocked ahead on purpose.
-proc clock_arrivals {ahead} {
+#
+# A test mode's scenes carry its name ahead of the corner (shift_slow), and
+# the mode must be the current one, so that its clocks are found.
+proc clock_arrivals {ahead {mode ""}} {
+  set scene_prefix [expr {$mode eq "" ? "" : "${mode}_"}]
   set edges [clock_edges]
   set result {}
   foreach pin [get_pins [all_registers -clock_pins -edge_triggered]] {
     set name [get_full_name $pin]
     set macro [is_macro [[block] findInst [get_full_name [get_cells -of_objects $pin]]]]
     set early {}
-    foreach row [pin_latencies $pin fast $edges] {
+    foreach row [pin_latencies $pin ${scene_prefix}fast $edges] {
       lassign $row clock falling first
       dict set early $clock $falling $first
     }
-    foreach row [pin_latencies $pin slow $edges] {
+    foreach row [pin_latencies $pin ${scene_prefix}slow $edges] {
       lassign $row clock falling first late
       set group $clock
       if {$macro} {
@@ -248,8 +252,10 @@ proc spread {values} {
 }
 
 # Insertion delay and skew of each group, then the arrival at every pin.
-proc report_clock_arrivals {ahead path} {
-  set arrivals [clock_arrivals $ahead]
+# The figures of a test mode carry its name (clock_shift_clk_skew_ns).
+proc report_clock_arrivals {ahead path {mode ""}} {
+  set arrivals [clock_arrivals $ahead $mode]
+  set figure_prefix [expr {$mode eq "" ? "clock_" : "clock_${mode}_"}]
   set handle [open $path w]
   puts $handle [format "%-14s %9s %10s %10s %8s %10s %10s %8s" group registers \
     late_first late_last skew early_first early_last skew]
@@ -259,8 +265,8 @@ proc report_clock_arrivals {ahead path} {
     puts $handle [format "%-14s %9d %10.3f %10.3f %8.3f %10.3f %10.3f %8.3f" $group [llength $rows] \
       $late_first $late_last [expr {$late_last - $late_first}] \
       $early_first $early_last [expr {$early_last - $early_first}]]
-    figure clock_${group}_insertion_ns [format "%.3f..%.3f" $late_first $late_last]
-    figure clock_${group}_skew_ns [format "%.3f fast %.3f" [expr {$late_last - $late_first}] [expr {$early_last - $early_first}]]
+    figure ${figure_prefix}${group}_insertion_ns [format "%.3f..%.3f" $late_first $late_last]
+    figure ${figure_prefix}${group}_skew_ns [format "%.3f fast %.3f" [expr {$late_last - $late_first}] [expr {$early_last - $early_first}]]
   }
   puts $handle ""
   puts $handle [format "%-14s %9s %9s  %s" group late early pin]

@@ -190,6 +190,14 @@ report_mode_slacks ""
 report_worst_paths $report_path_count $folder/worst_paths.rpt
 report_macro_reads $macro_table $folder/macro_reads.rpt
 report_clock_arrivals [port_register_clock_pins $status_ports] $folder/clock_arrivals.rpt
+
+# The test modes run every domain on clk through the test clock muxes, so
+# their trees differ from func at the muxes and below.
+foreach mode $::test_modes {
+  set_mode $mode
+  report_clock_arrivals [port_register_clock_pins $status_ports] $folder/clock_arrivals_$mode.rpt $mode
+}
+set_mode func
 set lead_faults [report_macro_clock_leads $macro_table $macro_clock_lead $folder/macro_clock_leads.rpt]
 figure macro_lead_faults $lead_faults
 report_wire_length -detailed_route -summary

@@ -33,6 +33,7 @@ route3  a898d60      detailed route     +0.250     0.000     +0.061   0         
 so2     a898d60      sign-off, whole    +0.579     0.000     +0.064   0         4      646,580 cells  `signoff2_whole.rst`_
 route4  8303343      detailed route     +0.251     0.000     +0.061   0         0      646,727 cells  `signoff2_whole.rst`_
 so3     443d15a      sign-off, whole    +0.579     0.000     +0.064   0         0      646,727 cells  `signoff2_whole.rst`_
+so4     b49a575      make signoff       +0.579     0.000     +0.064   0         0      646,727 cells  `signoff2_whole.rst`_
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed

@@ -2,9 +2,9 @@
 .. signoff2_whole.rst : whole sign-off runs on the filled chip
 .. ============================================================================
 
-=======================================
-signoff2 and signoff3: whole runs
-=======================================
+=================================================
+signoff2 to signoff4: whole runs
+=================================================
 
 The first whole run of the sign-off command (signoff2, commit a898d60,
 about 25 minutes) passed 24 checks, LVS among them, and failed two::
@@ -50,3 +50,21 @@ in func, shift and bist at the slow, typical and fast corners. signoff3
 still drew its mutants on the testbench before the run bist_fault, which
 the mutants run of commit c406b98 added. With the pending rows of drc and
 record gone, the list of open items is empty.
+
+Run signoff4 was ``make signoff`` on a clean checkout of commit b49a575,
+outside the project's home: synthesis, the layout flow, the GDS and the
+views, the whole sign-off run and the project's own checks, in 32 minutes::
+
+    PASS  drc          3 of 3 items passed, 1619 s
+    PASS  lvs          26 of 26 items passed, 950 s
+    PASS  mutants      2 of 2 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS ternion: 29 passed; not applicable: lock, frozen,
+                 rebuilt, levels, faults
+
+The layout rebuilt DEF for DEF, with the figures of signoff3. The lock
+check is not applicable there, since the locked limits are compared only
+in the project's home; ``make ci`` runs it there. The scan shift, BIST,
+reset, macro slack, latency, TM2.bR and floorplan checks passed, and each
+of their bad cases failed as it must.
+

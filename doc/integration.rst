@@ -213,7 +213,9 @@ patterns are not part of the hand-off.
 9. Hand-off views
 =================
 
-The Makefile builds the views below from the routed chip. The Liberty and SPEF
+``make views`` builds the views below from the routed chip into
+build/ternion/views, each corner's timing model in a session of its own.
+The Liberty and SPEF
 views are built at the three corners of sign-off: slow (1.08 V, 125 C), typical
 (1.2 V, 25 C) and fast (1.32 V, -40 C).
 

@@ -141,3 +141,14 @@ min = 50.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 32
+
+# March C- on all six macros at once, from start to done
+[[goal]]
+figure = "bench_max_bist_cycles"
+max = 5999
+
+# outline: square core at 53% starting utilization, widened to 1,284.5 um
+# by the south macro row, and 380.8 um per side of ring, pads and seal ring
+[[goal]]
+figure = "die_area_um2"
+max = 4190000

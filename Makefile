@@ -80,9 +80,10 @@ export LAYOUT_TEST_SDCS
 
 $(eval $(call layout_stage,clock,$(LAYOUT_DIR)/place/inputs.sum $(LAYOUT_SDCS) $(LAYOUT_TEST_SDCS),place))
 $(eval $(call layout_stage,route,$(LAYOUT_DIR)/clock/inputs.sum,clock))
-$(eval $(call layout_stage,final,$(LAYOUT_DIR)/route/inputs.sum,route))
+$(eval $(call layout_stage,eco,$(LAYOUT_DIR)/route/inputs.sum,route))
+$(eval $(call layout_stage,final,$(LAYOUT_DIR)/eco/inputs.sum,eco))
 
-.PHONY: clock route final
+.PHONY: clock route eco final
 
 # ---------------------------------------------------------------- floorplan check
 check-floorplan: $(LAYOUT_DIR)/floorplan/floorplan.odb $(PLACED).odb
@@ -379,6 +380,6 @@ signoff: views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) signoff-scripts GATESIM_NETLIST=$(LAYOUT_DIR)/final/final.v \
-	    MACRO_READS=$(LAYOUT_DIR)/route/macro_reads.rpt || status=1; \
+	    MACRO_READS=$(LAYOUT_DIR)/eco/macro_reads.rpt || status=1; \
 	$(MAKE) check-floorplan check-floorplan-bad check-tm2 check-tm2-bad || status=1; \
 	exit $$status

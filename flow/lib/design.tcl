@@ -146,6 +146,23 @@ proc write_corner_spefs {folder} {
   return $files
 }
 
+# The scenes of a corner (slow, fast) in every mode take its SPEF.
+proc read_corner_spef {name path} {
+  foreach scene [get_scenes *$name] {
+    read_spef -corner [get_name $scene] $path
+  }
+}
+
+# The stage is saved, then extracted at each corner, and the parasitics are
+# read back. The database is saved first, because extraction drops the
+# router's patches.
+proc read_extraction {} {
+  save_stage $::stage
+  foreach {name path} [write_corner_spefs [stage_dir $::stage]] {
+    read_corner_spef $name $path
+  }
+}
+
 # ---------------------------------------------------------------- queries
 proc block {} {
   return [[[ord::get_db] getChip] getBlock]

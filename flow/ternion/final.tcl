@@ -8,7 +8,7 @@ source flow/lib/design.tcl
 set stage final
 start_figures
 set_thread_count $thread_count
-open_stage route
+open_stage eco
 set folder [stage_dir $stage]
 
 # ---------------------------------------------------------------- constraints

@@ -1,0 +1,186 @@
+# ============================================================================
+# eco.tcl : repairs of ternion on the routed, extracted layout
+# ============================================================================
+
+source flow/ternion/setup.tcl
+source flow/lib/design.tcl
+source flow/lib/checks.tcl
+source flow/lib/scan.tcl
+source flow/lib/report.tcl
+source flow/lib/tree.tcl
+source flow/lib/eco.tcl
+
+set stage eco
+start_figures
+set_thread_count $thread_count
+read_corner_libs
+read_db [stage_dir route]/route.odb
+set folder [stage_dir $stage]
+set changes $folder/changes.rpt
+file delete $changes $folder/drc.rpt $folder/$stage.odb
+
+# ---------------------------------------------------------------- constraints
+set ::clock_tree_built 1
+read_modes
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+foreach name {slow fast} {
+  read_corner_spef $name [stage_dir route]/route.$name.spef
+}
+report_mode_slacks routed
+figure routed_electrical_violations [electrical_violations $folder/electrical_routed.rpt]
+
+# Nets of the cells that a pass added, resized or moved lose their wires,
+# so that the router takes them up again.
+proc unroute_changed_cells {before} {
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {![is_core_cell $inst] || [[$inst getMaster] getName] in $::filler_masters} {
+      continue
+    }
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $state} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+proc route_changes {name} {
+  timed detailed_route_$name {
+    detailed_route -output_drc $::folder/drc.rpt -verbose 1
+  }
+  read_extraction
+}
+
+# ---------------------------------------------------------------- SRAM lead on extracted wires
+# The placement puts single clock pins up to 0.1 ns off their routed
+# arrival, so an SRAM can come to lead a capture register by more than
+# macro_clock_lead. Such a register moves to a leaf nearby that is clocked
+# earlier, and the change is routed and extracted again, in three rounds at
+# most.
+for {set round 1} {$round <= 3} {incr round} {
+  set before [eco_snapshot]
+  global_route -start_incremental
+  set moved [retap_capture_registers $macro_table [expr {$macro_clock_lead - $macro_lead_guard}] \
+    $macro_lead_guard $retap_radius]
+  global_route -end_incremental
+  figure capture_registers_moved_$round $moved
+  if {$moved == 0} {
+    break
+  }
+  filler_placement $filler_masters
+  global_connect
+  route_changes lead_$round
+  report_eco_changes lead_$round $before [eco_snapshot] $changes
+  report_mode_slacks lead_$round
+}
+
+# ---------------------------------------------------------------- slew and load on extracted wires
+# The router takes a few nets between the north-west and the lane band round
+# u_coef_a through the crowded clock column, at up to five times their
+# placed length, and their drivers then miss the library's slew limit.
+# They are repaired on the extracted wires. Only new and resized cells are
+# legalized, and their nets are routed again.
+set electrical [electrical_violations $folder/electrical_before.rpt]
+if {$electrical > 0} {
+  set before [eco_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+  set held {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists [lindex $before 0] $name]
+        && [lindex [dict get [lindex $before 0] $name] 0] eq [[$inst getMaster] getName]} {
+      lappend held $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
+  }
+  figure electrical_nets_unrouted [unroute_changed_cells [lindex $before 0]]
+
+  global_route -end_incremental
+  filler_placement $filler_masters
+  global_connect
+  route_changes electrical
+  report_eco_changes electrical $before [eco_snapshot] $changes
+  report_mode_slacks electrical
+}
+
+# ---------------------------------------------------------------- checks
+if {![file exists $folder/$stage.odb]} {
+  save_stage $stage
+}
+set open_pins [count_open_supply_pins]
+figure open_supply_pins $open_pins
+figure electrical_violations [electrical_violations $folder/electrical.rpt]
+
+set violations 0
+if {[file exists $folder/drc.rpt]} {
+  set handle [open $folder/drc.rpt]
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $handle
+}
+figure drc_violations $violations
+set antenna_nets [check_antennas -report_file $folder/antenna.rpt]
+figure antenna_nets $antenna_nets
+
+# ---------------------------------------------------------------- timing on extracted wires
+report_mode_slacks ""
+report_worst_paths $report_path_count $folder/worst_paths.rpt
+report_macro_reads $macro_table $folder/macro_reads.rpt
+report_clock_arrivals [port_register_clock_pins $status_ports] $folder/clock_arrivals.rpt
+
+# The test modes run every domain on clk through the test clock muxes, so
+# their trees differ from func at the muxes and below.
+foreach mode $::test_modes {
+  set_mode $mode
+  report_clock_arrivals [port_register_clock_pins $status_ports] $folder/clock_arrivals_$mode.rpt $mode
+}
+set_mode func
+set lead_faults [report_macro_clock_leads $macro_table $macro_clock_lead $folder/macro_clock_leads.rpt]
+figure macro_lead_faults $lead_faults
+report_wire_length -detailed_route -summary
+
+# Cells and utilization without the fillers.
+set cell_count 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[block] getInsts] {
+  if {[is_macro $inst]} {
+    set macro_area [expr {$macro_area + [master_area $inst]}]
+  } elseif {[is_core_cell $inst] && [[$inst getMaster] getName] ni $filler_masters} {
+    incr cell_count
+    set cell_area [expr {$cell_area + [master_area $inst]}]
+  }
+}
+lassign [core_rect] cx0 cy0 cx1 cy1
+figure cell_count      $cell_count
+figure cell_area_um2   [format %.0f $cell_area]
+figure utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / (($cx1 - $cx0) * ($cy1 - $cy0))}]]
+finish_stage
+
+if {$open_pins + $violations + $antenna_nets + $lead_faults > 0} {
+  error "$open_pins open supply pins, $violations routing violations, $antenna_nets antenna nets,\
+    $lead_faults SRAMs out of their clock lead"
+}

@@ -49,10 +49,12 @@ ci-early: place
 # ---------------------------------------------------------------- content stamps
 # A stage's stamp holds the checksums of its inputs and the tool command,
 # and is rewritten only when they change. Stages follow the stamps, so a
-# file that is only newer reruns nothing.
+# file that is only newer reruns nothing. Synthesis names its own tool.
+STAMP_TOOL ?= $(PLACER_ROUTER)
+
 define write_stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(filter-out FORCE,$^); echo "$(PLACER_ROUTER)"; } > $@.new
+	@{ md5sum $(filter-out FORCE,$^); echo "$(STAMP_TOOL)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

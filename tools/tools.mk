@@ -35,10 +35,17 @@ SYNTH_DIR     := build/$(DESIGN_TOP)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 SYNTH_SDC     := constraints/ternion_func.sdc constraints/ternion_common.sdc
 
-.PHONY: synth
+SYNTH_STAMP   := build/$(DESIGN_TOP)/synth.inputs.sum
+
+.PHONY: synth FORCE
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) $(DESIGN_JSON)
+# Synthesis follows the checksums of its inputs, as the layout stages do.
+$(SYNTH_STAMP): STAMP_TOOL = $(SYNTHESIZER)
+$(SYNTH_STAMP): FORCE tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) $(DESIGN_JSON)
+	$(write_stamp)
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
 	@rm -rf $(SYNTH_DIR)
 	@mkdir -p $(SYNTH_DIR)

@@ -15,6 +15,13 @@ SIM_THREADS ?= 3
 gate_sim = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify +define+FUNCTIONAL \
                --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(3)
 
+# Timing of gate_sim in words, for the checks' reports. It is read off the
+# recipe's own options, so that it follows any change to them.
+GATE_SIM_CELLS  = $(if $(findstring -nospecify,$(value gate_sim)),cell models without specify blocks,cell models with specify blocks)
+GATE_SIM_SRAMS  = $(if $(findstring +define+FUNCTIONAL,$(value gate_sim)),untimed SRAM models,timed SRAM models)
+GATE_SIM_DELAYS = $(if $(and $(findstring without,$(GATE_SIM_CELLS)),$(findstring untimed,$(GATE_SIM_SRAMS))),zero delay,with delays) \
+                  ($(GATE_SIM_CELLS), $(GATE_SIM_SRAMS))
+
 # ----------------------------------------------------------------------------
 # Testbench run
 # ----------------------------------------------------------------------------

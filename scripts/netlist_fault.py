@@ -87,19 +87,32 @@ def break_chain(netlist_path, chains_path, chain, skip, out_path):
     print(f"chain {chain}: SCD of {target} moved from {old_net.strip()} to {bypass_net.strip()}, {skip} flops skipped")
 
 
-# ---------------------------------------------------------------- reset
-def drop_reset(netlist_path, register, out_path):
-    """Tie the asynchronous reset of one register high."""
-    netlist = read(netlist_path)
+# ---------------------------------------------------------------- register pins
+def register_flop(netlist, register):
+    """Instance name of the single flop that holds a one-bit register."""
     pattern = re.compile(r"^\s*\w+\s+\\(" + re.escape(register) + r"\$\S*)\s+\(", re.M)
     found = pattern.findall(netlist)
     if len(found) != 1:
         fail(f"{len(found)} flops of register {register}")
-    start, end = instance_span(netlist, found[0])
-    old_net = pin_net(netlist[start:end], "RESET_B")
-    netlist = set_pin(netlist, found[0], "RESET_B", "1'b1")
+    return found[0]
+
+
+def tie_pin(netlist_path, register, pin, value, out_path):
+    """Tie one input pin of a register's flop to a constant."""
+    if value not in ("1'b0", "1'b1"):
+        fail(f"{value} is not 1'b0 or 1'b1")
+    netlist = read(netlist_path)
+    flop = register_flop(netlist, register)
+    start, end = instance_span(netlist, flop)
+    old_net = pin_net(netlist[start:end], pin)
+    netlist = set_pin(netlist, flop, pin, value)
     write(out_path, netlist)
-    print(f"{found[0]}: RESET_B moved from {old_net.strip()} to 1'b1")
+    print(f"{flop}: {pin} moved from {old_net.strip()} to {value}")
+
+
+def drop_reset(netlist_path, register, out_path):
+    """Tie the asynchronous reset of one register high."""
+    tie_pin(netlist_path, register, "RESET_B", "1'b1", out_path)
 
 
 # ---------------------------------------------------------------- SRAM cell
@@ -160,10 +173,13 @@ def main(arguments):
         break_chain(arguments[1], arguments[2], int(arguments[3]), int(arguments[4]), arguments[5])
     elif len(arguments) == 4 and arguments[0] == "drop-reset":
         drop_reset(arguments[1], arguments[2], arguments[3])
+    elif len(arguments) == 6 and arguments[0] == "tie-pin":
+        tie_pin(arguments[1], arguments[2], arguments[3], arguments[4], arguments[5])
     elif len(arguments) == 3 and arguments[0] == "stuck-bit":
         stuck_bit(arguments[1], arguments[2])
     else:
-        fail("usage: break-chain NETLIST CHAINS CHAIN SKIP OUT | drop-reset NETLIST REGISTER OUT | stuck-bit MODEL OUT")
+        fail("usage: break-chain NETLIST CHAINS CHAIN SKIP OUT | drop-reset NETLIST REGISTER OUT | "
+             "tie-pin NETLIST REGISTER PIN VALUE OUT | stuck-bit MODEL OUT")
 
 
 if __name__ == "__main__":

@@ -136,9 +136,7 @@ SRAM_CORE_MODEL := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_
 SCAN_BAD_CHAIN     := 3
 SCAN_BAD_SKIP      := 40
 RESET_BAD_REGISTER := u_core.u_bist_ctrl.done
-BIST_BAD_MACRO     := u_wgt_b
-BIST_BAD_CELL      := +stuck_address=300 +stuck_bit=17 +stuck_value=1
-BIST_BAD_RESULT    := 0x3f20
+BIST_CUT_MACRO     := u_tmpl_b
 SLACK_BAD_MACRO    := wgt_b
 
 # The checks run one after another, so that a parallel make starts one
@@ -177,29 +175,174 @@ check-scan-shift-bad: $(GATESIM_NETLIST) $(GATESIM_CHAINS) $(SCAN_SHIFT_TB) scri
 	grep "chain lengths differ by" $(SCAN_SHIFT_DIR)/bad.log
 
 # ------------------------------------------------ memory BIST
-BIST_GATE_DIR := $(GATESIM_DIR)/bist_gate
-BIST_GATE_TB  := tb/bist_gate_tb.sv
+BIST_GATE_DIR     := $(GATESIM_DIR)/bist_gate
+BIST_GOOD_DIR     := $(BIST_GATE_DIR)/good
+BIST_CUT_DIR      := $(BIST_GATE_DIR)/cut
+BIST_LOST_DIR     := $(BIST_GATE_DIR)/lost
+BIST_GATE_TB      := tb/bist_gate_tb.sv
+BIST_CUT_REGISTER := u_core.u_bist_ctrl.$(patsubst u_%,u_collar_%,$(BIST_CUT_MACRO)).fail
+BIST_LOST_LOG     := u_wgt_a
 
-check-bist-gate: $(GATESIM_NETLIST) $(BIST_GATE_TB)
-	@mkdir -p $(BIST_GATE_DIR)
-	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(GATESIM_NETLIST) $(BIST_GATE_TB) > $(BIST_GATE_DIR)/good.f
-	$(call gate_sim,$(BIST_GATE_DIR)/good.f,bist_gate_tb,) 2>&1 | tee $(BIST_GATE_DIR)/good.log
-	grep "^bist PASS" $(BIST_GATE_DIR)/good.log
+# Macros in the bit order of BIST_RESULT, and the stuck cell of each one's
+# failing case: address, bit and stuck value.
+BIST_MACROS        := u_coef_a u_coef_b u_tmpl_a u_tmpl_b u_wgt_a u_wgt_b
+BIST_CELL_u_coef_a := 0 63 0
+BIST_CELL_u_coef_b := 63 0 1
+BIST_CELL_u_tmpl_a := 511 15 1
+BIST_CELL_u_tmpl_b := 128 7 0
+BIST_CELL_u_wgt_a  := 1 31 1
+BIST_CELL_u_wgt_b  := 300 17 0
 
-# The SRAM model's copy has one stuck cell in one macro. bist_fail must rise
-# on its pad and BIST_RESULT must name that macro alone.
-check-bist-gate-bad: $(GATESIM_NETLIST) $(BIST_GATE_TB) scripts/netlist_fault.py
-	@mkdir -p $(BIST_GATE_DIR)
-	python3 scripts/netlist_fault.py stuck-bit $(SRAM_CORE_MODEL) $(BIST_GATE_DIR)/sram_stuck.sv
-	printf '%s\n' $(KIT_VERILOG) $(BIST_GATE_DIR)/sram_stuck.sv $(GATESIM_NETLIST) $(BIST_GATE_TB) \
-	    > $(BIST_GATE_DIR)/bad.f
-	@if $(call gate_sim,$(BIST_GATE_DIR)/bad.f,bist_gate_tb,+stuck_macro=$(BIST_BAD_MACRO). $(BIST_BAD_CELL)) \
-	    > $(BIST_GATE_DIR)/bad.log 2>&1; then \
-	  echo "BIST passed a stuck cell in $(BIST_BAD_MACRO)"; exit 1; \
+bist_cell = +stuck_macro=$(1) +stuck_address=$(word 1,$(BIST_CELL_$(1))) \
+            +stuck_bit=$(word 2,$(BIST_CELL_$(1))) +stuck_value=$(word 3,$(BIST_CELL_$(1)))
+
+define newline
+
+
+endef
+
+# The pass case on the kit's SRAM model, then one case for each macro with
+# its stuck cell in the model's copy. The simulator's exit status is kept at
+# the end of each log, so a failing case still reaches the summary.
+# Arguments: netlist, folder.
+define bist_gate_cases
+	@rm -f $(2)/*.log
+	python3 scripts/netlist_fault.py stuck-bit $(SRAM_CORE_MODEL) $(2)/sram_stuck.sv
+	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(1) $(BIST_GATE_TB) > $(2)/pass.f
+	printf '%s\n' $(KIT_VERILOG) $(2)/sram_stuck.sv $(1) $(BIST_GATE_TB) > $(2)/stuck.f
+	$(call gate_sim,$(2)/pass.f,bist_gate_tb,) > $(2)/pass.log 2>&1; echo "exit status $$?" >> $(2)/pass.log
+	$(foreach macro,$(BIST_MACROS),$(call gate_sim,$(2)/stuck.f,bist_gate_tb,$(call bist_cell,$(macro))) \
+	    > $(2)/$(macro).log 2>&1; echo "exit status $$?" >> $(2)/$(macro).log$(newline))
+endef
+
+# One row for each case. A case is right when the simulator exits 0, the
+# testbench passes, bist_done is 1, bist_fail is 1 for a stuck cell alone,
+# and BIST_RESULT holds every done bit (from bit 8) and the fail bit (from
+# bit 0) of the stuck macro alone, in the order of BIST_MACROS. A missing
+# log or line, or a value that is not a number, makes the case wrong.
+define BIST_SUMMARY
+function hex(text,    value, position, digit) {
+    if (text !~ /^0x[0-9a-f]+$/)
+        return -1
+    value = 0
+    for (position = 3; position <= length(text); position++) {
+        digit = index("0123456789abcdef", substr(text, position, 1)) - 1
+        value = value * 16 + digit
+    }
+    return value
+}
+
+function bit(value, position) {
+    return int(value / 2 ^ position) % 2
+}
+
+function judge(name, file,    line, field, status, verdict, done, fail, result, cycles, stuck, cell, value, order,
+               expected, failed, reasons, m) {
+    status = ""; verdict = ""; done = ""; fail = ""; result = ""; cycles = "-"; stuck = 0; cell = "none"
+    if ((getline line < file) < 0) {
+        reasons = "no log"
+    } else {
+        do {
+            split(line, field, " ")
+            if (line ~ /^exit status /) status = field[3]
+            else if (line ~ /^bist (PASS|FAIL):/) verdict = substr(field[2], 1, 4)
+            else if (line ~ /^bist_done /) { done = field[2]; fail = field[4] }
+            else if (line ~ /^BIST_RESULT /) result = tolower(field[2])
+            else if (line ~ /^March C- cycles at the pins /) cycles = field[7]
+            else if (line ~ /^stuck cell in /) {
+                stuck++
+                if (index(field[4], "." name ".") == 0) reasons = reasons ", stuck cell in another macro"
+                cell = field[6] " bit " field[8] " at " field[10]
+            }
+        } while ((getline line < file) > 0)
+        close(file)
+    }
+
+    order = 0
+    for (m = 1; m <= count; m++)
+        if (macro[m] == name) order = m
+    if (name != "pass" && order == 0) reasons = reasons ", not a macro"
+    expected = (2 ^ count - 1) * 2 ^ 8 + (order ? 2 ^ (order - 1) : 0)
+    value = hex(result)
+
+    if (reasons != "no log") {
+        if (status == "") reasons = reasons ", no exit status"
+        else if (status != 0) reasons = reasons ", simulator exit " status
+        if (verdict == "") reasons = reasons ", no verdict"
+        else if (verdict != "PASS") reasons = reasons ", testbench " verdict
+        if (done == "") reasons = reasons ", no bist_done"
+        else if (done != 1) reasons = reasons ", bist_done " done
+        if (fail == "") reasons = reasons ", no bist_fail"
+        else if (fail != (order ? 1 : 0)) reasons = reasons ", bist_fail " fail
+        if (result == "") reasons = reasons ", no BIST_RESULT"
+        else if (value < 0) reasons = reasons ", BIST_RESULT not a number"
+        else if (value != expected) reasons = reasons ", BIST_RESULT not as expected"
+        if (stuck != (order ? 1 : 0)) reasons = reasons ", " stuck " stuck cells"
+    }
+
+    failed = ""
+    if (value >= 0 && result != "")
+        for (m = 1; m <= count; m++)
+            if (bit(value, m - 1)) failed = failed (failed == "" ? "" : ",") macro[m]
+    if (failed == "") failed = (value >= 0 && result != "") ? "none" : "-"
+
+    sub(/^, /, "", reasons)
+    printf "%-9s %-16s %-6s %-9s %-9s %-11s %-9s %-9s %s\n", name, cell, cycles, \
+        done == "" ? "-" : done, fail == "" ? "-" : fail, result == "" ? "-" : result, \
+        sprintf("0x%04x", expected), failed, reasons == "" ? "ok" : "WRONG: " reasons
+    return reasons == ""
+}
+
+BEGIN {
+    count = split(macros, macro, " ")
+    print "memory BIST on " netlist
+    print "timing: " delays
+    printf "%-9s %-16s %-6s %-9s %-9s %-11s %-9s %-9s %s\n", "case", "stuck cell", "cycles", \
+        "bist_done", "bist_fail", "BIST_RESULT", "expected", "failed", "result"
+    cases = split("pass " macros, name, " ")
+    for (c = 1; c <= cases; c++)
+        if (!judge(name[c], folder "/" name[c] ".log")) wrong = wrong " " name[c]
+    if (wrong == "") print "memory BIST PASS: " cases " of " cases " cases as expected"
+    else print "memory BIST FAIL: wrong" wrong
+    exit wrong != ""
+}
+endef
+
+# Arguments: folder, netlist.
+bist_summary = awk -v macros="$(BIST_MACROS)" -v folder=$(1) -v netlist=$(2) -v delays="$(GATE_SIM_DELAYS)" \
+                   -f $(1)/summary.awk
+
+$(BIST_GOOD_DIR) $(BIST_CUT_DIR):
+	mkdir -p $@
+
+check-bist-gate: $(GATESIM_NETLIST) $(BIST_GATE_TB) scripts/netlist_fault.py | $(BIST_GOOD_DIR)
+	$(call bist_gate_cases,$(GATESIM_NETLIST),$(BIST_GOOD_DIR))
+	$(file >$(BIST_GOOD_DIR)/summary.awk,$(value BIST_SUMMARY))
+	$(call bist_summary,$(BIST_GOOD_DIR),$(GATESIM_NETLIST)) | tee $(BIST_GOOD_DIR)/summary.txt
+
+# The fail flag of BIST_CUT_MACRO's collar never loads, so that macro's
+# stuck cell must show as a wrong case, and that case alone. Then the same
+# logs with the pass case's BIST_RESULT line dropped and the log of
+# BIST_LOST_LOG removed, which must be wrong for want of a result.
+check-bist-gate-bad: $(GATESIM_NETLIST) $(BIST_GATE_TB) scripts/netlist_fault.py | $(BIST_CUT_DIR)
+	python3 scripts/netlist_fault.py tie-pin $(GATESIM_NETLIST) $(BIST_CUT_REGISTER) D "1'b0" $(BIST_CUT_DIR)/cut_fail.v
+	$(call bist_gate_cases,$(BIST_CUT_DIR)/cut_fail.v,$(BIST_CUT_DIR))
+	$(file >$(BIST_CUT_DIR)/summary.awk,$(value BIST_SUMMARY))
+	@if $(call bist_summary,$(BIST_CUT_DIR),$(BIST_CUT_DIR)/cut_fail.v) > $(BIST_CUT_DIR)/summary.txt; then \
+	  echo "memory BIST check passed with the fail flag of $(BIST_CUT_MACRO) cut"; exit 1; \
 	fi
-	grep "^stuck cell in .*\.$(BIST_BAD_MACRO)\." $(BIST_GATE_DIR)/bad.log
-	grep "^bist_done 1  bist_fail 1" $(BIST_GATE_DIR)/bad.log
-	grep "^BIST_RESULT $(BIST_BAD_RESULT)" $(BIST_GATE_DIR)/bad.log
+	grep "^$(BIST_CUT_MACRO) .* WRONG: " $(BIST_CUT_DIR)/summary.txt
+	grep "^memory BIST FAIL: wrong $(BIST_CUT_MACRO)$$" $(BIST_CUT_DIR)/summary.txt
+	@rm -rf $(BIST_LOST_DIR)
+	@mkdir -p $(BIST_LOST_DIR)
+	cp $(BIST_CUT_DIR)/*.log $(BIST_CUT_DIR)/summary.awk $(BIST_LOST_DIR)/
+	rm $(BIST_LOST_DIR)/$(BIST_LOST_LOG).log
+	grep -v "^BIST_RESULT " $(BIST_CUT_DIR)/pass.log > $(BIST_LOST_DIR)/pass.log
+	@if $(call bist_summary,$(BIST_LOST_DIR),$(BIST_CUT_DIR)/cut_fail.v) > $(BIST_LOST_DIR)/summary.txt; then \
+	  echo "memory BIST check passed without a BIST_RESULT in pass.log and without $(BIST_LOST_LOG).log"; exit 1; \
+	fi
+	grep "^pass .* WRONG: no BIST_RESULT$$" $(BIST_LOST_DIR)/summary.txt
+	grep "^$(BIST_LOST_LOG) .* WRONG: no log$$" $(BIST_LOST_DIR)/summary.txt
 
 # ------------------------------------------------ reset from X
 RESET_X_DIR := $(GATESIM_DIR)/reset_x

@@ -117,9 +117,10 @@ def drop_reset(netlist_path, register, out_path):
 
 # ---------------------------------------------------------------- SRAM cell
 # The copy keeps the module name, so it replaces the kit's model in a run.
-# One cell of the instance whose path holds +stuck_macro=NAME is stuck at
-# +stuck_value at +stuck_address, bit +stuck_bit. Every write to that word
-# goes through the stuck mask, so the array itself holds the fault.
+# One cell of the instance whose path holds .NAME. for +stuck_macro=NAME is
+# stuck at +stuck_value at +stuck_address, bit +stuck_bit. Every write to
+# that word goes through the stuck mask, so the array itself holds the fault
+# and every read of the word returns it.
 STUCK_DECLARATIONS = """
 // stuck cell
 integer stuck_address = -1;
@@ -135,11 +136,16 @@ endfunction
 
 initial begin
   string name;
-  if ($value$plusargs("stuck_macro=%s", name) && path_holds($sformatf("%m"), name)) begin
-    void'($value$plusargs("stuck_address=%d", stuck_address));
-    void'($value$plusargs("stuck_bit=%d", stuck_bit));
-    void'($value$plusargs("stuck_value=%d", stuck_value));
-    $display("stuck cell in %m: address %0d bit %0d at %0d", stuck_address, stuck_bit, stuck_value);
+  if ($value$plusargs("stuck_macro=%s", name) && path_holds($sformatf("%m"), {".", name, "."})) begin
+    if (!$value$plusargs("stuck_address=%d", stuck_address) || !$value$plusargs("stuck_bit=%d", stuck_bit) ||
+        !$value$plusargs("stuck_value=%d", stuck_value))
+      $error("stuck cell in %m needs +stuck_address, +stuck_bit and +stuck_value");
+    else if (stuck_address < 0 || stuck_address >= 2**P_ADDR_WIDTH || stuck_bit < 0 ||
+             stuck_bit >= P_DATA_WIDTH || stuck_value < 0 || stuck_value > 1)
+      $error("stuck cell in %m: address %0d bit %0d at %0d is outside the %0dx%0d array",
+             stuck_address, stuck_bit, stuck_value, 2**P_ADDR_WIDTH, P_DATA_WIDTH);
+    else
+      $display("stuck cell in %m: address %0d bit %0d at %0d", stuck_address, stuck_bit, stuck_value);
   end
 end
 

@@ -30,9 +30,12 @@ module bist_gate_tb;
   localparam int          STATUS_DONE      = 6;
   localparam int          STATUS_FAIL      = 7;
   localparam int          FLAG_BIST_DONE   = 12;
-  localparam logic [15:0] RESULT_PASS      = 16'h3F00;
 
-  localparam int MACROS = 6;
+  // BIST_RESULT holds the fail bits from bit 0 and the done bits from bit 8,
+  // in the order of macro_names
+  localparam int MACROS      = 6;
+  localparam int RESULT_FAIL = 0;
+  localparam int RESULT_DONE = 8;
   string macro_names [MACROS] = '{"u_coef_a", "u_coef_b", "u_tmpl_a", "u_tmpl_b", "u_wgt_a", "u_wgt_b"};
 
   // ================================================================ chip
@@ -143,12 +146,39 @@ module bist_gate_tb;
     spi_frame({8'h00, 1'b1, address, 8'h00}, 24, 16, value);
   endtask
 
+  // ================================================================ expected result
+  // +stuck_macro names the macro whose model holds a stuck cell, and that
+  // macro alone must fail.
+  string       stuck_macro = "";
+  int          stuck_index = -1;
+  logic        fail_expected;
+  logic [15:0] result_expected;
+
+  initial begin
+    if ($value$plusargs("stuck_macro=%s", stuck_macro)) begin
+      for (int m = 0; m < MACROS; m++)
+        if (macro_names[m] == stuck_macro)
+          stuck_index = m;
+      if (stuck_index < 0) begin
+        $error("+stuck_macro=%s is not one of the six macros", stuck_macro);
+        failures++;
+      end
+    end
+
+    fail_expected   = stuck_index >= 0;
+    result_expected = '0;
+    for (int m = 0; m < MACROS; m++) begin
+      result_expected[RESULT_DONE + m] = 1'b1;
+      result_expected[RESULT_FAIL + m] = m == stuck_index;
+    end
+  end
+
   // ================================================================ run
   logic [15:0] word;
   longint      start_cycle;
   longint      done_cycle;
   longint      march_cycles;
-  int          failed_count;
+  string       failed_names;
 
   initial begin
     // power-up
@@ -206,32 +236,33 @@ module bist_gate_tb;
     // result on the pads and over SPI
     repeat (4) @(posedge clk);
     $display("bist_done %b  bist_fail %b", bist_done, bist_fail);
-    expect_bit("bist_fail", bist_fail, 1'b0);
+    expect_bit("bist_fail", bist_fail, fail_expected);
 
     reg_read(ADDR_BIST_RESULT, word);
     $display("BIST_RESULT 0x%04h", word);
-    failed_count = 0;
+    failed_names = "";
     for (int m = 0; m < MACROS; m++) begin
-      if (word[8 + m] !== 1'b1)
+      if (word[RESULT_DONE + m] !== 1'b1)
         $display("macro %s did not finish", macro_names[m]);
-      if (word[m] !== 1'b0) begin
-        $display("macro %s failed", macro_names[m]);
-        failed_count++;
-      end
+      if (word[RESULT_FAIL + m] !== 1'b0)
+        failed_names = {failed_names, " ", macro_names[m]};
     end
-    expect_equal("BIST_RESULT", word, RESULT_PASS);
+    $display("macros failed:%s", failed_names == "" ? " none" : failed_names);
+    expect_equal("BIST_RESULT", word, result_expected);
 
     reg_read(ADDR_STATUS, word);
     expect_bit("STATUS.BIST_RUNNING after the run", word[BIST_RUNNING], 1'b0);
     expect_bit("STATUS.BIST_DONE after the run", word[STATUS_DONE], 1'b1);
-    expect_bit("STATUS.BIST_FAIL after the run", word[STATUS_FAIL], 1'b0);
+    expect_bit("STATUS.BIST_FAIL after the run", word[STATUS_FAIL], fail_expected);
     reg_read(ADDR_FLAGS, word);
     expect_bit("FLAGS.BIST_DONE after the run", word[FLAG_BIST_DONE], 1'b1);
 
-    if (failures == 0)
-      $display("bist PASS: six macros, %0d cycles", march_cycles);
+    if (failures != 0)
+      $display("bist FAIL: %0d faults", failures);
+    else if (fail_expected)
+      $display("bist PASS: %s alone failed, %0d cycles", stuck_macro, march_cycles);
     else
-      $display("bist FAIL: %0d faults, %0d macros failed", failures, failed_count);
+      $display("bist PASS: six macros, %0d cycles", march_cycles);
     $finish;
   end
 

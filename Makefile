@@ -345,7 +345,7 @@ check-tm2-bad: $(CHIP_GDS) tests/cases/tm2_bad_lines.py
 # LEF, Liberty and SPEF of each corner, the scan-inserted netlist, the
 # constraints of every mode and the GDS of the routed chip, in one folder.
 # Each corner's timing model is written in a session of its own.
-.PHONY: views signoff
+.PHONY: views views-bad signoff
 
 VIEW_CORNERS := slow typ fast
 VIEWS_DIR    := $(LAYOUT_DIR)/views
@@ -370,6 +370,19 @@ $(VIEWS_DIR)/ternion.gds: $(CHIP_GDS)
 $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The slow session must refuse to write its model with the fast core cells
+# loaded beside its own.
+VIEWS_BAD_DIR := $(LAYOUT_DIR)/views_bad
+TWO_CORNERS   := tests/cases/views_two_corners.tcl
+
+views-bad: $(LAYOUT_DIR)/final/final.odb flow/ternion/views.tcl $(TWO_CORNERS)
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@if VIEW_CORNER=slow VIEW_SETTINGS=$(TWO_CORNERS) $(PLACER_ROUTER) -exit flow/ternion/views.tcl \
+	    > $(VIEWS_BAD_DIR)/two_corners.log 2>&1; then \
+	  echo "views wrote a timing model with two corners loaded"; exit 1; \
+	fi
+	grep "libraries loaded: .*sg13g2_stdcell_fast_1p32V_m40C" $(VIEWS_BAD_DIR)/two_corners.log
 
 # ---------------------------------------------------------------- sign-off
 # The whole flow to GDS and the hand-off views, the sign-off command, and

@@ -12,6 +12,9 @@ set view_corner $::env(VIEW_CORNER)
 set stage       views
 set folder      [stage_dir $stage]
 set final       [stage_dir final]
+if {[info exists ::env(VIEW_SETTINGS)] && $::env(VIEW_SETTINGS) ne ""} {
+  source $::env(VIEW_SETTINGS)
+}
 
 # ---------------------------------------------------------------- corner
 #          core cells          pads                 SRAMs               RC scale
@@ -39,15 +42,28 @@ foreach master $sram_masters {
 }
 read_db $final/final.odb
 
+# Only this corner's libraries may be loaded.
+set libraries [lsort [lmap library [get_libs *] {get_name $library}]]
+set expected [lsort [concat sg13g2_stdcell_$core_corner sg13g2_io_$pad_corner \
+  [lmap master $sram_masters {set master ${master}_$sram_corner}]]]
+puts "libraries: $libraries"
+if {$libraries ne $expected} {
+  error "libraries loaded: $libraries, expected: $expected"
+}
+
 # ---------------------------------------------------------------- parasitics
+# The timer sees the extracted wires only once their SPEF is read back.
 write_scaled_rules $extraction_rules $rc_scale $folder/rc_$view_corner.rules
 extract_parasitics -ext_model_file $folder/rc_$view_corner.rules
 write_spef $folder/ternion_$view_corner.spef
+read_spef $folder/ternion_$view_corner.spef
+report_parasitic_annotation
 
 # ---------------------------------------------------------------- timing model
-set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
 write_timing_model -library_name ternion_$view_corner -cell_name $design_top $folder/ternion_$view_corner.lib
 
 # ---------------------------------------------------------------- abstract

@@ -342,43 +342,63 @@ check-tm2-bad: $(CHIP_GDS) tests/cases/tm2_bad_lines.py
 	grep "^check_tm2_spacing: cannot run: no file" $(GDS_DIR)/check_tm2_bad.log
 
 # ---------------------------------------------------------------- hand-off views
-# LEF, Liberty and SPEF of each corner, the scan-inserted netlist, the
-# constraints of every mode and the GDS of the routed chip, in one folder.
-# Each corner's timing model is written in a session of its own.
+# The GDS, the scan-inserted netlist with and without physical cells, LEF,
+# Liberty and SPEF of each corner, the constraints of every mode and the
+# bond pad centres, in one folder. Each corner's timing model is written in
+# a session of its own.
 .PHONY: views views-bad signoff
 
 VIEW_CORNERS := slow typ fast
 VIEWS_DIR    := $(LAYOUT_DIR)/views
 VIEW_SDCS    := $(wildcard constraints/*.sdc)
+VIEW_DB      := $(LAYOUT_DIR)/final/final.odb
+VIEW_THREADS ?= $(TOOL_THREADS)
+export VIEW_THREADS
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ternion_$(corner).lib) $(VIEWS_DIR)/ternion.v \
-       $(VIEWS_DIR)/ternion.gds $(addprefix $(VIEWS_DIR)/,$(notdir $(VIEW_SDCS)))
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ternion_$(corner).lib $(VIEWS_DIR)/ternion_$(corner).spef) \
+              $(VIEWS_DIR)/ternion.lef $(VIEWS_DIR)/ternion_bond_pads.tsv $(VIEWS_DIR)/ternion.v \
+              $(VIEWS_DIR)/ternion_physical.v $(VIEWS_DIR)/ternion.gds \
+              $(addprefix $(VIEWS_DIR)/,$(notdir $(VIEW_SDCS)))
 
-$(VIEWS_DIR)/ternion_%.lib: $(LAYOUT_DIR)/final/final.odb flow/ternion/views.tcl $(LAYOUT_SDCS)
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+$(VIEWS_DIR)/ternion_%.lib $(VIEWS_DIR)/ternion_%.spef: $(VIEW_DB) flow/ternion/views.tcl $(LAYOUT_SDCS)
 	@mkdir -p $(@D)
-	VIEW_CORNER=$* $(PLACER_ROUTER) -exit flow/ternion/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	VIEW=$* $(PLACER_ROUTER) -exit flow/ternion/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
-$(VIEWS_DIR)/ternion.v: $(LAYOUT_DIR)/final/final.odb
+$(VIEWS_DIR)/ternion.lef $(VIEWS_DIR)/ternion_bond_pads.tsv &: $(VIEW_DB) flow/ternion/views.tcl
+	@mkdir -p $(@D)
+	VIEW=abstract $(PLACER_ROUTER) -exit flow/ternion/views.tcl > $(VIEWS_DIR)/views_abstract.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/views_abstract.log; exit 1; }
+
+$(VIEWS_DIR)/ternion.v: $(VIEW_DB)
 	@mkdir -p $(@D)
 	cp $(LAYOUT_DIR)/final/final.v $@
+
+$(VIEWS_DIR)/ternion_physical.v: $(VIEW_DB)
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/final/final_physical.v $@
 
 $(VIEWS_DIR)/ternion.gds: $(CHIP_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The copies source each other, so they stay together in one folder.
 $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+# ------------------------------------------------ bad cases
 # The slow session must refuse to write its model with the fast core cells
 # loaded beside its own.
 VIEWS_BAD_DIR := $(LAYOUT_DIR)/views_bad
 TWO_CORNERS   := tests/cases/views_two_corners.tcl
 
-views-bad: $(LAYOUT_DIR)/final/final.odb flow/ternion/views.tcl $(TWO_CORNERS)
+views-bad: $(VIEW_DB) flow/ternion/views.tcl $(TWO_CORNERS)
 	@mkdir -p $(VIEWS_BAD_DIR)
-	@if VIEW_CORNER=slow VIEW_SETTINGS=$(TWO_CORNERS) $(PLACER_ROUTER) -exit flow/ternion/views.tcl \
+	@if VIEW=slow VIEW_SETTINGS=$(TWO_CORNERS) $(PLACER_ROUTER) -exit flow/ternion/views.tcl \
 	    > $(VIEWS_BAD_DIR)/two_corners.log 2>&1; then \
 	  echo "views wrote a timing model with two corners loaded"; exit 1; \
 	fi

@@ -343,9 +343,9 @@ check-tm2-bad: $(CHIP_GDS) tests/cases/tm2_bad_lines.py
 
 # ---------------------------------------------------------------- hand-off views
 # The GDS, the scan-inserted netlist with and without physical cells, LEF,
-# Liberty and SPEF of each corner, the constraints of every mode and the
-# bond pad centres, in one folder. Each corner's timing model is written in
-# a session of its own.
+# Liberty and SPEF of each corner, the constraints of every mode, the bond
+# pad centres and the scan chain list, in one folder. Each corner's timing
+# model is written in a session of its own.
 .PHONY: views views-bad signoff
 
 VIEW_CORNERS := slow typ fast
@@ -353,11 +353,12 @@ VIEWS_DIR    := $(LAYOUT_DIR)/views
 VIEW_SDCS    := $(wildcard constraints/*.sdc)
 VIEW_DB      := $(LAYOUT_DIR)/final/final.odb
 VIEW_THREADS ?= $(TOOL_THREADS)
+PLACE_CHAINS := $(LAYOUT_DIR)/place/scan_chains.txt
 export VIEW_THREADS
 
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ternion_$(corner).lib $(VIEWS_DIR)/ternion_$(corner).spef) \
               $(VIEWS_DIR)/ternion.lef $(VIEWS_DIR)/ternion_bond_pads.tsv $(VIEWS_DIR)/ternion.v \
-              $(VIEWS_DIR)/ternion_physical.v $(VIEWS_DIR)/ternion.gds \
+              $(VIEWS_DIR)/ternion_physical.v $(VIEWS_DIR)/ternion.gds $(VIEWS_DIR)/ternion_scan_chains.txt \
               $(addprefix $(VIEWS_DIR)/,$(notdir $(VIEW_SDCS)))
 
 views: $(VIEW_FILES)
@@ -390,19 +391,51 @@ $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+# ------------------------------------------------ scan chain list
+# Each chain is traced in the final database from its scan-in pad through
+# the scan inputs to its scan-out pad, and must match the placement's list
+# flop for flop.
+trace_chains = CHAIN_DB=$(1) CHAIN_REFERENCE=$(2) CHAIN_LIST=$(3) CHAIN_FAULT=$(4) \
+    $(PLACER_ROUTER) -exit scripts/scan_chain_list.tcl
+
+$(VIEWS_DIR)/ternion_scan_chains.txt: $(VIEW_DB) $(PLACE_CHAINS) scripts/scan_chain_list.tcl
+	@mkdir -p $(@D)
+	$(call trace_chains,$(VIEW_DB),$(PLACE_CHAINS),$@,) > $(VIEWS_DIR)/scan_chains.log 2>&1 \
+	    || { grep "^FAIL\|cannot run" $(VIEWS_DIR)/scan_chains.log; exit 1; }
+	grep "^chain \|^scan chains:" $(VIEWS_DIR)/scan_chains.log
+
 # ------------------------------------------------ bad cases
 # The slow session must refuse to write its model with the fast core cells
-# loaded beside its own.
+# loaded beside its own. The chain trace must fail on a database with the
+# link into the 41st flop of chain 3 cut, on a placement list with flops 100
+# and 101 of chain 5 swapped, and without a database (status 2).
 VIEWS_BAD_DIR := $(LAYOUT_DIR)/views_bad
 TWO_CORNERS   := tests/cases/views_two_corners.tcl
+CHAIN_CUT     := tests/cases/scan_chain_broken_link.tcl
 
-views-bad: $(VIEW_DB) flow/ternion/views.tcl $(TWO_CORNERS)
+views-bad: $(VIEW_DB) $(PLACE_CHAINS) flow/ternion/views.tcl scripts/scan_chain_list.tcl $(TWO_CORNERS) $(CHAIN_CUT)
 	@mkdir -p $(VIEWS_BAD_DIR)
 	@if VIEW=slow VIEW_SETTINGS=$(TWO_CORNERS) $(PLACER_ROUTER) -exit flow/ternion/views.tcl \
 	    > $(VIEWS_BAD_DIR)/two_corners.log 2>&1; then \
 	  echo "views wrote a timing model with two corners loaded"; exit 1; \
 	fi
 	grep "libraries loaded: .*sg13g2_stdcell_fast_1p32V_m40C" $(VIEWS_BAD_DIR)/two_corners.log
+	@if $(call trace_chains,$(VIEW_DB),$(PLACE_CHAINS),$(VIEWS_BAD_DIR)/cut.txt,$(CHAIN_CUT)) \
+	    > $(VIEWS_BAD_DIR)/cut.log 2>&1; then \
+	  echo "chain trace passed a cut link in chain 3"; exit 1; \
+	fi
+	grep "^FAIL  chain 3 stops after 40 flops" $(VIEWS_BAD_DIR)/cut.log
+	awk '/^chain / { chain = $$2; count = 0; print; next } \
+	     chain == 5 { count++; if (count == 100) { held = $$0; next } if (count == 101) { print; print held; next } } \
+	     { print }' $(PLACE_CHAINS) > $(VIEWS_BAD_DIR)/swapped.txt
+	@if $(call trace_chains,$(VIEW_DB),$(VIEWS_BAD_DIR)/swapped.txt,$(VIEWS_BAD_DIR)/swapped_list.txt,) \
+	    > $(VIEWS_BAD_DIR)/swapped.log 2>&1; then \
+	  echo "chain trace passed a placement list with two flops swapped"; exit 1; \
+	fi
+	grep "^FAIL  chain 5 differs from the placement list at flop 100:" $(VIEWS_BAD_DIR)/swapped.log
+	$(call trace_chains,$(VIEWS_BAD_DIR)/missing.odb,$(PLACE_CHAINS),$(VIEWS_BAD_DIR)/missing.txt,) \
+	    > $(VIEWS_BAD_DIR)/missing.log 2>&1; test $$? -eq 2 || { echo "chain trace ran without a database"; exit 1; }
+	grep "^scan chain list: cannot run: no file" $(VIEWS_BAD_DIR)/missing.log
 
 # ---------------------------------------------------------------- sign-off
 # The whole flow to GDS and the hand-off views, the sign-off command, and

@@ -9,7 +9,7 @@ ternion-dcds pad map
 1. Pad ring
 ===========
 
-The chip has 50 pads on a die of 2,130 um square: 32 signal pads, five core
+The chip has 50 pads on a die of 2,046 um square: 32 signal pads, five core
 supply pairs and four I/O supply pairs. All pads are cells of the PDK's I/O
 library, 80 um wide and 180 um deep, with a 70 um bond pad outside each one.
 ``sg13g2_Corner`` cells fill the four corners and ``sg13g2_Filler*`` cells the
@@ -80,10 +80,10 @@ pad_vss_w0          14     sg13g2_IOPadVss       VSS
 
 The north edge carries the core clock, the reset, the SPI, the test inputs and
 the status outputs. ``clk`` is at order 9, which lies over the clock column of
-the core (x 864 to 953 um), so its trunk runs straight down to the core
-centre. The SPI and test pads sit over the control logic in the north-west
-region. The I/O pair separates the test inputs from the SPI, and the core pair
-separates ``clk`` from the status outputs.
+the core (x 1,181 to 1,248 um on the die), so its trunk runs straight down to
+the core centre. The SPI and test pads sit over the control logic in the
+north-west region. The I/O pair separates the test inputs from the SPI, and
+the core pair separates ``clk`` from the status outputs.
 
 ==================  =====  ====================  =============
 Instance            Order  Cell                  Pin or net

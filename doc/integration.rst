@@ -9,67 +9,245 @@ ternion-dcds integration notes
 1. Chip
 =======
 
-ternion is delivered as a complete chip in the IHP SG13G2 process: one flat
-level with its pad ring, seal ring and fill, on a die of about 2,130 um square
-with 50 pads. It keeps the pinout of the previous part in the 64-lead ceramic
-package, with the ADC bus on the west edge, the result bus on the east edge and
-control on the north edge. The pad order and the pad cells are given in the
-pad map, and the pins, registers and rules in the interface document.
+ternion is delivered as a complete chip in the IHP SG13G2 process. It is one
+flat level with its pad ring, seal ring and fill, on a die of 2,046 x 2,046 um
+with 50 pads, and keeps the pinout of the previous part in the 64-lead ceramic
+package. The ADC bus is on the west edge, the result bus on the east edge and
+control on the north edge. The pad order and the pad cells are given in the pad
+map, the pins, timing and resets in the interface document and the registers
+in the register map.
 
-2. Supplies
-===========
+The layout figures of these notes are read from the final database of run
+signoff4 (commit b49a575), whose DEF has the SHA-256 checksum beginning
+675e913f70f8. The die size is the DEF's DIEAREA.
 
-The chip has one core supply and one I/O supply, each on its own pads. Their
-pads are listed below.
+2. Hand-off views
+=================
 
-=======  =======  =====  ===================================================
-Net      Voltage  Pads   Pads per edge
-=======  =======  =====  ===================================================
-VDD      1.2 V    5      west 1, east 1, north 1, south 2
-VSS      0 V      5      west 1, east 1, north 1, south 2
-IOVDD    3.3 V    4      one per edge
-IOVSS    0 V      4      one per edge
-=======  =======  =====  ===================================================
+2.1 Views
+---------
 
-VDD feeds the logic and the SRAM arrays. The static drop of the on-chip grid
-is held to 3% (36 mV) per rail with the pads as the only feed points, so the
-drop in the package and the board comes on top of it. ``rst_n`` must be held
-low until both supplies and ``clk`` are stable.
+``make views`` builds the hand-off views from the final stage's database into
+build/ternion/views in about 15 s. The views, how each one is made, what it is
+fit for and the checks that it has passed are given below.
 
-3. Pads
-=======
++----------------------------+------------------------------+------------------------+----------------------------------+
+| View                       | Made by                      | Fit for                | Checks passed                    |
++============================+==============================+========================+==================================+
+| GDS, ternion.gds           | the final DEF streamed with  | mask making            | DRC (863 rules and density) and  |
+|                            | the kit's cell, pad and SRAM |                        | LVS (91,652 instances, 34,780    |
+|                            | layouts, the kit's seal ring |                        | nets, 36 ports) in signoff4.     |
+|                            | and fill (``make gds``)      |                        | TM2.bR with no violation         |
+|                            |                              |                        | (``make check-tm2``).            |
++----------------------------+------------------------------+------------------------+----------------------------------+
+| Netlist, ternion.v         | the final stage, with scan,  | gate-level simulation, | Equal to the synthesized netlist |
+|                            | without fill, pad fillers,   | timing with the SPEF,  | with scan_en and test_mode at 0, |
+|                            | corners, supply and bond     | test patterns          | and the testbench's ten runs at  |
+|                            | pads and antenna diodes      |                        | gate level, on the final layout  |
+|                            |                              |                        | in signoff4. Scan shift, BIST    |
+|                            |                              |                        | and reset from X (``make         |
+|                            |                              |                        | signoff``). Scan shift through   |
+|                            |                              |                        | the traced chain list.           |
++----------------------------+------------------------------+------------------------+----------------------------------+
+| Physical netlist,          | the same write, with every   | checks that need the   | none of its own                  |
+| ternion_physical.v         | instance                     | fill and pad ring      |                                  |
++----------------------------+------------------------------+------------------------+----------------------------------+
+| LEF, ternion.lef           | an abstract of the final     | the die as a block in  | none                             |
+|                            | database: outline, pins and  | a package or board     |                                  |
+|                            | obstructions                 | drawing                |                                  |
++----------------------------+------------------------------+------------------------+----------------------------------+
+| Liberty, ternion_slow.lib, | a timing model of the die at | board timing at the    | Exactly one corner's libraries   |
+| ternion_typ.lib,           | its pins in mode func, one   | chip's pins            | loaded (``make views-bad``), and |
+| ternion_fast.lib           | session per corner, after    |                        | every driver annotated with the  |
+|                            | the SPEF is read back        |                        | SPEF. Compared by hand with      |
+|                            |                              |                        | timing of the netlist (section   |
+|                            |                              |                        | 9).                              |
++----------------------------+------------------------------+------------------------+----------------------------------+
+| SPEF, ternion_slow.spef,   | extraction of the final      | timing of the netlist  | Every driver annotated. The slow |
+| ternion_typ.spef,          | database with the kit's      |                        | file is identical to the final   |
+| ternion_fast.spef          | rules, capacitance scaled by |                        | stage's, and the fast one equal  |
+|                            | 1.12, 1.00 and 0.88          |                        | to it up to the last digit.      |
++----------------------------+------------------------------+------------------------+----------------------------------+
+| SDC, ternion_func.sdc,     | copies of constraints/,      | timing of the netlist  | The sign-off checks of the       |
+| ternion_shift.sdc,         | which source each other from | in each mode           | constraints in all three modes   |
+| ternion_bist.sdc,          | their own folder             |                        | at all three corners, in         |
+| ternion_common.sdc         |                              |                        | signoff4.                        |
++----------------------------+------------------------------+------------------------+----------------------------------+
+| Bond pads,                 | the centres of the bond pad  | the bonding diagram    | Order and edges compared with    |
+| ternion_bond_pads.tsv      | cells in the final database  |                        | flow/pad_map.tsv by hand.        |
++----------------------------+------------------------------+------------------------+----------------------------------+
+| Scan chains,               | each chain traced in the     | test patterns          | Equal to the placement's list    |
+| ternion_scan_chains.txt    | final database from its      |                        | flop for flop. The trace fails   |
+|                            | scan-in pad to its scan-out  |                        | on a cut link and on a list with |
+|                            | pad                          |                        | two flops swapped (``make        |
+|                            |                              |                        | views-bad``).                    |
++----------------------------+------------------------------+------------------------+----------------------------------+
+
+The timing model covers mode func, whose constraints mode bist shares. Mode
+shift is timed from the netlist, the SPEF and ternion_shift.sdc. The model
+leaves out the on-chip variation of the constraints, the capacitance of the
+pads' own nets and the path exceptions given with ``-to`` or ``-through``, as
+section 9 shows. The sign-off run reads the final DEF and GDS rather than these
+views, and extracts its own parasitics.
+
+2.2 Corners
+-----------
+
+The Liberty and SPEF views are built at the three corners of sign-off, with the
+libraries below. Each corner is written in a session of its own, which stops
+unless exactly that corner's libraries are loaded. With several corners loaded
+the fast model would take the slow corner's clock-to-output and hide hold
+misses at the board.
+
+======  ====================  ====================  ===============  =========
+View    Core cells            Pad cells             SRAMs            RC scale
+======  ====================  ====================  ===============  =========
+slow    slow_1p08V_125C       slow_1p08V_3p0V_125C  slow_1p08V_125C  1.12
+typ     typ_1p20V_25C         typ_1p2V_3p3V_25C     typ_1p20V_25C    1.00
+fast    fast_1p32V_m40C       fast_1p32V_3p6V_m40C  fast_1p32V_m55C  0.88
+======  ====================  ====================  ===============  =========
+
+The kit gives its SRAMs at these three corners only, and its fast SRAM corner is
+at -55 C where that of the cells is at -40 C, so the fast view mixes the two
+temperatures. The Liberty of the core cells, the pad cells and the 64x64 macro
+comes from the flow platform, and that of the 512x16 and 512x32 macros from the
+PDK. The kit's extraction rules are nominal only, so the slow and fast RC
+corners scale their capacitances, as sign-off does.
+
+3. Bond pads
+============
+
+Every pad cell has a bond pad (``bondpad_70x70``) outside it, 70 um square on
+Metal2 to TopMetal2. The centres lie 105 um from the die edge, at a pitch of
+92 um on the west and north edges, 99 um on the east edge and 212 um on the
+south edge. They are listed below from the lower left corner of the die, in the
+order of the pad map, as ``make views`` writes them to ternion_bond_pads.tsv.
+
+==============  ======  =========  =========  ==================================
+Pin or net      Edge    x (um)     y (um)     Pad instance
+==============  ======  =========  =========  ==================================
+IOVDD           west    105        379        pad_iovdd_w0
+IOVSS           west    105        471        pad_iovss_w0
+adc_pixel       west    105        563        u_pad_adc_pixel
+adc_data[0]     west    105        655        u_pad_adc_data_0
+adc_data[1]     west    105        747        u_pad_adc_data_1
+adc_data[2]     west    105        839        u_pad_adc_data_2
+adc_data[3]     west    105        931        u_pad_adc_data_3
+adc_clk         west    105        1,023      u_pad_adc_clk
+adc_data[4]     west    105        1,115      u_pad_adc_data_4
+adc_data[5]     west    105        1,207      u_pad_adc_data_5
+adc_data[6]     west    105        1,299      u_pad_adc_data_6
+adc_data[7]     west    105        1,391      u_pad_adc_data_7
+adc_frame       west    105        1,483      u_pad_adc_frame
+VDD             west    105        1,575      pad_vdd_w0
+VSS             west    105        1,667      pad_vss_w0
+test_mode       north   379        1,941      u_pad_test_mode
+scan_en         north   471        1,941      u_pad_scan_en
+rst_n           north   563        1,941      u_pad_rst_n
+IOVDD           north   655        1,941      pad_iovdd_n0
+IOVSS           north   747        1,941      pad_iovss_n0
+spi_sck         north   839        1,941      u_pad_spi_sck
+spi_cs_n        north   931        1,941      u_pad_spi_cs_n
+spi_mosi        north   1,023      1,941      u_pad_spi_mosi
+spi_miso        north   1,115      1,941      u_pad_spi_miso
+clk             north   1,207      1,941      u_pad_clk
+VDD             north   1,299      1,941      pad_vdd_n0
+VSS             north   1,391      1,941      pad_vss_n0
+irq             north   1,483      1,941      u_pad_irq
+bist_done       north   1,575      1,941      u_pad_bist_done
+bist_fail       north   1,667      1,941      u_pad_bist_fail
+VDD             east    1,941      1,666      pad_vdd_e0
+VSS             east    1,941      1,567      pad_vss_e0
+out_valid       east    1,941      1,468      u_pad_out_valid
+out_data[7]     east    1,941      1,369      u_pad_out_data_7
+out_data[6]     east    1,941      1,270      u_pad_out_data_6
+out_data[5]     east    1,941      1,171      u_pad_out_data_5
+out_data[4]     east    1,941      1,072      u_pad_out_data_4
+IOVDD           east    1,941      973        pad_iovdd_e0
+out_clk         east    1,941      874        u_pad_out_clk
+IOVSS           east    1,941      775        pad_iovss_e0
+out_data[3]     east    1,941      676        u_pad_out_data_3
+out_data[2]     east    1,941      577        u_pad_out_data_2
+out_data[1]     east    1,941      478        u_pad_out_data_1
+out_data[0]     east    1,941      379        u_pad_out_data_0
+VDD             south   1,553      105        pad_vdd_s0
+VSS             south   1,341      105        pad_vss_s0
+IOVDD           south   1,129      105        pad_iovdd_s0
+IOVSS           south   917        105        pad_iovss_s0
+VDD             south   705        105        pad_vdd_s1
+VSS             south   493        105        pad_vss_s1
+==============  ======  =========  =========  ==================================
+
+4. Supplies and power
+=====================
+
+4.1 Supply pads
+---------------
+
+The chip has one core supply and one I/O supply, each on pads of its own. The
+supply pads and the rails that they feed are given below.
+
++--------+-------------------+---------+------+-----------------------------------------------------+
+| Net    | Pad cell          | Voltage | Pads | Rail fed                                            |
++========+===================+=========+======+=====================================================+
+| VDD    | sg13g2_IOPadVdd   | 1.2 V   | 5    | The pad ring's core rail, to which the core ring    |
+|        |                   |         |      | (TopMetal1 and TopMetal2) is tied at the pads. The  |
+|        |                   |         |      | ring feeds the strap grid, the cell rails and the   |
+|        |                   |         |      | six SRAMs (VDD! and VDDARRAY!).                     |
++--------+-------------------+---------+------+-----------------------------------------------------+
+| VSS    | sg13g2_IOPadVss   | 0 V     | 5    | The return of VDD through the same ring and grid.   |
++--------+-------------------+---------+------+-----------------------------------------------------+
+| IOVDD  | sg13g2_IOPadIOVdd | 3.3 V   | 4    | The pad ring's I/O rail, joined by abutment, which  |
+|        |                   |         |      | feeds the drivers and receivers of the 32 signal    |
+|        |                   |         |      | pads.                                               |
++--------+-------------------+---------+------+-----------------------------------------------------+
+| IOVSS  | sg13g2_IOPadIOVss | 0 V     | 4    | The return of IOVDD in the pad ring.                |
++--------+-------------------+---------+------+-----------------------------------------------------+
+
+4.2 Power
+---------
+
+The power of the testbench's workload run at the typical corner (1.2 V, 25 C)
+in mode func, from run signoff4, is given below. The activity comes from a
+simulation without cell delays, so glitch power is left out.
+
+======================  ==========
+Part                    Power (mW)
+======================  ==========
+Clock network           4.00
+Registers               6.84
+Combinational logic     1.16
+SRAM macros             0.21
+Pads                    9.02
+Total                   21.22
+======================  ==========
+
+Of the total, 10.40 mW is internal, 10.81 mW switching and 0.01 mW leakage
+power. The static IR drop of the same run is 1.54 mV (0.128%) on VDD and
+1.23 mV (0.102%) on VSS, with ideal supplies at the pads. The pads' own current
+is left out, and IOVDD and IOVSS, which feed no logic cell, are not analysed.
+The drop in the package and the board comes on top of these figures.
+
+5. Board connection
+===================
 
 Inputs are ``sg13g2_IOPadIn`` cells and outputs ``sg13g2_IOPadOut16mA`` cells,
-at the 3.3 V levels of IOVDD. Every output is rated for a load of 10 pF. The
-input pads have no pull resistors, so ``test_mode`` and ``scan_en`` must be
-tied low on the board for operation. ``spi_miso`` is always driven (low while
+at the levels of IOVDD. Every output is rated for a load of 10 pF. The input
+pads have no pull resistors, so ``test_mode`` and ``scan_en`` must be tied low
+on the board for operation. ``spi_miso`` is always driven (low while
 ``spi_cs_n`` is high), so an SPI bus shared with other targets needs a buffer
 that the chip select enables.
 
-4. Clocks
-=========
+The clocks and their frequencies are given in section 1 of the interface
+document. The three input clocks are asynchronous to each other. ``clk`` must
+run for every register access, because the registers are clocked from it.
+``adc_clk`` may stop, and the chip then waits for samples.
 
-The chip takes three clocks and forwards one. They are listed below.
+6. Power-up and reset
+=====================
 
-=========  =========  ==================  =================================================
-Clock      Direction  Frequency           Source and use
-=========  =========  ==================  =================================================
-clk        in         117.5 MHz           board oscillator, core clock, 25 MHz at most in
-                                          scan shift
-adc_clk    in         50 MHz              ADC board, forwarded with the sample bus, both
-                                          edges used
-spi_sck    in         20 MHz at most      host, SPI clock
-out_clk    out        58.75 MHz           clk divided by two, forwarded with the result bus
-=========  =========  ==================  =================================================
-
-The three input clocks are asynchronous to each other. ``clk`` must run for
-every register access, because the registers are clocked from it. ``adc_clk``
-may stop, and the chip then waits for samples.
-
-5. Reset sequence
-=================
-
-The steps after power-up are given below.
+The project sets no order for the two supplies, so ``rst_n`` is held low until
+both supplies and ``clk`` are stable. The steps after power-up are given below.
 
 +------+----------------------------------------------------+--------------------------------------+
 | Step | Action                                             | Result                               |
@@ -86,13 +264,17 @@ The steps after power-up are given below.
 | 4    | Start the first SPI transaction at least six clk   | The clk side takes SPI requests.     |
 |      | cycles (51 ns) after rst_n rises.                  |                                      |
 +------+----------------------------------------------------+--------------------------------------+
-| 5    | Read ID and STATUS.                                | ID reads 0x7E31 and STATUS 0x0008.   |
+| 5    | Read ID and STATUS.                                | Both read their reset values.        |
 +------+----------------------------------------------------+--------------------------------------+
 
-6. Programming sequence
-=======================
+7. Programming
+==============
 
-6.1 First load
+The addresses, fields and reset values of the registers and tables are given
+in the register map, and the rules that refuse a write in section 8 of the
+interface document. The sequences below name the registers and fields only.
+
+7.1 First load
 --------------
 
 After reset ACQ_EN is 0 and page 0 is active, so the tables are loaded into
@@ -103,33 +285,30 @@ take about 0.8 ms.
 +------+----------------------------------------------------+--------------------------------------+
 | Step | Action                                             | Result                               |
 +======+====================================================+======================================+
-| 1    | Write 0x0005 to 0x000B in one burst: IRQ_MASK,     | CONFIG_REFUSED stays 0.              |
-|      | SETS_PER_PIXEL, LINE_LENGTH, OVERSCAN_FIRST,       |                                      |
-|      | OVERSCAN_LAST, MON_CHANNEL and MON_LINES.          |                                      |
+| 1    | Write IRQ_MASK to MON_LINES in one burst.          | CONFIG_REFUSED stays 0.              |
 +------+----------------------------------------------------+--------------------------------------+
-| 2    | Write the templates, 0x2000 to 0x23FF.             |                                      |
+| 2    | Write the TEMPLATE table.                          |                                      |
 +------+----------------------------------------------------+--------------------------------------+
-| 3    | Write the coefficients, 0x1000 to 0x10FF, and the  | Both go to page 1, the shadow page.  |
-|      | weights, 0x3000 to 0x33FF.                         |                                      |
+| 3    | Write the COEF and WEIGHT tables.                  | Both go to page 1, the shadow page.  |
 +------+----------------------------------------------------+--------------------------------------+
 | 4    | Read STATUS and FLAGS.                             | WRITE_BUSY, WRITE_REFUSED and        |
 |      |                                                    | WRITE_OVERRUN are 0.                 |
 +------+----------------------------------------------------+--------------------------------------+
-| 5    | Write COMMAND = 0x0001 (SWAP).                     | ACTIVE_PAGE reads 1 and SWAP_PENDING |
+| 5    | Write COMMAND with SWAP set.                       | ACTIVE_PAGE reads 1 and SWAP_PENDING |
 |      |                                                    | 0.                                   |
 +------+----------------------------------------------------+--------------------------------------+
-| 6    | Write the coefficients and weights again, now to   | Both pages hold valid tables, so     |
+| 6    | Write the COEF and WEIGHT tables again, now to     | Both pages hold valid tables, so     |
 |      | page 0.                                            | later updates may change single      |
 |      |                                                    | words.                               |
 +------+----------------------------------------------------+--------------------------------------+
-| 7    | Write FLAGS = 0x1FFF.                              | Every flag is cleared.               |
+| 7    | Write 1 to every bit of FLAGS.                     | Every flag is cleared.               |
 +------+----------------------------------------------------+--------------------------------------+
-| 8    | Write CONTROL = 0x0001 (ACQ_EN).                   | Results follow from the next pixel   |
+| 8    | Set CONTROL.ACQ_EN.                                | Results follow from the next pixel   |
 |      |                                                    | strobe, and positions from the next  |
 |      |                                                    | frame strobe.                        |
 +------+----------------------------------------------------+--------------------------------------+
 
-6.2 Update during acquisition
+7.2 Update during acquisition
 -----------------------------
 
 New coefficients and weights are written to the shadow page while acquisition
@@ -145,7 +324,7 @@ templates and set ACQ_EN again.
 | 2    | Read FLAGS and STATUS.                             | WRITE_REFUSED and WRITE_OVERRUN are  |
 |      |                                                    | 0.                                   |
 +------+----------------------------------------------------+--------------------------------------+
-| 3    | Write COMMAND = 0x0001 (SWAP).                     | SWAP_PENDING reads 1 until the next  |
+| 3    | Write COMMAND with SWAP set.                       | SWAP_PENDING reads 1 until the next  |
 |      |                                                    | pixel starts.                        |
 +------+----------------------------------------------------+--------------------------------------+
 | 4    | Poll STATUS until SWAP_PENDING is 0.               | ACTIVE_PAGE has changed, and every   |
@@ -154,82 +333,161 @@ templates and set ACQ_EN again.
 | 5    | Write the same changes to the new shadow page.     | Both pages match again.              |
 +------+----------------------------------------------------+--------------------------------------+
 
-6.3 Noise monitor
+7.3 Noise monitor
 -----------------
 
-A monitor run is started with COMMAND.MON_START (0x0002). The host then waits
-for FLAGS.MON_DONE, by interrupt if IRQ_MASK bit 11 is set, and reads the 64
-words of MON_SUM (0x4000 to 0x403F) in one burst. A run during which
-MON_OVERFLOW or STROBE_ERR was set should be discarded.
+A monitor run is started with COMMAND.MON_START. The host then waits for
+FLAGS.MON_DONE, by interrupt if its IRQ_MASK bit is set, and reads the MON_SUM
+table in one burst. A run during which MON_OVERFLOW or STROBE_ERR was set
+should be discarded.
 
-7. BIST sequence
-================
+8. Test
+=======
 
-The memory BIST is started over SPI and reports on two pins, so a tester needs
-only the SPI pins and ``bist_done`` and ``bist_fail``. The steps are given
+8.1 Scan
+--------
+
+Full scan uses eight chains, which hold all 5,675 registers. The SRAM macros
+are not in the chains, but the capture registers of their read data are. The
+pins are set as given below, and ``clk`` runs at 25 MHz at most with ``rst_n``
+high in both test phases.
+
+=============  ==========  ==========  ===================================
+Phase          test_mode   scan_en     Notes
+=============  ==========  ==========  ===================================
+operation      0           0           tied low on the board
+shift          1           1           chains shift one bit per clk
+capture        1           0           registers load their functional
+                                       inputs
+=============  ==========  ==========  ===================================
+
+With ``test_mode`` high every domain is clocked from ``clk``, the clock divider
+is bypassed and every reset comes straight from ``rst_n``. The chains traced
+in the final database are listed below. Every chain ends with bit i of the
+output register of out_tx (``u_core.u_out_tx.out_data[i]``), and the
+falling-edge registers lead their chains.
+
+=====  ===========  ============  ======  =====================================
+Chain  Scan in      Scan out      Length  First register
+=====  ===========  ============  ======  =====================================
+0      adc_data[0]  out_data[0]   710     u_core.u_adc_rx.high_byte[1]
+1      adc_data[1]  out_data[1]   710     u_core.u_adc_rx.high_byte[2]
+2      adc_data[2]  out_data[2]   710     u_core.u_adc_rx.high_valid
+3      adc_data[3]  out_data[3]   709     u_core.u_adc_rx.high_byte[5]
+4      adc_data[4]  out_data[4]   709     u_core.u_adc_rx.high_byte[6]
+5      adc_data[5]  out_data[5]   709     u_core.u_adc_rx.high_byte[7]
+6      adc_data[6]  out_data[6]   709     u_core.u_adc_rx.high_frame
+7      adc_data[7]  out_data[7]   709     u_core.u_clock_reset.out_clk_q
+=====  ===========  ============  ======  =====================================
+
+The lengths differ by 0.14%, and no link of any chain inverts the data. A load
+of the longest chain takes 28.4 us at the highest shift rate. The order of
+every flop from the scan-in pad is given in ternion_scan_chains.txt, under the
+instance names of the netlist, which add the kind of register to the names
+above (for example ``$_DFF_NN0_``). Test patterns are not part of the
+hand-off.
+
+8.2 Memory BIST
+---------------
+
+The memory BIST runs in operation, with ``test_mode`` and ``scan_en`` low. It
+is started over SPI and reports on two pads, so a tester needs only the SPI
+pins, ``clk``, ``rst_n``, ``bist_done`` and ``bist_fail``. The steps are given
 below.
 
 +------+----------------------------------------------------+--------------------------------------+
 | Step | Action                                             | Result                               |
 +======+====================================================+======================================+
-| 1    | Write CONTROL = 0x0000.                            | Acquisition stops.                   |
+| 1    | Clear CONTROL.                                     | Acquisition stops.                   |
 +------+----------------------------------------------------+--------------------------------------+
 | 2    | Poll STATUS until DP_IDLE is 1.                    |                                      |
 +------+----------------------------------------------------+--------------------------------------+
-| 3    | Write COMMAND = 0x0004 (BIST_START).               | BIST_RUNNING reads 1, bist_done is   |
+| 3    | Write COMMAND with BIST_START set.                 | BIST_RUNNING reads 1, bist_done is   |
 |      |                                                    | low and BIST_REFUSED stays 0.        |
 +------+----------------------------------------------------+--------------------------------------+
-| 4    | Wait for bist_done to rise, or for                 | The run takes fewer than 6,000 clk   |
-|      | FLAGS.BIST_DONE.                                   | cycles (51 us).                      |
+| 4    | Wait for bist_done to rise, or for                 | The run takes 5,133 clk cycles       |
+|      | FLAGS.BIST_DONE.                                   | (43.7 us), under the 6,000 of the    |
+|      |                                                    | specification.                       |
 +------+----------------------------------------------------+--------------------------------------+
 | 5    | Read bist_fail and BIST_RESULT.                    | bist_fail low means that every macro |
 |      |                                                    | passed. BIST_RESULT shows which      |
 |      |                                                    | macro failed.                        |
 +------+----------------------------------------------------+--------------------------------------+
-| 6    | Load all tables again as in section 6.1.           | BIST leaves every word at 0.         |
+| 6    | Load all tables again as in section 7.1.           | BIST leaves every word at 0.         |
 +------+----------------------------------------------------+--------------------------------------+
 
-8. Scan
-=======
+The cycle count was measured on the RTL (run bench1) and on the routed netlist
+(``make check-bist-gate``), which also shows ``bist_done`` and ``bist_fail``
+rising at the pads for a stuck SRAM cell. Both pads hold their levels until the
+next run or reset.
 
-Full scan uses eight chains. Chain i is shifted in on ``adc_data[i]`` and out
-on ``out_data[i]``, and the chain lengths differ by at most 5%. The pins are
-set as given below.
+9. Known limitations
+====================
 
-=============  ==========  ==========  ===================================================
-Phase          test_mode   scan_en     Notes
-=============  ==========  ==========  ===================================================
-operation      0           0           tied low on the board
-shift          1           1           clk at 25 MHz at most, rst_n high
-capture        1           0           clk at 25 MHz at most, rst_n high
-=============  ==========  ==========  ===================================================
+The limitations below are known and left as they are, each with its evidence.
 
-With ``test_mode`` high every domain is clocked from ``clk``, the clock divider
-is bypassed and every reset comes straight from ``rst_n``. The SRAM macros are
-not in the chains, but the capture registers of their read data are. The
-chain order and lengths are taken from the scan-inserted netlist. Test
-patterns are not part of the hand-off.
-
-9. Hand-off views
-=================
-
-``make views`` builds the views below from the routed chip into
-build/ternion/views, each corner's timing model in a session of its own.
-The Liberty and SPEF
-views are built at the three corners of sign-off: slow (1.08 V, 125 C), typical
-(1.2 V, 25 C) and fast (1.32 V, -40 C).
-
-=========  ======================================================  ======================
-View       Content                                                 Corners or modes
-=========  ======================================================  ======================
-GDS        full chip with pad ring, bond pads, seal ring and       one view
-           fill, merged with the PDK's cells and macros
-LEF        abstract of the chip: outline, pins and blockages       one view
-Liberty    timing model of the chip at its pins                    slow, typical, fast
-Netlist    scan-inserted Verilog netlist of the routed chip        one view
-SPEF       extracted parasitics of the routed chip                 slow, typical, fast
-SDC        constraints of the chip                                 func, shift, bist
-=========  ======================================================  ======================
-
-The figures measured on these views, and any target that they miss, are
-recorded in the run table of the repository.
+* **64x64 SRAM capacitance limit.** The flow platform's Liberty of
+  RM_IHPSG13_1P_64x64_c2_bm_bist, which the layout reads, gives ``A_DOUT`` a
+  ``max_capacitance`` of "6.4e-14" in a library whose unit is 1 pF, a limit
+  that no cell meets, where the PDK's copy gives 0.064. The routed report
+  build/ternion/route/electrical_routed.rpt lists all 128 ``A_DOUT`` pins of
+  u_coef_a and u_coef_b, for example
+  ``u_core.u_coef_a.u_macro/A_DOUT[63]  0.00  0.01  -0.01 (VIOLATED)``. The
+  route stage therefore leaves SRAM pins out of its count, and sign-off reads
+  a corrected copy. The pins are inside the chip, so no view carries the
+  limit.
+* **Off-grid SRAM Metal1 pins.** In the kit's SRAM layouts the cell
+  RM_IHPSG13_1P_BLDRV holds a Metal1 pin shape (layer 8/2) from x 0.001 to
+  0.601 um, 1 nm off the 5 nm grid. The cell is placed 256 times in each 64x64
+  macro, 64 times in each 512x16 and 128 times in each 512x32. Sign-off treats
+  the macros as black boxes (its DRC note in signoff4), so the shapes are not
+  checked. They were found by a KLayout query of the kit's GDS files.
+* **Pad.fR markers.** The bond pads meet their I/O cells with 667 markers of
+  rule Pad.fR (Pad.fR_M2 to Pad.fR_TM2). Sign-off counts them as the kit's,
+  inside black boxes, and not as failures (its DRC note in signoff4, and
+  runs/decks1_macro_gap.rst).
+* **Timing commands of older builds.** The clock and route stages time the
+  test modes with ``define_scene`` and ``set_mode`` (``read_modes`` in
+  flow/lib/design.tcl), which older builds of the layout tool lack. The stock
+  flow scripts in ``$FLOW_HOME`` use ``define_corners`` alone
+  (scripts/read_liberty.tcl). The views need neither command. The build named
+  in tools/README.rst has both, and no older build was at hand to try.
+* **On-chip variation in the timing model.** The model ignores the 5% derates
+  of ternion_common.sdc. At the typical corner, models written with the
+  derates at 1.0 and with a late derate of 1.2 gave the same clk to
+  ``bist_done`` delay, 3.032 ns at a 3 pF load. The board's timing must add its
+  own margin.
+* **Pad net capacitance in the timing model.** The model gives its output pins
+  no capacitance, while the net of every bond pad holds 1.64 pF in the SPEF.
+  At the typical corner clk to ``bist_done`` is 3.228 ns in timing of the
+  netlist and SPEF at a 3 pF board load, which the model gives only at
+  4.64 pF (3.229 ns). The board load must therefore be raised by the pad net's
+  capacitance for the model. That capacitance seems high for a 70 um pad and
+  was not compared with data of the kit.
+* **Exceptions in the timing model.** Path exceptions given with ``-to`` or
+  ``-through`` are left out of the model, as the layout tool warns in each
+  corner's log (build/ternion/views/views_slow.log and the others), so the
+  clock crossing bounds of ternion_func.sdc are missing.
+* **Output limits in the timing model.** The output pins carry the pad
+  Liberty's capacitance limit (2.10 pF slow, 4.21 pF typical, 6.50 pF fast) and
+  a transition limit of 1.2 ns, all below the rated board load. Sign-off accepts
+  the load as inside the range of the pad's delay tables (up to 15 pF,
+  signoff/ternion.toml), but a board tool reading the model will flag every
+  output. At the slow corner electrical_routed.rpt gives 4.69 ns of slew at
+  each output pad.
+* **Supply voltages in the timing model.** The model's voltage map sets IOVDD
+  to the core voltage of its corner (1.08, 1.2 and 1.32 V) instead of the I/O
+  supply of 3.0, 3.3 and 3.6 V.
+* **Signal pins of the LEF.** The abstract takes its signal pins from the
+  ports of the final DEF, which are Metal5 strips of 3 x 70 um at the inner
+  edge of each bond pad. The bond pads themselves are obstructions, and only
+  the supply pins are the bond pads on TopMetal2, so bonding must use the
+  centres of section 3.
+* **Liberty revisions.** The layout and the views read the flow platform's
+  Liberty of the core and pad cells (revision 0.1.3 of the core cells), while
+  the PDK holds revision 0.1.4, whose pin capacitance ranges differ. Sign-off
+  reads the platform's core cells and the PDK's pad cells. The two sets were
+  not compared delay for delay.
+* **Views without a check.** The physical netlist, the LEF and the bond pad
+  list are read by no tool of the flow, and the bond pad list was compared
+  with the pad map by hand.

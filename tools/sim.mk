@@ -24,3 +24,14 @@ gate_sim = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify +define+FUNCTIONAL \
 # Arguments: file list, top module, plusargs.
 bench_sim = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify +define+FUNCTIONAL --x-initial 0 \
                 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(3)
+
+# ----------------------------------------------------------------------------
+# Testbench run from ones
+# ----------------------------------------------------------------------------
+# Every register and memory of the chip starts at 1, as in the all-ones
+# start of the sign-off's gate-level runs. The testbench's own variables
+# keep their four-state start.
+# Arguments: file list, top module, plusargs.
+bench_sim_ones = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify +define+FUNCTIONAL \
+                     --two-state=1 --two-state-module $(DESIGN_TOP) \
+                     --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(3)

@@ -288,6 +288,32 @@ check-latency-bad: check-latency
 	grep "^FAIL no latency_cycles figure" $(LATENCY_DIR)/bad.log
 	grep "^FAIL latency [0-9]* cycles" $(LATENCY_DIR)/bad.log
 
+# ------------------------------------------------ testbench from ones
+# Every run of the testbench on the RTL, with each register and memory of the
+# chip starting at 1, at the first clock's period. A run passes with exit
+# status 0 and BENCH PASS as its last line.
+BENCH_ONES_DIR := $(GATESIM_DIR)/bench_ones
+
+.PHONY: check-bench-ones
+
+check-bench-ones: $(RTL_FILES) $(DESIGN_JSON) scripts/bench_files.py
+	@mkdir -p $(BENCH_ONES_DIR)
+	python3 scripts/bench_files.py > $(BENCH_ONES_DIR)/bench.f
+	python3 scripts/bench_files.py --runs > $(BENCH_ONES_DIR)/runs.txt
+	@failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed -e 's/^+test=//' -e 's/ .*//'); \
+	  log=$(BENCH_ONES_DIR)/$$name.log; \
+	  if $(call bench_sim_ones,$(BENCH_ONES_DIR)/bench.f,$(BENCH_TOP),$$plusargs +period_ns=$(BENCH_CLOCK_NS)) \
+	      > $$log 2>&1 && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "ok   $$name"; \
+	  else \
+	    echo "FAIL $$name, see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(BENCH_ONES_DIR)/runs.txt; \
+	echo "$$failed of $$(wc -l < $(BENCH_ONES_DIR)/runs.txt) runs failed from ones"; \
+	test $$failed -eq 0
+
 # ---------------------------------------------------------------- GDS
 # The chip GDS: a stage's DEF streamed with the kit's layouts, the kit's
 # seal ring, and fill for the density rules. Then the TM2.bR measurement,

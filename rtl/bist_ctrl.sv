@@ -205,12 +205,22 @@ module bist_ctrl (
   end
 
   // ================================================================ checks
+  // Registers hold any value before the first reset, so nothing is judged
+  // until a clock edge has found rst_n low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The units take their functional men low from running, through at most two
   // register stages, so running must rise two cycles ahead of any blocking window.
   // verilator lint_off SYNCASYNCNET
 
   a_running_leads_block : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       |block |-> running && $past(running) && $past(running, 2)
   );
 

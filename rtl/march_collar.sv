@@ -218,17 +218,27 @@ module march_collar #(
   end
 
   // ================================================================ checks
+  // Registers hold any value before the first reset, so nothing is judged
+  // until a clock edge has found rst_n low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Lint counts disable iff as a synchronous use of the reset, so it is waived.
   // verilator lint_off SYNCASYNCNET
 
   // macro datasheet: no access in the cycle before or after an A_BIST_EN edge
   a_enable_edge_quiet : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       $changed(bist_en) |-> !bist_men && !$past(bist_men)
   );
 
   a_block_covers_enable : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       $changed(bist_en) |-> functional_block && $past(functional_block)
   );
 

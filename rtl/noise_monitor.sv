@@ -316,14 +316,24 @@ module noise_monitor
   // Checks
   // ==========================================================================
 
+  // Registers hold any value before the first reset, so nothing is judged
+  // until a clock edge has found rst_n low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // verilator lint_off SYNCASYNCNET
 
   // The history must stay still while the engine reads it. Samples of one
   // channel arrive once a set, at least 32 cycles apart.
-  a_sample_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  a_sample_spacing : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       sample_accept |-> !engine_busy);
 
-  a_clear_when_idle : assert property (@(posedge clk) disable iff (!rst_n)
+  a_clear_when_idle : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       clear_sums |-> !engine_busy);
 
   // verilator lint_on SYNCASYNCNET

@@ -87,13 +87,23 @@ module page_ctrl (
   end
 
   // ---------------------------------------------------------------- checks
+  // Registers hold any value before the first reset, so nothing is judged
+  // until a clock edge has found dp_rst_n low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!dp_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Lint counts disable iff as a synchronous use of the reset, so it is waived.
   // verilator lint_off SYNCASYNCNET
 
   for (genvar page = 0; page < 2; page++) begin : g_check
-    a_no_underflow : assert property (@(posedge clk) disable iff (!dp_rst_n)
+    a_no_underflow : assert property (@(posedge clk) disable iff (!dp_rst_n || !reset_seen)
       !(retired[page] && !started[page] && inflight[page] == '0));
-    a_no_overflow : assert property (@(posedge clk) disable iff (!dp_rst_n)
+    a_no_overflow : assert property (@(posedge clk) disable iff (!dp_rst_n || !reset_seen)
       !(started[page] && !retired[page] && inflight[page] == '1));
   end
 

@@ -51,8 +51,18 @@ module sram_64x64 (
   end
 
   // ---------------------------------------------------------------- checks
+  // Registers hold any value before the first reset, so nothing is judged
+  // until a clock edge has found rst_n low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // No access in the cycle before or after a change of A_BIST_EN
-  a_bist_switch_quiet : assert property (@(posedge clk) disable iff (!rst_n)
+  a_bist_switch_quiet : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       ($past(bist_en) === 1'b0 && bist_en === 1'b1) || ($past(bist_en) === 1'b1 && bist_en === 1'b0)
       |-> !$past(men) && !$past(bist_men) && !men && !bist_men);
 

@@ -440,17 +440,27 @@ module weighting
   // Checks
   // ==========================================================================
 
+  // Registers hold any value before the first reset, so nothing is judged
+  // until a clock edge has found rst_n low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // verilator lint_off SYNCASYNCNET
 
   // A new set may only arrive once the previous one has left the pipeline,
   // because the tag register serves the whole set.
-  a_set_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  a_set_spacing : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       hold_valid |-> !issue_active && (stage_valid == '0) && !result_valid);
 
-  a_template_no_collision : assert property (@(posedge clk) disable iff (!rst_n)
+  a_template_no_collision : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !((|tmpl_wen) && (|tmpl_ren)));
 
-  a_weight_no_collision : assert property (@(posedge clk) disable iff (!rst_n)
+  a_weight_no_collision : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(|(wgt_wen & wgt_ren)));
 
   // verilator lint_on SYNCASYNCNET

@@ -368,16 +368,26 @@ module xtalk_array
   assign busy = (in_pixel && sample_index != 4'd0) | broadcast_valid | (|valid_stage) | hold_valid;
 
   // ================================================================ checks
+  // Registers hold any value before the first reset, so nothing is judged
+  // until a clock edge has found rst_n low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Lint counts disable iff as a synchronous use of the reset, so it is waived.
   // verilator lint_off SYNCASYNCNET
 
-  a_port_shared : assert property (@(posedge clk) disable iff (!rst_n)
+  a_port_shared : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(coef_wen && coef_ren));
 
-  a_pop_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  a_pop_spacing : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       pop |=> !pop);
 
-  a_write_done_once : assert property (@(posedge clk) disable iff (!rst_n)
+  a_write_done_once : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       coef_wr_done |-> !write_go);
 
   // verilator lint_on SYNCASYNCNET

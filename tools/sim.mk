@@ -18,9 +18,10 @@ gate_sim = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify +define+FUNCTIONAL \
 # ----------------------------------------------------------------------------
 # Testbench run
 # ----------------------------------------------------------------------------
-# Registers start at 0, as in the sign-off run of the testbench. From X the
-# testbench's power-up, which holds rst_n high for a few cycles, trips the
-# RTL's assertions before the reset arrives.
+# Registers start at 0, as in the sign-off run of the testbench. The RTL's
+# assertions judge nothing until their reset has been low at a clock edge,
+# so the power-up, which holds rst_n high for a few cycles, may start from
+# any value (bench_sim_ones below).
 # Arguments: file list, top module, plusargs.
 bench_sim = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify +define+FUNCTIONAL --x-initial 0 \
                 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(3)

@@ -48,20 +48,33 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # ----------------------------------------------------------------------------
 # SRAM macros of the kit
 # ----------------------------------------------------------------------------
+# Each model is the kit's behavioural core with a check that every BIST
+# access is one March operation. The template macro's model can also hold
+# one read bit, so that a run can show BIST failing; without its plusargs it
+# is the kit's model.
 [[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# The template macro's model can hold one read bit, so that a run can show
-# BIST failing; without its plusargs it is the kit's model.
-[[macro]]
-name  = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 model = [
-    "tb/sram_512x16_fault.sv",
+    "tb/sram_64x64_model.sv",
+    "tb/sram_bist_check.sv",
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
 ]
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+model = [
+    "tb/sram_512x16_fault.sv",
+    "tb/sram_bist_check.sv",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = [
+    "tb/sram_512x32_model.sv",
+    "tb/sram_bist_check.sv",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+]
 
 # ----------------------------------------------------------------------------
 # Timing modes

@@ -2,12 +2,12 @@
 // sram_512x16_fault.sv : 512x16 SRAM model with a read fault on demand
 // ============================================================================
 
-// The kit's behavioural core behind the macro's own ports. One read-data bit
-// of one instance can be held at a value whenever a given address is read,
-// which March C- must find: +sram_fault=NAME picks the instance whose path
-// contains NAME, and +sram_fault_address, +sram_fault_bit and
-// +sram_fault_value give the fault. Without +sram_fault the model is the
-// kit's.
+// The kit's behavioural core behind the macro's own ports, with the check of
+// the BIST operations. One read-data bit of one instance can be held at a
+// value whenever a given address is read, which March C- must find:
+// +sram_fault=NAME picks the instance whose path contains NAME, and
+// +sram_fault_address, +sram_fault_bit and +sram_fault_value give the
+// fault. Without +sram_fault the model is the kit's.
 module RM_IHPSG13_1P_512x16_c2_bm_bist (
   input  wire        A_CLK,
   input  wire        A_MEN,
@@ -51,6 +51,16 @@ module RM_IHPSG13_1P_512x16_c2_bm_bist (
     .A_BIST_ADDR (A_BIST_ADDR),
     .A_BIST_DIN  (A_BIST_DIN),
     .A_BIST_BM   (A_BIST_BM)
+  );
+
+  sram_bist_check #(.DATA_BITS(16)) u_bist_check (
+    .clk      (A_BIST_CLK),
+    .bist_en  (A_BIST_EN),
+    .bist_men (A_BIST_MEN),
+    .bist_wen (A_BIST_WEN),
+    .bist_ren (A_BIST_REN),
+    .bist_din (A_BIST_DIN),
+    .bist_bm  (A_BIST_BM)
   );
 
   // ---------------------------------------------------------------- fault

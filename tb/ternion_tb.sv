@@ -1822,6 +1822,92 @@ module ternion_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run: test_mode
+  // --------------------------------------------------------------------------
+
+  // In test mode adc_clk_int is clk, so the bus carries one sample per clk
+  // cycle: the high byte and strobes after the rising edge, the low byte
+  // after the falling edge.
+  task automatic drive_clk_samples(int count);
+    for (int i = 0; i < count; i++) begin
+      sample_t sample;
+      sample = sample_t'(rng.next());
+      @(posedge clk);
+      #(1.0);
+      adc_data  = sample[15:8];
+      adc_pixel = i == 0;
+      adc_frame = i == 0;
+      @(negedge clk);
+      #(1.0);
+      adc_data = sample[7:0];
+    end
+    adc_pixel = 1'b0;
+    adc_frame = 1'b0;
+  endtask
+
+  // Without the divider a byte lasts one clk cycle, so bytes are read at the
+  // falling edge rather than at out_clk.
+  task automatic watch_clk_output(int cycles, output int bytes, output int results);
+    bytes   = 0;
+    results = 0;
+    repeat (cycles) begin
+      @(negedge clk);
+      if (out_valid === 1'b1) begin
+        if (bytes % 4 == 0) begin
+          check(out_data === {4'b0011, 4'(results)},
+                $sformatf("test mode: byte 0 of result %0d is %02h", results, out_data));
+          results++;
+        end
+        bytes++;
+      end
+    end
+  endtask
+
+  // With test_mode high every reset comes straight from rst_n, so the soft
+  // reset no longer holds the data path or the ADC capture, and the sample
+  // launched right after test_mode rises is taken. Samples arrive at the clk
+  // rate, twice what the array takes, so the input FIFO overflows and the
+  // values of the pixel are not checked.
+  task automatic run_test_mode();
+    logic [15:0] value;
+    int          bytes;
+    int          results;
+
+    phase("soft reset with acquisition enabled and adc_clk stopped");
+    reg_write(REG_CONTROL, CONTROL_ACQ_EN | CONTROL_SOFT_RESET);
+    @(negedge adc_clk);
+    adc_running = 1'b0;
+    wait_ns(100.0);
+    reg_read(REG_STATUS, value);
+    check(value[STATUS_DP_IDLE], $sformatf("STATUS %04h in the soft reset", value));
+    output_live = 1'b0;
+
+    phase("test_mode raised: the first sample carries the pixel and frame strobes");
+    @(negedge clk);
+    #(1.0);
+    test_mode = 1'b1;
+    fork
+      drive_clk_samples(400);
+      watch_clk_output(600, bytes, results);
+    join
+    check(bytes == 4 * CHANNELS && results == CHANNELS,
+          $sformatf("test mode: %0d bytes in %0d results, expected one pixel", bytes, results));
+
+    phase("test_mode lowered: the soft reset holds the data path again");
+    @(negedge clk);
+    #(1.0);
+    test_mode = 1'b0;
+    wait_cycles(4);
+    check(out_valid === 1'b0, "out_valid is not low in the soft reset after test mode");
+    reg_read(REG_STATUS, value);
+    check(value[STATUS_DP_IDLE], $sformatf("STATUS %04h after test mode", value));
+    expect_flags(16'd1 << FLAG_FIFO_OVERFLOW, "test mode");
+    reg_write(REG_CONTROL, 16'h0000);
+    adc_running = 1'b1;
+    output_live = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Top sequence
   // --------------------------------------------------------------------------
 
@@ -1868,6 +1954,7 @@ module ternion_tb;
       "monitor":     run_monitor();
       "spi":         run_spi();
       "strobes":     run_strobes();
+      "test_mode":   run_test_mode();
       "model":       ;
       default:       fail($sformatf("no run named %s", test_name));
     endcase

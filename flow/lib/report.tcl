@@ -251,10 +251,74 @@ proc spread {values} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# Insertion delay and skew of each group, then the arrival at every pin.
-# The figures of a test mode carry its name (clock_shift_clk_skew_ns).
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The clock of a group, without the suffix of the registers clocked apart.
+proc group_clock {group} {
+  regsub {_(sram|ahead|fall)$} $group "" clock
+  return $clock
+}
+
+# Late arrival of a clock at a pin in a scene, from the first edge of that
+# clock that reaches it.
+proc clock_arrival_at {pin clock scene edges} {
+  foreach row [pin_latencies $pin $scene $edges] {
+    if {[lindex $row 0] eq $clock} {
+      return [lindex $row 3]
+    }
+  }
+  return ""
+}
+
+# Cells of the tree from the clock's source down to a register's clock
+# pin, as {instance master x y arrival fanout}, with the clock's arrival
+# at each cell's output. The walk goes up through the clock pin of a gate
+# or divider, and through the input of a mux that carries the same clock,
+# and ends at the clock's pad.
+proc clock_tree_path {pin clock scene edges} {
+  set inst [[block] findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+  set iterm [$inst findITerm [get_name [get_pins $pin]]]
+  set rows {}
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver [driver_iterm [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set name [$cell getName]
+    lassign [inst_centre $cell] x y
+    set arrival [clock_arrival_at [get_pins $name/[[$driver getMTerm] getName]] $clock $scene $edges]
+    set fanout [expr {[llength [[$driver getNet] getITerms]] - 1}]
+    set rows [linsert $rows 0 [list $name [[$cell getMaster] getName] [microns $x] [microns $y] $arrival $fanout]]
+    if {![is_core_cell $cell]} {
+      break
+    }
+    set iterm [$cell findITerm CLK]
+    if {$iterm ne "NULL"} {
+      continue
+    }
+    foreach input [$cell getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"
+          && [clock_arrival_at [get_pins $name/[[$input getMTerm] getName]] $clock $scene $edges] ne ""} {
+        set iterm $input
+        break
+      }
+    }
+  }
+  return $rows
+}
+
+# Insertion delay and skew of each group, then the offset of each group
+# from the mean of its clock's plain registers, the paths through the tree
+# to the earliest and the latest plain register of each clock, and the
+# arrival at every pin. The skew of a plain group is the tree's own; the
+# offsets of the other groups are designed. The figures of a test mode
+# carry its name (clock_shift_clk_skew_ns).
 proc report_clock_arrivals {ahead path {mode ""}} {
   set arrivals [clock_arrivals $ahead $mode]
+  set scene_prefix [expr {$mode eq "" ? "" : "${mode}_"}]
   set figure_prefix [expr {$mode eq "" ? "clock_" : "clock_${mode}_"}]
   set handle [open $path w]
   puts $handle [format "%-14s %9s %10s %10s %8s %10s %10s %8s" group registers \
@@ -268,6 +332,45 @@ proc report_clock_arrivals {ahead path {mode ""}} {
     figure ${figure_prefix}${group}_insertion_ns [format "%.3f..%.3f" $late_first $late_last]
     figure ${figure_prefix}${group}_skew_ns [format "%.3f fast %.3f" [expr {$late_last - $late_first}] [expr {$early_last - $early_first}]]
   }
+
+  puts $handle ""
+  puts $handle [format "%-14s %-10s %10s %10s %10s %10s" group clock late_mean late_offset early_mean early_offset]
+  dict for {group rows} $arrivals {
+    set clock [group_clock $group]
+    if {![dict exists $arrivals $clock]} {
+      continue
+    }
+    set plain [dict get $arrivals $clock]
+    set late  [mean_of [lmap row $rows {lindex $row 1}]]
+    set early [mean_of [lmap row $rows {lindex $row 2}]]
+    set late_offset  [expr {$late - [mean_of [lmap row $plain {lindex $row 1}]]}]
+    set early_offset [expr {$early - [mean_of [lmap row $plain {lindex $row 2}]]}]
+    puts $handle [format "%-14s %-10s %10.3f %10.3f %10.3f %10.3f" $group $clock $late $late_offset $early $early_offset]
+    if {$group ne $clock} {
+      figure ${figure_prefix}${group}_offset_ns [format "%.3f fast %.3f" $late_offset $early_offset]
+    }
+  }
+
+  set edges [clock_edges]
+  dict for {group rows} $arrivals {
+    if {[group_clock $group] ne $group} {
+      continue
+    }
+    set sorted [lsort -real -index 1 $rows]
+    foreach {end row} [list earliest [lindex $sorted 0] latest [lindex $sorted end]] {
+      puts $handle ""
+      puts $handle [format "%s %s register at the slow corner: %.3f ns at %s" $end $group [lindex $row 1] [lindex $row 0]]
+      puts $handle [format "  %8s %6s %9s %9s  %-18s %s" arrival fanout x y master instance]
+      foreach cell [clock_tree_path [lindex $row 0] $group ${scene_prefix}slow $edges] {
+        lassign $cell name master x y arrival fanout
+        if {$arrival ne ""} {
+          set arrival [format %.3f $arrival]
+        }
+        puts $handle [format "  %8s %6d %9.1f %9.1f  %-18s %s" $arrival $fanout $x $y $master $name]
+      }
+    }
+  }
+
   puts $handle ""
   puts $handle [format "%-14s %9s %9s  %s" group late early pin]
   dict for {group rows} $arrivals {

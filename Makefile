@@ -618,5 +618,5 @@ signoff: views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) signoff-scripts GATESIM_NETLIST=$(LAYOUT_DIR)/final/final.v \
 	    MACRO_READS=$(LAYOUT_DIR)/eco/macro_reads.rpt || status=1; \
-	$(MAKE) check-floorplan check-floorplan-bad check-tm2 check-tm2-bad || status=1; \
+	$(MAKE) check-floorplan check-floorplan-bad check-tm2 check-tm2-bad views-bad || status=1; \
 	exit $$status

@@ -430,10 +430,10 @@ The limitations below are known and left as they are, each with its evidence.
   RM_IHPSG13_1P_64x64_c2_bm_bist, which the layout reads, gives ``A_DOUT`` a
   ``max_capacitance`` of "6.4e-14" in a library whose unit is 1 pF, a limit
   that no cell meets, where the PDK's copy gives 0.064. The routed report
-  build/ternion/route/electrical_routed.rpt lists all 128 ``A_DOUT`` pins of
+  build/ternion/eco/electrical_routed.rpt lists all 128 ``A_DOUT`` pins of
   u_coef_a and u_coef_b, for example
   ``u_core.u_coef_a.u_macro/A_DOUT[63]  0.00  0.01  -0.01 (VIOLATED)``. The
-  route stage therefore leaves SRAM pins out of its count, and sign-off reads
+  ECO stage therefore leaves SRAM pins out of its count, and sign-off reads
   a corrected copy. The pins are inside the chip, so no view carries the
   limit.
 * **Off-grid SRAM Metal1 pins.** In the kit's SRAM layouts the cell
@@ -446,7 +446,7 @@ The limitations below are known and left as they are, each with its evidence.
   rule Pad.fR (Pad.fR_M2 to Pad.fR_TM2). Sign-off counts them as the kit's,
   inside black boxes, and not as failures (its DRC note in signoff4, and
   runs/decks1_macro_gap.rst).
-* **Timing commands of older builds.** The clock and route stages time the
+* **Timing commands of older builds.** The clock, route and ECO stages time the
   test modes with ``define_scene`` and ``set_mode`` (``read_modes`` in
   flow/lib/design.tcl), which older builds of the layout tool lack. The stock
   flow scripts in ``$FLOW_HOME`` use ``define_corners`` alone

@@ -34,6 +34,9 @@ so2     a898d60      sign-off, whole    +0.579     0.000     +0.064   0         
 route4  8303343      detailed route     +0.251     0.000     +0.061   0         0      646,727 cells  `signoff2_whole.rst`_
 so3     443d15a      sign-off, whole    +0.579     0.000     +0.064   0         0      646,727 cells  `signoff2_whole.rst`_
 so4     b49a575      make signoff       +0.579     0.000     +0.064   0         0      646,727 cells  `signoff2_whole.rst`_
+eco1    3cbd4f1      ECO stage          +0.252     0.000     +0.061   0         0      646,727 cells  `eco1_stage.rst`_
+cts2    6efb056      clock trials       +0.160     0.000     +0.037   n/a       0      n/a            `cts2_clock_skew.rst`_
+so5     6efb056      make signoff       +0.580     0.000     +0.064   0         0      646,727 cells  `signoff5_worst_paths.rst`_
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
@@ -54,6 +57,12 @@ Run       Commit       Result                               Record
 bench1    f385c3f      7 of 9 runs pass, then all 9         `bench1_first_pass.rst`_
 mutants1  c21caa1      23, then 25 of 30 caught (bar 26)    `mutants1.rst`_
 mutants2  c406b98      27 of 30 and 18 of 20 caught, pass   `mutants1.rst`_
+goals1    f55f5f6      die area and March C- goals, pass    `goals1_outline_bist.rst`_
+mutants4  cda07cd      29 of 30 and 19 of 20 caught, pass   `mutants4_survivors.rst`_
+bench2    cda07cd      0 of 10 runs pass from ones, then    `bench2_ones_start.rst`_
+                       11 of 11
+bist2     267dedd      BIST pass and a fail on each of the  `bist2_every_macro.rst`_
+                       six macros, at gate level
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst
@@ -66,3 +75,10 @@ mutants2  c406b98      27 of 30 and 18 of 20 caught, pass   `mutants1.rst`_
 .. _signoff1_routed.rst: signoff1_routed.rst
 .. _decks1_macro_gap.rst: decks1_macro_gap.rst
 .. _signoff2_whole.rst: signoff2_whole.rst
+.. _eco1_stage.rst: eco1_stage.rst
+.. _cts2_clock_skew.rst: cts2_clock_skew.rst
+.. _signoff5_worst_paths.rst: signoff5_worst_paths.rst
+.. _goals1_outline_bist.rst: goals1_outline_bist.rst
+.. _mutants4_survivors.rst: mutants4_survivors.rst
+.. _bench2_ones_start.rst: bench2_ones_start.rst
+.. _bist2_every_macro.rst: bist2_every_macro.rst

@@ -2,9 +2,9 @@
 .. place1_forwarded_clock.rst : output bus against an ideal forwarded clock
 .. ============================================================================
 
-================================================
+===================================================
 place1 and place2: the forwarded clock at placement
-================================================
+===================================================
 
 The first placement (``make ci-flow`` at commit e7d6d13, before the fix
 below) reported WNS -0.954 ns and TNS -2.181 ns. Every failing endpoint was

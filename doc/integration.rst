@@ -18,8 +18,8 @@ map, the pins, timing and resets in the interface document and the registers
 in the register map.
 
 The layout figures of these notes are read from the final database of run
-signoff4 (commit b49a575), whose DEF has the SHA-256 checksum beginning
-675e913f70f8. The die size is the DEF's DIEAREA.
+signoff5 (commit 6efb056), whose DEF has the SHA-256 checksum beginning
+021316f287eb. The die size is the DEF's DIEAREA.
 
 2. Hand-off views
 =================
@@ -36,15 +36,15 @@ fit for and the checks that it has passed are given below.
 +============================+==============================+========================+==================================+
 | GDS, ternion.gds           | the final DEF streamed with  | mask making            | DRC (863 rules and density) and  |
 |                            | the kit's cell, pad and SRAM |                        | LVS (91,652 instances, 34,780    |
-|                            | layouts, the kit's seal ring |                        | nets, 36 ports) in signoff4.     |
+|                            | layouts, the kit's seal ring |                        | nets, 36 ports) in signoff5.     |
 |                            | and fill (``make gds``)      |                        | TM2.bR with no violation         |
 |                            |                              |                        | (``make check-tm2``).            |
 +----------------------------+------------------------------+------------------------+----------------------------------+
 | Netlist, ternion.v         | the final stage, with scan,  | gate-level simulation, | Equal to the synthesized netlist |
 |                            | without fill, pad fillers,   | timing with the SPEF,  | with scan_en and test_mode at 0, |
-|                            | corners, supply and bond     | test patterns          | and the testbench's ten runs at  |
+|                            | corners, supply and bond     | test patterns          | and the testbench's 11 runs at   |
 |                            | pads and antenna diodes      |                        | gate level, on the final layout  |
-|                            |                              |                        | in signoff4. Scan shift, BIST    |
+|                            |                              |                        | in signoff5. Scan shift, BIST    |
 |                            |                              |                        | and reset from X (``make         |
 |                            |                              |                        | signoff``). Scan shift through   |
 |                            |                              |                        | the traced chain list.           |
@@ -71,7 +71,7 @@ fit for and the checks that it has passed are given below.
 | SDC, ternion_func.sdc,     | copies of constraints/,      | timing of the netlist  | The sign-off checks of the       |
 | ternion_shift.sdc,         | which source each other from | in each mode           | constraints in all three modes   |
 | ternion_bist.sdc,          | their own folder             |                        | at all three corners, in         |
-| ternion_common.sdc         |                              |                        | signoff4.                        |
+| ternion_common.sdc         |                              |                        | signoff5.                        |
 +----------------------------+------------------------------+------------------------+----------------------------------+
 | Bond pads,                 | the centres of the bond pad  | the bonding diagram    | Order and edges compared with    |
 | ternion_bond_pads.tsv      | cells in the final database  |                        | flow/pad_map.tsv by hand.        |
@@ -208,7 +208,7 @@ supply pads and the rails that they feed are given below.
 ---------
 
 The power of the testbench's workload run at the typical corner (1.2 V, 25 C)
-in mode func, from run signoff4, is given below. The activity comes from a
+in mode func, from run signoff5, is given below. The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 ======================  ==========
@@ -440,11 +440,11 @@ The limitations below are known and left as they are, each with its evidence.
   RM_IHPSG13_1P_BLDRV holds a Metal1 pin shape (layer 8/2) from x 0.001 to
   0.601 um, 1 nm off the 5 nm grid. The cell is placed 256 times in each 64x64
   macro, 64 times in each 512x16 and 128 times in each 512x32. Sign-off treats
-  the macros as black boxes (its DRC note in signoff4), so the shapes are not
+  the macros as black boxes (its DRC note in signoff5), so the shapes are not
   checked. They were found by a KLayout query of the kit's GDS files.
 * **Pad.fR markers.** The bond pads meet their I/O cells with 667 markers of
   rule Pad.fR (Pad.fR_M2 to Pad.fR_TM2). Sign-off counts them as the kit's,
-  inside black boxes, and not as failures (its DRC note in signoff4, and
+  inside black boxes, and not as failures (its DRC note in signoff5, and
   runs/decks1_macro_gap.rst).
 * **Timing commands of older builds.** The clock, route and ECO stages time the
   test modes with ``define_scene`` and ``set_mode`` (``read_modes`` in

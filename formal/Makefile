@@ -1,11 +1,11 @@
 # ============================================================================
-# Makefile : page_ctrl proof and its check against a broken copy
+# Makefile : proofs of page_ctrl and the lane's first flag
 # ============================================================================
 
 BUILD_DIR  ?= ../build/ctrl/formal
 BROKEN_DIR := $(BUILD_DIR)/broken
 
-.PHONY: proof proof-broken
+.PHONY: proof proof-broken proof-lane proof-lane-broken
 
 # ---------------------------------------------------------------- proof
 # The prove task must pass on every assertion and the cover task must reach every cover.
@@ -27,3 +27,25 @@ proof-broken:
 	cd $(BROKEN_DIR) && { sby -f page_ctrl.sby prove; test $$? -eq 2; }
 	test -f $(BROKEN_DIR)/page_ctrl_prove/FAIL
 	grep -h "failed assertion" $(BROKEN_DIR)/page_ctrl_prove/logfile.txt
+
+# ---------------------------------------------------------------- lane first flag
+# The first flag of a lane's stages has a reset that no port can see: a
+# copy without it must agree wherever the flag is read. The broken copy
+# leaves the valid flags without reset as well, and must fail.
+LANE_DIR        := $(BUILD_DIR)/lane_first
+LANE_BROKEN_DIR := $(LANE_DIR)/broken
+
+proof-lane:
+	mkdir -p $(LANE_DIR)
+	sby -f --prefix $(LANE_DIR)/lane_first lane_first.sby
+	test -f $(LANE_DIR)/lane_first_prove/PASS
+	test -f $(LANE_DIR)/lane_first_cover/PASS
+
+proof-lane-broken:
+	rm -rf $(LANE_BROKEN_DIR)
+	mkdir -p $(LANE_BROKEN_DIR)
+	cp lane_first.sv lane_first.sby $(LANE_BROKEN_DIR)/
+	patch -s $(LANE_BROKEN_DIR)/lane_first.sv broken_lane_first.patch
+	cd $(LANE_BROKEN_DIR) && { sby -f lane_first.sby prove; test $$? -eq 2; }
+	test -f $(LANE_BROKEN_DIR)/lane_first_prove/FAIL
+	grep -h "failed assertion" $(LANE_BROKEN_DIR)/lane_first_prove/logfile.txt

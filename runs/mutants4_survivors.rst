@@ -82,12 +82,16 @@ sample, and leave stage 4 before any sample reaches stage 3. This holds for
 resets of any length, with clk running or stopped, so no port and no sound
 assertion on the lane's outputs can see the mutant.
 
-This was checked by proof outside the project, on a miter of the lane's
-stage registers: the design's against the mutant's, whose flags may shift
-or hold during the reset, with no assumption but a start in reset. PDR
-proved that ``stage_first & stage_valid`` agree at stages 3 and 4 in every
-cycle. Its covers reach a state with different flags (step 3), and the
-same miter with ``stage_valid`` also left without reset fails at step 1.
+This is proved in ``formal/lane_first.sby`` (``make -C formal
+proof-lane``), on a miter of the lane's stage registers: the design's
+against the mutant's, whose flags may shift or hold during the reset, with
+no assumption but a start in reset. PDR proves that ``stage_first &
+stage_valid`` agree at stages 3 and 4 in every cycle. Its covers reach a
+state with different flags (step 3), and the same miter with
+``stage_valid`` also left without reset fails at step 1
+(``make -C formal proof-lane-broken``). The miter copies the stage
+registers of rtl/xtalk_lane.sv by hand, so it holds only as long as they
+stay as they are.
 Survivor 31 stays listed. The check's own proof did not decide it within
 its minute.
 

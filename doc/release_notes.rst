@@ -1,0 +1,144 @@
+.. ============================================================================
+.. release_notes.rst : ternion-dcds release 1.0
+.. ============================================================================
+
+==============================
+ternion-dcds release 1.0
+==============================
+
+1. Release
+==========
+
+Release 1.0 of ternion is the full IHP SG13G2 chip: a sixteen-channel
+digital correlated-double-sampling processor with eight multiply-accumulate
+lanes, six SRAM macros with their March C- collars, full scan in eight
+chains and a 50-pad ring with seal ring and fill, on a die of 2,046 x 2,046
+um. The core runs at 117.5 MHz. The release commit and the runs that sign
+it off are named in the README (section Release 1.0).
+
+2. Hand-off
+===========
+
+2.1 Contents
+------------
+
+The hand-off is the GDS, the scan-inserted netlist, the pad map and the SPI
+register map, with the views that integration needs beside them. Every view
+is built by ``make views`` from the final database into build/ternion/views,
+as listed below. The integration notes (section 2) say what each view is
+fit for and which checks it has passed.
+
+==========================  ================================  =================================
+File                        Content                           Source
+==========================  ================================  =================================
+ternion.gds                 filled chip with seal ring        final DEF, kit layouts, fill
+ternion.v                   scan-inserted netlist             final database, logic cells only
+ternion_physical.v          netlist with every instance       final database
+ternion.lef                 abstract of the die               final database
+ternion_slow.lib            timing model, slow corner         final database and its SPEF
+ternion_typ.lib             timing model, typical corner      final database and its SPEF
+ternion_fast.lib            timing model, fast corner         final database and its SPEF
+ternion_slow.spef           parasitics, slow corner           extraction, capacitance +12%
+ternion_typ.spef            parasitics, typical corner        extraction, nominal rules
+ternion_fast.spef           parasitics, fast corner           extraction, capacitance -12%
+ternion_func.sdc            constraints of mode func          constraints/
+ternion_shift.sdc           constraints of mode shift         constraints/
+ternion_bist.sdc            constraints of mode bist          constraints/
+ternion_common.sdc          constraints shared by the modes   constraints/
+ternion_bond_pads.tsv       bond pad centres                  final database
+ternion_scan_chains.txt     chains, scan pads, lengths and    traced in the final database
+                            order
+==========================  ================================  =================================
+
+The pad map is doc/pad_map.rst, the SPI register map doc/register_map.rst,
+and the ports, timing and resets are specified in doc/interface.rst.
+
+2.2 Rebuilding
+--------------
+
+Every view rebuilds from the repository and the installed tools. The
+commands are given below, in the order in which each one needs the one
+before it. ``make signoff`` runs them all from a clean checkout.
+
+==========================  ===========================================  ========
+Command                     Result                                       Time
+==========================  ===========================================  ========
+``make synth``              synthesized netlist                          1 min
+``make final``              floorplan, scan, grid, placement, clock      2 min
+                            tree, routing, ECO and the final database
+``make gds``                filled GDS with seal ring                    10 min
+``make views``              the files of section 2.1                     1 min
+``make signoff``            all of the above, the sign-off command and   30 min
+                            the project's own checks
+==========================  ===========================================  ========
+
+3. Performance
+==============
+
+The specification's targets against the figures of the release are given
+below. The runs that made them are named in the README.
+
+=========================================  ==================  ==================================
+Target                                     Limit               Release 1.0
+=========================================  ==================  ==================================
+Core clock, slow corner, 1.08 V, 125 C     8.5106 ns           setup slack +0.580 ns, hold slack
+                                                               +0.064 ns, modes func, shift and
+                                                               bist, every corner
+Throughput                                 >= 50 MS/s          50.0 MS/s
+Latency, last sample to first byte         <= 32 cycles        21 cycles
+Functional macro read slack                >= 0.5 ns           1.20 ns
+March C- on all six macros                 < 6,000 cycles      5,133 cycles, pass and fail on
+                                                               the pads for each macro
+Scan chain balance                         within 5%           709 to 710 flops (0.14%)
+Static IR drop                             <= 3% per rail      0.128%
+Die area                                   <= 4,190,000 um2    4,186,116 um2
+Power, workload, typical corner            none                21.22 mW
+Standard cells                             about 31,000        29,332 synthesized, 34,503 routed
+=========================================  ==================  ==================================
+
+4. Verification
+===============
+
+The release rests on the checks below, each run on the release's layout.
+
+* The sign-off command: testbench on the RTL and on the netlists, coverage
+  (99.23% of lines, 97.90% of branches) and mutants (96.7% and 95%),
+  equivalence, crossings, setup, hold and pulse width in every mode at the
+  slow, typical and fast corners with extracted parasitics and 5% OCV,
+  port budgets and skew, slew, capacitance and fanout, placement, routing,
+  antennas, the power grid and static IR drop, and DRC and LVS of the
+  filled GDS.
+* The project's own checks: scan shift through all eight chains of the
+  routed netlist, March C- at gate level with a pass and a fail for a
+  stuck cell in each of the six macros, a four-state run in which no
+  control output is unknown after reset, macro read slack, latency,
+  TopMetal2 spacing (TM2.bR), the floorplan and scan targets, and the
+  scan chain list traced in the final database. Each has a bad case that
+  must fail.
+* The IC3/PDR proofs of the page-swap rules and of the lane's first flag.
+
+The gate-level simulations run at zero delay, with the kit's cell models
+without their specify blocks. Timing is judged by static analysis alone.
+
+5. Known limitations
+====================
+
+The known limitations of the release are listed with their evidence in the
+integration notes (section 9). In short:
+
+* The 64x64 SRAM's Liberty in the flow platform gives ``A_DOUT`` a
+  capacitance limit that no cell meets. The pins are inside the chip, and
+  sign-off reads a corrected copy.
+* The kit's SRAM layouts hold Metal1 pin shapes 1 nm off the grid, and
+  the bond pads meet their I/O cells with markers of rule Pad.fR. Sign-off
+  treats both as the kit's black boxes.
+* The layout flow uses the timing commands ``define_scene`` and
+  ``set_mode``, which older builds of the layout tool lack.
+* The timing models leave out the 5% derates, the capacitance of the pads'
+  own nets and the exceptions given with ``-to`` or ``-through``.
+* The clk tree spreads its plain registers over 0.255 ns at the slow
+  corner, above the 0.15 ns bound given to the tree builder
+  (runs/cts2_clock_skew.rst). Sign-off's clock and port-skew checks pass.
+* Mutant 106 of the control draw survives, because the specification does
+  not time the end of a monitor run that it removes. Mutant 31 is proved
+  equivalent (``make -C formal proof-lane``).

@@ -37,6 +37,9 @@ so4     b49a575      make signoff       +0.579     0.000     +0.064   0         
 eco1    3cbd4f1      ECO stage          +0.252     0.000     +0.061   0         0      646,727 cells  `eco1_stage.rst`_
 cts2    6efb056      clock trials       +0.160     0.000     +0.037   n/a       0      n/a            `cts2_clock_skew.rst`_
 so5     6efb056      make signoff       +0.580     0.000     +0.064   0         0      646,727 cells  `signoff5_worst_paths.rst`_
+rel1    5c3d4bb      sign-off, release  +0.580     0.000     +0.064   0         0      646,727 cells  `release1.rst`_
+so6     5c3d4bb      make signoff,      +0.580     0.000     +0.064   0         0      646,727 cells  `release1.rst`_
+                     clean checkout
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
@@ -82,3 +85,4 @@ bist2     267dedd      BIST pass and a fail on each of the  `bist2_every_macro.r
 .. _mutants4_survivors.rst: mutants4_survivors.rst
 .. _bench2_ones_start.rst: bench2_ones_start.rst
 .. _bist2_every_macro.rst: bist2_every_macro.rst
+.. _release1.rst: release1.rst

@@ -46,6 +46,17 @@ Every bad case of the project's own checks failed as it must. The final
 DEF of the clean checkout is identical to that of the project's home (MD5
 db8427727e91), so the layout rebuilds exactly from the committed files.
 
+The checks of signoff6 are design, size, placement, structure, antenna,
+grid, equiv, bench, crossings, parasitics, electrical, corners, slack,
+coverage, constrained, clocks, exceptions, sdc, macros, routing, gatesim,
+power, mutants, ir, rtl, lvs, drc, goals and record, all passed, with lock,
+frozen, rebuilt, levels and faults not applicable. Its goals read::
+
+    bench_throughput_msps 50 (at least 50)
+    bench_max_latency_cycles 21 (at most 32)
+    bench_max_bist_cycles 5133 (at most 5999)
+    die_area_um2 4.1861e+06 (at most 4.19e+06)
+
 The figures of both runs are given below, against run signoff5.
 
 =============================  ==========  ==========  ==========

@@ -147,7 +147,7 @@ which they are sent.
 ======  ==============================================================
 Byte    Bits 7 to 0
 ======  ==============================================================
-0       0, 0, frame_start, line_start, channel[3:0]
+0       0, SAT, frame_start, line_start, channel[3:0]
 1       value[23:16]
 2       value[15:8]
 3       value[7:0]
@@ -155,7 +155,9 @@ Byte    Bits 7 to 0
 
 The value is the signed 24-bit result of section 6. frame_start is 1 in the
 results of the first pixel of a frame, and line_start is 1 in the results of
-every pixel in column 0, including the first pixel of a frame.
+every pixel in column 0, including the first pixel of a frame. SAT is 1 when
+the arithmetic of section 6.3 saturated anywhere on the way to this result, so
+that the value is not a measurement. Bit 7 is always 0.
 
 3.2 Order and queue
 -------------------
@@ -472,6 +474,26 @@ W = 0x4000, a pixel of 4 sets with every sample at 65535 gives a result of
 262140 on every channel. An accumulator of -8192 rounds to 0, and one of -8193
 rounds to -1.
 
+A saturation is taken when the value inside sat_n lies outside the n-bit
+range, so a value that reaches a limit exactly takes none. The SAT bit of
+result_c (section 3.1) is the OR of the saturations taken for that channel and
+pixel::
+
+    SAT_c = OR over p = 0..SETS_PER_PIXEL-1 of ( xc_c,p taken OR d_c,p taken )
+            OR result_c taken
+
+SAT_c belongs to one channel and one pixel. The next pixel starts again from
+0, and no other channel's result is affected. The table below gives the limits
+of each saturation.
+
+==============  ===================================  ==========  =========
+Saturation      Value inside sat_n                   Low limit   High limit
+==============  ===================================  ==========  =========
+xc_c,p          floor( (acc_c + 2^13) / 2^14 )       -131072     131071
+d_c,p           xc_c,p - T[c][p]                     -131072     131071
+result_c        floor( (A_c + 2^13) / 2^14 )         -8388608    8388607
+==============  ===================================  ==========  =========
+
 6.4 Noise monitor
 -----------------
 
@@ -491,9 +513,15 @@ MON_OVERFLOW is set.
 A monitor run starts with a 1 written to COMMAND.MON_START. The sums are
 cleared and MON_RUNNING is set. The run waits for the next pixel in column 0
 and then accumulates the overscan pixels of MON_LINES lines, starting with that
-line. It ends after the last overscan value of its last line has been added,
-at the latest when the following line starts. MON_RUNNING then falls and
-MON_DONE is set, and the sums hold until the next start. A start while
+line. It ends when the first set that follows the last overscan pixel of its
+last line reaches the monitor, whether that set belongs to the same line or to
+the next one. MON_RUNNING then falls and MON_DONE is set at most 16 core cycles
+after the last sample of that following set leaves the input FIFO. With the
+ADC bus at its full rate (one sample every adc_clk cycle and no gap between
+pixels) this is at most 64 core cycles after the last sample of the last
+overscan pixel leaves the input FIFO. If the ADC bus pauses after the last
+overscan pixel, the run ends only when the next set arrives. The sums hold
+until the next start. A start while
 MON_RUNNING is 1 is refused and sets MON_REFUSED. A read of MON_SUM while
 MON_RUNNING is 1 returns 0 and sets MON_REFUSED, so a sum is never read while
 it changes. Whether the sets of an overscan pixel that is later dropped reach

@@ -124,6 +124,30 @@ overscan pixel.
 A page bit travels with every set through the array and the weighting unit, so
 a pixel is read wholly from one page of coefficients and weights.
 
+Each saturation of the arithmetic is seen where its value is formed, and one
+flag bit travels with the channel from there to the result queue. The stages
+are given below, counted in the weighting unit from the cycle in which the
+channel's template and weight are read (stage 1).
+
+==========================  ==============================  ===============================================
+Saturation                  Seen at                         Flag
+==========================  ==============================  ===============================================
+sat_18 of xc_c,p            rounding in the lane, at the    one bit per channel, loaded into the hold
+                            load of the hold buffer         buffer beside the 18-bit value
+sat_18 of d_c,p             subtractor, stage 3             ORed with the channel's hold buffer bit, which
+                                                            stage 2 takes with the value
+(travel)                    stages 4 and 5                  one bit beside the partial products and the
+                                                            product
+(per pixel)                 accumulator, stage 6            one sticky bit per channel beside the pixel
+                                                            accumulator, loaded by the pixel's first set
+sat_24 of result_c          round and limit, stage 7        ORed with the sticky bit and registered with
+                                                            the result
+(queue)                     result queue entry              one bit per entry, sent as bit 6 of byte 0
+==========================  ==============================  ===============================================
+
+The flag adds 54 registers and no cycle of latency. It was added to the routed
+layout of release 1.0 as a functional ECO (section 13).
+
 3.4 Throughput
 --------------
 

@@ -32,7 +32,7 @@ CI_CHECKS      ?= lock,design,bench,coverage,mutants
 
 ci: ci-bench proof ci-flow ci-equiv ci-early
 
-ci-bench:
+ci-bench: eco-source
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
 
 proof:
@@ -86,6 +86,88 @@ $(eval $(call layout_stage,eco,$(LAYOUT_DIR)/route/inputs.sum,route))
 $(eval $(call layout_stage,final,$(LAYOUT_DIR)/eco/inputs.sum,eco))
 
 .PHONY: clock route eco final
+
+# ---------------------------------------------------------------- functional ECO
+# Release 1.1 is the final layout above, patched. The RTL and testbench
+# changes stand as patches in eco/ and are applied to a copy of rtl/,
+# model/, tb/ and design.json. The copy is synthesized as before, and the
+# registers that differ are patched into the final database, repaired by
+# the ECO stage and written out by the final stage, in ECO_DIR.
+.PHONY: eco-source eco-synth patch eco-repair eco-final
+
+ECO_DIR        := build/ternion_eco
+ECO_SOURCE     := build/eco/src
+ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN     := $(ECO_SOURCE)/design.json
+ECO_COPIED     := $(wildcard rtl/*.sv model/*.sv tb/*.sv) design.json
+ECO_NETLIST    := $(ECO_DIR)/synth/synth.v
+ECO_PATCH_DATA := $(ECO_DIR)/netlist_patch.tcl
+START_DB       := $(LAYOUT_DIR)/final/final.odb
+START_CHAINS   := $(LAYOUT_DIR)/place/scan_chains.txt
+HANDOFF_DIR    ?= $(ECO_DIR)
+
+eco-source: $(ECO_DESIGN)
+
+build/eco/source.sum: FORCE $(ECO_COPIED) $(ECO_PATCHES)
+	$(write_stamp)
+
+# The copy's design.json names the copy's files.
+$(ECO_DESIGN): build/eco/source.sum
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl model tb design.json $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
+	python3 -c 'import json, sys; \
+	    path = sys.argv[1]; prefix = sys.argv[2] + "/"; design = json.load(open(path)); \
+	    design["files"] = [prefix + name for name in design["files"]]; \
+	    design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	    design["model"] = prefix + design["model"]; \
+	    json.dump(design, open(path, "w"), indent=2)' $@ $(ECO_SOURCE)
+
+eco-synth: $(ECO_NETLIST)
+
+# The synthesis recipe runs again in a make of its own on the copy. There
+# the copy's netlist is SYNTH_NETLIST, with the recipe of tools.mk.
+ifneq ($(SYNTH_DIR),$(ECO_DIR)/synth)
+$(ECO_NETLIST): $(ECO_DESIGN)
+	$(MAKE) synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth SYNTH_STAMP=$(ECO_DIR)/synth.inputs.sum
+endif
+
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+KIT_LEFS     := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef \
+                $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+
+$(ECO_PATCH_DATA): $(ECO_NETLIST) $(SYNTH_NETLIST) $(LAYOUT_DIR)/final/inputs.sum scripts/functional_patch.py \
+                   | $(START_DB)
+	python3 scripts/functional_patch.py --start $(SYNTH_NETLIST) --new $(ECO_NETLIST) \
+	    --routed $(LAYOUT_DIR)/final/final.v --lef $(KIT_LEFS) \
+	    --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --tcl $@ --report $(ECO_DIR)/netlist_patch.rpt
+
+$(ECO_DIR)/patch/inputs.sum: FORCE $(ECO_PATCH_DATA) $(LAYOUT_DIR)/final/inputs.sum $(START_CHAINS) \
+                             $(FLOW_SETUP) flow/ternion/patch.tcl
+	$(write_stamp)
+
+$(ECO_DIR)/patch/patch.odb: $(ECO_DIR)/patch/inputs.sum | $(START_DB)
+	LAYOUT_DIR=$(ECO_DIR) PATCH_START=$(START_DB) PATCH_DATA=$(ECO_PATCH_DATA) PATCH_CHAINS=$(START_CHAINS) \
+	    $(PLACER_ROUTER) -exit flow/ternion/patch.tcl 2>&1 | tee $(ECO_DIR)/patch/patch.log
+
+$(ECO_DIR)/eco/inputs.sum: FORCE $(ECO_DIR)/patch/inputs.sum $(FLOW_SETUP) flow/ternion/eco.tcl
+	$(write_stamp)
+
+$(ECO_DIR)/eco/eco.odb: $(ECO_DIR)/eco/inputs.sum | $(ECO_DIR)/patch/patch.odb
+	LAYOUT_DIR=$(ECO_DIR) REPAIR_START=patch $(PLACER_ROUTER) -exit flow/ternion/eco.tcl 2>&1 \
+	    | tee $(ECO_DIR)/eco/eco.log
+
+$(ECO_DIR)/final/inputs.sum: FORCE $(ECO_DIR)/eco/inputs.sum $(FLOW_SETUP) flow/ternion/final.tcl
+	$(write_stamp)
+
+$(ECO_DIR)/final/final.odb: $(ECO_DIR)/final/inputs.sum | $(ECO_DIR)/eco/eco.odb
+	LAYOUT_DIR=$(ECO_DIR) $(PLACER_ROUTER) -exit flow/ternion/final.tcl 2>&1 | tee $(ECO_DIR)/final/final.log
+
+patch: $(ECO_DIR)/patch/patch.odb
+eco-repair: $(ECO_DIR)/eco/eco.odb
+eco-final: $(ECO_DIR)/final/final.odb
 
 # ---------------------------------------------------------------- floorplan check
 check-floorplan: $(LAYOUT_DIR)/floorplan/floorplan.odb $(PLACED).odb
@@ -468,9 +550,10 @@ check-bench-ones: $(RTL_FILES) $(DESIGN_JSON) scripts/bench_files.py
 .PHONY: gds check-tm2 check-tm2-bad
 
 GDS_STAGE    ?= final
-GDS_DIR      := $(LAYOUT_DIR)/final
-GDS_DB       := $(LAYOUT_DIR)/$(GDS_STAGE)/$(GDS_STAGE).odb
-GDS_DEF      := $(LAYOUT_DIR)/$(GDS_STAGE)/$(GDS_STAGE).def
+GDS_LAYOUT   ?= $(if $(filter final,$(GDS_STAGE)),$(HANDOFF_DIR),$(LAYOUT_DIR))
+GDS_DIR      := $(GDS_LAYOUT)/final
+GDS_DB       := $(GDS_LAYOUT)/$(GDS_STAGE)/$(GDS_STAGE).odb
+GDS_DEF      := $(GDS_LAYOUT)/$(GDS_STAGE)/$(GDS_STAGE).def
 CHIP_GDS     := $(GDS_DIR)/$(DESIGN_TOP).gds
 SEAL_RING    := $(GDS_DIR)/sealring.gds
 GDS_THREADS  ?= 8
@@ -521,11 +604,11 @@ check-tm2-bad: $(CHIP_GDS) tests/cases/tm2_bad_lines.py
 .PHONY: views views-bad signoff
 
 VIEW_CORNERS := slow typ fast
-VIEWS_DIR    := $(LAYOUT_DIR)/views
+VIEWS_DIR    := $(HANDOFF_DIR)/views
 VIEW_SDCS    := $(wildcard constraints/*.sdc)
-VIEW_DB      := $(LAYOUT_DIR)/final/final.odb
+VIEW_DB      := $(HANDOFF_DIR)/final/final.odb
 VIEW_THREADS ?= $(TOOL_THREADS)
-PLACE_CHAINS := $(LAYOUT_DIR)/place/scan_chains.txt
+PLACE_CHAINS := $(HANDOFF_DIR)/patch/scan_chains.txt
 export VIEW_THREADS
 
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ternion_$(corner).lib $(VIEWS_DIR)/ternion_$(corner).spef) \
@@ -538,21 +621,21 @@ views: $(VIEW_FILES)
 
 $(VIEWS_DIR)/ternion_%.lib $(VIEWS_DIR)/ternion_%.spef: $(VIEW_DB) flow/ternion/views.tcl $(LAYOUT_SDCS)
 	@mkdir -p $(@D)
-	VIEW=$* $(PLACER_ROUTER) -exit flow/ternion/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	LAYOUT_DIR=$(HANDOFF_DIR) VIEW=$* $(PLACER_ROUTER) -exit flow/ternion/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
 $(VIEWS_DIR)/ternion.lef $(VIEWS_DIR)/ternion_bond_pads.tsv &: $(VIEW_DB) flow/ternion/views.tcl
 	@mkdir -p $(@D)
-	VIEW=abstract $(PLACER_ROUTER) -exit flow/ternion/views.tcl > $(VIEWS_DIR)/views_abstract.log 2>&1 \
+	LAYOUT_DIR=$(HANDOFF_DIR) VIEW=abstract $(PLACER_ROUTER) -exit flow/ternion/views.tcl > $(VIEWS_DIR)/views_abstract.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_abstract.log; exit 1; }
 
 $(VIEWS_DIR)/ternion.v: $(VIEW_DB)
 	@mkdir -p $(@D)
-	cp $(LAYOUT_DIR)/final/final.v $@
+	cp $(HANDOFF_DIR)/final/final.v $@
 
 $(VIEWS_DIR)/ternion_physical.v: $(VIEW_DB)
 	@mkdir -p $(@D)
-	cp $(LAYOUT_DIR)/final/final_physical.v $@
+	cp $(HANDOFF_DIR)/final/final_physical.v $@
 
 $(VIEWS_DIR)/ternion.gds: $(CHIP_GDS)
 	@mkdir -p $(@D)
@@ -581,13 +664,13 @@ $(VIEWS_DIR)/ternion_scan_chains.txt: $(VIEW_DB) $(PLACE_CHAINS) scripts/scan_ch
 # loaded beside its own. The chain trace must fail on a database with the
 # link into the 41st flop of chain 3 cut, on a placement list with flops 100
 # and 101 of chain 5 swapped, and without a database (status 2).
-VIEWS_BAD_DIR := $(LAYOUT_DIR)/views_bad
+VIEWS_BAD_DIR := $(HANDOFF_DIR)/views_bad
 TWO_CORNERS   := tests/cases/views_two_corners.tcl
 CHAIN_CUT     := tests/cases/scan_chain_broken_link.tcl
 
 views-bad: $(VIEW_DB) $(PLACE_CHAINS) flow/ternion/views.tcl scripts/scan_chain_list.tcl $(TWO_CORNERS) $(CHAIN_CUT)
 	@mkdir -p $(VIEWS_BAD_DIR)
-	@if VIEW=slow VIEW_SETTINGS=$(TWO_CORNERS) $(PLACER_ROUTER) -exit flow/ternion/views.tcl \
+	@if LAYOUT_DIR=$(HANDOFF_DIR) VIEW=slow VIEW_SETTINGS=$(TWO_CORNERS) $(PLACER_ROUTER) -exit flow/ternion/views.tcl \
 	    > $(VIEWS_BAD_DIR)/two_corners.log 2>&1; then \
 	  echo "views wrote a timing model with two corners loaded"; exit 1; \
 	fi
@@ -616,7 +699,7 @@ views-bad: $(VIEW_DB) $(PLACE_CHAINS) flow/ternion/views.tcl scripts/scan_chain_
 signoff: views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) signoff-scripts GATESIM_NETLIST=$(LAYOUT_DIR)/final/final.v \
-	    MACRO_READS=$(LAYOUT_DIR)/eco/macro_reads.rpt || status=1; \
+	$(MAKE) signoff-scripts DESIGN_JSON=$(ECO_DESIGN) GATESIM_NETLIST=$(HANDOFF_DIR)/final/final.v GATESIM_CHAINS=$(PLACE_CHAINS) \
+	    MACRO_READS=$(HANDOFF_DIR)/eco/macro_reads.rpt || status=1; \
 	$(MAKE) check-floorplan check-floorplan-bad check-tm2 check-tm2-bad views-bad || status=1; \
 	exit $$status

@@ -14,7 +14,11 @@ set stage eco
 start_figures
 set_thread_count $thread_count
 read_corner_libs
-read_db [stage_dir route]/route.odb
+
+# The repairs start from the routed layout, or from the stage named in
+# REPAIR_START, which must end with its extraction as route does.
+set start_stage [expr {[info exists ::env(REPAIR_START)] ? $::env(REPAIR_START) : "route"}]
+read_db [stage_dir $start_stage]/$start_stage.odb
 set folder [stage_dir $stage]
 set changes $folder/changes.rpt
 file delete $changes $folder/drc.rpt $folder/$stage.odb
@@ -29,7 +33,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 foreach name {slow fast} {
-  read_corner_spef $name [stage_dir route]/route.$name.spef
+  read_corner_spef $name [stage_dir $start_stage]/$start_stage.$name.spef
 }
 report_mode_slacks routed
 figure routed_electrical_violations [electrical_violations $folder/electrical_routed.rpt]

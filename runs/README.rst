@@ -40,6 +40,7 @@ so5     6efb056      make signoff       +0.580     0.000     +0.064   0         
 rel1    5c3d4bb      sign-off, release  +0.580     0.000     +0.064   0         0      646,727 cells  `release1.rst`_
 so6     5c3d4bb      make signoff,      +0.580     0.000     +0.064   0         0      646,727 cells  `release1.rst`_
                      clean checkout
+pad1    663de0b      pad net timing     n/a        n/a       n/a      n/a       n/a    n/a            `pad1_net_capacitance.rst`_
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
@@ -86,3 +87,4 @@ bist2     267dedd      BIST pass and a fail on each of the  `bist2_every_macro.r
 .. _bench2_ones_start.rst: bench2_ones_start.rst
 .. _bist2_every_macro.rst: bist2_every_macro.rst
 .. _release1.rst: release1.rst
+.. _pad1_net_capacitance.rst: pad1_net_capacitance.rst

@@ -457,13 +457,17 @@ The limitations below are known and left as they are, each with its evidence.
   derates at 1.0 and with a late derate of 1.2 gave the same clk to
   ``bist_done`` delay, 3.032 ns at a 3 pF load. The board's timing must add its
   own margin.
-* **Pad net capacitance in the timing model.** The model gives its output pins
-  no capacitance, while the net of every bond pad holds 1.64 pF in the SPEF.
-  At the typical corner clk to ``bist_done`` is 3.228 ns in timing of the
-  netlist and SPEF at a 3 pF board load, which the model gives only at
-  4.64 pF (3.229 ns). The board load must therefore be raised by the pad net's
-  capacitance for the model. That capacitance seems high for a 70 um pad and
-  was not compared with data of the kit.
+* **Pad net capacitance in the timing model.** The SPEF gives the net of
+  every bond pad 1.64 pF, because the extraction takes the bond pad's pin on
+  each of Metal2 to TopMetal2 as a plate of its own over the substrate and
+  gives each plate on Metal2 to Metal5 four to nine times the kit's
+  capacitance. From the kit's area and perimeter values the net holds about
+  0.16 pF, so the model, which gives its output pins no capacitance, is short
+  by about 0.16 pF rather than 1.64 pF. Timed with 0.16 pF, every clock to
+  pad delay falls by 0.3 ns at the slow corner and 0.1 ns at the fast one,
+  the status outputs gain 0.31 ns of setup slack and lose 0.10 ns of hold
+  slack, and the output bus moves by 0.03 ns at most
+  (runs/pad1_net_capacitance.rst).
 * **Exceptions in the timing model.** Path exceptions given with ``-to`` or
   ``-through`` are left out of the model, as the layout tool warns in each
   corner's log (build/ternion/views/views_slow.log and the others), so the

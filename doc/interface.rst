@@ -516,7 +516,8 @@ and then accumulates the overscan pixels of MON_LINES lines, starting with that
 line. It ends when the first set that follows the last overscan pixel of its
 last line reaches the monitor, whether that set belongs to the same line or to
 the next one. MON_RUNNING then falls and MON_DONE is set at most 16 core cycles
-after the last sample of that following set leaves the input FIFO. With the
+after the last sample of that following set leaves the input FIFO, and at most
+24 core cycles after the adc_clk edge that captures that sample. With the
 ADC bus at its full rate (one sample every adc_clk cycle and no gap between
 pixels) this is at most 64 core cycles after the last sample of the last
 overscan pixel leaves the input FIFO. If the ADC bus pauses after the last

@@ -684,3 +684,54 @@ what the sign-off run does not measure: scan shift through every chain, BIST
 on every macro at gate level, chain balance, macro path slack, the March C-
 cycle count, the floorplan and scan targets, rule TM2.bR, and a four-state
 simulation in which no control output is unknown after reset.
+
+13. Functional ECO
+==================
+
+Release 1.1 adds the SAT flag (section 3.3) to the routed and filled layout of
+release 1.0 as a functional ECO. The RTL and testbench of release 1.0 stay in
+rtl/, model/ and tb/, so that make still rebuilds the release 1.0 layout. The
+change stands as patches in eco/, which make applies to a copy
+(``make eco-source``). The copy is synthesized with the same script.
+
+The registers that differ are found by comparing the two synthesized
+netlists. Registers, clock gates, pads, macros and the cells that the RTL
+places itself keep their names in both, and they bound the combinational
+cones. Both netlists are simulated bit-parallel on 8,192 random words, drawn
+from each boundary's name, so that a register whose next state has other
+words in the new netlist is changed. The cone of each changed register is
+copied gate by gate, and a net whose words equal those of a net of the start
+netlist is taken from the routed layout instead, if the gate that drives it
+is still there. Nets whose words are nearly constant are never matched. The
+figures are given below.
+
+=============================  ======
+Item                           Count
+=============================  ======
+New registers                  54
+Changed registers (out_data)   1
+Gates copied                   52
+Start nets reused              59
+Start cells swept as dead      3
+=============================  ======
+
+The patch stage (``make patch``) then works on the final database of
+release 1.0 as follows.
+
+1. Fill cells are removed, and the new cells are added under the names that
+   the new netlist gives the registers.
+2. Each new cell is placed at the mean of the cells that it connects to, and
+   the detailed placer moves it to free sites nearby while every start cell
+   is locked.
+3. A new register joins the leaf of its clock tree whose nearest sink lies
+   closest, and takes the scan enable net of the nearest start register.
+4. Each new register is inserted in the scan chain whose nearest register
+   has a successor on the same clock root and edge. No chain may grow more
+   than half of the 5% balance target beyond the shortest chain.
+5. Only the nets that a new cell touches or that lost a pin are routed
+   again. Fill cells are placed again, and the layout is extracted.
+
+The ECO stage of the release 1.0 flow and its final stage then run unchanged
+on the patched database. Equivalence of the patched netlist with the new
+synthesized netlist and with the new RTL is proved at sign-off, so the
+random comparison only decides what is patched.

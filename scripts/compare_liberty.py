@@ -714,7 +714,7 @@ def main():
         new = load(options.new)
         check_pair(old, new)
         absent = [f'{name} (absent from {library.path})' for name in cells
-                  for library in (old, new) if name not in library.cells]
+                  for library in ((old, new) if old.path != new.path else (old,)) if name not in library.cells]
         if absent:
             raise CannotRun('cells of the list not in both libraries: ' + ', '.join(absent))
         comparison = Comparison(old, new, options.relative_floor)

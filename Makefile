@@ -460,6 +460,78 @@ check-bench-ones: $(RTL_FILES) $(DESIGN_JSON) scripts/bench_files.py
 	echo "$$failed of $$(wc -l < $(BENCH_ONES_DIR)/runs.txt) runs failed from ones"; \
 	test $$failed -eq 0
 
+# ---------------------------------------------------------------- Liberty revisions
+# The core-cell Liberty of the flow platform, which the layout and sign-off
+# read, against the kit's later revision, at the three corners, over every
+# core cell of the routed netlist. A pin, arc or table on one side only, a
+# changed function, area or limit, or a delay, transition, pin capacitance
+# or constraint that moves by more than 1% fails. Capacitance ranges are
+# reported without a bound, because the platform's revision gives each pin
+# a range of zero width.
+.PHONY: check-liberty-revisions check-liberty-revisions-bad
+
+LIBERTY_DIR      := build/liberty
+LIBERTY_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+LIBERTY_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+LIBERTY_KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+LIBERTY_NETLISTS ?= $(LAYOUT_DIR)/final/final.v $(LAYOUT_DIR)/final/final_physical.v
+LIBERTY_CELLS    := $(LIBERTY_DIR)/cells.txt
+LIBERTY_BOUNDS   := --max-delay-pct 1 --max-transition-pct 1 --max-cap-pct 1 --max-constraint-pct 1
+
+compare_liberty = python3 scripts/compare_liberty.py $(LIBERTY_BOUNDS) --list-other $(1) $(2) $(3)
+
+# Masters of the netlists that are macros of the core-cell LEF, so pads,
+# bond pads and SRAMs drop out.
+$(LIBERTY_CELLS): $(LIBERTY_NETLISTS) $(LIBERTY_PLATFORM)/lef/sg13g2_stdcell.lef
+	@mkdir -p $(@D)
+	awk -v lef=$(LIBERTY_PLATFORM)/lef/sg13g2_stdcell.lef \
+	    'FILENAME == lef { if ($$1 == "MACRO") core[$$2] = 1; next } $$1 in core { used[$$1] = 1 } \
+	     END { for (name in used) print name }' \
+	    $(LIBERTY_PLATFORM)/lef/sg13g2_stdcell.lef $(LIBERTY_NETLISTS) | sort > $@
+	test -s $@
+
+check-liberty-revisions: $(LIBERTY_CELLS) scripts/compare_liberty.py
+	@status=0; \
+	for corner in $(LIBERTY_CORNERS); do \
+	  $(call compare_liberty,$(LIBERTY_PLATFORM)/lib/sg13g2_stdcell_$$corner.lib,$(LIBERTY_KIT)/sg13g2_stdcell_$$corner.lib,$(LIBERTY_CELLS)) \
+	      > $(LIBERTY_DIR)/$$corner.rpt 2>&1 || status=1; \
+	  echo "$$corner  $$(tail -n 1 $(LIBERTY_DIR)/$$corner.rpt)"; \
+	done; \
+	exit $$status
+
+# The platform's slow corner against copies with one delay value 5% up and
+# with one arc removed must fail (status 1) on that table or arc. A cut
+# file, a missing file and a cell that neither library holds must stop the
+# comparison (status 2).
+LIBERTY_BAD_DIR := $(LIBERTY_DIR)/bad
+LIBERTY_BAD_LIB := $(LIBERTY_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+check-liberty-revisions-bad: $(LIBERTY_CELLS) scripts/compare_liberty.py tests/cases/liberty_bad_table.py
+	@mkdir -p $(LIBERTY_BAD_DIR)
+	python3 tests/cases/liberty_bad_table.py $(LIBERTY_BAD_LIB) $(LIBERTY_BAD_DIR)/value.lib \
+	    --cell sg13g2_nand2_1 --pin Y --related A --table cell_rise --scale 1.05
+	python3 tests/cases/liberty_bad_table.py $(LIBERTY_BAD_LIB) $(LIBERTY_BAD_DIR)/arc.lib \
+	    --cell sg13g2_nor2_1 --pin Y --related B --remove
+	$(call compare_liberty,$(LIBERTY_BAD_LIB),$(LIBERTY_BAD_DIR)/value.lib,$(LIBERTY_CELLS)) \
+	    > $(LIBERTY_BAD_DIR)/value.log 2>&1; test $$? -eq 1 || { echo "comparison passed a delay 5% up"; exit 1; }
+	grep "^FAIL  delay 5.00% > 1% sg13g2_nand2_1 / pin(Y) / timing(A, combinational) / cell_rise at " \
+	    $(LIBERTY_BAD_DIR)/value.log
+	$(call compare_liberty,$(LIBERTY_BAD_LIB),$(LIBERTY_BAD_DIR)/arc.lib,$(LIBERTY_CELLS)) \
+	    > $(LIBERTY_BAD_DIR)/arc.log 2>&1; test $$? -eq 1 || { echo "comparison passed a removed arc"; exit 1; }
+	grep "^FAIL  only in old sg13g2_nor2_1 / pin(Y) / timing(B, combinational)$$" $(LIBERTY_BAD_DIR)/arc.log
+	head -n 20000 $(LIBERTY_BAD_LIB) > $(LIBERTY_BAD_DIR)/cut.lib
+	$(call compare_liberty,$(LIBERTY_BAD_LIB),$(LIBERTY_BAD_DIR)/cut.lib,$(LIBERTY_CELLS)) \
+	    > $(LIBERTY_BAD_DIR)/cut.log 2>&1; test $$? -eq 2 || { echo "comparison ran on a cut file"; exit 1; }
+	grep "^compare_liberty: cannot run: .*cut.lib:20000: file ends inside" $(LIBERTY_BAD_DIR)/cut.log
+	$(call compare_liberty,$(LIBERTY_BAD_LIB),$(LIBERTY_BAD_DIR)/missing.lib,$(LIBERTY_CELLS)) \
+	    > $(LIBERTY_BAD_DIR)/missing.log 2>&1; test $$? -eq 2 || { echo "comparison ran without a file"; exit 1; }
+	grep "^compare_liberty: cannot run: no file" $(LIBERTY_BAD_DIR)/missing.log
+	{ cat $(LIBERTY_CELLS); echo sg13g2_nand5_1; } > $(LIBERTY_BAD_DIR)/cells.txt
+	$(call compare_liberty,$(LIBERTY_BAD_LIB),$(LIBERTY_BAD_LIB),$(LIBERTY_BAD_DIR)/cells.txt) \
+	    > $(LIBERTY_BAD_DIR)/cell.log 2>&1; test $$? -eq 2 || { echo "comparison ran without a listed cell"; exit 1; }
+	grep "^compare_liberty: cannot run: cells of the list not in both libraries: sg13g2_nand5_1" \
+	    $(LIBERTY_BAD_DIR)/cell.log
+
 # ---------------------------------------------------------------- GDS
 # The chip GDS: a stage's DEF streamed with the kit's layouts, the kit's
 # seal ring, and fill for the density rules. Then the TM2.bR measurement,

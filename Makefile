@@ -532,6 +532,29 @@ check-liberty-revisions-bad: $(LIBERTY_CELLS) scripts/compare_liberty.py tests/c
 	grep "^compare_liberty: cannot run: cells of the list not in both libraries: sg13g2_nand5_1" \
 	    $(LIBERTY_BAD_DIR)/cell.log
 
+# Worst setup (slow corner) and hold (fast corner) slack of the routed chip
+# in mode func with each revision, one corner a session, on the whole layout
+# and on the netlist alone.
+.PHONY: time-liberty-revisions
+
+LIBERTY_TIMING_DIR := $(LIBERTY_DIR)/timing
+LIBERTY_FINAL_DIR  ?= $(LAYOUT_DIR)/final
+LIBERTY_FILE_slow  := sg13g2_stdcell_slow_1p08V_125C.lib
+LIBERTY_FILE_fast  := sg13g2_stdcell_fast_1p32V_m40C.lib
+
+time-liberty-revisions: scripts/time_liberty_revision.tcl
+	@mkdir -p $(LIBERTY_TIMING_DIR)
+	@status=0; \
+	for view in def netlist; do for corner in slow fast; do for folder in $(LIBERTY_PLATFORM)/lib $(LIBERTY_KIT); do \
+	  lib=$$folder/$$([ $$corner = slow ] && echo $(LIBERTY_FILE_slow) || echo $(LIBERTY_FILE_fast)); \
+	  revision=$$(grep -o -m 1 'Revision: [0-9.]*' $$lib | cut -d ' ' -f 2); \
+	  log=$(LIBERTY_TIMING_DIR)/$${view}_$${corner}_$$revision.log; \
+	  TIMING_VIEW=$$view TIMING_CORNER=$$corner CELL_LIBERTY=$$lib TIMING_DIR=$(LIBERTY_FINAL_DIR) \
+	      $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/time_liberty_revision.tcl > $$log 2>&1 || status=1; \
+	  echo "$$view $$corner $$revision  $$(grep -E '^worst (setup|hold) slack' $$log || echo no slack, see $$log)"; \
+	done; done; done; \
+	exit $$status
+
 # ---------------------------------------------------------------- GDS
 # The chip GDS: a stage's DEF streamed with the kit's layouts, the kit's
 # seal ring, and fill for the density rules. Then the TM2.bR measurement,

@@ -467,7 +467,8 @@ check-bench-ones: $(RTL_FILES) $(DESIGN_JSON) scripts/bench_files.py
 # changed function, area or limit, or a delay, transition, pin capacitance
 # or constraint that moves by more than 1% fails. Capacitance ranges are
 # reported without a bound, because the platform's revision gives each pin
-# a range of zero width.
+# a range of zero width. Their effect on slack is what
+# time-liberty-revisions measures.
 .PHONY: check-liberty-revisions check-liberty-revisions-bad
 
 LIBERTY_DIR      := build/liberty

@@ -664,7 +664,7 @@ def report(comparison, cells, bounds, list_other):
         failures += 1
         print(f'FAIL  {quantity} changed {where}')
     limits = ', '.join(f'{quantity} {bound:g}%' for quantity, bound in bounds.items() if bound is not None)
-    verdict = 'PASS' if failures == 0 else f'FAIL  {failures} failures,'
+    verdict = 'PASS' if failures == 0 else f'FAIL  {failures} {"item" if failures == 1 else "items"},'
     print(f'{verdict}  {revision(old)} -> {revision(new)}, {len(cells)} cells, bounds: {limits or "none"}')
     return failures
 

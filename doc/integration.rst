@@ -486,8 +486,14 @@ The limitations below are known and left as they are, each with its evidence.
 * **Liberty revisions.** The layout and the views read the flow platform's
   Liberty of the core and pad cells (revision 0.1.3 of the core cells), while
   the PDK holds revision 0.1.4, whose pin capacitance ranges differ. Sign-off
-  reads the platform's core cells and the PDK's pad cells. The two sets were
-  not compared delay for delay.
+  reads the platform's core cells and the PDK's pad cells. Over the cells of
+  the chip, the two revisions agree within 0.7% in every delay and
+  transition and exactly in every constraint, but 0.1.4 gives each input pin
+  a capacitance range around its nominal value where 0.1.3 gives none. Timed
+  with 0.1.4, the routed chip loses 0.364 ns of setup slack on its worst
+  register path and 0.017 ns of hold slack in the project's own STA, and
+  every path keeps a positive margin (runs/lib1_revisions.rst,
+  ``make check-liberty-revisions``).
 * **Views without a check.** The physical netlist, the LEF and the bond pad
   list are read by no tool of the flow, and the bond pad list was compared
   with the pad map by hand.

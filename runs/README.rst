@@ -40,13 +40,16 @@ so5     6efb056      make signoff       +0.580     0.000     +0.064   0         
 rel1    5c3d4bb      sign-off, release  +0.580     0.000     +0.064   0         0      646,727 cells  `release1.rst`_
 so6     5c3d4bb      make signoff,      +0.580     0.000     +0.064   0         0      646,727 cells  `release1.rst`_
                      clean checkout
+lib1    45edc04      Liberty 0.1.4      +0.219     0.000     +0.044   n/a       n/a    n/a            `lib1_revisions.rst`_
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
 and routed areas are standard cells alone, after scan, the clock tree and
 repair, without fill. Routed figures are the flow's, at its own slow and
 fast corners; the sign-off rows give the sign-off command's figures, and
-their DRC column counts the broken rules.
+their DRC column counts the broken rules. Row lib1 is the layout of so5
+timed on its DEF with the PDK's core-cell Liberty 0.1.4 in place of the
+platform's 0.1.3, which gives +0.253 and +0.061 ns.
 
 2. Verification runs
 ====================
@@ -86,3 +89,4 @@ bist2     267dedd      BIST pass and a fail on each of the  `bist2_every_macro.r
 .. _bench2_ones_start.rst: bench2_ones_start.rst
 .. _bist2_every_macro.rst: bist2_every_macro.rst
 .. _release1.rst: release1.rst
+.. _lib1_revisions.rst: lib1_revisions.rst

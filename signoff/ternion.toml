@@ -3,12 +3,34 @@
 # ============================================================================
 
 include = "signoff/ternion.limits.toml"
-design  = "design.json"
+
+# Release 1.1: the release 1.0 layout with the result saturation flag,
+# patched in as a functional ECO. The design is the copy of the RTL and
+# testbench with the patches of eco/ applied (make eco-source).
+design  = "build/eco/src/design.json"
 
 [files]
-synth = "build/ternion/synth/synth.v"
-def   = "build/ternion/final/final.def"
-gds   = "build/ternion/final/ternion.gds"
+synth = "build/ternion_eco/synth/synth.v"
+def   = "build/ternion_eco/final/final.def"
+gds   = "build/ternion_eco/final/ternion.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen layout of release 1.0
+# ----------------------------------------------------------------------------
+[frozen]
+start = "build/ternion/final/final.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "u_core.u_out_tx.g_entry[*].value[30]$_DFF_P_",
+    "u_core.u_weighting.*saturated$_DFF_P_",
+    "u_core.u_xtalk_array.g_lane[*].u_lane.hold_saturated[*]$_DFF_P_",
+    "_42749_",
+    "_42750_",
+    "rebuffer4983",
+]
+reason = """The 54 registers of the saturation flag are new sinks of the clock trees, hung on \
+existing leaves. The two gates and the delay cell that fed the old next state of out_data[6] \
+load nothing after the patch and are removed (build/ternion_eco/patch/changes.rpt)."""
 
 # ----------------------------------------------------------------------------
 # Views: the kit's core cells, with its pads and bond pads
@@ -198,3 +220,21 @@ reason = "soft reset level, held for at least 1 us, joined to the asynchronous c
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Figures of the functional ECO, recorded
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "cells_moved"
+
+[[goal]]
+figure = "nets_rerouted"

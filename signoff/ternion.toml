@@ -29,7 +29,8 @@ except = [
     "rebuffer4983",
 ]
 reason = """The 54 registers of the saturation flag are new sinks of the clock trees, hung on \
-existing leaves. The two gates and the delay cell that fed the old next state of out_data[6] \
+existing leaves, or above the leaves where every leaf of their clock gate held eight sinks. \
+The two gates and the delay cell that fed the old next state of out_data[6] \
 load nothing after the patch and are removed (build/ternion_eco/patch/changes.rpt)."""
 
 # ----------------------------------------------------------------------------

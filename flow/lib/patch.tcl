@@ -6,6 +6,11 @@
 # A reference from scripts/functional_patch.py names the net that a pin
 # takes: a new net, the net of an existing driver pin, the Q of a new
 # register, a clock tree below a driver pin, or a new tie cell.
+# The database keeps the brackets of flattened names escaped.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
+}
+
 proc pin_net {inst_name pin} {
   set inst [[block] findInst $inst_name]
   if {$inst eq "NULL"} {
@@ -16,7 +21,7 @@ proc pin_net {inst_name pin} {
     error "patch: $inst_name has no pin $pin"
   }
   if {[$iterm getNet] eq "NULL"} {
-    $iterm connect [odb::dbNet_create [block] "${inst_name}_$pin"]
+    $iterm connect [odb::dbNet_create [block] [db_name "${inst_name}_$pin"]]
   }
   return [$iterm getNet]
 }
@@ -82,11 +87,15 @@ proc distance_to {inst x y} {
 }
 
 # The net of a tree whose nearest load lies closest to the point. With
-# sinks_only, only nets that clock a flop count.
+# sinks_only, only nets that clock a flop and hold fewer loads than the
+# fanout limit count.
 proc nearest_tree_net {root x y sinks_only} {
   set best ""
   set best_distance ""
   foreach net [buffer_tree_nets $root] {
+    if {$sinks_only && [llength [$net getITerms]] - 1 >= $::clock_fanout} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || [is_tap_buffer $inst] || [lsearch -exact $::patch_new_insts $inst] >= 0} {
@@ -106,6 +115,46 @@ proc nearest_tree_net {root x y sinks_only} {
     set best $root
   }
   return $best
+}
+
+# ---------------------------------------------------------------- touched nets
+# Signal nets on a pin of the given cells, and the given nets that still
+# exist, as a dictionary.
+proc touched_nets {insts nets} {
+  set touched {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set touched [$iterm getNet] 1
+      }
+    }
+  }
+  foreach net $nets {
+    if {![catch {$net getName}]} {
+      dict set touched $net 1
+    }
+  }
+  return $touched
+}
+
+# The net of a clock tree with room that lies nearest, for a flop whose
+# tree has no leaf with room. A net driven by a tree buffer is taken before
+# the clock gate's own output, since the gate is a weak driver and every
+# sink below it would see the load.
+proc tree_net_with_room {root x y} {
+  set best ""
+  foreach net [buffer_tree_nets $root] {
+    if {[llength [$net getITerms]] - 1 >= $::clock_fanout} {
+      continue
+    }
+    set driver [[driver_iterm $net] getInst]
+    set rank [expr {[is_tap_buffer $driver] ? 0 : 1}]
+    set distance [distance_to $driver $x $y]
+    if {$best eq "" || $rank < [lindex $best 0] || ($rank == [lindex $best 0] && $distance < [lindex $best 1])} {
+      set best [list $rank $distance $net]
+    }
+  }
+  return [lindex $best 2]
 }
 
 # ---------------------------------------------------------------- dead logic

@@ -45,7 +45,7 @@ set patch_tie_count 0
 set new_flops {}
 foreach {name master} $patch_registers {
   set twin [dict get $scan_twins $master]
-  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $twin] $name]
+  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $twin] [db_name $name]]
   lappend patch_new_insts $inst
   lappend new_flops $inst
 }
@@ -99,19 +99,27 @@ check_placement -report_file_name $folder/placement_faults.rpt
 # A new flop joins the leaf of its clock tree with the nearest sink, and a
 # new cell takes its input from the buffer of its driver's net that lies
 # nearest, so that no long wire runs back to the driver.
+set above_leaves 0
 foreach {iterm source} $clock_pins {
   lassign [inst_centre [$iterm getInst]] x y
-  set leaf [nearest_tree_net [pin_net {*}$source] $x $y 1]
+  set root [pin_net {*}$source]
+  set leaf [nearest_tree_net $root $x $y 1]
   if {$leaf eq ""} {
-    error "patch: no clock leaf below $source for [[$iterm getInst] getName]"
+    set leaf [tree_net_with_room $root $x $y]
+    incr above_leaves
+  }
+  if {$leaf eq ""} {
+    error "patch: no net with room in the clock tree below $source for [[$iterm getInst] getName]"
   }
   $iterm connect $leaf
 }
+figure patch_flops_above_leaves $above_leaves
 foreach inst $patch_new_insts {
   lassign [inst_centre $inst] x y
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SCD}} {
+    if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SCD}
+        || [$net getSigType] eq "CLOCK"} {
       continue
     }
     set driver [driver_iterm $net]
@@ -165,22 +173,56 @@ dict for {index chain} $chains {
   figure scan_chain_${index}_length [llength $chain]
 }
 
+# ---------------------------------------------------------------- fanout, slew, load and hold
+# Synthesis leaves the buffering of wide nets to the layout, and the taps
+# add loads to start nets. Only the nets that the patch touched may be
+# buffered, with placement estimates, while every start cell, every
+# other net and every clock net is held.
+set touched [touched_nets $patch_new_insts $loose_nets]
+set held {}
+foreach inst [[block] getInsts] {
+  if {[lsearch -exact $patch_new_insts $inst] < 0} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [[block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $touched $net] || [$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# The new flops hang on leaves of unequal delay, and the scan links are
+# short, so hold on the new paths is mended here with the margin of the
+# route stage.
+repair_timing -hold -hold_margin $hold_margin
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+# The repair may also merge new tie cells, so the new cells are found
+# again by name.
+set patch_count [llength $patch_new_insts]
+set patch_new_insts {}
+foreach inst [[block] getInsts] {
+  if {![dict exists [lindex $before 0] [$inst getName]] && [is_core_cell $inst]} {
+    lappend patch_new_insts $inst
+  }
+}
+figure patch_repair_cells_net [expr {[llength $patch_new_insts] - $patch_count}]
+place_new_cells $patch_new_insts
+check_placement -report_file_name $folder/placement_faults.rpt
+
 # ---------------------------------------------------------------- routing
 # Every net that a new cell touches, and every net that lost a pin, loses
 # its wires and is routed again.
-set touched {}
-foreach inst $patch_new_insts {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      dict set touched [$iterm getNet] 1
-    }
-  }
-}
-foreach net $loose_nets {
-  if {![catch {$net getName}]} {
-    dict set touched $net 1
-  }
-}
+set touched [touched_nets $patch_new_insts $loose_nets]
 dict for {net flag} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

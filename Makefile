@@ -557,7 +557,7 @@ LIBERTY_DIR      := build/liberty
 LIBERTY_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 LIBERTY_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 LIBERTY_KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-LIBERTY_NETLISTS ?= $(LAYOUT_DIR)/final/final.v $(LAYOUT_DIR)/final/final_physical.v
+LIBERTY_NETLISTS ?= $(HANDOFF_DIR)/final/final.v $(HANDOFF_DIR)/final/final_physical.v
 LIBERTY_CELLS    := $(LIBERTY_DIR)/cells.txt
 LIBERTY_BOUNDS   := --max-delay-pct 1 --max-transition-pct 1 --max-cap-pct 1 --max-constraint-pct 1
 
@@ -621,7 +621,7 @@ check-liberty-revisions-bad: $(LIBERTY_CELLS) scripts/compare_liberty.py tests/c
 .PHONY: time-liberty-revisions
 
 LIBERTY_TIMING_DIR := $(LIBERTY_DIR)/timing
-LIBERTY_FINAL_DIR  ?= $(LAYOUT_DIR)/final
+LIBERTY_FINAL_DIR  ?= $(HANDOFF_DIR)/final
 LIBERTY_FILE_slow  := sg13g2_stdcell_slow_1p08V_125C.lib
 LIBERTY_FILE_fast  := sg13g2_stdcell_fast_1p32V_m40C.lib
 
@@ -789,13 +789,15 @@ views-bad: $(VIEW_DB) $(PLACE_CHAINS) flow/ternion/views.tcl scripts/scan_chain_
 	grep "^scan chain list: cannot run: no file" $(VIEWS_BAD_DIR)/missing.log
 
 # ---------------------------------------------------------------- sign-off
-# The whole flow to GDS and the hand-off views, the sign-off command, and
-# the project's own checks on the routed chip. A failing part does not stop
+# The whole flow, the functional ECO of release 1.1 to GDS and the hand-off
+# views, the sign-off command, and the project's own checks on the patched
+# chip. A failing part does not stop
 # the others, and make fails at the end if any of them failed.
 signoff: views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) signoff-scripts DESIGN_JSON=$(ECO_DESIGN) GATESIM_NETLIST=$(HANDOFF_DIR)/final/final.v GATESIM_CHAINS=$(PLACE_CHAINS) \
 	    MACRO_READS=$(HANDOFF_DIR)/eco/macro_reads.rpt || status=1; \
-	$(MAKE) check-floorplan check-floorplan-bad check-tm2 check-tm2-bad views-bad || status=1; \
+	$(MAKE) check-floorplan check-floorplan-bad check-tm2 check-tm2-bad views-bad \
+	    check-liberty-revisions check-liberty-revisions-bad || status=1; \
 	exit $$status

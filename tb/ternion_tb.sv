@@ -198,6 +198,13 @@ module ternion_tb;
 
   expect_t expected [$];
 
+  typedef struct {
+    result_t result;
+    int      pixel;
+  } received_t;
+
+  received_t received [$];
+
   int      pixel_choice      = 0;
   int      pixels_carried    = 0;
   longint  samples_carried   = 0;
@@ -208,31 +215,35 @@ module ternion_tb;
   function automatic void expect_pixel();
     channel_int_t value;
     channel_int_t other_value;
+    channel_bit_t saturated;
+    channel_bit_t other_saturated;
     int           difference [MAX_SETS][CHANNELS];
     int           other_difference [MAX_SETS][CHANNELS];
     bit           ambiguous;
 
     ambiguous = pixel_race;
-    pixel_results(table_set, frames, value, difference);
+    pixel_results(table_set, frames, value, saturated, difference);
     if (ambiguous) begin
       frames.pixel_page = !frames.pixel_page;
-      pixel_results(table_set, frames, other_value, other_difference);
+      pixel_results(table_set, frames, other_value, other_saturated, other_difference);
       frames.pixel_page = !frames.pixel_page;
     end
 
     for (int c = 0; c < CHANNELS; c++) begin
       expect_t entry;
-      entry.result.channel     = c;
-      entry.result.value       = value[c];
-      entry.result.frame_start = frames.pixel_frame_start;
-      entry.result.line_start  = frames.pixel_line_start;
-      entry.alternate          = entry.result;
-      entry.alternate.value    = ambiguous ? other_value[c] : value[c];
-      entry.has_alternate      = ambiguous;
-      entry.optional           = pixel_optional;
-      entry.pixel              = pixel_count;
-      entry.samples            = frames.sets_per_pixel * CHANNELS;
-      entry.last_low           = $realtime;
+      entry.result.channel      = c;
+      entry.result.value        = value[c];
+      entry.result.frame_start  = frames.pixel_frame_start;
+      entry.result.line_start   = frames.pixel_line_start;
+      entry.result.saturated    = saturated[c];
+      entry.alternate           = entry.result;
+      entry.alternate.value     = ambiguous ? other_value[c] : value[c];
+      entry.alternate.saturated = ambiguous ? other_saturated[c] : saturated[c];
+      entry.has_alternate       = ambiguous;
+      entry.optional            = pixel_optional;
+      entry.pixel               = pixel_count;
+      entry.samples             = frames.sets_per_pixel * CHANNELS;
+      entry.last_low            = $realtime;
       expected.push_back(entry);
     end
 
@@ -385,7 +396,8 @@ module ternion_tb;
 
   function automatic bit same_result(result_t a, result_t b);
     return a.channel == b.channel && a.value == b.value
-        && a.frame_start == b.frame_start && a.line_start == b.line_start;
+        && a.frame_start == b.frame_start && a.line_start == b.line_start
+        && a.saturated == b.saturated;
   endfunction
 
   function automatic void drop_front_pixel();
@@ -419,6 +431,7 @@ module ternion_tb;
 
     void'(expected.pop_front());
     results_checked++;
+    received.push_back('{result: got, pixel: entry.pixel});
     if (entry.result.channel == 0)
       pixel_choice = primary ? 1 : (other ? 2 : 0);
     if (pixel_choice == 1 && !primary)
@@ -428,7 +441,8 @@ module ternion_tb;
     if (pixel_choice == 0) begin
       fail($sformatf("pixel %0d: got %s, expected %s%s", entry.pixel, result_text(got),
                      result_text(entry.result),
-                     entry.has_alternate ? $sformatf(" or value %0d", entry.alternate.value) : ""));
+                     entry.has_alternate ? $sformatf(" or value %0d sat %0b", entry.alternate.value,
+                                                     entry.alternate.saturated) : ""));
       pixel_choice = 3;
     end
 
@@ -467,9 +481,10 @@ module ternion_tb;
         if (byte_index == 4) begin
           result_t got;
           byte_index = 0;
-          if (byte_buffer[0][7:6] !== 2'b00)
-            fail($sformatf("result byte 0 is %02h", byte_buffer[0]));
+          if (byte_buffer[0][7] !== 1'b0)
+            fail($sformatf("result byte 0 is %02h, bit 7 set", byte_buffer[0]));
           got.channel     = int'(byte_buffer[0][3:0]);
+          got.saturated   = byte_buffer[0][6];
           got.frame_start = byte_buffer[0][5];
           got.line_start  = byte_buffer[0][4];
           got.value       = int'(signed'({byte_buffer[1], byte_buffer[2], byte_buffer[3]}));
@@ -854,6 +869,18 @@ module ternion_tb;
     check(pixel_result(sum) == -8388608, "model: result low saturation");
     check(pixel_result(64'sd24576) == 2, "model: 1.5 rounds to 2");
     check(pixel_result(-64'sd24576) == -1, "model: -1.5 rounds to -1");
+
+    // SAT is taken past a limit and not at it
+    check(!saturates(131071, XC_BITS) && saturates(131072, XC_BITS)
+          && !saturates(-131072, XC_BITS) && saturates(-131073, XC_BITS), "model: 18-bit limits");
+    check(!result_saturates(64'sd137438945279) && result_saturates(64'sd137438945280),
+          "model: result high limit after rounding");
+    check(!result_saturates(-64'sd137438961664) && result_saturates(-64'sd137438961665),
+          "model: result low limit after rounding");
+    for (int k = 0; k < CHANNELS; k++)
+      samples[k] = 16'hFFFF;
+    check(crosstalk_unlimited(matrix, samples, 1) == 64'sd2097056, "model: crosstalk before the limit");
+    check(difference_unlimited(131071, -16'sd1) == 64'sd131072, "model: difference before the limit");
 
     // lag sums of a run 3, -2, 5 then a new line with 4: S0 = 54, S1 = -16, S2 = 15
     lag_model = new();

@@ -1852,13 +1852,53 @@ module ternion_tb;
   // Run: test_mode
   // --------------------------------------------------------------------------
 
+  localparam logic [15:0] TEST_MODE_LEVEL = 16'd23456;
+
+  sample_t    test_samples [$];
+  logic [7:0] test_bytes [$];
+
+  // Set 0 is random and every later sample holds one level (see run_test_mode)
+  function automatic void draw_test_samples(int count);
+    test_samples.delete();
+    for (int i = 0; i < count; i++)
+      test_samples.push_back(i < CHANNELS ? sample_t'(rng.next()) : TEST_MODE_LEVEL);
+  endfunction
+
+  // The model's bytes of the pixel whose first sample carries both strobes
+  function automatic void expect_test_pixel();
+    framer        stream;
+    channel_int_t value;
+    channel_bit_t saturated;
+    int           difference [MAX_SETS][CHANNELS];
+    result_t      result;
+    bit           done;
+
+    stream = new();
+    stream.sets_per_pixel = frames.sets_per_pixel;
+    done = 1'b0;
+    for (int i = 0; i < test_samples.size() && !done; i++)
+      done = stream.push(test_samples[i], i == 0, i == 0, active_page) == FRAME_DONE;
+    pixel_results(table_set, stream, value, saturated, difference);
+
+    test_bytes.delete();
+    for (int c = 0; c < CHANNELS; c++) begin
+      result.channel     = c;
+      result.value       = value[c];
+      result.frame_start = 1'b1;
+      result.line_start  = 1'b1;
+      result.saturated   = saturated[c];
+      for (int b = 0; b < 4; b++)
+        test_bytes.push_back(result_byte(result, b));
+    end
+  endfunction
+
   // In test mode adc_clk_int is clk, so the bus carries one sample per clk
   // cycle: the high byte and strobes after the rising edge, the low byte
   // after the falling edge.
-  task automatic drive_clk_samples(int count);
-    for (int i = 0; i < count; i++) begin
+  task automatic drive_clk_samples();
+    foreach (test_samples[i]) begin
       sample_t sample;
-      sample = sample_t'(rng.next());
+      sample = test_samples[i];
       @(posedge clk);
       #(1.0);
       adc_data  = sample[15:8];
@@ -1880,11 +1920,12 @@ module ternion_tb;
     repeat (cycles) begin
       @(negedge clk);
       if (out_valid === 1'b1) begin
-        if (bytes % 4 == 0) begin
-          check(out_data === {4'b0011, 4'(results)},
-                $sformatf("test mode: byte 0 of result %0d is %02h", results, out_data));
+        if (bytes % 4 == 0)
           results++;
-        end
+        if (bytes < test_bytes.size())
+          check(out_data === test_bytes[bytes],
+                $sformatf("test mode: byte %0d of result %0d is %02h, model %02h", bytes % 4, bytes / 4,
+                          out_data, test_bytes[bytes]));
         bytes++;
       end
     end
@@ -1893,12 +1934,23 @@ module ternion_tb;
   // With test_mode high every reset comes straight from rst_n, so the soft
   // reset no longer holds the data path or the ADC capture, and the sample
   // launched right after test_mode rises is taken. Samples arrive at the clk
-  // rate, twice what the array takes, so the input FIFO overflows and the
-  // values of the pixel are not checked.
+  // rate, twice what the array takes, so the input FIFO overflows during the
+  // pixel. Set 0 enters the empty FIFO whole and every later sample holds
+  // one level, so the pixel's sets are the same whichever samples are lost,
+  // and every byte is compared with the model. The results of a pixel that
+  // loses a sample are declared not valid, so this asks more of the chip: a
+  // lost sample must simply be missing.
   task automatic run_test_mode();
     logic [15:0] value;
     int          bytes;
     int          results;
+
+    configure(4, 16, 1, 0);
+    load_shadow(4, 1'b0);
+    load_templates(4, 1'b0);
+    swap_now();
+    draw_test_samples(400);
+    expect_test_pixel();
 
     phase("soft reset with acquisition enabled and adc_clk stopped");
     reg_write(REG_CONTROL, CONTROL_ACQ_EN | CONTROL_SOFT_RESET);
@@ -1914,7 +1966,7 @@ module ternion_tb;
     #(1.0);
     test_mode = 1'b1;
     fork
-      drive_clk_samples(400);
+      drive_clk_samples();
       watch_clk_output(600, bytes, results);
     join
     check(bytes == 4 * CHANNELS && results == CHANNELS,

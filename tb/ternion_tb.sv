@@ -1987,6 +1987,380 @@ module ternion_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Saturation runs
+  // --------------------------------------------------------------------------
+
+  // Identity matrix, zero templates and unit weights on every channel, so
+  // that no channel saturates until a run changes its own tables.
+  task automatic load_plain_tables(int sets);
+    bit shadow;
+    shadow = !active_page;
+    spi_tx.delete();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < CHANNELS; k++)
+        spi_tx.push_back(c == k ? 16'h4000 : 16'h0000);
+    burst_write(TABLE_COEF);
+    foreach (spi_tx[i])
+      void'(table_set.write(TABLE_COEF + 15'(i), spi_tx[i], shadow));
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [14:0] base;
+      spi_tx.delete();
+      for (int p = 0; p < sets; p++)
+        spi_tx.push_back(16'h0000);
+      base = TABLE_TEMPLATE + 15'(c * MAX_SETS);
+      burst_write(base);
+      foreach (spi_tx[i])
+        void'(table_set.write(base + 15'(i), spi_tx[i], 1'b0));
+      for (int p = 0; p < sets; p++)
+        spi_tx[p] = 16'h4000;
+      base = TABLE_WEIGHT + 15'(c * MAX_SETS);
+      burst_write(base);
+      foreach (spi_tx[i])
+        void'(table_set.write(base + 15'(i), spi_tx[i], shadow));
+    end
+  endtask
+
+  // COEF and WEIGHT words go to the shadow page
+  task automatic table_word(logic [14:0] address, logic [15:0] value);
+    reg_write(address, value);
+    void'(table_set.write(address, value, !active_page));
+  endtask
+
+  bit saturation_plan [$];
+  int saturation_first;
+
+  task automatic start_saturation_run(int sets);
+    configure(sets, 16, 1, 0);
+    load_plain_tables(sets);
+  endtask
+
+  // After the run's own table words: the pages swap and pixels may follow.
+  task automatic open_saturation_run();
+    swap_now();
+    set_acquisition(1'b1);
+    wait_cycles(20);
+    received.delete();
+    saturation_plan.delete();
+    saturation_first = pixel_count + 1;
+  endtask
+
+  // Every channel at a mid-scale level of its own
+  function automatic void quiet_set(output sample_set_t samples);
+    for (int c = 0; c < CHANNELS; c++)
+      samples[c] = sample_t'(20000 + 100 * c);
+  endfunction
+
+  function automatic void quiet_pixel(output sample_set_t pixel_sets [MAX_SETS]);
+    for (int p = 0; p < MAX_SETS; p++)
+      quiet_set(pixel_sets[p]);
+  endfunction
+
+  // Quiet sets with one loud set, none for a position of -1
+  function automatic void loud_pixel(output sample_set_t pixel_sets [MAX_SETS], input int position,
+                                     input sample_set_t loud);
+    quiet_pixel(pixel_sets);
+    if (position >= 0)
+      pixel_sets[position] = loud;
+  endfunction
+
+  // Queues a pixel and whether its target channel must show SAT
+  function automatic void stream_pixel(bit frame, sample_set_t pixel_sets [MAX_SETS], bit flagged);
+    for (int p = 0; p < frames.sets_per_pixel; p++)
+      for (int c = 0; c < CHANNELS; c++)
+        push_word(pixel_sets[p][c], frame && p == 0 && c == 0, p == 0 && c == 0);
+    saturation_plan.push_back(flagged);
+  endfunction
+
+  // The model's result of one channel for a pixel on the active page
+  function automatic void model_pixel(sample_set_t pixel_sets [MAX_SETS], int channel,
+                                      output int value, output bit saturated);
+    framer        stream;
+    channel_int_t values;
+    channel_bit_t flags;
+    int           difference [MAX_SETS][CHANNELS];
+    stream = new();
+    stream.sets_per_pixel = frames.sets_per_pixel;
+    for (int p = 0; p < stream.sets_per_pixel; p++)
+      for (int c = 0; c < CHANNELS; c++)
+        void'(stream.push(pixel_sets[p][c], p == 0 && c == 0, p == 0 && c == 0, active_page));
+    pixel_results(table_set, stream, values, flags, difference);
+    value     = values[channel];
+    saturated = flags[channel];
+  endfunction
+
+  // Streams the planned pixels at the full bus rate and checks SAT in every
+  // result: set on the target channel in the pixels planned so, clear in
+  // every other result.
+  task automatic run_saturation_plan(int target);
+    int found;
+
+    wait_adc_sent();
+    wait_results();
+    check(pixels_carried == saturation_plan.size(),
+          $sformatf("%0d of %0d pixels carried", pixels_carried, saturation_plan.size()));
+
+    foreach (saturation_plan[i]) begin
+      found = 0;
+      foreach (received[r])
+        if (received[r].pixel == saturation_first + i) begin
+          result_t got;
+          bit      wanted;
+          got    = received[r].result;
+          wanted = saturation_plan[i] && got.channel == target;
+          found++;
+          if (got.saturated !== wanted)
+            fail($sformatf("pixel %0d of the run, channel %0d: SAT %0b, expected %0b (value %0d)",
+                           i, got.channel, got.saturated, wanted, got.value));
+          if (got.channel == target)
+            $display("pixel %0d: channel %0d value %0d SAT %0b", i, target, got.value, got.saturated);
+        end
+      check(found == CHANNELS, $sformatf("pixel %0d of the run: %0d results", i, found));
+    end
+    expect_flags(16'h0000, "saturation run");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: sat_corrected
+  // --------------------------------------------------------------------------
+
+  // Row 5 of the matrix holds 32767, 4, -32768 and -4 on inputs 5 to 8, so
+  //   acc_5 = 32767 x5 + 4 x6 - 32768 x7 - 4 x8
+  //   x5 65535, x6 22527   acc  2147475453  xc  131071  limit
+  //   x5 65535, x6 22528   acc  2147475457  xc  131072  saturates
+  //   x7 65535, x8 10240   acc -2147491840  xc -131072  limit
+  //   x7 65535, x8 10241   acc -2147491844  xc -131073  saturates
+  // Quiet sets give xc_5 = -401. With T = 0 and W = 1.0 on four sets, d and
+  // the result of channel 5 stay in range.
+  task automatic run_sat_corrected();
+    localparam int TARGET = 5;
+    sample_set_t high_limit;
+    sample_set_t high_over;
+    sample_set_t low_limit;
+    sample_set_t low_over;
+    sample_set_t quiet;
+    sample_set_t pixel_sets [MAX_SETS];
+
+    start_saturation_run(4);
+    table_word(TABLE_COEF + 15'(TARGET * CHANNELS + 5), 16'h7FFF);
+    table_word(TABLE_COEF + 15'(TARGET * CHANNELS + 6), 16'h0004);
+    table_word(TABLE_COEF + 15'(TARGET * CHANNELS + 7), 16'h8000);
+    table_word(TABLE_COEF + 15'(TARGET * CHANNELS + 8), 16'hFFFC);
+    open_saturation_run();
+
+    quiet_set(quiet);
+    high_limit    = quiet;
+    high_limit[5] = 16'd65535;
+    high_limit[6] = 16'd22527;
+    high_limit[7] = 16'd0;
+    high_limit[8] = 16'd0;
+    high_over     = high_limit;
+    high_over[6]  = 16'd22528;
+    low_limit     = quiet;
+    low_limit[5]  = 16'd0;
+    low_limit[6]  = 16'd0;
+    low_limit[7]  = 16'd65535;
+    low_limit[8]  = 16'd10240;
+    low_over      = low_limit;
+    low_over[8]   = 16'd10241;
+
+    check(crosstalk_unlimited(table_set.coef[active_page], high_limit, TARGET) == 131071
+          && crosstalk_unlimited(table_set.coef[active_page], high_over, TARGET) == 131072
+          && crosstalk_unlimited(table_set.coef[active_page], low_limit, TARGET) == -131072
+          && crosstalk_unlimited(table_set.coef[active_page], low_over, TARGET) == -131073
+          && crosstalk_unlimited(table_set.coef[active_page], quiet, TARGET) == -401,
+          "bench: worked values of xc_5");
+
+    phase("xc_5 over each limit in the last and the first set, and exactly at it");
+    loud_pixel(pixel_sets, -1, quiet);
+    stream_pixel(1'b1, pixel_sets, 1'b0);
+    loud_pixel(pixel_sets, 3, high_over);
+    stream_pixel(1'b0, pixel_sets, 1'b1);
+    loud_pixel(pixel_sets, -1, quiet);
+    stream_pixel(1'b0, pixel_sets, 1'b0);
+    loud_pixel(pixel_sets, 3, high_limit);
+    stream_pixel(1'b0, pixel_sets, 1'b0);
+    loud_pixel(pixel_sets, 0, low_over);
+    stream_pixel(1'b0, pixel_sets, 1'b1);
+    loud_pixel(pixel_sets, -1, quiet);
+    stream_pixel(1'b0, pixel_sets, 1'b0);
+    loud_pixel(pixel_sets, 0, low_limit);
+    stream_pixel(1'b0, pixel_sets, 1'b0);
+    loud_pixel(pixel_sets, -1, quiet);
+    stream_pixel(1'b0, pixel_sets, 1'b0);
+    run_saturation_plan(TARGET);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: sat_difference
+  // --------------------------------------------------------------------------
+
+  // Row 11 of the matrix holds 1.0, 1.0, -1.0 and -1.0 on inputs 11 to 14, so
+  // xc_11 = x11 + x12 - x13 - x14 exactly and stays within +-131070. The
+  // templates of channel 11 are 3 in set 1 and -2 in set 2, 0 elsewhere.
+  //   x11 x12 65535 65534, set 2   xc  131069  d  131071  limit
+  //   x11 x12 65535 65535, set 2   xc  131070  d  131072  saturates
+  //   x11 x12 65535 65535, set 0   xc  131070  d  131070  in range
+  //   x13 x14 65535 65534, set 1   xc -131069  d -131072  limit
+  //   x13 x14 65535 65535, set 1   xc -131070  d -131073  saturates
+  // Quiet sets give xc_11 = -400, and W = 1.0 on four sets keeps the result
+  // in range.
+  task automatic run_sat_difference();
+    localparam int TARGET = 11;
+    sample_set_t high_limit;
+    sample_set_t high_over;
+    sample_set_t low_limit;
+    sample_set_t low_over;
+    sample_set_t quiet;
+    sample_set_t pixel_sets [MAX_SETS];
+    int          xc;
+
+    start_saturation_run(4);
+    table_word(TABLE_COEF + 15'(TARGET * CHANNELS + 11), 16'h4000);
+    table_word(TABLE_COEF + 15'(TARGET * CHANNELS + 12), 16'h4000);
+    table_word(TABLE_COEF + 15'(TARGET * CHANNELS + 13), 16'hC000);
+    table_word(TABLE_COEF + 15'(TARGET * CHANNELS + 14), 16'hC000);
+    table_word(TABLE_TEMPLATE + 15'(TARGET * MAX_SETS + 1), 16'd3);
+    table_word(TABLE_TEMPLATE + 15'(TARGET * MAX_SETS + 2), -16'sd2);
+    open_saturation_run();
+
+    quiet_set(quiet);
+    high_limit     = quiet;
+    high_limit[11] = 16'd65535;
+    high_limit[12] = 16'd65534;
+    high_limit[13] = 16'd0;
+    high_limit[14] = 16'd0;
+    high_over      = high_limit;
+    high_over[12]  = 16'd65535;
+    low_limit      = quiet;
+    low_limit[11]  = 16'd0;
+    low_limit[12]  = 16'd0;
+    low_limit[13]  = 16'd65535;
+    low_limit[14]  = 16'd65534;
+    low_over       = low_limit;
+    low_over[14]   = 16'd65535;
+
+    xc = crosstalk_channel(table_set.coef[active_page], high_limit, TARGET);
+    check(xc == 131069 && !saturates(crosstalk_unlimited(table_set.coef[active_page], high_over, TARGET), XC_BITS)
+          && difference_unlimited(xc, table_set.template_word[TARGET][2]) == 131071
+          && difference_unlimited(xc + 1, table_set.template_word[TARGET][2]) == 131072
+          && difference_unlimited(xc + 1, table_set.template_word[TARGET][0]) == 131070,
+          "bench: worked values of d_11, high");
+    xc = crosstalk_channel(table_set.coef[active_page], low_limit, TARGET);
+    check(xc == -131069 && !saturates(crosstalk_unlimited(table_set.coef[active_page], low_over, TARGET), XC_BITS)
+          && difference_unlimited(xc, table_set.template_word[TARGET][1]) == -131072
+          && difference_unlimited(xc - 1, table_set.template_word[TARGET][1]) == -131073,
+          "bench: worked values of d_11, low");
+
+    phase("d_11 over each limit through its template, exactly at it, and in range without the template");
+    loud_pixel(pixel_sets, -1, quiet);
+    stream_pixel(1'b1, pixel_sets, 1'b0);
+    loud_pixel(pixel_sets, 2, high_over);
+    stream_pixel(1'b0, pixel_sets, 1'b1);
+    loud_pixel(pixel_sets, -1, quiet);
+    stream_pixel(1'b0, pixel_sets, 1'b0);
+    loud_pixel(pixel_sets, 2, high_limit);
+    stream_pixel(1'b0, pixel_sets, 1'b0);
+    loud_pixel(pixel_sets, 0, high_over);
+    stream_pixel(1'b0, pixel_sets, 1'b0);
+    loud_pixel(pixel_sets, 1, low_over);
+    stream_pixel(1'b0, pixel_sets, 1'b1);
+    loud_pixel(pixel_sets, -1, quiet);
+    stream_pixel(1'b0, pixel_sets, 1'b0);
+    loud_pixel(pixel_sets, 1, low_limit);
+    stream_pixel(1'b0, pixel_sets, 1'b0);
+    loud_pixel(pixel_sets, -1, quiet);
+    stream_pixel(1'b0, pixel_sets, 1'b0);
+    run_saturation_plan(TARGET);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: sat_result
+  // --------------------------------------------------------------------------
+
+  // Sets whose d_3 = x3 + x4 - x5 - x6 takes the given value, within +-131070
+  function automatic void difference_set(output sample_set_t samples, input int value);
+    int magnitude;
+    quiet_set(samples);
+    magnitude = value < 0 ? -value : value;
+    samples[3] = 16'd0;
+    samples[4] = 16'd0;
+    samples[5] = 16'd0;
+    samples[6] = 16'd0;
+    samples[value < 0 ? 5 : 3] = sample_t'(magnitude > 65535 ? 65535 : magnitude);
+    samples[value < 0 ? 6 : 4] = sample_t'(magnitude > 65535 ? magnitude - 65535 : 0);
+  endfunction
+
+  // d_3 is bulk in sets 0 to 31, rest in set 32, 0 in sets 33 to 62 and last in set 63
+  function automatic void result_pixel(output sample_set_t pixel_sets [MAX_SETS],
+                                       input int bulk, input int rest, input int last);
+    for (int p = 0; p < MAX_SETS; p++)
+      difference_set(pixel_sets[p], p < 32 ? bulk : (p == 32 ? rest : (p == 63 ? last : 0)));
+  endfunction
+
+  // A result of 24 bits needs more than 32 sets, so the run uses 64. Row 3
+  // of the matrix is as in sat_difference, so xc_3 = d_3 = x3 + x4 - x5 - x6
+  // (T = 0) and neither saturates. W[3][p] is -2.0 for p up to 62 and 1.0 for
+  // p = 63, so A_3 = -32768 S + 16384 d_63 with S the sum of d_3 over sets 0
+  // to 62, and the result is exactly -2 S + d_63.
+  //   S -4194303 (32 x -131070 - 63), d_63  1   result  8388607  limit
+  //   S -4194303,                     d_63  2   result  8388608  saturates
+  //   S  4194304 (32 x  131070 + 64), d_63  0   result -8388608  limit
+  //   S  4194304,                     d_63 -1   result -8388609  saturates
+  // Quiet pixels give 50000. The other channels sum 64 samples at W = 1.0,
+  // at most 4194240.
+  task automatic run_sat_result();
+    localparam int TARGET = 3;
+    sample_set_t pixel_sets [MAX_SETS];
+    int          value;
+    bit          saturated;
+
+    start_saturation_run(MAX_SETS);
+    table_word(TABLE_COEF + 15'(TARGET * CHANNELS + 4), 16'h4000);
+    table_word(TABLE_COEF + 15'(TARGET * CHANNELS + 5), 16'hC000);
+    table_word(TABLE_COEF + 15'(TARGET * CHANNELS + 6), 16'hC000);
+    spi_tx.delete();
+    for (int p = 0; p < MAX_SETS; p++)
+      spi_tx.push_back(p < MAX_SETS - 1 ? 16'h8000 : 16'h4000);
+    burst_write(TABLE_WEIGHT + 15'(TARGET * MAX_SETS));
+    foreach (spi_tx[p])
+      void'(table_set.write(TABLE_WEIGHT + 15'(TARGET * MAX_SETS + p), spi_tx[p], !active_page));
+    open_saturation_run();
+
+    phase("result_3 over each limit after rounding, and exactly at it, in 64-set pixels");
+    quiet_pixel(pixel_sets);
+    model_pixel(pixel_sets, TARGET, value, saturated);
+    check(value == 50000 && !saturated, $sformatf("bench: quiet result_3 %0d", value));
+    stream_pixel(1'b1, pixel_sets, 1'b0);
+
+    result_pixel(pixel_sets, -131070, -63, 2);
+    model_pixel(pixel_sets, TARGET, value, saturated);
+    check(value == 8388607 && saturated, $sformatf("bench: result_3 over the high limit %0d", value));
+    stream_pixel(1'b0, pixel_sets, 1'b1);
+
+    quiet_pixel(pixel_sets);
+    stream_pixel(1'b0, pixel_sets, 1'b0);
+
+    result_pixel(pixel_sets, -131070, -63, 1);
+    model_pixel(pixel_sets, TARGET, value, saturated);
+    check(value == 8388607 && !saturated, $sformatf("bench: result_3 at the high limit %0d", value));
+    stream_pixel(1'b0, pixel_sets, 1'b0);
+
+    result_pixel(pixel_sets, 131070, 64, -1);
+    model_pixel(pixel_sets, TARGET, value, saturated);
+    check(value == -8388608 && saturated, $sformatf("bench: result_3 over the low limit %0d", value));
+    stream_pixel(1'b0, pixel_sets, 1'b1);
+
+    quiet_pixel(pixel_sets);
+    stream_pixel(1'b0, pixel_sets, 1'b0);
+
+    result_pixel(pixel_sets, 131070, 64, 0);
+    model_pixel(pixel_sets, TARGET, value, saturated);
+    check(value == -8388608 && !saturated, $sformatf("bench: result_3 at the low limit %0d", value));
+    stream_pixel(1'b0, pixel_sets, 1'b0);
+    run_saturation_plan(TARGET);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Top sequence
   // --------------------------------------------------------------------------
 
@@ -2034,6 +2408,9 @@ module ternion_tb;
       "spi":         run_spi();
       "strobes":     run_strobes();
       "test_mode":   run_test_mode();
+      "sat_corrected":  run_sat_corrected();
+      "sat_difference": run_sat_difference();
+      "sat_result":     run_sat_result();
       "model":       ;
       default:       fail($sformatf("no run named %s", test_name));
     endcase

@@ -1605,6 +1605,139 @@ module ternion_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run: monitor_end
+  // --------------------------------------------------------------------------
+
+  // A case counts core cycles from a sample's low byte at the pins to the
+  // rise of irq, less the minimum input path, which bounds from above the
+  // time from that sample leaving the FIFO to irq. irq may follow FLAGS by
+  // two cycles, which the limit at the pin allows for.
+  localparam int MONITOR_END_CYCLES = 64;
+  localparam int IRQ_CYCLES         = 2;
+
+  int monitor_end_max = 0;
+
+  // One monitor run of the given lines on a frame of one line more, timed at
+  // the irq pin against the last sample of the last overscan pixel and the
+  // last sample of the set after it. Without a gap the bus runs at its full
+  // rate and the end is checked against the overscan pixel. With a gap the
+  // bus pauses after the last overscan pixel and the run must wait for the
+  // next set. The 16 cycles from that set are not checked at the pin,
+  // because its samples may wait between the pins and the FIFO's output for
+  // longer than the minimum input path, by an amount the pins do not show.
+  task automatic monitor_end_case(int line_length, int overscan_first, int overscan_last, int lines, int gap);
+    localparam int SETS = 4;
+    int      last_pixel;
+    longint  base;
+    longint  last_words;
+    longint  next_words;
+    realtime last_time;
+    realtime next_time;
+    realtime irq_time;
+    logic    irq_at_last;
+    logic    irq_at_next;
+    int      end_cycles;
+    int      set_cycles;
+    logic [15:0] value;
+
+    if (acquiring) begin
+      wait_adc_sent();
+      wait_results();
+      set_acquisition(1'b0);
+    end
+    prepare(SETS, line_length, overscan_first, overscan_last, 1'b0);
+    reg_write(REG_IRQ_MASK, 16'd1 << FLAG_MON_DONE);
+    reg_write(REG_MON_CHANNEL, 16'd9);
+    reg_write(REG_MON_LINES, 16'(lines));
+    mon.channel = 9;
+    mon.lines   = lines;
+    expect_flags(16'h0000, "before the monitor run");
+    reg_write(REG_COMMAND, COMMAND_MON_START);
+    mon.start();
+    monitor_on    = 1'b1;
+    monitor_ended = 1'b0;
+    wait_cycles(20);
+    check(irq === 1'b0, "irq before the monitor run ends");
+
+    // The run starts with the frame's first pixel, so its last overscan
+    // pixel is column overscan_last of line lines-1.
+    wait_adc_sent();
+    base       = adc_sent;
+    last_pixel = (lines - 1) * line_length + overscan_last;
+    last_words = (last_pixel + 1) * SETS * CHANNELS;
+    next_words = last_words + longint'(gap + CHANNELS);
+    for (int pixel = 0; pixel < (lines + 1) * line_length; pixel++) begin
+      push_pixel(pixel == 0, SETS);
+      if (pixel == last_pixel)
+        push_gap(gap);
+    end
+
+    fork
+      begin
+        wait (adc_sent >= base + last_words);
+        last_time   = $realtime;
+        irq_at_last = irq;
+      end
+      begin
+        wait (adc_sent >= base + next_words);
+        next_time   = $realtime;
+        irq_at_next = irq;
+      end
+      begin
+        fork
+          wait (irq === 1'b1);
+          wait_ns(200000.0);
+        join_any
+        irq_time = $realtime;
+      end
+    join
+
+    end_cycles = $rtoi($ceil((irq_time - last_time) / clk_period)) - MIN_INPUT_PATH_CYCLES;
+    set_cycles = $rtoi($ceil((irq_time - next_time) / clk_period)) - MIN_INPUT_PATH_CYCLES;
+    $display("overscan %0d to %0d of %0d, %0d lines, gap %0d: irq %0d cycles after the last overscan sample,",
+             overscan_first, overscan_last, line_length, lines, gap, end_cycles);
+    $display("  %0d after the set that follows", set_cycles);
+    check(irq === 1'b1, "MON_DONE never reached irq");
+    check(irq_at_last === 1'b0, "monitor run ended before its last overscan pixel was complete");
+    check(irq_at_next === 1'b0, "monitor run ended before the set after its last overscan pixel arrived");
+    if (gap == 0) begin
+      check(end_cycles <= MONITOR_END_CYCLES + IRQ_CYCLES,
+            $sformatf("irq rose %0d cycles after the last overscan sample left the FIFO, limit %0d",
+                      end_cycles, MONITOR_END_CYCLES + IRQ_CYCLES));
+      if (end_cycles > monitor_end_max)
+        monitor_end_max = end_cycles;
+    end
+
+    wait_adc_sent();
+    wait_results();
+    check(monitor_ended, "bench: monitor run did not end in the stream");
+    monitor_on = 1'b0;
+    reg_read(REG_STATUS, value);
+    check(!value[STATUS_MON_RUNNING], $sformatf("STATUS %04h after the monitor run", value));
+    expect_flags(16'd1 << FLAG_MON_DONE, "monitor end");
+    wait_cycles(4);
+    check(irq === 1'b0, "irq after clearing MON_DONE");
+    spi_transfer(1'b1, TABLE_MON_SUM, 4 * LAGS);
+    check(spi_rx.size() == 4 * LAGS, "sum read length");
+    for (int i = 0; i < spi_rx.size(); i++)
+      if (spi_rx[i] !== mon.read_word(i))
+        fail($sformatf("MON_SUM word %0d (lag %0d) reads %04h, model %04h", i, i / 4,
+                       spi_rx[i], mon.read_word(i)));
+    expect_flags(16'h0000, "monitor sums");
+  endtask
+
+  task automatic run_monitor_end();
+    phase("full rate, overscan in the middle of the line: the next set belongs to the same line");
+    monitor_end_case(8, 2, 3, 2, 0);
+    phase("full rate, overscan at the end of the line: the next set starts the following line");
+    monitor_end_case(8, 6, 7, 1, 0);
+    phase("bus paused after the last overscan pixel: the run ends with the next set");
+    monitor_end_case(8, 2, 3, 1, 200);
+    monitor_end_case(8, 6, 7, 2, 200);
+    $display("FIGURE monitor_end_cycles %0d", monitor_end_max);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run: spi
   // --------------------------------------------------------------------------
 
@@ -2405,6 +2538,7 @@ module ternion_tb;
       "bist":        run_bist();
       "bist_fault":  run_bist_fault();
       "monitor":     run_monitor();
+      "monitor_end": run_monitor_end();
       "spi":         run_spi();
       "strobes":     run_strobes();
       "test_mode":   run_test_mode();

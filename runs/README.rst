@@ -66,6 +66,7 @@ bench2    cda07cd      0 of 10 runs pass from ones, then    `bench2_ones_start.r
                        11 of 11
 bist2     267dedd      BIST pass and a fail on each of the  `bist2_every_macro.rst`_
                        six macros, at gate level
+bench3    87c4bf7      11 of 15 runs pass, then 15 of 15    `bench3_saturation.rst`_
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst
@@ -86,3 +87,4 @@ bist2     267dedd      BIST pass and a fail on each of the  `bist2_every_macro.r
 .. _bench2_ones_start.rst: bench2_ones_start.rst
 .. _bist2_every_macro.rst: bist2_every_macro.rst
 .. _release1.rst: release1.rst
+.. _bench3_saturation.rst: bench3_saturation.rst

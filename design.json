@@ -72,10 +72,7 @@
       "+test=strobes",
       "+test=test_mode",
       "+test=bist_fault +sram_fault=u_tmpl_a +sram_fault_address=300 +sram_fault_bit=5 +sram_fault_value=0",
-      "+test=sat_corrected",
-      "+test=sat_difference",
-      "+test=sat_result",
-      "+test=monitor_end"
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

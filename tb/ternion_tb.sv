@@ -91,7 +91,9 @@ module ternion_tb;
   real          adc_period  = 20.0;
   real          adc_phase   = 3.217;
   real          spi_period  = SPI_PERIOD_NS;
-  real          watchdog_us = 3000.0;
+  // The saturation run loads 64-set tables over SPI and ends after about
+  // 2.9 ms, so the watchdog leaves room above that.
+  real          watchdog_us = 5000.0;
 
   random_source rng;
   tables        table_set;
@@ -119,6 +121,7 @@ module ternion_tb;
   endfunction
 
   task automatic finish_run();
+    $display("simulated %0.1f us", $realtime / 1000.0);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1602,10 +1605,11 @@ module ternion_tb;
     $display("lag sums: S0 %0d S1 %0d S15 %0d", mon.sum[0], mon.sum[1], mon.sum[15]);
     check(!mon.overflow, "bench: monitor overflow in a short run");
     expect_flags(16'h0000, "monitor read");
+    monitor_end_cases();
   endtask
 
   // --------------------------------------------------------------------------
-  // Run: monitor_end
+  // Monitor end
   // --------------------------------------------------------------------------
 
   // A case counts core cycles from a sample's low byte at the pins to the
@@ -1625,6 +1629,7 @@ module ternion_tb;
   // next set. The 16 cycles from that set are not checked at the pin,
   // because its samples may wait between the pins and the FIFO's output for
   // longer than the minimum input path, by an amount the pins do not show.
+  // The tables are those already on the active page.
   task automatic monitor_end_case(int line_length, int overscan_first, int overscan_last, int lines, int gap);
     localparam int SETS = 4;
     int      last_pixel;
@@ -1645,7 +1650,8 @@ module ternion_tb;
       wait_results();
       set_acquisition(1'b0);
     end
-    prepare(SETS, line_length, overscan_first, overscan_last, 1'b0);
+    configure(SETS, line_length, overscan_first, overscan_last);
+    set_acquisition(1'b1);
     reg_write(REG_IRQ_MASK, 16'd1 << FLAG_MON_DONE);
     reg_write(REG_MON_CHANNEL, 16'd9);
     reg_write(REG_MON_LINES, 16'(lines));
@@ -1726,7 +1732,7 @@ module ternion_tb;
     expect_flags(16'h0000, "monitor sums");
   endtask
 
-  task automatic run_monitor_end();
+  task automatic monitor_end_cases();
     phase("full rate, overscan in the middle of the line: the next set belongs to the same line");
     monitor_end_case(8, 2, 3, 2, 0);
     phase("full rate, overscan at the end of the line: the next set starts the following line");
@@ -2120,7 +2126,7 @@ module ternion_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Saturation runs
+  // Saturation cases
   // --------------------------------------------------------------------------
 
   // Identity matrix, zero templates and unit weights on every channel, so
@@ -2163,6 +2169,8 @@ module ternion_tb;
   int saturation_first;
 
   task automatic start_saturation_run(int sets);
+    if (acquiring)
+      set_acquisition(1'b0);
     configure(sets, 16, 1, 0);
     load_plain_tables(sets);
   endtask
@@ -2173,6 +2181,7 @@ module ternion_tb;
     set_acquisition(1'b1);
     wait_cycles(20);
     received.delete();
+    pixels_carried = 0;
     saturation_plan.delete();
     saturation_first = pixel_count + 1;
   endtask
@@ -2253,7 +2262,7 @@ module ternion_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Run: sat_corrected
+  // Saturation case: sat_corrected
   // --------------------------------------------------------------------------
 
   // Row 5 of the matrix holds 32767, 4, -32768 and -4 on inputs 5 to 8, so
@@ -2264,7 +2273,7 @@ module ternion_tb;
   //   x7 65535, x8 10241   acc -2147491844  xc -131073  saturates
   // Quiet sets give xc_5 = -401. With T = 0 and W = 1.0 on four sets, d and
   // the result of channel 5 stay in range.
-  task automatic run_sat_corrected();
+  task automatic sat_corrected();
     localparam int TARGET = 5;
     sample_set_t high_limit;
     sample_set_t high_over;
@@ -2324,7 +2333,7 @@ module ternion_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Run: sat_difference
+  // Saturation case: sat_difference
   // --------------------------------------------------------------------------
 
   // Row 11 of the matrix holds 1.0, 1.0, -1.0 and -1.0 on inputs 11 to 14, so
@@ -2337,7 +2346,7 @@ module ternion_tb;
   //   x13 x14 65535 65535, set 1   xc -131070  d -131073  saturates
   // Quiet sets give xc_11 = -400, and W = 1.0 on four sets keeps the result
   // in range.
-  task automatic run_sat_difference();
+  task automatic sat_difference();
     localparam int TARGET = 11;
     sample_set_t high_limit;
     sample_set_t high_over;
@@ -2407,7 +2416,7 @@ module ternion_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Run: sat_result
+  // Saturation case: sat_result
   // --------------------------------------------------------------------------
 
   // Sets whose d_3 = x3 + x4 - x5 - x6 takes the given value, within +-131070
@@ -2441,7 +2450,7 @@ module ternion_tb;
   //   S  4194304,                     d_63 -1   result -8388609  saturates
   // Quiet pixels give 50000. The other channels sum 64 samples at W = 1.0,
   // at most 4194240.
-  task automatic run_sat_result();
+  task automatic sat_result();
     localparam int TARGET = 3;
     sample_set_t pixel_sets [MAX_SETS];
     int          value;
@@ -2494,6 +2503,18 @@ module ternion_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run: saturation
+  // --------------------------------------------------------------------------
+
+  // Three cases in sequence: xc, d and the result over and at their limits,
+  // each on its own channel and tables.
+  task automatic run_saturation();
+    sat_corrected();
+    sat_difference();
+    sat_result();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Top sequence
   // --------------------------------------------------------------------------
 
@@ -2538,13 +2559,10 @@ module ternion_tb;
       "bist":        run_bist();
       "bist_fault":  run_bist_fault();
       "monitor":     run_monitor();
-      "monitor_end": run_monitor_end();
       "spi":         run_spi();
       "strobes":     run_strobes();
       "test_mode":   run_test_mode();
-      "sat_corrected":  run_sat_corrected();
-      "sat_difference": run_sat_difference();
-      "sat_result":     run_sat_result();
+      "saturation":  run_saturation();
       "model":       ;
       default:       fail($sformatf("no run named %s", test_name));
     endcase

@@ -1612,24 +1612,28 @@ module ternion_tb;
   // Monitor end
   // --------------------------------------------------------------------------
 
-  // A case counts core cycles from a sample's low byte at the pins to the
-  // rise of irq, less the minimum input path, which bounds from above the
-  // time from that sample leaving the FIFO to irq. irq may follow FLAGS by
-  // two cycles, which the limit at the pin allows for.
-  localparam int MONITOR_END_CYCLES = 64;
-  localparam int IRQ_CYCLES         = 2;
+  // The 64-cycle count runs from a sample's low byte at the pins to the rise
+  // of irq, less the minimum input path, which bounds from above the time
+  // from that sample leaving the FIFO to irq. The 24-cycle count runs from
+  // the adc_clk edge that captures a sample, which the pins show. irq may
+  // follow FLAGS by two cycles, which both limits at the pin allow for.
+  localparam int MONITOR_END_CYCLES       = 64;
+  localparam int MONITOR_FOLLOWING_CYCLES = 24;
+  localparam int IRQ_CYCLES               = 2;
 
-  int monitor_end_max = 0;
+  int monitor_end_max       = 0;
+  int monitor_following_max = 0;
 
   // One monitor run of the given lines on a frame of one line more, timed at
   // the irq pin against the last sample of the last overscan pixel and the
-  // last sample of the set after it. Without a gap the bus runs at its full
-  // rate and the end is checked against the overscan pixel. With a gap the
-  // bus pauses after the last overscan pixel and the run must wait for the
-  // next set. The 16 cycles from that set are not checked at the pin,
-  // because its samples may wait between the pins and the FIFO's output for
-  // longer than the minimum input path, by an amount the pins do not show.
-  // The tables are those already on the active page.
+  // adc_clk edge that captures the last sample of the set after it. Without
+  // a gap the bus runs at its full rate and the end is also checked against
+  // the overscan pixel. With a gap the bus pauses after the last overscan
+  // pixel and the run must wait for the next set. The 16 cycles from that
+  // set leaving the FIFO are not checked at the pin, because its samples may
+  // wait between the pins and the FIFO's output for longer than the minimum
+  // input path, by an amount the pins do not show. The tables are those
+  // already on the active page.
   task automatic monitor_end_case(int line_length, int overscan_first, int overscan_last, int lines, int gap);
     localparam int SETS = 4;
     int      last_pixel;
@@ -1637,12 +1641,12 @@ module ternion_tb;
     longint  last_words;
     longint  next_words;
     realtime last_time;
-    realtime next_time;
+    realtime capture_time;
     realtime irq_time;
     logic    irq_at_last;
     logic    irq_at_next;
     int      end_cycles;
-    int      set_cycles;
+    int      following_cycles;
     logic [15:0] value;
 
     if (acquiring) begin
@@ -1686,8 +1690,9 @@ module ternion_tb;
       end
       begin
         wait (adc_sent >= base + next_words);
-        next_time   = $realtime;
-        irq_at_next = irq;
+        @(posedge adc_clk);
+        capture_time = $realtime;
+        irq_at_next  = irq;
       end
       begin
         fork
@@ -1699,10 +1704,10 @@ module ternion_tb;
     join
 
     end_cycles = $rtoi($ceil((irq_time - last_time) / clk_period)) - MIN_INPUT_PATH_CYCLES;
-    set_cycles = $rtoi($ceil((irq_time - next_time) / clk_period)) - MIN_INPUT_PATH_CYCLES;
+    following_cycles = $rtoi($ceil((irq_time - capture_time) / clk_period));
     $display("overscan %0d to %0d of %0d, %0d lines, gap %0d: irq %0d cycles after the last overscan sample,",
              overscan_first, overscan_last, line_length, lines, gap, end_cycles);
-    $display("  %0d after the set that follows", set_cycles);
+    $display("  %0d after the capture of the set that follows", following_cycles);
     check(irq === 1'b1, "MON_DONE never reached irq");
     check(irq_at_last === 1'b0, "monitor run ended before its last overscan pixel was complete");
     check(irq_at_next === 1'b0, "monitor run ended before the set after its last overscan pixel arrived");
@@ -1713,6 +1718,11 @@ module ternion_tb;
       if (end_cycles > monitor_end_max)
         monitor_end_max = end_cycles;
     end
+    check(following_cycles <= MONITOR_FOLLOWING_CYCLES + IRQ_CYCLES,
+          $sformatf("irq rose %0d cycles after the capture of the set that follows, limit %0d",
+                    following_cycles, MONITOR_FOLLOWING_CYCLES + IRQ_CYCLES));
+    if (following_cycles > monitor_following_max)
+      monitor_following_max = following_cycles;
 
     wait_adc_sent();
     wait_results();
@@ -1741,6 +1751,7 @@ module ternion_tb;
     monitor_end_case(8, 2, 3, 1, 200);
     monitor_end_case(8, 6, 7, 2, 200);
     $display("FIGURE monitor_end_cycles %0d", monitor_end_max);
+    $display("FIGURE monitor_end_following_cycles %0d", monitor_following_max);
   endtask
 
   // --------------------------------------------------------------------------

@@ -91,9 +91,7 @@ module ternion_tb;
   real          adc_period  = 20.0;
   real          adc_phase   = 3.217;
   real          spi_period  = SPI_PERIOD_NS;
-  // The saturation run loads 64-set tables over SPI and ends after about
-  // 2.9 ms, so the watchdog leaves room above that.
-  real          watchdog_us = 5000.0;
+  real          watchdog_us = 3000.0;
 
   random_source rng;
   tables        table_set;
@@ -2443,46 +2441,48 @@ module ternion_tb;
     samples[value < 0 ? 6 : 4] = sample_t'(magnitude > 65535 ? magnitude - 65535 : 0);
   endfunction
 
-  // d_3 is bulk in sets 0 to 31, rest in set 32, 0 in sets 33 to 62 and last in set 63
+  // d_3 is bulk in sets 0 to 31, rest in set 32 and last in the pixel's last set
   function automatic void result_pixel(output sample_set_t pixel_sets [MAX_SETS],
                                        input int bulk, input int rest, input int last);
     for (int p = 0; p < MAX_SETS; p++)
-      difference_set(pixel_sets[p], p < 32 ? bulk : (p == 32 ? rest : (p == 63 ? last : 0)));
+      difference_set(pixel_sets[p], p < 32 ? bulk : (p == 32 ? rest : (p == frames.sets_per_pixel - 1 ? last : 0)));
   endfunction
 
-  // A result of 24 bits needs more than 32 sets, so the run uses 64. Row 3
-  // of the matrix is as in sat_difference, so xc_3 = d_3 = x3 + x4 - x5 - x6
-  // (T = 0) and neither saturates. W[3][p] is -2.0 for p up to 62 and 1.0 for
-  // p = 63, so A_3 = -32768 S + 16384 d_63 with S the sum of d_3 over sets 0
-  // to 62, and the result is exactly -2 S + d_63.
-  //   S -4194303 (32 x -131070 - 63), d_63  1   result  8388607  limit
-  //   S -4194303,                     d_63  2   result  8388608  saturates
-  //   S  4194304 (32 x  131070 + 64), d_63  0   result -8388608  limit
-  //   S  4194304,                     d_63 -1   result -8388609  saturates
-  // Quiet pixels give 50000. The other channels sum 64 samples at W = 1.0,
-  // at most 4194240.
+  // A result of 24 bits needs more than 32 sets, so the case uses 34, and
+  // its tables load in about 0.8 ms less than those of 64 sets. Row 3 of the
+  // matrix is as in sat_difference, so xc_3 = d_3 = x3 + x4 - x5 - x6 (T = 0)
+  // and neither saturates. W[3][p] is -2.0 for p up to 32 and 1.0 for
+  // p = 33, so A_3 = -32768 S + 16384 d_33 with S the sum of d_3 over sets 0
+  // to 32, and the result is exactly -2 S + d_33.
+  //   S -4194303 (32 x -131070 - 63), d_33  1   result  8388607  limit
+  //   S -4194303,                     d_33  2   result  8388608  saturates
+  //   S  4194304 (32 x  131070 + 64), d_33  0   result -8388608  limit
+  //   S  4194304,                     d_33 -1   result -8388609  saturates
+  // Quiet pixels give 26000. The other channels sum 34 samples at W = 1.0,
+  // at most 2228190.
   task automatic sat_result();
     localparam int TARGET = 3;
+    localparam int SETS   = 34;
     sample_set_t pixel_sets [MAX_SETS];
     int          value;
     bit          saturated;
 
-    start_saturation_run(MAX_SETS);
+    start_saturation_run(SETS);
     table_word(TABLE_COEF + 15'(TARGET * CHANNELS + 4), 16'h4000);
     table_word(TABLE_COEF + 15'(TARGET * CHANNELS + 5), 16'hC000);
     table_word(TABLE_COEF + 15'(TARGET * CHANNELS + 6), 16'hC000);
     spi_tx.delete();
-    for (int p = 0; p < MAX_SETS; p++)
-      spi_tx.push_back(p < MAX_SETS - 1 ? 16'h8000 : 16'h4000);
+    for (int p = 0; p < SETS; p++)
+      spi_tx.push_back(p < SETS - 1 ? 16'h8000 : 16'h4000);
     burst_write(TABLE_WEIGHT + 15'(TARGET * MAX_SETS));
     foreach (spi_tx[p])
       void'(table_set.write(TABLE_WEIGHT + 15'(TARGET * MAX_SETS + p), spi_tx[p], !active_page));
     open_saturation_run();
 
-    phase("result_3 over each limit after rounding, and exactly at it, in 64-set pixels");
+    phase("result_3 over each limit after rounding, and exactly at it, in 34-set pixels");
     quiet_pixel(pixel_sets);
     model_pixel(pixel_sets, TARGET, value, saturated);
-    check(value == 50000 && !saturated, $sformatf("bench: quiet result_3 %0d", value));
+    check(value == 26000 && !saturated, $sformatf("bench: quiet result_3 %0d", value));
     stream_pixel(1'b1, pixel_sets, 1'b0);
 
     result_pixel(pixel_sets, -131070, -63, 2);

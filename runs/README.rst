@@ -68,6 +68,8 @@ bench2    cda07cd      0 of 10 runs pass from ones, then    `bench2_ones_start.r
 bist2     267dedd      BIST pass and a fail on each of the  `bist2_every_macro.rst`_
                        six macros, at gate level
 bench3    87c4bf7      11 of 15 runs pass, then 15 of 15    `bench3_saturation.rst`_
+bench4    bb7c5de      folded into 12 runs, 12 of 12 pass,  `bench3_saturation.rst`_
+                       monitor end bound at the pins
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst

@@ -70,6 +70,9 @@ bench2    cda07cd      0 of 10 runs pass from ones, then    `bench2_ones_start.r
                        11 of 11
 bist2     267dedd      BIST pass and a fail on each of the  `bist2_every_macro.rst`_
                        six macros, at gate level
+bench3    87c4bf7      11 of 15 runs pass, then 15 of 15    `bench3_saturation.rst`_
+bench4    bb7c5de      folded into 12 runs, 12 of 12 pass,  `bench3_saturation.rst`_
+                       monitor end bound at the pins
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst
@@ -90,5 +93,6 @@ bist2     267dedd      BIST pass and a fail on each of the  `bist2_every_macro.r
 .. _bench2_ones_start.rst: bench2_ones_start.rst
 .. _bist2_every_macro.rst: bist2_every_macro.rst
 .. _release1.rst: release1.rst
+.. _bench3_saturation.rst: bench3_saturation.rst
 .. _pad1_net_capacitance.rst: pad1_net_capacitance.rst
 .. _lib1_revisions.rst: lib1_revisions.rst

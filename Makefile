@@ -92,7 +92,10 @@ $(eval $(call layout_stage,final,$(LAYOUT_DIR)/eco/inputs.sum,eco))
 # changes stand as patches in eco/ and are applied to a copy of rtl/,
 # model/, tb/ and design.json. The copy is synthesized as before, and the
 # registers that differ are patched into the final database, repaired by
-# the ECO stage and written out by the final stage, in ECO_DIR.
+# the ECO stage and written out by the final stage, in ECO_DIR. The GDS,
+# the views and make signoff take HANDOFF_DIR. Release 1.0's GDS and views
+# come with HANDOFF_DIR=$(LAYOUT_DIR) and HANDOFF_CHAINS set to the
+# placement's chain list.
 .PHONY: eco-source eco-synth patch eco-repair eco-final
 
 ECO_DIR        := build/ternion_eco
@@ -105,6 +108,7 @@ ECO_PATCH_DATA := $(ECO_DIR)/netlist_patch.tcl
 START_DB       := $(LAYOUT_DIR)/final/final.odb
 START_CHAINS   := $(LAYOUT_DIR)/place/scan_chains.txt
 HANDOFF_DIR    ?= $(ECO_DIR)
+HANDOFF_CHAINS ?= $(ECO_DIR)/patch/scan_chains.txt
 
 eco-source: $(ECO_DESIGN)
 
@@ -704,7 +708,7 @@ VIEWS_DIR    := $(HANDOFF_DIR)/views
 VIEW_SDCS    := $(wildcard constraints/*.sdc)
 VIEW_DB      := $(HANDOFF_DIR)/final/final.odb
 VIEW_THREADS ?= $(TOOL_THREADS)
-PLACE_CHAINS := $(HANDOFF_DIR)/patch/scan_chains.txt
+PLACE_CHAINS := $(HANDOFF_CHAINS)
 export VIEW_THREADS
 
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ternion_$(corner).lib $(VIEWS_DIR)/ternion_$(corner).spef) \

@@ -24,13 +24,14 @@ except = [
     "u_core.u_out_tx.g_entry[*].value[30]$_DFF_P_",
     "u_core.u_weighting.*saturated$_DFF_P_",
     "u_core.u_xtalk_array.g_lane[*].u_lane.hold_saturated[*]$_DFF_P_",
+    "eco_clock_buffer_*",
     "_42749_",
     "_42750_",
     "rebuffer4983",
 ]
 reason = """The 54 registers of the saturation flag are new sinks of the clock trees, hung on \
-existing leaves, or above the leaves where every leaf of their clock gate held eight sinks. \
-The two gates and the delay cell that fed the old next state of out_data[6] \
+existing leaves, and two of them on new leaf buffers where every leaf of their clock gate \
+held eight sinks. The two gates and the delay cell that fed the old next state of out_data[6] \
 load nothing after the patch and are removed (build/ternion_eco/patch/changes.rpt)."""
 
 # ----------------------------------------------------------------------------

@@ -86,14 +86,26 @@ proc distance_to {inst x y} {
   return [expr {abs($ix - $x) + abs($iy - $y)}]
 }
 
+# True when every load of the net is a flop's clock pin.
+proc clocks_flops_only {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] ne "CLK"
+        || ![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # The net of a tree whose nearest load lies closest to the point. With
-# sinks_only, only nets that clock a flop and hold fewer loads than the
-# fanout limit count.
+# sinks_only, only leaves that clock flops alone and hold fewer loads than
+# the fanout limit count. Leaves of clock gates and macros are clocked
+# earlier by design and are left out.
 proc nearest_tree_net {root x y sinks_only} {
   set best ""
   set best_distance ""
   foreach net [buffer_tree_nets $root] {
-    if {$sinks_only && [llength [$net getITerms]] - 1 >= $::clock_fanout} {
+    if {$sinks_only && ([llength [$net getITerms]] - 1 >= $::clock_fanout || ![clocks_flops_only $net])} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -137,24 +149,53 @@ proc touched_nets {insts nets} {
   return $touched
 }
 
-# The net of a clock tree with room that lies nearest, for a flop whose
-# tree has no leaf with room. A net driven by a tree buffer is taken before
-# the clock gate's own output, since the gate is a weak driver and every
-# sink below it would see the load.
-proc tree_net_with_room {root x y} {
+# A leaf buffer of its own for a flop whose clock tree has no leaf with
+# room. It hangs on a net of the tree that still has room and drives leaf
+# buffers, whose master it copies, so that the flop sits at the depth of
+# its neighbours. A net driven by a tree buffer is taken before the clock
+# gate's own output, since the gate is a weak driver and every sink below
+# it would see the load, and then the one whose driver lies nearest.
+proc new_clock_leaf {root x y} {
   set best ""
   foreach net [buffer_tree_nets $root] {
     if {[llength [$net getITerms]] - 1 >= $::clock_fanout} {
+      continue
+    }
+    set master ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_tap_buffer [$iterm getInst]]} {
+        set master [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    if {$master eq ""} {
       continue
     }
     set driver [[driver_iterm $net] getInst]
     set rank [expr {[is_tap_buffer $driver] ? 0 : 1}]
     set distance [distance_to $driver $x $y]
     if {$best eq "" || $rank < [lindex $best 0] || ($rank == [lindex $best 0] && $distance < [lindex $best 1])} {
-      set best [list $rank $distance $net]
+      set best [list $rank $distance $net $master]
     }
   }
-  return [lindex $best 2]
+  if {$best eq ""} {
+    return ""
+  }
+  lassign $best rank distance parent master
+  set name "eco_clock_buffer_[incr ::patch_clock_buffers]"
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+  set leaf [odb::dbNet_create [block] ${name}_net]
+  $leaf setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $parent
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $leaf
+    }
+  }
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  lappend ::patch_new_insts $buffer
+  return $leaf
 }
 
 # ---------------------------------------------------------------- dead logic

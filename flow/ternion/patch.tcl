@@ -99,21 +99,20 @@ check_placement -report_file_name $folder/placement_faults.rpt
 # A new flop joins the leaf of its clock tree with the nearest sink, and a
 # new cell takes its input from the buffer of its driver's net that lies
 # nearest, so that no long wire runs back to the driver.
-set above_leaves 0
+set patch_clock_buffers 0
 foreach {iterm source} $clock_pins {
   lassign [inst_centre [$iterm getInst]] x y
   set root [pin_net {*}$source]
   set leaf [nearest_tree_net $root $x $y 1]
   if {$leaf eq ""} {
-    set leaf [tree_net_with_room $root $x $y]
-    incr above_leaves
+    set leaf [new_clock_leaf $root $x $y]
   }
   if {$leaf eq ""} {
     error "patch: no net with room in the clock tree below $source for [[$iterm getInst] getName]"
   }
   $iterm connect $leaf
 }
-figure patch_flops_above_leaves $above_leaves
+figure patch_clock_buffers $patch_clock_buffers
 foreach inst $patch_new_insts {
   lassign [inst_centre $inst] x y
   foreach iterm [$inst getITerms] {

@@ -173,6 +173,29 @@ patch: $(ECO_DIR)/patch/patch.odb
 eco-repair: $(ECO_DIR)/eco/eco.odb
 eco-final: $(ECO_DIR)/final/final.odb
 
+# The netlist comparison must refuse two equal netlists and a netlist cut
+# in the middle of a cell.
+.PHONY: patch-bad
+PATCH_BAD_DIR := $(ECO_DIR)/patch_bad
+
+patch-bad: $(SYNTH_NETLIST) scripts/functional_patch.py | $(START_DB)
+	@mkdir -p $(PATCH_BAD_DIR)
+	@if python3 scripts/functional_patch.py --start $(SYNTH_NETLIST) --new $(SYNTH_NETLIST) \
+	    --routed $(LAYOUT_DIR)/final/final.v --lef $(KIT_LEFS) \
+	    --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --tcl $(PATCH_BAD_DIR)/same.tcl --report $(PATCH_BAD_DIR)/same.rpt > $(PATCH_BAD_DIR)/same.log 2>&1; then \
+	  echo "netlist patch passed two equal netlists"; exit 1; \
+	fi
+	grep "^functional_patch: the two netlists have the same registers and cones" $(PATCH_BAD_DIR)/same.log
+	head -c 3000000 $(SYNTH_NETLIST) > $(PATCH_BAD_DIR)/cut.v
+	@if python3 scripts/functional_patch.py --start $(SYNTH_NETLIST) --new $(PATCH_BAD_DIR)/cut.v \
+	    --routed $(LAYOUT_DIR)/final/final.v --lef $(KIT_LEFS) \
+	    --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --tcl $(PATCH_BAD_DIR)/cut.tcl --report $(PATCH_BAD_DIR)/cut.rpt > $(PATCH_BAD_DIR)/cut.log 2>&1; then \
+	  echo "netlist patch passed a cut netlist"; exit 1; \
+	fi
+	grep "^functional_patch: .*cut.v: " $(PATCH_BAD_DIR)/cut.log
+
 # ---------------------------------------------------------------- floorplan check
 check-floorplan: $(LAYOUT_DIR)/floorplan/floorplan.odb $(PLACED).odb
 	CHECK_DEF=$(LAYOUT_DIR)/floorplan/floorplan.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
@@ -803,5 +826,5 @@ signoff: views
 	$(MAKE) signoff-scripts DESIGN_JSON=$(ECO_DESIGN) GATESIM_NETLIST=$(HANDOFF_DIR)/final/final.v GATESIM_CHAINS=$(PLACE_CHAINS) \
 	    MACRO_READS=$(HANDOFF_DIR)/eco/macro_reads.rpt || status=1; \
 	$(MAKE) check-floorplan check-floorplan-bad check-tm2 check-tm2-bad views-bad \
-	    check-liberty-revisions check-liberty-revisions-bad || status=1; \
+	    check-liberty-revisions check-liberty-revisions-bad patch-bad || status=1; \
 	exit $$status

@@ -233,6 +233,11 @@ $(PICTURE_BASE).png: $(PICTURE_BASE).odb scripts/picture.py
         check-latency check-latency-bad
 
 CHECK_STAGE     ?= place
+
+# The RTL and testbench of the checks are those of the hand-off: the
+# patched copy of release 1.1.
+CHECK_DESIGN    ?= $(ECO_DESIGN)
+CHECK_RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))')
 GATESIM_DIR     ?= build/gatesim
 GATESIM_NETLIST ?= $(LAYOUT_DIR)/$(CHECK_STAGE)/$(CHECK_STAGE).v
 GATESIM_CHAINS  ?= $(LAYOUT_DIR)/place/scan_chains.txt
@@ -460,12 +465,12 @@ check-bist-gate-bad: $(GATESIM_NETLIST) $(BIST_GATE_TB) scripts/netlist_fault.py
 RESET_X_DIR := $(GATESIM_DIR)/reset_x
 RESET_X_TB  := tb/reset_x_tb.sv
 
-check-reset-x: $(GATESIM_NETLIST) $(RESET_X_TB) $(RTL_FILES)
+check-reset-x: $(GATESIM_NETLIST) $(RESET_X_TB) $(CHECK_DESIGN)
 	@mkdir -p $(RESET_X_DIR)
 	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(GATESIM_NETLIST) $(RESET_X_TB) > $(RESET_X_DIR)/good.f
 	$(call gate_sim,$(RESET_X_DIR)/good.f,reset_x_tb,) 2>&1 | tee $(RESET_X_DIR)/good.log
 	grep "^reset X PASS" $(RESET_X_DIR)/good.log
-	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(RTL_FILES) $(RESET_X_TB) > $(RESET_X_DIR)/rtl.f
+	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(CHECK_RTL) $(RESET_X_TB) > $(RESET_X_DIR)/rtl.f
 	$(call gate_sim,$(RESET_X_DIR)/rtl.f,reset_x_tb,) 2>&1 | tee $(RESET_X_DIR)/rtl.log
 	grep "^reset X PASS" $(RESET_X_DIR)/rtl.log
 
@@ -510,9 +515,9 @@ check-macro-slack-bad: $(MACRO_READS)
 # the sign-off run.
 LATENCY_DIR   := $(GATESIM_DIR)/latency
 LATENCY_LIMIT := 32
-BENCH_TOP      = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
-BENCH_FILES    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
-BENCH_CLOCK_NS = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+BENCH_TOP      = $(shell python3 -c 'import json; print(json.load(open("$(CHECK_DESIGN)"))["bench"]["top"])')
+BENCH_FILES    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))')
+BENCH_CLOCK_NS = $(shell python3 -c 'import json; print(json.load(open("$(CHECK_DESIGN)"))["clocks"][0]["period_ns"])')
 
 latency = awk -v limit=$(LATENCY_LIMIT) ' \
     $$1 == "FIGURE" && $$2 == "latency_cycles" { cycles = $$3 } \
@@ -520,9 +525,9 @@ latency = awk -v limit=$(LATENCY_LIMIT) ' \
           print (cycles + 0 > limit ? "FAIL" : "ok  "), "latency", cycles, "cycles, limit", limit; \
           exit cycles + 0 > limit }' $(1)
 
-check-latency: $(RTL_FILES) $(DESIGN_JSON)
+check-latency: $(CHECK_DESIGN)
 	@mkdir -p $(LATENCY_DIR)
-	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(RTL_FILES) $(BENCH_FILES) > $(LATENCY_DIR)/workload.f
+	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(CHECK_RTL) $(BENCH_FILES) > $(LATENCY_DIR)/workload.f
 	$(call bench_sim,$(LATENCY_DIR)/workload.f,$(BENCH_TOP),+test=workload +period_ns=$(BENCH_CLOCK_NS)) \
 	    2>&1 | tee $(LATENCY_DIR)/workload.log
 	grep "^BENCH PASS" $(LATENCY_DIR)/workload.log
@@ -551,10 +556,10 @@ BENCH_ONES_DIR := $(GATESIM_DIR)/bench_ones
 
 .PHONY: check-bench-ones
 
-check-bench-ones: $(RTL_FILES) $(DESIGN_JSON) scripts/bench_files.py
+check-bench-ones: $(CHECK_DESIGN) scripts/bench_files.py
 	@mkdir -p $(BENCH_ONES_DIR)
-	python3 scripts/bench_files.py > $(BENCH_ONES_DIR)/bench.f
-	python3 scripts/bench_files.py --runs > $(BENCH_ONES_DIR)/runs.txt
+	python3 scripts/bench_files.py --design $(CHECK_DESIGN) > $(BENCH_ONES_DIR)/bench.f
+	python3 scripts/bench_files.py --design $(CHECK_DESIGN) --runs > $(BENCH_ONES_DIR)/runs.txt
 	@failed=0; \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | sed -e 's/^+test=//' -e 's/ .*//'); \
@@ -823,7 +828,7 @@ views-bad: $(VIEW_DB) $(PLACE_CHAINS) flow/ternion/views.tcl scripts/scan_chain_
 signoff: views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) signoff-scripts DESIGN_JSON=$(ECO_DESIGN) GATESIM_NETLIST=$(HANDOFF_DIR)/final/final.v GATESIM_CHAINS=$(PLACE_CHAINS) \
+	$(MAKE) signoff-scripts GATESIM_NETLIST=$(HANDOFF_DIR)/final/final.v GATESIM_CHAINS=$(PLACE_CHAINS) \
 	    MACRO_READS=$(HANDOFF_DIR)/eco/macro_reads.rpt || status=1; \
 	$(MAKE) check-floorplan check-floorplan-bad check-tm2 check-tm2-bad views-bad \
 	    check-liberty-revisions check-liberty-revisions-bad patch-bad || status=1; \

@@ -215,7 +215,7 @@ check-floorplan-bad:
 # ---------------------------------------------------------------- picture
 # PICTURE_STAGE=final draws the routed chip.
 PICTURE_STAGE ?= place
-PICTURE_BASE  := $(LAYOUT_DIR)/$(PICTURE_STAGE)/$(PICTURE_STAGE)
+PICTURE_BASE  := $(if $(filter final,$(PICTURE_STAGE)),$(HANDOFF_DIR),$(LAYOUT_DIR))/$(PICTURE_STAGE)/$(PICTURE_STAGE)
 
 picture: $(PICTURE_BASE).png
 

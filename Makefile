@@ -112,21 +112,30 @@ HANDOFF_CHAINS ?= $(ECO_DIR)/patch/scan_chains.txt
 
 eco-source: $(ECO_DESIGN)
 
+# The stamp names no tool of its own, because a target-specific tool name
+# of the synthesis stamp, which reads the copy, would otherwise reach it.
+build/eco/source.sum: STAMP_TOOL = patch
 build/eco/source.sum: FORCE $(ECO_COPIED) $(ECO_PATCHES)
 	$(write_stamp)
 
-# The copy's design.json names the copy's files.
+# The copy's design.json names the copy's files. The copy is made beside
+# the old one and then takes its place, so that a reader never finds half
+# a copy.
 $(ECO_DESIGN): build/eco/source.sum
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl model tb design.json $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
+	rm -rf $(ECO_SOURCE).new
+	mkdir -p $(ECO_SOURCE).new
+	cp -r rtl model tb design.json $(ECO_SOURCE).new/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE).new < $$patch || exit 1; done
 	python3 -c 'import json, sys; \
 	    path = sys.argv[1]; prefix = sys.argv[2] + "/"; design = json.load(open(path)); \
 	    design["files"] = [prefix + name for name in design["files"]]; \
 	    design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
 	    design["model"] = prefix + design["model"]; \
-	    json.dump(design, open(path, "w"), indent=2)' $@ $(ECO_SOURCE)
+	    json.dump(design, open(path, "w"), indent=2)' $(ECO_SOURCE).new/design.json $(ECO_SOURCE)
+	rm -rf $(ECO_SOURCE).old
+	if [ -d $(ECO_SOURCE) ]; then mv $(ECO_SOURCE) $(ECO_SOURCE).old; fi
+	mv $(ECO_SOURCE).new $(ECO_SOURCE)
+	rm -rf $(ECO_SOURCE).old
 
 eco-synth: $(ECO_NETLIST)
 

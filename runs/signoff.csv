@@ -1,6 +1,8 @@
 name,figure,value
 ternion,bench_bist_cycles,5133
 ternion,bench_latency_cycles,21
+ternion,bench_monitor_end_cycles,56
+ternion,bench_monitor_end_following_cycles,21
 ternion,bench_throughput_msps,50
 ternion,cell_area_um2,646727
 ternion,core_area_um2,1.65081e+06

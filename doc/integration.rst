@@ -17,9 +17,15 @@ control on the north edge. The pad order and the pad cells are given in the pad
 map, the pins, timing and resets in the interface document and the registers
 in the register map.
 
-The layout figures of these notes are read from the final database of run
+Release 1.1 is the layout of release 1.0 with the result saturation flag
+patched in as a functional ECO (runs/eco2_functional.rst). The ECO keeps the
+die, the pads, the pins, the power grid and the place of every start cell,
+which the sign-off's frozen check holds, so the layout figures of these
+notes are those of release 1.0, read from the final database of run
 signoff5 (commit 6efb056), whose DEF has the SHA-256 checksum beginning
-021316f287eb. The die size is the DEF's DIEAREA.
+021316f287eb, except where a section names release 1.1: the views' folder,
+the power (section 4.2) and the scan chains (section 8.1). The die size is
+the DEF's DIEAREA.
 
 2. Hand-off views
 =================
@@ -27,9 +33,12 @@ signoff5 (commit 6efb056), whose DEF has the SHA-256 checksum beginning
 2.1 Views
 ---------
 
-``make views`` builds the hand-off views from the final stage's database into
-build/ternion/views in about 15 s. The views, how each one is made, what it is
-fit for and the checks that it has passed are given below.
+``make views`` builds the hand-off views of release 1.1 from the final
+database of the functional ECO into build/ternion_eco/views in about 20 s.
+The views, how each one is made, what it is fit for and the checks that it
+has passed are given below. The checks were run on release 1.0 in signoff5
+and again on release 1.1 in signoff8, where LVS compared 91,579 instances,
+34,948 nets and 36 ports and the testbench ran its 12 runs at gate level.
 
 +----------------------------+------------------------------+------------------------+----------------------------------+
 | View                       | Made by                      | Fit for                | Checks passed                    |
@@ -208,23 +217,25 @@ supply pads and the rails that they feed are given below.
 ---------
 
 The power of the testbench's workload run at the typical corner (1.2 V, 25 C)
-in mode func, from run signoff5, is given below. The activity comes from a
+in mode func, from the sign-off of release 1.1 (run signoff8), is given
+below beside that of release 1.0 (run signoff5). The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
-======================  ==========
-Part                    Power (mW)
-======================  ==========
-Clock network           4.00
-Registers               6.84
-Combinational logic     1.16
-SRAM macros             0.21
-Pads                    9.02
-Total                   21.22
-======================  ==========
+======================  =================  =================
+Part                    Release 1.0 (mW)   Release 1.1 (mW)
+======================  =================  =================
+Clock network           4.00               4.02
+Registers               6.84               6.87
+Combinational logic     1.16               1.16
+SRAM macros             0.21               0.21
+Pads                    9.02               9.02
+Total                   21.22              21.28
+======================  =================  =================
 
-Of the total, 10.40 mW is internal, 10.81 mW switching and 0.01 mW leakage
-power. The static IR drop of the same run is 1.54 mV (0.128%) on VDD and
-1.23 mV (0.102%) on VSS, with ideal supplies at the pads. The pads' own current
+Of the total of release 1.1, 10.43 mW is internal, 10.84 mW switching and
+0.01 mW leakage power. The static IR drop of the same run is 1.54 mV
+(0.129%) on VDD and 1.23 mV (0.103%) on VSS, with ideal supplies at the
+pads. The pads' own current
 is left out, and IOVDD and IOVSS, which feed no logic cell, are not analysed.
 The drop in the package and the board comes on top of these figures.
 
@@ -371,17 +382,19 @@ falling-edge registers lead their chains.
 Chain  Scan in      Scan out      Length  First register
 =====  ===========  ============  ======  =====================================
 0      adc_data[0]  out_data[0]   710     u_core.u_adc_rx.high_byte[1]
-1      adc_data[1]  out_data[1]   710     u_core.u_adc_rx.high_byte[2]
-2      adc_data[2]  out_data[2]   710     u_core.u_adc_rx.high_valid
-3      adc_data[3]  out_data[3]   709     u_core.u_adc_rx.high_byte[5]
-4      adc_data[4]  out_data[4]   709     u_core.u_adc_rx.high_byte[6]
+1      adc_data[1]  out_data[1]   725     u_core.u_adc_rx.high_byte[2]
+2      adc_data[2]  out_data[2]   726     u_core.u_adc_rx.high_valid
+3      adc_data[3]  out_data[3]   724     u_core.u_adc_rx.high_byte[5]
+4      adc_data[4]  out_data[4]   717     u_core.u_adc_rx.high_byte[6]
 5      adc_data[5]  out_data[5]   709     u_core.u_adc_rx.high_byte[7]
 6      adc_data[6]  out_data[6]   709     u_core.u_adc_rx.high_frame
 7      adc_data[7]  out_data[7]   709     u_core.u_clock_reset.out_clk_q
 =====  ===========  ============  ======  =====================================
 
-The lengths differ by 0.14%, and no link of any chain inverts the data. A load
-of the longest chain takes 28.4 us at the highest shift rate. The order of
+These are the chains of release 1.1, which took the 54 registers of the
+saturation flag into chains 1 to 4 (runs/eco2_functional.rst). The lengths
+differ by 2.40%, and no link of any chain inverts the data. A load of the
+longest chain takes 29.0 us at the highest shift rate. The order of
 every flop from the scan-in pad is given in ternion_scan_chains.txt, under the
 instance names of the netlist, which add the kind of register to the names
 above (for example ``$_DFF_NN0_``). Test patterns are not part of the

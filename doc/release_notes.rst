@@ -1,13 +1,109 @@
 .. ============================================================================
-.. release_notes.rst : ternion-dcds release 1.0
+.. release_notes.rst : ternion-dcds releases 1.1 and 1.0
 .. ============================================================================
 
 ==============================
-ternion-dcds release 1.0
+ternion-dcds release notes
 ==============================
 
-1. Release
-==========
+1. Release 1.1
+==============
+
+1.1 Change
+----------
+
+Release 1.1 adds the result saturation flag. Bit 6 of byte 0 of every result
+(SAT) is 1 when the arithmetic saturated anywhere on the way to that result:
+the corrected sample of any set of the pixel, any difference, or the result
+itself (interface sections 3.1 and 6.3). Bit 7 stays 0. The flag travels
+with the channel from the lane's rounding to the result queue, as the plan
+describes in section 3.3, with 54 registers and no added cycle. Latency, throughput, macro read
+slack and every other figure of release 1.0 stay within their targets.
+
+The release also settles four findings on release 1.0:
+
+* the bond pad nets' 1.64 pF in the SPEF is an artifact of the extraction,
+  about ten times the kit's figure of 0.16 pF (runs/pad1_net_capacitance.rst);
+* the platform's core-cell Liberty 0.1.3 and the PDK's 0.1.4 agree within
+  0.7% in delay and transition for every cell of the chip; the capacitance
+  ranges that 0.1.4 adds cost up to 0.36 ns of setup slack on the netlist
+  alone and 0.017 ns of hold (runs/lib1_revisions.rst);
+* the end of a monitor run is bounded: MON_DONE follows the capture of the
+  set after the last overscan pixel within 24 core cycles, 64 after the last
+  overscan sample at the full bus rate (interface section 6.4), and the
+  testbench checks both;
+* the test_mode run compares every byte of its pixel with the model.
+
+1.2 Functional ECO
+------------------
+
+The flag is patched into the routed, filled layout of release 1.0 (plan
+section 13, runs/eco2_functional.rst). The RTL and testbench of release 1.0
+stay in place, and the change stands as patches in eco/. The figures of the
+ECO are given below.
+
+==========================  =======
+Figure                      Value
+==========================  =======
+cells_added                 171
+cells_removed               3
+cells_resized               0
+cells_moved                 0
+nets_rerouted               447
+==========================  =======
+
+1.3 Sign-off
+------------
+
+Two runs sign off release 1.1 (runs/release2.rst): ``make signoff`` from a
+clean checkout (run signoff8) and ``signoff run signoff/ternion.toml
+--release`` in the project's home (run release2), both SIGNOFF PASS. The
+sign-off configuration judges the patched layout and the patched copy of the
+RTL and testbench. Its frozen check holds ports, pins, pin order, outline,
+placement and clock tree to the final DEF of release 1.0, with the new
+registers, two clock leaf buffers and the three swept cells excepted for a
+written reason. Equivalence proves the patched netlist equal to the new
+synthesized netlist, and the rtl check proves it equal to the new RTL.
+
+The hand-off of release 1.1 holds the files of section 2.2, built by
+``make views`` from the patched chip into build/ternion_eco/views. The scan
+chain list there holds the chains of release 1.1, 709 to 726 flops long.
+
+1.4 Performance
+---------------
+
+The figures of release 1.1 against the specification's targets are given
+below, beside those of release 1.0.
+
+=====================================  ================  ================  ================
+Target                                 Limit             Release 1.0       Release 1.1
+=====================================  ================  ================  ================
+Setup slack, slow corner               >= 0              +0.580 ns         +0.579 ns
+Hold slack, fast corner                >= 0              +0.064 ns         +0.063 ns
+Throughput                             >= 50 MS/s        50.0 MS/s         50.0 MS/s
+Latency, last sample to first byte     <= 32 cycles      21 cycles         21 cycles
+Functional macro read slack            >= 0.5 ns         1.20 ns           1.20 ns
+March C- on all six macros             < 6,000 cycles    5,133 cycles      5,133 cycles
+Scan chain balance                     within 5%         0.14%             2.40%
+Static IR drop                         <= 3% per rail    0.128%            0.129%
+Die area                               <= 4,190,000 um2  4,186,116 um2     4,186,116 um2
+Power, workload, typical corner        none              21.22 mW          21.28 mW
+Standard cells, synthesized            about 31,000      29,332            29,383
+Standard cells, routed without fill    none              34,503            34,671
+Mutants caught, all and control        85% and 70%       96.7% and 95%     100% and 100%
+Coverage, lines and branches           90% each          99.23%, 97.90%    99.56%, 98.69%
+=====================================  ================  ================  ================
+
+The known limitations of release 1.0 (section 2.5) still hold, except that
+the end of a monitor run is now bounded and mutant 106 is caught. The clk
+tree spreads its plain registers over 0.277 ns, 0.020 ns more than in
+release 1.0.
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Release 1.0 of ternion is the full IHP SG13G2 chip: a sixteen-channel
 digital correlated-double-sampling processor with eight multiply-accumulate
@@ -16,11 +112,11 @@ chains and a 50-pad ring with seal ring and fill, on a die of 2,046 x 2,046
 um. The core runs at 117.5 MHz. The release commit and the runs that sign
 it off are named in the README (section Release 1.0).
 
-2. Hand-off
-===========
-
-2.1 Contents
+2.2 Hand-off
 ------------
+
+2.2.1 Contents
+~~~~~~~~~~~~~~
 
 The hand-off is the GDS, the scan-inserted netlist, the pad map and the SPI
 register map, with the views that integration needs beside them. Every view
@@ -53,8 +149,8 @@ ternion_scan_chains.txt     chains, scan pads, lengths and    traced in the fina
 The pad map is doc/pad_map.rst, the SPI register map doc/register_map.rst,
 and the ports, timing and resets are specified in doc/interface.rst.
 
-2.2 Rebuilding
---------------
+2.2.2 Rebuilding
+~~~~~~~~~~~~~~~~
 
 Every view rebuilds from the repository and the installed tools. The
 commands are given below, in the order in which each one needs the one
@@ -72,8 +168,8 @@ Command                     Result                                       Time
                             the project's own checks
 ==========================  ===========================================  ========
 
-3. Performance
-==============
+2.3 Performance
+---------------
 
 The specification's targets against the figures of the release are given
 below. The runs that made them are named in the README.
@@ -96,8 +192,8 @@ Power, workload, typical corner            none                21.22 mW
 Standard cells                             about 31,000        29,332 synthesized, 34,503 routed
 =========================================  ==================  ==================================
 
-4. Verification
-===============
+2.4 Verification
+----------------
 
 The release rests on the checks below, each run on the release's layout.
 
@@ -120,8 +216,8 @@ The release rests on the checks below, each run on the release's layout.
 The gate-level simulations run at zero delay, with the kit's cell models
 without their specify blocks. Timing is judged by static analysis alone.
 
-5. Known limitations
-====================
+2.5 Known limitations
+---------------------
 
 The known limitations of the release are listed with their evidence in the
 integration notes (section 9). In short:

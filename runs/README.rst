@@ -42,6 +42,12 @@ so6     5c3d4bb      make signoff,      +0.580     0.000     +0.064   0         
                      clean checkout
 pad1    663de0b      pad net timing     n/a        n/a       n/a      n/a       n/a    n/a            `pad1_net_capacitance.rst`_
 lib1    45edc04      Liberty 0.1.4      +0.219     0.000     +0.044   n/a       n/a    n/a            `lib1_revisions.rst`_
+eco2    d9a42a5      functional ECO     +0.251     0.000     +0.060   0         0      651,139 cells  `eco2_functional.rst`_
+so7     7305948      make signoff,      +0.579     0.000     +0.063   0         0      651,139 cells  `release2.rst`_
+                     clean checkout
+rel2    @REL2C@      sign-off, release  +0.579     0.000     +0.063   0         0      651,139 cells  `release2.rst`_
+so8     @SO8C@      make signoff,      @SO8S@     0.000     @SO8H@   0         0      651,139 cells  `release2.rst`_
+                     clean checkout
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
@@ -73,6 +79,8 @@ bist2     267dedd      BIST pass and a fail on each of the  `bist2_every_macro.r
 bench3    87c4bf7      11 of 15 runs pass, then 15 of 15    `bench3_saturation.rst`_
 bench4    bb7c5de      folded into 12 runs, 12 of 12 pass,  `bench3_saturation.rst`_
                        monitor end bound at the pins
+mutants5  7305948      30 of 30 and 20 of 20 caught, pass,  `release2.rst`_
+                       mutant 106 caught
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst
@@ -93,6 +101,8 @@ bench4    bb7c5de      folded into 12 runs, 12 of 12 pass,  `bench3_saturation.r
 .. _bench2_ones_start.rst: bench2_ones_start.rst
 .. _bist2_every_macro.rst: bist2_every_macro.rst
 .. _release1.rst: release1.rst
+.. _eco2_functional.rst: eco2_functional.rst
+.. _release2.rst: release2.rst
 .. _bench3_saturation.rst: bench3_saturation.rst
 .. _pad1_net_capacitance.rst: pad1_net_capacitance.rst
 .. _lib1_revisions.rst: lib1_revisions.rst

@@ -1,0 +1,80 @@
+.. ============================================================================
+.. release2.rst : sign-off runs of release 1.1
+.. ============================================================================
+
+=================================================
+signoff7, release2 and signoff8: release 1.1
+=================================================
+
+Release 1.1 is the layout of release 1.0 with the result saturation flag
+patched in (runs/eco2_functional.rst). ``signoff/ternion.toml`` judges the
+patched chip in build/ternion_eco and the patched copy of the RTL and
+testbench, with a ``[frozen]`` table whose start is the release 1.0 final
+DEF. Three runs decided it.
+
+1. signoff7: record check
+=========================
+
+Run signoff7 is ``make signoff`` from a clean checkout of commit 7305948,
+with an empty build folder. Every check of the sign-off command passed but
+one, and every project check passed with its bad case failing::
+
+    FAIL  record       17 of 18 items passed, 0 s
+            fail listed: 2 figures are not in runs/signoff.csv (--record writes them):
+            bench_monitor_end_cycles, bench_monitor_end_following_cycles
+    SIGNOFF FAIL ternion (not signed off): 29 passed; failed: record; not applicable:
+    lock, rebuilt, levels, faults
+    real    33m58.438s
+
+The two figures are new in the monitor run. ``signoff run
+signoff/ternion.toml --only bench --record`` wrote them (56 and 21 cycles),
+and commit 98d09a1 holds the file. Its other figures lay within 2% of the
+file, so they were left as release 1.0 recorded them.
+
+2. release2 and signoff8
+========================
+
+@RUNS@
+
+3. Figures
+==========
+
+The figures of release 1.1 against those of release 1.0 (run release1) are
+given below.
+
+==============================  ==================  ==================
+Figure                          release1 (1.0)      release2 (1.1)
+==============================  ==================  ==================
+Setup slack, slow, func (ns)    +0.580              +0.579
+Hold slack, fast, func (ns)     +0.064              +0.063
+Synthesized cells               29,332              29,383
+Registers                       5,675               5,729
+Placed cells without fill       34,503              34,671
+Cell area (um2)                 646,727             651,139
+Utilization                     60.4%               60.7%
+Wire length (um)                1,709,897           1,727,027
+Power, workload (mW)            21.22               21.28
+IR drop, worst rail             0.128%              0.129%
+Lines and branches covered      99.23%, 97.90%      99.56%, 98.69%
+Mutants caught, all, control    29/30, 19/20        30/30, 20/20
+Monitor end, cycles             n/a                 56 and 21
+cells_added, removed            n/a                 171, 3
+cells_resized, moved            n/a                 0, 0
+nets_rerouted                   n/a                 447
+==============================  ==================  ==================
+
+The mutants are drawn with the sign-off's default seed in both runs. 53 of
+the 54 drawn mutants make the same change, at lines that the patch moved.
+Mutant 31 differs: its site in xtalk_lane moved, and the draw took
+out_tx's entry value[11] inverted instead, which the run strobes catches.
+Mutant 106, which drops the early end of a monitor run, survived in
+release 1.0 and is caught by the run monitor now, since the monitor-end
+cases put overscan columns in the middle of a line. The design was not
+changed to kill it.
+
+4. Not checked
+==============
+
+The gate-level runs are zero delay, as in release 1.0. The sign-off reads
+the platform's core-cell Liberty 0.1.3; runs/lib1_revisions.rst gives what
+0.1.4 would change.

@@ -45,8 +45,8 @@ lib1    45edc04      Liberty 0.1.4      +0.219     0.000     +0.044   n/a       
 eco2    d9a42a5      functional ECO     +0.251     0.000     +0.060   0         0      651,139 cells  `eco2_functional.rst`_
 so7     7305948      make signoff,      +0.579     0.000     +0.063   0         0      651,139 cells  `release2.rst`_
                      clean checkout
-rel2    @REL2C@      sign-off, release  +0.579     0.000     +0.063   0         0      651,139 cells  `release2.rst`_
-so8     @SO8C@      make signoff,      @SO8S@     0.000     @SO8H@   0         0      651,139 cells  `release2.rst`_
+rel2    98d09a1      sign-off, release  +0.579     0.000     +0.063   0         0      651,139 cells  `release2.rst`_
+so8     e98952e      make signoff,      +0.579     0.000     +0.063   0         0      651,139 cells  `release2.rst`_
                      clean checkout
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 

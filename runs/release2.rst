@@ -10,7 +10,8 @@ Release 1.1 is the layout of release 1.0 with the result saturation flag
 patched in (runs/eco2_functional.rst). ``signoff/ternion.toml`` judges the
 patched chip in build/ternion_eco and the patched copy of the RTL and
 testbench, with a ``[frozen]`` table whose start is the release 1.0 final
-DEF. Three runs decided it.
+DEF. Three runs decided it: signoff7 failed on one record, and release2
+and signoff8 gave SIGNOFF PASS.
 
 1. signoff7: record check
 =========================
@@ -34,7 +35,57 @@ file, so they were left as release 1.0 recorded them.
 2. release2 and signoff8
 ========================
 
-@RUNS@
+Run release2 is the sign-off command with the release bars, in the
+project's home, on commit 98d09a1, whose layout is that of signoff7 (the
+same final DEF, MD5 524524e3ccee)::
+
+    signoff run signoff/ternion.toml --release
+    PASS  frozen       7 of 7 items passed, 180 s
+            note: placement: frozen.except allows 3 changes
+            note: clock_tree: frozen.except allows 56 changes
+    PASS  bench        17 of 17 items passed, 458 s
+    PASS  mutants      2 of 2 items passed, 630 s
+    PASS  drc          3 of 3 items passed, 808 s
+    PASS  goals        4 of 4 items passed, 0 s
+            note: cells_added = 171, with no bound
+            note: cells_removed = 3, with no bound
+            note: cells_resized = 0, with no bound
+            note: cells_moved = 0, with no bound
+            note: nets_rerouted = 447, with no bound
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ternion: 31 passed; not applicable: rebuilt, levels, faults
+    real    17m40.607s
+
+Nothing was open. The frozen check held ports, pins, pin order, outline,
+placement and clock tree to the release 1.0 final DEF. The 56 clock-tree
+changes that its except list allows are the 54 new registers and the two
+new leaf buffers, and the three placement changes are the swept cells.
+
+Run signoff8 is ``make signoff`` from a clean checkout of commit e98952e,
+with an empty build folder: synthesis of release 1.0 and of the patched
+copy, the release 1.0 layout, the patch, ECO and final stages, the GDS,
+the views, the sign-off command and the project's own checks with their bad
+cases::
+
+    make signoff
+    SIGNOFF PASS ternion: 30 passed; not applicable: lock, rebuilt, levels, faults
+    scan chains: 8 chains, 5729 flops, 709 to 726 long, spread 2.40 %, 0 faults
+    scan shift PASS: 8 chains, 1708 steps at 40 ns
+    memory BIST PASS: 7 of 7 cases as expected
+    reset X PASS: 6 outputs known for 5000 ns after a 100 ns reset
+    ok   latency 21 cycles, limit 32
+    TM2.bR  0 violations: lines over 5 um wide keep 5 um to neighbours beside them for more than 50 um
+    real    35m52.824s
+    exit 0
+
+The lock check is not applicable in a checkout outside the project's home
+(it passes in release2 and in ``make ci``). Every bad case failed as it
+must, those of the Liberty revision check and of the netlist comparison
+included. The clean checkout built the release 1.0 final DEF with MD5
+db8427727e91, that of runs signoff6 and release1, and the release 1.1
+final DEF with MD5 524524e3ccee, that of release2 and eco2, so both
+layouts rebuild exactly from the committed files. Its figures equal those
+of release2.
 
 3. Figures
 ==========

@@ -30,7 +30,10 @@ one, and every project check passed with its bad case failing::
 The two figures are new in the monitor run. ``signoff run
 signoff/ternion.toml --only bench --record`` wrote them (56 and 21 cycles),
 and commit 98d09a1 holds the file. Its other figures lay within 2% of the
-file, so they were left as release 1.0 recorded them.
+file, as runs release2 and signoff8 confirmed. After both runs, the checks
+that give them (size, placement, routing, power, slack, constrained,
+exceptions, sdc and bench) were run again with ``--record`` on the same
+layout, so that runs/signoff.csv now holds the figures of release 1.1.
 
 2. release2 and signoff8
 ========================

@@ -145,3 +145,56 @@ that the covering check passes.
 |      | line of image pixels apart, which      | n-k products for lag k.            |             |                    |
 |      | biased the sums.                       |                                    |             |                    |
 +------+----------------------------------------+------------------------------------+-------------+--------------------+
+
+4. Release 1.1
+==============
+
+The changes of release 1.1 (the SAT flag, the bound on the end of a monitor
+run and the functional ECO) were reviewed in the same way, from the
+requirements, the plan and the interface document alone. The findings are
+given below. None needed a change of the RTL, so the fixes are in the
+documents.
+
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| ID   | Failing case                           | Severity | Fix or reason for none             | Covered by             |
++======+========================================+==========+====================================+========================+
+| M1   | A run whose last overscan pixel is the | serious  | None in this release: the run      | interface section 6.4; |
+|      | last pixel of a frame, or after which  |          | ends only when a set follows, as   | bench run monitor      |
+|      | the host clears ACQ_EN, never ends     |          | in release 1.0, and a design       | (pause after the last  |
+|      | until the next frame's first set, so   |          | change would go beyond the change  | overscan pixel)        |
+|      | the sums cannot be read in between.    |          | request. The interface now states  |                        |
+|      |                                        |          | the case, and that a run during    |                        |
+|      |                                        |          | which ACQ_EN was cleared is to be  |                        |
+|      |                                        |          | discarded. Left open.              |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| M2   | With no overscan pixel in the run's    | minor    | The interface states that the run  | interface section 6.4  |
+|      | last line (OVERSCAN_FIRST above        |          | then ends when the following line  |                        |
+|      | OVERSCAN_LAST, or above the line       |          | starts, and that a line cut short  |                        |
+|      | length), the end was undefined.        |          | by a frame strobe counts as a line.|                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| M3   | "Reaches the monitor" read as the      | minor    | The set enters the monitor with    | bench run monitor      |
+|      | monitored channel's value, which for   |          | its channel 0, and the 24-cycle    | (21 cycles from the    |
+|      | MON_CHANNEL 15 comes after the 16      |          | bound counts from the adc_clk      | completing edge, at    |
+|      | cycle bound; the capturing edge (fall  |          | rising edge that completes the     | most 24 + 2 at irq)    |
+|      | or rise) was not named.                |          | sample, 204.3 ns.                  |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| S1   | The plan's description of the flag     | minor    | The plan's table lists all 54,     | equivalence of the     |
+|      | counts 53 registers, not 54, and its   |          | with the final sum's register, and | patched netlist with   |
+|      | stage numbers differ from those of the |          | says how its register numbers meet | the new RTL (run       |
+|      | latency budget.                        |          | the latency budget's steps.        | release2)              |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| E1   | The ECO step that picks a clock leaf   | serious  | The patch stage searches only the  | sign-off equiv and rtl |
+|      | by distance could put the SAT bit of   | as       | tree of the gate that the new      | (clock source and      |
+|      | queue entry 5 under the gate of entry  | written  | netlist names, which the plan now  | gated enables), runs   |
+|      | 6, so that channel 5 carried channel   |          | says; the sign-off's equivalence   | release2 and signoff8  |
+|      | 6's flag.                              |          | compares clock sources and gated   |                        |
+|      |                                        |          | enables and would fail it.         |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+
+Cases worked that held: SAT at both limits with rounding ties, a pixel
+dropped by a strobe error, by ACQ_EN or by a reset with a flag pending, a
+page swap between pixels, changes of SETS_PER_PIXEL, queue overflow (the
+result and its flag are dropped together), the monitor against SAT, no
+added latency, the 64-cycle bound at the full bus rate (37.6 + 24 cycles),
+the net reuse and scan insertion rules of the ECO, and the chain balance
+limit.

@@ -513,21 +513,31 @@ MON_OVERFLOW is set.
 A monitor run starts with a 1 written to COMMAND.MON_START. The sums are
 cleared and MON_RUNNING is set. The run waits for the next pixel in column 0
 and then accumulates the overscan pixels of MON_LINES lines, starting with that
-line. It ends when the first set that follows the last overscan pixel of its
-last line reaches the monitor, whether that set belongs to the same line or to
-the next one. MON_RUNNING then falls and MON_DONE is set at most 16 core cycles
+line. A line cut short by a frame strobe counts as one of these lines.
+
+The run ends when the first set that follows the last overscan pixel of its
+last line enters the monitor, whether that set belongs to the same line or to
+the next one. The monitor receives the difference of every channel of a set,
+channel 0 first, whichever channel it accumulates, so the set enters with its
+channel 0. MON_RUNNING then falls and MON_DONE is set at most 16 core cycles
 after the last sample of that following set leaves the input FIFO, and at most
-24 core cycles after the adc_clk edge that captures that sample. With the
-ADC bus at its full rate (one sample every adc_clk cycle and no gap between
-pixels) this is at most 64 core cycles after the last sample of the last
-overscan pixel leaves the input FIFO. If the ADC bus pauses after the last
-overscan pixel, the run ends only when the next set arrives. The sums hold
-until the next start. A start while
-MON_RUNNING is 1 is refused and sets MON_REFUSED. A read of MON_SUM while
-MON_RUNNING is 1 returns 0 and sets MON_REFUSED, so a sum is never read while
-it changes. Whether the sets of an overscan pixel that is later dropped reach
-the monitor is unspecified, and a run during which STROBE_ERR was set should be
-discarded.
+24 core cycles (204.3 ns) after the adc_clk rising edge that completes that
+sample (section 2.1). With the ADC bus at its full rate (one sample every
+adc_clk cycle and no gap between pixels) this is at most 64 core cycles after
+the last sample of the last overscan pixel leaves the input FIFO. If the last
+line holds no overscan pixel, the run ends when the following line starts.
+
+The end therefore needs a set after the run's last overscan pixel. If the ADC
+bus pauses there, or sends only samples that are discarded (ACQ_EN at 0, or
+filler samples after a complete pixel), the run ends only when the next set
+arrives. A run whose last line is the last line of a frame thus ends with the
+first set of the next frame. The sums hold until the next start.
+
+A start while MON_RUNNING is 1 is refused and sets MON_REFUSED. A read of
+MON_SUM while MON_RUNNING is 1 returns 0 and sets MON_REFUSED, so a sum is
+never read while it changes. Whether the sets of an overscan pixel that is
+later dropped reach the monitor is unspecified. A run during which STROBE_ERR
+was set, or ACQ_EN was written to 0, should be discarded.
 
 7. Interrupt
 ============

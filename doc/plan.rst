@@ -125,25 +125,30 @@ A page bit travels with every set through the array and the weighting unit, so
 a pixel is read wholly from one page of coefficients and weights.
 
 Each saturation of the arithmetic is seen where its value is formed, and one
-flag bit travels with the channel from there to the result queue. The stages
-are given below, counted in the weighting unit from the cycle in which the
-channel's template and weight are read (stage 1).
+flag bit travels with the channel from there to the result queue. The
+registers are given below. The weighting unit's pipeline registers are
+numbered from the one that issues a channel's template and weight reads
+(register 1), so register 3 holds the difference that section 4 counts in
+its fourth step.
 
-==========================  ==============================  ===============================================
-Saturation                  Seen at                         Flag
-==========================  ==============================  ===============================================
-sat_18 of xc_c,p            rounding in the lane, at the    one bit per channel, loaded into the hold
-                            load of the hold buffer         buffer beside the 18-bit value
-sat_18 of d_c,p             subtractor, stage 3             ORed with the channel's hold buffer bit, which
-                                                            stage 2 takes with the value
-(travel)                    stages 4 and 5                  one bit beside the partial products and the
-                                                            product
-(per pixel)                 accumulator, stage 6            one sticky bit per channel beside the pixel
-                                                            accumulator, loaded by the pixel's first set
-sat_24 of result_c          round and limit, stage 7        ORed with the sticky bit and registered with
-                                                            the result
-(queue)                     result queue entry              one bit per entry, sent as bit 6 of byte 0
-==========================  ==============================  ===============================================
+==========================  ===============================  =========  ======================================
+Saturation                  Register                         Count      Flag
+==========================  ===============================  =========  ======================================
+sat_18 of xc_c,p            hold buffer of each lane         16         one bit per channel beside the 18-bit
+                                                                        value, from the lane's rounding
+(travel)                    weighting register 2             1          the channel's hold buffer bit, taken
+                                                                        with the value
+sat_18 of d_c,p             weighting register 3             1          ORed with the bit of register 2
+(travel)                    weighting registers 4 and 5      2          beside the partial products and the
+                                                                        product
+(per pixel)                 pixel accumulators, register 6   16         one sticky bit per channel, loaded by
+                                                                        the pixel's first set
+(per pixel)                 final sum, register 6            1          the sticky bit taken with the sum of
+                                                                        the pixel's last set
+sat_24 of result_c          result, register 7               1          ORed with the sticky bit
+(queue)                     result queue                     16         one bit per entry, sent as bit 6 of
+                                                                        byte 0
+==========================  ===============================  =========  ======================================
 
 The flag adds 54 registers and no cycle of latency. It was added to the routed
 layout of release 1.0 as a functional ECO (section 13).
@@ -723,8 +728,15 @@ release 1.0 as follows.
 2. Each new cell is placed at the mean of the cells that it connects to, and
    the detailed placer moves it to free sites nearby while every start cell
    is locked.
-3. A new register joins the leaf of its clock tree whose nearest sink lies
-   closest, and takes the scan enable net of the nearest start register.
+3. A new register is clocked below the clock gate or clock root that the
+   new netlist gives it, found by name. Of that gate's leaves, it joins the
+   nearest one that clocks flops alone and holds fewer than eight sinks.
+   Where every leaf of the gate holds eight, a new leaf buffer of the
+   siblings' master is added on a buffer-driven net of the gate's tree with
+   room (two buffers in release 1.1). The register takes the scan enable net
+   of the nearest start register. The sign-off's equivalence checks compare
+   every register's clock source and prove clock gates as enables, so a
+   register below the wrong gate fails them.
 4. Each new register is inserted in the scan chain whose nearest register
    has a successor on the same clock root and edge. No chain may grow more
    than half of the 5% balance target beyond the shortest chain.

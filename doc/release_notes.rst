@@ -95,7 +95,10 @@ Coverage, lines and branches           90% each          99.23%, 97.90%    99.56
 =====================================  ================  ================  ================
 
 The known limitations of release 1.0 (section 2.5) still hold, except that
-the end of a monitor run is now bounded and mutant 106 is caught. The clk
+the end of a monitor run is now bounded and mutant 106 is caught. The bound
+needs a set after the run's last overscan pixel: a run that ends with the
+last line of a frame ends only with the next frame's first set (design
+review, finding M1). The clk
 tree spreads its plain registers over 0.277 ns, 0.020 ns more than in
 release 1.0.
 

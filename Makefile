@@ -32,7 +32,7 @@ CI_CHECKS      ?= lock,design,bench,coverage,mutants
 
 ci: ci-bench proof ci-flow ci-equiv ci-early
 
-ci-bench: eco-source
+ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
 
 proof:
@@ -88,14 +88,15 @@ $(eval $(call layout_stage,final,$(LAYOUT_DIR)/eco/inputs.sum,eco))
 .PHONY: clock route eco final
 
 # ---------------------------------------------------------------- functional ECO
-# Release 1.1 is the final layout above, patched. The RTL and testbench
-# changes stand as patches in eco/ and are applied to a copy of rtl/,
-# model/, tb/ and design.json. The copy is synthesized as before, and the
-# registers that differ are patched into the final database, repaired by
-# the ECO stage and written out by the final stage, in ECO_DIR. The GDS,
-# the views and make signoff take HANDOFF_DIR. Release 1.0's GDS and views
-# come with HANDOFF_DIR=$(LAYOUT_DIR) and HANDOFF_CHAINS set to the
-# placement's chain list.
+# A functional change to a signed-off layout is made as an ECO. Its RTL and
+# testbench changes stand as patches in eco/ and are applied to a copy of
+# rtl/, model/, tb/ and design.json (make eco-source). The copy is
+# synthesized as before, and the registers that differ are patched into the
+# final database, repaired by the ECO stage and written out by the final
+# stage, in ECO_DIR. With no patch in eco/ the netlists are equal and the
+# patch stage stops, so the main build and make signoff never use it. The
+# GDS, the views and make signoff take HANDOFF_DIR, which is the main
+# layout, or ECO_DIR for a release made as an ECO.
 .PHONY: eco-source eco-synth patch eco-repair eco-final
 
 ECO_DIR        := build/ternion_eco
@@ -107,8 +108,8 @@ ECO_NETLIST    := $(ECO_DIR)/synth/synth.v
 ECO_PATCH_DATA := $(ECO_DIR)/netlist_patch.tcl
 START_DB       := $(LAYOUT_DIR)/final/final.odb
 START_CHAINS   := $(LAYOUT_DIR)/place/scan_chains.txt
-HANDOFF_DIR    ?= $(ECO_DIR)
-HANDOFF_CHAINS ?= $(ECO_DIR)/patch/scan_chains.txt
+HANDOFF_DIR    ?= $(LAYOUT_DIR)
+HANDOFF_CHAINS ?= $(if $(filter $(ECO_DIR),$(HANDOFF_DIR)),$(ECO_DIR)/patch/scan_chains.txt,$(START_CHAINS))
 
 eco-source: $(ECO_DESIGN)
 
@@ -243,9 +244,9 @@ $(PICTURE_BASE).png: $(PICTURE_BASE).odb scripts/picture.py
 
 CHECK_STAGE     ?= place
 
-# The RTL and testbench of the checks are those of the hand-off: the
-# patched copy of release 1.1.
-CHECK_DESIGN    ?= $(ECO_DESIGN)
+# The RTL and testbench of the checks are those of the hand-off, or the
+# patched copy for a release made as an ECO.
+CHECK_DESIGN    ?= design.json
 CHECK_RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))')
 GATESIM_DIR     ?= build/gatesim
 GATESIM_NETLIST ?= $(LAYOUT_DIR)/$(CHECK_STAGE)/$(CHECK_STAGE).v
@@ -830,10 +831,9 @@ views-bad: $(VIEW_DB) $(PLACE_CHAINS) flow/ternion/views.tcl scripts/scan_chain_
 	grep "^scan chain list: cannot run: no file" $(VIEWS_BAD_DIR)/missing.log
 
 # ---------------------------------------------------------------- sign-off
-# The whole flow, the functional ECO of release 1.1 to GDS and the hand-off
-# views, the sign-off command, and the project's own checks on the patched
-# chip. A failing part does not stop
-# the others, and make fails at the end if any of them failed.
+# The whole flow to GDS and the hand-off views, the sign-off command, and
+# the project's own checks on the hand-off chip. A failing part does not
+# stop the others, and make fails at the end if any of them failed.
 signoff: views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \

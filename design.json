@@ -71,7 +71,8 @@
       "+test=spi",
       "+test=strobes",
       "+test=test_mode",
-      "+test=bist_fault +sram_fault=u_tmpl_a +sram_fault_address=300 +sram_fault_bit=5 +sram_fault_value=0"
+      "+test=bist_fault +sram_fault=u_tmpl_a +sram_fault_address=300 +sram_fault_bit=5 +sram_fault_value=0",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

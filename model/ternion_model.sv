@@ -87,6 +87,7 @@ package ternion_model;
   typedef word_t   position_t   [CHANNELS][MAX_SETS];
   typedef sample_t sample_set_t [CHANNELS];
   typedef int      channel_int_t [CHANNELS];
+  typedef bit      channel_bit_t [CHANNELS];
   typedef longint  channel_long_t [CHANNELS];
   typedef longint  lag_sum_t    [LAGS];
 
@@ -95,6 +96,7 @@ package ternion_model;
     int       value;
     bit       frame_start;
     bit       line_start;
+    bit       saturated;
   } result_t;
 
   // --------------------------------------------------------------------------
@@ -122,23 +124,39 @@ package ternion_model;
     return saturate(value, bits) != value;
   endfunction
 
+  // Each saturating step has a form before the limit, so that the SAT flag
+  // can tell a value that passed a limit from one that only reached it.
+
   // crosstalk removal, one output channel
-  function automatic int crosstalk_channel(matrix_t matrix, sample_set_t samples, int channel);
+  function automatic longint crosstalk_unlimited(matrix_t matrix, sample_set_t samples, int channel);
     longint sum;
     sum = 0;
     for (int k = 0; k < CHANNELS; k++)
       sum += longint'(matrix[channel][k]) * longint'({1'b0, samples[k]});
-    return int'(saturate(round_q14(sum), XC_BITS));
+    return round_q14(sum);
   endfunction
 
-  function automatic void crosstalk(input matrix_t matrix, input sample_set_t samples, output channel_int_t xc);
-    for (int c = 0; c < CHANNELS; c++)
-      xc[c] = crosstalk_channel(matrix, samples, c);
+  function automatic int crosstalk_channel(matrix_t matrix, sample_set_t samples, int channel);
+    return int'(saturate(crosstalk_unlimited(matrix, samples, channel), XC_BITS));
+  endfunction
+
+  function automatic void crosstalk(input matrix_t matrix, input sample_set_t samples,
+                                    output channel_int_t xc, output channel_bit_t saturated);
+    longint unlimited;
+    for (int c = 0; c < CHANNELS; c++) begin
+      unlimited    = crosstalk_unlimited(matrix, samples, c);
+      xc[c]        = int'(saturate(unlimited, XC_BITS));
+      saturated[c] = saturates(unlimited, XC_BITS);
+    end
   endfunction
 
   // template subtraction
+  function automatic longint difference_unlimited(int xc, word_t template_word);
+    return longint'(xc) - longint'(template_word);
+  endfunction
+
   function automatic int subtract_template(int xc, word_t template_word);
-    return int'(saturate(longint'(xc) - longint'(template_word), XC_BITS));
+    return int'(saturate(difference_unlimited(xc, template_word), XC_BITS));
   endfunction
 
   // weighted term of one set, added into the 40-bit pixel accumulator
@@ -148,6 +166,10 @@ package ternion_model;
 
   function automatic int pixel_result(longint accumulator);
     return int'(saturate(round_q14(accumulator), RESULT_BITS));
+  endfunction
+
+  function automatic bit result_saturates(longint accumulator);
+    return saturates(round_q14(accumulator), RESULT_BITS);
   endfunction
 
   // noise monitor sum step, 48-bit saturating
@@ -167,7 +189,7 @@ package ternion_model;
     logic [23:0] value;
     value = result.value[23:0];
     case (index)
-      0:       return {2'b00, result.frame_start, result.line_start, 4'(result.channel)};
+      0:       return {1'b0, result.saturated, result.frame_start, result.line_start, 4'(result.channel)};
       1:       return value[23:16];
       2:       return value[15:8];
       default: return value[7:0];
@@ -175,8 +197,9 @@ package ternion_model;
   endfunction
 
   function automatic string result_text(result_t result);
-    return $sformatf("ch %0d value %0d frame %0b line %0b",
-                     result.channel, result.value, result.frame_start, result.line_start);
+    return $sformatf("ch %0d value %0d frame %0b line %0b sat %0b",
+                     result.channel, result.value, result.frame_start, result.line_start,
+                     result.saturated);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -339,26 +362,37 @@ package ternion_model;
   // Pixel results
   // --------------------------------------------------------------------------
 
-  // Results of a framed pixel, with the difference values that feed the monitor.
+  // Results of a framed pixel with their SAT flags, and the difference values
+  // that feed the monitor. A flag collects every saturation of its channel in
+  // this pixel only.
   function automatic void pixel_results(input tables table_set, input framer frames,
                                         output channel_int_t value,
+                                        output channel_bit_t saturated,
                                         output int difference [MAX_SETS][CHANNELS]);
     channel_long_t accumulator;
     channel_int_t  xc;
+    channel_bit_t  xc_saturated;
+    longint        unlimited;
     bit            page;
 
     page = frames.pixel_page;
-    for (int c = 0; c < CHANNELS; c++)
+    for (int c = 0; c < CHANNELS; c++) begin
       accumulator[c] = 0;
+      saturated[c]   = 1'b0;
+    end
     for (int p = 0; p < frames.sets_per_pixel; p++) begin
-      crosstalk(table_set.coef[page], frames.pixel_sets[p], xc);
+      crosstalk(table_set.coef[page], frames.pixel_sets[p], xc, xc_saturated);
       for (int c = 0; c < CHANNELS; c++) begin
-        difference[p][c] = subtract_template(xc[c], table_set.template_word[c][p]);
-        accumulator[c] += weight_term(difference[p][c], table_set.weight[page][c][p]);
+        unlimited        = difference_unlimited(xc[c], table_set.template_word[c][p]);
+        difference[p][c] = int'(saturate(unlimited, XC_BITS));
+        saturated[c]     = saturated[c] | xc_saturated[c] | saturates(unlimited, XC_BITS);
+        accumulator[c]  += weight_term(difference[p][c], table_set.weight[page][c][p]);
       end
     end
-    for (int c = 0; c < CHANNELS; c++)
-      value[c] = pixel_result(accumulator[c]);
+    for (int c = 0; c < CHANNELS; c++) begin
+      value[c]     = pixel_result(accumulator[c]);
+      saturated[c] = saturated[c] | result_saturates(accumulator[c]);
+    end
   endfunction
 
   // --------------------------------------------------------------------------

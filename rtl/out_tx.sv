@@ -13,6 +13,7 @@ module out_tx
   input  logic                   result_valid,
   input  logic [3:0]             result_channel,
   input  logic [RESULT_BITS-1:0] result_value,
+  input  logic                   result_saturated,
   input  logic                   result_frame_start,
   input  logic                   result_line_start,
 
@@ -26,6 +27,7 @@ module out_tx
   localparam int DEPTH = 16;
 
   typedef struct packed {
+    logic                   saturated;
     logic                   frame_start;
     logic                   line_start;
     logic [3:0]             channel;
@@ -50,7 +52,8 @@ module out_tx
   logic [DEPTH-1:0]   entry_clk;
 
   assign push     = result_valid && !queue_full;
-  assign incoming = '{frame_start: result_frame_start,
+  assign incoming = '{saturated:   result_saturated,
+                      frame_start: result_frame_start,
                       line_start:  result_line_start,
                       channel:     result_channel,
                       value:       result_value};
@@ -113,7 +116,7 @@ module out_tx
       out_valid  <= 1'b1;
       byte_index <= byte_index + 2'd1;
       case (byte_index)
-        2'd0:    out_data <= {2'b00, head.frame_start, head.line_start, head.channel};
+        2'd0:    out_data <= {1'b0, head.saturated, head.frame_start, head.line_start, head.channel};
         2'd1:    out_data <= head.value[23:16];
         2'd2:    out_data <= head.value[15:8];
         default: out_data <= head.value[7:0];

@@ -509,11 +509,13 @@ module ternion_core
   // ------------------------------------------------------------------------
   logic                        hold_valid;
   logic [CHANNELS*XC_BITS-1:0] hold_data;
+  logic [CHANNELS-1:0]         hold_saturated;
   set_tag_t                    hold_tag;
 
   logic                        result_valid;
   logic [3:0]                  result_channel;
   logic [RESULT_BITS-1:0]      result_value;
+  logic                        result_saturated;
   logic                        result_frame_start;
   logic                        result_line_start;
 
@@ -553,6 +555,7 @@ module ternion_core
     .coef_wr_done   (coef_wr_done),
     .hold_valid     (hold_valid),
     .hold_data      (hold_data),
+    .hold_saturated (hold_saturated),
     .hold_tag       (hold_tag),
     .strobe_error   (strobe_error),
     .busy           (xtalk_busy)
@@ -564,6 +567,7 @@ module ternion_core
     .test_enable        (scan_en),
     .hold_valid         (hold_valid),
     .hold_data          (hold_data),
+    .hold_saturated     (hold_saturated),
     .hold_tag           (hold_tag),
     .tmpl_men           (tmpl_men),
     .tmpl_wen           (tmpl_wen),
@@ -591,6 +595,7 @@ module ternion_core
     .result_valid       (result_valid),
     .result_channel     (result_channel),
     .result_value       (result_value),
+    .result_saturated   (result_saturated),
     .result_frame_start (result_frame_start),
     .result_line_start  (result_line_start),
     .mon_valid          (mon_valid),
@@ -629,6 +634,7 @@ module ternion_core
     .result_valid       (result_valid),
     .result_channel     (result_channel),
     .result_value       (result_value),
+    .result_saturated   (result_saturated),
     .result_frame_start (result_frame_start),
     .result_line_start  (result_line_start),
     .overflow           (out_overflow),

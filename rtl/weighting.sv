@@ -11,6 +11,7 @@ module weighting
 
   input  logic                        hold_valid,
   input  logic [CHANNELS*XC_BITS-1:0] hold_data,
+  input  logic [CHANNELS-1:0]         hold_saturated,
   input  set_tag_t                    hold_tag,
 
   output logic [1:0]                  tmpl_men,
@@ -43,6 +44,7 @@ module weighting
   output logic                        result_valid,
   output logic [3:0]                  result_channel,
   output logic [RESULT_BITS-1:0]      result_value,
+  output logic                        result_saturated,
   output logic                        result_frame_start,
   output logic                        result_line_start,
 
@@ -310,10 +312,13 @@ module weighting
   // ==========================================================================
 
   // ---------------------------------------------------------------- stage 2: channel value
+  // A saturation flag travels beside the value from here to the result.
   logic signed [XC_BITS-1:0] xc;
+  logic                      xc_saturated;
 
   always_ff @(posedge clk) begin
-    xc <= hold_data[stage_channel[2]*XC_BITS +: XC_BITS];
+    xc           <= hold_data[stage_channel[2]*XC_BITS +: XC_BITS];
+    xc_saturated <= hold_saturated[stage_channel[2]];
   end
 
   // ---------------------------------------------------------------- stage 3: subtract
@@ -324,14 +329,18 @@ module weighting
   logic signed [D_BITS-1:0] difference_next;
   logic signed [D_BITS-1:0] difference;
   logic signed [15:0]       weight;
+  logic                     difference_out_of_range;
+  logic                     difference_saturated;
 
   assign template_value  = stage_channel[3][3] ? tmpl_rdata[1] : tmpl_rdata[0];
   assign weight_word     = tag.page ? wgt_rdata[1] : wgt_rdata[0];
   assign weight_value    = stage_channel[3][0] ? weight_word[31:16] : weight_word[15:0];
   assign difference_full = (XC_BITS+1)'(xc) - (XC_BITS+1)'(template_value);
 
+  assign difference_out_of_range = difference_full[XC_BITS] != difference_full[XC_BITS-1];
+
   always_comb begin
-    if (difference_full[XC_BITS] != difference_full[XC_BITS-1]) begin
+    if (difference_out_of_range) begin
       difference_next = difference_full[XC_BITS] ? {1'b1, {(D_BITS-1){1'b0}}} : {1'b0, {(D_BITS-1){1'b1}}};
     end else begin
       difference_next = difference_full[D_BITS-1:0];
@@ -339,24 +348,29 @@ module weighting
   end
 
   always_ff @(posedge clk) begin
-    difference <= difference_next;
-    weight     <= weight_value;
+    difference           <= difference_next;
+    weight               <= weight_value;
+    difference_saturated <= xc_saturated | difference_out_of_range;
   end
 
   // ---------------------------------------------------------------- stage 4: partial products
   logic signed [D_BITS+8:0] product_low;
   logic signed [D_BITS+7:0] product_high;
+  logic                     partial_saturated;
 
   always_ff @(posedge clk) begin
-    product_low  <= difference * $signed({1'b0, weight[7:0]});
-    product_high <= difference * $signed(weight[15:8]);
+    product_low       <= difference * $signed({1'b0, weight[7:0]});
+    product_high      <= difference * $signed(weight[15:8]);
+    partial_saturated <= difference_saturated;
   end
 
   // ---------------------------------------------------------------- stage 5: product
   logic signed [D_BITS+15:0] product;
+  logic                      product_saturated;
 
   always_ff @(posedge clk) begin
-    product <= ((D_BITS+16)'(product_high) <<< 8) + (D_BITS+16)'(product_low);
+    product           <= ((D_BITS+16)'(product_high) <<< 8) + (D_BITS+16)'(product_low);
+    product_saturated <= partial_saturated;
   end
 
   // ---------------------------------------------------------------- stage 6: accumulate
@@ -368,9 +382,15 @@ module weighting
   logic [CHANNELS-1:0]              accumulator_clk;
   logic                             last_clk;
   logic [PIXEL_ACC_BITS-FRAC_BITS-1:0] last_sum;
+  logic [CHANNELS-1:0]              pixel_saturated;
+  logic                             pixel_saturated_next;
+  logic                             last_saturated;
 
   assign accumulator_base = tag.first ? PIXEL_ACC_BITS'(1 << (FRAC_BITS - 1)) : accumulator[stage_channel[6]];
   assign accumulator_sum  = accumulator_base + PIXEL_ACC_BITS'(product);
+
+  // The pixel's first set clears the flag, as it does the sum.
+  assign pixel_saturated_next = (!tag.first && pixel_saturated[stage_channel[6]]) || product_saturated;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_accumulator
     clock_gate u_gate (
@@ -381,12 +401,15 @@ module weighting
     );
 
     logic signed [PIXEL_ACC_BITS-1:0] value;
+    logic                             saturated;
 
     always_ff @(posedge accumulator_clk[channel]) begin
-      value <= accumulator_sum;
+      value     <= accumulator_sum;
+      saturated <= pixel_saturated_next;
     end
 
-    assign accumulator[channel] = value;
+    assign accumulator[channel]     = value;
+    assign pixel_saturated[channel] = saturated;
   end
 
   clock_gate u_last_gate (
@@ -397,15 +420,19 @@ module weighting
   );
 
   always_ff @(posedge last_clk) begin
-    last_sum <= accumulator_sum[PIXEL_ACC_BITS-1:FRAC_BITS];
+    last_sum       <= accumulator_sum[PIXEL_ACC_BITS-1:FRAC_BITS];
+    last_saturated <= pixel_saturated_next;
   end
 
   // ---------------------------------------------------------------- stage 7: round and limit
   logic [RESULT_BITS-1:0] result_next;
+  logic                   result_out_of_range;
+
+  assign result_out_of_range = (last_sum[PIXEL_ACC_BITS-FRAC_BITS-1:RESULT_BITS-1] != '0)
+                            && (last_sum[PIXEL_ACC_BITS-FRAC_BITS-1:RESULT_BITS-1] != '1);
 
   always_comb begin
-    if ((last_sum[PIXEL_ACC_BITS-FRAC_BITS-1:RESULT_BITS-1] != '0)
-        && (last_sum[PIXEL_ACC_BITS-FRAC_BITS-1:RESULT_BITS-1] != '1)) begin
+    if (result_out_of_range) begin
       result_next = last_sum[PIXEL_ACC_BITS-FRAC_BITS-1] ? {1'b1, {(RESULT_BITS-1){1'b0}}} : {1'b0, {(RESULT_BITS-1){1'b1}}};
     end else begin
       result_next = last_sum[RESULT_BITS-1:0];
@@ -413,7 +440,8 @@ module weighting
   end
 
   always_ff @(posedge clk) begin
-    result_value <= result_next;
+    result_value     <= result_next;
+    result_saturated <= last_saturated | result_out_of_range;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

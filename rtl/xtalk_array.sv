@@ -41,6 +41,7 @@ module xtalk_array
 
   output logic                        hold_valid,
   output logic [CHANNELS*XC_BITS-1:0] hold_data,
+  output logic [CHANNELS-1:0]         hold_saturated,
   output set_tag_t                    hold_tag,
 
   output logic                        strobe_error,
@@ -314,21 +315,25 @@ module xtalk_array
   // ================================================================ lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [1:0][XC_BITS-1:0] lane_hold;
+    logic [1:0]              lane_saturated;
 
     xtalk_lane u_lane (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .test_enable  (test_enable),
-      .sample       (broadcast_sample),
-      .sample_valid (broadcast_valid),
-      .sample_first (broadcast_first),
-      .sample_last  (broadcast_last),
-      .coef         (coef_rdata[lane*COEF_BITS +: COEF_BITS]),
-      .hold         (lane_hold)
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .test_enable    (test_enable),
+      .sample         (broadcast_sample),
+      .sample_valid   (broadcast_valid),
+      .sample_first   (broadcast_first),
+      .sample_last    (broadcast_last),
+      .coef           (coef_rdata[lane*COEF_BITS +: COEF_BITS]),
+      .hold           (lane_hold),
+      .hold_saturated (lane_saturated)
     );
 
     assign hold_data[lane*XC_BITS +: XC_BITS]         = lane_hold[0];
     assign hold_data[(lane+LANES)*XC_BITS +: XC_BITS] = lane_hold[1];
+    assign hold_saturated[lane]                       = lane_saturated[0];
+    assign hold_saturated[lane+LANES]                 = lane_saturated[1];
   end
 
   // ================================================================ hold handshake

@@ -16,7 +16,8 @@ module xtalk_lane
 
   input  logic [COEF_BITS-1:0]        coef,
 
-  output logic [1:0][XC_BITS-1:0]     hold
+  output logic [1:0][XC_BITS-1:0]     hold,
+  output logic [1:0]                  hold_saturated
 );
 
   localparam int PARTIAL_BITS = 24;
@@ -99,6 +100,7 @@ module xtalk_lane
   // (acc >>> 14) + acc[13]. The sum of 16 products stays below 2^35 - 2^13,
   // so the increment cannot overflow.
   logic [1:0][XC_BITS-1:0] rounded;
+  logic [1:0]              out_of_range;
 
   for (genvar half = 0; half < 2; half++) begin : g_half
     logic                         acc_clk;
@@ -122,6 +124,7 @@ module xtalk_lane
 
     assign shifted  = accumulator[ACC_BITS-1:FRAC_BITS] + ROUND_BITS'(accumulator[FRAC_BITS-1]);
     assign in_range = shifted[ROUND_BITS-1:XC_BITS-1] == '0 || shifted[ROUND_BITS-1:XC_BITS-1] == '1;
+    assign out_of_range[half] = !in_range;
 
     always_comb begin
       if (in_range) begin
@@ -147,7 +150,8 @@ module xtalk_lane
   );
 
   always_ff @(posedge hold_clk) begin
-    hold <= rounded;
+    hold           <= rounded;
+    hold_saturated <= out_of_range;
   end
 
 endmodule

@@ -3,36 +3,12 @@
 # ============================================================================
 
 include = "signoff/ternion.limits.toml"
-
-# Release 1.1: the release 1.0 layout with the result saturation flag,
-# patched in as a functional ECO. The design is the copy of the RTL and
-# testbench with the patches of eco/ applied (make eco-source).
-design  = "build/eco/src/design.json"
+design  = "design.json"
 
 [files]
-synth = "build/ternion_eco/synth/synth.v"
-def   = "build/ternion_eco/final/final.def"
-gds   = "build/ternion_eco/final/ternion.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen layout of release 1.0
-# ----------------------------------------------------------------------------
-[frozen]
-start = "build/ternion/final/final.def"
-keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-    "u_core.u_out_tx.g_entry[*].value[30]$_DFF_P_",
-    "u_core.u_weighting.*saturated$_DFF_P_",
-    "u_core.u_xtalk_array.g_lane[*].u_lane.hold_saturated[*]$_DFF_P_",
-    "eco_clock_buffer_*",
-    "_42749_",
-    "_42750_",
-    "rebuffer4983",
-]
-reason = """The 54 registers of the saturation flag are new sinks of the clock trees, hung on \
-existing leaves, and two of them on new leaf buffers where every leaf of their clock gate \
-held eight sinks. The two gates and the delay cell that fed the old next state of out_data[6] \
-load nothing after the patch and are removed (build/ternion_eco/patch/changes.rpt)."""
+synth = "build/ternion/synth/synth.v"
+def   = "build/ternion/final/final.def"
+gds   = "build/ternion/final/ternion.gds"
 
 # ----------------------------------------------------------------------------
 # Views: the kit's core cells, with its pads and bond pads
@@ -224,19 +200,14 @@ reason = "soft reset level, held for at least 1 us, joined to the asynchronous c
 workload = "test=workload"
 
 # ----------------------------------------------------------------------------
-# Figures of the functional ECO, recorded
+# Core power on the workload
 # ----------------------------------------------------------------------------
+# Release 1.2 draws at most 85% of release 1.1's 12.26 mW in the core, that
+# is the chip less its pads, at the typical corner in mode func.
 [[goal]]
-figure = "cells_added"
+figure = "core_power_mw"
+value  = "power_mw - pad_power_mw"
+max    = 10.4
 
 [[goal]]
-figure = "cells_removed"
-
-[[goal]]
-figure = "cells_resized"
-
-[[goal]]
-figure = "cells_moved"
-
-[[goal]]
-figure = "nets_rerouted"
+figure = "workload_energy_nj"

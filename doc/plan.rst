@@ -558,6 +558,9 @@ ring and grid.
 9. Power
 ========
 
+9.1 Supplies and grid
+---------------------
+
 The core runs at 1.2 V on VDD and VSS, and the I/O cells at 3.3 V on IOVDD and
 IOVSS. ``VDDARRAY`` of every macro joins VDD. The core is fed from the five
 core pad pairs (one each on the west, east and north edges, two on the south).
@@ -608,6 +611,86 @@ second each. The standard-cell power is taken from the testbench's workload
 activity after placement, and the static IR analysis of the sign-off run
 measures the real drop. The ring carries most of the drop, so a wider ring is
 the first remedy if the measured power comes close to this figure.
+
+9.2 Power on the workload
+-------------------------
+
+The power figure of the chip is that of the testbench's workload run at the
+typical corner in mode func. The workload loads the tables over SPI and then
+sends whole frames at the bus's full rate, so video flows in about 15% of its
+49,682 core cycles and the chip is idle or loading tables in the rest. In
+release 1.1 the core drew 12.26 mW of the chip's 21.28 mW, and nine tenths of
+it was clock and register power (run power1). The breakdown by unit and by
+kind is made by ``scripts/power_breakdown.py`` from the sign-off's instance
+power and activity.
+
+A flip-flop whose clock runs in every cycle draws about 5 uW at its clock pin
+whatever its data do, and its share of a free-running leaf buffer adds about
+2 uW. Release 1.1 clocked 934 flip-flops in every cycle, 582 of which held
+their value in nearly every cycle, through 154 free-running leaf buffers.
+Release 1.2 moves these registers behind clock gates, so that the free-running
+part of the clk tree shrinks to the gates, the macros and a few registers
+that must see every edge.
+
+9.3 Clock gating
+----------------
+
+Every clock gate is the ``clock_gate`` wrapper around the PDK's
+``sg13g2_slgcp_1``, with its test enable on ``scan_en`` (section 10.2). A
+register behind a gate loads the same value in every cycle as before: the
+gate's enable covers every cycle in which the register's next state differs
+from its value, including synchronous clears. Asynchronous resets act with the
+gate closed. Gates may stand behind a unit gate, and a gate's enable is taken
+from registers or short logic, never from macro read data or an arithmetic
+path. The gates of release 1.2 are planned as follows.
+
+==================  =============================================  ==============================================
+Unit                Registers                                      Gate and enable
+==================  =============================================  ==============================================
+noise_monitor       the whole unit (about 200 free-running         unit gate, open while the monitor runs, starts,
+                    flip-flops besides the gated sums and          drains its engine or serves a read
+                    history)
+weighting           pipeline data registers (product, partial      one gate per stage, opened by the valid of the
+                    products, weight, difference, xc, addresses)   stage that feeds it, so that multiplier operands
+                                                                   hold still between channels
+weighting           valid bits and control                         unit gate, open while a stage is valid, a set
+                                                                   leaves the hold buffer or a table write waits
+xtalk_array         sequencer, broadcast control, lane stage and   unit gate, open while a set is in flight from
+                    valid registers                                FIFO to hold buffer or a coefficient write
+                                                                   waits, with the lanes' gates behind it
+SRAM wrappers       read capture registers (128 coefficient, 64    gate opened by a read at the edge before,
+                    weight and 32 template bits)                   functional or BIST
+reg_file            configuration registers and sticky flags       gates on register writes, flag events and clears
+control units       small control groups of page_ctrl, out_tx,     a gate where it serves four or more
+                    spi_target, input_fifo and bist_ctrl           flip-flops that are idle most of the time
+==================  =============================================  ==============================================
+
+The registers that stay on the free-running tree are the synchronizers of
+every crossing, the reset synchronizers, the clock divider and ``out_clk``
+register, and single control bits whose gate would cost more than it saves.
+
+9.4 Macro enables
+-----------------
+
+A macro is enabled only in the cycles whose read data are used. The
+coefficient pair is read in the 32 broadcast cycles of a set, and the template
+and weight macros once for each channel issued by the weighting unit. Writes
+enable a macro only in the write cycle. The read capture register at the
+macro's pins loads only at the edge after a read, so it holds the word of the
+last read, which is the value that its readers (the lanes, the weighting unit
+and the BIST collars) take in the cycle after each read.
+
+9.5 Clock tree
+--------------
+
+With the registers behind gates, the clk tree drives the clock gates, the
+macros' clock pins and the registers that stay free. A gate is driven from
+high in the tree, so that a closed gate stops the buffers of its whole
+branch, and the leaves of the free part are sized for their load with the
+smallest buffer that meets the slew limit. The spread of the plain
+registers of clk, those with no designed offset, is held to the tree
+builder's bound of 0.15 ns at the slow corner, measured by the clock arrival
+reports of the flow.
 
 10. Test
 ========

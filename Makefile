@@ -680,6 +680,51 @@ time-liberty-revisions: scripts/time_liberty_revision.tcl
 	done; done; done; \
 	exit $$status
 
+# ---------------------------------------------------------------- power breakdown
+# The sign-off's power of the workload run by unit, by kind and by how often
+# each register is clocked. The register clock-pin power comes from the
+# sign-off's power step run again with the data pins and Q of every register
+# at zero toggles. The bad cases must fail on a power table with one
+# register's row removed and on one cut in the middle of a line.
+.PHONY: power-breakdown power-breakdown-bad
+
+SIGNOFF_DIR   ?= build/signoff/ternion
+POWER_DIR     ?= build/power
+POWER_PINS    := $(POWER_DIR)/clock_pins
+POWER_BAD_DIR := $(POWER_DIR)/bad
+
+$(POWER_PINS)/clock_pins.tsv: scripts/power_clock_pins.tcl $(SIGNOFF_DIR)/power/instances.tsv \
+                              $(SIGNOFF_DIR)/activity/activity.tcl $(SIGNOFF_DIR)/layout/final.odb
+	@mkdir -p $(POWER_PINS)
+	POWER_SIGNOFF=$(SIGNOFF_DIR) POWER_OUT=$(POWER_PINS) $(OPENROAD) -no_init -no_splash -threads 4 \
+	    -exit scripts/power_clock_pins.tcl > $(POWER_PINS)/clock_pins.log 2>&1 || { tail $(POWER_PINS)/clock_pins.log; exit 1; }
+
+power-breakdown: scripts/power_breakdown.py $(POWER_PINS)/clock_pins.tsv
+	python3 scripts/power_breakdown.py $(SIGNOFF_DIR) $(POWER_PINS) --tsv $(POWER_DIR)/breakdown.tsv \
+	    > $(POWER_DIR)/breakdown.rst
+	@cat $(POWER_DIR)/breakdown.rst
+
+power-breakdown-bad: scripts/power_breakdown.py $(POWER_PINS)/clock_pins.tsv
+	@rm -rf $(POWER_BAD_DIR)
+	@for case in row line; do \
+	  mkdir -p $(POWER_BAD_DIR)/$$case/power; \
+	  for item in activity layout parasitics report.json; do ln -s $(abspath $(SIGNOFF_DIR))/$$item $(POWER_BAD_DIR)/$$case/; done; \
+	  for file in $(SIGNOFF_DIR)/power/*; do ln -s $(abspath $(SIGNOFF_DIR))/power/$${file##*/} $(POWER_BAD_DIR)/$$case/power/; done; \
+	  rm $(POWER_BAD_DIR)/$$case/power/instances.tsv; \
+	done
+	@register=$$(awk -F '\t' '$$2 ~ /^sg13g2_sdf/ {print $$1; exit}' $(SIGNOFF_DIR)/power/instances.tsv); \
+	awk -F '\t' -v name="$$register" '$$1 != name' $(SIGNOFF_DIR)/power/instances.tsv > $(POWER_BAD_DIR)/row/power/instances.tsv; \
+	if python3 scripts/power_breakdown.py $(POWER_BAD_DIR)/row $(POWER_PINS) > $(POWER_BAD_DIR)/row.log 2>&1; then \
+	  echo "power breakdown passed a table without the row of $$register"; exit 1; \
+	fi; \
+	grep -F "power_breakdown: instance $$register has no power row" $(POWER_BAD_DIR)/row.log
+	@awk 'NR <= 40000 {print} NR == 40001 {printf "%s", substr($$0, 1, length($$0) / 2); exit}' \
+	    $(SIGNOFF_DIR)/power/instances.tsv > $(POWER_BAD_DIR)/line/power/instances.tsv
+	@if python3 scripts/power_breakdown.py $(POWER_BAD_DIR)/line $(POWER_PINS) > $(POWER_BAD_DIR)/line.log 2>&1; then \
+	  echo "power breakdown passed a table cut in the middle of a line"; exit 1; \
+	fi
+	grep "^power_breakdown: .*instances.tsv:[0-9]*: unparsed line" $(POWER_BAD_DIR)/line.log
+
 # ---------------------------------------------------------------- GDS
 # The chip GDS: a stage's DEF streamed with the kit's layouts, the kit's
 # seal ring, and fill for the density rules. Then the TM2.bR measurement,

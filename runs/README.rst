@@ -48,6 +48,7 @@ so7     7305948      make signoff,      +0.579     0.000     +0.063   0         
 rel2    98d09a1      sign-off, release  +0.579     0.000     +0.063   0         0      651,139 cells  `release2.rst`_
 so8     e98952e      make signoff,      +0.579     0.000     +0.063   0         0      651,139 cells  `release2.rst`_
                      clean checkout
+power1  a8db2f9      power breakdown    n/a        n/a       n/a      n/a       n/a    n/a            `power1_baseline.rst`_
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
@@ -106,3 +107,4 @@ mutants5  7305948      30 of 30 and 20 of 20 caught, pass,  `release2.rst`_
 .. _bench3_saturation.rst: bench3_saturation.rst
 .. _pad1_net_capacitance.rst: pad1_net_capacitance.rst
 .. _lib1_revisions.rst: lib1_revisions.rst
+.. _power1_baseline.rst: power1_baseline.rst

@@ -558,6 +558,46 @@ check-latency-bad: check-latency
 	grep "^FAIL no latency_cycles figure" $(LATENCY_DIR)/bad.log
 	grep "^FAIL latency [0-9]* cycles" $(LATENCY_DIR)/bad.log
 
+# ------------------------------------------------ macro reads
+# The workload run on the RTL under a top that counts each macro's enable
+# states at its A_CLK edges, over the whole run as in the sign-off's activity.
+# The counter goes right after the kit's cell models (see its time scale).
+# Reads are held to the data path's count for the pixels carried, at the
+# workload's four sets per pixel.
+MACRO_COUNT_DIR  := $(GATESIM_DIR)/macro_reads
+MACRO_COUNT_TOP  := count_macro_reads
+MACRO_COUNT_SETS := 4
+MACRO_COUNT_BAD  := coef_b
+MACRO_COUNT_LIB  := $(KIT_REF)/sg13g2_sram/lib
+
+.PHONY: macro-reads macro-reads-bad
+
+macro_reads = python3 scripts/macro_reads.py --sets-per-pixel $(MACRO_COUNT_SETS) --liberty $(MACRO_COUNT_LIB) $(1)
+
+macro-reads: $(CHECK_DESIGN) scripts/bench_files.py scripts/count_macro_reads.sv scripts/macro_reads.py
+	@mkdir -p $(MACRO_COUNT_DIR)
+	python3 scripts/bench_files.py --design $(CHECK_DESIGN) \
+	    | awk '!placed && !/\/sg13g2_(udp|stdcell|io)\.v$$/ { print "scripts/count_macro_reads.sv"; placed = 1 } { print }' \
+	    > $(MACRO_COUNT_DIR)/workload.f
+	$(call bench_sim,$(MACRO_COUNT_DIR)/workload.f,$(MACRO_COUNT_TOP),+test=workload +period_ns=$(BENCH_CLOCK_NS)) \
+	    > $(MACRO_COUNT_DIR)/workload.log 2>&1
+	$(call macro_reads,$(MACRO_COUNT_DIR)/workload.log) | tee $(MACRO_COUNT_DIR)/macro_reads.rpt
+
+# The workload's log with the reads of one macro counted as idle edges, and
+# once without that macro's row.
+macro-reads-bad: macro-reads
+	awk '$$1 == "MACRO" && $$2 == "$(MACRO_COUNT_BAD)" { $$14 += $$19; $$19 = 0; $$12 = 0 } { print }' \
+	    $(MACRO_COUNT_DIR)/workload.log > $(MACRO_COUNT_DIR)/no_reads.log
+	grep -v "^MACRO $(MACRO_COUNT_BAD) " $(MACRO_COUNT_DIR)/workload.log > $(MACRO_COUNT_DIR)/no_row.log
+	@if $(call macro_reads,$(MACRO_COUNT_DIR)/no_reads.log) > $(MACRO_COUNT_DIR)/bad.log; then \
+	  echo "read count passed $(MACRO_COUNT_BAD) without reads"; exit 1; \
+	fi
+	@if $(call macro_reads,$(MACRO_COUNT_DIR)/no_row.log) >> $(MACRO_COUNT_DIR)/bad.log; then \
+	  echo "read count passed a log without $(MACRO_COUNT_BAD)"; exit 1; \
+	fi
+	grep "^FAIL $(MACRO_COUNT_BAD) reads 0 expected" $(MACRO_COUNT_DIR)/bad.log
+	grep "^FAIL $(MACRO_COUNT_BAD): no counts" $(MACRO_COUNT_DIR)/bad.log
+
 # ------------------------------------------------ testbench from ones
 # Every run of the testbench on the RTL, with each register and memory of the
 # chip starting at 1, at the first clock's period. A run passes with exit

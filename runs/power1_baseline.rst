@@ -237,8 +237,77 @@ u_core.u_wgt_b.rdata                                   32       32              
 6. Macro power
 ==============
 
-The macros' read energy is the subject of a separate analysis, to be added
-here.
+The sign-off gives the six macros 0.207 mW, while plan section 9.1 expects
+about 11 mW of reads at the full input rate. The reads and writes of each
+macro in the workload run were counted on the RTL by ``make macro-reads``
+(scripts/count_macro_reads.sv and scripts/macro_reads.py), which runs the
+workload under a top of its own that counts the enables at every rising
+edge of each A_CLK over the whole run, the window of the sign-off's
+activity (49,682 edges). Its check holds the reads to what the data path
+needs for the 192 sets carried, and ``make macro-reads-bad`` fails on a log
+in which coef_b has no reads and on one without its row. The counts are
+given below.
+
+=========  ======  ======  ==========  ==========  ==============  ================
+Macro      Reads   Writes  A_MEN duty  A_REN duty  Reads/s (run)   Reads/s (video)
+=========  ======  ======  ==========  ==========  ==============  ================
+coef_a     6,144   256     0.128819    0.123667    14.53 M         99.87 M
+coef_b     6,144   256     0.128819    0.123667    14.53 M         99.87 M
+tmpl_a     1,536   32      0.031561    0.030917    3.63 M          24.86 M
+tmpl_b     1,536   32      0.031561    0.030917    3.63 M          24.86 M
+wgt_a      0       0       0           0           0               0
+wgt_b      3,072   64      0.063121    0.061833    7.27 M          49.73 M
+=========  ======  ======  ==========  ==========  ==============  ================
+
+No edge has A_REN or A_WEN high without A_MEN, and no macro is read in a
+cycle whose data are not used: the reads are exactly 32 per set for each
+coefficient macro, 8 for each template macro and 16 for the weight pair.
+The workload runs on page 1, so u_wgt_a is never read. The duties equal
+those of the sign-off's activity file to its six digits.
+
+The macros' Liberty gives A_CLK eight energies, one for each state of
+A_MEN, A_WEN and A_REN (a read costs 39.05 pJ on the 64x64 macro, 19.57 pJ
+on the 512x16 and 36.01 pJ on the 512x32, and an edge without access 0).
+The power analysis weighs each state by the product of the three pins' own
+duties, as if they were independent. For a coefficient macro it takes the
+read state's duty as 0.128818 x 0.994847 x 0.123665 = 0.0158 instead of
+0.1237, and books 72.7 uW where the counted reads give 567.5 uW. The
+analysis was repeated in OpenROAD with the sign-off's inputs and gave its
+0.2070 mW exactly. With A_MEN held at duty 1, which is exact here since no
+access happens without it, the same analysis gives 1.6306 mW, and the
+counted states times the Liberty energies give 1.611 mW.
+
+The sign-off's macro figure therefore leaves out seven eighths of the read
+and write energy. tool: the sign-off's power analysis evaluates the
+state conditions of the SRAM Liberty's A_CLK energy as products of
+independent pin duties, while A_REN and A_WEN are high only with A_MEN, so
+its macro power of release 1.1 is 0.21 mW where the counted reads give
+1.63 mW. The design's macro power in the workload run is 1.63 mW (reads
+1.539, writes 0.071, other pins and leakage 0.02), and 10.6 mW while video
+arrives at the full rate, which confirms the plan's estimate for that case.
+The corrected core power of release 1.1 is 12.26 - 0.21 + 1.63 = 13.68 mW.
+
+The static IR drop was rechecked by hand against the corrected current. The
+grid is linear, so the drop was scaled with the core current, on the
+assumption that the added current keeps the sign-off's spread (the macros'
+current enters at the macros through their Metal5 straps, and no macro lies
+at a worse point of the grid than the sign-off's worst point). The plan's
+0.127 ohm x I is given beside it.
+
+=====================================================  =========  ======  ==============  ==============  ===============
+Case                                                   Core (mW)  I (mA)  VDD (mV)        VSS (mV)        0.127 ohm x I
+=====================================================  =========  ======  ==============  ==============  ===============
+Sign-off                                               12.26      10.22   1.54 (0.129%)   1.23 (0.103%)   1.30 mV
+Workload run, counted macro power                      13.68      11.40   1.72 (0.143%)   1.37 (0.114%)   1.45 mV
+Video macro power, standard cells as in the run        22.66      18.88   2.85 (0.237%)   2.27 (0.189%)   2.40 mV
+Bound: all standard-cell energy of the run in video    93.52      77.93   11.75 (0.979%)  9.38 (0.782%)   9.90 mV
+=====================================================  =========  ======  ==============  ==============  ===============
+
+Every case stays far within 36 mV (3%) per rail, so the corrected macro
+power changes no conclusion on the grid. The IR analysis itself was not run
+again, the kit's zero energy for a deselected clock edge was not checked
+against anything else, and the other pins' internal power (0.014 to
+0.022 mW, weighted under the same independence) was not counted.
 
 7. Results
 ==========

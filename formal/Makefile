@@ -21,7 +21,7 @@ proof:
 proof-broken:
 	rm -rf $(BROKEN_DIR)
 	mkdir -p $(BROKEN_DIR)
-	cp ../rtl/page_ctrl.sv page_ctrl_props.sv $(BROKEN_DIR)/
+	cp ../rtl/page_ctrl.sv page_ctrl_props.sv clock_gate_open.sv $(BROKEN_DIR)/
 	patch -s $(BROKEN_DIR)/page_ctrl.sv broken_page_ctrl.patch
 	sed 's|^page_ctrl.sv .*|page_ctrl.sv|' page_ctrl.sby > $(BROKEN_DIR)/page_ctrl.sby
 	cd $(BROKEN_DIR) && { sby -f page_ctrl.sby prove; test $$? -eq 2; }

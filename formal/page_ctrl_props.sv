@@ -23,7 +23,8 @@ module page_ctrl_props #(
   input logic                       swap_pending,
   input logic                       swap_refused,
   input logic                       shadow_write_allowed,
-  input logic [1:0][COUNT_BITS-1:0] inflight
+  input logic [1:0][COUNT_BITS-1:0] inflight,
+  input logic                       page_enable
 );
 
   // The array reports a set at most every 32 cycles and the weighting unit retires it a
@@ -199,15 +200,19 @@ module page_ctrl_props #(
   end
 
   // ---------------------------------------------------------------- history
-  logic past_valid = 1'b0;
-  logic past_rst_n;
-  logic past_active_page;
-  logic past_swap_pending;
-  logic past_write_busy;
-  logic past_pixel_start;
-  logic past_idle_swap;
-  logic past_swap_request;
-  logic past_bist_running;
+  logic                       past_valid = 1'b0;
+  logic                       past_rst_n;
+  logic                       past_active_page;
+  logic                       past_swap_pending;
+  logic                       past_write_busy;
+  logic                       past_pixel_start;
+  logic                       past_idle_swap;
+  logic                       past_swap_request;
+  logic                       past_bist_running;
+  logic                       past_dp_rst_n;
+  logic                       past_page_enable;
+  logic [1:0][COUNT_BITS-1:0] past_inflight;
+  logic                       past_swap_refused;
 
   always_ff @(posedge clk) begin
     past_valid        <= 1'b1;
@@ -219,6 +224,10 @@ module page_ctrl_props #(
     past_idle_swap    <= !acq_enable && datapath_idle && queue_count == '0;
     past_swap_request <= swap_request;
     past_bist_running <= bist_running;
+    past_dp_rst_n     <= dp_rst_n;
+    past_page_enable  <= page_enable;
+    past_inflight     <= inflight;
+    past_swap_refused <= swap_refused;
   end
 
   logic checked;
@@ -280,6 +289,17 @@ module page_ctrl_props #(
   always_comb begin
     if (dp_rst_n) begin
       assert (inflight == model_inflight);
+    end
+  end
+
+  // The proof clocks page_ctrl in every cycle, as if its gate were open. A cycle
+  // in which the gate would close must then leave every register unchanged.
+  always_comb begin
+    if (checked && past_dp_rst_n && dp_rst_n && !past_page_enable) begin
+      assert (inflight == past_inflight);
+      assert (active_page == past_active_page);
+      assert (swap_pending == past_swap_pending);
+      assert (swap_refused == past_swap_refused);
     end
   end
 

@@ -26,6 +26,7 @@ module noise_monitor
   output logic              overflow,
 
   input  logic [5:0]        read_index,
+  input  logic              read_request,
   output logic [15:0]       read_data
 );
 
@@ -72,8 +73,27 @@ module noise_monitor
   assign clear_sums    = (state == IDLE) && start;
   assign line_step     = counting && line_begin;
 
+  // ---------------------------------------------------------------- unit clock
+  // Out of a run only done, refused, the line flags and read_data change.
+  // The gate stays open in reset, so that the pipeline registers without a
+  // reset still settle on the cleared sums and engine.
+  logic unit_enable;
+  logic unit_clk;
+
+  // verilator lint_off SYNCASYNCNET
+  assign unit_enable = running || start || done || refused || engine_busy
+                    || line_begin || read_request || !rst_n;
+  // verilator lint_on SYNCASYNCNET
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
   // ---------------------------------------------------------------- state
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state   <= IDLE;
       done    <= 1'b0;
@@ -113,7 +133,7 @@ module noise_monitor
   logic line_clk;
 
   clock_gate u_line_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (line_step),
     .test_enable (test_enable),
     .gated_clk   (line_clk)
@@ -129,7 +149,7 @@ module noise_monitor
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh_line <= 1'b0;
       run_seen   <= 1'b0;
@@ -158,7 +178,7 @@ module noise_monitor
   logic                     history_clk;
 
   clock_gate u_history_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (sample_accept),
     .test_enable (test_enable),
     .gated_clk   (history_clk)
@@ -181,7 +201,7 @@ module noise_monitor
   logic [3:1] lag_valid;
   logic [3:0] lag_index [1:3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_active <= 1'b0;
       engine_lag    <= 4'd0;
@@ -196,7 +216,7 @@ module noise_monitor
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       lag_valid <= '0;
       for (int stage = 1; stage <= 3; stage++) begin
@@ -215,7 +235,7 @@ module noise_monitor
   // ---------------------------------------------------------------- stage 1: operand
   logic signed [D_BITS-1:0] operand;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     operand <= history[engine_lag];
   end
 
@@ -223,7 +243,7 @@ module noise_monitor
   logic signed [D_BITS+9:0] product_low;
   logic signed [D_BITS+8:0] product_high;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     product_low  <= history[0] * $signed({1'b0, operand[8:0]});
     product_high <= history[0] * $signed(operand[D_BITS-1:9]);
   end
@@ -233,7 +253,7 @@ module noise_monitor
   logic signed [MON_SUM_BITS-1:0] sums [MON_LAGS];
   logic signed [MON_SUM_BITS-1:0] sum_read;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     product  <= (PRODUCT_BITS'(product_high) <<< 9) + PRODUCT_BITS'(product_low);
     sum_read <= sums[lag_index[2]];
   end
@@ -259,7 +279,7 @@ module noise_monitor
 
   for (genvar lag = 0; lag < MON_LAGS; lag++) begin : g_sum
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (clear_sums || (lag_valid[3] && (lag_index[3] == lag))),
       .test_enable (test_enable),
       .gated_clk   (sum_clk[lag])
@@ -278,7 +298,7 @@ module noise_monitor
     assign sums[lag] = value;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow <= 1'b0;
     end else if (clear_sums) begin
@@ -297,7 +317,7 @@ module noise_monitor
 
   assign read_sum = sums[read_index[5:2]];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= 16'd0;
     end else if (running) begin
@@ -335,6 +355,39 @@ module noise_monitor
 
   a_clear_when_idle : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       clear_sums |-> !engine_busy);
+
+  // While the unit gate is closed, every register already holds the value
+  // that the free clock would load into it.
+  logic [15:0] read_expected;
+
+  always_comb begin
+    read_expected = 16'd0;
+    if (!running) begin
+      case (read_index[1:0])
+        2'd0:    read_expected = read_sum[15:0];
+        2'd1:    read_expected = read_sum[31:16];
+        2'd2:    read_expected = read_sum[47:32];
+        default: read_expected = 16'd0;
+      endcase
+    end
+  end
+
+  a_unit_gate_pipeline : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !unit_enable |-> operand == history[engine_lag]
+                    && product_low == history[0] * $signed({1'b0, operand[8:0]})
+                    && product_high == history[0] * $signed(operand[D_BITS-1:9])
+                    && product == (PRODUCT_BITS'(product_high) <<< 9) + PRODUCT_BITS'(product_low)
+                    && sum_read == sums[lag_index[2]]);
+
+  a_unit_gate_control : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !unit_enable |-> lag_valid == {lag_valid[2:1], engine_active}
+                    && lag_index[1] == engine_lag
+                    && lag_index[2] == lag_index[1]
+                    && lag_index[3] == lag_index[2]
+                    && !engine_active
+                    && !sample_accept
+                    && !clear_sums
+                    && read_data == read_expected);
 
   // verilator lint_on SYNCASYNCNET
 

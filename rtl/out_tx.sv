@@ -75,7 +75,16 @@ module out_tx
     assign entry[slot] = value;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pointer_clk;
+
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (result_valid | overflow),
+    .test_enable (test_enable),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 5'd0;
       overflow      <= 1'b0;

@@ -6,6 +6,7 @@ module page_ctrl (
   input  logic clk,
   input  logic rst_n,
   input  logic dp_rst_n,
+  input  logic test_enable,
 
   input  logic acq_enable,
   input  logic bist_running,
@@ -37,8 +38,22 @@ module page_ctrl (
   assign started = {set_start & set_start_page, set_start & ~set_start_page};
   assign retired = {set_retire & set_retire_page, set_retire & ~set_retire_page};
 
+  // ---------------------------------------------------------------- page clock
+  // The counts move only with a set event and the swap bits only around a request
+  logic page_enable;
+  logic page_clk;
+
+  assign page_enable = set_start | set_retire | swap_request | swap_pending | swap_refused;
+
+  clock_gate u_page_gate (
+    .clk         (clk),
+    .enable      (page_enable),
+    .test_enable (test_enable),
+    .gated_clk   (page_clk)
+  );
+
   // Cleared with the data path, because a soft reset drops the sets without retiring them
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge page_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       inflight <= '0;
     end else begin
@@ -70,7 +85,7 @@ module page_ctrl (
   // Page that a pixel starting in this cycle takes, already the new one when the swap happens now
   assign pixel_page = active_page ^ swap_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge page_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_page  <= 1'b0;
       swap_pending <= 1'b0;

@@ -53,6 +53,7 @@ module reg_file
   input  logic                  mon_refused,
   input  logic                  mon_overflow,
   output logic [5:0]            mon_read_index,
+  output logic                  mon_read_request,
   input  logic [15:0]           mon_read_data,
   output logic [3:0]            monitor_channel,
   output logic [15:0]           monitor_lines,
@@ -104,6 +105,25 @@ module reg_file
   assign read_mon_sum         = bus_rd_valid && bus_addr[14:6] == BASE_MON_SUM[14:6];
 
   assign datapath_idle = ~xtalk_busy & ~weighting_busy & ~out_busy;
+
+  // ================================================================ bus clock
+  // Control, commands, the read pipeline and the buffer state change only on a
+  // bus request, while a command pulse or read stage is high, or while the
+  // buffer is busy.
+  logic read_stage1;
+  logic read_stage2;
+  logic bus_enable;
+  logic bus_clk;
+
+  assign bus_enable = bus_wr_valid | bus_rd_valid | read_stage1 | read_stage2
+                    | swap_request | mon_start | bist_start | write_busy;
+
+  clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (bus_enable),
+    .test_enable (test_enable),
+    .gated_clk   (bus_clk)
+  );
 
   // ================================================================ configuration rules
   logic sets_in_range;
@@ -221,7 +241,7 @@ module reg_file
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bus_clk or negedge rst_n) begin
     if (!rst_n) begin
       sets_per_pixel  <= 7'(MIN_SETS);
       monitor_channel <= '0;
@@ -245,7 +265,7 @@ module reg_file
   assign bist_refused = write_command && bus_wdata[2] && !bist_allowed;
 
   // SOFT_RESET is a level that the host holds for its minimum length
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bus_clk or negedge rst_n) begin
     if (!rst_n) begin
       acq_enable   <= 1'b0;
       soft_reset   <= 1'b0;
@@ -338,7 +358,7 @@ module reg_file
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bus_clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_state <= BUFFER_IDLE;
       buffer_page  <= 1'b0;
@@ -407,8 +427,22 @@ module reg_file
 
   assign flag_clear = write_flags ? bus_wdata[FLAG_COUNT-1:0] : '0;
 
+  // flag clock
+  logic flag_enable;
+  logic flag_clk;
+
+  assign flag_enable = write_flags | (|(flag_set & ~flags)) | (bist_done ^ bist_done_seen)
+                     | (irq ^ (|(flags & irq_mask)));
+
+  clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (flag_enable),
+    .test_enable (test_enable),
+    .gated_clk   (flag_clk)
+  );
+
   // An event in the cycle of its clear keeps the flag set
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       flags          <= '0;
       bist_done_seen <= 1'b0;
@@ -442,8 +476,6 @@ module reg_file
 
   read_select_t read_select;
   read_select_t read_select_next;
-  logic         read_stage1;
-  logic         read_stage2;
   logic         rdata_clk;
   logic [15:0]  read_word;
 
@@ -470,7 +502,7 @@ module reg_file
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bus_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_select    <= READ_ZERO;
       read_stage1    <= 1'b0;
@@ -485,6 +517,8 @@ module reg_file
       end
     end
   end
+
+  assign mon_read_request = read_stage1;
 
   always_comb begin
     read_word = '0;

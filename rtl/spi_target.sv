@@ -204,10 +204,19 @@ module spi_target (
   logic write_new;
   logic read_new;
 
+  logic request_clk;
+
   assign write_new = write_sync ^ write_seen;
   assign read_new  = read_sync ^ read_seen;
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (write_new | read_new | bus_wr_valid | bus_rd_valid),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       write_seen   <= 1'b0;
       read_seen    <= 1'b0;

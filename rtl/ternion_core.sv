@@ -140,6 +140,7 @@ module ternion_core
   logic        mon_refused;
   logic        mon_overflow;
   logic [5:0]  mon_read_index;
+  logic        mon_read_request;
   logic [15:0] mon_read_data;
   logic [3:0]  monitor_channel;
   logic [15:0] monitor_lines;
@@ -220,6 +221,7 @@ module ternion_core
     .mon_refused          (mon_refused),
     .mon_overflow         (mon_overflow),
     .mon_read_index       (mon_read_index),
+    .mon_read_request     (mon_read_request),
     .mon_read_data        (mon_read_data),
     .monitor_channel      (monitor_channel),
     .monitor_lines        (monitor_lines),
@@ -240,6 +242,7 @@ module ternion_core
     .clk                  (clk),
     .rst_n                (rst_clk_n),
     .dp_rst_n             (rst_dp_n),
+    .test_enable          (scan_en),
     .acq_enable           (acq_enable),
     .bist_running         (bist_running),
     .datapath_idle        (datapath_idle),
@@ -623,6 +626,7 @@ module ternion_core
     .refused         (mon_refused),
     .overflow        (mon_overflow),
     .read_index      (mon_read_index),
+    .read_request    (mon_read_request),
     .read_data       (mon_read_data)
   );
 

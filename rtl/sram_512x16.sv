@@ -5,6 +5,7 @@
 module sram_512x16 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -43,9 +44,29 @@ module sram_512x16 (
     .A_BIST_BM   (bist_bm)
   );
 
-  // Capture register, placed at the macro pins. It loads on every edge, so
-  // rdata holds the word read at the previous edge for exactly one cycle.
+  // ---------------------------------------------------------------- capture register
+  // Placed at the macro pins with nothing between A_DOUT and D, so the 5.2 ns
+  // access time ends in one short hop. A_DOUT changes only at an edge that
+  // reads, so the register is clocked only at the edge after one, and rdata
+  // shows the word of the latest read exactly as a free-running capture would.
+  logic macro_read;
+  logic read_done;
+  logic capture_clk;
+
+  assign macro_read = bist_en ? (bist_men & bist_ren) : (men & ren);
+
   always_ff @(posedge clk) begin
+    read_done <= macro_read;
+  end
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     rdata <= macro_dout;
   end
 

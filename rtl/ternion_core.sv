@@ -331,6 +331,7 @@ module ternion_core
   sram_64x64 u_coef_a (
     .clk       (clk),
     .rst_n     (rst_clk_n),
+    .test_enable (scan_en),
     .men       (coef_men),
     .wen       (coef_wen),
     .ren       (coef_ren),
@@ -350,6 +351,7 @@ module ternion_core
   sram_64x64 u_coef_b (
     .clk       (clk),
     .rst_n     (rst_clk_n),
+    .test_enable (scan_en),
     .men       (coef_men),
     .wen       (coef_wen),
     .ren       (coef_ren),
@@ -370,6 +372,7 @@ module ternion_core
   sram_512x16 u_tmpl_a (
     .clk       (clk),
     .rst_n     (rst_clk_n),
+    .test_enable (scan_en),
     .men       (tmpl_men[0]),
     .wen       (tmpl_wen[0]),
     .ren       (tmpl_ren[0]),
@@ -389,6 +392,7 @@ module ternion_core
   sram_512x16 u_tmpl_b (
     .clk       (clk),
     .rst_n     (rst_clk_n),
+    .test_enable (scan_en),
     .men       (tmpl_men[1]),
     .wen       (tmpl_wen[1]),
     .ren       (tmpl_ren[1]),
@@ -409,6 +413,7 @@ module ternion_core
   sram_512x32 u_wgt_a (
     .clk       (clk),
     .rst_n     (rst_clk_n),
+    .test_enable (scan_en),
     .men       (wgt_men[0]),
     .wen       (wgt_wen[0]),
     .ren       (wgt_ren[0]),
@@ -428,6 +433,7 @@ module ternion_core
   sram_512x32 u_wgt_b (
     .clk       (clk),
     .rst_n     (rst_clk_n),
+    .test_enable (scan_en),
     .men       (wgt_men[1]),
     .wen       (wgt_wen[1]),
     .ren       (wgt_ren[1]),

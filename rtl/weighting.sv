@@ -61,6 +61,41 @@ module weighting
   localparam int LAST_STAGE = 7;
 
   // ==========================================================================
+  // Unit clock
+  // ==========================================================================
+
+  // The unit clock runs while a set is in flight or arriving, while a table
+  // write is requested or pending, and in reset. Every register on it, and
+  // every gate behind it, changes only in those cycles.
+  logic                unit_clk;
+  logic                unit_enable;
+  logic                reset_done;
+  logic                issue_active;
+  logic [LAST_STAGE:1] stage_valid;
+  logic                result_stage_valid;
+  logic                template_pending;
+  logic                weight_pending;
+
+  assign unit_enable = !reset_done || hold_valid || issue_active || (|stage_valid) || result_stage_valid
+                    || tmpl_wr_valid || template_pending || tmpl_wr_done
+                    || wgt_wr_valid || weight_pending || wgt_wr_done;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_done <= 1'b0;
+    end else begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
   // Set sequencing
   // ==========================================================================
 
@@ -69,7 +104,7 @@ module weighting
   logic     tag_clk;
 
   clock_gate u_tag_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (hold_valid),
     .test_enable (test_enable),
     .gated_clk   (tag_clk)
@@ -85,7 +120,6 @@ module weighting
 
   // ---------------------------------------------------------------- read issue
   // Channel 0 is read in the hold_valid cycle itself, from the incoming tag.
-  logic       issue_active;
   logic [3:0] issue_count;
   logic       read_request;
   logic [3:0] read_channel;
@@ -97,7 +131,7 @@ module weighting
   assign read_pos     = issue_active ? tag.pos : hold_tag.pos;
   assign read_page    = issue_active ? tag.page : hold_tag.page;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_active <= 1'b0;
       issue_count  <= 4'd0;
@@ -113,18 +147,21 @@ module weighting
   end
 
   // ---------------------------------------------------------------- pipeline control
-  logic [LAST_STAGE:1] stage_valid;
-  logic [3:0]          stage_channel [1:LAST_STAGE];
+  // result_stage_valid keeps the unit clock on for the edge at which
+  // result_channel takes the empty slot behind the last channel of a set.
+  logic [3:0] stage_channel [1:LAST_STAGE];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= '0;
+      stage_valid        <= '0;
+      result_stage_valid <= 1'b0;
       for (int stage = 1; stage <= LAST_STAGE; stage++) begin
         stage_channel[stage] <= 4'd0;
       end
     end else begin
-      stage_valid      <= {stage_valid[LAST_STAGE-1:1], read_request};
-      stage_channel[1] <= read_channel;
+      stage_valid        <= {stage_valid[LAST_STAGE-1:1], read_request};
+      result_stage_valid <= stage_valid[LAST_STAGE];
+      stage_channel[1]   <= read_channel;
       for (int stage = 2; stage <= LAST_STAGE; stage++) begin
         stage_channel[stage] <= stage_channel[stage-1];
       end
@@ -134,7 +171,7 @@ module weighting
   // ---------------------------------------------------------------- set retire
   // Pulses while the last weight read of the set is at the macro pins, so any
   // write to that page that follows reaches the macro after the read.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       set_retire      <= 1'b0;
       set_retire_page <= 1'b0;
@@ -155,7 +192,6 @@ module weighting
   // may be a pulse or a level held until done, since nothing is taken while
   // done is high.
   logic        template_accept;
-  logic        template_pending;
   logic        template_issue;
   logic        template_write_clk;
   logic [9:0]  template_write_addr;
@@ -165,7 +201,7 @@ module weighting
   assign template_issue  = template_pending & ~read_request;
 
   clock_gate u_template_write_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (template_accept),
     .test_enable (test_enable),
     .gated_clk   (template_write_clk)
@@ -176,7 +212,7 @@ module weighting
     template_write_data <= tmpl_wr_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       template_pending <= 1'b0;
       tmpl_wr_done     <= 1'b0;
@@ -192,7 +228,6 @@ module weighting
 
   // ---------------------------------------------------------------- weight request
   logic        weight_accept;
-  logic        weight_pending;
   logic        weight_issue;
   logic        weight_write_clk;
   logic [9:0]  weight_write_addr;
@@ -203,7 +238,7 @@ module weighting
   assign weight_issue  = weight_pending & ~(read_request & (read_page == weight_write_page));
 
   clock_gate u_weight_write_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (weight_accept),
     .test_enable (test_enable),
     .gated_clk   (weight_write_clk)
@@ -215,7 +250,7 @@ module weighting
     weight_write_page <= wgt_wr_page;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       weight_pending <= 1'b0;
       wgt_wr_done    <= 1'b0;
@@ -238,7 +273,7 @@ module weighting
   // waits for a cycle in which neither macro is read.
   logic [8:0] template_addr;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       tmpl_men <= 2'b00;
       tmpl_wen <= 2'b00;
@@ -253,7 +288,7 @@ module weighting
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (read_request) begin
       template_addr <= {read_pos, read_channel[2:0]};
     end else begin
@@ -277,7 +312,7 @@ module weighting
     assign weight_write_here[macro] = weight_issue && (weight_write_page == 1'(macro));
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       wgt_men <= 2'b00;
       wgt_wen <= 2'b00;
@@ -291,7 +326,7 @@ module weighting
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int macro = 0; macro < 2; macro++) begin
       if (weight_write_here[macro]) begin
         weight_addr[macro] <= {weight_write_addr[5:0], weight_write_addr[9:7]};
@@ -315,8 +350,16 @@ module weighting
   // A saturation flag travels beside the value from here to the result.
   logic signed [XC_BITS-1:0] xc;
   logic                      xc_saturated;
+  logic                      channel_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_channel_gate (
+    .clk         (unit_clk),
+    .enable      (stage_valid[2]),
+    .test_enable (test_enable),
+    .gated_clk   (channel_clk)
+  );
+
+  always_ff @(posedge channel_clk) begin
     xc           <= hold_data[stage_channel[2]*XC_BITS +: XC_BITS];
     xc_saturated <= hold_saturated[stage_channel[2]];
   end
@@ -331,6 +374,7 @@ module weighting
   logic signed [15:0]       weight;
   logic                     difference_out_of_range;
   logic                     difference_saturated;
+  logic                     subtract_clk;
 
   assign template_value  = stage_channel[3][3] ? tmpl_rdata[1] : tmpl_rdata[0];
   assign weight_word     = tag.page ? wgt_rdata[1] : wgt_rdata[0];
@@ -347,7 +391,14 @@ module weighting
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_subtract_gate (
+    .clk         (unit_clk),
+    .enable      (stage_valid[3]),
+    .test_enable (test_enable),
+    .gated_clk   (subtract_clk)
+  );
+
+  always_ff @(posedge subtract_clk) begin
     difference           <= difference_next;
     weight               <= weight_value;
     difference_saturated <= xc_saturated | difference_out_of_range;
@@ -357,8 +408,16 @@ module weighting
   logic signed [D_BITS+8:0] product_low;
   logic signed [D_BITS+7:0] product_high;
   logic                     partial_saturated;
+  logic                     partial_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_partial_gate (
+    .clk         (unit_clk),
+    .enable      (stage_valid[4]),
+    .test_enable (test_enable),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
     product_low       <= difference * $signed({1'b0, weight[7:0]});
     product_high      <= difference * $signed(weight[15:8]);
     partial_saturated <= difference_saturated;
@@ -367,8 +426,16 @@ module weighting
   // ---------------------------------------------------------------- stage 5: product
   logic signed [D_BITS+15:0] product;
   logic                      product_saturated;
+  logic                      product_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_product_gate (
+    .clk         (unit_clk),
+    .enable      (stage_valid[5]),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product           <= ((D_BITS+16)'(product_high) <<< 8) + (D_BITS+16)'(product_low);
     product_saturated <= partial_saturated;
   end
@@ -394,7 +461,7 @@ module weighting
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_accumulator
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (stage_valid[6] && (stage_channel[6] == channel)),
       .test_enable (test_enable),
       .gated_clk   (accumulator_clk[channel])
@@ -413,7 +480,7 @@ module weighting
   end
 
   clock_gate u_last_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (stage_valid[6] && tag.last),
     .test_enable (test_enable),
     .gated_clk   (last_clk)
@@ -427,6 +494,7 @@ module weighting
   // ---------------------------------------------------------------- stage 7: round and limit
   logic [RESULT_BITS-1:0] result_next;
   logic                   result_out_of_range;
+  logic                   result_clk;
 
   assign result_out_of_range = (last_sum[PIXEL_ACC_BITS-FRAC_BITS-1:RESULT_BITS-1] != '0)
                             && (last_sum[PIXEL_ACC_BITS-FRAC_BITS-1:RESULT_BITS-1] != '1);
@@ -439,12 +507,21 @@ module weighting
     end
   end
 
-  always_ff @(posedge clk) begin
+  // last_sum loads only for the last set of a pixel, and the result registers
+  // take it at the next edge, the one that raises result_valid.
+  clock_gate u_result_gate (
+    .clk         (unit_clk),
+    .enable      (stage_valid[LAST_STAGE] && tag.last),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     result_value     <= result_next;
     result_saturated <= last_saturated | result_out_of_range;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid       <= 1'b0;
       result_channel     <= 4'd0;
@@ -490,6 +567,23 @@ module weighting
 
   a_weight_no_collision : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(|(wgt_wen & wgt_ren)));
+
+  // The idle address and page registers follow hold_tag, which the array
+  // loads only at the edge that raises hold_valid, so they hold while the
+  // unit clock is stopped.
+  a_tag_with_valid : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !$stable(hold_tag) |-> hold_valid);
+
+  // unit clock stopped only where it would load what is held
+  a_unit_clock_idle : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !unit_enable |-> (stage_channel[1] === read_channel)
+                    && (result_channel === stage_channel[LAST_STAGE])
+                    && (result_frame_start === tag.frame_start)
+                    && (result_line_start === tag.line_start)
+                    && (set_retire_page === read_page)
+                    && (template_addr === {template_write_addr[5:0], template_write_addr[8:6]})
+                    && (weight_addr[0] === {read_pos, read_channel[3:1]})
+                    && (weight_addr[1] === {read_pos, read_channel[3:1]}));
 
   // verilator lint_on SYNCASYNCNET
 

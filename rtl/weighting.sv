@@ -169,8 +169,8 @@ module weighting
   end
 
   // ---------------------------------------------------------------- set retire
-  // Pulses while the last weight read of the set is at the macro pins, so any
-  // write to that page that follows reaches the macro after the read.
+  // Pulses once the last weight read of the set has reached the macro pins, so
+  // any write to that page that follows reaches the macro after the read.
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       set_retire      <= 1'b0;
@@ -305,11 +305,16 @@ module weighting
   end
 
   // ---------------------------------------------------------------- weights
+  // A word holds the weights of an even and an odd channel. Only the even
+  // channel reads it, and the odd one takes the word that the read capture
+  // register still holds, since the macro is not read in between.
   logic [1:0][8:0] weight_addr;
   logic [1:0]      weight_write_here;
+  logic [1:0]      weight_read_here;
 
   for (genvar macro = 0; macro < 2; macro++) begin : g_weight_select
     assign weight_write_here[macro] = weight_issue && (weight_write_page == 1'(macro));
+    assign weight_read_here[macro]  = read_request && !read_channel[0] && (read_page == 1'(macro));
   end
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -319,9 +324,9 @@ module weighting
       wgt_ren <= 2'b00;
     end else begin
       for (int macro = 0; macro < 2; macro++) begin
-        wgt_ren[macro] <= read_request && (read_page == 1'(macro));
+        wgt_ren[macro] <= weight_read_here[macro];
         wgt_wen[macro] <= weight_write_here[macro];
-        wgt_men[macro] <= (read_request && (read_page == 1'(macro))) || weight_write_here[macro];
+        wgt_men[macro] <= weight_read_here[macro] || weight_write_here[macro];
       end
     end
   end

@@ -2,10 +2,10 @@
 // lane_first.sv : lane stage flags with and without the first-flag reset
 // ============================================================================
 
-// The stage registers of xtalk_lane against a copy whose stage_first is
-// never reset. The accumulator of half h takes acc_base only when
-// stage_valid[3+h] is set, so the lanes agree when stage_first & stage_valid
-// agree at stages 3 and 4.
+// The stage registers of xtalk_lane, on the clock of its stage gate, against
+// a copy whose stage_first is never reset. The accumulator of half h takes
+// acc_base only when stage_valid[3+h] is set, so the lanes agree when
+// stage_first & stage_valid agree at stages 3 and 4.
 module lane_first (
   input logic clk,
   input logic rst_n,

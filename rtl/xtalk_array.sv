@@ -53,6 +53,11 @@ module xtalk_array
   // and the hold buffer loads at edge 6.
   localparam int HOLD_STAGE = 6;
 
+  // ================================================================ unit clock
+  // The registers of the array and of its lanes run on array_clk, which the
+  // unit gate below the hold handshake opens while a set is in flight.
+  logic array_clk;
+
   // ================================================================ sequencer
   logic       pop_ready;
   logic       pop;
@@ -93,16 +98,23 @@ module xtalk_array
   assign last_set    = {1'b0, set_index} == sets_per_pixel - 7'd1;
   assign pixel_start = pixel_begin;
 
+  // The FIFO is drained while acquisition is off as well, so pop_ready
+  // toggles in most cycles and stays on the free-running clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pop_ready    <= 1'b0;
+      pop_ready <= 1'b0;
+    end else begin
+      pop_ready <= ~pop;
+    end
+  end
+
+  always_ff @(posedge array_clk or negedge rst_n) begin
+    if (!rst_n) begin
       in_pixel     <= 1'b0;
       sample_index <= '0;
       set_index    <= '0;
       strobe_error <= 1'b0;
     end else begin
-      pop_ready    <= ~pop;
-
       // A frame strobe without a pixel strobe is flagged, and its sample is
       // taken as an ordinary one.
       strobe_error <= (take & strobe_frame & ~strobe_pixel) | (pixel_begin & in_pixel);
@@ -142,7 +154,7 @@ module xtalk_array
   logic        pixel_overscan_first;
   logic        column_overscan;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge array_clk or negedge rst_n) begin
     if (!rst_n) begin
       have_frame <= 1'b0;
     end else if (!acquiring) begin
@@ -165,7 +177,7 @@ module xtalk_array
   assign column_overscan = positioned && column_next >= overscan_first && column_next <= overscan_last;
 
   clock_gate u_gate_pixel (
-    .clk         (clk),
+    .clk         (array_clk),
     .enable      (pixel_begin),
     .test_enable (test_enable),
     .gated_clk   (pixel_clk)
@@ -198,7 +210,7 @@ module xtalk_array
   set_tag_t commit_tag;
 
   clock_gate u_gate_tag (
-    .clk         (clk),
+    .clk         (array_clk),
     .enable      (commit),
     .test_enable (test_enable),
     .gated_clk   (tag_clk)
@@ -223,7 +235,7 @@ module xtalk_array
   // broken set, which never retires, is never counted. Its reads use the
   // page of the running pixel, which cannot become the shadow page before
   // the next pixel strobe ends the set.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge array_clk or negedge rst_n) begin
     if (!rst_n) begin
       set_start <= 1'b0;
     end else begin
@@ -245,7 +257,7 @@ module xtalk_array
 
   assign write_go = coef_wr_valid & reset_done & ~coef_wr_done & ~bist_running & ~accept & ~read_second;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge array_clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_done   <= 1'b0;
       read_second  <= 1'b0;
@@ -290,7 +302,7 @@ module xtalk_array
   logic                   broadcast_last;
 
   clock_gate u_gate_broadcast (
-    .clk         (clk),
+    .clk         (array_clk),
     .enable      (accept),
     .test_enable (test_enable),
     .gated_clk   (broadcast_clk)
@@ -300,7 +312,7 @@ module xtalk_array
     broadcast_sample <= fifo_data[SAMPLE_BITS-1:0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge array_clk or negedge rst_n) begin
     if (!rst_n) begin
       broadcast_valid <= 1'b0;
       broadcast_first <= 1'b0;
@@ -318,7 +330,7 @@ module xtalk_array
     logic [1:0]              lane_saturated;
 
     xtalk_lane u_lane (
-      .clk            (clk),
+      .clk            (array_clk),
       .rst_n          (rst_n),
       .test_enable    (test_enable),
       .sample         (broadcast_sample),
@@ -343,7 +355,7 @@ module xtalk_array
   logic [HOLD_STAGE-1:1] commit_stage;
   logic                  hold_tag_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge array_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_stage  <= '0;
       commit_stage <= '0;
@@ -356,7 +368,7 @@ module xtalk_array
   end
 
   clock_gate u_gate_hold_tag (
-    .clk         (clk),
+    .clk         (array_clk),
     .enable      (commit_stage[HOLD_STAGE-1]),
     .test_enable (test_enable),
     .gated_clk   (hold_tag_clk)
@@ -371,6 +383,27 @@ module xtalk_array
   end
 
   assign busy = (in_pixel && sample_index != 4'd0) | broadcast_valid | (|valid_stage) | hold_valid;
+
+  // ================================================================ unit clock gate
+  // A sample offered during acquisition, a write or a set in the pipeline
+  // opens the gate, and so does a pixel or frame left behind when
+  // acquisition stops, for the clear. A pop outside acquisition changes
+  // only pop_ready. The position counters are zero whenever in_pixel is
+  // low (a_idle_position).
+  logic array_enable;
+  logic set_in_flight;
+  logic clear_pending;
+
+  assign set_in_flight = (fifo_valid & acquiring) | strobe_error | broadcast_valid | (|valid_stage) | hold_valid;
+  assign clear_pending = ~acquiring & (in_pixel | have_frame);
+  assign array_enable  = set_in_flight | clear_pending | coef_wr_valid | coef_wr_done | ~reset_done;
+
+  clock_gate u_array_gate (
+    .clk         (clk),
+    .enable      (array_enable),
+    .test_enable (test_enable),
+    .gated_clk   (array_clk)
+  );
 
   // ================================================================ checks
   // Registers hold any value before the first reset, so nothing is judged
@@ -394,6 +427,14 @@ module xtalk_array
 
   a_write_done_once : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       coef_wr_done |-> !write_go);
+
+  a_idle_position : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !in_pixel |-> sample_index == 4'd0 && set_index == 6'd0);
+
+  // The lanes' first multiplier stage takes every word read two edges
+  // earlier, and loads at no other edge.
+  a_read_used : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      $past(rst_n) |-> (valid_stage[1] || valid_stage[2]) == $past(coef_ren, 2));
 
   // verilator lint_on SYNCASYNCNET
 

@@ -31,8 +31,21 @@ module xtalk_lane
   logic [5:1] stage_valid;
   logic [4:1] stage_first;
   logic [5:1] stage_last;
+  logic       stage_enable;
+  logic       stage_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The first and last flags are read only beside a valid flag, so the
+  // stages take an edge only while a valid flag enters or moves.
+  assign stage_enable = sample_valid | (|stage_valid);
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_enable),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
       stage_first <= '0;

@@ -140,6 +140,7 @@ module ternion_core
   logic        mon_refused;
   logic        mon_overflow;
   logic [5:0]  mon_read_index;
+  logic        mon_read_request;
   logic [15:0] mon_read_data;
   logic [3:0]  monitor_channel;
   logic [15:0] monitor_lines;
@@ -220,6 +221,7 @@ module ternion_core
     .mon_refused          (mon_refused),
     .mon_overflow         (mon_overflow),
     .mon_read_index       (mon_read_index),
+    .mon_read_request     (mon_read_request),
     .mon_read_data        (mon_read_data),
     .monitor_channel      (monitor_channel),
     .monitor_lines        (monitor_lines),
@@ -240,6 +242,7 @@ module ternion_core
     .clk                  (clk),
     .rst_n                (rst_clk_n),
     .dp_rst_n             (rst_dp_n),
+    .test_enable          (scan_en),
     .acq_enable           (acq_enable),
     .bist_running         (bist_running),
     .datapath_idle        (datapath_idle),
@@ -331,6 +334,7 @@ module ternion_core
   sram_64x64 u_coef_a (
     .clk       (clk),
     .rst_n     (rst_clk_n),
+    .test_enable (scan_en),
     .men       (coef_men),
     .wen       (coef_wen),
     .ren       (coef_ren),
@@ -350,6 +354,7 @@ module ternion_core
   sram_64x64 u_coef_b (
     .clk       (clk),
     .rst_n     (rst_clk_n),
+    .test_enable (scan_en),
     .men       (coef_men),
     .wen       (coef_wen),
     .ren       (coef_ren),
@@ -370,6 +375,7 @@ module ternion_core
   sram_512x16 u_tmpl_a (
     .clk       (clk),
     .rst_n     (rst_clk_n),
+    .test_enable (scan_en),
     .men       (tmpl_men[0]),
     .wen       (tmpl_wen[0]),
     .ren       (tmpl_ren[0]),
@@ -389,6 +395,7 @@ module ternion_core
   sram_512x16 u_tmpl_b (
     .clk       (clk),
     .rst_n     (rst_clk_n),
+    .test_enable (scan_en),
     .men       (tmpl_men[1]),
     .wen       (tmpl_wen[1]),
     .ren       (tmpl_ren[1]),
@@ -409,6 +416,7 @@ module ternion_core
   sram_512x32 u_wgt_a (
     .clk       (clk),
     .rst_n     (rst_clk_n),
+    .test_enable (scan_en),
     .men       (wgt_men[0]),
     .wen       (wgt_wen[0]),
     .ren       (wgt_ren[0]),
@@ -428,6 +436,7 @@ module ternion_core
   sram_512x32 u_wgt_b (
     .clk       (clk),
     .rst_n     (rst_clk_n),
+    .test_enable (scan_en),
     .men       (wgt_men[1]),
     .wen       (wgt_wen[1]),
     .ren       (wgt_ren[1]),
@@ -623,6 +632,7 @@ module ternion_core
     .refused         (mon_refused),
     .overflow        (mon_overflow),
     .read_index      (mon_read_index),
+    .read_request    (mon_read_request),
     .read_data       (mon_read_data)
   );
 

@@ -431,8 +431,7 @@ module reg_file
   logic flag_enable;
   logic flag_clk;
 
-  assign flag_enable = write_flags | (|(flag_set & ~flags)) | (bist_done ^ bist_done_seen)
-                     | (irq ^ (|(flags & irq_mask)));
+  assign flag_enable = write_flags | (|(flag_set & ~flags)) | (bist_done ^ bist_done_seen);
 
   clock_gate u_flag_gate (
     .clk         (clk),
@@ -446,11 +445,19 @@ module reg_file
     if (!rst_n) begin
       flags          <= '0;
       bist_done_seen <= 1'b0;
-      irq            <= 1'b0;
     end else begin
       flags          <= (flags & ~flag_clear) | flag_set;
       bist_done_seen <= bist_done;
-      irq            <= |(flags & irq_mask);
+    end
+  end
+
+  // irq stays on the free clock, so that the tree can hang its register
+  // ahead of the others for the pin's output budget.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq <= 1'b0;
+    end else begin
+      irq <= |(flags & irq_mask);
     end
   end
 

@@ -140,6 +140,70 @@ proc choose_macro_taps {macro_table} {
   return $choices
 }
 
+# Capture registers behind a clock gate of their own can still lead the
+# macro on its tap. Their gate's branch then gets one more buffer level, of
+# the size that centres the lead, at most twice. Returns the capture
+# buffers' cells by role.
+proc deepen_capture_leads {macro_table} {
+  set choices {}
+  foreach {role pattern master orientation} $macro_table {
+    set name [[find_macro $pattern $master] getName]
+    set cells {}
+    for {set level 1} {$level <= 2 && [lead_shortfall $name] > 0} {incr level} {
+      set buffers [deepen_capture_branches $name $role$level]
+      if {[llength $buffers] == 0} {
+        break
+      }
+      set margins {}
+      foreach cell $::clock_buffers {
+        foreach buffer $buffers {
+          replace_cell [get_cells [$buffer getName]] $cell
+        }
+        lappend margins $cell [lead_margin $name]
+      }
+      set cell [lindex [lsort -real -decreasing -stride 2 -index 1 $margins] 0]
+      foreach buffer $buffers {
+        replace_cell [get_cells [$buffer getName]] $cell
+      }
+      lappend cells $cell
+    }
+    dict set choices $role [expr {[llength $cells] ? [join $cells +] : "none"}]
+  }
+  return $choices
+}
+
+# How far the earliest capture register misses the guard behind the macro.
+proc lead_shortfall {name} {
+  estimate_parasitics -placement
+  return [expr {$::macro_lead_guard - [lindex [macro_clock_lead $name] 0]}]
+}
+
+# Puts a buffer at the output of every clock gate whose branch clocks a
+# register that captures the macro's read data, so that the whole branch
+# arrives later. Returns the new buffers.
+proc deepen_capture_branches {name tag} {
+  set gates {}
+  foreach end [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only] {
+    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_register_clock == 1"]
+    if {[llength $clock_pin] != 1} {
+      continue
+    }
+    set register [[block] findInst [get_full_name [get_cells -of_objects $clock_pin]]]
+    set source [tree_source [[$register findITerm CLK] getNet]]
+    if {[string match $::clock_gate_master [[$source getMaster] getName]] && $source ni $gates} {
+      lappend gates $source
+    }
+  }
+  set buffers {}
+  foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    set buffer [insert_buffer -buffer_cell [lindex $::clock_buffers 0] -net [get_nets [$net getName]] \
+      -buffer_name capture_clock_$tag -net_name capture_clock_$tag]
+    lappend buffers [[block] findInst [get_full_name $buffer]]
+  }
+  return $buffers
+}
+
 # Registers that capture an SRAM's read data and trail its clock pin by
 # more than the limit move to a net of the tree nearby whose arrival lies
 # between the floor and the limit behind the SRAM, the nearest to the

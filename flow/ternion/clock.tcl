@@ -98,6 +98,14 @@ foreach name [lsort -unique $bus_pins] {
 }
 figure bus_registers_lifted $lifted
 
+# ---------------------------------------------------------------- SRAM capture branches
+# Taps and lifts above move the arrivals of nets that the macros share, so
+# the capture branches are deepened last, where a macro trails them.
+dict for {role choice} [deepen_capture_leads $macro_table] {
+  figure sram_capture_$role $choice
+}
+detailed_placement
+
 # ---------------------------------------------------------------- timing behind the tree
 set ::clock_tree_built 1
 read_modes

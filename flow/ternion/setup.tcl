@@ -128,12 +128,13 @@ set clock_root_cell    sg13g2_buf_16
 set clock_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_fanout       8
 set clock_max_skew     0.15
+set clock_gate_master  sg13g2_slgcp_1
 set clock_column_inset 15.0
 set macro_clock_lead   0.3
 set macro_lead_guard   0.02
 set retap_radius       150.0
 set status_ports       {irq bist_done bist_fail}
-set status_clock_lead  0.3
+set status_clock_lead  0.5
 set bus_ports          {adc_data* adc_frame adc_pixel spi_mosi spi_cs_n}
 set port_skew_limit    0.3
 set setup_margin       0.1

@@ -26,10 +26,10 @@ MACROS = {
 }
 
 # Reads of each set. The array reads both coefficient macros in 32 cycles of a
-# set. A weight word holds two channels but is read once per channel, from
-# the macro of the set's page.
+# set. A weight word holds an even and an odd channel and is read once, for
+# the even one, from the macro of the set's page.
 READS_PER_SET = {"coef_a": 32, "coef_b": 32, "tmpl_a": 8, "tmpl_b": 8}
-WEIGHT_READS_PER_SET = 16
+WEIGHT_READS_PER_SET = 8
 
 # State index {A_MEN, A_WEN, A_REN}
 READ, WRITE, READ_WRITE = 0b101, 0b110, 0b111

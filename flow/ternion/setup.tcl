@@ -134,7 +134,7 @@ set macro_clock_lead   0.3
 set macro_lead_guard   0.02
 set retap_radius       150.0
 set status_ports       {irq bist_done bist_fail}
-set status_clock_lead  0.5
+set status_clock_lead  0.4
 set bus_ports          {adc_data* adc_frame adc_pixel spi_mosi spi_cs_n}
 set port_skew_limit    0.3
 set setup_margin       0.1

@@ -36,7 +36,7 @@ ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
 
 proof:
-	$(MAKE) -C formal proof proof-lane
+	$(MAKE) -C formal proof proof-lane proof-array
 
 ci-flow: place check-floorplan check-floorplan-bad
 

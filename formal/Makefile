@@ -1,11 +1,11 @@
 # ============================================================================
-# Makefile : proofs of page_ctrl and the lane's first flag
+# Makefile : proofs of page_ctrl, the lane and the array's clock gates
 # ============================================================================
 
 BUILD_DIR  ?= ../build/ctrl/formal
 BROKEN_DIR := $(BUILD_DIR)/broken
 
-.PHONY: proof proof-broken proof-lane proof-lane-broken
+.PHONY: proof proof-broken proof-lane proof-lane-broken proof-array proof-array-broken
 
 # ---------------------------------------------------------------- proof
 # The prove task must pass on every assertion and the cover task must reach every cover.
@@ -49,3 +49,36 @@ proof-lane-broken:
 	cd $(LANE_BROKEN_DIR) && { sby -f lane_first.sby prove; test $$? -eq 2; }
 	test -f $(LANE_BROKEN_DIR)/lane_first_prove/FAIL
 	grep -h "failed assertion" $(LANE_BROKEN_DIR)/lane_first_prove/logfile.txt
+
+# ---------------------------------------------------------------- array clock gates
+# The array is read from a copy without its checks section, whose
+# implications the proof front end does not take. The grep fails the copy
+# when that section has moved or been renamed, because the front end would
+# then stop on it anyway. The broken copy drops hold_valid from the unit
+# gate's enable and must fail on a_hold_hold_valid.
+ARRAY_DIR        := $(BUILD_DIR)/array_gate
+ARRAY_BROKEN_DIR := $(ARRAY_DIR)/broken
+ARRAY_FILES      := ../rtl/ternion_pkg.sv ../rtl/xtalk_lane.sv clock_gate_open.sv \
+                    lane_gate_props.sv array_gate_props.sv array_gate.sby
+
+define array_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp $(ARRAY_FILES) $(1)/
+	sed '/^  \/\/ =* checks$$/,/^endmodule/{/^endmodule/!d}' ../rtl/xtalk_array.sv > $(1)/xtalk_array.sv
+	! grep -q 'assert property' $(1)/xtalk_array.sv
+endef
+
+proof-array:
+	$(call array_copy,$(ARRAY_DIR)/src)
+	cd $(ARRAY_DIR)/src && sby -f -j 1 --prefix ../array_gate array_gate.sby
+	test -f $(ARRAY_DIR)/array_gate_prove/PASS
+	test -f $(ARRAY_DIR)/array_gate_cover/PASS
+
+proof-array-broken:
+	$(call array_copy,$(ARRAY_BROKEN_DIR))
+	patch -s $(ARRAY_BROKEN_DIR)/xtalk_array.sv broken_array_gate.patch
+	cd $(ARRAY_BROKEN_DIR) && { sby -f -j 1 array_gate.sby prove; test $$? -eq 2; }
+	test -f $(ARRAY_BROKEN_DIR)/array_gate_prove/FAIL
+	grep -h "failed assertion" $(ARRAY_BROKEN_DIR)/array_gate_prove/logfile.txt
+	grep -q "failed assertion .*\.a_hold_hold_valid " $(ARRAY_BROKEN_DIR)/array_gate_prove/logfile.txt

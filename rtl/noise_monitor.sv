@@ -357,7 +357,9 @@ module noise_monitor
       clear_sums |-> !engine_busy);
 
   // While the unit gate is closed, every register already holds the value
-  // that the free clock would load into it.
+  // that the free clock would load into it. The compares are four-state, so
+  // that a register without reset, still unknown after power-up, matches
+  // the unknown that the free clock would load.
   logic [15:0] read_expected;
 
   always_comb begin
@@ -373,21 +375,21 @@ module noise_monitor
   end
 
   a_unit_gate_pipeline : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      !unit_enable |-> operand == history[engine_lag]
-                    && product_low == history[0] * $signed({1'b0, operand[8:0]})
-                    && product_high == history[0] * $signed(operand[D_BITS-1:9])
-                    && product == (PRODUCT_BITS'(product_high) <<< 9) + PRODUCT_BITS'(product_low)
-                    && sum_read == sums[lag_index[2]]);
+      !unit_enable |-> operand === history[engine_lag]
+                    && product_low === history[0] * $signed({1'b0, operand[8:0]})
+                    && product_high === history[0] * $signed(operand[D_BITS-1:9])
+                    && product === (PRODUCT_BITS'(product_high) <<< 9) + PRODUCT_BITS'(product_low)
+                    && sum_read === sums[lag_index[2]]);
 
   a_unit_gate_control : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      !unit_enable |-> lag_valid == {lag_valid[2:1], engine_active}
-                    && lag_index[1] == engine_lag
-                    && lag_index[2] == lag_index[1]
-                    && lag_index[3] == lag_index[2]
+      !unit_enable |-> lag_valid === {lag_valid[2:1], engine_active}
+                    && lag_index[1] === engine_lag
+                    && lag_index[2] === lag_index[1]
+                    && lag_index[3] === lag_index[2]
                     && !engine_active
                     && !sample_accept
                     && !clear_sums
-                    && read_data == read_expected);
+                    && read_data === read_expected);
 
   // verilator lint_on SYNCASYNCNET
 

@@ -198,3 +198,89 @@ result and its flag are dropped together), the monitor against SAT, no
 added latency, the 64-cycle bound at the full bus rate (37.6 + 24 cycles),
 the net reuse and scan insertion rules of the ECO, and the chain balance
 limit.
+
+5. Release 1.2
+==============
+
+The power plan of release 1.2 (plan section 9) was reviewed before the
+first layout in the same way, from the requirements, the plan, the
+interface document and the workload power of release 1.1 (run power1). The
+review hunted what the clock gates, macro enables and the changed tree
+could break. Its findings are given below with their answers. The bench
+runs named here pass on the release 1.2 RTL both in the sign-off's bench
+and in the simulator with the RTL's assertions on and every register
+starting at 1 (``make check-bench-ones``).
+
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| ID   | Failing case                           | Severity | Fix or reason for none             | Covered by             |
++======+========================================+==========+====================================+========================+
+| P1   | The crosstalk array's unit gate, opened| serious  | The gate also opens on a sample at | bench runs workload    |
+|      | only by a set in flight, is closed when|          | the FIFO output while acquiring,   | (idle before the first |
+|      | the first sample of a pixel arrives    |          | so every taken sample reaches the  | frame), strobes and    |
+|      | after a gap, so no pixel would start.  |          | sequencer, and on a strobe error   | sets64                 |
+|      |                                        |          | to clear.                          |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| P2   | A register-file gate opened by writes  | serious  | The bus gate stays open while a    | bench runs swaps,      |
+|      | and flag events misses what changes in |          | command pulse (SWAP, MON_START,    | monitor, bist (irq     |
+|      | the next cycle: a one-cycle SWAP pulse |          | BIST_START) or a read stage is     | rises with BIST_DONE   |
+|      | would swap at every edge, MON_START and|          | high, and irq stays on the free    | unmasked and falls     |
+|      | BIST_START would be refused, and a     |          | clock (also for its output budget).| after the clear) and   |
+|      | registered irq would not follow FLAGS. |          |                                    | spi                    |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| P3   | A capture gate whose read flag takes   | serious  | ``read_done`` takes no reset and   | bench runs bist and    |
+|      | the data-path reset loses every BIST   |          | loads the macro's enables at every | bist_fault; gate-level |
+|      | read while SOFT_RESET is set, and all  |          | edge, so no reset can hold it. No  | BIST check (a pass and |
+|      | six macros fail.                       |          | bench run starts BIST under        | a fail on each macro)  |
+|      |                                        |          | SOFT_RESET, so the case itself is  |                        |
+|      |                                        |          | not run.                           |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| P4   | A gate behind a unit gate whose enable | serious  | Plan 9.3 now requires a nested     | gate-level BIST check; |
+|      | does not imply the child's loses       |          | gate's enable to imply its         | the RTL's assertions   |
+|      | edges. A capture gate under the array  |          | parent's and hangs every gate that | on the unit gates of   |
+|      | or weighting gate would get no clock   |          | BIST needs on the free tree. The   | weighting and the      |
+|      | in BIST.                               |          | capture gates sit in the SRAM      | monitor, in            |
+|      |                                        |          | wrappers on the free clock.        | check-bench-ones       |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| P5   | A weighting address stage gated by the | serious  | The address and write registers    | bench runs workload    |
+|      | valid of its feeding stage would hold  | as       | of the template and weight macros  | (tables per position)  |
+|      | the last read address, and table       | written  | sit behind the unit gate, whose    | and swaps (shadow      |
+|      | writes would land there.               |          | enable holds every pending table   | tables written and     |
+|      |                                        |          | write.                             | swapped)               |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| P6   | The baseline's 0.21 mW of macro power  | serious  | The power analysis weighs the      | ``make macro-reads``;  |
+|      | is that of macros that are never       | for the  | macros' state energies by          | runs power1 and power2 |
+|      | enabled, so a saving on reads cannot   | power    | independent pin duties (tool:).    |                        |
+|      | be shown.                              | claim    | The reads are counted, and the     |                        |
+|      |                                        |          | counted macro power stands beside  |                        |
+|      |                                        |          | the sign-off's in every record.    |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| P7   | "Loads the same value in every cycle"  | minor    | Plan 9.3 states the rule for       | bench runs against the |
+|      | does not hold for the stage and        |          | control registers and for data     | reference model        |
+|      | capture registers, which hold between  |          | registers that a valid bit         |                        |
+|      | uses.                                  |          | qualifies.                         |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| P8   | The page-swap proofs, run with the     | minor    | The proof models the gate as open  | ``make proof`` and its |
+|      | clock gate as a wire, do not cover its |          | and proves that every cycle in     | broken case            |
+|      | enable.                                |          | which it would close leaves all    |                        |
+|      |                                        |          | nine registers unchanged.          |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| P9   | The per-unit counts given for the      | minor    | The counts given were rounded by   | run power1, register   |
+|      | review add up to 958 free-running      |          | unit. Run power1's tables by class | tables                 |
+|      | registers, not 934.                    |          | and by unit are the reference: 439 |                        |
+|      |                                        |          | loading and 495 holding.           |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| P10  | The read-path budget's 0.02 ns of OCV  | minor    | Plan 5.3 now counts the clock      | macro read slack and   |
+|      | on the unshared clock path is too low  |          | paths as split at the capture      | clock lead reports of  |
+|      | once the capture registers hang behind |          | gate, and the measured slack is    | the final layout (run  |
+|      | a gate.                                |          | reported.                          | power2)                |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+
+Cases worked that held: back-to-back reads, a write between reads and the
+two-cycle broadcast against the capture registers, a page swap between
+sets, the March C- read and write pairs, A_MEN around both A_BIST_EN edges,
+scan shift and capture with every gate open, the weighting valid chain, the
+monitor's start, drain, reads and refusals, both resets with gates closed,
+the enable timing of a gate high in the tree, the clk_half and out_clk
+registers, and the baseline's arithmetic. Not worked from the plan: how far
+the tree builder balances gated branches, and the slew at the gate outputs,
+which the layout's clock reports answer (run power2).

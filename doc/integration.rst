@@ -17,15 +17,12 @@ control on the north edge. The pad order and the pad cells are given in the pad
 map, the pins, timing and resets in the interface document and the registers
 in the register map.
 
-Release 1.1 is the layout of release 1.0 with the result saturation flag
-patched in as a functional ECO (runs/eco2_functional.rst). The ECO keeps the
-die, the pads, the pins, the power grid and the place of every start cell,
-which the sign-off's frozen check holds, so the layout figures of these
-notes are those of release 1.0, read from the final database of run
-signoff5 (commit 6efb056), whose DEF has the SHA-256 checksum beginning
-021316f287eb, except where a section names release 1.1: the views' folder,
-the power (section 4.2) and the scan chains (section 8.1). The die size is
-the DEF's DIEAREA.
+Release 1.2 is a new layout of release 1.1's function, with clock gates
+that cut the core power on the testbench's workload by half (plan section
+9). It keeps the pad ring, pinout, outline, power grid and floorplan of the
+earlier releases. The layout figures of these notes are read from its
+final database, made by the sign-off run so10 (commit 553bd94, final DEF
+with the MD5 sum 5971ed471099). The die size is the DEF's DIEAREA.
 
 2. Hand-off views
 =================
@@ -33,12 +30,12 @@ the DEF's DIEAREA.
 2.1 Views
 ---------
 
-``make views`` builds the hand-off views of release 1.1 from the final
-database of the functional ECO into build/ternion_eco/views in about 20 s.
-The views, how each one is made, what it is fit for and the checks that it
-has passed are given below. The checks were run on release 1.0 in signoff5
-and again on release 1.1 in signoff8, where LVS compared 91,579 instances,
-34,948 nets and 36 ports and the testbench ran its 12 runs at gate level.
+``make views`` builds the hand-off views of release 1.2 from the final
+database into build/ternion/views in about 20 s. The views, how each one
+is made, what it is fit for and the checks that it has passed are given
+below. The checks were run on release 1.0 in signoff5 and again on release
+1.2 in so10, where LVS compared 92,070 instances, 36,427 nets and 36 ports
+and the testbench ran its 12 runs at gate level.
 
 +----------------------------+------------------------------+------------------------+----------------------------------+
 | View                       | Made by                      | Fit for                | Checks passed                    |
@@ -216,28 +213,41 @@ supply pads and the rails that they feed are given below.
 4.2 Power
 ---------
 
-The power of the testbench's workload run at the typical corner (1.2 V, 25 C)
-in mode func, from the sign-off of release 1.1 (run signoff8), is given
-below beside that of release 1.0 (run signoff5). The activity comes from a
-simulation without cell delays, so glitch power is left out.
+The power of the testbench's workload run at the typical corner (1.2 V,
+25 C) in mode func is given below for release 1.2 (run so10) beside
+release 1.1 (run signoff8), in the sign-off's groups. The activity comes
+from a simulation without cell delays, so glitch power is left out.
 
 ======================  =================  =================
-Part                    Release 1.0 (mW)   Release 1.1 (mW)
+Part                    Release 1.1 (mW)   Release 1.2 (mW)
 ======================  =================  =================
-Clock network           4.00               4.02
-Registers               6.84               6.87
-Combinational logic     1.16               1.16
-SRAM macros             0.21               0.21
+Clock network           4.02               1.79
+Registers               6.87               2.85
+Combinational logic     1.16               1.17
+SRAM macros             0.21               0.19
 Pads                    9.02               9.02
-Total                   21.22              21.28
+Total                   21.28              15.02
+Core (total less pads)  12.26              6.00
 ======================  =================  =================
 
-Of the total of release 1.1, 10.43 mW is internal, 10.84 mW switching and
-0.01 mW leakage power. The static IR drop of the same run is 1.54 mV
-(0.129%) on VDD and 1.23 mV (0.103%) on VSS, with ideal supplies at the
-pads. The pads' own current
-is left out, and IOVDD and IOVSS, which feed no logic cell, are not analysed.
-The drop in the package and the board comes on top of these figures.
+The SRAM macros' figure is the sign-off's, and it is low. Its power
+analysis weighs the macros' read and write energies by the product of the
+enable pins' separate duties, while a read or write needs A_MEN with
+A_REN or A_WEN. The reads of each macro in the workload were counted on
+the RTL and priced at the typical Liberty's energies (39.05 pJ a read of
+a 64x64 macro, 19.57 pJ of a 512x16 and 36.01 pJ of a 512x32). The true
+macro power is 1.50 mW in release 1.2 and 1.63 mW in release 1.1, so the
+core draws 7.31 and 13.68 mW (runs power1 and power2). While video
+arrives at the full input rate the macros draw about 10 mW, and the
+workload run averages this over the 15% of its time in which video flows.
+
+Of the total of release 1.2, 5.41 mW is internal, 9.60 mW switching and
+0.01 mW leakage power. The static IR drop of the same run is 0.727 mV
+(0.061%) on VDD and 0.593 mV (0.049%) on VSS, with ideal supplies at the
+pads, and 0.89 mV on VDD when scaled by hand to the counted macro power.
+The pads' own current is left out, and IOVDD and IOVSS, which feed no
+logic cell, are not analysed. The drop in the package and the board comes
+on top of these figures.
 
 5. Board connection
 ===================
@@ -358,7 +368,7 @@ should be discarded.
 8.1 Scan
 --------
 
-Full scan uses eight chains, which hold all 5,675 registers. The SRAM macros
+Full scan uses eight chains, which hold all 5,737 registers. The SRAM macros
 are not in the chains, but the capture registers of their read data are. The
 pins are set as given below, and ``clk`` runs at 25 MHz at most with ``rst_n``
 high in both test phases.
@@ -381,20 +391,20 @@ falling-edge registers lead their chains.
 =====  ===========  ============  ======  =====================================
 Chain  Scan in      Scan out      Length  First register
 =====  ===========  ============  ======  =====================================
-0      adc_data[0]  out_data[0]   710     u_core.u_adc_rx.high_byte[1]
-1      adc_data[1]  out_data[1]   725     u_core.u_adc_rx.high_byte[2]
-2      adc_data[2]  out_data[2]   726     u_core.u_adc_rx.high_valid
-3      adc_data[3]  out_data[3]   724     u_core.u_adc_rx.high_byte[5]
-4      adc_data[4]  out_data[4]   717     u_core.u_adc_rx.high_byte[6]
-5      adc_data[5]  out_data[5]   709     u_core.u_adc_rx.high_byte[7]
-6      adc_data[6]  out_data[6]   709     u_core.u_adc_rx.high_frame
-7      adc_data[7]  out_data[7]   709     u_core.u_clock_reset.out_clk_q
+0      adc_data[0]  out_data[0]   718     u_core.u_adc_rx.high_byte[1]
+1      adc_data[1]  out_data[1]   717     u_core.u_adc_rx.high_byte[2]
+2      adc_data[2]  out_data[2]   717     u_core.u_adc_rx.high_byte[3]
+3      adc_data[3]  out_data[3]   717     u_core.u_adc_rx.high_byte[4]
+4      adc_data[4]  out_data[4]   717     u_core.u_adc_rx.high_byte[7]
+5      adc_data[5]  out_data[5]   717     u_core.u_adc_rx.high_byte[6]
+6      adc_data[6]  out_data[6]   717     u_core.u_adc_rx.high_byte[5]
+7      adc_data[7]  out_data[7]   717     u_core.u_adc_rx.high_frame
 =====  ===========  ============  ======  =====================================
 
-These are the chains of release 1.1, which took the 54 registers of the
-saturation flag into chains 1 to 4 (runs/eco2_functional.rst). The lengths
-differ by 2.40%, and no link of any chain inverts the data. A load of the
-longest chain takes 29.0 us at the highest shift rate. The order of
+These are the chains of release 1.2, stitched by location after global
+placement. The lengths differ by 0.14%, and no link of any chain inverts
+the data. A load of the longest chain takes 28.7 us at the highest shift
+rate. The order of
 every flop from the scan-in pad is given in ternion_scan_chains.txt, under the
 instance names of the netlist, which add the kind of register to the names
 above (for example ``$_DFF_NN0_``). Test patterns are not part of the

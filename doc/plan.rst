@@ -273,12 +273,15 @@ Clock to ``A_DOUT``                               -6.45     -5.22
 ``A_DOUT`` pin to capture register (estimate)     -0.10     -0.10
 Capture register setup (scan flop, slow corner)   -0.35     -0.35
 Setup uncertainty                                 -0.25     -0.25
-5% OCV on the unshared clock path (estimate)      -0.02     -0.02
-Slack                                              1.02      2.31
-Margin over the 0.5 ns target                      0.52      1.81
+5% OCV on the unshared clock path (estimate)      -0.15     -0.15
+Slack                                              0.89      2.18
+Margin over the 0.5 ns target                      0.39      1.68
 ================================================  ========  ========
 
-The macro's clock pin may be taken from the tree up to 0.3 ns ahead of its
+The capture registers hang behind a clock gate of their own (section 9.4),
+so the macro's clock path and theirs part near the root of the tree, and
+the OCV term counts about 1.5 ns of unshared tree on each side. The macro's
+clock pin may be taken from the tree up to 0.3 ns ahead of its
 capture register. This adds to the read slack and eases hold on the macro's
 inputs, which need up to 1.38 ns (``A_ADDR``) at the slow corner and 0.68 ns at
 the fast corner. The address, enable and write paths into the macros have
@@ -604,7 +607,7 @@ square) and the current I spread evenly over the core.
 
 The grid thus keeps the drop within 36 mV up to a core current of about
 0.28 A (0.34 W). The six macros draw about 11 mW in reads at the full input
-rate. The typical Liberty gives read energies of 39, 20 and 36 pJ for the
+rate, and 1.5 mW averaged over the workload run (run power2). The typical Liberty gives read energies of 39, 20 and 36 pJ for the
 64x64, 512x16 and 512x32 macros. Each coefficient macro is read 100 M times
 per second, and the template pair and the weight pair at most 50 M times per
 second each. The standard-cell power is taken from the testbench's workload
@@ -626,71 +629,141 @@ power and activity.
 
 A flip-flop whose clock runs in every cycle draws about 5 uW at its clock pin
 whatever its data do, and its share of a free-running leaf buffer adds about
-2 uW. Release 1.1 clocked 934 flip-flops in every cycle, 582 of which held
+2 uW. Release 1.1 clocked 934 flip-flops in every cycle, 495 of which held
 their value in nearly every cycle, through 154 free-running leaf buffers.
-Release 1.2 moves these registers behind clock gates, so that the free-running
-part of the clk tree shrinks to the gates, the macros and a few registers
-that must see every edge.
+Release 1.2 moves these registers behind clock gates, so that the
+free-running part of the clk tree shrinks to the gates, the macros and 44
+registers that must see every edge. The result is given below (run
+power2).
+
+===========================  =================  =================
+Part                         Release 1.1 (mW)   Release 1.2 (mW)
+===========================  =================  =================
+Clock buffers, gates, muxes  4.021              1.788
+Register clock pins          5.333              1.299
+Register data                1.533              1.551
+Combinational logic          1.164              1.170
+Macros (sign-off)            0.207              0.194
+Core                         12.258             6.002
+===========================  =================  =================
+
+The sign-off's power analysis leaves out most of the macros' read energy
+(run power1, section 6). Counted from the reads, the macros draw 1.63 mW
+in release 1.1 and 1.50 mW in release 1.2, so the core draws 13.68 and
+7.31 mW.
 
 9.3 Clock gating
 ----------------
 
 Every clock gate is the ``clock_gate`` wrapper around the PDK's
 ``sg13g2_slgcp_1``, with its test enable on ``scan_en`` (section 10.2). A
-register behind a gate loads the same value in every cycle as before: the
-gate's enable covers every cycle in which the register's next state differs
-from its value, including synchronous clears. Asynchronous resets act with the
-gate closed. Gates may stand behind a unit gate, and a gate's enable is taken
-from registers or short logic, never from macro read data or an arithmetic
-path. The gates of release 1.2 are planned as follows.
+register behind a gate takes the same value as before in every cycle in
+which a reader uses it. Control registers and flags load exactly as before,
+so their gate's enable covers every cycle in which their next state differs
+from their value, synchronous clears and one-cycle command pulses included.
+Data registers whose readers qualify them with a valid bit (pipeline stages,
+read capture registers) hold between uses. Asynchronous resets act with the
+gate closed. A gate may stand behind another gate only where its enable
+implies the other's, and every gate that BIST needs (the read capture gates
+and the collars' gates) hangs on the free-running tree. Enables come from
+registers or short decodes, never from macro read data or an arithmetic
+path.
 
-==================  =============================================  ==============================================
-Unit                Registers                                      Gate and enable
-==================  =============================================  ==============================================
-noise_monitor       the whole unit (about 200 free-running         unit gate, open while the monitor runs, starts,
-                    flip-flops besides the gated sums and          drains its engine or serves a read
-                    history)
-weighting           pipeline data registers (product, partial      one gate per stage, opened by the valid of the
-                    products, weight, difference, xc, addresses)   stage that feeds it, so that multiplier operands
-                                                                   hold still between channels
-weighting           valid bits and control                         unit gate, open while a stage is valid, a set
-                                                                   leaves the hold buffer or a table write waits
-xtalk_array         sequencer, broadcast control, lane stage and   unit gate, open while a set is in flight from
-                    valid registers                                FIFO to hold buffer or a coefficient write
-                                                                   waits, with the lanes' gates behind it
-SRAM wrappers       read capture registers (128 coefficient, 64    gate opened by a read at the edge before,
-                    weight and 32 template bits)                   functional or BIST
-reg_file            configuration registers and sticky flags       gates on register writes, flag events and clears
-control units       small control groups of page_ctrl, out_tx,     a gate where it serves four or more
-                    spi_target, input_fifo and bist_ctrl           flip-flops that are idle most of the time
-==================  =============================================  ==============================================
+The gates of release 1.2 are listed below, with the share of the workload's
+cycles in which each is open, taken from the activity of its gated clock
+in the sign-off run.
+
+=====================  ===========================  =========================================  ==================
+Unit and gate          Registers behind it          Enable                                     Open in workload
+=====================  ===========================  =========================================  ==================
+noise_monitor          the whole unit: 1,272, with  monitor running, starting or draining,     0.06%
+``u_unit_gate``        its 18 gates                 a flag to clear, a line start or a read
+                                                    request, or reset
+weighting              control, valid bits, read    a set in the hold buffer, reads to         10.1%
+``u_unit_gate``        addresses and table write    issue, a valid stage, a table write
+                       registers, with the stage,   pending, or reset
+                       tag, write and accumulator
+                       gates behind it
+weighting stage gates  xc, difference and weight,   the valid bit of the stage that feeds      6.2%, result 1.6%
+``u_channel_gate`` to  partial products, product,   each stage, and the pixel's last set for
+``u_result_gate``      result                       the result
+xtalk_array            sequencer, broadcast and     a sample to take while acquiring, a set    16.8%
+``u_array_gate``       commit control (36), with    in broadcast or in the lanes, the hold
+                       every lane gate behind it    buffer full, a coefficient write, a flag
+                                                    to clear, or reset
+xtalk_lane             stage_valid, stage_first,    a sample in the lane or a valid stage      14.5%
+``u_stage_gate``       stage_last (14 a lane)
+SRAM wrappers          read capture registers       a read of the macro at the edge before,    coefficients
+``u_capture_gate``     (64, 64, 16, 16, 32 and 32)  functional or BIST (``read_done``)         12.4%, others 3.1%
+reg_file               configuration, commands,     a bus request, a read stage, a command     3.3%
+``u_bus_gate``         read pipeline and write      pulse to clear, or a table word waiting
+                       buffer state (31)
+reg_file               sticky flags and             a flag to set or clear, or BIST_DONE to    under 0.01%
+``u_flag_gate``        ``bist_done_seen`` (14)      follow
+page_ctrl              pages in flight, active      a set starting or retiring, a swap         0.8%
+``u_page_gate``        page, swap state (9)         requested, pending or refused
+spi_target             request flags of the clk     a new request toggle, or a request to      1.6%
+``u_request_gate``     side (4)                     clear
+out_tx                 queue write pointer and      a result to queue, or the overflow flag    1.6%
+``u_pointer_gate``     overflow flag (6)
+=====================  ===========================  =========================================  ==================
 
 The registers that stay on the free-running tree are the synchronizers of
-every crossing, the reset synchronizers, the clock divider and ``out_clk``
-register, and single control bits whose gate would cost more than it saves.
+every crossing, the reset synchronizers, the clock divider and the
+``out_clk`` register, the input FIFO's read pointers (which move with every
+sample while the ADC streams, even with acquisition off), the array's
+``pop_ready``, the six ``read_done`` registers, ``irq`` (which the clock
+stage hangs ahead of the tree for the pin's output budget) and the three
+BIST status registers. 44 registers remain, against 934 in release
+1.1 (run power2).
 
 9.4 Macro enables
 -----------------
 
-A macro is enabled only in the cycles whose read data are used. The
-coefficient pair is read in the 32 broadcast cycles of a set, and the template
-and weight macros once for each channel issued by the weighting unit. Writes
-enable a macro only in the write cycle. The read capture register at the
-macro's pins loads only at the edge after a read, so it holds the word of the
-last read, which is the value that its readers (the lanes, the weighting unit
-and the BIST collars) take in the cycle after each read.
+A macro is enabled only in the cycles whose read data are used, and writes
+enable it only in the write cycle. The coefficient pair is read together in
+the 32 broadcast cycles of a set, and each template macro once for each of
+its eight channels of a set. A weight word holds the weights of an even and
+an odd channel, and is read once, for the even channel. The odd channel
+takes the same word from the capture register in the next cycle, since no
+write can reach the set's page in between. In the workload run this gives
+6,144 reads of each coefficient macro, 1,536 of each template macro and
+1,536 of the active weight macro (3,072 in release 1.1), counted by
+``make macro-reads``.
+
+The read capture register at the macro's pins loads only at the edge after
+a read. The macro's output changes only at an edge that reads, so the
+register holds the word of the latest read, exactly as a free-running
+capture register would. Its gate's enable, ``read_done``, is the registered
+read of the macro, functional or BIST as ``A_BIST_EN`` selects. It takes no
+reset, so that neither reset can stop a BIST run's reads from being
+captured.
 
 9.5 Clock tree
 --------------
 
-With the registers behind gates, the clk tree drives the clock gates, the
-macros' clock pins and the registers that stay free. A gate is driven from
-high in the tree, so that a closed gate stops the buffers of its whole
-branch, and the leaves of the free part are sized for their load with the
-smallest buffer that meets the slew limit. The spread of the plain
-registers of clk, those with no designed offset, is held to the tree
-builder's bound of 0.15 ns at the slow corner, measured by the clock arrival
-reports of the flow.
+With the registers behind gates, the clk tree drives the 168 clock gates,
+the macros' clock pins and the 44 registers that stay free. The tree
+builder places each gate as a sink of the free tree and builds its branch
+behind it, so a closed gate stops every buffer of its branch. The unit
+gates sit high in the tree (the array's gate hangs on the trunk), and the
+buffers that clock more than one unit number 59 (0.775 mW) against 123
+(2.350 mW) in release 1.1. The tree builder sizes every buffer for its
+load.
+
+Two offsets are designed into the tree. The status registers (irq,
+bist_done, bist_fail) hang 0.4 ns ahead of their own place, so that their
+pads meet the 1.0 ns output budget into 10 pF, within the 0.5 ns of clk's
+mean arrival that sign-off allows registers on port paths. A macro's clock
+pin leads the capture registers of its read data by 0 to 0.3 ns. Since
+those registers hang behind a gate of their own, a macro that trails them
+after its taps gets one more buffer level at the output of their gate.
+
+The builder is given a skew bound of 0.15 ns. The plain registers of clk,
+those with no designed offset, spread over 0.330 ns at the slow corner, and
+4,911 of 5,290 lie within 0.15 ns. The late end is the deepened capture
+branches and the early end the lanes' sample registers behind the array's
+gate (run power2).
 
 10. Test
 ========
@@ -716,10 +789,11 @@ are.
 10.2 Clock gates
 ----------------
 
-Register banks of 8 bits or more with a common enable are clocked through the
-``clock_gate`` wrapper, which holds the PDK's integrated clock gate
-``sg13g2_slgcp_1``. Its test enable is ``scan_en``, so every gate is open
-during shift.
+Registers that hold their value while their unit is idle are clocked through
+the ``clock_gate`` wrapper, which holds the PDK's integrated clock gate
+``sg13g2_slgcp_1``, 168 of them in release 1.2 (section 9.3). Its test
+enable is ``scan_en``, so every gate, a nested one included, is open during
+shift, and in capture each gate's enable comes from scanned registers.
 
 10.3 Memory BIST
 ----------------

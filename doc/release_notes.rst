@@ -1,15 +1,104 @@
 .. ============================================================================
-.. release_notes.rst : ternion-dcds releases 1.1 and 1.0
+.. release_notes.rst : ternion-dcds releases 1.2, 1.1 and 1.0
 .. ============================================================================
 
 ==============================
 ternion-dcds release notes
 ==============================
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Change
+----------
+
+Release 1.2 draws half the core power of release 1.1 on the testbench's
+workload run, with the same function, pad ring, pinout and outline. It is
+a new layout, built from scratch from RTL in which every register that
+holds its value while its unit is idle sits behind a clock gate (plan
+sections 9.3 to 9.5). The noise monitor, the weighting unit and the
+crosstalk array are gated at the unit, their pipeline stages behind the
+unit gate, the SRAM read capture registers load only after a read, and
+each weight word is read once for its two channels. 44 registers stay on
+the free-running clock, against 934.
+
+The RTL, testbench and design.json of record now hold the saturation flag
+of release 1.1, which was a patch in eco/ until this release. The
+testbench and reference model are those of release 1.1, unchanged.
+
+1.2 Power
+---------
+
+The workload power at the typical corner in mode func is given below (runs
+power1 and power2).
+
+==================================  ================  ================
+Part                                Release 1.1 (mW)  Release 1.2 (mW)
+==================================  ================  ================
+Clock buffers, gates and muxes      4.021             1.788
+Register clock pins                 5.333             1.299
+Register data                       1.533             1.551
+Combinational logic                 1.164             1.170
+SRAM macros, sign-off               0.207             0.194
+Core, sign-off                      12.258            6.002
+SRAM macros, counted reads          1.63              1.50
+Core, with counted macro reads      13.68             7.31
+Pads                                9.017             9.017
+==================================  ================  ================
+
+The sign-off's power analysis leaves out most of the macros' read energy,
+because it weighs the state energies by independent pin duties (run
+power1, section 6). The counted figures price the reads of the workload at
+the Liberty's read energies.
+
+1.3 Sign-off
+------------
+
+Release 1.2 is judged by signoff/ternion.toml on the main layout, with the
+core power goal of at most 10.4 mW (``power_mw - pad_power_mw``). The run
+so10 (``make signoff`` with ``--record`` in the project's home, commit
+553bd94) gave SIGNOFF PASS and wrote runs/signoff.csv. ``make signoff``
+from a clean checkout of commit a73f9b1 (run so11) gave SIGNOFF PASS and
+rebuilt the same final DEF (MD5 5971ed471099), with every project check
+and its bad case as required, and ``signoff run signoff/ternion.toml
+--release`` in the project's home (run rel3) gave SIGNOFF PASS with
+nothing open.
+
+1.4 Performance
+---------------
+
+The figures of release 1.2 against the specification's targets are given
+below, beside those of release 1.1 (run so10).
+
+=====================================  ================  ================  ================
+Target                                 Limit             Release 1.1       Release 1.2
+=====================================  ================  ================  ================
+Core power, workload, typical corner   <= 10.4 mW        12.26 mW          6.00 mW
+Setup slack, slow corner               >= 0              +0.579 ns         +0.399 ns
+Hold slack, fast corner                >= 0              +0.063 ns         +0.046 ns
+Throughput                             >= 50 MS/s        50.0 MS/s         50.0 MS/s
+Latency, last sample to first byte     <= 32 cycles      21 cycles         21 cycles
+Functional macro read slack            >= 0.5 ns         1.20 ns           1.18 ns
+March C- on all six macros             < 6,000 cycles    5,133 cycles      5,133 cycles
+Scan chain balance                     within 5%         2.40%             0.14%
+Static IR drop                         <= 3% per rail    0.129%            0.061%
+Die area                               <= 4,190,000 um2  4,186,116 um2     4,186,116 um2
+Standard cells, synthesized            about 31,000      29,383            30,014
+Standard cells, routed without fill    none              34,671            36,149
+Mutants caught, all and control        85% and 70%       100% and 100%     96.7% and 95%
+Coverage, lines and branches           90% each          99.56%, 98.69%    99.58%, 98.50%
+=====================================  ================  ================  ================
+
+The known limitations of release 1.1 still hold. The clk tree spreads its
+plain registers over 0.330 ns (0.277 ns in release 1.1), the status pins
+keep +0.399 ns of setup margin, and two mutants that lose a register's
+reset survive, since the locked testbench starts every register at its
+reset value (run power2).
+
+2. Release 1.1
+==============
+
+2.1 Change
 ----------
 
 Release 1.1 adds the result saturation flag. Bit 6 of byte 0 of every result
@@ -34,7 +123,7 @@ The release also settles four findings on release 1.0:
   testbench checks both;
 * the test_mode run compares every byte of its pixel with the model.
 
-1.2 Functional ECO
+2.2 Functional ECO
 ------------------
 
 The flag is patched into the routed, filled layout of release 1.0 (plan
@@ -52,7 +141,7 @@ cells_moved                 0
 nets_rerouted               447
 ==========================  =======
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 Two runs sign off release 1.1 (runs/release2.rst): ``make signoff`` from a
@@ -65,11 +154,11 @@ registers, two clock leaf buffers and the three swept cells excepted for a
 written reason. Equivalence proves the patched netlist equal to the new
 synthesized netlist, and the rtl check proves it equal to the new RTL.
 
-The hand-off of release 1.1 holds the files of section 2.2, built by
+The hand-off of release 1.1 holds the files of section 3.2, built by
 ``make views`` from the patched chip into build/ternion_eco/views. The scan
 chain list there holds the chains of release 1.1, 709 to 726 flops long.
 
-1.4 Performance
+2.4 Performance
 ---------------
 
 The figures of release 1.1 against the specification's targets are given
@@ -94,7 +183,7 @@ Mutants caught, all and control        85% and 70%       96.7% and 95%     100% 
 Coverage, lines and branches           90% each          99.23%, 97.90%    99.56%, 98.69%
 =====================================  ================  ================  ================
 
-The known limitations of release 1.0 (section 2.5) still hold, except that
+The known limitations of release 1.0 (section 3.5) still hold, except that
 the end of a monitor run is now bounded and mutant 106 is caught. The bound
 needs a set after the run's last overscan pixel: a run that ends with the
 last line of a frame ends only with the next frame's first set (design
@@ -102,10 +191,10 @@ review, finding M1). The clk
 tree spreads its plain registers over 0.277 ns, 0.020 ns more than in
 release 1.0.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of ternion is the full IHP SG13G2 chip: a sixteen-channel
@@ -115,10 +204,10 @@ chains and a 50-pad ring with seal ring and fill, on a die of 2,046 x 2,046
 um. The core runs at 117.5 MHz. The release commit and the runs that sign
 it off are named in the README (section Release 1.0).
 
-2.2 Hand-off
+3.2 Hand-off
 ------------
 
-2.2.1 Contents
+3.2.1 Contents
 ~~~~~~~~~~~~~~
 
 The hand-off is the GDS, the scan-inserted netlist, the pad map and the SPI
@@ -152,7 +241,7 @@ ternion_scan_chains.txt     chains, scan pads, lengths and    traced in the fina
 The pad map is doc/pad_map.rst, the SPI register map doc/register_map.rst,
 and the ports, timing and resets are specified in doc/interface.rst.
 
-2.2.2 Rebuilding
+3.2.2 Rebuilding
 ~~~~~~~~~~~~~~~~
 
 Every view rebuilds from the repository and the installed tools. The
@@ -166,12 +255,12 @@ Command                     Result                                       Time
 ``make final``              floorplan, scan, grid, placement, clock      2 min
                             tree, routing, ECO and the final database
 ``make gds``                filled GDS with seal ring                    10 min
-``make views``              the files of section 2.1                     1 min
+``make views``              the files of section 3.1                     1 min
 ``make signoff``            all of the above, the sign-off command and   30 min
                             the project's own checks
 ==========================  ===========================================  ========
 
-2.3 Performance
+3.3 Performance
 ---------------
 
 The specification's targets against the figures of the release are given
@@ -195,7 +284,7 @@ Power, workload, typical corner            none                21.22 mW
 Standard cells                             about 31,000        29,332 synthesized, 34,503 routed
 =========================================  ==================  ==================================
 
-2.4 Verification
+3.4 Verification
 ----------------
 
 The release rests on the checks below, each run on the release's layout.
@@ -219,7 +308,7 @@ The release rests on the checks below, each run on the release's layout.
 The gate-level simulations run at zero delay, with the kit's cell models
 without their specify blocks. Timing is judged by static analysis alone.
 
-2.5 Known limitations
+3.5 Known limitations
 ---------------------
 
 The known limitations of the release are listed with their evidence in the

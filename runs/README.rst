@@ -49,6 +49,19 @@ rel2    98d09a1      sign-off, release  +0.579     0.000     +0.063   0         
 so8     e98952e      make signoff,      +0.579     0.000     +0.063   0         0      651,139 cells  `release2.rst`_
                      clean checkout
 power1  a8db2f9      power breakdown    n/a        n/a       n/a      n/a       n/a    n/a            `power1_baseline.rst`_
+gate1   (tree)       ECO stage, lead    +0.051     0.000     +0.038   0         0      653,741 cells  `power2_gated.rst`_
+gate2   (tree)       clock tree, lead   +0.190     n/a       +0.100   n/a       n/a    n/a            `power2_gated.rst`_
+gate3   (tree)       ECO stage          -0.182     n/a       +0.073   0         0      n/a            `power2_gated.rst`_
+gate4   3e396c5      ECO stage          +0.122     0.000     +0.061   0         0      657,021 cells  `power2_gated.rst`_
+so9     3e396c5      make signoff,      +0.461     0.000     +0.047   0         0      657,021 cells  `power2_gated.rst`_
+                     clocks failed
+skew1   (tree)       ECO stage          -0.253     n/a       +0.078   0         0      n/a            `power2_gated.rst`_
+skew2   (tree)       global route       n/a        n/a       n/a      4         n/a    n/a            `power2_gated.rst`_
+so10    553bd94      make signoff,      +0.399     0.000     +0.046   0         0      662,309 cells  `power2_gated.rst`_
+                     home, --record
+so11    a73f9b1      make signoff,      +0.399     0.000     +0.046   0         0      662,309 cells  `power2_gated.rst`_
+                     clean checkout
+rel3    a73f9b1      sign-off, release  +0.399     0.000     +0.046   0         0      662,309 cells  `power2_gated.rst`_
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
@@ -57,7 +70,10 @@ repair, without fill. Routed figures are the flow's, at its own slow and
 fast corners; the sign-off rows give the sign-off command's figures, and
 their DRC column counts the broken rules. Row lib1 is the layout of so5
 timed on its DEF with the PDK's core-cell Liberty 0.1.4 in place of the
-platform's 0.1.3, which gives +0.253 and +0.061 ns.
+platform's 0.1.3, which gives +0.253 and +0.061 ns. Rows marked (tree)
+were built from a working tree of the gated RTL ahead of the commit that
+holds it, or with one flow setting changed and not kept; their record
+gives the change.
 
 2. Verification runs
 ====================
@@ -82,6 +98,10 @@ bench4    bb7c5de      folded into 12 runs, 12 of 12 pass,  `bench3_saturation.r
                        monitor end bound at the pins
 mutants5  7305948      30 of 30 and 20 of 20 caught, pass,  `release2.rst`_
                        mutant 106 caught
+ones2     54e6fbc      12 of 12 runs pass from ones with    `power2_gated.rst`_
+                       the gated RTL's assertions
+mutants6  553bd94      29 of 30 and 19 of 20 caught, pass,  `power2_gated.rst`_
+                       survivors 3 and 90 (lost resets)
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst
@@ -108,3 +128,4 @@ mutants5  7305948      30 of 30 and 20 of 20 caught, pass,  `release2.rst`_
 .. _pad1_net_capacitance.rst: pad1_net_capacitance.rst
 .. _lib1_revisions.rst: lib1_revisions.rst
 .. _power1_baseline.rst: power1_baseline.rst
+.. _power2_gated.rst: power2_gated.rst

@@ -169,7 +169,12 @@ and gave::
 
 with every bad case failing as it must. Run rel3 is ``signoff run
 signoff/ternion.toml --release`` in the project's home on a73f9b1, on the
-same layout.
+same layout, in 13 minutes::
+
+    PASS  mutants      2 of 2 items passed, 550 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ternion: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 4. Testbench, mutants and coverage
 ==================================

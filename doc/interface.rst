@@ -515,23 +515,36 @@ cleared and MON_RUNNING is set. The run waits for the next pixel in column 0
 and then accumulates the overscan pixels of MON_LINES lines, starting with that
 line. A line cut short by a frame strobe counts as one of these lines.
 
-The run ends when the first set that follows the last overscan pixel of its
-last line enters the monitor, whether that set belongs to the same line or to
-the next one. The monitor receives the difference of every channel of a set,
-channel 0 first, whichever channel it accumulates, so the set enters with its
-channel 0. MON_RUNNING then falls and MON_DONE is set at most 16 core cycles
-after the last sample of that following set leaves the input FIFO, and at most
-24 core cycles (204.3 ns) after the adc_clk rising edge that completes that
-sample (section 2.1). With the ADC bus at its full rate (one sample every
-adc_clk cycle and no gap between pixels) this is at most 64 core cycles after
-the last sample of the last overscan pixel leaves the input FIFO. If the last
-line holds no overscan pixel, the run ends when the following line starts.
+The run ends with the last set of the last overscan pixel of its last line,
+which is the overscan pixel after which that line holds no further overscan
+column. It ends as soon as the sample of MON_CHANNEL of that set has entered
+the monitor, without waiting for a following set. MON_RUNNING then falls and
+MON_DONE is set at most 56 core cycles after the last sample of that set
+leaves the input FIFO, and at most 64 core cycles (544.7 ns) after the
+adc_clk rising edge that completes that sample (section 2.1). The end is the
+same whether the ADC bus pauses after that pixel, goes on with the next line
+or starts a new frame.
 
-The end therefore needs a set after the run's last overscan pixel. If the ADC
-bus pauses there, or sends only samples that are discarded (ACQ_EN at 0, or
-filler samples after a complete pixel), the run ends only when the next set
-arrives. A run whose last line is the last line of a frame thus ends with the
-first set of the next frame. The sums hold until the next start.
+The last line can end before its last overscan column in two ways.
+
+- A frame strobe ends the line at the pixel that it starts. If the pixel
+  before the strobe is an overscan pixel and the strobe's first sample leaves
+  the input FIFO at most 12 core cycles after the last sample of that pixel,
+  as it always does with the ADC bus at its full rate, the run ends with the
+  last set of that pixel as above. Otherwise, unless that pixel is the last
+  overscan column of the line, the run ends when the first set of the new
+  frame enters the monitor.
+- A write of 0 to ACQ_EN ends the line (section 2.2). The run then ends once
+  no set is left in the data path (DP_IDLE at 1). MON_DONE is set at most 64
+  core cycles after the last SPI bit of that write, or after the last sample
+  of the last pixel that the write lets finish leaves the input FIFO, if that
+  is later.
+
+If the last line holds no overscan pixel, the run ends when the first set of
+the following line enters the monitor, with its channel 0, and MON_DONE is set
+at most 16 core cycles after the last sample of that set leaves the input
+FIFO. A line cut short by a frame strobe counts as a line here too. The sums
+hold until the next start.
 
 A start while MON_RUNNING is 1 is refused and sets MON_REFUSED. A read of
 MON_SUM while MON_RUNNING is 1 returns 0 and sets MON_REFUSED, so a sum is

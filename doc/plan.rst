@@ -904,3 +904,95 @@ The ECO stage of the release 1.0 flow and its final stage then run unchanged
 on the patched database. Equivalence of the patched netlist with the new
 synthesized netlist and with the new RTL is proved at sign-off, so the
 random comparison only decides what is patched.
+
+14. Spare cells and metal-only changes
+======================================
+
+14.1 Spare cells
+----------------
+
+From release 1.3 the layout carries clusters of spare cells, so that a later
+change of function can be made on the metal and via masks alone while every
+base mask is reused. Each cluster holds the 16 cells below. The mix follows
+the cells that the synthesized netlist uses most, with a scan flop that has a
+reset, the clock gate of the design, a MUX2 for selections and a buffer for
+long new nets.
+
+=============  ==================  ===========  ==========================
+Kind           Cell                Per cluster  Same cell in the netlist
+=============  ==================  ===========  ==========================
+gate           sg13g2_slgcp_1      1            every clock gate
+flop           sg13g2_sdfrbpq_1    2            5,684 flops
+inv            sg13g2_inv_1        2            1,961
+nand2          sg13g2_nand2_1      2            2,376
+nor2           sg13g2_nor2_1       2            2,062
+a21oi          sg13g2_a21oi_1      1            1,514
+o21ai          sg13g2_o21ai_1      1            2,488
+a22oi          sg13g2_a22oi_1      1            3,503
+xor2           sg13g2_xor2_1       1            947
+xnor2          sg13g2_xnor2_1      1            1,939
+mux2           sg13g2_mux2_1       1            7 (sg13g2_mux2_2)
+buf            sg13g2_buf_2        1            669
+=============  ==================  ===========  ==========================
+
+The clusters stand on a grid of 6 by 6 over the core, with a pitch of 214 um,
+one in the middle of each grid cell. A cluster whose box (30 by 15 um) would
+come within 15 um of a macro is moved up or down inside its grid cell to the
+nearest clear place, and dropped where there is none, which leaves 32
+clusters. This gives 512 spare cells, 1.7% of the 29,000 logic cells of the
+netlist. The release 1.1 change took 52 gates and 54 registers, and a
+correction of control logic, the usual case for a metal-only change, takes a
+few gates to a few tens of gates, so any one fix can draw on the clusters
+around the logic that it changes without exhausting a type. The spares take
+about 5,500 um2, 0.4% of the cell area.
+
+The spares are inserted at their cluster centres after global placement and
+legalized by the detailed placer among the logic. Every register of the core
+then lies within 214 um (x plus y) of a cluster centre, 103 um on average.
+With the flow's wire values (2.1 ohm and 0.17 fF per um), a net of that length
+loads a spare with about 40 fF and adds about 0.15 ns at the slow corner,
+against the 8.51 ns period of the core clock.
+
+Every input of a combinational spare is tied low through the cluster's
+sg13g2_tielo cells, at most 8 inputs to a tie cell (the library's fanout
+limit), and every output is left open. With static inputs a spare draws only
+leakage. Spares and tie cells are marked dont_touch, so that repair neither
+sizes, buffers nor removes them. The flops and the clock gate are left free,
+because the clock tree builder connects them.
+
+The two flops of a cluster take their clock from the cluster's clock gate,
+whose CLK is a sink of the core clock tree, with GATE tied low and SCE on
+``scan_en``. Their RESET_B is on the core reset (the reset of BIST_DONE's
+register, released by the clk domain's synchronizer), SCE on ``scan_en``, and
+D and SCD are tied low. In operation the gate is closed, so the spare flops
+draw no clock power. They stay out of the scan chains, so the chains and
+their balance (section 10.1) do not depend on the spares. A flop taken into
+use gets its D from the new logic, and the gate's GATE from the register's
+load enable, or, for a register that loads every cycle, from a spare inverter
+whose input stays on the tie net. Its SCD is moved to the Q of a chain flop
+nearby, and that flop's successor's SCD to the new flop's Q, which adds it to
+that chain. No cell is added for any of this.
+
+A spare is found by name and by place. Each is named
+spare_c<column>_r<row>_<kind><n> (spare_c3_r2_nand2_1), and each tie cell
+spare_c<column>_r<row>_tie<n>. The place and final stages write spares.tsv
+beside their database, with every spare and tie cell, its master, its centre
+and the net on each pin.
+
+14.2 Release 1.3 change: the end of a monitor run
+-------------------------------------------------
+
+Release 1.3 ends a monitor run with the last set of the last overscan pixel
+of its last line, as interface section 6.4 states, and so closes review
+finding M1. The change is made for the spare cells. It adds no register and
+keeps every register's name and the monitor's state encoding.
+
+The crosstalk array gives the monitor one new signal, which tells whether
+the pixel after the one that last completed is an overscan pixel. While the
+next pixel is in progress it is that pixel's overscan bit, and between pixels
+it is the overscan test of the next column, which is 0 once acquisition has
+stopped. This takes one MUX2 on existing nets. The monitor leaves ACCUMULATE
+for DRAIN, besides the existing end terms, when in its last line it accepts
+the sample of the last set of a pixel and that signal is 0, or when
+acquisition is stopped and the data path is idle. The sample is accepted in
+the same cycle, and DRAIN waits for the engine as before.

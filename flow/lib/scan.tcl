@@ -107,9 +107,13 @@ proc swap_scan_flops {twins enable_net} {
   return $swapped
 }
 
+# Spare flops stay out of the chains until a change takes them into use.
 proc scan_flops {} {
   set flops {}
   foreach inst [[block] getInsts] {
+    if {[string match $::spare_pattern [$inst getName]]} {
+      continue
+    }
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
       lappend flops $inst
     }

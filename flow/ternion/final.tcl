@@ -4,6 +4,8 @@
 
 source flow/ternion/setup.tcl
 source flow/lib/design.tcl
+source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 
 set stage final
 start_figures
@@ -26,6 +28,7 @@ write_verilog -remove_cells [concat $bond_master $pad_corner_master $pad_filler_
   $filler_masters $antenna_cell] $folder/$stage.v
 write_verilog $folder/${stage}_physical.v
 write_sdc $folder/$stage.sdc
+write_spare_list $folder/spares.tsv
 
 # ---------------------------------------------------------------- parasitics
 foreach {name path} [write_corner_spefs $folder] {

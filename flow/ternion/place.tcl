@@ -8,6 +8,7 @@ source flow/lib/pads.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
+source flow/lib/spares.tcl
 
 set stage place
 start_figures
@@ -49,6 +50,23 @@ timed global_place {
   global_placement -timing_driven -density $place_density
 }
 
+# ---------------------------------------------------------------- spares
+# The spare clusters go in after global placement, so that their flops join
+# the chains below. The clock gate of each cluster is closed in operation.
+set spare_clock_net [[[port_pad $clock_port] findITerm p2c] getNet]
+set spare_clusters [insert_spare_clusters $spare_clock_net [spare_reset_net $spare_reset_register] \
+  [input_pad_net $scan_enable_port]]
+set spare_count 0
+set tie_count 0
+foreach cluster $spare_clusters {
+  incr spare_count [lindex $cluster 1]
+  incr tie_count [lindex $cluster 2]
+}
+figure spare_clusters [llength $spare_clusters]
+figure spare_cells    $spare_count
+figure spare_ties     $tie_count
+global_connect
+
 # ---------------------------------------------------------------- scan chains
 set chains [stitch_scan_chains $scan_chain_count $scan_in_port $scan_out_port [dbu $scan_column_width]]
 write_scan_chains $chains $folder/scan_chains.txt
@@ -75,6 +93,11 @@ timed detailed_place {
 }
 
 global_connect
+lassign [spare_reach $spare_clusters] reach_longest reach_mean
+figure spare_reach_max_um  [format %.1f $reach_longest]
+figure spare_reach_mean_um [format %.1f $reach_mean]
+write_spare_list $folder/spares.tsv
+
 set open_pins [count_open_supply_pins]
 figure open_supply_pins $open_pins
 

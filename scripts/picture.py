@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Run as: openroad -python -exit scripts/picture.py LAYOUT.def PICTURE.png
-# with QT_QPA_PLATFORM=offscreen. The kit's views are found by master name.
+# [PATTERN] with QT_QPA_PLATFORM=offscreen. The kit's views are found by
+# master name. Instances whose names match PATTERN are highlighted.
 
 import os
 import re
@@ -35,6 +36,7 @@ def kit_lefs(layout):
 
 
 layout, picture = sys.argv[1], sys.argv[2]
+pattern = sys.argv[3] if len(sys.argv) > 3 else ""
 
 tech = Tech()
 for lef in kit_lefs(layout):
@@ -50,6 +52,10 @@ options = " ".join([
     "-display_option {Nets/Ground false}",
     "-display_option {{Heat Maps/Placement Density} true}",
 ])
+
+if pattern:
+    design.evalTclString(f"select -type Inst -name {{{pattern}}} -highlight 0")
+    options += " -display_option {{Heat Maps/Placement Density} false}"
 
 width = WIDTH_PIXELS
 while True:

@@ -172,8 +172,10 @@ set hold_margin        0.1
 
 # ---------------------------------------------------------------- route
 # Metal3 keeps some room for the detailed router, whose run is short here
-# (8 s). At 0.5 one edge at the east end of u_coef_a overflowed by a track.
-set layer_adjustments  {Metal1 0.8 Metal2 0.0 Metal3 0.4 Metal4 0.0 Metal5 0.15}
+# (8 s). The east end of u_coef_a is the tightest place: at 0.5 one edge
+# there overflowed by a track, and with the spare clusters two edges did so
+# at 0.4.
+set layer_adjustments  {Metal1 0.8 Metal2 0.0 Metal3 0.3 Metal4 0.0 Metal5 0.15}
 set antenna_cell       sg13g2_antennanp
 set slew_margin        10
 set cap_margin         10

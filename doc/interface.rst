@@ -328,7 +328,8 @@ Bit    Name          Meaning
 0      ACTIVE_PAGE   page of coefficients and weights used by new pixels
 1      SWAP_PENDING  a swap was requested and has not yet taken place
 2      WRITE_BUSY    the table write buffer holds a word
-3      DP_IDLE       no set is in the crosstalk array or the weighting unit
+3      DP_IDLE       no set is in the crosstalk array or the weighting unit, and no
+                     result is in the result queue or being sent
 4      MON_RUNNING   a monitor run was started and has not finished
 5      BIST_RUNNING  the memory BIST runs
 6      BIST_DONE     the last BIST run has finished (same as pin bist_done)
@@ -529,13 +530,15 @@ The last line can end before its last overscan column in two ways.
 
 - A frame strobe ends the line at the pixel that it starts. If the pixel
   before the strobe is an overscan pixel and the strobe's first sample leaves
-  the input FIFO at most 12 core cycles after the last sample of that pixel,
-  as it always does with the ADC bus at its full rate, the run ends with the
-  last set of that pixel as above. Otherwise, unless that pixel is the last
+  the input FIFO before the monitor takes the MON_CHANNEL sample of that
+  pixel's last set, that is at most 11 + MON_CHANNEL core cycles after the
+  last sample of that pixel, as it always does with the ADC bus at its full
+  rate, the run ends with the last set of that pixel as above. Otherwise, unless that pixel is the last
   overscan column of the line, the run ends when the first set of the new
   frame enters the monitor.
 - A write of 0 to ACQ_EN ends the line (section 2.2). The run then ends once
-  no set is left in the data path (DP_IDLE at 1). MON_DONE is set at most 64
+  no set is left in the crosstalk array and the weighting unit, without
+  waiting for the result queue. MON_DONE is set at most 64
   core cycles after the last SPI bit of that write, or after the last sample
   of the last pixel that the write lets finish leaves the input FIFO, if that
   is later.

@@ -939,12 +939,26 @@ The clusters stand on a grid of 6 by 6 over the core, with a pitch of 214 um,
 one in the middle of each grid cell. A cluster whose box (30 by 15 um) would
 come within 15 um of a macro is moved up or down inside its grid cell to the
 nearest clear place, and dropped where there is none, which leaves 32
-clusters. This gives 512 spare cells, 1.7% of the 29,000 logic cells of the
-netlist. The release 1.1 change took 52 gates and 54 registers, and a
-correction of control logic, the usual case for a metal-only change, takes a
-few gates to a few tens of gates, so any one fix can draw on the clusters
-around the logic that it changes without exhausting a type. The spares take
-about 5,500 um2, 0.4% of the cell area.
+clusters. This gives 512 spare cells, 1.7% of the 29,338 logic cells of the
+netlist, and 160 tie cells. A cluster takes 283 um2 of spares and 36 um2 of
+tie cells, so the clusters take 10,217 um2, 2.0% of the synthesized cell
+area (510,467 um2). The clusters by region are given below.
+
+=============  ========  ===========  ===========  ===================
+Region         Clusters  Spare flops  Clock gates  Other spare cells
+=============  ========  ===========  ===========  ===================
+lane band      16        32           16           208
+north-west     8         16           8            104
+east centre    6         12           6            78
+weight pair    2         4            2            26
+=============  ========  ===========  ===========  ===================
+
+A correction of control logic, the usual case for a metal-only change, takes
+a few gates to a few tens of gates, which the clusters around the logic hold
+several times over. A change of the size of release 1.1's (52 gates and 54
+registers, most of them in the east centre under their own clock gates)
+exceeds what one region holds, and remains an ECO with new cells
+(section 13).
 
 The spares are inserted at their cluster centres after global placement and
 legalized by the detailed placer among the logic. Every register of the core
@@ -965,13 +979,19 @@ whose CLK is a sink of the core clock tree, with GATE tied low and SCE on
 ``scan_en``. Their RESET_B is on the core reset (the reset of BIST_DONE's
 register, released by the clk domain's synchronizer), SCE on ``scan_en``, and
 D and SCD are tied low. In operation the gate is closed, so the spare flops
-draw no clock power. They stay out of the scan chains, so the chains and
-their balance (section 10.1) do not depend on the spares. A flop taken into
-use gets its D from the new logic, and the gate's GATE from the register's
-load enable, or, for a register that loads every cycle, from a spare inverter
-whose input stays on the tie net. Its SCD is moved to the Q of a chain flop
-nearby, and that flop's successor's SCD to the new flop's Q, which adds it to
-that chain. No cell is added for any of this.
+draw no clock power, and their reset pins are timed in no mode, which the
+sign-off notes. They stay out of the scan chains, so the chains and their
+balance (section 10.1) do not depend on the spares.
+
+A flop taken into use gets its D from the new logic and the gate's GATE from
+the register's load enable, or, for a register that loads every cycle, from
+a spare inverter whose input stays on the tie net. The two flops of a
+cluster share that enable. RESET_B moves to the reset of the register's unit
+(the data path reset in every unit that the soft reset clears). The flop
+joins a chain between two rising-edge flops of the clk domain that follow
+each other, neither of them the last of its chain, by moving the successor's
+SCD to the new flop's Q and the new flop's SCD to the predecessor's Q, as in
+rule 4 of section 13. No cell is added for any of this.
 
 A spare is found by name and by place. Each is named
 spare_c<column>_r<row>_<kind><n> (spare_c3_r2_nand2_1), and each tie cell
@@ -988,11 +1008,14 @@ finding M1. The change is made for the spare cells. It adds no register and
 keeps every register's name and the monitor's state encoding.
 
 The crosstalk array gives the monitor one new signal, which tells whether
-the pixel after the one that last completed is an overscan pixel. While the
-next pixel is in progress it is that pixel's overscan bit, and between pixels
-it is the overscan test of the next column, which is 0 once acquisition has
-stopped. This takes one MUX2 on existing nets. The monitor leaves ACCUMULATE
-for DRAIN, besides the existing end terms, when in its last line it accepts
-the sample of the last set of a pixel and that signal is 0, or when
-acquisition is stopped and the data path is idle. The sample is accepted in
+the pixel after the one that last completed is an overscan pixel of the same
+line. While the next pixel is in progress it is that pixel's overscan bit
+with its line start bit clear, and between pixels it is the overscan test of
+the next column with that column's line start clear. Both terms are 0 once
+acquisition has stopped, and the line start term makes a line whose last
+columns are overscan end at its last column, also where its first column is
+overscan too. This takes a few spares on existing nets. The monitor leaves
+ACCUMULATE for DRAIN, besides the existing end terms, when in its last line
+it accepts the sample of the last set of a pixel and that signal is 0, or
+when acquisition is stopped and the data path is idle. The sample is accepted in
 the same cycle, and DRAIN waits for the engine as before.

@@ -529,13 +529,13 @@ The last line can end before its last overscan column in two ways.
 
 - A frame strobe ends the line at the pixel that it starts. If the pixel
   before the strobe is an overscan pixel and the strobe's first sample leaves
-  the input FIFO at most 12 core cycles after the last sample of that pixel,
+  the input FIFO at most 11 core cycles after the last sample of that pixel,
   as it always does with the ADC bus at its full rate, the run ends with the
   last set of that pixel as above. Otherwise, unless that pixel is the last
   overscan column of the line, the run ends when the first set of the new
   frame enters the monitor.
 - A write of 0 to ACQ_EN ends the line (section 2.2). The run then ends once
-  no set is left in the data path (DP_IDLE at 1). MON_DONE is set at most 64
+  no set is left in the data path (DP_IDLE at 1). MON_DONE is set at most 150
   core cycles after the last SPI bit of that write, or after the last sample
   of the last pixel that the write lets finish leaves the input FIFO, if that
   is later.

@@ -199,7 +199,7 @@ index 8ba248b..02c075b 100644
      .set_retire_page    (set_retire_page)
    );
  
-+  assign acquisition_idle = !acq_enable && datapath_idle;
++  assign acquisition_idle = !acq_enable && !xtalk_busy && !weighting_busy;
 +
    noise_monitor u_noise_monitor (
 -    .clk             (clk),

@@ -103,7 +103,7 @@ proc tie_input {cluster iterm ties_var} {
   if {[llength $ties] == 0 || [dict get $tie loads] >= $::spare_tie_fanout} {
     set name "${cluster}_tie[llength $ties]"
     set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $::spare_tie_master] $name]
-    set net [odb::dbNet_create [block] $name]
+    set net [odb::dbNet_create [block] "${name}_low"]
     [$inst findITerm [tie_output_pin]] connect $net
     lappend ties [dict create inst $inst net $net loads 0]
     set tie [lindex $ties end]

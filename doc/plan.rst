@@ -975,17 +975,19 @@ sizes, buffers nor removes them. The flops and the clock gate are left free,
 because the clock tree builder connects them.
 
 The two flops of a cluster take their clock from the cluster's clock gate,
-whose CLK is a sink of the core clock tree, with GATE tied low and SCE on
-``scan_en``. Their RESET_B is on the core reset (the reset of BIST_DONE's
-register, released by the clk domain's synchronizer), SCE on ``scan_en``, and
-D and SCD are tied low. In operation the gate is closed, so the spare flops
-draw no clock power, and their reset pins are timed in no mode, which the
-sign-off notes. They stay out of the scan chains, so the chains and their
-balance (section 10.1) do not depend on the spares.
+whose CLK and GATE are tied low and whose SCE is on ``scan_en``. Their
+RESET_B is on the core reset (the reset of BIST_DONE's register, released by
+the clk domain's synchronizer), SCE on ``scan_en``, and D and SCD are tied
+low. No spare is a sink of the clock tree, so the spares draw only leakage,
+and the spare flops are timed in no mode, which the sign-off notes. They stay
+out of the scan chains, so the chains and their balance (section 10.1) do
+not depend on the spares.
 
-A flop taken into use gets its D from the new logic and the gate's GATE from
-the register's load enable, or, for a register that loads every cycle, from
-a spare inverter whose input stays on the tie net. The two flops of a
+A flop taken into use gets its D from the new logic. The cluster's gate
+gets its CLK from the nearest leaf net of the register's clock that drives
+fewer than eight sinks, and its GATE from the register's load enable, or,
+for a register that loads every cycle, from a spare inverter whose input
+stays on the tie net. The two flops of a
 cluster share that enable. RESET_B moves to the reset of the register's unit
 (the data path reset in every unit that the soft reset clears). The flop
 joins a chain between two rising-edge flops of the clk domain that follow

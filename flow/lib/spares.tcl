@@ -62,9 +62,8 @@ proc spare_centres {columns rows width height halo} {
 }
 
 # ---------------------------------------------------------------- nets
-# The clock gate of a cluster hangs on the core clock ahead of the tree, and
-# its flops on the core reset, which is found behind the reset pin of
-# reset_register through any buffers.
+# The flops of a cluster hang on the core reset, which is found behind the
+# reset pin of reset_register through any buffers.
 proc upstream_net {net} {
   while {1} {
     set driver [driver_iterm $net]
@@ -94,9 +93,11 @@ proc spare_reset_net {reset_register} {
 
 # ---------------------------------------------------------------- clusters
 # Each cluster holds the spares of spare_mix in rows of row_width, its tie
-# cells first. Every input that no clock, reset or scan net takes is tied
-# low, at most tie_fanout inputs to a tie cell. Placement is only a start:
-# the detailed placer legalizes the cells next to the logic around them.
+# cells first. Every input that no reset or scan net takes is tied low, at
+# most tie_fanout inputs to a tie cell. The clock gate's CLK is tied too, so
+# that no spare loads the clock tree or draws more than leakage. Placement
+# is only a start: the detailed placer legalizes the cells next to the logic
+# around them.
 proc tie_input {cluster iterm ties_var} {
   upvar $ties_var ties
   set tie [lindex $ties end]
@@ -123,7 +124,7 @@ proc tie_output_pin {} {
   error "$::spare_tie_master has no output"
 }
 
-proc insert_spare_cluster {column row x y clock_net reset_net enable_net} {
+proc insert_spare_cluster {column row x y reset_net enable_net} {
   set block [block]
   set cluster "spare_c${column}_r${row}"
   set ties {}
@@ -142,8 +143,8 @@ proc insert_spare_cluster {column row x y clock_net reset_net enable_net} {
     if {$kind ne "gate"} {
       continue
     }
-    [$inst findITerm CLK] connect $clock_net
     [$inst findITerm SCE] connect $enable_net
+    tie_input $cluster [$inst findITerm CLK] ties
     tie_input $cluster [$inst findITerm GATE] ties
     set gate_output [odb::dbNet_create $block "[$inst getName]_clock"]
     [$inst findITerm GCLK] connect $gate_output
@@ -201,13 +202,13 @@ proc insert_spare_cluster {column row x y clock_net reset_net enable_net} {
   return [list $cluster [expr {[llength $spares] / 2}] [llength $ties]]
 }
 
-proc insert_spare_clusters {clock_net reset_net enable_net} {
+proc insert_spare_clusters {reset_net enable_net} {
   set centres [spare_centres $::spare_columns $::spare_rows $::spare_row_width \
     [expr {4 * 3.78}] $::spare_halo]
   set clusters {}
   foreach centre $centres {
     lassign $centre column row x y
-    lappend clusters [list {*}[insert_spare_cluster $column $row $x $y $clock_net $reset_net $enable_net] $x $y]
+    lappend clusters [list {*}[insert_spare_cluster $column $row $x $y $reset_net $enable_net] $x $y]
   }
   return $clusters
 }

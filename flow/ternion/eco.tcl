@@ -91,6 +91,67 @@ for {set round 1} {$round <= 3} {incr round} {
   report_mode_slacks lead_$round
 }
 
+# ---------------------------------------------------------------- SRAM lead by buffer size
+# A macro whose capture registers still lie outside its lead after the moves
+# has the buffers that the clock stage put on its tap and capture branches
+# tried at every size of clock buffer on the extracted wires, and the size
+# that keeps it furthest inside its lead stays. The resized buffers are
+# legalized with every other cell locked, and their nets routed again.
+proc extracted_lead_margin {name} {
+  lassign [macro_clock_lead $name] lead_min lead_max
+  return [expr {min($lead_min, $::macro_clock_lead - $lead_max)}]
+}
+
+set before [eco_snapshot]
+set resized {}
+foreach {role pattern master orientation} $macro_table {
+  set name [[find_macro $pattern $master] getName]
+  if {[extracted_lead_margin $name] >= 0} {
+    continue
+  }
+  set buffers {}
+  foreach inst [[block] getInsts] {
+    if {[string match "capture_clock_${role}*" [$inst getName]] || [string match "${role}_clock*" [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  set margins {}
+  foreach cell $clock_buffers {
+    foreach buffer $buffers {
+      replace_cell [get_cells [$buffer getName]] $cell
+    }
+    lappend margins $cell [extracted_lead_margin $name]
+  }
+  set best [lindex [lsort -real -decreasing -stride 2 -index 1 $margins] 0]
+  foreach buffer $buffers {
+    replace_cell [get_cells [$buffer getName]] $best
+  }
+  figure lead_buffers_$role "[llength $buffers] $best"
+  lappend resized {*}$buffers
+}
+if {[llength $resized] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  set held {}
+  foreach inst [[block] getInsts] {
+    if {$inst ni $resized} {
+      lappend held $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
+  }
+  unroute_changed_cells [lindex $before 0]
+  global_route -end_incremental
+  filler_placement $filler_masters
+  global_connect
+  route_changes lead_size
+  report_eco_changes lead_size $before [eco_snapshot] $changes
+  report_mode_slacks lead_size
+}
+
 # ---------------------------------------------------------------- slew and load on extracted wires
 # The router takes a few nets between the north-west and the lane band round
 # u_coef_a through the crowded clock column, at up to five times their

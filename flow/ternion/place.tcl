@@ -51,20 +51,29 @@ timed global_place {
 }
 
 # ---------------------------------------------------------------- spares
-# The spare clusters go in after global placement, so that their flops join
-# the chains below. The clock gate of each cluster is closed in operation.
-set spare_clock_net [[[port_pad $clock_port] findITerm p2c] getNet]
-set spare_clusters [insert_spare_clusters $spare_clock_net [spare_reset_net $spare_reset_register] \
-  [input_pad_net $scan_enable_port]]
+# The spare clusters go in after global placement and before the repair
+# that buffers the reset and scan enable nets that their flops load.
+set spare_clusters [insert_spare_clusters [spare_reset_net $spare_reset_register] [input_pad_net $scan_enable_port]]
 set spare_count 0
 set tie_count 0
 foreach cluster $spare_clusters {
   incr spare_count [lindex $cluster 1]
   incr tie_count [lindex $cluster 2]
 }
-figure spare_clusters [llength $spare_clusters]
-figure spare_cells    $spare_count
-figure spare_ties     $tie_count
+set spare_area 0.0
+set tie_area 0.0
+foreach inst [spare_insts] {
+  if {[[$inst getMaster] getName] eq $spare_tie_master} {
+    set tie_area [expr {$tie_area + [master_area $inst]}]
+  } else {
+    set spare_area [expr {$spare_area + [master_area $inst]}]
+  }
+}
+figure spare_clusters      [llength $spare_clusters]
+figure spare_cells         $spare_count
+figure spare_ties          $tie_count
+figure spare_area_um2      [format %.0f $spare_area]
+figure spare_tie_area_um2  [format %.0f $tie_area]
 global_connect
 
 # ---------------------------------------------------------------- scan chains

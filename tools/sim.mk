@@ -23,6 +23,15 @@ GATE_SIM_DELAYS = $(if $(and $(findstring without,$(GATE_SIM_CELLS)),$(findstrin
                   ($(GATE_SIM_CELLS), $(GATE_SIM_SRAMS))
 
 # ----------------------------------------------------------------------------
+# Testbench time scale
+# ----------------------------------------------------------------------------
+# The kit's cell models set 1 ns / 10 ps, and the RTL and testbench after
+# them in the file list would inherit it, which rounds the half period of
+# clk from 4.2553 ns to 4.26 ns. The override sets 100 fs everywhere, so clk
+# runs at exactly 8.5106 ns. The testbench prints the period it measures.
+BENCH_TIMESCALE = --timescale-override 1ns/100fs
+
+# ----------------------------------------------------------------------------
 # Testbench run
 # ----------------------------------------------------------------------------
 # Registers start at 0, as in the sign-off run of the testbench. The RTL's
@@ -31,7 +40,7 @@ GATE_SIM_DELAYS = $(if $(and $(findstring without,$(GATE_SIM_CELLS)),$(findstrin
 # any value (bench_sim_ones below).
 # Arguments: file list, top module, plusargs.
 bench_sim = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify +define+FUNCTIONAL --x-initial 0 \
-                --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(3)
+                $(BENCH_TIMESCALE) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(3)
 
 # ----------------------------------------------------------------------------
 # Testbench run from ones
@@ -41,5 +50,5 @@ bench_sim = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify +define+FUNCTIONAL --
 # keep their four-state start.
 # Arguments: file list, top module, plusargs.
 bench_sim_ones = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify +define+FUNCTIONAL \
-                     --two-state=1 --two-state-module $(DESIGN_TOP) \
+                     --two-state=1 --two-state-module $(DESIGN_TOP) $(BENCH_TIMESCALE) \
                      --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(3)

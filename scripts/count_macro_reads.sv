@@ -4,7 +4,8 @@
 
 // The kit's cell models set 1 ns / 10 ps, which would round the testbench's
 // half period to 4.26 ns. This file is listed after them and ahead of the RTL
-// and testbench, so they take 1 ps as in the sign-off's activity run.
+// and testbench, so they take 1 ps as in the sign-off's activity run, unless
+// the simulator call sets a finer precision everywhere (tools/sim.mk).
 `timescale 1ns/1ps
 
 // Counts at each macro's own A_CLK rising edge, from time 0 to the end of the

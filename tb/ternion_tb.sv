@@ -159,6 +159,22 @@ module ternion_tb;
     end
   endtask
 
+  // The simulator rounds each half period to its time precision, so the
+  // period is measured at the pin and held to within 1 ps of the one set.
+  localparam real PERIOD_TOLERANCE_NS = 0.001;
+
+  initial begin
+    realtime rise;
+    real     measured;
+    @(posedge clk);
+    rise = $realtime;
+    @(posedge clk);
+    measured = $realtime - rise;
+    $display("clk period %0.4f ns at the pin", measured);
+    check(measured > clk_period - PERIOD_TOLERANCE_NS && measured < clk_period + PERIOD_TOLERANCE_NS,
+          $sformatf("clk runs at %0.4f ns, not %0.4f ns", measured, clk_period));
+  end
+
   task automatic wait_ns(real time_ns);
     #(time_ns);
   endtask

@@ -227,12 +227,14 @@ starting at 1 (``make check-bench-ones``).
 |      | BIST_START would be refused, and a     |          | clock (also for its output budget).| after the clear) and   |
 |      | registered irq would not follow FLAGS. |          |                                    | spi                    |
 +------+----------------------------------------+----------+------------------------------------+------------------------+
-| P3   | A capture gate whose read flag takes   | serious  | ``read_done`` takes no reset and   | bench runs bist and    |
-|      | the data-path reset loses every BIST   |          | loads the macro's enables at every | bist_fault; gate-level |
-|      | read while SOFT_RESET is set, and all  |          | edge, so no reset can hold it. No  | BIST check (a pass and |
-|      | six macros fail.                       |          | bench run starts BIST under        | a fail on each macro)  |
-|      |                                        |          | SOFT_RESET, so the case itself is  |                        |
-|      |                                        |          | not run.                           |                        |
+| P3   | A capture gate whose read flag takes   | serious  | ``read_done`` takes no reset and   | bench runs bist (BIST  |
+|      | the data-path reset loses every BIST   |          | loads the macro's enables at every | started under          |
+|      | read while SOFT_RESET is set, and all  |          | edge, so no reset can hold it.     | SOFT_RESET, and        |
+|      | six macros fail.                       |          | Interface section 10 states that   | SOFT_RESET pulsed in a |
+|      |                                        |          | BIST runs as usual under the soft  | run) and bist_fault;   |
+|      |                                        |          | reset.                             | gate-level BIST check  |
+|      |                                        |          |                                    | (a pass and a fail on  |
+|      |                                        |          |                                    | each macro)            |
 +------+----------------------------------------+----------+------------------------------------+------------------------+
 | P4   | A gate behind a unit gate whose enable | serious  | Plan 9.3 now requires a nested     | gate-level BIST check; |
 |      | does not imply the child's loses       |          | gate's enable to imply its         | the RTL's assertions   |

@@ -614,8 +614,8 @@ table says so.
 | runs                           |                                                      |                |
 +--------------------------------+------------------------------------------------------+----------------+
 | BIST_START unless ACQ_EN is 0, | The start is refused.                                | BIST_REFUSED   |
-| DP_IDLE is 1 and BIST is not   |                                                      |                |
-| running                        |                                                      |                |
+| DP_IDLE is 1, WRITE_BUSY is 0  |                                                      |                |
+| and BIST is not running        |                                                      |                |
 +--------------------------------+------------------------------------------------------+----------------+
 | MON_START while MON_RUNNING is | The start is refused, and the run goes on.           | MON_REFUSED    |
 | 1                              |                                                      |                |
@@ -666,7 +666,11 @@ What each of them does to the state of the chip is given below.
 | ACTIVE_PAGE, SWAP_PENDING        | cleared            | kept, and a pending    | kept             |
 |                                  |                    | swap follows section 8 |                  |
 +----------------------------------+--------------------+------------------------+------------------+
-| Table write buffer               | cleared            | kept                   | kept             |
+| Table write buffer               | cleared            | kept, and its word is  | kept             |
+|                                  |                    | written after the      |                  |
+|                                  |                    | release, so rst_n      |                  |
+|                                  |                    | before it drops the    |                  |
+|                                  |                    | word                   |                  |
 +----------------------------------+--------------------+------------------------+------------------+
 | Table contents                   | kept               | kept                   | kept             |
 +----------------------------------+--------------------+------------------------+------------------+
@@ -751,8 +755,9 @@ transaction begins with the next falling edge of ``spi_cs_n``.
 ===============
 
 A 1 written to COMMAND.BIST_START starts the March C- test of all six macros,
-provided that ACQ_EN is 0, DP_IDLE is 1 and BIST is not running. Otherwise the
-start is refused and BIST_REFUSED is set. A run clears BIST_RESULT, sets
+provided that ACQ_EN is 0, DP_IDLE is 1, no table word waits in the write
+buffer (WRITE_BUSY at 0) and BIST is not running. Otherwise the start is
+refused and BIST_REFUSED is set. A run clears BIST_RESULT, sets
 BIST_RUNNING and drives both ``bist_done`` and ``bist_fail`` low. It takes
 fewer than 6,000 core cycles. At its end BIST_RUNNING falls, ``bist_done``
 rises and ``bist_fail`` rises if any macro failed. In BIST_RESULT every
@@ -760,6 +765,12 @@ macro's done bit is set and its fail bit shows whether it failed.
 FLAGS.BIST_DONE is set. ``bist_done`` and
 ``bist_fail`` hold their levels until the next run or reset, and both are low
 after reset.
+
+The soft reset does not hold BIST. DP_IDLE reads 1 while SOFT_RESET is set,
+so a run can be started then, and it tests the macros and ends as above. A
+run also goes on unchanged when the soft reset is set or released during
+it. Note that a table word taken during the soft reset waits in the write
+buffer until the release, and BIST cannot be started until it is written.
 
 BIST writes every word of every macro, so all tables must be loaded again
 after a run. A run that passes leaves every word at 0.

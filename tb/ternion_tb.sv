@@ -1459,11 +1459,149 @@ module ternion_tb;
     check(value == 16'h0000, $sformatf("CONTROL %04h after rst_n during soft reset", value));
     restore_after_reset();
     prove_pixels();
+
+    phase("table word in a soft reset: written after the release, dropped by rst_n");
+    held_table_word(1'b0);
+    held_table_word(1'b1);
+
+    phase("soft reset and rst_n in the middle of a monitor run");
+    monitor_reset_case(1'b0);
+    monitor_reset_case(1'b1);
+  endtask
+
+  // A coefficient of the page that the next pixels use, taken while the soft
+  // reset holds the array, so that it waits in the write buffer. rst_n before
+  // the release must drop it, and the release must write it.
+  task automatic held_table_word(bit chip_reset);
+    logic [15:0] status;
+    logic [14:0] address;
+    word_t       value;
+
+    set_acquisition(1'b0);
+    swap_now();
+    soft_reset_on();
+    address = TABLE_COEF + 15'(5 * CHANNELS + 5);
+    value   = table_set.coef[!active_page][5][5] ^ 16'h2000;
+    reg_write(address, value);
+    reg_read(REG_STATUS, status);
+    check(status[STATUS_WRITE_BUSY], $sformatf("STATUS %04h with a table word in the soft reset", status));
+    wait_ns(1500.0);
+    if (chip_reset) begin
+      pulse_reset();
+      restore_after_reset();
+    end else begin
+      void'(table_set.write(address, value, !active_page));
+      soft_reset_off(1'b0);
+      swap_now();
+      set_acquisition(1'b1);
+    end
+    prove_pixels();
+    expect_flags(16'h0000, chip_reset ? "table word dropped by rst_n" : "table word after the release");
+  endtask
+
+  // A run of three lines is cut after two by either reset, which stops it
+  // without MON_DONE. A fresh run over a frame of four lines then gives the
+  // model's sums.
+  task automatic monitor_reset_case(bit chip_reset);
+    localparam int LINES = 3;
+    logic [15:0] value;
+
+    reg_write(REG_IRQ_MASK, 16'd1 << FLAG_MON_DONE);
+    reg_write(REG_MON_CHANNEL, 16'd7);
+    reg_write(REG_MON_LINES, 16'(LINES));
+    mon.channel = 7;
+    mon.lines   = LINES;
+    reg_write(REG_COMMAND, COMMAND_MON_START);
+    mon.start();
+    monitor_on = 1'b1;
+    for (int pixel = 0; pixel < 2 * frames.line_length; pixel++)
+      push_pixel(pixel == 0, 4);
+    wait_adc_sent();
+    wait_results();
+    reg_read(REG_STATUS, value);
+    check(value[STATUS_MON_RUNNING], $sformatf("STATUS %04h in the monitor run", value));
+
+    monitor_on = 1'b0;
+    if (chip_reset) begin
+      pulse_reset();
+      restore_after_reset();
+      reg_write(REG_IRQ_MASK, 16'd1 << FLAG_MON_DONE);
+      reg_write(REG_MON_CHANNEL, 16'd7);
+      reg_write(REG_MON_LINES, 16'(LINES));
+    end else begin
+      soft_reset_on();
+      soft_reset_off(1'b1);
+    end
+    reg_read(REG_STATUS, value);
+    check(!value[STATUS_MON_RUNNING], $sformatf("STATUS %04h after a reset in the monitor run", value));
+    check(irq === 1'b0, "irq after a reset in the monitor run");
+    expect_flags(16'h0000, "reset in the monitor run");
+
+    reg_write(REG_COMMAND, COMMAND_MON_START);
+    mon.start();
+    monitor_on = 1'b1;
+    for (int pixel = 0; pixel < (LINES + 1) * frames.line_length; pixel++)
+      push_pixel(pixel == 0, 4);
+    wait_adc_sent();
+    wait_results();
+    monitor_on = 1'b0;
+    check(irq === 1'b1, "irq with MON_DONE unmasked after the run");
+    reg_read(REG_STATUS, value);
+    check(!value[STATUS_MON_RUNNING], $sformatf("STATUS %04h after the monitor run", value));
+    expect_flags(16'd1 << FLAG_MON_DONE, "monitor run after a reset");
+    expect_mon_sums(chip_reset ? "run after rst_n" : "run after a soft reset");
+    reg_write(REG_IRQ_MASK, 16'h0000);
   endtask
 
   // --------------------------------------------------------------------------
   // Run: bist
   // --------------------------------------------------------------------------
+
+  // One accepted run without faults, seen at the pins, in STATUS, in
+  // BIST_RESULT and in FLAGS. With pulse_soft_reset the soft reset is set
+  // and released while the run goes on.
+  task automatic bist_passes(string what, bit pulse_soft_reset);
+    logic [15:0] value;
+    longint unsigned start_cycle;
+    realtime start_time;
+    int cycles;
+
+    reg_write(REG_COMMAND, COMMAND_BIST_START);
+    start_time  = spi_word_time.size() > 0 ? spi_word_time[0] : $realtime;
+    start_cycle = cycle_count - longint'(($realtime - start_time) / clk_period);
+    wait_cycles(40);
+    check(bist_done === 1'b0 && bist_fail === 1'b0,
+          $sformatf("%s: bist_done or bist_fail high while BIST runs", what));
+    reg_read(REG_STATUS, value);
+    check(value[STATUS_BIST_RUNNING] && !value[STATUS_BIST_DONE],
+          $sformatf("%s: STATUS %04h while BIST runs", what, value));
+    expect_reg(REG_BIST_RESULT, 16'h0000, {what, ": BIST_RESULT while BIST runs"});
+    if (pulse_soft_reset) begin
+      soft_reset_on();
+      wait_ns(2000.0);
+      reg_read(REG_STATUS, value);
+      check(value[STATUS_BIST_RUNNING], $sformatf("%s: STATUS %04h in the soft reset", what, value));
+      soft_reset_off(1'b0);
+    end
+
+    fork
+      wait (bist_done === 1'b1);
+      wait_ns(200000.0);
+    join_any
+    cycles = int'(cycle_count - start_cycle);
+    check(bist_done === 1'b1, $sformatf("%s: bist_done did not rise", what));
+    check(cycles < 6000, $sformatf("%s: March C- took %0d cycles", what, cycles));
+    check(bist_fail === 1'b0, $sformatf("%s: bist_fail with fault-free macros", what));
+    wait_cycles(4);
+    check(irq === 1'b1, $sformatf("%s: irq with BIST_DONE unmasked", what));
+    expect_reg(REG_BIST_RESULT, 16'h3F00, {what, ": BIST_RESULT"});
+    reg_read(REG_STATUS, value);
+    check(!value[STATUS_BIST_RUNNING] && value[STATUS_BIST_DONE] && !value[STATUS_BIST_FAIL],
+          $sformatf("%s: STATUS %04h after BIST", what, value));
+    expect_flags(16'd1 << FLAG_BIST_DONE, what);
+    wait_cycles(4);
+    check(irq === 1'b0, $sformatf("%s: irq after clearing BIST_DONE", what));
+  endtask
 
   task automatic run_bist();
     logic [15:0] value;
@@ -1525,6 +1663,33 @@ module ternion_tb;
     check(irq === 1'b0, "irq after clearing BIST_DONE");
     check(bist_done === 1'b1, "bist_done is a level");
 
+    phase("a table word held by the soft reset refuses BIST_START");
+    soft_reset_on();
+    reg_write(TABLE_COEF + 15'd9, 16'h0123);
+    reg_read(REG_STATUS, value);
+    check(value[STATUS_WRITE_BUSY] && value[STATUS_DP_IDLE],
+          $sformatf("STATUS %04h with a table word in the soft reset", value));
+    reg_write(REG_COMMAND, COMMAND_BIST_START);
+    wait_cycles(20);
+    check(bist_done === 1'b1, "bist_done fell at a refused start");
+    reg_read(REG_STATUS, value);
+    check(!value[STATUS_BIST_RUNNING] && value[STATUS_WRITE_BUSY],
+          $sformatf("STATUS %04h after BIST_START with a table word waiting", value));
+    expect_flags(16'd1 << FLAG_BIST_REFUSED, "BIST_START with a table word waiting");
+    soft_reset_off(1'b0);
+    wait_cycles(20);
+    reg_read(REG_STATUS, value);
+    check(!value[STATUS_WRITE_BUSY], $sformatf("STATUS %04h after the release", value));
+
+    phase("BIST started while SOFT_RESET is set");
+    soft_reset_on();
+    bist_passes("BIST in the soft reset", 1'b0);
+    expect_reg(REG_CONTROL, CONTROL_SOFT_RESET, "CONTROL after BIST in the soft reset");
+    soft_reset_off(1'b0);
+
+    phase("soft reset set and released while BIST runs");
+    bist_passes("soft reset during BIST", 1'b1);
+
     phase("tables are rewritten after BIST, and acquisition runs again");
     prepare(4, 4, 3, 3, 1'b0);
     push_pixel(1'b1, 4);
@@ -1570,6 +1735,16 @@ module ternion_tb;
   // --------------------------------------------------------------------------
   // Run: monitor
   // --------------------------------------------------------------------------
+
+  task automatic expect_mon_sums(string what);
+    spi_transfer(1'b1, TABLE_MON_SUM, 4 * LAGS);
+    check(spi_rx.size() == 4 * LAGS, $sformatf("%s: sum read length %0d", what, spi_rx.size()));
+    for (int i = 0; i < spi_rx.size(); i++)
+      if (spi_rx[i] !== mon.read_word(i))
+        fail($sformatf("%s: MON_SUM word %0d (lag %0d) reads %04h, model %04h", what, i, i / 4,
+                       spi_rx[i], mon.read_word(i)));
+    check(mon.sum[0] != 0, $sformatf("bench: %s: no sample reached the model's monitor", what));
+  endtask
 
   task automatic run_monitor();
     logic [15:0] value;

@@ -102,6 +102,10 @@ ones2     54e6fbc      12 of 12 runs pass from ones with    `power2_gated.rst`_
                        the gated RTL's assertions
 mutants6  553bd94      29 of 30 and 19 of 20 caught, pass,  `power2_gated.rst`_
                        survivors 3 and 90 (lost resets)
+mutants7  622eb34      30 of 30 and 19 of 20 caught, pass,  `bench5_resets_monitor_end.rst`_
+                       survivor 90 unobservable
+bench5    2328312      monitor end cases fail on release    `bench5_resets_monitor_end.rst`_
+                       1.2, 12 of 12 with the RTL patch
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst
@@ -129,3 +133,4 @@ mutants6  553bd94      29 of 30 and 19 of 20 caught, pass,  `power2_gated.rst`_
 .. _lib1_revisions.rst: lib1_revisions.rst
 .. _power1_baseline.rst: power1_baseline.rst
 .. _power2_gated.rst: power2_gated.rst
+.. _bench5_resets_monitor_end.rst: bench5_resets_monitor_end.rst

@@ -2,7 +2,7 @@ Testbench of the monitor run end at the last set of its last overscan pixel: a p
 Applied by make to a copy of tb/ in build/eco/src (make eco-source), with the model of eco/m1_monitor_end.patch, whose pixel_done and acquisition_stopped it calls.
 
 diff --git a/tb/ternion_tb.sv b/tb/ternion_tb.sv
-index f5c00e4..665b75e 100644
+index f5c00e4..7cc93d0 100644
 --- a/tb/ternion_tb.sv
 +++ b/tb/ternion_tb.sv
 @@ -317,8 +317,11 @@ module ternion_tb;
@@ -214,15 +214,15 @@ index f5c00e4..665b75e 100644
 +      begin
 +        realtime anchor;
 +        realtime read_start;
-+        int      lead;
++        int      ahead;
 +
 +        // The sample's completing edge is CHANNELS adc_clk periods after
 +        // that of the sample a set before it, which leaves time to start
 +        // SPI transactions ahead of it.
-+        lead = CHANNELS * (stop_ns > 0.0 || rule == END_NEXT_LINE ? 6 : 1);
-+        wait (adc_sent >= last_word - lead);
++        ahead = CHANNELS * (stop_ns > 0.0 || rule == END_NEXT_LINE ? 6 : 1);
++        wait (adc_sent >= last_word - ahead);
 +        @(posedge adc_clk);
-+        anchor = $realtime + lead * adc_period;
++        anchor = $realtime + ahead * adc_period;
 +        if (stop_ns > 0.0) begin
 +          if (anchor + stop_ns - (0.5 + 31.0) * spi_period > $realtime)
 +            wait_ns(anchor + stop_ns - (0.5 + 31.0) * spi_period - $realtime);

@@ -91,12 +91,12 @@ index f5c00e4..7cc93d0 100644
 +  localparam int MONITOR_LINE_CYCLES    = 16;
 +  localparam int IRQ_CYCLES             = 2;
 +
-+  // A frame strobe that leaves the FIFO at most this many cycles after the
-+  // pixel before it still ends the run with that pixel's last set.
-+  localparam int MONITOR_STROBE_CYCLES  = 12;
-+
 +  localparam int MONITOR_SETS    = 4;
 +  localparam int MONITOR_CHANNEL = 9;
++
++  // A frame strobe that leaves the FIFO at most this many cycles after the
++  // pixel before it still ends the run with that pixel's last set.
++  localparam int MONITOR_STROBE_CYCLES = 11 + MONITOR_CHANNEL;
 +
 +  // How a run ends: with the last set of its last overscan pixel, after a
 +  // write of 0 to ACQ_EN, or with the first set of the following line.

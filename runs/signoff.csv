@@ -18,3 +18,22 @@ ternion,setup_slack_ns,0.398843
 ternion,synth_cells,30014
 ternion,timed_endpoints,48176
 ternion,wire_length_um,1.71935e+06
+ternion-base,bench_bist_cycles,5133
+ternion-base,bench_latency_cycles,21
+ternion-base,bench_monitor_end_cycles,56
+ternion-base,bench_monitor_end_following_cycles,21
+ternion-base,bench_throughput_msps,50
+ternion-base,cell_area_um2,663668
+ternion-base,core_area_um2,1.65081e+06
+ternion-base,core_power_mw,6.00375
+ternion-base,die_area_um2,4.18612e+06
+ternion-base,excepted_endpoints,4326
+ternion-base,exceptions,13
+ternion-base,hold_slack_ns,0.03585
+ternion-base,max_delays_ns,8.5
+ternion-base,period_ns,8.5106
+ternion-base,power_mw,15.0215
+ternion-base,setup_slack_ns,0.350379
+ternion-base,synth_cells,30014
+ternion-base,timed_endpoints,48176
+ternion-base,wire_length_um,1.74783e+06

@@ -939,7 +939,7 @@ The clusters stand on a grid of 6 by 6 over the core, with a pitch of 214 um,
 one in the middle of each grid cell. A cluster whose box (30 by 15 um) would
 come within 15 um of a macro is moved up or down inside its grid cell to the
 nearest clear place, and dropped where there is none, which leaves 32
-clusters. This gives 512 spare cells, 1.7% of the 29,338 logic cells of the
+clusters. This gives 512 spare cells, 1.8% of the 29,059 logic cells of the
 netlist, and 160 tie cells. A cluster takes 283 um2 of spares and 36 um2 of
 tie cells, so the clusters take 10,217 um2, 2.0% of the synthesized cell
 area (510,467 um2). The clusters by region are given below.

@@ -62,6 +62,11 @@ so10    553bd94      make signoff,      +0.399     0.000     +0.046   0         
 so11    a73f9b1      make signoff,      +0.399     0.000     +0.046   0         0      662,309 cells  `power2_gated.rst`_
                      clean checkout
 rel3    a73f9b1      sign-off, release  +0.399     0.000     +0.046   0         0      662,309 cells  `power2_gated.rst`_
+base0   2488c8e      global route       n/a        n/a       n/a      2         n/a    n/a            `spare1_base.rst`_
+base1   500d893      sign-off, whole    +0.391     0.000     +0.017   0         0      663,810 cells  `spare1_base.rst`_
+base2   (tree)       ECO stage, lead    +0.196     0.000     +0.059   0         0      n/a            `spare1_base.rst`_
+base3   b7c4a29      sign-off, base,    +0.350     0.000     +0.036   0         0      663,668 cells  `spare1_base.rst`_
+                     --record
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
@@ -133,4 +138,5 @@ bench5    2328312      monitor end cases fail on release    `bench5_resets_monit
 .. _lib1_revisions.rst: lib1_revisions.rst
 .. _power1_baseline.rst: power1_baseline.rst
 .. _power2_gated.rst: power2_gated.rst
+.. _spare1_base.rst: spare1_base.rst
 .. _bench5_resets_monitor_end.rst: bench5_resets_monitor_end.rst

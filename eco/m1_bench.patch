@@ -2,7 +2,7 @@ Testbench of the monitor run end at the last set of its last overscan pixel: a p
 Applied by make to a copy of tb/ in build/eco/src (make eco-source), with the model of eco/m1_monitor_end.patch, whose pixel_done and acquisition_stopped it calls.
 
 diff --git a/tb/ternion_tb.sv b/tb/ternion_tb.sv
-index f5c00e4..7cc93d0 100644
+index f5c00e4..ef269b2 100644
 --- a/tb/ternion_tb.sv
 +++ b/tb/ternion_tb.sv
 @@ -317,8 +317,11 @@ module ternion_tb;
@@ -207,7 +207,7 @@ index f5c00e4..7cc93d0 100644
        end
        begin
          fork
-@@ -1890,57 +1920,208 @@ module ternion_tb;
+@@ -1890,57 +1920,217 @@ module ternion_tb;
          join_any
          irq_time = $realtime;
        end
@@ -313,12 +313,14 @@ index f5c00e4..7cc93d0 100644
 +    endcase
 +  endtask
 +
-+  // A run that reaches the last overscan column of its last line. The frame
-+  // goes on for one more line, or with frame_end it ends at that pixel and
-+  // a new frame follows. The bus pauses for gap words after the pixel.
++  // A run that reaches the last overscan column of its last line, which is
++  // the line's last column where the overscan runs past it. The frame goes
++  // on for one more line, or with frame_end it ends at that pixel and a new
++  // frame follows. The bus pauses for gap words after the pixel.
 +  task automatic monitor_end_case(int line_length, int overscan_first, int overscan_last, int lines, int gap,
 +                                  bit frame_end);
 +    string  what;
++    int     last_column;
 +    int     last_pixel;
 +    int     frame_pixels;
 +    longint last_word;
@@ -328,7 +330,8 @@ index f5c00e4..7cc93d0 100644
 +    $display("%s", what);
 +    begin_monitor_run(line_length, overscan_first, overscan_last, lines);
 +    wait_adc_sent();
-+    last_pixel   = (lines - 1) * line_length + overscan_last;
++    last_column  = overscan_last < line_length ? overscan_last : line_length - 1;
++    last_pixel   = (lines - 1) * line_length + last_column;
 +    frame_pixels = frame_end ? lines * line_length : (lines + 1) * line_length;
 +    last_word    = 0;
 +    for (int pixel = 0; pixel < frame_pixels; pixel++) begin
@@ -450,6 +453,12 @@ index f5c00e4..7cc93d0 100644
 +    monitor_strobe_case(8, 5, 7, 2, 6, 3);
 +    monitor_strobe_case(8, 5, 7, 2, 5, 200);
 +    monitor_strobe_case(8, 5, 7, 1, 3, 0);
++    // Column 0 after the run's last pixel is overscan again but starts a
++    // new line, so it must not hold the run open.
++    phase("every column overscan: a pause, the next line at once, a frame strobe after 5 words");
++    monitor_end_case(1, 0, 0, 2, 200, 1'b0);
++    monitor_end_case(4, 0, 3, 2, 0, 1'b0);
++    monitor_end_case(4, 0, 4095, 1, 5, 1'b1);
      $display("FIGURE monitor_end_cycles %0d", monitor_end_max);
 -    $display("FIGURE monitor_end_following_cycles %0d", monitor_following_max);
 +    $display("FIGURE monitor_end_capture_cycles %0d", monitor_capture_max);

@@ -90,7 +90,7 @@ case and its result on the release 1.2 RTL with the patched model, and on
 the RTL of eco/m1_monitor_end.patch.
 
 ======================================================  ==============  =====================
-Case (line of 8, 4 sets, MON_CHANNEL 9)                 Release 1.2     RTL patch
+Case (line of 8 if not given, 4 sets, MON_CHANNEL 9)    Release 1.2     RTL patch
 ======================================================  ==============  =====================
 full rate, overscan 2 to 3, 2 lines                     pass            pass, 46 and 48
 full rate, overscan 6 to 7, 1 line                      pass            pass, 46 and 48
@@ -105,6 +105,9 @@ frame strobe after column 6 of 5 to 7, full rate        pass            pass, 46
 frame strobe after column 6, 3-word gap                 fail (63)       pass, 47 and 49
 frame strobe after column 5, 200-word gap               pass            pass, run waits
 frame strobe after column 3, outside overscan           pass            pass, run waits
+overscan 0 to 0, line of 1, pause of 200 words          fail (525)      pass, 46 and 49
+overscan 0 to 3, line of 4, next line at full rate      pass            pass, 46 and 48
+overscan 0 to 4095, line of 4, strobe after 5 words     fail (67)       pass, 47 and 49
 ======================================================  ==============  =====================
 
 The pairs of figures are cycles from the last sample leaving the FIFO
@@ -114,9 +117,35 @@ The pairs of figures are cycles from the last sample leaving the FIFO
 a pause it ends with the next frame and after ACQ_EN at 0 not at all. At the
 full bus rate the following set comes soon enough for release 1.2 to meet
 the bounds, so only the case with a 3-word gap tells the frame strobe rule
-apart. The whole monitor run on release 1.2 fails with 118 checks, and the
-other eleven runs pass. With the RTL patch all twelve runs pass, also from
-ones, and the sign-off's bench passes on the patched copy.
+apart. The whole monitor run on release 1.2 fails with 118 checks (123 with
+the last three rows), and the other eleven runs pass. With the RTL patch all
+twelve runs pass, also from ones, and the sign-off's bench passes on the
+patched copy.
+
+The last three rows have every column of the line in the overscan. The
+pixel after the run's last one is then column 0 of the next line, which is
+overscan as well but belongs to a new line, so it must not hold the run
+open. The RTL patch therefore takes a line start out of
+``following_overscan`` in the crosstalk array, as ``pixel_line_start``
+for a pixel already begun and as ``column_line_start`` for the next column.
+The pause reaches the second term and the frame strobe, which leaves the
+FIFO before the monitor takes the last sample, reaches the first. The case
+finds the run's last pixel at the line's last column where OVERSCAN_LAST
+lies beyond it. On a copy of the patched RTL without both line-start terms
+the monitor run fails with these lines::
+
+    overscan 0 to 0 of 1, 2 lines, gap 200
+      irq 525 cycles after the last overscan sample left the FIFO, 528 after its capture
+    overscan 0 to 3 of 4, 2 lines, gap 0
+      irq 56 cycles after the last overscan sample left the FIFO, 58 after its capture
+    overscan 0 to 4095 of 4, 1 lines, gap 5, end of frame
+      irq 68 cycles after the last overscan sample left the FIFO, 70 after its capture
+    BENCH FAIL (5 failed checks)
+
+Without ``column_line_start`` alone only the pause fails (3 checks), and
+without ``pixel_line_start`` alone only the frame strobe (2 checks). With
+both patches as committed the three rows give 46 or 47, 46 and 47 cycles
+over seeds 1 to 4.
 
 5. Results
 ==========
@@ -143,8 +172,21 @@ machine for the last column, and stays under the 40 s of design.json.
 The patched copy prints monitor_end_cycles 47, monitor_end_capture_cycles
 49 and monitor_stop_cycles 30.
 
+With the three cases of a line that is overscan throughout, the sign-off's
+bench (``--only design,bench``) on the patched copy passes 12 of 12 runs in
+24.6 s and prints the same figures, with monitor_line_cycles 19. The
+monitor run simulates 2,303 us instead of 2,014 us and takes 4.5 s in the
+sign-off's simulator. ``make check-bench-ones`` on the copy passes all
+twelve runs. Coverage and mutants were not run again.
+
 6. Not checked, and weak points
 ===============================
+
+At the full bus rate the first set of the next line comes soon enough for a
+run that waits for it to meet the bound (56 cycles against 56 + 2), so the
+row with the next line at full rate passes on release 1.2 and without the
+line-start terms. Only the pause and the frame strobe after 5 words tell
+them apart.
 
 The 16 cycles from the first set of a following line leaving the FIFO are
 not checked at the pins, because the pins bound that time only from below.

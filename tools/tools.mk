@@ -54,6 +54,14 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 
 # ----------------------------------------------------------------------------
+# Patch cone onto the spare types
+# ----------------------------------------------------------------------------
+# The cone of a metal-only change is synthesized again with every cell but
+# the spare types barred. The mapper proves its netlist against the cone.
+# Arguments: cone Verilog, mapped netlist, spare masters.
+map_to_spares = $(SYNTHESIZER) tools/spare_map.tcl $(1) $(2) $(3)
+
+# ----------------------------------------------------------------------------
 # Equivalence of a netlist with the RTL
 # ----------------------------------------------------------------------------
 # The checker refuses paths through a link and inputs in its working folder,

@@ -109,7 +109,12 @@ ECO_PATCH_DATA := $(ECO_DIR)/netlist_patch.tcl
 START_DB       := $(LAYOUT_DIR)/final/final.odb
 START_CHAINS   := $(LAYOUT_DIR)/place/scan_chains.txt
 HANDOFF_DIR    ?= $(LAYOUT_DIR)
-HANDOFF_CHAINS ?= $(if $(filter $(ECO_DIR),$(HANDOFF_DIR)),$(ECO_DIR)/patch/scan_chains.txt,$(START_CHAINS))
+
+# ECO_DIR holds one ECO at a time: the functional one of patch.tcl, or the
+# metal-only one on spare cells, which keeps the scan chains of its base.
+ECO_FLOW       ?= spare
+ECO_CHAINS     := $(if $(filter functional,$(ECO_FLOW)),$(ECO_DIR)/patch/scan_chains.txt,$(START_CHAINS))
+HANDOFF_CHAINS ?= $(if $(filter $(ECO_DIR),$(HANDOFF_DIR)),$(ECO_CHAINS),$(START_CHAINS))
 
 eco-source: $(ECO_DESIGN)
 
@@ -173,11 +178,13 @@ $(ECO_DIR)/eco/eco.odb: $(ECO_DIR)/eco/inputs.sum | $(ECO_DIR)/patch/patch.odb
 	LAYOUT_DIR=$(ECO_DIR) REPAIR_START=patch $(PLACER_ROUTER) -exit flow/ternion/eco.tcl 2>&1 \
 	    | tee $(ECO_DIR)/eco/eco.log
 
+ifeq ($(ECO_FLOW),functional)
 $(ECO_DIR)/final/inputs.sum: FORCE $(ECO_DIR)/eco/inputs.sum $(FLOW_SETUP) flow/ternion/final.tcl
 	$(write_stamp)
 
 $(ECO_DIR)/final/final.odb: $(ECO_DIR)/final/inputs.sum | $(ECO_DIR)/eco/eco.odb
 	LAYOUT_DIR=$(ECO_DIR) $(PLACER_ROUTER) -exit flow/ternion/final.tcl 2>&1 | tee $(ECO_DIR)/final/final.log
+endif
 
 patch: $(ECO_DIR)/patch/patch.odb
 eco-repair: $(ECO_DIR)/eco/eco.odb
@@ -205,6 +212,141 @@ patch-bad: $(SYNTH_NETLIST) scripts/functional_patch.py | $(START_DB)
 	  echo "netlist patch passed a cut netlist"; exit 1; \
 	fi
 	grep "^functional_patch: .*cut.v: " $(PATCH_BAD_DIR)/cut.log
+
+# ---------------------------------------------------------------- metal-only ECO
+# A change to a layout with spare cells that touches metal and via masks
+# alone. The comparison of the base's routed netlist with the netlist of
+# the changed RTL finds the nets to drive anew, synthesis maps their cone
+# onto the spare types, and each mapped gate takes the nearest free spare
+# of its type within SPARE_REACH_UM. Logic that the change leaves dead
+# stays in place with its inputs on spare ties. The router then wires the
+# touched nets alone, with every other wire held, and the final views are
+# written in ECO_DIR. No cell is added, removed, moved or resized, and
+# the stage fails where any is. The GDS and views come from
+# make gds views HANDOFF_DIR=$(ECO_DIR).
+.PHONY: spare-eco spare-eco-bad check-spare-fill check-spare-fill-bad
+
+SPARE_BASE     ?= $(LAYOUT_DIR)/final
+SPARE_DIR      := $(ECO_DIR)/spare
+SPARE_CONE     := $(SPARE_DIR)/cone.v
+SPARE_MAPPED   := $(SPARE_DIR)/cone_mapped.v
+SPARE_PLAN     := $(SPARE_DIR)/plan.tcl
+SPARE_LIBERTY  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SPARE_MASTERS  := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a22oi_1 \
+                  sg13g2_and2_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_buf_2
+SPARE_REACH_UM ?= 230
+
+# The base's final stage writes these beside its database.
+SPARE_BASE_FILES := $(addprefix $(SPARE_BASE)/,final.v final.def final.slow.spef final.fast.spef spares.tsv)
+$(SPARE_BASE_FILES): | $(SPARE_BASE)/final.odb ;
+
+spare_assign = python3 scripts/spare_patch.py assign --cone-data $(SPARE_DIR)/cone.json --mapped $(SPARE_MAPPED) \
+    --routed $(SPARE_BASE)/final.v --start-def $(SPARE_BASE)/final.def --spares $(1) --lef $(KIT_LEFS) \
+    --reach $(SPARE_REACH_UM) --plan $(2).tcl --report $(2).rpt --spare-list $(2)_spares.tsv
+
+$(SPARE_DIR)/cone.sum: STAMP_TOOL = spare_patch
+$(SPARE_DIR)/cone.sum: FORCE $(ECO_NETLIST) $(SPARE_BASE)/final.v scripts/spare_patch.py scripts/functional_patch.py
+	$(write_stamp)
+
+$(SPARE_CONE): $(SPARE_DIR)/cone.sum
+	python3 scripts/spare_patch.py cone --new $(ECO_NETLIST) --routed $(SPARE_BASE)/final.v --lef $(KIT_LEFS) \
+	    --liberty $(SPARE_LIBERTY) --cone $@ --data $(SPARE_DIR)/cone.json
+
+$(SPARE_DIR)/mapped.sum: STAMP_TOOL = $(SYNTHESIZER) $(SPARE_MASTERS)
+$(SPARE_DIR)/mapped.sum: FORCE $(SPARE_CONE) tools/spare_map.tcl
+	$(write_stamp)
+
+$(SPARE_MAPPED): $(SPARE_DIR)/mapped.sum
+	$(call map_to_spares,$(SPARE_CONE),$@,$(SPARE_MASTERS)) > $(SPARE_DIR)/cone_mapped.log 2>&1 \
+	    || { tail -20 $(SPARE_DIR)/cone_mapped.log; exit 1; }
+
+$(SPARE_DIR)/plan.sum: STAMP_TOOL = spare_patch reach $(SPARE_REACH_UM)
+$(SPARE_DIR)/plan.sum: FORCE $(SPARE_MAPPED) $(SPARE_BASE)/final.v $(SPARE_BASE)/final.def $(SPARE_BASE)/spares.tsv \
+                       scripts/spare_patch.py
+	$(write_stamp)
+
+$(SPARE_PLAN): $(SPARE_DIR)/plan.sum
+	$(call spare_assign,$(SPARE_BASE)/spares.tsv,$(basename $@))
+
+$(SPARE_DIR)/inputs.sum: FORCE $(SPARE_PLAN) $(SPARE_BASE)/final.def $(SPARE_BASE)/final.slow.spef \
+                         $(SPARE_BASE)/final.fast.spef $(FLOW_SETUP) flow/ternion/spare.tcl
+	$(write_stamp)
+
+$(SPARE_DIR)/routed.def: $(SPARE_DIR)/inputs.sum
+	LAYOUT_DIR=$(ECO_DIR) SPARE_BASE=$(SPARE_BASE) SPARE_PLAN=$(SPARE_PLAN) \
+	    $(PLACER_ROUTER) -exit flow/ternion/spare.tcl 2>&1 | tee $(SPARE_DIR)/spare.log
+
+$(SPARE_DIR)/spare.def: $(SPARE_DIR)/routed.def scripts/def_splice.py
+	python3 scripts/def_splice.py --into $(SPARE_DIR)/patched.def --routed $< --nets $(SPARE_DIR)/touched_nets.txt \
+	    --out $@
+
+ifneq ($(ECO_FLOW),functional)
+$(ECO_DIR)/final/inputs.sum: FORCE $(SPARE_DIR)/spare.def $(FLOW_SETUP) flow/ternion/spare_final.tcl \
+                             scripts/layout_compare.py
+	$(write_stamp)
+
+$(ECO_DIR)/final/final.odb: $(ECO_DIR)/final/inputs.sum
+	LAYOUT_DIR=$(ECO_DIR) SPARE_DEF=$(SPARE_DIR)/spare.def $(PLACER_ROUTER) -exit flow/ternion/spare_final.tcl 2>&1 \
+	    | tee $(ECO_DIR)/final/final.log
+	cp $(SPARE_DIR)/plan_spares.tsv $(ECO_DIR)/final/spares.tsv
+	python3 scripts/layout_compare.py --base $(SPARE_BASE)/final.def --new $(ECO_DIR)/final/final.def \
+	    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --report $(ECO_DIR)/final/changes.rpt \
+	    --layers $(ECO_DIR)/final/changed_layers.txt
+endif
+
+spare-eco: $(ECO_DIR)/final/final.odb
+
+# The mapping must fail, and name the type, when no spare of a type that
+# the change needs lies in reach: the good run's plan again, with every
+# spare of its first mapped type taken out of the base's list. The layout
+# comparison must fail on the final DEF with one cell moved by a site.
+SPARE_BAD_DIR := $(ECO_DIR)/spare_bad
+
+spare-eco-bad: $(SPARE_MAPPED) $(ECO_DIR)/final/final.odb scripts/spare_patch.py scripts/layout_compare.py
+	@mkdir -p $(SPARE_BAD_DIR)
+	@master=$$(awk '$$1 ~ /^sg13g2_/ {print $$1; exit}' $(SPARE_MAPPED)); \
+	test -n "$$master" || { echo "no mapped gate in $(SPARE_MAPPED)"; exit 1; }; \
+	awk -F '\t' -v master=$$master 'NR == 1 || $$2 != master' $(SPARE_BASE)/spares.tsv > $(SPARE_BAD_DIR)/spares.tsv; \
+	if $(call spare_assign,$(SPARE_BAD_DIR)/spares.tsv,$(SPARE_BAD_DIR)/plan) > $(SPARE_BAD_DIR)/type.log 2>&1; then \
+	  echo "spare mapping passed without a spare $$master"; exit 1; \
+	fi; \
+	grep "^spare_patch: no free spare of type [a-z0-9]* ($$master) within $(SPARE_REACH_UM) um of" $(SPARE_BAD_DIR)/type.log
+	awk '/^COMPONENTS/ { inside = 1 } inside && !done && / \+ PLACED \( [0-9]+ [0-9]+ \)/ && $$3 !~ /fill/ { \
+	       match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
+	       sub(/\( [0-9]+ /, "( " (x + 480) " "); name = $$2; done = 1 } { print } \
+	     END { print name > "$(SPARE_BAD_DIR)/moved.txt" }' $(ECO_DIR)/final/final.def > $(SPARE_BAD_DIR)/moved.def
+	@if python3 scripts/layout_compare.py --base $(SPARE_BASE)/final.def --new $(SPARE_BAD_DIR)/moved.def \
+	    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --report $(SPARE_BAD_DIR)/moved.rpt > $(SPARE_BAD_DIR)/moved.log 2>&1; then \
+	  echo "layout comparison passed a moved cell"; exit 1; \
+	fi
+	grep "^cells moved          1$$" $(SPARE_BAD_DIR)/moved.log
+	grep "^moved     $$(cat $(SPARE_BAD_DIR)/moved.txt)$$" $(SPARE_BAD_DIR)/moved.rpt
+
+# The GDS of the base and of the change, each with its own seal ring and
+# fill, compared layer by layer. Only the layers that the layout comparison
+# lists as changed may differ, drawn or filled, so the fill of every held
+# layer must come out as the base's. The bad cases must fail on a copy with
+# one fill box added on TopMetal2 (status 1), and without a file (status 2).
+SPARE_BASE_LAYOUT := $(patsubst %/final,%,$(SPARE_BASE))
+SPARE_FILL_BAD_AT := 80 160
+
+check-spare-fill: $(ECO_DIR)/final/final.odb scripts/gds_compare.py
+	$(MAKE) gds HANDOFF_DIR=$(SPARE_BASE_LAYOUT)
+	$(MAKE) gds HANDOFF_DIR=$(ECO_DIR)
+	$(GDS_PYTHON) scripts/gds_compare.py --base $(SPARE_BASE)/$(DESIGN_TOP).gds --new $(ECO_DIR)/final/$(DESIGN_TOP).gds \
+	    --top $(DESIGN_TOP) --changed $(ECO_DIR)/final/changed_layers.txt --report $(ECO_DIR)/final/gds_compare.rpt
+
+check-spare-fill-bad: check-spare-fill tests/cases/gds_extra_fill.py
+	$(GDS_PYTHON) tests/cases/gds_extra_fill.py $(ECO_DIR)/final/$(DESIGN_TOP).gds $(SPARE_BAD_DIR)/extra_fill.gds \
+	    134 22 $(SPARE_FILL_BAD_AT)
+	$(GDS_PYTHON) scripts/gds_compare.py --base $(SPARE_BASE)/$(DESIGN_TOP).gds --new $(SPARE_BAD_DIR)/extra_fill.gds \
+	    --top $(DESIGN_TOP) --changed $(ECO_DIR)/final/changed_layers.txt --report $(SPARE_BAD_DIR)/gds_compare.rpt \
+	    > $(SPARE_BAD_DIR)/extra_fill.log 2>&1; test $$? -eq 1 || { echo "GDS comparison passed an extra fill box"; exit 1; }
+	grep "^FAIL  TopMetal2 fill " $(SPARE_BAD_DIR)/extra_fill.log
+	$(GDS_PYTHON) scripts/gds_compare.py --base $(SPARE_BASE)/$(DESIGN_TOP).gds --new $(SPARE_BAD_DIR)/missing.gds \
+	    --top $(DESIGN_TOP) --changed $(ECO_DIR)/final/changed_layers.txt --report $(SPARE_BAD_DIR)/missing.rpt \
+	    > $(SPARE_BAD_DIR)/missing.log 2>&1; test $$? -eq 2 || { echo "GDS comparison ran without a file"; exit 1; }
+	grep "^gds_compare: cannot run: no file" $(SPARE_BAD_DIR)/missing.log
 
 # ---------------------------------------------------------------- floorplan check
 check-floorplan: $(LAYOUT_DIR)/floorplan/floorplan.odb $(PLACED).odb

@@ -153,3 +153,9 @@ set antenna_margin     10
 set filler_masters     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules   $platform_dir/rcx_patterns.rules
 set rc_scales          {slow 1.12 fast 0.88}
+
+# ---------------------------------------------------------------- metal-only ECO
+# The wires of a spare change stay below Metal4, so that Via3 and every
+# layer above it keep the base's masks.
+set spare_route_layers Metal1-Metal3
+set spare_route_rounds 3

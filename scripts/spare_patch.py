@@ -1,0 +1,941 @@
+#!/usr/bin/env python3
+# ============================================================================
+# spare_patch.py : netlist patch mapped onto spare cells
+# ============================================================================
+
+import argparse
+import json
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import functional_patch as comparison  # noqa: E402
+
+PatchError = comparison.PatchError
+
+# Spare types by master, as the base's spare clusters name them.
+SPARE_TYPES = {
+    "sg13g2_sdfrbpq_1": "flop",
+    "sg13g2_slgcp_1":   "gate",
+    "sg13g2_inv_1":     "inv",
+    "sg13g2_nand2_1":   "nand2",
+    "sg13g2_nor2_1":    "nor2",
+    "sg13g2_a21oi_1":   "a21oi",
+    "sg13g2_o21ai_1":   "o21ai",
+    "sg13g2_a22oi_1":   "a22oi",
+    "sg13g2_and2_1":    "and2",
+    "sg13g2_xor2_1":    "xor2",
+    "sg13g2_mux2_1":    "mux2",
+    "sg13g2_buf_2":     "buf",
+}
+TIE_MASTER = "sg13g2_tielo"
+TIE_PIN = "L_LO"
+TIE_FANOUT = 8
+ANTENNA_MASTER = "sg13g2_antennanp"
+
+
+def check_file(path):
+    if not os.path.isfile(path):
+        raise PatchError(f"cannot run: no file {path}")
+
+
+# ---------------------------------------------------------------- comparison
+# The routed netlist of the base is compared with the netlist of the
+# changed RTL by the functional ECO's random simulation. Delay cells of
+# hold repair are buffers here, not latches.
+def is_boundary(master, name):
+    if master.startswith("sg13g2_dlygate"):
+        return False
+    return BOUNDARY(master, name)
+
+
+BOUNDARY = comparison.is_boundary
+comparison.is_boundary = is_boundary
+ALL = comparison.ALL
+
+
+def is_spare_name(name):
+    return re.match(r"spare_c\d+_r\d+_", name) is not None
+
+
+class Netlists:
+    def __init__(self, routed, new, directions, functions):
+        self.routed, self.new = routed, new
+        self.directions = directions
+        self.functions = functions
+        self.routed_words = comparison.Simulation(routed, directions, functions)
+        self.new_words = comparison.Simulation(new, directions, functions)
+        self.compiled = {}
+
+    def outputs(self, netlist, name):
+        master, pins = netlist.cells[name]
+        return [(pin, net) for pin, net in pins.items() if self.directions[master][pin] == "OUTPUT"]
+
+    def inputs(self, netlist, name):
+        master, pins = netlist.cells[name]
+        return [(pin, net) for pin, net in sorted(pins.items()) if self.directions[master][pin] != "OUTPUT"]
+
+    # Input pins of boundary cells whose words differ, and registers that
+    # only one netlist holds.
+    def changed_pins(self):
+        changed = []
+        for name, (master, pins) in sorted(self.new.cells.items()):
+            if not is_boundary(master, name):
+                continue
+            if name not in self.routed.cells:
+                raise PatchError(f"{name} ({master}) is new: a metal-only change adds no register, "
+                                 "and a spare flop runs on its cluster's gate alone")
+            routed_pins = self.routed.cells[name][1]
+            for pin, net in self.inputs(self.new, name):
+                old = routed_pins.get(pin)
+                old_word = self.routed_words.net(old) if old else 0
+                if old_word != self.new_words.net(net):
+                    changed.append((name, pin))
+        for name, (master, pins) in self.routed.cells.items():
+            if is_boundary(master, name) and not is_spare_name(name) and name not in self.new.cells \
+                    and master.startswith("sg13g2_") and not master.startswith("sg13g2_IOPad"):
+                raise PatchError(f"{name} is in the base layout only; removing registers is not handled")
+        return changed
+
+    # Combinational gates of the routed netlist between a net and the
+    # boundary pins that it reaches, in an order that evaluates each after
+    # its inputs.
+    def fanout(self, net):
+        gates, sinks, seen = [], [], set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            for name, pin in self.routed.loads.get(current, []):
+                master = self.routed.cells[name][0]
+                if is_boundary(master, name):
+                    sinks.append((name, pin))
+                elif name not in seen:
+                    seen.add(name)
+                    gates.append(name)
+                    stack.extend(out for _, out in self.outputs(self.routed, name))
+        order, placed = [], set()
+        produced = {out for name in gates for _, out in self.outputs(self.routed, name)}
+        pending = list(gates)
+        while pending:
+            rest = []
+            for name in pending:
+                if all(n not in produced or n in placed or n == net for _, n in self.inputs(self.routed, name)):
+                    order.append(name)
+                    placed.update(out for _, out in self.outputs(self.routed, name))
+                else:
+                    rest.append(name)
+            if len(rest) == len(pending):
+                raise PatchError(f"combinational loop in the fanout of {net}")
+            pending = rest
+        return order, sinks
+
+    def evaluate(self, name, values):
+        master, pins = self.routed.cells[name]
+        results = {}
+        inputs = dict(self.inputs(self.routed, name))
+        for pin, net in self.outputs(self.routed, name):
+            key = (master, pin)
+            if key not in self.compiled:
+                self.compiled[key] = comparison.compile_function(self.functions[master][pin], inputs)
+            words = {p: values.get(n, self.routed_words.net(n)) if n else 0 for p, n in inputs.items()}
+            words["ALL"] = ALL
+            results[net] = eval(self.compiled[key], {}, words) & ALL
+        return results
+
+    # The sinks' words with the net held at 0 and at 1.
+    def forced(self, net, order, sinks):
+        results = []
+        for value in (0, ALL):
+            values = {net: value}
+            for name in order:
+                values.update(self.evaluate(name, values))
+            results.append({(name, pin): values.get(self.routed.cells[name][1][pin],
+                                                    self.routed_words.net(self.routed.cells[name][1][pin]))
+                            for name, pin in sinks})
+        return results
+
+    def target(self, name, pin):
+        net = self.new.cells[name][1].get(pin)
+        return self.new_words.net(net) if net else 0
+
+    # Combinational nets behind the given boundary pins, up to the
+    # boundary, with the pins that each reaches.
+    def fanin(self, pins):
+        nets = {}
+        for name, pin in pins:
+            start = self.routed.cells[name][1].get(pin)
+            stack = [start] if start else []
+            seen = set()
+            while stack:
+                net = stack.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                nets.setdefault(net, set()).add((name, pin))
+                driver = self.routed.driver.get(net)
+                if driver is None:
+                    continue
+                cell, _ = driver
+                master = self.routed.cells[cell][0]
+                if is_boundary(master, cell) or comparison.is_tie(master) or is_spare_name(cell):
+                    continue
+                stack.extend(n for _, n in self.inputs(self.routed, cell) if n)
+        return nets
+
+
+# ---------------------------------------------------------------- rectification
+# A net of the routed netlist that, driven by a new function, gives every
+# changed pin behind it its new words and leaves every other pin that it
+# reaches as it was. Each random pattern asks it for 0, for 1, or for
+# either. The new function is a net of the new netlist that agrees with
+# those asks, or its complement.
+class Rectification:
+    def __init__(self, netlists):
+        self.netlists = netlists
+
+    def candidate(self, net, changed):
+        order, sinks = self.netlists.fanout(net)
+        if not set(changed) <= set(sinks):
+            return None
+        low, high = self.netlists.forced(net, order, sinks)
+        fits_low, fits_high = ALL, ALL
+        for sink in sinks:
+            target = self.netlists.target(*sink)
+            fits_low &= ~(low[sink] ^ target) & ALL
+            fits_high &= ~(high[sink] ^ target) & ALL
+        if fits_low | fits_high != ALL:
+            return None
+        must_high = fits_high & ~fits_low & ALL
+        must_low = fits_low & ~fits_high & ALL
+        return must_low, must_high, len(sinks)
+
+    def implementations(self, must_low, must_high):
+        found = []
+        care = must_low | must_high
+        for net in self.netlists.new.driver:
+            word = self.netlists.new_words.net(net)
+            if word & care == must_high:
+                found.append((net, False))
+            elif ~word & care & ALL == must_high:
+                found.append((net, True))
+        return found
+
+
+# ---------------------------------------------------------------- patch cone
+# Gates of the new netlist copied behind a net, as expressions. A net whose
+# words a routed net carries, or carries inverted, is read from the layout,
+# unless that routed net lies behind a net that the patch drives anew.
+class Cone:
+    def __init__(self, netlists, forbidden):
+        self.netlists = netlists
+        self.forbidden = forbidden
+        self.by_word = {}
+        for net, (name, pin) in sorted(netlists.routed.driver.items()):
+            master = netlists.routed.cells[name][0]
+            if is_spare_name(name) or master == ANTENNA_MASTER:
+                continue
+            word = netlists.routed_words.net(net)
+            if comparison.informative(word):
+                self.by_word.setdefault(word, []).append((name, pin, net))
+        self.inputs = {}
+        self.wires = {}
+        self.lines = []
+        self.copied = {}
+
+    def reusable(self, word):
+        for name, pin, net in self.by_word.get(word, []):
+            if net not in self.forbidden:
+                return f"drv {name} {pin}"
+        return None
+
+    def input(self, reference):
+        return self.inputs.setdefault(reference, f"i{len(self.inputs)}")
+
+    def signal(self, net):
+        netlists = self.netlists
+        if net in self.copied:
+            return self.copied[net]
+        driver = netlists.new.driver.get(net)
+        if driver is None:
+            raise PatchError(f"net {net} of the new netlist has no driver")
+        name, pin = driver
+        master = netlists.new.cells[name][0]
+        if is_boundary(master, name):
+            routed_pin = netlists.routed.cells[name][1].get(pin)
+            if routed_pin is None or routed_pin in self.forbidden:
+                raise PatchError(f"{name} pin {pin} has no usable net in the routed netlist")
+            result = self.input(f"drv {name} {pin}")
+        elif comparison.is_tie(master):
+            result = "1'b1" if master == "sg13g2_tiehi" else "1'b0"
+        else:
+            word = netlists.new_words.net(net)
+            reference = self.reusable(word)
+            inverted = self.reusable(~word & ALL) if reference is None else None
+            if reference:
+                result = self.input(reference)
+            elif inverted:
+                result = f"n{len(self.wires)}"
+                self.wires[net] = result
+                self.lines.append(f"  assign {result} = ~{self.input(inverted)};")
+            else:
+                result = self.copy(name, net)
+        self.copied[net] = result
+        return result
+
+    def copy(self, name, net):
+        master, pins = self.netlists.new.cells[name]
+        wire = self.wires.setdefault(net, f"n{len(self.wires)}")
+        self.copied[net] = wire
+        names = {pin: self.signal(input_net) for pin, input_net in self.netlists.inputs(self.netlists.new, name)}
+        for pin, output in self.netlists.outputs(self.netlists.new, name):
+            function = self.netlists.functions.get(master, {}).get(pin)
+            if function is None:
+                raise PatchError(f"no function of {master} pin {pin}")
+            target = self.wires.setdefault(output, f"n{len(self.wires)}")
+            self.copied[output] = target
+            self.lines.append(f"  assign {target} = {verilog_expression(function, names)};  // {name} {master}")
+        return wire
+
+    def gate_count(self):
+        return sum(1 for line in self.lines if "//" in line)
+
+
+def verilog_expression(function, signals):
+    text = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    return re.sub(r"[A-Za-z_]\w*", lambda word: signals[word.group(0)], text)
+
+
+def fanout_nets(netlists, net):
+    order, sinks = netlists.fanout(net)
+    nets = {net}
+    for name in order:
+        nets.update(out for _, out in netlists.outputs(netlists.routed, name))
+    return nets
+
+
+# Changed pins fall into groups whose cones share no net, and each group
+# is mended at one net where that copies fewer gates than mending its
+# pins one by one.
+def plan_cone(netlists, report):
+    changed = netlists.changed_pins()
+    if not changed:
+        raise PatchError("the two netlists have the same registers and cones")
+    fanin = netlists.fanin(changed)
+    groups = []
+    for pin in changed:
+        members = {pin}
+        for net, pins in fanin.items():
+            if pin in pins:
+                members |= pins
+        merged = [group for group in groups if group & members]
+        for group in merged:
+            groups.remove(group)
+            members |= group
+        groups.append(members)
+
+    rectify = Rectification(netlists)
+    points, sinks = [], []
+    for group in sorted(groups, key=lambda members: sorted(members)):
+        pins = sorted(group)
+        fallback = Cone(netlists, set())
+        for name, pin in pins:
+            fallback.signal(netlists.new.cells[name][1][pin])
+        best = ("pins", fallback.gate_count(), None)
+        candidates = [net for net, reached in fanin.items() if set(pins) <= reached
+                      and net in netlists.routed.driver]
+        tried = 0
+        for net in sorted(candidates):
+            name, pin = netlists.routed.driver[net]
+            master = netlists.routed.cells[name][0]
+            if is_boundary(master, name) or comparison.is_tie(master) or is_spare_name(name):
+                continue
+            asks = rectify.candidate(net, pins)
+            tried += 1
+            if asks is None:
+                continue
+            must_low, must_high, reached = asks
+            forbidden = fanout_nets(netlists, net)
+            for implementation, inverted in rectify.implementations(must_low, must_high)[:50]:
+                cone = Cone(netlists, forbidden)
+                try:
+                    cone.signal(implementation)
+                except PatchError:
+                    continue
+                cost = cone.gate_count() + (1 if inverted else 0)
+                if cost < best[1]:
+                    best = ("net", cost, (net, implementation, inverted, reached))
+        report.append(f"group of {len(pins)} changed pins: {tried} nets tried, "
+                      f"{best[1]} gates {'at net ' + best[2][0] if best[0] == 'net' else 'pin by pin'}")
+        if best[0] == "net":
+            points.append(best[2])
+        else:
+            sinks.extend(pins)
+    return changed, points, sinks
+
+
+def write_cone(netlists, changed, points, sinks, path, data_path):
+    forbidden = set()
+    for net, implementation, inverted, reached in points:
+        forbidden |= fanout_nets(netlists, net)
+    cone = Cone(netlists, forbidden)
+    outputs, sink_list, redrives = [], [], []
+    for net, implementation, inverted, reached in points:
+        name, pin = netlists.routed.driver[net]
+        port = f"o{len(outputs)}"
+        value = cone.signal(implementation)
+        outputs.append((port, f"drv {name} {pin}"))
+        cone.lines.append(f"  assign {port} = {'~' if inverted else ''}{value};")
+        redrives.append([name, pin, port, reached])
+    by_signal = {}
+    for name, pin in sinks:
+        value = cone.signal(netlists.new.cells[name][1][pin])
+        if value.startswith("i"):
+            reference = next(ref for ref, word in cone.inputs.items() if word == value)
+            sink_list.append([name, pin, "ref", reference])
+            continue
+        if value not in by_signal:
+            port = f"o{len(outputs)}"
+            by_signal[value] = port
+            outputs.append((port, f"sink {name} {pin}"))
+            cone.lines.append(f"  assign {port} = {value};")
+        sink_list.append([name, pin, "port", by_signal[value]])
+
+    inputs = sorted(cone.inputs.items(), key=lambda item: int(item[1][1:]))
+    ports = [name for _, name in inputs] + [port for port, _ in outputs]
+    with open(path, "w") as out:
+        out.write("// Generated by scripts/spare_patch.py: the gates of the netlist patch as\n")
+        out.write("// expressions, for synthesis onto the spare types.\n")
+        out.write(f"module spare_cone ({', '.join(ports)});\n")
+        for reference, name in inputs:
+            out.write(f"  input  {name};  // {reference}\n")
+        for port, reference in outputs:
+            out.write(f"  output {port};  // {reference}\n")
+        for name in sorted(set(cone.wires.values()), key=lambda word: int(word[1:])):
+            out.write(f"  wire   {name};\n")
+        out.write("\n".join(cone.lines) + "\n")
+        out.write("endmodule\n")
+
+    data = {"inputs": {name: reference for reference, name in cone.inputs.items()},
+            "outputs": dict(outputs), "sinks": sink_list, "redrives": redrives,
+            "gates": cone.gate_count(), "changed": [list(pin) for pin in changed]}
+    with open(data_path, "w") as out:
+        json.dump(data, out, indent=1)
+    return data
+
+
+# ---------------------------------------------------------------- mapped cone
+CELL = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+
+
+def read_mapped(path, directions):
+    check_file(path)
+    text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    cells, assigns = [], {}
+    for statement in text.split(";"):
+        words = statement.split()
+        if not words or words[0] in ("module", "endmodule", "input", "output", "wire"):
+            continue
+        if words[0] == "assign":
+            target, value = (part.strip() for part in statement.split(None, 1)[1].split("=", 1))
+            assigns[target] = value
+            continue
+        match = CELL.match(statement)
+        if not match:
+            raise PatchError(f"{path}: cannot read statement '{' '.join(words)[:80]}'")
+        master, name, body = match.groups()
+        if master not in SPARE_TYPES or master in ("sg13g2_sdfrbpq_1", "sg13g2_slgcp_1"):
+            raise PatchError(f"{path}: {master} is no combinational spare type")
+        pins = dict(PIN.findall(body))
+        for pin in pins:
+            if pin not in directions[master]:
+                raise PatchError(f"{path}: {master} has no pin {pin}")
+        cells.append({"name": name, "master": master, "pins": pins})
+    if "endmodule" not in text:
+        raise PatchError(f"{path}: the module has no end")
+    return cells, assigns
+
+
+# ---------------------------------------------------------------- layout
+def read_def_cells(path, sizes):
+    check_file(path)
+    text = open(path).read()
+    unit = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    start = text.index("\nCOMPONENTS")
+    end = text.index("\nEND COMPONENTS")
+    cells = {}
+    for name, master, x, y, orient in re.findall(
+            r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", text[start:end], re.M):
+        width, height = sizes.get(master, (0.0, 0.0))
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        cells[name.replace("\\", "")] = (master, int(x) / unit + width / 2, int(y) / unit + height / 2)
+    if not cells:
+        raise PatchError(f"{path}: no placed components")
+    return cells
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        check_file(path)
+        for macro, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)",
+                                               open(path).read(), re.S | re.M):
+            sizes[macro] = (float(width), float(height))
+    return sizes
+
+
+def read_spares(path):
+    check_file(path)
+    spares = {}
+    with open(path) as handle:
+        header = handle.readline().split()
+        if header[:4] != ["name", "master", "x_um", "y_um"]:
+            raise PatchError(f"{path}: header is not 'name master x_um y_um'")
+        for number, line in enumerate(handle, 2):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) < 4:
+                raise PatchError(f"{path}:{number}: unparsed line")
+            spares[fields[0]] = (fields[1], float(fields[2]), float(fields[3]))
+    return spares
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+# ---------------------------------------------------------------- assignment
+class Assignment:
+    def __init__(self, routed, directions, cells, spares, reach):
+        self.routed = routed
+        self.directions = directions
+        self.places = cells
+        self.reach = reach
+        self.free = {}
+        self.ties = {}
+        for name, (master, x, y) in sorted(spares.items()):
+            if master == TIE_MASTER:
+                net = routed.cells.get(name, (None, {}))[1].get(TIE_PIN)
+                loads = len(routed.loads.get(net, [])) if net else 0
+                self.ties[name] = {"net": net, "room": TIE_FANOUT - loads, "at": (x, y)}
+                continue
+            if name not in routed.cells:
+                raise PatchError(f"spare {name} is not in the routed netlist")
+            pins = routed.cells[name][1]
+            if any(directions[master][pin] == "OUTPUT" for pin in pins):
+                continue
+            self.free.setdefault(master, []).append((name, (x, y)))
+        self.used = {}
+
+    def position(self, name):
+        if name not in self.places:
+            raise PatchError(f"instance {name} is not placed in the start layout")
+        return self.places[name][1:]
+
+    def reference_position(self, reference):
+        kind, name = reference.split()[:2]
+        return self.position(name) if kind == "drv" else None
+
+    def nearest_free(self, master, point):
+        best = None
+        for name, at in self.free.get(master, []):
+            if name in self.used:
+                continue
+            if best is None or distance(at, point) < best[0]:
+                best = (distance(at, point), name, at)
+        return best
+
+    # Each mapped gate goes to the nearest free spare of its type from the
+    # mean of the pins that it connects to. Gates whose nearest spare lies
+    # closest go first, and the means are taken again after each choice.
+    def place(self, gates, fixed_points):
+        estimate = {gate["name"]: None for gate in gates}
+        for _ in range(20):
+            for gate in gates:
+                points = [estimate[other] for other in gate["neighbours"] if estimate.get(other)]
+                points += fixed_points[gate["name"]]
+                if points:
+                    estimate[gate["name"]] = (sum(p[0] for p in points) / len(points),
+                                              sum(p[1] for p in points) / len(points))
+        chosen = {}
+        while len(chosen) < len(gates):
+            options = []
+            for gate in gates:
+                if gate["name"] in chosen:
+                    continue
+                points = [chosen[other][1] if other in chosen else estimate[other]
+                          for other in gate["neighbours"] if other in chosen or estimate.get(other)]
+                points += fixed_points[gate["name"]]
+                if not points:
+                    raise PatchError(f"mapped gate {gate['name']} connects to nothing placed")
+                anchor = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                best = self.nearest_free(gate["master"], anchor)
+                if best is None or best[0] > self.reach:
+                    kind = SPARE_TYPES[gate["master"]]
+                    raise PatchError(f"no free spare of type {kind} ({gate['master']}) within {self.reach:g} um of "
+                                     f"({anchor[0]:.1f}, {anchor[1]:.1f}) for mapped gate {gate['name']}")
+                options.append((best[0], gate["name"], best[1], best[2], anchor))
+            options.sort()
+            span, gate_name, spare, at, anchor = options[0]
+            chosen[gate_name] = (spare, at, span, anchor)
+            self.used[spare] = gate_name
+        return chosen
+
+    # Inputs go to the nearest spare ties with room, one tie for as many
+    # of them as it can take.
+    def take_ties(self, point, count, owner):
+        taken = []
+        while len(taken) < count:
+            best = None
+            for name, tie in sorted(self.ties.items()):
+                if tie["net"] is None or tie["room"] < 1:
+                    continue
+                span = distance(tie["at"], point)
+                if best is None or span < best[0]:
+                    best = (span, name)
+            if best is None or best[0] > self.reach:
+                raise PatchError(f"no spare tie with room within {self.reach:g} um of "
+                                 f"({point[0]:.1f}, {point[1]:.1f}) for {owner}")
+            share = min(self.ties[best[1]]["room"], count - len(taken))
+            self.ties[best[1]]["room"] -= share
+            taken += [best[1]] * share
+        return taken
+
+
+def build_plan(args):
+    directions = comparison.read_pin_directions(args.lef)
+    data = json.load(open(args.cone_data))
+    mapped, assigns = read_mapped(args.mapped, directions)
+    routed = comparison.Netlist(args.routed, directions)
+    sizes = read_sizes(args.lef)
+    places = read_def_cells(args.start_def, sizes)
+    spares = read_spares(args.spares)
+    plan = Assignment(routed, directions, places, spares, args.reach)
+
+    # Signals that the mapped netlist joins by assignments share one net:
+    # a start net where an input is among them, else the net of a driver
+    # that the patch drives anew, else a new net.
+    group = {}
+
+    def root(signal):
+        group.setdefault(signal, signal)
+        while group[signal] != signal:
+            group[signal] = group[group[signal]]
+            signal = group[signal]
+        return signal
+
+    for target, value in assigns.items():
+        group[root(target.strip())] = root(value.strip())
+    members = {}
+    for signal in list(group):
+        members.setdefault(root(signal), []).append(signal)
+
+    redrive_ports = {port: f"drv {name} {pin}" for name, pin, port, reached in data["redrives"]}
+    new_nets = {}
+    net_of_group = {}
+    buffers = []
+    for head, signals in members.items():
+        constants = [signal for signal in signals if signal in ("1'b0", "1'b1")]
+        inputs = [signal for signal in signals if signal in data["inputs"]]
+        redrives = sorted((signal for signal in signals if signal in redrive_ports), key=lambda word: int(word[1:]))
+        if constants:
+            net_of_group[head] = "tie lo" if constants[0] == "1'b0" else "tie hi"
+        elif inputs:
+            net_of_group[head] = data["inputs"][inputs[0]]
+        elif redrives:
+            net_of_group[head] = redrive_ports[redrives.pop(0)]
+        # A net driven anew that equals another signal takes a spare buffer.
+        for port in redrives:
+            buffers.append((head, redrive_ports[port]))
+
+    def reference(signal):
+        signal = signal.strip()
+        head = root(signal) if signal in group else signal
+        if head in net_of_group:
+            return net_of_group[head]
+        if signal in data["inputs"]:
+            return data["inputs"][signal]
+        if signal in redrive_ports:
+            return redrive_ports[signal]
+        if signal in ("1'b0", "1'b1"):
+            return "tie lo" if signal == "1'b0" else "tie hi"
+        return new_nets.setdefault(head, f"net {args.prefix}_net_{len(new_nets)}")
+
+    gates = []
+    drivers = {}
+
+    def add_gate(name, master, pins, keep_tied=False):
+        gate = {"name": name, "master": master, "pins": pins, "neighbours": set(), "keep_tied": keep_tied}
+        gates.append(gate)
+        for pin, ref in pins.items():
+            if directions[master][pin] == "OUTPUT":
+                drivers[ref] = name
+        return gate
+
+    for cell in mapped:
+        add_gate(cell["name"], cell["master"], {pin: reference(signal) for pin, signal in cell["pins"].items()})
+
+    # A constant 0 is a spare buffer, and a constant 1 a spare inverter,
+    # that keeps its input on its tie.
+    def driven(ref, owner):
+        if ref == "tie lo":
+            net = new_nets.setdefault(f"zero {owner}", f"net {args.prefix}_net_{len(new_nets)}")
+            add_gate(f"zero_{len(gates)}", "sg13g2_buf_2", {"X": net}, keep_tied=True)
+            return net
+        if ref == "tie hi":
+            net = new_nets.setdefault(f"one {owner}", f"net {args.prefix}_net_{len(new_nets)}")
+            add_gate(f"one_{len(gates)}", "sg13g2_inv_1", {"Y": net}, keep_tied=True)
+            return net
+        return ref
+
+    for head, target in buffers:
+        source = reference(head)
+        if source in ("tie lo", "tie hi"):
+            gate = add_gate(f"const_{len(gates)}", "sg13g2_buf_2" if source == "tie lo" else "sg13g2_inv_1",
+                            {"X" if source == "tie lo" else "Y": target}, keep_tied=True)
+        else:
+            add_gate(f"copy_{len(gates)}", "sg13g2_buf_2", {"A": source, "X": target})
+    for port, target in redrive_ports.items():
+        if reference(port) in ("tie lo", "tie hi"):
+            source = reference(port)
+            add_gate(f"const_{len(gates)}", "sg13g2_buf_2" if source == "tie lo" else "sg13g2_inv_1",
+                     {"X" if source == "tie lo" else "Y": target}, keep_tied=True)
+    for gate in gates:
+        for pin, ref in gate["pins"].items():
+            if ref == "tie hi":
+                raise PatchError(f"mapped gate {gate['name']} reads a constant 1")
+
+    sink_references = {}
+    for name, pin, kind, value in data["sinks"]:
+        ref = reference(value) if kind == "port" else value
+        if ref == "tie hi":
+            ref = driven(ref, name)
+        sink_references[(name, pin)] = ref
+
+    for gate in gates:
+        for pin, ref in gate["pins"].items():
+            other = drivers.get(ref)
+            if other and other != gate["name"]:
+                gate["neighbours"].add(other)
+                next(g for g in gates if g["name"] == other)["neighbours"].add(gate["name"])
+
+    fixed_points = {gate["name"]: [] for gate in gates}
+    for gate in gates:
+        for pin, ref in gate["pins"].items():
+            point = plan.reference_position(ref)
+            if point and directions[gate["master"]][pin] != "OUTPUT":
+                fixed_points[gate["name"]].append(point)
+    for (name, pin), ref in sink_references.items():
+        if ref in drivers:
+            fixed_points[drivers[ref]].append(plan.position(name))
+    for ref, gate_name in drivers.items():
+        if ref.startswith("drv"):
+            net = routed_net(routed, ref)
+            for load, load_pin in routed.loads.get(net, []):
+                fixed_points[gate_name].append(plan.position(load))
+    chosen = plan.place(gates, fixed_points)
+
+    # Pins of the chosen spares, and the tie room that they leave.
+    connections = []
+    for gate in gates:
+        spare, at, span, anchor = chosen[gate["name"]]
+        master = gate["master"]
+        spare_pins = routed.cells[spare][1]
+        pins = gate["pins"]
+        for pin in spare_pins:
+            if directions[master][pin] != "OUTPUT" and not gate.get("keep_tied") and pins.get(pin) != "tie lo":
+                net = spare_pins[pin]
+                tie = next((name for name, tie in plan.ties.items() if tie["net"] == net), None)
+                if tie is not None:
+                    plan.ties[tie]["room"] += 1
+        connections.append((spare, master, pins, gate, span))
+
+    # Logic that the patch leaves dead: cells whose outputs load nothing
+    # once the changed pins have left their nets. Spare inputs and sinks
+    # that take a start net count as loads first.
+    loads = {net: set(items) for net, items in routed.loads.items()}
+    for spare, master, pins, gate, span in connections:
+        for pin, ref in pins.items():
+            if ref.startswith("drv") and directions[master][pin] != "OUTPUT":
+                net = routed_net(routed, ref)
+                loads.setdefault(net, set()).add((spare, pin))
+    released = []
+    for (name, pin), ref in sink_references.items():
+        old = routed.cells.get(name, (None, {}))[1].get(pin)
+        if old is not None:
+            loads.get(old, set()).discard((name, pin))
+            released.append(old)
+        if ref.startswith("drv"):
+            loads.setdefault(routed_net(routed, ref), set()).add((name, pin))
+    dead = []
+    dead_names = set()
+    pending = list(released)
+
+    def bury(driver, master, driver_pins):
+        dead_names.add(driver)
+        inputs = sorted(p for p in driver_pins if directions[master][p] != "OUTPUT")
+        dead.append((driver, master, inputs))
+        for input_pin in inputs:
+            input_net = driver_pins[input_pin]
+            loads.get(input_net, set()).discard((driver, input_pin))
+            pending.append(input_net)
+
+    # The old driver of a net that the patch drives anew leaves it.
+    for name, pin, port, reached in data["redrives"]:
+        master, driver_pins = routed.cells[name]
+        bury(name, master, driver_pins)
+    while pending:
+        net = pending.pop()
+        if loads.get(net) or net in routed.ports or net not in routed.driver:
+            continue
+        driver, pin = routed.driver[net]
+        master, driver_pins = routed.cells[driver]
+        if driver in dead_names or is_boundary(master, driver) or comparison.is_tie(master):
+            continue
+        if driver in spares:
+            continue
+        outputs = [n for p, n in driver_pins.items() if directions[master][p] == "OUTPUT"]
+        if any(loads.get(n) or n in routed.ports for n in outputs):
+            continue
+        bury(driver, master, driver_pins)
+
+    for (name, pin), ref in sorted(sink_references.items()):
+        if ref == "tie lo":
+            sink_references[(name, pin)] = f"tie {plan.take_ties(plan.position(name), 1, f'{name} pin {pin}')[0]}"
+    dead_ties = []
+    for driver, master, inputs in sorted(dead):
+        ties = plan.take_ties(plan.position(driver), len(inputs), f"dead cell {driver}")
+        dead_ties.append((driver, master, inputs, ties))
+
+    write_plan(args.plan, connections, sink_references, dead_ties, plan, routed, args)
+    write_report(args.report, data, gates, chosen, connections, sink_references, dead_ties, plan, args)
+    write_spare_list(args.spare_list, spares, plan, dead_ties, places)
+    return connections, dead_ties
+
+
+def routed_net(routed, reference):
+    kind, name, pin = reference.split()
+    cell = routed.cells.get(name)
+    if cell is None or pin not in cell[1]:
+        raise PatchError(f"{name} pin {pin} has no net in the routed netlist")
+    return cell[1][pin]
+
+
+def write_plan(path, connections, sinks, dead_ties, plan, routed, args):
+    with open(path, "w") as out:
+        out.write("# Generated by scripts/spare_patch.py from\n")
+        for source in (args.cone_data, args.mapped, args.routed, args.start_def, args.spares):
+            out.write(f"#   {source}\n")
+        out.write("# Do not edit: run make again.\n\n")
+        out.write("set spare_cells {\n")
+        for spare, master, pins, gate, span in connections:
+            text = " ".join(f"{pin} {{{ref}}}" for pin, ref in sorted(pins.items()))
+            out.write(f"  {{{spare} {master} {{{text}}}}}\n")
+        out.write("}\n\nset spare_sinks {\n")
+        for (name, pin), ref in sorted(sinks.items()):
+            out.write(f"  {{{{{name}}} {pin} {{{ref}}}}}\n")
+        out.write("}\n\nset spare_dead {\n")
+        for driver, master, inputs, ties in dead_ties:
+            pins = " ".join(f"{pin} {tie}" for pin, tie in zip(inputs, ties))
+            out.write(f"  {{{{{driver}}} {master} {{{pins}}}}}\n")
+        out.write("}\n")
+
+
+def write_report(path, data, gates, chosen, connections, sinks, dead_ties, plan, args):
+    counts = {}
+    for spare, master, pins, gate, span in connections:
+        counts[master] = counts.get(master, 0) + 1
+    spans = [span for spare, master, pins, gate, span in connections]
+    with open(path, "w") as out:
+        out.write(f"compared gates       {data['gates']}\n")
+        out.write(f"mapped gates         {len(connections)}\n")
+        out.write(f"nets driven anew     {len(data['redrives'])}\n")
+        out.write(f"pins moved           {len(sinks)}\n")
+        out.write(f"dead cells tied      {len(dead_ties)}\n")
+        out.write(f"reach (um)           {args.reach:g}\n")
+        out.write(f"farthest spare (um)  {max(spans) if spans else 0:.1f}\n\n")
+        for master, count in sorted(counts.items()):
+            out.write(f"  {SPARE_TYPES[master]:6s} {master:18s} {count}\n")
+        out.write("\n")
+        out.write(f"{'spare':32s} {'mapped gate':12s} {'from anchor (um)':>16s}\n")
+        for spare, master, pins, gate, span in connections:
+            out.write(f"{spare:32s} {gate['name']:12s} {span:16.1f}\n")
+        out.write("\n")
+        for name, pin, port, reached in data["redrives"]:
+            out.write(f"anew     net of {name} {pin}, reaching {reached} boundary pins\n")
+        for (name, pin), ref in sorted(sinks.items()):
+            out.write(f"moved    {name} {pin} <- {ref}\n")
+        for driver, master, inputs, ties in dead_ties:
+            out.write(f"dead     {driver} {master} tied to {' '.join(sorted(set(ties)))}\n")
+
+
+def write_spare_list(path, spares, plan, dead_ties, places):
+    used = set(plan.used)
+    with open(path, "w") as out:
+        out.write("name\tmaster\tx_um\ty_um\n")
+        for name, (master, x, y) in sorted(spares.items()):
+            if name not in used:
+                out.write(f"{name}\t{master}\t{x:.3f}\t{y:.3f}\n")
+        for driver, master, inputs, ties in dead_ties:
+            x, y = places[driver][1:]
+            out.write(f"{driver}\t{master}\t{x:.3f}\t{y:.3f}\n")
+
+
+# ---------------------------------------------------------------- commands
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    cone = commands.add_parser("cone", help="compare the netlists and write the patch cone")
+    cone.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
+    cone.add_argument("--routed", required=True, help="netlist of the base layout")
+    cone.add_argument("--lef", nargs="+", required=True)
+    cone.add_argument("--liberty", nargs="+", required=True)
+    cone.add_argument("--cone", required=True, help="Verilog of the cone to write")
+    cone.add_argument("--data", required=True, help="ports and sinks of the cone to write")
+
+    assign = commands.add_parser("assign", help="place the mapped cone on spares")
+    assign.add_argument("--cone-data", required=True)
+    assign.add_argument("--mapped", required=True, help="the cone mapped onto spare types")
+    assign.add_argument("--routed", required=True)
+    assign.add_argument("--start-def", required=True)
+    assign.add_argument("--spares", required=True, help="spare list of the base layout")
+    assign.add_argument("--lef", nargs="+", required=True)
+    assign.add_argument("--reach", type=float, required=True, help="um, Manhattan")
+    assign.add_argument("--prefix", default="eco_spare")
+    assign.add_argument("--plan", required=True)
+    assign.add_argument("--report", required=True)
+    assign.add_argument("--spare-list", required=True, help="spare list after the change")
+    args = parser.parse_args()
+
+    try:
+        if args.command == "cone":
+            for path in [args.new, args.routed] + args.lef + args.liberty:
+                check_file(path)
+            directions = comparison.read_pin_directions(args.lef)
+            new = comparison.Netlist(args.new, directions)
+            routed = comparison.Netlist(args.routed, directions)
+            functions = comparison.read_functions(args.liberty)
+            netlists = Netlists(routed, new, directions, functions)
+            notes = []
+            changed, points, sinks = plan_cone(netlists, notes)
+            data = write_cone(netlists, changed, points, sinks, args.cone, args.data)
+            for note in notes:
+                print(f"spare_patch: {note}")
+            print(f"spare_patch: {len(changed)} changed pins, {len(points)} nets driven anew, "
+                  f"{len(sinks)} pins mended one by one, {data['gates']} gates copied, "
+                  f"{len(data['inputs'])} start nets read")
+        else:
+            build_plan(args)
+            print(open(args.report).read(), end="")
+    except PatchError as error:
+        print(f"spare_patch: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -356,37 +356,64 @@ def plan_cone(netlists, report):
                 continue
             must_low, must_high, reached = asks
             forbidden = fanout_nets(netlists, net)
-            for implementation, inverted in rectify.implementations(must_low, must_high)[:50]:
-                cone = Cone(netlists, forbidden)
-                try:
-                    cone.signal(implementation)
-                except PatchError:
-                    continue
-                cost = cone.gate_count() + (1 if inverted else 0)
-                if cost < best[1]:
-                    best = ("net", cost, (net, implementation, inverted, reached))
-        report.append(f"group of {len(pins)} changed pins: {tried} nets tried, "
-                      f"{best[1]} gates {'at net ' + best[2][0] if best[0] == 'net' else 'pin by pin'}")
-        if best[0] == "net":
-            points.append(best[2])
-        else:
+            options = [("net", None, must_low, must_high)]
+            options += [("insert", form, low, high)
+                        for form, low, high in insertion_asks(netlists.routed_words.net(net), must_low, must_high)]
+            for kind, form, low, high in options:
+                for implementation, inverted in rectify.implementations(low, high)[:50]:
+                    cone = Cone(netlists, forbidden)
+                    try:
+                        cone.signal(implementation)
+                    except PatchError:
+                        continue
+                    cost = cone.gate_count() + (1 if inverted else 0) + (1 if form else 0)
+                    if cost < best[1]:
+                        best = (kind, cost, (net, implementation, inverted, reached, form))
+        where = {"pins": "pin by pin", "net": "at net", "insert": "behind net"}[best[0]]
+        report.append(f"group of {len(pins)} changed pins: {tried} nets tried, {best[1]} gates {where}"
+                      + (f" {best[2][0]}" + (f" ({best[2][4]})" if best[2][4] else "") if best[2] else ""))
+        if best[0] == "pins":
             sinks.extend(pins)
+        else:
+            points.append(best[2])
     return changed, points, sinks
+
+
+# A net can also keep its driver and take one gate behind it, which joins
+# the old words with a new net: OR where the change only adds ones, AND
+# where it only takes ones away, XOR anywhere. The asks on the new net
+# follow from those on the mended one.
+def insertion_asks(word, must_low, must_high):
+    asks = []
+    if must_low & word == 0:
+        asks.append(("or", must_low, must_high & ~word & ALL))
+    if must_high & ~word & ALL == 0:
+        asks.append(("and", must_low & word, must_high))
+    asks.append(("xor", (must_low & ~word | must_high & word) & ALL, (must_low & word | must_high & ~word) & ALL))
+    return asks
 
 
 def write_cone(netlists, changed, points, sinks, path, data_path):
     forbidden = set()
-    for net, implementation, inverted, reached in points:
+    for net, implementation, inverted, reached, form in points:
         forbidden |= fanout_nets(netlists, net)
     cone = Cone(netlists, forbidden)
     outputs, sink_list, redrives = [], [], []
-    for net, implementation, inverted, reached in points:
+    operators = {"or": "|", "and": "&", "xor": "^"}
+    for net, implementation, inverted, reached, form in points:
         name, pin = netlists.routed.driver[net]
         port = f"o{len(outputs)}"
-        value = cone.signal(implementation)
-        outputs.append((port, f"drv {name} {pin}"))
-        cone.lines.append(f"  assign {port} = {'~' if inverted else ''}{value};")
-        redrives.append([name, pin, port, reached])
+        value = f"{'~' if inverted else ''}{cone.signal(implementation)}"
+        if form is None:
+            outputs.append((port, f"drv {name} {pin}"))
+            cone.lines.append(f"  assign {port} = {value};")
+            redrives.append([name, pin, port, reached])
+            continue
+        old = cone.input(f"drv {name} {pin}")
+        outputs.append((port, f"loads of {name} {pin}"))
+        cone.lines.append(f"  assign {port} = {old} {operators[form]} {value};")
+        for load, load_pin in netlists.routed.loads.get(net, []):
+            sink_list.append([load, load_pin, "port", port])
     by_signal = {}
     for name, pin in sinks:
         value = cone.signal(netlists.new.cells[name][1][pin])
@@ -855,6 +882,7 @@ def write_report(path, data, gates, chosen, connections, sinks, dead_ties, plan,
         out.write(f"mapped gates         {len(connections)}\n")
         out.write(f"nets driven anew     {len(data['redrives'])}\n")
         out.write(f"pins moved           {len(sinks)}\n")
+        out.write(f"changed pins         {len(data['changed'])}\n")
         out.write(f"dead cells tied      {len(dead_ties)}\n")
         out.write(f"reach (um)           {args.reach:g}\n")
         out.write(f"farthest spare (um)  {max(spans) if spans else 0:.1f}\n\n")
@@ -925,7 +953,7 @@ def main():
             data = write_cone(netlists, changed, points, sinks, args.cone, args.data)
             for note in notes:
                 print(f"spare_patch: {note}")
-            print(f"spare_patch: {len(changed)} changed pins, {len(points)} nets driven anew, "
+            print(f"spare_patch: {len(changed)} changed pins, {len(points)} nets mended, "
                   f"{len(sinks)} pins mended one by one, {data['gates']} gates copied, "
                   f"{len(data['inputs'])} start nets read")
         else:

@@ -136,33 +136,61 @@ proc hold_wires {touched} {
   return $count
 }
 
-# Held nets that the router names in a violation beside a touched net lose
-# their held wires and are routed again with the touched nets.
+# Held nets that the router names in a violation lose their held wires and
+# are routed again with the touched nets. Where a violation names no held
+# net, as against a cell's own pin, the held nets with metal within a
+# micron of it are released instead, so that the router finds room.
 proc release_held_nets {report} {
-  set released {}
+  set names {}
+  set boxes {}
+  set held {}
   set handle [open $report]
   while {[gets $handle line] >= 0} {
-    if {![regexp {^\s*srcs:(.*)} $line -> sources]} {
-      continue
-    }
-    foreach source $sources {
-      if {![regexp {^net:(.+)$} $source -> name]} {
-        continue
+    if {[regexp {^\s*srcs:(.*)} $line -> sources]} {
+      set held {}
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          set net [[block] findNet $name]
+          if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            lappend held $name
+          }
+        }
       }
-      set net [[block] findNet $name]
-      if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
+      lappend names {*}$held
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      if {[llength $held] == 0} {
+        lappend boxes [list [dbu [expr {$x0 - 1.0}]] [dbu [expr {$y0 - 1.0}]] [dbu [expr {$x1 + 1.0}]] [dbu [expr {$y1 + 1.0}]]]
       }
-      foreach wire [$net getSWires] {
-        odb::dbSWire_destroy $wire
-      }
-      $net clearSpecial
-      dict set ::touched_nets $name $net
-      lappend released $name
     }
   }
   close $handle
-  return [lsort -unique $released]
+  if {[llength $boxes] > 0} {
+    foreach net [[block] getNets] {
+      if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach wire [$net getSWires] {
+        foreach shape [$wire getWires] {
+          foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+              lappend names [$net getName]
+            }
+          }
+        }
+      }
+    }
+  }
+  set released [lsort -unique $names]
+  foreach name $released {
+    set net [[block] findNet $name]
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+    $net clearSpecial
+    dict set ::touched_nets $name $net
+  }
+  return $released
 }
 
 # The held wires leave the scratch layout before its DEF is written, since

@@ -120,9 +120,11 @@ for {set round 1} {$round <= $spare_route_rounds} {incr round} {
   timed global_route_$round {
     global_route -allow_congestion -congestion_report_file $folder/congestion_$round.rpt
   }
+  # A later round also draws the router's choices anew.
+  set seed [expr {$round > 1 ? [list -or_seed $round] : {}}]
   timed detailed_route_$round {
     detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-      -verbose 1
+      -verbose 1 {*}$seed
   }
   set violations [count_violations $folder/drc.rpt]
   figure drc_violations_$round $violations

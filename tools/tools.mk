@@ -61,6 +61,11 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 # Arguments: cone Verilog, mapped netlist, spare masters.
 map_to_spares = $(SYNTHESIZER) tools/spare_map.tcl $(1) $(2) $(3)
 
+# A patch that rests on random words is proved before it is mapped: the
+# miter of the patched and the new cones is built with proof, and is equal
+# where its output comes out as a constant 0.
+SPARE_PROVER  = SYNTHESIZER=$(SYNTHESIZER) tools/spare_prove.sh
+
 # ----------------------------------------------------------------------------
 # Equivalence of a netlist with the RTL
 # ----------------------------------------------------------------------------

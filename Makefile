@@ -244,13 +244,15 @@ spare_assign = python3 scripts/spare_patch.py assign --cone-data $(SPARE_DIR)/co
     --routed $(SPARE_BASE)/final.v --start-def $(SPARE_BASE)/final.def --spares $(1) --lef $(KIT_LEFS) \
     --reach $(SPARE_REACH_UM) --plan $(2).tcl --report $(2).rpt --spare-list $(2)_spares.tsv
 
-$(SPARE_DIR)/cone.sum: STAMP_TOOL = spare_patch
-$(SPARE_DIR)/cone.sum: FORCE $(ECO_NETLIST) $(SPARE_BASE)/final.v scripts/spare_patch.py scripts/functional_patch.py
+$(SPARE_DIR)/cone.sum: STAMP_TOOL = spare_patch $(SPARE_PROVER)
+$(SPARE_DIR)/cone.sum: FORCE $(ECO_NETLIST) $(SPARE_BASE)/final.v scripts/spare_patch.py scripts/functional_patch.py \
+                       tools/spare_prove.sh tools/spare_prove.tcl
 	$(write_stamp)
 
 $(SPARE_CONE): $(SPARE_DIR)/cone.sum
 	python3 scripts/spare_patch.py cone --new $(ECO_NETLIST) --routed $(SPARE_BASE)/final.v --lef $(KIT_LEFS) \
-	    --liberty $(SPARE_LIBERTY) --cone $@ --data $(SPARE_DIR)/cone.json
+	    --liberty $(SPARE_LIBERTY) --cone $@ --data $(SPARE_DIR)/cone.json --prover "$(SPARE_PROVER)" \
+	    --work $(SPARE_DIR)/proofs
 
 $(SPARE_DIR)/mapped.sum: STAMP_TOOL = $(SYNTHESIZER) $(SPARE_MASTERS)
 $(SPARE_DIR)/mapped.sum: FORCE $(SPARE_CONE) tools/spare_map.tcl
@@ -281,12 +283,13 @@ $(SPARE_DIR)/spare.def: $(SPARE_DIR)/routed.def scripts/def_splice.py
 	    --out $@
 
 ifneq ($(ECO_FLOW),functional)
-$(ECO_DIR)/final/inputs.sum: FORCE $(SPARE_DIR)/spare.def $(FLOW_SETUP) flow/ternion/spare_final.tcl \
+$(ECO_DIR)/final/inputs.sum: FORCE $(SPARE_DIR)/spare.def $(SPARE_PLAN) $(FLOW_SETUP) flow/ternion/spare_final.tcl \
                              scripts/layout_compare.py
 	$(write_stamp)
 
 $(ECO_DIR)/final/final.odb: $(ECO_DIR)/final/inputs.sum
-	LAYOUT_DIR=$(ECO_DIR) SPARE_DEF=$(SPARE_DIR)/spare.def $(PLACER_ROUTER) -exit flow/ternion/spare_final.tcl 2>&1 \
+	LAYOUT_DIR=$(ECO_DIR) SPARE_DEF=$(SPARE_DIR)/spare.def SPARE_PLAN=$(SPARE_PLAN) \
+	    $(PLACER_ROUTER) -exit flow/ternion/spare_final.tcl 2>&1 \
 	    | tee $(ECO_DIR)/final/final.log
 	cp $(SPARE_DIR)/plan_spares.tsv $(ECO_DIR)/final/spares.tsv
 	python3 scripts/layout_compare.py --base $(SPARE_BASE)/final.def --new $(ECO_DIR)/final/final.def \

@@ -7,6 +7,8 @@ import argparse
 import json
 import os
 import re
+import shlex
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -53,6 +55,27 @@ def is_boundary(master, name):
 BOUNDARY = comparison.is_boundary
 comparison.is_boundary = is_boundary
 ALL = comparison.ALL
+WIDTH = comparison.WIDTH
+EVEN_WORD = comparison.boundary_word
+
+
+# Half of the words are drawn evenly, as in the functional ECO. A quarter
+# are mostly 0 and a quarter mostly 1, one bit in eight otherwise, so that
+# wide AND and OR terms such as idle flags and state decodes also take
+# both values. A way whose asks miss a rare case is still refused by the
+# proof, but fewer ways are found in vain.
+def boundary_word(key):
+    draws = [EVEN_WORD(f"{key} {index}") for index in range(4)]
+    half, quarter = WIDTH // 2, WIDTH // 4
+    low = draws[1] & draws[2] & draws[3]
+    high = draws[1] | draws[2] | draws[3]
+    even = draws[0] & ((1 << half) - 1)
+    sparse = low & (((1 << quarter) - 1) << half)
+    dense = high & (((1 << quarter) - 1) << (half + quarter))
+    return even | sparse | dense
+
+
+comparison.boundary_word = boundary_word
 
 
 def is_spare_name(name):
@@ -222,14 +245,147 @@ class Rectification:
         return found
 
 
+# ---------------------------------------------------------------- proof
+# The routed cones behind the changed pins and every other pin that a
+# mended net reaches, with the patch in place, against the new netlist's
+# cones, both from the boundary. Synthesis reduces the miter to a constant
+# 0 where the two sides are equal for every input.
+class Miter:
+    def __init__(self, netlists):
+        self.netlists = netlists
+        self.inputs = {}
+        self.lines = []
+        self.names = {}
+
+    def boundary(self, key):
+        return self.inputs.setdefault(key, f"b{len(self.inputs)}")
+
+    def expression(self, netlist, tag, net, substitute):
+        key = (tag, net)
+        if key in self.names:
+            return self.names[key]
+        if net in substitute:
+            return substitute[net]
+        driver = netlist.driver.get(net)
+        if driver is None:
+            name = self.boundary(f"port {net}") if net in netlist.ports else "1'b0"
+            self.names[key] = name
+            return name
+        cell, pin = driver
+        master, pins = netlist.cells[cell]
+        if is_boundary(master, cell):
+            name = self.boundary(f"cell {cell} {pin}")
+        elif comparison.is_tie(master):
+            name = "1'b1" if master == "sg13g2_tiehi" else "1'b0"
+        else:
+            name = f"{tag}{len(self.names)}"
+            self.names[key] = name
+            signals = {}
+            for input_pin, input_net in self.netlists.inputs(netlist, cell):
+                signals[input_pin] = self.expression(netlist, tag, input_net, substitute) if input_net else "1'b0"
+            function = self.netlists.functions[master][pin]
+            self.lines.append(f"  wire {name} = {verilog_expression(function, signals)};")
+        self.names[key] = name
+        return name
+
+    def write(self, path, pairs):
+        with open(path, "w") as out:
+            ports = list(self.inputs.values()) + ["diff"]
+            out.write(f"module spare_miter ({', '.join(ports)});\n")
+            for name in self.inputs.values():
+                out.write(f"  input {name};\n")
+            out.write("  output diff;\n")
+            out.write("\n".join(self.lines) + "\n")
+            terms = " | ".join(f"({left} ^ {right})" for left, right in pairs) or "1'b0"
+            out.write(f"  assign diff = {terms};\nendmodule\n")
+
+
+proofs = {"count": 0}
+
+
+def prove(netlists, points, pins, reuse, prover, work):
+    proofs["count"] += 1
+    miter = Miter(netlists)
+    forbidden = set()
+    for point in points:
+        forbidden |= fanout_nets(netlists, point[0])
+    cone = Cone(netlists, forbidden, reuse)
+    substitute = {}
+    checked = set(pins)
+    for net, implementation, inverted, reached, form in points:
+        value = cone.signal(implementation)
+        substitute[net] = (net, value, inverted, form)
+        checked |= set(netlists.fanout(net)[1])
+    values = {pin: cone.signal(netlists.new.cells[pin[0]][1][pin[1]]) for pin in pins}
+
+    # Cone signals get names of their own, and its inputs are the routed
+    # nets that it reads.
+    rename = lambda text: re.sub(r"\b([ino]\d+)\b", r"p_\1", text)
+    for reference, name in cone.inputs.items():
+        kind, cell, pin = reference.split()
+        net = netlists.routed.cells[cell][1][pin]
+        miter.lines.append(f"  wire p_{name} = {miter.expression(netlists.routed, 'r', net, {})};")
+    for name in sorted(set(cone.wires.values()), key=lambda word: int(word[1:])):
+        miter.lines.append(f"  wire p_{name};")
+    miter.lines += [rename(line) for line in cone.lines]
+    operators = {"or": "|", "and": "&", "xor": "^"}
+    patched = {}
+    for net, (_, value, inverted, form) in substitute.items():
+        new_value = f"{'~' if inverted else ''}{rename(value)}"
+        if form:
+            old = miter.expression(netlists.routed, "r", net, {})
+            new_value = f"{old} {operators[form]} {new_value}"
+        patched[net] = f"x{len(patched)}"
+        miter.lines.append(f"  wire {patched[net]} = {new_value};")
+    pairs = []
+    for cell, pin in sorted(checked):
+        target = netlists.new.cells[cell][1].get(pin)
+        right = miter.expression(netlists.new, "n", target, {}) if target else "1'b0"
+        if (cell, pin) in values:
+            left = rename(values[(cell, pin)])
+        else:
+            net = netlists.routed.cells[cell][1].get(pin)
+            left = miter.expression(netlists.routed, "s", net, patched) if net else "1'b0"
+        pairs.append((left, right))
+    path = os.path.join(work, f"miter_{proofs['count']}.v")
+    result = os.path.join(work, f"miter_{proofs['count']}_built.v")
+    miter.write(path, pairs)
+    status = subprocess.run(f"{prover} {shlex.quote(path)} {shlex.quote(result)}", shell=True,
+                            stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL).returncode
+    if status != 0 or not os.path.isfile(result):
+        return False
+    return output_is_zero(result)
+
+
+def output_is_zero(path):
+    text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S)
+    if re.search(r"assign\s+diff\s*=\s*1'b0\s*;", text):
+        return True
+    drivers = {}
+    for master, body in re.findall(r"(sg13g2_\w+)\s+\S+\s*\((.*?)\);", text, re.S):
+        pins = dict(re.findall(r"\.(\w+)\(\s*([^()\s]*)\s*\)", body))
+        output = pins.get("X") or pins.get("Y") or pins.get("L_LO") or pins.get("L_HI")
+        drivers[output] = (master, pins)
+    net = "diff"
+    for _ in range(64):
+        master, pins = drivers.get(net, (None, {}))
+        if master == "sg13g2_tielo":
+            return True
+        if master is None or not master.startswith("sg13g2_buf"):
+            return False
+        net = pins.get("A")
+    return False
+
+
 # ---------------------------------------------------------------- patch cone
 # Gates of the new netlist copied behind a net, as expressions. A net whose
 # words a routed net carries, or carries inverted, is read from the layout,
 # unless that routed net lies behind a net that the patch drives anew.
 class Cone:
-    def __init__(self, netlists, forbidden):
+    def __init__(self, netlists, forbidden, reuse=True):
         self.netlists = netlists
         self.forbidden = forbidden
+        self.reuse = reuse
         self.by_word = {}
         for net, (name, pin) in sorted(netlists.routed.driver.items()):
             master = netlists.routed.cells[name][0]
@@ -244,6 +400,8 @@ class Cone:
         self.copied = {}
 
     def reusable(self, word):
+        if not self.reuse:
+            return None
         for name, pin, net in self.by_word.get(word, []):
             if net not in self.forbidden:
                 return f"drv {name} {pin}"
@@ -317,7 +475,7 @@ def fanout_nets(netlists, net):
 # Changed pins fall into groups whose cones share no net, and each group
 # is mended at one net where that copies fewer gates than mending its
 # pins one by one.
-def plan_cone(netlists, report):
+def plan_cone(netlists, report, prover, work, prove_limit=12):
     changed = netlists.changed_pins()
     if not changed:
         raise PatchError("the two netlists have the same registers and cones")
@@ -338,10 +496,7 @@ def plan_cone(netlists, report):
     points, sinks = [], []
     for group in sorted(groups, key=lambda members: sorted(members)):
         pins = sorted(group)
-        fallback = Cone(netlists, set())
-        for name, pin in pins:
-            fallback.signal(netlists.new.cells[name][1][pin])
-        best = ("pins", fallback.gate_count(), None)
+        options = []
         candidates = [net for net, reached in fanin.items() if set(pins) <= reached
                       and net in netlists.routed.driver]
         tried = 0
@@ -356,10 +511,9 @@ def plan_cone(netlists, report):
                 continue
             must_low, must_high, reached = asks
             forbidden = fanout_nets(netlists, net)
-            options = [("net", None, must_low, must_high)]
-            options += [("insert", form, low, high)
-                        for form, low, high in insertion_asks(netlists.routed_words.net(net), must_low, must_high)]
-            for kind, form, low, high in options:
+            forms = [(None, must_low, must_high)]
+            forms += insertion_asks(netlists.routed_words.net(net), must_low, must_high)
+            for form, low, high in forms:
                 for implementation, inverted in rectify.implementations(low, high)[:50]:
                     cone = Cone(netlists, forbidden)
                     try:
@@ -367,15 +521,34 @@ def plan_cone(netlists, report):
                     except PatchError:
                         continue
                     cost = cone.gate_count() + (1 if inverted else 0) + (1 if form else 0)
-                    if cost < best[1]:
-                        best = (kind, cost, (net, implementation, inverted, reached, form))
-        where = {"pins": "pin by pin", "net": "at net", "insert": "behind net"}[best[0]]
-        report.append(f"group of {len(pins)} changed pins: {tried} nets tried, {best[1]} gates {where}"
-                      + (f" {best[2][0]}" + (f" ({best[2][4]})" if best[2][4] else "") if best[2] else ""))
-        if best[0] == "pins":
-            sinks.extend(pins)
+                    options.append((cost, net, implementation, inverted, reached, form))
+
+        # The random words choose; a proof decides. The cheapest way that
+        # is proved is taken, and the pins are copied one by one where none
+        # is, from the boundary without reused nets at the last.
+        chosen = None
+        for cost, net, implementation, inverted, reached, form in sorted(options, key=lambda item: item[:2])[:prove_limit]:
+            point = (net, implementation, inverted, reached, form)
+            if prove(netlists, [point], [], True, prover, work):
+                chosen = ("net", cost, point)
+                break
+        fallback = Cone(netlists, set())
+        for name, pin in pins:
+            fallback.signal(netlists.new.cells[name][1][pin])
+        if chosen is None or fallback.gate_count() < chosen[1]:
+            if prove(netlists, [], pins, True, prover, work):
+                chosen = ("pins", fallback.gate_count(), True)
+            elif chosen is None:
+                chosen = ("pins", None, False)
+        if chosen[0] == "pins":
+            sinks.extend((name, pin, chosen[2]) for name, pin in pins)
+            way = "pin by pin" + ("" if chosen[2] else ", without reused nets")
         else:
-            points.append(best[2])
+            points.append(chosen[2])
+            net, implementation, inverted, reached, form = chosen[2]
+            way = f"{'behind' if form else 'at'} net {net}" + (f" ({form})" if form else "")
+        report.append(f"group of {len(pins)} changed pins: {tried} nets tried, {len(options)} ways found, "
+                      f"{proofs['count']} proofs run, mended {way}")
     return changed, points, sinks
 
 
@@ -397,7 +570,7 @@ def write_cone(netlists, changed, points, sinks, path, data_path):
     forbidden = set()
     for net, implementation, inverted, reached, form in points:
         forbidden |= fanout_nets(netlists, net)
-    cone = Cone(netlists, forbidden)
+    cone = Cone(netlists, forbidden, all(reuse for name, pin, reuse in sinks))
     outputs, sink_list, redrives = [], [], []
     operators = {"or": "|", "and": "&", "xor": "^"}
     for net, implementation, inverted, reached, form in points:
@@ -415,7 +588,7 @@ def write_cone(netlists, changed, points, sinks, path, data_path):
         for load, load_pin in netlists.routed.loads.get(net, []):
             sink_list.append([load, load_pin, "port", port])
     by_signal = {}
-    for name, pin in sinks:
+    for name, pin, reuse in sinks:
         value = cone.signal(netlists.new.cells[name][1][pin])
         if value.startswith("i"):
             reference = next(ref for ref, word in cone.inputs.items() if word == value)
@@ -924,6 +1097,8 @@ def main():
     cone.add_argument("--liberty", nargs="+", required=True)
     cone.add_argument("--cone", required=True, help="Verilog of the cone to write")
     cone.add_argument("--data", required=True, help="ports and sinks of the cone to write")
+    cone.add_argument("--prover", required=True, help="command that builds a miter with proof: MITER.v OUT.v")
+    cone.add_argument("--work", required=True, help="folder for the miters")
 
     assign = commands.add_parser("assign", help="place the mapped cone on spares")
     assign.add_argument("--cone-data", required=True)
@@ -949,7 +1124,8 @@ def main():
             functions = comparison.read_functions(args.liberty)
             netlists = Netlists(routed, new, directions, functions)
             notes = []
-            changed, points, sinks = plan_cone(netlists, notes)
+            os.makedirs(args.work, exist_ok=True)
+            changed, points, sinks = plan_cone(netlists, notes, args.prover, args.work)
             data = write_cone(netlists, changed, points, sinks, args.cone, args.data)
             for note in notes:
                 print(f"spare_patch: {note}")

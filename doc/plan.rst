@@ -904,3 +904,172 @@ The ECO stage of the release 1.0 flow and its final stage then run unchanged
 on the patched database. Equivalence of the patched netlist with the new
 synthesized netlist and with the new RTL is proved at sign-off, so the
 random comparison only decides what is patched.
+
+14. Metal-only ECO
+==================
+
+Release 1.3 changes the function of the routed chip through its metal and
+via masks alone. The base layout carries spare cells, and a change may only
+rewire cells that are already placed. No cell is added, removed, moved or
+resized, so the base's front-end masks, its fill cells and its placement
+stay as they are. The first such change is the monitor end of review
+finding M1 (interface section 6.4), which stands as a patch in eco/ as the
+functional ECO's did.
+
+14.1 Spares
+-----------
+
+Spare clusters stand on a regular grid over the standard-cell area. The
+types below are used by the mapping. Each instance is named
+``spare_c<col>_r<row>_<type><n>``, every unused input of a combinational
+spare is on a tie net of its cluster, and its outputs are open. A tie
+(``sg13g2_tielo``) holds at most eight inputs. The base's final stage
+lists every spare with its centre in ``spares.tsv``.
+
+=======  ==================  =========================================
+Type     Master              Use in a change
+=======  ==================  =========================================
+inv      sg13g2_inv_1        logic, and a constant 1 with its input tied
+nand2    sg13g2_nand2_1      logic
+nor2     sg13g2_nor2_1       logic
+a21oi    sg13g2_a21oi_1      logic
+o21ai    sg13g2_o21ai_1      logic
+a22oi    sg13g2_a22oi_1      logic
+and2     sg13g2_and2_1       logic
+xor2     sg13g2_xor2_1       logic
+mux2     sg13g2_mux2_1       logic
+buf      sg13g2_buf_2        a copy of a net, and a constant 0
+flop     sg13g2_sdfrbpq_1    none: a change that adds a register fails
+gate     sg13g2_slgcp_1      clock of its cluster's flop
+=======  ==================  =========================================
+
+14.2 Mapping
+------------
+
+The routed netlist of the base is compared with the synthesized netlist of
+the changed RTL by the random simulation of section 13, with the hold delay
+cells taken as buffers. The register pins whose words differ are the
+changed pins. A net of the routed netlist can mend a group of them where,
+driven by a new function, it gives every changed pin behind it its new
+words and leaves every other register pin that it reaches as it was. Each
+random pattern then asks that net for 0, for 1, or for either. The new
+function can replace the net's driver, or keep it and join the old words
+with one gate behind it: OR where the change only adds ones, AND where it
+only takes ones away, and XOR anywhere. A net of the new netlist that
+agrees with all the asks on the new input, or its complement, is copied
+back to nets that the base already carries, except nets behind the mended
+one. Half of the random words are drawn evenly, a quarter mostly 0 and a
+quarter mostly 1, so that wide idle and decode terms take both values.
+
+The random words only find the ways. Each way, cheapest first, is proved
+before it is taken: the miter of the patched cones and the new netlist's
+cones, from the boundary, at the changed pins and at every other pin that
+the mended net reaches, is built by synthesis with proof and must come out
+as a constant 0. The changed pins are copied one by one where no way is
+proved, and without reused nets where that copy is not proved either. The
+counts of the two patches of run eco3 are given below.
+
+=====================================  ===================  ===================
+Patch                                  Stand-in             Monitor end (M1)
+=====================================  ===================  ===================
+Changed register pins                  9                    1
+Gates copied, pin by pin               35                   30
+Gates copied, as proved                7, new driver        28, new driver
+Spares after mapping                   8                    39, not in reach
+Dead cells tied                        1                    0
+=====================================  ===================  ===================
+
+Synthesis maps the copied cone onto the ten combinational spare types. Each
+mapped gate then takes the nearest free spare of its type from the mean of
+the pins that it connects to, and gates whose nearest spare lies closest go
+first. A spare must lie within 230 um of that mean, and the stage fails,
+naming the type and the place, where none does. The reach follows from the
+core clock, as the table below shows. A mapped gate at the edge of its
+reach lengthens each net that it drives by up to twice the reach, and the
+weakest spare then spends a tenth of the core period on that wire.
+
+====================================================  ================
+Item                                                  Value
+====================================================  ================
+Core clock period                                     8.51 ns
+Weakest spare drive, slow corner (o21ai_1, fall)      10.6 ns/pF
+Wire capacitance (platform, signal)                   0.173 fF/um
+Wire added at the reach, twice 230 um                 460 um, 80 fF
+Delay added to the weakest spare                      0.85 ns, 10%
+====================================================  ================
+
+The final stage times the result at both corners in every mode and fails
+on any negative slack, since a repair could only take more spares. The
+grid of the base must therefore place every type within 230 um of any
+point of the standard-cell area, which a pitch of 230 um or less does.
+
+Gates whose outputs drive nothing after the change are left in place. Their
+inputs go to the nearest spare ties with room, their outputs to no net, and
+they are listed as new spares in ``build/ternion_eco/final/spares.tsv``
+with the spares that the change left free. Their antenna diodes leave the
+dead nets.
+
+14.3 Routing
+------------
+
+The router reads the base's final DEF, since holding wires as special nets
+is known to crash it on a database read from an .odb. The spare pins, the moved pins and
+the dead cells are rewired, and every net that gains or loses a pin is a
+touched net and loses its wires. Every other net is made special, with each
+shape of its wire as a special box, so that the router takes it as fixed
+metal. The touched nets are then routed globally and in detail on Metal1 to
+Metal3 alone. Where the router cannot close beside a held wire, the held
+nets that it names are released and routed with the touched nets, in at
+most three rounds.
+
+The routed nets are taken into the base's DEF text by
+``scripts/def_splice.py``, so that every other net keeps its wiring byte
+for byte, and the final stage writes the database, the netlists and the
+parasitics from that DEF. It fails on any routing violation, antenna
+violation or open supply pin.
+
+A net that only gains a pin is routed again in full, so its old wire on
+Metal4 and Metal5 is removed. Keeping such a wire and routing only the new
+branch was tried with the old wire as special boxes of the same net. The
+router did not connect to it and left 25 violations after two rounds of
+ten minutes in all, so that way was not kept.
+
+14.4 Masks and fill
+-------------------
+
+``scripts/layout_compare.py`` compares the base's final DEF with the
+change's. It counts the cells added, removed, resized and moved, the pins
+and supply nets that changed and the nets rerouted, and lists every mask
+layer whose wires or vias differ. Any change to a cell, a pin or a supply
+net fails the stage. ``make check-spare-fill`` then streams both layouts
+with ``scripts/gds_merge.py`` and compares the two GDS files layer by
+layer, drawn shapes and fill apart. The fill is drawn again from each DEF,
+so the fill of a changed layer is redrawn around its new wires. Every layer
+that the DEF comparison does not list, and its fill, must equal the base's.
+In run eco3 Activ, GatPoly, TopMetal1 and TopMetal2 and their fill came out
+identical, and the fill of Metal1 to Metal5 was redrawn.
+
+14.5 Targets
+------------
+
+The targets below make and check a metal-only change.
+
+===============================  ==============================================
+Target                           Result
+===============================  ==============================================
+``make spare-eco``               build/ternion_eco/final: database, DEF,
+                                 netlists, parasitics, spare list and change
+                                 report
+``make spare-eco-bad``           the mapping with no spare of the first mapped
+                                 type must fail and name it, and the
+                                 comparison must fail on a moved cell
+``make check-spare-fill``        both GDS files and their comparison by layer
+``make check-spare-fill-bad``    the comparison must fail on a fill box added
+                                 on TopMetal2 and without a file
+``make gds views``               with ``HANDOFF_DIR=build/ternion_eco``, the
+                                 hand-off of the changed chip
+===============================  ==============================================
+
+``ECO_FLOW`` selects which ECO builds build/ternion_eco/final: ``spare``,
+the default, or ``functional`` for the patch stage of section 13.
+``SPARE_BASE`` names the folder of the base's final stage.

@@ -62,6 +62,7 @@ so10    553bd94      make signoff,      +0.399     0.000     +0.046   0         
 so11    a73f9b1      make signoff,      +0.399     0.000     +0.046   0         0      662,309 cells  `power2_gated.rst`_
                      clean checkout
 rel3    a73f9b1      sign-off, release  +0.399     0.000     +0.046   0         0      662,309 cells  `power2_gated.rst`_
+eco3    e7f8747      metal-only ECO     +0.042     0.000     +0.055   0         0      n/a            `eco3_spare.rst`_
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
@@ -73,7 +74,8 @@ timed on its DEF with the PDK's core-cell Liberty 0.1.4 in place of the
 platform's 0.1.3, which gives +0.253 and +0.061 ns. Rows marked (tree)
 were built from a working tree of the gated RTL ahead of the commit that
 holds it, or with one flow setting changed and not kept; their record
-gives the change.
+gives the change. Row eco3 ran on a development base with spare cells
+added by hand, not on a base of the flow.
 
 2. Verification runs
 ====================
@@ -129,3 +131,4 @@ mutants6  553bd94      29 of 30 and 19 of 20 caught, pass,  `power2_gated.rst`_
 .. _lib1_revisions.rst: lib1_revisions.rst
 .. _power1_baseline.rst: power1_baseline.rst
 .. _power2_gated.rst: power2_gated.rst
+.. _eco3_spare.rst: eco3_spare.rst

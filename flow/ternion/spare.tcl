@@ -15,8 +15,9 @@ set_thread_count $thread_count
 set folder [stage_dir $stage]
 file delete $folder/drc.rpt $folder/routed.def $folder/patched.def
 
-# The base is read from its DEF. Holding wires by special nets crashes on
-# a database read from an .odb, and the DEF gives the same layout.
+# The base is read from its DEF, which holds the same layout as its
+# database, because held special wiring is known to crash the router on a
+# database read from an .odb.
 read_corner_libs
 read_kit_lefs
 read_def $::env(SPARE_BASE)/final.def

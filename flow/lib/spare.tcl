@@ -222,6 +222,26 @@ proc count_violations {report} {
   return $violations
 }
 
+# ---------------------------------------------------------------- timing of the change
+# Worst slack of the paths through the outputs of the given cells, over
+# every scene of the current mode, as max (setup) or min (hold).
+proc slack_through_cells {names side} {
+  set pins {}
+  foreach name $names {
+    set inst [find_instance $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return unconstrained
+  }
+  return [format %.3f [get_property [lindex $ends 0] slack]]
+}
+
 # ---------------------------------------------------------------- touched nets
 proc write_touched_nets {path} {
   set handle [open $path w]

@@ -7,6 +7,7 @@ source flow/lib/design.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
 source flow/lib/eco.tcl
+source flow/lib/patch.tcl
 source flow/lib/spare.tcl
 
 set stage final
@@ -51,6 +52,10 @@ foreach mode [concat func $::test_modes] {
   lappend slacks [mode_slack $mode max] [mode_slack $mode min]
 }
 set worst_slack [tcl::mathfunc::min {*}$slacks]
+source $::env(SPARE_PLAN)
+set used [lmap cell $spare_cells {lindex $cell 0}]
+figure spare_path_setup_ns [slack_through_cells $used max]
+figure spare_path_hold_ns  [slack_through_cells $used min]
 report_worst_paths $report_path_count $folder/worst_paths.rpt
 report_macro_reads $macro_table $folder/macro_reads.rpt
 figure electrical_violations [electrical_violations $folder/electrical.rpt]

@@ -328,7 +328,8 @@ Bit    Name          Meaning
 0      ACTIVE_PAGE   page of coefficients and weights used by new pixels
 1      SWAP_PENDING  a swap was requested and has not yet taken place
 2      WRITE_BUSY    the table write buffer holds a word
-3      DP_IDLE       no set is in the crosstalk array or the weighting unit
+3      DP_IDLE       no set is in the crosstalk array or the weighting unit, and no
+                     result is in the result queue or being sent
 4      MON_RUNNING   a monitor run was started and has not finished
 5      BIST_RUNNING  the memory BIST runs
 6      BIST_DONE     the last BIST run has finished (same as pin bist_done)
@@ -529,16 +530,17 @@ The last line can end before its last overscan column in two ways.
 
 - A frame strobe ends the line at the pixel that it starts. If the pixel
   before the strobe is an overscan pixel and the strobe's first sample leaves
-  the input FIFO at most 12 core cycles after the last sample of that pixel,
-  as it always does with the ADC bus at its full rate, the run ends with the
-  last set of that pixel as above. Otherwise, unless that pixel is the last
-  overscan column of the line, the run ends when the first set of the new
-  frame enters the monitor.
+  the input FIFO before the monitor takes the MON_CHANNEL sample of that
+  pixel's last set, that is at most 11 + MON_CHANNEL core cycles after the
+  last sample of that pixel, as it always does with the ADC bus at its full
+  rate, the run ends with the last set of that pixel as above. Otherwise,
+  unless that pixel is the last overscan column of the line, the run ends
+  when the first set of the new frame enters the monitor.
 - A write of 0 to ACQ_EN ends the line (section 2.2). The run then ends once
-  no set is left in the data path (DP_IDLE at 1). MON_DONE is set at most 64
-  core cycles after the last SPI bit of that write, or after the last sample
-  of the last pixel that the write lets finish leaves the input FIFO, if that
-  is later.
+  no set is left in the crosstalk array and the weighting unit, without
+  waiting for the result queue. MON_DONE is set at most 64 core cycles after
+  the last SPI bit of that write, or after the last sample of the last pixel
+  that the write lets finish leaves the input FIFO, if that is later.
 
 If the last line holds no overscan pixel, the run ends when the first set of
 the following line enters the monitor, with its channel 0, and MON_DONE is set
@@ -614,8 +616,8 @@ table says so.
 | runs                           |                                                      |                |
 +--------------------------------+------------------------------------------------------+----------------+
 | BIST_START unless ACQ_EN is 0, | The start is refused.                                | BIST_REFUSED   |
-| DP_IDLE is 1 and BIST is not   |                                                      |                |
-| running                        |                                                      |                |
+| DP_IDLE is 1, WRITE_BUSY is 0  |                                                      |                |
+| and BIST is not running        |                                                      |                |
 +--------------------------------+------------------------------------------------------+----------------+
 | MON_START while MON_RUNNING is | The start is refused, and the run goes on.           | MON_REFUSED    |
 | 1                              |                                                      |                |
@@ -666,7 +668,11 @@ What each of them does to the state of the chip is given below.
 | ACTIVE_PAGE, SWAP_PENDING        | cleared            | kept, and a pending    | kept             |
 |                                  |                    | swap follows section 8 |                  |
 +----------------------------------+--------------------+------------------------+------------------+
-| Table write buffer               | cleared            | kept                   | kept             |
+| Table write buffer               | cleared            | kept, and its word is  | kept             |
+|                                  |                    | written after the      |                  |
+|                                  |                    | release, so rst_n      |                  |
+|                                  |                    | before it drops the    |                  |
+|                                  |                    | word                   |                  |
 +----------------------------------+--------------------+------------------------+------------------+
 | Table contents                   | kept               | kept                   | kept             |
 +----------------------------------+--------------------+------------------------+------------------+
@@ -751,8 +757,9 @@ transaction begins with the next falling edge of ``spi_cs_n``.
 ===============
 
 A 1 written to COMMAND.BIST_START starts the March C- test of all six macros,
-provided that ACQ_EN is 0, DP_IDLE is 1 and BIST is not running. Otherwise the
-start is refused and BIST_REFUSED is set. A run clears BIST_RESULT, sets
+provided that ACQ_EN is 0, DP_IDLE is 1, no table word waits in the write
+buffer (WRITE_BUSY at 0) and BIST is not running. Otherwise the start is
+refused and BIST_REFUSED is set. A run clears BIST_RESULT, sets
 BIST_RUNNING and drives both ``bist_done`` and ``bist_fail`` low. It takes
 fewer than 6,000 core cycles. At its end BIST_RUNNING falls, ``bist_done``
 rises and ``bist_fail`` rises if any macro failed. In BIST_RESULT every
@@ -760,6 +767,12 @@ macro's done bit is set and its fail bit shows whether it failed.
 FLAGS.BIST_DONE is set. ``bist_done`` and
 ``bist_fail`` hold their levels until the next run or reset, and both are low
 after reset.
+
+The soft reset does not hold BIST. DP_IDLE reads 1 while SOFT_RESET is set,
+so a run can be started then, and it tests the macros and ends as above. A
+run also goes on unchanged when the soft reset is set or released during
+it. Note that a table word taken during the soft reset waits in the write
+buffer until the release, and BIST cannot be started until it is written.
 
 BIST writes every word of every macro, so all tables must be loaded again
 after a run. A run that passes leaves every word at 0.

@@ -905,46 +905,125 @@ on the patched database. Equivalence of the patched netlist with the new
 synthesized netlist and with the new RTL is proved at sign-off, so the
 random comparison only decides what is patched.
 
-14. Metal-only ECO
-==================
+14. Spare cells and metal-only changes
+======================================
 
-Release 1.3 changes the function of the routed chip through its metal and
-via masks alone. The base layout carries spare cells, and a change may only
-rewire cells that are already placed. No cell is added, removed, moved or
-resized, so the base's front-end masks, its fill cells and its placement
-stay as they are. The first such change is the monitor end of review
-finding M1 (interface section 6.4), which stands as a patch in eco/ as the
-functional ECO's did.
+14.1 Spare cells
+----------------
 
-14.1 Spares
------------
+From release 1.3 the layout carries clusters of spare cells, so that a later
+change of function can be made on the metal and via masks alone while every
+base mask is reused. Each cluster holds the 16 cells below. The mix follows
+the cells that the synthesized netlist uses most, with a scan flop that has a
+reset, the clock gate of the design, a MUX2 for selections and a buffer for
+long new nets.
 
-Spare clusters stand on a regular grid over the standard-cell area. The
-types below are used by the mapping. Each instance is named
-``spare_c<col>_r<row>_<type><n>``, every unused input of a combinational
-spare is on a tie net of its cluster, and its outputs are open. A tie
-(``sg13g2_tielo``) holds at most eight inputs. The base's final stage
-lists every spare with its centre in ``spares.tsv``.
+=============  ==================  ===========  ==========================
+Kind           Cell                Per cluster  Same cell in the netlist
+=============  ==================  ===========  ==========================
+gate           sg13g2_slgcp_1      1            every clock gate
+flop           sg13g2_sdfrbpq_1    2            5,684 flops
+inv            sg13g2_inv_1        2            1,961
+nand2          sg13g2_nand2_1      2            2,376
+nor2           sg13g2_nor2_1       2            2,062
+a21oi          sg13g2_a21oi_1      1            1,514
+o21ai          sg13g2_o21ai_1      1            2,488
+a22oi          sg13g2_a22oi_1      1            3,503
+xor2           sg13g2_xor2_1       1            947
+xnor2          sg13g2_xnor2_1      1            1,939
+mux2           sg13g2_mux2_1       1            7 (sg13g2_mux2_2)
+buf            sg13g2_buf_2        1            669
+=============  ==================  ===========  ==========================
 
-=======  ==================  =========================================
-Type     Master              Use in a change
-=======  ==================  =========================================
-inv      sg13g2_inv_1        logic, and a constant 1 with its input tied
-nand2    sg13g2_nand2_1      logic
-nor2     sg13g2_nor2_1       logic
-a21oi    sg13g2_a21oi_1      logic
-o21ai    sg13g2_o21ai_1      logic
-a22oi    sg13g2_a22oi_1      logic
-and2     sg13g2_and2_1       logic
-xor2     sg13g2_xor2_1       logic
-mux2     sg13g2_mux2_1       logic
-buf      sg13g2_buf_2        a copy of a net, and a constant 0
-flop     sg13g2_sdfrbpq_1    none: a change that adds a register fails
-gate     sg13g2_slgcp_1      clock of its cluster's flop
-=======  ==================  =========================================
+The clusters stand on a grid of 6 by 6 over the core, with a pitch of 214 um,
+one in the middle of each grid cell. A cluster whose box (30 by 15 um) would
+come within 15 um of a macro is moved up or down inside its grid cell to the
+nearest clear place, and dropped where there is none, which leaves 32
+clusters. This gives 512 spare cells, 1.8% of the 29,059 logic cells of the
+netlist, and 160 tie cells. A cluster takes 283 um2 of spares and 36 um2 of
+tie cells, so the clusters take 10,217 um2, 2.0% of the synthesized cell
+area (510,467 um2). The clusters by region are given below.
 
-14.2 Mapping
-------------
+=============  ========  ===========  ===========  ===================
+Region         Clusters  Spare flops  Clock gates  Other spare cells
+=============  ========  ===========  ===========  ===================
+lane band      16        32           16           208
+north-west     8         16           8            104
+east centre    6         12           6            78
+weight pair    2         4            2            26
+=============  ========  ===========  ===========  ===================
+
+A correction of control logic, the usual case for a metal-only change, takes
+a few gates to a few tens of gates, which the clusters around the logic hold
+several times over. A change of the size of release 1.1's (52 gates and 54
+registers, most of them in the east centre under their own clock gates)
+exceeds what one region holds, and remains an ECO with new cells
+(section 13).
+
+The spares are inserted at their cluster centres after global placement and
+legalized by the detailed placer among the logic. Every register of the core
+then lies within 214 um (x plus y) of a cluster centre, 103 um on average.
+With the flow's wire values (2.1 ohm and 0.17 fF per um), a net of that length
+loads a spare with about 40 fF and adds about 0.15 ns at the slow corner,
+against the 8.51 ns period of the core clock.
+
+Every input of a combinational spare is tied low through the cluster's
+sg13g2_tielo cells, at most 8 inputs to a tie cell (the library's fanout
+limit), and every output is left open. With static inputs a spare draws only
+leakage. Spares and tie cells are marked dont_touch, so that repair neither
+sizes, buffers nor removes them. The flops and the clock gate are left free,
+because the clock tree builder connects them.
+
+The two flops of a cluster take their clock from the cluster's clock gate,
+whose CLK and GATE are tied low and whose SCE is on ``scan_en``. Their
+RESET_B is on the core reset (the reset of BIST_DONE's register, released by
+the clk domain's synchronizer), SCE on ``scan_en``, and D and SCD are tied
+low. No spare is a sink of the clock tree, so the spares draw only leakage,
+and the spare flops are timed in no mode, which the sign-off notes. They stay
+out of the scan chains, so the chains and their balance (section 10.1) do
+not depend on the spares.
+
+A flop taken into use gets its D from the new logic. The cluster's gate
+gets its CLK from the nearest leaf net of the register's clock that drives
+fewer than eight sinks, and its GATE from the register's load enable, or,
+for a register that loads every cycle, from a spare inverter whose input
+stays on the tie net. The two flops of a
+cluster share that enable. RESET_B moves to the reset of the register's unit
+(the data path reset in every unit that the soft reset clears). The flop
+joins a chain between two rising-edge flops of the clk domain that follow
+each other, neither of them the last of its chain, by moving the successor's
+SCD to the new flop's Q and the new flop's SCD to the predecessor's Q, as in
+rule 4 of section 13. No cell is added for any of this.
+
+A spare is found by name and by place. Each is named
+spare_c<column>_r<row>_<kind><n> (spare_c3_r2_nand2_1), and each tie cell
+spare_c<column>_r<row>_tie<n>. The place and final stages write spares.tsv
+beside their database, with every spare and tie cell, its master, its centre
+and the net on each pin.
+
+14.2 Release 1.3 change: the end of a monitor run
+-------------------------------------------------
+
+Release 1.3 ends a monitor run with the last set of the last overscan pixel
+of its last line, as interface section 6.4 states, and so closes review
+finding M1. The change is made for the spare cells. It adds no register and
+keeps every register's name and the monitor's state encoding.
+
+The crosstalk array gives the monitor one new signal, which tells whether
+the pixel after the one that last completed is an overscan pixel of the same
+line. While the next pixel is in progress it is that pixel's overscan bit
+with its line start bit clear, and between pixels it is the overscan test of
+the next column with that column's line start clear. Both terms are 0 once
+acquisition has stopped, and the line start term makes a line whose last
+columns are overscan end at its last column, also where its first column is
+overscan too. This takes a few spares on existing nets. The monitor leaves
+ACCUMULATE for DRAIN, besides the existing end terms, when in its last line
+it accepts the sample of the last set of a pixel and that signal is 0, or
+when acquisition is stopped and the data path is idle. The sample is accepted in
+the same cycle, and DRAIN waits for the engine as before.
+
+14.3 Mapping of a change
+------------------------
 
 The routed netlist of the base is compared with the synthesized netlist of
 the changed RTL by the random simulation of section 13, with the hold delay
@@ -1009,8 +1088,8 @@ they are listed as new spares in ``build/ternion_eco/final/spares.tsv``
 with the spares that the change left free. Their antenna diodes leave the
 dead nets.
 
-14.3 Routing
-------------
+14.4 Routing of a change
+------------------------
 
 The router reads the base's final DEF, since holding wires as special nets
 is known to crash it on a database read from an .odb. The spare pins, the moved pins and
@@ -1034,7 +1113,7 @@ branch was tried with the old wire as special boxes of the same net. The
 router did not connect to it and left 25 violations after two rounds of
 ten minutes in all, so that way was not kept.
 
-14.4 Masks and fill
+14.5 Masks and fill
 -------------------
 
 ``scripts/layout_compare.py`` compares the base's final DEF with the
@@ -1049,7 +1128,7 @@ that the DEF comparison does not list, and its fill, must equal the base's.
 In run eco3 Activ, GatPoly, TopMetal1 and TopMetal2 and their fill came out
 identical, and the fill of Metal1 to Metal5 was redrawn.
 
-14.5 Targets
+14.6 Targets
 ------------
 
 The targets below make and check a metal-only change.

@@ -58,8 +58,9 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 # ----------------------------------------------------------------------------
 # The cone of a metal-only change is synthesized again with every cell but
 # the spare types barred. The mapper proves its netlist against the cone.
-# Arguments: cone Verilog, mapped netlist, spare masters.
-map_to_spares = $(SYNTHESIZER) tools/spare_map.tcl $(1) $(2) $(3)
+# The caller appends the cone, the netlist to write, a Liberty file and
+# the spare masters.
+SPARE_MAPPER  = $(SYNTHESIZER) tools/spare_map.tcl
 
 # A patch that rests on random words is proved before it is mapped: the
 # miter of the patched and the new cones is built with proof, and is equal

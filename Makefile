@@ -18,7 +18,9 @@ LAYOUT_SDCS    ?= $(LAYOUT_SDC) constraints/ternion_common.sdc
 PAD_MAP        ?= flow/pad_map.tsv
 export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC PAD_MAP
 
-FLOW_SETUP := flow/ternion/setup.tcl $(wildcard flow/lib/*.tcl)
+# The metal-only ECO's own procedures are left out, so that a change to
+# them reruns no stage of the base.
+FLOW_SETUP := flow/ternion/setup.tcl $(filter-out flow/lib/spare_eco.tcl,$(wildcard flow/lib/*.tcl))
 PLACED     := $(LAYOUT_DIR)/place/place
 
 # ---------------------------------------------------------------- landing checks
@@ -229,20 +231,19 @@ patch-bad: $(SYNTH_NETLIST) scripts/functional_patch.py | $(START_DB)
 SPARE_BASE     ?= $(LAYOUT_DIR)/final
 SPARE_DIR      := $(ECO_DIR)/spare
 SPARE_CONE     := $(SPARE_DIR)/cone.v
-SPARE_MAPPED   := $(SPARE_DIR)/cone_mapped.v
+SPARE_MAPPED   := $(SPARE_DIR)/plan_mapped.v
 SPARE_PLAN     := $(SPARE_DIR)/plan.tcl
 SPARE_LIBERTY  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SPARE_MASTERS  := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a22oi_1 \
-                  sg13g2_and2_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_buf_2
 SPARE_REACH_UM ?= 230
 
 # The base's final stage writes these beside its database.
 SPARE_BASE_FILES := $(addprefix $(SPARE_BASE)/,final.v final.def final.slow.spef final.fast.spef spares.tsv)
 $(SPARE_BASE_FILES): | $(SPARE_BASE)/final.odb ;
 
-spare_assign = python3 scripts/spare_patch.py assign --cone-data $(SPARE_DIR)/cone.json --mapped $(SPARE_MAPPED) \
+spare_assign = python3 scripts/spare_patch.py assign --cone $(SPARE_CONE) --cone-data $(SPARE_DIR)/cone.json \
+    --mapper "$(SPARE_MAPPER)" --liberty $(SPARE_LIBERTY) --work $(dir $(2))mapping --mapped $(2)_mapped.v \
     --routed $(SPARE_BASE)/final.v --start-def $(SPARE_BASE)/final.def --spares $(1) --lef $(KIT_LEFS) \
-    --reach $(SPARE_REACH_UM) --plan $(2).tcl --report $(2).rpt --spare-list $(2)_spares.tsv
+    --reach $(SPARE_REACH_UM) --plan $(2).tcl --report $(2).rpt
 
 $(SPARE_DIR)/cone.sum: STAMP_TOOL = spare_patch $(SPARE_PROVER)
 $(SPARE_DIR)/cone.sum: FORCE $(ECO_NETLIST) $(SPARE_BASE)/final.v scripts/spare_patch.py scripts/functional_patch.py \
@@ -254,24 +255,16 @@ $(SPARE_CONE): $(SPARE_DIR)/cone.sum
 	    --liberty $(SPARE_LIBERTY) --cone $@ --data $(SPARE_DIR)/cone.json --prover "$(SPARE_PROVER)" \
 	    --work $(SPARE_DIR)/proofs
 
-$(SPARE_DIR)/mapped.sum: STAMP_TOOL = $(SYNTHESIZER) $(SPARE_MASTERS)
-$(SPARE_DIR)/mapped.sum: FORCE $(SPARE_CONE) tools/spare_map.tcl
-	$(write_stamp)
-
-$(SPARE_MAPPED): $(SPARE_DIR)/mapped.sum
-	$(call map_to_spares,$(SPARE_CONE),$@,$(SPARE_MASTERS)) > $(SPARE_DIR)/cone_mapped.log 2>&1 \
-	    || { tail -20 $(SPARE_DIR)/cone_mapped.log; exit 1; }
-
-$(SPARE_DIR)/plan.sum: STAMP_TOOL = spare_patch reach $(SPARE_REACH_UM)
-$(SPARE_DIR)/plan.sum: FORCE $(SPARE_MAPPED) $(SPARE_BASE)/final.v $(SPARE_BASE)/final.def $(SPARE_BASE)/spares.tsv \
-                       scripts/spare_patch.py
+$(SPARE_DIR)/plan.sum: STAMP_TOOL = spare_patch reach $(SPARE_REACH_UM) $(SPARE_MAPPER)
+$(SPARE_DIR)/plan.sum: FORCE $(SPARE_CONE) $(SPARE_BASE)/final.v $(SPARE_BASE)/final.def $(SPARE_BASE)/spares.tsv \
+                       scripts/spare_patch.py tools/spare_map.tcl
 	$(write_stamp)
 
 $(SPARE_PLAN): $(SPARE_DIR)/plan.sum
 	$(call spare_assign,$(SPARE_BASE)/spares.tsv,$(basename $@))
 
 $(SPARE_DIR)/inputs.sum: FORCE $(SPARE_PLAN) $(SPARE_BASE)/final.def $(SPARE_BASE)/final.slow.spef \
-                         $(SPARE_BASE)/final.fast.spef $(FLOW_SETUP) flow/ternion/spare.tcl
+                         $(SPARE_BASE)/final.fast.spef $(FLOW_SETUP) flow/lib/spare_eco.tcl flow/ternion/spare.tcl
 	$(write_stamp)
 
 $(SPARE_DIR)/routed.def: $(SPARE_DIR)/inputs.sum
@@ -283,7 +276,8 @@ $(SPARE_DIR)/spare.def: $(SPARE_DIR)/routed.def scripts/def_splice.py
 	    --out $@
 
 ifneq ($(ECO_FLOW),functional)
-$(ECO_DIR)/final/inputs.sum: FORCE $(SPARE_DIR)/spare.def $(SPARE_PLAN) $(FLOW_SETUP) flow/ternion/spare_final.tcl \
+$(ECO_DIR)/final/inputs.sum: FORCE $(SPARE_DIR)/spare.def $(SPARE_PLAN) $(FLOW_SETUP) flow/lib/spare_eco.tcl \
+                             flow/ternion/spare_final.tcl \
                              scripts/layout_compare.py
 	$(write_stamp)
 
@@ -291,7 +285,6 @@ $(ECO_DIR)/final/final.odb: $(ECO_DIR)/final/inputs.sum
 	LAYOUT_DIR=$(ECO_DIR) SPARE_DEF=$(SPARE_DIR)/spare.def SPARE_PLAN=$(SPARE_PLAN) \
 	    $(PLACER_ROUTER) -exit flow/ternion/spare_final.tcl 2>&1 \
 	    | tee $(ECO_DIR)/final/final.log
-	cp $(SPARE_DIR)/plan_spares.tsv $(ECO_DIR)/final/spares.tsv
 	python3 scripts/layout_compare.py --base $(SPARE_BASE)/final.def --new $(ECO_DIR)/final/final.def \
 	    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --report $(ECO_DIR)/final/changes.rpt \
 	    --layers $(ECO_DIR)/final/changed_layers.txt
@@ -300,20 +293,21 @@ endif
 spare-eco: $(ECO_DIR)/final/final.odb
 
 # The mapping must fail, and name the type, when no spare of a type that
-# the change needs lies in reach: the good run's plan again, with every
-# spare of its first mapped type taken out of the base's list. The layout
-# comparison must fail on the final DEF with one cell moved by a site.
-SPARE_BAD_DIR := $(ECO_DIR)/spare_bad
+# the change needs lies in reach: the good run's cone again, with every
+# spare inverter taken out of the base's list, since the mapper cannot do
+# without one. The layout comparison must fail on the final DEF with one
+# cell moved by a site.
+SPARE_BAD_DIR    := $(ECO_DIR)/spare_bad
+SPARE_BAD_MASTER := sg13g2_inv_1
 
-spare-eco-bad: $(SPARE_MAPPED) $(ECO_DIR)/final/final.odb scripts/spare_patch.py scripts/layout_compare.py
+spare-eco-bad: $(SPARE_PLAN) $(ECO_DIR)/final/final.odb scripts/spare_patch.py scripts/layout_compare.py
 	@mkdir -p $(SPARE_BAD_DIR)
-	@master=$$(awk '$$1 ~ /^sg13g2_/ {print $$1; exit}' $(SPARE_MAPPED)); \
-	test -n "$$master" || { echo "no mapped gate in $(SPARE_MAPPED)"; exit 1; }; \
-	awk -F '\t' -v master=$$master 'NR == 1 || $$2 != master' $(SPARE_BASE)/spares.tsv > $(SPARE_BAD_DIR)/spares.tsv; \
-	if $(call spare_assign,$(SPARE_BAD_DIR)/spares.tsv,$(SPARE_BAD_DIR)/plan) > $(SPARE_BAD_DIR)/type.log 2>&1; then \
-	  echo "spare mapping passed without a spare $$master"; exit 1; \
-	fi; \
-	grep "^spare_patch: no free spare of type [a-z0-9]* ($$master) within $(SPARE_REACH_UM) um of" $(SPARE_BAD_DIR)/type.log
+	awk -F '\t' '$$2 != "$(SPARE_BAD_MASTER)"' $(SPARE_BASE)/spares.tsv > $(SPARE_BAD_DIR)/spares.tsv
+	@if $(call spare_assign,$(SPARE_BAD_DIR)/spares.tsv,$(SPARE_BAD_DIR)/plan) > $(SPARE_BAD_DIR)/type.log 2>&1; then \
+	  echo "spare mapping passed without a spare $(SPARE_BAD_MASTER)"; exit 1; \
+	fi
+	grep "^spare_patch: no free spare of type [a-z0-9]* ($(SPARE_BAD_MASTER)) within $(SPARE_REACH_UM) um of" \
+	    $(SPARE_BAD_DIR)/type.log
 	awk '/^COMPONENTS/ { inside = 1 } inside && !done && / \+ PLACED \( [0-9]+ [0-9]+ \)/ && $$3 !~ /fill/ { \
 	       match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
 	       sub(/\( [0-9]+ /, "( " (x + 480) " "); name = $$2; done = 1 } { print } \

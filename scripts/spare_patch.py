@@ -16,6 +16,12 @@ import functional_patch as comparison  # noqa: E402
 
 PatchError = comparison.PatchError
 
+
+class ReachError(PatchError):
+    def __init__(self, master, message):
+        super().__init__(message)
+        self.master = master
+
 # Spare types by master, as the base's spare clusters name them.
 SPARE_TYPES = {
     "sg13g2_sdfrbpq_1": "flop",
@@ -28,6 +34,7 @@ SPARE_TYPES = {
     "sg13g2_a22oi_1":   "a22oi",
     "sg13g2_and2_1":    "and2",
     "sg13g2_xor2_1":    "xor2",
+    "sg13g2_xnor2_1":   "xnor2",
     "sg13g2_mux2_1":    "mux2",
     "sg13g2_buf_2":     "buf",
 }
@@ -90,6 +97,19 @@ class Netlists:
         self.routed_words = comparison.Simulation(routed, directions, functions)
         self.new_words = comparison.Simulation(new, directions, functions)
         self.compiled = {}
+
+    # Routed nets by their words, for reuse, built once.
+    def routed_by_word(self):
+        if not hasattr(self, "by_word"):
+            self.by_word = {}
+            for net, (name, pin) in sorted(self.routed.driver.items()):
+                master = self.routed.cells[name][0]
+                if is_spare_name(name) or master == ANTENNA_MASTER:
+                    continue
+                word = self.routed_words.net(net)
+                if comparison.informative(word):
+                    self.by_word.setdefault(word, []).append((name, pin, net))
+        return self.by_word
 
     def outputs(self, netlist, name):
         master, pins = netlist.cells[name]
@@ -182,6 +202,21 @@ class Netlists:
         net = self.new.cells[name][1].get(pin)
         return self.new_words.net(net) if net else 0
 
+    # Combinational nets of the new netlist behind the given boundary pins.
+    def new_fanin(self, pins):
+        nets, stack = set(), [self.new.cells[name][1].get(pin) for name, pin in pins]
+        while stack:
+            net = stack.pop()
+            if net is None or net in nets or net not in self.new.driver:
+                continue
+            cell = self.new.driver[net][0]
+            master = self.new.cells[cell][0]
+            if is_boundary(master, cell) or comparison.is_tie(master):
+                continue
+            nets.add(net)
+            stack.extend(n for _, n in self.inputs(self.new, cell) if n)
+        return sorted(nets)
+
     # Combinational nets behind the given boundary pins, up to the
     # boundary, with the pins that each reaches.
     def fanin(self, pins):
@@ -242,6 +277,33 @@ class Rectification:
                 found.append((net, False))
             elif ~word & care & ALL == must_high:
                 found.append((net, True))
+        return found
+
+    # Two-input joins of a new net and a routed net that agree with the
+    # asks, for a change whose new terms no single net of the new netlist
+    # carries apart from logic that the base already has.
+    def pairs(self, must_low, must_high, new_nets, routed_nets):
+        def polarities(words):
+            for name, word in words:
+                yield name, False, word
+                yield name, True, ~word & ALL
+        news = [(net, self.netlists.new_words.net(net)) for net in new_nets]
+        routeds = [(net, self.netlists.routed_words.net(net)) for net in routed_nets]
+        found = []
+        wide = [(n, i, w) for n, i, w in polarities(news) if w & must_high == must_high]
+        for r, j, v in polarities(routeds):
+            if v & must_high != must_high:
+                continue
+            for n, i, w in wide:
+                if w & v & must_low == 0:
+                    found.append((n, i, "&", r, j))
+        narrow = [(n, i, w) for n, i, w in polarities(news) if w & must_low == 0]
+        for r, j, v in polarities(routeds):
+            if v & must_low:
+                continue
+            for n, i, w in narrow:
+                if (w | v) & must_high == must_high:
+                    found.append((n, i, "|", r, j))
         return found
 
 
@@ -313,7 +375,7 @@ def prove(netlists, points, pins, reuse, prover, work):
     substitute = {}
     checked = set(pins)
     for net, implementation, inverted, reached, form in points:
-        value = cone.signal(implementation)
+        value = implement(cone, implementation)
         substitute[net] = (net, value, inverted, form)
         checked |= set(netlists.fanout(net)[1])
     values = {pin: cone.signal(netlists.new.cells[pin[0]][1][pin[1]]) for pin in pins}
@@ -386,14 +448,7 @@ class Cone:
         self.netlists = netlists
         self.forbidden = forbidden
         self.reuse = reuse
-        self.by_word = {}
-        for net, (name, pin) in sorted(netlists.routed.driver.items()):
-            master = netlists.routed.cells[name][0]
-            if is_spare_name(name) or master == ANTENNA_MASTER:
-                continue
-            word = netlists.routed_words.net(net)
-            if comparison.informative(word):
-                self.by_word.setdefault(word, []).append((name, pin, net))
+        self.by_word = netlists.routed_by_word()
         self.inputs = {}
         self.wires = {}
         self.lines = []
@@ -459,6 +514,17 @@ class Cone:
         return sum(1 for line in self.lines if "//" in line)
 
 
+# The Verilog of a way's new function: a net of the new netlist, or that
+# net joined with a routed net.
+def implement(cone, implementation):
+    if isinstance(implementation, str):
+        return cone.signal(implementation)
+    net, inverted, operator, routed, routed_inverted = implementation
+    name, pin = cone.netlists.routed.driver[routed]
+    other = cone.input(f"drv {name} {pin}")
+    return f"({'~' if inverted else ''}{cone.signal(net)} {operator} {'~' if routed_inverted else ''}{other})"
+
+
 def verilog_expression(function, signals):
     text = function.replace("!", "~").replace("*", "&").replace("+", "|")
     return re.sub(r"[A-Za-z_]\w*", lambda word: signals[word.group(0)], text)
@@ -497,6 +563,7 @@ def plan_cone(netlists, report, prover, work, prove_limit=12):
     for group in sorted(groups, key=lambda members: sorted(members)):
         pins = sorted(group)
         options = []
+        new_nets = netlists.new_fanin(pins)
         candidates = [net for net, reached in fanin.items() if set(pins) <= reached
                       and net in netlists.routed.driver]
         tried = 0
@@ -513,14 +580,19 @@ def plan_cone(netlists, report, prover, work, prove_limit=12):
             forbidden = fanout_nets(netlists, net)
             forms = [(None, must_low, must_high)]
             forms += insertion_asks(netlists.routed_words.net(net), must_low, must_high)
+            routed_nets = [other for other in fanin if other not in forbidden and other in netlists.routed.driver
+                           and not is_spare_name(netlists.routed.driver[other][0])]
             for form, low, high in forms:
-                for implementation, inverted in rectify.implementations(low, high)[:50]:
+                ways = [(implementation, inverted, 0) for implementation, inverted
+                        in rectify.implementations(low, high)[:50]]
+                ways += [(pair, False, 1) for pair in rectify.pairs(low, high, new_nets, routed_nets)[:200]]
+                for implementation, inverted, joins in ways:
                     cone = Cone(netlists, forbidden)
                     try:
-                        cone.signal(implementation)
+                        implement(cone, implementation)
                     except PatchError:
                         continue
-                    cost = cone.gate_count() + (1 if inverted else 0) + (1 if form else 0)
+                    cost = cone.gate_count() + joins + (1 if inverted else 0) + (1 if form else 0)
                     options.append((cost, net, implementation, inverted, reached, form))
 
         # The random words choose; a proof decides. The cheapest way that
@@ -576,7 +648,7 @@ def write_cone(netlists, changed, points, sinks, path, data_path):
     for net, implementation, inverted, reached, form in points:
         name, pin = netlists.routed.driver[net]
         port = f"o{len(outputs)}"
-        value = f"{'~' if inverted else ''}{cone.signal(implementation)}"
+        value = f"{'~' if inverted else ''}{implement(cone, implementation)}"
         if form is None:
             outputs.append((port, f"drv {name} {pin}"))
             cone.lines.append(f"  assign {port} = {value};")
@@ -646,7 +718,7 @@ def read_mapped(path, directions):
         if not match:
             raise PatchError(f"{path}: cannot read statement '{' '.join(words)[:80]}'")
         master, name, body = match.groups()
-        if master not in SPARE_TYPES or master in ("sg13g2_sdfrbpq_1", "sg13g2_slgcp_1"):
+        if SPARE_TYPES.get(master) in (None, "flop", "gate"):
             raise PatchError(f"{path}: {master} is no combinational spare type")
         pins = dict(PIN.findall(body))
         for pin in pins:
@@ -691,7 +763,7 @@ def read_spares(path):
     check_file(path)
     spares = {}
     with open(path) as handle:
-        header = handle.readline().split()
+        header = handle.readline().lstrip("#").split()
         if header[:4] != ["name", "master", "x_um", "y_um"]:
             raise PatchError(f"{path}: header is not 'name master x_um y_um'")
         for number, line in enumerate(handle, 2):
@@ -775,15 +847,66 @@ class Assignment:
                 anchor = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
                 best = self.nearest_free(gate["master"], anchor)
                 if best is None or best[0] > self.reach:
-                    kind = SPARE_TYPES[gate["master"]]
-                    raise PatchError(f"no free spare of type {kind} ({gate['master']}) within {self.reach:g} um of "
+                    kind = SPARE_TYPES.get(gate["master"], gate["master"])
+                    raise ReachError(gate["master"], f"no free spare of type {kind} ({gate['master']}) within {self.reach:g} um of "
                                      f"({anchor[0]:.1f}, {anchor[1]:.1f}) for mapped gate {gate['name']}")
                 options.append((best[0], gate["name"], best[1], best[2], anchor))
             options.sort()
             span, gate_name, spare, at, anchor = options[0]
             chosen[gate_name] = (spare, at, span, anchor)
             self.used[spare] = gate_name
-        return chosen
+        return self.tighten(gates, fixed_points, chosen)
+
+    # The nearest spare of each gate in turn can leave a gate's neighbours
+    # in other clusters. Gates then move to free spares of their type, or
+    # swap with gates of the same type, wherever that shortens the wire to
+    # everything that they connect to and every gate stays within reach.
+    def tighten(self, gates, fixed_points, chosen):
+        by_name = {gate["name"]: gate for gate in gates}
+
+        def wire(name, at):
+            gate = by_name[name]
+            return sum(distance(at, chosen[other][1]) for other in gate["neighbours"]) + \
+                sum(distance(at, point) for point in fixed_points[name])
+
+        def anchor(name):
+            gate = by_name[name]
+            points = [chosen[other][1] for other in gate["neighbours"]] + fixed_points[name]
+            return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+        def in_reach(names):
+            return all(distance(chosen[name][1], anchor(name)) <= self.reach for name in names)
+
+        for _ in range(20):
+            moved = False
+            for gate in gates:
+                name = gate["name"]
+                group = {name} | gate["neighbours"]
+                for spare, at in self.free.get(gate["master"], []):
+                    partner = self.used.get(spare)
+                    if partner == name:
+                        continue
+                    touched = group | (by_name[partner]["neighbours"] | {partner} if partner else set())
+                    before = sum(wire(other, chosen[other][1]) for other in touched)
+                    old = chosen[name]
+                    chosen[name] = (spare, at, old[2], old[3])
+                    if partner:
+                        chosen[partner] = (old[0], old[1], chosen[partner][2], chosen[partner][3])
+                    after = sum(wire(other, chosen[other][1]) for other in touched)
+                    if after < before - 1.0 and in_reach(touched):
+                        self.used[spare] = name
+                        if partner:
+                            self.used[old[0]] = partner
+                        else:
+                            del self.used[old[0]]
+                        moved = True
+                        continue
+                    if partner:
+                        chosen[partner] = (spare, at, chosen[partner][2], chosen[partner][3])
+                    chosen[name] = old
+            if not moved:
+                break
+        return {name: (spare, at, distance(at, anchor(name)), anchor(name)) for name, (spare, at, _, _) in chosen.items()}
 
     # Inputs go to the nearest spare ties with room, one tie for as many
     # of them as it can take.
@@ -806,14 +929,76 @@ class Assignment:
         return taken
 
 
-def build_plan(args):
+# ---------------------------------------------------------------- mapping
+# Synthesis maps the cone onto the free spare types, each priced by how
+# few of it lie within reach of the cone, so that it takes the types that
+# the clusters there hold most of. A type that still runs short is barred
+# and the cone mapped again, until the spares fit or a type that the
+# mapper cannot do without runs short, which fails the stage.
+ESSENTIAL = ("sg13g2_inv_1", "sg13g2_buf_2")
+
+
+def weighted_liberty(source, target, prices):
+    text = open(source).read()
+    for master, price in prices.items():
+        text, count = re.subn(rf"(cell \(\"?{master}\"?\) \{{\s*area : )[0-9.]+", rf"\g<1>{price:.4f}", text)
+        if count != 1:
+            raise PatchError(f"{source}: no area of {master}")
+    with open(target, "w") as out:
+        out.write(text)
+
+
+def map_and_plan(args):
     directions = comparison.read_pin_directions(args.lef)
     data = json.load(open(args.cone_data))
-    mapped, assigns = read_mapped(args.mapped, directions)
     routed = comparison.Netlist(args.routed, directions)
-    sizes = read_sizes(args.lef)
-    places = read_def_cells(args.start_def, sizes)
+    places = read_def_cells(args.start_def, read_sizes(args.lef))
     spares = read_spares(args.spares)
+    context = (directions, data, routed, places, spares)
+    os.makedirs(args.work, exist_ok=True)
+
+    probe = Assignment(routed, directions, places, spares, args.reach)
+    points = [probe.position(reference.split()[1]) for reference in data["inputs"].values()]
+    points += [probe.position(name) for name, pin, kind, value in data["sinks"]]
+    for name, pin, port, reached in data["redrives"]:
+        points += [probe.position(load) for load, _ in routed.loads.get(routed.cells[name][1][pin], [])]
+    if not points:
+        raise PatchError("the cone connects to nothing placed")
+    anchor = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    counts = {master: sum(1 for name, at in free if distance(at, anchor) <= args.reach)
+              for master, free in probe.free.items() if SPARE_TYPES.get(master) not in ("flop", "gate")}
+
+    barred = set()
+    for attempt in range(1, len(counts) + 1):
+        masters = sorted(master for master, count in counts.items() if count > 0 and master not in barred)
+        for master in ESSENTIAL:
+            if master not in masters:
+                raise PatchError(f"no free spare of type {SPARE_TYPES[master]} ({master}) within {args.reach:g} um "
+                                 f"of ({anchor[0]:.1f}, {anchor[1]:.1f}), which every mapping needs")
+        liberty = os.path.join(args.work, f"spares_{attempt}.lib")
+        weighted_liberty(args.liberty, liberty, {master: 10.0 / counts[master] for master in masters})
+        mapped = os.path.join(args.work, f"cone_mapped_{attempt}.v")
+        command = f"{args.mapper} {shlex.quote(args.cone)} {shlex.quote(mapped)} {shlex.quote(liberty)} " \
+                  + " ".join(masters)
+        if subprocess.run(command, shell=True, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL).returncode:
+            raise PatchError(f"the cone cannot be mapped onto {' '.join(masters)}")
+        try:
+            result = build_plan(args, mapped, context)
+        except ReachError as error:
+            if error.master in ESSENTIAL or attempt == len(counts):
+                raise
+            print(f"spare_patch: {error}; mapping again without it")
+            barred.add(error.master)
+            continue
+        with open(args.mapped, "w") as out:
+            out.write(open(mapped).read())
+        return result
+    raise PatchError("no mapping of the cone fits the spares in reach")
+
+
+def build_plan(args, mapped_path, context):
+    directions, data, routed, places, spares = context
+    mapped, assigns = read_mapped(mapped_path, directions)
     plan = Assignment(routed, directions, places, spares, args.reach)
 
     # Signals that the mapped netlist joins by assignments share one net:
@@ -1013,7 +1198,6 @@ def build_plan(args):
 
     write_plan(args.plan, connections, sink_references, dead_ties, plan, routed, args)
     write_report(args.report, data, gates, chosen, connections, sink_references, dead_ties, plan, args)
-    write_spare_list(args.spare_list, spares, plan, dead_ties, places)
     return connections, dead_ties
 
 
@@ -1060,7 +1244,7 @@ def write_report(path, data, gates, chosen, connections, sinks, dead_ties, plan,
         out.write(f"reach (um)           {args.reach:g}\n")
         out.write(f"farthest spare (um)  {max(spans) if spans else 0:.1f}\n\n")
         for master, count in sorted(counts.items()):
-            out.write(f"  {SPARE_TYPES[master]:6s} {master:18s} {count}\n")
+            out.write(f"  {SPARE_TYPES.get(master, master):6s} {master:18s} {count}\n")
         out.write("\n")
         out.write(f"{'spare':32s} {'mapped gate':12s} {'from anchor (um)':>16s}\n")
         for spare, master, pins, gate, span in connections:
@@ -1072,18 +1256,6 @@ def write_report(path, data, gates, chosen, connections, sinks, dead_ties, plan,
             out.write(f"moved    {name} {pin} <- {ref}\n")
         for driver, master, inputs, ties in dead_ties:
             out.write(f"dead     {driver} {master} tied to {' '.join(sorted(set(ties)))}\n")
-
-
-def write_spare_list(path, spares, plan, dead_ties, places):
-    used = set(plan.used)
-    with open(path, "w") as out:
-        out.write("name\tmaster\tx_um\ty_um\n")
-        for name, (master, x, y) in sorted(spares.items()):
-            if name not in used:
-                out.write(f"{name}\t{master}\t{x:.3f}\t{y:.3f}\n")
-        for driver, master, inputs, ties in dead_ties:
-            x, y = places[driver][1:]
-            out.write(f"{driver}\t{master}\t{x:.3f}\t{y:.3f}\n")
 
 
 # ---------------------------------------------------------------- commands
@@ -1102,7 +1274,11 @@ def main():
 
     assign = commands.add_parser("assign", help="place the mapped cone on spares")
     assign.add_argument("--cone-data", required=True)
-    assign.add_argument("--mapped", required=True, help="the cone mapped onto spare types")
+    assign.add_argument("--cone", required=True, help="Verilog of the cone")
+    assign.add_argument("--mapper", required=True, help="command that maps: CONE.v OUT.v LIBERTY MASTERS..")
+    assign.add_argument("--liberty", required=True, help="Liberty whose areas are priced for the mapping")
+    assign.add_argument("--work", required=True, help="folder for the mappings tried")
+    assign.add_argument("--mapped", required=True, help="the cone mapped onto spare types, to write")
     assign.add_argument("--routed", required=True)
     assign.add_argument("--start-def", required=True)
     assign.add_argument("--spares", required=True, help="spare list of the base layout")
@@ -1111,7 +1287,6 @@ def main():
     assign.add_argument("--prefix", default="eco_spare")
     assign.add_argument("--plan", required=True)
     assign.add_argument("--report", required=True)
-    assign.add_argument("--spare-list", required=True, help="spare list after the change")
     args = parser.parse_args()
 
     try:
@@ -1133,7 +1308,7 @@ def main():
                   f"{len(sinks)} pins mended one by one, {data['gates']} gates copied, "
                   f"{len(data['inputs'])} start nets read")
         else:
-            build_plan(args)
+            map_and_plan(args)
             print(open(args.report).read(), end="")
     except PatchError as error:
         print(f"spare_patch: {error}", file=sys.stderr)

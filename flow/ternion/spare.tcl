@@ -7,7 +7,7 @@ source flow/lib/design.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
 source flow/lib/patch.tcl
-source flow/lib/spare.tcl
+source flow/lib/spare_eco.tcl
 
 set stage spare
 start_figures

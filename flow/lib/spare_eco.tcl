@@ -1,5 +1,5 @@
 # ============================================================================
-# spare.tcl : spare rewiring and held wires of a metal-only ECO
+# spare_eco.tcl : spare rewiring and held wires of a metal-only ECO
 # ============================================================================
 
 # ---------------------------------------------------------------- references
@@ -240,6 +240,29 @@ proc slack_through_cells {names side} {
     return unconstrained
   }
   return [format %.3f [get_property [lindex $ends 0] slack]]
+}
+
+# ---------------------------------------------------------------- spare list
+# The base's spare list, with the pins as the change leaves them, and the
+# cells that the change left dead as new spares at its end, in the same
+# form.
+proc write_spares_after {path dead} {
+  write_spare_list $path
+  set handle [open $path a]
+  foreach name $dead {
+    set inst [find_instance $name]
+    lassign [rect_microns [$inst getBBox]] x0 y0 x1 y1
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+        lappend pins "[[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "-" : [$net getName]}]"
+      }
+    }
+    puts $handle [format "%s\t%s\t%.2f\t%.2f\t%s" [$inst getName] [[$inst getMaster] getName] \
+      [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] [join $pins " "]]
+  }
+  close $handle
 }
 
 # ---------------------------------------------------------------- touched nets

@@ -1027,45 +1027,42 @@ the same cycle, and DRAIN waits for the engine as before.
 
 The routed netlist of the base is compared with the synthesized netlist of
 the changed RTL by the random simulation of section 13, with the hold delay
-cells taken as buffers. The register pins whose words differ are the
-changed pins. A net of the routed netlist can mend a group of them where,
-driven by a new function, it gives every changed pin behind it its new
-words and leaves every other register pin that it reaches as it was. Each
-random pattern then asks that net for 0, for 1, or for either. The new
-function can replace the net's driver, or keep it and join the old words
-with one gate behind it: OR where the change only adds ones, AND where it
-only takes ones away, and XOR anywhere. A net of the new netlist that
-agrees with all the asks on the new input, or its complement, is copied
-back to nets that the base already carries, except nets behind the mended
-one. Half of the random words are drawn evenly, a quarter mostly 0 and a
-quarter mostly 1, so that wide idle and decode terms take both values.
+cells taken as buffers. Half of the random words are drawn evenly, a
+quarter mostly 0 and a quarter mostly 1, so that wide idle and decode terms
+take both values. The register pins whose words differ are the changed
+pins. A net of the routed netlist can mend a group of them where, driven
+by a new function, it gives every changed pin behind it its new words and
+leaves every other register pin that it reaches as it was. Each pattern
+then asks that net for 0, for 1, or for either. The new function can
+replace the net's driver, or keep it and join the old words with one gate
+behind it: OR where the change only adds ones, AND where it only takes
+ones away, and XOR anywhere. A net of the new netlist that agrees with the
+asks, its complement, or such a net joined with a routed net by AND or OR,
+is copied back to nets that the base already carries, except nets behind
+the mended one.
 
 The random words only find the ways. Each way, cheapest first, is proved
 before it is taken: the miter of the patched cones and the new netlist's
 cones, from the boundary, at the changed pins and at every other pin that
 the mended net reaches, is built by synthesis with proof and must come out
 as a constant 0. The changed pins are copied one by one where no way is
-proved, and without reused nets where that copy is not proved either. The
-counts of the two patches of run eco3 are given below.
+proved, and without reused nets where that copy is not proved either.
 
-=====================================  ===================  ===================
-Patch                                  Stand-in             Monitor end (M1)
-=====================================  ===================  ===================
-Changed register pins                  9                    1
-Gates copied, pin by pin               35                   30
-Gates copied, as proved                7, new driver        28, new driver
-Spares after mapping                   8                    39, not in reach
-Dead cells tied                        1                    0
-=====================================  ===================  ===================
-
-Synthesis maps the copied cone onto the ten combinational spare types. Each
-mapped gate then takes the nearest free spare of its type from the mean of
-the pins that it connects to, and gates whose nearest spare lies closest go
-first. A spare must lie within 230 um of that mean, and the stage fails,
-naming the type and the place, where none does. The reach follows from the
-core clock, as the table below shows. A mapped gate at the edge of its
-reach lengthens each net that it drives by up to twice the reach, and the
-weakest spare then spends a tenth of the core period on that wire.
+Synthesis then maps the copied cone onto the masters of the base's
+combinational spares (section 14.1). Each master is priced by how few of
+it lie within reach of the cone, so that the mapping takes the types that
+the clusters there hold most of. Each mapped gate takes the nearest free
+spare of its type from the mean of the pins that it connects to, gates
+whose nearest spare lies closest first, and the gates then move to free
+spares or swap with gates of their type wherever that shortens their
+wires. A spare must lie within 230 um of that mean. A type that runs short
+is barred and the cone mapped again, and the stage fails, naming the type
+and the place, where an inverter or a buffer runs short, since every
+mapping needs them. The reach follows from the core clock, as the table
+below shows. A mapped gate at the edge of its reach lengthens each net
+that it drives by up to twice the reach, and the weakest spare then spends
+a tenth of the core period on that wire. Every register of the base lies
+within 214 um of a cluster centre, inside the reach.
 
 ====================================================  ================
 Item                                                  Value
@@ -1077,29 +1074,45 @@ Wire added at the reach, twice 230 um                 460 um, 80 fF
 Delay added to the weakest spare                      0.85 ns, 10%
 ====================================================  ================
 
-The final stage times the result at both corners in every mode and fails
-on any negative slack, since a repair could only take more spares. The
-grid of the base must therefore place every type within 230 um of any
-point of the standard-cell area, which a pitch of 230 um or less does.
+The final stage times the result at both corners in every mode. It fails
+on negative slack through the used spares, and on a worst slack below the
+base's own where that is below zero, since the flow times the forwarded
+clock out_clk a little below the sign-off. A repair could only take more
+spares, and the stage makes none.
 
 Gates whose outputs drive nothing after the change are left in place. Their
 inputs go to the nearest spare ties with room, their outputs to no net, and
-they are listed as new spares in ``build/ternion_eco/final/spares.tsv``
-with the spares that the change left free. Their antenna diodes leave the
-dead nets.
+their antenna diodes leave the dead nets. The spare list of the change,
+``build/ternion_eco/final/spares.tsv``, is the base's list with the pins as
+the change leaves them, followed by the dead cells as new spares.
+
+The counts of the two patches of run spare2 on the base are given below.
+
+=====================================  ===================  ===================
+Patch                                  Stand-in             Monitor end (M1)
+=====================================  ===================  ===================
+Changed register pins                  9                    1
+Gates copied, as proved                7, new driver        24 and an AND
+Spares after mapping                   9                    38 at 350 um
+Dead cells tied                        1                    0
+Result                                 passes               see run spare2
+=====================================  ===================  ===================
 
 14.4 Routing of a change
 ------------------------
 
 The router reads the base's final DEF, since holding wires as special nets
-is known to crash it on a database read from an .odb. The spare pins, the moved pins and
-the dead cells are rewired, and every net that gains or loses a pin is a
+is known to crash it on a database read from an .odb. The spare pins, the
+moved pins and the dead cells are rewired, and every net that gains or loses a pin is a
 touched net and loses its wires. Every other net is made special, with each
 shape of its wire as a special box, so that the router takes it as fixed
 metal. The touched nets are then routed globally and in detail on Metal1 to
 Metal3 alone. Where the router cannot close beside a held wire, the held
 nets that it names are released and routed with the touched nets, in at
-most three rounds.
+most three rounds. Where a violation names no held net, as against a
+cell's own pin, the held nets with metal within a micron of it are
+released, and a later round draws the router's choices with a seed of its
+own.
 
 The routed nets are taken into the base's DEF text by
 ``scripts/def_splice.py``, so that every other net keeps its wiring byte
@@ -1125,8 +1138,8 @@ with ``scripts/gds_merge.py`` and compares the two GDS files layer by
 layer, drawn shapes and fill apart. The fill is drawn again from each DEF,
 so the fill of a changed layer is redrawn around its new wires. Every layer
 that the DEF comparison does not list, and its fill, must equal the base's.
-In run eco3 Activ, GatPoly, TopMetal1 and TopMetal2 and their fill came out
-identical, and the fill of Metal1 to Metal5 was redrawn.
+In run spare2 Activ, GatPoly, TopMetal1 and TopMetal2 and their fill came
+out identical, and the fill of Metal2 to Metal5 was redrawn.
 
 14.6 Targets
 ------------
@@ -1139,8 +1152,8 @@ Target                           Result
 ``make spare-eco``               build/ternion_eco/final: database, DEF,
                                  netlists, parasitics, spare list and change
                                  report
-``make spare-eco-bad``           the mapping with no spare of the first mapped
-                                 type must fail and name it, and the
+``make spare-eco-bad``           the mapping with no spare inverter in the
+                                 list must fail and name it, and the
                                  comparison must fail on a moved cell
 ``make check-spare-fill``        both GDS files and their comparison by layer
 ``make check-spare-fill-bad``    the comparison must fail on a fill box added

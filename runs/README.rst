@@ -67,7 +67,10 @@ base1   500d893      sign-off, whole    +0.391     0.000     +0.017   0         
 base2   (tree)       ECO stage, lead    +0.196     0.000     +0.059   0         0      n/a            `spare1_base.rst`_
 base3   b7c4a29      sign-off, base,    +0.350     0.000     +0.036   0         0      663,668 cells  `spare1_base.rst`_
                      --record
-eco3    e7f8747      metal-only ECO     +0.042     0.000     +0.055   0         0      n/a            `eco3_spare.rst`_
+spare2  0debcf8      metal-only ECO,    +0.197     0.000     +0.057   0         0      663,668 cells  `spare2_metal_only.rst`_
+                     stand-in patch
+spare3  0debcf8      metal-only ECO,    -0.544     n/a       +0.060   0         0      663,668 cells  `spare2_metal_only.rst`_
+                     M1 at 350 um
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
@@ -79,8 +82,8 @@ timed on its DEF with the PDK's core-cell Liberty 0.1.4 in place of the
 platform's 0.1.3, which gives +0.253 and +0.061 ns. Rows marked (tree)
 were built from a working tree of the gated RTL ahead of the commit that
 holds it, or with one flow setting changed and not kept; their record
-gives the change. Row eco3 ran on a development base with spare cells
-added by hand, not on a base of the flow.
+gives the change. Rows spare2 and spare3 are the base of run base3 with
+a metal-only change, so its cells and area are the base's.
 
 2. Verification runs
 ====================
@@ -142,4 +145,4 @@ bench5    2328312      monitor end cases fail on release    `bench5_resets_monit
 .. _power2_gated.rst: power2_gated.rst
 .. _spare1_base.rst: spare1_base.rst
 .. _bench5_resets_monitor_end.rst: bench5_resets_monitor_end.rst
-.. _eco3_spare.rst: eco3_spare.rst
+.. _spare2_metal_only.rst: spare2_metal_only.rst

@@ -1021,3 +1021,147 @@ ACCUMULATE for DRAIN, besides the existing end terms, when in its last line
 it accepts the sample of the last set of a pixel and that signal is 0, or
 when acquisition is stopped and the data path is idle. The sample is accepted in
 the same cycle, and DRAIN waits for the engine as before.
+
+14.3 Mapping of a change
+------------------------
+
+The routed netlist of the base is compared with the synthesized netlist of
+the changed RTL by the random simulation of section 13, with the hold delay
+cells taken as buffers. Half of the random words are drawn evenly, a
+quarter mostly 0 and a quarter mostly 1, so that wide idle and decode terms
+take both values. The register pins whose words differ are the changed
+pins. A net of the routed netlist can mend a group of them where, driven
+by a new function, it gives every changed pin behind it its new words and
+leaves every other register pin that it reaches as it was. Each pattern
+then asks that net for 0, for 1, or for either. The new function can
+replace the net's driver, or keep it and join the old words with one gate
+behind it: OR where the change only adds ones, AND where it only takes
+ones away, and XOR anywhere. A net of the new netlist that agrees with the
+asks, its complement, or such a net joined with a routed net by AND or OR,
+is copied back to nets that the base already carries, except nets behind
+the mended one.
+
+The random words only find the ways. Each way, cheapest first, is proved
+before it is taken: the miter of the patched cones and the new netlist's
+cones, from the boundary, at the changed pins and at every other pin that
+the mended net reaches, is built by synthesis with proof and must come out
+as a constant 0. The changed pins are copied one by one where no way is
+proved, and without reused nets where that copy is not proved either.
+
+Synthesis then maps the copied cone onto the masters of the base's
+combinational spares (section 14.1). Each master is priced by how few of
+it lie within reach of the cone, so that the mapping takes the types that
+the clusters there hold most of. Each mapped gate takes the nearest free
+spare of its type from the mean of the pins that it connects to, gates
+whose nearest spare lies closest first, and the gates then move to free
+spares or swap with gates of their type wherever that shortens their
+wires. A spare must lie within 230 um of that mean. A type that runs short
+is barred and the cone mapped again, and the stage fails, naming the type
+and the place, where an inverter or a buffer runs short, since every
+mapping needs them. The reach follows from the core clock, as the table
+below shows. A mapped gate at the edge of its reach lengthens each net
+that it drives by up to twice the reach, and the weakest spare then spends
+a tenth of the core period on that wire. Every register of the base lies
+within 214 um of a cluster centre, inside the reach.
+
+====================================================  ================
+Item                                                  Value
+====================================================  ================
+Core clock period                                     8.51 ns
+Weakest spare drive, slow corner (o21ai_1, fall)      10.6 ns/pF
+Wire capacitance (platform, signal)                   0.173 fF/um
+Wire added at the reach, twice 230 um                 460 um, 80 fF
+Delay added to the weakest spare                      0.85 ns, 10%
+====================================================  ================
+
+The final stage times the result at both corners in every mode. It fails
+on negative slack through the used spares, and on a worst slack below the
+base's own where that is below zero, since the flow times the forwarded
+clock out_clk a little below the sign-off. A repair could only take more
+spares, and the stage makes none.
+
+Gates whose outputs drive nothing after the change are left in place. Their
+inputs go to the nearest spare ties with room, their outputs to no net, and
+their antenna diodes leave the dead nets. The spare list of the change,
+``build/ternion_eco/final/spares.tsv``, is the base's list with the pins as
+the change leaves them, followed by the dead cells as new spares.
+
+The counts of the two patches of run spare2 on the base are given below.
+
+=====================================  ===================  ===================
+Patch                                  Stand-in             Monitor end (M1)
+=====================================  ===================  ===================
+Changed register pins                  9                    1
+Gates copied, as proved                7, new driver        24 and an AND
+Spares after mapping                   9                    38 at 350 um
+Dead cells tied                        1                    0
+Result                                 passes               see run spare2
+=====================================  ===================  ===================
+
+14.4 Routing of a change
+------------------------
+
+The router reads the base's final DEF, since holding wires as special nets
+is known to crash it on a database read from an .odb. The spare pins, the
+moved pins and the dead cells are rewired, and every net that gains or loses a pin is a
+touched net and loses its wires. Every other net is made special, with each
+shape of its wire as a special box, so that the router takes it as fixed
+metal. The touched nets are then routed globally and in detail on Metal1 to
+Metal3 alone. Where the router cannot close beside a held wire, the held
+nets that it names are released and routed with the touched nets, in at
+most three rounds. Where a violation names no held net, as against a
+cell's own pin, the held nets with metal within a micron of it are
+released, and a later round draws the router's choices with a seed of its
+own.
+
+The routed nets are taken into the base's DEF text by
+``scripts/def_splice.py``, so that every other net keeps its wiring byte
+for byte, and the final stage writes the database, the netlists and the
+parasitics from that DEF. It fails on any routing violation, antenna
+violation or open supply pin.
+
+A net that only gains a pin is routed again in full, so its old wire on
+Metal4 and Metal5 is removed. Keeping such a wire and routing only the new
+branch was tried with the old wire as special boxes of the same net. The
+router did not connect to it and left 25 violations after two rounds of
+ten minutes in all, so that way was not kept.
+
+14.5 Masks and fill
+-------------------
+
+``scripts/layout_compare.py`` compares the base's final DEF with the
+change's. It counts the cells added, removed, resized and moved, the pins
+and supply nets that changed and the nets rerouted, and lists every mask
+layer whose wires or vias differ. Any change to a cell, a pin or a supply
+net fails the stage. ``make check-spare-fill`` then streams both layouts
+with ``scripts/gds_merge.py`` and compares the two GDS files layer by
+layer, drawn shapes and fill apart. The fill is drawn again from each DEF,
+so the fill of a changed layer is redrawn around its new wires. Every layer
+that the DEF comparison does not list, and its fill, must equal the base's.
+In run spare2 Activ, GatPoly, TopMetal1 and TopMetal2 and their fill came
+out identical, and the fill of Metal2 to Metal5 was redrawn.
+
+14.6 Targets
+------------
+
+The targets below make and check a metal-only change.
+
+===============================  ==============================================
+Target                           Result
+===============================  ==============================================
+``make spare-eco``               build/ternion_eco/final: database, DEF,
+                                 netlists, parasitics, spare list and change
+                                 report
+``make spare-eco-bad``           the mapping with no spare inverter in the
+                                 list must fail and name it, and the
+                                 comparison must fail on a moved cell
+``make check-spare-fill``        both GDS files and their comparison by layer
+``make check-spare-fill-bad``    the comparison must fail on a fill box added
+                                 on TopMetal2 and without a file
+``make gds views``               with ``HANDOFF_DIR=build/ternion_eco``, the
+                                 hand-off of the changed chip
+===============================  ==============================================
+
+``ECO_FLOW`` selects which ECO builds build/ternion_eco/final: ``spare``,
+the default, or ``functional`` for the patch stage of section 13.
+``SPARE_BASE`` names the folder of the base's final stage.

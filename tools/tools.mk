@@ -54,6 +54,20 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 
 # ----------------------------------------------------------------------------
+# Patch cone onto the spare types
+# ----------------------------------------------------------------------------
+# The cone of a metal-only change is synthesized again with every cell but
+# the spare types barred. The mapper proves its netlist against the cone.
+# The caller appends the cone, the netlist to write, a Liberty file and
+# the spare masters.
+SPARE_MAPPER  = $(SYNTHESIZER) tools/spare_map.tcl
+
+# A patch that rests on random words is proved before it is mapped: the
+# miter of the patched and the new cones is built with proof, and is equal
+# where its output comes out as a constant 0.
+SPARE_PROVER  = SYNTHESIZER=$(SYNTHESIZER) tools/spare_prove.sh
+
+# ----------------------------------------------------------------------------
 # Equivalence of a netlist with the RTL
 # ----------------------------------------------------------------------------
 # The checker refuses paths through a link and inputs in its working folder,

@@ -24,18 +24,24 @@ FLOW_SETUP := flow/ternion/setup.tcl $(filter-out flow/lib/spare_eco.tcl,$(wildc
 PLACED     := $(LAYOUT_DIR)/place/place
 
 # ---------------------------------------------------------------- landing checks
-# Sign-off on the lock, the design, the testbench and its mutants, the
-# page-swap proof, the flow through placement with its checks, equivalence
-# of the placed netlist with the RTL, and the early sign-off on the placed
-# layout.
-SIGNOFF        ?= signoff
-SIGNOFF_CONFIG ?= signoff/ternion.toml
-CI_CHECKS      ?= lock,design,bench,coverage,mutants
+# Sign-off on the lock, the design, the testbench and its mutants of the
+# chip (the base with the patches of eco/ applied) and the testbench of the
+# base, the page-swap proof, the base's flow through placement with its
+# checks, equivalence of the placed netlist with the RTL, and the early
+# sign-off on the placed layout.
+SIGNOFF             ?= signoff
+SIGNOFF_CONFIG      ?= signoff/ternion.toml
+SIGNOFF_BASE_CONFIG ?= signoff/ternion_base.toml
+CI_CHECKS           ?= lock,design,bench,coverage,mutants
+CI_BASE_CHECKS      ?= design,bench
 
-ci: ci-bench proof ci-flow ci-equiv ci-early
+ci: ci-bench ci-bench-base proof ci-flow ci-equiv ci-early
 
-ci-bench:
+ci-bench: eco-source
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
+
+ci-bench-base:
+	$(SIGNOFF) run $(SIGNOFF_BASE_CONFIG) --only $(CI_BASE_CHECKS)
 
 proof:
 	$(MAKE) -C formal proof proof-lane proof-array
@@ -46,7 +52,7 @@ ci-equiv: place
 	$(MAKE) equiv NETLIST=$(PLACED).v EQUIV_HOLD='scan_en: 0'
 
 ci-early: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED).def
+	$(SIGNOFF) run $(SIGNOFF_BASE_CONFIG) --early $(PLACED).def
 
 # ---------------------------------------------------------------- content stamps
 # A stage's stamp holds the checksums of its inputs and the tool command,
@@ -96,9 +102,9 @@ $(eval $(call layout_stage,final,$(LAYOUT_DIR)/eco/inputs.sum,eco))
 # synthesized as before, and the registers that differ are patched into the
 # final database, repaired by the ECO stage and written out by the final
 # stage, in ECO_DIR. With no patch in eco/ the netlists are equal and the
-# patch stage stops, so the main build and make signoff never use it. The
-# GDS, the views and make signoff take HANDOFF_DIR, which is the main
-# layout, or ECO_DIR for a release made as an ECO.
+# patch stage stops. The GDS, the views and make signoff take HANDOFF_DIR,
+# which is ECO_DIR for release 1.3, made as a metal-only ECO on the base
+# layout in LAYOUT_DIR.
 .PHONY: eco-source eco-synth patch eco-repair eco-final
 
 ECO_DIR        := build/ternion_eco
@@ -110,7 +116,7 @@ ECO_NETLIST    := $(ECO_DIR)/synth/synth.v
 ECO_PATCH_DATA := $(ECO_DIR)/netlist_patch.tcl
 START_DB       := $(LAYOUT_DIR)/final/final.odb
 START_CHAINS   := $(LAYOUT_DIR)/place/scan_chains.txt
-HANDOFF_DIR    ?= $(LAYOUT_DIR)
+HANDOFF_DIR    ?= $(ECO_DIR)
 
 # ECO_DIR holds one ECO at a time: the functional one of patch.tcl, or the
 # metal-only one on spare cells, which keeps the scan chains of its base.
@@ -1055,14 +1061,24 @@ views-bad: $(VIEW_DB) $(PLACE_CHAINS) flow/ternion/views.tcl scripts/scan_chain_
 	grep "^scan chain list: cannot run: no file" $(VIEWS_BAD_DIR)/missing.log
 
 # ---------------------------------------------------------------- sign-off
-# The whole flow to GDS and the hand-off views, the sign-off command, and
-# the project's own checks on the hand-off chip. A failing part does not
-# stop the others, and make fails at the end if any of them failed.
+# The whole flow to GDS for the base and for the chip, the hand-off views of
+# the chip, the sign-off command on both, and the project's own checks on
+# both. A failing part does not stop the others, and make fails at the end
+# if any of them failed.
+BASE_GATESIM_DIR := build/gatesim/base
+
 signoff: views
 	status=0; \
+	$(MAKE) gds HANDOFF_DIR=$(LAYOUT_DIR) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_BASE_CONFIG) || status=1; \
+	$(MAKE) signoff-scripts GATESIM_DIR=$(BASE_GATESIM_DIR) CHECK_DESIGN=design.json \
+	    GATESIM_NETLIST=$(LAYOUT_DIR)/final/final.v GATESIM_CHAINS=$(START_CHAINS) \
+	    MACRO_READS=$(LAYOUT_DIR)/eco/macro_reads.rpt || status=1; \
+	$(MAKE) check-tm2 HANDOFF_DIR=$(LAYOUT_DIR) || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) signoff-scripts GATESIM_NETLIST=$(HANDOFF_DIR)/final/final.v GATESIM_CHAINS=$(PLACE_CHAINS) \
-	    MACRO_READS=$(HANDOFF_DIR)/eco/macro_reads.rpt || status=1; \
+	$(MAKE) signoff-scripts CHECK_DESIGN=$(ECO_DESIGN) GATESIM_NETLIST=$(HANDOFF_DIR)/final/final.v \
+	    GATESIM_CHAINS=$(PLACE_CHAINS) MACRO_READS=$(HANDOFF_DIR)/final/macro_reads.rpt || status=1; \
 	$(MAKE) check-floorplan check-floorplan-bad check-tm2 check-tm2-bad views-bad \
-	    check-liberty-revisions check-liberty-revisions-bad patch-bad || status=1; \
+	    check-liberty-revisions check-liberty-revisions-bad patch-bad spare-eco-bad \
+	    check-spare-fill check-spare-fill-bad || status=1; \
 	exit $$status

@@ -286,3 +286,69 @@ the enable timing of a gate high in the tree, the clk_half and out_clk
 registers, and the baseline's arithmetic. Not worked from the plan: how far
 the tree builder balances gated branches, and the slew at the gate outputs,
 which the layout's clock reports answer (run power2).
+
+6. Release 1.3
+==============
+
+The spare cells of the base layout (plan section 14.1), the metal-only
+change and the new end of a monitor run (plan section 14.2, interface
+section 6.4) were reviewed before the base's first sign-off in the same
+way, from the requirements, the plan and finding M1. The review hunted
+what the spares and the change could break. Its findings are given below
+with their answers.
+
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| ID   | Failing case                           | Severity | Fix or reason for none             | Covered by             |
++======+========================================+==========+====================================+========================+
+| S1   | With every column of a line overscan   | serious  | The following-overscan signal now  | bench run monitor, the |
+|      | (OVERSCAN_FIRST 0, OVERSCAN_LAST at    |          | requires the next pixel to lie in  | three cases with every |
+|      | the line's end), the pixel after the   |          | the same line: the overscan bit    | column overscan (pause,|
+|      | last column is column 0 of the next    |          | with the line start bit clear, for | next line, strobe),    |
+|      | line, again overscan, so the run did   |          | the pixel in progress and for the  | which fail without the |
+|      | not end until the next line's first    |          | next column (eco/m1_monitor_end.   | line start terms (run  |
+|      | set: M1 unchanged.                     |          | patch).                            | bench5)                |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| S2   | The frame strobe window of 12 cycles   | minor    | Interface 6.4 states the window as | bench run monitor,     |
+|      | did not match the design, which        |          | the strobe's first sample leaving  | frame strobe after a   |
+|      | decides when the monitor takes the     |          | the FIFO before the monitor takes  | 3-word gap, which fails|
+|      | MON_CHANNEL sample of the last set,    |          | that sample, at most 11 +          | on release 1.2 (run    |
+|      | 11 + MON_CHANNEL cycles after the      |          | MON_CHANNEL cycles after the       | bench5)                |
+|      | pixel's last sample.                   |          | pixel's last sample, as measured.  |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| S3   | The plan's only ECO flow (section 13)  | serious  | A stage of its own (plan sections  | [frozen] check of the  |
+|      | removes fill, adds and places cells    |          | 14.3 to 14.6, ``make spare-eco``)  | chip's sign-off, the   |
+|      | and repairs with new buffers, which    |          | maps the change onto named spares, | layout comparison and  |
+|      | the frozen base layers forbid.         |          | moves only pins between nets,      | its moved-cell bad     |
+|      |                                        |          | routes only the touched nets and   | case (``make           |
+|      |                                        |          | fails where a cell would be added, | spare-eco-bad``)       |
+|      |                                        |          | moved or resized.                  |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| S4   | The spare area was given as 5,500 um2, | minor    | Corrected in plan 14.1 (10,217 um2 | place stage figures    |
+|      | 0.4% of the cell area; the cells add   |          | with tie cells, 2.0%), and the     | spare_area_um2 and     |
+|      | up to 10,217 um2.                      |          | place stage reports the areas.     | spare_tie_area_um2     |
+|      |                                        |          |                                    | (run base3)            |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| S5   | Release 1.1's change (54 registers,    | minor    | Plan 14.1 gives the spares by      | plan 14.1, table of    |
+|      | most under their own gates in the east |          | region and states that a change of | clusters by region     |
+|      | centre) would need 27 of the 32        |          | that size remains an ECO with new  |                        |
+|      | clusters, against "any fix".           |          | cells (section 13).                |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| S6   | The recipe for a spare flop could put  | minor    | Plan 14.1: the flop joins between  | none in this release:  |
+|      | it after a falling-edge flop or after  |          | two rising-edge clk flops, neither | the change uses no     |
+|      | a chain's last flop, left it on the    |          | the last of its chain, moves to    | spare flop             |
+|      | core reset where its unit uses the     |          | its unit's reset, and the two      |                        |
+|      | data path reset, and did not say that  |          | flops of a cluster share one       |                        |
+|      | a cluster's two flops share a gate.    |          | enable.                            |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+
+Cases worked that held: the normal end with column 0 not overscan, at
+MON_CHANNEL 0 and 15; a last line with no overscan pixel; MON_LINES 1 with
+4 sets a pixel; the last sample taken in the cycle that leaves
+ACCUMULATE, never twice; ACQ_EN cleared before, inside or after the
+overscan pixels; a soft reset in the last line; reset from X; every spare
+input tied, at most 8 to a tie cell; the spares out of the chains; no
+unconstrained endpoint; the spares' effect on equivalence; the base
+layers' fill redrawn the same where no cell moves; scan shift and BIST
+after the change. The first layout of the base was placed and routed
+before the review's findings came in, to develop the change's stage on
+it; the base that was signed off (run base3) carries the corrected plan.

@@ -245,7 +245,10 @@ spare_assign = python3 scripts/spare_patch.py assign --cone $(SPARE_CONE) --cone
     --routed $(SPARE_BASE)/final.v --start-def $(SPARE_BASE)/final.def --spares $(1) --lef $(KIT_LEFS) \
     --reach $(SPARE_REACH_UM) --plan $(2).tcl --report $(2).rpt
 
-$(SPARE_DIR)/cone.sum: STAMP_TOOL = spare_patch $(SPARE_PROVER)
+# The stamps of the comparison and the plan name tools of their own, kept
+# private so that the base's stage stamps, which they can reach through
+# the base's files, keep the place and route tool.
+$(SPARE_DIR)/cone.sum: private STAMP_TOOL = spare_patch $(SPARE_PROVER)
 $(SPARE_DIR)/cone.sum: FORCE $(ECO_NETLIST) $(SPARE_BASE)/final.v scripts/spare_patch.py scripts/functional_patch.py \
                        tools/spare_prove.sh tools/spare_prove.tcl
 	$(write_stamp)
@@ -255,7 +258,7 @@ $(SPARE_CONE): $(SPARE_DIR)/cone.sum
 	    --liberty $(SPARE_LIBERTY) --cone $@ --data $(SPARE_DIR)/cone.json --prover "$(SPARE_PROVER)" \
 	    --work $(SPARE_DIR)/proofs
 
-$(SPARE_DIR)/plan.sum: STAMP_TOOL = spare_patch reach $(SPARE_REACH_UM) $(SPARE_MAPPER)
+$(SPARE_DIR)/plan.sum: private STAMP_TOOL = spare_patch reach $(SPARE_REACH_UM) $(SPARE_MAPPER)
 $(SPARE_DIR)/plan.sum: FORCE $(SPARE_CONE) $(SPARE_BASE)/final.v $(SPARE_BASE)/final.def $(SPARE_BASE)/spares.tsv \
                        scripts/spare_patch.py tools/spare_map.tcl
 	$(write_stamp)

@@ -34,7 +34,8 @@ build/ternion_eco/spare/plan.rpt::
     dead     _26033_ sg13g2_nand3b_1 tied to spare_c3_r4_tie4
 
 The nine spares are two inverters, three NOR2, two O21AI, a NAND2 and an
-A22OI of clusters c3_r2 and c3_r3. The router stage took 10 s and closed
+A22OI of clusters c3_r2 and c3_r3. The change's final DEF has the MD5 sum
+eee5f27c08bf. The router stage took 10 s and closed
 in one round with every other net held, and the final stage found no
 routing, antenna or electrical violation and no open supply pin. The
 figures of the base and of the change (flow's timing, slow and fast

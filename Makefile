@@ -296,14 +296,14 @@ endif
 spare-eco: $(ECO_DIR)/final/final.odb
 
 # The mapping must fail, and name the type, when no spare of a type that
-# the change needs lies in reach: the good run's cone again, with every
-# spare inverter taken out of the base's list, since the mapper cannot do
-# without one. The layout comparison must fail on the final DEF with one
-# cell moved by a site.
+# the change needs lies in reach: the change's cone again, with every spare
+# inverter taken out of the base's list, since the mapper cannot do
+# without one. The layout comparison must fail on the base's final DEF
+# with one cell moved by a site. Neither case needs the change to fit.
 SPARE_BAD_DIR    := $(ECO_DIR)/spare_bad
 SPARE_BAD_MASTER := sg13g2_inv_1
 
-spare-eco-bad: $(SPARE_PLAN) $(ECO_DIR)/final/final.odb scripts/spare_patch.py scripts/layout_compare.py
+spare-eco-bad: $(SPARE_CONE) $(SPARE_BASE_FILES) scripts/spare_patch.py scripts/layout_compare.py
 	@mkdir -p $(SPARE_BAD_DIR)
 	awk -F '\t' '$$2 != "$(SPARE_BAD_MASTER)"' $(SPARE_BASE)/spares.tsv > $(SPARE_BAD_DIR)/spares.tsv
 	@if $(call spare_assign,$(SPARE_BAD_DIR)/spares.tsv,$(SPARE_BAD_DIR)/plan) > $(SPARE_BAD_DIR)/type.log 2>&1; then \
@@ -314,7 +314,7 @@ spare-eco-bad: $(SPARE_PLAN) $(ECO_DIR)/final/final.odb scripts/spare_patch.py s
 	awk '/^COMPONENTS/ { inside = 1 } inside && !done && / \+ PLACED \( [0-9]+ [0-9]+ \)/ && $$3 !~ /fill/ { \
 	       match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
 	       sub(/\( [0-9]+ /, "( " (x + 480) " "); name = $$2; done = 1 } { print } \
-	     END { print name > "$(SPARE_BAD_DIR)/moved.txt" }' $(ECO_DIR)/final/final.def > $(SPARE_BAD_DIR)/moved.def
+	     END { print name > "$(SPARE_BAD_DIR)/moved.txt" }' $(SPARE_BASE)/final.def > $(SPARE_BAD_DIR)/moved.def
 	@if python3 scripts/layout_compare.py --base $(SPARE_BASE)/final.def --new $(SPARE_BAD_DIR)/moved.def \
 	    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --report $(SPARE_BAD_DIR)/moved.rpt > $(SPARE_BAD_DIR)/moved.log 2>&1; then \
 	  echo "layout comparison passed a moved cell"; exit 1; \

@@ -1154,7 +1154,8 @@ Target                           Result
                                  report
 ``make spare-eco-bad``           the mapping with no spare inverter in the
                                  list must fail and name it, and the
-                                 comparison must fail on a moved cell
+                                 comparison must fail on the base with a
+                                 moved cell; neither needs the change to fit
 ``make check-spare-fill``        both GDS files and their comparison by layer
 ``make check-spare-fill-bad``    the comparison must fail on a fill box added
                                  on TopMetal2 and without a file

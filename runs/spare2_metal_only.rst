@@ -162,8 +162,10 @@ taken out of the base's list, and the mapping fails on the type::
     spare_patch: no free spare of type inv (sg13g2_inv_1) within 230 um of
     (1185.4, 1076.9), which every mapping needs
 
-The layout comparison fails on the final DEF with one cell (``_24492_``)
-moved by a site, and names it. ``make check-spare-fill-bad`` fails the GDS
+The layout comparison fails on the base's final DEF with one cell
+(``_24492_``) moved by a site, and names it. Neither case needs the change
+to fit, so both also ran on the monitor-end patch, whose cone failed the
+same way at (1118.3, 1183.4). ``make check-spare-fill-bad`` fails the GDS
 comparison on a fill box added on TopMetal2 and without a file.
 
 6. Not checked

@@ -34,7 +34,8 @@ build/ternion_eco/spare/plan.rpt::
     dead     _26033_ sg13g2_nand3b_1 tied to spare_c3_r4_tie4
 
 The nine spares are two inverters, three NOR2, two O21AI, a NAND2 and an
-A22OI of clusters c3_r2 and c3_r3. The router stage took 10 s and closed
+A22OI of clusters c3_r2 and c3_r3. The change's final DEF has the MD5 sum
+eee5f27c08bf. The router stage took 10 s and closed
 in one round with every other net held, and the final stage found no
 routing, antenna or electrical violation and no open supply pin. The
 figures of the base and of the change (flow's timing, slow and fast
@@ -161,8 +162,10 @@ taken out of the base's list, and the mapping fails on the type::
     spare_patch: no free spare of type inv (sg13g2_inv_1) within 230 um of
     (1185.4, 1076.9), which every mapping needs
 
-The layout comparison fails on the final DEF with one cell (``_24492_``)
-moved by a site, and names it. ``make check-spare-fill-bad`` fails the GDS
+The layout comparison fails on the base's final DEF with one cell
+(``_24492_``) moved by a site, and names it. Neither case needs the change
+to fit, so both also ran on the monitor-end patch, whose cone failed the
+same way at (1118.3, 1183.4). ``make check-spare-fill-bad`` fails the GDS
 comparison on a fill box added on TopMetal2 and without a file.
 
 6. Not checked

@@ -103,8 +103,7 @@ $(eval $(call layout_stage,final,$(LAYOUT_DIR)/eco/inputs.sum,eco))
 # final database, repaired by the ECO stage and written out by the final
 # stage, in ECO_DIR. With no patch in eco/ the netlists are equal and the
 # patch stage stops. The GDS, the views and make signoff take HANDOFF_DIR,
-# which is ECO_DIR for release 1.3, made as a metal-only ECO on the base
-# layout in LAYOUT_DIR.
+# the base layout in LAYOUT_DIR, or ECO_DIR for a chip changed by an ECO.
 .PHONY: eco-source eco-synth patch eco-repair eco-final
 
 ECO_DIR        := build/ternion_eco
@@ -116,7 +115,7 @@ ECO_NETLIST    := $(ECO_DIR)/synth/synth.v
 ECO_PATCH_DATA := $(ECO_DIR)/netlist_patch.tcl
 START_DB       := $(LAYOUT_DIR)/final/final.odb
 START_CHAINS   := $(LAYOUT_DIR)/place/scan_chains.txt
-HANDOFF_DIR    ?= $(ECO_DIR)
+HANDOFF_DIR    ?= $(LAYOUT_DIR)
 
 # ECO_DIR holds one ECO at a time: the functional one of patch.tcl, or the
 # metal-only one on spare cells, which keeps the scan chains of its base.
@@ -1064,24 +1063,30 @@ views-bad: $(VIEW_DB) $(PLACE_CHAINS) flow/ternion/views.tcl scripts/scan_chain_
 	grep "^scan chain list: cannot run: no file" $(VIEWS_BAD_DIR)/missing.log
 
 # ---------------------------------------------------------------- sign-off
-# The whole flow to GDS for the base and for the chip, the hand-off views of
-# the chip, the sign-off command on both, and the project's own checks on
-# both. A failing part does not stop the others, and make fails at the end
-# if any of them failed.
-BASE_GATESIM_DIR := build/gatesim/base
+# The whole flow to GDS and the hand-off views of the base, the sign-off
+# command and the project's own checks on it, then the metal-only change
+# of eco/ on the base with its own sign-off and checks (signoff-change). A
+# failing part does not stop the others, and make fails at the end if any
+# of them failed.
+.PHONY: signoff-change
 
 signoff: views
 	status=0; \
-	$(MAKE) gds HANDOFF_DIR=$(LAYOUT_DIR) || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_BASE_CONFIG) || status=1; \
-	$(MAKE) signoff-scripts GATESIM_DIR=$(BASE_GATESIM_DIR) CHECK_DESIGN=design.json \
-	    GATESIM_NETLIST=$(LAYOUT_DIR)/final/final.v GATESIM_CHAINS=$(START_CHAINS) \
-	    MACRO_READS=$(LAYOUT_DIR)/eco/macro_reads.rpt || status=1; \
-	$(MAKE) check-tm2 HANDOFF_DIR=$(LAYOUT_DIR) || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) signoff-scripts CHECK_DESIGN=$(ECO_DESIGN) GATESIM_NETLIST=$(HANDOFF_DIR)/final/final.v \
-	    GATESIM_CHAINS=$(PLACE_CHAINS) MACRO_READS=$(HANDOFF_DIR)/final/macro_reads.rpt || status=1; \
+	$(MAKE) signoff-scripts GATESIM_NETLIST=$(HANDOFF_DIR)/final/final.v GATESIM_CHAINS=$(PLACE_CHAINS) \
+	    MACRO_READS=$(HANDOFF_DIR)/eco/macro_reads.rpt || status=1; \
 	$(MAKE) check-floorplan check-floorplan-bad check-tm2 check-tm2-bad views-bad \
-	    check-liberty-revisions check-liberty-revisions-bad patch-bad spare-eco-bad \
-	    check-spare-fill check-spare-fill-bad || status=1; \
+	    check-liberty-revisions check-liberty-revisions-bad patch-bad spare-eco-bad || status=1; \
+	$(MAKE) signoff-change || status=1; \
+	exit $$status
+
+signoff-change:
+	$(MAKE) spare-eco
+	$(MAKE) gds views HANDOFF_DIR=$(ECO_DIR)
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) signoff-scripts HANDOFF_DIR=$(ECO_DIR) CHECK_DESIGN=$(ECO_DESIGN) GATESIM_DIR=build/gatesim/change \
+	    GATESIM_NETLIST=$(ECO_DIR)/final/final.v GATESIM_CHAINS=$(START_CHAINS) \
+	    MACRO_READS=$(ECO_DIR)/final/macro_reads.rpt || status=1; \
+	$(MAKE) check-tm2 check-spare-fill check-spare-fill-bad HANDOFF_DIR=$(ECO_DIR) || status=1; \
 	exit $$status

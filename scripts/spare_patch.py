@@ -780,6 +780,14 @@ def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
+def register_output(routed, reference):
+    kind, name, pin = (reference.split() + ["", ""])[:3]
+    if kind != "drv" or name not in routed.cells:
+        return False
+    master = routed.cells[name][0]
+    return pin == "Q" and (master.startswith("sg13g2_sdf") or master.startswith("sg13g2_df"))
+
+
 # ---------------------------------------------------------------- assignment
 class Assignment:
     def __init__(self, routed, directions, cells, spares, reach):
@@ -958,7 +966,8 @@ def map_and_plan(args):
     os.makedirs(args.work, exist_ok=True)
 
     probe = Assignment(routed, directions, places, spares, args.reach)
-    points = [probe.position(reference.split()[1]) for reference in data["inputs"].values()]
+    points = [probe.position(reference.split()[1]) for reference in data["inputs"].values()
+              if not register_output(routed, reference)]
     points += [probe.position(name) for name, pin, kind, value in data["sinks"]]
     for name, pin, port, reached in data["redrives"]:
         points += [probe.position(load) for load, _ in routed.loads.get(routed.cells[name][1][pin], [])]
@@ -1108,11 +1117,15 @@ def build_plan(args, mapped_path, context):
                 gate["neighbours"].add(other)
                 next(g for g in gates if g["name"] == other)["neighbours"].add(gate["name"])
 
+    # A register's output is ready early in the cycle, so a long wire from
+    # it costs little, while the combinational nets and the sinks of the
+    # cone are late. Gates are placed by the latter alone, so that the
+    # cone gathers at the logic that it ends in.
     fixed_points = {gate["name"]: [] for gate in gates}
     for gate in gates:
         for pin, ref in gate["pins"].items():
             point = plan.reference_position(ref)
-            if point and directions[gate["master"]][pin] != "OUTPUT":
+            if point and directions[gate["master"]][pin] != "OUTPUT" and not register_output(routed, ref):
                 fixed_points[gate["name"]].append(point)
     for (name, pin), ref in sink_references.items():
         if ref in drivers:

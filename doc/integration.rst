@@ -444,6 +444,62 @@ The cycle count was measured on the RTL (run bench1) and on the routed netlist
 rising at the pads for a stuck SRAM cell. Both pads hold their levels until the
 next run or reset.
 
+8.3 Spare cells
+---------------
+
+The base layout of release 1.3 carries 512 spare cells in 32 clusters, for
+a later change on the metal and via masks alone (plan section 14.1). None
+is in use in this release. Every spare and tie cell is listed in
+build/ternion/final/spares.tsv (name, master, centre in um and the net on
+each pin), which ``make final`` writes. The clusters stand at the centres
+below, in um, named spare_c<column>_r<row>, and each holds the same cells.
+
+======  =========================================================================
+Row     Cluster centres (column: x, y)
+======  =========================================================================
+r0      c0: 487, 482   c1: 702, 482   c2: 920, 482   c3: 1129, 482
+r1      c0: 487, 697   c1: 699, 697   c2: 915, 694   c3: 1130, 694
+        c4: 1347, 697   c5: 1560, 697
+r2      c0: 490, 905   c1: 701, 905   c2: 916, 905   c3: 1131, 905
+        c4: 1347, 905   c5: 1558, 909
+r3      c0: 486, 1125   c1: 702, 1125   c2: 914, 1121   c3: 1132, 1125
+        c4: 1346, 1121   c5: 1559, 1121
+r4      c0: 487, 1336   c1: 702, 1336   c2: 915, 1340   c3: 1128, 1340
+        c4: 1347, 1389   c5: 1558, 1389
+r5      c0: 486, 1552   c1: 700, 1548   c2: 915, 1548   c3: 1130, 1548
+======  =========================================================================
+
+The centres are those of each cluster's clock gate in the placed base (run
+base3). Each cluster holds the cells below, with five sg13g2_tielo cells
+that tie every input low, at most eight inputs to a tie cell.
+
+====================  =====  ===================================================
+Cell                  Count  State in the base
+====================  =====  ===================================================
+sg13g2_slgcp_1        1      CLK and GATE tied low, SCE on ``scan_en``
+sg13g2_sdfrbpq_1      2      clocked by the cluster's gate, RESET_B on the core
+                             reset, SCE on ``scan_en``, D and SCD tied low, out
+                             of the scan chains
+sg13g2_inv_1          2      inputs tied low, output open
+sg13g2_nand2_1        2      inputs tied low, output open
+sg13g2_nor2_1         2      inputs tied low, output open
+sg13g2_a21oi_1        1      inputs tied low, output open
+sg13g2_o21ai_1        1      inputs tied low, output open
+sg13g2_a22oi_1        1      inputs tied low, output open
+sg13g2_xor2_1         1      inputs tied low, output open
+sg13g2_xnor2_1        1      inputs tied low, output open
+sg13g2_mux2_1         1      inputs tied low, output open
+sg13g2_buf_2          1      input tied low, output open
+====================  =====  ===================================================
+
+u_coef_a (y 1,228 to 1,293 um over x 396 to 1,181 um) cannot be crossed by
+a wire upright, so clusters c0 to c3 of rows r0 to r3 serve logic south
+of it and those of rows r4 and r5 logic north of it, which includes the
+noise monitor and the register file. A change is made with ``make
+spare-eco`` from a patch in eco/ (plan sections 14.3 to 14.6); the release
+1.3 change of review finding M1 did not fit the clusters north of the
+macro (runs/spare2_metal_only.rst).
+
 9. Known limitations
 ====================
 

@@ -1022,6 +1022,17 @@ it accepts the sample of the last set of a pixel and that signal is 0, or
 when acquisition is stopped and the data path is idle. The sample is accepted in
 the same cycle, and DRAIN waits for the engine as before.
 
+The change did not fit the spares. The crosstalk array's pixel state lies
+south of u_coef_a and the noise monitor's state and line compare north of
+it, the base has the run end and column logic only merged with other
+terms, and the cone of 24 gates maps onto 33 to 38 spares, more than the
+three clusters north of the macro within reach hold. With a wider reach
+it missed setup by 0.544 ns at best (runs spare2 to spare4). The change
+therefore stands as the patches in eco/ with its bench, and the chip with
+it is not built. A base that carried the decision in the set tag (a
+last-overscan bit in place of overscan_first, which no unit reads) would
+take it as a change of a few gates at the monitor.
+
 14.3 Mapping of a change
 ------------------------
 
@@ -1052,7 +1063,8 @@ Synthesis then maps the copied cone onto the masters of the base's
 combinational spares (section 14.1). Each master is priced by how few of
 it lie within reach of the cone, so that the mapping takes the types that
 the clusters there hold most of. Each mapped gate takes the nearest free
-spare of its type from the mean of the pins that it connects to, gates
+spare of its type from the mean of the pins that it connects to, leaving
+out register outputs, which have time for a long wire, gates
 whose nearest spare lies closest first, and the gates then move to free
 spares or swap with gates of their type wherever that shortens their
 wires. A spare must lie within 230 um of that mean. A type that runs short

@@ -1,15 +1,75 @@
 .. ============================================================================
-.. release_notes.rst : ternion-dcds releases 1.2, 1.1 and 1.0
+.. release_notes.rst : ternion-dcds releases 1.3 to 1.0
 .. ============================================================================
 
 ==============================
 ternion-dcds release notes
 ==============================
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
 1.1 Change
+----------
+
+Release 1.3 is a new layout of release 1.2's RTL that carries 512 spare
+cells in 32 clusters on a regular grid, so that a later change can be made
+on the metal and via masks alone (plan section 14.1). The function, pad
+ring, pinout and outline are those of release 1.2. The end of a monitor
+run is now specified to come with the last set of the run's last overscan
+pixel, without waiting for a following set (interface section 6.4, review
+finding M1), and the change stands as eco/m1_monitor_end.patch to the RTL
+and model and eco/m1_bench.patch to the testbench. It was to be made on
+the spares by the new metal-only ECO stage (plan sections 14.3 to 14.6),
+but it does not fit them: the chip as handed off is the base, without the
+M1 change.
+
+1.2 Sign-off
+------------
+
+The base is signed off: ``signoff run signoff/ternion_base.toml --record``
+gave SIGNOFF PASS, 29 passed (run base3), and ``make signoff`` from a clean
+checkout rebuilt the same final DEF, cf35c58a667c (run so12). The
+metal-only change of M1 missed setup by 0.544 ns at best and stands in
+signoff/pending, so the chip with it is not signed off
+(runs/spare2_metal_only.rst). A stand-in change of the same stage passed
+it with no cell added, removed, moved or resized and the base layers
+unchanged, and passed the sign-off's frozen and equivalence checks.
+
+1.3 Performance
+---------------
+
+The base's figures beside release 1.2's are given below (runs base3 and
+so10).
+
+==============================  ==============  ==============
+Figure                          Release 1.2     Release 1.3
+==============================  ==============  ==============
+Setup slack                     +0.399 ns       +0.350 ns
+Hold slack                      +0.046 ns       +0.036 ns
+Core power on the workload      6.002 mW        6.004 mW
+Macro read slack (least)        1.176 ns        1.174 ns
+Static IR drop                  0.061%          0.064%
+Latency                         21 cycles       21 cycles
+Throughput                      50.0 MS/s       50.0 MS/s
+March C-                        5,133 cycles    5,133 cycles
+Scan chains                     717 to 718      717 to 718
+Spare cells                     none            512, and 160 tie cells
+==============================  ==============  ==============
+
+1.4 Verification
+----------------
+
+The testbench catches mutant 3 (``reset_done`` without reset) with a
+reset in mid traffic, and starts BIST with SOFT_RESET set (review finding
+P3); mutants 30 of 30 and 19 of 20 are caught. The M1 bench cases fail on
+the release 1.2 RTL and pass with the patch (run bench5). The simulator
+runs of tools/sim.mk clock at 8.5106 ns.
+
+2. Release 1.2
+==============
+
+2.1 Change
 ----------
 
 Release 1.2 draws half the core power of release 1.1 on the testbench's
@@ -26,7 +86,7 @@ The RTL, testbench and design.json of record now hold the saturation flag
 of release 1.1, which was a patch in eco/ until this release. The
 testbench and reference model are those of release 1.1, unchanged.
 
-1.2 Power
+2.2 Power
 ---------
 
 The workload power at the typical corner in mode func is given below (runs
@@ -51,7 +111,7 @@ because it weighs the state energies by independent pin duties (run
 power1, section 6). The counted figures price the reads of the workload at
 the Liberty's read energies.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 Release 1.2 is judged by signoff/ternion.toml on the main layout, with the
@@ -64,7 +124,7 @@ and its bad case as required, and ``signoff run signoff/ternion.toml
 --release`` in the project's home (run rel3) gave SIGNOFF PASS with
 nothing open.
 
-1.4 Performance
+2.4 Performance
 ---------------
 
 The figures of release 1.2 against the specification's targets are given
@@ -95,10 +155,10 @@ keep +0.399 ns of setup margin, and two mutants that lose a register's
 reset survive, since the locked testbench starts every register at its
 reset value (run power2).
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.1 adds the result saturation flag. Bit 6 of byte 0 of every result
@@ -123,7 +183,7 @@ The release also settles four findings on release 1.0:
   testbench checks both;
 * the test_mode run compares every byte of its pixel with the model.
 
-2.2 Functional ECO
+3.2 Functional ECO
 ------------------
 
 The flag is patched into the routed, filled layout of release 1.0 (plan
@@ -141,7 +201,7 @@ cells_moved                 0
 nets_rerouted               447
 ==========================  =======
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 Two runs sign off release 1.1 (runs/release2.rst): ``make signoff`` from a
@@ -158,7 +218,7 @@ The hand-off of release 1.1 holds the files of section 3.2, built by
 ``make views`` from the patched chip into build/ternion_eco/views. The scan
 chain list there holds the chains of release 1.1, 709 to 726 flops long.
 
-2.4 Performance
+3.4 Performance
 ---------------
 
 The figures of release 1.1 against the specification's targets are given
@@ -191,10 +251,10 @@ review, finding M1). The clk
 tree spreads its plain registers over 0.277 ns, 0.020 ns more than in
 release 1.0.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of ternion is the full IHP SG13G2 chip: a sixteen-channel
@@ -204,10 +264,10 @@ chains and a 50-pad ring with seal ring and fill, on a die of 2,046 x 2,046
 um. The core runs at 117.5 MHz. The release commit and the runs that sign
 it off are named in the README (section Release 1.0).
 
-3.2 Hand-off
+4.2 Hand-off
 ------------
 
-3.2.1 Contents
+4.2.1 Contents
 ~~~~~~~~~~~~~~
 
 The hand-off is the GDS, the scan-inserted netlist, the pad map and the SPI
@@ -241,7 +301,7 @@ ternion_scan_chains.txt     chains, scan pads, lengths and    traced in the fina
 The pad map is doc/pad_map.rst, the SPI register map doc/register_map.rst,
 and the ports, timing and resets are specified in doc/interface.rst.
 
-3.2.2 Rebuilding
+4.2.2 Rebuilding
 ~~~~~~~~~~~~~~~~
 
 Every view rebuilds from the repository and the installed tools. The
@@ -260,7 +320,7 @@ Command                     Result                                       Time
                             the project's own checks
 ==========================  ===========================================  ========
 
-3.3 Performance
+4.3 Performance
 ---------------
 
 The specification's targets against the figures of the release are given
@@ -284,7 +344,7 @@ Power, workload, typical corner            none                21.22 mW
 Standard cells                             about 31,000        29,332 synthesized, 34,503 routed
 =========================================  ==================  ==================================
 
-3.4 Verification
+4.4 Verification
 ----------------
 
 The release rests on the checks below, each run on the release's layout.
@@ -308,7 +368,7 @@ The release rests on the checks below, each run on the release's layout.
 The gate-level simulations run at zero delay, with the kit's cell models
 without their specify blocks. Timing is judged by static analysis alone.
 
-3.5 Known limitations
+4.5 Known limitations
 ---------------------
 
 The known limitations of the release are listed with their evidence in the

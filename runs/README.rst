@@ -71,6 +71,8 @@ spare2  0debcf8      metal-only ECO,    +0.197     0.000     +0.057   0         
                      stand-in patch
 spare3  0debcf8      metal-only ECO,    -0.544     n/a       +0.060   0         0      663,668 cells  `spare2_metal_only.rst`_
                      M1 at 350 um
+spare4  d94b811      metal-only ECO,    -0.680     n/a       +0.057   0         0      663,668 cells  `spare2_metal_only.rst`_
+                     M1 at 320 um
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
@@ -82,7 +84,7 @@ timed on its DEF with the PDK's core-cell Liberty 0.1.4 in place of the
 platform's 0.1.3, which gives +0.253 and +0.061 ns. Rows marked (tree)
 were built from a working tree of the gated RTL ahead of the commit that
 holds it, or with one flow setting changed and not kept; their record
-gives the change. Rows spare2 and spare3 are the base of run base3 with
+gives the change. Rows spare2 to spare4 are the base of run base3 with
 a metal-only change, so its cells and area are the base's.
 
 2. Verification runs

@@ -131,6 +131,48 @@ up to 300 um to ``state[0]``. Before the gates were moved to shorten their
 wires it missed by 1.53 ns. The change needs a smaller cone, spares closer
 to the monitor, or repair with spare buffers, which the stage does not do.
 
+3.1 Further attempts
+--------------------
+
+Run spare4 (d94b811) tried the monitor-end patch twice more. With the
+idle term read from the base's DP_IDLE net, which also waits for the
+result queue, the cone stayed at 24 gates, mended at another net, and
+mapped onto 28 spares at 350 um, but missed setup by 2.33 ns: the base's
+own comparator gate _26040_ (sg13g2_nand2b_1), beside ``state[0]``, now
+drove a wire to a spare 430 um away, 0.225 pF at a slew of 2.09 ns. That
+variant of the patch was not kept. The gates were then placed by the
+cone's late, combinational inputs and its sinks alone, since a register's
+output has time for a long wire, and with the kept patch the cone mapped
+onto 33 spares at 320 um and missed by 0.680 ns::
+
+    _26046_/Y (sg13g2_nor4_2)          1.783    5.805
+    spare_c2_r3_nand21/Y (sg13g2_nand2_1)  3.149    8.954   0.279 pF
+    ...
+    u_core.u_noise_monitor.state[0]$_DFFE_PN0P_/D   10.325
+    -0.680   slack (VIOLATED)
+
+The cause is the floorplan of the change. ``state[0]`` and its line
+compare sit at (1,039, 1,410) um, north of u_coef_a, while the crosstalk
+array's pixel state, from which the following-overscan term comes, lies
+south of it at about (1,070, 1,070) um. No wire crosses u_coef_a upright
+(plan section 8.3), so a net between the two goes round the macro's east
+end, and the spare distance of the stage, taken in x plus y, counts
+clusters c2_r3 and c3_r3 south of the macro as near the monitor when
+their wires run 700 um and more. Only c3_r4, c2_r4 and c3_r5 lie north of
+the macro within 230 um of ``state[0]``, with 39 combinational spares
+between them, against the 33 to 38 that the cone maps onto. The array's
+column compare, which the new term needs between pixels, also arrives
+late (the overscan test of the next column is timed to the array's own
+pixel register), so a term built from it 500 um away has about 1.2 ns for
+its gates and wire. No attempt met timing, and the change stays listed in
+signoff/pending with the best figure, -0.544 ns (run spare3).
+
+A base for such a change would carry the decision in a register: the set
+tag has a bit, overscan_first, which no unit reads, and a last-overscan
+bit in its place, kept by synthesis, would bring the end condition to the
+monitor's own tag. That needs a new layout of the base, not a metal-only
+change.
+
 4. Development
 ==============
 

@@ -315,13 +315,14 @@ with their answers.
 |      | 11 + MON_CHANNEL cycles after the      |          | MON_CHANNEL cycles after the       | bench5)                |
 |      | pixel's last sample.                   |          | pixel's last sample, as measured.  |                        |
 +------+----------------------------------------+----------+------------------------------------+------------------------+
-| S3   | The plan's only ECO flow (section 13)  | serious  | A stage of its own (plan sections  | [frozen] check of the  |
-|      | removes fill, adds and places cells    |          | 14.3 to 14.6, ``make spare-eco``)  | chip's sign-off, the   |
-|      | and repairs with new buffers, which    |          | maps the change onto named spares, | layout comparison and  |
-|      | the frozen base layers forbid.         |          | moves only pins between nets,      | its moved-cell bad     |
-|      |                                        |          | routes only the touched nets and   | case (``make           |
-|      |                                        |          | fails where a cell would be added, | spare-eco-bad``)       |
-|      |                                        |          | moved or resized.                  |                        |
+| S3   | The plan's only ECO flow (section 13)  | serious  | A stage of its own (plan sections  | the sign-off's frozen  |
+|      | removes fill, adds and places cells    |          | 14.3 to 14.6, ``make spare-eco``)  | and equiv checks on a  |
+|      | and repairs with new buffers, which    |          | maps the change onto named spares, | stand-in change (run   |
+|      | the frozen base layers forbid.         |          | moves only pins between nets,      | spare2), the layout    |
+|      |                                        |          | routes only the touched nets and   | comparison and its     |
+|      |                                        |          | fails where a cell would be added, | moved-cell bad case    |
+|      |                                        |          | moved or resized.                  | (``make                |
+|      |                                        |          |                                    | spare-eco-bad``)       |
 +------+----------------------------------------+----------+------------------------------------+------------------------+
 | S4   | The spare area was given as 5,500 um2, | minor    | Corrected in plan 14.1 (10,217 um2 | place stage figures    |
 |      | 0.4% of the cell area; the cells add   |          | with tie cells, 2.0%), and the     | spare_area_um2 and     |

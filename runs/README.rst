@@ -73,6 +73,9 @@ spare3  0debcf8      metal-only ECO,    -0.544     n/a       +0.060   0         
                      M1 at 350 um
 spare4  d94b811      metal-only ECO,    -0.680     n/a       +0.057   0         0      663,668 cells  `spare2_metal_only.rst`_
                      M1 at 320 um
+so12    d94b811      make signoff,      +0.350     0.000     +0.036   0         0      663,668 cells  `spare1_base.rst`_
+                     clean checkout;
+                     change not mapped
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed

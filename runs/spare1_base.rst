@@ -118,6 +118,26 @@ base2  (tree)    ECO stage: SRAM lead 0.314   n/a       n/a      0
 base3  b7c4a29   SIGNOFF PASS, recorded       +0.350    +0.036   0
 =====  ========  ===========================  ========  =======  ========
 
-Not run on the base: the project's own gate-level checks (scan shift, BIST
-at gate level, reset from X) and the hand-off views, which ``make signoff``
-runs on the ECO chip and on the base.
+4. Clean rebuild
+================
+
+Run so12 is ``make signoff`` on a clean checkout of commit d94b811, in 36
+minutes. It rebuilt the base's final DEF with the same MD5 sum,
+cf35c58a667c, and the sign-off of the base gave SIGNOFF PASS, 29 passed,
+with the record within 2% of runs/signoff.csv (21 of 21). Every one of the
+project's own checks on the base passed, each with its bad case failing as
+it must::
+
+    scan shift PASS: 8 chains, 1692 steps at 40 ns
+    memory BIST PASS: 7 of 7 cases as expected
+    reset X PASS: 6 outputs known for 5000 ns after a 100 ns reset
+    ok   wgt_b u_core.u_wgt_b.u_macro 1.174
+    ok   latency 21 cycles, limit 32
+    floorplan check: 0 faults
+    TM2.bR  0 violations
+
+The views, the chain trace, both Liberty revisions and the bad cases of
+the functional and metal-only ECO stages passed as well. The run then
+failed in ``make signoff-change``, where the monitor-end change could not
+be mapped onto the spares within 230 um (runs/spare2_metal_only.rst), and
+``make signoff`` ended with status 2 for that reason alone.

@@ -28,8 +28,9 @@ M1 change.
 ------------
 
 The base is signed off: ``signoff run signoff/ternion_base.toml --record``
-gave SIGNOFF PASS, 29 passed (run base3), and ``make signoff`` from a clean
-checkout rebuilt the same final DEF, cf35c58a667c (run so12). The
+gave SIGNOFF PASS, 29 passed (run base3), ``make signoff`` from a clean
+checkout rebuilt the same final DEF, cf35c58a667c (run so12), and the
+release run on the base gave SIGNOFF PASS, 30 passed (run rel4). The
 metal-only change of M1 missed setup by 0.544 ns at best and stands in
 signoff/pending, so the chip with it is not signed off
 (runs/spare2_metal_only.rst). A stand-in change of the same stage passed

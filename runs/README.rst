@@ -76,6 +76,8 @@ spare4  d94b811      metal-only ECO,    -0.680     n/a       +0.057   0         
 so12    d94b811      make signoff,      +0.350     0.000     +0.036   0         0      663,668 cells  `spare1_base.rst`_
                      clean checkout;
                      change not mapped
+rel4    351d22f      sign-off, base,    +0.350     0.000     +0.036   0         0      663,668 cells  `spare1_base.rst`_
+                     --release
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed

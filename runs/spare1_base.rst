@@ -141,3 +141,8 @@ the functional and metal-only ECO stages passed as well. The run then
 failed in ``make signoff-change``, where the monitor-end change could not
 be mapped onto the spares within 230 um (runs/spare2_metal_only.rst), and
 ``make signoff`` ended with status 2 for that reason alone.
+
+Run rel4 is ``signoff run signoff/ternion_base.toml --release`` in the
+project's home on commit 351d22f, on the same layout: SIGNOFF PASS, 30
+passed, in 25 minutes. No release run was possible for the changed chip,
+which was not built.

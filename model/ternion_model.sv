@@ -305,6 +305,11 @@ package ternion_model;
       return at_column >= overscan_first && at_column <= overscan_last;
     endfunction
 
+    // The framed pixel is overscan and no later column of its line is.
+    function bit last_overscan();
+      return pixel_overscan && (pixel_column == overscan_last || pixel_column == line_length - 1);
+    endfunction
+
     // One sample from the bus. The caller reads the pixel_* members after FRAME_DONE.
     function frame_event_t push(sample_t sample, bit frame, bit pixel, bit page);
       frame_event_t outcome;
@@ -437,6 +442,8 @@ package ternion_model;
     endfunction
 
     // Called at every pixel start; returns 1 when the run ends at this pixel.
+    // A run whose last line holds no overscan pixel, or was cut short by a
+    // frame strobe, can end here.
     function bit pixel_start(bit line_start);
       if (!line_start)
         return 1'b0;
@@ -454,6 +461,25 @@ package ternion_model;
         lines_seen++;
       end
       return 1'b0;
+    endfunction
+
+    // Called when a pixel is complete, after its values were fed; returns 1
+    // when the run ends with this pixel, the last overscan pixel of its last
+    // line.
+    function bit pixel_done(bit last_overscan);
+      if (!running || lines_seen != lines || !last_overscan)
+        return 1'b0;
+      running = 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Called when ACQ_EN is cleared; returns 1 when that ends the run, which
+    // it does in the run's last line.
+    function bit acquisition_stopped();
+      if (!running || lines_seen != lines)
+        return 1'b0;
+      running = 1'b0;
+      return 1'b1;
     endfunction
 
     // One difference value of the monitored channel from an overscan pixel.

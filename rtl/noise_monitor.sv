@@ -15,6 +15,8 @@ module noise_monitor
   // verilator lint_off UNUSEDSIGNAL
   input  set_tag_t          mon_tag,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic              following_overscan,
+  input  logic              acquisition_idle,
 
   input  logic [3:0]        monitor_channel,
   input  logic [15:0]       monitor_lines,
@@ -52,6 +54,7 @@ module noise_monitor
   logic        line_begin;
   logic        last_line;
   logic        run_over;
+  logic        run_end;
   logic        counting;
   logic        sample_accept;
   logic        history_clear;
@@ -60,8 +63,11 @@ module noise_monitor
 
   // ---------------------------------------------------------------- events
   // A line begins with channel 0 of the first set of its column 0 pixel.
-  // The run ends at the next line begin, or earlier at the first set after
-  // the last line's overscan run.
+  // In the last line the run ends at the next line begin, at a set after
+  // the overscan run, at the last set of an overscan pixel that no overscan
+  // pixel of the line follows, or once acquisition is off and the data path
+  // idle. The sample of that last set is still taken, in the cycle that
+  // leaves ACCUMULATE, so run_end must stay out of counting.
   assign line_begin    = mon_valid && (mon_channel == 4'd0) && mon_tag.first
                       && (mon_tag.line_start || mon_tag.frame_start);
   assign last_line     = line_count >= monitor_lines;
@@ -69,6 +75,9 @@ module noise_monitor
                       && (line_begin || (run_seen && mon_valid && !mon_tag.overscan));
   assign counting      = ((state == WAIT_LINE) && line_begin) || ((state == ACCUMULATE) && !run_over);
   assign sample_accept = counting && mon_valid && (mon_channel == monitor_channel) && mon_tag.overscan;
+  assign run_end       = run_over
+                      || (last_line && sample_accept && mon_tag.last && !following_overscan)
+                      || (last_line && acquisition_idle);
   assign history_clear = fresh_line || line_begin;
   assign clear_sums    = (state == IDLE) && start;
   assign line_step     = counting && line_begin;
@@ -113,7 +122,7 @@ module noise_monitor
           end
         end
         ACCUMULATE: begin
-          if (run_over) begin
+          if (run_end) begin
             state <= DRAIN;
           end
         end

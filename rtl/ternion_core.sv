@@ -156,6 +156,8 @@ module ternion_core
   logic        set_retire;
   logic        set_retire_page;
   logic        strobe_error;
+  logic        following_overscan;
+  logic        acquisition_idle;
   logic        xtalk_busy;
   logic        weighting_busy;
   logic        out_busy;
@@ -534,40 +536,41 @@ module ternion_core
   set_tag_t                    mon_tag;
 
   xtalk_array u_xtalk_array (
-    .clk            (clk),
-    .rst_n          (rst_dp_n),
-    .test_enable    (scan_en),
-    .fifo_valid     (fifo_valid),
-    .fifo_data      (fifo_data),
-    .fifo_ready     (fifo_ready),
-    .acq_enable     (acq_enable),
-    .bist_running   (bist_running),
-    .sets_per_pixel (sets_per_pixel),
-    .line_length    (line_length),
-    .overscan_first (overscan_first),
-    .overscan_last  (overscan_last),
-    .pixel_start    (pixel_start),
-    .page_in        (pixel_page),
-    .set_start      (set_start),
-    .set_start_page (set_start_page),
-    .coef_men       (coef_men),
-    .coef_wen       (coef_wen),
-    .coef_ren       (coef_ren),
-    .coef_addr      (coef_addr),
-    .coef_din       (coef_din),
-    .coef_bm        (coef_bm),
-    .coef_rdata     (coef_rdata),
-    .coef_wr_valid  (coef_wr_valid),
-    .coef_wr_addr   (coef_wr_addr),
-    .coef_wr_data   (coef_wr_data),
-    .coef_wr_page   (coef_wr_page),
-    .coef_wr_done   (coef_wr_done),
-    .hold_valid     (hold_valid),
-    .hold_data      (hold_data),
-    .hold_saturated (hold_saturated),
-    .hold_tag       (hold_tag),
-    .strobe_error   (strobe_error),
-    .busy           (xtalk_busy)
+    .clk                (clk),
+    .rst_n              (rst_dp_n),
+    .test_enable        (scan_en),
+    .fifo_valid         (fifo_valid),
+    .fifo_data          (fifo_data),
+    .fifo_ready         (fifo_ready),
+    .acq_enable         (acq_enable),
+    .bist_running       (bist_running),
+    .sets_per_pixel     (sets_per_pixel),
+    .line_length        (line_length),
+    .overscan_first     (overscan_first),
+    .overscan_last      (overscan_last),
+    .pixel_start        (pixel_start),
+    .page_in            (pixel_page),
+    .set_start          (set_start),
+    .set_start_page     (set_start_page),
+    .coef_men           (coef_men),
+    .coef_wen           (coef_wen),
+    .coef_ren           (coef_ren),
+    .coef_addr          (coef_addr),
+    .coef_din           (coef_din),
+    .coef_bm            (coef_bm),
+    .coef_rdata         (coef_rdata),
+    .coef_wr_valid      (coef_wr_valid),
+    .coef_wr_addr       (coef_wr_addr),
+    .coef_wr_data       (coef_wr_data),
+    .coef_wr_page       (coef_wr_page),
+    .coef_wr_done       (coef_wr_done),
+    .hold_valid         (hold_valid),
+    .hold_data          (hold_data),
+    .hold_saturated     (hold_saturated),
+    .hold_tag           (hold_tag),
+    .strobe_error       (strobe_error),
+    .following_overscan (following_overscan),
+    .busy               (xtalk_busy)
   );
 
   weighting u_weighting (
@@ -616,24 +619,28 @@ module ternion_core
     .set_retire_page    (set_retire_page)
   );
 
+  assign acquisition_idle = !acq_enable && !xtalk_busy && !weighting_busy;
+
   noise_monitor u_noise_monitor (
-    .clk             (clk),
-    .rst_n           (rst_dp_n),
-    .test_enable     (scan_en),
-    .mon_valid       (mon_valid),
-    .mon_channel     (mon_channel),
-    .mon_value       (mon_value),
-    .mon_tag         (mon_tag),
-    .monitor_channel (monitor_channel),
-    .monitor_lines   (monitor_lines),
-    .start           (mon_start),
-    .running         (mon_running),
-    .done            (mon_done),
-    .refused         (mon_refused),
-    .overflow        (mon_overflow),
-    .read_index      (mon_read_index),
-    .read_request    (mon_read_request),
-    .read_data       (mon_read_data)
+    .clk                (clk),
+    .rst_n              (rst_dp_n),
+    .test_enable        (scan_en),
+    .mon_valid          (mon_valid),
+    .mon_channel        (mon_channel),
+    .mon_value          (mon_value),
+    .mon_tag            (mon_tag),
+    .following_overscan (following_overscan),
+    .acquisition_idle   (acquisition_idle),
+    .monitor_channel    (monitor_channel),
+    .monitor_lines      (monitor_lines),
+    .start              (mon_start),
+    .running            (mon_running),
+    .done               (mon_done),
+    .refused            (mon_refused),
+    .overflow           (mon_overflow),
+    .read_index         (mon_read_index),
+    .read_request       (mon_read_request),
+    .read_data          (mon_read_data)
   );
 
   out_tx u_out_tx (

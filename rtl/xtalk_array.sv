@@ -45,6 +45,7 @@ module xtalk_array
   output set_tag_t                    hold_tag,
 
   output logic                        strobe_error,
+  output logic                        following_overscan,
   output logic                        busy
 );
 
@@ -148,6 +149,7 @@ module xtalk_array
   logic        pixel_clk;
   logic [11:0] column;
   logic [11:0] column_next;
+  logic        column_line_start;
   logic        pixel_frame;
   logic        pixel_line_start;
   logic        pixel_overscan;
@@ -174,7 +176,8 @@ module xtalk_array
     end
   end
 
-  assign column_overscan = positioned && column_next >= overscan_first && column_next <= overscan_last;
+  assign column_overscan   = positioned && column_next >= overscan_first && column_next <= overscan_last;
+  assign column_line_start = positioned && column_next == '0;
 
   clock_gate u_gate_pixel (
     .clk         (array_clk),
@@ -197,11 +200,19 @@ module xtalk_array
       column               <= column_next;
       pixel_page           <= page_in;
       pixel_frame          <= strobe_frame;
-      pixel_line_start     <= positioned && column_next == '0;
+      pixel_line_start     <= column_line_start;
       pixel_overscan       <= column_overscan;
       pixel_overscan_first <= column_overscan && column_next == overscan_first;
     end
   end
+
+  // ---------------------------------------------------------------- next pixel
+  // The monitor reads this with the last set of an overscan pixel, 11 or
+  // more cycles after that pixel's last sample was popped. A pixel begun by
+  // then is the next one, otherwise the next one takes column_next. Column 0
+  // belongs to a new line, so it never counts.
+  assign following_overscan = in_pixel ? pixel_overscan && !pixel_line_start
+                                       : column_overscan && !column_line_start;
 
   // ================================================================ set tag
   // The pixel fields repeat in every set of the pixel. The tag is taken when

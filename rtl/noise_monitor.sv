@@ -55,6 +55,8 @@ module noise_monitor
   logic        last_line;
   logic        run_over;
   logic        run_end;
+  logic        following_held;
+  logic        idle_held;
   logic        counting;
   logic        sample_accept;
   logic        history_clear;
@@ -76,11 +78,26 @@ module noise_monitor
   assign counting      = ((state == WAIT_LINE) && line_begin) || ((state == ACCUMULATE) && !run_over);
   assign sample_accept = counting && mon_valid && (mon_channel == monitor_channel) && mon_tag.overscan;
   assign run_end       = run_over
-                      || (last_line && sample_accept && mon_tag.last && !following_overscan)
-                      || (last_line && acquisition_idle);
+                      || (last_line && sample_accept && mon_tag.last && !following_held)
+                      || (last_line && idle_held);
   assign history_clear = fresh_line || line_begin;
   assign clear_sums    = (state == IDLE) && start;
   assign line_step     = counting && line_begin;
+
+  // ---------------------------------------------------------------- end inputs
+  // Both terms come from units far from the monitor, so they are taken one
+  // cycle early on the free-running clock. The following-overscan term is
+  // read with the last set of an overscan pixel, 10 or more cycles after that
+  // pixel's last sample left the FIFO, when it has not changed for a cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      following_held <= 1'b0;
+      idle_held      <= 1'b0;
+    end else begin
+      following_held <= following_overscan;
+      idle_held      <= acquisition_idle;
+    end
+  end
 
   // ---------------------------------------------------------------- unit clock
   // Out of a run only done, refused, the line flags and read_data change.

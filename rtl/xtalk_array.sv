@@ -207,10 +207,11 @@ module xtalk_array
   end
 
   // ---------------------------------------------------------------- next pixel
-  // The monitor reads this with the last set of an overscan pixel, 11 or
-  // more cycles after that pixel's last sample was popped. A pixel begun by
-  // then is the next one, otherwise the next one takes column_next. Column 0
-  // belongs to a new line, so it never counts.
+  // The monitor registers this and reads it with the last set of an
+  // overscan pixel, so it is taken 10 or more cycles after that pixel's last
+  // sample was popped. A pixel begun by then is the next one, otherwise the
+  // next one takes column_next. Column 0 belongs to a new line, so it never
+  // counts.
   assign following_overscan = in_pixel ? pixel_overscan && !pixel_line_start
                                        : column_overscan && !column_line_start;
 

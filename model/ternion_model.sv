@@ -442,8 +442,9 @@ package ternion_model;
     endfunction
 
     // Called at every pixel start; returns 1 when the run ends at this pixel.
-    // A run whose last line holds no overscan pixel, or was cut short by a
-    // frame strobe, can end here.
+    // A run whose last line holds no overscan pixel, or was cut by a frame
+    // strobe before its last overscan column, ends here, at the first pixel
+    // of the following line or frame.
     function bit pixel_start(bit line_start);
       if (!line_start)
         return 1'b0;

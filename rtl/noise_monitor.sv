@@ -15,7 +15,6 @@ module noise_monitor
   // verilator lint_off UNUSEDSIGNAL
   input  set_tag_t          mon_tag,
   // verilator lint_on UNUSEDSIGNAL
-  input  logic              following_overscan,
   input  logic              acquisition_idle,
 
   input  logic [3:0]        monitor_channel,
@@ -55,7 +54,6 @@ module noise_monitor
   logic        last_line;
   logic        run_over;
   logic        run_end;
-  logic        following_held;
   logic        idle_held;
   logic        counting;
   logic        sample_accept;
@@ -66,10 +64,10 @@ module noise_monitor
   // ---------------------------------------------------------------- events
   // A line begins with channel 0 of the first set of its column 0 pixel.
   // In the last line the run ends at the next line begin, at a set after
-  // the overscan run, at the last set of an overscan pixel that no overscan
-  // pixel of the line follows, or once acquisition is off and the data path
-  // idle. The sample of that last set is still taken, in the cycle that
-  // leaves ACCUMULATE, so run_end must stay out of counting.
+  // the overscan run, at the last set of a pixel tagged last_overscan, or
+  // once acquisition is off and the data path idle. The sample of that last
+  // set is still taken, in the cycle that leaves ACCUMULATE, so run_end must
+  // stay out of counting.
   assign line_begin    = mon_valid && (mon_channel == 4'd0) && mon_tag.first
                       && (mon_tag.line_start || mon_tag.frame_start);
   assign last_line     = line_count >= monitor_lines;
@@ -78,24 +76,20 @@ module noise_monitor
   assign counting      = ((state == WAIT_LINE) && line_begin) || ((state == ACCUMULATE) && !run_over);
   assign sample_accept = counting && mon_valid && (mon_channel == monitor_channel) && mon_tag.overscan;
   assign run_end       = run_over
-                      || (last_line && sample_accept && mon_tag.last && !following_held)
+                      || (last_line && sample_accept && mon_tag.last && mon_tag.last_overscan)
                       || (last_line && idle_held);
   assign history_clear = fresh_line || line_begin;
   assign clear_sums    = (state == IDLE) && start;
   assign line_step     = counting && line_begin;
 
-  // ---------------------------------------------------------------- end inputs
-  // Both terms come from units far from the monitor, so they are taken one
-  // cycle early on the free-running clock. The following-overscan term is
-  // read with the last set of an overscan pixel, 10 or more cycles after that
-  // pixel's last sample left the FIFO, when it has not changed for a cycle.
+  // ---------------------------------------------------------------- idle term
+  // The idle term comes from three units far from the monitor, so it is
+  // taken one cycle early on the free-running clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      following_held <= 1'b0;
-      idle_held      <= 1'b0;
+      idle_held <= 1'b0;
     end else begin
-      following_held <= following_overscan;
-      idle_held      <= acquisition_idle;
+      idle_held <= acquisition_idle;
     end
   end
 

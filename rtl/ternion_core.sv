@@ -156,7 +156,6 @@ module ternion_core
   logic        set_retire;
   logic        set_retire_page;
   logic        strobe_error;
-  logic        following_overscan;
   logic        acquisition_idle;
   logic        xtalk_busy;
   logic        weighting_busy;
@@ -569,7 +568,6 @@ module ternion_core
     .hold_saturated     (hold_saturated),
     .hold_tag           (hold_tag),
     .strobe_error       (strobe_error),
-    .following_overscan (following_overscan),
     .busy               (xtalk_busy)
   );
 
@@ -629,7 +627,6 @@ module ternion_core
     .mon_channel        (mon_channel),
     .mon_value          (mon_value),
     .mon_tag            (mon_tag),
-    .following_overscan (following_overscan),
     .acquisition_idle   (acquisition_idle),
     .monitor_channel    (monitor_channel),
     .monitor_lines      (monitor_lines),

@@ -68,7 +68,7 @@ package ternion_pkg;
     logic       frame_start;
     logic       line_start;
     logic       overscan;
-    logic       overscan_first;
+    logic       last_overscan;
   } set_tag_t;
 
 endpackage

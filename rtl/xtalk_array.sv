@@ -45,7 +45,6 @@ module xtalk_array
   output set_tag_t                    hold_tag,
 
   output logic                        strobe_error,
-  output logic                        following_overscan,
   output logic                        busy
 );
 
@@ -153,7 +152,7 @@ module xtalk_array
   logic        pixel_frame;
   logic        pixel_line_start;
   logic        pixel_overscan;
-  logic        pixel_overscan_first;
+  logic        pixel_last_overscan;
   logic        column_overscan;
 
   always_ff @(posedge array_clk or negedge rst_n) begin
@@ -195,25 +194,16 @@ module xtalk_array
       pixel_frame          <= 1'b0;
       pixel_line_start     <= 1'b0;
       pixel_overscan       <= 1'b0;
-      pixel_overscan_first <= 1'b0;
+      pixel_last_overscan  <= 1'b0;
     end else begin
       column               <= column_next;
       pixel_page           <= page_in;
       pixel_frame          <= strobe_frame;
       pixel_line_start     <= column_line_start;
       pixel_overscan       <= column_overscan;
-      pixel_overscan_first <= column_overscan && column_next == overscan_first;
+      pixel_last_overscan  <= column_overscan && (column_next == overscan_last || column_next == line_length - 12'd1);
     end
   end
-
-  // ---------------------------------------------------------------- next pixel
-  // The monitor registers this and reads it with the last set of an
-  // overscan pixel, so it is taken 10 or more cycles after that pixel's last
-  // sample was popped. A pixel begun by then is the next one, otherwise the
-  // next one takes column_next. Column 0 belongs to a new line, so it never
-  // counts.
-  assign following_overscan = in_pixel ? pixel_overscan && !pixel_line_start
-                                       : column_overscan && !column_line_start;
 
   // ================================================================ set tag
   // The pixel fields repeat in every set of the pixel. The tag is taken when
@@ -239,7 +229,7 @@ module xtalk_array
       commit_tag.frame_start    <= pixel_frame;
       commit_tag.line_start     <= pixel_line_start;
       commit_tag.overscan       <= pixel_overscan;
-      commit_tag.overscan_first <= pixel_overscan_first;
+      commit_tag.last_overscan  <= pixel_last_overscan;
     end
   end
 

@@ -1822,10 +1822,6 @@ module ternion_tb;
   localparam int MONITOR_SETS    = 4;
   localparam int MONITOR_CHANNEL = 9;
 
-  // A frame strobe that leaves the FIFO at most this many cycles after the
-  // pixel before it still ends the run with that pixel's last set.
-  localparam int MONITOR_STROBE_CYCLES = 11 + MONITOR_CHANNEL;
-
   // How a run ends: with the last set of its last overscan pixel, after a
   // write of 0 to ACQ_EN, or with the first set of the following line.
   typedef enum int {
@@ -2066,18 +2062,14 @@ module ternion_tb;
   endtask
 
   // A frame strobe cuts the run's last line after column cut_column, with
-  // gap words between that pixel and the strobe. An overscan pixel there
-  // ends the run with its last set when the strobe leaves the FIFO within
-  // the strobe bound. The bench judges that from the bus spacing, so a gap
-  // within a cycle of the bound, which the synchronizer could move either
-  // way, is not used. After a longer gap, or after a column outside the
-  // overscan, the run ends with the first set of the new frame.
+  // gap words between that pixel and the strobe. Unless that pixel is the
+  // last overscan column of the line, the run ends with the first set of
+  // the new frame, whatever the gap.
   task automatic monitor_strobe_case(int line_length, int overscan_first, int overscan_last, int lines,
                                      int cut_column, int gap);
     string        what;
     longint       last_word;
     monitor_end_t rule;
-    real          spacing;
 
     what = $sformatf("overscan %0d to %0d of %0d, %0d lines, frame strobe after column %0d, gap %0d",
                      overscan_first, overscan_last, line_length, lines, cut_column, gap);
@@ -2090,10 +2082,7 @@ module ternion_tb;
     push_gap(gap);
     for (int pixel = 0; pixel < line_length; pixel++)
       push_pixel(pixel == 0, MONITOR_SETS);
-    spacing = real'(gap + 1) * adc_period / clk_period;
-    check(spacing < MONITOR_STROBE_CYCLES - 1 || spacing > MONITOR_STROBE_CYCLES + 1,
-          $sformatf("bench: a gap of %0d words lies at the strobe bound", gap));
-    if (spacing < MONITOR_STROBE_CYCLES && cut_column >= overscan_first && cut_column <= overscan_last) begin
+    if (cut_column == overscan_last) begin
       rule = END_LAST_SET;
     end else begin
       rule      = END_NEXT_LINE;
@@ -2121,6 +2110,7 @@ module ternion_tb;
     monitor_strobe_case(8, 5, 7, 2, 6, 3);
     monitor_strobe_case(8, 5, 7, 2, 5, 200);
     monitor_strobe_case(8, 5, 7, 1, 3, 0);
+    monitor_strobe_case(8, 5, 6, 1, 6, 0);
     // Column 0 after the run's last pixel is overscan again but starts a
     // new line, so it must not hold the run open.
     phase("every column overscan: a pause, the next line at once, a frame strobe after 5 words");

@@ -24,24 +24,18 @@ FLOW_SETUP := flow/ternion/setup.tcl $(filter-out flow/lib/spare_eco.tcl,$(wildc
 PLACED     := $(LAYOUT_DIR)/place/place
 
 # ---------------------------------------------------------------- landing checks
-# Sign-off on the lock, the design, the testbench and its mutants of the
-# chip (the base with the patches of eco/ applied) and the testbench of the
-# base, the page-swap proof, the base's flow through placement with its
-# checks, equivalence of the placed netlist with the RTL, and the early
-# sign-off on the placed layout.
-SIGNOFF             ?= signoff
-SIGNOFF_CONFIG      ?= signoff/ternion.toml
-SIGNOFF_BASE_CONFIG ?= signoff/ternion_base.toml
-CI_CHECKS           ?= lock,design,bench,coverage,mutants
-CI_BASE_CHECKS      ?= design,bench
+# Sign-off on the lock, the design, the testbench, coverage and mutants,
+# the proofs, the flow through placement with its floorplan checks,
+# equivalence of the placed netlist with the RTL, and the early sign-off on
+# the placed layout.
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG ?= signoff/ternion.toml
+CI_CHECKS      ?= lock,design,bench,coverage,mutants
 
-ci: ci-bench ci-bench-base proof ci-flow ci-equiv ci-early
+ci: ci-bench proof ci-flow ci-equiv ci-early
 
-ci-bench: eco-source
+ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
-
-ci-bench-base:
-	$(SIGNOFF) run $(SIGNOFF_BASE_CONFIG) --only $(CI_BASE_CHECKS)
 
 proof:
 	$(MAKE) -C formal proof proof-lane proof-array
@@ -52,7 +46,7 @@ ci-equiv: place
 	$(MAKE) equiv NETLIST=$(PLACED).v EQUIV_HOLD='scan_en: 0'
 
 ci-early: place
-	$(SIGNOFF) run $(SIGNOFF_BASE_CONFIG) --early $(PLACED).def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED).def
 
 # ---------------------------------------------------------------- content stamps
 # A stage's stamp holds the checksums of its inputs and the tool command,
@@ -97,18 +91,19 @@ $(eval $(call layout_stage,final,$(LAYOUT_DIR)/eco/inputs.sum,eco))
 
 # ---------------------------------------------------------------- functional ECO
 # A functional change to a signed-off layout is made as an ECO. Its RTL and
-# testbench changes stand as patches in eco/ and are applied to a copy of
-# rtl/, model/, tb/ and design.json (make eco-source). The copy is
+# testbench changes stand as patches (ECO_PATCHES) and are applied to a copy
+# of rtl/, model/, tb/ and design.json (make eco-source). The copy is
 # synthesized as before, and the registers that differ are patched into the
 # final database, repaired by the ECO stage and written out by the final
-# stage, in ECO_DIR. With no patch in eco/ the netlists are equal and the
-# patch stage stops. The GDS, the views and make signoff take HANDOFF_DIR,
+# stage, in ECO_DIR. With no patch the netlists are equal and the patch
+# stage stops. The chip has no change pending, so the patch is the
+# stand-in change of tests/cases, which keeps the stages in use. The GDS, the views and make signoff take HANDOFF_DIR,
 # the base layout in LAYOUT_DIR, or ECO_DIR for a chip changed by an ECO.
 .PHONY: eco-source eco-synth patch eco-repair eco-final
 
 ECO_DIR        := build/ternion_eco
 ECO_SOURCE     := build/eco/src
-ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES    ?= tests/cases/spare_standin.patch
 ECO_DESIGN     := $(ECO_SOURCE)/design.json
 ECO_COPIED     := $(wildcard rtl/*.sv model/*.sv tb/*.sv) design.json
 ECO_NETLIST    := $(ECO_DIR)/synth/synth.v
@@ -1063,30 +1058,15 @@ views-bad: $(VIEW_DB) $(PLACE_CHAINS) flow/ternion/views.tcl scripts/scan_chain_
 	grep "^scan chain list: cannot run: no file" $(VIEWS_BAD_DIR)/missing.log
 
 # ---------------------------------------------------------------- sign-off
-# The whole flow to GDS and the hand-off views of the base, the sign-off
-# command and the project's own checks on it, then the metal-only change
-# of eco/ on the base with its own sign-off and checks (signoff-change). A
-# failing part does not stop the others, and make fails at the end if any
-# of them failed.
-.PHONY: signoff-change
-
+# The whole flow to GDS and the hand-off views, the sign-off command and
+# the project's own checks on them, with the bad cases of the ECO stages.
+# A failing part does not stop the others, and make fails at the end if
+# any of them failed.
 signoff: views
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_BASE_CONFIG) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) signoff-scripts GATESIM_NETLIST=$(HANDOFF_DIR)/final/final.v GATESIM_CHAINS=$(PLACE_CHAINS) \
 	    MACRO_READS=$(HANDOFF_DIR)/eco/macro_reads.rpt || status=1; \
 	$(MAKE) check-floorplan check-floorplan-bad check-tm2 check-tm2-bad views-bad \
 	    check-liberty-revisions check-liberty-revisions-bad patch-bad spare-eco-bad || status=1; \
-	$(MAKE) signoff-change || status=1; \
-	exit $$status
-
-signoff-change:
-	$(MAKE) spare-eco
-	$(MAKE) gds views HANDOFF_DIR=$(ECO_DIR)
-	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) signoff-scripts HANDOFF_DIR=$(ECO_DIR) CHECK_DESIGN=$(ECO_DESIGN) GATESIM_DIR=build/gatesim/change \
-	    GATESIM_NETLIST=$(ECO_DIR)/final/final.v GATESIM_CHAINS=$(START_CHAINS) \
-	    MACRO_READS=$(ECO_DIR)/final/macro_reads.rpt || status=1; \
-	$(MAKE) check-tm2 check-spare-fill check-spare-fill-bad HANDOFF_DIR=$(ECO_DIR) || status=1; \
 	exit $$status

@@ -4,29 +4,13 @@
 
 include = "signoff/ternion.limits.toml"
 
-# Release 1.3: the base layout (signoff/ternion_base.toml) with the end of a
-# monitor run changed on the metal and via masks alone. The design is the
-# copy of the RTL and testbench with the patches of eco/ applied
-# (make eco-source), and files.synth its synthesized netlist.
-design  = "build/eco/src/design.json"
+name    = "ternion"
+design  = "design.json"
 
 [files]
-synth = "build/ternion_eco/synth/synth.v"
-def   = "build/ternion_eco/final/final.def"
-gds   = "build/ternion_eco/final/ternion.gds"
-
-# ----------------------------------------------------------------------------
-# Base layout, held
-# ----------------------------------------------------------------------------
-[frozen]
-start  = "build/ternion/final/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = """The change rewires spare cells of the base and routes only the nets that it \
-touches, with every other wire held. Metal1 to Metal3 and Via1 and Via2 carry the new \
-wires, and Metal4, Metal5, Via3 and Via4 lose the old wires of the rerouted nets \
-(build/ternion_eco/final/changes.rpt), so the grid's TopMetal layers and their vias are \
-the metal masks held."""
+synth = "build/ternion/synth/synth.v"
+def   = "build/ternion/final/final.def"
+gds   = "build/ternion/final/ternion.gds"
 
 # ----------------------------------------------------------------------------
 # Views: the kit's core cells, with its pads and bond pads

@@ -1033,6 +1033,14 @@ it is not built. A base that carried the decision in the set tag (a
 last-overscan bit in place of overscan_first, which no unit reads) would
 take it as a change of a few gates at the monitor.
 
+The chip of run tag1 takes that way. The change is made in the RTL and the
+chip is laid out again with the same spare plan. The set tag carries
+last_overscan in place of overscan_first, set by the array with the pixel
+state, and the monitor ends the run on the MON_CHANNEL sample of a set
+tagged last and last_overscan. A later change of the run end rests on the
+monitor's own tag register, and the stand-in change of
+runs/tag1_layout.rst, section 7, took 4 spares within 65 um of it.
+
 14.3 Mapping of a change
 ------------------------
 

@@ -78,6 +78,12 @@ so12    d94b811      make signoff,      +0.350     0.000     +0.036   0         
                      change not mapped
 rel4    351d22f      sign-off, base,    +0.350     0.000     +0.036   0         0      663,668 cells  `spare1_base.rst`_
                      --release
+tag1    3e9ad28      detailed route     +0.173     0.000     +0.079   0         0      664,085 cells  `tag1_layout.rst`_
+tag1s   a4827db      sign-off, whole    +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
+tag2s   a4827db      sign-off, whole,   +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
+                     --record
+spare5  a4827db      metal-only ECO,    +0.173     0.000     +0.079   0         0      664,085 cells  `tag1_layout.rst`_
+                     stand-in on tag1
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
@@ -90,7 +96,8 @@ platform's 0.1.3, which gives +0.253 and +0.061 ns. Rows marked (tree)
 were built from a working tree of the gated RTL ahead of the commit that
 holds it, or with one flow setting changed and not kept; their record
 gives the change. Rows spare2 to spare4 are the base of run base3 with
-a metal-only change, so its cells and area are the base's.
+a metal-only change, so its cells and area are the base's, and row spare5
+is the layout of run tag1 with the stand-in change.
 
 2. Verification runs
 ====================
@@ -123,6 +130,8 @@ mutants7  622eb34      30 of 30 and 19 of 20 caught, pass,  `bench5_resets_monit
                        survivor 90 unobservable
 bench5    2328312      monitor end cases fail on release    `bench5_resets_monitor_end.rst`_
                        1.2, 12 of 12 with the RTL patch
+bench6    3e9ad28      17 of 17 runs, 30 of 30 and 19 of    `tag1_layout.rst`_
+                       20 caught, survivor 111
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst
@@ -153,3 +162,4 @@ bench5    2328312      monitor end cases fail on release    `bench5_resets_monit
 .. _spare1_base.rst: spare1_base.rst
 .. _bench5_resets_monitor_end.rst: bench5_resets_monitor_end.rst
 .. _spare2_metal_only.rst: spare2_metal_only.rst
+.. _tag1_layout.rst: tag1_layout.rst

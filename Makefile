@@ -44,7 +44,7 @@ ci-bench-base:
 	$(SIGNOFF) run $(SIGNOFF_BASE_CONFIG) --only $(CI_BASE_CHECKS)
 
 proof:
-	$(MAKE) -C formal proof proof-lane proof-array
+	$(MAKE) -C formal proof proof-lane proof-array proof-monitor proof-monitor-broken
 
 ci-flow: place check-floorplan check-floorplan-bad
 

@@ -5,7 +5,8 @@
 BUILD_DIR  ?= ../build/ctrl/formal
 BROKEN_DIR := $(BUILD_DIR)/broken
 
-.PHONY: proof proof-broken proof-lane proof-lane-broken proof-array proof-array-broken
+.PHONY: proof proof-broken proof-lane proof-lane-broken proof-array proof-array-broken \
+        proof-monitor proof-monitor-broken
 
 # ---------------------------------------------------------------- proof
 # The prove task must pass on every assertion and the cover task must reach every cover.
@@ -82,3 +83,37 @@ proof-array-broken:
 	test -f $(ARRAY_BROKEN_DIR)/array_gate_prove/FAIL
 	grep -h "failed assertion" $(ARRAY_BROKEN_DIR)/array_gate_prove/logfile.txt
 	grep -q "failed assertion .*\.a_hold_hold_valid " $(ARRAY_BROKEN_DIR)/array_gate_prove/logfile.txt
+
+# ---------------------------------------------------------------- monitor run_seen
+# The noise monitor against a copy whose run_seen takes any value in reset
+# must agree at every output. Both are read from copies without the checks
+# section, with run_seen_read added as the one invariant that the register
+# correspondence needs. The broken copy gives the free reset value to
+# engine_active instead, which holds a run in DRAIN, and must fail on a_running.
+MONITOR_DIR        := $(BUILD_DIR)/monitor_run_seen
+MONITOR_BROKEN_DIR := $(MONITOR_DIR)/broken
+MONITOR_FILES      := ../rtl/ternion_pkg.sv clock_gate_latch.sv monitor_run_seen.sv monitor_run_seen.sby
+
+define monitor_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp $(MONITOR_FILES) $(1)/
+	sed -f monitor_copy.sed ../rtl/noise_monitor.sv > $(1)/noise_monitor.sv
+	! grep -q 'assert property' $(1)/noise_monitor.sv
+	grep -q '^  assign run_seen_read' $(1)/noise_monitor.sv
+	sed -f $(2) $(1)/noise_monitor.sv > $(1)/noise_monitor_mutant.sv
+	test $$(grep -c 'free_reset' $(1)/noise_monitor_mutant.sv) -eq 2
+endef
+
+proof-monitor:
+	$(call monitor_copy,$(MONITOR_DIR)/src,monitor_run_seen.sed)
+	cd $(MONITOR_DIR)/src && sby -f -j 1 --prefix ../monitor_run_seen monitor_run_seen.sby
+	test -f $(MONITOR_DIR)/monitor_run_seen_prove/PASS
+	test -f $(MONITOR_DIR)/monitor_run_seen_cover/PASS
+
+proof-monitor-broken:
+	$(call monitor_copy,$(MONITOR_BROKEN_DIR),broken_monitor_run_seen.sed)
+	cd $(MONITOR_BROKEN_DIR) && { sby -f -j 1 monitor_run_seen.sby prove; test $$? -eq 2; }
+	test -f $(MONITOR_BROKEN_DIR)/monitor_run_seen_prove/FAIL
+	grep -h "failed assertion" $(MONITOR_BROKEN_DIR)/monitor_run_seen_prove/logfile.txt
+	grep -q "failed assertion .*\.a_running " $(MONITOR_BROKEN_DIR)/monitor_run_seen_prove/logfile.txt

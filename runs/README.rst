@@ -123,6 +123,8 @@ mutants7  622eb34      30 of 30 and 19 of 20 caught, pass,  `bench5_resets_monit
                        survivor 90 unobservable
 bench5    2328312      monitor end cases fail on release    `bench5_resets_monitor_end.rst`_
                        1.2, 12 of 12 with the RTL patch
+proof1    edf04d3      mutant 90 proved equivalent, the     `proof1_monitor_run_seen.rst`_
+                       broken copy fails
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst
@@ -153,3 +155,4 @@ bench5    2328312      monitor end cases fail on release    `bench5_resets_monit
 .. _spare1_base.rst: spare1_base.rst
 .. _bench5_resets_monitor_end.rst: bench5_resets_monitor_end.rst
 .. _spare2_metal_only.rst: spare2_metal_only.rst
+.. _proof1_monitor_run_seen.rst: proof1_monitor_run_seen.rst

@@ -84,8 +84,11 @@ power up differently in the two copies. The latch gate stands for the
 library's gate cell by its function alone. The sixth assertion and the
 covers name ``state``, ``run_seen``, ``run_over`` and ``line_begin`` inside
 the module, and the sed scripts match the reset lines of ``run_seen`` and
-``engine_active`` and the port line of ``rst_n``. The copy recipe fails
-when one of those lines has changed, but a renamed internal signal stops
-the proof with an elaboration error.
+``engine_active`` and the port line of ``rst_n``. The copy recipe stops
+when one of those lines has changed. Its guards were seen to fail on RTL
+copies with the ``run_seen`` reset line respaced and with the checks title
+renamed, and the script's clock check failed with one gate conversion pass
+instead of two. A renamed internal signal stops the proof with an
+elaboration error.
 
 .. _bench5_resets_monitor_end.rst: bench5_resets_monitor_end.rst

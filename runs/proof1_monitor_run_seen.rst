@@ -37,8 +37,8 @@ clk with the gate's enable. The gates of the line count and the sample
 history are functional, so the open gate model of the other proofs would
 have changed the module.
 
-Register correspondence merges every register pair but ``run_seen``, after
-which pdr finds each miter output constant::
+Register correspondence, run by induction before pdr, leaves every miter
+output constant, so pdr proves each of them in frame 0::
 
     Proved output 4 in frame 0 (trivial).
     Proved output 5 in frame 0 (trivial).

@@ -38,7 +38,7 @@ ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
 
 proof:
-	$(MAKE) -C formal proof proof-lane proof-array
+	$(MAKE) -C formal proof proof-lane proof-array proof-monitor proof-monitor-broken
 
 ci-flow: place check-floorplan check-floorplan-bad
 

@@ -132,6 +132,8 @@ bench5    2328312      monitor end cases fail on release    `bench5_resets_monit
                        1.2, 12 of 12 with the RTL patch
 bench6    3e9ad28      17 of 17 runs, 30 of 30 and 19 of    `tag1_layout.rst`_
                        20 caught, survivor 111
+proof1    edf04d3      mutant 90 proved equivalent, the     `proof1_monitor_run_seen.rst`_
+                       broken copy fails
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst
@@ -163,3 +165,4 @@ bench6    3e9ad28      17 of 17 runs, 30 of 30 and 19 of    `tag1_layout.rst`_
 .. _bench5_resets_monitor_end.rst: bench5_resets_monitor_end.rst
 .. _spare2_metal_only.rst: spare2_metal_only.rst
 .. _tag1_layout.rst: tag1_layout.rst
+.. _proof1_monitor_run_seen.rst: proof1_monitor_run_seen.rst

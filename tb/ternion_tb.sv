@@ -1823,8 +1823,10 @@ module ternion_tb;
   localparam int MONITOR_CHANNEL = 9;
 
   // A frame strobe that leaves the FIFO at most this many cycles after the
-  // pixel before it still ends the run with that pixel's last set.
-  localparam int MONITOR_STROBE_CYCLES = 11 + MONITOR_CHANNEL;
+  // pixel before it still ends the run with that pixel's last set. The
+  // monitor reads its following-overscan term through a register, so the
+  // strobe must reach the FIFO head a cycle before that set's read.
+  localparam int MONITOR_STROBE_CYCLES = 10 + MONITOR_CHANNEL;
 
   // How a run ends: with the last set of its last overscan pixel, after a
   // write of 0 to ACQ_EN, or with the first set of the following line.
@@ -2103,6 +2105,53 @@ module ternion_tb;
     close_monitor_run(what, cut_column >= overscan_first);
   endtask
 
+  // SOFT_RESET is set in the last line of a run, after the overscan pixel
+  // in column cut_column, and released. The run stops without MON_DONE, and
+  // a new run over a fresh frame ends with the last set of its last
+  // overscan pixel and gives the model's sums.
+  task automatic monitor_soft_reset_case(int line_length, int overscan_first, int overscan_last, int lines,
+                                         int cut_column);
+    string       what;
+    int          last_pixel;
+    longint      last_word;
+    logic [15:0] status;
+
+    what = $sformatf("overscan %0d to %0d of %0d, %0d lines, soft reset after column %0d, then a new run",
+                     overscan_first, overscan_last, line_length, lines, cut_column);
+    $display("%s", what);
+    begin_monitor_run(line_length, overscan_first, overscan_last, lines);
+    wait_adc_sent();
+    for (int pixel = 0; pixel <= (lines - 1) * line_length + cut_column; pixel++)
+      push_pixel(pixel == 0, MONITOR_SETS);
+    wait_adc_sent();
+    wait_results();
+    reg_read(REG_STATUS, status);
+    check(status[STATUS_MON_RUNNING], $sformatf("%s: STATUS %04h before the soft reset", what, status));
+
+    monitor_on = 1'b0;
+    soft_reset_on();
+    soft_reset_off(1'b1);
+    reg_read(REG_STATUS, status);
+    check(!status[STATUS_MON_RUNNING], $sformatf("%s: STATUS %04h after the soft reset", what, status));
+    check(irq === 1'b0, $sformatf("%s: irq after the soft reset", what));
+    expect_flags(16'h0000, {what, ": soft reset"});
+
+    reg_write(REG_COMMAND, COMMAND_MON_START);
+    mon.start();
+    monitor_on    = 1'b1;
+    monitor_ended = 1'b0;
+    wait_cycles(20);
+    last_pixel = (lines - 1) * line_length + overscan_last;
+    last_word  = 0;
+    for (int pixel = 0; pixel < (lines + 1) * line_length; pixel++) begin
+      push_pixel(pixel == 0, MONITOR_SETS);
+      if (pixel == last_pixel)
+        last_word = adc_pushed;
+    end
+    time_monitor_end(last_word, END_LAST_SET, 0.0, what);
+    close_monitor_run(what);
+  endtask
+
   task automatic monitor_end_cases();
     phase("run end at full rate: the next set belongs to the same line, or starts the next line or frame");
     monitor_end_case(8, 2, 3, 2, 0, 1'b0);
@@ -2121,6 +2170,11 @@ module ternion_tb;
     monitor_strobe_case(8, 5, 7, 2, 6, 3);
     monitor_strobe_case(8, 5, 7, 2, 5, 200);
     monitor_strobe_case(8, 5, 7, 1, 3, 0);
+    phase("frame strobe after the last set of an overscan pixel, below and above the strobe bound");
+    monitor_strobe_case(8, 5, 7, 2, 6, 6);
+    monitor_strobe_case(8, 5, 7, 2, 6, 8);
+    phase("soft reset in the last line of a run, then a new run");
+    monitor_soft_reset_case(8, 5, 7, 2, 6);
     // Column 0 after the run's last pixel is overscan again but starts a
     // new line, so it must not hold the run open.
     phase("every column overscan: a pause, the next line at once, a frame strobe after 5 words");

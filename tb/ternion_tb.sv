@@ -91,7 +91,7 @@ module ternion_tb;
   real          adc_period  = 20.0;
   real          adc_phase   = 3.217;
   real          spi_period  = SPI_PERIOD_NS;
-  real          watchdog_us = 3000.0;
+  real          watchdog_us = 4000.0;
 
   random_source rng;
   tables        table_set;
@@ -2105,6 +2105,40 @@ module ternion_tb;
     close_monitor_run(what, cut_column >= overscan_first);
   endtask
 
+  // The frame strobe of monitor_strobe_case is swept across the monitor's
+  // read of the following-overscan term. adc_clk is stretched for the case,
+  // so that the strobe, gap words after column cut_column, comes later by
+  // half a core cycle at each step. The pins cannot tell in which
+  // cycle the strobe reached the FIFO head, so only the end, the flags and
+  // the sums are checked here. The held-term checker, where a run binds it,
+  // judges each read and counts the strobe that lands in the moved cycle.
+  task automatic monitor_strobe_sweep(int line_length, int overscan_first, int overscan_last, int cut_column,
+                                      int gap, real first_period, int steps);
+    real   bus_period;
+    real   step_ns;
+    string what;
+
+    bus_period = adc_period;
+    step_ns    = clk_period / 2.0 / real'(gap + 1);
+    for (int step = 0; step < steps; step++) begin
+      what = $sformatf("overscan %0d to %0d of %0d, frame strobe after column %0d, gap %0d, adc_clk %0.3f ns",
+                       overscan_first, overscan_last, line_length, cut_column, gap,
+                       first_period + real'(step) * step_ns);
+      $display("%s", what);
+      begin_monitor_run(line_length, overscan_first, overscan_last, 1);
+      wait_adc_sent();
+      adc_period = first_period + real'(step) * step_ns;
+      for (int pixel = 0; pixel <= cut_column; pixel++)
+        push_pixel(pixel == 0, MONITOR_SETS);
+      push_gap(gap);
+      for (int pixel = 0; pixel < line_length; pixel++)
+        push_pixel(pixel == 0, MONITOR_SETS);
+      wait_adc_sent();
+      adc_period = bus_period;
+      close_monitor_run(what);
+    end
+  endtask
+
   // SOFT_RESET is set in the last line of a run, after the overscan pixel
   // in column cut_column, and released. The run stops without MON_DONE, and
   // a new run over a fresh frame ends with the last set of its last
@@ -2173,6 +2207,8 @@ module ternion_tb;
     phase("frame strobe after the last set of an overscan pixel, below and above the strobe bound");
     monitor_strobe_case(8, 5, 7, 2, 6, 6);
     monitor_strobe_case(8, 5, 7, 2, 6, 8);
+    phase("frame strobe swept across the read of the following-overscan term");
+    monitor_strobe_sweep(8, 5, 7, 6, 7, 20.0, 5);
     phase("soft reset in the last line of a run, then a new run");
     monitor_soft_reset_case(8, 5, 7, 2, 6);
     // Column 0 after the run's last pixel is overscan again but starts a

@@ -2,8 +2,27 @@
 // ternion_tb.sv : pin-level self-checking testbench of the chip
 // ============================================================================
 
+// ============================================================================
+// Checks inside the design
+// ============================================================================
+
+// A checker that a run adds to the file list, bound into the design, puts
+// itself on this list, and the bench's verdict counts its failures. The
+// sign-off's file list has none, because its bench stays at the pins.
+package bench_inner;
+
+  virtual class inner_check;
+    pure virtual function int finish(string test_name);
+    pure virtual function string first_failure();
+  endclass
+
+  inner_check inner_checks [$];
+
+endpackage
+
 module ternion_tb;
   import ternion_model::*;
+  import bench_inner::*;
 
   // --------------------------------------------------------------------------
   // Bench constants
@@ -119,6 +138,13 @@ module ternion_tb;
   endfunction
 
   task automatic finish_run();
+    foreach (inner_checks[i]) begin
+      int failures;
+      failures = inner_checks[i].finish(test_name);
+      if (failures > 0 && errors == 0)
+        first_error = inner_checks[i].first_failure();
+      errors += failures;
+    end
     $display("simulated %0.1f us", $realtime / 1000.0);
     if (errors == 0) begin
       $display("BENCH PASS");

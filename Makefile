@@ -7,7 +7,7 @@ include tools/tools.mk
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci ci-bench proof ci-equiv ci-early ci-flow floorplan scan pdn place picture check-floorplan check-floorplan-bad
+.PHONY: FORCE ci ci-bench ci-held proof ci-equiv ci-early ci-flow floorplan scan pdn place picture check-floorplan check-floorplan-bad
 
 OPENROAD ?= openroad
 
@@ -26,22 +26,24 @@ PLACED     := $(LAYOUT_DIR)/place/place
 # ---------------------------------------------------------------- landing checks
 # Sign-off on the lock, the design, the testbench and its mutants of the
 # chip (the base with the patches of eco/ applied) and the testbench of the
-# base, the page-swap proof, the base's flow through placement with its
-# checks, equivalence of the placed netlist with the RTL, and the early
-# sign-off on the placed layout.
+# base, the monitor's run-end terms inside the RTL, the page-swap proof,
+# the base's flow through placement with its checks, equivalence of the
+# placed netlist with the RTL, and the early sign-off on the placed layout.
 SIGNOFF             ?= signoff
 SIGNOFF_CONFIG      ?= signoff/ternion.toml
 SIGNOFF_BASE_CONFIG ?= signoff/ternion_base.toml
 CI_CHECKS           ?= lock,design,bench,coverage,mutants
 CI_BASE_CHECKS      ?= design,bench
 
-ci: ci-bench ci-bench-base proof ci-flow ci-equiv ci-early
+ci: ci-bench ci-bench-base ci-held proof ci-flow ci-equiv ci-early
 
 ci-bench: eco-source
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
 
 ci-bench-base:
 	$(SIGNOFF) run $(SIGNOFF_BASE_CONFIG) --only $(CI_BASE_CHECKS)
+
+ci-held: check-held check-held-bad
 
 proof:
 	$(MAKE) -C formal proof proof-lane proof-array
@@ -770,6 +772,60 @@ check-bench-ones: $(CHECK_DESIGN) scripts/bench_files.py
 	done < $(BENCH_ONES_DIR)/runs.txt; \
 	echo "$$failed of $$(wc -l < $(BENCH_ONES_DIR)/runs.txt) runs failed from ones"; \
 	test $$failed -eq 0
+
+# ------------------------------------------------ monitor run-end terms
+# The runs monitor and resets_data on the RTL with the checker of
+# tb/monitor_held_check.sv bound into the core. It holds each registered
+# run-end term of the noise monitor to its source at every read and prints
+# the reads of each kind, and a kind that the run must reach and did not
+# fails it. The sign-off's bench runs without it, since it reaches inside
+# the design. A run passes with BENCH PASS as its last line and its counts
+# in the log.
+HELD_DIR     := build/held
+HELD_RUNS    := monitor resets_data
+HELD_CHECKER := tb/monitor_held_check.sv
+HELD_BAD     := tests/cases/monitor_held_line_begin.sed tests/cases/monitor_held_two_cycles.sed
+
+.PHONY: check-held check-held-bad
+
+check-held: $(CHECK_DESIGN) scripts/bench_files.py $(HELD_CHECKER)
+	@mkdir -p $(HELD_DIR)
+	{ python3 scripts/bench_files.py --design $(CHECK_DESIGN); echo $(HELD_CHECKER); } > $(HELD_DIR)/bench.f
+	@failed=0; \
+	for run in $(HELD_RUNS); do \
+	  log=$(HELD_DIR)/$$run.log; \
+	  if $(call bench_sim,$(HELD_DIR)/bench.f,$(BENCH_TOP),+test=$$run +period_ns=$(BENCH_CLOCK_NS)) \
+	      > $$log 2>&1 && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] \
+	      && grep -q "^FIGURE monitor_held_idle_end " $$log; then \
+	    echo "ok   $$run"; grep "^FIGURE monitor_held_" $$log; \
+	  else \
+	    echo "FAIL $$run, see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# Each bad case is a broken copy of rtl/noise_monitor.sv, made by a sed
+# script of tests/cases/: following_held loaded only when a line begins,
+# and following_held two cycles behind its source, which the pins alone
+# do not show. The monitor run on each copy must fail on a held-term check.
+check-held-bad: $(CHECK_DESIGN) scripts/bench_files.py $(HELD_CHECKER) $(HELD_BAD)
+	@mkdir -p $(HELD_DIR)/bad
+	{ python3 scripts/bench_files.py --design $(CHECK_DESIGN); echo $(HELD_CHECKER); } > $(HELD_DIR)/bad/bench.f
+	@for case in $(HELD_BAD); do \
+	  name=$$(basename $$case .sed); \
+	  sed -f $$case rtl/noise_monitor.sv > $(HELD_DIR)/bad/$$name.sv; \
+	  if cmp -s rtl/noise_monitor.sv $(HELD_DIR)/bad/$$name.sv; then \
+	    echo "$$case left rtl/noise_monitor.sv unchanged"; exit 1; \
+	  fi; \
+	  sed "s|^rtl/noise_monitor.sv$$|$(HELD_DIR)/bad/$$name.sv|" $(HELD_DIR)/bad/bench.f > $(HELD_DIR)/bad/$$name.f; \
+	  grep -qx "$(HELD_DIR)/bad/$$name.sv" $(HELD_DIR)/bad/$$name.f || exit 1; \
+	  log=$(HELD_DIR)/bad/$$name.log; \
+	  if $(call bench_sim,$(HELD_DIR)/bad/$$name.f,$(BENCH_TOP),+test=monitor +period_ns=$(BENCH_CLOCK_NS)) \
+	      > $$log 2>&1 && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "the held-term checker passed $$case"; exit 1; \
+	  fi; \
+	  echo "$$case:"; grep -m 2 "CHECK FAILED: held term: " $$log || exit 1; \
+	done
 
 # ---------------------------------------------------------------- Liberty revisions
 # The core-cell Liberty of the flow platform, which the layout and sign-off

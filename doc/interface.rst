@@ -529,18 +529,19 @@ or starts a new frame.
 The last line can end before its last overscan column in two ways.
 
 - A frame strobe ends the line at the pixel that it starts. If the pixel
-  before the strobe is an overscan pixel and the strobe's first sample leaves
-  the input FIFO before the monitor takes the MON_CHANNEL sample of that
-  pixel's last set, that is at most 11 + MON_CHANNEL core cycles after the
-  last sample of that pixel, as it always does with the ADC bus at its full
-  rate, the run ends with the last set of that pixel as above. Otherwise,
-  unless that pixel is the last overscan column of the line, the run ends
-  when the first set of the new frame enters the monitor.
-- A write of 0 to ACQ_EN ends the line (section 2.2). The run then ends once
-  no set is left in the crosstalk array and the weighting unit, without
-  waiting for the result queue. MON_DONE is set at most 64 core cycles after
-  the last SPI bit of that write, or after the last sample of the last pixel
-  that the write lets finish leaves the input FIFO, if that is later.
+  before the strobe is an overscan pixel and the strobe's first sample is at
+  the head of the input FIFO at most 10 + MON_CHANNEL core cycles after the
+  last sample of that pixel leaves it, as it always is with the ADC bus at
+  its full rate, the run ends with the last set of that pixel as above. This
+  is one cycle before the monitor takes the MON_CHANNEL sample of that set.
+  Otherwise, unless that pixel is the last overscan column of the line, the
+  run ends when the first set of the new frame enters the monitor.
+- A write of 0 to ACQ_EN ends the line (section 2.2). The run then ends one
+  core cycle after no set is left in the crosstalk array and the weighting
+  unit, without waiting for the result queue. MON_DONE is set at most 64
+  core cycles after the last SPI bit of that write, or after the last sample
+  of the last pixel that the write lets finish leaves the input FIFO, if
+  that is later.
 
 If the last line holds no overscan pixel, the run ends when the first set of
 the following line enters the monitor, with its channel 0, and MON_DONE is set

@@ -123,6 +123,10 @@ mutants7  622eb34      30 of 30 and 19 of 20 caught, pass,  `bench5_resets_monit
                        survivor 90 unobservable
 bench5    2328312      monitor end cases fail on release    `bench5_resets_monitor_end.rst`_
                        1.2, 12 of 12 with the RTL patch
+bench6    8a729d3      held terms equal their sources at    `bench6_registered_monitor_end.rst`_
+                       every read, both bad cases fail
+mutants8  8a729d3      30 of 30 and 19 of 20 caught, pass,  `bench6_registered_monitor_end.rst`_
+                       survivor 90 unobservable
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst
@@ -152,4 +156,5 @@ bench5    2328312      monitor end cases fail on release    `bench5_resets_monit
 .. _power2_gated.rst: power2_gated.rst
 .. _spare1_base.rst: spare1_base.rst
 .. _bench5_resets_monitor_end.rst: bench5_resets_monitor_end.rst
+.. _bench6_registered_monitor_end.rst: bench6_registered_monitor_end.rst
 .. _spare2_metal_only.rst: spare2_metal_only.rst

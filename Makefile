@@ -7,7 +7,7 @@ include tools/tools.mk
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci ci-bench ci-held proof ci-equiv ci-early ci-flow floorplan scan pdn place picture check-floorplan check-floorplan-bad
+.PHONY: FORCE ci ci-bench proof ci-equiv ci-early ci-flow floorplan scan pdn place picture check-floorplan check-floorplan-bad
 
 OPENROAD ?= openroad
 

@@ -18,9 +18,10 @@ PatchError = comparison.PatchError
 
 
 class ReachError(PatchError):
-    def __init__(self, master, message):
+    def __init__(self, master, message, gate=None):
         super().__init__(message)
         self.master = master
+        self.gate = gate
 
 # Spare types by master, as the base's spare clusters name them.
 SPARE_TYPES = {
@@ -85,6 +86,11 @@ def boundary_word(key):
 comparison.boundary_word = boundary_word
 
 
+# A register of the changed RTL that the base lacks is mapped onto a spare
+# flop (sg13g2_sdfrbpq_1), which has the same function with scan and reset.
+REGISTER = re.compile(r"sg13g2_s?dfrbpq_\d+$")
+
+
 def is_spare_name(name):
     return re.match(r"spare_c\d+_r\d+_", name) is not None
 
@@ -97,6 +103,7 @@ class Netlists:
         self.routed_words = comparison.Simulation(routed, directions, functions)
         self.new_words = comparison.Simulation(new, directions, functions)
         self.compiled = {}
+        self.new_registers = {}
 
     # Routed nets by their words, for reuse, built once.
     def routed_by_word(self):
@@ -127,8 +134,12 @@ class Netlists:
             if not is_boundary(master, name):
                 continue
             if name not in self.routed.cells:
-                raise PatchError(f"{name} ({master}) is new: a metal-only change adds no register, "
-                                 "and a spare flop runs on its cluster's gate alone")
+                if not REGISTER.match(master):
+                    raise PatchError(f"{name} ({master}) is new, and only a register with an "
+                                     "asynchronous reset can take a spare flop")
+                self.new_registers[name] = master
+                changed.append((name, "D"))
+                continue
             routed_pins = self.routed.cells[name][1]
             for pin, net in self.inputs(self.new, name):
                 old = routed_pins.get(pin)
@@ -385,6 +396,9 @@ def prove(netlists, points, pins, reuse, prover, work):
     rename = lambda text: re.sub(r"\b([ino]\d+)\b", r"p_\1", text)
     for reference, name in cone.inputs.items():
         kind, cell, pin = reference.split()
+        if kind == "reg":
+            miter.lines.append(f"  wire p_{name} = {miter.boundary(f'cell {cell} {pin}')};")
+            continue
         net = netlists.routed.cells[cell][1][pin]
         miter.lines.append(f"  wire p_{name} = {miter.expression(netlists.routed, 'r', net, {})};")
     for name in sorted(set(cone.wires.values()), key=lambda word: int(word[1:])):
@@ -474,7 +488,9 @@ class Cone:
             raise PatchError(f"net {net} of the new netlist has no driver")
         name, pin = driver
         master = netlists.new.cells[name][0]
-        if is_boundary(master, name):
+        if name in netlists.new_registers:
+            result = self.input(f"reg {name} {pin}")
+        elif is_boundary(master, name):
             routed_pin = netlists.routed.cells[name][1].get(pin)
             if routed_pin is None or routed_pin in self.forbidden:
                 raise PatchError(f"{name} pin {pin} has no usable net in the routed netlist")
@@ -545,9 +561,22 @@ def plan_cone(netlists, report, prover, work, prove_limit=12):
     changed = netlists.changed_pins()
     if not changed:
         raise PatchError("the two netlists have the same registers and cones")
-    fanin = netlists.fanin(changed)
+
+    # The D pin of a new register is copied from the new netlist onto the
+    # spare flop that takes the register, and proved as any other pin.
+    register_pins = [(name, pin) for name, pin in changed if name in netlists.new_registers]
+    sinks = []
+    if register_pins:
+        reuse = prove(netlists, [], register_pins, True, prover, work)
+        if not reuse and not prove(netlists, [], register_pins, False, prover, work):
+            raise PatchError(f"the inputs of {' '.join(name for name, pin in register_pins)} are not proved")
+        sinks.extend((name, pin, reuse) for name, pin in register_pins)
+        report.append(f"{len(register_pins)} new registers: D copied pin by pin"
+                      + ("" if reuse else ", without reused nets"))
+    changed_in_base = [pin for pin in changed if pin not in register_pins]
+    fanin = netlists.fanin(changed_in_base)
     groups = []
-    for pin in changed:
+    for pin in changed_in_base:
         members = {pin}
         for net, pins in fanin.items():
             if pin in pins:
@@ -559,7 +588,7 @@ def plan_cone(netlists, report, prover, work, prove_limit=12):
         groups.append(members)
 
     rectify = Rectification(netlists)
-    points, sinks = [], []
+    points = []
     for group in sorted(groups, key=lambda members: sorted(members)):
         pins = sorted(group)
         options = []
@@ -673,6 +702,10 @@ def write_cone(netlists, changed, points, sinks, path, data_path):
             cone.lines.append(f"  assign {port} = {value};")
         sink_list.append([name, pin, "port", by_signal[value]])
 
+    registers = {}
+    for name, master in sorted(netlists.new_registers.items()):
+        registers[name] = new_register(netlists, name, master, forbidden)
+
     inputs = sorted(cone.inputs.items(), key=lambda item: int(item[1][1:]))
     ports = [name for _, name in inputs] + [port for port, _ in outputs]
     with open(path, "w") as out:
@@ -690,10 +723,27 @@ def write_cone(netlists, changed, points, sinks, path, data_path):
 
     data = {"inputs": {name: reference for reference, name in cone.inputs.items()},
             "outputs": dict(outputs), "sinks": sink_list, "redrives": redrives,
-            "gates": cone.gate_count(), "changed": [list(pin) for pin in changed]}
+            "gates": cone.gate_count(), "changed": [list(pin) for pin in changed], "registers": registers}
     with open(data_path, "w") as out:
         json.dump(data, out, indent=1)
     return data
+
+
+# A new register's clock and reset, as the cells that drive them in the new
+# netlist, which the base has under the same names, and the start nets and
+# registers that its D reads, by which its spare flop is chosen.
+def new_register(netlists, name, master, forbidden):
+    pins = netlists.new.cells[name][1]
+    roots = {}
+    for pin in ("CLK", "RESET_B"):
+        driver = netlists.new.driver.get(pins.get(pin))
+        if driver is None or driver[0] not in netlists.routed.cells:
+            raise PatchError(f"the {pin} net of new register {name} has no driver that the base holds")
+        roots[pin] = f"drv {driver[0]} {driver[1]}"
+    sources = Cone(netlists, forbidden)
+    sources.signal(pins["D"])
+    return {"master": master, "clock": roots["CLK"], "reset": roots["RESET_B"],
+            "sources": sorted(reference for reference in sources.inputs if not reference.startswith("reg "))}
 
 
 # ---------------------------------------------------------------- mapped cone
@@ -776,8 +826,89 @@ def read_spares(path):
     return spares
 
 
-def distance(a, b):
+def manhattan(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+# ---------------------------------------------------------------- wire lengths
+# No signal wire crosses a macro on the layers of a change, so a wire
+# between two places runs round every macro between them. Lengths are
+# taken on a grid with the macros blocked, from each spare's place, and
+# are never shorter than x plus y.
+class RouteMap:
+    STEP = 10.0
+
+    def __init__(self, die, blocks):
+        self.columns = int(die[0] / self.STEP) + 1
+        self.rows = int(die[1] / self.STEP) + 1
+        self.blocked = bytearray(self.columns * self.rows)
+        for x0, y0, x1, y1 in blocks:
+            for column in range(max(0, int(x0 / self.STEP)), min(self.columns, int(x1 / self.STEP) + 1)):
+                for row in range(max(0, int(y0 / self.STEP)), min(self.rows, int(y1 / self.STEP) + 1)):
+                    x, y = (column + 0.5) * self.STEP, (row + 0.5) * self.STEP
+                    if x0 < x < x1 and y0 < y < y1:
+                        self.blocked[row * self.columns + column] = 1
+        self.maps = {}
+
+    def cell(self, point):
+        column = min(self.columns - 1, max(0, int(point[0] / self.STEP)))
+        row = min(self.rows - 1, max(0, int(point[1] / self.STEP)))
+        for reach in range(5):
+            for dc in range(-reach, reach + 1):
+                for dr in range(-reach, reach + 1):
+                    c, r = column + dc, row + dr
+                    if 0 <= c < self.columns and 0 <= r < self.rows and not self.blocked[r * self.columns + c]:
+                        return r * self.columns + c
+        return row * self.columns + column
+
+    def steps_from(self, start):
+        if start in self.maps:
+            return self.maps[start]
+        steps = [-1] * len(self.blocked)
+        steps[start] = 0
+        frontier = [start]
+        columns = self.columns
+        while frontier:
+            following = []
+            for index in frontier:
+                column = index % columns
+                for other in (index - columns, index + columns, index - 1 if column else -1,
+                              index + 1 if column + 1 < columns else -1):
+                    if 0 <= other < len(steps) and steps[other] < 0 and not self.blocked[other]:
+                        steps[other] = steps[index] + 1
+                        following.append(other)
+            frontier = following
+        self.maps[start] = steps
+        return steps
+
+    def length(self, a, b):
+        steps = self.steps_from(self.cell(a))[self.cell(b)]
+        direct = manhattan(a, b)
+        return direct if steps < 0 else max(direct, steps * self.STEP)
+
+
+ROUTES = {"map": None}
+
+
+def distance(a, b):
+    if ROUTES["map"] is None:
+        return manhattan(a, b)
+    return ROUTES["map"].length(a, b)
+
+
+def read_def_blocks(path, sizes):
+    text = open(path).read()
+    unit = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    blocks = []
+    for master, x, y, orient in re.findall(r"^\s*- \S+ (\S+) \+ FIXED \( (-?\d+) (-?\d+) \) (\S+)", text, re.M):
+        if master.startswith("sg13g2_") or master not in sizes:
+            continue
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        blocks.append((int(x) / unit, int(y) / unit, int(x) / unit + width, int(y) / unit + height))
+    return (int(die.group(3)) / unit, int(die.group(4)) / unit), blocks
 
 
 def register_output(routed, reference):
@@ -829,10 +960,32 @@ class Assignment:
                 best = (distance(at, point), name, at)
         return best
 
-    # Each mapped gate goes to the nearest free spare of its type from the
-    # mean of the pins that it connects to. Gates whose nearest spare lies
-    # closest go first, and the means are taken again after each choice.
-    def place(self, gates, fixed_points):
+    # The free spare of a type, or of a type that can stand in for it, with
+    # the least wire to the given points, each wire at most twice the reach.
+    def best_spare(self, master, points):
+        for kind in (master,) + SUBSTITUTES.get(master, ()):
+            best = None
+            for name, at in self.free.get(kind, []):
+                if name in self.used:
+                    continue
+                wires = [distance(at, point) for point in points]
+                if max(wires) > 2 * self.reach:
+                    continue
+                total = sum(wires) / len(wires)
+                if best is None or total < best[0]:
+                    best = (total, name, at)
+            if best:
+                return best, (None if kind == master else kind)
+        return None
+
+    # Each mapped gate goes to the free spare of its type with the least
+    # wire to the pins that it connects to, where no wire is longer than
+    # twice the reach, since the reach bounds what a gate at the edge of it
+    # adds to each net. Gates with the shortest wires go first, and the
+    # places of the others are taken again after each choice. A gate with
+    # other places (alternates) takes them where its own have no spare.
+    def place(self, gates, fixed_points, alternates=None):
+        alternates = alternates or {}
         estimate = {gate["name"]: None for gate in gates}
         for _ in range(20):
             for gate in gates:
@@ -847,22 +1000,35 @@ class Assignment:
             for gate in gates:
                 if gate["name"] in chosen:
                     continue
-                points = [chosen[other][1] if other in chosen else estimate[other]
-                          for other in gate["neighbours"] if other in chosen or estimate.get(other)]
-                points += fixed_points[gate["name"]]
-                if not points:
-                    raise PatchError(f"mapped gate {gate['name']} connects to nothing placed")
-                anchor = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-                best = self.nearest_free(gate["master"], anchor)
-                if best is None or best[0] > self.reach:
+                found = None
+                for own in [fixed_points[gate["name"]]] + ([alternates[gate["name"]]] if gate["name"] in alternates else []):
+                    points = [chosen[other][1] if other in chosen else estimate[other]
+                              for other in gate["neighbours"] if other in chosen or estimate.get(other)]
+                    points += own
+                    if not points:
+                        raise PatchError(f"mapped gate {gate['name']} connects to nothing placed")
+                    anchor = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                    found = self.best_spare(gate["master"], points)
+                    if found:
+                        break
+                if found is None:
                     kind = SPARE_TYPES.get(gate["master"], gate["master"])
-                    raise ReachError(gate["master"], f"no free spare of type {kind} ({gate['master']}) within {self.reach:g} um of "
-                                     f"({anchor[0]:.1f}, {anchor[1]:.1f}) for mapped gate {gate['name']}")
-                options.append((best[0], gate["name"], best[1], best[2], anchor))
-            options.sort()
-            span, gate_name, spare, at, anchor = options[0]
+                    raise ReachError(gate["master"], f"no free spare of type {kind} ({gate['master']}) within "
+                                     f"{2 * self.reach:g} um of every pin of mapped gate {gate['name']} near "
+                                     f"({anchor[0]:.1f}, {anchor[1]:.1f})", gate["name"])
+                best, substitute = found
+                options.append((best[0], gate["name"], best[1], best[2], anchor, substitute, own))
+            options.sort(key=lambda option: option[:2])
+            span, gate_name, spare, at, anchor, substitute, own = options[0]
             chosen[gate_name] = (spare, at, span, anchor)
+            fixed_points[gate_name] = own
             self.used[spare] = gate_name
+            if substitute:
+                gate = next(gate for gate in gates if gate["name"] == gate_name)
+                source, target = gate["pins"]["A"], gate["pins"]["Y"]
+                gate["master"] = substitute
+                gate["pins"].clear()
+                gate["pins"].update({"A": source, "B": source, "Y": target})
         return self.tighten(gates, fixed_points, chosen)
 
     # The nearest spare of each gate in turn can leave a gate's neighbours
@@ -883,7 +1049,11 @@ class Assignment:
             return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
         def in_reach(names):
-            return all(distance(chosen[name][1], anchor(name)) <= self.reach for name in names)
+            return all(max(distance(chosen[name][1], point) for point in points_of(name)) <= 2 * self.reach
+                       for name in names)
+
+        def points_of(name):
+            return [chosen[other][1] for other in by_name[name]["neighbours"]] + fixed_points[name]
 
         for _ in range(20):
             moved = False
@@ -914,7 +1084,8 @@ class Assignment:
                     chosen[name] = old
             if not moved:
                 break
-        return {name: (spare, at, distance(at, anchor(name)), anchor(name)) for name, (spare, at, _, _) in chosen.items()}
+        return {name: (spare, at, max(distance(at, point) for point in points_of(name)), anchor(name))
+                for name, (spare, at, _, _) in chosen.items()}
 
     # Inputs go to the nearest spare ties with room, one tie for as many
     # of them as it can take.
@@ -940,10 +1111,14 @@ class Assignment:
 # ---------------------------------------------------------------- mapping
 # Synthesis maps the cone onto the free spare types, each priced by how
 # few of it lie within reach of the cone, so that it takes the types that
-# the clusters there hold most of. A type that still runs short is barred
-# and the cone mapped again, until the spares fit or a type that the
-# mapper cannot do without runs short, which fails the stage.
+# the clusters there hold most of. A type that still runs short is priced
+# higher and the cone mapped again, until the spares fit or a type that
+# the mapper cannot do without runs short, which fails the stage.
 ESSENTIAL = ("sg13g2_inv_1", "sg13g2_buf_2")
+
+# An inverter with no spare inverter in reach takes a spare NAND2 or NOR2
+# with both inputs on its input net.
+SUBSTITUTES = {"sg13g2_inv_1": ("sg13g2_nand2_1", "sg13g2_nor2_1")}
 
 
 def weighted_liberty(source, target, prices):
@@ -965,50 +1140,424 @@ def map_and_plan(args):
     context = (directions, data, routed, places, spares)
     os.makedirs(args.work, exist_ok=True)
 
+    die, blocks = read_def_blocks(args.start_def, read_sizes(args.lef))
+    ROUTES["map"] = RouteMap(die, blocks)
+
     probe = Assignment(routed, directions, places, spares, args.reach)
+    new_registers = data.get("registers", {})
     points = [probe.position(reference.split()[1]) for reference in data["inputs"].values()
-              if not register_output(routed, reference)]
-    points += [probe.position(name) for name, pin, kind, value in data["sinks"]]
+              if reference.startswith("drv ") and not register_output(routed, reference)]
+    points += [probe.position(name) for name, pin, kind, value in data["sinks"] if name not in new_registers]
     for name, pin, port, reached in data["redrives"]:
         points += [probe.position(load) for load, _ in routed.loads.get(routed.cells[name][1][pin], [])]
     if not points:
         raise PatchError("the cone connects to nothing placed")
-    anchor = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-    counts = {master: sum(1 for name, at in free if distance(at, anchor) <= args.reach)
-              for master, free in probe.free.items() if SPARE_TYPES.get(master) not in ("flop", "gate")}
+    parts = split_cone(args.cone)
 
-    barred = set()
-    for attempt in range(1, len(counts) + 1):
-        masters = sorted(master for master, count in counts.items() if count > 0 and master not in barred)
+    # Each part of the cone is priced by the spares in reach of its own
+    # place. A type that runs short costs four times as much in that part
+    # at the next mapping, a few times at most.
+    priced = []
+    for index, part in enumerate(parts):
+        part_points = part_places(probe, routed, data, part)
+        if not part_points:
+            part_points = points
+        anchor = (sum(p[0] for p in part_points) / len(part_points), sum(p[1] for p in part_points) / len(part_points))
+        counts = {master: sum(1 for name, at in free if distance(at, anchor) <= args.reach)
+                  for master, free in probe.free.items() if SPARE_TYPES.get(master) not in ("flop", "gate")}
+        priced.append({"anchor": anchor, "counts": counts, "penalty": {}, "mapped": None,
+                       "path": os.path.join(args.work, f"part_{index}.v"), "attempt": 0})
+        with open(priced[-1]["path"], "w") as out:
+            out.write(part["text"])
+
+    def map_part(index):
+        part = priced[index]
+        part["attempt"] += 1
+        counts = part["counts"]
+        masters = sorted(master for master, count in counts.items() if count > 0)
         for master in ESSENTIAL:
             if master not in masters:
+                anchor = part["anchor"]
                 raise PatchError(f"no free spare of type {SPARE_TYPES[master]} ({master}) within {args.reach:g} um "
                                  f"of ({anchor[0]:.1f}, {anchor[1]:.1f}), which every mapping needs")
-        liberty = os.path.join(args.work, f"spares_{attempt}.lib")
-        weighted_liberty(args.liberty, liberty, {master: 10.0 / counts[master] for master in masters})
-        mapped = os.path.join(args.work, f"cone_mapped_{attempt}.v")
-        command = f"{args.mapper} {shlex.quote(args.cone)} {shlex.quote(mapped)} {shlex.quote(liberty)} " \
+        liberty = os.path.join(args.work, f"spares_{index}_{part['attempt']}.lib")
+        weighted_liberty(args.liberty, liberty, {master: 10.0 * part["penalty"].get(master, 1.0) / counts[master]
+                                                 for master in masters})
+        mapped = os.path.join(args.work, f"part_{index}_mapped_{part['attempt']}.v")
+        command = f"{args.mapper} {shlex.quote(part['path'])} {shlex.quote(mapped)} {shlex.quote(liberty)} " \
                   + " ".join(masters)
         if subprocess.run(command, shell=True, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL).returncode:
-            raise PatchError(f"the cone cannot be mapped onto {' '.join(masters)}")
+            raise PatchError(f"part {index} of the cone cannot be mapped onto {' '.join(masters)}")
+        part["mapped"] = mapped
+
+    for index in range(len(priced)):
+        map_part(index)
+    limit = 8 * len(priced)
+    for attempt in range(limit + 1):
+        merged = os.path.join(args.work, "cone_mapped.v")
+        merge_parts([part["mapped"] for part in priced], merged)
         try:
-            result = build_plan(args, mapped, context)
+            result = build_plan(args, merged, context)
         except ReachError as error:
-            if error.master in ESSENTIAL or attempt == len(counts):
+            index = int(re.match(r"p(\d+)_", error.gate).group(1)) if error.gate else None
+            if error.master in ESSENTIAL or index is None or attempt == limit:
                 raise
-            print(f"spare_patch: {error}; mapping again without it")
-            barred.add(error.master)
+            print(f"spare_patch: {error}; mapping part {index} again with it priced higher")
+            penalty = priced[index]["penalty"]
+            penalty[error.master] = penalty.get(error.master, 1.0) * 4.0
+            map_part(index)
             continue
         with open(args.mapped, "w") as out:
-            out.write(open(mapped).read())
+            out.write(open(merged).read())
         return result
     raise PatchError("no mapping of the cone fits the spares in reach")
 
 
+# The cone's assignments fall into parts that share no signal but the
+# cone's inputs, one for each group of outputs.
+def split_cone(path):
+    check_file(path)
+    text = open(path).read()
+    header = re.search(r"module spare_cone \((.*?)\);", text, re.S)
+    if header is None or "endmodule" not in text:
+        raise PatchError(f"{path}: no whole module spare_cone")
+    comments = dict(re.findall(r"^\s*(?:input|output)\s+(\w+);\s*//(.*)$", text, re.M))
+    inputs = re.findall(r"^\s*input\s+(\w+);", text, re.M)
+    assigns = re.findall(r"^(\s*assign\s+(\w+)\s*=\s*([^;]*);.*)$", text, re.M)
+    group = {}
+
+    def root(name):
+        group.setdefault(name, name)
+        while group[name] != name:
+            group[name] = group[group[name]]
+            name = group[name]
+        return name
+
+    for line, target, value in assigns:
+        for word in re.findall(r"\b[ino]\d+\b", value):
+            if word not in inputs:
+                group[root(word)] = root(target)
+        root(target)
+    parts = {}
+    for line, target, value in assigns:
+        parts.setdefault(root(target), []).append((line, target, value))
+    result = []
+    for lines in parts.values():
+        targets = {target for line, target, value in lines}
+        used = sorted({word for line, target, value in lines for word in re.findall(r"\bi\d+\b", value)},
+                      key=lambda word: int(word[1:]))
+        outputs = sorted((target for target in targets if target.startswith("o")), key=lambda word: int(word[1:]))
+        wires = sorted((target for target in targets if target.startswith("n")), key=lambda word: int(word[1:]))
+        body = [f"module spare_cone ({', '.join(used + outputs)});"]
+        body += [f"  input  {name};  //{comments.get(name, '')}" for name in used]
+        body += [f"  output {name};  //{comments.get(name, '')}" for name in outputs]
+        body += [f"  wire   {name};" for name in wires]
+        body += [line for line, target, value in lines]
+        body.append("endmodule")
+        result.append({"inputs": used, "outputs": outputs, "text": "\n".join(body) + "\n"})
+    result.sort(key=lambda part: int(part["outputs"][0][1:]) if part["outputs"] else 0)
+    return result
+
+
+# Places that a part connects to: its combinational start nets and its sinks.
+def part_places(probe, routed, data, part):
+    points = []
+    for name in part["inputs"]:
+        reference = data["inputs"][name]
+        if reference.startswith("drv ") and not register_output(routed, reference):
+            points.append(probe.position(reference.split()[1]))
+    for name, pin, kind, value in data["sinks"]:
+        if kind == "port" and value in part["outputs"]:
+            register = data.get("registers", {}).get(name)
+            if register is None:
+                points.append(probe.position(name))
+            else:
+                late = [ref for ref in register["sources"] if not register_output(routed, ref)]
+                points += [probe.position(ref.split()[1]) for ref in late or register["sources"]]
+    for name, pin, port, reached in data["redrives"]:
+        if port in part["outputs"]:
+            points += [probe.position(load) for load, _ in routed.loads.get(routed.cells[name][1][pin], [])]
+    return points
+
+
+# The mapped parts as one module, each part's cells and wires under a
+# prefix of its own.
+def merge_parts(paths, target):
+    ports, bodies = [], []
+    for index, path in enumerate(paths):
+        check_file(path)
+        text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S)
+        header = re.search(r"module\s+\w+\s*\((.*?)\);(.*)endmodule", text, re.S)
+        if header is None:
+            raise PatchError(f"{path}: no whole module")
+        ports += [word.strip() for word in header.group(1).split(",") if word.strip()]
+        body = re.sub(r"(?<![\w\\])(_\d+_)(?!\w)", rf"p{index}\1", header.group(2))
+        body = re.sub(r"\\(\S+)", lambda match: f"p{index}_" + re.sub(r"\W", "_", match.group(1)), body)
+        bodies.append(body)
+    unique = list(dict.fromkeys(ports))
+    with open(target, "w") as out:
+        out.write(f"module spare_cone({', '.join(unique)});\n")
+        declared = set()
+        for body in bodies:
+            for statement in body.split(";"):
+                words = statement.split()
+                if words and words[0] in ("input", "output"):
+                    names = [name.strip() for name in " ".join(words[1:]).split(",")]
+                    fresh = [name for name in names if name not in declared]
+                    declared.update(fresh)
+                    if fresh:
+                        out.write(f"  {words[0]} {', '.join(fresh)};\n")
+                elif statement.strip():
+                    out.write(statement.strip() + ";\n")
+        out.write("endmodule\n")
+
+
+# ---------------------------------------------------------------- new registers
+FLOP_MASTER = "sg13g2_sdfrbpq_1"
+GATE_MASTER = "sg13g2_slgcp_1"
+INVERTER_MASTER = "sg13g2_inv_1"
+BUFFER_MASTER = "sg13g2_buf_2"
+FANOUT_LIMIT = 8
+
+
+def is_buffer(master):
+    return re.match(r"sg13g2_(buf|inv|dlygate)", master) is not None
+
+
+def output_net(routed, directions, name):
+    master, pins = routed.cells[name]
+    return next((net for pin, net in pins.items() if directions[master][pin] == "OUTPUT"), None)
+
+
+# The nets of a buffer tree below a root net whose loads are all pins of
+# the given names on cells that are no buffers, with an even count of
+# inverters above them, and with room for one more load.
+def tree_leaves(routed, directions, root, pin_names):
+    leaves, stack, seen = [], [(root, False)], set()
+    while stack:
+        net, inverted = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        loads = routed.loads.get(net, [])
+        ends = 0
+        for name, pin in loads:
+            master = routed.cells[name][0]
+            if is_buffer(master):
+                stack.append((output_net(routed, directions, name), inverted ^ master.startswith("sg13g2_inv")))
+            elif pin in pin_names:
+                ends += 1
+        if loads and ends == len(loads) and not inverted and len(loads) < FANOUT_LIMIT:
+            leaves.append(net)
+    return leaves
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_chains(path):
+    check_file(path)
+    chains, lengths = {}, {}
+    with open(path) as handle:
+        index = None
+        for number, line in enumerate(handle, 1):
+            match = re.match(r"^chain (\d+) length (\d+)", line)
+            if match:
+                index = int(match.group(1))
+                chains[index], lengths[index] = [], int(match.group(2))
+            elif line.strip() and index is not None and line[0].isspace():
+                chains[index].append(unescape(line.strip()))
+            elif line.strip():
+                raise PatchError(f"{path}:{number}: unparsed line")
+    for index, members in chains.items():
+        if len(members) != lengths[index]:
+            raise PatchError(f"{path}: chain {index} lists {len(members)} flops, not {lengths[index]}")
+    if not chains:
+        raise PatchError(f"{path}: no chains")
+    return chains
+
+
+def write_chains(path, chains):
+    with open(path, "w") as out:
+        for index in sorted(chains):
+            out.write(f"chain {index} length {len(chains[index])}\n")
+            for name in chains[index]:
+                out.write("  " + re.sub(r"([\[\]])", r"\\\1", name) + "\n")
+
+
+# Spare flops, clock gates, resets and scan links of the new registers.
+class Registers:
+    def __init__(self, args, data, routed, directions, spares, plan):
+        self.args, self.data, self.routed, self.directions = args, data, routed, directions
+        self.spares, self.plan = spares, plan
+        self.flops = {}
+        self.clusters = {}
+        self.chains = read_chains(args.chains) if data.get("registers") else {}
+
+    def cluster_of(self, spare):
+        return re.match(r"(spare_c\d+_r\d+)_", spare).group(1)
+
+    def gate_is_free(self, cluster):
+        gate = f"{cluster}_gate0"
+        if gate not in self.routed.cells or self.routed.cells[gate][0] != GATE_MASTER:
+            return False
+        clock = self.routed.cells[gate][1].get("CLK")
+        driver = self.routed.driver.get(clock)
+        return driver is not None and comparison.is_tie(self.routed.cells[driver[0]][0])
+
+    # Each register takes a free flop of a cluster that the change already
+    # clocks, where one lies in reach, so that the cluster's gate and
+    # enable serve both of its flops; otherwise the nearest free flop whose
+    # cluster gate is free. Its place is the mean of the combinational nets
+    # that its D reads, which are late, or of its registers where it reads
+    # no other net.
+    def choose_flops(self):
+        for name, register in sorted(self.data["registers"].items()):
+            late = [reference for reference in register["sources"] if not register_output(self.routed, reference)]
+            points = [self.plan.position(reference.split()[1]) for reference in late or register["sources"]]
+            if not points:
+                raise PatchError(f"new register {name} reads nothing placed")
+            anchor = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            options = []
+            for spare, at in self.plan.free.get(FLOP_MASTER, []):
+                if spare in self.plan.used:
+                    continue
+                cluster = self.cluster_of(spare)
+                span = distance(at, anchor)
+                if span > self.args.reach:
+                    continue
+                if cluster in self.clusters:
+                    if self.clusters[cluster]["clock"] != register["clock"]:
+                        continue
+                    options.append((0, span, spare, at))
+                elif self.gate_is_free(cluster):
+                    options.append((1, span, spare, at))
+            if not options:
+                raise PatchError(f"no free spare flop within {self.args.reach:g} um of "
+                                 f"({anchor[0]:.1f}, {anchor[1]:.1f}) for new register {name}")
+            opened, span, spare, at = min(options)
+            self.plan.used[spare] = name
+            cluster = self.cluster_of(spare)
+            self.clusters.setdefault(cluster, {"clock": register["clock"], "flops": []})["flops"].append(spare)
+            self.flops[name] = {"spare": spare, "at": at, "anchor": anchor, "span": span,
+                                "q": f"net {self.args.prefix}_{spare}_q", "register": register}
+
+    # The cluster's gate takes the nearest leaf net of the register's clock
+    # that has room for one more load.
+    def clock_gates(self):
+        gates = []
+        for cluster, opened in sorted(self.clusters.items()):
+            gate = f"{cluster}_gate0"
+            at = self.spares[gate][1:]
+            root = routed_net(self.routed, opened["clock"])
+            leaves = tree_leaves(self.routed, self.directions, root, ("CLK",))
+            if not leaves:
+                raise PatchError(f"no leaf net of {root} with room for {gate}")
+            leaf = min(leaves, key=lambda net: (distance(at, self.plan.position(self.routed.driver[net][0])), net))
+            driver = self.routed.driver[leaf]
+            opened.update(gate=gate, at=at, leaf=leaf, enable=f"net {self.args.prefix}_{gate}_enable",
+                          span=distance(at, self.plan.position(driver[0])))
+            gates.append((gate, {"CLK": f"drv {driver[0]} {driver[1]}", "GATE": opened["enable"]}))
+        return gates
+
+    # RESET_B takes the nearest net of the register's reset tree that has
+    # room for one more load.
+    def resets(self):
+        for name, flop in sorted(self.flops.items()):
+            root = routed_net(self.routed, flop["register"]["reset"])
+            leaves = tree_leaves(self.routed, self.directions, root, ("RESET_B",))
+            if not leaves:
+                raise PatchError(f"no net of the reset tree of {root} with room for {flop['spare']}")
+            net = min(leaves, key=lambda net: (distance(flop["at"], self.plan.position(self.routed.driver[net][0])), net))
+            driver = self.routed.driver[net]
+            flop["reset"] = f"drv {driver[0]} {driver[1]}"
+            flop["reset_net"] = net
+
+    # The clock root of a register: its CLK net traced up through buffers
+    # and clock gates, with the parity of the inverters on the way, and
+    # whether a clock gate lies on it.
+    def clock_root(self, name):
+        net = self.routed.cells[name][1].get("CLK")
+        inverted, gated = False, False
+        for _ in range(64):
+            driver = self.routed.driver.get(net)
+            if driver is None:
+                return net, inverted, gated
+            master, pins = self.routed.cells[driver[0]]
+            if is_buffer(master):
+                inverted ^= master.startswith("sg13g2_inv")
+                net = next(n for p, n in pins.items() if self.directions[master][p] != "OUTPUT")
+            elif master == GATE_MASTER or re.match(r"sg13g2_s?lgcp", master):
+                gated = True
+                net = pins.get("CLK")
+            else:
+                return net, inverted, gated
+        return net, inverted, gated
+
+    # A flop joins a chain between two rising-edge flops of its clock that
+    # follow each other, the second not the last of its chain, with every
+    # chain kept within 5% of the others. Of those in reach, a pair whose
+    # first flop is clocked through a clock gate is taken first, since the
+    # new flop is clocked through its cluster's gate too and the shift path
+    # from it then keeps its hold margin, and then the nearest.
+    def scan_links(self):
+        for name, flop in sorted(self.flops.items()):
+            root = routed_net(self.routed, flop["register"]["clock"])
+            lengths = {index: len(members) for index, members in self.chains.items()}
+            options = []
+            for index, members in self.chains.items():
+                grown = [length + (1 if chain == index else 0) for chain, length in lengths.items()]
+                if (max(grown) - min(grown)) > 0.05 * min(grown):
+                    continue
+                for position in range(len(members) - 2):
+                    first, second = members[position], members[position + 1]
+                    if first not in self.routed.cells or second not in self.routed.cells:
+                        continue
+                    if self.routed.cells[second][1].get("SCD") != self.routed.cells[first][1].get("Q"):
+                        continue
+                    span = distance(flop["at"], self.plan.position(first)) + \
+                        distance(flop["at"], self.plan.position(second))
+                    if span > 2 * self.args.reach:
+                        continue
+                    first_root, first_inverted, first_gated = self.clock_root(first)
+                    second_root, second_inverted, _ = self.clock_root(second)
+                    if first_root != root or second_root != root or first_inverted or second_inverted:
+                        continue
+                    options.append((0 if first_gated else 1, span, index, position, first, second))
+            if not options:
+                raise PatchError(f"no scan link in reach of {flop['spare']} for new register {name}")
+            gated, span, index, position, first, second = min(options)
+            self.chains[index].insert(position + 1, flop["spare"])
+            flop.update(chain=index, before=first, after=second, scan_span=span)
+
+    def chain_lengths(self):
+        return {index: len(members) for index, members in self.chains.items()}
+
+
 def build_plan(args, mapped_path, context):
     directions, data, routed, places, spares = context
+    data = json.loads(json.dumps(data))
     mapped, assigns = read_mapped(mapped_path, directions)
     plan = Assignment(routed, directions, places, spares, args.reach)
+
+    # New registers take spare flops first, so that their D cones are
+    # placed at them, and the cone reads each register from its flop.
+    registers = Registers(args, data, routed, directions, spares, plan)
+    register_gates = []
+    if data.get("registers"):
+        registers.choose_flops()
+        register_gates = registers.clock_gates()
+        registers.resets()
+        registers.scan_links()
+        for signal, reference in list(data["inputs"].items()):
+            if reference.startswith("reg "):
+                data["inputs"][signal] = registers.flops[reference.split()[1]]["q"]
+        for sink in data["sinks"]:
+            if sink[0] in registers.flops:
+                sink[0] = registers.flops[sink[0]]["spare"]
+            if sink[2] == "ref" and sink[3].startswith("reg "):
+                sink[3] = registers.flops[sink[3].split()[1]]["q"]
 
     # Signals that the mapped netlist joins by assignments share one net:
     # a start net where an input is among them, else the net of a driver
@@ -1122,11 +1671,6 @@ def build_plan(args, mapped_path, context):
     # cone are late. Gates are placed by the latter alone, so that the
     # cone gathers at the logic that it ends in.
     fixed_points = {gate["name"]: [] for gate in gates}
-    for gate in gates:
-        for pin, ref in gate["pins"].items():
-            point = plan.reference_position(ref)
-            if point and directions[gate["master"]][pin] != "OUTPUT" and not register_output(routed, ref):
-                fixed_points[gate["name"]].append(point)
     for (name, pin), ref in sink_references.items():
         if ref in drivers:
             fixed_points[drivers[ref]].append(plan.position(name))
@@ -1135,15 +1679,70 @@ def build_plan(args, mapped_path, context):
             net = routed_net(routed, ref)
             for load, load_pin in routed.loads.get(net, []):
                 fixed_points[gate_name].append(plan.position(load))
-    chosen = plan.place(gates, fixed_points)
+
+    # A start net is tapped where its wire already comes nearest to the
+    # ends of the cone that the gate feeds, at its driver or at one of its
+    # loads, since the router runs its new branch from there. A gate that
+    # reads no combinational start net is placed by the registers that it
+    # reads, so that its output, a new net that can take spare buffers,
+    # carries the early signal over the distance, and the spares at the
+    # cone's end are kept for the late logic there. A gate that reads only
+    # other gates is placed by those and the cone's ends.
+    ends = cone_ends(gates, drivers, fixed_points)
+    alternates = {}
+    for gate in gates:
+        target = ends.get(gate["name"])
+        inputs = [ref for pin, ref in gate["pins"].items()
+                  if directions[gate["master"]][pin] != "OUTPUT" and ref.startswith("drv ")]
+        late = [ref for ref in inputs if not register_output(routed, ref)]
+        if target and inputs and not late:
+            alternates[gate["name"]] = list(fixed_points[gate["name"]]) + [target]
+        for ref in late or inputs:
+            places = [plan.reference_position(ref)]
+            if target:
+                places += [plan.position(load) for load, _ in routed.loads.get(routed_net(routed, ref), [])
+                           if load in plan.places]
+                places.sort(key=lambda point: manhattan(point, target))
+            fixed_points[gate["name"]].append(places[0])
+        if target and not inputs and not fixed_points[gate["name"]]:
+            fixed_points[gate["name"]].append(target)
+    chosen = plan.place(gates, fixed_points, alternates)
+
+    # The flops, their clock gates and the inverters that enable them, and
+    # the scan links: the new flop's SCD on the first flop's Q, and the
+    # second flop's SCD on the new flop's Q.
+    fixed_cells = []
+    for name, flop in sorted(registers.flops.items()):
+        pins = {"Q": flop["q"], "RESET_B": flop["reset"], "SCD": f"drv {flop['before']} Q"}
+        fixed_cells.append((flop["spare"], FLOP_MASTER, pins, {"name": name}, flop["span"]))
+        sink_references[(flop["after"], "SCD")] = flop["q"]
+    for gate, pins in register_gates:
+        opened = registers.clusters[registers.cluster_of(gate)]
+        fixed_cells.append((gate, GATE_MASTER, pins, {"name": f"clock gate of {gate}"}, opened["span"]))
+        best = plan.nearest_free(INVERTER_MASTER, opened["at"])
+        if best is None or best[0] > args.reach:
+            raise PatchError(f"no free spare of type inv ({INVERTER_MASTER}) within {args.reach:g} um of "
+                             f"{gate} for its enable")
+        plan.used[best[1]] = f"enable of {gate}"
+        opened["inverter"] = best[1]
+        fixed_cells.append((best[1], INVERTER_MASTER, {"Y": opened["enable"]},
+                            {"name": f"enable of {gate}", "keep_tied": True}, best[0]))
+
+    holders = [(chosen[gate["name"]][1], gate["master"], gate["pins"]) for gate in gates]
+    holders += [(spares[spare][1:], master, pins) for spare, master, pins, gate, span in fixed_cells]
+    buffers, net_lengths = buffer_long_nets(plan, holders, sink_references, args, directions)
+    fixed_cells += buffers
 
     # Pins of the chosen spares, and the tie room that they leave.
     connections = []
-    for gate in gates:
-        spare, at, span, anchor = chosen[gate["name"]]
-        master = gate["master"]
+    for gate in gates + fixed_cells:
+        if isinstance(gate, tuple):
+            spare, master, pins, gate, span = gate
+        else:
+            spare, at, span, anchor = chosen[gate["name"]]
+            master = gate["master"]
+            pins = gate["pins"]
         spare_pins = routed.cells[spare][1]
-        pins = gate["pins"]
         for pin in spare_pins:
             if directions[master][pin] != "OUTPUT" and not gate.get("keep_tied") and pins.get(pin) != "tie lo":
                 net = spare_pins[pin]
@@ -1211,7 +1810,109 @@ def build_plan(args, mapped_path, context):
 
     write_plan(args.plan, connections, sink_references, dead_ties, plan, routed, args)
     write_report(args.report, data, gates, chosen, connections, sink_references, dead_ties, plan, args)
+    write_register_report(args.report, registers, net_lengths, buffers, args)
+    write_chains(args.chains_out, registers.chains if registers.chains else read_chains(args.chains))
     return connections, dead_ties
+
+
+# The mean place of the sinks that each gate reaches through the cone.
+def cone_ends(gates, drivers, fixed_points):
+    readers = {}
+    for gate in gates:
+        for pin, ref in gate["pins"].items():
+            if drivers.get(ref) not in (None, gate["name"]):
+                readers.setdefault(drivers[ref], set()).add(gate["name"])
+    ends = {}
+
+    def reach(name, seen):
+        points = list(fixed_points[name])
+        for reader in readers.get(name, ()):
+            if reader not in seen:
+                seen.add(reader)
+                points += reach(reader, seen)
+        return points
+
+    for gate in gates:
+        points = reach(gate["name"], {gate["name"]})
+        if points:
+            ends[gate["name"]] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    return ends
+
+
+# A new net longer than the stated length takes spare buffers on its way,
+# each within that length of the driver before it, and each taking the
+# loads that lie nearer to it than to that driver.
+def buffer_long_nets(plan, holders, sinks, args, directions):
+    drivers, loads = {}, {}
+    for at, master, pins in holders:
+        for pin, ref in pins.items():
+            if not ref.startswith("net "):
+                continue
+            if directions[master][pin] == "OUTPUT":
+                drivers[ref] = at
+            else:
+                loads.setdefault(ref, []).append((at, pins, pin))
+    for (name, pin), ref in sinks.items():
+        if ref.startswith("net "):
+            loads.setdefault(ref, []).append((plan.position(name), sinks, (name, pin)))
+    buffers, lengths = [], {}
+    pending = [(ref, drivers[ref], loads.get(ref, [])) for ref in sorted(drivers)]
+    while pending:
+        ref, source, members = pending.pop(0)
+        longest = max((distance(source, at) for at, holder, key in members), default=0.0)
+        lengths[ref] = longest
+        while longest > args.buffer_length:
+            target = max(members, key=lambda member: distance(source, member[0]))[0]
+            direct = distance(source, target)
+            best = None
+            for spare, at in plan.free.get(BUFFER_MASTER, []):
+                if spare in plan.used:
+                    continue
+                progress = distance(source, at)
+                if progress > args.buffer_length or progress < 2 * RouteMap.STEP:
+                    continue
+                if progress + distance(at, target) > direct + 4 * RouteMap.STEP:
+                    continue
+                if best is None or progress > best[0]:
+                    best = (progress, spare, at)
+            if best is None:
+                raise PatchError(f"new net {ref.split()[1]} runs {longest:.0f} um, and no free spare buffer lies "
+                                 f"on its way within {args.buffer_length:g} um of its driver")
+            progress, spare, at = best
+            plan.used[spare] = f"buffer of {ref}"
+            branch = f"net {ref.split()[1]}_b{len(buffers)}"
+            moved = [member for member in members
+                     if member[1] is not None and distance(at, member[0]) < distance(source, member[0])]
+            for member_at, holder, key in moved:
+                holder[key] = branch
+            buffers.append((spare, BUFFER_MASTER, {"A": ref, "X": branch}, {"name": f"buffer of {ref}"}, progress))
+            pending.append((branch, at, moved))
+            members = [member for member in members if member not in moved] + [(at, None, None)]
+            longest = max(distance(source, member[0]) for member in members)
+            lengths[ref] = longest
+    return buffers, lengths
+
+
+def write_register_report(path, registers, lengths, buffers, args):
+    with open(path, "a") as out:
+        out.write("\n")
+        for name, flop in sorted(registers.flops.items()):
+            opened = registers.clusters[registers.cluster_of(flop["spare"])]
+            out.write(f"register {name}\n")
+            out.write(f"  flop     {flop['spare']} at ({flop['at'][0]:.1f}, {flop['at'][1]:.1f}), "
+                      f"{flop['span']:.1f} um from its sources at ({flop['anchor'][0]:.1f}, {flop['anchor'][1]:.1f})\n")
+            out.write(f"  clock    {opened['gate']} on leaf net {opened['leaf']} ({opened['span']:.1f} um), "
+                      f"enabled by {opened['inverter']}\n")
+            out.write(f"  reset    net {flop['reset_net']}\n")
+            out.write(f"  scan     chain {flop['chain']} between {flop['before']} and {flop['after']}\n")
+        if registers.flops:
+            lengths_text = " ".join(f"{index}:{length}" for index, length in sorted(registers.chain_lengths().items()))
+            out.write(f"chain lengths        {lengths_text}\n")
+        out.write(f"buffer length (um)   {args.buffer_length:g}\n")
+        for ref, length in sorted(lengths.items()):
+            out.write(f"new net  {ref.split()[1]:40s} {length:7.1f} um\n")
+        for spare, master, pins, info, progress in buffers:
+            out.write(f"buffer   {spare} on {pins['A'].split()[1]}, {progress:.1f} um from its driver\n")
 
 
 def routed_net(routed, reference):
@@ -1255,13 +1956,13 @@ def write_report(path, data, gates, chosen, connections, sinks, dead_ties, plan,
         out.write(f"changed pins         {len(data['changed'])}\n")
         out.write(f"dead cells tied      {len(dead_ties)}\n")
         out.write(f"reach (um)           {args.reach:g}\n")
-        out.write(f"farthest spare (um)  {max(spans) if spans else 0:.1f}\n\n")
+        out.write(f"longest wire (um)    {max(spans) if spans else 0:.1f}\n\n")
         for master, count in sorted(counts.items()):
             out.write(f"  {SPARE_TYPES.get(master, master):6s} {master:18s} {count}\n")
         out.write("\n")
-        out.write(f"{'spare':32s} {'mapped gate':12s} {'from anchor (um)':>16s}\n")
+        out.write(f"{'spare':24s} {'mapped gate':48s} {'longest wire (um)':>17s}\n")
         for spare, master, pins, gate, span in connections:
-            out.write(f"{spare:32s} {gate['name']:12s} {span:16.1f}\n")
+            out.write(f"{spare:24s} {gate['name']:48s} {span:17.1f}\n")
         out.write("\n")
         for name, pin, port, reached in data["redrives"]:
             out.write(f"anew     net of {name} {pin}, reaching {reached} boundary pins\n")
@@ -1296,7 +1997,11 @@ def main():
     assign.add_argument("--start-def", required=True)
     assign.add_argument("--spares", required=True, help="spare list of the base layout")
     assign.add_argument("--lef", nargs="+", required=True)
-    assign.add_argument("--reach", type=float, required=True, help="um, Manhattan")
+    assign.add_argument("--reach", type=float, required=True, help="um, along the wire round the macros")
+    assign.add_argument("--buffer-length", type=float, required=True,
+                        help="um, longest new net without a spare buffer")
+    assign.add_argument("--chains", required=True, help="scan chain list of the base")
+    assign.add_argument("--chains-out", required=True, help="scan chain list of the change, to write")
     assign.add_argument("--prefix", default="eco_spare")
     assign.add_argument("--plan", required=True)
     assign.add_argument("--report", required=True)

@@ -223,23 +223,42 @@ proc count_violations {report} {
 }
 
 # ---------------------------------------------------------------- timing of the change
-# Worst slack of the paths through the outputs of the given cells, over
-# every scene of the current mode, as max (setup) or min (hold).
-proc slack_through_cells {names side} {
+# Worst slack of the paths through the outputs of the given cells, and of
+# the paths that end at the inputs of those that are registers, as max
+# (setup) or min (hold), over the scenes of one mode or over every scene.
+proc slack_through_cells {names side {mode ""}} {
   set pins {}
+  set ends {}
   foreach name $names {
     set inst [find_instance $name]
+    set register [expr {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"}]
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[$iterm isOutputSignal]} {
+        lappend pins $pin
+      } elseif {$register && [$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+        lappend ends $pin
       }
     }
   }
-  set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
-  if {[llength $ends] == 0} {
+  set scenes [expr {$mode eq "" ? [list {}] : [lmap scene [get_scenes -modes $mode] {list -scenes [get_name $scene]}]}]
+  set slacks {}
+  foreach scene $scenes {
+    set paths [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack {*}$scene]
+    if {[llength $ends]} {
+      lappend paths {*}[find_timing_paths -to $ends -path_delay $side -group_path_count 1 -sort_by_slack {*}$scene]
+    }
+    foreach path $paths {
+      lappend slacks [get_property $path slack]
+    }
+  }
+  if {[llength $slacks] == 0} {
     return unconstrained
   }
-  return [format %.3f [get_property [lindex $ends 0] slack]]
+  return [format %.3f [tcl::mathfunc::min {*}$slacks]]
 }
 
 # ---------------------------------------------------------------- spare list

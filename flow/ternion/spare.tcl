@@ -11,6 +11,9 @@ source flow/lib/spare_eco.tcl
 
 set stage spare
 start_figures
+if {[info exists ::env(LAYOUT_THREADS)]} {
+  set thread_count $::env(LAYOUT_THREADS)
+}
 set_thread_count $thread_count
 set folder [stage_dir $stage]
 file delete $folder/drc.rpt $folder/routed.def $folder/patched.def

@@ -14,6 +14,9 @@ source flow/lib/spare_eco.tcl
 
 set stage final
 start_figures
+if {[info exists ::env(LAYOUT_THREADS)]} {
+  set thread_count $::env(LAYOUT_THREADS)
+}
 set_thread_count $thread_count
 set folder [stage_dir $stage]
 file delete $folder/drc.rpt

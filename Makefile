@@ -118,9 +118,10 @@ START_CHAINS   := $(LAYOUT_DIR)/place/scan_chains.txt
 HANDOFF_DIR    ?= $(LAYOUT_DIR)
 
 # ECO_DIR holds one ECO at a time: the functional one of patch.tcl, or the
-# metal-only one on spare cells, which keeps the scan chains of its base.
+# metal-only one on spare cells. Each writes the chain list of the changed
+# chip, since a new register joins a chain in both.
 ECO_FLOW       ?= spare
-ECO_CHAINS     := $(if $(filter functional,$(ECO_FLOW)),$(ECO_DIR)/patch/scan_chains.txt,$(START_CHAINS))
+ECO_CHAINS     := $(ECO_DIR)/$(if $(filter functional,$(ECO_FLOW)),patch,spare)/scan_chains.txt
 HANDOFF_CHAINS ?= $(if $(filter $(ECO_DIR),$(HANDOFF_DIR)),$(ECO_CHAINS),$(START_CHAINS))
 
 eco-source: $(ECO_DESIGN)
@@ -240,15 +241,26 @@ SPARE_MAPPED   := $(SPARE_DIR)/plan_mapped.v
 SPARE_PLAN     := $(SPARE_DIR)/plan.tcl
 SPARE_LIBERTY  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SPARE_REACH_UM ?= 230
+LAYOUT_THREADS ?= 4
+SPARE_BUFFER_UM ?= 460
 
-# The base's final stage writes these beside its database.
-SPARE_BASE_FILES := $(addprefix $(SPARE_BASE)/,final.v final.def final.slow.spef final.fast.spef spares.tsv)
-$(SPARE_BASE_FILES): | $(SPARE_BASE)/final.odb ;
+# The base is the hand-off of its own commit, built there with make final,
+# and is never rebuilt here: the RTL of this commit is the changed design,
+# whose synthesis the base's stages would take. A missing file of the base
+# stops the stage.
+SPARE_BASE_LAYOUT := $(patsubst %/final,%,$(SPARE_BASE))
+SPARE_BASE_CHAINS := $(SPARE_BASE_LAYOUT)/place/scan_chains.txt
+SPARE_CHAINS      := $(SPARE_DIR)/scan_chains.txt
+SPARE_BASE_FILES  := $(addprefix $(SPARE_BASE)/,final.v final.def final.slow.spef final.fast.spef spares.tsv) \
+                     $(SPARE_BASE_CHAINS)
+$(SPARE_BASE_FILES):
+	@test -f $@ || { echo "spare: no file $@ of the base layout"; exit 1; }
 
 spare_assign = python3 scripts/spare_patch.py assign --cone $(SPARE_CONE) --cone-data $(SPARE_DIR)/cone.json \
     --mapper "$(SPARE_MAPPER)" --liberty $(SPARE_LIBERTY) --work $(dir $(2))mapping --mapped $(2)_mapped.v \
     --routed $(SPARE_BASE)/final.v --start-def $(SPARE_BASE)/final.def --spares $(1) --lef $(KIT_LEFS) \
-    --reach $(SPARE_REACH_UM) --plan $(2).tcl --report $(2).rpt
+    --reach $(SPARE_REACH_UM) --buffer-length $(SPARE_BUFFER_UM) --chains $(SPARE_BASE_CHAINS) \
+    --chains-out $(2)_chains.txt --plan $(2).tcl --report $(2).rpt
 
 # The stamps of the comparison and the plan name tools of their own, kept
 # private so that the base's stage stamps, which they can reach through
@@ -263,20 +275,23 @@ $(SPARE_CONE): $(SPARE_DIR)/cone.sum
 	    --liberty $(SPARE_LIBERTY) --cone $@ --data $(SPARE_DIR)/cone.json --prover "$(SPARE_PROVER)" \
 	    --work $(SPARE_DIR)/proofs
 
-$(SPARE_DIR)/plan.sum: private STAMP_TOOL = spare_patch reach $(SPARE_REACH_UM) $(SPARE_MAPPER)
+$(SPARE_DIR)/plan.sum: private STAMP_TOOL = spare_patch reach $(SPARE_REACH_UM) buffer $(SPARE_BUFFER_UM) $(SPARE_MAPPER)
 $(SPARE_DIR)/plan.sum: FORCE $(SPARE_CONE) $(SPARE_BASE)/final.v $(SPARE_BASE)/final.def $(SPARE_BASE)/spares.tsv \
-                       scripts/spare_patch.py tools/spare_map.tcl
+                       $(SPARE_BASE_CHAINS) scripts/spare_patch.py tools/spare_map.tcl
 	$(write_stamp)
 
-$(SPARE_PLAN): $(SPARE_DIR)/plan.sum
-	$(call spare_assign,$(SPARE_BASE)/spares.tsv,$(basename $@))
+# The plan also writes the scan chain list of the change, with every new
+# register's flop in its chain.
+$(SPARE_PLAN) $(SPARE_CHAINS) &: $(SPARE_DIR)/plan.sum
+	$(call spare_assign,$(SPARE_BASE)/spares.tsv,$(basename $(SPARE_PLAN)))
+	mv $(basename $(SPARE_PLAN))_chains.txt $(SPARE_CHAINS)
 
 $(SPARE_DIR)/inputs.sum: FORCE $(SPARE_PLAN) $(SPARE_BASE)/final.def $(SPARE_BASE)/final.slow.spef \
                          $(SPARE_BASE)/final.fast.spef $(FLOW_SETUP) flow/lib/spare_eco.tcl flow/ternion/spare.tcl
 	$(write_stamp)
 
 $(SPARE_DIR)/routed.def: $(SPARE_DIR)/inputs.sum
-	LAYOUT_DIR=$(ECO_DIR) SPARE_BASE=$(SPARE_BASE) SPARE_PLAN=$(SPARE_PLAN) \
+	LAYOUT_DIR=$(ECO_DIR) SPARE_BASE=$(SPARE_BASE) SPARE_PLAN=$(SPARE_PLAN) LAYOUT_THREADS=$(LAYOUT_THREADS) \
 	    $(PLACER_ROUTER) -exit flow/ternion/spare.tcl 2>&1 | tee $(SPARE_DIR)/spare.log
 
 $(SPARE_DIR)/spare.def: $(SPARE_DIR)/routed.def scripts/def_splice.py
@@ -290,7 +305,7 @@ $(ECO_DIR)/final/inputs.sum: FORCE $(SPARE_DIR)/spare.def $(SPARE_PLAN) $(FLOW_S
 	$(write_stamp)
 
 $(ECO_DIR)/final/final.odb: $(ECO_DIR)/final/inputs.sum
-	LAYOUT_DIR=$(ECO_DIR) SPARE_DEF=$(SPARE_DIR)/spare.def SPARE_PLAN=$(SPARE_PLAN) \
+	LAYOUT_DIR=$(ECO_DIR) SPARE_DEF=$(SPARE_DIR)/spare.def SPARE_PLAN=$(SPARE_PLAN) LAYOUT_THREADS=$(LAYOUT_THREADS) \
 	    $(PLACER_ROUTER) -exit flow/ternion/spare_final.tcl 2>&1 \
 	    | tee $(ECO_DIR)/final/final.log
 	python3 scripts/layout_compare.py --base $(SPARE_BASE)/final.def --new $(ECO_DIR)/final/final.def \
@@ -298,15 +313,30 @@ $(ECO_DIR)/final/final.odb: $(ECO_DIR)/final/inputs.sum
 	    --layers $(ECO_DIR)/final/changed_layers.txt
 endif
 
-spare-eco: $(ECO_DIR)/final/final.odb
+# Setup and hold through the spares, the new flops' clock arrival and the
+# worst paths, at each corner in a session of its own.
+SPARE_TIMING := $(foreach corner,slow fast,$(ECO_DIR)/timing_$(corner)/timing.rpt)
+
+$(ECO_DIR)/timing_%/timing.rpt: $(ECO_DIR)/final/final.odb flow/ternion/spare_timing.tcl flow/lib/spare_eco.tcl
+	LAYOUT_DIR=$(ECO_DIR) SPARE_CORNER=$* SPARE_PLAN=$(SPARE_PLAN) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	    $(PLACER_ROUTER) -exit flow/ternion/spare_timing.tcl > $(ECO_DIR)/timing_$*.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/timing_$*.log; exit 1; }
+	cp $(ECO_DIR)/timing_$*/slack.rpt $@
+	head -6 $@
+
+spare-eco: $(ECO_DIR)/final/final.odb $(SPARE_TIMING)
 
 # The mapping must fail, and name the type, when no spare of a type that
 # the change needs lies in reach: the change's cone again, with every spare
 # inverter taken out of the base's list, since the mapper cannot do
-# without one. The layout comparison must fail on the base's final DEF
-# with one cell moved by a site. Neither case needs the change to fit.
+# without one. It must also fail, and name the register, when a new
+# register of the change has no spare flop in reach: the cone again with
+# every spare flop taken out. The layout comparison must fail on the
+# base's final DEF with one cell moved by a site. No case needs the change
+# to fit.
 SPARE_BAD_DIR    := $(ECO_DIR)/spare_bad
 SPARE_BAD_MASTER := sg13g2_inv_1
+SPARE_BAD_FLOP   := sg13g2_sdfrbpq_1
 
 spare-eco-bad: $(SPARE_CONE) $(SPARE_BASE_FILES) scripts/spare_patch.py scripts/layout_compare.py
 	@mkdir -p $(SPARE_BAD_DIR)
@@ -316,6 +346,14 @@ spare-eco-bad: $(SPARE_CONE) $(SPARE_BASE_FILES) scripts/spare_patch.py scripts/
 	fi
 	grep "^spare_patch: no free spare of type [a-z0-9]* ($(SPARE_BAD_MASTER)) within $(SPARE_REACH_UM) um of" \
 	    $(SPARE_BAD_DIR)/type.log
+	@registers=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("registers", {})))' \
+	    $(SPARE_DIR)/cone.json); \
+	if [ -z "$$registers" ]; then echo "the change adds no register, so the flop case cannot run"; exit 1; fi
+	awk -F '\t' '$$2 != "$(SPARE_BAD_FLOP)"' $(SPARE_BASE)/spares.tsv > $(SPARE_BAD_DIR)/no_flops.tsv
+	@if $(call spare_assign,$(SPARE_BAD_DIR)/no_flops.tsv,$(SPARE_BAD_DIR)/flop) > $(SPARE_BAD_DIR)/flop.log 2>&1; then \
+	  echo "spare mapping passed without a spare flop for a new register"; exit 1; \
+	fi
+	grep "^spare_patch: no free spare flop within $(SPARE_REACH_UM) um of .* for new register u_" $(SPARE_BAD_DIR)/flop.log
 	awk '/^COMPONENTS/ { inside = 1 } inside && !done && / \+ PLACED \( [0-9]+ [0-9]+ \)/ && $$3 !~ /fill/ { \
 	       match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
 	       sub(/\( [0-9]+ /, "( " (x + 480) " "); name = $$2; done = 1 } { print } \
@@ -332,7 +370,6 @@ spare-eco-bad: $(SPARE_CONE) $(SPARE_BASE_FILES) scripts/spare_patch.py scripts/
 # lists as changed may differ, drawn or filled, so the fill of every held
 # layer must come out as the base's. The bad cases must fail on a copy with
 # one fill box added on TopMetal2 (status 1), and without a file (status 2).
-SPARE_BASE_LAYOUT := $(patsubst %/final,%,$(SPARE_BASE))
 SPARE_FILL_BAD_AT := 80 160
 
 check-spare-fill: $(ECO_DIR)/final/final.odb scripts/gds_compare.py
@@ -1086,7 +1123,7 @@ signoff-change:
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) signoff-scripts HANDOFF_DIR=$(ECO_DIR) CHECK_DESIGN=$(ECO_DESIGN) GATESIM_DIR=build/gatesim/change \
-	    GATESIM_NETLIST=$(ECO_DIR)/final/final.v GATESIM_CHAINS=$(START_CHAINS) \
+	    GATESIM_NETLIST=$(ECO_DIR)/final/final.v GATESIM_CHAINS=$(ECO_CHAINS) \
 	    MACRO_READS=$(ECO_DIR)/final/macro_reads.rpt || status=1; \
 	$(MAKE) check-tm2 check-spare-fill check-spare-fill-bad HANDOFF_DIR=$(ECO_DIR) || status=1; \
 	exit $$status

@@ -4,11 +4,11 @@
 
 include = "signoff/ternion.limits.toml"
 
-# Release 1.3: the base layout (signoff/ternion_base.toml) with the end of a
-# monitor run changed on the metal and via masks alone. The design is the
-# copy of the RTL and testbench with the patches of eco/ applied
-# (make eco-source), and files.synth its synthesized netlist.
-design  = "build/eco/src/design.json"
+# Release 1.4: the base layout of release 1.3 (signoff/ternion_base.toml)
+# with the end of a monitor run changed on the metal and via masks alone.
+# The design is the RTL of record, which carries the change, and
+# files.synth its synthesized netlist.
+design  = "design.json"
 
 [files]
 synth = "build/ternion_eco/synth/synth.v"

@@ -247,7 +247,10 @@ proc slack_through_cells {names side {mode ""}} {
   set scenes [expr {$mode eq "" ? [list {}] : [lmap scene [get_scenes -modes $mode] {list -scenes [get_name $scene]}]}]
   set slacks {}
   foreach scene $scenes {
-    set paths [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack {*}$scene]
+    set paths {}
+    if {[llength $pins]} {
+      set paths [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack {*}$scene]
+    }
     if {[llength $ends]} {
       lappend paths {*}[find_timing_paths -to $ends -path_delay $side -group_path_count 1 -sort_by_slack {*}$scene]
     }

@@ -93,10 +93,12 @@ foreach cell $spare_cells {
 foreach mode $modes {
   set scene ${mode}_$corner_name
   foreach side {max min} {
-    puts $handle "\nworst $side path through the spares, $scene"
-    sta::redirect_string_begin
-    report_checks -through $pins -path_delay $side -scenes $scene -fields {slew cap fanout} -digits 3
-    puts $handle [sta::redirect_string_end]
+    if {[llength $pins]} {
+      puts $handle "\nworst $side path through the spares, $scene"
+      sta::redirect_string_begin
+      report_checks -through $pins -path_delay $side -scenes $scene -fields {slew cap fanout} -digits 3
+      puts $handle [sta::redirect_string_end]
+    }
     if {[llength $ends]} {
       puts $handle "\nworst $side path into the spare flops, $scene"
       sta::redirect_string_begin

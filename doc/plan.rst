@@ -995,6 +995,41 @@ each other, neither of them the last of its chain, by moving the successor's
 SCD to the new flop's Q and the new flop's SCD to the predecessor's Q, as in
 rule 4 of section 13. No cell is added for any of this.
 
+From release 1.4 the metal-only stage makes these connections itself, as
+listed below. A register of the changed RTL that the base lacks must be a
+flop with an asynchronous reset, and its D cone is copied from the new
+netlist and proved as any changed pin (section 14.3).
+
+===============  ==========================================================
+Connection       Rule of the stage
+===============  ==========================================================
+Flop             the free spare flop nearest the mean of the combinational
+                 nets that the D cone reads, or of its registers where it
+                 reads none, within the reach. A cluster that the change
+                 already clocks is taken first where it is in reach.
+Clock gate CLK   the nearest net of the clk tree, below the pad through
+                 buffers alone, whose loads are all clock pins and number
+                 fewer than eight
+Clock gate GATE  a new net from the nearest free spare inverter, whose
+                 input stays on its tie
+RESET_B          the nearest net with fewer than eight loads of the reset
+                 tree that the register's reset comes from in the new
+                 netlist (rst_dp_n from u_clock_reset for the monitor)
+Scan             the pair of chain neighbours within twice the reach with
+                 the least wire, a pair whose first flop is clocked through
+                 a clock gate first, every chain kept within 5%
+===============  ==========================================================
+
+The stage writes the chain list of the change beside its plan
+(build/ternion_eco/spare/scan_chains.txt), which the chain trace and the
+scan-shift check of the changed chip read. Run spare5 found that the
+nearest leaf net can be a leaf of registers. The cluster's gate then adds
+its delay to that leaf's arrival (0.08 ns fast, 0.20 ns slow), and the
+scan enable, which no spare was timed on before, reaches the flops too
+early for hold in the shift mode. A leaf that drives clock gates clocks
+the new flops with their neighbours (runs/spare5_registered.rst, section
+4).
+
 A spare is found by name and by place. Each is named
 spare_c<column>_r<row>_<kind><n> (spare_c3_r2_nand2_1), and each tie cell
 spare_c<column>_r<row>_tie<n>. The place and final stages write spares.tsv
@@ -1006,8 +1041,9 @@ and the net on each pin.
 
 Release 1.3 ends a monitor run with the last set of the last overscan pixel
 of its last line, as interface section 6.4 states, and so closes review
-finding M1. The change is made for the spare cells. It adds no register and
-keeps every register's name and the monitor's state encoding.
+finding M1. The change is made for the spare cells. As first written it
+adds no register and keeps every register's name and the monitor's state
+encoding.
 
 The crosstalk array gives the monitor one new signal, which tells whether
 the pixel after the one that last completed is an overscan pixel of the same
@@ -1027,11 +1063,25 @@ south of u_coef_a and the noise monitor's state and line compare north of
 it, the base has the run end and column logic only merged with other
 terms, and the cone of 24 gates maps onto 33 to 38 spares, more than the
 three clusters north of the macro within reach hold. With a wider reach
-it missed setup by 0.544 ns at best (runs spare2 to spare4). The change
-therefore stands as the patches in eco/ with its bench, and the chip with
-it is not built. A base that carried the decision in the set tag (a
-last-overscan bit in place of overscan_first, which no unit reads) would
-take it as a change of a few gates at the monitor.
+it missed setup by 0.544 ns at best (runs spare2 to spare4). A base that
+carried the decision in the set tag (a last-overscan bit in place of
+overscan_first, which no unit reads) would take it as a change of a few
+gates at the monitor.
+
+Release 1.4 takes the change into the RTL of record and registers the
+monitor's two run-end inputs (``following_held`` and ``idle_held``) on the
+free-running clock with the data path reset, so that each crossing of the
+macro has a whole cycle. In run spare5 the stage mapped the two registers
+onto spare_c3_r4_flop0, beside the column compare, which lies north of
+u_coef_a at about (1,145, 1,342) um, and onto spare_c3_r3_flop0 south of it,
+and the cone onto 36 more spares in nine clusters, with one spare buffer
+on the idle term's way round the macro's east end. It routed clean with
+117 nets rerouted and only the metal and via masks up to Via4 changed,
+and the sign-off's equivalence and frozen checks passed. Setup through the
+spares met by +0.971 ns at the slow corner, but hold in the shift mode
+missed at the clocked spare flops' scan enable, by 0.068 ns at the flow's
+fast corner and by 0.133 ns in the sign-off (section 14.1). The chip with
+the change is therefore not signed off.
 
 14.3 Mapping of a change
 ------------------------
@@ -1060,21 +1110,39 @@ as a constant 0. The changed pins are copied one by one where no way is
 proved, and without reused nets where that copy is not proved either.
 
 Synthesis then maps the copied cone onto the masters of the base's
-combinational spares (section 14.1). Each master is priced by how few of
-it lie within reach of the cone, so that the mapping takes the types that
-the clusters there hold most of. Each mapped gate takes the nearest free
-spare of its type from the mean of the pins that it connects to, leaving
-out register outputs, which have time for a long wire, gates
-whose nearest spare lies closest first, and the gates then move to free
-spares or swap with gates of their type wherever that shortens their
-wires. A spare must lie within 230 um of that mean. A type that runs short
-is barred and the cone mapped again, and the stage fails, naming the type
+combinational spares (section 14.1). The cone falls into parts that share
+no gate, one for each group of outputs, and each part is mapped on its own.
+Each master is priced by how few of it lie within reach of the part, so
+that the mapping takes the types that the clusters there hold most of.
+
+Wire lengths are taken round the macros, since no wire of a change crosses
+one (section 8.3): on a grid of 10 um with every macro blocked, and never
+shorter than x plus y. Each mapped gate takes the free spare of its type
+with the least wire to the pins that it connects to, where no wire is
+longer than twice the reach, gates with the shortest wires first, and the
+gates then move to free spares or swap with gates of their type wherever
+that shortens their wires. The pins that place a gate are chosen as
+follows.
+
+* A start net that is not a register output counts at the pin of its
+  wire, driver or load, that lies nearest the cone's ends behind the gate,
+  since the router runs the new branch from there.
+* A gate that reads register outputs alone is placed by those registers,
+  and at the cone's ends where no spare of its type is in reach there. Its
+  output is a new net, which can take spare buffers, and the spares at the
+  end are kept for the late logic.
+* The sinks of the cone and the nets that it drives anew count at their
+  loads.
+
+An inverter with no spare inverter in reach takes a spare NAND2 or NOR2
+with both inputs on its net. A type that runs short costs four times as
+much in its part at the next mapping, and the stage fails, naming the type
 and the place, where an inverter or a buffer runs short, since every
 mapping needs them. The reach follows from the core clock, as the table
-below shows. A mapped gate at the edge of its reach lengthens each net
-that it drives by up to twice the reach, and the weakest spare then spends
-a tenth of the core period on that wire. Every register of the base lies
-within 214 um of a cluster centre, inside the reach.
+below shows. A mapped gate lengthens each net that it drives by up to
+twice the reach, and the weakest spare then spends a tenth of the core
+period on that wire. Every register of the base lies within 214 um of a
+cluster centre, inside the reach.
 
 ====================================================  ================
 Item                                                  Value
@@ -1086,11 +1154,38 @@ Wire added at the reach, twice 230 um                 460 um, 80 fF
 Delay added to the weakest spare                      0.85 ns, 10%
 ====================================================  ================
 
+A new net longer than 460 um, twice the reach, takes spare buffers
+(sg13g2_buf_2) of the clusters on its way, each within 460 um of the
+driver before it and each taking the loads that lie nearer to it than to
+that driver. The stage fails, naming the net, where no free buffer lies on
+the way. The length keeps every new net within the wire that the table
+allows a mapped gate, for the reasons given below, at the slow corner with
+0.33 ns at the input and the flow's wire values (section 14.1).
+
+==================================================  ===================
+Item at 460 um (80 fF wire, 5 fF of pins)           Value
+==================================================  ===================
+o21ai_1 rise delay and transition                   1.12 ns, 1.29 ns
+sg13g2_sdfrbpq_1 Q rise delay and transition        0.79 ns, 0.55 ns
+sg13g2_buf_2 rise delay and transition              0.41 ns, 0.28 ns
+Wire delay, 0.5 x 966 ohm x 80 fF                   0.04 ns
+Library transition limit                            2.51 ns
+==================================================  ===================
+
+The weakest spare stays at half the library's transition limit, and its
+delay at about a tenth of the period, as within the reach.
+
 The final stage times the result at both corners in every mode. It fails
 on negative slack through the used spares, and on a worst slack below the
 base's own where that is below zero, since the flow times the forwarded
-clock out_clk a little below the sign-off. A repair could only take more
-spares, and the stage makes none.
+clock out_clk a little below the sign-off. The paths through the spares
+include those that end at the inputs of spare flops in use. Each corner is
+then timed again in a session of its own, with only its libraries and its
+extracted wires (flow/ternion/spare_timing.tcl), which reports the slack
+through the spares in every mode, the worst paths and the clock arrival of
+each new flop against its leaf net and the crosstalk array's pixel
+registers, and fails on negative slack through the spares. A repair could
+only take more spares, and the stage makes none.
 
 Gates whose outputs drive nothing after the change are left in place. Their
 inputs go to the nearest spare ties with room, their outputs to no net, and
@@ -1098,17 +1193,22 @@ their antenna diodes leave the dead nets. The spare list of the change,
 ``build/ternion_eco/final/spares.tsv``, is the base's list with the pins as
 the change leaves them, followed by the dead cells as new spares.
 
-The counts of the two patches of run spare2 on the base are given below.
+The counts of the two patches of run spare2 and of the registered change
+of run spare5 on the base are given below.
 
-=====================================  ===================  ===================
-Patch                                  Stand-in             Monitor end (M1)
-=====================================  ===================  ===================
-Changed register pins                  9                    1
-Gates copied, as proved                7, new driver        24 and an AND
-Spares after mapping                   9                    38 at 350 um
-Dead cells tied                        1                    0
-Result                                 passes               see run spare2
-=====================================  ===================  ===================
+=====================================  =================  =================  ====================
+Patch                                  Stand-in           Monitor end (M1)   Registered M1
+=====================================  =================  =================  ====================
+Changed register pins                  9                  1                  3, two of them new
+                                                                             registers
+Gates copied, as proved                7, new driver      24 and an AND      19 and an AND
+Spares after mapping                   9                  38 at 350 um       36, 2 flops, 2 gates,
+                                                                             2 enables, 1 buffer
+                                                                             at 230 um
+Dead cells tied                        1                  0                  0
+Result                                 passes             see run spare2     hold -0.068 ns, see
+                                                                             run spare5
+=====================================  =================  =================  ====================
 
 14.4 Routing of a change
 ------------------------
@@ -1163,11 +1263,16 @@ Target                           Result
 ===============================  ==============================================
 ``make spare-eco``               build/ternion_eco/final: database, DEF,
                                  netlists, parasitics, spare list and change
-                                 report
+                                 report; the chain list of the change in
+                                 build/ternion_eco/spare; the slack of each
+                                 corner in build/ternion_eco/timing_slow and
+                                 timing_fast
 ``make spare-eco-bad``           the mapping with no spare inverter in the
-                                 list must fail and name it, and the
-                                 comparison must fail on the base with a
-                                 moved cell; neither needs the change to fit
+                                 list must fail and name it, the mapping with
+                                 no spare flop must fail and name the new
+                                 register, and the comparison must fail on
+                                 the base with a moved cell; none needs the
+                                 change to fit
 ``make check-spare-fill``        both GDS files and their comparison by layer
 ``make check-spare-fill-bad``    the comparison must fail on a fill box added
                                  on TopMetal2 and without a file
@@ -1177,4 +1282,8 @@ Target                           Result
 
 ``ECO_FLOW`` selects which ECO builds build/ternion_eco/final: ``spare``,
 the default, or ``functional`` for the patch stage of section 13.
-``SPARE_BASE`` names the folder of the base's final stage.
+``SPARE_BASE`` names the folder of the base's final stage, which the stage
+reads and never builds, since the base is the hand-off of its own commit.
+``SPARE_REACH_UM`` (230) and ``SPARE_BUFFER_UM`` (460) set the reach and
+the buffer length, and ``LAYOUT_THREADS`` (4) the threads of the stage's
+layout sessions.

@@ -78,6 +78,12 @@ so12    d94b811      make signoff,      +0.350     0.000     +0.036   0         
                      change not mapped
 rel4    351d22f      sign-off, base,    +0.350     0.000     +0.036   0         0      663,668 cells  `spare1_base.rst`_
                      --release
+spare5  1fbb493      metal-only ECO,    +0.192     0.000     -0.068   0         0      663,668 cells  `spare5_registered.rst`_
+                     registered M1
+so13    1fbb493      sign-off equiv,    +0.350     0.000     -0.133   n/a       n/a    663,668 cells  `spare5_registered.rst`_
+                     frozen, slack,
+                     electrical on
+                     spare5
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
@@ -89,8 +95,10 @@ timed on its DEF with the PDK's core-cell Liberty 0.1.4 in place of the
 platform's 0.1.3, which gives +0.253 and +0.061 ns. Rows marked (tree)
 were built from a working tree of the gated RTL ahead of the commit that
 holds it, or with one flow setting changed and not kept; their record
-gives the change. Rows spare2 to spare4 are the base of run base3 with
-a metal-only change, so its cells and area are the base's.
+gives the change. Rows spare2 to spare5 are the base of run base3 with
+a metal-only change, so its cells and area are the base's. The hold
+figures of spare5 and so13 are in the shift mode at the fast corner, where
+the change misses.
 
 2. Verification runs
 ====================
@@ -138,6 +146,7 @@ bench5    2328312      monitor end cases fail on release    `bench5_resets_monit
 .. _eco1_stage.rst: eco1_stage.rst
 .. _cts2_clock_skew.rst: cts2_clock_skew.rst
 .. _signoff5_worst_paths.rst: signoff5_worst_paths.rst
+.. _spare5_registered.rst: spare5_registered.rst
 .. _goals1_outline_bist.rst: goals1_outline_bist.rst
 .. _mutants4_survivors.rst: mutants4_survivors.rst
 .. _bench2_ones_start.rst: bench2_ones_start.rst

@@ -262,7 +262,9 @@ corner.
 The chain trace of the changed database, the scan-shift check and the
 gate-level checks of the changed chip, the GDS comparison of the fill, the
 DRC and LVS decks and the whole sign-off were not run. The testbench was
-not run on the RTL of record in this run. Each unused second flop of an
+not run on the RTL of record in this run. The stage's failures for a long
+new net with no free buffer on its way and for a chain list that cannot be
+read were not seen on a bad input. Each unused second flop of an
 opened cluster is clocked with its D tied low, which the equivalence check
 accepted, and its power was not measured. The plan of the run was made
 with the stage's code before two comments and a report heading changed,

@@ -331,12 +331,14 @@ spare-eco: $(ECO_DIR)/final/final.odb $(SPARE_TIMING)
 # inverter taken out of the base's list, since the mapper cannot do
 # without one. It must also fail, and name the register, when a new
 # register of the change has no spare flop in reach: the cone again with
-# every spare flop taken out. The layout comparison must fail on the
-# base's final DEF with one cell moved by a site. No case needs the change
-# to fit.
+# every spare flop taken out. It must fail on a new net with no buffer on
+# its way within a buffer length of 40 um, and on a chain list with a flop
+# missing. The layout comparison must fail on the base's final DEF with
+# one cell moved by a site. No case needs the change to fit.
 SPARE_BAD_DIR    := $(ECO_DIR)/spare_bad
 SPARE_BAD_MASTER := sg13g2_inv_1
 SPARE_BAD_FLOP   := sg13g2_sdfrbpq_1
+SPARE_BAD_BUFFER_UM := 40
 
 spare-eco-bad: $(SPARE_CONE) $(SPARE_BASE_FILES) scripts/spare_patch.py scripts/layout_compare.py
 	@mkdir -p $(SPARE_BAD_DIR)
@@ -354,6 +356,17 @@ spare-eco-bad: $(SPARE_CONE) $(SPARE_BASE_FILES) scripts/spare_patch.py scripts/
 	  echo "spare mapping passed without a spare flop for a new register"; exit 1; \
 	fi
 	grep "^spare_patch: no free spare flop within $(SPARE_REACH_UM) um of .* for new register u_" $(SPARE_BAD_DIR)/flop.log
+	@if $(call spare_assign,$(SPARE_BASE)/spares.tsv,$(SPARE_BAD_DIR)/short) \
+	    --buffer-length $(SPARE_BAD_BUFFER_UM) > $(SPARE_BAD_DIR)/short.log 2>&1; then \
+	  echo "spare mapping passed with no buffer on the way of a new net longer than $(SPARE_BAD_BUFFER_UM) um"; exit 1; \
+	fi
+	grep "^spare_patch: new net .* runs [0-9]* um, and no free spare buffer lies on its way" $(SPARE_BAD_DIR)/short.log
+	awk '/^chain 3 / { cut = 1 } cut && /^  / { cut = 0; next } { print }' $(SPARE_BASE_CHAINS) > $(SPARE_BAD_DIR)/cut_chains.txt
+	@if $(call spare_assign,$(SPARE_BASE)/spares.tsv,$(SPARE_BAD_DIR)/cut) --chains $(SPARE_BAD_DIR)/cut_chains.txt \
+	    > $(SPARE_BAD_DIR)/cut.log 2>&1; then \
+	  echo "spare mapping passed a chain list with a flop missing"; exit 1; \
+	fi
+	grep "^spare_patch: .*cut_chains.txt: chain 3 lists [0-9]* flops, not [0-9]*" $(SPARE_BAD_DIR)/cut.log
 	awk '/^COMPONENTS/ { inside = 1 } inside && !done && / \+ PLACED \( [0-9]+ [0-9]+ \)/ && $$3 !~ /fill/ { \
 	       match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
 	       sub(/\( [0-9]+ /, "( " (x + 480) " "); name = $$2; done = 1 } { print } \

@@ -1270,9 +1270,12 @@ Target                           Result
 ``make spare-eco-bad``           the mapping with no spare inverter in the
                                  list must fail and name it, the mapping with
                                  no spare flop must fail and name the new
-                                 register, and the comparison must fail on
-                                 the base with a moved cell; none needs the
-                                 change to fit
+                                 register, the mapping must fail on a new
+                                 net with no buffer on its way at a buffer
+                                 length of 40 um and on a chain list with a
+                                 flop missing, and the comparison must fail
+                                 on the base with a moved cell; none needs
+                                 the change to fit
 ``make check-spare-fill``        both GDS files and their comparison by layer
 ``make check-spare-fill-bad``    the comparison must fail on a fill box added
                                  on TopMetal2 and without a file

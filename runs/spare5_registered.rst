@@ -244,12 +244,17 @@ make removed its database, so ``make gds views`` could not run either.
 6. Bad cases
 ============
 
-``make spare-eco-bad`` passed (42 s). The mapping without spare inverters
-failed on the type, the mapping without spare flops failed and named the
-register, and the layout comparison failed on a moved cell::
+``make spare-eco-bad`` passed. The mapping without spare inverters failed
+on the type, the mapping without spare flops failed and named the
+register, the mapping with a buffer length of 40 um failed on a new net
+with no buffer on its way, the mapping with one flop taken out of chain 3
+of the base's list failed on that chain, and the layout comparison failed
+on a moved cell::
 
     spare_patch: no free spare of type inv (sg13g2_inv_1) within 230 um of (1116.8, 1306.6), which every mapping needs
     spare_patch: no free spare flop within 230 um of (1144.7, 1341.9) for new register u_core.u_noise_monitor.following_held$_DFF_PN0_
+    spare_patch: new net eco_spare_net_1 runs 226 um, and no free spare buffer lies on its way within 40 um of its driver
+    spare_patch: build/ternion_eco/spare_bad/cut_chains.txt: chain 3 lists 716 flops, not 717
     moved     _24492_
 
 The corner timing fails with no spare in use, as on the base's own DEF,
@@ -262,9 +267,7 @@ corner.
 The chain trace of the changed database, the scan-shift check and the
 gate-level checks of the changed chip, the GDS comparison of the fill, the
 DRC and LVS decks and the whole sign-off were not run. The testbench was
-not run on the RTL of record in this run. The stage's failures for a long
-new net with no free buffer on its way and for a chain list that cannot be
-read were not seen on a bad input. Each unused second flop of an
+not run on the RTL of record in this run. Each unused second flop of an
 opened cluster is clocked with its D tied low, which the equivalence check
 accepted, and its power was not measured. The plan of the run was made
 with the stage's code before two comments and a report heading changed,

@@ -314,7 +314,7 @@ $(ECO_DIR)/final/final.odb: $(ECO_DIR)/final/inputs.sum
 endif
 
 # Setup and hold through the spares, the new flops' clock arrival and the
-# worst paths, at each corner in a session of its own.
+# worst paths, at each corner timed alone.
 SPARE_TIMING := $(foreach corner,slow fast,$(ECO_DIR)/timing_$(corner)/timing.rpt)
 
 $(ECO_DIR)/timing_%/timing.rpt: $(ECO_DIR)/final/final.odb flow/ternion/spare_timing.tcl flow/lib/spare_eco.tcl

@@ -1180,7 +1180,7 @@ on negative slack through the used spares, and on a worst slack below the
 base's own where that is below zero, since the flow times the forwarded
 clock out_clk a little below the sign-off. The paths through the spares
 include those that end at the inputs of spare flops in use. Each corner is
-then timed again in a session of its own, with only its libraries and its
+then timed again alone, in a run with only its libraries and its
 extracted wires (flow/ternion/spare_timing.tcl), which reports the slack
 through the spares in every mode, the worst paths and the clock arrival of
 each new flop against its leaf net and the crosstalk array's pixel
@@ -1289,4 +1289,4 @@ the default, or ``functional`` for the patch stage of section 13.
 reads and never builds, since the base is the hand-off of its own commit.
 ``SPARE_REACH_UM`` (230) and ``SPARE_BUFFER_UM`` (460) set the reach and
 the buffer length, and ``LAYOUT_THREADS`` (4) the threads of the stage's
-layout sessions.
+layout runs.

@@ -133,7 +133,7 @@ clock gates orange, ties green, other spares blue), drawn by
 3. Timing
 =========
 
-Each corner was timed in a session of its own on the final DEF and its
+Each corner was timed in a run of its own on the final DEF and its
 extracted wires (flow/ternion/spare_timing.tcl, reports in
 build/ternion_eco/timing_slow/slack.rpt and timing_fast/slack.rpt). The
 base was timed by the same script on its own final DEF

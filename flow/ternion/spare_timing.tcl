@@ -9,7 +9,7 @@ source flow/lib/scan.tcl
 source flow/lib/patch.tcl
 source flow/lib/spare_eco.tcl
 
-# SPARE_CORNER is slow or fast. Each corner runs in a session of its own,
+# SPARE_CORNER is slow or fast. Each corner is timed in a run of its own,
 # with only its libraries and its extracted wires, as the sign-off times it.
 set corner_name $::env(SPARE_CORNER)
 set stage timing_$corner_name

@@ -78,9 +78,9 @@ so12    d94b811      make signoff,      +0.350     0.000     +0.036   0         
                      change not mapped
 rel4    351d22f      sign-off, base,    +0.350     0.000     +0.036   0         0      663,668 cells  `spare1_base.rst`_
                      --release
-spare5  1fbb493      metal-only ECO,    +0.192     0.000     -0.068   0         0      663,668 cells  `spare5_registered.rst`_
+spare5  f152f7b      metal-only ECO,    +0.192     0.000     -0.068   0         0      663,668 cells  `spare5_registered.rst`_
                      registered M1
-so13    1fbb493      sign-off equiv,    +0.350     0.000     -0.133   n/a       n/a    663,668 cells  `spare5_registered.rst`_
+so13    f152f7b      sign-off equiv,    +0.350     0.000     -0.133   n/a       n/a    663,668 cells  `spare5_registered.rst`_
                      frozen, slack,
                      electrical on
                      spare5

@@ -13,7 +13,7 @@ the RTL of record. The RTL registers the monitor's two run-end inputs,
 ``following_held`` and ``idle_held``, on the free-running clock with the
 data path reset, so the change is the first on this base that adds
 registers. The stage maps each of them onto a spare flop as plan section
-14.1 describes (commit 1fbb493, ``make spare-eco``, build folder
+14.1 describes (commit f152f7b, ``make spare-eco``, build folder
 /var/cache/ternion/regeco-build). It was one attempt. It routes clean and
 meets setup through the spares by +0.971 ns, but it misses hold in the
 shift mode by 0.068 ns at the flow's fast corner, and by 0.133 ns in the
@@ -271,4 +271,4 @@ not run on the RTL of record in this run. Each unused second flop of an
 opened cluster is clocked with its D tied low, which the equivalence check
 accepted, and its power was not measured. The plan of the run was made
 with the stage's code before two comments and a report heading changed,
-and the same plan was written again from commit 1fbb493 and compared.
+and the same plan was written again from commit f152f7b and compared.

@@ -78,11 +78,17 @@ so12    d94b811      make signoff,      +0.350     0.000     +0.036   0         
                      change not mapped
 rel4    351d22f      sign-off, base,    +0.350     0.000     +0.036   0         0      663,668 cells  `spare1_base.rst`_
                      --release
+spare5  f152f7b      metal-only ECO,    +0.192     0.000     -0.068   0         0      663,668 cells  `spare5_registered.rst`_
+                     registered M1
+so13    f152f7b      sign-off equiv,    +0.350     0.000     -0.133   n/a       n/a    663,668 cells  `spare5_registered.rst`_
+                     frozen, slack,
+                     electrical on
+                     spare5
 tag1    3e9ad28      detailed route     +0.173     0.000     +0.079   0         0      664,085 cells  `tag1_layout.rst`_
 tag1s   a4827db      sign-off, whole    +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
 tag2s   a4827db      sign-off, whole,   +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
                      --record
-spare5  a4827db      metal-only ECO,    +0.173     0.000     +0.079   0         0      664,085 cells  `tag1_layout.rst`_
+spare6  a4827db      metal-only ECO,    +0.173     0.000     +0.079   0         0      664,085 cells  `tag1_layout.rst`_
                      stand-in on tag1
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
@@ -95,9 +101,11 @@ timed on its DEF with the PDK's core-cell Liberty 0.1.4 in place of the
 platform's 0.1.3, which gives +0.253 and +0.061 ns. Rows marked (tree)
 were built from a working tree of the gated RTL ahead of the commit that
 holds it, or with one flow setting changed and not kept; their record
-gives the change. Rows spare2 to spare4 are the base of run base3 with
-a metal-only change, so its cells and area are the base's, and row spare5
-is the layout of run tag1 with the stand-in change.
+gives the change. Rows spare2 to spare5 are the base of run base3 with
+a metal-only change, so its cells and area are the base's. The hold
+figures of spare5 and so13 are in the shift mode at the fast corner, where
+that change misses. Row spare6 is the layout of run tag1 with the
+stand-in change.
 
 2. Verification runs
 ====================
@@ -153,6 +161,7 @@ proof1    edf04d3      mutant 90 proved equivalent, the     `proof1_monitor_run_
 .. _eco1_stage.rst: eco1_stage.rst
 .. _cts2_clock_skew.rst: cts2_clock_skew.rst
 .. _signoff5_worst_paths.rst: signoff5_worst_paths.rst
+.. _spare5_registered.rst: spare5_registered.rst
 .. _goals1_outline_bist.rst: goals1_outline_bist.rst
 .. _mutants4_survivors.rst: mutants4_survivors.rst
 .. _bench2_ones_start.rst: bench2_ones_start.rst

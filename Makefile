@@ -227,7 +227,7 @@ patch-bad: $(SYNTH_NETLIST) scripts/functional_patch.py | $(START_DB)
 # written in ECO_DIR. No cell is added, removed, moved or resized, and
 # the stage fails where any is. The GDS and views come from
 # make gds views HANDOFF_DIR=$(ECO_DIR).
-.PHONY: spare-eco spare-eco-bad check-spare-fill check-spare-fill-bad
+.PHONY: spare-eco spare-eco-bad spare-register-bad check-spare-fill check-spare-fill-bad
 
 SPARE_BASE     ?= $(LAYOUT_DIR)/final
 SPARE_DIR      := $(ECO_DIR)/spare
@@ -321,16 +321,18 @@ spare-eco: $(ECO_DIR)/final/final.odb $(SPARE_TIMING)
 # The mapping must fail, and name the type, when no spare of a type that
 # the change needs lies in reach: the change's cone again, with every spare
 # inverter taken out of the base's list, since the mapper cannot do
-# without one. It must also fail, and name the register, when a new
-# register of the change has no spare flop in reach: the cone again with
-# every spare flop taken out. It must fail on a new net with no buffer on
-# its way within a buffer length of 40 um, and on a chain list with a flop
-# missing. The layout comparison must fail on the base's final DEF with
-# one cell moved by a site. No case needs the change to fit.
+# without one. The layout comparison must fail on the base's final DEF
+# with one cell moved by a site. The cases of a new register run on a
+# change that adds one (SPARE_REGISTER_PATCH), compared in a folder of its
+# own: the mapping must fail, and name the register, with every spare
+# flop taken out, on a new net with no buffer on its way within a buffer
+# length of 40 um, and on a chain list with a flop missing. No case needs
+# the change to fit.
 SPARE_BAD_DIR    := $(ECO_DIR)/spare_bad
 SPARE_BAD_MASTER := sg13g2_inv_1
 SPARE_BAD_FLOP   := sg13g2_sdfrbpq_1
 SPARE_BAD_BUFFER_UM := 40
+SPARE_REGISTER_PATCH := tests/cases/spare_register.patch
 
 spare-eco-bad: $(SPARE_CONE) $(SPARE_BASE_FILES) scripts/spare_patch.py scripts/layout_compare.py
 	@mkdir -p $(SPARE_BAD_DIR)
@@ -340,6 +342,21 @@ spare-eco-bad: $(SPARE_CONE) $(SPARE_BASE_FILES) scripts/spare_patch.py scripts/
 	fi
 	grep "^spare_patch: no free spare of type [a-z0-9]* ($(SPARE_BAD_MASTER)) within $(SPARE_REACH_UM) um of" \
 	    $(SPARE_BAD_DIR)/type.log
+	awk '/^COMPONENTS/ { inside = 1 } inside && !done && / \+ PLACED \( [0-9]+ [0-9]+ \)/ && $$3 !~ /fill/ { \
+	       match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
+	       sub(/\( [0-9]+ /, "( " (x + 480) " "); name = $$2; done = 1 } { print } \
+	     END { print name > "$(SPARE_BAD_DIR)/moved.txt" }' $(SPARE_BASE)/final.def > $(SPARE_BAD_DIR)/moved.def
+	@if python3 scripts/layout_compare.py --base $(SPARE_BASE)/final.def --new $(SPARE_BAD_DIR)/moved.def \
+	    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --report $(SPARE_BAD_DIR)/moved.rpt > $(SPARE_BAD_DIR)/moved.log 2>&1; then \
+	  echo "layout comparison passed a moved cell"; exit 1; \
+	fi
+	grep "^cells moved          1$$" $(SPARE_BAD_DIR)/moved.log
+	grep "^moved     $$(cat $(SPARE_BAD_DIR)/moved.txt)$$" $(SPARE_BAD_DIR)/moved.rpt
+	$(MAKE) spare-register-bad ECO_DIR=$(ECO_DIR)/register ECO_SOURCE=$(ECO_SOURCE)_register \
+	    ECO_PATCHES=$(SPARE_REGISTER_PATCH)
+
+spare-register-bad: $(SPARE_CONE) $(SPARE_BASE_FILES) scripts/spare_patch.py
+	@mkdir -p $(SPARE_BAD_DIR)
 	@registers=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("registers", {})))' \
 	    $(SPARE_DIR)/cone.json); \
 	if [ -z "$$registers" ]; then echo "the change adds no register, so the flop case cannot run"; exit 1; fi
@@ -359,16 +376,6 @@ spare-eco-bad: $(SPARE_CONE) $(SPARE_BASE_FILES) scripts/spare_patch.py scripts/
 	  echo "spare mapping passed a chain list with a flop missing"; exit 1; \
 	fi
 	grep "^spare_patch: .*cut_chains.txt: chain 3 lists [0-9]* flops, not [0-9]*" $(SPARE_BAD_DIR)/cut.log
-	awk '/^COMPONENTS/ { inside = 1 } inside && !done && / \+ PLACED \( [0-9]+ [0-9]+ \)/ && $$3 !~ /fill/ { \
-	       match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
-	       sub(/\( [0-9]+ /, "( " (x + 480) " "); name = $$2; done = 1 } { print } \
-	     END { print name > "$(SPARE_BAD_DIR)/moved.txt" }' $(SPARE_BASE)/final.def > $(SPARE_BAD_DIR)/moved.def
-	@if python3 scripts/layout_compare.py --base $(SPARE_BASE)/final.def --new $(SPARE_BAD_DIR)/moved.def \
-	    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --report $(SPARE_BAD_DIR)/moved.rpt > $(SPARE_BAD_DIR)/moved.log 2>&1; then \
-	  echo "layout comparison passed a moved cell"; exit 1; \
-	fi
-	grep "^cells moved          1$$" $(SPARE_BAD_DIR)/moved.log
-	grep "^moved     $$(cat $(SPARE_BAD_DIR)/moved.txt)$$" $(SPARE_BAD_DIR)/moved.rpt
 
 # The GDS of the base and of the change, each with its own seal ring and
 # fill, compared layer by layer. Only the layers that the layout comparison

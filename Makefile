@@ -1081,13 +1081,16 @@ $(VIEWS_DIR)/ternion_scan_chains.txt: $(VIEW_DB) $(PLACE_CHAINS) scripts/scan_ch
 # ------------------------------------------------ bad cases
 # The slow session must refuse to write its model with the fast core cells
 # loaded beside its own. The chain trace must fail on a database with the
-# link into the 41st flop of chain 3 cut, on a placement list with flops 100
+# link into the 41st flop of chain 3 cut, on a database with a spare flop
+# driven and clocked but on no chain, on a placement list with flops 100
 # and 101 of chain 5 swapped, and without a database (status 2).
 VIEWS_BAD_DIR := $(HANDOFF_DIR)/views_bad
 TWO_CORNERS   := tests/cases/views_two_corners.tcl
 CHAIN_CUT     := tests/cases/scan_chain_broken_link.tcl
+CHAIN_SPARE   := tests/cases/scan_chain_spare_unstitched.tcl
 
-views-bad: $(VIEW_DB) $(PLACE_CHAINS) flow/ternion/views.tcl scripts/scan_chain_list.tcl $(TWO_CORNERS) $(CHAIN_CUT)
+views-bad: $(VIEW_DB) $(PLACE_CHAINS) flow/ternion/views.tcl scripts/scan_chain_list.tcl $(TWO_CORNERS) $(CHAIN_CUT) \
+           $(CHAIN_SPARE)
 	@mkdir -p $(VIEWS_BAD_DIR)
 	@if LAYOUT_DIR=$(HANDOFF_DIR) VIEW=slow VIEW_SETTINGS=$(TWO_CORNERS) $(PLACER_ROUTER) -exit flow/ternion/views.tcl \
 	    > $(VIEWS_BAD_DIR)/two_corners.log 2>&1; then \
@@ -1099,6 +1102,11 @@ views-bad: $(VIEW_DB) $(PLACE_CHAINS) flow/ternion/views.tcl scripts/scan_chain_
 	  echo "chain trace passed a cut link in chain 3"; exit 1; \
 	fi
 	grep "^FAIL  chain 3 stops after 40 flops" $(VIEWS_BAD_DIR)/cut.log
+	@if $(call trace_chains,$(VIEW_DB),$(PLACE_CHAINS),$(VIEWS_BAD_DIR)/spare.txt,$(CHAIN_SPARE)) \
+	    > $(VIEWS_BAD_DIR)/spare.log 2>&1; then \
+	  echo "chain trace passed a used spare flop on no chain"; exit 1; \
+	fi
+	grep "^FAIL  1 scan flops are on no chain, the first spare_c0_r0_flop0" $(VIEWS_BAD_DIR)/spare.log
 	awk '/^chain / { chain = $$2; count = 0; print; next } \
 	     chain == 5 { count++; if (count == 100) { held = $$0; next } if (count == 101) { print; print held; next } } \
 	     { print }' $(PLACE_CHAINS) > $(VIEWS_BAD_DIR)/swapped.txt

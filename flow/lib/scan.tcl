@@ -107,16 +107,52 @@ proc swap_scan_flops {twins enable_net} {
   return $swapped
 }
 
-# Spare flops stay out of the chains until a change takes them into use.
+# A spare flop stays out of the chains while its D or its clock gate's CLK
+# is tied. Once a change drives and clocks it, it counts as a scan flop, so
+# that a chain trace finds it if the change left it off every chain.
+proc tied_pin {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq $::spare_tie_master} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spare_flop_idle {inst} {
+  if {[tied_pin [$inst findITerm D]]} {
+    return 1
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$clock_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set gate_clock [[$iterm getInst] findITerm CLK]
+    if {$gate_clock ne "NULL" && [tied_pin $gate_clock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc scan_flops {} {
   set flops {}
   foreach inst [[block] getInsts] {
-    if {[string match $::spare_pattern [$inst getName]]} {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
       continue
     }
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-      lappend flops $inst
+    if {[string match $::spare_pattern [$inst getName]] && [spare_flop_idle $inst]} {
+      continue
     }
+    lappend flops $inst
   }
   return $flops
 }

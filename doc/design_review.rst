@@ -353,3 +353,65 @@ layers' fill redrawn the same where no cell moves; scan shift and BIST
 after the change. The first layout of the base was placed and routed
 before the review's findings came in, to develop the change's stage on
 it; the base that was signed off (run base3) carries the corrected plan.
+
+7. Release 1.4
+==============
+
+The registered form of the M1 change (the monitor's two run-end inputs
+taken on spare flops beside their sources, plan section 14.2) and the spare
+stage's mapping of a new register onto a spare flop (plan section 14.1)
+were reviewed before the first layout of the change, from the
+requirements, the plan and finding M1. The review hunted for a registered
+term that is stale at a boundary, the new flop's clock or hold, a chain
+broken or unbalanced, and an equivalence that passes for the wrong reason.
+Its findings are given below with their answers.
+
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| ID   | Failing case                           | Severity | Fix or reason for none             | Covered by             |
++======+========================================+==========+====================================+========================+
+| R1   | The spare stage stopped at any         | serious  | The stage maps a new register onto | run spare5 (both       |
+|      | register that only the new netlist     |          | a spare flop: its cone on spares   | registers mapped, the  |
+|      | holds ("a metal-only change adds no    |          | beside its late sources, the gate's| sign-off's equiv pairs |
+|      | register"), and no step of plan 14.1's |          | CLK on a leaf net of clk with fewer| them, 6 of 6); bad case|
+|      | recipe (gate CLK and GATE, RESET_B,    |          | than 8 sinks, GATE from a spare    | with no spare flop in  |
+|      | chain stitch) existed, so the change   |          | inverter on a tie, RESET_B on the  | reach (``make          |
+|      | could not be made.                     |          | data path reset, and a chain       | spare-eco-bad``)       |
+|      |                                        |          | stitch within the 5% balance.      |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| R2   | The stage kept the base's chain list   | serious  | The stage writes the change's chain| run spare5 (chains 717 |
+|      | for the scan shift check and the chain |          | list, which the scan shift check   | to 718 with the two    |
+|      | trace, so a stitched flop failed both, |          | and the trace read. A spare flop   | flops); bad cases: a   |
+|      | while a used spare flop left off every |          | counts as a scan flop once its D   | chain list with a flop |
+|      | chain passed them, since the trace     |          | and its gate's CLK are off the tie | missing (spare-eco-    |
+|      | skipped every spare by name.           |          | nets.                              | bad), a used spare flop|
+|      |                                        |          |                                    | on no chain (views-bad)|
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| R3   | Between pixels the following-overscan  | minor    | Interface 6.4 of the registered    | run bench6, the strobe |
+|      | term reads the frame bit at the FIFO's |          | form states the strobe at the      | sweep at 19, 20 and 21 |
+|      | head, so a strobe word that waits a    |          | FIFO's head, at most 10 +          | cycles at MON_CHANNEL 9|
+|      | cycle there still ends the run with    |          | MON_CHANNEL cycles after the       |                        |
+|      | the last set when it leaves the FIFO   |          | pixel's last sample. The chip of   |                        |
+|      | at 11 + MON_CHANNEL cycles, against a  |          | release 1.4 carries the end in the |                        |
+|      | window stated for the pop.             |          | set tag and has no window.         |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| R4   | The bench constant, interface 6.4 and  | minor    | The bench and 6.4 were restated for| run bench6 (both bad   |
+|      | plan 14.2 still gave the combinational |          | the registered form, with a checker| copies fail on the     |
+|      | window, and no bench case told the two |          | of each held term against its      | checker); for the chip,|
+|      | designs apart, since the bus spacing   |          | source at every read and two broken| the strobe cases of run|
+|      | steps over both window edges.          |          | copies that it must fail. The chip | tag1                   |
+|      |                                        |          | of release 1.4 decides the end from|                        |
+|      |                                        |          | the tag, which the strobe cases    |                        |
+|      |                                        |          | test at the pins.                  |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+
+Cases worked that held: the registered terms at pixel and line
+boundaries, lines with every column or no column overscan, ACQ_EN
+cleared or set again, the soft reset and rst_n, BIST, a run started
+right after another, 4 and 64 sets a pixel, MON_CHANNEL 0 and 15; the new
+flop clocked within 0.06 ns of the array's pixel registers and the
+monitor at both corners (an estimate from the base's extracted wires);
+the chain spread at 0.42% or less; no register that synthesis could merge
+with or pair for either held term. The registered change routed and met
+setup, but missed hold in the shift mode at the spare flops' scan enable
+(run spare5), which the review had not looked at, so release 1.4 makes M1
+an all-layer change with the end in the set tag (run tag1).

@@ -416,6 +416,7 @@ package ternion_model;
     longint   history [LAGS];
     int       history_count;
     int       run_line;
+    bit       line_overscan;
 
     function new();
       channel = 0;
@@ -430,6 +431,7 @@ package ternion_model;
       lines_seen    = 0;
       history_count = 0;
       run_line      = -1;
+      line_overscan = 1'b0;
       for (int k = 0; k < LAGS; k++) begin
         sum[k]     = 0;
         history[k] = 0;
@@ -444,10 +446,18 @@ package ternion_model;
     // Called at every pixel start; returns 1 when the run ends at this pixel.
     // A run whose last line holds no overscan pixel, or was cut by a frame
     // strobe before its last overscan column, ends here, at the first pixel
-    // of the following line or frame.
-    function bit pixel_start(bit line_start);
-      if (!line_start)
-        return 1'b0;
+    // of the following line or frame. A pixel that is not overscan, after a
+    // complete overscan pixel of the last line, also ends it, because the
+    // line's last overscan pixel was then dropped. Sets of a dropped pixel
+    // are not counted, since section 6.4 leaves open whether they arrive.
+    function bit pixel_start(bit line_start, bit overscan);
+      if (!line_start) begin
+        if (!running || lines_seen != lines || !line_overscan || overscan)
+          return 1'b0;
+        running = 1'b0;
+        return 1'b1;
+      end
+      line_overscan = 1'b0;
       if (waiting) begin
         waiting    = 1'b0;
         running    = 1'b1;
@@ -467,7 +477,9 @@ package ternion_model;
     // Called when a pixel is complete, after its values were fed; returns 1
     // when the run ends with this pixel, the last overscan pixel of its last
     // line.
-    function bit pixel_done(bit last_overscan);
+    function bit pixel_done(bit overscan, bit last_overscan);
+      if (overscan)
+        line_overscan = 1'b1;
       if (!running || lines_seen != lines || !last_overscan)
         return 1'b0;
       running = 1'b0;

@@ -314,12 +314,12 @@ module ternion_tb;
       pixel_optional = optional_next;
       race_swap      = 1'b0;
       optional_next  = 1'b0;
-      if (monitor_on && mon.pixel_start(frames.pixel_line_start))
+      if (monitor_on && mon.pixel_start(frames.pixel_line_start, frames.pixel_overscan))
         monitor_ended = 1'b1;
     end
     if (outcome == FRAME_DONE) begin
       expect_pixel();
-      if (monitor_on && mon.pixel_done(frames.last_overscan()))
+      if (monitor_on && mon.pixel_done(frames.pixel_overscan, frames.last_overscan()))
         monitor_ended = 1'b1;
     end
   endfunction
@@ -906,18 +906,29 @@ module ternion_tb;
     lag_model = new();
     lag_model.lines = 2;
     lag_model.start();
-    void'(lag_model.pixel_start(1'b1));
+    void'(lag_model.pixel_start(1'b1, 1'b0));
     lag_model.feed(3, 0);
     lag_model.feed(-2, 0);
     lag_model.feed(5, 0);
-    void'(lag_model.pixel_start(1'b1));
+    void'(lag_model.pixel_start(1'b1, 1'b0));
     lag_model.feed(4, 1);
     check(lag_model.sum[0] == 54 && lag_model.sum[1] == -16 && lag_model.sum[2] == 15
           && lag_model.sum[3] == 0, "model: lag sums");
-    check(lag_model.pixel_start(1'b1) && !lag_model.running, "model: monitor stops after its lines");
+    check(lag_model.pixel_start(1'b1, 1'b0) && !lag_model.running, "model: monitor stops after its lines");
     check(lag_model.read_word(0) == 16'h0036 && lag_model.read_word(1) == 16'h0000
           && lag_model.read_word(4) == 16'hFFF0 && lag_model.read_word(6) == 16'hFFFF
           && lag_model.read_word(7) == 16'h0000, "model: sum words");
+
+    // one line whose last overscan pixel is dropped after a complete one
+    lag_model.lines = 1;
+    lag_model.start();
+    void'(lag_model.pixel_start(1'b1, 1'b0));
+    check(!lag_model.pixel_start(1'b0, 1'b0), "model: monitor stops before any overscan pixel");
+    void'(lag_model.pixel_start(1'b0, 1'b1));
+    void'(lag_model.pixel_done(1'b1, 1'b0));
+    void'(lag_model.pixel_start(1'b0, 1'b1));
+    check(lag_model.pixel_start(1'b0, 1'b0) && !lag_model.running,
+          "model: monitor runs on after a dropped last overscan pixel");
 
     overflow = 1'b0;
     sum = monitor_add((64'sd1 <<< 47) - 6, 64'sd10, overflow);
@@ -1817,23 +1828,27 @@ module ternion_tb;
   localparam int MONITOR_CAPTURE_CYCLES = 64;
   localparam int MONITOR_STOP_CYCLES    = 64;
   localparam int MONITOR_LINE_CYCLES    = 16;
+  localparam int MONITOR_DROP_CYCLES    = 32;
   localparam int IRQ_CYCLES             = 2;
 
   localparam int MONITOR_SETS    = 4;
   localparam int MONITOR_CHANNEL = 9;
 
   // How a run ends: with the last set of its last overscan pixel, after a
-  // write of 0 to ACQ_EN, or with the first set of the following line.
+  // write of 0 to ACQ_EN, with the first set of the following line, or with
+  // the first set of the pixel after a dropped last overscan pixel.
   typedef enum int {
     END_LAST_SET,
     END_STOPPED,
-    END_NEXT_LINE
+    END_NEXT_LINE,
+    END_DROPPED
   } monitor_end_t;
 
   int monitor_end_max     = 0;
   int monitor_capture_max = 0;
   int monitor_stop_max    = 0;
   int monitor_line_max    = 0;
+  int monitor_drop_max    = 0;
 
   // Leaves acquisition enabled, the frame position unknown and a run of the
   // given lines started, with MON_DONE unmasked.
@@ -1860,19 +1875,26 @@ module ternion_tb;
   endtask
 
   // After the stream: the model's run has ended, MON_RUNNING is clear,
-  // MON_DONE is set and the sums are the model's.
-  task automatic close_monitor_run(string what, bit overscan = 1'b1);
+  // MON_DONE is set and the sums are the model's. A run with a dropped pixel
+  // also sets STROBE_ERR, and its sums are not compared because they are to
+  // be discarded.
+  task automatic close_monitor_run(string what, bit overscan = 1'b1, bit dropped = 1'b0);
     logic [15:0] value;
+    logic [15:0] flags;
     wait_adc_sent();
     wait_results();
     check(monitor_ended, $sformatf("bench: %s: the model's run did not end", what));
     monitor_on = 1'b0;
     reg_read(REG_STATUS, value);
     check(!value[STATUS_MON_RUNNING], $sformatf("%s: STATUS %04h after the monitor run", what, value));
-    expect_flags(16'd1 << FLAG_MON_DONE, what);
+    flags = 16'd1 << FLAG_MON_DONE;
+    if (dropped)
+      flags |= 16'd1 << FLAG_STROBE_ERR;
+    expect_flags(flags, what);
     wait_cycles(4);
     check(irq === 1'b0, $sformatf("%s: irq after clearing MON_DONE", what));
-    expect_mon_sums(what, overscan);
+    if (!dropped)
+      expect_mon_sums(what, overscan);
     expect_flags(16'h0000, {what, ": sums read"});
   endtask
 
@@ -1945,6 +1967,10 @@ module ternion_tb;
             read_start = deadline - (0.5 + 15.0) * spi_period;
           end
           END_NEXT_LINE: read_start = anchor - (0.5 + 24.0) * spi_period;
+          END_DROPPED: begin
+            deadline   = anchor + MONITOR_DROP_CYCLES * clk_period;
+            read_start = deadline - (0.5 + 15.0) * spi_period;
+          end
           default: begin
             deadline   = anchor + MONITOR_CAPTURE_CYCLES * clk_period;
             read_start = deadline - (0.5 + 15.0) * spi_period;
@@ -1994,6 +2020,14 @@ module ternion_tb;
                         what, cycles, MONITOR_STOP_CYCLES + IRQ_CYCLES));
         if (cycles > monitor_stop_max)
           monitor_stop_max = cycles;
+      end
+      END_DROPPED: begin
+        $display("  irq %0d cycles after the capture of the following pixel's first set", capture_cycles);
+        check(capture_cycles <= MONITOR_DROP_CYCLES + IRQ_CYCLES,
+              $sformatf("%s: irq rose %0d cycles after the capture of the following pixel's first set, limit %0d",
+                        what, capture_cycles, MONITOR_DROP_CYCLES + IRQ_CYCLES));
+        if (capture_cycles > monitor_drop_max)
+          monitor_drop_max = capture_cycles;
       end
       default: begin
         $display("  irq at most %0d cycles after the first set of the following line left the FIFO (bound %0d)",
@@ -2092,6 +2126,34 @@ module ternion_tb;
     close_monitor_run(what, cut_column >= overscan_first);
   endtask
 
+  // A pixel strobe drops the overscan pixel in the last overscan column of
+  // the run's last line after drop_samples of its words. The pixel that the
+  // strobe starts is not overscan, and it ends the run with its first set,
+  // which holds no overscan sample. The bus then pauses and goes on to the
+  // next line, so a run that waited for the line would end far too late.
+  task automatic monitor_drop_case(int line_length, int overscan_first, int overscan_last, int lines,
+                                   int drop_samples);
+    string  what;
+    longint last_word;
+
+    what = $sformatf("overscan %0d to %0d of %0d, %0d lines, column %0d dropped after %0d words",
+                     overscan_first, overscan_last, line_length, lines, overscan_last, drop_samples);
+    $display("%s", what);
+    begin_monitor_run(line_length, overscan_first, overscan_last, lines);
+    wait_adc_sent();
+    for (int pixel = 0; pixel < (lines - 1) * line_length + overscan_last; pixel++)
+      push_pixel(pixel == 0, MONITOR_SETS);
+    for (int set = 0; set * CHANNELS < drop_samples; set++)
+      push_set(1'b0, set == 0, drop_samples - set * CHANNELS < CHANNELS ? drop_samples - set * CHANNELS : CHANNELS);
+    last_word = adc_pushed + CHANNELS;
+    push_pixel(1'b0, MONITOR_SETS);
+    push_gap(200);
+    for (int column = overscan_last + 2; column <= line_length; column++)
+      push_pixel(1'b0, MONITOR_SETS);
+    time_monitor_end(last_word, END_DROPPED, 0.0, what);
+    close_monitor_run(what, 1'b1, 1'b1);
+  endtask
+
   task automatic monitor_end_cases();
     phase("run end at full rate: the next set belongs to the same line, or starts the next line or frame");
     monitor_end_case(8, 2, 3, 2, 0, 1'b0);
@@ -2117,10 +2179,15 @@ module ternion_tb;
     monitor_end_case(1, 0, 0, 2, 200, 1'b0);
     monitor_end_case(4, 0, 3, 2, 0, 1'b0);
     monitor_end_case(4, 0, 4095, 1, 5, 1'b1);
+    phase("last overscan pixel of the last line dropped by an early pixel strobe");
+    monitor_drop_case(8, 4, 5, 1, 2 * CHANNELS + 5);
+    monitor_drop_case(8, 4, 5, 2, 1);
+    monitor_drop_case(8, 3, 5, 1, MONITOR_SETS * CHANNELS - 1);
     $display("FIGURE monitor_end_cycles %0d", monitor_end_max);
     $display("FIGURE monitor_end_capture_cycles %0d", monitor_capture_max);
     $display("FIGURE monitor_stop_cycles %0d", monitor_stop_max);
     $display("FIGURE monitor_line_cycles %0d", monitor_line_max);
+    $display("FIGURE monitor_drop_cycles %0d", monitor_drop_max);
   endtask
 
   // --------------------------------------------------------------------------

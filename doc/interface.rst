@@ -545,6 +545,15 @@ at most 16 core cycles after the last sample of that set leaves the input
 FIFO. A line cut short by a frame strobe counts as a line here too. The sums
 hold until the next start.
 
+If a pixel strobe drops the last overscan pixel of the last line (section
+2.2), the last set of that pixel never reaches the monitor. The run then ends
+when the first set of a later pixel enters the monitor, with its channel 0,
+and MON_DONE is set at most 32 core cycles (272.3 ns) after the adc_clk
+rising edge that completes the last sample of that set. This holds once a
+set of an overscan pixel of that line has entered the monitor. Otherwise,
+as where the line's one overscan pixel is dropped before any of its sets
+reaches the monitor, the run ends as in a line without overscan pixels.
+
 A start while MON_RUNNING is 1 is refused and sets MON_REFUSED. A read of
 MON_SUM while MON_RUNNING is 1 returns 0 and sets MON_REFUSED, so a sum is
 never read while it changes. Whether the sets of an overscan pixel that is

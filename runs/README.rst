@@ -134,6 +134,8 @@ bench6    3e9ad28      17 of 17 runs, 30 of 30 and 19 of    `tag1_layout.rst`_
                        20 caught, survivor 111
 proof1    edf04d3      mutant 90 proved equivalent, the     `proof1_monitor_run_seen.rst`_
                        broken copy fails
+bench8    f6ceef6      17 of 17 items, 30 of 30 and 20 of   `bench8_dropped_overscan.rst`_
+                       20 caught, mutant 111 caught
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst
@@ -166,3 +168,4 @@ proof1    edf04d3      mutant 90 proved equivalent, the     `proof1_monitor_run_
 .. _spare2_metal_only.rst: spare2_metal_only.rst
 .. _tag1_layout.rst: tag1_layout.rst
 .. _proof1_monitor_run_seen.rst: proof1_monitor_run_seen.rst
+.. _bench8_dropped_overscan.rst: bench8_dropped_overscan.rst

@@ -1,6 +1,7 @@
 name,figure,value
 ternion,bench_bist_cycles,5133
 ternion,bench_latency_cycles,21
+ternion,bench_monitor_drop_cycles,21
 ternion,bench_monitor_end_capture_cycles,49
 ternion,bench_monitor_end_cycles,47
 ternion,bench_monitor_line_cycles,19

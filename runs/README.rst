@@ -90,6 +90,9 @@ tag2s   a4827db      sign-off, whole,   +0.485     0.000     +0.082   0         
                      --record
 spare6  a4827db      metal-only ECO,    +0.173     0.000     +0.079   0         0      664,085 cells  `tag1_layout.rst`_
                      stand-in on tag1
+redo14  5692919 and  final of 1.3       n/a        n/a       n/a      n/a       n/a    DEF checksums  `redo14_releases.rst`_
+        earlier      base, 1.2, 1.1
+                     and 1.0
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
@@ -181,5 +184,6 @@ bench8    f6ceef6      17 of 17 items, 30 of 30 and 20 of   `bench8_dropped_over
 .. _bench6_registered_monitor_end.rst: bench6_registered_monitor_end.rst
 .. _spare2_metal_only.rst: spare2_metal_only.rst
 .. _tag1_layout.rst: tag1_layout.rst
+.. _redo14_releases.rst: redo14_releases.rst
 .. _proof1_monitor_run_seen.rst: proof1_monitor_run_seen.rst
 .. _bench8_dropped_overscan.rst: bench8_dropped_overscan.rst

@@ -447,30 +447,33 @@ next run or reset.
 8.3 Spare cells
 ---------------
 
-The base layout of release 1.3 carries 512 spare cells in 32 clusters, for
-a later change on the metal and via masks alone (plan section 14.1). None
-is in use in this release. Every spare and tie cell is listed in
-build/ternion/final/spares.tsv (name, master, centre in um and the net on
-each pin), which ``make final`` writes. The clusters stand at the centres
-below, in um, named spare_c<column>_r<row>, and each holds the same cells.
+The layout of release 1.4, like the base of release 1.3, carries 512 spare
+cells in 32 clusters, for a later change on the metal and via masks alone
+(plan section 14.1). No spare is in use in release 1.4: the change of
+review finding M1 is in the RTL, and the metal-only attempt on the 1.3
+base that used 43 spares (run spare5) was not taken. Every spare and tie
+cell is listed in build/ternion/final/spares.tsv (name, master, centre in
+um and the net on each pin), which ``make final`` writes. The clusters
+stand at the centres below, in um, named spare_c<column>_r<row>, and each
+holds the same cells.
 
 ======  =========================================================================
 Row     Cluster centres (column: x, y)
 ======  =========================================================================
-r0      c0: 487, 482   c1: 702, 482   c2: 920, 482   c3: 1129, 482
-r1      c0: 487, 697   c1: 699, 697   c2: 915, 694   c3: 1130, 694
-        c4: 1347, 697   c5: 1560, 697
-r2      c0: 490, 905   c1: 701, 905   c2: 916, 905   c3: 1131, 905
-        c4: 1347, 905   c5: 1558, 909
-r3      c0: 486, 1125   c1: 702, 1125   c2: 914, 1121   c3: 1132, 1125
-        c4: 1346, 1121   c5: 1559, 1121
-r4      c0: 487, 1336   c1: 702, 1336   c2: 915, 1340   c3: 1128, 1340
-        c4: 1347, 1389   c5: 1558, 1389
-r5      c0: 486, 1552   c1: 700, 1548   c2: 915, 1548   c3: 1130, 1548
+r0      c0: 488, 478   c1: 702, 482   c2: 915, 478   c3: 1131, 478
+r1      c0: 488, 694   c1: 702, 694   c2: 916, 697   c3: 1130, 694
+        c4: 1339, 690   c5: 1559, 694
+r2      c0: 488, 909   c1: 700, 905   c2: 916, 905   c3: 1131, 902
+        c4: 1348, 902   c5: 1558, 909
+r3      c0: 488, 1121   c1: 700, 1121   c2: 915, 1125   c3: 1127, 1117
+        c4: 1345, 1125   c5: 1558, 1125
+r4      c0: 488, 1340   c1: 702, 1336   c2: 916, 1340   c3: 1129, 1336
+        c4: 1344, 1389   c5: 1558, 1389
+r5      c0: 487, 1548   c1: 702, 1552   c2: 915, 1552   c3: 1130, 1552
 ======  =========================================================================
 
-The centres are those of each cluster's clock gate in the placed base (run
-base3). Each cluster holds the cells below, with five sg13g2_tielo cells
+The centres are those of each cluster's clock gate in the final layout
+(run tag1). Each cluster holds the cells below, with five sg13g2_tielo cells
 that tie every input low, at most eight inputs to a tie cell.
 
 ====================  =====  ===================================================
@@ -496,9 +499,13 @@ u_coef_a (y 1,228 to 1,293 um over x 396 to 1,181 um) cannot be crossed by
 a wire upright, so clusters c0 to c3 of rows r0 to r3 serve logic south
 of it and those of rows r4 and r5 logic north of it, which includes the
 noise monitor and the register file. A change is made with ``make
-spare-eco`` from a patch in eco/ (plan sections 14.3 to 14.6); the release
-1.3 change of review finding M1 did not fit the clusters north of the
-macro (runs/spare2_metal_only.rst).
+spare-eco`` from the patches of ECO_PATCHES (plan sections 14.3 to 14.6).
+A new register takes a spare flop: its cluster gate's CLK moves to a leaf
+net of clk, GATE to a spare inverter on a tie, RESET_B to the unit's reset,
+and the flop joins a scan chain, so the stage writes the chain list of the
+changed chip. On the 1.3 base such a flop missed hold in the shift mode at
+its scan enable by 0.133 ns (runs/spare5_registered.rst), which a change
+on spares must allow for.
 
 9. Known limitations
 ====================

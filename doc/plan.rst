@@ -1036,8 +1036,8 @@ spare_c<column>_r<row>_tie<n>. The place and final stages write spares.tsv
 beside their database, with every spare and tie cell, its master, its centre
 and the net on each pin.
 
-14.2 Release 1.3 change: the end of a monitor run
--------------------------------------------------
+14.2 The end of a monitor run
+-----------------------------
 
 Release 1.3 ends a monitor run with the last set of the last overscan pixel
 of its last line, as interface section 6.4 states, and so closes review
@@ -1068,7 +1068,7 @@ carried the decision in the set tag (a last-overscan bit in place of
 overscan_first, which no unit reads) would take it as a change of a few
 gates at the monitor.
 
-Release 1.4 takes the change into the RTL of record and registers the
+A fourth attempt took the change into the RTL and registered the
 monitor's two run-end inputs (``following_held`` and ``idle_held``) on the
 free-running clock with the data path reset, so that each crossing of the
 macro has a whole cycle. In run spare5 the stage mapped the two registers
@@ -1080,14 +1080,14 @@ on the idle term's way round the macro's east end. It routed clean with
 and the sign-off's equivalence and frozen checks passed. Setup through the
 spares met by +0.971 ns at the slow corner, but hold in the shift mode
 missed at the clocked spare flops' scan enable, by 0.068 ns at the flow's
-fast corner and by 0.133 ns in the sign-off (section 14.1). The chip with
-the change is therefore not signed off.
+fast corner and by 0.133 ns in the sign-off (section 14.1). The change was
+therefore not made on the metal masks.
 
-The chip of run tag1 takes that way. The change is made in the RTL and the
-chip is laid out again with the same spare plan. The set tag carries
-last_overscan in place of overscan_first, set by the array with the pixel
-state, and the monitor ends the run on the MON_CHANNEL sample of a set
-tagged last and last_overscan. A later change of the run end rests on the
+Release 1.4 makes the change on all layers instead, and lays the chip out
+again with the same spare plan, pad ring, pinout and outline (run tag1).
+The set tag carries last_overscan in place of overscan_first, set by the
+array with the pixel state, and the monitor ends the run on the
+MON_CHANNEL sample of a set tagged last and last_overscan. A later change of the run end rests on the
 monitor's own tag register, and the stand-in change of
 runs/tag1_layout.rst, section 7, took 4 spares within 65 um of it.
 

@@ -1,15 +1,76 @@
 .. ============================================================================
-.. release_notes.rst : ternion-dcds releases 1.3 to 1.0
+.. release_notes.rst : ternion-dcds releases 1.4 to 1.0
 .. ============================================================================
 
 ==============================
 ternion-dcds release notes
 ==============================
 
-1. Release 1.3
+1. Release 1.4
 ==============
 
 1.1 Change
+----------
+
+Release 1.4 ends a noise monitor run with the last set of the last
+overscan pixel of its last line, as interface section 6.4 states (review
+finding M1). The crosstalk array marks each set of a pixel after which its
+line holds no further overscan column with the set tag's last_overscan
+bit, in place of overscan_first, and the monitor ends the run on the
+MON_CHANNEL sample of the last set of such a pixel. A write of 0 to
+ACQ_EN ends the run one cycle after the array and the weighting unit are
+idle. A frame strobe that cuts the last line ends the run with the first
+set of the new frame, and a last overscan pixel dropped by an early pixel
+strobe ends it with the first set of the next pixel, with MON_DONE at most
+32 core cycles after that set's capture. The chip is laid out again with
+the spare plan, pad ring, pinout and outline of release 1.3. The change
+was first tried on the metal masks of the 1.3 base, with the monitor's
+run-end inputs on spare flops, and missed hold in the shift mode by 0.133
+ns (runs/spare5_registered.rst), so no metal-only change was made.
+
+1.2 Sign-off
+------------
+
+``signoff run signoff/ternion.toml --record`` gave SIGNOFF PASS, 29 passed
+(run tag2s), ``make signoff`` from a clean checkout rebuilt the final DEF
+6665d82bf72e, gave SIGNOFF PASS and passed the project's own checks (run
+so14), and the release run gave SIGNOFF PASS (run rel5). The metal-only
+attempt stays in signoff/pending with its four figures.
+
+1.3 Performance
+---------------
+
+The chip's figures beside those of the 1.3 base are given below (runs
+base3 and tag2s).
+
+==============================  ==============  ==============
+Figure                          Release 1.3     Release 1.4
+==============================  ==============  ==============
+Setup slack                     +0.350 ns       +0.485 ns
+Hold slack                      +0.036 ns       +0.082 ns
+Core power on the workload      6.004 mW        6.005 mW
+Macro read slack (least)        1.174 ns        1.272 ns
+Static IR drop                  0.064%          0.064%
+Latency                         21 cycles       21 cycles
+Throughput                      50.0 MS/s       50.0 MS/s
+March C-                        5,133 cycles    5,133 cycles
+Scan chains                     717 to 718      717 to 718
+Spare cells                     512, 160 ties   512, 160 ties
+==============================  ==============  ==============
+
+1.4 Verification
+----------------
+
+The bench's monitor run passes at RTL and on the routed netlist from four
+starts, with MON_DONE at 47 cycles from the FIFO against 56. Mutants 30 of
+30 and 20 of 20 are caught: survivor 111 of the new draw is caught by the
+dropped-pixel cases (run bench8), and mutant 90 of release 1.3 (run_seen
+without reset) is proved equivalent (run proof1).
+
+2. Release 1.3
+==============
+
+2.1 Change
 ----------
 
 Release 1.3 is a new layout of release 1.2's RTL that carries 512 spare
@@ -24,7 +85,7 @@ the spares by the new metal-only ECO stage (plan sections 14.3 to 14.6),
 but it does not fit them: the chip as handed off is the base, without the
 M1 change.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The base is signed off: ``signoff run signoff/ternion_base.toml --record``
@@ -37,7 +98,7 @@ signoff/pending, so the chip with it is not signed off
 it with no cell added, removed, moved or resized and the base layers
 unchanged, and passed the sign-off's frozen and equivalence checks.
 
-1.3 Performance
+2.3 Performance
 ---------------
 
 The base's figures beside release 1.2's are given below (runs base3 and
@@ -58,7 +119,7 @@ Scan chains                     717 to 718      717 to 718
 Spare cells                     none            512, and 160 tie cells
 ==============================  ==============  ==============
 
-1.4 Verification
+2.4 Verification
 ----------------
 
 The testbench catches mutant 3 (``reset_done`` without reset) with a
@@ -67,10 +128,10 @@ P3); mutants 30 of 30 and 19 of 20 are caught. The M1 bench cases fail on
 the release 1.2 RTL and pass with the patch (run bench5). The simulator
 runs of tools/sim.mk clock at 8.5106 ns.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.2 draws half the core power of release 1.1 on the testbench's
@@ -87,7 +148,7 @@ The RTL, testbench and design.json of record now hold the saturation flag
 of release 1.1, which was a patch in eco/ until this release. The
 testbench and reference model are those of release 1.1, unchanged.
 
-2.2 Power
+3.2 Power
 ---------
 
 The workload power at the typical corner in mode func is given below (runs
@@ -112,7 +173,7 @@ because it weighs the state energies by independent pin duties (run
 power1, section 6). The counted figures price the reads of the workload at
 the Liberty's read energies.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 Release 1.2 is judged by signoff/ternion.toml on the main layout, with the
@@ -125,7 +186,7 @@ and its bad case as required, and ``signoff run signoff/ternion.toml
 --release`` in the project's home (run rel3) gave SIGNOFF PASS with
 nothing open.
 
-2.4 Performance
+3.4 Performance
 ---------------
 
 The figures of release 1.2 against the specification's targets are given
@@ -156,10 +217,10 @@ keep +0.399 ns of setup margin, and two mutants that lose a register's
 reset survive, since the locked testbench starts every register at its
 reset value (run power2).
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.1 adds the result saturation flag. Bit 6 of byte 0 of every result
@@ -184,7 +245,7 @@ The release also settles four findings on release 1.0:
   testbench checks both;
 * the test_mode run compares every byte of its pixel with the model.
 
-3.2 Functional ECO
+4.2 Functional ECO
 ------------------
 
 The flag is patched into the routed, filled layout of release 1.0 (plan
@@ -202,7 +263,7 @@ cells_moved                 0
 nets_rerouted               447
 ==========================  =======
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 Two runs sign off release 1.1 (runs/release2.rst): ``make signoff`` from a
@@ -219,7 +280,7 @@ The hand-off of release 1.1 holds the files of section 3.2, built by
 ``make views`` from the patched chip into build/ternion_eco/views. The scan
 chain list there holds the chains of release 1.1, 709 to 726 flops long.
 
-3.4 Performance
+4.4 Performance
 ---------------
 
 The figures of release 1.1 against the specification's targets are given
@@ -252,10 +313,10 @@ review, finding M1). The clk
 tree spreads its plain registers over 0.277 ns, 0.020 ns more than in
 release 1.0.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of ternion is the full IHP SG13G2 chip: a sixteen-channel
@@ -265,7 +326,7 @@ chains and a 50-pad ring with seal ring and fill, on a die of 2,046 x 2,046
 um. The core runs at 117.5 MHz. The release commit and the runs that sign
 it off are named in the README (section Release 1.0).
 
-4.2 Hand-off
+5.2 Hand-off
 ------------
 
 4.2.1 Contents
@@ -321,7 +382,7 @@ Command                     Result                                       Time
                             the project's own checks
 ==========================  ===========================================  ========
 
-4.3 Performance
+5.3 Performance
 ---------------
 
 The specification's targets against the figures of the release are given
@@ -345,7 +406,7 @@ Power, workload, typical corner            none                21.22 mW
 Standard cells                             about 31,000        29,332 synthesized, 34,503 routed
 =========================================  ==================  ==================================
 
-4.4 Verification
+5.4 Verification
 ----------------
 
 The release rests on the checks below, each run on the release's layout.
@@ -369,7 +430,7 @@ The release rests on the checks below, each run on the release's layout.
 The gate-level simulations run at zero delay, with the kit's cell models
 without their specify blocks. Timing is judged by static analysis alone.
 
-4.5 Known limitations
+5.5 Known limitations
 ---------------------
 
 The known limitations of the release are listed with their evidence in the

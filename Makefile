@@ -227,7 +227,7 @@ patch-bad: $(SYNTH_NETLIST) scripts/functional_patch.py | $(START_DB)
 # written in ECO_DIR. No cell is added, removed, moved or resized, and
 # the stage fails where any is. The GDS and views come from
 # make gds views HANDOFF_DIR=$(ECO_DIR).
-.PHONY: spare-eco spare-eco-bad spare-register-bad check-spare-fill check-spare-fill-bad
+.PHONY: spare-eco spare-signoff spare-eco-bad spare-register-bad check-spare-fill check-spare-fill-bad
 
 SPARE_BASE     ?= $(LAYOUT_DIR)/final
 SPARE_DIR      := $(ECO_DIR)/spare
@@ -317,6 +317,14 @@ $(ECO_DIR)/timing_%/timing.rpt: $(ECO_DIR)/final/final.odb flow/ternion/spare_ti
 	head -6 $@
 
 spare-eco: $(ECO_DIR)/final/final.odb $(SPARE_TIMING)
+
+# The changed chip against the chip's own layout: the sign-off's frozen
+# check (base layers and TopMetal layers held, no cell added, moved or
+# resized) and its equivalence with the changed RTL.
+SPARE_SIGNOFF_CONFIG := signoff/ternion_spare.toml
+
+spare-signoff: spare-eco
+	$(SIGNOFF) run $(SPARE_SIGNOFF_CONFIG) --only frozen,equiv --out build/signoff/ternion-spare
 
 # The mapping must fail, and name the type, when no spare of a type that
 # the change needs lies in reach: the change's cone again, with every spare

@@ -191,6 +191,18 @@ and Via4 are held. ``make check-spare-fill check-spare-fill-bad`` found
 every held layer, fill included, equal to the base's GDS, and failed the
 added fill box and the missing file.
 
+Run spare7 (``make spare-signoff``, at commit @SPARE7@) then judged the changed chip
+with the sign-off's frozen and equivalence checks (signoff/ternion_spare.toml,
+start build/ternion/final/final.def). Both passed::
+
+    PASS  equiv        6 of 6 items passed, 51 s
+    PASS  frozen       9 of 9 items passed, 66 s
+
+with 5,742 of 5,742 registers' next states, clocks and resets proved
+equal, cells added, removed, resized and moved 0, 13 nets rerouted, and
+the ports, pins, pin order, outline, base layers and the TopMetal layers
+and vias unchanged.
+
 A first stand-in term, which also waited for the monitor channel's sample,
 differs from the chip in about one random word in 8,000, and the
 comparison found no changed pin (``the two netlists have the same

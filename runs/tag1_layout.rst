@@ -212,11 +212,12 @@ registers and cones``). The committed term is reached by the random words.
 ==============
 
 The sign-off was run on this layout alone, and the change of review finding
-M1 was not tried as a metal-only ECO here, since it is in the RTL. The
-stand-in's changed chip was not signed off, and its gate-level checks were
-not run. The path slacks of section 1 come from one sta session at the slow
-corner, not from the sign-off. A strobe error that drops the last overscan
-pixel was not simulated.
+M1 was not tried as a metal-only ECO here, since it is in the RTL. Of the
+sign-off only frozen and equiv were run on the stand-in's changed chip (run
+spare7), and its gate-level checks were not run. The path slacks of
+section 1 come from one sta session at the slow corner, not from the
+sign-off. A strobe error that drops the last overscan pixel was simulated
+later (run bench8).
 
 .. image:: ../doc/figures/ternion_tag1_routed.png
    :width: 320

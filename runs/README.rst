@@ -90,7 +90,7 @@ tag2s   a4827db      sign-off, whole,   +0.485     0.000     +0.082   0         
                      --record
 spare6  a4827db      metal-only ECO,    +0.173     0.000     +0.079   0         0      664,085 cells  `tag1_layout.rst`_
                      stand-in on tag1
-spare7  @SPARE7@      sign-off frozen,   n/a        n/a       n/a      n/a       n/a    664,085 cells  `tag1_layout.rst`_
+spare7  5285048      sign-off frozen,   n/a        n/a       n/a      n/a       n/a    664,085 cells  `tag1_layout.rst`_
                      equiv on spare6
 redo14  5692919 and  final of 1.3       n/a        n/a       n/a      n/a       n/a    DEF checksums  `redo14_releases.rst`_
         earlier      base, 1.2, 1.1

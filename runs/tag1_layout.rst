@@ -191,7 +191,7 @@ and Via4 are held. ``make check-spare-fill check-spare-fill-bad`` found
 every held layer, fill included, equal to the base's GDS, and failed the
 added fill box and the missing file.
 
-Run spare7 (``make spare-signoff``, at commit @SPARE7@) then judged the changed chip
+Run spare7 (``make spare-signoff``, at commit 5285048) then judged the changed chip
 with the sign-off's frozen and equivalence checks (signoff/ternion_spare.toml,
 start build/ternion/final/final.def). Both passed::
 

@@ -191,9 +191,10 @@ and Via4 are held. ``make check-spare-fill check-spare-fill-bad`` found
 every held layer, fill included, equal to the base's GDS, and failed the
 added fill box and the missing file.
 
-Run spare7 (``make spare-signoff``, at commit 5285048) then judged the changed chip
-with the sign-off's frozen and equivalence checks (signoff/ternion_spare.toml,
-start build/ternion/final/final.def). Both passed::
+Run spare7 (``make spare-signoff``, at commit 5285048) then judged the
+changed chip with the sign-off's frozen and equivalence checks
+(signoff/ternion_spare.toml, start build/ternion/final/final.def). Both
+passed::
 
     PASS  equiv        6 of 6 items passed, 51 s
     PASS  frozen       9 of 9 items passed, 66 s

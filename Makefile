@@ -1129,7 +1129,8 @@ views-bad: $(VIEW_DB) $(PLACE_CHAINS) flow/ternion/views.tcl scripts/scan_chain_
 
 # ---------------------------------------------------------------- sign-off
 # The whole flow to GDS and the hand-off views, the sign-off command and
-# the project's own checks on them, with the bad cases of the ECO stages.
+# the project's own checks on them, with the bad cases of the ECO stages
+# and the proofs.
 # A failing part does not stop the others, and make fails at the end if
 # any of them failed.
 signoff: views
@@ -1138,5 +1139,5 @@ signoff: views
 	$(MAKE) signoff-scripts GATESIM_NETLIST=$(HANDOFF_DIR)/final/final.v GATESIM_CHAINS=$(PLACE_CHAINS) \
 	    MACRO_READS=$(HANDOFF_DIR)/eco/macro_reads.rpt || status=1; \
 	$(MAKE) check-floorplan check-floorplan-bad check-tm2 check-tm2-bad views-bad \
-	    check-liberty-revisions check-liberty-revisions-bad patch-bad spare-eco-bad || status=1; \
+	    check-liberty-revisions check-liberty-revisions-bad patch-bad spare-eco-bad proof || status=1; \
 	exit $$status

@@ -97,8 +97,9 @@ $(eval $(call layout_stage,final,$(LAYOUT_DIR)/eco/inputs.sum,eco))
 # final database, repaired by the ECO stage and written out by the final
 # stage, in ECO_DIR. With no patch the netlists are equal and the patch
 # stage stops. The chip has no change pending, so the patch is the
-# stand-in change of tests/cases, which keeps the stages in use. The GDS, the views and make signoff take HANDOFF_DIR,
-# the base layout in LAYOUT_DIR, or ECO_DIR for a chip changed by an ECO.
+# stand-in change of tests/cases, which keeps the stages in use. The GDS,
+# the views and make signoff take HANDOFF_DIR, the layout in LAYOUT_DIR,
+# or ECO_DIR for a chip changed by an ECO.
 .PHONY: eco-source eco-synth patch eco-repair eco-final
 
 ECO_DIR        := build/ternion_eco

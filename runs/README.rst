@@ -84,6 +84,10 @@ tag2s   a4827db      sign-off, whole,   +0.485     0.000     +0.082   0         
                      --record
 spare5  a4827db      metal-only ECO,    +0.173     0.000     +0.079   0         0      664,085 cells  `tag1_layout.rst`_
                      stand-in on tag1
+so13    5ccf375      make signoff,      +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
+                     home
+so14    5ccf375      make signoff,      +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
+                     clean clone
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed

@@ -34,8 +34,9 @@ Synthesis keeps the bit in each of the three tag registers. The netlist
 build/ternion/synth/synth.v holds ``u_core.u_xtalk_array.pixel_last_overscan``,
 ``commit_tag[0]``, ``hold_tag[0]`` and ``u_core.u_weighting.tag[0]``, with
 all 13 tag bits in each register. The paths of the bit at the slow corner,
-in mode func on the final layout (OpenROAD's sta with the final SPEF), are
-given below.
+in mode func on the final layout, are given below. They come from OpenROAD
+reading the final DEF and slow SPEF as scripts/time_liberty_revision.tcl
+does, with report_checks on the bit's register pins.
 
 =====================================================  ==================  =========
 Path                                                   Endpoint            Slack
@@ -177,6 +178,16 @@ spare-eco-bad, all with status 0::
     TM2.bR  0 violations
     scan chains: 8 chains, 5742 flops, 717 to 718 long, spread 0.14 %, 0 faults
 
+Run so13 is ``make signoff`` in the project's home on commit 5ccf375, with
+the layout and views already built: SIGNOFF PASS, 30 passed, record
+included (23 of 23 figures within 2%), and every own check and bad case
+passed, with status 0 at the end, in 27 minutes. Run so14 is ``make signoff
+TOOL_THREADS=8`` on a clean clone of commit 5ccf375 in
+/var/cache/ternion/tag-clean, in 36 minutes. It rebuilt the final DEF with
+the same MD5 sum, 6665d82bf72e, gave SIGNOFF PASS, 29 passed, with record
+passing and lock not applicable, since the clone has no lock beside it,
+and passed every own check with status 0.
+
 7. Metal-only stage on this layout
 ==================================
 
@@ -199,10 +210,12 @@ registers and cones``). The committed term is reached by the random words.
 8. Not checked
 ==============
 
-The sign-off was run on this layout alone, and the change of review finding
-M1 was not tried as a metal-only ECO here, since it is in the RTL. The
-stand-in's changed chip was not signed off, and its gate-level checks were
-not run. The path slacks of section 1 come from one sta session at the slow
+Synthesis and layout ran with 8 threads (TOOL_THREADS=8 and the flow's own
+setting), and a netlist and DEF from the default of 4 synthesis threads
+were not compared with them. The sign-off was run on this layout alone, and
+the change of review finding M1 was not tried as a metal-only ECO here,
+since it is in the RTL. The stand-in's changed chip was not signed off, and
+its gate-level checks were not run. The path slacks of section 1 come from one timing run at the slow
 corner, not from the sign-off. A strobe error that drops the last overscan
 pixel was not simulated.
 

@@ -88,6 +88,7 @@ so13    5ccf375      make signoff,      +0.485     0.000     +0.082   0         
                      home
 so14    5ccf375      make signoff,      +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
                      clean clone
+rel5    e65ac99      sign-off, release  +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed

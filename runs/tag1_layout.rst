@@ -188,6 +188,11 @@ the same MD5 sum, 6665d82bf72e, gave SIGNOFF PASS, 29 passed, with record
 passing and lock not applicable, since the clone has no lock beside it,
 and passed every own check with status 0.
 
+Run rel5 is ``signoff run signoff/ternion.toml --release`` in the home on
+commit e65ac99, on the same layout: SIGNOFF PASS, 30 passed, in 17
+minutes. The command notes that the kit's extra rules were not run, as it
+does for a release of over 10,000 cells.
+
 7. Metal-only stage on this layout
 ==================================
 

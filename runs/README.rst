@@ -95,6 +95,13 @@ spare7  5285048      sign-off frozen,   n/a        n/a       n/a      n/a       
 redo14  5692919 and  final of 1.3       n/a        n/a       n/a      n/a       n/a    DEF checksums  `redo14_releases.rst`_
         earlier      base, 1.2, 1.1
                      and 1.0
+so15    5ccf375      make signoff,      +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
+                     working copy
+so16    5ccf375      make signoff,      +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
+                     clean clone
+rel5    e65ac99      sign-off, release  +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
+so17    a2c2639      make signoff,      +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
+                     clean clone
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed

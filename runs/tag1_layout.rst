@@ -34,8 +34,9 @@ Synthesis keeps the bit in each of the three tag registers. The netlist
 build/ternion/synth/synth.v holds ``u_core.u_xtalk_array.pixel_last_overscan``,
 ``commit_tag[0]``, ``hold_tag[0]`` and ``u_core.u_weighting.tag[0]``, with
 all 13 tag bits in each register. The paths of the bit at the slow corner,
-in mode func on the final layout (OpenROAD's sta with the final SPEF), are
-given below.
+in mode func on the final layout, are given below. They come from OpenROAD
+reading the final DEF and slow SPEF as scripts/time_liberty_revision.tcl
+does, with report_checks on the bit's register pins.
 
 =====================================================  ==================  =========
 Path                                                   Endpoint            Slack
@@ -177,6 +178,32 @@ spare-eco-bad, all with status 0::
     TM2.bR  0 violations
     scan chains: 8 chains, 5742 flops, 717 to 718 long, spread 0.14 %, 0 faults
 
+Run so15 is ``make signoff`` in a working copy of commit 5ccf375, with
+the layout and views already built: SIGNOFF PASS, 30 passed, record
+included (23 of 23 figures within 2%), and every own check and bad case
+passed, with status 0 at the end, in 27 minutes. Run so16 is ``make signoff
+TOOL_THREADS=8`` on a clean clone of commit 5ccf375 in
+/var/cache/ternion/tag-clean, in 36 minutes. It rebuilt the final DEF with
+the same MD5 sum, 6665d82bf72e, gave SIGNOFF PASS, 29 passed, with record
+passing and lock not applicable, since the clone has no lock beside it,
+and passed every own check with status 0.
+
+Run so17 is ``make signoff`` on a clean clone of commit a2c2639, the
+release commit, which adds the metal-only stage's register mapping, the
+proofs and the dropped-pixel cases (run bench8) to this layout's RTL and
+flow, at the default thread count, in 39 minutes. It rebuilt the final DEF
+with the same MD5 sum, 6665d82bf72e, gave SIGNOFF PASS, 29 passed, with
+record passing and lock not applicable, as in run so16, and passed every
+own check, bad case and proof with status 0::
+
+    SIGNOFF PASS ternion: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    make signoff rc=0
+
+Run rel5 is ``signoff run signoff/ternion.toml --release`` in that working
+copy at commit e65ac99, on the same layout: SIGNOFF PASS, 30 passed, in 17
+minutes. The command notes that the kit's extra rules were not run, as it
+does for a release of over 10,000 cells.
+
 7. Metal-only stage on this layout
 ==================================
 
@@ -212,13 +239,15 @@ registers and cones``). The committed term is reached by the random words.
 8. Not checked
 ==============
 
-The sign-off was run on this layout alone, and the change of review finding
-M1 was not tried as a metal-only ECO here, since it is in the RTL. Of the
-sign-off only frozen and equiv were run on the stand-in's changed chip (run
-spare7), and its gate-level checks were not run. The path slacks of
-section 1 come from one sta session at the slow corner, not from the
-sign-off. A strobe error that drops the last overscan pixel was simulated
-later (run bench8).
+Synthesis and layout ran with 8 threads (TOOL_THREADS=8 and the flow's own
+setting). A build at the default of 4 threads gave the same final DEF,
+6665d82bf72e (run so17). The sign-off was run on this layout alone, and
+the change of review finding M1 was not tried as a metal-only ECO here,
+since it is in the RTL. Of the sign-off only frozen and equiv were run on
+the stand-in's changed chip (run spare7), and its gate-level checks were
+not run. The path slacks of section 1 come from one timing run at the slow
+corner, not from the sign-off. A strobe error that drops the last overscan
+pixel was simulated later (run bench8).
 
 .. image:: ../doc/figures/ternion_tag1_routed.png
    :width: 320

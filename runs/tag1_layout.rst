@@ -199,8 +199,8 @@ own check, bad case and proof with status 0::
     SIGNOFF PASS ternion: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     make signoff rc=0
 
-Run rel5 is ``signoff run signoff/ternion.toml --release`` in that working
-copy at commit e65ac99, on the same layout: SIGNOFF PASS, 30 passed, in 17
+Run rel5 is ``signoff run signoff/ternion.toml --release`` in the working
+copy of run so15 at commit e65ac99, on the same layout: SIGNOFF PASS, 30 passed, in 17
 minutes. The command notes that the kit's extra rules were not run, as it
 does for a release of over 10,000 cells.
 

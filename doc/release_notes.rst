@@ -34,7 +34,7 @@ ns (runs/spare5_registered.rst), so no metal-only change was made.
 ``signoff run signoff/ternion.toml --record`` gave SIGNOFF PASS, 29 passed
 (run tag2s), ``make signoff`` from a clean checkout rebuilt the final DEF
 6665d82bf72e, gave SIGNOFF PASS and passed the project's own checks (run
-so17), and the release run gave SIGNOFF PASS (run rel6). The metal-only
+so17), and the release run gave SIGNOFF PASS, 30 passed (run rel6). The metal-only
 attempt stays in signoff/pending with its four figures.
 
 1.3 Performance

@@ -102,6 +102,8 @@ so16    5ccf375      make signoff,      +0.485     0.000     +0.082   0         
 rel5    e65ac99      sign-off, release  +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
 so17    a2c2639      make signoff,      +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
                      clean clone
+rel6    9500561      sign-off, release  +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
+                     in the home
 ======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed

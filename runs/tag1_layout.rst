@@ -199,6 +199,15 @@ own check, bad case and proof with status 0::
     SIGNOFF PASS ternion: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     make signoff rc=0
 
+Run rel6 is ``signoff run signoff/ternion.toml --release`` in the
+project's home at commit 9500561, on the build of run so17: SIGNOFF PASS,
+30 passed, lock included, in 17 minutes, with the same note on the kit's
+extra rules as below. A first try of it was stopped: it ran beside the
+landing checks, and the kernel killed the bench's C++ compile in both for
+want of memory, so neither judged the design::
+
+    SIGNOFF PASS ternion: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Run rel5 is ``signoff run signoff/ternion.toml --release`` in the working
 copy of run so15 at commit e65ac99, on the same layout: SIGNOFF PASS, 30 passed, in 17
 minutes. The command notes that the kit's extra rules were not run, as it

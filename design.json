@@ -32,8 +32,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.5106,
-      "target_ns": 8.5106
+      "period_ns": 7.6923,
+      "target_ns": 7.6923
     },
     {
       "port": "adc_clk",

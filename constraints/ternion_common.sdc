@@ -3,6 +3,13 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Core clock period
+# ----------------------------------------------------------------------------
+# The 130 MHz grade. CORE_PERIOD_NS times the same layout at another
+# period, such as the 8.5106 ns of the 117.5 MHz part.
+set core_period [expr {[info exists ::env(CORE_PERIOD_NS)] ? $::env(CORE_PERIOD_NS) : 7.6923}]
+
+# ----------------------------------------------------------------------------
 # Leaf cell lookup
 # ----------------------------------------------------------------------------
 # The netlist is flat, so a cell is found by the tail of its instance path.
@@ -37,5 +44,5 @@ set_load             $board_load       [all_outputs]
 # rst_n asserts at any time and is released through the reset synchronizers
 # (or, in test mode, held by the tester), so it has no clock of its own.
 # Its paths are bounded to one core period and its removal is not timed.
-set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold                    -from [get_ports rst_n]

@@ -7,8 +7,6 @@ source [file join [file dirname [info script]] ternion_common.sdc]
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-set core_period 8.5106
-
 create_clock -name clk     -period $core_period [get_ports clk]
 create_clock -name adc_clk -period 20.0         [get_ports adc_clk]
 create_clock -name spi_sck -period 50.0         [get_ports spi_sck]
@@ -79,10 +77,10 @@ set_output_delay -clock clk -min 0.0 $status_outputs
 # adc_clk and spi_sck have no phase relation to clk. Every path between them
 # ends in a synchronizer or in data that a synchronized pointer or toggle
 # qualifies, so each is bounded to one core period and its hold is not timed.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks clk]
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks adc_clk]
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks clk]
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks spi_sck]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks adc_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks spi_sck]
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]     -to [get_clocks adc_clk]
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk]

@@ -407,8 +407,9 @@ proc macro_clock_lead {name} {
   return [spread $leads]
 }
 
-# Counts the macros that lead by less than nothing or by more than the limit.
-proc report_macro_clock_leads {macro_table limit path} {
+# Counts the macros whose leads leave the window.
+proc report_macro_clock_leads {macro_table window path} {
+  lassign $window low high
   set faults 0
   set handle [open $path w]
   puts $handle [format "%-8s %-32s %9s %9s %9s" role macro clock lead_min lead_max]
@@ -418,7 +419,7 @@ proc report_macro_clock_leads {macro_table limit path} {
     puts $handle [format "%-8s %-32s %9.3f %9.3f %9.3f" $role $name \
       [late_latency [get_pins $name/A_CLK] [clock_edges]] $lead_min $lead_max]
     figure macro_clock_lead_$role [format "%.3f..%.3f" $lead_min $lead_max]
-    if {$lead_min < 0.0 || $lead_max > $limit} {
+    if {$lead_min < $low || $lead_max > $high} {
       incr faults
     }
   }

@@ -41,36 +41,37 @@ set trunk [insert_buffer -buffer_cell $clock_root_cell -net $clock_net \
 set_dont_touch [list $root $trunk]
 detailed_placement
 
+# ---------------------------------------------------------------- scheduled arrivals
+# Two groups of clock pins are scheduled ahead of the tree, and the tree
+# builder builds each lead as skew. Every SRAM's clock pins lead the
+# registers that capture its read data by macro_clock_lead, which the read
+# path needs at 130 MHz. irq, bist_done and bist_fail leave through pads
+# that drive the board's 10 pF, with an output delay against clk at its
+# pin, so their registers lead the tree by status_clock_lead.
+set scheduled {}
+foreach {role pattern master orientation} $macro_table {
+  set name [[find_macro $pattern $master] getName]
+  foreach pin {A_CLK A_BIST_CLK} {
+    set_clock_latency [expr {-$macro_clock_lead}] [get_pins $name/$pin]
+    lappend scheduled $name/$pin
+  }
+}
+set status_pins [port_register_clock_pins $status_ports]
+foreach pin $status_pins {
+  set_clock_latency [expr {-$status_clock_lead}] [get_pins $pin]
+  lappend scheduled $pin
+}
+figure scheduled_clock_pins [llength $scheduled]
+
 # ---------------------------------------------------------------- tree
 estimate_parasitics -placement
 timed clock_tree {
   clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew \
-    -buf_list $clock_buffers -root_buf $clock_root_cell -apply_ndr root_only
+    -buf_list $clock_buffers -root_buf $clock_root_cell -apply_ndr root_only -latency_as_skew
 }
 report_cts -out_file $folder/tree.rpt
 
-# ---------------------------------------------------------------- SRAM clock pins
-# The tree gives each SRAM clock pin a leaf buffer of its own, and the
-# registers that capture the read data lie up to 0.2 ns apart. Each pin is
-# tapped where the macro leads all of them by 0 to macro_clock_lead, as far
-# as the placement tells. The route stage holds the lead on the extracted
-# wires.
-dict for {role choice} [choose_macro_taps $macro_table] {
-  figure sram_tap_$role $choice
-}
-
 # ---------------------------------------------------------------- registers at ports
-# irq, bist_done and bist_fail leave through pads that drive the board's
-# 10 pF, with an output delay against clk at its pin, so their registers
-# lead the tree by status_clock_lead.
-estimate_parasitics -placement
-set status_pins [port_register_clock_pins $status_ports]
-set lifted 0
-foreach pin $status_pins {
-  incr lifted [lift_clock_pin [get_pins $pin] $status_clock_lead]
-}
-figure status_registers_lifted "$lifted of [llength $status_pins]"
-
 # Sign-off holds the registers at a clock's ports near the mean arrival of
 # that clock. The falling-edge registers of the ADC bus see the input pad's
 # slow falling edge, about 1 ns behind the rest of adc_clk, so a bus
@@ -98,12 +99,6 @@ foreach name [lsort -unique $bus_pins] {
 }
 figure bus_registers_lifted $lifted
 
-# ---------------------------------------------------------------- SRAM capture branches
-# Taps and lifts above move the arrivals of nets that the macros share, so
-# the capture branches are deepened last, where a macro trails them.
-dict for {role choice} [deepen_capture_leads $macro_table] {
-  figure sram_capture_$role $choice
-}
 detailed_placement
 
 # ---------------------------------------------------------------- timing behind the tree
@@ -178,7 +173,7 @@ report_mode_slacks ""
 report_worst_paths $report_path_count $folder/worst_paths.rpt
 report_macro_reads $macro_table $folder/macro_reads.rpt
 report_clock_arrivals $status_pins $folder/clock_arrivals.rpt
-figure macro_lead_faults [report_macro_clock_leads $macro_table $macro_clock_lead $folder/macro_clock_leads.rpt]
+figure macro_lead_faults [report_macro_clock_leads $macro_table $macro_lead_window $folder/macro_clock_leads.rpt]
 
 set cell_count 0
 foreach inst [[block] getInsts] {

@@ -71,14 +71,15 @@ proc route_changes {name} {
 # ---------------------------------------------------------------- SRAM lead on extracted wires
 # The placement puts single clock pins up to 0.1 ns off their routed
 # arrival, so an SRAM can come to lead a capture register by more than
-# macro_clock_lead. Such a register moves to a leaf nearby that is clocked
+# its window allows. Such a register moves to a leaf nearby that is clocked
 # earlier, and the change is routed and extracted again, in three rounds at
 # most.
 for {set round 1} {$round <= 3} {incr round} {
   set before [eco_snapshot]
   global_route -start_incremental
-  set moved [retap_capture_registers $macro_table [expr {$macro_clock_lead - $macro_lead_guard}] \
-    $macro_lead_guard $retap_radius]
+  lassign $macro_lead_window lead_low lead_high
+  set moved [retap_capture_registers $macro_table [expr {$lead_high - $macro_lead_guard}] \
+    [expr {$lead_low + $macro_lead_guard}] $retap_radius]
   global_route -end_incremental
   figure capture_registers_moved_$round $moved
   if {$moved == 0} {
@@ -99,7 +100,8 @@ for {set round 1} {$round <= 3} {incr round} {
 # legalized with every other cell locked, and their nets routed again.
 proc extracted_lead_margin {name} {
   lassign [macro_clock_lead $name] lead_min lead_max
-  return [expr {min($lead_min, $::macro_clock_lead - $lead_max)}]
+  lassign $::macro_lead_window low high
+  return [expr {min($lead_min - $low, $high - $lead_max)}]
 }
 
 set before [eco_snapshot]
@@ -223,7 +225,7 @@ foreach mode $::test_modes {
   report_clock_arrivals [port_register_clock_pins $status_ports] $folder/clock_arrivals_$mode.rpt $mode
 }
 set_mode func
-set lead_faults [report_macro_clock_leads $macro_table $macro_clock_lead $folder/macro_clock_leads.rpt]
+set lead_faults [report_macro_clock_leads $macro_table $macro_lead_window $folder/macro_clock_leads.rpt]
 figure macro_lead_faults $lead_faults
 report_wire_length -detailed_route -summary
 

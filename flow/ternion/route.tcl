@@ -114,7 +114,7 @@ report_mode_slacks ""
 report_worst_paths $report_path_count $folder/worst_paths.rpt
 report_macro_reads $macro_table $folder/macro_reads.rpt
 figure electrical_violations [electrical_violations $folder/electrical.rpt]
-report_macro_clock_leads $macro_table $macro_clock_lead $folder/macro_clock_leads.rpt
+report_macro_clock_leads $macro_table $macro_lead_window $folder/macro_clock_leads.rpt
 report_wire_length -detailed_route -summary
 finish_stage
 

@@ -158,11 +158,15 @@ set clock_fanout       8
 set clock_max_skew     0.15
 set clock_gate_master  sg13g2_slgcp_1
 set clock_column_inset 15.0
-set macro_clock_lead   0.3
+# Scheduled leads of the tree builder. The leads of the SRAMs' clock pins
+# over their capture registers must stay inside macro_lead_window on the
+# extracted wires.
+set macro_clock_lead   0.5
+set macro_lead_window  {0.3 0.7}
 set macro_lead_guard   0.02
 set retap_radius       150.0
 set status_ports       {irq bist_done bist_fail}
-set status_clock_lead  0.4
+set status_clock_lead  1.1
 set bus_ports          {adc_data* adc_frame adc_pixel spi_mosi spi_cs_n}
 set port_skew_limit    0.3
 set setup_margin       0.1

@@ -24,8 +24,10 @@ pixel. Each result (24 bits and a channel number) leaves as four bytes on an
 the host derives new weights. An SPI target loads the tables, swaps table pages
 at pixel boundaries, reads the monitor and starts the memory BIST.
 
-The core runs from one 117.5 MHz clock (8.5106 ns) and holds six single-port
-SRAM macros of the PDK. The chip is one flat level, ``ternion``, inside a pad
+The core runs from one clock of up to 130 MHz (7.6923 ns) and holds six
+single-port SRAM macros of the PDK. The 130 MHz grade also covers the
+specification's 117.5 MHz (8.5106 ns), since every period in the limits is a
+longest period. The chip is one flat level, ``ternion``, inside a pad
 ring of 50 pads with seal ring and fill. It has full scan in eight chains and a
 March C- BIST on every macro.
 
@@ -44,7 +46,8 @@ sign-off run or by a script of the project.
 | Target                                             | Limit                                |
 +====================================================+======================================+
 | Core clock at the slow corner (1.08 V, 125 C) with | 117.5 MHz, 0.25 ns setup and 0.05 ns |
-| 5% OCV                                             | hold uncertainty                     |
+| 5% OCV                                             | hold uncertainty; the release 1.5    |
+|                                                    | grade is closed at 130 MHz           |
 +----------------------------------------------------+--------------------------------------+
 | Sustained input rate                               | 50 M samples/s, the full bus rate    |
 +----------------------------------------------------+--------------------------------------+
@@ -158,7 +161,9 @@ layout of release 1.0 as a functional ECO (section 13).
 
 The array takes one sample every two core cycles, so it sustains
 117.5 MHz x 8 / 16 = 58.75 M samples/s against the bus's 50 M samples/s and is
-busy 85% of the time. The input FIFO drains faster than it fills and holds
+busy 85% of the time. At 130 MHz it sustains 65 M samples/s, a set takes 32 of
+41.6 core cycles and the array is busy 77% of the time. The bus still caps the
+throughput at 50 M samples/s. The input FIFO drains faster than it fills and holds
 only the few samples in transit between the clocks.
 
 The output bus sends one byte per clk_half cycle (17.02 ns), so a result of four
@@ -261,32 +266,57 @@ The read path from the macro to its capture register limits the clock. The
 slow Liberty of the PDK gives a clock-to-``A_DOUT`` delay of 6.45 ns for the
 512x32 macro, 6.32 ns for the 512x16 and 5.22 ns for the 64x64, at a clock slew
 of about 0.1 ns and a load of 0.01 to 0.03 pF. The capture register is placed
-at the macro's pins, so the wire is short. The budget is given below for the
-slowest and the fastest macro.
+at the macro's pins, so the wire is short. The budget at 130 MHz is given
+below for each kind of macro.
 
-================================================  ========  ========
-Term (ns)                                         512x32    64x64
-================================================  ========  ========
-Clock period                                       8.51      8.51
-Clock to ``A_DOUT``                               -6.45     -5.22
-5% OCV on the read                                -0.32     -0.26
-``A_DOUT`` pin to capture register (estimate)     -0.10     -0.10
-Capture register setup (scan flop, slow corner)   -0.35     -0.35
-Setup uncertainty                                 -0.25     -0.25
-5% OCV on the unshared clock path (estimate)      -0.15     -0.15
-Slack                                              0.89      2.18
-Margin over the 0.5 ns target                      0.39      1.68
-================================================  ========  ========
+================================================  ========  ========  ========
+Term (ns)                                         512x32    512x16    64x64
+================================================  ========  ========  ========
+Clock period                                       7.69      7.69      7.69
+Clock to ``A_DOUT``                               -6.45     -6.32     -5.22
+5% OCV on the read                                -0.32     -0.32     -0.26
+``A_DOUT`` pin to capture register (estimate)     -0.10     -0.10     -0.10
+Capture register setup (scan flop, slow corner)   -0.35     -0.35     -0.35
+Setup uncertainty                                 -0.25     -0.25     -0.25
+5% OCV on the unshared clock path (estimate)      -0.15     -0.15     -0.15
+Scheduled lead of the macro's clock pins           0.50      0.50      0.50
+Slack                                              0.57      0.70      1.86
+Margin over the 0.5 ns target                      0.07      0.20      1.36
+================================================  ========  ========  ========
 
-The capture registers hang behind a clock gate of their own (section 9.4),
-so the macro's clock path and theirs part near the root of the tree, and
-the OCV term counts about 1.5 ns of unshared tree on each side. The macro's
-clock pin may be taken from the tree up to 0.3 ns ahead of its
-capture register. This adds to the read slack and eases hold on the macro's
-inputs, which need up to 1.38 ns (``A_ADDR``) at the slow corner and 0.68 ns at
-the fast corner. The address, enable and write paths into the macros have
-several nanoseconds to spare, since the largest input setup in the slow
-Liberty is 0.97 ns (``A_MEN``, ``A_WEN``).
+Without the lead the 512x32 macros would miss the 0.5 ns target by 0.43 ns,
+so the clock arrivals of every macro and of its capture registers are
+scheduled. The capture registers hang behind a clock gate of their own
+(section 9.4) and keep the arrival of the plain registers. Each macro's
+``A_CLK`` and ``A_BIST_CLK`` pins are given a clock latency 0.5 ns below the
+tree's before the tree is built, and the tree builder builds that lead as
+skew. The routed lead of each macro over each of its capture registers must
+lie inside a window of 0.3 to 0.7 ns, and every stage from the tree on
+reports it per macro and fails outside it.
+
+The window is bounded by the macros' own pins, as the table below shows.
+The lead takes setup slack from the paths into the macro and gives the
+same to their hold, while the read data's hold at the capture register
+loses it. The largest input setup in the slow Liberty is 0.97 ns
+(``A_MEN``, ``A_WEN``), and the inputs' hold needs up to 1.38 ns
+(``A_ADDR``) at the slow corner and 0.68 ns at the fast corner. The slacks
+of release 1.4 (run rel6, with leads of 0.11 to 0.22 ns) are moved to
+7.6923 ns and to the largest lead of the window.
+
+====================================================  ===========  =============
+Bound on the lead                                     Release 1.4  At 7.69 ns,
+                                                                   0.7 ns lead
+====================================================  ===========  =============
+Read, setup, slow (u_wgt_b, smallest)                 +1.274       lower bound
+Functional inputs, setup, slow (``A_WEN``)            +2.157       +0.84
+BIST inputs, setup, slow (``A_BIST_DIN``)             +4.230       +2.91
+Functional inputs, hold, fast (``A_DIN``)             +0.082       +0.6 or more
+BIST inputs, hold, fast (``A_BIST_DIN``)              +0.087       +0.6 or more
+Read data at the capture register, hold, fast         +1.667       +1.15
+====================================================  ===========  =============
+
+BIST reads the macros through the same capture registers at the same
+clock, so mode bist has the same read budget and the same bounds.
 
 6. Clocks, resets and modes
 ===========================
@@ -299,15 +329,18 @@ The clocks are listed below with the names that the constraints use.
 ========  ===========================================  ==========  ==================
 Clock     Source                                       Period      Modes
 ========  ===========================================  ==========  ==================
-clk       pad ``clk``                                  8.5106 ns   func, bist
+clk       pad ``clk``                                  7.6923 ns   func, bist
 clk       pad ``clk``, scan shift                      40 ns       shift
-clk_half  divider on clk, through a test clock mux     17.0213 ns  func, bist
-out_clk   falling-edge register on clk, port           17.0213 ns  func, bist
+clk_half  divider on clk, through a test clock mux     15.3846 ns  func, bist
+out_clk   falling-edge register on clk, port           15.3846 ns  func, bist
           ``out_clk``
 adc_clk   pad ``adc_clk``, both edges, through a mux   20 ns       func, bist
 spi_sck   pad ``spi_sck``, through a test clock mux    50 ns       func, bist
 ========  ===========================================  ==========  ==================
 
+The periods of clk are those of the 130 MHz grade of release 1.5. The
+constraints take the core period from one variable, so that the same
+layout is also timed at the 117.5 MHz (8.5106 ns) of the specification.
 clk_half clocks only the output registers of out_tx. It is a divided clk, so
 its paths to and from clk are synchronous and timed. adc_clk and spi_sck are
 asynchronous to clk.
@@ -316,7 +349,8 @@ asynchronous to clk.
 -------------
 
 The clock domain crossings are listed below. Crossing paths are constrained to
-one core period (8.5 ns) of maximum delay.
+one core period (7.6923 ns at 130 MHz) of maximum delay, and so is every path
+from ``rst_n``. The bound follows the core period in the constraints.
 
 =====================  ==================  =============================================
 Signal                 Direction           Method
@@ -353,12 +387,58 @@ the fate of a transfer during it are specified in the interface document.
 
 The chip is timed in three modes. In func the chip runs normally. In shift
 (``test_mode`` and ``scan_en`` high) the scan chains shift at 25 MHz. In bist
-the March C- runs at 117.5 MHz on the BIST ports. In test mode every domain is
+the March C- runs at the core clock, 130 MHz, on the BIST ports. In test mode every domain is
 clocked from clk, the divider is bypassed and the reset synchronizers are
 bypassed from ``rst_n``.
 
 The shift mode is constrained with ``test_mode`` at 1 and ``scan_en`` left
 free, so the scan shift paths and the capture paths are both timed at 25 MHz.
+
+6.5 Timing budget at 130 MHz
+----------------------------
+
+Release 1.5 closes the core clock at 7.6923 ns, 0.8183 ns less than the
+8.5106 ns of release 1.4. Each class of path was taken from the sign-off
+reports of release 1.4 (run rel6), and its slack moved by the part of its
+budget that follows the core period (``scripts/path_classes.py``). The
+table below gives the worst slack of each class at the slow corner (setup)
+or the fast corner (hold), and the fix.
+
+=====================================  ==============  ========  ========  ==============================
+Class                                  Budget          1.4       Expected  Fix in release 1.5
+=====================================  ==============  ========  ========  ==============================
+Weighting product stage                T               +0.793    -0.025    synthesis and repair at
+                                                                           7.6923 ns
+Crosstalk lanes                        T               +0.854    +0.035    as above
+Noise monitor sums                     T               +0.877    +0.058    as above
+Crosstalk sequencer, register file     T               +1.208    +0.390    none
+Macro reads (u_wgt_b to u_coef_b)      T               +1.274    +0.456    macro clocks scheduled
+                                                       to +2.338 to +1.519 0.5 ns ahead (section 5.3)
+Macro inputs, setup                    T - lead        +2.157    +1.339    none
+Macro inputs, hold (fast)              hold            +0.082    +0.082    none; the lead eases it
+Status outputs (irq, bist_done,        T - 1.0         +0.493    -0.326    registers scheduled 1.1 ns
+bist_fail)                                                                 ahead of the tree
+Output bus against out_clk, setup      1.5 T - 7.7     +4.652    +3.424    none
+Output bus against out_clk, hold       0.5 T - 1.0     +1.258    +0.849    none
+SPI output (``spi_miso``)              spi_sck         +17.759   +17.759   none
+ADC and SPI inputs                     adc_clk,        +2.298    +2.298    none
+                                       spi_sck
+Crossings                              T               +6.458    +5.639    bound set to one core period
+Reset recovery                         T               +1.508    +0.690    none
+Shift mode, ``out_clk`` at its port    40 ns           +0.485    +0.485    none
+=====================================  ==============  ========  ========  ==============================
+
+The status outputs must be valid 1.0 ns before the next rising edge of clk
+at its pin, a setup time at the board. Their path is the clock's insertion
+delay, the register and the output pad into 10 pF (about 4.5 ns), so it does
+not shrink with the logic, and 0.33 ns is found by clocking the three
+registers earlier. They are scheduled together, so that their spread stays
+within the 0.5 ns that sign-off allows registers on one clock's ports.
+
+Mode bist takes the functional constraints and has the same classes. Mode
+shift keeps its 40 ns period, so none of its paths move. Hold checks do not
+depend on the period, except the output bus's hold against the forwarded
+clock, whose window is half a core period less the board's 1.0 ns.
 
 7. Port timing
 ==============
@@ -397,25 +477,26 @@ from 50% comes off one of the two margins.
 
 The output bytes are launched on the rising edge of clk_half. ``out_clk`` comes
 from a register on the falling edge of clk that loads the inverted divider
-state, so it rises 1.5 core periods (12.77 ns) after each launch edge. The
-board captures on the rising edge of ``out_clk`` with a setup of 7.7 ns and a
+state, so it rises 1.5 core periods (11.54 ns at 130 MHz) after each launch
+edge. The board captures on the rising edge of ``out_clk`` with a setup of 7.7 ns and a
 hold of 1.0 ns. The table below compares this phase with the usual
 alternatives.
 
 =========================================  =====================  ==================  =================
 out_clk rising edge                        Setup at the board     Hold at the board   Worse margin
 =========================================  =====================  ==================  =================
-at the launch edge (edge-aligned)          17.02 - 7.7 = 9.32     0 - 1.0 = -1.0      -1.0
-half a period after it (centre-aligned)    8.51 - 7.7 = 0.81      8.51 - 1.0 = 7.51   0.81
-1.5 core periods after it (chosen)         12.77 - 7.7 = 5.07     4.26 - 1.0 = 3.26   3.26
+at the launch edge (edge-aligned)          15.38 - 7.7 = 7.68     0 - 1.0 = -1.0      -1.0
+half a period after it (centre-aligned)    7.69 - 7.7 = -0.01     7.69 - 1.0 = 6.69   -0.01
+1.5 core periods after it (chosen)         11.54 - 7.7 = 3.84     3.85 - 1.0 = 2.85   2.85
 =========================================  =====================  ==================  =================
 
-The figures are in nanoseconds before pad skew and derates. All ten east pads
+The figures are in nanoseconds at 130 MHz, before pad skew and derates. At
+117.5 MHz the chosen phase leaves 5.07 ns and 3.26 ns. All ten east pads
 are of one cell type (``sg13g2_IOPadOut16mA``) and drive the same 10 pF load,
 so their delays largely cancel. The remaining skew between the clk_half path
 (divider, clock mux, tree, output register) and the out_clk register is
-measured on the generated clock at the port and comes off the 5.07 ns and
-3.26 ns margins.
+measured on the generated clock at the port and comes off the 3.84 ns and
+2.85 ns margins.
 
 7.3 SPI
 -------
@@ -751,13 +832,17 @@ buffers that clock more than one unit number 59 (0.775 mW) against 123
 (2.350 mW) in release 1.1. The tree builder sizes every buffer for its
 load.
 
-Two offsets are designed into the tree. The status registers (irq,
-bist_done, bist_fail) hang 0.4 ns ahead of their own place, so that their
-pads meet the 1.0 ns output budget into 10 pF, within the 0.5 ns of clk's
-mean arrival that sign-off allows registers on port paths. A macro's clock
-pin leads the capture registers of its read data by 0 to 0.3 ns. Since
-those registers hang behind a gate of their own, a macro that trails them
-after its taps gets one more buffer level at the output of their gate.
+Two offsets are designed into the tree and scheduled in the tree builder,
+which is given a clock latency for each scheduled pin and builds it as
+skew. The status registers (irq, bist_done, bist_fail) are scheduled 1.1 ns
+ahead of the tree, so that their pads meet the 1.0 ns output budget into
+10 pF at 130 MHz (section 6.5). They move together, so their spread stays
+within the 0.5 ns that sign-off allows registers on one clock's ports. Each
+macro's clock pins are scheduled 0.5 ns ahead of the tree, so that they
+lead the capture registers of their read data by 0.3 to 0.7 ns on the
+routed wires (section 5.3). Where the extracted wires put a capture
+register outside the window, the ECO stage moves it to a nearby leaf of
+the tree.
 
 The builder is given a skew bound of 0.15 ns. The plain registers of clk,
 those with no designed offset, spread over 0.330 ns at the slow corner, and
@@ -799,9 +884,10 @@ shift, and in capture each gate's enable comes from scanned registers.
 ----------------
 
 March C- (10N) runs on all six macros at once through their BIST ports, at
-117.5 MHz, with solid backgrounds of 0 and 1. Each of the ten operations per
-word takes one cycle, so the 512-word macros take 10 x 512 = 5,120 cycles
-(43.6 us) and the 64-word macros 640 cycles. A few cycles of entry, exit and
+the core clock of up to 130 MHz, with solid backgrounds of 0 and 1. Each of
+the ten operations per word takes one cycle, so the 512-word macros take
+10 x 512 = 5,120 cycles (39.4 us at 130 MHz) and the 64-word macros 640
+cycles. A few cycles of entry, exit and
 read latency are added, which stays well under the 6,000-cycle target.
 ``A_MEN`` and ``A_BIST_MEN`` are held low for a cycle on each side of every
 ``A_BIST_EN`` edge, as the macros require.
@@ -846,6 +932,36 @@ what the sign-off run does not measure: scan shift through every chain, BIST
 on every macro at gate level, chain balance, macro path slack, the March C-
 cycle count, the floorplan and scan targets, rule TM2.bR, and a four-state
 simulation in which no control output is unknown after reset.
+
+12.1 Timing simulation
+----------------------
+
+The routed netlist is also simulated with delays. The final layout's
+extracted parasitics give an SDF file at the slow and at the fast corner,
+each written in a timing session of its own, which is annotated on the
+final netlist. The PDK's cell models run with their specify blocks and the
+SRAM models with their timing, and every timing check is on. The runs are
+listed below, each at both corners, at the core period of the grade
+(7.6923 ns) and 40 ns in scan shift.
+
+==================================  =============================================
+Run                                 Passes when
+==================================  =============================================
+Workload of the testbench           the testbench passes
+Reset in mid-traffic                the testbench passes
+BIST on all six macros              the testbench passes, BIST passes
+Scan shift through every chain      every chain shifts its pattern, 25 MHz
+BIST with a stuck cell in each      BIST fails on that macro alone (slow corner)
+macro
+==================================  =============================================
+
+Every timing violation is listed by instance and check. Only the first
+register of a synchronizer, or a register that captures an asynchronous
+input, may violate, and each such register is listed with its reason and
+with what keeps its unknown value from spreading. Any other violation fails
+the run, and so does an instance of the netlist left without its delays in
+the simulator's annotation count. An SDF in which one register-to-register
+delay is raised past the period must fail.
 
 13. Functional ECO
 ==================

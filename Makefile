@@ -7,7 +7,8 @@ include tools/tools.mk
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci ci-bench proof ci-equiv ci-early ci-flow floorplan scan pdn place picture check-floorplan check-floorplan-bad
+.PHONY: FORCE ci ci-bench proof ci-equiv ci-early ci-flow floorplan scan pdn place picture check-floorplan check-floorplan-bad \
+        timing-mission
 
 OPENROAD ?= openroad
 
@@ -1127,6 +1128,16 @@ views-bad: $(VIEW_DB) $(PLACE_CHAINS) flow/ternion/views.tcl scripts/scan_chain_
 	$(call trace_chains,$(VIEWS_BAD_DIR)/missing.odb,$(PLACE_CHAINS),$(VIEWS_BAD_DIR)/missing.txt,) \
 	    > $(VIEWS_BAD_DIR)/missing.log 2>&1; test $$? -eq 2 || { echo "chain trace ran without a database"; exit 1; }
 	grep "^scan chain list: cannot run: no file" $(VIEWS_BAD_DIR)/missing.log
+
+# ---------------------------------------------------------------- 117.5 MHz timing
+# The layout of the 130 MHz grade timed at the 8.5106 ns of the 117.5 MHz
+# part, in every mode and corner. The constraints read the core period from
+# CORE_PERIOD_NS.
+MISSION_PERIOD_NS ?= 8.5106
+
+timing-mission: $(HANDOFF_DIR)/final/final.odb
+	CORE_PERIOD_NS=$(MISSION_PERIOD_NS) $(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack \
+	    --out build/signoff/ternion-mission
 
 # ---------------------------------------------------------------- sign-off
 # The whole flow to GDS and the hand-off views, the sign-off command and

@@ -128,6 +128,17 @@ name   = [
 ]
 reason = "board load of 10 pF on every output pad, inside the range of the pad's delay tables"
 
+# The status outputs must be valid 1.0 ns before clk at its pin, through
+# pads into 10 pF, so their three registers are clocked together ahead of
+# the tree (specification, section 6.5).
+[[timing.offset]]
+name   = [
+    "u_core.u_reg_file.irq$_DFF_PN0_",
+    "u_core.u_bist_ctrl.done$_DFFE_PN0P_",
+    "u_core.u_bist_ctrl.fail$_DFFE_PN0P_",
+]
+reason = "status registers scheduled 1.1 ns ahead of the clk tree so that irq, bist_done and bist_fail meet their 1.0 ns output budget into 10 pF at 130 MHz"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

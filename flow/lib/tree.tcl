@@ -163,12 +163,12 @@ proc lift_clock_pin {pin lead} {
   return 1
 }
 
-# Mean late arrival over the registers of a clock, at the slow corner.
-proc mean_latency {clock edges} {
+# Mean late arrival over the registers of a clock in one scene.
+proc mean_latency {clock edges {scene slow}} {
   set sum 0.0
   set count 0
   foreach pin [get_pins [all_registers -clock $clock -clock_pins -edge_triggered]] {
-    foreach row [pin_latencies $pin slow $edges] {
+    foreach row [pin_latencies $pin $scene $edges] {
       if {[lindex $row 0] eq $clock} {
         set sum [expr {$sum + [lindex $row 3]}]
         incr count
@@ -176,4 +176,79 @@ proc mean_latency {clock edges} {
     }
   }
   return [expr {$sum / $count}]
+}
+
+# ---------------------------------------------------------------- rising branches held back
+# How far the latest of the pins trails the mean arrival of its clock, the
+# worse of the slow and the fast corner.
+proc trail_over_mean {pins clock edges} {
+  estimate_parasitics -placement
+  set worst -1e9
+  foreach scene {slow fast} {
+    set mean [mean_latency $clock $edges $scene]
+    foreach pin $pins {
+      set late [lindex [pin_latencies [get_pins $pin] $scene $edges] 0 3]
+      set worst [expr {max($worst, $late - $mean)}]
+    }
+  }
+  return $worst
+}
+
+# The falling-edge pins hang, through buffers, on inverters that share a
+# tree net with the rising-edge branches of their clock. A buffer put ahead of those branches
+# makes the rest of the clock arrive later, and so brings the falling-edge
+# pins nearer its mean. Each size is tried, and the one that leaves the
+# smallest trail stays. Returns {cell trail}, or {none trail} where the
+# buffer does not help.
+proc hold_back_rising_branches {pins clock sizes} {
+  set edges [clock_edges]
+  set inverters {}
+  foreach pin $pins {
+    set inst [[block] findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+    set driver [[driver_iterm [[$inst findITerm [get_name [get_pins $pin]]] getNet]] getInst]
+    while {[is_buffer_master [[$driver getMaster] getName]]} {
+      set driver [[driver_iterm [[input_iterm $driver] getNet]] getInst]
+    }
+    if {[is_inverter_master [[$driver getMaster] getName]] && $driver ni $inverters} {
+      lappend inverters $driver
+    }
+  }
+  if {[llength $inverters] == 0} {
+    return [list none [trail_over_mean $pins $clock $edges]]
+  }
+  set shared [[input_iterm [lindex $inverters 0]] getNet]
+  set loads {}
+  foreach iterm [$shared getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $inverters} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set before [trail_over_mean $pins $clock $edges]
+  if {[llength $loads] == 0} {
+    return [list none $before]
+  }
+  set buffer [insert_buffer -buffer_cell [lindex $sizes 0] -load_pins $loads \
+    -buffer_name ${clock}_rising_delay -net_name ${clock}_rising_delay]
+  set name [get_full_name $buffer]
+  set trails {}
+  foreach cell $sizes {
+    replace_cell [get_cells $name] $cell
+    lappend trails $cell [trail_over_mean $pins $clock $edges]
+  }
+  lassign [lsort -real -increasing -stride 2 -index 1 $trails] best trail
+  if {$trail >= $before} {
+    set inst [[block] findInst $name]
+    set held [[driver_iterm [[$inst findITerm X] getNet]] getNet]
+    foreach iterm [$held getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $shared
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $held
+    return [list none $before]
+  }
+  replace_cell [get_cells $name] $best
+  return [list $best $trail]
 }

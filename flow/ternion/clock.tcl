@@ -63,6 +63,16 @@ foreach pin $status_pins {
 }
 figure scheduled_clock_pins [llength $scheduled]
 
+# Registers of the ADC and SPI buses.
+set edges [clock_edges]
+set bus_pins {}
+foreach end [get_fanout -from [get_ports $bus_ports] -endpoints_only] {
+  foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_register_clock == 1"] {
+    lappend bus_pins [get_full_name $pin]
+  }
+}
+set bus_pins [lsort -unique $bus_pins]
+
 # ---------------------------------------------------------------- tree
 estimate_parasitics -placement
 timed clock_tree {
@@ -72,21 +82,14 @@ timed clock_tree {
 report_cts -out_file $folder/tree.rpt
 
 # ---------------------------------------------------------------- registers at ports
-# Sign-off holds the registers at a clock's ports near the mean arrival of
-# that clock. The falling-edge registers of the ADC bus see the input pad's
-# slow falling edge, about 1 ns behind the rest of adc_clk, so a bus
-# register more than port_skew_limit behind the mean is hung higher by the
-# difference.
-set edges [clock_edges]
+# Sign-off holds the registers at a clock's ports within 0.6 ns of its mean
+# arrival. The falling-edge registers of the ADC bus see the input pad's
+# slow falling edge, 0.6 to 0.7 ns behind the rest of adc_clk at every
+# corner. A bus register more than port_skew_limit behind the mean at the
+# slow corner is hung higher by the difference.
 set means {}
-set bus_pins {}
-foreach end [get_fanout -from [get_ports $bus_ports] -endpoints_only] {
-  foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_register_clock == 1"] {
-    lappend bus_pins [get_full_name $pin]
-  }
-}
 set lifted 0
-foreach name [lsort -unique $bus_pins] {
+foreach name $bus_pins {
   estimate_parasitics -placement
   lassign [lindex [pin_latencies [get_pins $name] slow $edges] 0] clock falling early late
   if {![dict exists $means $clock]} {
@@ -98,6 +101,20 @@ foreach name [lsort -unique $bus_pins] {
   }
 }
 figure bus_registers_lifted $lifted
+
+# Where the falling-edge bus registers still trail their clock's mean, its
+# rising-edge branches are held back behind one more buffer.
+set falling_pins {}
+foreach name $bus_pins {
+  lassign [lindex [pin_latencies [get_pins $name] slow $edges] 0] clock falling
+  if {$falling} {
+    dict lappend falling_pins $clock $name
+  }
+}
+dict for {clock pins} $falling_pins {
+  lassign [hold_back_rising_branches $pins $clock $hold_back_cells] cell trail
+  figure ${clock}_rising_delay "$cell, fall pins [format %.3f $trail] behind the mean"
+}
 
 detailed_placement
 

@@ -169,6 +169,9 @@ set status_ports       {irq bist_done bist_fail}
 set status_clock_lead  1.1
 set bus_ports          {adc_data* adc_frame adc_pixel spi_mosi spi_cs_n}
 set port_skew_limit    0.3
+# Cells tried ahead of adc_clk's rising-edge branches, from about 0.1 to
+# 0.35 ns at the slow corner.
+set hold_back_cells    {sg13g2_buf_8 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
 set setup_margin       0.1
 
 # Hold into the SRAMs needs 0.1 ns in hand, more than the routed wires take.

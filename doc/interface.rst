@@ -25,7 +25,7 @@ adc_pixel       in     west   pixel strobe, marks channel 0 of the first set of 
 out_clk         out    east   forwarded output clock, clk divided by two
 out_data[7:0]   out    east   result bytes
 out_valid       out    east   high for each of the four bytes of a result
-clk             in     north  core clock, 117.5 MHz (25 MHz at most in scan shift)
+clk             in     north  core clock, 130 MHz at most (25 MHz at most in scan shift)
 rst_n           in     north  chip reset, active low
 spi_sck         in     north  SPI clock, 20 MHz at most
 spi_cs_n        in     north  SPI chip select, active low
@@ -176,11 +176,12 @@ over results that it holds.
 ----------
 
 ``out_data`` and ``out_valid`` change on the rising edge of clk_half, every two
-core cycles (17.02 ns). ``out_clk`` runs at the same rate with a 50% duty cycle
-and rises 1.5 core periods (12.77 ns) after each change, and the host samples
-on that rising edge. The host may require up to 7.7 ns of setup and 1.0 ns of
-hold at its pins. ``out_clk`` runs continuously, also while no result is sent,
-and is held high while ``rst_n`` is low.
+core cycles (15.38 ns at 130 MHz, 17.02 ns at 117.5 MHz). ``out_clk`` runs at
+the same rate with a 50% duty cycle and rises 1.5 core periods (11.54 ns at
+130 MHz) after each change, and the host samples on that rising edge. The
+host may require up to 7.7 ns of setup and 1.0 ns of hold at its pins.
+``out_clk`` runs continuously, also while no result is sent, and is held high
+while ``rst_n`` is low.
 
 4. SPI target
 =============

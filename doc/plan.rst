@@ -290,33 +290,41 @@ scheduled. The capture registers hang behind a clock gate of their own
 (section 9.4) and keep the arrival of the plain registers. Each macro's
 ``A_CLK`` and ``A_BIST_CLK`` pins are given a clock latency 0.5 ns below the
 tree's before the tree is built, and the tree builder builds that lead as
-skew. The routed lead of each macro over each of its capture registers must
-lie inside a window of 0.3 to 0.7 ns, and every stage from the tree on
-reports it per macro and fails outside it.
+skew. The routed lead of each macro's two clock pins over each of its
+capture registers must lie inside a window of 0.4 to 0.7 ns at the slow
+corner, and every stage from the tree on reports it per macro, with the
+fast corner's leads beside it, and fails outside it. The budget above is
+conservative: the release 1.5 layout reads 0.687 ns for u_wgt_b at a lead
+of 0.470 ns (run grade2), so the window's lower edge keeps the 0.5 ns
+target, which the macro slack check holds on the routed layout as well.
 
 The window is bounded by the macros' own pins, as the table below shows.
 The lead takes setup slack from the paths into the macro and gives the
 same to their hold, while the read data's hold at the capture register
 loses it. The largest input setup in the slow Liberty is 0.97 ns
 (``A_MEN``, ``A_WEN``), and the inputs' hold needs up to 1.38 ns
-(``A_ADDR``) at the slow corner and 0.68 ns at the fast corner. The slacks
-of release 1.4 (run rel6, with leads of 0.11 to 0.22 ns) are moved to
-7.6923 ns and to the largest lead of the window.
+(``A_ADDR``) at the slow corner and 0.68 ns at the fast corner. At the
+fast corner the tree is faster and the scheduled lead shrinks to about
+0.2 ns, so the inputs' hold there rests on hold repair, as in release 1.4.
+The table gives the worst slack of each bound in release 1.4 (run rel6,
+leads of 0.11 to 0.22 ns) and in release 1.5 (run grade2, leads of 0.47 to
+0.62 ns at the slow corner).
 
-====================================================  ===========  =============
-Bound on the lead                                     Release 1.4  At 7.69 ns,
-                                                                   0.7 ns lead
-====================================================  ===========  =============
-Read, setup, slow (u_wgt_b, smallest)                 +1.274       lower bound
-Functional inputs, setup, slow (``A_WEN``)            +2.157       +0.84
-BIST inputs, setup, slow (``A_BIST_DIN``)             +4.230       +2.91
-Functional inputs, hold, fast (``A_DIN``)             +0.082       +0.6 or more
-BIST inputs, hold, fast (``A_BIST_DIN``)              +0.087       +0.6 or more
-Read data at the capture register, hold, fast         +1.667       +1.15
-====================================================  ===========  =============
+====================================================  ===========  ===========
+Bound on the lead                                     Release 1.4  Release 1.5
+====================================================  ===========  ===========
+Read, setup, slow (u_wgt_b)                           +1.274       +0.687
+Functional inputs, setup, slow (``A_WEN``)            +2.157       +1.485
+BIST inputs, setup, slow (``A_BIST_DIN``)             +4.230       +4.653
+Functional inputs, hold, fast (``A_ADDR``, ``A_DIN``) +0.082       +0.078
+BIST inputs, hold, fast (``A_BIST_DIN``, ``_ADDR``)   +0.087       +0.085
+Read data at the capture register, hold, fast         +1.667       +1.580
+====================================================  ===========  ===========
 
-BIST reads the macros through the same capture registers at the same
-clock, so mode bist has the same read budget and the same bounds.
+BIST reads the macros through the same capture registers. Its reads are
+launched by ``A_BIST_CLK``, which carries the same scheduled latency as
+``A_CLK`` and is held to the same window, so mode bist has the same read
+budget and the same bounds.
 
 6. Clocks, resets and modes
 ===========================
@@ -414,17 +422,17 @@ Noise monitor sums                     T               +0.877    +0.058    as ab
 Crosstalk sequencer, register file     T               +1.208    +0.390    none
 Macro reads (u_wgt_b to u_coef_b)      T               +1.274    +0.456    macro clocks scheduled
                                                        to +2.338 to +1.519 0.5 ns ahead (section 5.3)
-Macro inputs, setup                    T - lead        +2.157    +1.339    none
+Macro inputs, setup                    T - lead        +2.157    +0.99     none
 Macro inputs, hold (fast)              hold            +0.082    +0.082    none; the lead eases it
 Status outputs (irq, bist_done,        T - 1.0         +0.493    -0.326    registers scheduled 1.1 ns
 bist_fail)                                                                 ahead of the tree
 Output bus against out_clk, setup      1.5 T - 7.7     +4.652    +3.424    none
-Output bus against out_clk, hold       0.5 T - 1.0     +1.258    +0.849    none
+Output bus against out_clk, hold       0.5 T - 1.0     +1.827    +1.418    none
 SPI output (``spi_miso``)              spi_sck         +17.759   +17.759   none
 ADC and SPI inputs                     adc_clk,        +2.298    +2.298    none
                                        spi_sck
 Crossings                              T               +6.458    +5.639    bound set to one core period
-Reset recovery                         T               +1.508    +0.690    none
+Reset recovery at out_clk_q            0.5 T           +1.508    +1.099    none
 Shift mode, ``out_clk`` at its port    40 ns           +0.485    +0.485    none
 =====================================  ==============  ========  ========  ==============================
 
@@ -432,13 +440,17 @@ The status outputs must be valid 1.0 ns before the next rising edge of clk
 at its pin, a setup time at the board. Their path is the clock's insertion
 delay, the register and the output pad into 10 pF (about 4.5 ns), so it does
 not shrink with the logic, and 0.33 ns is found by clocking the three
-registers earlier. They are scheduled together, so that their spread stays
-within the 0.5 ns that sign-off allows registers on one clock's ports.
+registers earlier. Sign-off's port-skew rule would hold them within 0.5 ns
+of clk's mean arrival, so they are listed in the sign-off configuration as
+registers clocked apart for pin timing, with this reason.
 
 Mode bist takes the functional constraints and has the same classes. Mode
-shift keeps its 40 ns period, so none of its paths move. Hold checks do not
-depend on the period, except the output bus's hold against the forwarded
-clock, whose window is half a core period less the board's 1.0 ns.
+shift keeps its 40 ns period, so none of its paths move, although its
+worst path (out_clk at its port) moves with the new tree. Hold checks do
+not depend on the period, except the output bus's hold against the
+forwarded clock, whose window is half a core period less the board's
+1.0 ns, and the half-cycle paths into the falling-edge register
+out_clk_q.
 
 7. Port timing
 ==============
@@ -836,13 +848,21 @@ Two offsets are designed into the tree and scheduled in the tree builder,
 which is given a clock latency for each scheduled pin and builds it as
 skew. The status registers (irq, bist_done, bist_fail) are scheduled 1.1 ns
 ahead of the tree, so that their pads meet the 1.0 ns output budget into
-10 pF at 130 MHz (section 6.5). They move together, so their spread stays
-within the 0.5 ns that sign-off allows registers on one clock's ports. Each
+10 pF at 130 MHz (section 6.5), and are listed in the sign-off
+configuration as registers clocked apart for pin timing. Each
 macro's clock pins are scheduled 0.5 ns ahead of the tree, so that they
-lead the capture registers of their read data by 0.3 to 0.7 ns on the
+lead the capture registers of their read data by 0.4 to 0.7 ns on the
 routed wires (section 5.3). Where the extracted wires put a capture
 register outside the window, the ECO stage moves it to a nearby leaf of
 the tree.
+
+The falling-edge registers of the ADC bus take the input pad's falling
+edge, 0.6 to 0.7 ns behind its rising edge at every corner, on an
+inverter high in adc_clk's tree, and the tree cannot clock them sooner.
+Sign-off holds registers on a clock's ports within 0.6 ns of its mean
+arrival, so a delay cell is put ahead of the rising-edge branches that
+share that inverter's net, which moves the mean towards them (0.43 ns
+behind the mean at the fast corner, run grade2).
 
 The builder is given a skew bound of 0.15 ns. The plain registers of clk,
 those with no designed offset, spread over 0.330 ns at the slow corner, and
@@ -1081,7 +1101,7 @@ legalized by the detailed placer among the logic. Every register of the core
 then lies within 214 um (x plus y) of a cluster centre, 103 um on average.
 With the flow's wire values (2.1 ohm and 0.17 fF per um), a net of that length
 loads a spare with about 40 fF and adds about 0.15 ns at the slow corner,
-against the 8.51 ns period of the core clock.
+against the 7.69 ns period of the 130 MHz core clock.
 
 Every input of a combinational spare is tied low through the cluster's
 sg13g2_tielo cells, at most 8 inputs to a tie cell (the library's fanout
@@ -1264,18 +1284,18 @@ much in its part at the next mapping, and the stage fails, naming the type
 and the place, where an inverter or a buffer runs short, since every
 mapping needs them. The reach follows from the core clock, as the table
 below shows. A mapped gate lengthens each net that it drives by up to
-twice the reach, and the weakest spare then spends a tenth of the core
+twice the reach, and the weakest spare then spends about a ninth of the core
 period on that wire. Every register of the base lies within 214 um of a
 cluster centre, inside the reach.
 
 ====================================================  ================
 Item                                                  Value
 ====================================================  ================
-Core clock period                                     8.51 ns
+Core clock period                                     7.69 ns
 Weakest spare drive, slow corner (o21ai_1, fall)      10.6 ns/pF
 Wire capacitance (platform, signal)                   0.173 fF/um
 Wire added at the reach, twice 230 um                 460 um, 80 fF
-Delay added to the weakest spare                      0.85 ns, 10%
+Delay added to the weakest spare                      0.85 ns, 11%
 ====================================================  ================
 
 A new net longer than 460 um, twice the reach, takes spare buffers

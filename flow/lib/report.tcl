@@ -388,37 +388,48 @@ proc late_latency {pin edges} {
   return [lindex [pin_latencies $pin slow $edges] 0 3]
 }
 
-# How far an SRAM's clock pin leads the clock pins of the registers that
-# capture its read data, at the slow corner: to the nearest and to the
-# farthest of them.
-proc macro_clock_lead {name} {
+# How far an SRAM's clock pins (A_CLK for reads, A_BIST_CLK for BIST
+# reads) lead the clock pins of the registers that capture its read data,
+# in one scene: to the nearest and to the farthest of them.
+proc macro_clock_lead {name {scene slow}} {
   set edges [clock_edges]
-  set macro_arrival [late_latency [get_pins $name/A_CLK] $edges]
-  set leads {}
+  set captures {}
   foreach end [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only] {
     set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_register_clock == 1"]
     if {[llength $clock_pin] == 1} {
-      lappend leads [expr {[late_latency $clock_pin $edges] - $macro_arrival}]
+      lappend captures [lindex [pin_latencies $clock_pin $scene $edges] 0 3]
     }
   }
-  if {[llength $leads] == 0} {
+  if {[llength $captures] == 0} {
     error "no register captures the read data of $name"
+  }
+  set leads {}
+  foreach pin {A_CLK A_BIST_CLK} {
+    set macro_arrival [lindex [pin_latencies [get_pins $name/$pin] $scene $edges] 0 3]
+    foreach capture $captures {
+      lappend leads [expr {$capture - $macro_arrival}]
+    }
   }
   return [spread $leads]
 }
 
-# Counts the macros whose leads leave the window.
+# Counts the macros whose leads at the slow corner leave the window. The
+# fast corner's leads are reported beside them.
 proc report_macro_clock_leads {macro_table window path} {
   lassign $window low high
+  set edges [clock_edges]
   set faults 0
   set handle [open $path w]
-  puts $handle [format "%-8s %-32s %9s %9s %9s" role macro clock lead_min lead_max]
+  puts $handle [format "%-8s %-32s %9s %9s %9s %9s %9s %9s" role macro A_CLK A_BIST_CLK \
+    lead_min lead_max fast_min fast_max]
   foreach {role pattern master orientation} $macro_table {
     set name [[find_macro $pattern $master] getName]
     lassign [macro_clock_lead $name] lead_min lead_max
-    puts $handle [format "%-8s %-32s %9.3f %9.3f %9.3f" $role $name \
-      [late_latency [get_pins $name/A_CLK] [clock_edges]] $lead_min $lead_max]
-    figure macro_clock_lead_$role [format "%.3f..%.3f" $lead_min $lead_max]
+    lassign [macro_clock_lead $name fast] fast_min fast_max
+    puts $handle [format "%-8s %-32s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $role $name \
+      [late_latency [get_pins $name/A_CLK] $edges] [late_latency [get_pins $name/A_BIST_CLK] $edges] \
+      $lead_min $lead_max $fast_min $fast_max]
+    figure macro_clock_lead_$role [format "%.3f..%.3f fast %.3f..%.3f" $lead_min $lead_max $fast_min $fast_max]
     if {$lead_min < $low || $lead_max > $high} {
       incr faults
     }

@@ -162,7 +162,7 @@ set clock_column_inset 15.0
 # over their capture registers must stay inside macro_lead_window on the
 # extracted wires.
 set macro_clock_lead   0.5
-set macro_lead_window  {0.3 0.7}
+set macro_lead_window  {0.4 0.7}
 set macro_lead_guard   0.02
 set retap_radius       150.0
 set status_ports       {irq bist_done bist_fail}

@@ -52,3 +52,24 @@ bench_sim = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify +define+FUNCTIONAL --
 bench_sim_ones = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify +define+FUNCTIONAL \
                      --two-state=1 --two-state-module $(DESIGN_TOP) $(BENCH_TIMESCALE) \
                      --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(3)
+
+# ----------------------------------------------------------------------------
+# Timing run of a routed netlist
+# ----------------------------------------------------------------------------
+# The cell models keep their specify blocks and the SRAM models take their
+# timed branch. One corner's SDF is annotated on the testbench's dut, at its
+# max values for the slow corner and its min values for the fast one, with
+# the wires into the output ports. Negative setup and hold limits act
+# through the models' delayed nets. Timing checks only report: notifiers
+# stay still, so a violation writes a row and never an X. With X from the
+# notifiers the kit's flops go to X on the scan data pin's checks, which
+# have no condition on the scan enable.
+# Arguments: file list, top module, SDF file, min or max, violation report,
+# plusargs.
+timing_sim = $(SIMULATOR) sim -f $(1) --top $(2) --top timing_sim_probe +define+TIMING_BENCH=$(2) \
+                 $(BENCH_TIMESCALE) -sdf $(4):$(2).dut=$(3) -sdf_mtm $(4) -sdf_port_wires -neg_tchk \
+                 -tchk_report $(5) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(6)
+
+# The annotation counts, the check mode and the violations of a run in the
+# project's terms. Arguments: log, violation report, JSON file to write.
+timing_sim_log = python3 tools/timing_log.py $(1) $(2) $(3)

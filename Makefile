@@ -829,6 +829,63 @@ check-bench-ones: $(CHECK_DESIGN) scripts/bench_files.py
 	echo "$$failed of $$(wc -l < $(BENCH_ONES_DIR)/runs.txt) runs failed from ones"; \
 	test $$failed -eq 0
 
+# ---------------------------------------------------------------- timing simulation
+# The routed netlist of the hand-off with the SDF of its final parasitics at
+# the slow and the fast corner, the kit's timed cell and SRAM models and
+# every timing check on, at the first clock's period of design.json. Each
+# run is judged on the simulator's exit status, the testbench's pass line,
+# the annotation of every timed instance and a violation list held to
+# TSIM_ALLOW (scripts/timing_sim_report.py). The checks read the layout and
+# never rebuild it.
+.PHONY: sdf check-sdf check-sdf-bad
+
+TSIM_LAYOUT    ?= $(HANDOFF_DIR)
+TSIM_NETLIST   := $(TSIM_LAYOUT)/final/final.v
+TSIM_CHAINS    ?= $(HANDOFF_CHAINS)
+TSIM_PERIOD_NS ?= $(BENCH_CLOCK_NS)
+TSIM_SDF_DIR   := $(TSIM_LAYOUT)/sdf
+TSIM_DIR       ?= $(TSIM_LAYOUT)/timing_sim
+TSIM_ALLOW     := constraints/timing_sim_allow.tsv
+TSIM_PROBE     := scripts/timing_sim_probe.sv
+TSIM_REPORT    := scripts/timing_sim_report.py
+TSIM_CORNERS   := slow fast
+TSIM_MTM_slow  := max
+TSIM_MTM_fast  := min
+TSIM_WALL_S    ?= 1200
+
+# Two runs of four threads each at a time.
+TSIM_JOBS      ?= 2
+TSIM_THREADS   ?= 4
+
+# ------------------------------------------------ SDF
+# One session a corner, from the final database, its SPEF and the
+# functional constraints.
+sdf: $(foreach corner,$(TSIM_CORNERS),$(TSIM_SDF_DIR)/ternion_$(corner).sdf)
+
+$(TSIM_SDF_DIR)/ternion_%.sdf: $(TSIM_LAYOUT)/final/final.%.spef $(TSIM_NETLIST) flow/ternion/sdf.tcl $(LAYOUT_SDCS)
+	@mkdir -p $(@D)
+	LAYOUT_DIR=$(TSIM_LAYOUT) SDF_CORNER=$* SDF_THREADS=$(TOOL_THREADS) $(PLACER_ROUTER) -exit flow/ternion/sdf.tcl \
+	    > $(TSIM_SDF_DIR)/sdf_$*.log 2>&1 || { tail -20 $(TSIM_SDF_DIR)/sdf_$*.log; exit 1; }
+
+# Every SRAM has its read arcs and the setup and hold checks of its
+# address, data, mask and enables, and every pad cell has its paths.
+TSIM_MACRO_PINS := A_ADDR,A_DIN,A_BM,A_MEN,A_WEN,A_REN,A_BIST_ADDR,A_BIST_DIN,A_BIST_MEN
+sdf_content = python3 $(TSIM_REPORT) sdf --sdf $(1) --netlist $(TSIM_NETLIST) --macro 'RM_IHPSG13_*' \
+                  --macro-clock A_CLK --macro-output A_DOUT --macro-checked $(TSIM_MACRO_PINS) --pad 'sg13g2_IOPad*'
+
+check-sdf: sdf $(TSIM_REPORT)
+	$(foreach corner,$(TSIM_CORNERS),$(call sdf_content,$(TSIM_SDF_DIR)/ternion_$(corner).sdf) \
+	    | tee $(TSIM_SDF_DIR)/content_$(corner).txt$(newline))
+
+# The slow SDF without the paths of u_wgt_b's macro must fail on it.
+check-sdf-bad: sdf $(TSIM_REPORT)
+	awk '/\(INSTANCE u_core\\\.u_wgt_b\\\.u_macro\)/ { inside = 1 } /\(TIMINGCHECK/ { inside = 0 } \
+	     !(inside && /\(IOPATH/)' $(TSIM_SDF_DIR)/ternion_slow.sdf > $(TSIM_SDF_DIR)/no_macro_paths.sdf
+	@if $(call sdf_content,$(TSIM_SDF_DIR)/no_macro_paths.sdf) > $(TSIM_SDF_DIR)/content_bad.txt; then \
+	  echo "SDF check passed a macro without its read paths"; exit 1; \
+	fi
+	grep "^FAIL u_core.u_wgt_b.u_macro: no A_CLK to A_DOUT path" $(TSIM_SDF_DIR)/content_bad.txt
+
 # ---------------------------------------------------------------- Liberty revisions
 # The core-cell Liberty of the flow platform, which the layout and sign-off
 # read, against the kit's later revision, at the three corners, over every

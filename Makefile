@@ -837,7 +837,7 @@ check-bench-ones: $(CHECK_DESIGN) scripts/bench_files.py
 # the annotation of every timed instance and a violation list held to
 # TSIM_ALLOW (scripts/timing_sim_report.py). The checks read the layout and
 # never rebuild it.
-.PHONY: sdf check-sdf check-sdf-bad
+.PHONY: sdf check-sdf check-sdf-bad timing-sim timing-sim-bad
 
 TSIM_LAYOUT    ?= $(HANDOFF_DIR)
 TSIM_NETLIST   := $(TSIM_LAYOUT)/final/final.v
@@ -885,6 +885,122 @@ check-sdf-bad: sdf $(TSIM_REPORT)
 	  echo "SDF check passed a macro without its read paths"; exit 1; \
 	fi
 	grep "^FAIL u_core.u_wgt_b.u_macro: no A_CLK to A_DOUT path" $(TSIM_SDF_DIR)/content_bad.txt
+
+# ------------------------------------------------ runs
+# Runs of the chip testbench at both corners, scan shift through every chain
+# at both corners, and BIST with a stuck cell in each macro at the slow one.
+TSIM_TESTS     := workload resets_spi resets_data bist
+TSIM_RUNS      := $(foreach corner,$(TSIM_CORNERS),$(addprefix $(corner)_,$(TSIM_TESTS) scan_shift)) \
+                  $(addprefix slow_bist_fault_,$(BIST_MACROS))
+TSIM_BENCH_F   := $(TSIM_DIR)/bench.f
+TSIM_STUCK_F   := $(TSIM_DIR)/stuck.f
+TSIM_SCAN_F    := $(TSIM_DIR)/scan_shift.f
+# The scan shift testbench fixes its own period.
+SCAN_SHIFT_NS  := 40
+TSIM_INPUTS    := $(TSIM_NETLIST) $(TSIM_PROBE) $(TSIM_REPORT) $(TSIM_ALLOW) tools/timing_log.py
+
+$(TSIM_DIR)/files: $(TSIM_INPUTS) $(CHECK_DESIGN) $(SCAN_SHIFT_TB) scripts/netlist_fault.py FORCE
+	@mkdir -p $(TSIM_DIR)
+	python3 scripts/netlist_fault.py stuck-bit $(SRAM_CORE_MODEL) $(TSIM_DIR)/sram_stuck.sv
+	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(TSIM_NETLIST) $(BENCH_FILES) $(TSIM_PROBE) > $(TSIM_BENCH_F)
+	printf '%s\n' $(KIT_VERILOG) $(TSIM_DIR)/sram_stuck.sv $(TSIM_NETLIST) $(BENCH_FILES) $(TSIM_PROBE) > $(TSIM_STUCK_F)
+	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(TSIM_NETLIST) $(SCAN_SHIFT_TB) $(TSIM_PROBE) > $(TSIM_SCAN_F)
+
+tsim_corner  = $(firstword $(subst _, ,$(1)))
+tsim_test    = $(patsubst $(call tsim_corner,$(1))_%,%,$(1))
+tsim_files   = $(if $(findstring bist_fault,$(1)),$(TSIM_STUCK_F),$(if $(findstring scan_shift,$(1)),$(TSIM_SCAN_F),$(TSIM_BENCH_F)))
+tsim_top     = $(if $(findstring scan_shift,$(1)),scan_shift_tb,$(BENCH_TOP))
+tsim_period  = $(if $(findstring scan_shift,$(1)),$(SCAN_SHIFT_NS),$(TSIM_PERIOD_NS))
+tsim_pass    = $(if $(findstring scan_shift,$(1)),scan shift PASS,BENCH PASS)
+tsim_macro   = $(patsubst bist_fault_%,%,$(call tsim_test,$(1)))
+tsim_args    = $(if $(findstring scan_shift,$(1)),+chains=$(TSIM_CHAINS), \
+                 $(if $(findstring bist_fault,$(1)),+test=bist_fault +sram_fault=$(call tsim_macro,$(1)) \
+                   $(call bist_cell,$(call tsim_macro,$(1))),+test=$(call tsim_test,$(1))) +period_ns=$(TSIM_PERIOD_NS))
+
+# One run: the simulator under a wall-clock limit, with its exit status and
+# wall time kept at the end of the log, then its verdict. A failed verdict
+# (status 1) leaves the other runs going, and the summary fails.
+# Arguments: run name, SDF file, folder.
+define timing_run
+	@rm -f $(3)/$(1).log $(3)/$(1).tchk $(3)/$(1).json $(3)/$(1).report
+	@start=$$(date +%s.%N); \
+	timeout $(TSIM_WALL_S) $(call timing_sim,$(call tsim_files,$(1)),$(call tsim_top,$(1)),$(2),$(TSIM_MTM_$(call tsim_corner,$(1))),$(3)/$(1).tchk,$(call tsim_args,$(1))) \
+	    > $(3)/$(1).log 2>&1; \
+	echo "exit status $$?" >> $(3)/$(1).log; \
+	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "wall seconds %.1f\n", end - start }' >> $(3)/$(1).log
+	-@$(call timing_sim_log,$(3)/$(1).log,$(3)/$(1).tchk,$(3)/$(1).json) 2>> $(3)/$(1).log
+	@python3 $(TSIM_REPORT) run --name $(1) --corner $(call tsim_corner,$(1)) --period-ns $(call tsim_period,$(1)) \
+	    --log $(3)/$(1).log --checks $(3)/$(1).json --sdf $(2) --netlist $(TSIM_NETLIST) \
+	    --files $(call tsim_files,$(1)) --allow $(TSIM_ALLOW) --pass-line "$(call tsim_pass,$(1))" \
+	    --out $(3)/$(1).report --table $(3)/$(1).tsv > /dev/null; test $$? -le 1
+	@tail -n 1 $(3)/$(1).report
+endef
+
+tsim-run-%: $(TSIM_DIR)/files
+	$(call timing_run,$*,$(TSIM_SDF_DIR)/ternion_$(call tsim_corner,$*).sdf,$(TSIM_DIR))
+
+# A run that cannot be judged stops only itself, and the summary lists it.
+timing-sim: check-sdf
+	@status=0; \
+	$(MAKE) -k -j$(TSIM_JOBS) $(addprefix tsim-run-,$(TSIM_RUNS)) SIM_THREADS=$(TSIM_THREADS) || status=1; \
+	python3 $(TSIM_REPORT) summary --violations $(TSIM_DIR)/violations.tsv \
+	    $(foreach run,$(TSIM_RUNS),$(TSIM_DIR)/$(run).report) | tee $(TSIM_DIR)/summary.txt && test $$status -eq 0
+
+# ------------------------------------------------ bad case
+# The slow SDF with the wire into the D pin of bit 0 of u_tmpl_a's BIST
+# address counter, a path between two clk registers, raised to the period
+# plus 1 ns. The bit then takes each value a cycle late and the counter
+# loses its sequence, so the March of u_tmpl_a fails beside the stuck cell
+# of u_coef_a, and the run must fail on BIST_RESULT.
+TSIM_BAD_DIR      := $(TSIM_DIR)/bad
+TSIM_BAD_REGISTER := u_core.u_bist_ctrl.u_collar_tmpl_a.address[0]
+TSIM_BAD_RUN      := slow_bist_fault_u_coef_a
+
+timing-sim-bad: $(TSIM_DIR)/files tests/cases/sdf_slow_wire.py sdf
+	@mkdir -p $(TSIM_BAD_DIR)
+	python3 tests/cases/sdf_slow_wire.py $(TSIM_SDF_DIR)/ternion_slow.sdf $(TSIM_BAD_REGISTER) \
+	    $$(awk 'BEGIN { print $(TSIM_PERIOD_NS) + 1 }') $(TSIM_BAD_DIR)/slow_wire.sdf
+	$(MAKE) tsim-bad-run SIM_THREADS=$(TSIM_THREADS)
+	@if grep -q "^timing run $(TSIM_BAD_RUN) PASS" $(TSIM_BAD_DIR)/$(TSIM_BAD_RUN).report; then \
+	  echo "timing run passed with a register-to-register wire past the period"; exit 1; \
+	fi
+	grep "^timing run $(TSIM_BAD_RUN) FAIL: .*testbench: BENCH FAIL" $(TSIM_BAD_DIR)/$(TSIM_BAD_RUN).report
+	grep "CHECK FAILED: BIST_RESULT with a faulty macro" $(TSIM_BAD_DIR)/$(TSIM_BAD_RUN).log
+	$(MAKE) tsim-verdict-bad
+
+.PHONY: tsim-bad-run tsim-verdict-bad
+tsim-bad-run:
+	$(call timing_run,$(TSIM_BAD_RUN),$(TSIM_BAD_DIR)/slow_wire.sdf,$(TSIM_BAD_DIR))
+
+# The verdict of the run TSIM_JUDGED of timing-sim once more, with the
+# synchronizer row taken out of the allow list, and with one timed instance
+# counted as left without delays. Its log without the annotation line must
+# stop the log script (status 2).
+TSIM_JUDGED := slow_resets_spi
+TSIM_SYNC_ROW := u_core.*.u_sync*.stage1*
+
+tsim_verdict = python3 $(TSIM_REPORT) run --name $(TSIM_JUDGED) --corner slow --period-ns $(TSIM_PERIOD_NS) \
+                   --log $(TSIM_DIR)/$(TSIM_JUDGED).log --checks $(1) --sdf $(TSIM_SDF_DIR)/ternion_slow.sdf \
+                   --netlist $(TSIM_NETLIST) --files $(TSIM_BENCH_F) --allow $(2) --pass-line "BENCH PASS" \
+                   --out $(3).report --table $(3).tsv > /dev/null
+
+tsim-verdict-bad:
+	@mkdir -p $(TSIM_BAD_DIR)
+	awk -F '\t' '$$1 != "$(TSIM_SYNC_ROW)"' $(TSIM_ALLOW) > $(TSIM_BAD_DIR)/no_sync_row.tsv
+	$(call tsim_verdict,$(TSIM_DIR)/$(TSIM_JUDGED).json,$(TSIM_BAD_DIR)/no_sync_row.tsv,$(TSIM_BAD_DIR)/no_sync_row); \
+	    test $$? -eq 1 || { echo "verdict passed synchronizer violations without their row"; exit 1; }
+	grep -E "^ +[0-9]+ .* NOT ALLOWED +u_core.u_input_fifo.u_sync_(rd|wr)_ptr.stage1" $(TSIM_BAD_DIR)/no_sync_row.report
+	grep "^timing run $(TSIM_JUDGED) FAIL: [0-9]* violations outside the allow list" $(TSIM_BAD_DIR)/no_sync_row.report
+	python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); data["annotation"]["bare"] += 1; \
+	    data["annotation"]["fully"] -= 1; json.dump(data, open(sys.argv[2], "w"))' \
+	    $(TSIM_DIR)/$(TSIM_JUDGED).json $(TSIM_BAD_DIR)/bare.json
+	$(call tsim_verdict,$(TSIM_BAD_DIR)/bare.json,$(TSIM_ALLOW),$(TSIM_BAD_DIR)/bare); \
+	    test $$? -eq 1 || { echo "verdict passed an instance without delays"; exit 1; }
+	grep "^timing run $(TSIM_JUDGED) FAIL: instances without delays: 1, expected 0" $(TSIM_BAD_DIR)/bare.report
+	grep -v "^\[sdf\]" $(TSIM_DIR)/$(TSIM_JUDGED).log > $(TSIM_BAD_DIR)/no_annotation.log
+	$(call timing_sim_log,$(TSIM_BAD_DIR)/no_annotation.log,$(TSIM_DIR)/$(TSIM_JUDGED).tchk,$(TSIM_BAD_DIR)/no_annotation.json) \
+	    2> $(TSIM_BAD_DIR)/no_annotation.txt; test $$? -eq 2 || { echo "log script read a log without annotation"; exit 1; }
+	grep "cannot run: .*0 SDF annotation lines" $(TSIM_BAD_DIR)/no_annotation.txt
 
 # ---------------------------------------------------------------- Liberty revisions
 # The core-cell Liberty of the flow platform, which the layout and sign-off

@@ -359,7 +359,7 @@ def judge_summary(arguments):
         if wall is None or verdict is None:
             raise Unreadable(f"{path}: no wall time or verdict")
         name, result = verdict.split(" ", 3)[2:]
-        out.append(f"{name:<28} {float(wall):>7.1f}  {result}")
+        out.append(f"{name:<28} {wall if wall == 'unknown' else format(float(wall), '.1f'):>7}  {result}")
         if result != "PASS":
             failed.append(name)
     if arguments.violations:
@@ -401,6 +401,11 @@ def main():
         return {"run": judge_run, "sdf": judge_sdf, "summary": judge_summary}[arguments.command](arguments)
     except (Unreadable, json.JSONDecodeError, KeyError, ValueError) as error:
         print(f"timing_sim_report: cannot run: {error}")
+        # A run that cannot be judged still leaves a report, so the summary
+        # lists it as failed.
+        if arguments.command == "run":
+            Path(arguments.out).write_text(f"timing simulation {arguments.name}\nwall time      unknown\n"
+                                           f"timing run {arguments.name} FAIL: cannot run: {error}\n")
         return 2
 
 

@@ -56,6 +56,11 @@ bench_sim_ones = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify +define+FUNCTION
 # ----------------------------------------------------------------------------
 # Timing run of a routed netlist
 # ----------------------------------------------------------------------------
+# A step of 1 fs keeps the six decimals of the SDF. At 0.1 ps the setup
+# limits of D and SCD of one flop often round to one value, and a
+# violation's limit then names no single pin.
+TIMING_TIMESCALE = --timescale-override 1ns/1fs
+
 # The cell models keep their specify blocks and the SRAM models take their
 # timed branch. One corner's SDF is annotated on the testbench's dut, at its
 # max values for the slow corner and its min values for the fast one, with
@@ -67,7 +72,7 @@ bench_sim_ones = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify +define+FUNCTION
 # Arguments: file list, top module, SDF file, min or max, violation report,
 # plusargs.
 timing_sim = $(SIMULATOR) sim -f $(1) --top $(2) --top timing_sim_probe +define+TIMING_BENCH=$(2) \
-                 $(BENCH_TIMESCALE) -sdf $(4):$(2).dut=$(3) -sdf_mtm $(4) -sdf_port_wires -neg_tchk \
+                 $(TIMING_TIMESCALE) -sdf $(4):$(2).dut=$(3) -sdf_mtm $(4) -sdf_port_wires -neg_tchk \
                  -tchk_report $(5) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(6)
 
 # The annotation counts, the check mode and the violations of a run in the

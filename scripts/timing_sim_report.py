@@ -48,7 +48,7 @@ def glob(pattern):
 # ---------------------------------------------------------------- inputs
 def sdf_cells(path):
     """Cells of the SDF by instance, with each timing check's pin and limit
-    in 100 fs steps, and the wires."""
+    in fs, and the wires."""
     text = read(path)
     starts = [match for match in SDF_CELL.finditer(text)]
     if not starts:
@@ -67,7 +67,7 @@ def sdf_cells(path):
             kind, *pins, low, high = found.groups()
             pin = next(pin for pin in pins if pin)
             for value in {low, high}:
-                checks[(kind.lower(), round(float(value) * 10000))].add(unescape(pin).split("[")[0])
+                checks[(kind.lower(), round(float(value) * 1e6))].add(unescape(pin).split("[")[0])
         cells[unescape(match.group(2).strip())] = {
             "master": match.group(1), "checks": checks,
             "paths": [(unescape(start), unescape(finish)) for start, finish in SDF_IOPATH.findall(body)],
@@ -249,7 +249,7 @@ def judge_run(arguments):
         instance = violation["instance"]
         cell = sdf_instances.get(instance)
         pins = set() if cell is None else cell["checks"].get(
-            (violation["check"], round(violation["limit_ns"] * 10000)), set())
+            (violation["check"], round(violation["limit_ns"] * 1e6)), set())
         if not pins:
             unknown_pins += 1
             pins = {"?"}

@@ -42,5 +42,5 @@ report_parasitic_annotation
 # The test muxes and the scan path are held off by the mode's case analysis,
 # but the scan shift run needs their delays too, so arcs that timing leaves
 # unused are written as well.
-write_sdf -divider . -digits 4 -compute_unused_arcs $folder/ternion_$sdf_corner.sdf
+write_sdf -divider . -digits 6 -compute_unused_arcs $folder/ternion_$sdf_corner.sdf
 puts "sdf: $folder/ternion_$sdf_corner.sdf"

@@ -1314,5 +1314,5 @@ signoff: views
 	    MACRO_READS=$(HANDOFF_DIR)/eco/macro_reads.rpt || status=1; \
 	$(MAKE) check-floorplan check-floorplan-bad check-tm2 check-tm2-bad views-bad \
 	    check-liberty-revisions check-liberty-revisions-bad patch-bad spare-eco-bad proof || status=1; \
-	$(MAKE) timing-sim timing-sim-bad check-sdf-bad || status=1; \
+	$(MAKE) -k timing-sim timing-sim-bad check-sdf-bad || status=1; \
 	exit $$status

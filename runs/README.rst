@@ -162,6 +162,8 @@ proof1    edf04d3      mutant 90 proved equivalent, the     `proof1_monitor_run_
                        broken copy fails
 bench8    f6ceef6      17 of 17 items, 30 of 30 and 20 of   `bench8_dropped_overscan.rst`_
                        20 caught, mutant 111 caught
+tsim1     11e4d01      10 of 16 timing runs pass with SDF   `tsim1_timing_simulation.rst`_
+                       at each period, out_clk check fails
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst
@@ -198,3 +200,4 @@ bench8    f6ceef6      17 of 17 items, 30 of 30 and 20 of   `bench8_dropped_over
 .. _redo14_releases.rst: redo14_releases.rst
 .. _proof1_monitor_run_seen.rst: proof1_monitor_run_seen.rst
 .. _bench8_dropped_overscan.rst: bench8_dropped_overscan.rst
+.. _tsim1_timing_simulation.rst: tsim1_timing_simulation.rst

@@ -78,3 +78,7 @@ timing_sim = $(SIMULATOR) sim -f $(1) --top $(2) --top timing_sim_probe +define+
 # The annotation counts, the check mode and the violations of a run in the
 # project's terms. Arguments: log, violation report, JSON file to write.
 timing_sim_log = python3 tools/timing_log.py $(1) $(2) $(3)
+
+# A run's log without its annotation line, for the bad case of the log
+# script. Arguments: log, copy to write.
+timing_sim_cut_annotation = grep -v '^\[sdf\]' $(1) > $(2)

@@ -922,13 +922,13 @@ tsim_args    = $(if $(findstring scan_shift,$(1)),+chains=$(TSIM_CHAINS), \
 # (status 1) leaves the other runs going, and the summary fails.
 # Arguments: run name, SDF file, folder.
 define timing_run
-	@rm -f $(3)/$(1).log $(3)/$(1).tchk $(3)/$(1).json $(3)/$(1).report
+	@rm -f $(3)/$(1).log $(3)/$(1).violations $(3)/$(1).json $(3)/$(1).report
 	@start=$$(date +%s.%N); \
-	timeout $(TSIM_WALL_S) $(call timing_sim,$(call tsim_files,$(1)),$(call tsim_top,$(1)),$(2),$(TSIM_MTM_$(call tsim_corner,$(1))),$(3)/$(1).tchk,$(call tsim_args,$(1))) \
+	timeout $(TSIM_WALL_S) $(call timing_sim,$(call tsim_files,$(1)),$(call tsim_top,$(1)),$(2),$(TSIM_MTM_$(call tsim_corner,$(1))),$(3)/$(1).violations,$(call tsim_args,$(1))) \
 	    > $(3)/$(1).log 2>&1; \
 	echo "exit status $$?" >> $(3)/$(1).log; \
 	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "wall seconds %.1f\n", end - start }' >> $(3)/$(1).log
-	-@$(call timing_sim_log,$(3)/$(1).log,$(3)/$(1).tchk,$(3)/$(1).json) 2>> $(3)/$(1).log
+	-@$(call timing_sim_log,$(3)/$(1).log,$(3)/$(1).violations,$(3)/$(1).json) 2>> $(3)/$(1).log
 	@python3 $(TSIM_REPORT) run --name $(1) --corner $(call tsim_corner,$(1)) --period-ns $(call tsim_period,$(1)) \
 	    --log $(3)/$(1).log --checks $(3)/$(1).json --sdf $(2) --netlist $(TSIM_NETLIST) \
 	    --files $(call tsim_files,$(1)) --allow $(TSIM_ALLOW) --pass-line "$(call tsim_pass,$(1))" \
@@ -997,8 +997,8 @@ tsim-verdict-bad:
 	$(call tsim_verdict,$(TSIM_BAD_DIR)/bare.json,$(TSIM_ALLOW),$(TSIM_BAD_DIR)/bare); \
 	    test $$? -eq 1 || { echo "verdict passed an instance without delays"; exit 1; }
 	grep "^timing run $(TSIM_JUDGED) FAIL: instances without delays: 1, expected 0" $(TSIM_BAD_DIR)/bare.report
-	grep -v "^\[sdf\]" $(TSIM_DIR)/$(TSIM_JUDGED).log > $(TSIM_BAD_DIR)/no_annotation.log
-	$(call timing_sim_log,$(TSIM_BAD_DIR)/no_annotation.log,$(TSIM_DIR)/$(TSIM_JUDGED).tchk,$(TSIM_BAD_DIR)/no_annotation.json) \
+	$(call timing_sim_cut_annotation,$(TSIM_DIR)/$(TSIM_JUDGED).log,$(TSIM_BAD_DIR)/no_annotation.log)
+	$(call timing_sim_log,$(TSIM_BAD_DIR)/no_annotation.log,$(TSIM_DIR)/$(TSIM_JUDGED).violations,$(TSIM_BAD_DIR)/no_annotation.json) \
 	    2> $(TSIM_BAD_DIR)/no_annotation.txt; test $$? -eq 2 || { echo "log script read a log without annotation"; exit 1; }
 	grep "cannot run: .*0 SDF annotation lines" $(TSIM_BAD_DIR)/no_annotation.txt
 

@@ -16,7 +16,10 @@ line that ``make signoff`` now runs, ran at commit 11e4d01 at the first
 clock's period of design.json, 8.5106 ns. The same targets ran with
 ``TSIM_PERIOD_NS=7.6923 TSIM_DIR=build/ternion/timing_sim_7p6923``, the
 period of release 1.5, against the same layout, which was closed at
-8.5106 ns.
+8.5106 ns. The later commits change only the allow list's reason text,
+the names of the runs' files and where the bad case's log cut is kept.
+On them, slow_resets_spi and the verdict's bad cases at 8.5106 ns ran
+again with the same results.
 
 Every run at both periods met its annotation, and no timing check fired
 outside the allow list at 8.5106 ns. The target still fails: six of the
@@ -40,7 +43,7 @@ mask and enable pins, and the paths of all 32 pad cells.
 
 The simulator runs each testbench with the SDF on its ``dut``, at the max
 values of the slow file and the min values of the fast one, with the
-kit's negative hold limits acting (tools/README.rst). Its notifiers stay
+kit's negative hold limits acting (Tools of the flow, section 3). Its notifiers stay
 still, so a violation is reported and makes no X. With X from the
 notifiers the kit's flops turn X on checks of the scan data pin, which
 the models hold with no condition on the scan enable: run resets_spi at

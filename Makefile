@@ -975,7 +975,8 @@ tsim-bad-run:
 # The verdict of the run TSIM_JUDGED of timing-sim once more, with the
 # synchronizer row taken out of the allow list, and with one timed instance
 # counted as left without delays. Its log without the annotation line must
-# stop the log script (status 2).
+# stop the log script (status 2). The run itself, stopped after 2 s of wall
+# time, must fail as a time-out.
 TSIM_JUDGED := slow_resets_spi
 TSIM_SYNC_ROW := u_core.*.u_sync*.stage1*
 
@@ -1001,6 +1002,11 @@ tsim-verdict-bad:
 	$(call timing_sim_log,$(TSIM_BAD_DIR)/no_annotation.log,$(TSIM_DIR)/$(TSIM_JUDGED).violations,$(TSIM_BAD_DIR)/no_annotation.json) \
 	    2> $(TSIM_BAD_DIR)/no_annotation.txt; test $$? -eq 2 || { echo "log script read a log without annotation"; exit 1; }
 	grep "cannot run: .*0 SDF annotation lines" $(TSIM_BAD_DIR)/no_annotation.txt
+	@if $(MAKE) tsim-run-$(TSIM_JUDGED) TSIM_DIR=$(TSIM_BAD_DIR)/late TSIM_WALL_S=2 SIM_THREADS=$(TSIM_THREADS) \
+	    > $(TSIM_BAD_DIR)/late.txt 2>&1; then \
+	  echo "a timing run stopped after 2 s gave a verdict"; exit 1; \
+	fi
+	grep "^timing run $(TSIM_JUDGED) FAIL: time-out" $(TSIM_BAD_DIR)/late/$(TSIM_JUDGED).report
 
 # ---------------------------------------------------------------- Liberty revisions
 # The core-cell Liberty of the flow platform, which the layout and sign-off

@@ -383,6 +383,15 @@ def judge_summary(arguments):
     return 0 if not failed else 1
 
 
+def ended(log):
+    """The time-out of a run that cannot be judged, as a reason."""
+    try:
+        lines = Path(log).read_text().splitlines()
+    except OSError:
+        return ""
+    return "time-out, " if "exit status 124" in lines else ""
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -405,7 +414,8 @@ def main():
         # lists it as failed.
         if arguments.command == "run":
             Path(arguments.out).write_text(f"timing simulation {arguments.name}\nwall time      unknown\n"
-                                           f"timing run {arguments.name} FAIL: cannot run: {error}\n")
+                                           f"timing run {arguments.name} FAIL: {ended(arguments.log)}"
+                                           f"cannot run: {error}\n")
         return 2
 
 

@@ -16,10 +16,10 @@ line that ``make signoff`` now runs, ran at commit 11e4d01 at the first
 clock's period of design.json, 8.5106 ns. The same targets ran with
 ``TSIM_PERIOD_NS=7.6923 TSIM_DIR=build/ternion/timing_sim_7p6923``, the
 period of release 1.5, against the same layout, which was closed at
-8.5106 ns. The later commits change only the allow list's reason text,
-the names of the runs' files and where the bad case's log cut is kept.
-On them, slow_resets_spi and the verdict's bad cases at 8.5106 ns ran
-again with the same results.
+8.5106 ns. The later commits change the allow list's reason text, the
+names of the runs' files and where the bad case's log cut is kept, and
+add a time-out case. At commit 07a96fb the line at 8.5106 ns ran again
+with the same results and the same violation list.
 
 Every run at both periods met its annotation, and no timing check fired
 outside the allow list at 8.5106 ns. The target still fails: six of the
@@ -108,6 +108,8 @@ Target                                             Wall time
 timing-sim, timing-sim-bad and check-sdf-bad,      347 s
 8.5106 ns (check-sdf and the SDF writes included)
 the same at 7.6923 ns                              396 s
+the same at 8.5106 ns at commit 07a96fb, with the  369 s
+time-out case
 timing-sim-bad alone                               30.2 s
 check-sdf-bad alone                                3.5 s
 =================================================  ==========
@@ -235,7 +237,9 @@ The verdict of slow_resets_spi was given again on its own logs, and failed
 without the synchronizer row (335 violations outside the list at
 8.5106 ns, 1,273 at 7.6923 ns) and with one instance counted as without
 delays. tools/timing_log.py stopped with status 2 on the log without its
-annotation line. ``make check-sdf-bad`` failed on the slow SDF without
+annotation line. At commit 07a96fb, slow_resets_spi stopped after 2 s of
+wall time failed as ``FAIL: time-out, cannot run``, since its log had no
+check summary. ``make check-sdf-bad`` failed on the slow SDF without
 u_wgt_b's read paths (``FAIL u_core.u_wgt_b.u_macro: no A_CLK to A_DOUT
 path``).
 

@@ -22,9 +22,9 @@ add a time-out case. At commit 07a96fb the line at 8.5106 ns ran again
 with the same results and the same violation list.
 
 Every run at both periods met its annotation, and no timing check fired
-outside the allow list at 8.5106 ns. The target still fails: six of the
-sixteen runs at each period fail on one check of the testbench, which
-wants ``out_clk`` to rise 1.5 +/- 0.02 core periods after ``out_data``
+outside the allow list at 8.5106 ns. The target still fails, because six
+of the sixteen runs at each period fail on one check of the testbench,
+which wants ``out_clk`` to rise 1.5 +/- 0.02 core periods after ``out_data``
 changes and measures 1.577 to 1.599 (section 4). At 7.6923 ns two setup
 violations at the read enables of u_coef_a and u_coef_b, 2.8 ns after
 ``rst_n`` falls, also fail the fast resets_data run.
@@ -43,13 +43,13 @@ mask and enable pins, and the paths of all 32 pad cells.
 
 The simulator runs each testbench with the SDF on its ``dut``, at the max
 values of the slow file and the min values of the fast one, with the
-kit's negative hold limits acting (Tools of the flow, section 3). Its notifiers stay
-still, so a violation is reported and makes no X. With X from the
-notifiers the kit's flops turn X on checks of the scan data pin, which
-the models hold with no condition on the scan enable: run resets_spi at
-the slow corner then failed with ``reset at write bit 7: FLAGS 000X after
-reset``. A first stage of a synchronizer therefore takes a definite value,
-and metastability is not modelled.
+kit's negative hold limits acting (Tools of the flow, section 3). Its
+notifiers stay still, so a violation is reported and makes no X. The kit's
+flop models check the scan data pin with no condition on the scan enable,
+so with X from the notifiers functional flops turn X. A trial of
+resets_spi at the slow corner with them failed with ``reset at write bit
+7: FLAGS 000X after reset``. A first stage of a synchronizer therefore
+takes a definite value, and metastability is not modelled.
 
 The runs below were made at each period. The testbench runs take
 ``+period_ns`` at the period, and scan shift runs at the 40 ns that its
@@ -110,7 +110,7 @@ timing-sim, timing-sim-bad and check-sdf-bad,      347 s
 the same at 7.6923 ns                              396 s
 the same at 8.5106 ns at commit 07a96fb, with the  369 s
 time-out case
-timing-sim-bad alone                               30.2 s
+timing-sim-bad alone, before the time-out case     30.2 s
 check-sdf-bad alone                                3.5 s
 =================================================  ==========
 
@@ -197,7 +197,7 @@ setup on A_REN of u_coef_a and u_coef_b        none   none         2, 2
 The first stages that violate are those of the input FIFO's Gray pointer
 synchronizers (``u_sync_rd_ptr.stage1[0..4]``, ``u_sync_wr_ptr.stage1[0..4]``)
 and of the SPI request synchronizer (``u_spi_target.u_sync.stage1[1]``).
-No second stage violates outside a reset window. The two recovery
+No second stage violates on D outside a reset window. The two recovery
 violations are on both stages of ``u_sync_clk`` in resets_data at the
 slow corner. The SCD violations come from chain links between domains,
 such as ``out_clk_q``, whose SCD follows ``u_adc_rx.high_byte[3]`` of the

@@ -211,7 +211,7 @@ The two violations outside the list, in the fast resets_data run at
 
 ``rst_n`` fell at the pin at 379,686.116 ns and the data path reset at
 379,688.148 ns, so the reset cleared the read enable at the macros' clock
-edge. The word read then reaches only the capture register. Whether such a
+edge. Where the word read goes after that was not traced. Whether such a
 read may be cut by a reset was not decided, so no row allows it. At
 8.5106 ns the reset falls at another phase of clk and no macro pin fired.
 

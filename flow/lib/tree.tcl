@@ -252,3 +252,80 @@ proc hold_back_rising_branches {pins clock sizes} {
   replace_cell [get_cells $name] $best
   return [list $best $trail]
 }
+
+# ---------------------------------------------------------------- forwarded clock phase
+# How much later the forwarded clock rises at its port than the generated
+# clock's edges say, after a byte changes at its own port, in one corner.
+# The forwarded clock is a data output in the shift mode, timed from clk's
+# falling edge; the byte is timed from its launch clock in func. Both
+# arrivals count from their source edges, with the derates of either mode.
+proc forward_lag {forward_port byte_port corner} {
+  set byte {}
+  foreach row [pin_latencies [get_ports $byte_port] $corner [clock_edges]] {
+    lassign $row clock falling early late
+    lappend byte $late
+  }
+  set_mode shift
+  set forward {}
+  foreach row [pin_latencies [get_ports $forward_port] shift_$corner [clock_edges]] {
+    lassign $row clock falling early late
+    if {$falling} {
+      lappend forward $late
+    }
+  }
+  set_mode func
+  if {[llength $byte] == 0 || [llength $forward] == 0} {
+    error "forward_lag: no arrival at $forward_port or $byte_port in $corner"
+  }
+  return [expr {[tcl::mathfunc::max {*}$forward] - [tcl::mathfunc::max {*}$byte]}]
+}
+
+# The register of the forwarded clock hangs, with its inverter, on the net
+# of the tree above it that brings the larger lag of the slow and the fast
+# corner nearest to 0. Returns {moved lag_slow lag_fast}.
+proc phase_forward_clock {pin forward_port byte_port} {
+  set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  set iterm [$inst findITerm [get_name $pin]]
+  set driver [[driver_iterm [$iterm getNet]] getInst]
+  if {[is_inverter_master [[$driver getMaster] getName]]} {
+    set iterm [input_iterm $driver]
+  }
+  set own_net [$iterm getNet]
+  set candidates [list $own_net]
+  set net $own_net
+  while {true} {
+    set buffer [[driver_iterm $net] getInst]
+    if {![is_buffer_master [[$buffer getMaster] getName]]} {
+      break
+    }
+    set net [[input_iterm $buffer] getNet]
+    if {![is_buffer_master [[[[driver_iterm $net] getInst] getMaster] getName]]} {
+      break
+    }
+    if {[llength [$net getITerms]] - 1 < $::clock_fanout} {
+      lappend candidates $net
+    }
+  }
+  set best $own_net
+  set best_lag 1e9
+  foreach net $candidates {
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    set lag_slow [forward_lag $forward_port $byte_port slow]
+    set lag_fast [forward_lag $forward_port $byte_port fast]
+    set lag [expr {max(abs($lag_slow), abs($lag_fast))}]
+    if {$lag < $best_lag} {
+      set best $net
+      set best_lag $lag
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+  if {$best ne $own_net} {
+    remove_idle_buffers $own_net
+  }
+  estimate_parasitics -placement
+  return [list [expr {$best ne $own_net}] [forward_lag $forward_port $byte_port slow] \
+    [forward_lag $forward_port $byte_port fast]]
+}

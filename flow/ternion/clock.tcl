@@ -122,6 +122,18 @@ detailed_placement
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------- forwarded clock phase
+# out_clk must rise 1.5 core periods after the bytes change, at the pins.
+# Its register takes clk's falling edge, which the clk pad passes about
+# 1.1 ns later than the rising edge at the slow corner (0.9 ns at the fast
+# one), so out_clk_q is hung higher in the tree where the two pins' lag is
+# nearest 0 at both corners.
+set forward_pin [get_pins -of_objects [get_cells -hierarchical $forward_register] -filter "is_register_clock == 1"]
+lassign [phase_forward_clock $forward_pin $forward_port $forward_byte_port] moved lag_slow lag_fast
+figure forward_clock_moved $moved
+figure forward_lag_ns [format "%.3f fast %.3f" $lag_slow $lag_fast]
+
 report_mode_slacks tree
 
 timed repair_setup {

@@ -227,6 +227,8 @@ foreach mode $::test_modes {
 set_mode func
 set lead_faults [report_macro_clock_leads $macro_table $macro_lead_window $folder/macro_clock_leads.rpt]
 figure macro_lead_faults $lead_faults
+figure forward_lag_ns [format "%.3f fast %.3f" [forward_lag $forward_port $forward_byte_port slow] \
+  [forward_lag $forward_port $forward_byte_port fast]]
 report_wire_length -detailed_route -summary
 
 # Cells and utilization without the fillers.

@@ -168,6 +168,9 @@ set retap_radius       150.0
 set status_ports       {irq bist_done bist_fail}
 set status_clock_lead  1.1
 set bus_ports          {adc_data* adc_frame adc_pixel spi_mosi spi_cs_n}
+set forward_register   *out_clk_q*
+set forward_port       out_clk
+set forward_byte_port  {out_data[0]}
 set port_skew_limit    0.3
 # Cells tried ahead of adc_clk's rising-edge branches, from about 0.1 to
 # 0.35 ns at the slow corner.

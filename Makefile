@@ -848,6 +848,7 @@ TSIM_SDF_DIR   := $(TSIM_LAYOUT)/sdf
 TSIM_DIR       ?= $(TSIM_LAYOUT)/timing_sim
 TSIM_ALLOW     := constraints/timing_sim_allow.tsv
 TSIM_PROBE     := scripts/timing_sim_probe.sv
+TSIM_PHASE     := scripts/timing_sim_phase.sv
 TSIM_REPORT    := scripts/timing_sim_report.py
 TSIM_CORNERS   := slow fast
 TSIM_MTM_slow  := max
@@ -863,10 +864,16 @@ TSIM_THREADS   ?= 4
 # functional constraints.
 sdf: $(foreach corner,$(TSIM_CORNERS),$(TSIM_SDF_DIR)/ternion_$(corner).sdf)
 
-$(TSIM_SDF_DIR)/ternion_%.sdf: $(TSIM_LAYOUT)/final/final.%.spef $(TSIM_NETLIST) flow/ternion/sdf.tcl $(LAYOUT_SDCS)
+# The SRAMs' Liberty times A_DOUT from A_CLK alone, while their models
+# also time it from A_BIST_CLK, which BIST reads use. Both pins take the
+# same scheduled clock, so each read path is copied to A_BIST_CLK.
+$(TSIM_SDF_DIR)/ternion_%.sdf: $(TSIM_LAYOUT)/final/final.%.spef $(TSIM_NETLIST) flow/ternion/sdf.tcl $(LAYOUT_SDCS) \
+                               scripts/sdf_bist_reads.py
 	@mkdir -p $(@D)
 	LAYOUT_DIR=$(TSIM_LAYOUT) SDF_CORNER=$* SDF_THREADS=$(TOOL_THREADS) $(PLACER_ROUTER) -exit flow/ternion/sdf.tcl \
 	    > $(TSIM_SDF_DIR)/sdf_$*.log 2>&1 || { tail -20 $(TSIM_SDF_DIR)/sdf_$*.log; exit 1; }
+	python3 scripts/sdf_bist_reads.py 'RM_IHPSG13_*' $@ $@.bist | tee -a $(TSIM_SDF_DIR)/sdf_$*.log
+	mv $@.bist $@
 
 # Every SRAM has its read arcs and the setup and hold checks of its
 # address, data, mask and enables, and every pad cell has its paths.
@@ -877,6 +884,9 @@ sdf_content = python3 $(TSIM_REPORT) sdf --sdf $(1) --netlist $(TSIM_NETLIST) --
 check-sdf: sdf $(TSIM_REPORT)
 	$(foreach corner,$(TSIM_CORNERS),$(call sdf_content,$(TSIM_SDF_DIR)/ternion_$(corner).sdf) \
 	    | tee $(TSIM_SDF_DIR)/content_$(corner).txt$(newline))
+	$(foreach corner,$(TSIM_CORNERS),test $$(grep -c "IOPATH A_BIST_CLK A_DOUT" $(TSIM_SDF_DIR)/ternion_$(corner).sdf) \
+	    -eq $$(grep -c "IOPATH A_CLK A_DOUT" $(TSIM_SDF_DIR)/ternion_$(corner).sdf) \
+	    || { echo "$(corner) SDF: BIST read paths missing"; exit 1; }$(newline))
 
 # The slow SDF without the paths of u_wgt_b's macro must fail on it.
 check-sdf-bad: sdf $(TSIM_REPORT)
@@ -898,13 +908,13 @@ TSIM_STUCK_F   := $(TSIM_DIR)/stuck.f
 TSIM_SCAN_F    := $(TSIM_DIR)/scan_shift.f
 # The scan shift testbench fixes its own period.
 SCAN_SHIFT_NS  := 40
-TSIM_INPUTS    := $(TSIM_NETLIST) $(TSIM_PROBE) $(TSIM_REPORT) $(TSIM_ALLOW) tools/timing_log.py
+TSIM_INPUTS    := $(TSIM_NETLIST) $(TSIM_PROBE) $(TSIM_PHASE) $(TSIM_REPORT) $(TSIM_ALLOW) tools/timing_log.py
 
 $(TSIM_DIR)/files: $(TSIM_INPUTS) $(CHECK_DESIGN) $(SCAN_SHIFT_TB) scripts/netlist_fault.py FORCE
 	@mkdir -p $(TSIM_DIR)
 	python3 scripts/netlist_fault.py stuck-bit $(SRAM_CORE_MODEL) $(TSIM_DIR)/sram_stuck.sv
-	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(TSIM_NETLIST) $(BENCH_FILES) $(TSIM_PROBE) > $(TSIM_BENCH_F)
-	printf '%s\n' $(KIT_VERILOG) $(TSIM_DIR)/sram_stuck.sv $(TSIM_NETLIST) $(BENCH_FILES) $(TSIM_PROBE) > $(TSIM_STUCK_F)
+	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(TSIM_NETLIST) $(BENCH_FILES) $(TSIM_PHASE) $(TSIM_PROBE) > $(TSIM_BENCH_F)
+	printf '%s\n' $(KIT_VERILOG) $(TSIM_DIR)/sram_stuck.sv $(TSIM_NETLIST) $(BENCH_FILES) $(TSIM_PHASE) $(TSIM_PROBE) > $(TSIM_STUCK_F)
 	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(TSIM_NETLIST) $(SCAN_SHIFT_TB) $(TSIM_PROBE) > $(TSIM_SCAN_F)
 
 tsim_corner  = $(firstword $(subst _, ,$(1)))

@@ -202,6 +202,16 @@ def judge_run(arguments):
     first = next((line for line in lines if line.startswith("first failing check: ")), None)
     if not passed:
         reasons.append("testbench: " + bench + ("" if first is None else ", " + first))
+        # The chip testbench's checks of the out_clk phase, counted by the
+        # probe with the same rule, against all of its failed checks.
+        failed = re.match(r"^BENCH FAIL \((\d+) failed checks\)", bench)
+        phase = [line for line in lines if line.startswith("PROBE out_clk_phase ")]
+        if failed and len(phase) == 1:
+            fields = phase[0].split()
+            misses = int(fields[5])
+            rest = int(failed.group(1)) - misses
+            reasons.append(f"out_clk phase: {misses} of {fields[3]} rises outside 1.5 +/- 0.02 periods, "
+                           f"lag {fields[7]} to {fields[8]}; other failed checks: {rest}")
 
     checks = json.loads(read(arguments.checks))
     annotation, summary, violations = checks["annotation"], checks["checks"], checks["violations"]

@@ -22,9 +22,9 @@ SDF_LINE = re.compile(
     r"empty selected delval components \d+; negative delays clamped (?P<clamped>\d+); "
     r"skipped constructs (?P<skipped>\d+); parse errors (?P<parse_errors>\d+); "
     r"NTC \([^)]*\) \d+ delayed nets shifted on \d+ instances \(max \d+ ticks\), "
-    r"\d+ check offsets \(\d+ looser than their own limit from sharing\), (?P<infeasible>\d+) infeasible; "
-    r"coverage: (?P<fully>\d+) of (?P<annotatable>\d+) annotatable instances fully annotated "
-    r"\((?P<partial>\d+) partial, (?P<bare>\d+) not, (?P<default_rows>\d+) path rows at default\)$")
+    r"\d+ check offsets \(\d+ looser than their own limit from sharing\), (?P<infeasible>\d+) infeasible"
+    r"(?:; coverage: (?P<fully>\d+) of (?P<annotatable>\d+) annotatable instances fully annotated "
+    r"\((?P<partial>\d+) partial, (?P<bare>\d+) not, (?P<default_rows>\d+) path rows at default\))?$")
 
 CHECK_LINE = re.compile(
     r"^\[tchk\] timing checks \((?P<mode>[^,]+), unit (?P<unit>\d+)fs\): "
@@ -53,6 +53,13 @@ def main(log_path, report_path, out_path):
     annotation = [match.groupdict() for match in map(SDF_LINE.match, lines) if match]
     if len(annotation) != 1:
         stop(f"{log_path}: {len(annotation)} SDF annotation lines, 1 expected")
+    # The simulator leaves out the coverage clause when every annotatable
+    # instance is fully annotated, as an SDF with one cell's delays removed
+    # showed (the clause then read 1 partial). The annotatable instances are
+    # then the matched cells less the top's own.
+    if annotation[0]["fully"] is None:
+        annotatable = int(annotation[0]["cells_matched"]) - 1
+        annotation[0].update(fully=annotatable, annotatable=annotatable, partial=0, bare=0, default_rows=0)
     annotation = {key: value if key in ("file", "corner", "scope") else int(value)
                   for key, value in annotation[0].items()}
     scope = annotation["scope"]

@@ -27,8 +27,9 @@ GATE_SIM_DELAYS = $(if $(and $(findstring without,$(GATE_SIM_CELLS)),$(findstrin
 # ----------------------------------------------------------------------------
 # The kit's cell models set 1 ns / 10 ps, and the RTL and testbench after
 # them in the file list would inherit it, which rounds the half period of
-# clk from 4.2553 ns to 4.26 ns. The override sets 100 fs everywhere, so clk
-# runs at exactly 8.5106 ns. The testbench prints the period it measures.
+# clk from 4.2553 ns to 4.26 ns at 117.5 MHz. The override sets 100 fs
+# everywhere, so clk runs at exactly the period asked for (7.6923 ns in the
+# 130 MHz grade). The testbench prints the period it measures.
 BENCH_TIMESCALE = --timescale-override 1ns/100fs
 
 # ----------------------------------------------------------------------------

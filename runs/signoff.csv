@@ -5,22 +5,22 @@ ternion,bench_monitor_drop_cycles,21
 ternion,bench_monitor_end_capture_cycles,49
 ternion,bench_monitor_end_cycles,47
 ternion,bench_monitor_line_cycles,19
-ternion,bench_monitor_stop_cycles,30
+ternion,bench_monitor_stop_cycles,29
 ternion,bench_throughput_msps,50
-ternion,cell_area_um2,664085
+ternion,cell_area_um2,670130
 ternion,core_area_um2,1.65081e+06
-ternion,core_power_mw,6.00516
+ternion,core_power_mw,6.62948
 ternion,die_area_um2,4.18612e+06
-ternion,excepted_endpoints,4264
+ternion,excepted_endpoints,4152
 ternion,exceptions,13
-ternion,hold_slack_ns,0.081826
-ternion,max_delays_ns,8.5
-ternion,period_ns,8.5106
-ternion,power_mw,15.0443
-ternion,setup_slack_ns,0.485095
-ternion,synth_cells,29995
+ternion,hold_slack_ns,0.08094
+ternion,max_delays_ns,7.6923
+ternion,period_ns,7.6923
+ternion,power_mw,16.4686
+ternion,setup_slack_ns,0.156199
+ternion,synth_cells,30195
 ternion,timed_endpoints,48226
-ternion,wire_length_um,1.7744e+06
+ternion,wire_length_um,1.72969e+06
 ternion-base,bench_bist_cycles,5133
 ternion-base,bench_latency_cycles,21
 ternion-base,bench_monitor_end_cycles,56

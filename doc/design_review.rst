@@ -415,3 +415,104 @@ with or pair for either held term. The registered change routed and met
 setup, but missed hold in the shift mode at the spare flops' scan enable
 (run spare5), which the review had not looked at, so release 1.4 makes M1
 an all-layer change with the end in the set tag (run tag1).
+
+8. Release 1.5
+==============
+
+The timing plan of the 130 MHz grade (plan sections 5.3, 6.5, 9.5 and
+12.1) was reviewed before the first layout was signed off, from the
+requirements, the plan, the constraints, the flow's clock schedule and
+release 1.4's sign-off reports. The review hunted for a budget that should
+follow the period but stays fixed, a scheduled clock arrival that breaks a
+macro's setup or hold or BIST, hold at the fast corner, a mode or corner
+still at the old period, and a timing simulation that passes for the wrong
+reason. Its findings are given below with their answers.
+
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| ID   | Failing case                           | Severity | Fix or reason for none             | Covered by             |
++======+========================================+==========+====================================+========================+
+| T1   | The status registers, scheduled 1.1 ns | serious  | The three registers are listed     | sign-off clocks check, |
+|      | ahead, lay 1.140 ns before clk's mean  |          | under ``[[timing.offset]]`` as     | port_skew/\*/clk in    |
+|      | arrival at the slow corner against the |          | registers clocked apart for pin    | every mode and corner  |
+|      | port-skew rule's 0.5 ns, which counts  |          | timing, with their reason. No lead | (run grade2)           |
+|      | from the mean and not from the group's |          | within 0.5 ns meets the pads'      |                        |
+|      | own spread as the plan said.           |          | 1.0 ns budget (about -0.42 ns).    |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| T2   | The ADC bus's falling-edge registers   | serious  | A delay cell is put ahead of the   | sign-off clocks check: |
+|      | trailed adc_clk's mean by 0.614 ns at  |          | rising-edge branches that share the| 0.133, 0.314 and 0.427 |
+|      | the typical corner and 0.616 ns at the |          | falling edge's inverter net, which | ns at slow, typical    |
+|      | fast one (limit 0.6), since the pad's  |          | moves the mean towards them. The   | and fast (run grade2)  |
+|      | falling edge is slow at every corner   |          | tree cannot clock them sooner.     |                        |
+|      | and the lift judged the slow corner.   |          |                                    |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| T3   | The SRAM models time A_DOUT from both  | serious  | Each SDF gets a read path from     | ``make check-sdf``     |
+|      | clock pins, the Liberty from A_CLK     |          | A_BIST_CLK, copied from A_CLK's,   | (counts the paths at   |
+|      | alone, so a BIST read, and any read    |          | since both pins take the same      | both corners, bad case |
+|      | where A_BIST_CLK's edge came last, kept|          | scheduled clock. No instance may   | without u_wgt_b's);    |
+|      | the model's 1 ns; the limiting 512x32  |          | stay partly annotated, and the     | the annotation count of|
+|      | read could pass at 1 ns, and a partly  |          | allow list has no row for one.     | every timing run       |
+|      | annotated instance passed the rule.    |          |                                    | (run tsim2)            |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| T4   | The only stuck-cell harness drives the | serious  | Every run of the chip, BIST with a | the period that the    |
+|      | gate-level BIST testbench, whose period|          | stuck cell in each macro included, | testbench measures at  |
+|      | is fixed at 8.5106 ns (8.52 ns after   |          | is a run of the chip testbench at  | the pin, in every log  |
+|      | its 10 ps rounding), as is that of the |          | design.json's period with the      | (run tsim2)            |
+|      | reset testbench, so BIST and reset     |          | stuck-cell SRAM core; scan shift   |                        |
+|      | would not run at 7.6923 ns.            |          | keeps its own 40 ns.               |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| T5   | The PDK's cells and the gate-level     | minor    | The timing runs override the time  | the simulator's timing |
+|      | testbenches set 10 ps of precision,    |          | scale to a step of 1 fs, and the   | check report unit in   |
+|      | against a fast-corner hold slack of    |          | SDF is written with six decimals.  | every log (run tsim2)  |
+|      | 0.054 ns over paths of some 27 cells,  |          |                                    |                        |
+|      | so rounding could hide or invent a     |          |                                    |                        |
+|      | violation.                             |          |                                    |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| T6   | By default the simulator's notifiers   | minor    | The runs keep the checks in report | ``make timing-sim-bad``|
+|      | make no X, so the plan's "what keeps   |          | mode, since with X from notifiers  | (the verdict without   |
+|      | the unknown from spreading" was never  |          | the PDK's flops, which check SCD   | the synchronizer row   |
+|      | exercised, and a recovery violation on |          | with no condition on SCE, turn the | fails); the violation  |
+|      | the second stage of a reset            |          | scan-off runs to X. Every          | tables of run tsim2    |
+|      | synchronizer was outside the rule.     |          | violation is judged against an     |                        |
+|      |                                        |          | allow list by instance, check, pin |                        |
+|      |                                        |          | and window, each row with a reason;|                        |
+|      |                                        |          | both reset synchronizer stages are |                        |
+|      |                                        |          | listed. Its power-up and 25 ns     |                        |
+|      |                                        |          | reset windows are left open as a   |                        |
+|      |                                        |          | weakness.                          |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| T7   | The window's lower edge of 0.3 ns left | minor    | The lower edge is 0.4 ns. The      | the lead check of every|
+|      | the 512x32 macros 0.37 ns of read slack|          | budget is conservative: the grade2 | stage from the tree on;|
+|      | by the plan's own budget, under the    |          | layout reads 0.687 ns at a lead of | ``make check-macro-    |
+|      | 0.5 ns target, while the lead check    |          | 0.470 ns. The routed read slack is | slack`` (0.5 ns, with  |
+|      | accepted it.                           |          | held to 0.5 ns by its own check.   | its bad case)          |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| T8   | The plan's fast-corner bounds assumed  | minor    | Plan 5.3 gives the bounds per      | sign-off hold at the   |
+|      | the slow corner's 0.5 ns lead, while   |          | corner, the lead report gives the  | fast corner: +0.078 ns |
+|      | the fast tree leads by about 0.2 ns,   |          | fast leads (0.20 to 0.26 ns), and  | (A_ADDR), +0.085 ns    |
+|      | and the macro inputs' fast hold was    |          | the inputs' fast hold rests on hold| (A_BIST_ADDR), run     |
+|      | +0.054 ns (grade1), under release      |          | repair, as in release 1.4.         | grade2                 |
+|      | 1.4's +0.082 ns.                       |          |                                    |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| T9   | The lead check read A_CLK alone, while | minor    | A_BIST_CLK carries the same        | macro_clock_leads.rpt  |
+|      | BIST reads are launched by A_BIST_CLK, |          | scheduled latency, and the check   | of the clock, route and|
+|      | which for three macros hangs on another|          | takes both pins. Their arrivals lie| ECO stages; the ECO    |
+|      | leaf net.                              |          | within 2 ps of each other (grade2).| stage fails outside it |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| T10  | Figures still at 117.5 MHz or read     | minor    | Plan 6.5 gives the macro inputs'   | plan sections 5.3, 6.5,|
+|      | wrongly: macro input setup without the |          | setup after the lead, the bus hold | 14; interface 1, 3.3;  |
+|      | lead, the bus hold from the slow       |          | at the fast corner, the recovery at| README                 |
+|      | corner, the recovery at out_clk_q as a |          | out_clk_q as a half-cycle path, and|                        |
+|      | full cycle, the spare reach at 8.51 ns,|          | the spare reach at 7.69 ns; the    |                        |
+|      | the clock and out_clk in the interface |          | interface and README give 130 MHz. |                        |
+|      | document, and the README's simulator   |          |                                    |                        |
+|      | period.                                |          |                                    |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+
+Cases worked that held: the read budget's arithmetic (0.57, 0.70 and 1.86
+ns), the macro inputs' setup and the read data's hold at both corners, the
+BIST pins' hold, the output bus against out_clk at 130 MHz (3.84 and 2.85
+ns before skew), the crossing and rst_n bounds at 7.6923 ns in every mode,
+every mode and corner at the grade's period (40 ns in shift), the SRAMs'
+minimum pulse width, and the BIST, throughput and March C- figures at
+130 MHz. The timing runs found one more miss that the review had not
+looked at: the chip testbench's check of out_clk's phase (run tsim2).

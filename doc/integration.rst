@@ -264,6 +264,40 @@ document. The three input clocks are asynchronous to each other. ``clk`` must
 run for every register access, because the registers are clocked from it.
 ``adc_clk`` may stop, and the chip then waits for samples.
 
+5.1 Clock grade
+---------------
+
+Release 1.5 is a 130 MHz grade. It is signed off with ``clk`` at 7.6923 ns
+at the slow corner (1.08 V, 125 C) in the functional and BIST modes, and
+also meets the 8.5106 ns of the 117.5 MHz part, so a board may clock the
+core at any period from 7.6923 ns up. Scan shift stays at 25 MHz at most.
+The figures that follow the core clock are given below for both
+frequencies.
+
+============================================  ==============  ==============
+Figure                                        117.5 MHz       130 MHz
+============================================  ==============  ==============
+clk period                                    8.5106 ns       7.6923 ns
+clk_half and out_clk period                   17.0213 ns      15.3846 ns
+out_clk rise after the bytes change           12.77 ns        11.54 ns
+Setup at the board before out_clk (7.7 ns     5.07 ns         3.84 ns
+required), before pad skew
+Hold at the board after out_clk (1.0 ns       3.26 ns         2.85 ns
+required), before pad skew
+Status outputs valid before the next clk      1.0 ns          1.0 ns
+rising edge at the pin
+March C- on all six macros                    43.7 us         39.5 us
+Array capacity (8 lanes)                      58.75 MS/s      65.0 MS/s
+Sustained rate, capped by the ADC bus         50 MS/s         50 MS/s
+============================================  ==============  ==============
+
+The output bus is timed against ``out_clk`` at its pin, so the board sees the
+margins above less its own skew between the ten east pads. ``irq``,
+``bist_done`` and ``bist_fail`` are timed against ``clk`` at its pin with an
+output delay of 1.0 ns into 10 pF, so a board that samples them with
+``clk`` must allow for its own clock skew between the two pins. Every
+crossing between clocks is bounded to one core period of the grade.
+
 6. Power-up and reset
 =====================
 

@@ -316,8 +316,8 @@ Bound on the lead                                     Release 1.4  Release 1.5
 Read, setup, slow (u_wgt_b)                           +1.274       +0.687
 Functional inputs, setup, slow (``A_WEN``)            +2.157       +1.485
 BIST inputs, setup, slow (``A_BIST_DIN``)             +4.230       +4.653
-Functional inputs, hold, fast (``A_ADDR``, ``A_DIN``) +0.082       +0.078
-BIST inputs, hold, fast (``A_BIST_DIN``, ``_ADDR``)   +0.087       +0.085
+Functional inputs, hold, fast (``A_ADDR``)            +0.082       +0.078
+BIST inputs, hold, fast (``A_BIST_ADDR``)             +0.087       +0.085
 Read data at the capture register, hold, fast         +1.667       +1.580
 ====================================================  ===========  ===========
 
@@ -420,10 +420,11 @@ Weighting product stage                T               +0.793    -0.025    synth
 Crosstalk lanes                        T               +0.854    +0.035    as above
 Noise monitor sums                     T               +0.877    +0.058    as above
 Crosstalk sequencer, register file     T               +1.208    +0.390    none
-Macro reads (u_wgt_b to u_coef_b)      T               +1.274    +0.456    macro clocks scheduled
-                                                       to +2.338 to +1.519 0.5 ns ahead (section 5.3)
+Macro reads, least (u_wgt_b)           T               +1.274    +0.456    macro clocks scheduled
+                                                                           0.5 ns ahead (section 5.3)
+Macro reads, most (u_coef_b)           T               +2.338    +1.519    as above
 Macro inputs, setup                    T - lead        +2.157    +0.99     none
-Macro inputs, hold (fast)              hold            +0.082    +0.082    none; the lead eases it
+Macro inputs, hold (fast)              hold            +0.082    +0.082    hold repair, as in 1.4
 Status outputs (irq, bist_done,        T - 1.0         +0.493    -0.326    registers scheduled 1.1 ns
 bist_fail)                                                                 ahead of the tree
 Output bus against out_clk, setup      1.5 T - 7.7     +4.652    +3.424    none
@@ -864,11 +865,18 @@ arrival, so a delay cell is put ahead of the rising-edge branches that
 share that inverter's net, which moves the mean towards them (0.43 ns
 behind the mean at the fast corner, run grade2).
 
+``out_clk_q`` takes clk's falling edge, which the clk pad passes about
+1.1 ns after the rising edge at the slow corner. The clock stage hangs it,
+with its inverter, on the net of the tree where the lag of ``out_clk``
+behind the bytes at the pins is least at both corners. With delays the
+lag is 1.457 to 1.491 core periods at the slow corner and 1.526 to 1.571
+at the fast one (run tsim2), against 1.577 to 1.599 in release 1.4; the
+bytes' own rise and fall through the output pads spread it by up to 0.045
+periods.
+
 The builder is given a skew bound of 0.15 ns. The plain registers of clk,
-those with no designed offset, spread over 0.330 ns at the slow corner, and
-4,911 of 5,290 lie within 0.15 ns. The late end is the deepened capture
-branches and the early end the lanes' sample registers behind the array's
-gate (run power2).
+those with no designed offset, spread over 0.304 ns at the slow corner in
+release 1.5 (run grade3), 0.330 ns in release 1.2 (run power2).
 
 10. Test
 ========

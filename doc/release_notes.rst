@@ -1,15 +1,74 @@
 .. ============================================================================
-.. release_notes.rst : ternion-dcds releases 1.4 to 1.0
+.. release_notes.rst : ternion-dcds releases 1.5 to 1.0
 .. ============================================================================
 
 ==============================
 ternion-dcds release notes
 ==============================
 
-1. Release 1.4
+1. Release 1.5
 ==============
 
 1.1 Change
+----------
+
+Release 1.5 is a 130 MHz speed grade of release 1.4, with the same
+function, RTL, pad ring, pinout, outline and spare plan. The core clock is
+closed at 7.6923 ns in the functional and BIST modes and 40 ns in scan
+shift, and the same layout meets the 8.5106 ns of the 117.5 MHz part. The
+crossings and rst_n are bounded to one core period of the grade. A set now
+takes 32 of 41.6 core cycles, and the ADC bus still caps the throughput at
+50 MS/s. The forwarded clock runs at 65 MHz, with 3.84 ns of setup and
+2.85 ns of hold at the board before pad skew (integration notes, section
+5.1). The SRAMs' clock pins lead their capture registers by about 0.5 ns,
+and the status registers lead the tree by 1.2 ns, both scheduled in the
+tree builder.
+
+1.2 Sign-off
+------------
+
+``signoff run signoff/ternion.toml --record`` gave SIGNOFF PASS, 29
+passed, on the layout of run grade3, final DEF 78a9a90cfcc5 (run grade3s),
+and the layout meets 8.5106 ns with +0.975 ns of setup (run mission1). The timing simulations of the routed netlist with
+its delays pass ten of sixteen runs; the workload, resets_data and bist
+runs at both corners fail on the locked testbench's check of out_clk's
+phase alone, which stays in signoff/pending (run tsim2).
+
+1.3 Performance
+---------------
+
+The chip's figures beside those of release 1.4 are given below (runs
+tag2s, grade3s, mission1 and tsim2).
+
+==============================  ==============  ==============
+Figure                          Release 1.4     Release 1.5
+==============================  ==============  ==============
+Core clock                      8.5106 ns       7.6923 ns
+Setup slack                     +0.485 ns       +0.156 ns
+Setup slack at 8.5106 ns        +0.485 ns       +0.975 ns
+Hold slack                      +0.082 ns       +0.081 ns
+Core power on the workload      6.005 mW        6.629 mW
+Macro read slack (least)        1.272 ns        0.703 ns
+Static IR drop                  0.064%          0.073%
+Latency                         21 cycles       21 cycles
+Throughput                      50.0 MS/s       50.0 MS/s
+March C-                        5,133 cycles    5,133 cycles
+Scan chains                     717 to 718      717 to 718
+==============================  ==============  ==============
+
+1.4 Verification
+----------------
+
+The bench runs of design.json pass at 7.6923 ns on the RTL and on the
+routed netlist. With delays at both corners, BIST passes and a stuck cell
+in each macro fails BIST on that macro alone at 130 MHz, scan shift
+passes through every chain at 25 MHz, and resets_spi passes. Every timed
+instance is annotated and no timing check fires outside the allow list.
+
+2. Release 1.4
+==============
+
+2.1 Change
 ----------
 
 Release 1.4 ends a noise monitor run with the last set of the last
@@ -28,7 +87,7 @@ was first tried on the metal masks of the 1.3 base, with the monitor's
 run-end inputs on spare flops, and missed hold in the shift mode by 0.133
 ns (runs/spare5_registered.rst), so no metal-only change was made.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 ``signoff run signoff/ternion.toml --record`` gave SIGNOFF PASS, 29 passed
@@ -37,7 +96,7 @@ ns (runs/spare5_registered.rst), so no metal-only change was made.
 so17), and the release run gave SIGNOFF PASS, 30 passed (run rel6). The metal-only
 attempt stays in signoff/pending with its four figures.
 
-1.3 Performance
+2.3 Performance
 ---------------
 
 The chip's figures beside those of the 1.3 base are given below (runs
@@ -58,7 +117,7 @@ Scan chains                     717 to 718      717 to 718
 Spare cells                     512, 160 ties   512, 160 ties
 ==============================  ==============  ==============
 
-1.4 Verification
+2.4 Verification
 ----------------
 
 The bench's monitor run passes at RTL and on the routed netlist from four
@@ -67,10 +126,10 @@ starts, with MON_DONE at 47 cycles from the FIFO against 56. Mutants 30 of
 dropped-pixel cases (run bench8), and mutant 90 of release 1.3 (run_seen
 without reset) is proved equivalent (run proof1).
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.3 is a new layout of release 1.2's RTL that carries 512 spare
@@ -85,7 +144,7 @@ the spares by the new metal-only ECO stage (plan sections 14.3 to 14.6),
 but it does not fit them: the chip as handed off is the base, without the
 M1 change.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The base is signed off: ``signoff run signoff/ternion_base.toml --record``
@@ -98,7 +157,7 @@ signoff/pending, so the chip with it is not signed off
 it with no cell added, removed, moved or resized and the base layers
 unchanged, and passed the sign-off's frozen and equivalence checks.
 
-2.3 Performance
+3.3 Performance
 ---------------
 
 The base's figures beside release 1.2's are given below (runs base3 and
@@ -119,7 +178,7 @@ Scan chains                     717 to 718      717 to 718
 Spare cells                     none            512, and 160 tie cells
 ==============================  ==============  ==============
 
-2.4 Verification
+3.4 Verification
 ----------------
 
 The testbench catches mutant 3 (``reset_done`` without reset) with a
@@ -128,10 +187,10 @@ P3); mutants 30 of 30 and 19 of 20 are caught. The M1 bench cases fail on
 the release 1.2 RTL and pass with the patch (run bench5). The simulator
 runs of tools/sim.mk clock at 8.5106 ns.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.2 draws half the core power of release 1.1 on the testbench's
@@ -148,7 +207,7 @@ The RTL, testbench and design.json of record now hold the saturation flag
 of release 1.1, which was a patch in eco/ until this release. The
 testbench and reference model are those of release 1.1, unchanged.
 
-3.2 Power
+4.2 Power
 ---------
 
 The workload power at the typical corner in mode func is given below (runs
@@ -173,7 +232,7 @@ because it weighs the state energies by independent pin duties (run
 power1, section 6). The counted figures price the reads of the workload at
 the Liberty's read energies.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 Release 1.2 is judged by signoff/ternion.toml on the main layout, with the
@@ -186,7 +245,7 @@ and its bad case as required, and ``signoff run signoff/ternion.toml
 --release`` in the project's home (run rel3) gave SIGNOFF PASS with
 nothing open.
 
-3.4 Performance
+4.4 Performance
 ---------------
 
 The figures of release 1.2 against the specification's targets are given
@@ -217,10 +276,10 @@ keep +0.399 ns of setup margin, and two mutants that lose a register's
 reset survive, since the locked testbench starts every register at its
 reset value (run power2).
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.1 adds the result saturation flag. Bit 6 of byte 0 of every result
@@ -245,7 +304,7 @@ The release also settles four findings on release 1.0:
   testbench checks both;
 * the test_mode run compares every byte of its pixel with the model.
 
-4.2 Functional ECO
+5.2 Functional ECO
 ------------------
 
 The flag is patched into the routed, filled layout of release 1.0 (plan
@@ -263,7 +322,7 @@ cells_moved                 0
 nets_rerouted               447
 ==========================  =======
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 Two runs sign off release 1.1 (runs/release2.rst): ``make signoff`` from a
@@ -280,7 +339,7 @@ The hand-off of release 1.1 holds the files of section 3.2, built by
 ``make views`` from the patched chip into build/ternion_eco/views. The scan
 chain list there holds the chains of release 1.1, 709 to 726 flops long.
 
-4.4 Performance
+5.4 Performance
 ---------------
 
 The figures of release 1.1 against the specification's targets are given
@@ -313,10 +372,10 @@ review, finding M1). The clk
 tree spreads its plain registers over 0.277 ns, 0.020 ns more than in
 release 1.0.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 of ternion is the full IHP SG13G2 chip: a sixteen-channel
@@ -326,7 +385,7 @@ chains and a 50-pad ring with seal ring and fill, on a die of 2,046 x 2,046
 um. The core runs at 117.5 MHz. The release commit and the runs that sign
 it off are named in the README (section Release 1.0).
 
-5.2 Hand-off
+6.2 Hand-off
 ------------
 
 4.2.1 Contents
@@ -382,7 +441,7 @@ Command                     Result                                       Time
                             the project's own checks
 ==========================  ===========================================  ========
 
-5.3 Performance
+6.3 Performance
 ---------------
 
 The specification's targets against the figures of the release are given
@@ -406,7 +465,7 @@ Power, workload, typical corner            none                21.22 mW
 Standard cells                             about 31,000        29,332 synthesized, 34,503 routed
 =========================================  ==================  ==================================
 
-5.4 Verification
+6.4 Verification
 ----------------
 
 The release rests on the checks below, each run on the release's layout.
@@ -430,7 +489,7 @@ The release rests on the checks below, each run on the release's layout.
 The gate-level simulations run at zero delay, with the kit's cell models
 without their specify blocks. Timing is judged by static analysis alone.
 
-5.5 Known limitations
+6.5 Known limitations
 ---------------------
 
 The known limitations of the release are listed with their evidence in the

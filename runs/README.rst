@@ -15,96 +15,109 @@ its record. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and
 clocks are ideal. Hold, overflow and DRC count are blank until a stage
 measures them.
 
-======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
-Run     Commit       Stage reached      WNS (ns)   TNS (ns)  Hold     Overflow  DRC    Area (um2)     Record
-======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
-synth1  fa2d3b6      synthesis          -0.09 est  n/a       n/a      n/a       n/a    1,321,970      `synth1_trial.rst`_
-place1  e7d6d13      detailed place     -0.954     -2.181    n/a      n/a       n/a    621,563 cells  `place1_forwarded_clock.rst`_
-place2  e7d6d13      detailed place     +0.879     0.000     n/a      n/a       n/a    621,563 cells  `place1_forwarded_clock.rst`_
-early1  e7d6d13      early sign-off     n/a        n/a       n/a      n/a       n/a    n/a            `early1_spi_cs_n.rst`_
-place3  f385c3f      detailed place     +0.787     0.000     n/a      n/a       n/a    621,563 cells  `early1_spi_cs_n.rst`_
-cts1    748debc      clock tree         -0.51      n/a       -1.32    n/a       n/a    n/a            `cts1_clock_column.rst`_
-route1  748debc      global route       n/a        n/a       n/a      314       n/a    n/a            `route1_layer_adjustment.rst`_
-route2  8e91f99      detailed route     +0.296     0.000     +0.049   0         0      647,543 cells  `route1_layer_adjustment.rst`_
-so1     8e91f99      sign-off           +0.620     0.000     +0.045   0         n/a    643,180 cells  `signoff1_routed.rst`_
-decks1  f52be47      sign-off drc, lvs  n/a        n/a       n/a      n/a       12     n/a            `decks1_macro_gap.rst`_
-place4  a898d60      detailed place     +1.185     0.000     n/a      n/a       n/a    619,627 cells  `decks1_macro_gap.rst`_
-route3  a898d60      detailed route     +0.250     0.000     +0.061   0         0      646,583 cells  `decks1_macro_gap.rst`_
-so2     a898d60      sign-off, whole    +0.579     0.000     +0.064   0         4      646,580 cells  `signoff2_whole.rst`_
-route4  8303343      detailed route     +0.251     0.000     +0.061   0         0      646,727 cells  `signoff2_whole.rst`_
-so3     443d15a      sign-off, whole    +0.579     0.000     +0.064   0         0      646,727 cells  `signoff2_whole.rst`_
-so4     b49a575      make signoff       +0.579     0.000     +0.064   0         0      646,727 cells  `signoff2_whole.rst`_
-eco1    3cbd4f1      ECO stage          +0.252     0.000     +0.061   0         0      646,727 cells  `eco1_stage.rst`_
-cts2    6efb056      clock trials       +0.160     0.000     +0.037   n/a       0      n/a            `cts2_clock_skew.rst`_
-so5     6efb056      make signoff       +0.580     0.000     +0.064   0         0      646,727 cells  `signoff5_worst_paths.rst`_
-rel1    5c3d4bb      sign-off, release  +0.580     0.000     +0.064   0         0      646,727 cells  `release1.rst`_
-so6     5c3d4bb      make signoff,      +0.580     0.000     +0.064   0         0      646,727 cells  `release1.rst`_
-                     clean checkout
-pad1    663de0b      pad net timing     n/a        n/a       n/a      n/a       n/a    n/a            `pad1_net_capacitance.rst`_
-lib1    45edc04      Liberty 0.1.4      +0.219     0.000     +0.044   n/a       n/a    n/a            `lib1_revisions.rst`_
-eco2    d9a42a5      functional ECO     +0.251     0.000     +0.060   0         0      651,139 cells  `eco2_functional.rst`_
-so7     7305948      make signoff,      +0.579     0.000     +0.063   0         0      651,139 cells  `release2.rst`_
-                     clean checkout
-rel2    98d09a1      sign-off, release  +0.579     0.000     +0.063   0         0      651,139 cells  `release2.rst`_
-so8     e98952e      make signoff,      +0.579     0.000     +0.063   0         0      651,139 cells  `release2.rst`_
-                     clean checkout
-power1  a8db2f9      power breakdown    n/a        n/a       n/a      n/a       n/a    n/a            `power1_baseline.rst`_
-gate1   (tree)       ECO stage, lead    +0.051     0.000     +0.038   0         0      653,741 cells  `power2_gated.rst`_
-gate2   (tree)       clock tree, lead   +0.190     n/a       +0.100   n/a       n/a    n/a            `power2_gated.rst`_
-gate3   (tree)       ECO stage          -0.182     n/a       +0.073   0         0      n/a            `power2_gated.rst`_
-gate4   3e396c5      ECO stage          +0.122     0.000     +0.061   0         0      657,021 cells  `power2_gated.rst`_
-so9     3e396c5      make signoff,      +0.461     0.000     +0.047   0         0      657,021 cells  `power2_gated.rst`_
-                     clocks failed
-skew1   (tree)       ECO stage          -0.253     n/a       +0.078   0         0      n/a            `power2_gated.rst`_
-skew2   (tree)       global route       n/a        n/a       n/a      4         n/a    n/a            `power2_gated.rst`_
-so10    553bd94      make signoff,      +0.399     0.000     +0.046   0         0      662,309 cells  `power2_gated.rst`_
-                     home, --record
-so11    a73f9b1      make signoff,      +0.399     0.000     +0.046   0         0      662,309 cells  `power2_gated.rst`_
-                     clean checkout
-rel3    a73f9b1      sign-off, release  +0.399     0.000     +0.046   0         0      662,309 cells  `power2_gated.rst`_
-base0   2488c8e      global route       n/a        n/a       n/a      2         n/a    n/a            `spare1_base.rst`_
-base1   500d893      sign-off, whole    +0.391     0.000     +0.017   0         0      663,810 cells  `spare1_base.rst`_
-base2   (tree)       ECO stage, lead    +0.196     0.000     +0.059   0         0      n/a            `spare1_base.rst`_
-base3   b7c4a29      sign-off, base,    +0.350     0.000     +0.036   0         0      663,668 cells  `spare1_base.rst`_
-                     --record
-spare2  0debcf8      metal-only ECO,    +0.197     0.000     +0.057   0         0      663,668 cells  `spare2_metal_only.rst`_
-                     stand-in patch
-spare3  0debcf8      metal-only ECO,    -0.544     n/a       +0.060   0         0      663,668 cells  `spare2_metal_only.rst`_
-                     M1 at 350 um
-spare4  d94b811      metal-only ECO,    -0.680     n/a       +0.057   0         0      663,668 cells  `spare2_metal_only.rst`_
-                     M1 at 320 um
-so12    d94b811      make signoff,      +0.350     0.000     +0.036   0         0      663,668 cells  `spare1_base.rst`_
-                     clean checkout;
-                     change not mapped
-rel4    351d22f      sign-off, base,    +0.350     0.000     +0.036   0         0      663,668 cells  `spare1_base.rst`_
-                     --release
-spare5  f152f7b      metal-only ECO,    +0.192     0.000     -0.068   0         0      663,668 cells  `spare5_registered.rst`_
-                     registered M1
-so13    f152f7b      sign-off equiv,    +0.350     0.000     -0.133   n/a       n/a    663,668 cells  `spare5_registered.rst`_
-                     frozen, slack,
-                     electrical on
-                     spare5
-tag1    3e9ad28      detailed route     +0.173     0.000     +0.079   0         0      664,085 cells  `tag1_layout.rst`_
-tag1s   a4827db      sign-off, whole    +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
-tag2s   a4827db      sign-off, whole,   +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
-                     --record
-spare6  a4827db      metal-only ECO,    +0.173     0.000     +0.079   0         0      664,085 cells  `tag1_layout.rst`_
-                     stand-in on tag1
-spare7  5285048      sign-off frozen,   n/a        n/a       n/a      n/a       n/a    664,085 cells  `tag1_layout.rst`_
-                     equiv on spare6
-redo14  5692919 and  final of 1.3       n/a        n/a       n/a      n/a       n/a    DEF checksums  `redo14_releases.rst`_
-        earlier      base, 1.2, 1.1
-                     and 1.0
-so15    5ccf375      make signoff,      +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
-                     working copy
-so16    5ccf375      make signoff,      +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
-                     clean clone
-rel5    e65ac99      sign-off, release  +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
-so17    a2c2639      make signoff,      +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
-                     clean clone
-rel6    9500561      sign-off, release  +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
-                     in the home
-======  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
+========  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
+Run       Commit       Stage reached      WNS (ns)   TNS (ns)  Hold     Overflow  DRC    Area (um2)     Record
+========  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
+synth1    fa2d3b6      synthesis          -0.09 est  n/a       n/a      n/a       n/a    1,321,970      `synth1_trial.rst`_
+place1    e7d6d13      detailed place     -0.954     -2.181    n/a      n/a       n/a    621,563 cells  `place1_forwarded_clock.rst`_
+place2    e7d6d13      detailed place     +0.879     0.000     n/a      n/a       n/a    621,563 cells  `place1_forwarded_clock.rst`_
+early1    e7d6d13      early sign-off     n/a        n/a       n/a      n/a       n/a    n/a            `early1_spi_cs_n.rst`_
+place3    f385c3f      detailed place     +0.787     0.000     n/a      n/a       n/a    621,563 cells  `early1_spi_cs_n.rst`_
+cts1      748debc      clock tree         -0.51      n/a       -1.32    n/a       n/a    n/a            `cts1_clock_column.rst`_
+route1    748debc      global route       n/a        n/a       n/a      314       n/a    n/a            `route1_layer_adjustment.rst`_
+route2    8e91f99      detailed route     +0.296     0.000     +0.049   0         0      647,543 cells  `route1_layer_adjustment.rst`_
+so1       8e91f99      sign-off           +0.620     0.000     +0.045   0         n/a    643,180 cells  `signoff1_routed.rst`_
+decks1    f52be47      sign-off drc, lvs  n/a        n/a       n/a      n/a       12     n/a            `decks1_macro_gap.rst`_
+place4    a898d60      detailed place     +1.185     0.000     n/a      n/a       n/a    619,627 cells  `decks1_macro_gap.rst`_
+route3    a898d60      detailed route     +0.250     0.000     +0.061   0         0      646,583 cells  `decks1_macro_gap.rst`_
+so2       a898d60      sign-off, whole    +0.579     0.000     +0.064   0         4      646,580 cells  `signoff2_whole.rst`_
+route4    8303343      detailed route     +0.251     0.000     +0.061   0         0      646,727 cells  `signoff2_whole.rst`_
+so3       443d15a      sign-off, whole    +0.579     0.000     +0.064   0         0      646,727 cells  `signoff2_whole.rst`_
+so4       b49a575      make signoff       +0.579     0.000     +0.064   0         0      646,727 cells  `signoff2_whole.rst`_
+eco1      3cbd4f1      ECO stage          +0.252     0.000     +0.061   0         0      646,727 cells  `eco1_stage.rst`_
+cts2      6efb056      clock trials       +0.160     0.000     +0.037   n/a       0      n/a            `cts2_clock_skew.rst`_
+so5       6efb056      make signoff       +0.580     0.000     +0.064   0         0      646,727 cells  `signoff5_worst_paths.rst`_
+rel1      5c3d4bb      sign-off, release  +0.580     0.000     +0.064   0         0      646,727 cells  `release1.rst`_
+so6       5c3d4bb      make signoff,      +0.580     0.000     +0.064   0         0      646,727 cells  `release1.rst`_
+                       clean checkout
+pad1      663de0b      pad net timing     n/a        n/a       n/a      n/a       n/a    n/a            `pad1_net_capacitance.rst`_
+lib1      45edc04      Liberty 0.1.4      +0.219     0.000     +0.044   n/a       n/a    n/a            `lib1_revisions.rst`_
+eco2      d9a42a5      functional ECO     +0.251     0.000     +0.060   0         0      651,139 cells  `eco2_functional.rst`_
+so7       7305948      make signoff,      +0.579     0.000     +0.063   0         0      651,139 cells  `release2.rst`_
+                       clean checkout
+rel2      98d09a1      sign-off, release  +0.579     0.000     +0.063   0         0      651,139 cells  `release2.rst`_
+so8       e98952e      make signoff,      +0.579     0.000     +0.063   0         0      651,139 cells  `release2.rst`_
+                       clean checkout
+power1    a8db2f9      power breakdown    n/a        n/a       n/a      n/a       n/a    n/a            `power1_baseline.rst`_
+gate1     (tree)       ECO stage, lead    +0.051     0.000     +0.038   0         0      653,741 cells  `power2_gated.rst`_
+gate2     (tree)       clock tree, lead   +0.190     n/a       +0.100   n/a       n/a    n/a            `power2_gated.rst`_
+gate3     (tree)       ECO stage          -0.182     n/a       +0.073   0         0      n/a            `power2_gated.rst`_
+gate4     3e396c5      ECO stage          +0.122     0.000     +0.061   0         0      657,021 cells  `power2_gated.rst`_
+so9       3e396c5      make signoff,      +0.461     0.000     +0.047   0         0      657,021 cells  `power2_gated.rst`_
+                       clocks failed
+skew1     (tree)       ECO stage          -0.253     n/a       +0.078   0         0      n/a            `power2_gated.rst`_
+skew2     (tree)       global route       n/a        n/a       n/a      4         n/a    n/a            `power2_gated.rst`_
+so10      553bd94      make signoff,      +0.399     0.000     +0.046   0         0      662,309 cells  `power2_gated.rst`_
+                       home, --record
+so11      a73f9b1      make signoff,      +0.399     0.000     +0.046   0         0      662,309 cells  `power2_gated.rst`_
+                       clean checkout
+rel3      a73f9b1      sign-off, release  +0.399     0.000     +0.046   0         0      662,309 cells  `power2_gated.rst`_
+base0     2488c8e      global route       n/a        n/a       n/a      2         n/a    n/a            `spare1_base.rst`_
+base1     500d893      sign-off, whole    +0.391     0.000     +0.017   0         0      663,810 cells  `spare1_base.rst`_
+base2     (tree)       ECO stage, lead    +0.196     0.000     +0.059   0         0      n/a            `spare1_base.rst`_
+base3     b7c4a29      sign-off, base,    +0.350     0.000     +0.036   0         0      663,668 cells  `spare1_base.rst`_
+                       --record
+spare2    0debcf8      metal-only ECO,    +0.197     0.000     +0.057   0         0      663,668 cells  `spare2_metal_only.rst`_
+                       stand-in patch
+spare3    0debcf8      metal-only ECO,    -0.544     n/a       +0.060   0         0      663,668 cells  `spare2_metal_only.rst`_
+                       M1 at 350 um
+spare4    d94b811      metal-only ECO,    -0.680     n/a       +0.057   0         0      663,668 cells  `spare2_metal_only.rst`_
+                       M1 at 320 um
+so12      d94b811      make signoff,      +0.350     0.000     +0.036   0         0      663,668 cells  `spare1_base.rst`_
+                       clean checkout;
+                       change not mapped
+rel4      351d22f      sign-off, base,    +0.350     0.000     +0.036   0         0      663,668 cells  `spare1_base.rst`_
+                       --release
+spare5    f152f7b      metal-only ECO,    +0.192     0.000     -0.068   0         0      663,668 cells  `spare5_registered.rst`_
+                       registered M1
+so13      f152f7b      sign-off equiv,    +0.350     0.000     -0.133   n/a       n/a    663,668 cells  `spare5_registered.rst`_
+                       frozen, slack,
+                       electrical on
+                       spare5
+tag1      3e9ad28      detailed route     +0.173     0.000     +0.079   0         0      664,085 cells  `tag1_layout.rst`_
+tag1s     a4827db      sign-off, whole    +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
+tag2s     a4827db      sign-off, whole,   +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
+                       --record
+spare6    a4827db      metal-only ECO,    +0.173     0.000     +0.079   0         0      664,085 cells  `tag1_layout.rst`_
+                       stand-in on tag1
+spare7    5285048      sign-off frozen,   n/a        n/a       n/a      n/a       n/a    664,085 cells  `tag1_layout.rst`_
+                       equiv on spare6
+redo14    5692919 and  final of 1.3       n/a        n/a       n/a      n/a       n/a    DEF checksums  `redo14_releases.rst`_
+          earlier      base, 1.2, 1.1
+                       and 1.0
+so15      5ccf375      make signoff,      +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
+                       working copy
+so16      5ccf375      make signoff,      +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
+                       clean clone
+rel5      e65ac99      sign-off, release  +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
+so17      a2c2639      make signoff,      +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
+                       clean clone
+rel6      9500561      sign-off, release  +0.485     0.000     +0.082   0         0      664,080 cells  `tag1_layout.rst`_
+                       in the home
+redo15    a2c2639      final of 1.4       n/a        n/a       n/a      n/a       n/a    DEF checksum   `redo15_release14.rst`_
+grade1    78e82f0      sign-off slack,    +0.223     0.000     +0.054   0         n/a    n/a            `grade1_130mhz.rst`_
+                       clocks at 130 MHz
+grade2    95be46c      sign-off, whole    +0.213     0.000     +0.078   0         0      676,047 cells  `grade1_130mhz.rst`_
+                       but the record
+grade3    b648d09      final at 130 MHz   -0.171     0.000     +0.074   0         0      670,130 cells  `grade1_130mhz.rst`_
+grade3s   1773e82      sign-off, whole,   +0.156     0.000     +0.081   0         0      670,130 cells  `grade1_130mhz.rst`_
+                       --record
+mission1  1773e82      sign-off slack at  +0.975     0.000     +0.081   n/a       n/a    n/a            `grade1_130mhz.rst`_
+                       8.5106 ns
+spare8    1773e82      metal-only ECO,    n/a        n/a       n/a      0         0      n/a            `grade1_130mhz.rst`_
+                       stand-in, frozen
+                       and equiv pass
+========  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
 and routed areas are standard cells alone, after scan, the clock tree and
@@ -164,6 +177,9 @@ bench8    f6ceef6      17 of 17 items, 30 of 30 and 20 of   `bench8_dropped_over
                        20 caught, mutant 111 caught
 tsim1     11e4d01      10 of 16 timing runs pass with SDF   `tsim1_timing_simulation.rst`_
                        at each period, out_clk check fails
+tsim2     1773e82      10 of 16 timing runs pass at 130     `tsim2_timing_simulation.rst`_
+                       MHz, the out_clk phase check alone
+                       fails in the others
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst
@@ -201,3 +217,6 @@ tsim1     11e4d01      10 of 16 timing runs pass with SDF   `tsim1_timing_simula
 .. _proof1_monitor_run_seen.rst: proof1_monitor_run_seen.rst
 .. _bench8_dropped_overscan.rst: bench8_dropped_overscan.rst
 .. _tsim1_timing_simulation.rst: tsim1_timing_simulation.rst
+.. _tsim2_timing_simulation.rst: tsim2_timing_simulation.rst
+.. _grade1_130mhz.rst: grade1_130mhz.rst
+.. _redo15_release14.rst: redo15_release14.rst

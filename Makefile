@@ -881,14 +881,18 @@ TSIM_MACRO_PINS := A_ADDR,A_DIN,A_BM,A_MEN,A_WEN,A_REN,A_BIST_ADDR,A_BIST_DIN,A_
 sdf_content = python3 $(TSIM_REPORT) sdf --sdf $(1) --netlist $(TSIM_NETLIST) --macro 'RM_IHPSG13_*' \
                   --macro-clock A_CLK --macro-output A_DOUT --macro-checked $(TSIM_MACRO_PINS) --pad 'sg13g2_IOPad*'
 
+# Every read path from A_CLK has its twin from A_BIST_CLK.
+sdf_bist_reads = test $$(grep -c "IOPATH A_BIST_CLK A_DOUT" $(1)) -eq $$(grep -c "IOPATH A_CLK A_DOUT" $(1)) \
+                     || { echo "$(1): BIST read paths missing"; exit 1; }
+
 check-sdf: sdf $(TSIM_REPORT)
 	$(foreach corner,$(TSIM_CORNERS),$(call sdf_content,$(TSIM_SDF_DIR)/ternion_$(corner).sdf) \
 	    | tee $(TSIM_SDF_DIR)/content_$(corner).txt$(newline))
-	$(foreach corner,$(TSIM_CORNERS),test $$(grep -c "IOPATH A_BIST_CLK A_DOUT" $(TSIM_SDF_DIR)/ternion_$(corner).sdf) \
-	    -eq $$(grep -c "IOPATH A_CLK A_DOUT" $(TSIM_SDF_DIR)/ternion_$(corner).sdf) \
-	    || { echo "$(corner) SDF: BIST read paths missing"; exit 1; }$(newline))
+	$(foreach corner,$(TSIM_CORNERS),$(call sdf_bist_reads,$(TSIM_SDF_DIR)/ternion_$(corner).sdf)$(newline))
 
-# The slow SDF without the paths of u_wgt_b's macro must fail on it.
+# The slow SDF without the paths of u_wgt_b's macro must fail on it, and
+# the slow SDF without the BIST read paths of bit 5 on the count of BIST
+# reads.
 check-sdf-bad: sdf $(TSIM_REPORT)
 	awk '/\(INSTANCE u_core\\\.u_wgt_b\\\.u_macro\)/ { inside = 1 } /\(TIMINGCHECK/ { inside = 0 } \
 	     !(inside && /\(IOPATH/)' $(TSIM_SDF_DIR)/ternion_slow.sdf > $(TSIM_SDF_DIR)/no_macro_paths.sdf
@@ -896,6 +900,11 @@ check-sdf-bad: sdf $(TSIM_REPORT)
 	  echo "SDF check passed a macro without its read paths"; exit 1; \
 	fi
 	grep "^FAIL u_core.u_wgt_b.u_macro: no A_CLK to A_DOUT path" $(TSIM_SDF_DIR)/content_bad.txt
+	grep -v "IOPATH A_BIST_CLK A_DOUT\[5\]" $(TSIM_SDF_DIR)/ternion_slow.sdf > $(TSIM_SDF_DIR)/no_bist_read.sdf
+	@if ( $(call sdf_bist_reads,$(TSIM_SDF_DIR)/no_bist_read.sdf) ) > $(TSIM_SDF_DIR)/bist_bad.txt 2>&1; then \
+	  echo "SDF check passed an SDF without a BIST read path"; exit 1; \
+	fi
+	grep "no_bist_read.sdf: BIST read paths missing" $(TSIM_SDF_DIR)/bist_bad.txt
 
 # ------------------------------------------------ runs
 # Runs of the chip testbench at both corners, scan shift through every chain

@@ -17,12 +17,15 @@ control on the north edge. The pad order and the pad cells are given in the pad
 map, the pins, timing and resets in the interface document and the registers
 in the register map.
 
-Release 1.2 is a new layout of release 1.1's function, with clock gates
-that cut the core power on the testbench's workload by half (plan section
-9). It keeps the pad ring, pinout, outline, power grid and floorplan of the
-earlier releases. The layout figures of these notes are read from its
-final database, made by the sign-off run so10 (commit 553bd94, final DEF
-with the MD5 sum 5971ed471099). The die size is the DEF's DIEAREA.
+Release 1.5 is a 130 MHz speed grade of the function of release 1.4
+(section 5.1), laid out again with the pad ring, pinout, outline, power
+grid and floorplan of the earlier releases (final DEF 78a9a90cfcc5, run
+grade3). Release 1.2 brought the clock gates that cut the core power on
+the testbench's workload by half (plan section 9). The layout figures of
+these notes that do not change with the layout, such as the bond pads and
+the die size (the DEF's DIEAREA), are read from the final database of
+release 1.2, made by the sign-off run so10 (commit 553bd94, final DEF with
+the MD5 sum 5971ed471099).
 
 2. Hand-off views
 =================
@@ -240,6 +243,12 @@ macro power is 1.50 mW in release 1.2 and 1.63 mW in release 1.1, so the
 core draws 7.31 and 13.68 mW (runs power1 and power2). While video
 arrives at the full input rate the macros draw about 10 mW, and the
 workload run averages this over the 15% of its time in which video flows.
+
+At 130 MHz, release 1.5 draws 2.34 mW in the clock network, 2.91 mW in
+the registers, 1.20 mW in combinational logic, 0.18 mW in the macros (the
+sign-off's figure) and 9.84 mW in the pads, 16.47 mW in all and 6.63 mW in
+the core, and its static IR drop is 0.873 mV (0.073%) on the worse rail
+(run grade3s).
 
 Of the total of release 1.2, 5.41 mW is internal, 9.60 mW switching and
 0.01 mW leakage power. The static IR drop of the same run is 0.727 mV

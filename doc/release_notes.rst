@@ -29,7 +29,11 @@ tree builder.
 
 ``signoff run signoff/ternion.toml --record`` gave SIGNOFF PASS, 29
 passed, on the layout of run grade3, final DEF 78a9a90cfcc5 (run grade3s),
-and the layout meets 8.5106 ns with +0.975 ns of setup (run mission1). The timing simulations of the routed netlist with
+and the layout meets 8.5106 ns with +0.975 ns of setup (run mission1).
+``make signoff`` from a clean checkout rebuilt the same final DEF, gave
+SIGNOFF PASS, 30 passed, and passed the project's own checks but the
+timing simulations (run so19), and the release run gave SIGNOFF PASS, 30
+passed (run rel7). The timing simulations of the routed netlist with
 its delays pass ten of sixteen runs; the workload, resets_data and bist
 runs at both corners fail on the locked testbench's check of out_clk's
 phase alone, which stays in signoff/pending (run tsim2).

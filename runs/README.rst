@@ -117,6 +117,11 @@ mission1  1773e82      sign-off slack at  +0.975     0.000     +0.081   n/a     
 spare8    1773e82      metal-only ECO,    n/a        n/a       n/a      0         0      n/a            `grade1_130mhz.rst`_
                        stand-in, frozen
                        and equiv pass
+so19      518df7b      make signoff,      +0.156     0.000     +0.081   0         0      670,130 cells  `grade1_130mhz.rst`_
+                       clean clone;
+                       timing runs fail
+rel7      a96fe06      sign-off, release  +0.156     0.000     +0.081   0         0      670,130 cells  `grade1_130mhz.rst`_
+                       in the home
 ========  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed

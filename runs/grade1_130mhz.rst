@@ -169,3 +169,38 @@ One run on the way to grade2 stopped in the same way in the east centre,
 and the next change routed. The plan's
 budgets of section 6.5 are estimates from release 1.4's reports; the
 measured figures are those above.
+
+7. Sign-off runs
+================
+
+``signoff run signoff/ternion.toml --record`` on the layout of run grade3
+(run grade3s, at 1773e82) ended as follows, in 29 minutes.
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 82 s
+   PASS  crossings    16 of 16 items passed, 90 s
+   PASS  equiv        6 of 6 items passed, 112 s
+   PASS  clocks       27 of 27 items passed, 124 s
+   PASS  bench        17 of 17 items passed, 545 s
+   PASS  gatesim      24 of 24 items passed, 754 s
+   PASS  power        5 of 5 items passed, 760 s
+   PASS  ir           2 of 2 items passed, 825 s
+   PASS  mutants      2 of 2 items passed, 927 s
+   PASS  lvs          26 of 26 items passed, 986 s
+   PASS  drc          3 of 3 items passed, 1734 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS ternion: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``make signoff`` on a clean checkout of 518df7b (run so19) rebuilt the
+final DEF 78a9a90cfcc5, gave ``SIGNOFF PASS ternion: 30 passed`` with the
+lock and the record compared, and passed the project's own checks
+(``scan shift PASS: 8 chains``, ``memory BIST PASS: 7 of 7 cases``,
+``reset X PASS``, macro read slack 0.703 ns and more, latency 21 cycles,
+TM2.bR 0 violations, every bad case). It exited with status 2 after 49
+minutes, for the timing simulations alone (``timing simulation FAIL: 10
+of 16 runs pass``, run tsim2), whose bad cases passed.
+
+``signoff run signoff/ternion.toml --release`` in the home at a96fe06
+(run rel7) gave ``SIGNOFF PASS ternion: 30 passed``, with ``PASS  lock``
+and ``PASS  record  24 of 24 items passed``, in 19 minutes.

@@ -66,15 +66,15 @@ TIMING_TIMESCALE = --timescale-override 1ns/1fs
 # timed branch. One corner's SDF is annotated on the testbench's dut, at its
 # max values for the slow corner and its min values for the fast one, with
 # the wires into the output ports. Negative setup and hold limits act
-# through the models' delayed nets. Timing checks only report: notifiers
-# stay still, so a violation writes a row and never an X. With X from the
-# notifiers the kit's flops go to X on the scan data pin's checks, which
-# have no condition on the scan enable.
-# Arguments: file list, top module, SDF file, min or max, violation report,
+# through the models' delayed nets. Every violated check toggles its
+# notifier, so the register goes to X as it would in silicon go to an
+# unknown value. The first top module is the testbench, and the others are
+# probes beside it.
+# Arguments: file list, top modules, SDF file, min or max, violation report,
 # plusargs.
-timing_sim = $(SIMULATOR) sim -f $(1) --top $(2) --top timing_sim_probe +define+TIMING_BENCH=$(2) \
-                 $(TIMING_TIMESCALE) -sdf $(4):$(2).dut=$(3) -sdf_mtm $(4) -sdf_port_wires -neg_tchk \
-                 -tchk_report $(5) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(6)
+timing_sim = $(SIMULATOR) sim -f $(1) $(addprefix --top ,$(2)) +define+TIMING_BENCH=$(firstword $(2)) \
+                 $(TIMING_TIMESCALE) -sdf $(4):$(firstword $(2)).dut=$(3) -sdf_mtm $(4) -sdf_port_wires -neg_tchk \
+                 -tchk_xgen -tchk_report $(5) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(6)
 
 # The annotation counts, the check mode and the violations of a run in the
 # project's terms. Arguments: log, violation report, JSON file to write.

@@ -69,8 +69,12 @@ def main(log_path, report_path, out_path):
         stop(f"{log_path}: {len(summaries)} timing-check summaries, 1 expected")
     summary = summaries[0]
     unit_ns = int(summary["unit"]) * 1e-6
-    # Report-only checks keep every notifier still, so no violation makes an X.
-    checks = {"notifiers": "still" if summary["mode"] == "report-only" else summary["mode"],
+    # Report-only checks keep every notifier still, so no violation makes an
+    # X. With x-injection each violated check toggles its notifier.
+    modes = {"report-only": "still", "notifier x-injection ON": "live"}
+    if summary["mode"] not in modes:
+        stop(f"{log_path}: unknown timing-check mode {summary['mode']}")
+    checks = {"notifiers": modes[summary["mode"]],
               "violations": int(summary["violations"]), "instances": int(summary["instances"])}
 
     rows = read_lines(report_path)

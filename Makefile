@@ -848,7 +848,6 @@ TSIM_SDF_DIR   := $(TSIM_LAYOUT)/sdf
 TSIM_DIR       ?= $(TSIM_LAYOUT)/timing_sim
 TSIM_ALLOW     := constraints/timing_sim_allow.tsv
 TSIM_PROBE     := scripts/timing_sim_probe.sv
-TSIM_PHASE     := scripts/timing_sim_phase.sv
 TSIM_REPORT    := scripts/timing_sim_report.py
 TSIM_CORNERS   := slow fast
 TSIM_MTM_slow  := max
@@ -907,35 +906,79 @@ check-sdf-bad: sdf $(TSIM_REPORT)
 	grep "no_bist_read.sdf: BIST read paths missing" $(TSIM_SDF_DIR)/bist_bad.txt
 
 # ------------------------------------------------ runs
-# Runs of the chip testbench at both corners, scan shift through every chain
-# at both corners, and BIST with a stuck cell in each macro at the slow one.
-TSIM_TESTS     := workload resets_spi resets_data bist
-TSIM_RUNS      := $(foreach corner,$(TSIM_CORNERS),$(addprefix $(corner)_,$(TSIM_TESTS) scan_shift)) \
-                  $(addprefix slow_bist_fault_,$(BIST_MACROS))
-TSIM_BENCH_F   := $(TSIM_DIR)/bench.f
-TSIM_STUCK_F   := $(TSIM_DIR)/stuck.f
-TSIM_SCAN_F    := $(TSIM_DIR)/scan_shift.f
+# Every chip testbench run of design.json, BIST with a stuck cell in each
+# macro and scan shift through every chain, at both corners and the grade's
+# period, and the workload and resets_data runs at the 117.5 MHz part's
+# period (names ending in _part).
+TSIM_TESTS      := workload resets_spi resets_data bist test_mode monitor spi strobes sets64 swaps saturation
+TSIM_PART_TESTS := workload resets_data
+TSIM_PART_NS     = $(MISSION_PERIOD_NS)
+TSIM_RUNS       := $(foreach corner,$(TSIM_CORNERS),$(addprefix $(corner)_,$(TSIM_TESTS) scan_shift \
+                       $(addprefix bist_fault_,$(BIST_MACROS)) $(addsuffix _part,$(TSIM_PART_TESTS))))
+TSIM_BENCH_F    := $(TSIM_DIR)/bench.f
+TSIM_STUCK_F    := $(TSIM_DIR)/stuck.f
+TSIM_SCAN_F     := $(TSIM_DIR)/scan_shift.f
+TSIM_KNOWN      := $(TSIM_DIR)/known.sv
+TSIM_OFF        := constraints/timing_sim_off.tsv
+# Registers that a reset clears must be known this long after rst_n rises.
+TSIM_KNOWN_NS   := 100
 # The scan shift testbench fixes its own period.
-SCAN_SHIFT_NS  := 40
-TSIM_INPUTS    := $(TSIM_NETLIST) $(TSIM_PROBE) $(TSIM_PHASE) $(TSIM_REPORT) $(TSIM_ALLOW) tools/timing_log.py
+SCAN_SHIFT_NS   := 40
+TSIM_INPUTS     := $(TSIM_NETLIST) $(TSIM_PROBE) $(TSIM_REPORT) $(TSIM_ALLOW) tools/timing_log.py \
+                   scripts/timing_sim_known.py
 
 $(TSIM_DIR)/files: $(TSIM_INPUTS) $(CHECK_DESIGN) $(SCAN_SHIFT_TB) scripts/netlist_fault.py FORCE
 	@mkdir -p $(TSIM_DIR)
 	python3 scripts/netlist_fault.py stuck-bit $(SRAM_CORE_MODEL) $(TSIM_DIR)/sram_stuck.sv
-	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(TSIM_NETLIST) $(BENCH_FILES) $(TSIM_PHASE) $(TSIM_PROBE) > $(TSIM_BENCH_F)
-	printf '%s\n' $(KIT_VERILOG) $(TSIM_DIR)/sram_stuck.sv $(TSIM_NETLIST) $(BENCH_FILES) $(TSIM_PHASE) $(TSIM_PROBE) > $(TSIM_STUCK_F)
+	python3 scripts/timing_sim_known.py $(TSIM_NETLIST) $(TSIM_KNOWN)
+	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(TSIM_NETLIST) $(BENCH_FILES) $(TSIM_PROBE) $(TSIM_KNOWN) \
+	    > $(TSIM_BENCH_F)
+	printf '%s\n' $(KIT_VERILOG) $(TSIM_DIR)/sram_stuck.sv $(TSIM_NETLIST) $(BENCH_FILES) $(TSIM_PROBE) $(TSIM_KNOWN) \
+	    > $(TSIM_STUCK_F)
 	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(TSIM_NETLIST) $(SCAN_SHIFT_TB) $(TSIM_PROBE) > $(TSIM_SCAN_F)
 
+# ------------------------------------------------ checks turned off
+# Each corner's SDF with the checks of TSIM_OFF turned off, once for runs
+# that hold scan_en low (scan0) and once for scan shift (scan1). The list
+# must agree with the RTL's synchronizers first.
+TSIM_RUN_SDFS := $(foreach corner,$(TSIM_CORNERS),$(foreach scan,0 1,$(TSIM_DIR)/sdf/ternion_$(corner)_scan$(scan).sdf))
+
+check-sync-off: $(TSIM_NETLIST) $(TSIM_OFF) scripts/sync_off_check.py
+	python3 scripts/sync_off_check.py $(CHECK_DESIGN) $(TSIM_NETLIST) $(TSIM_OFF)
+
+# The list without one register of the FIFO's write pointer synchronizer
+# must fail.
+check-sync-off-bad: $(TSIM_NETLIST) $(TSIM_OFF) scripts/sync_off_check.py
+	@mkdir -p $(TSIM_DIR)
+	grep -v '^u_core.u_input_fifo.u_sync_wr_ptr.stage1\[2\]' $(TSIM_OFF) > $(TSIM_DIR)/off_bad.tsv
+	@if python3 scripts/sync_off_check.py $(CHECK_DESIGN) $(TSIM_NETLIST) $(TSIM_DIR)/off_bad.tsv \
+	    > $(TSIM_DIR)/off_bad.txt; then \
+	  echo "synchronizer list check passed a list without a synchronizer"; exit 1; \
+	fi
+	grep '^FAIL u_core.u_input_fifo.u_sync_wr_ptr.stage1\[2\]\$$_DFF_PN0_: not in the list' $(TSIM_DIR)/off_bad.txt
+
+$(TSIM_DIR)/sdf/ternion_%_scan0.sdf: $(TSIM_SDF_DIR)/ternion_%.sdf $(TSIM_OFF) scripts/sdf_checks_off.py
+	@mkdir -p $(@D)
+	python3 scripts/sdf_checks_off.py $< $(TSIM_OFF) 0 $@ $(@:.sdf=.txt)
+
+$(TSIM_DIR)/sdf/ternion_%_scan1.sdf: $(TSIM_SDF_DIR)/ternion_%.sdf $(TSIM_OFF) scripts/sdf_checks_off.py
+	@mkdir -p $(@D)
+	python3 scripts/sdf_checks_off.py $< $(TSIM_OFF) 1 $@ $(@:.sdf=.txt)
+
 tsim_corner  = $(firstword $(subst _, ,$(1)))
-tsim_test    = $(patsubst $(call tsim_corner,$(1))_%,%,$(1))
+tsim_test    = $(patsubst %_part,%,$(patsubst $(call tsim_corner,$(1))_%,%,$(1)))
 tsim_files   = $(if $(findstring bist_fault,$(1)),$(TSIM_STUCK_F),$(if $(findstring scan_shift,$(1)),$(TSIM_SCAN_F),$(TSIM_BENCH_F)))
-tsim_top     = $(if $(findstring scan_shift,$(1)),scan_shift_tb,$(BENCH_TOP))
-tsim_period  = $(if $(findstring scan_shift,$(1)),$(SCAN_SHIFT_NS),$(TSIM_PERIOD_NS))
+tsim_tops    = $(if $(findstring scan_shift,$(1)),scan_shift_tb timing_sim_probe,$(BENCH_TOP) timing_sim_probe timing_sim_known)
+tsim_scan    = $(if $(findstring scan_shift,$(1)),1,0)
+tsim_sdf     = $(TSIM_DIR)/sdf/ternion_$(call tsim_corner,$(1))_scan$(call tsim_scan,$(1)).sdf
+tsim_period  = $(if $(findstring scan_shift,$(1)),$(SCAN_SHIFT_NS),$(if $(filter %_part,$(1)),$(TSIM_PART_NS),$(TSIM_PERIOD_NS)))
+tsim_known   = $(if $(findstring scan_shift,$(1)),,--known-after-ns $(TSIM_KNOWN_NS))
 tsim_pass    = $(if $(findstring scan_shift,$(1)),scan shift PASS,BENCH PASS)
 tsim_macro   = $(patsubst bist_fault_%,%,$(call tsim_test,$(1)))
 tsim_args    = $(if $(findstring scan_shift,$(1)),+chains=$(TSIM_CHAINS), \
                  $(if $(findstring bist_fault,$(1)),+test=bist_fault +sram_fault=$(call tsim_macro,$(1)) \
-                   $(call bist_cell,$(call tsim_macro,$(1))),+test=$(call tsim_test,$(1))) +period_ns=$(TSIM_PERIOD_NS))
+                   $(call bist_cell,$(call tsim_macro,$(1))),+test=$(call tsim_test,$(1))) \
+                 +period_ns=$(call tsim_period,$(1)) +known_after_ns=$(TSIM_KNOWN_NS))
 
 # One run: the simulator under a wall-clock limit, with its exit status and
 # wall time kept at the end of the log, then its verdict. A failed verdict
@@ -944,7 +987,7 @@ tsim_args    = $(if $(findstring scan_shift,$(1)),+chains=$(TSIM_CHAINS), \
 define timing_run
 	@rm -f $(3)/$(1).log $(3)/$(1).violations $(3)/$(1).json $(3)/$(1).report
 	@start=$$(date +%s.%N); \
-	timeout $(TSIM_WALL_S) $(call timing_sim,$(call tsim_files,$(1)),$(call tsim_top,$(1)),$(2),$(TSIM_MTM_$(call tsim_corner,$(1))),$(3)/$(1).violations,$(call tsim_args,$(1))) \
+	timeout $(TSIM_WALL_S) $(call timing_sim,$(call tsim_files,$(1)),$(call tsim_tops,$(1)),$(2),$(TSIM_MTM_$(call tsim_corner,$(1))),$(3)/$(1).violations,$(call tsim_args,$(1))) \
 	    > $(3)/$(1).log 2>&1; \
 	echo "exit status $$?" >> $(3)/$(1).log; \
 	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "wall seconds %.1f\n", end - start }' >> $(3)/$(1).log
@@ -952,21 +995,22 @@ define timing_run
 	@python3 $(TSIM_REPORT) run --name $(1) --corner $(call tsim_corner,$(1)) --period-ns $(call tsim_period,$(1)) \
 	    --log $(3)/$(1).log --checks $(3)/$(1).json --sdf $(2) --netlist $(TSIM_NETLIST) \
 	    --files $(call tsim_files,$(1)) --allow $(TSIM_ALLOW) --pass-line "$(call tsim_pass,$(1))" \
+	    --scan-en $(call tsim_scan,$(1)) $(call tsim_known,$(1)) \
 	    --out $(3)/$(1).report --table $(3)/$(1).tsv > /dev/null; test $$? -le 1
 	@tail -n 1 $(3)/$(1).report
 endef
 
-tsim-run-%: $(TSIM_DIR)/files
-	$(call timing_run,$*,$(TSIM_SDF_DIR)/ternion_$(call tsim_corner,$*).sdf,$(TSIM_DIR))
+tsim-run-%: $(TSIM_DIR)/files $(TSIM_RUN_SDFS)
+	$(call timing_run,$*,$(call tsim_sdf,$*),$(TSIM_DIR))
 
 # A run that cannot be judged stops only itself, and the summary lists it.
-timing-sim: check-sdf
+timing-sim: check-sdf check-sync-off
 	@status=0; \
 	$(MAKE) -k -j$(TSIM_JOBS) $(addprefix tsim-run-,$(TSIM_RUNS)) SIM_THREADS=$(TSIM_THREADS) || status=1; \
 	python3 $(TSIM_REPORT) summary --violations $(TSIM_DIR)/violations.tsv \
 	    $(foreach run,$(TSIM_RUNS),$(TSIM_DIR)/$(run).report) | tee $(TSIM_DIR)/summary.txt && test $$status -eq 0
 
-# ------------------------------------------------ bad case
+# ------------------------------------------------ bad cases
 # The slow SDF with the wire into the D pin of bit 0 of u_tmpl_a's BIST
 # address counter, a path between two clk registers, raised to the period
 # plus 1 ns. The bit then takes each value a cycle late and the counter
@@ -976,9 +1020,9 @@ TSIM_BAD_DIR      := $(TSIM_DIR)/bad
 TSIM_BAD_REGISTER := u_core.u_bist_ctrl.u_collar_tmpl_a.address[0]
 TSIM_BAD_RUN      := slow_bist_fault_u_coef_a
 
-timing-sim-bad: $(TSIM_DIR)/files tests/cases/sdf_slow_wire.py sdf
+timing-sim-bad: $(TSIM_DIR)/files tests/cases/sdf_slow_wire.py $(TSIM_RUN_SDFS) check-sync-off-bad
 	@mkdir -p $(TSIM_BAD_DIR)
-	python3 tests/cases/sdf_slow_wire.py $(TSIM_SDF_DIR)/ternion_slow.sdf $(TSIM_BAD_REGISTER) \
+	python3 tests/cases/sdf_slow_wire.py $(call tsim_sdf,$(TSIM_BAD_RUN)) $(TSIM_BAD_REGISTER) \
 	    $$(awk 'BEGIN { print $(TSIM_PERIOD_NS) + 1 }') $(TSIM_BAD_DIR)/slow_wire.sdf
 	$(MAKE) tsim-bad-run SIM_THREADS=$(TSIM_THREADS)
 	@if grep -q "^timing run $(TSIM_BAD_RUN) PASS" $(TSIM_BAD_DIR)/$(TSIM_BAD_RUN).report; then \
@@ -986,32 +1030,56 @@ timing-sim-bad: $(TSIM_DIR)/files tests/cases/sdf_slow_wire.py sdf
 	fi
 	grep "^timing run $(TSIM_BAD_RUN) FAIL: .*testbench: BENCH FAIL" $(TSIM_BAD_DIR)/$(TSIM_BAD_RUN).report
 	grep "CHECK FAILED: BIST_RESULT with a faulty macro" $(TSIM_BAD_DIR)/$(TSIM_BAD_RUN).log
+	$(MAKE) tsim-hold-bad SIM_THREADS=$(TSIM_THREADS)
 	$(MAKE) tsim-verdict-bad
 
-.PHONY: tsim-bad-run tsim-verdict-bad
+.PHONY: tsim-bad-run tsim-hold-bad tsim-hold-run tsim-verdict-bad check-sync-off check-sync-off-bad
 tsim-bad-run:
 	$(call timing_run,$(TSIM_BAD_RUN),$(TSIM_BAD_DIR)/slow_wire.sdf,$(TSIM_BAD_DIR))
 
-# The verdict of the run TSIM_JUDGED of timing-sim once more, with the
-# synchronizer row taken out of the allow list, and with one timed instance
+# The slow SDF with the hold limit of D of one bit of the weighting unit's
+# result register, which has no reset, raised to 2 ns, so that each change
+# of its input violates and the register goes to X. The X reaches the
+# result bytes, and the workload must fail on the testbench's result checks
+# as well as on the violation.
+TSIM_HOLD_REGISTER := u_core.u_weighting.result_value[3]$$_DFF_P_
+TSIM_HOLD_RUN      := slow_workload
+
+tsim-hold-bad: $(TSIM_DIR)/files tests/cases/sdf_hold_window.py $(TSIM_RUN_SDFS)
+	@mkdir -p $(TSIM_BAD_DIR)
+	python3 tests/cases/sdf_hold_window.py $(call tsim_sdf,$(TSIM_HOLD_RUN)) '$(TSIM_HOLD_REGISTER)' D 2.0 \
+	    $(TSIM_BAD_DIR)/hold_window.sdf
+	$(MAKE) tsim-hold-run SIM_THREADS=$(TSIM_THREADS)
+	@if grep -q "^timing run $(TSIM_HOLD_RUN) PASS" $(TSIM_BAD_DIR)/$(TSIM_HOLD_RUN).report; then \
+	  echo "timing run passed with a register's D inside its hold window"; exit 1; \
+	fi
+	grep -E "^timing run $(TSIM_HOLD_RUN) FAIL: .*testbench: BENCH FAIL.*violations outside the allow list" \
+	    $(TSIM_BAD_DIR)/$(TSIM_HOLD_RUN).report
+	grep -E "CHECK FAILED: (pixel [0-9]+: got|result bytes hold unknown bits)" $(TSIM_BAD_DIR)/$(TSIM_HOLD_RUN).log
+
+tsim-hold-run:
+	$(call timing_run,$(TSIM_HOLD_RUN),$(TSIM_BAD_DIR)/hold_window.sdf,$(TSIM_BAD_DIR))
+
+# The verdict of the run TSIM_JUDGED of timing-sim once more, with the row
+# of rst_n low taken out of the allow list, and with one timed instance
 # counted as left without delays. Its log without the annotation line must
 # stop the log script (status 2). The run itself, stopped after 2 s of wall
 # time, must fail as a time-out.
-TSIM_JUDGED := slow_resets_spi
-TSIM_SYNC_ROW := u_core.*.u_sync*.stage1*
+TSIM_JUDGED    := slow_resets_spi
+TSIM_RESET_ROW := rst_n_low
 
 tsim_verdict = python3 $(TSIM_REPORT) run --name $(TSIM_JUDGED) --corner slow --period-ns $(TSIM_PERIOD_NS) \
-                   --log $(TSIM_DIR)/$(TSIM_JUDGED).log --checks $(1) --sdf $(TSIM_SDF_DIR)/ternion_slow.sdf \
+                   --log $(TSIM_DIR)/$(TSIM_JUDGED).log --checks $(1) --sdf $(call tsim_sdf,$(TSIM_JUDGED)) \
                    --netlist $(TSIM_NETLIST) --files $(TSIM_BENCH_F) --allow $(2) --pass-line "BENCH PASS" \
-                   --out $(3).report --table $(3).tsv > /dev/null
+                   --scan-en 0 $(call tsim_known,$(TSIM_JUDGED)) --out $(3).report --table $(3).tsv > /dev/null
 
 tsim-verdict-bad:
 	@mkdir -p $(TSIM_BAD_DIR)
-	awk -F '\t' '$$1 != "$(TSIM_SYNC_ROW)"' $(TSIM_ALLOW) > $(TSIM_BAD_DIR)/no_sync_row.tsv
-	$(call tsim_verdict,$(TSIM_DIR)/$(TSIM_JUDGED).json,$(TSIM_BAD_DIR)/no_sync_row.tsv,$(TSIM_BAD_DIR)/no_sync_row); \
-	    test $$? -eq 1 || { echo "verdict passed synchronizer violations without their row"; exit 1; }
-	grep -E "^ +[0-9]+ .* NOT ALLOWED +u_core.u_input_fifo.u_sync_(rd|wr)_ptr.stage1" $(TSIM_BAD_DIR)/no_sync_row.report
-	grep "^timing run $(TSIM_JUDGED) FAIL: [0-9]* violations outside the allow list" $(TSIM_BAD_DIR)/no_sync_row.report
+	awk -F '\t' '$$4 != "$(TSIM_RESET_ROW)"' $(TSIM_ALLOW) > $(TSIM_BAD_DIR)/no_reset_row.tsv
+	$(call tsim_verdict,$(TSIM_DIR)/$(TSIM_JUDGED).json,$(TSIM_BAD_DIR)/no_reset_row.tsv,$(TSIM_BAD_DIR)/no_reset_row); \
+	    test $$? -eq 1 || { echo "verdict passed violations in a reset without their row"; exit 1; }
+	grep -E "^ +[0-9]+ .* NOT ALLOWED +u_core\." $(TSIM_BAD_DIR)/no_reset_row.report
+	grep "^timing run $(TSIM_JUDGED) FAIL: [0-9]* violations outside the allow list" $(TSIM_BAD_DIR)/no_reset_row.report
 	python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); data["annotation"]["bare"] += 1; \
 	    data["annotation"]["fully"] -= 1; json.dump(data, open(sys.argv[2], "w"))' \
 	    $(TSIM_DIR)/$(TSIM_JUDGED).json $(TSIM_BAD_DIR)/bare.json

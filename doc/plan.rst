@@ -968,28 +968,83 @@ The routed netlist is also simulated with delays. The final layout's
 extracted parasitics give an SDF file at the slow and at the fast corner,
 each written in a timing session of its own, which is annotated on the
 final netlist. The PDK's cell models run with their specify blocks and the
-SRAM models with their timing, and every timing check is on. The runs are
-listed below, each at both corners, at the core period of the grade
-(7.6923 ns) and 40 ns in scan shift.
+SRAM models with their timing. Every timing check is on and drives its
+notifier, so a violated check makes the register's output unknown (X).
+Every register starts at X.
+
+The runs are listed below. Each runs at the slow and at the fast corner, at
+the core period of the grade (7.6923 ns), and scan shift at 40 ns.
 
 ==================================  =============================================
 Run                                 Passes when
 ==================================  =============================================
-Workload of the testbench           the testbench passes
-Reset in mid-traffic                the testbench passes
-BIST on all six macros              the testbench passes, BIST passes
-Scan shift through every chain      every chain shifts its pattern, 25 MHz
-BIST with a stuck cell in each      BIST fails on that macro alone (slow corner)
+Chip testbench runs of design.json  the testbench passes (workload, resets_spi,
+                                    resets_data, bist, test_mode, monitor, spi,
+                                    strobes, sets64, swaps, saturation)
+BIST with a stuck cell in each      BIST fails on that macro alone
 macro
+Scan shift through every chain      every chain shifts its pattern, 25 MHz
+Workload and resets_data at         the testbench passes (117.5 MHz part)
+8.5106 ns
 ==================================  =============================================
 
-Every timing violation is listed by instance and check. Only the first
-register of a synchronizer, or a register that captures an asynchronous
-input, may violate, and each such register is listed with its reason and
-with what keeps its unknown value from spreading. Any other violation fails
-the run, and so does an instance of the netlist left without its delays in
-the simulator's annotation count. An SDF in which one register-to-register
-delay is raised past the period must fail.
+Every run is also held to the rules below, and fails on any of them.
+
+* Every timed instance of the netlist is annotated, as the simulator's
+  annotation count shows.
+* A timing violation fails the run unless it comes during power-up (before
+  ``rst_n`` first rises at the pin) or while ``rst_n`` is low. Those
+  violations may make X.
+* 100 ns after each rise of ``rst_n`` every register that a reset clears,
+  every clock gate and every chip output is known. This is two adc_clk
+  periods beyond the three clock edges within which each domain leaves
+  reset (interface, section 9.2). Registers without a reset (data path
+  pipelines, sums and tables) are known once they are written, and an X in
+  them must never reach an output, which the testbench's checks of every
+  result and of out_valid show.
+* ``scan_en`` keeps one level from the first rise of ``rst_n`` to the end of
+  the run, the level that the run's SDF assumes (below).
+
+The checks below are turned off, because the design expects them to be
+violated. Each is named by instance in constraints/timing_sim_off.tsv with
+its reason, and scripts/sync_off_check.py holds that list to the
+synchronizer wrappers of the RTL, so a synchronizer missing from it fails.
+
+* Setup and hold on D of the first register of each two-flop synchronizer.
+  Its input comes from another clock domain at any phase, and the second
+  register takes its output a whole period later.
+* Recovery and removal on RESET_B of both stages of each reset
+  synchronizer, whose clear is released at any phase of its clock. Both
+  stages hold 0 at the release, so the reset ends whole periods later either
+  way.
+
+The PDK's scan flops check SCD whatever SCE is, and D whatever SCE is, and
+its clock gates check GATE whatever their test enable is. The simulator
+applies an SDF condition (COND, SCOND or CCOND) only to a check whose model
+holds the same condition, so it cannot add one. The condition is therefore
+given through the SDF of each run: a run that holds ``scan_en`` low has the
+SCD checks of every scan flop turned off, and the scan shift run, which
+holds it high, has the D checks of every scan flop and the GATE checks of
+every clock gate turned off. The rule on ``scan_en`` above makes this
+equal to a check conditioned on SCE.
+
+The chip testbench learns from a plusarg that it runs with delays, and
+checks the output bus at the pins against interface section 3.3. Every
+change of ``out_data`` and ``out_valid`` must come at least 7.7 ns before
+the next rise of ``out_clk`` and at least 1.0 ns after the rise before it,
+and the run prints the least of each. In zero-delay runs the testbench
+checks instead that ``out_clk`` rises 1.5 core periods, within 0.02, after
+the bytes change. A run whose plusarg disagrees with the delays that it
+measures fails.
+
+The following bad inputs must each fail: an SDF with one register-to-register
+delay raised past the period, an SDF without an SRAM's read paths or one
+BIST read path, a run with one instance counted as left without delays, a
+run stopped by its time limit, the synchronizer list without one register,
+an SDF that puts one data register's D inside its hold window, an SDF with
+``out_clk``'s pad delay raised until the host's hold is broken, an SDF with
+one byte's pad delay raised until its setup is broken, and a zero-delay
+gate-level run with ``out_clk_q`` on the other edge of clk.
 
 13. Functional ECO
 ==================

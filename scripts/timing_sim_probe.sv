@@ -42,38 +42,4 @@ module timing_sim_probe;
   always @(`TIMING_BENCH.dut.\u_core.u_clock_reset.dp_q )
     $display("PROBE data_path_reset %b %0.4f", `TIMING_BENCH.dut.\u_core.u_clock_reset.dp_q , $realtime);
 
-  // ---------------------------------------------------------------- out_clk phase
-  // The testbench's own rule for the lag of out_clk behind the last change
-  // of the bytes (1.5 core periods, within 0.02), counted here as well, so
-  // that a run's failed checks can be told apart from that one.
-`ifdef TIMING_PHASE
-  realtime phase_change = 0.0;
-  realtime phase_rise   = 0.0;
-  real     phase_min    = 1.0e9;
-  real     phase_max    = -1.0e9;
-  int      phase_checks = 0;
-  int      phase_misses = 0;
-
-  always @(`TIMING_BENCH.out_data or `TIMING_BENCH.out_valid)
-    phase_change = $realtime;
-
-  always @(posedge `TIMING_BENCH.out_clk) begin
-    real lag;
-    if (`TIMING_BENCH.output_live && phase_change > phase_rise && phase_change < $realtime
-        && $realtime - phase_rise < 5.0 * `TIMING_BENCH.clk_period) begin
-      lag = ($realtime - phase_change) / `TIMING_BENCH.clk_period;
-      phase_checks++;
-      phase_min = lag < phase_min ? lag : phase_min;
-      phase_max = lag > phase_max ? lag : phase_max;
-      if (lag < 1.48 || lag > 1.52)
-        phase_misses++;
-    end
-    phase_rise = $realtime;
-  end
-
-  final
-    $display("PROBE out_clk_phase checks %0d misses %0d lag %0.4f %0.4f", phase_checks, phase_misses,
-             phase_min, phase_max);
-`endif
-
 endmodule

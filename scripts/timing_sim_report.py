@@ -23,7 +23,9 @@ NETLIST_CELL = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", re.
 NETLIST_WORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule", "supply0", "supply1"}
 MODEL = re.compile(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", re.M | re.S)
 PROBE = re.compile(r"^PROBE (\w+) ([01xz]) (-?[0-9.]+)$")
-WINDOWS = ("any", "power_up", "scan_off")
+KNOWN = re.compile(r"^KNOWN (\d+) of (\d+) registers and (\d+) outputs unknown ([0-9.]+) ns after rst_n rose at "
+                   r"([0-9.]+)$")
+WINDOWS = ("power_up", "rst_n_low")
 
 
 class Unreadable(Exception):
@@ -120,8 +122,7 @@ def allow_rows(path):
         if len(fields) != 5 or not fields[4].strip():
             raise Unreadable(f"{path}:{number}: unparsed row")
         pattern, checks, pins, window, reason = fields
-        if window not in WINDOWS and not re.fullmatch(r"reset:[0-9.]+", window) and \
-                not (checks == "partial" and window == "-"):
+        if window not in WINDOWS and not (checks == "partial" and window == "-"):
             raise Unreadable(f"{path}:{number}: unknown window {window}")
         rows.append({"line": number, "pattern": pattern, "match": glob(pattern), "checks": set(checks.split(",")),
                      "pins": set(pins.split(",")), "window": window, "reason": reason})
@@ -154,32 +155,30 @@ def value_at(changes, time):
 
 class Windows:
     def __init__(self, events):
-        self.power_up_end = 0.0
-        fallen = False
-        for time, value in events["rst_n"]:
-            if value == "0":
-                fallen = True
-            elif value == "1" and fallen:
-                self.power_up_end = time
-                break
-        # In test mode the chip's resets come from rst_n alone, and the reset
-        # registers shift scan data.
-        test_mode = events["test_mode"]
-        self.assertions = sorted(time for signal in ("rst_n", "clk_reset", "adc_reset", "data_path_reset")
-                                 for (time, value), (_, before) in zip(events[signal][1:], events[signal])
-                                 if value == "0" and before == "1" and
-                                 (signal == "rst_n" or value_at(test_mode, time) == "0"))
-        self.scan_off = all(value == "0" for time, value in events["scan_en"])
+        rst_n = events["rst_n"]
+        self.power_up_end = next((time for (time, value), (_, before) in zip(rst_n[1:], rst_n)
+                                  if value == "1" and before == "0"), 0.0)
+        self.low = []
+        fall = None
+        for time, value in rst_n:
+            if value != "1" and fall is None:
+                fall = time
+            elif value == "1" and fall is not None:
+                self.low.append((fall, time))
+                fall = None
+        if fall is not None:
+            self.low.append((fall, float("inf")))
+        self.rises = [end for start, end in self.low if end != float("inf")]
+        # scan_en from the first rise of rst_n on, or from the start where
+        # rst_n never falls.
+        levels = events["scan_en"]
+        self.scan_en = {value_at(levels, self.power_up_end)} | \
+            {value for time, value in levels if time > self.power_up_end}
 
     def holds(self, window, time):
-        if window == "any":
-            return True
         if window == "power_up":
             return time < self.power_up_end
-        if window == "scan_off":
-            return self.scan_off
-        span = float(window.split(":")[1])
-        return any(start <= time <= start + span for start in self.assertions)
+        return any(start <= time <= end for start, end in self.low)
 
 
 # ---------------------------------------------------------------- run
@@ -202,16 +201,9 @@ def judge_run(arguments):
     first = next((line for line in lines if line.startswith("first failing check: ")), None)
     if not passed:
         reasons.append("testbench: " + bench + ("" if first is None else ", " + first))
-        # The chip testbench's checks of the out_clk phase, counted by the
-        # probe with the same rule, against all of its failed checks.
-        failed = re.match(r"^BENCH FAIL \((\d+) failed checks\)", bench)
-        phase = [line for line in lines if line.startswith("PROBE out_clk_phase ")]
-        if failed and len(phase) == 1:
-            fields = phase[0].split()
-            misses = int(fields[5])
-            rest = int(failed.group(1)) - misses
-            reasons.append(f"out_clk phase: {misses} of {fields[3]} rises outside 1.5 +/- 0.02 periods, "
-                           f"lag {fields[7]} to {fields[8]}; other failed checks: {rest}")
+    # The testbench's figures and its counts of checked bus cycles and
+    # results, so that a check that never fired shows in the report.
+    bench_lines = [line for line in lines if line.startswith(("FIGURE ", "output bus"))]
 
     checks = json.loads(read(arguments.checks))
     annotation, summary, violations = checks["annotation"], checks["checks"], checks["violations"]
@@ -220,6 +212,31 @@ def judge_run(arguments):
     timed = timed_masters(arguments.files)
     rows = allow_rows(arguments.allow)
     windows = Windows(probe_events(lines))
+    if summary["notifiers"] != "live":
+        reasons.append(f"notifiers {summary['notifiers']}, so a violation makes no X")
+    if windows.scan_en != {arguments.scan_en}:
+        reasons.append(f"scan_en {'/'.join(sorted(windows.scan_en))} after power-up, while the run's SDF "
+                       f"assumes {arguments.scan_en}")
+
+    # ------------------------------------------------ known after reset
+    known = []
+    if arguments.known_after_ns is not None:
+        after = float(arguments.known_after_ns)
+        found = {round(float(match.group(5)), 3): match for match in map(KNOWN.match, lines) if match}
+        falls = [start for start, end in windows.low]
+        for rise in windows.rises:
+            if any(rise < fall < rise + after for fall in falls):
+                continue
+            match = found.get(round(rise, 3))
+            if match is None:
+                reasons.append(f"no count of unknown registers {after:g} ns after rst_n rose at {rise:.3f} ns")
+                continue
+            known.append((rise, int(match.group(1))))
+            if int(match.group(1)) or float(match.group(4)) != after:
+                reasons.append(f"{match.group(1)} registers or outputs unknown {match.group(4)} ns after rst_n "
+                               f"rose at {rise:.3f} ns")
+        if not windows.rises:
+            reasons.append("rst_n never rose after a reset, so no register was seen known")
 
     # ------------------------------------------------ annotation
     top = [name for name in cells if name == ""]
@@ -300,7 +317,12 @@ def judge_run(arguments):
     out.append("")
     out.append(f"timing checks on, notifiers {summary['notifiers']}, {summary['violations']} violations on "
                f"{summary['instances']} instances, power-up until {windows.power_up_end:.3f} ns, "
-               f"{len(windows.assertions)} reset assertions, scan_en {'low' if windows.scan_off else 'used'}")
+               f"rst_n low {len(windows.low)} times, scan_en {'/'.join(sorted(windows.scan_en))} after power-up "
+               f"(SDF for {arguments.scan_en})")
+    if arguments.known_after_ns is not None:
+        out.append(f"known {arguments.known_after_ns} ns after rst_n rose: {len(known)} counts, "
+                   f"{sum(count for rise, count in known)} unknown in all")
+    out += ["testbench      " + line for line in bench_lines]
     if unknown_pins:
         out.append(f"{unknown_pins} violations whose limit matches no pin of the instance in the SDF")
     out.append(f"{'count':>6} {'first_ns':>12} {'last_ns':>12} {'short_ns':>9}  {'check':<9} {'pin':<8} "
@@ -409,6 +431,8 @@ def main():
     for option in ("name", "corner", "period-ns", "log", "checks", "sdf", "netlist", "files", "allow", "pass-line",
                    "out", "table"):
         run.add_argument("--" + option, required=True)
+    run.add_argument("--scan-en", required=True, choices=("0", "1"))
+    run.add_argument("--known-after-ns")
     sdf = commands.add_parser("sdf")
     for option in ("sdf", "netlist", "macro", "macro-clock", "macro-output", "macro-checked", "pad"):
         sdf.add_argument("--" + option, required=True)

@@ -185,6 +185,8 @@ tsim1     11e4d01      10 of 16 timing runs pass with SDF   `tsim1_timing_simula
 tsim2     1773e82      10 of 16 timing runs pass at 130     `tsim2_timing_simulation.rst`_
                        MHz, the out_clk phase check alone
                        fails in the others
+redo16    518df7b      release 1.5 rebuilt, final DEF       `redo16_release15.rst`_
+                       78a9a90cfcc5 in 1 min 50 s
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst
@@ -223,5 +225,6 @@ tsim2     1773e82      10 of 16 timing runs pass at 130     `tsim2_timing_simula
 .. _bench8_dropped_overscan.rst: bench8_dropped_overscan.rst
 .. _tsim1_timing_simulation.rst: tsim1_timing_simulation.rst
 .. _tsim2_timing_simulation.rst: tsim2_timing_simulation.rst
+.. _redo16_release15.rst: redo16_release15.rst
 .. _grade1_130mhz.rst: grade1_130mhz.rst
 .. _redo15_release14.rst: redo15_release14.rst

@@ -854,9 +854,10 @@ TSIM_MTM_slow  := max
 TSIM_MTM_fast  := min
 TSIM_WALL_S    ?= 1200
 
-# Two runs of four threads each at a time.
-TSIM_JOBS      ?= 2
-TSIM_THREADS   ?= 4
+# Eight runs of one thread each at a time. The simulator keeps one core
+# busy a run whatever its thread count, and one thread was the fastest.
+TSIM_JOBS      ?= 8
+TSIM_THREADS   ?= 1
 
 # ------------------------------------------------ SDF
 # One session a corner, from the final database, its SPEF and the
@@ -884,10 +885,23 @@ sdf_content = python3 $(TSIM_REPORT) sdf --sdf $(1) --netlist $(TSIM_NETLIST) --
 sdf_bist_reads = test $$(grep -c "IOPATH A_BIST_CLK A_DOUT" $(1)) -eq $$(grep -c "IOPATH A_CLK A_DOUT" $(1)) \
                      || { echo "$(1): BIST read paths missing"; exit 1; }
 
-check-sdf: sdf $(TSIM_REPORT)
+# The SRAM pins whose negative setup and hold limits no single shift of the
+# models' delayed nets meets. The simulator counts each SRAM with such a pin
+# as one infeasible window and gives its setup limits zero, a wider window.
+# Each run's count must equal the number of SRAMs listed here, so that a
+# window that cannot be met elsewhere fails the run until it is traced.
+TSIM_NEGATIVE := $(foreach corner,$(TSIM_CORNERS),$(TSIM_SDF_DIR)/negative_$(corner).tsv)
+
+check-sdf: sdf $(TSIM_REPORT) $(TSIM_NEGATIVE)
 	$(foreach corner,$(TSIM_CORNERS),$(call sdf_content,$(TSIM_SDF_DIR)/ternion_$(corner).sdf) \
 	    | tee $(TSIM_SDF_DIR)/content_$(corner).txt$(newline))
 	$(foreach corner,$(TSIM_CORNERS),$(call sdf_bist_reads,$(TSIM_SDF_DIR)/ternion_$(corner).sdf)$(newline))
+
+$(TSIM_SDF_DIR)/negative_%.tsv: $(TSIM_SDF_DIR)/ternion_%.sdf scripts/sdf_negative_limits.py
+	python3 scripts/sdf_negative_limits.py 'RM_IHPSG13_*' $< $(TSIM_MTM_$*) > $@.new 2> $@.summary
+	cat $@.summary >> $@.new
+	mv $@.new $@
+	tail -n 1 $@
 
 # The slow SDF without the paths of u_wgt_b's macro must fail on it, and
 # the slow SDF without the BIST read paths of bit 5 on the count of BIST
@@ -996,11 +1010,12 @@ define timing_run
 	    --log $(3)/$(1).log --checks $(3)/$(1).json --sdf $(2) --netlist $(TSIM_NETLIST) \
 	    --files $(call tsim_files,$(1)) --allow $(TSIM_ALLOW) --pass-line "$(call tsim_pass,$(1))" \
 	    --scan-en $(call tsim_scan,$(1)) $(call tsim_known,$(1)) \
+	    --negative $(TSIM_SDF_DIR)/negative_$(call tsim_corner,$(1)).tsv \
 	    --out $(3)/$(1).report --table $(3)/$(1).tsv > /dev/null; test $$? -le 1
 	@tail -n 1 $(3)/$(1).report
 endef
 
-tsim-run-%: $(TSIM_DIR)/files $(TSIM_RUN_SDFS)
+tsim-run-%: $(TSIM_DIR)/files $(TSIM_RUN_SDFS) $(TSIM_NEGATIVE)
 	$(call timing_run,$*,$(call tsim_sdf,$*),$(TSIM_DIR))
 
 # A run that cannot be judged stops only itself, and the summary lists it.
@@ -1061,8 +1076,9 @@ tsim-hold-run:
 	$(call timing_run,$(TSIM_HOLD_RUN),$(TSIM_BAD_DIR)/hold_window.sdf,$(TSIM_BAD_DIR))
 
 # The verdict of the run TSIM_JUDGED of timing-sim once more, with the row
-# of rst_n low taken out of the allow list, and with one timed instance
-# counted as left without delays. Its log without the annotation line must
+# of rst_n low taken out of the allow list, with one timed instance counted
+# as left without delays, and with one negative-limit window more than the
+# SRAMs explain. Its log without the annotation line must
 # stop the log script (status 2). The run itself, stopped after 2 s of wall
 # time, must fail as a time-out.
 TSIM_JUDGED    := slow_resets_spi
@@ -1071,7 +1087,8 @@ TSIM_RESET_ROW := rst_n_low
 tsim_verdict = python3 $(TSIM_REPORT) run --name $(TSIM_JUDGED) --corner slow --period-ns $(TSIM_PERIOD_NS) \
                    --log $(TSIM_DIR)/$(TSIM_JUDGED).log --checks $(1) --sdf $(call tsim_sdf,$(TSIM_JUDGED)) \
                    --netlist $(TSIM_NETLIST) --files $(TSIM_BENCH_F) --allow $(2) --pass-line "BENCH PASS" \
-                   --scan-en 0 $(call tsim_known,$(TSIM_JUDGED)) --out $(3).report --table $(3).tsv > /dev/null
+                   --scan-en 0 $(call tsim_known,$(TSIM_JUDGED)) --negative $(TSIM_SDF_DIR)/negative_slow.tsv \
+                   --out $(3).report --table $(3).tsv > /dev/null
 
 tsim-verdict-bad:
 	@mkdir -p $(TSIM_BAD_DIR)
@@ -1086,6 +1103,12 @@ tsim-verdict-bad:
 	$(call tsim_verdict,$(TSIM_BAD_DIR)/bare.json,$(TSIM_ALLOW),$(TSIM_BAD_DIR)/bare); \
 	    test $$? -eq 1 || { echo "verdict passed an instance without delays"; exit 1; }
 	grep "^timing run $(TSIM_JUDGED) FAIL: instances without delays: 1, expected 0" $(TSIM_BAD_DIR)/bare.report
+	python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); data["annotation"]["infeasible"] += 1; \
+	    json.dump(data, open(sys.argv[2], "w"))' $(TSIM_DIR)/$(TSIM_JUDGED).json $(TSIM_BAD_DIR)/infeasible.json
+	$(call tsim_verdict,$(TSIM_BAD_DIR)/infeasible.json,$(TSIM_ALLOW),$(TSIM_BAD_DIR)/infeasible); \
+	    test $$? -eq 1 || { echo "verdict passed an untraced negative-limit window"; exit 1; }
+	grep "^timing run $(TSIM_JUDGED) FAIL: negative-limit windows that cannot be met: 7, while 6 SRAMs" \
+	    $(TSIM_BAD_DIR)/infeasible.report
 	$(call timing_sim_cut_annotation,$(TSIM_DIR)/$(TSIM_JUDGED).log,$(TSIM_BAD_DIR)/no_annotation.log)
 	$(call timing_sim_log,$(TSIM_BAD_DIR)/no_annotation.log,$(TSIM_DIR)/$(TSIM_JUDGED).violations,$(TSIM_BAD_DIR)/no_annotation.json) \
 	    2> $(TSIM_BAD_DIR)/no_annotation.txt; test $$? -eq 2 || { echo "log script read a log without annotation"; exit 1; }

@@ -5,7 +5,8 @@
 # Usage: timing_sim_known.py NETLIST OUT
 #
 # Writes a SystemVerilog module that, a fixed time after each rise of rst_n
-# at the pin, counts the registers that a reset clears, the clock gates and
+# at the pin and each end of the data path reset (the soft reset's, or the
+# one that follows rst_n), counts the registers that a reset clears, the clock gates and
 # the chip outputs at X, and names the first of them. A register's reset
 # pin is traced through buffers and inverters, and a register whose reset
 # pin comes from a tie cell has no reset. The module is generated for each
@@ -106,17 +107,21 @@ def main():
     lines += [
         "  endtask",
         "",
-        "  always @(posedge `TIMING_BENCH.rst_n) begin",
+        "  task automatic report_unknown(string after, realtime rise);",
         "    int unknown;",
-        "    realtime rise;",
-        "    rise = $realtime;",
         "    #(known_after_ns);",
         "    if (`TIMING_BENCH.rst_n === 1'b1) begin",
         "      count_unknown(unknown);",
         f"      $display(\"KNOWN %0d of {registers} registers and {len(watched) - registers} outputs unknown "
-        "%0.1f ns after rst_n rose at %0.4f\", unknown, known_after_ns, rise);",
+        "%0.1f ns after %s at %0.4f\", unknown, known_after_ns, after, rise);",
         "    end",
-        "  end",
+        "  endtask",
+        "",
+        "  always @(posedge `TIMING_BENCH.rst_n)",
+        "    report_unknown(\"rst_n rose\", $realtime);",
+        "",
+        "  always @(posedge `TIMING_BENCH.dut.\\u_core.u_clock_reset.dp_q )",
+        "    report_unknown(\"the data path reset ended\", $realtime);",
         "",
         "endmodule",
     ]

@@ -23,9 +23,13 @@ NETLIST_CELL = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", re.
 NETLIST_WORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule", "supply0", "supply1"}
 MODEL = re.compile(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", re.M | re.S)
 PROBE = re.compile(r"^PROBE (\w+) ([01xz]) (-?[0-9.]+)$")
-KNOWN = re.compile(r"^KNOWN (\d+) of (\d+) registers and (\d+) outputs unknown ([0-9.]+) ns after rst_n rose at "
-                   r"([0-9.]+)$")
-WINDOWS = ("power_up", "rst_n_low")
+KNOWN = re.compile(r"^KNOWN (\d+) of (\d+) registers and (\d+) outputs unknown ([0-9.]+) ns after "
+                   r"(rst_n rose|the data path reset ended) at ([0-9.]+)$")
+WINDOWS = ("power_up", "rst_n_low", "adc_clk_fast", "soft_reset", "test_mode_change")
+# The spread of an asynchronous clear through its reset tree, and of a
+# switched clock through its tree, in ns.
+SOFT_RESET_NS = 25.0
+SWITCH_NS = 20.0
 
 
 class Unreadable(Exception):
@@ -174,11 +178,22 @@ class Windows:
         levels = events["scan_en"]
         self.scan_en = {value_at(levels, self.power_up_end)} | \
             {value for time, value in levels if time > self.power_up_end}
+        adc = events["adc_reset"]
+        self.soft = [(time, time + SOFT_RESET_NS) for (time, value), (_, before) in zip(adc[1:], adc)
+                     if value == "0" and before == "1" and value_at(rst_n, time) == "1"]
+        test_mode = events["test_mode"]
+        self.switch = [(time, time + SWITCH_NS) for (time, value), (_, before) in zip(test_mode[1:], test_mode)
+                       if value != before]
+        fast = events["adc_clk_fast"]
+        self.adc_fast = [(start, end) for (start, value), (end, _) in zip(fast, fast[1:] + [(float("inf"), "0")])
+                         if value == "1"]
 
     def holds(self, window, time):
         if window == "power_up":
             return time < self.power_up_end
-        return any(start <= time <= end for start, end in self.low)
+        spans = {"adc_clk_fast": self.adc_fast, "soft_reset": self.soft, "rst_n_low": self.low,
+                 "test_mode_change": self.switch}[window]
+        return any(start <= time <= end for start, end in spans)
 
 
 # ---------------------------------------------------------------- run
@@ -211,7 +226,8 @@ def judge_run(arguments):
     instances = netlist_instances(arguments.netlist)
     timed = timed_masters(arguments.files)
     rows = allow_rows(arguments.allow)
-    windows = Windows(probe_events(lines))
+    events = probe_events(lines)
+    windows = Windows(events)
     if summary["notifiers"] != "live":
         reasons.append(f"notifiers {summary['notifiers']}, so a violation makes no X")
     if windows.scan_en != {arguments.scan_en}:
@@ -222,19 +238,24 @@ def judge_run(arguments):
     known = []
     if arguments.known_after_ns is not None:
         after = float(arguments.known_after_ns)
-        found = {round(float(match.group(5)), 3): match for match in map(KNOWN.match, lines) if match}
+        found = {(match.group(5), round(float(match.group(6)), 3)): match
+                 for match in map(KNOWN.match, lines) if match}
         falls = [start for start, end in windows.low]
-        for rise in windows.rises:
-            if any(rise < fall < rise + after for fall in falls):
+        releases = [("rst_n rose", rise) for rise in windows.rises] + \
+            [("the data path reset ended", time) for (time, value), (_, before) in
+             zip(events["data_path_reset"][1:], events["data_path_reset"])
+             if value == "1" and before == "0" and time > windows.power_up_end]
+        for label, rise in releases:
+            if any(rise < fall < rise + after for fall in falls) or windows.holds("rst_n_low", rise + after):
                 continue
-            match = found.get(round(rise, 3))
+            match = found.get((label, round(rise, 3)))
             if match is None:
-                reasons.append(f"no count of unknown registers {after:g} ns after rst_n rose at {rise:.3f} ns")
+                reasons.append(f"no count of unknown registers {after:g} ns after {label} at {rise:.3f} ns")
                 continue
             known.append((rise, int(match.group(1))))
             if int(match.group(1)) or float(match.group(4)) != after:
-                reasons.append(f"{match.group(1)} registers or outputs unknown {match.group(4)} ns after rst_n "
-                               f"rose at {rise:.3f} ns")
+                reasons.append(f"{match.group(1)} registers or outputs unknown {match.group(4)} ns after {label} "
+                               f"at {rise:.3f} ns")
         if not windows.rises:
             reasons.append("rst_n never rose after a reset, so no register was seen known")
 
@@ -268,6 +289,12 @@ def judge_run(arguments):
     for name, found, expected in counts:
         if found != expected:
             reasons.append(f"{name}: {found}, expected {expected}")
+    negative = re.search(r"^sdf_negative_limits: (\d+) pins on (\d+) of (\d+) ", read(arguments.negative), re.M)
+    if negative is None:
+        raise Unreadable(f"{arguments.negative}: no summary line")
+    if annotation["infeasible"] != int(negative.group(2)):
+        reasons.append(f"negative-limit windows that cannot be met: {annotation['infeasible']}, while "
+                       f"{negative.group(2)} SRAMs have pins whose limits cross ({arguments.negative})")
 
     # ------------------------------------------------ violations
     groups = {}
@@ -313,14 +340,17 @@ def judge_run(arguments):
     for name, found, expected in counts:
         out.append(f"{name:<50} {found:>9} {expected:>9}" + ("" if found == expected else "  WRONG"))
     out.append(f"negative delays clamped {annotation['clamped']}, negative-limit windows that cannot be met "
-               f"{annotation['infeasible']}")
+               f"{annotation['infeasible']}, SRAMs with pins whose limits cross {negative.group(2)} "
+               f"({negative.group(1)} pins, setup limits taken as zero)")
     out.append("")
     out.append(f"timing checks on, notifiers {summary['notifiers']}, {summary['violations']} violations on "
                f"{summary['instances']} instances, power-up until {windows.power_up_end:.3f} ns, "
-               f"rst_n low {len(windows.low)} times, scan_en {'/'.join(sorted(windows.scan_en))} after power-up "
+               f"rst_n low {len(windows.low)} times, soft resets {len(windows.soft)}, "
+               f"adc_clk fast {len(windows.adc_fast)} times, test_mode changes {len(windows.switch)}, scan_en {'/'.join(sorted(windows.scan_en))} after power-up "
                f"(SDF for {arguments.scan_en})")
     if arguments.known_after_ns is not None:
-        out.append(f"known {arguments.known_after_ns} ns after rst_n rose: {len(known)} counts, "
+        out.append(f"known {arguments.known_after_ns} ns after rst_n rose or the data path reset ended: "
+                   f"{len(known)} counts, "
                    f"{sum(count for rise, count in known)} unknown in all")
     out += ["testbench      " + line for line in bench_lines]
     if unknown_pins:
@@ -433,6 +463,7 @@ def main():
         run.add_argument("--" + option, required=True)
     run.add_argument("--scan-en", required=True, choices=("0", "1"))
     run.add_argument("--known-after-ns")
+    run.add_argument("--negative", required=True)
     sdf = commands.add_parser("sdf")
     for option in ("sdf", "netlist", "macro", "macro-clock", "macro-output", "macro-checked", "pad"):
         sdf.add_argument("--" + option, required=True)

@@ -922,13 +922,14 @@ check-sdf-bad: sdf $(TSIM_REPORT)
 # ------------------------------------------------ runs
 # Every chip testbench run of design.json, BIST with a stuck cell in each
 # macro and scan shift through every chain, at both corners and the grade's
-# period, and the workload and resets_data runs at the 117.5 MHz part's
-# period (names ending in _part).
+# period, the workload and resets_data runs at the 117.5 MHz part's period
+# (names ending in _part), and the test_mode run at 40 ns (_40ns), the
+# period at which the test mode is timed.
 TSIM_TESTS      := workload resets_spi resets_data bist test_mode monitor spi strobes sets64 swaps saturation
 TSIM_PART_TESTS := workload resets_data
 TSIM_PART_NS     = $(MISSION_PERIOD_NS)
 TSIM_RUNS       := $(foreach corner,$(TSIM_CORNERS),$(addprefix $(corner)_,$(TSIM_TESTS) scan_shift \
-                       $(addprefix bist_fault_,$(BIST_MACROS)) $(addsuffix _part,$(TSIM_PART_TESTS))))
+                       $(addprefix bist_fault_,$(BIST_MACROS)) $(addsuffix _part,$(TSIM_PART_TESTS)) test_mode_40ns))
 TSIM_BENCH_F    := $(TSIM_DIR)/bench.f
 TSIM_STUCK_F    := $(TSIM_DIR)/stuck.f
 TSIM_SCAN_F     := $(TSIM_DIR)/scan_shift.f
@@ -946,7 +947,7 @@ $(TSIM_DIR)/files: $(TSIM_INPUTS) $(CHECK_DESIGN) $(SCAN_SHIFT_TB) scripts/netli
 	python3 scripts/netlist_fault.py stuck-bit $(SRAM_CORE_MODEL) $(TSIM_DIR)/sram_stuck.sv
 	python3 scripts/timing_sim_known.py $(TSIM_NETLIST) $(TSIM_KNOWN)
 	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(TSIM_NETLIST) $(BENCH_FILES) $(TSIM_PROBE) $(TSIM_KNOWN) \
-	    > $(TSIM_BENCH_F)
+	    $(TSIM_EXTRA_FILE) > $(TSIM_BENCH_F)
 	printf '%s\n' $(KIT_VERILOG) $(TSIM_DIR)/sram_stuck.sv $(TSIM_NETLIST) $(BENCH_FILES) $(TSIM_PROBE) $(TSIM_KNOWN) \
 	    > $(TSIM_STUCK_F)
 	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(TSIM_NETLIST) $(SCAN_SHIFT_TB) $(TSIM_PROBE) > $(TSIM_SCAN_F)
@@ -980,19 +981,24 @@ $(TSIM_DIR)/sdf/ternion_%_scan1.sdf: $(TSIM_SDF_DIR)/ternion_%.sdf $(TSIM_OFF) s
 	python3 scripts/sdf_checks_off.py $< $(TSIM_OFF) 1 $@ $(@:.sdf=.txt)
 
 tsim_corner  = $(firstword $(subst _, ,$(1)))
-tsim_test    = $(patsubst %_part,%,$(patsubst $(call tsim_corner,$(1))_%,%,$(1)))
+tsim_test    = $(patsubst %_40ns,%,$(patsubst %_part,%,$(patsubst $(call tsim_corner,$(1))_%,%,$(1))))
 tsim_files   = $(if $(findstring bist_fault,$(1)),$(TSIM_STUCK_F),$(if $(findstring scan_shift,$(1)),$(TSIM_SCAN_F),$(TSIM_BENCH_F)))
-tsim_tops    = $(if $(findstring scan_shift,$(1)),scan_shift_tb timing_sim_probe,$(BENCH_TOP) timing_sim_probe timing_sim_known)
+tsim_tops    = $(if $(findstring scan_shift,$(1)),scan_shift_tb timing_sim_probe,$(BENCH_TOP) timing_sim_probe \
+                 timing_sim_known $(TSIM_EXTRA_TOP))
 tsim_scan    = $(if $(findstring scan_shift,$(1)),1,0)
 tsim_sdf     = $(TSIM_DIR)/sdf/ternion_$(call tsim_corner,$(1))_scan$(call tsim_scan,$(1)).sdf
-tsim_period  = $(if $(findstring scan_shift,$(1)),$(SCAN_SHIFT_NS),$(if $(filter %_part,$(1)),$(TSIM_PART_NS),$(TSIM_PERIOD_NS)))
-tsim_known   = $(if $(findstring scan_shift,$(1)),,--known-after-ns $(TSIM_KNOWN_NS))
+tsim_period  = $(if $(or $(findstring scan_shift,$(1)),$(filter %_40ns,$(1))),$(SCAN_SHIFT_NS),$(if \
+                 $(filter %_part,$(1)),$(TSIM_PART_NS),$(TSIM_PERIOD_NS)))
+tsim_known   = $(if $(findstring scan_shift,$(1)),,--known-after-ns $(TSIM_KNOWN_NS) --bus-counts)
 tsim_pass    = $(if $(findstring scan_shift,$(1)),scan shift PASS,BENCH PASS)
 tsim_macro   = $(patsubst bist_fault_%,%,$(call tsim_test,$(1)))
+# +delays holds the chip testbench's output bus to the host window at the
+# pins, in place of the zero-delay runs' 1.5-period lag.
+TSIM_DELAYS ?= +delays
 tsim_args    = $(if $(findstring scan_shift,$(1)),+chains=$(TSIM_CHAINS), \
                  $(if $(findstring bist_fault,$(1)),+test=bist_fault +sram_fault=$(call tsim_macro,$(1)) \
                    $(call bist_cell,$(call tsim_macro,$(1))),+test=$(call tsim_test,$(1))) \
-                 +period_ns=$(call tsim_period,$(1)) +known_after_ns=$(TSIM_KNOWN_NS))
+                 +period_ns=$(call tsim_period,$(1)) +known_after_ns=$(TSIM_KNOWN_NS) $(TSIM_DELAYS))
 
 # One run: the simulator under a wall-clock limit, with its exit status and
 # wall time kept at the end of the log, then its verdict. A failed verdict
@@ -1010,6 +1016,7 @@ define timing_run
 	    --log $(3)/$(1).log --checks $(3)/$(1).json --sdf $(2) --netlist $(TSIM_NETLIST) \
 	    --files $(call tsim_files,$(1)) --allow $(TSIM_ALLOW) --pass-line "$(call tsim_pass,$(1))" \
 	    --scan-en $(call tsim_scan,$(1)) $(call tsim_known,$(1)) \
+	    $(if $(filter test_mode,$(call tsim_test,$(1))),--test-mode-changes) \
 	    --negative $(TSIM_SDF_DIR)/negative_$(call tsim_corner,$(1)).tsv \
 	    --out $(3)/$(1).report --table $(3)/$(1).tsv > /dev/null; test $$? -le 1
 	@tail -n 1 $(3)/$(1).report
@@ -1046,9 +1053,10 @@ timing-sim-bad: $(TSIM_DIR)/files tests/cases/sdf_slow_wire.py $(TSIM_RUN_SDFS) 
 	grep "^timing run $(TSIM_BAD_RUN) FAIL: .*testbench: BENCH FAIL" $(TSIM_BAD_DIR)/$(TSIM_BAD_RUN).report
 	grep "CHECK FAILED: BIST_RESULT with a faulty macro" $(TSIM_BAD_DIR)/$(TSIM_BAD_RUN).log
 	$(MAKE) tsim-hold-bad SIM_THREADS=$(TSIM_THREADS)
+	$(MAKE) tsim-known-bad
 	$(MAKE) tsim-verdict-bad
 
-.PHONY: tsim-bad-run tsim-hold-bad tsim-hold-run tsim-verdict-bad check-sync-off check-sync-off-bad
+.PHONY: tsim-bad-run tsim-hold-bad tsim-hold-run tsim-known-bad tsim-verdict-bad check-sync-off check-sync-off-bad
 tsim-bad-run:
 	$(call timing_run,$(TSIM_BAD_RUN),$(TSIM_BAD_DIR)/slow_wire.sdf,$(TSIM_BAD_DIR))
 
@@ -1075,17 +1083,33 @@ tsim-hold-bad: $(TSIM_DIR)/files tests/cases/sdf_hold_window.py $(TSIM_RUN_SDFS)
 tsim-hold-run:
 	$(call timing_run,$(TSIM_HOLD_RUN),$(TSIM_BAD_DIR)/hold_window.sdf,$(TSIM_BAD_DIR))
 
+# TSIM_JUDGED once more with the interrupt register and the latch of
+# u_coef_a's capture clock gate forced to X 50 ns after rst_n first rises.
+# The count of unknown registers after that reset must name both.
+TSIM_FORCE_DIR := $(TSIM_BAD_DIR)/known
+
+tsim-known-bad: tests/cases/timing_known_force.sv
+	@if $(MAKE) tsim-run-$(TSIM_JUDGED) TSIM_DIR=$(TSIM_FORCE_DIR) TSIM_EXTRA_TOP=timing_known_force \
+	    TSIM_EXTRA_FILE=tests/cases/timing_known_force.sv SIM_THREADS=$(TSIM_THREADS) > $(TSIM_BAD_DIR)/known.txt 2>&1; then \
+	  echo "a timing run passed with two reset registers at X after reset"; exit 1; \
+	fi
+	grep "^timing run $(TSIM_JUDGED) FAIL: .*registers or outputs unknown 100.0 ns after rst_n rose" \
+	    $(TSIM_FORCE_DIR)/$(TSIM_JUDGED).report
+	grep -x "KNOWN x u_core.u_reg_file.irq\$$_DFF_PN0_" $(TSIM_FORCE_DIR)/$(TSIM_JUDGED).log | head -n 1
+	grep -x "KNOWN x u_core.u_coef_a.u_capture_gate.u_cell" $(TSIM_FORCE_DIR)/$(TSIM_JUDGED).log | head -n 1
+
 # The verdict of the run TSIM_JUDGED of timing-sim once more, with the row
-# of rst_n low taken out of the allow list, with one timed instance counted
-# as left without delays, and with one negative-limit window more than the
-# SRAMs explain. Its log without the annotation line must
+# of rst_n low taken out of the allow list, with a setup violation of
+# u_wgt_a's SRAM added while rst_n is low, with its log's counts of the
+# output bus taken out, with one timed instance counted as left without
+# delays, and with one negative-limit window more than the SRAMs explain. Its log without the annotation line must
 # stop the log script (status 2). The run itself, stopped after 2 s of wall
 # time, must fail as a time-out.
 TSIM_JUDGED    := slow_resets_spi
 TSIM_RESET_ROW := rst_n_low
 
 tsim_verdict = python3 $(TSIM_REPORT) run --name $(TSIM_JUDGED) --corner slow --period-ns $(TSIM_PERIOD_NS) \
-                   --log $(TSIM_DIR)/$(TSIM_JUDGED).log --checks $(1) --sdf $(call tsim_sdf,$(TSIM_JUDGED)) \
+                   --log $(or $(4),$(TSIM_DIR)/$(TSIM_JUDGED).log) --checks $(1) --sdf $(call tsim_sdf,$(TSIM_JUDGED)) \
                    --netlist $(TSIM_NETLIST) --files $(TSIM_BENCH_F) --allow $(2) --pass-line "BENCH PASS" \
                    --scan-en 0 $(call tsim_known,$(TSIM_JUDGED)) --negative $(TSIM_SDF_DIR)/negative_slow.tsv \
                    --out $(3).report --table $(3).tsv > /dev/null
@@ -1097,6 +1121,17 @@ tsim-verdict-bad:
 	    test $$? -eq 1 || { echo "verdict passed violations in a reset without their row"; exit 1; }
 	grep -E "^ +[0-9]+ .* NOT ALLOWED +u_core\." $(TSIM_BAD_DIR)/no_reset_row.report
 	grep "^timing run $(TSIM_JUDGED) FAIL: [0-9]* violations outside the allow list" $(TSIM_BAD_DIR)/no_reset_row.report
+	python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); data["violations"].append(dict( \
+	    time_ns=150.0, instance="u_core.u_wgt_a.u_macro", cell="RM_IHPSG13_1P_512x32_c2_bm_bist", check="setup", \
+	    reference_ns=150.2, event_ns=150.0, limit_ns=0.5, short_ns=0.3)); json.dump(data, open(sys.argv[2], "w"))' \
+	    $(TSIM_DIR)/$(TSIM_JUDGED).json $(TSIM_BAD_DIR)/macro.json
+	$(call tsim_verdict,$(TSIM_BAD_DIR)/macro.json,$(TSIM_ALLOW),$(TSIM_BAD_DIR)/macro); \
+	    test $$? -eq 1 || { echo "verdict passed an SRAM violation while rst_n is low"; exit 1; }
+	grep -E "^ +1 +150.000 .* NOT ALLOWED +u_core.u_wgt_a.u_macro$$" $(TSIM_BAD_DIR)/macro.report
+	grep -v "^output bus: " $(TSIM_DIR)/$(TSIM_JUDGED).log > $(TSIM_BAD_DIR)/no_counts.log
+	$(call tsim_verdict,$(TSIM_DIR)/$(TSIM_JUDGED).json,$(TSIM_ALLOW),$(TSIM_BAD_DIR)/no_counts,$(TSIM_BAD_DIR)/no_counts.log); \
+	    test $$? -eq 1 || { echo "verdict passed a run without the output bus's counts"; exit 1; }
+	grep "^timing run $(TSIM_JUDGED) FAIL: 0 lines of the output bus's counts, 1 expected" $(TSIM_BAD_DIR)/no_counts.report
 	python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); data["annotation"]["bare"] += 1; \
 	    data["annotation"]["fully"] -= 1; json.dump(data, open(sys.argv[2], "w"))' \
 	    $(TSIM_DIR)/$(TSIM_JUDGED).json $(TSIM_BAD_DIR)/bare.json

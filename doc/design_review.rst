@@ -516,3 +516,101 @@ every mode and corner at the grade's period (40 ns in shift), the SRAMs'
 minimum pulse width, and the BIST, throughput and March C- figures at
 130 MHz. The timing runs found one more miss that the review had not
 looked at: the chip testbench's check of out_clk's phase (run tsim2).
+
+9. Release 1.6
+==============
+
+The timing simulation method of release 1.6 (plan section 12.1) was
+reviewed before its runs, from the requirements, that section and the
+record of run tsim2. The review hunted for a check turned off or a
+condition added that hides a real fault, an X that reset does not clear or
+clears for the wrong reason, a run that passes because a check never
+fires, a change of test_mode or scan_en within a run, and the crossings in
+the runs at 8.5106 ns. It ran single timing runs of the method with a
+probe of its own beside the testbench. Its findings are given below with
+their answers.
+
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| ID   | Failing case                           | Severity | Fix or reason for none             | Covered by             |
++======+========================================+==========+====================================+========================+
+| V1   | The known rule judged a clock gate by  | serious  | Each gate is judged by its latch,  | ``make                 |
+|      | GCLK, which is 0 while CLK is low      |          | the net that the PDK's model names | tsim-known-bad``; the  |
+|      | whatever the latch holds. In           |          | inside the cell. A bad case forces | counts in every run    |
+|      | slow_resets_spi 154 of 200 gates had   |          | the latch of u_coef_a's capture    | (run tsim3)            |
+|      | CLK low at the first count, and all    |          | gate and the interrupt register to |                        |
+|      | 154 latches forced to X still passed.  |          | X after reset.                     |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| V2   | The SRAM models' notifiers reach no    | serious  | The rst_n row leaves the macros    | ``make                 |
+|      | memory, so a violated SRAM check makes |          | out, so an SRAM violation in a     | tsim-verdict-bad``     |
+|      | no X, and the rows of power-up and     |          | reset fails the run, and plan 12.1 | (SRAM violation added  |
+|      | rst_n low matched the macros. rst_n    |          | says that SRAM checks only report. | in a reset);           |
+|      | falling in A_MEN's 0.82 ns window of   |          | No run showed one. The interface   | resets_data at both    |
+|      | u_wgt_a would pass, while the tables   |          | states that a word in access when  | corners and periods    |
+|      | must survive rst_n.                    |          | rst_n falls may be lost.           | (run tsim3)            |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| V3   | slow_bist failed on three setup        | serious  | A violation on D is allowed only   | bist and resets_data   |
+|      | violations on D (sample_valid,         |          | while the register's own reset pin | at both corners and    |
+|      | wr_bin[0], wr_gray[0]) 1.7 ns after    |          | is low (row own_reset, read from   | periods (run tsim3)    |
+|      | the soft reset cleared the adc_clk     |          | the pins in the run). Every reset  |                        |
+|      | side, with rst_n high and each         |          | register must be known 100 ns      |                        |
+|      | register's own reset pin already low.  |          | after the adc_clk side's reset and |                        |
+|      |                                        |          | the data path reset end.           |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| V4   | test_mode failed at the slow corner:   | serious  | The run is also made at 40 ns, the | test_mode and          |
+|      | its bytes are read at clk's falling    |          | period at which test mode is       | test_mode_40ns at both |
+|      | edge, 3.846 ns after the rise, while   |          | timed, and passes at both corners. | corners (run tsim3);   |
+|      | out_data changes 6.80 to 7.06 ns after |          | The 7.6923 ns run stays and is     | signoff/pending        |
+|      | it, and the switch of test_mode 1 ns   |          | listed as a miss, because the      |                        |
+|      | after clk falls made a 0.359 ns pulse  |          | testbench changes only in its      |                        |
+|      | and three width violations in the SPI  |          | output bus checks. Width           |                        |
+|      | target.                                |          | violations on clock pins are       |                        |
+|      |                                        |          | allowed for 20 ns after test_mode  |                        |
+|      |                                        |          | changes, and any other run fails   |                        |
+|      |                                        |          | if test_mode changes.              |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| V5   | strobes failed on 58 setup violations  | serious  | A row allows setup and hold on D   | strobes at both        |
+|      | of the ADC capture registers while its |          | of the ADC capture registers while | corners (run tsim3)    |
+|      | over-run drives adc_clk at 10 ns,      |          | adc_clk runs faster than 20 ns     |                        |
+|      | twice its rating, with input delays up |          | (from the probe's measured         |                        |
+|      | to 4.0 ns.                             |          | period). The stimulus stays, and   |                        |
+|      |                                        |          | the results of that phase are not  |                        |
+|      |                                        |          | compared, while the overflow flag  |                        |
+|      |                                        |          | and every later result are.        |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| V6   | At 7.6923 ns the crossings see a fixed | minor    | None for the grade's runs: the     | workload_part and      |
+|      | set of phases: the FIFO's write        |          | 8.5106 ns runs reach 40 of 40 for  | resets_data_part at    |
+|      | pointer reached 20 and the SPI toggles |          | both. The overflow synchronizer is | both corners (run      |
+|      | 14 of 40 bins of 0.19 ns.              |          | exercised by strobes, which now    | tsim3)                 |
+|      |                                        |          | passes. rst_n released within 15   |                        |
+|      |                                        |          | ns of an spi_sck rise is not run.  |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| V7   | No report held the counts of compared  | minor    | Every run of the chip testbench    | ``make                 |
+|      | results and checked out_clk rises, and |          | with delays prints both counts on  | tsim-verdict-bad``;    |
+|      | none failed on a missing or zero       |          | one line, and its report requires  | every report (run      |
+|      | count.                                 |          | the line and fails on no checked   | tsim3)                 |
+|      |                                        |          | rise. A log without the line must  |                        |
+|      |                                        |          | fail.                              |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| V8   | The rule that reset registers are      | minor    | Bad case of V1.                    | ``make                 |
+|      | known after reset had never been seen  |          |                                    | tsim-known-bad``       |
+|      | to fail.                               |          |                                    |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| V9   | The timing runs passed no plusarg for  | minor    | The runs pass +delays, and the     | ``make                 |
+|      | delays, so the 1.5-period check stayed |          | testbench fails a run whose        | timing-sim-bad-bus``   |
+|      | in force.                              |          | plusarg disagrees with the delays  |                        |
+|      |                                        |          | that it measures at out_clk.       |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+
+Cases worked that held: the scan enable condition (SCE of all 5,806 flops
+and 200 clock gates comes from the scan_en pad through an even number of
+inverters, so an SDF that turns the checks of the pin that the scan
+multiplexer leaves unused off equals a check conditioned on SCE), the
+synchronizer rows (every first stage takes D straight from a register of
+the other domain, and each reset synchronizer's stages are chained from a
+tie), the registers left out of the known rule (4,072 without a reset, none
+of which showed X in a compared result), and the output bus's margins at
+the pins (at the fast corner 3.302 ns of hold and 11.737 ns of setup, with
+0.346 ns between the first and last change of one period). The
+synchronizer list check reads names alone: a netlist with the second
+stage's D of a reset synchronizer moved to the tie still passed it, which
+the equivalence check of the netlist against the RTL covers instead.

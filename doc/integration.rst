@@ -331,6 +331,11 @@ both supplies and ``clk`` are stable. The steps after power-up are given below.
 | 5    | Read ID and STATUS.                                | Both read their reset values.        |
 +------+----------------------------------------------------+--------------------------------------+
 
+A later reset with ``rst_n`` keeps the tables, but one that falls while a
+macro is accessed may corrupt the word at that address (interface section
+9.2), so after a reset during acquisition, BIST or a table write the
+tables are loaded again.
+
 7. Programming
 ==============
 
@@ -549,6 +554,53 @@ and the flop joins a scan chain, so the stage writes the chain list of the
 changed chip. On the 1.3 base such a flop missed hold in the shift mode at
 its scan enable by 0.133 ns (runs/spare5_registered.rst), which a change
 on spares must allow for.
+
+8.4 Timing simulation
+---------------------
+
+The routed netlist can be simulated with the delays of its final
+parasitics, at the slow and the fast corner, with the PDK's timed cell and
+SRAM models (plan section 12.1). The commands below run it from a built
+layout and never rebuild it.
+
+=================================  ==============================================
+Command                            Result
+=================================  ==============================================
+``make sdf``                       SDF of each corner in build/ternion/sdf
+``make check-sdf``                 every SRAM and pad cell timed in the SDF, and
+                                   the SRAM pins whose negative limits cross
+``make timing-sim``                every run, with a report each and the summary
+                                   in build/ternion/timing_sim/summary.txt
+``make tsim-run-NAME``             one run, for example
+                                   ``tsim-run-fast_workload``
+``make timing-sim-bad``,           the bad cases, which must each fail
+``timing-sim-bad-bus``,
+``check-sdf-bad``
+=================================  ==============================================
+
+A run's name is its corner, the testbench run of design.json and, for the
+117.5 MHz part, ``_part`` (``slow_resets_data_part``). Eight runs go at a
+time, one thread each, and the whole list takes about 25 minutes. Each
+report (NAME.report) gives the testbench's verdict and its counts of timed
+``out_clk`` rises and compared results, the least setup and hold of the
+output bus at the pins, the annotation counts, the count of registers at X
+after each reset, and every violation grouped by instance, check and pin
+with its verdict. NAME.tsv holds the same groups, and violations.tsv merges
+them over all runs.
+
+A violation is read against constraints/timing_sim_allow.tsv. Each row
+names an instance pattern, the checks and pins, the window in which it
+applies and its reason, and the verdict column of a report gives the row
+that allowed each violation. A violation under no row fails its run, so a
+new row needs a reason that holds for every register it matches. The
+checks that the design expects to violate, the first stage of each
+synchronizer and the stages of each reset synchronizer, are turned off
+instead, by instance, in constraints/timing_sim_off.tsv, and
+``make check-sync-off`` holds that list to the RTL's synchronizer wrappers.
+After a change of the RTL the list must follow the netlist's register
+names. Each run's SDF (build/ternion/timing_sim/sdf) carries these checks
+at zero, and so does the scan data or data check of every scan flop,
+according to the level at which the run holds ``scan_en``.
 
 9. Known limitations
 ====================

@@ -681,7 +681,7 @@ What each of them does to the state of the chip is given below.
 |                                  |                    | before it drops the    |                  |
 |                                  |                    | word                   |                  |
 +----------------------------------+--------------------+------------------------+------------------+
-| Table contents                   | kept               | kept                   | kept             |
+| Table contents                   | kept, but see 9.2  | kept                   | kept             |
 +----------------------------------+--------------------+------------------------+------------------+
 | BIST run, BIST_RESULT,           | cleared            | kept                   | kept             |
 | bist_done, bist_fail             |                    |                        |                  |
@@ -734,7 +734,11 @@ counter is cleared only by ``spi_cs_n``, so the rest of it cannot be taken for
 a new transaction. The first transaction after a reset may begin with a
 falling edge of ``spi_cs_n`` six clk cycles (51 ns) or more after ``rst_n``
 rises. A table word whose last bit arrived less than 1 us
-before ``rst_n`` fell may or may not have been written.
+before ``rst_n`` fell may or may not have been written. ``rst_n`` clears the
+macros' enables asynchronously, so if it falls within about 1 ns of a clk
+edge at which a macro is read or written (during acquisition, BIST or a
+table write), the word at that address may be corrupted. A host that
+resets the chip during acquisition must load the tables again.
 
 **Soft reset.** A write of CONTROL with SOFT_RESET at 1 resets the data path
 within 100 ns of its last bit, and a later write with SOFT_RESET at 0 releases

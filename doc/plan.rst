@@ -994,14 +994,21 @@ Every run is also held to the rules below, and fails on any of them.
   annotation count shows.
 * A timing violation fails the run unless it comes during power-up (before
   ``rst_n`` first rises at the pin) or while ``rst_n`` is low. Those
-  violations may make X.
-* 100 ns after each rise of ``rst_n`` every register that a reset clears,
-  every clock gate and every chip output is known. This is two adc_clk
-  periods beyond the three clock edges within which each domain leaves
-  reset (interface, section 9.2). Registers without a reset (data path
-  pipelines, sums and tables) are known once they are written, and an X in
-  them must never reach an output, which the testbench's checks of every
-  result and of out_valid show.
+  violations may make X. Three narrower windows are listed in
+  constraints/timing_sim_allow.tsv with their reasons: the registers of
+  the adc_clk side in the 25 ns after the soft reset clears that side at
+  any phase of adc_clk (a crossing that the constraints leave to this
+  rule), clock pins in the 20 ns after ``test_mode`` switches every clock
+  mux, and the ADC capture registers while adc_clk runs faster than its
+  specified 20 ns (the strobes run's over-run of the input FIFO).
+* 100 ns after each rise of ``rst_n``, and after each end of the data path
+  reset, every register that a reset clears, every clock gate and every
+  chip output is known. This is two adc_clk periods beyond the three clock
+  edges within which each domain leaves reset (interface, section 9.2).
+  Registers without a reset (data path pipelines, sums and tables) are
+  known once they are written, and an X in them must never reach an
+  output, which the testbench's checks of every result and of out_valid
+  show.
 * ``scan_en`` keeps one level from the first rise of ``rst_n`` to the end of
   the run, the level that the run's SDF assumes (below).
 

@@ -5,13 +5,14 @@
 # Usage: timing_sim_known.py NETLIST OUT
 #
 # Writes a SystemVerilog module that, a fixed time after each rise of rst_n
-# at the pin and each end of the data path reset (the soft reset's, or the
-# one that follows rst_n), counts the registers that a reset clears, the clock gates and
-# the chip outputs at X, and names the first of them. A register's reset
-# pin is traced through buffers and inverters, and a register whose reset
-# pin comes from a tie cell has no reset. The module is generated for each
-# netlist and is never committed. Spare cells, whose inputs are tied, are
-# left out.
+# at the pin, each release of the adc_clk side's reset and each end of the
+# data path reset, counts the registers that a reset clears, the clock
+# gates and the chip outputs at X, and names the first of them. A
+# register's reset pin is traced through buffers and inverters, and a
+# register whose reset pin comes from a tie cell has no reset. The module
+# also prints when the reset pin of such a register falls while rst_n is
+# high, and when it rises again. It is generated for each netlist and is
+# never committed.
 
 import re
 import sys
@@ -22,7 +23,9 @@ PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 PASSING = {"sg13g2_buf": ("A", "X"), "sg13g2_inv": ("A", "Y"), "sg13g2_dlygate": ("A", "X")}
 TIES = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
 OUTPUT = re.compile(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", re.M)
-REGISTERS = {"sg13g2_sdfrbpq": "Q", "sg13g2_dfrbpq": "Q", "sg13g2_dfrbp": "Q", "sg13g2_slgcp": "GCLK"}
+# A clock gate is judged by its latch, the net that the kit's model names
+# int_fwire_int_GATE, since GCLK is 0 whenever CLK is low.
+REGISTERS = {"sg13g2_sdfrbpq": "Q", "sg13g2_dfrbpq": "Q", "sg13g2_dfrbp": "Q", "sg13g2_slgcp": "int_fwire_int_GATE"}
 SHOWN = 20
 
 
@@ -57,25 +60,29 @@ def main():
                 return True
         return bool(re.fullmatch(r"1'b[01]", net or ""))
 
+    def reference(name, pin):
+        return f"`TIMING_BENCH.dut.{name} .{pin}" if name.startswith("\\") else f"`TIMING_BENCH.dut.{name}.{pin}"
+
     watched = []
+    resets = []
     unreset = 0
     for master, name, pins in cells:
         pin = next((pin for prefix, pin in REGISTERS.items() if master.startswith(prefix)), None)
-        # Spare cells have their inputs tied and serve no function yet.
-        if pin is None or name.lstrip("\\").startswith("spare_"):
+        if pin is None:
             continue
         if "RESET_B" in pins and tied(pins["RESET_B"]):
             unreset += 1
             continue
-        if pin:
-            watched.append((f"dut.{name} .{pin}" if name.startswith("\\") else f"dut.{name}.{pin}",
-                            name.lstrip("\\")))
+        watched.append((reference(name, pin), name.lstrip("\\")))
+        if "RESET_B" in pins:
+            resets.append((reference(name, "RESET_B"), name.lstrip("\\")))
     registers = len(watched)
     for high, low, port in OUTPUT.findall(body):
         if high:
-            watched += [(f"dut.{port}[{bit}]", f"{port}[{bit}]") for bit in range(int(low), int(high) + 1)]
+            watched += [(f"`TIMING_BENCH.dut.{port}[{bit}]", f"{port}[{bit}]")
+                        for bit in range(int(low), int(high) + 1)]
         else:
-            watched.append((f"dut.{port}", port))
+            watched.append((f"`TIMING_BENCH.dut.{port}", port))
     if registers < 1000 or len(watched) == registers:
         print(f"timing_sim_known: cannot run: {registers} registers and {len(watched) - registers} outputs found")
         return 2
@@ -102,7 +109,7 @@ def main():
         "    unknown = 0;",
     ]
     for reference, name in watched:
-        lines.append(f"    if ($isunknown(`TIMING_BENCH.{reference})) begin unknown++; "
+        lines.append(f"    if ($isunknown({reference})) begin unknown++; "
                      f"if (unknown <= known_shown) $display(\"KNOWN x {name}\"); end")
     lines += [
         "  endtask",
@@ -120,8 +127,33 @@ def main():
         "  always @(posedge `TIMING_BENCH.rst_n)",
         "    report_unknown(\"rst_n rose\", $realtime);",
         "",
+        "  always @(posedge `TIMING_BENCH.dut.\\u_core.u_clock_reset.u_sync_adc.release_q[0] )",
+        "    report_unknown(\"the adc_clk side's reset ended\", $realtime);",
+        "",
         "  always @(posedge `TIMING_BENCH.dut.\\u_core.u_clock_reset.dp_q )",
         "    report_unknown(\"the data path reset ended\", $realtime);",
+        "",
+        "  // Reset pins are followed from the first rise of rst_n on, since every",
+        "  // one is unknown at power-up.",
+        f"  bit held [{len(resets)}];",
+        "  bit armed = 1'b0;",
+        "",
+        "  always @(posedge `TIMING_BENCH.rst_n)",
+        "    armed = 1'b1;",
+        "",
+    ]
+    for index, (pin, name) in enumerate(resets):
+        lines += [
+            f"  always @({pin})",
+            f"    if ({pin} !== 1'b1 && `TIMING_BENCH.rst_n === 1'b1 && armed && !held[{index}]) begin",
+            f"      held[{index}] = 1'b1;",
+            f"      $display(\"RESETB 0 %0.4f {name}\", $realtime);",
+            f"    end else if ({pin} === 1'b1 && held[{index}]) begin",
+            f"      held[{index}] = 1'b0;",
+            f"      $display(\"RESETB 1 %0.4f {name}\", $realtime);",
+            "    end",
+        ]
+    lines += [
         "",
         "endmodule",
     ]

@@ -24,11 +24,11 @@ NETLIST_WORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", 
 MODEL = re.compile(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", re.M | re.S)
 PROBE = re.compile(r"^PROBE (\w+) ([01xz]) (-?[0-9.]+)$")
 KNOWN = re.compile(r"^KNOWN (\d+) of (\d+) registers and (\d+) outputs unknown ([0-9.]+) ns after "
-                   r"(rst_n rose|the data path reset ended) at ([0-9.]+)$")
-WINDOWS = ("power_up", "rst_n_low", "adc_clk_fast", "soft_reset", "test_mode_change")
-# The spread of an asynchronous clear through its reset tree, and of a
-# switched clock through its tree, in ns.
-SOFT_RESET_NS = 25.0
+                   r"(rst_n rose|the adc_clk side's reset ended|the data path reset ended) at ([0-9.]+)$")
+RESET_PIN = re.compile(r"^RESETB ([01]) ([0-9.]+) (\S+)$")
+BUS = re.compile(r"^output bus: (\d+) out_clk rises checked, (\d+) results compared$")
+WINDOWS = ("power_up", "rst_n_low", "own_reset", "adc_clk_fast", "test_mode_change")
+# The spread of a switched clock through its tree, in ns.
 SWITCH_NS = 20.0
 
 
@@ -49,6 +49,17 @@ def unescape(name):
 
 def glob(pattern):
     return re.compile("^" + ".*".join(map(re.escape, pattern.split("*"))) + "$")
+
+
+class Pattern:
+    """An instance pattern, or PATTERN except PATTERN."""
+    def __init__(self, text):
+        keep, _, drop = text.partition(" except ")
+        self.keep = glob(keep)
+        self.drop = glob(drop) if drop else None
+
+    def match(self, name):
+        return self.keep.match(name) and not (self.drop and self.drop.match(name))
 
 
 # ---------------------------------------------------------------- inputs
@@ -128,7 +139,7 @@ def allow_rows(path):
         pattern, checks, pins, window, reason = fields
         if window not in WINDOWS and not (checks == "partial" and window == "-"):
             raise Unreadable(f"{path}:{number}: unknown window {window}")
-        rows.append({"line": number, "pattern": pattern, "match": glob(pattern), "checks": set(checks.split(",")),
+        rows.append({"line": number, "pattern": pattern, "match": Pattern(pattern), "checks": set(checks.split(",")),
                      "pins": set(pins.split(",")), "window": window, "reason": reason})
     if header is None:
         raise Unreadable(f"{path}: no rows")
@@ -178,9 +189,6 @@ class Windows:
         levels = events["scan_en"]
         self.scan_en = {value_at(levels, self.power_up_end)} | \
             {value for time, value in levels if time > self.power_up_end}
-        adc = events["adc_reset"]
-        self.soft = [(time, time + SOFT_RESET_NS) for (time, value), (_, before) in zip(adc[1:], adc)
-                     if value == "0" and before == "1" and value_at(rst_n, time) == "1"]
         test_mode = events["test_mode"]
         self.switch = [(time, time + SWITCH_NS) for (time, value), (_, before) in zip(test_mode[1:], test_mode)
                        if value != before]
@@ -188,12 +196,31 @@ class Windows:
         self.adc_fast = [(start, end) for (start, value), (end, _) in zip(fast, fast[1:] + [(float("inf"), "0")])
                          if value == "1"]
 
-    def holds(self, window, time):
+    def holds(self, window, time, instance):
         if window == "power_up":
             return time < self.power_up_end
-        spans = {"adc_clk_fast": self.adc_fast, "soft_reset": self.soft, "rst_n_low": self.low,
-                 "test_mode_change": self.switch}[window]
+        if window == "own_reset":
+            spans = self.reset_pins.get(instance, [])
+        else:
+            spans = {"adc_clk_fast": self.adc_fast, "rst_n_low": self.low, "test_mode_change": self.switch}[window]
         return any(start <= time <= end for start, end in spans)
+
+    def read_reset_pins(self, lines):
+        """Spans in which a register's own reset pin is low while rst_n is
+        high at the pin."""
+        self.reset_pins = collections.defaultdict(list)
+        fallen = {}
+        for line in lines:
+            match = RESET_PIN.match(line)
+            if match is None:
+                continue
+            value, time, name = match.group(1), float(match.group(2)), match.group(3)
+            if value == "0":
+                fallen[name] = time
+            elif name in fallen:
+                self.reset_pins[name].append((fallen.pop(name), time))
+        for name, time in fallen.items():
+            self.reset_pins[name].append((time, float("inf")))
 
 
 # ---------------------------------------------------------------- run
@@ -219,6 +246,12 @@ def judge_run(arguments):
     # The testbench's figures and its counts of checked bus cycles and
     # results, so that a check that never fired shows in the report.
     bench_lines = [line for line in lines if line.startswith(("FIGURE ", "output bus"))]
+    if arguments.bus_counts:
+        counts_line = [match for match in map(BUS.match, lines) if match]
+        if len(counts_line) != 1:
+            reasons.append(f"{len(counts_line)} lines of the output bus's counts, 1 expected")
+        elif int(counts_line[0].group(1)) == 0:
+            reasons.append("no out_clk rise checked at the pins")
 
     checks = json.loads(read(arguments.checks))
     annotation, summary, violations = checks["annotation"], checks["checks"], checks["violations"]
@@ -228,8 +261,11 @@ def judge_run(arguments):
     rows = allow_rows(arguments.allow)
     events = probe_events(lines)
     windows = Windows(events)
+    windows.read_reset_pins(lines)
     if summary["notifiers"] != "live":
         reasons.append(f"notifiers {summary['notifiers']}, so a violation makes no X")
+    if windows.switch and not arguments.test_mode_changes:
+        reasons.append(f"test_mode changed {len(windows.switch)} times in a run that holds it")
     if windows.scan_en != {arguments.scan_en}:
         reasons.append(f"scan_en {'/'.join(sorted(windows.scan_en))} after power-up, while the run's SDF "
                        f"assumes {arguments.scan_en}")
@@ -242,11 +278,12 @@ def judge_run(arguments):
                  for match in map(KNOWN.match, lines) if match}
         falls = [start for start, end in windows.low]
         releases = [("rst_n rose", rise) for rise in windows.rises] + \
-            [("the data path reset ended", time) for (time, value), (_, before) in
-             zip(events["data_path_reset"][1:], events["data_path_reset"])
+            [(label, time) for signal, label in (("adc_reset", "the adc_clk side's reset ended"),
+                                                 ("data_path_reset", "the data path reset ended"))
+             for (time, value), (_, before) in zip(events[signal][1:], events[signal])
              if value == "1" and before == "0" and time > windows.power_up_end]
         for label, rise in releases:
-            if any(rise < fall < rise + after for fall in falls) or windows.holds("rst_n_low", rise + after):
+            if any(rise < fall < rise + after for fall in falls) or windows.holds("rst_n_low", rise + after, None):
                 continue
             match = found.get((label, round(rise, 3)))
             if match is None:
@@ -311,7 +348,7 @@ def judge_run(arguments):
         for pin in sorted(pins):
             row = next((row for row in rows if "partial" not in row["checks"] and row["match"].match(instance)
                         and violation["check"] in row["checks"] and ("*" in row["pins"] or pin in row["pins"])
-                        and windows.holds(row["window"], violation["time_ns"])), None)
+                        and windows.holds(row["window"], violation["time_ns"], instance)), None)
             covering.append(row)
         verdict = "allowed, row " + ",".join(sorted({str(row["line"]) for row in covering})) \
             if all(covering) else "NOT ALLOWED"
@@ -345,7 +382,8 @@ def judge_run(arguments):
     out.append("")
     out.append(f"timing checks on, notifiers {summary['notifiers']}, {summary['violations']} violations on "
                f"{summary['instances']} instances, power-up until {windows.power_up_end:.3f} ns, "
-               f"rst_n low {len(windows.low)} times, soft resets {len(windows.soft)}, "
+               f"rst_n low {len(windows.low)} times, own reset pins low {sum(map(len, windows.reset_pins.values()))} "
+               f"times with rst_n high, "
                f"adc_clk fast {len(windows.adc_fast)} times, test_mode changes {len(windows.switch)}, scan_en {'/'.join(sorted(windows.scan_en))} after power-up "
                f"(SDF for {arguments.scan_en})")
     if arguments.known_after_ns is not None:
@@ -463,6 +501,8 @@ def main():
         run.add_argument("--" + option, required=True)
     run.add_argument("--scan-en", required=True, choices=("0", "1"))
     run.add_argument("--known-after-ns")
+    run.add_argument("--bus-counts", action="store_true")
+    run.add_argument("--test-mode-changes", action="store_true")
     run.add_argument("--negative", required=True)
     sdf = commands.add_parser("sdf")
     for option in ("sdf", "netlist", "macro", "macro-clock", "macro-output", "macro-checked", "pad"):

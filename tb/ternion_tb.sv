@@ -16,6 +16,11 @@ module ternion_tb;
   localparam real ADC_DELAY_MAX_NS  = 4.0;
   localparam real OUT_CLK_LAG       = 1.5;
 
+  // The host's window at its pins (interface section 3.3), checked in runs
+  // with delays.
+  localparam real HOST_SETUP_NS     = 7.7;
+  localparam real HOST_HOLD_NS      = 1.0;
+
   // Core cycles from the last sample's low byte at the pins until that sample
   // can have left the input FIFO: the capture at the next adc_clk rising edge
   // (under one core cycle, counted as none), two cycles of Gray-pointer
@@ -119,6 +124,7 @@ module ternion_tb;
   endfunction
 
   task automatic finish_run();
+    report_output_bus();
     $display("simulated %0.1f us", $realtime / 1000.0);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -478,21 +484,151 @@ module ternion_tb;
     end
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Output bus timing at the pins
+  // --------------------------------------------------------------------------
+
+  // A rise is timed when it follows the one before by two core periods and
+  // rst_n stayed high in between. That leaves out the early rise of a reset
+  // that meets out_clk low, the first rise after out_clk stood high, and the
+  // bytes that a reset clears at any time.
+  localparam real OUT_CLK_GAP           = 2.0;
+  localparam real OUT_CLK_GAP_TOLERANCE = 0.1;
+
+  // In a zero-delay run out_clk rises in the time step of a clk edge.
+  localparam real CLK_EDGE_NS = 0.001;
+
+  bit      with_delays      = 1'b0;
+  bit      rise_timed       = 1'b0;
+  bit      rise_hit         = 1'b0;
+  bit      bus_changed      = 1'b0;
+  bit      bus_reset        = 1'b0;
+  bit      delays_wrong     = 1'b0;
+  realtime first_change     = 0.0;
+  realtime last_clk_edge    = 0.0;
+  int      rises_timed      = 0;
+  int      rises_after_edge = 0;
+  real     edge_lag_min     = 1.0e9;
+  real     edge_lag_max     = 0.0;
+  int      setups_timed     = 0;
+  real     least_setup      = 1.0e9;
+  real     least_hold       = 1.0e9;
+
+  always @(out_data or out_valid) begin
+    last_change = $realtime;
+    if (!bus_changed)
+      first_change = $realtime;
+    bus_changed = 1'b1;
+    if (output_live && !with_delays && rise_timed && $realtime == last_out_rise)
+      zero_lag_rise();
+  end
+
+  // A change in the time step of a timed rise, in a zero-delay run, seen
+  // from either side of the rise.
+  function automatic void zero_lag_rise();
+    if (!rise_hit)
+      fail($sformatf("out_clk rose %0.3f core periods after out_data changed", 0.0));
+    rise_hit = 1'b1;
+  endfunction
+
+  always @(clk)
+    last_clk_edge = $realtime;
+
+  always @(negedge rst_n)
+    bus_reset = 1'b1;
+
+  function automatic void time_out_rise(realtime now);
+    real gap;
+    real edge_lag;
+    real setup;
+    real hold;
+
+    gap = (now - last_out_rise) / clk_period;
+    if (bus_reset || rst_n !== 1'b1 || gap < OUT_CLK_GAP - OUT_CLK_GAP_TOLERANCE
+        || gap > OUT_CLK_GAP + OUT_CLK_GAP_TOLERANCE)
+      return;
+    rise_timed = 1'b1;
+    rises_timed++;
+
+    // delays seen at the pins, against +delays
+    edge_lag = now - last_clk_edge;
+    if (edge_lag >= CLK_EDGE_NS) begin
+      rises_after_edge++;
+      if (edge_lag < edge_lag_min)
+        edge_lag_min = edge_lag;
+      if (edge_lag > edge_lag_max)
+        edge_lag_max = edge_lag;
+    end
+    if (with_delays == (edge_lag < CLK_EDGE_NS) && !delays_wrong) begin
+      delays_wrong = 1'b1;
+      if (with_delays)
+        fail("run with +delays, but out_clk rose in the time step of a clk edge: no delays annotated");
+      else
+        fail($sformatf("out_clk rose %0.3f ns after the last clk edge: delays annotated, run without +delays",
+                       edge_lag));
+    end
+
+    // host setup and hold
+    if (!with_delays || !bus_changed)
+      return;
+    setup = now - last_change;
+    hold  = first_change - last_out_rise;
+    setups_timed++;
+    if (setup < least_setup)
+      least_setup = setup;
+    if (hold < least_hold)
+      least_hold = hold;
+    if (setup < HOST_SETUP_NS)
+      fail($sformatf("out_data or out_valid changed %0.3f ns before out_clk rose, %0.1f ns of setup needed",
+                     setup, HOST_SETUP_NS));
+    if (hold < HOST_HOLD_NS)
+      fail($sformatf("out_data or out_valid changed %0.3f ns after out_clk rose, %0.1f ns of hold needed",
+                     hold, HOST_HOLD_NS));
+  endfunction
+
+  // Called once at the end of the run.
+  function automatic void report_output_bus();
+    if (with_delays) begin
+      $display("output bus: %0d out_clk rises checked, %0d results compared", rises_timed, results_checked);
+      if (rises_after_edge > 0)
+        $display("output bus: out_clk rises %0.3f to %0.3f ns after the last clk edge at the pins", edge_lag_min,
+                 edge_lag_max);
+      if (setups_timed > 0) begin
+        $display("FIGURE out_setup_ns %0.3f", least_setup);
+        $display("FIGURE out_hold_ns %0.3f", least_hold);
+      end else begin
+        $display("output bus: no change of out_data or out_valid between timed rises");
+      end
+      check(rises_timed > 0, "no out_clk rise was timed against the host window");
+      check(results_checked == 0 || setups_timed > 0, "results arrived, but no change of the bus was timed");
+    end else begin
+      check(rises_timed > 0, "no out_clk rise was measured against clk");
+    end
+  endfunction
+
   // Bytes are read at the out_clk rising edge, 1.5 core periods after they change.
   always @(posedge out_clk) begin
     realtime now;
-    now = $realtime;
+    now        = $realtime;
+    rise_timed = 1'b0;
+    rise_hit   = 1'b0;
     if (output_live) begin
       if (out_valid !== 1'b0 && out_valid !== 1'b1)
         fail("out_valid is unknown");
+      time_out_rise(now);
       // out_clk stops high in either reset, so the first rise after a stop
-      // has no fixed lag to the last change.
-      if (last_change > last_out_rise && last_change < now && now - last_out_rise < 5.0 * clk_period) begin
+      // has no fixed lag to the last change. Runs with delays are held to
+      // the host window instead.
+      if (!with_delays && last_change > last_out_rise && last_change < now
+          && now - last_out_rise < 5.0 * clk_period) begin
         real lag;
         lag = (now - last_change) / clk_period;
         if (lag < OUT_CLK_LAG - 0.02 || lag > OUT_CLK_LAG + 0.02)
           fail($sformatf("out_clk rose %0.3f core periods after out_data changed", lag));
       end
+      // The window above leaves out a change in the rise's own time step.
+      if (!with_delays && rise_timed && last_change == now)
+        zero_lag_rise();
       if (out_valid === 1'b1 && !output_ignore) begin
         if (byte_index == 0)
           byte0_time = now - OUT_CLK_LAG * clk_period;
@@ -516,6 +652,8 @@ module ternion_tb;
       end
     end
     last_out_rise = now;
+    bus_changed   = 1'b0;
+    bus_reset     = rst_n !== 1'b1;
   end
 
   // Waits until every expected result has arrived; optional pixels may be left out.
@@ -2977,6 +3115,7 @@ module ternion_tb;
       adc_phase = value;
     if ($value$plusargs("period_ns=%f", value))
       clk_period = value;
+    with_delays = $test$plusargs("delays");
 
     rng       = new(seed);
     table_set = new();

@@ -933,9 +933,13 @@ tsim_top     = $(if $(findstring scan_shift,$(1)),scan_shift_tb,$(BENCH_TOP))
 tsim_period  = $(if $(findstring scan_shift,$(1)),$(SCAN_SHIFT_NS),$(TSIM_PERIOD_NS))
 tsim_pass    = $(if $(findstring scan_shift,$(1)),scan shift PASS,BENCH PASS)
 tsim_macro   = $(patsubst bist_fault_%,%,$(call tsim_test,$(1)))
+# +delays holds the chip testbench's output bus to the host window at the
+# pins, in place of the zero-delay runs' 1.5-period lag.
+TSIM_DELAYS ?= +delays
 tsim_args    = $(if $(findstring scan_shift,$(1)),+chains=$(TSIM_CHAINS), \
                  $(if $(findstring bist_fault,$(1)),+test=bist_fault +sram_fault=$(call tsim_macro,$(1)) \
-                   $(call bist_cell,$(call tsim_macro,$(1))),+test=$(call tsim_test,$(1))) +period_ns=$(TSIM_PERIOD_NS))
+                   $(call bist_cell,$(call tsim_macro,$(1))),+test=$(call tsim_test,$(1))) +period_ns=$(TSIM_PERIOD_NS) \
+                 $(TSIM_DELAYS))
 
 # One run: the simulator under a wall-clock limit, with its exit status and
 # wall time kept at the end of the log, then its verdict. A failed verdict
@@ -1027,6 +1031,73 @@ tsim-verdict-bad:
 	  echo "a timing run stopped after 2 s gave a verdict"; exit 1; \
 	fi
 	grep "^timing run $(TSIM_JUDGED) FAIL: time-out" $(TSIM_BAD_DIR)/late/$(TSIM_JUDGED).report
+
+# ------------------------------------------------ bad cases of the output bus
+# The workload run of the chip testbench with the host window at the pins.
+# The fast SDF with the out_clk pad slowed by TSIM_HOLD_RAISE_NS must fail
+# on hold, and the slow SDF with one data pad slowed by TSIM_SETUP_RAISE_NS
+# on setup. Each raise takes the least margin of the corner's workload run
+# (3.3 ns of hold, 11.2 ns of setup) well past the limit, while the bytes
+# are still sampled right. A zero-delay run on the routed netlist with
+# out_clk_q clocked on the rising edge of clk must fail the 1.5-period lag
+# check, and the same run on the netlist as routed must pass. That run
+# with +delays, and the slow timing run without it, must fail on the delays
+# that the testbench measures at out_clk.
+.PHONY: timing-sim-bad-bus tsim-bad-bus-runs
+
+TSIM_BUS_DIR        := $(TSIM_DIR)/bad_bus
+TSIM_BUS_CLK_PAD    := u_pads.u_pad_out_clk.u_cell
+TSIM_BUS_DATA_PAD   := u_pads.u_pad_out_data_3.u_cell
+TSIM_HOLD_RAISE_NS  := 3.0
+TSIM_SETUP_RAISE_NS := 5.0
+TSIM_EDGE_REGISTER  := u_core.u_clock_reset.out_clk_q
+TSIM_EDGE_ARGS      := +test=workload +period_ns=$(TSIM_PERIOD_NS)
+
+timing-sim-bad-bus: $(TSIM_DIR)/files tests/cases/sdf_pad_delay.py tests/cases/netlist_clock_phase.py \
+                    $(foreach corner,$(TSIM_CORNERS),$(TSIM_SDF_DIR)/ternion_$(corner).sdf)
+	@mkdir -p $(TSIM_BUS_DIR)/hold $(TSIM_BUS_DIR)/setup $(TSIM_BUS_DIR)/edge
+	python3 tests/cases/sdf_pad_delay.py $(TSIM_SDF_DIR)/ternion_fast.sdf $(TSIM_BUS_CLK_PAD) $(TSIM_HOLD_RAISE_NS) \
+	    $(TSIM_BUS_DIR)/late_out_clk.sdf
+	python3 tests/cases/sdf_pad_delay.py $(TSIM_SDF_DIR)/ternion_slow.sdf $(TSIM_BUS_DATA_PAD) $(TSIM_SETUP_RAISE_NS) \
+	    $(TSIM_BUS_DIR)/late_out_data.sdf
+	$(MAKE) tsim-bad-bus-runs SIM_THREADS=$(TSIM_THREADS)
+	@if grep -q "^timing run fast_workload PASS" $(TSIM_BUS_DIR)/hold/fast_workload.report; then \
+	  echo "timing run passed with the out_clk pad $(TSIM_HOLD_RAISE_NS) ns late"; exit 1; \
+	fi
+	grep "^timing run fast_workload FAIL: .*testbench: BENCH FAIL" $(TSIM_BUS_DIR)/hold/fast_workload.report
+	grep "^first failing check: out_data or out_valid changed [0-9.]* ns after out_clk rose, 1.0 ns of hold needed" \
+	    $(TSIM_BUS_DIR)/hold/fast_workload.log
+	@if grep -q "^timing run slow_workload PASS" $(TSIM_BUS_DIR)/setup/slow_workload.report; then \
+	  echo "timing run passed with the $(TSIM_BUS_DATA_PAD) pad $(TSIM_SETUP_RAISE_NS) ns late"; exit 1; \
+	fi
+	grep "^timing run slow_workload FAIL: .*testbench: BENCH FAIL" $(TSIM_BUS_DIR)/setup/slow_workload.report
+	grep "^first failing check: out_data or out_valid changed [0-9.]* ns before out_clk rose, 7.7 ns of setup needed" \
+	    $(TSIM_BUS_DIR)/setup/slow_workload.log
+	python3 tests/cases/netlist_clock_phase.py $(TSIM_NETLIST) $(TSIM_EDGE_REGISTER) $(TSIM_BUS_DIR)/edge/other_edge.v
+	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(TSIM_NETLIST) $(BENCH_FILES) > $(TSIM_BUS_DIR)/edge/routed.f
+	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(TSIM_BUS_DIR)/edge/other_edge.v $(BENCH_FILES) \
+	    > $(TSIM_BUS_DIR)/edge/other_edge.f
+	$(call bench_sim,$(TSIM_BUS_DIR)/edge/routed.f,$(BENCH_TOP),$(TSIM_EDGE_ARGS)) > $(TSIM_BUS_DIR)/edge/routed.log 2>&1
+	test "$$(tail -n 1 $(TSIM_BUS_DIR)/edge/routed.log)" = "BENCH PASS"
+	@if $(call bench_sim,$(TSIM_BUS_DIR)/edge/other_edge.f,$(BENCH_TOP),$(TSIM_EDGE_ARGS)) \
+	    > $(TSIM_BUS_DIR)/edge/other_edge.log 2>&1 && [ "$$(tail -n 1 $(TSIM_BUS_DIR)/edge/other_edge.log)" = "BENCH PASS" ]; then \
+	  echo "zero-delay run passed with out_clk_q on the rising edge of clk"; exit 1; \
+	fi
+	grep "^first failing check: out_clk rose [0-9.]* core periods after out_data changed" \
+	    $(TSIM_BUS_DIR)/edge/other_edge.log
+	@if $(call bench_sim,$(TSIM_BUS_DIR)/edge/routed.f,$(BENCH_TOP),$(TSIM_EDGE_ARGS) +delays) \
+	    > $(TSIM_BUS_DIR)/edge/routed_delays.log 2>&1 && [ "$$(tail -n 1 $(TSIM_BUS_DIR)/edge/routed_delays.log)" = "BENCH PASS" ]; then \
+	  echo "zero-delay run passed with +delays"; exit 1; \
+	fi
+	grep "^first failing check: run with +delays, but out_clk rose in the time step of a clk edge" \
+	    $(TSIM_BUS_DIR)/edge/routed_delays.log
+	$(MAKE) tsim-run-slow_workload TSIM_DIR=$(TSIM_BUS_DIR)/plain TSIM_DELAYS= SIM_THREADS=$(TSIM_THREADS)
+	grep "^timing run slow_workload FAIL: .*first failing check: out_clk rose [0-9.]* ns after the last clk edge: delays annotated" \
+	    $(TSIM_BUS_DIR)/plain/slow_workload.report
+
+tsim-bad-bus-runs:
+	$(call timing_run,fast_workload,$(TSIM_BUS_DIR)/late_out_clk.sdf,$(TSIM_BUS_DIR)/hold)
+	$(call timing_run,slow_workload,$(TSIM_BUS_DIR)/late_out_data.sdf,$(TSIM_BUS_DIR)/setup)
 
 # ---------------------------------------------------------------- Liberty revisions
 # The core-cell Liberty of the flow platform, which the layout and sign-off
@@ -1350,5 +1421,5 @@ signoff: views
 	    MACRO_READS=$(HANDOFF_DIR)/eco/macro_reads.rpt || status=1; \
 	$(MAKE) check-floorplan check-floorplan-bad check-tm2 check-tm2-bad views-bad \
 	    check-liberty-revisions check-liberty-revisions-bad patch-bad spare-eco-bad proof || status=1; \
-	$(MAKE) -k timing-sim timing-sim-bad check-sdf-bad || status=1; \
+	$(MAKE) -k timing-sim timing-sim-bad timing-sim-bad-bus check-sdf-bad || status=1; \
 	exit $$status

@@ -543,8 +543,9 @@ define bist_gate_cases
 	python3 scripts/netlist_fault.py stuck-bit $(SRAM_CORE_MODEL) $(2)/sram_stuck.sv
 	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(1) $(BIST_GATE_TB) > $(2)/pass.f
 	printf '%s\n' $(KIT_VERILOG) $(2)/sram_stuck.sv $(1) $(BIST_GATE_TB) > $(2)/stuck.f
-	$(call gate_sim,$(2)/pass.f,bist_gate_tb,) > $(2)/pass.log 2>&1; echo "exit status $$?" >> $(2)/pass.log
-	$(foreach macro,$(BIST_MACROS),$(call gate_sim,$(2)/stuck.f,bist_gate_tb,$(call bist_cell,$(macro))) \
+	$(call gate_sim,$(2)/pass.f,bist_gate_tb,+period_ns=$(BENCH_CLOCK_NS)) > $(2)/pass.log 2>&1; \
+	    echo "exit status $$?" >> $(2)/pass.log
+	$(foreach macro,$(BIST_MACROS),$(call gate_sim,$(2)/stuck.f,bist_gate_tb,$(call bist_cell,$(macro)) +period_ns=$(BENCH_CLOCK_NS)) \
 	    > $(2)/$(macro).log 2>&1; echo "exit status $$?" >> $(2)/$(macro).log$(newline))
 endef
 
@@ -684,10 +685,10 @@ RESET_X_TB  := tb/reset_x_tb.sv
 check-reset-x: $(GATESIM_NETLIST) $(RESET_X_TB) $(CHECK_DESIGN)
 	@mkdir -p $(RESET_X_DIR)
 	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(GATESIM_NETLIST) $(RESET_X_TB) > $(RESET_X_DIR)/good.f
-	$(call gate_sim,$(RESET_X_DIR)/good.f,reset_x_tb,) 2>&1 | tee $(RESET_X_DIR)/good.log
+	$(call gate_sim,$(RESET_X_DIR)/good.f,reset_x_tb,+period_ns=$(BENCH_CLOCK_NS)) 2>&1 | tee $(RESET_X_DIR)/good.log
 	grep "^reset X PASS" $(RESET_X_DIR)/good.log
 	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(CHECK_RTL) $(RESET_X_TB) > $(RESET_X_DIR)/rtl.f
-	$(call gate_sim,$(RESET_X_DIR)/rtl.f,reset_x_tb,) 2>&1 | tee $(RESET_X_DIR)/rtl.log
+	$(call gate_sim,$(RESET_X_DIR)/rtl.f,reset_x_tb,+period_ns=$(BENCH_CLOCK_NS)) 2>&1 | tee $(RESET_X_DIR)/rtl.log
 	grep "^reset X PASS" $(RESET_X_DIR)/rtl.log
 
 # The register behind bist_done loses its reset, so the pad must show X.
@@ -697,7 +698,7 @@ check-reset-x-bad: $(GATESIM_NETLIST) $(RESET_X_TB) scripts/netlist_fault.py
 	    $(RESET_X_DIR)/dropped_reset.v
 	printf '%s\n' $(KIT_VERILOG) $(SRAM_CORE_MODEL) $(RESET_X_DIR)/dropped_reset.v $(RESET_X_TB) \
 	    > $(RESET_X_DIR)/bad.f
-	@if $(call gate_sim,$(RESET_X_DIR)/bad.f,reset_x_tb,) > $(RESET_X_DIR)/bad.log 2>&1; then \
+	@if $(call gate_sim,$(RESET_X_DIR)/bad.f,reset_x_tb,+period_ns=$(BENCH_CLOCK_NS)) > $(RESET_X_DIR)/bad.log 2>&1; then \
 	  echo "reset check passed with no reset on $(RESET_BAD_REGISTER)"; exit 1; \
 	fi
 	grep "bist_done is x" $(RESET_X_DIR)/bad.log

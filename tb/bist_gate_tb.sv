@@ -2,11 +2,12 @@
 // bist_gate_tb.sv : memory BIST of all six macros from the pins
 // ============================================================================
 
-`timescale 1ns/10ps
+// A step of 100 fs keeps the half period of +period_ns to 0.1 ps, where
+// 10 ps would round 3.84615 ns to 3.85 ns.
+`timescale 1ns/100fs
 
 module bist_gate_tb;
 
-  localparam real CLK_NS       = 8.5106;
   localparam real ADC_CLK_NS   = 20.0;
   localparam real SPI_NS       = 50.0;
   localparam real RESET_NS     = 200.0;
@@ -81,8 +82,22 @@ module bist_gate_tb;
   );
 
   // ================================================================ clocks
-  always #(CLK_NS / 2.0) clk = ~clk;
+  real clk_ns = 8.5106;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_ns));
+    forever #(clk_ns / 2.0) clk = ~clk;
+  end
+
   always #(ADC_CLK_NS / 2.0) adc_clk = ~adc_clk;
+
+  initial begin
+    realtime rise;
+    @(posedge clk);
+    rise = $realtime;
+    @(posedge clk);
+    $display("clk period %0.4f ns at the pin, %0.4f ns set", $realtime - rise, clk_ns);
+  end
 
   longint cycle = 0;
 

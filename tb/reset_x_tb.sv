@@ -2,11 +2,12 @@
 // reset_x_tb.sv : control outputs known after reset from all-X
 // ============================================================================
 
-`timescale 1ns/10ps
+// A step of 100 fs keeps the half period of +period_ns to 0.1 ps, where
+// 10 ps would round 3.84615 ns to 3.85 ns.
+`timescale 1ns/100fs
 
 module reset_x_tb;
 
-  localparam real CLK_NS     = 8.5106;
   localparam real ADC_CLK_NS = 20.0;
   localparam real RESET_NS   = 100.0;
   localparam real CS_HIGH_NS = 10.0;
@@ -65,8 +66,22 @@ module reset_x_tb;
 
   // ================================================================ clocks
   // The ADC board keeps sending filler samples without strobes.
-  always #(CLK_NS / 2.0) clk = ~clk;
+  real clk_ns = 8.5106;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_ns));
+    forever #(clk_ns / 2.0) clk = ~clk;
+  end
+
   always #(ADC_CLK_NS / 2.0) adc_clk = ~adc_clk;
+
+  initial begin
+    realtime rise;
+    @(posedge clk);
+    rise = $realtime;
+    @(posedge clk);
+    $display("clk period %0.4f ns at the pin, %0.4f ns set", $realtime - rise, clk_ns);
+  end
 
   // ================================================================ power-up
   realtime released;

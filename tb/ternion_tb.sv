@@ -417,9 +417,6 @@ module ternion_tb;
   realtime last_out_rise = 0.0;
   int      unexpected    = 0;
 
-  always @(out_data or out_valid)
-    last_change = $realtime;
-
   function automatic bit same_result(result_t a, result_t b);
     return a.channel == b.channel && a.value == b.value
         && a.frame_start == b.frame_start && a.line_start == b.line_start
@@ -504,6 +501,7 @@ module ternion_tb;
   bit      bus_changed      = 1'b0;
   bit      bus_reset        = 1'b0;
   bit      delays_wrong     = 1'b0;
+  logic [8:0] bus_seen      = 'x;
   realtime first_change     = 0.0;
   realtime last_clk_edge    = 0.0;
   int      rises_timed      = 0;
@@ -514,13 +512,19 @@ module ternion_tb;
   real     least_setup      = 1.0e9;
   real     least_hold       = 1.0e9;
 
+  // An event list whose signals the body never reads is taken for a
+  // combinational block by Verilator, which then drops the events. The bus
+  // is therefore compared with its last value, and clk's edges are named.
   always @(out_data or out_valid) begin
-    last_change = $realtime;
-    if (!bus_changed)
-      first_change = $realtime;
-    bus_changed = 1'b1;
-    if (output_live && !with_delays && rise_timed && $realtime == last_out_rise)
-      zero_lag_rise();
+    if ({out_valid, out_data} !== bus_seen) begin
+      bus_seen    = {out_valid, out_data};
+      last_change = $realtime;
+      if (!bus_changed)
+        first_change = $realtime;
+      bus_changed = 1'b1;
+      if (output_live && !with_delays && rise_timed && $realtime == last_out_rise)
+        zero_lag_rise();
+    end
   end
 
   // A change in the time step of a timed rise, in a zero-delay run, seen
@@ -531,7 +535,7 @@ module ternion_tb;
     rise_hit = 1'b1;
   endfunction
 
-  always @(clk)
+  always @(posedge clk or negedge clk)
     last_clk_edge = $realtime;
 
   always @(negedge rst_n)

@@ -969,11 +969,12 @@ extracted parasitics give an SDF file at the slow and at the fast corner,
 each written in a timing session of its own, which is annotated on the
 final netlist. The PDK's cell models run with their specify blocks and the
 SRAM models with their timing. Every timing check is on and drives its
-notifier, so a violated check makes the register's output unknown (X).
-Every register starts at X.
+notifier, so a violated check of a register or clock gate makes its output
+unknown (X). The SRAM models' notifiers reach no memory, so their checks
+only report. Every register starts at X.
 
 The runs are listed below. Each runs at the slow and at the fast corner, at
-the core period of the grade (7.6923 ns), and scan shift at 40 ns.
+the core period of the grade (7.6923 ns) unless stated.
 
 ==================================  =============================================
 Run                                 Passes when
@@ -983,34 +984,43 @@ Chip testbench runs of design.json  the testbench passes (workload, resets_spi,
                                     strobes, sets64, swaps, saturation)
 BIST with a stuck cell in each      BIST fails on that macro alone
 macro
-Scan shift through every chain      every chain shifts its pattern, 25 MHz
+Scan shift through every chain      every chain shifts its pattern, at 40 ns
 Workload and resets_data at         the testbench passes (117.5 MHz part)
 8.5106 ns
+test_mode at 40 ns                  the testbench passes (the period at which
+                                    the test mode is timed)
 ==================================  =============================================
 
 Every run is also held to the rules below, and fails on any of them.
 
 * Every timed instance of the netlist is annotated, as the simulator's
-  annotation count shows.
-* A timing violation fails the run unless it comes during power-up (before
-  ``rst_n`` first rises at the pin) or while ``rst_n`` is low. Those
-  violations may make X. Three narrower windows are listed in
-  constraints/timing_sim_allow.tsv with their reasons: the registers of
-  the adc_clk side in the 25 ns after the soft reset clears that side at
-  any phase of adc_clk (a crossing that the constraints leave to this
-  rule), clock pins in the 20 ns after ``test_mode`` switches every clock
-  mux, and the ADC capture registers while adc_clk runs faster than its
-  specified 20 ns (the strobes run's over-run of the input FIFO).
-* 100 ns after each rise of ``rst_n``, and after each end of the data path
-  reset, every register that a reset clears, every clock gate and every
-  chip output is known. This is two adc_clk periods beyond the three clock
-  edges within which each domain leaves reset (interface, section 9.2).
-  Registers without a reset (data path pipelines, sums and tables) are
-  known once they are written, and an X in them must never reach an
-  output, which the testbench's checks of every result and of out_valid
-  show.
+  annotation count shows, and the count of negative-limit windows that it
+  cannot meet equals the number of SRAMs whose limits cross (their setup
+  limits are then taken as zero, a wider window).
+* A timing violation fails the run unless a row of
+  constraints/timing_sim_allow.tsv allows it. The rows allow any check
+  during power-up (before ``rst_n`` first rises at the pin) and any check
+  but an SRAM's while ``rst_n`` is low. Those violations may make X. Three
+  narrower rows allow setup and hold on D of a register while its own reset
+  pin is low (as when the soft reset clears the adc_clk side at any phase
+  of adc_clk, a crossing that the constraints leave to this rule), the
+  width of clock pins in the 20 ns after ``test_mode`` switches every clock
+  mux, and setup and hold on D of the ADC capture registers while adc_clk
+  runs faster than its specified 20 ns (the strobes run's over-run of the
+  input FIFO). Each row gives its reason.
+* 100 ns after each rise of ``rst_n``, each release of the adc_clk side's
+  reset and each end of the data path reset, every register that a reset
+  clears, the latch of every clock gate and every chip output is known.
+  This is two adc_clk periods beyond the three clock edges within which
+  each domain leaves reset (interface, section 9.2). Registers without a
+  reset (data path pipelines, sums and tables) are known once they are
+  written, and an X in them must never reach an output, which the
+  testbench's checks of every result and of out_valid show.
 * ``scan_en`` keeps one level from the first rise of ``rst_n`` to the end of
-  the run, the level that the run's SDF assumes (below).
+  the run, the level that the run's SDF assumes (below), and ``test_mode``
+  changes only in the test_mode runs.
+* The report holds the testbench's counts of checked ``out_clk`` rises and
+  compared results, and fails when no rise was checked.
 
 The checks below are turned off, because the design expects them to be
 violated. Each is named by instance in constraints/timing_sim_off.tsv with
@@ -1048,10 +1058,14 @@ The following bad inputs must each fail: an SDF with one register-to-register
 delay raised past the period, an SDF without an SRAM's read paths or one
 BIST read path, a run with one instance counted as left without delays, a
 run stopped by its time limit, the synchronizer list without one register,
-an SDF that puts one data register's D inside its hold window, an SDF with
-``out_clk``'s pad delay raised until the host's hold is broken, an SDF with
-one byte's pad delay raised until its setup is broken, and a zero-delay
-gate-level run with ``out_clk_q`` on the other edge of clk.
+an SDF that puts one data register's D inside its hold window, a run with
+a reset register and a clock gate's latch forced to X after reset, a run's
+verdict with an SRAM violation added while ``rst_n`` is low, with one
+negative-limit window too many or without the output bus's counts, an SDF
+with ``out_clk``'s pad delay raised until the host's hold is broken, an SDF
+with one byte's pad delay raised until its setup is broken, a zero-delay
+run with ``+delays``, a timing run without it, and a zero-delay gate-level
+run with ``out_clk_q`` on the other edge of clk.
 
 13. Functional ECO
 ==================

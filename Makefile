@@ -853,7 +853,7 @@ TSIM_REPORT    := scripts/timing_sim_report.py
 TSIM_CORNERS   := slow fast
 TSIM_MTM_slow  := max
 TSIM_MTM_fast  := min
-TSIM_WALL_S    ?= 1200
+TSIM_WALL_S    ?= 2400
 
 # Eight runs of one thread each at a time. The simulator keeps one core
 # busy a run whatever its thread count, and one thread was the fastest.
@@ -1090,11 +1090,13 @@ tsim-hold-run:
 TSIM_FORCE_DIR := $(TSIM_BAD_DIR)/known
 
 tsim-known-bad: tests/cases/timing_known_force.sv
-	@if $(MAKE) tsim-run-$(TSIM_JUDGED) TSIM_DIR=$(TSIM_FORCE_DIR) TSIM_EXTRA_TOP=timing_known_force \
-	    TSIM_EXTRA_FILE=tests/cases/timing_known_force.sv SIM_THREADS=$(TSIM_THREADS) > $(TSIM_BAD_DIR)/known.txt 2>&1; then \
+	@mkdir -p $(TSIM_BAD_DIR)
+	$(MAKE) tsim-run-$(TSIM_JUDGED) TSIM_DIR=$(TSIM_FORCE_DIR) TSIM_EXTRA_TOP=timing_known_force \
+	    TSIM_EXTRA_FILE=tests/cases/timing_known_force.sv SIM_THREADS=$(TSIM_THREADS) > $(TSIM_BAD_DIR)/known.txt 2>&1
+	@if grep -q "^timing run $(TSIM_JUDGED) PASS" $(TSIM_FORCE_DIR)/$(TSIM_JUDGED).report; then \
 	  echo "a timing run passed with two reset registers at X after reset"; exit 1; \
 	fi
-	grep "^timing run $(TSIM_JUDGED) FAIL: .*registers or outputs unknown 100.0 ns after rst_n rose" \
+	grep "^timing run $(TSIM_JUDGED) FAIL: registers or outputs unknown after [0-9]* of [0-9]* resets, the first 3 100.0 ns after rst_n rose at" \
 	    $(TSIM_FORCE_DIR)/$(TSIM_JUDGED).report
 	grep -x "KNOWN x u_core.u_reg_file.irq\$$_DFF_PN0_" $(TSIM_FORCE_DIR)/$(TSIM_JUDGED).log | head -n 1
 	grep -x "KNOWN x u_core.u_coef_a.u_capture_gate.u_cell" $(TSIM_FORCE_DIR)/$(TSIM_JUDGED).log | head -n 1

@@ -600,6 +600,16 @@ their answers.
 |      | in force.                              |          | plusarg disagrees with the delays  |                        |
 |      |                                        |          | that it measures at out_clk.       |                        |
 +------+----------------------------------------+----------+------------------------------------+------------------------+
+| V10  | Found while the checks were written:   | serious  | The bus is compared with its last  | bench on the RTL (17   |
+|      | the chip testbench's block that timed  |          | value and clk's edges are named,   | of 17 items); the bad  |
+|      | each change of the output bus          |          | so the block runs in both          | case of out_clk_q on   |
+|      | (``always @(out_data or out_valid)``   |          | simulators, and the check is live  | the other edge         |
+|      | with a body that never reads them) is  |          | in the sign-off's runs.            |                        |
+|      | taken by Verilator for a combinational |          |                                    |                        |
+|      | block, whose events it drops, so the   |          |                                    |                        |
+|      | 1.5-period check never fired in the    |          |                                    |                        |
+|      | sign-off's bench runs on the RTL.      |          |                                    |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
 
 Cases worked that held: the scan enable condition (SCE of all 5,806 flops
 and 200 clock gates comes from the scan_en pad through an even number of

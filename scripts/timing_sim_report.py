@@ -282,17 +282,23 @@ def judge_run(arguments):
                                                  ("data_path_reset", "the data path reset ended"))
              for (time, value), (_, before) in zip(events[signal][1:], events[signal])
              if value == "1" and before == "0" and time > windows.power_up_end]
-        for label, rise in releases:
+        missing = []
+        unknown = []
+        for label, rise in sorted(releases, key=lambda item: item[1]):
             if any(rise < fall < rise + after for fall in falls) or windows.holds("rst_n_low", rise + after, None):
                 continue
             match = found.get((label, round(rise, 3)))
             if match is None:
-                reasons.append(f"no count of unknown registers {after:g} ns after {label} at {rise:.3f} ns")
+                missing.append(f"{label} at {rise:.3f} ns")
                 continue
             known.append((rise, int(match.group(1))))
             if int(match.group(1)) or float(match.group(4)) != after:
-                reasons.append(f"{match.group(1)} registers or outputs unknown {match.group(4)} ns after {label} "
-                               f"at {rise:.3f} ns")
+                unknown.append(f"{match.group(1)} {match.group(4)} ns after {label} at {rise:.3f} ns")
+        if missing:
+            reasons.append(f"no count of unknown registers after {len(missing)} resets, the first {missing[0]}")
+        if unknown:
+            reasons.append(f"registers or outputs unknown after {len(unknown)} of {len(known)} resets, "
+                           f"the first {unknown[0]}")
         if not windows.rises:
             reasons.append("rst_n never rose after a reset, so no register was seen known")
 
@@ -465,6 +471,10 @@ def judge_summary(arguments):
     if arguments.violations:
         merged = collections.defaultdict(lambda: {"count": 0, "runs": []})
         for path in arguments.reports:
+            # A run that could not be judged has no table, and the summary
+            # lists it as failed.
+            if "cannot run: " in read(path) and not Path(path).with_suffix(".tsv").exists():
+                continue
             rows = read(Path(path).with_suffix(".tsv")).splitlines()
             if not rows or not rows[0].startswith("instance\tcheck\tpin\tcount"):
                 raise Unreadable(f"{Path(path).with_suffix('.tsv')}: no header line")

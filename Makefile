@@ -853,7 +853,9 @@ TSIM_REPORT    := scripts/timing_sim_report.py
 TSIM_CORNERS   := slow fast
 TSIM_MTM_slow  := max
 TSIM_MTM_fast  := min
-TSIM_WALL_S    ?= 2400
+# The longest run is fast_swaps, whose SPI burst above its rating fills the
+# chip with X and slows the simulator to about 50 minutes.
+TSIM_WALL_S    ?= 3600
 
 # Eight runs of one thread each at a time. The simulator keeps one core
 # busy a run whatever its thread count, and one thread was the fastest.
@@ -1098,12 +1100,12 @@ tsim-known-bad: tests/cases/timing_known_force.sv
 	fi
 	grep "^timing run $(TSIM_JUDGED) FAIL: registers or outputs unknown after [0-9]* of [0-9]* resets, the first 3 100.0 ns after rst_n rose at" \
 	    $(TSIM_FORCE_DIR)/$(TSIM_JUDGED).report
-	grep -x "KNOWN x u_core.u_reg_file.irq\$$_DFF_PN0_" $(TSIM_FORCE_DIR)/$(TSIM_JUDGED).log | head -n 1
-	grep -x "KNOWN x u_core.u_coef_a.u_capture_gate.u_cell" $(TSIM_FORCE_DIR)/$(TSIM_JUDGED).log | head -n 1
+	grep -m 1 -x "KNOWN x u_core.u_reg_file.irq\$$_DFF_PN0_" $(TSIM_FORCE_DIR)/$(TSIM_JUDGED).log
+	grep -m 1 -x "KNOWN x u_core.u_coef_a.u_capture_gate.u_cell" $(TSIM_FORCE_DIR)/$(TSIM_JUDGED).log
 
 # The verdict of the run TSIM_JUDGED of timing-sim once more, with the row
 # of rst_n low taken out of the allow list, with a setup violation of
-# u_wgt_a's SRAM added while rst_n is low, with its log's counts of the
+# u_wgt_a's SRAM added while rst_n is low in the run's second reset, with its log's counts of the
 # output bus taken out, with one timed instance counted as left without
 # delays, and with one negative-limit window more than the SRAMs explain. Its log without the annotation line must
 # stop the log script (status 2). The run itself, stopped after 2 s of wall
@@ -1125,12 +1127,12 @@ tsim-verdict-bad:
 	grep -E "^ +[0-9]+ .* NOT ALLOWED +u_core\." $(TSIM_BAD_DIR)/no_reset_row.report
 	grep "^timing run $(TSIM_JUDGED) FAIL: [0-9]* violations outside the allow list" $(TSIM_BAD_DIR)/no_reset_row.report
 	python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); data["violations"].append(dict( \
-	    time_ns=150.0, instance="u_core.u_wgt_a.u_macro", cell="RM_IHPSG13_1P_512x32_c2_bm_bist", check="setup", \
-	    reference_ns=150.2, event_ns=150.0, limit_ns=0.5, short_ns=0.3)); json.dump(data, open(sys.argv[2], "w"))' \
+	    time_ns=2350.0, instance="u_core.u_wgt_a.u_macro", cell="RM_IHPSG13_1P_512x32_c2_bm_bist", check="setup", \
+	    reference_ns=2350.2, event_ns=2350.0, limit_ns=0.5, short_ns=0.3)); json.dump(data, open(sys.argv[2], "w"))' \
 	    $(TSIM_DIR)/$(TSIM_JUDGED).json $(TSIM_BAD_DIR)/macro.json
 	$(call tsim_verdict,$(TSIM_BAD_DIR)/macro.json,$(TSIM_ALLOW),$(TSIM_BAD_DIR)/macro); \
 	    test $$? -eq 1 || { echo "verdict passed an SRAM violation while rst_n is low"; exit 1; }
-	grep -E "^ +1 +150.000 .* NOT ALLOWED +u_core.u_wgt_a.u_macro$$" $(TSIM_BAD_DIR)/macro.report
+	grep -E "^ +1 +2350.000 .* NOT ALLOWED +u_core.u_wgt_a.u_macro$$" $(TSIM_BAD_DIR)/macro.report
 	grep -v "^output bus: " $(TSIM_DIR)/$(TSIM_JUDGED).log > $(TSIM_BAD_DIR)/no_counts.log
 	$(call tsim_verdict,$(TSIM_DIR)/$(TSIM_JUDGED).json,$(TSIM_ALLOW),$(TSIM_BAD_DIR)/no_counts,$(TSIM_BAD_DIR)/no_counts.log); \
 	    test $$? -eq 1 || { echo "verdict passed a run without the output bus's counts"; exit 1; }

@@ -1,15 +1,97 @@
 .. ============================================================================
-.. release_notes.rst : ternion-dcds releases 1.5 to 1.0
+.. release_notes.rst : ternion-dcds releases 1.6 to 1.0
 .. ============================================================================
 
 ==============================
 ternion-dcds release notes
 ==============================
 
-1. Release 1.5
+1. Release 1.6
 ==============
 
 1.1 Change
+----------
+
+Release 1.6 closes the timing simulation of the release 1.5 chip. The
+function, the RTL, the layout and the final DEF (78a9a90cfcc5) are those
+of release 1.5. The timing runs simulate the X that a violated check makes,
+turn off by instance only the checks that the design expects to violate
+(the synchronizers' first stages and the reset synchronizers' stages),
+give the scan flops' checks their condition on the scan enable through
+each run's SDF, and allow a violation only in power-up, while rst_n is
+low, on a register held in its own reset, at clock pins after a switch of
+test_mode and at the ADC capture while adc_clk runs above its rating.
+Every register that a reset clears must be known 100 ns after each reset
+ends. The chip testbench checks the output bus at the pins against the
+host's 7.7 ns of setup and 1.0 ns of hold in runs with delays, and the
+1.5-period lag of out_clk in zero-delay runs. Every bench run of
+design.json runs with delays at both corners.
+
+The testbench's change against release 1.5 is given below, check by check.
+
+==========================================  ===================================================
+Check                                       Change
+==========================================  ===================================================
+Host setup of 7.7 ns and hold of 1.0 ns at  added, with +delays only, at each out_clk rise two
+the pins                                    core periods after the one before with rst_n high
+Delays seen at out_clk against +delays      added, every run: a zero lag behind the last clk
+                                            edge with +delays, or a lag without it, fails
+At least one rise checked; bus changes      added, with +delays only
+timed whenever results arrived
+At least one rise measured against clk      added, zero-delay runs
+FIGURE out_setup_ns, out_hold_ns and the    added, with +delays only
+line of the output bus's counts
+out_clk 1.5 +/- 0.02 core periods after     skipped with +delays; in zero-delay runs it also
+out_data changes                            fails a change in the rise's own time step (lag 0)
+Tracking of the bus's changes               the bus is compared with its last value and clk's
+                                            edges are named, so the block runs in Verilator,
+                                            which had dropped its events (finding V10)
+tb/bist_gate_tb.sv, tb/reset_x_tb.sv        the period from +period_ns (design.json's), printed,
+                                            at a step of 100 fs
+Every other check                           unchanged
+==========================================  ===================================================
+
+1.2 Sign-off
+------------
+
+``signoff run signoff/ternion.toml --record`` gave SIGNOFF PASS, 29
+passed, with every main figure of release 1.5 unchanged (run rec16). The
+timing simulations pass 39 of 42 runs, and every bad case fails as it
+should (run tsim3). The test_mode run at 7.6923 ns fails at the slow
+corner on the testbench's byte reads at clk's falling edge in test mode,
+which is timed at 40 ns alone, and the same run at 40 ns passes at both
+corners. The swaps run fails at both corners in its SPI burst at 12.5
+times the SPI rating. Both stay in signoff/pending, so ``make signoff``
+exits with an error for them.
+
+1.3 Performance
+---------------
+
+The chip's figures are those of release 1.5 (run rec16 beside grade3s):
+setup slack +0.156 ns, hold slack +0.081 ns, macro read slack 0.703 ns,
+core power 6.629 mW, latency 21 cycles, throughput 50.0 MS/s, March C-
+5,133 cycles and chains of 717 to 718 flops. The timing runs give the
+output bus at the pins a least setup of 11.206 ns (slow) and a least hold
+of 3.302 ns (fast) at 7.6923 ns, against static timing's worst case of
+10.088 ns and 2.990 ns, which adds the clock uncertainty and derates that
+the SDF lacks.
+
+1.4 Verification
+----------------
+
+Mutants are caught at 30 of 30 and 19 of 20 (bars 85% and 70%). Control
+mutant 90, the run_seen reset, which run proof1 proves unobservable, was
+set aside by the command's own proof in release 1.5 and stayed undecided
+within its minute in run rec16. Coverage is 99.58% of lines and 98.75% of
+branches. The method was reviewed before its runs (doc/design_review.rst
+section 9, findings V1 to V10). A rst_n that falls within about 1 ns of a
+clk edge at which a macro is accessed may corrupt that word (interface
+section 9.2).
+
+2. Release 1.5
+==============
+
+2.1 Change
 ----------
 
 Release 1.5 is a 130 MHz speed grade of release 1.4, with the same
@@ -24,7 +106,7 @@ takes 32 of 41.6 core cycles, and the ADC bus still caps the throughput at
 and the status registers lead the tree by 1.2 ns, both scheduled in the
 tree builder.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 ``signoff run signoff/ternion.toml --record`` gave SIGNOFF PASS, 29
@@ -38,7 +120,7 @@ its delays pass ten of sixteen runs; the workload, resets_data and bist
 runs at both corners fail on the locked testbench's check of out_clk's
 phase alone, which stays in signoff/pending (run tsim2).
 
-1.3 Performance
+2.3 Performance
 ---------------
 
 The chip's figures beside those of release 1.4 are given below (runs
@@ -60,7 +142,7 @@ March C-                        5,133 cycles    5,133 cycles
 Scan chains                     717 to 718      717 to 718
 ==============================  ==============  ==============
 
-1.4 Verification
+2.4 Verification
 ----------------
 
 The bench runs of design.json pass at 7.6923 ns on the RTL and on the
@@ -69,10 +151,10 @@ in each macro fails BIST on that macro alone at 130 MHz, scan shift
 passes through every chain at 25 MHz, and resets_spi passes. Every timed
 instance is annotated and no timing check fires outside the allow list.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.4 ends a noise monitor run with the last set of the last
@@ -91,7 +173,7 @@ was first tried on the metal masks of the 1.3 base, with the monitor's
 run-end inputs on spare flops, and missed hold in the shift mode by 0.133
 ns (runs/spare5_registered.rst), so no metal-only change was made.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 ``signoff run signoff/ternion.toml --record`` gave SIGNOFF PASS, 29 passed
@@ -100,7 +182,7 @@ ns (runs/spare5_registered.rst), so no metal-only change was made.
 so17), and the release run gave SIGNOFF PASS, 30 passed (run rel6). The metal-only
 attempt stays in signoff/pending with its four figures.
 
-2.3 Performance
+3.3 Performance
 ---------------
 
 The chip's figures beside those of the 1.3 base are given below (runs
@@ -121,7 +203,7 @@ Scan chains                     717 to 718      717 to 718
 Spare cells                     512, 160 ties   512, 160 ties
 ==============================  ==============  ==============
 
-2.4 Verification
+3.4 Verification
 ----------------
 
 The bench's monitor run passes at RTL and on the routed netlist from four
@@ -130,10 +212,10 @@ starts, with MON_DONE at 47 cycles from the FIFO against 56. Mutants 30 of
 dropped-pixel cases (run bench8), and mutant 90 of release 1.3 (run_seen
 without reset) is proved equivalent (run proof1).
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.3 is a new layout of release 1.2's RTL that carries 512 spare
@@ -148,7 +230,7 @@ the spares by the new metal-only ECO stage (plan sections 14.3 to 14.6),
 but it does not fit them: the chip as handed off is the base, without the
 M1 change.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The base is signed off: ``signoff run signoff/ternion_base.toml --record``
@@ -161,7 +243,7 @@ signoff/pending, so the chip with it is not signed off
 it with no cell added, removed, moved or resized and the base layers
 unchanged, and passed the sign-off's frozen and equivalence checks.
 
-3.3 Performance
+4.3 Performance
 ---------------
 
 The base's figures beside release 1.2's are given below (runs base3 and
@@ -182,7 +264,7 @@ Scan chains                     717 to 718      717 to 718
 Spare cells                     none            512, and 160 tie cells
 ==============================  ==============  ==============
 
-3.4 Verification
+4.4 Verification
 ----------------
 
 The testbench catches mutant 3 (``reset_done`` without reset) with a
@@ -191,10 +273,10 @@ P3); mutants 30 of 30 and 19 of 20 are caught. The M1 bench cases fail on
 the release 1.2 RTL and pass with the patch (run bench5). The simulator
 runs of tools/sim.mk clock at 8.5106 ns.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.2 draws half the core power of release 1.1 on the testbench's
@@ -211,7 +293,7 @@ The RTL, testbench and design.json of record now hold the saturation flag
 of release 1.1, which was a patch in eco/ until this release. The
 testbench and reference model are those of release 1.1, unchanged.
 
-4.2 Power
+5.2 Power
 ---------
 
 The workload power at the typical corner in mode func is given below (runs
@@ -236,7 +318,7 @@ because it weighs the state energies by independent pin duties (run
 power1, section 6). The counted figures price the reads of the workload at
 the Liberty's read energies.
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 Release 1.2 is judged by signoff/ternion.toml on the main layout, with the
@@ -249,7 +331,7 @@ and its bad case as required, and ``signoff run signoff/ternion.toml
 --release`` in the project's home (run rel3) gave SIGNOFF PASS with
 nothing open.
 
-4.4 Performance
+5.4 Performance
 ---------------
 
 The figures of release 1.2 against the specification's targets are given
@@ -280,10 +362,10 @@ keep +0.399 ns of setup margin, and two mutants that lose a register's
 reset survive, since the locked testbench starts every register at its
 reset value (run power2).
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.1 adds the result saturation flag. Bit 6 of byte 0 of every result
@@ -308,7 +390,7 @@ The release also settles four findings on release 1.0:
   testbench checks both;
 * the test_mode run compares every byte of its pixel with the model.
 
-5.2 Functional ECO
+6.2 Functional ECO
 ------------------
 
 The flag is patched into the routed, filled layout of release 1.0 (plan
@@ -326,7 +408,7 @@ cells_moved                 0
 nets_rerouted               447
 ==========================  =======
 
-5.3 Sign-off
+6.3 Sign-off
 ------------
 
 Two runs sign off release 1.1 (runs/release2.rst): ``make signoff`` from a
@@ -343,7 +425,7 @@ The hand-off of release 1.1 holds the files of section 3.2, built by
 ``make views`` from the patched chip into build/ternion_eco/views. The scan
 chain list there holds the chains of release 1.1, 709 to 726 flops long.
 
-5.4 Performance
+6.4 Performance
 ---------------
 
 The figures of release 1.1 against the specification's targets are given
@@ -376,10 +458,10 @@ review, finding M1). The clk
 tree spreads its plain registers over 0.277 ns, 0.020 ns more than in
 release 1.0.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 of ternion is the full IHP SG13G2 chip: a sixteen-channel
@@ -389,7 +471,7 @@ chains and a 50-pad ring with seal ring and fill, on a die of 2,046 x 2,046
 um. The core runs at 117.5 MHz. The release commit and the runs that sign
 it off are named in the README (section Release 1.0).
 
-6.2 Hand-off
+7.2 Hand-off
 ------------
 
 4.2.1 Contents
@@ -445,7 +527,7 @@ Command                     Result                                       Time
                             the project's own checks
 ==========================  ===========================================  ========
 
-6.3 Performance
+7.3 Performance
 ---------------
 
 The specification's targets against the figures of the release are given
@@ -469,7 +551,7 @@ Power, workload, typical corner            none                21.22 mW
 Standard cells                             about 31,000        29,332 synthesized, 34,503 routed
 =========================================  ==================  ==================================
 
-6.4 Verification
+7.4 Verification
 ----------------
 
 The release rests on the checks below, each run on the release's layout.
@@ -493,7 +575,7 @@ The release rests on the checks below, each run on the release's layout.
 The gate-level simulations run at zero delay, with the kit's cell models
 without their specify blocks. Timing is judged by static analysis alone.
 
-6.5 Known limitations
+7.5 Known limitations
 ---------------------
 
 The known limitations of the release are listed with their evidence in the

@@ -122,6 +122,8 @@ so19      518df7b      make signoff,      +0.156     0.000     +0.081   0       
                        timing runs fail
 rel7      a96fe06      sign-off, release  +0.156     0.000     +0.081   0         0      670,130 cells  `grade1_130mhz.rst`_
                        in the home
+rec16     9ea2afe      sign-off, whole,   +0.156     0.000     +0.081   0         0      670,130 cells  `tsim3_timing_simulation.rst`_
+                       --record
 ========  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
@@ -187,6 +189,10 @@ tsim2     1773e82      10 of 16 timing runs pass at 130     `tsim2_timing_simula
                        fails in the others
 redo16    518df7b      release 1.5 rebuilt, final DEF       `redo16_release15.rst`_
                        78a9a90cfcc5 in 1 min 50 s
+tsim3     94400de      39 of 42 timing runs pass with live  `tsim3_timing_simulation.rst`_
+                       notifiers; test_mode at 7.6923 ns
+                       and swaps fail on stimulus outside
+                       the chip's timing
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst
@@ -226,5 +232,6 @@ redo16    518df7b      release 1.5 rebuilt, final DEF       `redo16_release15.rs
 .. _tsim1_timing_simulation.rst: tsim1_timing_simulation.rst
 .. _tsim2_timing_simulation.rst: tsim2_timing_simulation.rst
 .. _redo16_release15.rst: redo16_release15.rst
+.. _tsim3_timing_simulation.rst: tsim3_timing_simulation.rst
 .. _grade1_130mhz.rst: grade1_130mhz.rst
 .. _redo15_release14.rst: redo15_release14.rst

@@ -579,8 +579,10 @@ Command                            Result
 =================================  ==============================================
 
 A run's name is its corner, the testbench run of design.json and, for the
-117.5 MHz part, ``_part`` (``slow_resets_data_part``). Eight runs go at a
-time, one thread each, and the whole list takes about 25 minutes. Each
+117.5 MHz part, ``_part`` (``slow_resets_data_part``), or ``_40ns`` for
+test mode at the period at which it is timed. Eight runs go at a
+time, one thread each. Most runs take under 15 minutes, and the whole list
+takes about an hour, most of it the fast_swaps run (run tsim3). Each
 report (NAME.report) gives the testbench's verdict and its counts of timed
 ``out_clk`` rises and compared results, the least setup and hold of the
 output bus at the pins, the annotation counts, the count of registers at X

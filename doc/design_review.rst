@@ -624,3 +624,28 @@ the pins (at the fast corner 3.302 ns of hold and 11.737 ns of setup, with
 synchronizer list check reads names alone: a netlist with the second
 stage's D of a reset synchronizer moved to the tie still passed it, which
 the equivalence check of the netlist against the RTL covers instead.
+
+The testbench's change against release 1.5, which the findings above
+answer in part, is given below, check by check.
+
+==========================================  ===================================================
+Check                                       Change
+==========================================  ===================================================
+Host setup of 7.7 ns and hold of 1.0 ns at  added, with +delays only, at each out_clk rise two
+the pins                                    core periods after the one before with rst_n high
+Delays seen at out_clk against +delays      added, every run: a zero lag behind the last clk
+                                            edge with +delays, or a lag without it, fails
+At least one rise checked; bus changes      added, with +delays only
+timed whenever results arrived
+At least one rise measured against clk      added, zero-delay runs
+FIGURE out_setup_ns, out_hold_ns and the    added, with +delays only
+line of the output bus's counts
+out_clk 1.5 +/- 0.02 core periods after     skipped with +delays; in zero-delay runs it also
+out_data changes                            fails a change in the rise's own time step (lag 0)
+Tracking of the bus's changes               the bus is compared with its last value and clk's
+                                            edges are named, so the block runs in Verilator,
+                                            which had dropped its events (finding V10)
+tb/bist_gate_tb.sv, tb/reset_x_tb.sv        the period from +period_ns (design.json's), printed,
+                                            at a step of 100 fs
+Every other check                           unchanged
+==========================================  ===================================================

@@ -223,7 +223,37 @@ verdict, and its grep stopped on a closed pipe. The SRAM verdict case put
 its violation at 150 ns, inside power-up, where row 16 allows it. Both
 were fixed at 207333a, and the runs then failed as the table gives.
 
-6. Not run
+6. The testbench's change
+=========================
+
+The chip testbench changes against release 1.5 only in its checks of the
+output bus and in design.json's period for the two gate-level testbenches,
+as given below, check by check.
+
+==========================================  ===================================================
+Check                                       Change
+==========================================  ===================================================
+Host setup of 7.7 ns and hold of 1.0 ns at  added, with +delays only, at each out_clk rise two
+the pins                                    core periods after the one before with rst_n high
+Delays seen at out_clk against +delays      added, every run: a zero lag behind the last clk
+                                            edge with +delays, or a lag without it, fails
+At least one rise checked; bus changes      added, with +delays only
+timed whenever results arrived
+At least one rise measured against clk      added, zero-delay runs
+FIGURE out_setup_ns, out_hold_ns and the    added, with +delays only
+line of the output bus's counts
+out_clk 1.5 +/- 0.02 core periods after     skipped with +delays; in zero-delay runs it also
+out_data changes                            fails a change in the rise's own time step (lag 0)
+Tracking of the bus's changes               the bus is compared with its last value and clk's
+                                            edges are named, so the block runs in Verilator,
+                                            which had dropped its events (finding V10)
+tb/bist_gate_tb.sv, tb/reset_x_tb.sv        the period from +period_ns (design.json's), printed,
+                                            at a step of 100 fs
+Every other check                           unchanged
+==========================================  ===================================================
+
+
+7. Not run
 ==========
 
 BIST with a stuck cell ran at 7.6923 ns only, not at 8.5106 ns. rst_n is

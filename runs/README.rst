@@ -124,6 +124,9 @@ rel7      a96fe06      sign-off, release  +0.156     0.000     +0.081   0       
                        in the home
 rec16     9ea2afe      sign-off, whole,   +0.156     0.000     +0.081   0         0      670,130 cells  `tsim3_timing_simulation.rst`_
                        --record
+so20      207333a      make signoff,      +0.156     0.000     +0.081   0         0      670,130 cells  `tsim3_timing_simulation.rst`_
+                       clean clone;
+                       3 timing fails
 rel8      1df815f      sign-off, release  +0.156     0.000     +0.081   0         0      670,130 cells  `tsim3_timing_simulation.rst`_
                        in the home
 ========  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================

@@ -45,8 +45,8 @@ monitor                     780.9     706.1     PASS at both
 spi                         25.9      27.2      PASS at both
 strobes                     80.1      73.5      PASS at both
 sets64                      293.9     278.0     PASS at both
-swaps                       239.0     see so20  FAIL at both, in the SPI burst at
-                                                4 ns
+swaps                       239.0     3,062.5   FAIL at both, in the SPI burst at
+                                                4 ns (fast: run so20)
 saturation                  264.8     236.7     PASS at both
 scan_shift                  25.5      27.2      PASS at both, eight chains
 bist_fault (six macros)     11 to 17  12 to 17  PASS at both, BIST fails on that
@@ -58,7 +58,8 @@ resets_data_part            336.4     277.5     PASS at both
 fast_swaps ran past the wall limit of 20 minutes in run tsim3, and again
 past 40 minutes alone, and failed as a time-out. Its burst fills the chip
 with X, which slows the simulator, so the limit was raised to an hour, and
-the run's verdict is that of run so20.
+the run's verdict and time are those of run so20, in which every other run
+gave the verdict of run tsim3, with the same violations.
 
 The counts below come from the testbench's line of the output bus in each
 report. Every run of the chip testbench checked out_clk rises at the pins,
@@ -113,8 +114,10 @@ three width violations in the SPI target's clock gates (row 20).
 at 4 ns, 12.5 times the 20 MHz rating, so that a word arrives while the
 write buffer waits. At the slow corner the words are not taken, and FLAGS
 reads 0000 for 0018 (one failed check). At the fast corner the SPI
-target's recovery and setup checks fail at the burst, X spreads into the
-registers and the accumulators, and later checks read X (run so20). No
+target's recovery checks (5, at 865.938 us) and setup checks on D (51)
+fail from the burst on, X spreads into the registers and the accumulators,
+and 9 checks fail, the first ``34 results missing`` and then FLAGS and
+STATUS read as X (run so20). No
 stimulus within the rating reaches that state.
 
 The testbench changes only in its checks of the output bus, so both
@@ -162,9 +165,10 @@ tests.
 =============
 
 Every violation of the passing runs lies under a row of the allow list
-(constraints/timing_sim_allow.tsv). The counts by row, over all runs but
-fast_swaps, are given below, and runs/tsim3_violations.tsv lists each
-instance, check and pin with its runs (written by ``make timing-sim``).
+(constraints/timing_sim_allow.tsv). The counts by row over all 42 runs are
+given below, and runs/tsim3_violations.tsv lists each instance, check and
+pin with its runs (written by ``make timing-sim`` in run so20, whose
+violations are those of run tsim3 with fast_swaps added).
 
 =====  ===================================================  =======  ==========
 Row    Window                                               Entries  Violations
@@ -174,6 +178,7 @@ Row    Window                                               Entries  Violations
 18     the register's own reset pin low, D                  5        5
 19     ADC capture while adc_clk runs faster than 20 ns     15       65
 20     clock pins within 20 ns of a test_mode change        3        6
+none   fast_swaps, from its SPI burst at 4 ns on            56       70
 =====  ===================================================  =======  ==========
 
 Row 18 took the soft reset's clear of the adc_clk side in slow_bist
@@ -264,3 +269,26 @@ which the runs at 8.5106 ns widen to all 40. The SDF carries no derates or
 clock uncertainty, so the runs have more margin than static timing. The
 registers without a reset (4,072) are not held to the known rule, and the
 SRAM models' checks report without making X.
+
+8. Sign-off runs
+================
+
+The release's sign-off ran on the same layout as given below.
+
+======  ========  ========================================================  ===========
+Run     Commit    Command and outcome                                       Wall time
+======  ========  ========================================================  ===========
+rec16   9ea2afe   ``signoff run signoff/ternion.toml --record``: SIGNOFF    34 min
+                  PASS, 29 passed, every figure of runs/signoff.csv
+                  unchanged
+so20    207333a   ``make signoff`` on a clean checkout beside the home:     1 h 51 min
+                  final DEF 78a9a90cfcc5, SIGNOFF PASS, 30 passed, every
+                  own check and bad case passed, the proofs passed; exit
+                  status 2 for the timing simulations alone (3 of 42 runs
+                  fail)
+rel8    1df815f   ``signoff run signoff/ternion.toml --release`` in the     27 min
+                  home: SIGNOFF PASS, 30 passed, lock and record included
+======  ========  ========================================================  ===========
+
+The landing checks (``.ci/run``) passed on a clean clone of 1df815f with an
+empty HOME in 15 minutes.

@@ -155,11 +155,11 @@ the clock in 10 ps steps, found violations over the whole SDF window and
 more, so no violation can hide there. The flops and clock gates shift each
 edge on their own and have no such window. scripts/sdf_negative_limits.py
 lists the pins, and each run fails if the simulator's count differs from
-the SRAMs that it lists. The 5,806 ``empty selected delval components``
-are the empty rise value of RESET_B to Q of every flop, an arc that only
-falls, so nothing goes unchecked. With and without ``-neg_tchk`` the
-simulator gave the same annotation lines and violation reports in these
-tests.
+the SRAMs that it lists. The 5,806 empty delay values that the simulator
+counts in each SDF are the rise value of RESET_B to Q of every flop, an
+arc that only falls, so nothing goes unchecked. With and without the
+simulator's switch for negative limits, its annotation lines and violation
+reports were the same in these tests (tools/README.rst).
 
 4. Violations
 =============

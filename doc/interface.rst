@@ -25,7 +25,7 @@ adc_pixel       in     west   pixel strobe, marks channel 0 of the first set of 
 out_clk         out    east   forwarded output clock, clk divided by two
 out_data[7:0]   out    east   result bytes
 out_valid       out    east   high for each of the four bytes of a result
-clk             in     north  core clock, 130 MHz at most (25 MHz at most in scan shift)
+clk             in     north  core clock, 130 MHz at most (25 MHz at most in test mode)
 rst_n           in     north  chip reset, active low
 spi_sck         in     north  SPI clock, 20 MHz at most
 spi_cs_n        in     north  SPI chip select, active low
@@ -795,4 +795,31 @@ after a run. A run that passes leaves every word at 0.
 high, every clock domain is clocked from ``clk``, the clock divider is
 bypassed and every reset comes straight from ``rst_n``. With ``scan_en`` also
 high, the eight scan chains shift: chain i enters on ``adc_data[i]`` and leaves
-on ``out_data[i]``. Shift runs at 25 MHz at most, with ``rst_n`` held high.
+on ``out_data[i]``. With ``scan_en`` low, the registers capture their
+functional inputs. ``rst_n`` is held high in both phases.
+
+The timing of test mode at the pins is given below. It holds for shift and
+for capture alike. The tester inputs are ``adc_data``, ``adc_frame``,
+``adc_pixel``, ``spi_mosi``, ``spi_cs_n`` and ``scan_en``, and every output
+pin is a tester output. Each is timed against the rising edge of ``clk``.
+
++--------------------------------------------------------------------+----------+
+| Parameter                                                          | Value    |
++====================================================================+==========+
+| clk period with test_mode high, in shift and in capture, at least  | 40 ns    |
++--------------------------------------------------------------------+----------+
+| tester input valid after a rising edge of clk, at most             | 10 ns    |
++--------------------------------------------------------------------+----------+
+| tester input held after a rising edge of clk, at least             | 0 ns     |
++--------------------------------------------------------------------+----------+
+| tester output valid before the next rising edge of clk, at least   | 10 ns    |
++--------------------------------------------------------------------+----------+
+| tester output held after the next rising edge of clk, at least     | 0 ns     |
++--------------------------------------------------------------------+----------+
+
+A tester therefore changes its inputs within 10 ns after each rising edge
+and strobes the outputs in the last 10 ns before the next one. In test mode
+the ADC capture registers are clocked from ``clk``, so the falling edge takes
+the byte on ``adc_data`` as the high byte of a sample and the next rising edge
+takes the same byte as the low byte. The functional timing of sections 2 to
+4 and the 130 MHz rating of ``clk`` hold with ``test_mode`` low only.

@@ -55,6 +55,8 @@
     "top": "ternion_tb",
     "files": [
       "model/ternion_model.sv",
+      "tb/pin_ratings_pkg.sv",
+      "tb/pin_rating_check.sv",
       "tb/ternion_tb.sv"
     ],
     "inc": [],

@@ -5,10 +5,11 @@
 `timescale 1ns/10ps
 
 module scan_shift_tb;
+  import pin_ratings::*;
 
   localparam int    CHAINS     = 8;
-  localparam real   PERIOD_NS  = 40.0;
-  localparam real   DRIVE_NS   = 5.0;
+  localparam real   DRIVE_NS   = 1.0;
+  localparam real   STROBE_NS  = 1.0;
   localparam real   SPREAD_PCT = 5.0;
   localparam int    MAX_LENGTH = 4096;
 
@@ -53,14 +54,41 @@ module scan_shift_tb;
   );
 
   // ================================================================ clock
-  // Rising edges at 20 ns + k*40 ns. Data are driven and strobed 5 ns after
-  // each falling edge, so a falling-edge flop at the head of a chain captures
-  // after the next rising edge and a chain of N flops takes exactly N steps.
-  always #(PERIOD_NS / 2.0) clk = ~clk;
+  // Rising edges at 20 ns + k*40 ns, at the test mode's rated period. Data
+  // are driven DRIVE_NS after each rising edge and strobed STROBE_NS before
+  // the next, inside the windows of the tester ports.
+  always #(TEST_PERIOD_NS / 2.0) clk = ~clk;
+
+  // ================================================================ pin ratings
+  pin_rating_check ratings (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .adc_clk   (1'b0),
+    .adc_data  (adc_data),
+    .adc_frame (1'b0),
+    .adc_pixel (1'b0),
+    .spi_sck   (1'b0),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (1'b0),
+    .scan_en   (scan_en),
+    .test_mode (test_mode)
+  );
 
   // ================================================================ expected lengths
+  // A falling-edge flop after the scan input or a rising-edge flop takes its
+  // bit in the same clk cycle, so its chain shifts in one step fewer than it
+  // has flops. The chain list names each flop with its cell type, and the
+  // falling-edge types begin with _DFF_N.
   int expected [CHAINS];
+  int same_cycle [CHAINS];
   int failures = 0;
+
+  function automatic bit falling_edge(string name);
+    for (int i = 0; i + 6 <= name.len(); i++)
+      if (name.substr(i, i + 5) == "_DFF_N")
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // The header's length must match the flops listed under it.
   task automatic read_chain_list(string path);
@@ -70,12 +98,15 @@ module scan_shift_tb;
     int    found;
     int    current;
     int    members [CHAINS];
+    bit    falling [CHAINS];
     string line;
     string name;
 
     foreach (expected[i]) begin
-      expected[i] = -1;
-      members[i]  = 0;
+      expected[i]   = -1;
+      members[i]    = 0;
+      falling[i]    = 1'b0;
+      same_cycle[i] = 0;
     end
 
     file = $fopen(path, "r");
@@ -100,6 +131,9 @@ module scan_shift_tb;
         end
       end else if (current >= 0 && $sscanf(line, "%s", name) == 1) begin
         members[current]++;
+        if (falling_edge(name) && !falling[current])
+          same_cycle[current]++;
+        falling[current] = falling_edge(name);
       end
     end
     $fclose(file);
@@ -140,15 +174,17 @@ module scan_shift_tb;
       received[i] = new[steps];
     end
 
-    @(negedge clk);
+    @(posedge clk);
     for (int step = 0; step < steps; step++) begin
       #(DRIVE_NS);
       for (int i = 0; i < CHAINS; i++) begin
-        received[i][step] = out_data[i];
-        sent[i][step]     = next_bit(i);
-        adc_data[i]       = sent[i][step];
+        sent[i][step] = next_bit(i);
+        adc_data[i]   = sent[i][step];
       end
-      @(negedge clk);
+      #(TEST_PERIOD_NS - DRIVE_NS - STROBE_NS);
+      for (int i = 0; i < CHAINS; i++)
+        received[i][step] = out_data[i];
+      @(posedge clk);
     end
   endtask
 
@@ -200,10 +236,11 @@ module scan_shift_tb;
       if (measured[i] == 0) begin
         $error("chain %0d: out_data[%0d] never follows adc_data[%0d]", i, i, i);
         failures++;
-      end else if (measured[i] != expected[i]) begin
-        $error("chain %0d: length %0d, chain list gives %0d", i, measured[i], expected[i]);
+      end else if (measured[i] + same_cycle[i] != expected[i]) begin
+        $error("chain %0d: length %0d, chain list gives %0d", i, measured[i] + same_cycle[i], expected[i]);
         failures++;
       end
+      measured[i] += same_cycle[i];
       $display("chain %0d  measured %5d  listed %5d", i, measured[i], expected[i]);
     end
 
@@ -222,8 +259,18 @@ module scan_shift_tb;
       failures++;
     end
 
+    // pin ratings, in runs with delays
+    if (ratings.enabled) begin
+      $display("pin ratings: %0d edges and changes checked, %0d beyond a rating", ratings.checked, ratings.count);
+      if (ratings.count > 0 || ratings.checked == 0) begin
+        $error("pin ratings: %0d beyond a rating in %0d checks, the last %s", ratings.count, ratings.checked,
+               ratings.last);
+        failures++;
+      end
+    end
+
     if (failures == 0)
-      $display("scan shift PASS: %0d chains, %0d steps at %0.0f ns", CHAINS, steps, PERIOD_NS);
+      $display("scan shift PASS: %0d chains, %0d steps at %0.0f ns", CHAINS, steps, TEST_PERIOD_NS);
     else
       $display("scan shift FAIL: %0d faults", failures);
     $finish;

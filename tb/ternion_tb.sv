@@ -4,22 +4,19 @@
 
 module ternion_tb;
   import ternion_model::*;
+  import pin_ratings::*;
 
   // --------------------------------------------------------------------------
   // Bench constants
   // --------------------------------------------------------------------------
 
-  localparam real RESET_MIN_NS      = 100.0;
-  localparam real SPI_PERIOD_NS     = 50.0;
   localparam real SPI_GAP_NS        = 100.0;
-  localparam real ADC_DELAY_MIN_NS  = 0.8;
-  localparam real ADC_DELAY_MAX_NS  = 4.0;
   localparam real OUT_CLK_LAG       = 1.5;
 
-  // The host's window at its pins (interface section 3.3), checked in runs
-  // with delays.
-  localparam real HOST_SETUP_NS     = 7.7;
-  localparam real HOST_HOLD_NS      = 1.0;
+  // Beyond the ratings, in runs without delays only: the swaps run's SPI
+  // burst and the strobes run's input over-run.
+  localparam real SPI_BURST_NS      = 4.0;
+  localparam real ADC_OVERRUN_NS    = 10.0;
 
   // Core cycles from the last sample's low byte at the pins until that sample
   // can have left the input FIFO: the capture at the next adc_clk rising edge
@@ -27,11 +24,6 @@ module ternion_tb;
   // synchronizer and one read cycle. The latency figure subtracts it, so the
   // figure bounds the FIFO-to-pad latency from above.
   localparam int MIN_INPUT_PATH_CYCLES = 3;
-
-  // cs_n stays high this long after rst_n rises before the first transaction:
-  // two cycles of reset synchronizer, two of cs_n synchronizer, one to arm
-  // the target and one for the phase of rst_n against clk.
-  localparam int SPI_ARM_CYCLES = 6;
 
   // A register write has taken effect this many core cycles after the last
   // sck edge of its word (request synchronizer, edge detect, register).
@@ -93,7 +85,7 @@ module ternion_tb;
   string        test_name   = "workload";
   int unsigned  seed        = 1;
   real          clk_period  = 8.5106;
-  real          adc_period  = 20.0;
+  real          adc_period  = ADC_PERIOD_NS;
   real          adc_phase   = 3.217;
   real          spi_period  = SPI_PERIOD_NS;
   real          watchdog_us = 3000.0;
@@ -125,6 +117,7 @@ module ternion_tb;
 
   task automatic finish_run();
     report_output_bus();
+    report_ratings();
     $display("simulated %0.1f us", $realtime / 1000.0);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -300,7 +293,7 @@ module ternion_tb;
   bit        window_counting = 1'b0;
 
   function automatic real draw_delay();
-    return ADC_DELAY_MIN_NS + real'(rng.below(3201)) / 1000.0;
+    return ADC_DELAY_MIN_NS + real'(rng.below(int'((ADC_DELAY_MAX_NS - ADC_DELAY_MIN_NS) * 1000.0) + 1)) / 1000.0;
   endfunction
 
   function automatic void model_sample(bus_word_t word);
@@ -610,6 +603,49 @@ module ternion_tb;
     end
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Pin ratings
+  // --------------------------------------------------------------------------
+
+  // Runs with delays drive every input within its rating, and each drive
+  // beyond one fails the run where it happens.
+  pin_rating_check ratings (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .adc_clk   (adc_clk),
+    .adc_data  (adc_data),
+    .adc_frame (adc_frame),
+    .adc_pixel (adc_pixel),
+    .spi_sck   (spi_sck),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
+    .scan_en   (scan_en),
+    .test_mode (test_mode)
+  );
+
+  int ratings_failed = 0;
+
+  always @(ratings.count) begin
+    if (ratings.count != ratings_failed) begin
+      ratings_failed = ratings.count;
+      fail($sformatf("pin rating: %s", ratings.last));
+    end
+  end
+
+  function automatic void report_ratings();
+    if (with_delays) begin
+      $display("pin ratings: %0d edges and changes checked, %0d beyond a rating", ratings.checked, ratings.count);
+      check(ratings.checked > 0, "no input was checked against its rating");
+    end
+  endfunction
+
+  // A phase whose stimulus lies beyond a rating runs without delays only.
+  function automatic bit rated_only(string what, string rating);
+    if (with_delays)
+      phase($sformatf("%s: left out with delays, since it drives %s", what, rating));
+    return with_delays;
+  endfunction
+
   // Bytes are read at the out_clk rising edge, 1.5 core periods after they change.
   always @(posedge out_clk) begin
     realtime now;
@@ -695,9 +731,11 @@ module ternion_tb;
   realtime     spi_cs_time   = 0.0;
 
   // MOSI is set after each falling edge and sampled by the chip at the rising
-  // edge. MISO changes at the rising edge, so it is read at the falling edge
-  // that follows and belongs to the next bit. cut_bits ends the frame early;
-  // quick_release raises cs_n right after the last rising edge.
+  // edge. Runs with delays set it SPI_INPUT_MAX_NS after the rising edge, the
+  // latest time that its rating allows. MISO changes at the rising edge, so it
+  // is read at the falling edge that follows and belongs to the next bit.
+  // cut_bits ends the frame early; quick_release raises cs_n right after the
+  // last rising edge, or SPI_CS_LAG_NS after it in runs with delays.
   task automatic spi_transfer(bit read, logic [14:0] address, int words,
                               int cut_bits = -1, bit quick_release = 1'b0);
     logic [15:0] header;
@@ -706,8 +744,12 @@ module ternion_tb;
     int          total;
     int          fill;
     real         half;
+    real         mosi_launch;
+    real         release_after;
 
-    half = spi_period / 2.0;
+    half          = spi_period / 2.0;
+    mosi_launch   = half < SPI_INPUT_MAX_NS ? half : SPI_INPUT_MAX_NS;
+    release_after = with_delays ? (half < SPI_CS_LAG_NS ? half : SPI_CS_LAG_NS) : 1.0;
     header = {read, address};
     for (int i = 15; i >= 0; i--)
       out_bits.push_back(header[i]);
@@ -743,13 +785,22 @@ module ternion_tb;
       if (!read && b >= 31 && (b - 31) % 16 == 0)
         spi_word_time.push_back($realtime);
       if (quick_release && b == total - 1) begin
-        #(1.0);
+        #(release_after);
         spi_cs_n = 1'b1;
-        #(half - 1.0);
+        if (half > release_after)
+          #(half - release_after);
         spi_sck = 1'b0;
         break;
       end
-      #(half);
+      if (with_delays) begin
+        #(mosi_launch);
+        if (b + 1 < total)
+          spi_mosi = out_bits[b + 1];
+        if (half > mosi_launch)
+          #(half - mosi_launch);
+      end else begin
+        #(half);
+      end
       spi_sck = 1'b0;
       if (read) begin
         if (b + 1 < 24) begin
@@ -764,7 +815,7 @@ module ternion_tb;
           end
         end
       end
-      if (b + 1 < total)
+      if (!with_delays && b + 1 < total)
         spi_mosi = out_bits[b + 1];
       #(half);
     end
@@ -915,6 +966,20 @@ module ternion_tb;
   // Resets
   // --------------------------------------------------------------------------
 
+  realtime reset_release = 0.0;
+
+  // The first transaction after rst_n rises waits SPI_ARM_CYCLES rising
+  // edges of clk, or in runs with delays SPI_ARM_CYCLES whole periods, as
+  // interface section 9.2 rates it.
+  task automatic wait_armed();
+    if (with_delays) begin
+      if ($realtime < reset_release + SPI_ARM_CYCLES * clk_period)
+        #(reset_release + SPI_ARM_CYCLES * clk_period - $realtime);
+    end else begin
+      wait_cycles(SPI_ARM_CYCLES);
+    end
+  endtask
+
   // rst_n clears the registers, the page bit and the data path; tables stay.
   task automatic pulse_reset(real length_ns = RESET_MIN_NS);
     rst_n         = 1'b0;
@@ -935,6 +1000,7 @@ module ternion_tb;
     check(bist_done === 1'b0 && bist_fail === 1'b0, "bist_done or bist_fail is not low during rst_n");
     #(length_ns / 2.0);
     rst_n         = 1'b1;
+    reset_release = $realtime;
     byte_index    = 0;
     output_ignore = 1'b0;
     if (spi_end_time < $realtime + SPI_ARM_CYCLES * clk_period - SPI_GAP_NS)
@@ -1112,8 +1178,9 @@ module ternion_tb;
     #(POWER_UP_NS / 2.0);
     rst_n = 1'b0;
     #(RESET_MIN_NS + 0.37);
-    rst_n = 1'b1;
-    wait_cycles(SPI_ARM_CYCLES);
+    rst_n         = 1'b1;
+    reset_release = $realtime;
+    wait_armed();
     output_live = 1'b1;
     check(bist_done === 1'b0 && bist_fail === 1'b0, "bist_done and bist_fail are not low after reset");
     check(out_valid === 1'b0, "out_valid is not low after reset");
@@ -1208,6 +1275,7 @@ module ternion_tb;
     bit          old_page;
     longint      base;
     logic [15:0] burst_words [$];
+    bit          burst;
 
     prepare(4, 16, 14, 15, 1'b0);
     load_shadow(4, 1'b0);
@@ -1330,8 +1398,11 @@ module ternion_tb;
     // Words faster than the buffer drains, while the last set of the old
     // page is still in flight after a swap. The SPI clock runs above its
     // 20 MHz rating here, since at the rated clock a word never arrives
-    // while the buffer waits.
+    // while the buffer waits. Runs with delays keep the pixels and the swap
+    // and leave out the burst.
     phase("fast burst after a swap");
+    burst = !rated_only("the burst of this phase", $sformatf("spi_sck at %0.1f ns, under its %0.1f ns period",
+                                                             SPI_BURST_NS, SPI_PERIOD_NS));
     old_page = active_page;
     burst_words.delete();
     for (int i = 0; i < 12; i++)
@@ -1348,16 +1419,21 @@ module ternion_tb;
         reg_write(REG_COMMAND, COMMAND_SWAP);
         swap_pending = 1'b1;
         wait (adc_sent >= base + 2 * CHANNELS * 4 - 12);
-        spi_tx = burst_words;
-        spi_period = 4.0;
-        burst_write(TABLE_WEIGHT);
-        spi_period = SPI_PERIOD_NS;
+        if (burst) begin
+          spi_tx = burst_words;
+          spi_period = SPI_BURST_NS;
+          burst_write(TABLE_WEIGHT);
+          spi_period = SPI_PERIOD_NS;
+        end
       end
     join
     wait_adc_sent();
     wait_results();
-    expect_flags((16'd1 << FLAG_WRITE_REFUSED) | (16'd1 << FLAG_WRITE_OVERRUN), "fast burst after a swap",
-                 ~(16'd1 << FLAG_STROBE_ERR));
+    if (burst)
+      expect_flags((16'd1 << FLAG_WRITE_REFUSED) | (16'd1 << FLAG_WRITE_OVERRUN), "fast burst after a swap",
+                   ~(16'd1 << FLAG_STROBE_ERR));
+    else
+      expect_flags(16'h0000, "swap without the burst", ~(16'd1 << FLAG_STROBE_ERR));
 
     phase("Rewrite those words at the rated clock, then show them.");
     spi_tx = burst_words;
@@ -1479,13 +1555,13 @@ module ternion_tb;
     for (int round = 0; round < 3; round++) begin
       pulse_reset();
       spi_end_time = $realtime - SPI_GAP_NS;
-      wait_cycles(SPI_ARM_CYCLES);
+      wait_armed();
       reg_write(REG_LINE_LENGTH, 16'(77 + round));
       expect_reg(REG_LINE_LENGTH, 16'(77 + round), "first write after rst_n");
     end
     pulse_reset();
     spi_end_time = $realtime - SPI_GAP_NS;
-    wait_cycles(SPI_ARM_CYCLES);
+    wait_armed();
     reg_read(REG_ID, value);
     check(value === CHIP_ID, $sformatf("first read after rst_n: ID %04h", value));
 
@@ -1503,7 +1579,7 @@ module ternion_tb;
                       i < spi_rx.size() ? spi_rx[i] : 16'hxxxx, changed_value[i]));
     set_acquisition(1'b1);
     pulse_reset();
-    wait_cycles(SPI_ARM_CYCLES);
+    wait_armed();
     spi_transfer(1'b1, REG_ID, 12);
     for (int i = 0; i < 12; i++)
       check(i < spi_rx.size() && spi_rx[i] === reset_value[i],
@@ -2554,16 +2630,19 @@ module ternion_tb;
     expect_flags(16'h0000, "acquisition enabled mid-pixel");
 
     phase("input over-run: adc_clk far above the array's rate fills the FIFO");
-    output_ignore = 1'b1;
-    acquiring     = 1'b0;
-    adc_period    = 10.0;
-    push_pixel(1'b1, 16);
-    wait_adc_sent();
-    adc_period    = 20.0;
-    wait_cycles(400);
-    reg_read(REG_FLAGS, value);
-    check(value[FLAG_FIFO_OVERFLOW], $sformatf("FLAGS %04h after an input over-run", value));
-    acquiring = 1'b1;
+    if (!rated_only("the over-run", $sformatf("adc_clk at %0.1f ns, under its %0.1f ns period", ADC_OVERRUN_NS,
+                                              ADC_PERIOD_NS))) begin
+      output_ignore = 1'b1;
+      acquiring     = 1'b0;
+      adc_period    = ADC_OVERRUN_NS;
+      push_pixel(1'b1, 16);
+      wait_adc_sent();
+      adc_period    = ADC_PERIOD_NS;
+      wait_cycles(400);
+      reg_read(REG_FLAGS, value);
+      check(value[FLAG_FIFO_OVERFLOW], $sformatf("FLAGS %04h after an input over-run", value));
+      acquiring = 1'b1;
+    end
     soft_reset_on();
     soft_reset_off(1'b1);
     reg_write(REG_FLAGS, FLAGS_ALL);
@@ -2580,16 +2659,25 @@ module ternion_tb;
   // Run: test_mode
   // --------------------------------------------------------------------------
 
-  localparam logic [15:0] TEST_MODE_LEVEL = 16'd23456;
+  // The tester drives and strobes inside the windows of interface section
+  // 11: inputs this long after clk rises, outputs this long before it rises.
+  localparam real TEST_DRIVE_NS  = 1.0;
+  localparam real TEST_STROBE_NS = 1.0;
+
+  localparam logic [7:0] TEST_MODE_LEVEL = 8'd91;
 
   sample_t    test_samples [$];
   logic [7:0] test_bytes [$];
 
-  // Set 0 is random and every later sample holds one level (see run_test_mode)
+  // Set 0 is random and every later sample holds one level (see run_test_mode).
+  // A tester byte lasts a whole clk cycle, so each sample carries it twice.
   function automatic void draw_test_samples(int count);
+    logic [7:0] level;
     test_samples.delete();
-    for (int i = 0; i < count; i++)
-      test_samples.push_back(i < CHANNELS ? sample_t'(rng.next()) : TEST_MODE_LEVEL);
+    for (int i = 0; i < count; i++) begin
+      level = i < CHANNELS ? 8'(rng.next()) : TEST_MODE_LEVEL;
+      test_samples.push_back({level, level});
+    end
   endfunction
 
   // The model's bytes of the pixel whose first sample carries both strobes
@@ -2621,32 +2709,33 @@ module ternion_tb;
   endfunction
 
   // In test mode adc_clk_int is clk, so the bus carries one sample per clk
-  // cycle: the high byte and strobes after the rising edge, the low byte
-  // after the falling edge.
+  // cycle. The tester changes its inputs only after the rising edge, so the
+  // falling edge takes the high byte and strobes and the next rising edge the
+  // same byte as the low byte.
   task automatic drive_clk_samples();
     foreach (test_samples[i]) begin
       sample_t sample;
       sample = test_samples[i];
       @(posedge clk);
-      #(1.0);
+      #(TEST_DRIVE_NS);
       adc_data  = sample[15:8];
       adc_pixel = i == 0;
       adc_frame = i == 0;
-      @(negedge clk);
-      #(1.0);
-      adc_data = sample[7:0];
     end
+    @(posedge clk);
+    #(TEST_DRIVE_NS);
     adc_pixel = 1'b0;
     adc_frame = 1'b0;
   endtask
 
-  // Without the divider a byte lasts one clk cycle, so bytes are read at the
-  // falling edge rather than at out_clk.
+  // Without the divider a byte lasts one clk cycle, so bytes are strobed just
+  // before each rising edge rather than at out_clk.
   task automatic watch_clk_output(int cycles, output int bytes, output int results);
     bytes   = 0;
     results = 0;
     repeat (cycles) begin
-      @(negedge clk);
+      @(posedge clk);
+      #(clk_period - TEST_STROBE_NS);
       if (out_valid === 1'b1) begin
         if (bytes % 4 == 0)
           results++;

@@ -42,22 +42,4 @@ module timing_sim_probe;
   always @(`TIMING_BENCH.dut.\u_core.u_clock_reset.dp_q )
     $display("PROBE data_path_reset %b %0.4f", `TIMING_BENCH.dut.\u_core.u_clock_reset.dp_q , $realtime);
 
-  // ---------------------------------------------------------------- adc_clk rate
-  // Spans in which adc_clk runs faster than its specified 20 ns period, from
-  // the edge that starts the first short period to the edge that ends the
-  // last one.
-  realtime adc_rise = 0.0;
-  bit      adc_fast = 1'b0;
-
-  always @(posedge `TIMING_BENCH.dut.adc_clk) begin
-    if (adc_rise > 0.0 && $realtime - adc_rise < 19.9 && !adc_fast) begin
-      adc_fast = 1'b1;
-      $display("PROBE adc_clk_fast 1 %0.4f", adc_rise);
-    end else if ($realtime - adc_rise >= 19.9 && adc_fast) begin
-      adc_fast = 1'b0;
-      $display("PROBE adc_clk_fast 0 %0.4f", $realtime);
-    end
-    adc_rise = $realtime;
-  end
-
 endmodule

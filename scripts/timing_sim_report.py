@@ -27,7 +27,7 @@ KNOWN = re.compile(r"^KNOWN (\d+) of (\d+) registers and (\d+) outputs unknown (
                    r"(rst_n rose|the adc_clk side's reset ended|the data path reset ended) at ([0-9.]+)$")
 RESET_PIN = re.compile(r"^RESETB ([01]) ([0-9.]+) (\S+)$")
 BUS = re.compile(r"^output bus: (\d+) out_clk rises checked, (\d+) results compared$")
-WINDOWS = ("power_up", "rst_n_low", "own_reset", "adc_clk_fast", "test_mode_change")
+WINDOWS = ("power_up", "rst_n_low", "own_reset", "test_mode_change")
 # The spread of a switched clock through its tree, in ns.
 SWITCH_NS = 20.0
 
@@ -192,9 +192,6 @@ class Windows:
         test_mode = events["test_mode"]
         self.switch = [(time, time + SWITCH_NS) for (time, value), (_, before) in zip(test_mode[1:], test_mode)
                        if value != before]
-        fast = events["adc_clk_fast"]
-        self.adc_fast = [(start, end) for (start, value), (end, _) in zip(fast, fast[1:] + [(float("inf"), "0")])
-                         if value == "1"]
 
     def holds(self, window, time, instance):
         if window == "power_up":
@@ -202,7 +199,7 @@ class Windows:
         if window == "own_reset":
             spans = self.reset_pins.get(instance, [])
         else:
-            spans = {"adc_clk_fast": self.adc_fast, "rst_n_low": self.low, "test_mode_change": self.switch}[window]
+            spans = {"rst_n_low": self.low, "test_mode_change": self.switch}[window]
         return any(start <= time <= end for start, end in spans)
 
     def read_reset_pins(self, lines):
@@ -390,7 +387,7 @@ def judge_run(arguments):
                f"{summary['instances']} instances, power-up until {windows.power_up_end:.3f} ns, "
                f"rst_n low {len(windows.low)} times, own reset pins low {sum(map(len, windows.reset_pins.values()))} "
                f"times with rst_n high, "
-               f"adc_clk fast {len(windows.adc_fast)} times, test_mode changes {len(windows.switch)}, scan_en {'/'.join(sorted(windows.scan_en))} after power-up "
+               f"test_mode changes {len(windows.switch)}, scan_en {'/'.join(sorted(windows.scan_en))} after power-up "
                f"(SDF for {arguments.scan_en})")
     if arguments.known_after_ns is not None:
         out.append(f"known {arguments.known_after_ns} ns after rst_n rose or the data path reset ended: "

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release_notes.rst : ternion-dcds releases 1.6 to 1.0
+.. release_notes.rst : ternion-dcds releases 1.6 to 1.0, and rebuilds
 .. ============================================================================
 
 ==============================
@@ -12,20 +12,27 @@ ternion-dcds release notes
 1.1 Change
 ----------
 
-Release 1.6 closes the timing simulation of the release 1.5 chip. The
-function, the RTL, the layout and the final DEF (78a9a90cfcc5) are those
-of release 1.5. The timing runs simulate the X that a violated check makes,
-turn off by instance only the checks that the design expects to violate
-(the synchronizers' first stages and the reset synchronizers' stages),
-give the scan flops' checks their condition on the scan enable through
-each run's SDF, and allow a violation only in power-up, while rst_n is
-low, on a register held in its own reset, at clock pins after a switch of
-test_mode and at the ADC capture while adc_clk runs above its rating.
-Every register that a reset clears must be known 100 ns after each reset
-ends. The chip testbench checks the output bus at the pins against the
-host's 7.7 ns of setup and 1.0 ns of hold in runs with delays, and the
-1.5-period lag of out_clk in zero-delay runs. Every bench run of
-design.json runs with delays at both corners.
+Release 1.6 closes the timing simulation of the release 1.5 chip (plan
+section 12.1). The function, the RTL, the layout and the final DEF
+(78a9a90cfcc5) are those of release 1.5. Every violated timing check now
+makes its register X. The checks of the synchronizers' first stages and of
+the reset synchronizers' stages are turned off by instance, with their list
+held to the RTL's wrappers. Each run's SDF turns off the scan data or data
+checks of the scan flops according to the level at which the run holds
+scan_en, since the PDK's flops check both pins whatever SCE is and the
+simulator adds no SDF condition to a check. A violation is allowed only in
+power-up, while rst_n is low (SRAMs excepted, whose models make no X), on
+D of a register whose own reset pin is low, at clock pins just after a
+switch of test_mode and at the ADC capture while adc_clk runs above its
+rating. Every register that a reset clears must be known 100 ns after each
+reset ends.
+
+The chip testbench checks the output bus at the pins against the host's
+7.7 ns of setup and 1.0 ns of hold in runs with delays, and keeps the
+1.5-period lag of out_clk for zero-delay runs, where the check now also
+fires in Verilator. The gate-level BIST and reset testbenches run at
+design.json's period. Every bench run of design.json runs with delays at
+both corners, and the workload and resets_data runs at 8.5106 ns as well.
 
 The testbench's change against release 1.5 is given below, check by check.
 
@@ -54,27 +61,63 @@ Every other check                           unchanged
 1.2 Sign-off
 ------------
 
-``signoff run signoff/ternion.toml --record`` gave SIGNOFF PASS, 29
-passed, with every main figure of release 1.5 unchanged (run rec16). The
-timing simulations pass 39 of 42 runs, and every bad case fails as it
-should (run tsim3). The test_mode run at 7.6923 ns fails at the slow
-corner on the testbench's byte reads at clk's falling edge in test mode,
-which is timed at 40 ns alone, and the same run at 40 ns passes at both
-corners. The swaps run fails at both corners in its SPI burst at 12.5
-times the SPI rating. Both stay in signoff/pending, so ``make signoff``
-exits with an error for them.
+``signoff run signoff/ternion.toml --record`` at commit 9ea2afe gave
+SIGNOFF PASS, 29 passed, on the layout of run grade3, with every main
+figure of release 1.5 unchanged, so runs/signoff.csv did not move (run
+rec16). The timing simulations pass 39 of 42 runs, and every bad case
+fails as it should (run tsim3, commits 94400de and 207333a). The test_mode
+run at 7.6923 ns fails at the slow corner on the testbench's byte reads at
+clk's falling edge in test mode, which is timed at 40 ns alone, and the
+same run at 40 ns passes at both corners. The swaps run fails at both
+corners in its SPI burst at 12.5 times the SPI rating. Both stay in
+signoff/pending (rows timing_sim_test_mode and timing_sim_swaps_burst), so
+``make signoff`` exits with an error for them.
+
+``make signoff`` on a clean checkout of 207333a, beside the project's home,
+rebuilt the same final DEF, gave SIGNOFF PASS, 30 passed (the lock
+compared), and passed every one of the project's own checks, each with its
+bad case, the proofs and every bad case of the timing simulations, in 1 h
+51 min (run so20). It exits with an error for the timing simulations alone,
+whose three failing runs are those above. ``signoff run
+signoff/ternion.toml --release`` in the project's home gave SIGNOFF PASS,
+30 passed, lock and record included, in 27 minutes (run rel8, commit
+1df815f). The landing checks (``.ci/run``) passed on a clean clone of
+1df815f with an empty HOME in 15 minutes. Release 1.5 was rebuilt from
+518df7b with its final DEF (run redo16, section 8).
 
 1.3 Performance
 ---------------
 
-The chip's figures are those of release 1.5 (run rec16 beside grade3s):
-setup slack +0.156 ns, hold slack +0.081 ns, macro read slack 0.703 ns,
-core power 6.629 mW, latency 21 cycles, throughput 50.0 MS/s, March C-
-5,133 cycles and chains of 717 to 718 flops. The timing runs give the
-output bus at the pins a least setup of 11.206 ns (slow) and a least hold
-of 3.302 ns (fast) at 7.6923 ns, against static timing's worst case of
-10.088 ns and 2.990 ns, which adds the clock uncertainty and derates that
-the SDF lacks.
+The chip's figures beside those of release 1.5 are given below. The
+release 1.5 figures come from runs grade3s and tsim2, those of release 1.6
+from runs rec16 and tsim3.
+
+==============================  ==================  ==================
+Figure                          Release 1.5         Release 1.6
+==============================  ==================  ==================
+Final DEF                       78a9a90cfcc5        78a9a90cfcc5
+Setup slack                     +0.156 ns           +0.156 ns
+Hold slack                      +0.081 ns           +0.081 ns
+Core power on the workload      6.629 mW            6.629 mW
+Macro read slack (least)        0.703 ns            0.703 ns
+Static IR drop                  0.073%              0.073%
+Latency                         21 cycles           21 cycles
+Throughput                      50.0 MS/s           50.0 MS/s
+March C-                        5,133 cycles        5,133 cycles
+Scan chains                     717 to 718          717 to 718
+Mutants, all and control        30 of 30, 20 of 20  30 of 30, 19 of 20
+Coverage, lines and branches    99.58%, 98.75%      99.58%, 98.75%
+Timing runs that pass           10 of 16            39 of 42
+Notifiers in the timing runs    still               live
+Output bus at the pins, least   not checked         11.206 ns setup,
+                                                    3.302 ns hold
+==============================  ==================  ==================
+
+The timing runs give the output bus at the pins its least setup of
+11.206 ns at the slow corner and its least hold of 3.302 ns at the fast
+corner, at 7.6923 ns. Static timing gives 10.088 ns and 2.990 ns as the
+worst case, since it adds the clock uncertainty and derates that the SDF
+lacks.
 
 1.4 Verification
 ----------------
@@ -88,6 +131,182 @@ section 9, findings V1 to V10). A rst_n that falls within about 1 ns of a
 clk edge at which a macro is accessed may corrupt that word (interface
 section 9.2).
 
+1.5 Build and checks
+--------------------
+
+Sign-off is the installed command ``signoff``, with the specification's
+limits in ``signoff/ternion.limits.toml``. ``signoff/ternion.toml`` judges
+the chip, the RTL and testbench of record with the layout in build/ternion,
+and carries the core power goal of at most 10.4 mW with the workload's
+energy beside it. Only the verdict SIGNOFF PASS counts as signed off. An
+item that is still open is listed in ``signoff/pending`` with its figure or
+reason. ``make signoff`` runs the sign-off whole and then the project's own
+checks on the chip. The metal-only ECO stage stays outside it and is run by
+``make spare-eco`` on the stand-in change, with ``make check-spare-fill``
+on its GDS, while its bad cases run in ``make signoff``. Each of the
+project's own checks fails when its target is missed or it cannot run, and
+each has a bad case that must fail. The checks are these:
+
+* scan shift through all eight chains of the routed netlist, with the chain
+  lengths held to the chain list and to 5% of each other;
+* March C- from the pins on all six macros on the netlist: a pass, and a
+  fail for a stuck SRAM cell in each macro in turn, seen on ``bist_done``
+  and ``bist_fail`` and in BIST_RESULT, with a netlist whose collar cannot
+  flag a fail as the bad case;
+* a four-state run in which no control output is unknown after reset, on
+  the netlist and the RTL;
+* functional macro read slack of at least 0.5 ns at the slow corner;
+* the workload's latency of at most 32 cycles;
+* TM2.bR on the final GDS, rings and straps included;
+* the floorplan and scan targets (``make check-floorplan``);
+* the scan chain list traced in the final database, equal to the
+  placement's, with a used spare flop on no chain as a bad case, and a
+  timing model written with one corner's libraries alone (``make
+  views-bad``);
+* the comparison of the kit's two core-cell Liberty revisions over every
+  cell of the chip (``make check-liberty-revisions``, runs/lib1_revisions.rst);
+* the netlist comparison of the functional ECO, which must refuse equal
+  and cut netlists (``make patch-bad``);
+* the spare mapping of the metal-only ECO, which must fail and name the
+  type when no spare of it is in reach, and, on a change that adds a
+  register (tests/cases/spare_register.patch), the register when no spare
+  flop is in reach, a long new net with no buffer on its way and a chain
+  list with a flop missing, and the layout comparison, which must fail on
+  a moved cell (``make spare-eco-bad``), and, with the ECO stage, the GDS
+  comparison by layer, which must fail on an added fill box (``make
+  check-spare-fill-bad``);
+* the noise monitor's run_seen reset, proved to reach no pin, with a
+  broken copy that the proof must fail (``make proof``);
+* the timing simulations of the routed netlist at both corners, each held
+  to its testbench's pass line and counts, the annotation of every timed
+  instance, the known registers after every reset and an allow list of
+  timing violations (constraints/timing_sim_allow.tsv), with the list of
+  checks turned off held to the RTL's synchronizers, and the bad cases of
+  plan section 12.1 (``make timing-sim timing-sim-bad timing-sim-bad-bus
+  check-sdf-bad``, run tsim3). Two runs fail as listed in
+  ``signoff/pending``, so ``make signoff`` exits with an error for them.
+
+The constraints set no transition limit on clock paths, so no clock-slew
+script of the project's own is needed. The sign-off command holds clock
+pins to 150 ps at the typical corner. The ECO stage reports insertion delay
+and skew for each clock at the slow and fast corners in every mode, the
+designed offsets apart from the tree's own skew, and the tree paths of the
+earliest and latest registers (build/ternion/eco/clock_arrivals*.rpt),
+since the sign-off command's figures count one set of registers. The clk
+tree spreads its plain registers over 0.304 ns at the slow corner (run
+grade3), above the 0.15 ns bound given to the tree builder. What limits
+it is shown in runs/power2_gated.rst and runs/cts2_clock_skew.rst.
+The macro power that the sign-off command reports is low for a reason of
+the command (runs/power1_baseline.rst section 6), and ``make macro-reads``
+stands in beside it.
+
+The make targets of release 1.6 are given below. ``make ci`` runs the
+sign-off command on the lock, the design, the testbench, coverage and
+mutants, the proofs in formal/, the flow through placement with the
+floorplan and scan check and its bad case, the equivalence of the placed
+netlist with the RTL, and the early sign-off on the placed layout.
+
+==========================  ===============================================
+Command                     Result
+==========================  ===============================================
+``make synth``              synthesized netlist in build/ternion/synth
+``make place``              floorplan, scan, power grid and placement
+``make ci``                 the landing checks (``.ci/run`` calls this)
+``make proof``              proofs of page_ctrl, the lane's first flag,
+                            the crosstalk array's clock gates and the
+                            noise monitor's run_seen reset
+``make check-floorplan``    floorplan and scan targets on the layout
+``make eco``                repairs on the routed, extracted database,
+                            each pass reported in build/ternion/eco
+``make final``              the layout to its final database
+``make patch``              a functional ECO on the final database, from
+                            the patches of ECO_PATCHES, in
+                            build/ternion_eco
+``make spare-eco``          a metal-only ECO on the spare cells of the final
+                            database, from the patches of ECO_PATCHES
+                            (by default the stand-in change
+                            tests/cases/spare_standin.patch), in
+                            build/ternion_eco (doc/plan.rst section 14)
+``make spare-signoff``      the sign-off's frozen and equivalence checks on
+                            the metal-only ECO's changed chip
+                            (signoff/ternion_spare.toml)
+``make check-spare-fill``   the GDS of the base and of the metal-only ECO
+                            compared layer by layer, fill included
+``make power-breakdown``    the workload power of a sign-off run by unit,
+                            kind and register clock class
+``make macro-reads``        the reads and writes of each macro in the
+                            workload run, and their power by the Liberty
+``make gds``                the chip GDS with seal ring and fill
+``make views``              the hand-off views in build/ternion/views:
+                            GDS, netlist with and without physical cells,
+                            LEF, Liberty and SPEF for each corner, SDC of
+                            each mode, bond pad centres and the scan
+                            chain list (doc/integration.rst)
+``make views-bad``          the bad cases of the timing model and the
+                            chain trace
+``make signoff``            everything from a clean checkout, the sign-off
+                            command and the project's own checks
+``make picture``            the layout picture of the placed design
+``make signoff-scripts``    scan shift and chain balance, gate-level BIST,
+                            reset from X, macro read slack and latency
+``make check-tm2``          TopMetal2 spacing (TM2.bR) on the final GDS
+``make check-bench-ones``   every testbench run with the chip's registers
+                            and memories starting at 1
+``make sdf``                SDF of the final layout at the slow and the
+                            fast corner, in build/ternion/sdf
+``make timing-sim``         the timing simulations of the routed netlist
+                            with that SDF at both corners (plan section
+                            12.1), in build/ternion/timing_sim
+``make timing-sim-bad``     their bad cases, with ``make timing-sim-bad-bus``
+                            and ``make check-sdf-bad``
+``make timing-mission``     the sign-off's timing of the layout at the
+                            8.5106 ns of the 117.5 MHz part
+==========================  ===============================================
+
+1.6 Closed and open
+-------------------
+
+Closed in this release:
+
+* every bench run of design.json with delays and live notifiers at both
+  corners, BIST with a stuck cell in each macro at both corners, scan
+  shift, and the workload and resets_data runs at 8.5106 ns, all but two
+  passing (run tsim3);
+* the output bus at the pins against the host's window, the plusarg for
+  runs with delays checked against the delays that the testbench
+  measures, and the out_clk phase row of ``signoff/pending``;
+* checks turned off by instance for the synchronizers and reset
+  synchronizers, with their list held to the RTL, and the scan enable's
+  condition through each run's SDF;
+* X from violations, the windows that admitted any register in a reset
+  replaced by the rules of section 1.1, and the known rule after every
+  reset;
+* the six infeasible negative-limit windows traced to the six SRAMs, whose
+  setup limits the simulator takes as zero, a wider window
+  (runs/tsim3_timing_simulation.rst section 3);
+* the bad cases of the timing runs, each failing as it should;
+* the gate-level BIST and reset testbenches at 7.6923 ns;
+* release 1.5 rebuilt from its commit with its checksum (section 8).
+
+Open:
+
+* the test_mode run at 7.6923 ns at the slow corner and the swaps run at
+  both corners, whose stimulus lies outside what the chip is timed for
+  (rows timing_sim_test_mode and timing_sim_swaps_burst);
+* a reset with rst_n that falls within about 1 ns of a clk edge at which
+  a macro is accessed may corrupt that word, since the macros' enables are
+  cleared asynchronously (interface section 9.2). No run showed an SRAM
+  violation;
+* the SRAM models' checks report without making X, and the 4,072
+  registers without a reset are not held to the known rule;
+* the M1 change as a metal-only ECO on the release 1.3 base (row
+  spare_eco_m1), as in release 1.4;
+* the clk plain register spread of 0.304 ns, above the 0.15 ns bound given
+  to the tree builder (no new attempt);
+* the sign-off's macro power stays low for a reason of the command
+  (release 1.2, runs/power1_baseline.rst section 6);
+* the layout and sign-off read the platform's Liberty 0.1.3.
+
 2. Release 1.5
 ==============
 
@@ -97,14 +316,29 @@ section 9.2).
 Release 1.5 is a 130 MHz speed grade of release 1.4, with the same
 function, RTL, pad ring, pinout, outline and spare plan. The core clock is
 closed at 7.6923 ns in the functional and BIST modes and 40 ns in scan
-shift, and the same layout meets the 8.5106 ns of the 117.5 MHz part. The
-crossings and rst_n are bounded to one core period of the grade. A set now
-takes 32 of 41.6 core cycles, and the ADC bus still caps the throughput at
-50 MS/s. The forwarded clock runs at 65 MHz, with 3.84 ns of setup and
-2.85 ns of hold at the board before pad skew (integration notes, section
-5.1). The SRAMs' clock pins lead their capture registers by about 0.5 ns,
-and the status registers lead the tree by 1.2 ns, both scheduled in the
-tree builder.
+shift, and the same layout meets the 8.5106 ns of the 117.5 MHz part.
+Every period in the limits is a longest period, so the grade also covers
+the 117.5 MHz part. The constraints take the core period from one
+variable, and the crossings and rst_n are bounded to one core period of
+the grade. A set now takes 32 of 41.6 core cycles, and the ADC bus still
+caps the throughput at 50 MS/s. The forwarded clock runs at 65 MHz, with
+3.84 ns of setup and 2.85 ns of hold at the board before pad skew
+(integration notes, section 5.1).
+
+The timing plan took every class of path from release 1.4's sign-off
+reports, moved its slack by the part of its budget that follows the period
+and gave each its fix (plan section 6.5). Synthesis and repair at the new
+period closed the weighting product stage, the lanes and the monitor's
+sums without a register stage. The clock arrivals of the SRAMs and of the
+status registers are scheduled in the tree builder. Each macro's clock
+pins lead its capture registers by 0.46 to 0.63 ns at the slow corner
+(plan section 5.3), and the three status registers, listed in the
+sign-off configuration as clocked apart for pin timing, lead the tree by
+1.2 ns. A delay cell ahead of adc_clk's rising-edge branches holds the ADC
+bus's falling-edge registers within sign-off's port skew, and out_clk_q is
+hung in the tree where out_clk's lag behind the bytes is least at both
+corners. The plan was reviewed before the first sign-off
+(doc/design_review.rst section 8, findings T1 to T10 with their answers).
 
 2.2 Sign-off
 ------------
@@ -123,24 +357,32 @@ phase alone, which stays in signoff/pending (run tsim2).
 2.3 Performance
 ---------------
 
-The chip's figures beside those of release 1.4 are given below (runs
-tag2s, grade3s, mission1 and tsim2).
+The chip's figures beside those of release 1.4 are given below. Those of
+release 1.4 come from runs tag1s and tag2s (the SRAM clock lead from run
+rel6), those of release 1.5 from runs grade3, grade3s, mission1 and tsim2.
 
-==============================  ==============  ==============
-Figure                          Release 1.4     Release 1.5
-==============================  ==============  ==============
-Core clock                      8.5106 ns       7.6923 ns
-Setup slack                     +0.485 ns       +0.156 ns
-Setup slack at 8.5106 ns        +0.485 ns       +0.975 ns
-Hold slack                      +0.082 ns       +0.081 ns
-Core power on the workload      6.005 mW        6.629 mW
-Macro read slack (least)        1.272 ns        0.703 ns
-Static IR drop                  0.064%          0.073%
-Latency                         21 cycles       21 cycles
-Throughput                      50.0 MS/s       50.0 MS/s
-March C-                        5,133 cycles    5,133 cycles
-Scan chains                     717 to 718      717 to 718
-==============================  ==============  ==============
+==============================  ==================  ==================
+Figure                          Release 1.4         Release 1.5
+==============================  ==================  ==================
+Core clock                      8.5106 ns           7.6923 ns
+Setup slack                     +0.485 ns           +0.156 ns
+Setup slack at 8.5106 ns        +0.485 ns           +0.975 ns
+Hold slack                      +0.082 ns           +0.081 ns
+Core power on the workload      6.005 mW            6.629 mW
+Macro read slack (least)        1.272 ns            0.703 ns
+SRAM clock lead, slow corner    0.11 to 0.22 ns     0.46 to 0.63 ns
+Static IR drop                  0.064%              0.073%
+Cells after synthesis           29,995              30,195
+Routed cells                    35,922              36,212
+Scan chains                     717 to 718          717 to 718
+Die area                        4,186,116 um2       4,186,116 um2
+clk plain register spread       0.288 ns            0.304 ns
+Latency                         21 cycles           21 cycles
+Throughput                      50.0 MS/s           50.0 MS/s
+March C-                        5,133 cycles        5,133 cycles
+Mutants, all and control        30 of 30, 20 of 20  30 of 30, 20 of 20
+Timing simulation               not run             10 of 16 runs pass
+==============================  ==================  ==================
 
 2.4 Verification
 ----------------
@@ -150,6 +392,43 @@ routed netlist. With delays at both corners, BIST passes and a stuck cell
 in each macro fails BIST on that macro alone at 130 MHz, scan shift
 passes through every chain at 25 MHz, and resets_spi passes. Every timed
 instance is annotated and no timing check fires outside the allow list.
+
+2.5 Closed and open
+-------------------
+
+Closed in this release:
+
+* the 130 MHz grade, signed off in every mode and corner, with the layout
+  also timed at 8.5106 ns (run mission1);
+* the timing plan by path class, the read budget and clock schedule of
+  every macro, and its review (findings T1 to T10 with their answers);
+* the timing simulation of the routed netlist: SDF at the slow and the
+  fast corner with the SRAMs' BIST reads, every timing check on and
+  listed against an allow list, the annotation count checked, and bad
+  cases for a register-to-register delay past the period, an instance
+  without delays, a missing log line and a time-out (``make timing-sim``,
+  ``make timing-sim-bad``, ``make check-sdf-bad``, in ``make signoff``);
+* BIST pass and a fail in each macro with delays at 130 MHz, and scan
+  shift through every chain with delays at both corners (run tsim2);
+* the stand-in metal-only change on the new layout (run spare8);
+* release 1.4 rebuilt from its commit with its checksum (section 8).
+
+Open:
+
+* the workload, resets_data and bist timing runs, which fail at both
+  corners on the locked testbench's out_clk phase check alone
+  (``signoff/pending``, row timing_sim_out_clk_phase, run tsim2);
+* the timing runs' allow list admits any register's D, SCE or GATE pin
+  during the power-up and the first 25 ns of each reset, and the kit's
+  flops check SCD with no condition on SCE, so the runs keep the
+  simulator's notifiers still, and X from a violation is not simulated;
+* the M1 change as a metal-only ECO on the release 1.3 base (row
+  spare_eco_m1), as in release 1.4;
+* the clk plain register spread of 0.304 ns, above the 0.15 ns bound given
+  to the tree builder (no new attempt);
+* the sign-off's macro power stays low for a reason of the command
+  (release 1.2, runs/power1_baseline.rst section 6);
+* the layout and sign-off read the platform's Liberty 0.1.3.
 
 3. Release 1.4
 ==============
@@ -161,17 +440,33 @@ Release 1.4 ends a noise monitor run with the last set of the last
 overscan pixel of its last line, as interface section 6.4 states (review
 finding M1). The crosstalk array marks each set of a pixel after which its
 line holds no further overscan column with the set tag's last_overscan
-bit, in place of overscan_first, and the monitor ends the run on the
-MON_CHANNEL sample of the last set of such a pixel. A write of 0 to
-ACQ_EN ends the run one cycle after the array and the weighting unit are
-idle. A frame strobe that cuts the last line ends the run with the first
-set of the new frame, and a last overscan pixel dropped by an early pixel
-strobe ends it with the first set of the next pixel, with MON_DONE at most
-32 core cycles after that set's capture. The chip is laid out again with
-the spare plan, pad ring, pinout and outline of release 1.3. The change
-was first tried on the metal masks of the 1.3 base, with the monitor's
-run-end inputs on spare flops, and missed hold in the shift mode by 0.133
-ns (runs/spare5_registered.rst), so no metal-only change was made.
+bit, in place of the overscan_first bit that no unit read, and the monitor
+ends the run on the MON_CHANNEL sample of the last set of such a pixel. A
+write of 0 to ACQ_EN ends the run one cycle after the array and the
+weighting unit are idle, and the idle term of such a run is taken by a
+register at the monitor. A later change of the run end is then a few gates
+at the monitor (runs/tag1_layout.rst, section 1). A frame strobe that cuts
+the last line ends the run with the first set of the new frame, and a last
+overscan pixel dropped by an early pixel strobe ends it with the first set
+of the next pixel (run bench8), with MON_DONE at most 32 core cycles after
+that set's capture. The chip is laid out again with the spare plan, pad
+ring, pinout and outline of release 1.3.
+
+The chip of record folds the M1 change into ``rtl/``, ``model/`` and
+``tb/`` (commit 74c9114), registers the monitor's idle term at the monitor
+(465e810) and carries the end decision in the set tag's last_overscan bit
+(3e9ad28), for the reasons given in those commits.
+
+The change was first tried on the metal masks of the 1.3 base. The stage
+now maps a new register onto a spare flop, with its clock gate on a leaf
+of clk, its reset, its chain stitch and spare buffers on long nets (plan
+section 14.1, run spare5). With the run-end inputs registered beside their
+sources the change routed on 43 spares, with 117 nets rerouted and the base
+and TopMetal layers unchanged, passed the sign-off's equivalence and frozen
+checks and met setup through the spares by +0.971 ns, but missed hold in
+the shift mode by 0.133 ns at the scan enable of the spare flops that it
+clocked (runs/spare5_registered.rst). It was the fourth miss, so the
+change was made on all layers instead.
 
 3.2 Sign-off
 ------------
@@ -186,22 +481,27 @@ attempt stays in signoff/pending with its four figures.
 ---------------
 
 The chip's figures beside those of the 1.3 base are given below (runs
-base3 and tag2s).
+base3, tag1s and tag2s, with the mutants of release 1.4 from run bench8).
 
-==============================  ==============  ==============
-Figure                          Release 1.3     Release 1.4
-==============================  ==============  ==============
-Setup slack                     +0.350 ns       +0.485 ns
-Hold slack                      +0.036 ns       +0.082 ns
-Core power on the workload      6.004 mW        6.005 mW
-Macro read slack (least)        1.174 ns        1.272 ns
-Static IR drop                  0.064%          0.064%
-Latency                         21 cycles       21 cycles
-Throughput                      50.0 MS/s       50.0 MS/s
-March C-                        5,133 cycles    5,133 cycles
-Scan chains                     717 to 718      717 to 718
-Spare cells                     512, 160 ties   512, 160 ties
-==============================  ==============  ==============
+==============================  ==================  ==================
+Figure                          Release 1.3 base    Release 1.4
+==============================  ==================  ==================
+Setup slack                     +0.350 ns           +0.485 ns
+Hold slack                      +0.036 ns           +0.082 ns
+Core power on the workload      6.004 mW            6.005 mW
+Macro read slack (least)        1.174 ns            1.272 ns
+Static IR drop                  0.064%              0.064%
+Cells after synthesis           30,014              29,995
+Routed cells                    35,789              35,922
+Latency                         21 cycles           21 cycles
+Throughput                      50.0 MS/s           50.0 MS/s
+March C-                        5,133 cycles        5,133 cycles
+Scan chains                     717 to 718          717 to 718
+Die area                        4,186,116 um2       4,186,116 um2
+clk plain register spread       0.299 ns            0.288 ns
+Spare cells                     512, 160 ties       512, 160 ties
+Mutants, all and control        30 of 30, 19 of 20  30 of 30, 20 of 20
+==============================  ==================  ==================
 
 3.4 Verification
 ----------------
@@ -212,6 +512,39 @@ starts, with MON_DONE at 47 cycles from the FIFO against 56. Mutants 30 of
 dropped-pixel cases (run bench8), and mutant 90 of release 1.3 (run_seen
 without reset) is proved equivalent (run proof1).
 
+3.5 Closed and open
+-------------------
+
+Closed in this release:
+
+* M1 on a signed-off chip, with its bench runs (a pause after the last
+  line, ACQ_EN cleared, a frame strobe, lines that are overscan in every
+  column, a dropped last overscan pixel) passing at RTL and on the routed
+  netlist;
+* the spare stage's mapping of new registers onto spare flops, with its
+  bad cases (no spare flop in reach, a long new net without a buffer, a
+  chain list with a flop missing, a used spare flop on no chain), and the
+  review of the registered change (doc/design_review.rst section 7,
+  findings R1 to R4 with their answers);
+* mutant 90 (``run_seen`` without reset) proved equivalent by an IC3/PDR
+  miter with a broken copy that fails (run proof1), and survivor 111 of the
+  new draw caught by the dropped-pixel cases (run bench8);
+* the releases 1.3 base, 1.2, 1.1 and 1.0 rebuilt from their commits with
+  their checksums (section 8).
+
+Open:
+
+* the M1 change as a metal-only ECO (``signoff/pending``, row
+  spare_eco_m1), with the four attempts and their best figures. Clocking a
+  spare flop from a leaf that feeds plain registers put its scan enable
+  pins 0.1 ns late against ``scan_en`` in the shift mode, which a later
+  change on spares must plan for;
+* the clk plain register spread of 0.288 ns, above the 0.15 ns bound given
+  to the tree builder, for the reasons of release 1.2 (no new attempt);
+* the sign-off's macro power stays low for a reason of the command
+  (release 1.2, runs/power1_baseline.rst section 6);
+* the layout and sign-off read the platform's Liberty 0.1.3.
+
 4. Release 1.3
 ==============
 
@@ -219,16 +552,22 @@ without reset) is proved equivalent (run proof1).
 ----------
 
 Release 1.3 is a new layout of release 1.2's RTL that carries 512 spare
-cells in 32 clusters on a regular grid, so that a later change can be made
-on the metal and via masks alone (plan section 14.1). The function, pad
-ring, pinout and outline are those of release 1.2. The end of a monitor
-run is now specified to come with the last set of the run's last overscan
-pixel, without waiting for a following set (interface section 6.4, review
-finding M1), and the change stands as eco/m1_monitor_end.patch to the RTL
-and model and eco/m1_bench.patch to the testbench. It was to be made on
-the spares by the new metal-only ECO stage (plan sections 14.3 to 14.6),
-but it does not fit them: the chip as handed off is the base, without the
-M1 change.
+cells, 32 clusters of 16 on a 6 by 6 grid over the core, so that a later
+change can be made on the metal and via masks alone (plan section 14.1,
+runs/spare1_base.rst). Each cluster holds scan flops with reset, a clock
+gate, inverters, NAND2, NOR2, A21OI, O21AI, A22OI, XOR2, XNOR2, MUX2 and a
+buffer. Every spare input is tied low, so every spare draws only leakage.
+The function, pad ring, pinout and outline are those of release 1.2.
+
+The end of a monitor run is now specified to come with the last set of the
+run's last overscan pixel, without waiting for a following set (interface
+section 6.4, review finding M1). The release keeps ``rtl/`` as it is,
+since the base is built from it, and the change stands as
+eco/m1_monitor_end.patch to the RTL and model and eco/m1_bench.patch to
+the testbench (commit a4e8718 names the finding). It was to be made on the
+spares by the new metal-only ECO stage (plan sections 14.3 to 14.6), but it
+does not fit them: the chip as handed off is the base, without the M1
+change.
 
 4.2 Sign-off
 ------------
@@ -249,20 +588,22 @@ unchanged, and passed the sign-off's frozen and equivalence checks.
 The base's figures beside release 1.2's are given below (runs base3 and
 so10).
 
-==============================  ==============  ==============
+==============================  ==============  ======================
 Figure                          Release 1.2     Release 1.3
-==============================  ==============  ==============
+==============================  ==============  ======================
 Setup slack                     +0.399 ns       +0.350 ns
 Hold slack                      +0.046 ns       +0.036 ns
 Core power on the workload      6.002 mW        6.004 mW
 Macro read slack (least)        1.176 ns        1.174 ns
 Static IR drop                  0.061%          0.064%
+Routed cells                    36,149          35,789
 Latency                         21 cycles       21 cycles
 Throughput                      50.0 MS/s       50.0 MS/s
 March C-                        5,133 cycles    5,133 cycles
 Scan chains                     717 to 718      717 to 718
+clk plain register spread       0.330 ns        0.299 ns
 Spare cells                     none            512, and 160 tie cells
-==============================  ==============  ==============
+==============================  ==============  ======================
 
 4.4 Verification
 ----------------
@@ -272,6 +613,40 @@ reset in mid traffic, and starts BIST with SOFT_RESET set (review finding
 P3); mutants 30 of 30 and 19 of 20 are caught. The M1 bench cases fail on
 the release 1.2 RTL and pass with the patch (run bench5). The simulator
 runs of tools/sim.mk clock at 8.5106 ns.
+
+4.5 Closed and open
+-------------------
+
+Closed in this release:
+
+* the spare plan, its review (findings S1 to S6 with their answers) and
+  the base with spares, signed off;
+* the M1 rule in interface section 6.4, with its model and RTL patch and
+  bench cases for a pause after the last line, ACQ_EN cleared, a frame
+  strobe and lines that are overscan in every column (run bench5), which
+  fail on the release 1.2 RTL and pass on the patched RTL;
+* the metal-only ECO stage with its bad cases, shown on a stand-in change;
+* mutant 3 (``reset_done`` without reset) is now caught by a reset in mid
+  traffic, and a bench run starts BIST with SOFT_RESET set (review finding
+  P3), with the outcome in interface section 10 (run bench5);
+* the simulator runs of tools/sim.mk clock at 8.5106 ns.
+
+Open:
+
+* the M1 change as a metal-only ECO (signoff/pending): the change needs the
+  crosstalk array's pixel state south of u_coef_a at the noise monitor
+  north of it, a cone that the spares in reach do not hold, and a late
+  column compare. A base whose set tag carried a last-overscan bit would
+  make it a change of a few gates at the monitor (runs/spare2_metal_only.rst,
+  section 3.1);
+* mutant 90 (``run_seen`` without reset) survived: its reset value never
+  reaches a pin, since the register is loaded in the cycle that enters the
+  only state that reads it (proved in release 1.4, run proof1);
+* the clk plain register spread of 0.299 ns, above the 0.15 ns bound given
+  to the tree builder, for the reasons of release 1.2 (no new attempt);
+* the sign-off's macro power stays low for a reason of the command
+  (release 1.2, runs/power1_baseline.rst section 6);
+* the layout and sign-off read the platform's Liberty 0.1.3.
 
 5. Release 1.2
 ==============
@@ -290,8 +665,15 @@ each weight word is read once for its two channels. 44 registers stay on
 the free-running clock, against 934.
 
 The RTL, testbench and design.json of record now hold the saturation flag
-of release 1.1, which was a patch in eco/ until this release. The
-testbench and reference model are those of release 1.1, unchanged.
+of release 1.1, which was a patch in eco/ until this release. The patch is
+folded into ``rtl/``, ``model/``, ``tb/`` and design.json (commit f8b09d9),
+with the clock gates of the power plan (plan section 9, reviewed in
+doc/design_review.rst section 5). The testbench and reference model are
+those of release 1.1, unchanged. Two RTL changes followed the first layout
+and runs of the gated RTL, each with its reason in its commit message: irq
+back on the free clock for its pin's output budget (d895c35), and
+four-state compares in the noise monitor's gate assertions, which failed
+the reset check from X (ec766ca). The RTL is frozen again at ec766ca.
 
 5.2 Power
 ---------
@@ -373,8 +755,10 @@ Release 1.1 adds the result saturation flag. Bit 6 of byte 0 of every result
 the corrected sample of any set of the pixel, any difference, or the result
 itself (interface sections 3.1 and 6.3). Bit 7 stays 0. The flag travels
 with the channel from the lane's rounding to the result queue, as the plan
-describes in section 3.3, with 54 registers and no added cycle. Latency, throughput, macro read
-slack and every other figure of release 1.0 stay within their targets.
+describes in section 3.3, with 54 registers and no added cycle. Latency,
+throughput, macro read slack and every other figure of release 1.0 stay
+within their targets. The change request for the flag is named in commit
+a53a1c0, and the change stands as a patch in eco/ (section 6.2).
 
 The release also settles four findings on release 1.0:
 
@@ -421,7 +805,7 @@ registers, two clock leaf buffers and the three swept cells excepted for a
 written reason. Equivalence proves the patched netlist equal to the new
 synthesized netlist, and the rtl check proves it equal to the new RTL.
 
-The hand-off of release 1.1 holds the files of section 3.2, built by
+The hand-off of release 1.1 holds the files of section 7.2.1, built by
 ``make views`` from the patched chip into build/ternion_eco/views. The scan
 chain list there holds the chains of release 1.1, 709 to 726 flops long.
 
@@ -450,7 +834,7 @@ Mutants caught, all and control        85% and 70%       96.7% and 95%     100% 
 Coverage, lines and branches           90% each          99.23%, 97.90%    99.56%, 98.69%
 =====================================  ================  ================  ================
 
-The known limitations of release 1.0 (section 3.5) still hold, except that
+The known limitations of release 1.0 (section 7.5) still hold, except that
 the end of a monitor run is now bounded and mutant 106 is caught. The bound
 needs a set after the run's last overscan pixel: a run that ends with the
 last line of a frame ends only with the next frame's first set (design
@@ -468,13 +852,19 @@ Release 1.0 of ternion is the full IHP SG13G2 chip: a sixteen-channel
 digital correlated-double-sampling processor with eight multiply-accumulate
 lanes, six SRAM macros with their March C- collars, full scan in eight
 chains and a 50-pad ring with seal ring and fill, on a die of 2,046 x 2,046
-um. The core runs at 117.5 MHz. The release commit and the runs that sign
-it off are named in the README (section Release 1.0).
+um. The core runs at 117.5 MHz. Release 1.0 is commit 5c3d4bb, signed off
+by runs release1 and signoff6 (runs/release1.rst).
+
+The RTL is frozen at commit f385c3f. Since then ``rtl/`` changed once
+before the release, in commit 59812e1, which makes every assertion wait for
+its reset because the testbench failed from an all-ones start before the
+first reset (run bench2). The synthesized netlist is identical before and
+after it, so the routed chip rests on the frozen logic.
 
 7.2 Hand-off
 ------------
 
-4.2.1 Contents
+7.2.1 Contents
 ~~~~~~~~~~~~~~
 
 The hand-off is the GDS, the scan-inserted netlist, the pad map and the SPI
@@ -508,7 +898,7 @@ ternion_scan_chains.txt     chains, scan pads, lengths and    traced in the fina
 The pad map is doc/pad_map.rst, the SPI register map doc/register_map.rst,
 and the ports, timing and resets are specified in doc/interface.rst.
 
-4.2.2 Rebuilding
+7.2.2 Rebuilding
 ~~~~~~~~~~~~~~~~
 
 Every view rebuilds from the repository and the installed tools. The
@@ -522,7 +912,7 @@ Command                     Result                                       Time
 ``make final``              floorplan, scan, grid, placement, clock      2 min
                             tree, routing, ECO and the final database
 ``make gds``                filled GDS with seal ring                    10 min
-``make views``              the files of section 3.1                     1 min
+``make views``              the files of section 7.2.1                   1 min
 ``make signoff``            all of the above, the sign-off command and   30 min
                             the project's own checks
 ==========================  ===========================================  ========
@@ -531,7 +921,7 @@ Command                     Result                                       Time
 ---------------
 
 The specification's targets against the figures of the release are given
-below. The runs that made them are named in the README.
+below, from runs signoff5, release1 and signoff6 (runs/release1.rst).
 
 =========================================  ==================  ==================================
 Target                                     Limit               Release 1.0
@@ -597,3 +987,33 @@ integration notes (section 9). In short:
 * Mutant 106 of the control draw survives, because the specification does
   not time the end of a monitor run that it removes. Mutant 31 is proved
   equivalent (``make -C formal proof-lane``).
+
+8. Rebuilt releases
+===================
+
+Each release rebuilds from its own commit, in a worktree of it
+(``git worktree add ../ternion-X COMMIT``) or a tree from ``git archive
+COMMIT``, with the final DEF checksums below.
+
+=============  ========  ===============================  =================
+Release        Commit    Command                          Final DEF (MD5)
+=============  ========  ===============================  =================
+1.5            518df7b   ``make final``                   78a9a90cfcc5
+1.4            a2c2639   ``make final``                   6665d82bf72e
+1.3 base       b7c4a29   ``make final``                   cf35c58a667c
+1.2            a73f9b1   ``make final``                   5971ed471099
+1.1            a54fb7d   ``make eco-final``               524524e3ccee
+1.0            a54fb7d   ``make eco-final``, its base     db8427727e91
+=============  ========  ===============================  =================
+
+During release 1.6, release 1.5 was built again from 518df7b in a tree
+taken by ``git archive``, with an empty build folder. ``make final`` gave
+the final DEF 78a9a90cfcc5 in 1 min 50 s (run redo16). During release 1.5,
+release 1.4 was built again from a2c2639 in the same way, with the final
+DEF 6665d82bf72e in 1 min 47 s (run redo15). During release 1.4 each
+earlier release was built again in the same way (run redo14). The 1.3 base
+came from 5692919, its release commit, whose flow and RTL of the base are
+those of b7c4a29, and 1.2, 1.1 and 1.0 from the commits above. Every
+checksum came out as listed. ``make signoff`` in such a tree runs that
+release's own sign-off configuration (runs/release1.rst, runs/release2.rst,
+runs/power2_gated.rst, runs/spare1_base.rst).

@@ -684,3 +684,55 @@ The limitations below are known and left as they are, each with its evidence.
 * **Views without a check.** The physical netlist, the LEF and the bond pad
   list are read by no tool of the flow, and the bond pad list was compared
   with the pad map by hand.
+
+10. Make targets
+================
+
+The flow runs with make from the project root. The top Makefile holds the
+settings that every area reads, the landing checks and the sign-off, and
+reads one include of make/ for each area of the flow, after
+tools/tools.mk, which holds synthesis and the equivalence check. ``make``
+without a target synthesizes the design. The main targets and the file
+that holds each are given below.
+
+================================  ================================================  =====================
+Target                            Builds or checks                                  File
+================================  ================================================  =====================
+``ci``                            the landing checks: sign-off of the lock, the     Makefile
+                                  design, the testbench, coverage and mutants, the
+                                  proofs, the flow through placement with its
+                                  floorplan checks, equivalence of the placed
+                                  netlist and the early sign-off
+``signoff``                       the whole flow to the views, the sign-off         Makefile
+                                  command, and the project's own checks with
+                                  their bad cases
+``timing-mission``                the sign-off slack at the 117.5 MHz part's        Makefile
+                                  period of 8.5106 ns
+``synth``, ``equiv``              the synthesized netlist, and the equivalence of   tools/tools.mk
+                                  a netlist with the RTL
+``floorplan`` to ``final``        the layout stages, each from the database of the  make/layout.mk
+                                  one before
+``check-floorplan``, ``picture``  the floorplan rules on the floorplan and the      make/layout.mk
+                                  placement, and a picture of a stage
+``eco-final``, ``patch-bad``      the functional ECO of the final layout, and the   make/eco.mk
+                                  bad cases of its netlist comparison
+``spare-eco``, ``spare-signoff``  the metal-only ECO on spare cells, its timing     make/eco.mk
+                                  and its frozen and equivalence checks
+``signoff-scripts``               scan shift, memory BIST, reset from X, macro      make/gate_checks.mk
+                                  read slack and latency on a stage's netlist
+``sdf``, ``timing-sim``           the SDF of each corner and the timing runs of     make/timing_sim.mk
+                                  the hand-off's routed netlist
+``check-liberty-revisions``       the platform's core-cell Liberty against the      make/liberty_power.mk
+                                  PDK's revision
+``power-breakdown``               the sign-off's power of the workload by unit,     make/liberty_power.mk
+                                  kind and clocking
+``gds``, ``check-tm2``            the chip GDS with seal ring and fill, and its     make/gds_views.mk
+                                  TM2.bR spacing
+``views``, ``views-bad``          the hand-off views of section 2, and their bad    make/gds_views.mk
+                                  cases
+================================  ================================================  =====================
+
+The includes of make/ are read in the order of the table, because each
+one expands variables of those before it as it is read. The split of the
+Makefile into these files changed no command, as the dry runs of run make1
+show (runs/make1_split.rst).

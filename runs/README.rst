@@ -129,6 +129,8 @@ so20      207333a      make signoff,      +0.156     0.000     +0.081   0       
                        3 timing fails
 rel8      1df815f      sign-off, release  +0.156     0.000     +0.081   0         0      670,130 cells  `tsim3_timing_simulation.rst`_
                        in the home
+make1     5bc91d4 and  make -n            n/a        n/a       n/a      n/a       n/a    n/a            `make1_split.rst`_
+          the split
 ========  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
@@ -240,3 +242,4 @@ tsim3     94400de      39 of 42 timing runs pass with live  `tsim3_timing_simula
 .. _tsim3_timing_simulation.rst: tsim3_timing_simulation.rst
 .. _grade1_130mhz.rst: grade1_130mhz.rst
 .. _redo15_release14.rst: redo15_release14.rst
+.. _make1_split.rst: make1_split.rst

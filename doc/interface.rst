@@ -25,7 +25,7 @@ adc_pixel       in     west   pixel strobe, marks channel 0 of the first set of 
 out_clk         out    east   forwarded output clock, clk divided by two
 out_data[7:0]   out    east   result bytes
 out_valid       out    east   high for each of the four bytes of a result
-clk             in     north  core clock, 130 MHz at most (25 MHz at most in test mode)
+clk             in     north  core clock, 130 MHz at most, 50% duty (25 MHz at most in test mode)
 rst_n           in     north  chip reset, active low
 spi_sck         in     north  SPI clock, 20 MHz at most
 spi_cs_n        in     north  SPI chip select, active low
@@ -231,11 +231,9 @@ The SPI timing at the pins is given below, at 20 MHz.
 +====================================================================+==========+
 | spi_sck period, at least                                           | 50 ns    |
 +--------------------------------------------------------------------+----------+
-| spi_mosi and spi_cs_n valid after a rising edge of spi_sck, at     | 20 ns    |
-| most                                                               |          |
+| spi_mosi valid after a rising edge of spi_sck, at most             | 20 ns    |
 +--------------------------------------------------------------------+----------+
-| spi_mosi and spi_cs_n held after a rising edge of spi_sck, at      | 0 ns     |
-| least                                                              |          |
+| spi_mosi held after a rising edge of spi_sck, at least             | 0 ns     |
 +--------------------------------------------------------------------+----------+
 | spi_miso valid after the rising edge that launches it, at most     | 25 ns    |
 +--------------------------------------------------------------------+----------+
@@ -248,8 +246,9 @@ The SPI timing at the pins is given below, at 20 MHz.
 | spi_cs_n high between transactions, at least                       | 50 ns    |
 +--------------------------------------------------------------------+----------+
 
-The 50 ns of ``spi_cs_n`` high time let the clk domain see the end of a
-transaction before the next one begins.
+The first bit of ``spi_mosi`` is set with the fall of ``spi_cs_n``. The 50 ns
+of ``spi_cs_n`` high time let the clk domain see the end of a transaction
+before the next one begins.
 
 5. Registers and tables
 =======================
@@ -732,8 +731,8 @@ a transaction as valid at its first bit, and ``rst_n`` clears that mark, so a
 transaction whose first bit came before the release sends no request. Its bit
 counter is cleared only by ``spi_cs_n``, so the rest of it cannot be taken for
 a new transaction. The first transaction after a reset may begin with a
-falling edge of ``spi_cs_n`` six clk cycles (51 ns) or more after ``rst_n``
-rises. A table word whose last bit arrived less than 1 us
+falling edge of ``spi_cs_n`` six clk periods (46.2 ns at 130 MHz, 51 ns at
+117.5 MHz) or more after ``rst_n`` rises. A table word whose last bit arrived less than 1 us
 before ``rst_n`` fell may or may not have been written. ``rst_n`` clears the
 macros' enables asynchronously, so if it falls within about 1 ns of a clk
 edge at which a macro is read or written (during acquisition, BIST or a
@@ -793,10 +792,13 @@ after a run. A run that passes leaves every word at 0.
 
 ``test_mode`` and ``scan_en`` must be low in operation. With ``test_mode``
 high, every clock domain is clocked from ``clk``, the clock divider is
-bypassed and every reset comes straight from ``rst_n``. With ``scan_en`` also
-high, the eight scan chains shift: chain i enters on ``adc_data[i]`` and leaves
-on ``out_data[i]``. With ``scan_en`` low, the registers capture their
-functional inputs. ``rst_n`` is held high in both phases.
+bypassed and every reset synchronizer is bypassed from ``rst_n``. With
+``scan_en`` also high, the eight scan chains shift: chain i enters on
+``adc_data[i]`` and leaves on ``out_data[i]``. With ``scan_en`` low, the
+registers capture their functional inputs. ``rst_n`` is held high in both
+phases. ``spi_cs_n`` still clears the SPI target's frame registers
+asynchronously, 52 of which are in chains 5 and 6, so it is held low while
+``scan_en`` is high.
 
 The timing of test mode at the pins is given below. It holds for shift and
 for capture alike. The tester inputs are ``adc_data``, ``adc_frame``,
@@ -807,6 +809,8 @@ pin is a tester output. Each is timed against the rising edge of ``clk``.
 | Parameter                                                          | Value    |
 +====================================================================+==========+
 | clk period with test_mode high, in shift and in capture, at least  | 40 ns    |
++--------------------------------------------------------------------+----------+
+| clk high and clk low with test_mode high, each at least            | 20 ns    |
 +--------------------------------------------------------------------+----------+
 | tester input valid after a rising edge of clk, at most             | 10 ns    |
 +--------------------------------------------------------------------+----------+

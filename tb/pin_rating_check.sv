@@ -30,9 +30,12 @@ module pin_rating_check
   initial
     enabled = $test$plusargs("delays");
 
+  string found [$];
+
   function automatic void beyond(string what);
     count++;
     last = $sformatf("[%0.3f ns] %s", $realtime, what);
+    found.push_back(last);
     $display("PIN RATING: %s", last);
   endfunction
 
@@ -52,7 +55,25 @@ module pin_rating_check
   // --------------------------------------------------------------------------
 
   realtime clk_rise   = -1.0;
+  realtime clk_edge   = -1.0;
   real     clk_period = 0.0;
+  logic    clk_seen   = 1'b0;
+
+  // 50% duty, so each phase lasts at least half the shortest period.
+  always @(clk) begin
+    real limit;
+    if (clk !== clk_seen) begin
+      clk_seen = clk;
+      if (enabled && clk_edge >= 0.0) begin
+        limit = (in_test_mode() ? TEST_PERIOD_NS : CLK_PERIOD_MIN_NS) / 2.0;
+        checked++;
+        if (shorter($realtime - clk_edge, limit))
+          beyond($sformatf("clk %s for %0.4f ns%s, under %0.4f ns", clk ? "low" : "high", $realtime - clk_edge,
+                           in_test_mode() ? " in test mode" : "", limit));
+      end
+      clk_edge = $realtime;
+    end
+  end
 
   always @(posedge clk) begin
     real limit;
@@ -85,6 +106,32 @@ module pin_rating_check
             || after > TEST_INPUT_MAX_NS + RATING_TOLERANCE_NS)
           beyond($sformatf("tester input changed %0.3f ns after clk rose, outside %0.1f to %0.1f ns", after,
                            TEST_INPUT_MIN_NS, TEST_INPUT_MAX_NS));
+      end
+    end
+  end
+
+  // spi_cs_n clears SPI registers of the chains, so it stays low in shift,
+  // and rst_n stays high in test mode.
+  logic [2:0] shift_seen = 'x;
+
+  always @(spi_cs_n or scan_en or test_mode) begin
+    if ({spi_cs_n, scan_en, test_mode} !== shift_seen) begin
+      shift_seen = {spi_cs_n, scan_en, test_mode};
+      if (enabled && in_test_mode() && scan_en === 1'b1 && spi_cs_n !== 1'b0) begin
+        checked++;
+        beyond("spi_cs_n not low in scan shift");
+      end
+    end
+  end
+
+  logic rst_test_seen = 1'b1;
+
+  always @(rst_n) begin
+    if (rst_n !== rst_test_seen) begin
+      rst_test_seen = rst_n;
+      if (enabled && in_test_mode()) begin
+        checked++;
+        beyond($sformatf("rst_n changed to %b in test mode", rst_n));
       end
     end
   end

@@ -97,13 +97,18 @@ module pin_rating_check_tb;
 
   // The checks run in the time step of the last edge, after this process.
   task automatic expect_caught(string what, string message, int findings = 1);
+    int hit;
     #(1.0);
-    if (ratings.count != counted + findings || !contains(ratings.last, message)) begin
-      $display("FAIL %s: %0d new findings, last '%s', expected %0d with '%s'", what, ratings.count - counted,
+    hit = -1;
+    for (int i = counted; i < ratings.found.size(); i++)
+      if (contains(ratings.found[i], message))
+        hit = i;
+    if (ratings.count != counted + findings || hit < 0) begin
+      $display("FAIL %s: %0d new findings, last '%s', expected %0d, one with '%s'", what, ratings.count - counted,
                ratings.last, findings, message);
       failures++;
     end else begin
-      $display("caught %s: %s", what, ratings.last);
+      $display("caught %s: %s", what, ratings.found[hit]);
     end
     counted = ratings.count;
   endtask
@@ -155,14 +160,15 @@ module pin_rating_check_tb;
     counted = ratings.count;
 
     // one rating broken at a time
+    // a short period also shortens three phases
     clk_cycles(2, CLK_PERIOD_MIN_NS - 0.1);
-    expect_caught("core clock", "clk period");
+    expect_caught("core clock", "clk period", 4);
     #(GAP_NS);
 
     test_mode = 1'b1;
     #(GAP_NS);
     clk_cycles(2, TEST_PERIOD_NS - 1.0);
-    expect_caught("test mode clock", "in test mode");
+    expect_caught("test mode clock", "period 39.0000 ns in test mode", 4);
     #(GAP_NS);
     clk_cycles(1, TEST_PERIOD_NS, TEST_INPUT_MAX_NS + 1.0);
     expect_caught("tester input", "tester input changed");
@@ -196,6 +202,31 @@ module pin_rating_check_tb;
     #(SPI_CS_HIGH_NS - 10.0);
     spi_frame(SPI_CS_LEAD_NS, SPI_PERIOD_NS, 1.0, SPI_CS_LAG_NS);
     expect_caught("spi_cs_n high time", "spi_cs_n high for");
+    #(GAP_NS);
+
+    clk = 1'b1;
+    #(CLK_PERIOD_MIN_NS / 2.0 - 0.5);
+    clk = 1'b0;
+    #(GAP_NS);
+    expect_caught("core clock duty", "clk high for");
+    clk_cycles(3, CLK_PERIOD_MIN_NS);
+    #(GAP_NS);
+
+    // the test pins set with test_mode low, then rst_n and spi_cs_n in shift
+    spi_cs_n = 1'b0;
+    scan_en  = 1'b1;
+    #(GAP_NS);
+    test_mode = 1'b1;
+    #(GAP_NS);
+    reset_pulse(RESET_MIN_NS);
+    expect_caught("rst_n in test mode", "rst_n changed to 1 in test mode", 2);
+    #(GAP_NS);
+    spi_cs_n = 1'b1;
+    expect_caught("spi_cs_n in shift", "spi_cs_n not low in scan shift", 2);
+    #(GAP_NS);
+    test_mode = 1'b0;
+    #(GAP_NS);
+    scan_en = 1'b0;
     #(GAP_NS);
 
     reset_pulse(RESET_MIN_NS - 5.0);

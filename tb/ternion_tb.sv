@@ -18,6 +18,10 @@ module ternion_tb;
   localparam real SPI_BURST_NS      = 4.0;
   localparam real ADC_OVERRUN_NS    = 10.0;
 
+  // clk of the strobes run's over-run in runs with delays: 32 cycles a set
+  // take longer than the 16 samples of a set at the rated adc_clk.
+  localparam real OVERRUN_CLK_NS    = 12.0;
+
   // Core cycles from the last sample's low byte at the pins until that sample
   // can have left the input FIFO: the capture at the next adc_clk rising edge
   // (under one core cycle, counted as none), two cycles of Gray-pointer
@@ -736,6 +740,10 @@ module ternion_tb;
   // is read at the falling edge that follows and belongs to the next bit.
   // cut_bits ends the frame early; quick_release raises cs_n right after the
   // last rising edge, or SPI_CS_LAG_NS after it in runs with delays.
+  function automatic real quick_release_ns();
+    return with_delays ? SPI_CS_LAG_NS : 1.0;
+  endfunction
+
   task automatic spi_transfer(bit read, logic [14:0] address, int words,
                               int cut_bits = -1, bit quick_release = 1'b0);
     logic [15:0] header;
@@ -749,7 +757,7 @@ module ternion_tb;
 
     half          = spi_period / 2.0;
     mosi_launch   = half < SPI_INPUT_MAX_NS ? half : SPI_INPUT_MAX_NS;
-    release_after = with_delays ? (half < SPI_CS_LAG_NS ? half : SPI_CS_LAG_NS) : 1.0;
+    release_after = half < quick_release_ns() ? half : quick_release_ns();
     header = {read, address};
     for (int i = 15; i >= 0; i--)
       out_bits.push_back(header[i]);
@@ -1433,7 +1441,7 @@ module ternion_tb;
       expect_flags((16'd1 << FLAG_WRITE_REFUSED) | (16'd1 << FLAG_WRITE_OVERRUN), "fast burst after a swap",
                    ~(16'd1 << FLAG_STROBE_ERR));
     else
-      expect_flags(16'h0000, "swap without the burst", ~(16'd1 << FLAG_STROBE_ERR));
+      expect_flags(16'h0000, "swap without the burst");
 
     phase("Rewrite those words at the rated clock, then show them.");
     spi_tx = burst_words;
@@ -2534,7 +2542,7 @@ module ternion_tb;
     spi_transfer(1'b1, REG_ID, 1, 20);
     expect_reg(REG_ID, CHIP_ID, "ID after a cut read");
 
-    phase("cs_n raised right after the last bit still writes");
+    phase($sformatf("cs_n raised %0.1f ns after the last bit still writes", quick_release_ns()));
     spi_tx.delete();
     spi_tx.push_back(16'h0123);
     spi_transfer(1'b0, REG_OVERSCAN_LAST, 1, -1, 1'b1);
@@ -2555,6 +2563,7 @@ module ternion_tb;
 
   task automatic run_strobes();
     logic [15:0] value;
+    real         core_period;
 
     prepare(4, 4095, 4000, 4001, 1'b0);
     push_pixel(1'b1, 4);
@@ -2629,20 +2638,29 @@ module ternion_tb;
     wait_results();
     expect_flags(16'h0000, "acquisition enabled mid-pixel");
 
+    // Runs with delays keep adc_clk at its rating and slow clk below the
+    // array's rate instead, which is within every rating too.
     phase("input over-run: adc_clk far above the array's rate fills the FIFO");
-    if (!rated_only("the over-run", $sformatf("adc_clk at %0.1f ns, under its %0.1f ns period", ADC_OVERRUN_NS,
-                                              ADC_PERIOD_NS))) begin
-      output_ignore = 1'b1;
-      acquiring     = 1'b0;
-      adc_period    = ADC_OVERRUN_NS;
-      push_pixel(1'b1, 16);
-      wait_adc_sent();
-      adc_period    = ADC_PERIOD_NS;
-      wait_cycles(400);
-      reg_read(REG_FLAGS, value);
-      check(value[FLAG_FIFO_OVERFLOW], $sformatf("FLAGS %04h after an input over-run", value));
-      acquiring = 1'b1;
+    output_ignore = 1'b1;
+    acquiring     = 1'b0;
+    if (with_delays) begin
+      core_period = clk_period;
+      phase($sformatf("the over-run at the ratings with delays: adc_clk at %0.1f ns, clk slowed to %0.1f ns",
+                      adc_period, OVERRUN_CLK_NS));
+      clk_period = OVERRUN_CLK_NS;
+    end else begin
+      adc_period = ADC_OVERRUN_NS;
     end
+    push_pixel(1'b1, 16);
+    wait_adc_sent();
+    if (with_delays)
+      clk_period = core_period;
+    else
+      adc_period = ADC_PERIOD_NS;
+    wait_cycles(400);
+    reg_read(REG_FLAGS, value);
+    check(value[FLAG_FIFO_OVERFLOW], $sformatf("FLAGS %04h after an input over-run", value));
+    acquiring = 1'b1;
     soft_reset_on();
     soft_reset_off(1'b1);
     reg_write(REG_FLAGS, FLAGS_ALL);
@@ -3228,6 +3246,12 @@ module ternion_tb;
     join_none
 
     $display("run %s, seed %0d, clk %0.4f ns, adc_clk %0.4f ns", test_name, seed, clk_period, adc_period);
+    if (with_delays) begin
+      phase($sformatf("with delays: spi_mosi changes %0.1f ns after each rising edge of spi_sck", SPI_INPUT_MAX_NS));
+      phase($sformatf("with delays: a quick release raises spi_cs_n %0.1f ns after the last rising edge",
+                      SPI_CS_LAG_NS));
+      phase($sformatf("with delays: the first transaction after rst_n waits %0d whole clk periods", SPI_ARM_CYCLES));
+    end
     model_selfcheck();
     start_chip();
 

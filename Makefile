@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : ternion layout stages and their checks
+# Makefile : ternion shared settings and main targets
 # ============================================================================
 
 include tools/tools.mk

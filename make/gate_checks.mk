@@ -46,7 +46,7 @@ signoff-scripts: check-scan-shift check-scan-shift-bad check-bist-gate check-bis
 
 # ------------------------------------------------ scan shift
 SCAN_SHIFT_DIR := $(GATESIM_DIR)/scan_shift
-SCAN_SHIFT_TB  := tb/scan_shift_tb.sv
+SCAN_SHIFT_TB  := tb/pin_ratings_pkg.sv tb/pin_rating_check.sv tb/scan_shift_tb.sv
 
 check-scan-shift: $(GATESIM_NETLIST) $(GATESIM_CHAINS) $(SCAN_SHIFT_TB)
 	@mkdir -p $(SCAN_SHIFT_DIR)

@@ -24,9 +24,8 @@ TSIM_REPORT    := scripts/timing_sim_report.py
 TSIM_CORNERS   := slow fast
 TSIM_MTM_slow  := max
 TSIM_MTM_fast  := min
-# The longest run is fast_swaps, whose SPI burst above its rating fills the
-# chip with X and slows the simulator to about 50 minutes.
-TSIM_WALL_S    ?= 3600
+# The longest run, slow_monitor, takes about 13 minutes.
+TSIM_WALL_S    ?= 1800
 
 # Eight runs of one thread each at a time. The simulator keeps one core
 # busy a run whatever its thread count, and one thread was the fastest.
@@ -94,16 +93,16 @@ check-sdf-bad: sdf $(TSIM_REPORT)
 	grep "no_bist_read.sdf: BIST read paths missing" $(TSIM_SDF_DIR)/bist_bad.txt
 
 # ------------------------------------------------ runs
-# Every chip testbench run of design.json, BIST with a stuck cell in each
-# macro and scan shift through every chain, at both corners and the grade's
-# period, the workload and resets_data runs at the 117.5 MHz part's period
-# (names ending in _part), and the test_mode run at 40 ns (_40ns), the
-# period at which the test mode is timed.
-TSIM_TESTS      := workload resets_spi resets_data bist test_mode monitor spi strobes sets64 swaps saturation
+# Every chip testbench run of design.json and BIST with a stuck cell in each
+# macro, at both corners and the grade's period, the workload and
+# resets_data runs at the 117.5 MHz part's period (names ending in _part),
+# and the test_mode run and scan shift through every chain at test mode's
+# rated period, read from the testbench's ratings.
+TSIM_TESTS      := workload resets_spi resets_data bist monitor spi strobes sets64 swaps saturation
 TSIM_PART_TESTS := workload resets_data
 TSIM_PART_NS     = $(MISSION_PERIOD_NS)
-TSIM_RUNS       := $(foreach corner,$(TSIM_CORNERS),$(addprefix $(corner)_,$(TSIM_TESTS) scan_shift \
-                       $(addprefix bist_fault_,$(BIST_MACROS)) $(addsuffix _part,$(TSIM_PART_TESTS)) test_mode_40ns))
+TSIM_RUNS       := $(foreach corner,$(TSIM_CORNERS),$(addprefix $(corner)_,$(TSIM_TESTS) test_mode scan_shift \
+                       $(addprefix bist_fault_,$(BIST_MACROS)) $(addsuffix _part,$(TSIM_PART_TESTS))))
 TSIM_BENCH_F    := $(TSIM_DIR)/bench.f
 TSIM_STUCK_F    := $(TSIM_DIR)/stuck.f
 TSIM_SCAN_F     := $(TSIM_DIR)/scan_shift.f
@@ -111,8 +110,8 @@ TSIM_KNOWN      := $(TSIM_DIR)/known.sv
 TSIM_OFF        := constraints/timing_sim_off.tsv
 # Registers that a reset clears must be known this long after rst_n rises.
 TSIM_KNOWN_NS   := 100
-# The scan shift testbench fixes its own period.
-SCAN_SHIFT_NS   := 40
+TSIM_RATINGS    := tb/pin_ratings_pkg.sv
+TEST_MODE_NS    := $(shell sed -n 's/^ *localparam real TEST_PERIOD_NS *= *\([0-9.]*\);.*/\1/p' $(TSIM_RATINGS))
 TSIM_INPUTS     := $(TSIM_NETLIST) $(TSIM_PROBE) $(TSIM_REPORT) $(TSIM_ALLOW) tools/timing_log.py \
                    scripts/timing_sim_known.py
 
@@ -155,13 +154,13 @@ $(TSIM_DIR)/sdf/ternion_%_scan1.sdf: $(TSIM_SDF_DIR)/ternion_%.sdf $(TSIM_OFF) s
 	python3 scripts/sdf_checks_off.py $< $(TSIM_OFF) 1 $@ $(@:.sdf=.txt)
 
 tsim_corner  = $(firstword $(subst _, ,$(1)))
-tsim_test    = $(patsubst %_40ns,%,$(patsubst %_part,%,$(patsubst $(call tsim_corner,$(1))_%,%,$(1))))
+tsim_test    = $(patsubst %_core,%,$(patsubst %_part,%,$(patsubst $(call tsim_corner,$(1))_%,%,$(1))))
 tsim_files   = $(if $(findstring bist_fault,$(1)),$(TSIM_STUCK_F),$(if $(findstring scan_shift,$(1)),$(TSIM_SCAN_F),$(TSIM_BENCH_F)))
 tsim_tops    = $(if $(findstring scan_shift,$(1)),scan_shift_tb timing_sim_probe,$(BENCH_TOP) timing_sim_probe \
                  timing_sim_known $(TSIM_EXTRA_TOP))
 tsim_scan    = $(if $(findstring scan_shift,$(1)),1,0)
 tsim_sdf     = $(TSIM_DIR)/sdf/ternion_$(call tsim_corner,$(1))_scan$(call tsim_scan,$(1)).sdf
-tsim_period  = $(if $(or $(findstring scan_shift,$(1)),$(filter %_40ns,$(1))),$(SCAN_SHIFT_NS),$(if \
+tsim_period  = $(if $(or $(findstring scan_shift,$(1)),$(filter %_test_mode,$(1))),$(TEST_MODE_NS),$(if \
                  $(filter %_part,$(1)),$(TSIM_PART_NS),$(TSIM_PERIOD_NS)))
 tsim_known   = $(if $(findstring scan_shift,$(1)),,--known-after-ns $(TSIM_KNOWN_NS) --bus-counts)
 tsim_pass    = $(if $(findstring scan_shift,$(1)),scan shift PASS,BENCH PASS)
@@ -200,7 +199,7 @@ tsim-run-%: $(TSIM_DIR)/files $(TSIM_RUN_SDFS) $(TSIM_NEGATIVE)
 	$(call timing_run,$*,$(call tsim_sdf,$*),$(TSIM_DIR))
 
 # A run that cannot be judged stops only itself, and the summary lists it.
-timing-sim: check-sdf check-sync-off
+timing-sim: check-sdf check-sync-off check-pin-ratings
 	@status=0; \
 	$(MAKE) -k -j$(TSIM_JOBS) $(addprefix tsim-run-,$(TSIM_RUNS)) SIM_THREADS=$(TSIM_THREADS) || status=1; \
 	python3 $(TSIM_REPORT) summary --violations $(TSIM_DIR)/violations.tsv \
@@ -229,8 +228,10 @@ timing-sim-bad: $(TSIM_DIR)/files tests/cases/sdf_slow_wire.py $(TSIM_RUN_SDFS) 
 	$(MAKE) tsim-hold-bad SIM_THREADS=$(TSIM_THREADS)
 	$(MAKE) tsim-known-bad
 	$(MAKE) tsim-verdict-bad
+	$(MAKE) tsim-rating-bad SIM_THREADS=$(TSIM_THREADS)
 
-.PHONY: tsim-bad-run tsim-hold-bad tsim-hold-run tsim-known-bad tsim-verdict-bad check-sync-off check-sync-off-bad
+.PHONY: tsim-bad-run tsim-hold-bad tsim-hold-run tsim-known-bad tsim-verdict-bad check-sync-off check-sync-off-bad \
+        check-pin-ratings tsim-rating-bad tsim-rating-run
 tsim-bad-run:
 	$(call timing_run,$(TSIM_BAD_RUN),$(TSIM_BAD_DIR)/slow_wire.sdf,$(TSIM_BAD_DIR))
 
@@ -329,6 +330,35 @@ tsim-verdict-bad:
 	  echo "a timing run stopped after 2 s gave a verdict"; exit 1; \
 	fi
 	grep "^timing run $(TSIM_JUDGED) FAIL: time-out" $(TSIM_BAD_DIR)/late/$(TSIM_JUDGED).report
+
+# ------------------------------------------------ pin ratings
+# The pin rating check of the testbench, on inputs within every rating and
+# on one input beyond each.
+TSIM_RATING_CHECK := $(TSIM_RATINGS) tb/pin_rating_check.sv tb/pin_rating_check_tb.sv
+
+check-pin-ratings: $(TSIM_RATING_CHECK)
+	@mkdir -p $(TSIM_DIR)/ratings
+	printf '%s\n' $(TSIM_RATING_CHECK) > $(TSIM_DIR)/ratings/check.f
+	$(call bench_sim,$(TSIM_DIR)/ratings/check.f,pin_rating_check_tb,+delays) 2>&1 | tee $(TSIM_DIR)/ratings/check.log
+	grep "^pin rating checks PASS" $(TSIM_DIR)/ratings/check.log
+
+# The test_mode run with delays at the grade's period, under test mode's
+# rated period, must fail on the pin rating check at the first clk rise in
+# test mode.
+TSIM_RATING_RUN := slow_test_mode_core
+
+tsim-rating-bad: $(TSIM_DIR)/files $(TSIM_RUN_SDFS)
+	@mkdir -p $(TSIM_BAD_DIR)
+	$(MAKE) tsim-rating-run SIM_THREADS=$(TSIM_THREADS)
+	@if grep -q "^timing run $(TSIM_RATING_RUN) PASS" $(TSIM_BAD_DIR)/$(TSIM_RATING_RUN).report; then \
+	  echo "timing run passed with clk beyond its rating in test mode"; exit 1; \
+	fi
+	grep "^timing run $(TSIM_RATING_RUN) FAIL: .*testbench: BENCH FAIL" $(TSIM_BAD_DIR)/$(TSIM_RATING_RUN).report
+	grep -E "^first failing check: pin rating: .* clk period [0-9.]+ ns in test mode, under $(TEST_MODE_NS)" \
+	    $(TSIM_BAD_DIR)/$(TSIM_RATING_RUN).log
+
+tsim-rating-run:
+	$(call timing_run,$(TSIM_RATING_RUN),$(call tsim_sdf,$(TSIM_RATING_RUN)),$(TSIM_BAD_DIR))
 
 # ------------------------------------------------ bad cases of the output bus
 # The workload run of the chip testbench with the host window at the pins.

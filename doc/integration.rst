@@ -458,6 +458,15 @@ instance names of the netlist, which add the kind of register to the names
 above (for example ``$_DFF_NN0_``). Test patterns are not part of the
 hand-off.
 
+The tester's timing at the pins is given in interface section 11 and is
+what constraints/ternion_shift.sdc times: ``clk`` at 40 ns or more in shift
+and in capture, the tester inputs changed within 10 ns after each rising
+edge of ``clk`` and the outputs strobed in the last 10 ns before the next.
+The functional constraints hold ``test_mode`` low, so no path is timed in
+test mode at the core period, and a capture cycle must keep the 40 ns
+period as well. A capture takes each ADC byte on both edges of ``clk``, as
+the high and the low byte of one sample.
+
 8.2 Memory BIST
 ---------------
 
@@ -579,10 +588,13 @@ Command                            Result
 =================================  ==============================================
 
 A run's name is its corner, the testbench run of design.json and, for the
-117.5 MHz part, ``_part`` (``slow_resets_data_part``), or ``_40ns`` for
-test mode at the period at which it is timed. Eight runs go at a
-time, one thread each. Most runs take under 15 minutes, and the whole list
-takes about an hour, most of it the fast_swaps run (run tsim3). Each
+117.5 MHz part, ``_part`` (``slow_resets_data_part``). The test_mode and
+scan shift runs go at test mode's rated 40 ns, which the Makefile reads
+from tb/pin_ratings_pkg.sv. Every run drives the chip within its ratings,
+and the testbench's pin rating check fails a run at any drive beyond one
+(``make check-pin-ratings`` runs that check on its own). Eight runs go at a
+time, one thread each. Each run takes under 15 minutes, and the whole list
+takes about 20 minutes (run tsim4). Each
 report (NAME.report) gives the testbench's verdict and its counts of timed
 ``out_clk`` rises and compared results, the least setup and hold of the
 output bus at the pins, the annotation counts, the count of registers at X

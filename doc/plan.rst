@@ -973,6 +973,16 @@ notifier, so a violated check of a register or clock gate makes its output
 unknown (X). The SRAM models' notifiers reach no memory, so their checks
 only report. Every register starts at X.
 
+A run with delays holds the chip to its specified timing. It drives each
+input within the rating that the interface specification gives it and
+samples each output inside the window given there. A stimulus beyond a
+rating (the swaps run's SPI burst at 4 ns, the strobes run's adc_clk at
+10 ns) stays in the zero-delay runs of the testbench, with all its checks,
+and is left out with delays, which the testbench's log states. The
+testbench's pin rating check fails a run with delays at any drive beyond
+a rating (interface sections 1, 2.1, 4.4, 9.2 and 11). The ratings are
+kept once, in tb/pin_ratings_pkg.sv.
+
 The runs are listed below. Each runs at the slow and at the fast corner, at
 the core period of the grade (7.6923 ns) unless stated.
 
@@ -980,15 +990,15 @@ the core period of the grade (7.6923 ns) unless stated.
 Run                                 Passes when
 ==================================  =============================================
 Chip testbench runs of design.json  the testbench passes (workload, resets_spi,
-                                    resets_data, bist, test_mode, monitor, spi,
-                                    strobes, sets64, swaps, saturation)
+                                    resets_data, bist, monitor, spi, strobes,
+                                    sets64, swaps, saturation)
 BIST with a stuck cell in each      BIST fails on that macro alone
 macro
+test_mode at 40 ns                  the testbench passes, at test mode's rated
+                                    period (interface section 11)
 Scan shift through every chain      every chain shifts its pattern, at 40 ns
 Workload and resets_data at         the testbench passes (117.5 MHz part)
 8.5106 ns
-test_mode at 40 ns                  the testbench passes (the period at which
-                                    the test mode is timed)
 ==================================  =============================================
 
 Every run is also held to the rules below, and fails on any of them.
@@ -1000,14 +1010,13 @@ Every run is also held to the rules below, and fails on any of them.
 * A timing violation fails the run unless a row of
   constraints/timing_sim_allow.tsv allows it. The rows allow any check
   during power-up (before ``rst_n`` first rises at the pin) and any check
-  but an SRAM's while ``rst_n`` is low. Those violations may make X. Three
+  but an SRAM's while ``rst_n`` is low. Those violations may make X. Two
   narrower rows allow setup and hold on D of a register while its own reset
   pin is low (as when the soft reset clears the adc_clk side at any phase
-  of adc_clk, a crossing that the constraints leave to this rule), the
+  of adc_clk, a crossing that the constraints leave to this rule) and the
   width of clock pins in the 20 ns after ``test_mode`` switches every clock
-  mux, and setup and hold on D of the ADC capture registers while adc_clk
-  runs faster than its specified 20 ns (the strobes run's over-run of the
-  input FIFO). Each row gives its reason.
+  mux. Each row gives its reason. No row covers a stimulus beyond a
+  rating, since no run with delays drives one.
 * 100 ns after each rise of ``rst_n``, each release of the adc_clk side's
   reset and each end of the data path reset, every register that a reset
   clears, the latch of every clock gate and every chip output is known.
@@ -1064,8 +1073,11 @@ verdict with an SRAM violation added while ``rst_n`` is low, with one
 negative-limit window too many or without the output bus's counts, an SDF
 with ``out_clk``'s pad delay raised until the host's hold is broken, an SDF
 with one byte's pad delay raised until its setup is broken, a zero-delay
-run with ``+delays``, a timing run without it, and a zero-delay gate-level
-run with ``out_clk_q`` on the other edge of clk.
+run with ``+delays``, a timing run without it, a zero-delay gate-level
+run with ``out_clk_q`` on the other edge of clk, and the test_mode run with
+delays at 7.6923 ns, under test mode's rated period. The pin rating check
+is run on its own on inputs within every rating and on one input beyond
+each (tb/pin_rating_check_tb.sv).
 
 13. Functional ECO
 ==================

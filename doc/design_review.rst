@@ -649,3 +649,103 @@ tb/bist_gate_tb.sv, tb/reset_x_tb.sv        the period from +period_ns (design.j
                                             at a step of 100 fs
 Every other check                           unchanged
 ==========================================  ===================================================
+
+10. Release 1.7
+===============
+
+The timing runs of release 1.7 drive the chip within its ratings (plan
+section 12.1). The change of the testbench, the pin rating check and
+interface section 11 was reviewed before the runs, from the requirements,
+the interface specification, the constraints and the change itself. The
+review hunted for a stimulus within its rating that was changed, a check
+that no longer fires, a phase left out without its reason, a drive beyond
+a rating or a sample outside its window that remained, and a rating that
+the check states wrongly or cannot see. It ran short RTL runs of the
+testbench and of the check. Its findings are given below with their
+answers.
+
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| ID   | Failing case                           | Severity | Fix or reason for none             | Covered by             |
++======+========================================+==========+====================================+========================+
+| V11  | Section 11 let the tester drive        | serious  | Section 11 says that only the      | ``make                 |
+|      | spi_cs_n freely and said that every    |          | reset synchronizers are bypassed   | check-pin-ratings``;   |
+|      | reset comes straight from rst_n, while |          | and that spi_cs_n is held low      | scan_shift at both     |
+|      | spi_cs_n high clears 52 registers of   |          | while scan_en is high. The pin     | corners (run so21)     |
+|      | chains 5 and 6 asynchronously in test  |          | rating check fails spi_cs_n high   |                        |
+|      | mode too. A tester that idles chip     |          | in scan shift.                     |                        |
+|      | select high breaks both chains.        |          |                                    |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| V12  | The strobes run's over-run was left    | serious  | With delays the over-run keeps     | strobes at both        |
+|      | out with delays, although it can run   |          | adc_clk at 20 ns and slows clk to  | corners (run so21)     |
+|      | within every rating: with adc_clk at   |          | 12 ns (83 MHz), and the log says   |                        |
+|      | its rated 20 ns and clk at 12 ns, the  |          | so. The swaps run's burst stays    |                        |
+|      | array takes 384 ns a set against 320   |          | left out, since at the rated SPI   |                        |
+|      | ns of samples and FLAGS reads          |          | clock a word never arrives while   |                        |
+|      | FIFO_OVERFLOW. Left out, no run with   |          | the write buffer waits.            |                        |
+|      | delays crossed the FIFO's overflow     |          |                                    |                        |
+|      | flag in operation.                     |          |                                    |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| V13  | The log did not name the stimuli that  | minor    | Each run with delays prints one    | every timing run's log |
+|      | move with delays (spi_mosi 20 ns after |          | line for each moved stimulus, and  | (run so21)             |
+|      | the rising edge, the quick release at  |          | the spi run's phase gives the      |                        |
+|      | 25 ns, the first access six whole      |          | release time.                      |                        |
+|      | periods after rst_n), and the spi run  |          |                                    |                        |
+|      | still printed that cs_n rose right     |          |                                    |                        |
+|      | after the last bit.                    |          |                                    |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| V14  | The swaps run's new flags check        | minor    | The check reads every flag.        | swaps at both corners  |
+|      | without the burst left STROBE_ERR out, |          |                                    | (run so21)             |
+|      | so a strobe error there would pass.    |          |                                    |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| V15  | Section 9.2 gave the first access      | minor    | The section says six clk periods,  | resets_spi at both     |
+|      | after rst_n as six clk cycles (51 ns), |          | 46.2 ns at 130 MHz and 51 ns at    | corners (run so21)     |
+|      | the figure of the 117.5 MHz part,      |          | 117.5 MHz.                         |                        |
+|      | while the testbench waits six periods  |          |                                    |                        |
+|      | of its clk, 46.2 ns at 130 MHz.        |          |                                    |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| V16  | spi_miso is read at the falling edge,  | minor    | None. A read at the start of the   | spi, resets_spi and    |
+|      | 25.000 ns after its launching edge,    |          | window is the check of the 25 ns   | monitor at both        |
+|      | the first instant of its window.       |          | output rating itself, as the       | corners (run so21)     |
+|      |                                        |          | output bus checks sit at the       |                        |
+|      |                                        |          | host's limits, and every run with  |                        |
+|      |                                        |          | delays reads each bit there        |                        |
+|      |                                        |          | without a miss.                    |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| V17  | The pin rating check held adc_clk's    | minor    | rst_n changing with test_mode high | ``make                 |
+|      | phases to 10 ns but not its 50% duty,  |          | now fails. Section 4.4's 20 ns     | check-pin-ratings``    |
+|      | took spi_mosi as free before the first |          | rows name spi_mosi alone, whose    |                        |
+|      | rising edge, did not apply the 20 ns   |          | first bit comes with spi_cs_n's    |                        |
+|      | row to spi_cs_n, and did not see rst_n |          | fall, and spi_cs_n is held to its  |                        |
+|      | in test mode.                          |          | lead, lag and high time. A phase   |                        |
+|      |                                        |          | of adc_clk longer than 10 ns, as   |                        |
+|      |                                        |          | in a stopped clock, keeps every    |                        |
+|      |                                        |          | byte within its window, so the     |                        |
+|      |                                        |          | least phase is checked.            |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| V18  | Section 11 gave no duty for clk, while | minor    | Section 11 holds clk high and low  | ``make                 |
+|      | the chains begin with 12 falling-edge  |          | to at least 20 ns in test mode,    | check-pin-ratings``    |
+|      | registers and a tester input may       |          | section 1 gives clk a 50% duty,    |                        |
+|      | change 10 ns after the rise. A 40 ns   |          | and the check holds each clk phase |                        |
+|      | clock with a 12 ns high phase passed.  |          | to half the shortest period.       |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| V19  | signoff/pending kept rows              | minor    | The plan names the two narrow rows | run so21               |
+|      | timing_sim_test_mode and               |          | left. The pending rows leave once  |                        |
+|      | timing_sim_swaps_burst, whose reasons  |          | the runs that replace them pass.   |                        |
+|      | no longer held, and plan 12.1 still    |          |                                    |                        |
+|      | named the removed allow-list row.      |          |                                    |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+
+
+The review found the following to hold. Every stimulus within its rating
+is unchanged in the zero-delay runs, and the random draws are the same
+(the test_mode run draws one value a sample, as before). The zero-delay
+swaps run still reads FLAGS 0018 after its burst. RTL runs with delays of
+every test find no drive beyond a rating in 68,000 to 560,000 checks each,
+and the test_mode run with delays at 7.6923 ns fails at its first clk rise
+in test mode. The scan shift testbench's count of falling-edge registers
+that take their bit in the cycle of their input is right for the 12 such
+registers of the chain list, and its length check still fails a broken
+chain. Section 11 agrees with constraints/ternion_shift.sdc on the period,
+the tester inputs and outputs and their windows. Byte order in test mode
+is no longer checked, because a tester byte lasts a whole cycle, and the
+functional runs check it.

@@ -27,7 +27,7 @@ KNOWN = re.compile(r"^KNOWN (\d+) of (\d+) registers and (\d+) outputs unknown (
                    r"(rst_n rose|the adc_clk side's reset ended|the data path reset ended) at ([0-9.]+)$")
 RESET_PIN = re.compile(r"^RESETB ([01]) ([0-9.]+) (\S+)$")
 BUS = re.compile(r"^output bus: (\d+) out_clk rises checked, (\d+) results compared$")
-WINDOWS = ("power_up", "rst_n_low", "own_reset", "test_mode_change")
+WINDOWS = ("power_up", "rst_n_low", "own_reset", "adc_reset", "test_mode_change")
 # The spread of a switched clock through its tree, in ns.
 SWITCH_NS = 20.0
 
@@ -189,6 +189,11 @@ class Windows:
         levels = events["scan_en"]
         self.scan_en = {value_at(levels, self.power_up_end)} | \
             {value for time, value in levels if time > self.power_up_end}
+        # The adc_clk side's reset synchronizer from its clear to its first
+        # stage's release.
+        adc = events["adc_reset"]
+        self.adc_reset = [(start, end) for (start, value), (end, _) in zip(adc, adc[1:] + [(float("inf"), "1")])
+                          if value == "0"]
         test_mode = events["test_mode"]
         self.switch = [(time, time + SWITCH_NS) for (time, value), (_, before) in zip(test_mode[1:], test_mode)
                        if value != before]
@@ -199,7 +204,7 @@ class Windows:
         if window == "own_reset":
             spans = self.reset_pins.get(instance, [])
         else:
-            spans = {"rst_n_low": self.low, "test_mode_change": self.switch}[window]
+            spans = {"rst_n_low": self.low, "adc_reset": self.adc_reset, "test_mode_change": self.switch}[window]
         return any(start <= time <= end for start, end in spans)
 
     def read_reset_pins(self, lines):

@@ -1010,12 +1010,14 @@ Every run is also held to the rules below, and fails on any of them.
 * A timing violation fails the run unless a row of
   constraints/timing_sim_allow.tsv allows it. The rows allow any check
   during power-up (before ``rst_n`` first rises at the pin) and any check
-  but an SRAM's while ``rst_n`` is low. Those violations may make X. Two
+  but an SRAM's while ``rst_n`` is low. Those violations may make X. Three
   narrower rows allow setup and hold on D of a register while its own reset
   pin is low (as when the soft reset clears the adc_clk side at any phase
-  of adc_clk, a crossing that the constraints leave to this rule) and the
-  width of clock pins in the 20 ns after ``test_mode`` switches every clock
-  mux. Each row gives its reason. No row covers a stimulus beyond a
+  of adc_clk, a crossing that the constraints leave to this rule), setup
+  and hold on GATE of the input FIFO's row clock gates while the adc_clk
+  side's reset synchronizer is cleared (their enables come from registers
+  that it clears), and the width of clock pins in the 20 ns after
+  ``test_mode`` switches every clock mux. Each row gives its reason. No row covers a stimulus beyond a
   rating, since no run with delays drives one.
 * 100 ns after each rise of ``rst_n``, each release of the adc_clk side's
   reset and each end of the data path reset, every register that a reset

@@ -166,9 +166,10 @@ tsim_known   = $(if $(findstring scan_shift,$(1)),,--known-after-ns $(TSIM_KNOWN
 tsim_pass    = $(if $(findstring scan_shift,$(1)),scan shift PASS,BENCH PASS)
 tsim_macro   = $(patsubst bist_fault_%,%,$(call tsim_test,$(1)))
 # +delays holds the chip testbench's output bus to the host window at the
-# pins, in place of the zero-delay runs' 1.5-period lag.
+# pins, in place of the zero-delay runs' 1.5-period lag, and turns on the
+# pin rating check of both testbenches.
 TSIM_DELAYS ?= +delays
-tsim_args    = $(if $(findstring scan_shift,$(1)),+chains=$(TSIM_CHAINS), \
+tsim_args    = $(if $(findstring scan_shift,$(1)),+chains=$(TSIM_CHAINS) $(TSIM_DELAYS), \
                  $(if $(findstring bist_fault,$(1)),+test=bist_fault +sram_fault=$(call tsim_macro,$(1)) \
                    $(call bist_cell,$(call tsim_macro,$(1))),+test=$(call tsim_test,$(1))) \
                  +period_ns=$(call tsim_period,$(1)) +known_after_ns=$(TSIM_KNOWN_NS) $(TSIM_DELAYS))

@@ -189,7 +189,7 @@ define timing_run
 	@python3 $(TSIM_REPORT) run --name $(1) --corner $(call tsim_corner,$(1)) --period-ns $(call tsim_period,$(1)) \
 	    --log $(3)/$(1).log --checks $(3)/$(1).json --sdf $(2) --netlist $(TSIM_NETLIST) \
 	    --files $(call tsim_files,$(1)) --allow $(TSIM_ALLOW) --pass-line "$(call tsim_pass,$(1))" \
-	    --scan-en $(call tsim_scan,$(1)) $(call tsim_known,$(1)) \
+	    --scan-en $(call tsim_scan,$(1)) $(call tsim_known,$(1)) --ratings \
 	    $(if $(filter test_mode,$(call tsim_test,$(1))),--test-mode-changes) \
 	    --negative $(TSIM_SDF_DIR)/negative_$(call tsim_corner,$(1)).tsv \
 	    --out $(3)/$(1).report --table $(3)/$(1).tsv > /dev/null; test $$? -le 1
@@ -279,7 +279,7 @@ tsim-known-bad: tests/cases/timing_known_force.sv
 # The verdict of the run TSIM_JUDGED of timing-sim once more, with the row
 # of rst_n low taken out of the allow list, with a setup violation of
 # u_wgt_a's SRAM added while rst_n is low in the run's second reset, with its log's counts of the
-# output bus taken out, with one timed instance counted as left without
+# output bus taken out, with the pin rating check's counts taken out, with one timed instance counted as left without
 # delays, and with one negative-limit window more than the SRAMs explain. Its log without the annotation line must
 # stop the log script (status 2). The run itself, stopped after 2 s of wall
 # time, must fail as a time-out.
@@ -289,7 +289,7 @@ TSIM_RESET_ROW := rst_n_low
 tsim_verdict = python3 $(TSIM_REPORT) run --name $(TSIM_JUDGED) --corner slow --period-ns $(TSIM_PERIOD_NS) \
                    --log $(or $(4),$(TSIM_DIR)/$(TSIM_JUDGED).log) --checks $(1) --sdf $(call tsim_sdf,$(TSIM_JUDGED)) \
                    --netlist $(TSIM_NETLIST) --files $(TSIM_BENCH_F) --allow $(2) --pass-line "BENCH PASS" \
-                   --scan-en 0 $(call tsim_known,$(TSIM_JUDGED)) --negative $(TSIM_SDF_DIR)/negative_slow.tsv \
+                   --scan-en 0 $(call tsim_known,$(TSIM_JUDGED)) --ratings --negative $(TSIM_SDF_DIR)/negative_slow.tsv \
                    --out $(3).report --table $(3).tsv > /dev/null
 
 tsim-verdict-bad:
@@ -310,6 +310,11 @@ tsim-verdict-bad:
 	$(call tsim_verdict,$(TSIM_DIR)/$(TSIM_JUDGED).json,$(TSIM_ALLOW),$(TSIM_BAD_DIR)/no_counts,$(TSIM_BAD_DIR)/no_counts.log); \
 	    test $$? -eq 1 || { echo "verdict passed a run without the output bus's counts"; exit 1; }
 	grep "^timing run $(TSIM_JUDGED) FAIL: 0 lines of the output bus's counts, 1 expected" $(TSIM_BAD_DIR)/no_counts.report
+	grep -v "^pin ratings: " $(TSIM_DIR)/$(TSIM_JUDGED).log > $(TSIM_BAD_DIR)/no_ratings.log
+	$(call tsim_verdict,$(TSIM_DIR)/$(TSIM_JUDGED).json,$(TSIM_ALLOW),$(TSIM_BAD_DIR)/no_ratings,$(TSIM_BAD_DIR)/no_ratings.log); \
+	    test $$? -eq 1 || { echo "verdict passed a run without the pin rating check's counts"; exit 1; }
+	grep "^timing run $(TSIM_JUDGED) FAIL: 0 lines of the pin rating check's counts, 1 expected" \
+	    $(TSIM_BAD_DIR)/no_ratings.report
 	python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); data["annotation"]["bare"] += 1; \
 	    data["annotation"]["fully"] -= 1; json.dump(data, open(sys.argv[2], "w"))' \
 	    $(TSIM_DIR)/$(TSIM_JUDGED).json $(TSIM_BAD_DIR)/bare.json

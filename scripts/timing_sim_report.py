@@ -27,6 +27,7 @@ KNOWN = re.compile(r"^KNOWN (\d+) of (\d+) registers and (\d+) outputs unknown (
                    r"(rst_n rose|the adc_clk side's reset ended|the data path reset ended) at ([0-9.]+)$")
 RESET_PIN = re.compile(r"^RESETB ([01]) ([0-9.]+) (\S+)$")
 BUS = re.compile(r"^output bus: (\d+) out_clk rises checked, (\d+) results compared$")
+RATINGS = re.compile(r"^pin ratings: (\d+) edges and changes checked, (\d+) beyond a rating$")
 WINDOWS = ("power_up", "rst_n_low", "own_reset", "adc_reset", "test_mode_change")
 # The spread of a switched clock through its tree, in ns.
 SWITCH_NS = 20.0
@@ -247,13 +248,19 @@ def judge_run(arguments):
         reasons.append("testbench: " + bench + ("" if first is None else ", " + first))
     # The testbench's figures and its counts of checked bus cycles and
     # results, so that a check that never fired shows in the report.
-    bench_lines = [line for line in lines if line.startswith(("FIGURE ", "output bus"))]
+    bench_lines = [line for line in lines if line.startswith(("FIGURE ", "output bus", "pin ratings"))]
     if arguments.bus_counts:
         counts_line = [match for match in map(BUS.match, lines) if match]
         if len(counts_line) != 1:
             reasons.append(f"{len(counts_line)} lines of the output bus's counts, 1 expected")
         elif int(counts_line[0].group(1)) == 0:
             reasons.append("no out_clk rise checked at the pins")
+    if arguments.ratings:
+        ratings_line = [match for match in map(RATINGS.match, lines) if match]
+        if len(ratings_line) != 1:
+            reasons.append(f"{len(ratings_line)} lines of the pin rating check's counts, 1 expected")
+        elif int(ratings_line[0].group(1)) == 0:
+            reasons.append("no input checked against its rating")
 
     checks = json.loads(read(arguments.checks))
     annotation, summary, violations = checks["annotation"], checks["checks"], checks["violations"]
@@ -514,6 +521,7 @@ def main():
     run.add_argument("--scan-en", required=True, choices=("0", "1"))
     run.add_argument("--known-after-ns")
     run.add_argument("--bus-counts", action="store_true")
+    run.add_argument("--ratings", action="store_true")
     run.add_argument("--test-mode-changes", action="store_true")
     run.add_argument("--negative", required=True)
     sdf = commands.add_parser("sdf")

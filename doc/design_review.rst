@@ -662,7 +662,8 @@ that no longer fires, a phase left out without its reason, a drive beyond
 a rating or a sample outside its window that remained, and a rating that
 the check states wrongly or cannot see. It ran short RTL runs of the
 testbench and of the check. Its findings are given below with their
-answers.
+answers, with two more (V20 and V21) that were found while the runs were
+read.
 
 +------+----------------------------------------+----------+------------------------------------+------------------------+
 | ID   | Failing case                           | Severity | Fix or reason for none             | Covered by             |
@@ -670,13 +671,13 @@ answers.
 | V11  | Section 11 let the tester drive        | serious  | Section 11 says that only the      | ``make                 |
 |      | spi_cs_n freely and said that every    |          | reset synchronizers are bypassed   | check-pin-ratings``;   |
 |      | reset comes straight from rst_n, while |          | and that spi_cs_n is held low      | scan_shift at both     |
-|      | spi_cs_n high clears 52 registers of   |          | while scan_en is high. The pin     | corners (run so21)     |
+|      | spi_cs_n high clears 52 registers of   |          | while scan_en is high. The pin     | corners (run so22)     |
 |      | chains 5 and 6 asynchronously in test  |          | rating check fails spi_cs_n high   |                        |
 |      | mode too. A tester that idles chip     |          | in scan shift.                     |                        |
 |      | select high breaks both chains.        |          |                                    |                        |
 +------+----------------------------------------+----------+------------------------------------+------------------------+
 | V12  | The strobes run's over-run was left    | serious  | With delays the over-run keeps     | strobes at both        |
-|      | out with delays, although it can run   |          | adc_clk at 20 ns and slows clk to  | corners (run so21)     |
+|      | out with delays, although it can run   |          | adc_clk at 20 ns and slows clk to  | corners (run so22)     |
 |      | within every rating: with adc_clk at   |          | 12 ns (83 MHz), and the log says   |                        |
 |      | its rated 20 ns and clk at 12 ns, the  |          | so. The swaps run's burst stays    |                        |
 |      | array takes 384 ns a set against 320   |          | left out, since at the rated SPI   |                        |
@@ -686,7 +687,7 @@ answers.
 |      | flag in operation.                     |          |                                    |                        |
 +------+----------------------------------------+----------+------------------------------------+------------------------+
 | V13  | The log did not name the stimuli that  | minor    | Each run with delays prints one    | every timing run's log |
-|      | move with delays (spi_mosi 20 ns after |          | line for each moved stimulus, and  | (run so21)             |
+|      | move with delays (spi_mosi 20 ns after |          | line for each moved stimulus, and  | (run so22)             |
 |      | the rising edge, the quick release at  |          | the spi run's phase gives the      |                        |
 |      | 25 ns, the first access six whole      |          | release time.                      |                        |
 |      | periods after rst_n), and the spi run  |          |                                    |                        |
@@ -694,18 +695,18 @@ answers.
 |      | after the last bit.                    |          |                                    |                        |
 +------+----------------------------------------+----------+------------------------------------+------------------------+
 | V14  | The swaps run's new flags check        | minor    | The check reads every flag.        | swaps at both corners  |
-|      | without the burst left STROBE_ERR out, |          |                                    | (run so21)             |
+|      | without the burst left STROBE_ERR out, |          |                                    | (run so22)             |
 |      | so a strobe error there would pass.    |          |                                    |                        |
 +------+----------------------------------------+----------+------------------------------------+------------------------+
 | V15  | Section 9.2 gave the first access      | minor    | The section says six clk periods,  | resets_spi at both     |
-|      | after rst_n as six clk cycles (51 ns), |          | 46.2 ns at 130 MHz and 51 ns at    | corners (run so21)     |
+|      | after rst_n as six clk cycles (51 ns), |          | 46.2 ns at 130 MHz and 51 ns at    | corners (run so22)     |
 |      | the figure of the 117.5 MHz part,      |          | 117.5 MHz.                         |                        |
 |      | while the testbench waits six periods  |          |                                    |                        |
 |      | of its clk, 46.2 ns at 130 MHz.        |          |                                    |                        |
 +------+----------------------------------------+----------+------------------------------------+------------------------+
 | V16  | spi_miso is read at the falling edge,  | minor    | None. A read at the start of the   | spi, resets_spi and    |
 |      | 25.000 ns after its launching edge,    |          | window is the check of the 25 ns   | monitor at both        |
-|      | the first instant of its window.       |          | output rating itself, as the       | corners (run so21)     |
+|      | the first instant of its window.       |          | output rating itself, as the       | corners (run so22)     |
 |      |                                        |          | output bus checks sit at the       |                        |
 |      |                                        |          | host's limits, and every run with  |                        |
 |      |                                        |          | delays reads each bit there        |                        |
@@ -728,13 +729,29 @@ answers.
 |      | change 10 ns after the rise. A 40 ns   |          | and the check holds each clk phase |                        |
 |      | clock with a 12 ns high phase passed.  |          | to half the shortest period.       |                        |
 +------+----------------------------------------+----------+------------------------------------+------------------------+
-| V19  | signoff/pending kept rows              | minor    | The plan names the two narrow rows | run so21               |
+| V19  | signoff/pending kept rows              | minor    | The plan names the two narrow rows | run so22               |
 |      | timing_sim_test_mode and               |          | left. The pending rows leave once  |                        |
 |      | timing_sim_swaps_burst, whose reasons  |          | the runs that replace them pass.   |                        |
 |      | no longer held, and plan 12.1 still    |          |                                    |                        |
 |      | named the removed allow-list row.      |          |                                    |                        |
 +------+----------------------------------------+----------+------------------------------------+------------------------+
-
+| V20  | Found while reading the first runs     | serious  | Scan shift takes +delays, and each | ``make                 |
+|      | after the review: the scan shift runs  |          | report requires the line of pin    | tsim-verdict-bad``;    |
+|      | with delays passed no +delays, so      |          | rating counts with inputs checked. | scan_shift at both     |
+|      | their pin rating check was off, and no |          | Bad case: the judged run's log     | corners (run so22)     |
+|      | report asked for the check's counts.   |          | without that line.                 |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
+| V21  | Found by run tsim5: with the over-run  | minor    | A row allows setup and hold on     | strobes, bist and      |
+|      | at the ratings, the soft reset that    |          | GATE of the FIFO's row clock gates | resets_data at both    |
+|      | follows came at a new phase of         |          | while the adc_clk side's reset     | corners (run so22)     |
+|      | adc_clk, and slow_strobes failed on a  |          | synchronizer is cleared. Their     |                        |
+|      | setup violation on GATE of             |          | enables come from registers that   |                        |
+|      | u_input_fifo's row 2 clock gate, 1.45  |          | this reset clears at any phase,    |                        |
+|      | ns after the adc_clk side's reset was  |          | the rows are written again before  |                        |
+|      | cleared.                               |          | they are read, and the latch must  |                        |
+|      |                                        |          | be known 100 ns after the reset    |                        |
+|      |                                        |          | ends.                              |                        |
++------+----------------------------------------+----------+------------------------------------+------------------------+
 
 The review found the following to hold. Every stimulus within its rating
 is unchanged in the zero-delay runs, and the random draws are the same

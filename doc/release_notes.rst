@@ -1,99 +1,122 @@
 .. ============================================================================
-.. release_notes.rst : ternion-dcds releases 1.6 to 1.0, and rebuilds
+.. release_notes.rst : ternion-dcds releases 1.7 to 1.0, and rebuilds
 .. ============================================================================
 
 ==============================
 ternion-dcds release notes
 ==============================
 
-1. Release 1.6
+1. Release 1.7
 ==============
 
 1.1 Change
 ----------
 
-Release 1.6 closes the timing simulation of the release 1.5 chip (plan
-section 12.1). The function, the RTL, the layout and the final DEF
-(78a9a90cfcc5) are those of release 1.5. Every violated timing check now
-makes its register X. The checks of the synchronizers' first stages and of
-the reset synchronizers' stages are turned off by instance, with their list
-held to the RTL's wrappers. Each run's SDF turns off the scan data or data
-checks of the scan flops according to the level at which the run holds
-scan_en, since the PDK's flops check both pins whatever SCE is and the
-simulator adds no SDF condition to a check. A violation is allowed only in
-power-up, while rst_n is low (SRAMs excepted, whose models make no X), on
-D of a register whose own reset pin is low, at clock pins just after a
-switch of test_mode and at the ADC capture while adc_clk runs above its
-rating. Every register that a reset clears must be known 100 ns after each
-reset ends.
+Release 1.7 hands off the 130 MHz chip of release 1.5 with its timing runs
+held to the chip's ratings. The function, the RTL, the layout and the
+final DEF (78a9a90cfcc5) are those of release 1.5. Interface section 11
+now gives test mode's timing at the pins in a table: ``clk`` at 40 ns or
+more with 20 ns phases, in shift and in capture, tester inputs valid at
+most 10 ns after each rising edge and outputs valid 10 ns before the next.
+The table is what constraints/ternion_shift.sdc times. The section and the
+pin table of section 1 had given the 25 MHz limit for scan shift alone,
+while the functional constraints hold ``test_mode`` low, so capture in
+test mode was timed at 40 ns only. The constraints were right and the
+specification was corrected, so no timing changed. The review of the change
+(doc/design_review.rst section 10) added that ``spi_cs_n`` is held low in
+scan shift, since it clears 52 registers of chains 5 and 6, that ``clk``
+has a 50% duty, and that the first access after ``rst_n`` waits six clk
+periods (46.2 ns at 130 MHz).
 
-The chip testbench checks the output bus at the pins against the host's
-7.7 ns of setup and 1.0 ns of hold in runs with delays, and keeps the
-1.5-period lag of out_clk for zero-delay runs, where the check now also
-fires in Verilator. The gate-level BIST and reset testbenches run at
-design.json's period. Every bench run of design.json runs with delays at
-both corners, and the workload and resets_data runs at 8.5106 ns as well.
+A run with delays now drives every input within the rating that the
+interface specification gives it and samples every output inside its
+window. The testbench keeps the ratings once, in tb/pin_ratings_pkg.sv,
+and its pin rating check (tb/pin_rating_check.sv) fails a run with delays
+at any drive beyond one. A stimulus beyond a rating stays in the
+zero-delay runs with all its checks. With delays it runs at the ratings
+where they still reach the state that it tests, and is left out where
+they cannot, and the log says which. One rule serves the three runs that
+release 1.6 had handled apart:
 
-The testbench's change against release 1.5 is given below, check by check.
+* test_mode runs with delays at its rated 40 ns, and the testbench drives
+  the ADC byte 1.0 ns after each rising edge of ``clk`` and strobes the
+  outputs 1.0 ns before the next, at zero delay too. A tester byte lasts a
+  whole cycle, so each sample carries it twice. The zero-delay run at
+  7.6923 ns stays among the bench runs of design.json, and the run with
+  delays at 7.6923 ns is the bad case of the pin rating check.
+* The swaps run's SPI burst at 4 ns stays in the zero-delay run. With
+  delays the burst is left out and its pixels and swap run, since at the
+  rated 20 MHz a word never arrives while the write buffer waits.
+* The strobes run's over-run keeps adc_clk at its rated 20 ns with delays
+  and slows ``clk`` to 12 ns instead, so that the array falls behind the
+  bus within every rating. Release 1.6's allow-list row for the ADC
+  capture while adc_clk ran at 10 ns is gone, because a row would let a
+  stimulus beyond the chip's timing pass its checks unseen, where the rule
+  keeps every run within the timing that the chip is signed off for.
 
-==========================================  ===================================================
-Check                                       Change
-==========================================  ===================================================
-Host setup of 7.7 ns and hold of 1.0 ns at  added, with +delays only, at each out_clk rise two
-the pins                                    core periods after the one before with rst_n high
-Delays seen at out_clk against +delays      added, every run: a zero lag behind the last clk
-                                            edge with +delays, or a lag without it, fails
-At least one rise checked; bus changes      added, with +delays only
-timed whenever results arrived
-At least one rise measured against clk      added, zero-delay runs
-FIGURE out_setup_ns, out_hold_ns and the    added, with +delays only
-line of the output bus's counts
-out_clk 1.5 +/- 0.02 core periods after     skipped with +delays; in zero-delay runs it also
-out_data changes                            fails a change in the rise's own time step (lag 0)
-Tracking of the bus's changes               the bus is compared with its last value and clk's
-                                            edges are named, so the block runs in Verilator,
-                                            which had dropped its events (finding V10)
-tb/bist_gate_tb.sv, tb/reset_x_tb.sv        the period from +period_ns (design.json's), printed,
-                                            at a step of 100 fs
-Every other check                           unchanged
-==========================================  ===================================================
+The scan shift testbench drives 1.0 ns after each rising edge and strobes
+1.0 ns before the next, and counts the falling-edge register that heads a
+chain as taking its bit in the cycle of its input. The over-run at the
+ratings put the soft reset at a new phase of adc_clk and met a setup
+violation on GATE of one of the input FIFO's row clock gates, whose
+enables that reset clears at any phase. A row allows it while the adc_clk
+side's reset synchronizer is cleared, with its reason (run tsim5).
+
+The stimuli that changed are given below with their ratings. Their
+results before and after are given in runs/tsim5_rated_timing_runs.rst.
+
+=========================================  ===============  ==============================================
+Stimulus                                   Rating           Change
+=========================================  ===============  ==============================================
+test_mode run with delays                  interface 11     clk at 7.6923 ns to 40 ns
+ADC bytes in test mode                     interface 11     a byte after each clk edge to one byte 1.0 ns
+                                                            after each rising edge, at zero delay too
+Output bytes in test mode                  interface 11     read at clk's fall to 1.0 ns before the rise,
+                                                            at zero delay too
+Scan shift drive and strobe                interface 11     5 ns after each fall to 1.0 ns after the rise
+                                                            and 1.0 ns before the next rise
+swaps burst with delays                    interface 4.4    spi_sck at 4 ns to left out
+strobes over-run with delays               interface 2.1,   adc_clk at 10 ns to adc_clk at 20 ns with clk
+                                           section 1        at 12 ns
+spi_mosi with delays                       interface 4.4    at the falling edge, 25 ns after the rise, to
+                                                            20 ns after the rise
+Quick release of spi_cs_n with delays      interface 4.4    1.0 ns after the last rise to 25 ns
+First access after rst_n with delays       interface 9.2    six rising edges of clk to six whole periods
+=========================================  ===============  ==============================================
+
+The README became short, with the history of every release moved into
+these notes, the table of rebuilt releases into section 9 and the sign-off
+details into section 1.5 (README 651 lines to 162). The Makefile was split
+into make includes by area in make/, with the variables that every area
+reads and the main targets left at the top (1,552 lines to 103). ``make
+-n`` of ci, final and views prints the same commands before and after, and
+of signoff the same commands, with five of make's own error messages
+naming a new file and line (run make1, runs/make1_split.rst).
 
 1.2 Sign-off
 ------------
 
-``signoff run signoff/ternion.toml --record`` at commit 9ea2afe gave
-SIGNOFF PASS, 29 passed, on the layout of run grade3, with every main
-figure of release 1.5 unchanged, so runs/signoff.csv did not move (run
-rec16). The timing simulations pass 39 of 42 runs, and every bad case
-fails as it should (run tsim3, commits 94400de and 207333a). The test_mode
-run at 7.6923 ns fails at the slow corner on the testbench's byte reads at
-clk's falling edge in test mode, which is timed at 40 ns alone, and the
-same run at 40 ns passes at both corners. The swaps run fails at both
-corners in its SPI burst at 12.5 times the SPI rating. Both stay in
-signoff/pending (rows timing_sim_test_mode and timing_sim_swaps_burst), so
-``make signoff`` exits with an error for them.
-
-``make signoff`` on a clean checkout of 207333a, beside the project's home,
-rebuilt the same final DEF, gave SIGNOFF PASS, 30 passed (the lock
-compared), and passed every one of the project's own checks, each with its
-bad case, the proofs and every bad case of the timing simulations, in 1 h
-51 min (run so20). It exits with an error for the timing simulations alone,
-whose three failing runs are those above. ``signoff run
-signoff/ternion.toml --release`` in the project's home gave SIGNOFF PASS,
-30 passed, lock and record included, in 27 minutes (run rel8, commit
-1df815f). The landing checks (``.ci/run``) passed on a clean clone of
-1df815f with an empty HOME in 15 minutes. Release 1.5 was rebuilt from
-518df7b with its final DEF (run redo16, section 8).
+``make signoff`` on a clean checkout of 74aa8fe, beside the project's home,
+rebuilt the final DEF 78a9a90cfcc5, gave SIGNOFF PASS, 30 passed, and
+passed every one of the project's own checks with its bad case, the proofs
+and all 40 timing runs with their bad cases. It exited with status
+0 in 1 h 24 min (run so22). ``signoff run signoff/ternion.toml
+--release`` in the project's home gave SIGNOFF PASS, 30 passed, lock and
+record included, in 65 minutes while run so22 ran beside it (run rel9,
+commit 79d588c). The landing checks (``.ci/run``) passed on a clean clone
+of 74aa8fe with an empty HOME in 17 minutes (run ci17). The rows
+timing_sim_test_mode and timing_sim_swaps_burst left ``signoff/pending``,
+since the runs that replace them pass, and row spare_eco_m1 stays.
 
 1.3 Performance
 ---------------
 
-The chip's figures beside those of release 1.5 are given below. The
-release 1.5 figures come from runs grade3s and tsim2, those of release 1.6
-from runs rec16 and tsim3.
+The chip's figures beside those of release 1.6 are given below. The
+release 1.6 figures come from runs rec16 and tsim3, those of release 1.7
+from runs rel9, tsim5 and so22.
 
 ==============================  ==================  ==================
-Figure                          Release 1.5         Release 1.6
+Figure                          Release 1.6         Release 1.7
 ==============================  ==================  ==================
 Final DEF                       78a9a90cfcc5        78a9a90cfcc5
 Setup slack                     +0.156 ns           +0.156 ns
@@ -105,31 +128,29 @@ Latency                         21 cycles           21 cycles
 Throughput                      50.0 MS/s           50.0 MS/s
 March C-                        5,133 cycles        5,133 cycles
 Scan chains                     717 to 718          717 to 718
-Mutants, all and control        30 of 30, 20 of 20  30 of 30, 19 of 20
+Mutants, all and control        30 of 30, 19 of 20  30 of 30, 19 of 20
 Coverage, lines and branches    99.58%, 98.75%      99.58%, 98.75%
-Timing runs that pass           10 of 16            39 of 42
-Notifiers in the timing runs    still               live
-Output bus at the pins, least   not checked         11.206 ns setup,
-                                                    3.302 ns hold
+Timing runs that pass           39 of 42            40 of 40
+Drives beyond a rating          not checked         none
+Output bus at the pins, least   11.206 ns setup,    11.206 ns setup,
+                                3.302 ns hold       3.302 ns hold
+make signoff                    exit 2, 1 h 51 min  exit 0, 1 h 24 min
+README and Makefile lines       651 and 1,552       162 and 103
 ==============================  ==================  ==================
-
-The timing runs give the output bus at the pins its least setup of
-11.206 ns at the slow corner and its least hold of 3.302 ns at the fast
-corner, at 7.6923 ns. Static timing gives 10.088 ns and 2.990 ns as the
-worst case, since it adds the clock uncertainty and derates that the SDF
-lacks.
 
 1.4 Verification
 ----------------
 
-Mutants are caught at 30 of 30 and 19 of 20 (bars 85% and 70%). Control
-mutant 90, the run_seen reset, which run proof1 proves unobservable, was
-set aside by the command's own proof in release 1.5 and stayed undecided
-within its minute in run rec16. Coverage is 99.58% of lines and 98.75% of
-branches. The method was reviewed before its runs (doc/design_review.rst
-section 9, findings V1 to V10). A rst_n that falls within about 1 ns of a
-clk edge at which a macro is accessed may corrupt that word (interface
-section 9.2).
+Mutants are caught at 30 of 30 and 19 of 20 (bars 85% and 70%), with
+control mutant 90, the run_seen reset, as the survivor that run proof1
+proves unobservable. Coverage is 99.58% of lines and 98.75% of branches
+(run rel9). The testbench's bench runs of design.json are unchanged at
+zero delay except for the test_mode run's tester timing. The pin rating
+check is run on its own on inputs within every rating and one beyond each,
+and a run with delays beyond a rating fails on it (bad case of plan
+section 12.1). The change was reviewed before its runs (doc/design_review.rst
+section 10, findings V11 to V19), with V20 and V21 found while the runs
+were read.
 
 1.5 Build and checks
 --------------------
@@ -181,10 +202,10 @@ each has a bad case that must fail. The checks are these:
   to its testbench's pass line and counts, the annotation of every timed
   instance, the known registers after every reset and an allow list of
   timing violations (constraints/timing_sim_allow.tsv), with the list of
-  checks turned off held to the RTL's synchronizers, and the bad cases of
-  plan section 12.1 (``make timing-sim timing-sim-bad timing-sim-bad-bus
-  check-sdf-bad``, run tsim3). Two runs fail as listed in
-  ``signoff/pending``, so ``make signoff`` exits with an error for them.
+  checks turned off held to the RTL's synchronizers, the testbench's pin
+  rating check on every run (``make check-pin-ratings`` runs that check on
+  its own) and the bad cases of plan section 12.1 (``make timing-sim
+  timing-sim-bad timing-sim-bad-bus check-sdf-bad``).
 
 The constraints set no transition limit on clock paths, so no clock-slew
 script of the project's own is needed. The sign-off command holds clock
@@ -200,7 +221,8 @@ The macro power that the sign-off command reports is low for a reason of
 the command (runs/power1_baseline.rst section 6), and ``make macro-reads``
 stands in beside it.
 
-The make targets of release 1.6 are given below. ``make ci`` runs the
+The make targets of release 1.7 are given below, and integration notes
+section 10 names the make include that holds each. ``make ci`` runs the
 sign-off command on the lock, the design, the testbench, coverage and
 mutants, the proofs in formal/, the flow through placement with the
 floorplan and scan check and its bad case, the equivalence of the placed
@@ -259,11 +281,171 @@ Command                     Result
                             12.1), in build/ternion/timing_sim
 ``make timing-sim-bad``     their bad cases, with ``make timing-sim-bad-bus``
                             and ``make check-sdf-bad``
+``make check-pin-ratings``  the testbench's pin rating check on inputs
+                            within every rating and one beyond each
 ``make timing-mission``     the sign-off's timing of the layout at the
                             8.5106 ns of the 117.5 MHz part
 ==========================  ===============================================
 
 1.6 Closed and open
+-------------------
+
+Closed in this release:
+
+* test mode's timing at the pins in interface section 11, as the shift
+  constraints time it, with spi_cs_n held low in scan shift and clk's duty;
+* every timing run within the chip's ratings, with the ratings in one
+  package and a pin rating check that fails a run beyond one, and 40 of
+  40 runs passing (runs tsim5 and so22);
+* rows timing_sim_test_mode and timing_sim_swaps_burst of
+  ``signoff/pending``;
+* ``make signoff`` on a clean checkout passing whole (run so22);
+* a short README, with the history of each release in these notes;
+* the Makefile split into make includes by area, with the same commands
+  (run make1).
+
+Open:
+
+* a reset with rst_n that falls within about 1 ns of a clk edge at which
+  a macro is accessed may corrupt that word (interface section 9.2);
+* the SRAM models' checks report without making X, and the 4,072
+  registers without a reset are not held to the known rule;
+* the test_mode run cannot check the order of a sample's bytes in test
+  mode, since a tester byte lasts a whole cycle;
+* the M1 change as a metal-only ECO on the release 1.3 base (row
+  spare_eco_m1), as in release 1.4;
+* the clk plain register spread of 0.304 ns, above the 0.15 ns bound given
+  to the tree builder;
+* the sign-off's macro power stays low for a reason of the command
+  (release 1.2, runs/power1_baseline.rst section 6);
+* the layout and sign-off read the platform's Liberty 0.1.3.
+
+2. Release 1.6
+==============
+
+2.1 Change
+----------
+
+Release 1.6 closes the timing simulation of the release 1.5 chip (plan
+section 12.1). The function, the RTL, the layout and the final DEF
+(78a9a90cfcc5) are those of release 1.5. Every violated timing check now
+makes its register X. The checks of the synchronizers' first stages and of
+the reset synchronizers' stages are turned off by instance, with their list
+held to the RTL's wrappers. Each run's SDF turns off the scan data or data
+checks of the scan flops according to the level at which the run holds
+scan_en, since the PDK's flops check both pins whatever SCE is and the
+simulator adds no SDF condition to a check. A violation is allowed only in
+power-up, while rst_n is low (SRAMs excepted, whose models make no X), on
+D of a register whose own reset pin is low, at clock pins just after a
+switch of test_mode and at the ADC capture while adc_clk runs above its
+rating. Every register that a reset clears must be known 100 ns after each
+reset ends.
+
+The chip testbench checks the output bus at the pins against the host's
+7.7 ns of setup and 1.0 ns of hold in runs with delays, and keeps the
+1.5-period lag of out_clk for zero-delay runs, where the check now also
+fires in Verilator. The gate-level BIST and reset testbenches run at
+design.json's period. Every bench run of design.json runs with delays at
+both corners, and the workload and resets_data runs at 8.5106 ns as well.
+
+The testbench's change against release 1.5 is given below, check by check.
+
+==========================================  ===================================================
+Check                                       Change
+==========================================  ===================================================
+Host setup of 7.7 ns and hold of 1.0 ns at  added, with +delays only, at each out_clk rise two
+the pins                                    core periods after the one before with rst_n high
+Delays seen at out_clk against +delays      added, every run: a zero lag behind the last clk
+                                            edge with +delays, or a lag without it, fails
+At least one rise checked; bus changes      added, with +delays only
+timed whenever results arrived
+At least one rise measured against clk      added, zero-delay runs
+FIGURE out_setup_ns, out_hold_ns and the    added, with +delays only
+line of the output bus's counts
+out_clk 1.5 +/- 0.02 core periods after     skipped with +delays; in zero-delay runs it also
+out_data changes                            fails a change in the rise's own time step (lag 0)
+Tracking of the bus's changes               the bus is compared with its last value and clk's
+                                            edges are named, so the block runs in Verilator,
+                                            which had dropped its events (finding V10)
+tb/bist_gate_tb.sv, tb/reset_x_tb.sv        the period from +period_ns (design.json's), printed,
+                                            at a step of 100 fs
+Every other check                           unchanged
+==========================================  ===================================================
+
+2.2 Sign-off
+------------
+
+``signoff run signoff/ternion.toml --record`` at commit 9ea2afe gave
+SIGNOFF PASS, 29 passed, on the layout of run grade3, with every main
+figure of release 1.5 unchanged, so runs/signoff.csv did not move (run
+rec16). The timing simulations pass 39 of 42 runs, and every bad case
+fails as it should (run tsim3, commits 94400de and 207333a). The test_mode
+run at 7.6923 ns fails at the slow corner on the testbench's byte reads at
+clk's falling edge in test mode, which is timed at 40 ns alone, and the
+same run at 40 ns passes at both corners. The swaps run fails at both
+corners in its SPI burst at 12.5 times the SPI rating. Both stay in
+signoff/pending (rows timing_sim_test_mode and timing_sim_swaps_burst), so
+``make signoff`` exits with an error for them.
+
+``make signoff`` on a clean checkout of 207333a, beside the project's home,
+rebuilt the same final DEF, gave SIGNOFF PASS, 30 passed (the lock
+compared), and passed every one of the project's own checks, each with its
+bad case, the proofs and every bad case of the timing simulations, in 1 h
+51 min (run so20). It exits with an error for the timing simulations alone,
+whose three failing runs are those above. ``signoff run
+signoff/ternion.toml --release`` in the project's home gave SIGNOFF PASS,
+30 passed, lock and record included, in 27 minutes (run rel8, commit
+1df815f). The landing checks (``.ci/run``) passed on a clean clone of
+1df815f with an empty HOME in 15 minutes. Release 1.5 was rebuilt from
+518df7b with its final DEF (run redo16, section 9).
+
+2.3 Performance
+---------------
+
+The chip's figures beside those of release 1.5 are given below. The
+release 1.5 figures come from runs grade3s and tsim2, those of release 1.6
+from runs rec16 and tsim3.
+
+==============================  ==================  ==================
+Figure                          Release 1.5         Release 1.6
+==============================  ==================  ==================
+Final DEF                       78a9a90cfcc5        78a9a90cfcc5
+Setup slack                     +0.156 ns           +0.156 ns
+Hold slack                      +0.081 ns           +0.081 ns
+Core power on the workload      6.629 mW            6.629 mW
+Macro read slack (least)        0.703 ns            0.703 ns
+Static IR drop                  0.073%              0.073%
+Latency                         21 cycles           21 cycles
+Throughput                      50.0 MS/s           50.0 MS/s
+March C-                        5,133 cycles        5,133 cycles
+Scan chains                     717 to 718          717 to 718
+Mutants, all and control        30 of 30, 20 of 20  30 of 30, 19 of 20
+Coverage, lines and branches    99.58%, 98.75%      99.58%, 98.75%
+Timing runs that pass           10 of 16            39 of 42
+Notifiers in the timing runs    still               live
+Output bus at the pins, least   not checked         11.206 ns setup,
+                                                    3.302 ns hold
+==============================  ==================  ==================
+
+The timing runs give the output bus at the pins its least setup of
+11.206 ns at the slow corner and its least hold of 3.302 ns at the fast
+corner, at 7.6923 ns. Static timing gives 10.088 ns and 2.990 ns as the
+worst case, since it adds the clock uncertainty and derates that the SDF
+lacks.
+
+2.4 Verification
+----------------
+
+Mutants are caught at 30 of 30 and 19 of 20 (bars 85% and 70%). Control
+mutant 90, the run_seen reset, which run proof1 proves unobservable, was
+set aside by the command's own proof in release 1.5 and stayed undecided
+within its minute in run rec16. Coverage is 99.58% of lines and 98.75% of
+branches. The method was reviewed before its runs (doc/design_review.rst
+section 9, findings V1 to V10). A rst_n that falls within about 1 ns of a
+clk edge at which a macro is accessed may corrupt that word (interface
+section 9.2).
+
+2.5 Closed and open
 -------------------
 
 Closed in this release:
@@ -279,14 +461,14 @@ Closed in this release:
   synchronizers, with their list held to the RTL, and the scan enable's
   condition through each run's SDF;
 * X from violations, the windows that admitted any register in a reset
-  replaced by the rules of section 1.1, and the known rule after every
+  replaced by the rules of section 2.1, and the known rule after every
   reset;
 * the six infeasible negative-limit windows traced to the six SRAMs, whose
   setup limits the simulator takes as zero, a wider window
   (runs/tsim3_timing_simulation.rst section 3);
 * the bad cases of the timing runs, each failing as it should;
 * the gate-level BIST and reset testbenches at 7.6923 ns;
-* release 1.5 rebuilt from its commit with its checksum (section 8).
+* release 1.5 rebuilt from its commit with its checksum (section 9).
 
 Open:
 
@@ -307,10 +489,10 @@ Open:
   (release 1.2, runs/power1_baseline.rst section 6);
 * the layout and sign-off read the platform's Liberty 0.1.3.
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.5 is a 130 MHz speed grade of release 1.4, with the same
@@ -340,7 +522,7 @@ hung in the tree where out_clk's lag behind the bytes is least at both
 corners. The plan was reviewed before the first sign-off
 (doc/design_review.rst section 8, findings T1 to T10 with their answers).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 ``signoff run signoff/ternion.toml --record`` gave SIGNOFF PASS, 29
@@ -354,7 +536,7 @@ its delays pass ten of sixteen runs; the workload, resets_data and bist
 runs at both corners fail on the locked testbench's check of out_clk's
 phase alone, which stays in signoff/pending (run tsim2).
 
-2.3 Performance
+3.3 Performance
 ---------------
 
 The chip's figures beside those of release 1.4 are given below. Those of
@@ -384,7 +566,7 @@ Mutants, all and control        30 of 30, 20 of 20  30 of 30, 20 of 20
 Timing simulation               not run             10 of 16 runs pass
 ==============================  ==================  ==================
 
-2.4 Verification
+3.4 Verification
 ----------------
 
 The bench runs of design.json pass at 7.6923 ns on the RTL and on the
@@ -393,7 +575,7 @@ in each macro fails BIST on that macro alone at 130 MHz, scan shift
 passes through every chain at 25 MHz, and resets_spi passes. Every timed
 instance is annotated and no timing check fires outside the allow list.
 
-2.5 Closed and open
+3.5 Closed and open
 -------------------
 
 Closed in this release:
@@ -411,7 +593,7 @@ Closed in this release:
 * BIST pass and a fail in each macro with delays at 130 MHz, and scan
   shift through every chain with delays at both corners (run tsim2);
 * the stand-in metal-only change on the new layout (run spare8);
-* release 1.4 rebuilt from its commit with its checksum (section 8).
+* release 1.4 rebuilt from its commit with its checksum (section 9).
 
 Open:
 
@@ -430,10 +612,10 @@ Open:
   (release 1.2, runs/power1_baseline.rst section 6);
 * the layout and sign-off read the platform's Liberty 0.1.3.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.4 ends a noise monitor run with the last set of the last
@@ -468,7 +650,7 @@ the shift mode by 0.133 ns at the scan enable of the spare flops that it
 clocked (runs/spare5_registered.rst). It was the fourth miss, so the
 change was made on all layers instead.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 ``signoff run signoff/ternion.toml --record`` gave SIGNOFF PASS, 29 passed
@@ -477,7 +659,7 @@ change was made on all layers instead.
 so17), and the release run gave SIGNOFF PASS, 30 passed (run rel6). The metal-only
 attempt stays in signoff/pending with its four figures.
 
-3.3 Performance
+4.3 Performance
 ---------------
 
 The chip's figures beside those of the 1.3 base are given below (runs
@@ -503,7 +685,7 @@ Spare cells                     512, 160 ties       512, 160 ties
 Mutants, all and control        30 of 30, 19 of 20  30 of 30, 20 of 20
 ==============================  ==================  ==================
 
-3.4 Verification
+4.4 Verification
 ----------------
 
 The bench's monitor run passes at RTL and on the routed netlist from four
@@ -512,7 +694,7 @@ starts, with MON_DONE at 47 cycles from the FIFO against 56. Mutants 30 of
 dropped-pixel cases (run bench8), and mutant 90 of release 1.3 (run_seen
 without reset) is proved equivalent (run proof1).
 
-3.5 Closed and open
+4.5 Closed and open
 -------------------
 
 Closed in this release:
@@ -530,7 +712,7 @@ Closed in this release:
   miter with a broken copy that fails (run proof1), and survivor 111 of the
   new draw caught by the dropped-pixel cases (run bench8);
 * the releases 1.3 base, 1.2, 1.1 and 1.0 rebuilt from their commits with
-  their checksums (section 8).
+  their checksums (section 9).
 
 Open:
 
@@ -545,10 +727,10 @@ Open:
   (release 1.2, runs/power1_baseline.rst section 6);
 * the layout and sign-off read the platform's Liberty 0.1.3.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.3 is a new layout of release 1.2's RTL that carries 512 spare
@@ -569,7 +751,7 @@ spares by the new metal-only ECO stage (plan sections 14.3 to 14.6), but it
 does not fit them: the chip as handed off is the base, without the M1
 change.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The base is signed off: ``signoff run signoff/ternion_base.toml --record``
@@ -582,7 +764,7 @@ signoff/pending, so the chip with it is not signed off
 it with no cell added, removed, moved or resized and the base layers
 unchanged, and passed the sign-off's frozen and equivalence checks.
 
-4.3 Performance
+5.3 Performance
 ---------------
 
 The base's figures beside release 1.2's are given below (runs base3 and
@@ -605,7 +787,7 @@ clk plain register spread       0.330 ns        0.299 ns
 Spare cells                     none            512, and 160 tie cells
 ==============================  ==============  ======================
 
-4.4 Verification
+5.4 Verification
 ----------------
 
 The testbench catches mutant 3 (``reset_done`` without reset) with a
@@ -614,7 +796,7 @@ P3); mutants 30 of 30 and 19 of 20 are caught. The M1 bench cases fail on
 the release 1.2 RTL and pass with the patch (run bench5). The simulator
 runs of tools/sim.mk clock at 8.5106 ns.
 
-4.5 Closed and open
+5.5 Closed and open
 -------------------
 
 Closed in this release:
@@ -648,10 +830,10 @@ Open:
   (release 1.2, runs/power1_baseline.rst section 6);
 * the layout and sign-off read the platform's Liberty 0.1.3.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.2 draws half the core power of release 1.1 on the testbench's
@@ -675,7 +857,7 @@ back on the free clock for its pin's output budget (d895c35), and
 four-state compares in the noise monitor's gate assertions, which failed
 the reset check from X (ec766ca). The RTL is frozen again at ec766ca.
 
-5.2 Power
+6.2 Power
 ---------
 
 The workload power at the typical corner in mode func is given below (runs
@@ -700,7 +882,7 @@ because it weighs the state energies by independent pin duties (run
 power1, section 6). The counted figures price the reads of the workload at
 the Liberty's read energies.
 
-5.3 Sign-off
+6.3 Sign-off
 ------------
 
 Release 1.2 is judged by signoff/ternion.toml on the main layout, with the
@@ -713,7 +895,7 @@ and its bad case as required, and ``signoff run signoff/ternion.toml
 --release`` in the project's home (run rel3) gave SIGNOFF PASS with
 nothing open.
 
-5.4 Performance
+6.4 Performance
 ---------------
 
 The figures of release 1.2 against the specification's targets are given
@@ -744,10 +926,10 @@ keep +0.399 ns of setup margin, and two mutants that lose a register's
 reset survive, since the locked testbench starts every register at its
 reset value (run power2).
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.1 adds the result saturation flag. Bit 6 of byte 0 of every result
@@ -758,7 +940,7 @@ with the channel from the lane's rounding to the result queue, as the plan
 describes in section 3.3, with 54 registers and no added cycle. Latency,
 throughput, macro read slack and every other figure of release 1.0 stay
 within their targets. The change request for the flag is named in commit
-a53a1c0, and the change stands as a patch in eco/ (section 6.2).
+a53a1c0, and the change stands as a patch in eco/ (section 7.2).
 
 The release also settles four findings on release 1.0:
 
@@ -774,7 +956,7 @@ The release also settles four findings on release 1.0:
   testbench checks both;
 * the test_mode run compares every byte of its pixel with the model.
 
-6.2 Functional ECO
+7.2 Functional ECO
 ------------------
 
 The flag is patched into the routed, filled layout of release 1.0 (plan
@@ -792,7 +974,7 @@ cells_moved                 0
 nets_rerouted               447
 ==========================  =======
 
-6.3 Sign-off
+7.3 Sign-off
 ------------
 
 Two runs sign off release 1.1 (runs/release2.rst): ``make signoff`` from a
@@ -805,11 +987,11 @@ registers, two clock leaf buffers and the three swept cells excepted for a
 written reason. Equivalence proves the patched netlist equal to the new
 synthesized netlist, and the rtl check proves it equal to the new RTL.
 
-The hand-off of release 1.1 holds the files of section 7.2.1, built by
+The hand-off of release 1.1 holds the files of section 8.2.1, built by
 ``make views`` from the patched chip into build/ternion_eco/views. The scan
 chain list there holds the chains of release 1.1, 709 to 726 flops long.
 
-6.4 Performance
+7.4 Performance
 ---------------
 
 The figures of release 1.1 against the specification's targets are given
@@ -834,7 +1016,7 @@ Mutants caught, all and control        85% and 70%       96.7% and 95%     100% 
 Coverage, lines and branches           90% each          99.23%, 97.90%    99.56%, 98.69%
 =====================================  ================  ================  ================
 
-The known limitations of release 1.0 (section 7.5) still hold, except that
+The known limitations of release 1.0 (section 8.5) still hold, except that
 the end of a monitor run is now bounded and mutant 106 is caught. The bound
 needs a set after the run's last overscan pixel: a run that ends with the
 last line of a frame ends only with the next frame's first set (design
@@ -842,10 +1024,10 @@ review, finding M1). The clk
 tree spreads its plain registers over 0.277 ns, 0.020 ns more than in
 release 1.0.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.0 of ternion is the full IHP SG13G2 chip: a sixteen-channel
@@ -861,10 +1043,10 @@ its reset because the testbench failed from an all-ones start before the
 first reset (run bench2). The synthesized netlist is identical before and
 after it, so the routed chip rests on the frozen logic.
 
-7.2 Hand-off
+8.2 Hand-off
 ------------
 
-7.2.1 Contents
+8.2.1 Contents
 ~~~~~~~~~~~~~~
 
 The hand-off is the GDS, the scan-inserted netlist, the pad map and the SPI
@@ -898,7 +1080,7 @@ ternion_scan_chains.txt     chains, scan pads, lengths and    traced in the fina
 The pad map is doc/pad_map.rst, the SPI register map doc/register_map.rst,
 and the ports, timing and resets are specified in doc/interface.rst.
 
-7.2.2 Rebuilding
+8.2.2 Rebuilding
 ~~~~~~~~~~~~~~~~
 
 Every view rebuilds from the repository and the installed tools. The
@@ -912,12 +1094,12 @@ Command                     Result                                       Time
 ``make final``              floorplan, scan, grid, placement, clock      2 min
                             tree, routing, ECO and the final database
 ``make gds``                filled GDS with seal ring                    10 min
-``make views``              the files of section 7.2.1                   1 min
+``make views``              the files of section 8.2.1                   1 min
 ``make signoff``            all of the above, the sign-off command and   30 min
                             the project's own checks
 ==========================  ===========================================  ========
 
-7.3 Performance
+8.3 Performance
 ---------------
 
 The specification's targets against the figures of the release are given
@@ -941,7 +1123,7 @@ Power, workload, typical corner            none                21.22 mW
 Standard cells                             about 31,000        29,332 synthesized, 34,503 routed
 =========================================  ==================  ==================================
 
-7.4 Verification
+8.4 Verification
 ----------------
 
 The release rests on the checks below, each run on the release's layout.
@@ -965,7 +1147,7 @@ The release rests on the checks below, each run on the release's layout.
 The gate-level simulations run at zero delay, with the kit's cell models
 without their specify blocks. Timing is judged by static analysis alone.
 
-7.5 Known limitations
+8.5 Known limitations
 ---------------------
 
 The known limitations of the release are listed with their evidence in the
@@ -988,7 +1170,7 @@ integration notes (section 9). In short:
   not time the end of a monitor run that it removes. Mutant 31 is proved
   equivalent (``make -C formal proof-lane``).
 
-8. Rebuilt releases
+9. Rebuilt releases
 ===================
 
 Each release rebuilds from its own commit, in a worktree of it

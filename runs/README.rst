@@ -131,6 +131,11 @@ rel8      1df815f      sign-off, release  +0.156     0.000     +0.081   0       
                        in the home
 make1     5bc91d4 and  make -n            n/a        n/a       n/a      n/a       n/a    n/a            `make1_split.rst`_
           the split
+rel9      79d588c      sign-off, release  +0.156     0.000     +0.081   0         0      670,130 cells  `tsim5_rated_timing_runs.rst`_
+                       in the home
+so22      74aa8fe      make signoff,      +0.156     0.000     +0.081   0         0      670,130 cells  `tsim5_rated_timing_runs.rst`_
+                       clean clone;
+                       exit 0
 ========  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
@@ -200,6 +205,14 @@ tsim3     94400de      39 of 42 timing runs pass with live  `tsim3_timing_simula
                        notifiers; test_mode at 7.6923 ns
                        and swaps fail on stimulus outside
                        the chip's timing
+tsim4     6464941      40 of 40 timing runs pass within     `tsim5_rated_timing_runs.rst`_
+                       the ratings, before the review
+tsim5     79d588c      39 of 40 pass after the review;      `tsim5_rated_timing_runs.rst`_
+                       slow_strobes fails on a clock
+                       gate in the soft reset, and passes
+                       with its row (c54fa3b)
+ci17      74aa8fe      landing checks on a clean clone,     `tsim5_rated_timing_runs.rst`_
+                       passed in 17 minutes
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst
@@ -243,3 +256,4 @@ tsim3     94400de      39 of 42 timing runs pass with live  `tsim3_timing_simula
 .. _grade1_130mhz.rst: grade1_130mhz.rst
 .. _redo15_release14.rst: redo15_release14.rst
 .. _make1_split.rst: make1_split.rst
+.. _tsim5_rated_timing_runs.rst: tsim5_rated_timing_runs.rst

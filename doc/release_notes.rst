@@ -86,7 +86,7 @@ First access after rst_n with delays       interface 9.2    six rising edges of 
 
 The README became short, with the history of every release moved into
 these notes, the table of rebuilt releases into section 9 and the sign-off
-details into section 1.5 (README 651 lines to 162). The Makefile was split
+details into section 1.5 (README 651 lines to 161). The Makefile was split
 into make includes by area in make/, with the variables that every area
 reads and the main targets left at the top (1,552 lines to 103). ``make
 -n`` of ci, final and views prints the same commands before and after, and
@@ -135,7 +135,7 @@ Drives beyond a rating          not checked         none
 Output bus at the pins, least   11.206 ns setup,    11.206 ns setup,
                                 3.302 ns hold       3.302 ns hold
 make signoff                    exit 2, 1 h 51 min  exit 0, 1 h 24 min
-README and Makefile lines       651 and 1,552       162 and 103
+README and Makefile lines       651 and 1,552       161 and 103
 ==============================  ==================  ==================
 
 1.4 Verification

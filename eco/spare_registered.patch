@@ -1,0 +1,234 @@
+# ============================================================================
+# spare_registered.patch : clearable FIFO and monitor overflow flags
+# ============================================================================
+#
+# FIFO_OVERFLOW and MON_OVERFLOW were set by levels that hold until the data
+# path reset and the next MON_START, so a write of 1 was undone in the next
+# cycle and irq stayed asserted. Each flag is now set on the rise of its
+# level, which two registers on the free-running clock hold, as BIST_DONE
+# already is. Test flag_levels clears both flags while their levels hold.
+
+--- a/rtl/reg_file.sv
++++ b/rtl/reg_file.sv
+@@ -402,6 +402,8 @@
+   // ================================================================ flags and interrupt
+   logic                  mon_read_refused;
+   logic                  bist_done_seen;
++  logic                  fifo_overflow_seen;
++  logic                  mon_overflow_seen;
+   logic [FLAG_COUNT-1:0] flag_set;
+   logic [FLAG_COUNT-1:0] flag_clear;
+   logic [FLAG_COUNT-1:0] flags;
+@@ -412,14 +414,14 @@
+     flag_set                      = '0;
+     flag_set[FLAG_STROBE_ERR]     = strobe_error;
+     flag_set[FLAG_QUEUE_OVERFLOW] = out_overflow;
+-    flag_set[FLAG_FIFO_OVERFLOW]  = fifo_overflow;
++    flag_set[FLAG_FIFO_OVERFLOW]  = fifo_overflow & ~fifo_overflow_seen;
+     flag_set[FLAG_WRITE_REFUSED]  = write_refused;
+     flag_set[FLAG_WRITE_OVERRUN]  = write_overrun;
+     flag_set[FLAG_SWAP_REFUSED]   = swap_refused;
+     flag_set[FLAG_BIST_REFUSED]   = bist_refused;
+     flag_set[FLAG_ACQ_REFUSED]    = acq_refused;
+     flag_set[FLAG_MON_REFUSED]    = mon_refused | mon_read_refused;
+-    flag_set[FLAG_MON_OVERFLOW]   = mon_overflow;
++    flag_set[FLAG_MON_OVERFLOW]   = mon_overflow & ~mon_overflow_seen;
+     flag_set[FLAG_CONFIG_REFUSED] = config_refused;
+     flag_set[FLAG_MON_DONE]       = mon_done;
+     flag_set[FLAG_BIST_DONE]      = bist_done & ~bist_done_seen;
+@@ -451,6 +453,20 @@
+     end
+   end
+ 
++  // The FIFO over-run holds until the data path reset and the monitor
++  // overflow until the next MON_START. Each flag is set on the rise of its
++  // level, because the level itself would set the flag again right after
++  // the host clears it.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      fifo_overflow_seen <= 1'b0;
++      mon_overflow_seen  <= 1'b0;
++    end else begin
++      fifo_overflow_seen <= fifo_overflow;
++      mon_overflow_seen  <= mon_overflow;
++    end
++  end
++
+   // irq stays on the free clock, so that the tree can hang its register
+   // ahead of the others for the pin's output budget.
+   always_ff @(posedge clk or negedge rst_n) begin
+--- a/tb/ternion_tb.sv
++++ b/tb/ternion_tb.sv
+@@ -3213,12 +3213,152 @@
+   endtask
+ 
+   // --------------------------------------------------------------------------
++  // Run: flag_levels
++  // --------------------------------------------------------------------------
++
++  // FIFO_OVERFLOW and MON_OVERFLOW come from levels that hold until the data
++  // path reset and the next MON_START. Each flag must still clear at a write
++  // of 1, and irq with it.
++  localparam int LEVEL_SETS    = 4;
++  localparam int LEVEL_COLUMNS = 256;
++  localparam int LEVEL_LINES   = 9;
++  localparam int LEVEL_CHANNEL = 3;
++
++  // The strobes run's over-run, which leaves the input FIFO's level set
++  task automatic input_overrun();
++    real core_period;
++    output_ignore = 1'b1;
++    acquiring     = 1'b0;
++    if (with_delays) begin
++      core_period = clk_period;
++      clk_period  = OVERRUN_CLK_NS;
++    end else begin
++      adc_period = ADC_OVERRUN_NS;
++    end
++    push_pixel(1'b1, 16);
++    wait_adc_sent();
++    if (with_delays)
++      clk_period = core_period;
++    else
++      adc_period = ADC_PERIOD_NS;
++    wait_cycles(400);
++  endtask
++
++  task automatic clear_level_flag(int flag, string what);
++    logic [15:0] value;
++    reg_read(REG_FLAGS, value);
++    check(value[flag] && irq === 1'b1, $sformatf("%s: FLAGS %04h and irq %b before the clear", what, value, irq));
++    reg_write(REG_FLAGS, 16'd1 << flag);
++    wait_cycles(IRQ_CYCLES + 2);
++    reg_read(REG_FLAGS, value);
++    check(!value[flag], $sformatf("%s: FLAGS %04h after a write of 1 to bit %0d", what, value, flag));
++    check(irq === 1'b0, $sformatf("%s: irq %b after the clear", what, irq));
++  endtask
++
++  // Diagonal coefficients near 2.0 and the lowest template, so that every
++  // full-scale sample gives a saturated difference of 131071.
++  task automatic load_level_tables();
++    bit shadow;
++    shadow = !active_page;
++    spi_tx.delete();
++    for (int c = 0; c < CHANNELS; c++)
++      for (int k = 0; k < CHANNELS; k++)
++        spi_tx.push_back(c == k ? 16'h7FFF : 16'h0000);
++    burst_write(TABLE_COEF);
++    foreach (spi_tx[i])
++      void'(table_set.write(TABLE_COEF + 15'(i), spi_tx[i], shadow));
++    for (int c = 0; c < CHANNELS; c++) begin
++      logic [14:0] base;
++      spi_tx.delete();
++      for (int p = 0; p < LEVEL_SETS; p++)
++        spi_tx.push_back(16'h8000);
++      base = TABLE_TEMPLATE + 15'(c * MAX_SETS);
++      burst_write(base);
++      foreach (spi_tx[i])
++        void'(table_set.write(base + 15'(i), spi_tx[i], 1'b0));
++      for (int p = 0; p < LEVEL_SETS; p++)
++        spi_tx[p] = 16'h4000;
++      base = TABLE_WEIGHT + 15'(c * MAX_SETS);
++      burst_write(base);
++      foreach (spi_tx[i])
++        void'(table_set.write(base + 15'(i), spi_tx[i], shadow));
++    end
++  endtask
++
++  function automatic void push_full_scale_pixel(bit frame);
++    for (int p = 0; p < LEVEL_SETS; p++)
++      for (int c = 0; c < CHANNELS; c++)
++        push_word(16'hFFFF, frame && p == 0 && c == 0, p == 0 && c == 0);
++  endfunction
++
++  task automatic run_flag_levels();
++    logic [15:0] value;
++
++    prepare(LEVEL_SETS, 8, 6, 7, 1'b0);
++    reg_write(REG_IRQ_MASK, 16'd1 << FLAG_FIFO_OVERFLOW);
++    for (int round = 1; round <= 2; round++) begin
++      phase(round == 1 ? "input over-run, and FIFO_OVERFLOW cleared while the FIFO holds its over-run"
++                       : "a second over-run after the soft reset sets FIFO_OVERFLOW again");
++      input_overrun();
++      clear_level_flag(FLAG_FIFO_OVERFLOW, $sformatf("over-run %0d", round));
++      acquiring = 1'b1;
++      soft_reset_on();
++      soft_reset_off(1'b1);
++      reg_write(REG_FLAGS, FLAGS_ALL);
++    end
++    push_gap(4);
++    push_pixel(1'b1, 4);
++    push_pixel(1'b0, 4);
++    wait_adc_sent();
++    wait_results();
++    expect_flags(16'h0000, "pixels after the over-runs");
++
++    phase("a monitor run of full-scale overscan pixels saturates its sums");
++    set_acquisition(1'b0);
++    configure(LEVEL_SETS, LEVEL_COLUMNS, 0, LEVEL_COLUMNS - 1);
++    load_level_tables();
++    swap_now();
++    set_acquisition(1'b1);
++    reg_write(REG_IRQ_MASK, 16'd1 << FLAG_MON_OVERFLOW);
++    reg_write(REG_MON_CHANNEL, 16'(LEVEL_CHANNEL));
++    reg_write(REG_MON_LINES, 16'(LEVEL_LINES));
++    mon.channel = LEVEL_CHANNEL;
++    mon.lines   = LEVEL_LINES;
++    expect_flags(16'h0000, "before the saturating run");
++    reg_write(REG_COMMAND, COMMAND_MON_START);
++    mon.start();
++    monitor_on    = 1'b1;
++    monitor_ended = 1'b0;
++    for (int pixel = 0; pixel < LEVEL_LINES * LEVEL_COLUMNS; pixel++)
++      push_full_scale_pixel(pixel == 0);
++    wait_adc_sent();
++    wait_results();
++    check(monitor_ended, "bench: the saturating run did not end in the stream");
++    check(mon.overflow, "bench: the model's sums did not saturate");
++    monitor_on = 1'b0;
++    reg_read(REG_STATUS, value);
++    check(!value[STATUS_MON_RUNNING], $sformatf("STATUS %04h after the saturating run", value));
++    clear_level_flag(FLAG_MON_OVERFLOW, "saturating run");
++    expect_mon_sums("saturating run");
++    expect_flags(16'd1 << FLAG_MON_DONE, "saturating run");
++
++    phase("MON_START clears the monitor's overflow, and MON_OVERFLOW stays clear");
++    reg_write(REG_COMMAND, COMMAND_MON_START);
++    wait_cycles(20);
++    expect_flags(16'h0000, "after the next MON_START");
++    check(irq === 1'b0, "irq after the next MON_START");
++  endtask
++
++  // --------------------------------------------------------------------------
+   // Top sequence
+   // --------------------------------------------------------------------------
+ 
+   initial begin
+     real value;
+     void'($value$plusargs("test=%s", test_name));
++    // The saturating monitor run streams about 3 ms of samples on its own.
++    if (test_name == "flag_levels")
++      watchdog_us = 6000.0;
+     void'($value$plusargs("seed=%d", seed));
+     if ($value$plusargs("adc_ns=%f", value))
+       adc_period = value;
+@@ -3268,6 +3408,7 @@
+       "strobes":     run_strobes();
+       "test_mode":   run_test_mode();
+       "saturation":  run_saturation();
++      "flag_levels": run_flag_levels();
+       "model":       ;
+       default:       fail($sformatf("no run named %s", test_name));
+     endcase
+--- a/design.json
++++ b/design.json
+@@ -74,7 +74,8 @@
+       "+test=strobes",
+       "+test=test_mode",
+       "+test=bist_fault +sram_fault=u_tmpl_a +sram_fault_address=300 +sram_fault_bit=5 +sram_fault_value=0",
+-      "+test=saturation"
++      "+test=saturation",
++      "+test=flag_levels"
+     ]
+   },
+   "spec": "doc/plan.rst",

@@ -15,7 +15,7 @@
 
 ECO_DIR        := build/ternion_eco
 ECO_SOURCE     := build/eco/src
-ECO_PATCHES    ?= tests/cases/spare_standin.patch
+ECO_PATCHES    ?= eco/spare_registered.patch
 ECO_DESIGN     := $(ECO_SOURCE)/design.json
 ECO_COPIED     := $(wildcard rtl/*.sv model/*.sv tb/*.sv) design.json
 ECO_NETLIST    := $(ECO_DIR)/synth/synth.v
@@ -229,13 +229,19 @@ $(ECO_DIR)/timing_%/timing.rpt: $(ECO_DIR)/final/final.odb flow/ternion/spare_ti
 
 spare-eco: $(ECO_DIR)/final/final.odb $(SPARE_TIMING)
 
-# The changed chip against the chip's own layout: the sign-off's frozen
-# check (base layers and TopMetal layers held, no cell added, moved or
-# resized) and its equivalence with the changed RTL.
+# The changed chip in whole: the sign-off with the chip's settings and its
+# frozen check against the chip's layout (base layers and TopMetal layers
+# held, no cell added, moved or resized), on the change's own GDS, and the
+# scan shift through the changed chains.
 SPARE_SIGNOFF_CONFIG := signoff/ternion_spare.toml
 
 spare-signoff: spare-eco
-	$(SIGNOFF) run $(SPARE_SIGNOFF_CONFIG) --only frozen,equiv --out build/signoff/ternion-spare
+	$(MAKE) gds HANDOFF_DIR=$(ECO_DIR)
+	status=0; \
+	$(SIGNOFF) run $(SPARE_SIGNOFF_CONFIG) --out build/signoff/ternion-spare || status=1; \
+	$(MAKE) check-scan-shift GATESIM_NETLIST=$(ECO_DIR)/final/final.v GATESIM_CHAINS=$(SPARE_CHAINS) \
+	    GATESIM_DIR=build/gatesim_spare || status=1; \
+	exit $$status
 
 # The mapping must fail, and name the type, when no spare of a type that
 # the change needs lies in reach: the change's cone again, with every spare

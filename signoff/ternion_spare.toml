@@ -1,11 +1,12 @@
 # ============================================================================
-# ternion_spare.toml : the stand-in metal-only change on the chip's layout
+# ternion_spare.toml : sign-off configuration of the metal-only change
 # ============================================================================
 
-# The ECO target's changed chip (make spare-eco, ECO_PATCHES), judged with
-# --only frozen,equiv against the chip's final layout. The chip itself is
-# judged by signoff/ternion.toml.
-include = "signoff/ternion.limits.toml"
+# The chip changed by the metal-only ECO stage (make spare-eco, with the
+# change of ECO_PATCHES), judged in whole with the chip's own settings and
+# against the chip's final layout, which the change must leave in place but
+# for the metal and via masks below TopMetal1.
+include = ["signoff/ternion.limits.toml", "signoff/ternion_chip.toml"]
 
 name    = "ternion-spare"
 design  = "build/eco/src/design.json"
@@ -13,43 +14,7 @@ design  = "build/eco/src/design.json"
 [files]
 synth = "build/ternion_eco/synth/synth.v"
 def   = "build/ternion_eco/final/final.def"
-
-[platform]
-lef = [
-    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
-    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
-    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
-    "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
-]
-
-[[corner]]
-name      = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name      = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name      = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-[[macro]]
-name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-
-[[macro]]
-name  = "RM_IHPSG13_1P_512x16_c2_bm_bist"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-
-[[macro]]
-name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+gds   = "build/ternion_eco/final/ternion.gds"
 
 # ----------------------------------------------------------------------------
 # Chip layout, held

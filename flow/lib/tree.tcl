@@ -57,8 +57,9 @@ proc tree_source {net} {
 
 # A register moves only to a net of the same branch, below the same gate
 # or inverter, so that it keeps its clock. A net is as far away as its
-# driver or its nearest load.
-proc retap_clock_pin {pin low high radius edges} {
+# driver or its nearest load. With leaves_only, only nets that drive
+# registers alone are taken.
+proc retap_clock_pin {pin low high radius edges {leaves_only 0}} {
   set register [[block] findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
   set iterm [$register findITerm CLK]
   set own_net [$iterm getNet]
@@ -83,6 +84,7 @@ proc retap_clock_pin {pin low high radius edges} {
     }
     set near 0
     set load NULL
+    set tree_load 0
     foreach member [$net getITerms] {
       lassign [inst_centre [$member getInst]] mx my
       if {abs($mx - $x) + abs($my - $y) <= $reach} {
@@ -90,7 +92,14 @@ proc retap_clock_pin {pin low high radius edges} {
       }
       if {![$member isOutputSignal]} {
         set load $member
+        set master [[[$member getInst] getMaster] getName]
+        if {[is_repeater_master $master] || $master eq $::clock_gate_master} {
+          set tree_load 1
+        }
       }
+    }
+    if {$leaves_only && $tree_load} {
+      continue
     }
     if {!$near || $load eq "NULL" || [tree_source $net] ne $source} {
       continue
@@ -328,4 +337,262 @@ proc phase_forward_clock {pin forward_port byte_port} {
   estimate_parasitics -placement
   return [list [expr {$best ne $own_net}] [forward_lag $forward_port $byte_port slow] \
     [forward_lag $forward_port $byte_port fast]]
+}
+
+# ---------------------------------------------------------------- branch balance
+# Mean late arrival of a clock at the slow corner over some pins.
+proc sample_mean {pins clock edges} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [clock_arrival_at [get_pins $pin] $clock slow $edges]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count > 0 ? $sum / $count : ""}]
+}
+
+# At most count pins, spread evenly over the list.
+proc spread_sample {pins count} {
+  set total [llength $pins]
+  if {$total <= $count} {
+    return $pins
+  }
+  set sample {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend sample [lindex $pins [expr {$index * $total / $count}]]
+  }
+  return $sample
+}
+
+proc pin_iterm {pin} {
+  set split [string last / $pin]
+  set inst [[block] findInst [string range $pin 0 [expr {$split - 1}]]]
+  return [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# The clock gates above a register's clock pin, nearest first, found
+# through buffers and gates up to the first other cell.
+proc gates_above {pin} {
+  set net [[pin_iterm $pin] getNet]
+  set gates {}
+  while {$net ne "NULL"} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $::clock_gate_master} {
+      lappend gates $inst
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_buffer_master $master]} {
+      set net [[input_iterm $inst] getNet]
+    } else {
+      break
+    }
+  }
+  return $gates
+}
+
+# Tries each size on a cell and keeps the one whose error, from a script
+# run after each change, is least. The cell's own size wins a tie. Returns
+# 1 if the size changed.
+proc size_for_least {inst sizes error_script} {
+  set name [$inst getName]
+  set current [[$inst getMaster] getName]
+  set best $current
+  set best_error [expr {[uplevel 1 $error_script] - 0.002}]
+  foreach size $sizes {
+    if {$size eq $current} {
+      continue
+    }
+    replace_cell [get_cells $name] $size
+    set error [uplevel 1 $error_script]
+    if {$error < $best_error} {
+      set best $size
+      set best_error $error
+    }
+  }
+  replace_cell [get_cells $name] $best
+  return [expr {$best ne $current}]
+}
+
+# The tree builder balances each gated branch against the rest of the tree
+# from its estimates, and whole branches behind the clock gates come out up
+# to 0.1 ns early or late. Against a target arrival, in this order:
+#  - a free register on a leaf of its own, at the end of a chain of small
+#    buffers whose routed delay strays far from the estimate, joins a leaf
+#    nearby (moves only);
+#  - each gate, the outer ones first, is hung on its own net or the one
+#    above it (moves only), and the first buffer behind it is sized, in the
+#    choice that brings the registers behind it nearest the target; a gate
+#    with registers of its own is judged by them, since the gates nested
+#    behind it come after it;
+#  - each leaf that drives only plain registers is sized the same way;
+#  - a register still over 0.03 ns away moves to a net of its branch nearby
+#    whose arrival is within 0.02 ns of the target (moves only).
+# Returns {merged gates leaves moved}.
+proc balance_clock_branches {clock pins target sizes moves} {
+  set edges [clock_edges]
+
+  set merged 0
+  if {$moves} {
+    foreach pin $pins {
+      if {[llength [gates_above $pin]] == 0 && [llength [[[pin_iterm $pin] getNet] getITerms]] == 2} {
+        incr merged [retap_clock_pin $pin [expr {$target - 0.03}] [expr {$target + 0.03}] 120.0 $edges 1]
+      }
+    }
+    if {$merged > 0} {
+      estimate_parasitics -placement
+    }
+  }
+
+  set below {}
+  set direct {}
+  set depth {}
+  foreach pin $pins {
+    set gates [gates_above $pin]
+    set level [llength $gates]
+    foreach gate $gates {
+      dict lappend below $gate $pin
+      dict set depth $gate [incr level -1]
+    }
+    if {[llength $gates] > 0} {
+      dict lappend direct [lindex $gates 0] $pin
+    }
+  }
+  set gates_changed 0
+  foreach {gate level} [lsort -integer -stride 2 -index 1 $depth] {
+    set members [expr {[dict exists $direct $gate] ? [dict get $direct $gate] : [dict get $below $gate]}]
+    set sample [spread_sample $members 12]
+    if {abs([sample_mean $sample $clock $edges] - $target) < 0.01} {
+      continue
+    }
+    set input [$gate findITerm CLK]
+    set own_net [$input getNet]
+    set nets [list $own_net]
+    set feeder [[driver_iterm $own_net] getInst]
+    if {$moves && [is_buffer_master [[$feeder getMaster] getName]]} {
+      set upper [[input_iterm $feeder] getNet]
+      set upper_driver [[driver_iterm $upper] getInst]
+      if {[is_buffer_master [[$upper_driver getMaster] getName]] && [llength [$upper getITerms]] - 1 < $::clock_fanout} {
+        lappend nets $upper
+      }
+    }
+    set loads [lmap iterm [[output_net $gate] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    set root NULL
+    if {[llength $loads] == 1 && [is_buffer_master [[[lindex $loads 0] getMaster] getName]]} {
+      set root [lindex $loads 0]
+    }
+    set root_master [expr {$root eq "NULL" ? "" : [[$root getMaster] getName]}]
+    set best [list $own_net $root_master]
+    set best_error 1e9
+    foreach net $nets {
+      if {[$input getNet] ne $net} {
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+      }
+      foreach size [expr {$root eq "NULL" ? [list ""] : $sizes}] {
+        if {$size ne ""} {
+          replace_cell [get_cells [$root getName]] $size
+        }
+        set error [expr {abs([sample_mean $sample $clock $edges] - $target)}]
+        if {$net eq $own_net && $size eq $root_master} {
+          set error [expr {$error - 0.002}]
+        }
+        if {$error < $best_error} {
+          set best [list $net $size]
+          set best_error $error
+        }
+      }
+    }
+    lassign $best net size
+    if {[$input getNet] ne $net} {
+      $input disconnect
+      $input connect $net
+    }
+    if {$size ne ""} {
+      replace_cell [get_cells [$root getName]] $size
+    }
+    if {$net ne $own_net || $size ne $root_master} {
+      incr gates_changed
+    }
+    if {$net ne $own_net} {
+      remove_idle_buffers $own_net
+    }
+    if {[llength $nets] > 1} {
+      estimate_parasitics -placement
+    }
+  }
+
+  set leaves {}
+  foreach pin $pins {
+    set driver [[driver_iterm [[pin_iterm $pin] getNet]] getInst]
+    if {[is_buffer_master [[$driver getMaster] getName]]} {
+      dict lappend leaves [$driver getName] $pin
+    }
+  }
+  set leaves_changed 0
+  dict for {name leaf_pins} $leaves {
+    set leaf [[block] findInst $name]
+    if {[llength [[output_net $leaf] getITerms]] - 1 != [llength $leaf_pins]} {
+      continue
+    }
+    if {abs([sample_mean $leaf_pins $clock $edges] - $target) < 0.01} {
+      continue
+    }
+    incr leaves_changed [size_for_least $leaf $sizes {expr {abs([sample_mean $leaf_pins $clock $edges] - $target)}}]
+  }
+
+  set moved 0
+  if {$moves} {
+    foreach pin $pins {
+      set arrival [clock_arrival_at [get_pins $pin] $clock slow $edges]
+      if {$arrival ne "" && abs($arrival - $target) > 0.03} {
+        incr moved [retap_clock_pin $pin [expr {$target - 0.02}] [expr {$target + 0.02}] 80.0 $edges 1]
+      }
+    }
+    if {$moved > 0} {
+      estimate_parasitics -placement
+    }
+  }
+  return [list $merged $gates_changed $leaves_changed $moved]
+}
+
+# Balancing moves the capture registers of the SRAMs with the rest of the
+# clock, while the SRAMs' own clock pins stay. The leaf that drives an SRAM
+# clock pin alone is sized so that the middle of the pin's lead over its
+# capture registers comes nearest the middle of the window. Returns how many
+# leaves changed.
+proc balance_macro_leads {macro_table window sizes} {
+  set middle [expr {([lindex $window 0] + [lindex $window 1]) / 2.0}]
+  set changed 0
+  foreach {role pattern master orientation} $macro_table {
+    set name [[find_macro $pattern $master] getName]
+    foreach pin {A_CLK A_BIST_CLK} {
+      set net [[[[block] findInst $name] findITerm $pin] getNet]
+      set leaf [[driver_iterm $net] getInst]
+      if {![is_buffer_master [[$leaf getMaster] getName]] || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      incr changed [size_for_least $leaf $sizes {
+        lassign [macro_clock_lead $name] low high
+        expr {abs(($low + $high) / 2.0 - $middle)}
+      }]
+    }
+  }
+  return $changed
 }

@@ -75,9 +75,12 @@ set bus_pins [lsort -unique $bus_pins]
 
 # ---------------------------------------------------------------- tree
 estimate_parasitics -placement
+# Every leaf is one cell, so that a leaf's delay does not follow its load
+# and the balancing below has one size to work from.
 timed clock_tree {
   clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew \
-    -buf_list $clock_buffers -root_buf $clock_root_cell -apply_ndr root_only -latency_as_skew
+    -buf_list $clock_buffers -root_buf $clock_root_cell -sink_clustering_buffer $clock_leaf_cell \
+    -apply_ndr root_only -latency_as_skew
 }
 report_cts -out_file $folder/tree.rpt
 
@@ -121,6 +124,32 @@ detailed_placement
 # ---------------------------------------------------------------- timing behind the tree
 set ::clock_tree_built 1
 read_modes
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- gated branches balanced
+# The builder balances the branches behind the clock gates from its own
+# estimate of their delay, and whole branches come out up to 0.1 ns early
+# or late. Each pass hangs and sizes the gates, sizes the leaves and moves
+# the stray registers against the clock's median arrival, and the placer
+# then legalizes the cells that changed size.
+for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
+  foreach clock $clock_balance_clocks {
+    estimate_parasitics -placement
+    set rows [dict get [clock_arrivals $status_pins] $clock]
+    set late [lsort -real [lmap row $rows {lindex $row 1}]]
+    set target [lindex $late [expr {int([llength $late] * $clock_balance_quantile)}]]
+    timed balance_$clock {
+      lassign [balance_clock_branches $clock [lmap row $rows {lindex $row 0}] $target $clock_buffers 1] \
+        merged gates leaves moved
+    }
+    figure ${clock}_balanced_$pass "target [format %.3f $target], spread [format %.3f [expr {[lindex $late end] - [lindex $late 0]}]]\
+      before, $merged registers merged, $gates gates, $leaves leaves, $moved registers moved"
+    detailed_placement
+  }
+}
+estimate_parasitics -placement
+figure macro_leaves_sized [balance_macro_leads $macro_table $macro_lead_window $clock_buffers]
+detailed_placement
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- forwarded clock phase

@@ -8,6 +8,7 @@ source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
 source flow/lib/eco.tcl
+source flow/lib/tree.tcl
 
 set stage route
 start_figures
@@ -59,8 +60,29 @@ timed global_route {
 }
 report_wire_length -global_route -summary
 
-# ---------------------------------------------------------------- repair on global routes
+# ---------------------------------------------------------------- tree on global routes
+# The global routes put the gated branches of the tree up to 0.05 ns away
+# from the clock stage's estimate. Before the repair sees them, the gates'
+# first buffers, the leaves and the SRAMs' leaves are sized once more on
+# these wires, with no cell moved. Sizing can slow a branch more easily
+# than it can speed one up, so the target lies late in the spread.
 estimate_parasitics -global_routing
+set status_pins [port_register_clock_pins $status_ports]
+foreach clock $clock_balance_clocks {
+  set rows [dict get [clock_arrivals $status_pins] $clock]
+  set late [lsort -real [lmap row $rows {lindex $row 1}]]
+  set target [lindex $late [expr {int([llength $late] * $clock_global_quantile)}]]
+  timed balance_global_$clock {
+    lassign [balance_clock_branches $clock [lmap row $rows {lindex $row 0}] $target $clock_buffers 0] \
+      merged gates leaves moved
+  }
+  set after [lsort -real [lmap row [dict get [clock_arrivals $status_pins] $clock] {lindex $row 1}]]
+  figure ${clock}_balanced_global "target [format %.3f $target], spread [format %.3f [expr {[lindex $late end] - [lindex $late 0]}]]\
+    before, [format %.3f [expr {[lindex $after end] - [lindex $after 0]}]] after, $gates gates, $leaves leaves"
+}
+figure macro_leaves_sized_global [balance_macro_leads $macro_table $macro_lead_window $clock_buffers]
+
+# ---------------------------------------------------------------- repair on global routes
 report_mode_slacks global
 
 timed repair_global {

@@ -154,8 +154,16 @@ set report_path_count  20
 set clock_port         clk
 set clock_root_cell    sg13g2_buf_16
 set clock_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_cell    sg13g2_buf_8
 set clock_fanout       8
 set clock_max_skew     0.15
+# Balancing of the gated branches: passes of the clock stage, and where in
+# each clock's spread of arrivals the target lies, at the clock stage and
+# on the global routes.
+set clock_balance_clocks   {clk}
+set clock_balance_passes   2
+set clock_balance_quantile 0.5
+set clock_global_quantile  0.8
 set clock_gate_master  sg13g2_slgcp_1
 set clock_column_inset 15.0
 # Scheduled leads of the tree builder. The leads of the SRAMs' clock pins

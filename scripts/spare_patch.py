@@ -1316,6 +1316,7 @@ def merge_parts(paths, target):
 FLOP_MASTER = "sg13g2_sdfrbpq_1"
 GATE_MASTER = "sg13g2_slgcp_1"
 INVERTER_MASTER = "sg13g2_inv_1"
+DELAY_MASTER = "sg13g2_dlygate4sd1_1"
 BUFFER_MASTER = "sg13g2_buf_2"
 FANOUT_LIMIT = 8
 
@@ -1398,13 +1399,18 @@ class Registers:
     def cluster_of(self, spare):
         return re.match(r"(spare_c\d+_r\d+)_", spare).group(1)
 
-    def gate_is_free(self, cluster):
+    # A cluster's gate is free while its GATE is tied. Its CLK hangs on the
+    # clk tree from the base, so only a register of that clock can use it.
+    def gate_is_free(self, cluster, clock):
         gate = f"{cluster}_gate0"
         if gate not in self.routed.cells or self.routed.cells[gate][0] != GATE_MASTER:
             return False
-        clock = self.routed.cells[gate][1].get("CLK")
-        driver = self.routed.driver.get(clock)
-        return driver is not None and comparison.is_tie(self.routed.cells[driver[0]][0])
+        enable = self.routed.cells[gate][1].get("GATE")
+        driver = self.routed.driver.get(enable)
+        if driver is None or not comparison.is_tie(self.routed.cells[driver[0]][0]):
+            return False
+        root, inverted, _ = self.clock_root(gate)
+        return root == routed_net(self.routed, clock) and not inverted
 
     # Each register takes a free flop of a cluster that the change already
     # clocks, where one lies in reach, so that the cluster's gate and
@@ -1431,7 +1437,7 @@ class Registers:
                     if self.clusters[cluster]["clock"] != register["clock"]:
                         continue
                     options.append((0, span, spare, at))
-                elif self.gate_is_free(cluster):
+                elif self.gate_is_free(cluster, register["clock"]):
                     options.append((1, span, spare, at))
             if not options:
                 raise PatchError(f"no free spare flop within {self.args.reach:g} um of "
@@ -1443,22 +1449,18 @@ class Registers:
             self.flops[name] = {"spare": spare, "at": at, "anchor": anchor, "span": span,
                                 "q": f"net {self.args.prefix}_{spare}_q", "register": register}
 
-    # The cluster's gate takes the nearest leaf net of the register's clock
-    # that has room for one more load.
+    # The cluster's gate keeps the leaf of the clk tree that the base gave
+    # it and takes only its enable, so no clock net changes.
     def clock_gates(self):
         gates = []
         for cluster, opened in sorted(self.clusters.items()):
             gate = f"{cluster}_gate0"
             at = self.spares[gate][1:]
-            root = routed_net(self.routed, opened["clock"])
-            leaves = tree_leaves(self.routed, self.directions, root, ("CLK",))
-            if not leaves:
-                raise PatchError(f"no leaf net of {root} with room for {gate}")
-            leaf = min(leaves, key=lambda net: (distance(at, self.plan.position(self.routed.driver[net][0])), net))
+            leaf = self.routed.cells[gate][1].get("CLK")
             driver = self.routed.driver[leaf]
             opened.update(gate=gate, at=at, leaf=leaf, enable=f"net {self.args.prefix}_{gate}_enable",
                           span=distance(at, self.plan.position(driver[0])))
-            gates.append((gate, {"CLK": f"drv {driver[0]} {driver[1]}", "GATE": opened["enable"]}))
+            gates.append((gate, {"GATE": opened["enable"]}))
         return gates
 
     # RESET_B takes the nearest net of the register's reset tree that has
@@ -1497,10 +1499,9 @@ class Registers:
 
     # A flop joins a chain between two rising-edge flops of its clock that
     # follow each other, the second not the last of its chain, with every
-    # chain kept within 5% of the others. Of those in reach, a pair whose
-    # first flop is clocked through a clock gate is taken first, since the
-    # new flop is clocked through its cluster's gate too and the shift path
-    # from it then keeps its hold margin, and then the nearest.
+    # chain kept within 5% of the others. Of those in reach the pair with
+    # the least wire is taken. Both shift paths pass a delay cell of the
+    # spare flop, so their hold does not rest on the pair's clock arrivals.
     def scan_links(self):
         for name, flop in sorted(self.flops.items()):
             root = routed_net(self.routed, flop["register"]["clock"])
@@ -1520,19 +1521,26 @@ class Registers:
                         distance(flop["at"], self.plan.position(second))
                     if span > 2 * self.args.reach:
                         continue
-                    first_root, first_inverted, first_gated = self.clock_root(first)
+                    first_root, first_inverted, _ = self.clock_root(first)
                     second_root, second_inverted, _ = self.clock_root(second)
                     if first_root != root or second_root != root or first_inverted or second_inverted:
                         continue
-                    options.append((0 if first_gated else 1, span, index, position, first, second))
+                    options.append((span, index, position, first, second))
             if not options:
                 raise PatchError(f"no scan link in reach of {flop['spare']} for new register {name}")
-            gated, span, index, position, first, second = min(options)
+            span, index, position, first, second = min(options)
             self.chains[index].insert(position + 1, flop["spare"])
             flop.update(chain=index, before=first, after=second, scan_span=span)
 
     def chain_lengths(self):
         return {index: len(members) for index, members in self.chains.items()}
+
+
+# The delay cells of a spare flop's scan input and output: flop n of a
+# cluster has delay cells 2n and 2n+1.
+def scan_delays(spare):
+    cluster, index = re.match(r"(spare_c\d+_r\d+)_flop(\d+)$", spare).groups()
+    return f"{cluster}_delay{2 * int(index)}", f"{cluster}_delay{2 * int(index) + 1}"
 
 
 def build_plan(args, mapped_path, context):
@@ -1711,11 +1719,21 @@ def build_plan(args, mapped_path, context):
     # The flops, their clock gates and the inverters that enable them, and
     # the scan links: the new flop's SCD on the first flop's Q, and the
     # second flop's SCD on the new flop's Q.
+    # Each spare flop's shift paths pass its own two delay cells: the first
+    # from the chain's first flop to its SCD, the second from its Q to the
+    # SCD of the chain's second flop.
     fixed_cells = []
     for name, flop in sorted(registers.flops.items()):
-        pins = {"Q": flop["q"], "RESET_B": flop["reset"], "SCD": f"drv {flop['before']} Q"}
+        scan_in, scan_out = scan_delays(flop["spare"])
+        scan_in_net = f"net {args.prefix}_{flop['spare']}_scan_in"
+        scan_out_net = f"net {args.prefix}_{flop['spare']}_scan_out"
+        pins = {"Q": flop["q"], "RESET_B": flop["reset"], "SCD": scan_in_net}
         fixed_cells.append((flop["spare"], FLOP_MASTER, pins, {"name": name}, flop["span"]))
-        sink_references[(flop["after"], "SCD")] = flop["q"]
+        fixed_cells.append((scan_in, DELAY_MASTER, {"A": f"drv {flop['before']} Q", "X": scan_in_net},
+                            {"name": f"scan input of {name}"}, flop["scan_span"]))
+        fixed_cells.append((scan_out, DELAY_MASTER, {"A": flop["q"], "X": scan_out_net},
+                            {"name": f"scan output of {name}"}, flop["scan_span"]))
+        sink_references[(flop["after"], "SCD")] = scan_out_net
     for gate, pins in register_gates:
         opened = registers.clusters[registers.cluster_of(gate)]
         fixed_cells.append((gate, GATE_MASTER, pins, {"name": f"clock gate of {gate}"}, opened["span"]))

@@ -437,3 +437,39 @@ proc report_macro_clock_leads {macro_table window path} {
   close $handle
   return $faults
 }
+
+# ---------------------------------------------------------------- spare flops
+# Hold slack at SCE of every spare flop in the shift mode, where scan_en
+# toggles, at each corner. The spare gates hang on the clk tree, so the
+# flops are timed, and a change that clocks one keeps this path as it is.
+proc report_spare_enable_hold {pattern path} {
+  set_mode shift
+  set handle [open $path w]
+  puts $handle [format "%-24s %10s %10s" flop slow_ns fast_ns]
+  set worst {slow 1e9 fast 1e9}
+  set count 0
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![string match $pattern $name] || [$inst findITerm SCE] eq "NULL"} {
+      continue
+    }
+    set row [list $name]
+    foreach corner {slow fast} {
+      set paths [find_timing_paths -to [get_pins $name/SCE] -path_delay min -scenes shift_$corner]
+      if {[llength $paths] == 0} {
+        error "spare flop $name: SCE is not timed in shift_$corner"
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      lappend row [format %.3f $slack]
+      dict set worst $corner [expr {min([dict get $worst $corner], $slack)}]
+    }
+    puts $handle [format "%-24s %10s %10s" {*}$row]
+    incr count
+  }
+  close $handle
+  set_mode func
+  if {$count == 0} {
+    error "no spare flop matches $pattern"
+  }
+  figure spare_enable_hold_ns [format "%.3f fast %.3f, %d flops" [dict get $worst slow] [dict get $worst fast] $count]
+}

@@ -107,9 +107,10 @@ proc swap_scan_flops {twins enable_net} {
   return $swapped
 }
 
-# A spare flop stays out of the chains while its D or its clock gate's CLK
-# is tied. Once a change drives and clocks it, it counts as a scan flop, so
-# that a chain trace finds it if the change left it off every chain.
+# A spare flop stays out of the chains while its D or its clock gate's
+# GATE is tied. Once a change drives and enables it, it counts as a scan
+# flop, so that a chain trace finds it if the change left it off every
+# chain.
 proc tied_pin {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -135,8 +136,8 @@ proc spare_flop_idle {inst} {
     if {![$iterm isOutputSignal]} {
       continue
     }
-    set gate_clock [[$iterm getInst] findITerm CLK]
-    if {$gate_clock ne "NULL" && [tied_pin $gate_clock]} {
+    set gate_enable [[$iterm getInst] findITerm GATE]
+    if {$gate_enable ne "NULL" && [tied_pin $gate_enable]} {
       return 1
     }
   }

@@ -94,10 +94,13 @@ proc spare_reset_net {reset_register} {
 # ---------------------------------------------------------------- clusters
 # Each cluster holds the spares of spare_mix in rows of row_width, its tie
 # cells first. Every input that no reset or scan net takes is tied low, at
-# most tie_fanout inputs to a tie cell. The clock gate's CLK is tied too, so
-# that no spare loads the clock tree or draws more than leakage. Placement
-# is only a start: the detailed placer legalizes the cells next to the logic
-# around them.
+# most tie_fanout inputs to a tie cell. The clock gate's CLK is on the
+# clock net and its GATE tied low, so that the tree builder balances the
+# gate with the other gated branches and the flops are timed in every mode,
+# while the gate stays closed outside scan shift. Two delay cells wait for
+# each flop's shift paths, so that a change which takes the flop into a
+# chain puts a delay on both. Placement is only a start: the detailed
+# placer legalizes the cells next to the logic around them.
 proc tie_input {cluster iterm ties_var} {
   upvar $ties_var ties
   set tie [lindex $ties end]
@@ -124,7 +127,7 @@ proc tie_output_pin {} {
   error "$::spare_tie_master has no output"
 }
 
-proc insert_spare_cluster {column row x y reset_net enable_net} {
+proc insert_spare_cluster {column row x y reset_net enable_net clock_net} {
   set block [block]
   set cluster "spare_c${column}_r${row}"
   set ties {}
@@ -144,7 +147,7 @@ proc insert_spare_cluster {column row x y reset_net enable_net} {
       continue
     }
     [$inst findITerm SCE] connect $enable_net
-    tie_input $cluster [$inst findITerm CLK] ties
+    [$inst findITerm CLK] connect $clock_net
     tie_input $cluster [$inst findITerm GATE] ties
     set gate_output [odb::dbNet_create $block "[$inst getName]_clock"]
     [$inst findITerm GCLK] connect $gate_output
@@ -202,13 +205,13 @@ proc insert_spare_cluster {column row x y reset_net enable_net} {
   return [list $cluster [expr {[llength $spares] / 2}] [llength $ties]]
 }
 
-proc insert_spare_clusters {reset_net enable_net} {
+proc insert_spare_clusters {reset_net enable_net clock_net} {
   set centres [spare_centres $::spare_columns $::spare_rows $::spare_row_width \
-    [expr {4 * 3.78}] $::spare_halo]
+    [expr {$::spare_row_count * 3.78}] $::spare_halo]
   set clusters {}
   foreach centre $centres {
     lassign $centre column row x y
-    lappend clusters [list {*}[insert_spare_cluster $column $row $x $y $reset_net $enable_net] $x $y]
+    lappend clusters [list {*}[insert_spare_cluster $column $row $x $y $reset_net $enable_net $clock_net] $x $y]
   }
   return $clusters
 }

@@ -53,7 +53,9 @@ timed global_place {
 # ---------------------------------------------------------------- spares
 # The spare clusters go in after global placement and before the repair
 # that buffers the reset and scan enable nets that their flops load.
-set spare_clusters [insert_spare_clusters [spare_reset_net $spare_reset_register] [input_pad_net $scan_enable_port]]
+set spare_clock_net [[[port_pad $clock_port] findITerm p2c] getNet]
+set spare_clusters [insert_spare_clusters [spare_reset_net $spare_reset_register] [input_pad_net $scan_enable_port] \
+  $spare_clock_net]
 set spare_count 0
 set tie_count 0
 foreach cluster $spare_clusters {

@@ -121,22 +121,24 @@ set scan_enable_port   scan_en
 # Clusters of spare cells on a grid of spare_columns by spare_rows over the
 # core, for changes of the metal and via masks alone. The mix follows the
 # cells that the netlist uses most.
-# kind    master              count
+# kind    master               count
 set spare_mix {
-  gate    sg13g2_slgcp_1      1
-  flop    sg13g2_sdfrbpq_1    2
-  inv     sg13g2_inv_1        2
-  nand2   sg13g2_nand2_1      2
-  nor2    sg13g2_nor2_1       2
-  a21oi   sg13g2_a21oi_1      1
-  o21ai   sg13g2_o21ai_1      1
-  a22oi   sg13g2_a22oi_1      1
-  xor2    sg13g2_xor2_1       1
-  xnor2   sg13g2_xnor2_1      1
-  mux2    sg13g2_mux2_1       1
-  buf     sg13g2_buf_2        1
+  gate    sg13g2_slgcp_1       1
+  flop    sg13g2_sdfrbpq_1     2
+  inv     sg13g2_inv_1         2
+  nand2   sg13g2_nand2_1       2
+  nor2    sg13g2_nor2_1        2
+  a21oi   sg13g2_a21oi_1       1
+  o21ai   sg13g2_o21ai_1       1
+  a22oi   sg13g2_a22oi_1       1
+  xor2    sg13g2_xor2_1        1
+  xnor2   sg13g2_xnor2_1       1
+  mux2    sg13g2_mux2_1        1
+  buf     sg13g2_buf_2         1
+  delay   sg13g2_dlygate4sd1_1 4
 }
 set spare_pattern         spare_c*
+set spare_row_count       4
 set spare_columns         6
 set spare_rows            6
 set spare_row_width       30.0

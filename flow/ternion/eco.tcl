@@ -160,18 +160,14 @@ if {[llength $resized] > 0} {
 # placed length, and their drivers then miss the library's slew limit.
 # They are repaired on the extracted wires. Only new and resized cells are
 # legalized, and their nets are routed again.
-set electrical [electrical_violations $folder/electrical_before.rpt]
-if {$electrical > 0} {
-  set before [eco_snapshot]
-  remove_fillers
-  global_route -start_incremental
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-
+# Legalizes the cells that a repair added or resized, with every other
+# cell locked, and routes their nets again.
+proc route_repaired_cells {name before} {
   set held {}
   foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists [lindex $before 0] $name]
-        && [lindex [dict get [lindex $before 0] $name] 0] eq [[$inst getMaster] getName]} {
+    set inst_name [$inst getName]
+    if {[dict exists [lindex $before 0] $inst_name]
+        && [lindex [dict get [lindex $before 0] $inst_name] 0] eq [[$inst getMaster] getName]} {
       lappend held $inst [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }
@@ -180,14 +176,39 @@ if {$electrical > 0} {
   foreach {inst status} $held {
     $inst setPlacementStatus $status
   }
-  figure electrical_nets_unrouted [unroute_changed_cells [lindex $before 0]]
+  figure ${name}_nets_unrouted [unroute_changed_cells [lindex $before 0]]
 
   global_route -end_incremental
-  filler_placement $filler_masters
+  filler_placement $::filler_masters
   global_connect
-  route_changes electrical
-  report_eco_changes electrical $before [eco_snapshot] $changes
-  report_mode_slacks electrical
+  route_changes $name
+  report_eco_changes $name $before [eco_snapshot] $::changes
+  report_mode_slacks $name
+}
+
+set electrical [electrical_violations $folder/electrical_before.rpt]
+if {$electrical > 0} {
+  set before [eco_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  route_repaired_cells electrical $before
+}
+
+# ---------------------------------------------------------------- hold on extracted wires
+# The routed wires can leave a path into an SRAM's data pins under the
+# chip's 0.08 ns of hold at the fast corner, though the repairs before
+# routing aim at 0.1 ns. Such paths get delay cells on the extracted
+# wires, with every other cell locked.
+set routed_hold [tcl::mathfunc::min {*}[lmap mode [list func {*}$::test_modes] {mode_slack $mode min}]]
+if {$routed_hold < $routed_hold_target} {
+  set before [eco_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  timed repair_hold_routed {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  route_repaired_cells hold $before
 }
 
 # ---------------------------------------------------------------- checks
@@ -225,6 +246,7 @@ foreach mode $::test_modes {
   report_clock_arrivals [port_register_clock_pins $status_ports] $folder/clock_arrivals_$mode.rpt $mode
 }
 set_mode func
+report_spare_enable_hold ${spare_pattern}_flop* $folder/spare_enable_hold.rpt
 set lead_faults [report_macro_clock_leads $macro_table $macro_lead_window $folder/macro_clock_leads.rpt]
 figure macro_lead_faults $lead_faults
 figure forward_lag_ns [format "%.3f fast %.3f" [forward_lag $forward_port $forward_byte_port slow] \

@@ -189,6 +189,9 @@ set setup_margin       0.1
 
 # Hold into the SRAMs needs 0.1 ns in hand, more than the routed wires take.
 set hold_margin        0.1
+# The ECO stage repairs hold again where the extracted wires leave less
+# than the chip's own 0.08 ns.
+set routed_hold_target 0.08
 
 # ---------------------------------------------------------------- route
 # Metal3 keeps some room for the detailed router, whose run is short here

@@ -66,9 +66,16 @@ report_wire_length -global_route -summary
 # first buffers, the leaves and the SRAMs' leaves are sized once more on
 # these wires, with no cell moved. Sizing can slow a branch more easily
 # than it can speed one up, so the target lies late in the spread.
+# A pass that leaves the clock's spread wider than it found it is undone.
 estimate_parasitics -global_routing
 set status_pins [port_register_clock_pins $status_ports]
 foreach clock $clock_balance_clocks {
+  set sizes {}
+  foreach inst [[block] getInsts] {
+    if {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] >= 0} {
+      dict set sizes [$inst getName] [[$inst getMaster] getName]
+    }
+  }
   set rows [dict get [clock_arrivals $status_pins] $clock]
   set late [lsort -real [lmap row $rows {lindex $row 1}]]
   set target [lindex $late [expr {int([llength $late] * $clock_global_quantile)}]]
@@ -77,8 +84,18 @@ foreach clock $clock_balance_clocks {
       merged gates leaves moved
   }
   set after [lsort -real [lmap row [dict get [clock_arrivals $status_pins] $clock] {lindex $row 1}]]
-  figure ${clock}_balanced_global "target [format %.3f $target], spread [format %.3f [expr {[lindex $late end] - [lindex $late 0]}]]\
-    before, [format %.3f [expr {[lindex $after end] - [lindex $after 0]}]] after, $gates gates, $leaves leaves"
+  set spread_before [expr {[lindex $late end] - [lindex $late 0]}]
+  set spread_after [expr {[lindex $after end] - [lindex $after 0]}]
+  set kept [expr {$spread_after < $spread_before}]
+  if {!$kept} {
+    dict for {name master} $sizes {
+      if {[[[block] findInst $name] getMaster] ne [[ord::get_db] findMaster $master]} {
+        replace_cell [get_cells $name] $master
+      }
+    }
+  }
+  figure ${clock}_balanced_global "target [format %.3f $target], spread [format %.3f $spread_before] before,\
+    [format %.3f $spread_after] after, $gates gates, $leaves leaves, [expr {$kept ? {kept} : {undone}}]"
 }
 figure macro_leaves_sized_global [balance_macro_leads $macro_table $macro_lead_window $clock_buffers]
 

@@ -279,6 +279,16 @@ spare-eco-bad: $(SPARE_CONE) $(SPARE_BASE_FILES) scripts/spare_patch.py scripts/
 	grep "^moved     $$(cat $(SPARE_BAD_DIR)/moved.txt)$$" $(SPARE_BAD_DIR)/moved.rpt
 	$(MAKE) spare-register-bad ECO_DIR=$(ECO_DIR)/register ECO_SOURCE=$(ECO_SOURCE)_register \
 	    ECO_PATCHES=$(SPARE_REGISTER_PATCH)
+	$(MAKE) spare-gated-register ECO_DIR=$(ECO_DIR)/gated ECO_SOURCE=$(ECO_SOURCE)_gated \
+	    ECO_PATCHES=$(SPARE_GATED_PATCH)
+
+# A new register behind one of the design's clock gates on clk must map,
+# with its cluster's gate enabled by that clock gate's own enable.
+SPARE_GATED_PATCH := tests/cases/spare_gated_register.patch
+
+.PHONY: spare-gated-register
+spare-gated-register: $(SPARE_PLAN)
+	grep "enabled by the enable of the register's own clock gate" $(basename $(SPARE_PLAN)).rpt
 
 spare-register-bad: $(SPARE_CONE) $(SPARE_BASE_FILES) scripts/spare_patch.py
 	@mkdir -p $(SPARE_BAD_DIR)

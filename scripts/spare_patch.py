@@ -591,38 +591,7 @@ def plan_cone(netlists, report, prover, work, prove_limit=12):
     points = []
     for group in sorted(groups, key=lambda members: sorted(members)):
         pins = sorted(group)
-        options = []
-        new_nets = netlists.new_fanin(pins)
-        candidates = [net for net, reached in fanin.items() if set(pins) <= reached
-                      and net in netlists.routed.driver]
-        tried = 0
-        for net in sorted(candidates):
-            name, pin = netlists.routed.driver[net]
-            master = netlists.routed.cells[name][0]
-            if is_boundary(master, name) or comparison.is_tie(master) or is_spare_name(name):
-                continue
-            asks = rectify.candidate(net, pins)
-            tried += 1
-            if asks is None:
-                continue
-            must_low, must_high, reached = asks
-            forbidden = fanout_nets(netlists, net)
-            forms = [(None, must_low, must_high)]
-            forms += insertion_asks(netlists.routed_words.net(net), must_low, must_high)
-            routed_nets = [other for other in fanin if other not in forbidden and other in netlists.routed.driver
-                           and not is_spare_name(netlists.routed.driver[other][0])]
-            for form, low, high in forms:
-                ways = [(implementation, inverted, 0) for implementation, inverted
-                        in rectify.implementations(low, high)[:50]]
-                ways += [(pair, False, 1) for pair in rectify.pairs(low, high, new_nets, routed_nets)[:200]]
-                for implementation, inverted, joins in ways:
-                    cone = Cone(netlists, forbidden)
-                    try:
-                        implement(cone, implementation)
-                    except PatchError:
-                        continue
-                    cost = cone.gate_count() + joins + (1 if inverted else 0) + (1 if form else 0)
-                    options.append((cost, net, implementation, inverted, reached, form))
+        options, tried = mend_options(netlists, rectify, fanin, pins)
 
         # The random words choose; a proof decides. The cheapest way that
         # is proved is taken, and the pins are copied one by one where none
@@ -631,8 +600,29 @@ def plan_cone(netlists, report, prover, work, prove_limit=12):
         for cost, net, implementation, inverted, reached, form in sorted(options, key=lambda item: item[:2])[:prove_limit]:
             point = (net, implementation, inverted, reached, form)
             if prove(netlists, [point], [], True, prover, work):
-                chosen = ("net", cost, point)
+                chosen = ("net", cost, [point])
                 break
+
+        # Pins whose cones share only logic that the change leaves alone,
+        # such as a bus decode, can each be mended at a net of their own.
+        # The cheapest way of each pin is proved together with the others,
+        # and where that fails, without each pin's way in turn, since a pin
+        # behind two mended nets needs no way of its own.
+        if chosen is None and len(pins) > 1:
+            own = {}
+            for pin in pins:
+                pin_options, pin_tried = mend_options(netlists, rectify, fanin, [pin])
+                tried += pin_tried
+                if pin_options:
+                    cost, net, implementation, inverted, reached, form = min(pin_options, key=lambda item: item[:2])
+                    own[pin] = (cost, (net, implementation, inverted, reached, form))
+            trials = [sorted(own)] + [[other for other in sorted(own) if other != pin] for pin in sorted(own)]
+            for trial in trials:
+                trial_points = list({own[pin][1][0]: own[pin][1] for pin in trial}.values())
+                if trial_points and prove(netlists, trial_points, [], True, prover, work):
+                    chosen = ("net", sum(own[pin][0] for pin in trial), trial_points)
+                    break
+
         fallback = Cone(netlists, set())
         for name, pin in pins:
             fallback.signal(netlists.new.cells[name][1][pin])
@@ -645,12 +635,50 @@ def plan_cone(netlists, report, prover, work, prove_limit=12):
             sinks.extend((name, pin, chosen[2]) for name, pin in pins)
             way = "pin by pin" + ("" if chosen[2] else ", without reused nets")
         else:
-            points.append(chosen[2])
-            net, implementation, inverted, reached, form = chosen[2]
-            way = f"{'behind' if form else 'at'} net {net}" + (f" ({form})" if form else "")
+            points.extend(chosen[2])
+            way = ", ".join(f"{'behind' if form else 'at'} net {net}" + (f" ({form})" if form else "")
+                            for net, implementation, inverted, reached, form in chosen[2])
         report.append(f"group of {len(pins)} changed pins: {tried} nets tried, {len(options)} ways found, "
                       f"{proofs['count']} proofs run, mended {way}")
     return changed, points, sinks
+
+
+# Ways to mend a group of changed pins at one net that every pin reads:
+# the net itself or a gate behind it, each with its cost in gates.
+def mend_options(netlists, rectify, fanin, pins):
+    options = []
+    new_nets = netlists.new_fanin(pins)
+    candidates = [net for net, reached in fanin.items() if set(pins) <= reached
+                  and net in netlists.routed.driver]
+    tried = 0
+    for net in sorted(candidates):
+        name, pin = netlists.routed.driver[net]
+        master = netlists.routed.cells[name][0]
+        if is_boundary(master, name) or comparison.is_tie(master) or is_spare_name(name):
+            continue
+        asks = rectify.candidate(net, pins)
+        tried += 1
+        if asks is None:
+            continue
+        must_low, must_high, reached = asks
+        forbidden = fanout_nets(netlists, net)
+        forms = [(None, must_low, must_high)]
+        forms += insertion_asks(netlists.routed_words.net(net), must_low, must_high)
+        routed_nets = [other for other in fanin if other not in forbidden and other in netlists.routed.driver
+                       and not is_spare_name(netlists.routed.driver[other][0])]
+        for form, low, high in forms:
+            ways = [(implementation, inverted, 0) for implementation, inverted
+                    in rectify.implementations(low, high)[:50]]
+            ways += [(pair, False, 1) for pair in rectify.pairs(low, high, new_nets, routed_nets)[:200]]
+            for implementation, inverted, joins in ways:
+                cone = Cone(netlists, forbidden)
+                try:
+                    implement(cone, implementation)
+                except PatchError:
+                    continue
+                cost = cone.gate_count() + joins + (1 if inverted else 0) + (1 if form else 0)
+                options.append((cost, net, implementation, inverted, reached, form))
+    return options, tried
 
 
 # A net can also keep its driver and take one gate behind it, which joins
@@ -1399,18 +1427,35 @@ class Registers:
     def cluster_of(self, spare):
         return re.match(r"(spare_c\d+_r\d+)_", spare).group(1)
 
-    # A cluster's gate is free while its GATE is tied. Its CLK hangs on the
-    # clk tree from the base, so only a register of that clock can use it.
-    def gate_is_free(self, cluster, clock):
+    # A cluster's gate is free while its GATE is tied, and its CLK hangs on
+    # the clk tree from the base. It serves a register on that clock, with
+    # an enable from a spare inverter, or a register behind one of the
+    # design's own clock gates on that clock, with the enable of that gate,
+    # which then gates the spare flops the same way. Returns the source of
+    # the enable, or None where the cluster cannot serve the register.
+    def cluster_enable(self, cluster, clock):
         gate = f"{cluster}_gate0"
         if gate not in self.routed.cells or self.routed.cells[gate][0] != GATE_MASTER:
-            return False
+            return None
         enable = self.routed.cells[gate][1].get("GATE")
         driver = self.routed.driver.get(enable)
         if driver is None or not comparison.is_tie(self.routed.cells[driver[0]][0]):
-            return False
+            return None
         root, inverted, _ = self.clock_root(gate)
-        return root == routed_net(self.routed, clock) and not inverted
+        if inverted:
+            return None
+        if routed_net(self.routed, clock) == root:
+            return "inverter"
+        kind, source, pin = clock.split()
+        if self.routed.cells[source][0] != GATE_MASTER or pin != "GCLK" or source.startswith("spare_"):
+            return None
+        source_root, source_inverted, source_gated = self.clock_root(source)
+        if source_root != root or source_inverted or source_gated:
+            return None
+        source_enable = self.routed.driver.get(self.routed.cells[source][1].get("GATE"))
+        if source_enable is None:
+            return None
+        return f"drv {source_enable[0]} {source_enable[1]}"
 
     # Each register takes a free flop of a cluster that the change already
     # clocks, where one lies in reach, so that the cluster's gate and
@@ -1437,15 +1482,23 @@ class Registers:
                     if self.clusters[cluster]["clock"] != register["clock"]:
                         continue
                     options.append((0, span, spare, at))
-                elif self.gate_is_free(cluster, register["clock"]):
+                elif self.cluster_enable(cluster, register["clock"]) is not None:
                     options.append((1, span, spare, at))
             if not options:
+                if not any(self.cluster_enable(self.cluster_of(spare), register["clock"])
+                           for spare, at in self.plan.free.get(FLOP_MASTER, [])):
+                    raise PatchError(f"no spare cluster can take the clock {register['clock']} of new "
+                                     f"register {name}: a cluster serves clk and registers behind one "
+                                     f"clock gate on clk")
                 raise PatchError(f"no free spare flop within {self.args.reach:g} um of "
                                  f"({anchor[0]:.1f}, {anchor[1]:.1f}) for new register {name}")
             opened, span, spare, at = min(options)
             self.plan.used[spare] = name
             cluster = self.cluster_of(spare)
-            self.clusters.setdefault(cluster, {"clock": register["clock"], "flops": []})["flops"].append(spare)
+            if cluster not in self.clusters:
+                self.clusters[cluster] = {"clock": register["clock"], "flops": [],
+                                          "enable_source": self.cluster_enable(cluster, register["clock"])}
+            self.clusters[cluster]["flops"].append(spare)
             self.flops[name] = {"spare": spare, "at": at, "anchor": anchor, "span": span,
                                 "q": f"net {self.args.prefix}_{spare}_q", "register": register}
 
@@ -1458,7 +1511,10 @@ class Registers:
             at = self.spares[gate][1:]
             leaf = self.routed.cells[gate][1].get("CLK")
             driver = self.routed.driver[leaf]
-            opened.update(gate=gate, at=at, leaf=leaf, enable=f"net {self.args.prefix}_{gate}_enable",
+            enable = f"net {self.args.prefix}_{gate}_enable"
+            if opened["enable_source"] != "inverter":
+                enable = opened["enable_source"]
+            opened.update(gate=gate, at=at, leaf=leaf, enable=enable,
                           span=distance(at, self.plan.position(driver[0])))
             gates.append((gate, {"GATE": opened["enable"]}))
         return gates
@@ -1737,6 +1793,9 @@ def build_plan(args, mapped_path, context):
     for gate, pins in register_gates:
         opened = registers.clusters[registers.cluster_of(gate)]
         fixed_cells.append((gate, GATE_MASTER, pins, {"name": f"clock gate of {gate}"}, opened["span"]))
+        if opened["enable_source"] != "inverter":
+            opened["inverter"] = "the enable of the register's own clock gate"
+            continue
         best = plan.nearest_free(INVERTER_MASTER, opened["at"])
         if best is None or best[0] > args.reach:
             raise PatchError(f"no free spare of type inv ({INVERTER_MASTER}) within {args.reach:g} um of "

@@ -108,6 +108,35 @@ foreach mode $modes {
   }
 }
 
+# ---------------------------------------------------------------- shift paths of the new flops
+# Hold in the shift mode at SCE and SCD of each new flop, and at SCD of the
+# chain flop that now follows it.
+set shift_pins {}
+foreach cell $spare_cells {
+  lassign $cell name master
+  if {[[find_instance $name] findITerm SCD] ne "NULL"} {
+    lappend shift_pins $name/SCE $name/SCD
+  }
+}
+foreach sink $spare_sinks {
+  lassign $sink name pin
+  if {$pin eq "SCD"} {
+    lappend shift_pins $name/SCD
+  }
+}
+puts $handle "\nhold in the shift mode (shift_$corner_name), ns"
+foreach pin $shift_pins {
+  set paths [find_timing_paths -to [get_pins [string map {[ \\[ ] \\]} $pin]] -path_delay min \
+    -scenes shift_$corner_name]
+  if {[llength $paths] == 0} {
+    error "$pin is not timed in the shift mode"
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  puts $handle [format "  %-60s %8.3f" $pin $slack]
+  lappend spare_slacks $slack
+}
+figure shift_pin_hold_ns [format %.3f [tcl::mathfunc::min {*}[lrange $spare_slacks end-[expr {[llength $shift_pins] - 1}] end]]]
+
 # ---------------------------------------------------------------- clock arrival of the new flops
 # Each flop of the change against the other sinks of its gate's leaf net
 # and the crosstalk array's pixel registers, from the rising edge of clk.

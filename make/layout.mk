@@ -56,3 +56,11 @@ picture: $(PICTURE_BASE).png
 
 $(PICTURE_BASE).png: $(PICTURE_BASE).odb scripts/picture.py
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -python -exit scripts/picture.py $(PICTURE_BASE).def $@
+
+# The clk tree over the floorplan, drawn from the final DEF: buffers, clock
+# gates, the tree's own nets and its leaf nets.
+.PHONY: clock-picture
+clock-picture: $(HANDOFF_DIR)/final/clock_tree.png
+
+$(HANDOFF_DIR)/final/clock_tree.png: $(HANDOFF_DIR)/final/final.odb scripts/clock_picture.py scripts/spare_picture.py
+	python3 scripts/clock_picture.py $(HANDOFF_DIR)/final/final.def $@ --sram-lef $(KIT_REF)/sg13g2_sram/lef

@@ -199,14 +199,16 @@ if {$electrical > 0} {
 # The routed wires can leave a path into an SRAM's data pins under the
 # chip's 0.08 ns of hold at the fast corner, though the repairs before
 # routing aim at 0.1 ns. Such paths get delay cells on the extracted
-# wires, with every other cell locked.
+# wires, with every other cell locked. The repair aims at 0.08 ns alone,
+# which the sign-off reads about 0.015 ns higher, since aiming at 0.1 ns
+# here pads some 860 paths that already meet the chip's figure.
 set routed_hold [tcl::mathfunc::min {*}[lmap mode [list func {*}$::test_modes] {mode_slack $mode min}]]
 if {$routed_hold < $routed_hold_target} {
   set before [eco_snapshot]
   remove_fillers
   global_route -start_incremental
   timed repair_hold_routed {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $routed_hold_target
   }
   route_repaired_cells hold $before
 }

@@ -1560,7 +1560,7 @@ class Registers:
     # spare flop, so their hold does not rest on the pair's clock arrivals.
     def scan_links(self):
         for name, flop in sorted(self.flops.items()):
-            root = routed_net(self.routed, flop["register"]["clock"])
+            root = self.clock_root(f"{self.cluster_of(flop['spare'])}_gate0")[0]
             lengths = {index: len(members) for index, members in self.chains.items()}
             options = []
             for index, members in self.chains.items():

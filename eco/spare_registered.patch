@@ -6,7 +6,8 @@
 # path reset and the next MON_START, so a write of 1 was undone in the next
 # cycle and irq stayed asserted. Each flag is now set on the rise of its
 # level, which two registers on the free-running clock hold, as BIST_DONE
-# already is. Test flag_levels clears both flags while their levels hold.
+# already is. The saturation run then clears both flags while their levels
+# hold (task run_flag_levels).
 
 --- a/rtl/reg_file.sv
 +++ b/rtl/reg_file.sv
@@ -59,7 +60,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
 --- a/tb/ternion_tb.sv
 +++ b/tb/ternion_tb.sv
-@@ -3213,12 +3213,152 @@
+@@ -3213,12 +3213,153 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -206,29 +207,24 @@
    initial begin
      real value;
      void'($value$plusargs("test=%s", test_name));
-+    // The saturating monitor run streams about 3 ms of samples on its own.
-+    if (test_name == "flag_levels")
-+      watchdog_us = 6000.0;
++    // The saturation run also streams about 3.8 ms of samples for the
++    // flag levels.
++    if (test_name == "saturation")
++      watchdog_us = 8000.0;
      void'($value$plusargs("seed=%d", seed));
      if ($value$plusargs("adc_ns=%f", value))
        adc_period = value;
-@@ -3268,6 +3408,7 @@
+@@ -3267,7 +3408,12 @@
+       "spi":         run_spi();
        "strobes":     run_strobes();
        "test_mode":   run_test_mode();
-       "saturation":  run_saturation();
-+      "flag_levels": run_flag_levels();
+-      "saturation":  run_saturation();
++      "saturation":  begin
++        run_saturation();
++        pulse_reset();
++        wait_armed();
++        run_flag_levels();
++      end
        "model":       ;
        default:       fail($sformatf("no run named %s", test_name));
      endcase
---- a/design.json
-+++ b/design.json
-@@ -74,7 +74,8 @@
-       "+test=strobes",
-       "+test=test_mode",
-       "+test=bist_fault +sram_fault=u_tmpl_a +sram_fault_address=300 +sram_fault_bit=5 +sram_fault_value=0",
--      "+test=saturation"
-+      "+test=saturation",
-+      "+test=flag_levels"
-     ]
-   },
-   "spec": "doc/plan.rst",

@@ -11,40 +11,45 @@
 
 --- a/rtl/reg_file.sv
 +++ b/rtl/reg_file.sv
-@@ -402,6 +402,8 @@
+@@ -402,7 +402,10 @@
    // ================================================================ flags and interrupt
    logic                  mon_read_refused;
    logic                  bist_done_seen;
 +  logic                  fifo_overflow_seen;
 +  logic                  mon_overflow_seen;
    logic [FLAG_COUNT-1:0] flag_set;
++  logic [FLAG_COUNT-1:0] flag_rise;
    logic [FLAG_COUNT-1:0] flag_clear;
    logic [FLAG_COUNT-1:0] flags;
-@@ -412,14 +414,14 @@
-     flag_set                      = '0;
-     flag_set[FLAG_STROBE_ERR]     = strobe_error;
-     flag_set[FLAG_QUEUE_OVERFLOW] = out_overflow;
--    flag_set[FLAG_FIFO_OVERFLOW]  = fifo_overflow;
-+    flag_set[FLAG_FIFO_OVERFLOW]  = fifo_overflow & ~fifo_overflow_seen;
-     flag_set[FLAG_WRITE_REFUSED]  = write_refused;
-     flag_set[FLAG_WRITE_OVERRUN]  = write_overrun;
-     flag_set[FLAG_SWAP_REFUSED]   = swap_refused;
-     flag_set[FLAG_BIST_REFUSED]   = bist_refused;
-     flag_set[FLAG_ACQ_REFUSED]    = acq_refused;
-     flag_set[FLAG_MON_REFUSED]    = mon_refused | mon_read_refused;
--    flag_set[FLAG_MON_OVERFLOW]   = mon_overflow;
-+    flag_set[FLAG_MON_OVERFLOW]   = mon_overflow & ~mon_overflow_seen;
-     flag_set[FLAG_CONFIG_REFUSED] = config_refused;
-     flag_set[FLAG_MON_DONE]       = mon_done;
+ 
+@@ -425,6 +428,16 @@
      flag_set[FLAG_BIST_DONE]      = bist_done & ~bist_done_seen;
-@@ -451,6 +453,20 @@
-     end
    end
  
 +  // The FIFO over-run holds until the data path reset and the monitor
-+  // overflow until the next MON_START. Each flag is set on the rise of its
-+  // level, because the level itself would set the flag again right after
-+  // the host clears it.
++  // overflow until the next MON_START, so each of their flags takes only
++  // the rise of its level, or the level would set it again right after the
++  // host clears it. The gate's enable still follows the levels.
++  always_comb begin
++    flag_rise                     = flag_set;
++    flag_rise[FLAG_FIFO_OVERFLOW] = fifo_overflow & ~fifo_overflow_seen;
++    flag_rise[FLAG_MON_OVERFLOW]  = mon_overflow & ~mon_overflow_seen;
++  end
++
+   assign flag_clear = write_flags ? bus_wdata[FLAG_COUNT-1:0] : '0;
+ 
+   // flag clock
+@@ -446,11 +459,22 @@
+       flags          <= '0;
+       bist_done_seen <= 1'b0;
+     end else begin
+-      flags          <= (flags & ~flag_clear) | flag_set;
++      flags          <= (flags & ~flag_clear) | flag_rise;
+       bist_done_seen <= bist_done;
+     end
+   end
+ 
++  // The levels one cycle late, on the free-running clock.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      fifo_overflow_seen <= 1'b0;

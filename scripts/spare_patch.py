@@ -376,7 +376,7 @@ class Miter:
 proofs = {"count": 0}
 
 
-def prove(netlists, points, pins, reuse, prover, work):
+def prove(netlists, points, pins, reuse, prover, work, also_checked=()):
     proofs["count"] += 1
     miter = Miter(netlists)
     forbidden = set()
@@ -384,7 +384,7 @@ def prove(netlists, points, pins, reuse, prover, work):
         forbidden |= fanout_nets(netlists, point[0])
     cone = Cone(netlists, forbidden, reuse)
     substitute = {}
-    checked = set(pins)
+    checked = set(pins) | set(also_checked)
     for net, implementation, inverted, reached, form in points:
         value = implement(cone, implementation)
         substitute[net] = (net, value, inverted, form)
@@ -607,7 +607,8 @@ def plan_cone(netlists, report, prover, work, prove_limit=12):
         # such as a bus decode, can each be mended at a net of their own.
         # The cheapest way of each pin is proved together with the others,
         # and where that fails, without each pin's way in turn, since a pin
-        # behind two mended nets needs no way of its own.
+        # behind two mended nets needs no way of its own. Every pin of the
+        # group is checked in each proof, mended or not.
         if chosen is None and len(pins) > 1:
             own = {}
             for pin in pins:
@@ -619,7 +620,7 @@ def plan_cone(netlists, report, prover, work, prove_limit=12):
             trials = [sorted(own)] + [[other for other in sorted(own) if other != pin] for pin in sorted(own)]
             for trial in trials:
                 trial_points = list({own[pin][1][0]: own[pin][1] for pin in trial}.values())
-                if trial_points and prove(netlists, trial_points, [], True, prover, work):
+                if trial_points and prove(netlists, trial_points, [], True, prover, work, pins):
                     chosen = ("net", sum(own[pin][0] for pin in trial), trial_points)
                     break
 

@@ -1486,8 +1486,9 @@ class Registers:
                 elif self.cluster_enable(cluster, register["clock"]) is not None:
                     options.append((1, span, spare, at))
             if not options:
-                if not any(self.cluster_enable(self.cluster_of(spare), register["clock"])
-                           for spare, at in self.plan.free.get(FLOP_MASTER, [])):
+                free = self.plan.free.get(FLOP_MASTER, [])
+                if free and not any(self.cluster_enable(self.cluster_of(spare), register["clock"])
+                                    for spare, at in free):
                     raise PatchError(f"no spare cluster can take the clock {register['clock']} of new "
                                      f"register {name}: a cluster serves clk and registers behind one "
                                      f"clock gate on clk")

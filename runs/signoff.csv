@@ -40,3 +40,25 @@ ternion-base,setup_slack_ns,0.350379
 ternion-base,synth_cells,30014
 ternion-base,timed_endpoints,48176
 ternion-base,wire_length_um,1.74783e+06
+ternion-spare,bench_bist_cycles,5133
+ternion-spare,bench_latency_cycles,21
+ternion-spare,bench_monitor_drop_cycles,21
+ternion-spare,bench_monitor_end_capture_cycles,49
+ternion-spare,bench_monitor_end_cycles,47
+ternion-spare,bench_monitor_line_cycles,19
+ternion-spare,bench_monitor_stop_cycles,29
+ternion-spare,bench_throughput_msps,50
+ternion-spare,cell_area_um2,684109
+ternion-spare,core_area_um2,1.65081e+06
+ternion-spare,core_power_mw,7.65654
+ternion-spare,die_area_um2,4.18612e+06
+ternion-spare,excepted_endpoints,4156
+ternion-spare,exceptions,13
+ternion-spare,hold_slack_ns,0.115399
+ternion-spare,max_delays_ns,7.6923
+ternion-spare,period_ns,7.6923
+ternion-spare,power_mw,17.4985
+ternion-spare,setup_slack_ns,0.231191
+ternion-spare,synth_cells,30199
+ternion-spare,timed_endpoints,48278
+ternion-spare,wire_length_um,1.71474e+06

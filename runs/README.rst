@@ -136,6 +136,21 @@ rel9      79d588c      sign-off, release  +0.156     0.000     +0.081   0       
 so22      74aa8fe      make signoff,      +0.156     0.000     +0.081   0         0      670,130 cells  `tsim5_rated_timing_runs.rst`_
                        clean clone;
                        exit 0
+cts3      c0e861d and  clock trials to    -0.093 to  n/a       +0.018   0         0      n/a            `cts3_balanced_tree.rst`_
+          after        the ECO stage      -0.157               to
+                                                               +0.051
+lay18     82f3d5d      ECO stage          -0.112     -0.112    +0.116   0         0      684,109 cells  `cts3_balanced_tree.rst`_
+so23      82f3d5d      sign-off, whole,   +0.231     0.000     +0.115   0         0      684,109 cells  `cts3_balanced_tree.rst`_
+                       --record
+mission2  82f3d5d      sign-off slack at  +1.050     0.000     +0.115   n/a       n/a    684,109 cells  `cts3_balanced_tree.rst`_
+                       8.5106 ns
+spare10   0c5109f      metal-only ECO,    +0.231     0.000     +0.115   0         0      684,109 cells  `spare10_registered.rst`_
+                       whole sign-off
+so24      767bad8      make signoff,      +0.231     0.000     +0.115   0         0      684,109 cells  `cts3_balanced_tree.rst`_
+                       clean clone;
+                       exit 2
+rel10     767bad8      sign-off, release  +0.231     0.000     +0.115   0         0      684,109 cells  `cts3_balanced_tree.rst`_
+                       in the home
 ========  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
@@ -213,6 +228,11 @@ tsim5     79d588c      39 of 40 pass after the review;      `tsim5_rated_timing_
                        with its row (c54fa3b)
 ci17      74aa8fe      landing checks on a clean clone,     `tsim5_rated_timing_runs.rst`_
                        passed in 17 minutes
+rb17      c0e861d      release 1.7 rebuilt in a clean       `cts3_balanced_tree.rst`_
+                       clone, final DEF 78a9a90cfcc5 in 2
+                       min 20 s
+ci19      2ac516c      landing checks on a clean clone,     `spare10_registered.rst`_
+                       passed in 17 minutes
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst
@@ -227,6 +247,8 @@ ci17      74aa8fe      landing checks on a clean clone,     `tsim5_rated_timing_
 .. _signoff2_whole.rst: signoff2_whole.rst
 .. _eco1_stage.rst: eco1_stage.rst
 .. _cts2_clock_skew.rst: cts2_clock_skew.rst
+.. _cts3_balanced_tree.rst: cts3_balanced_tree.rst
+.. _spare10_registered.rst: spare10_registered.rst
 .. _signoff5_worst_paths.rst: signoff5_worst_paths.rst
 .. _spare5_registered.rst: spare5_registered.rst
 .. _goals1_outline_bist.rst: goals1_outline_bist.rst

@@ -766,3 +766,109 @@ chain. Section 11 agrees with constraints/ternion_shift.sdc on the period,
 the tester inputs and outputs and their windows. Byte order in test mode
 is no longer checked, because a tester byte lasts a whole cycle, and the
 functional runs check it.
+
+11. Release 1.8
+===============
+
+Release 1.8 builds the clk tree against its bound and gives the spare
+clusters a clock and two delay cells a flop (plan sections 9.5 and 14.1).
+Before the layout runs, the two sections as changed were read with the
+clock stage, the route stage, the ECO stage and the spare scripts, by a
+review that had no part in the change. It hunted for an offset or port
+rule that the new tree breaks, a scan-enable or scan-data hold that the
+spare rule still misses, a balance or clone that changes the chains or
+the equivalence, and a cost in power or routing that the plan does not
+count. It timed the layout of the change (run sp2) and release 1.7's
+rebuild from their final DEFs and SPEF, ran the sign-off's clocks and
+slack checks on sp2, ran the stage's cluster rule on sp2's routed netlist
+and joined all 128 delay cells to chain pairs on estimated wires. Its
+findings are given below with their answers.
+
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| ID   | Failing case                           | Severity | Fix or reason for none             | Covered by                 |
++======+========================================+==========+====================================+============================+
+| V22  | A spare cluster served only registers  | serious  | A cluster also takes a register    | make spare-gated-register, |
+|      | on the free-running clk: for a         |          | behind one clock gate on clk, and  | in spare-eco-bad , whose   |
+|      | register behind                        |          | its gate is then enabled by that   | case of a gated register   |
+|      | u_noise_monitor.u_unit_gate or         |          | clock gate's own enable; a         | must map                   |
+|      | u_weighting.u_unit_gate, 0 of 32       |          | register behind two gates is       |                            |
+|      | clusters were free, while 5,357 of the |          | refused with a message of its own. |                            |
+|      | 5,448 clock pins under the clk pad     |          |                                    |                            |
+|      | hang behind one of 149 clock gates.    |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| V23  | The 32 spare gates hang on clk with a  | serious  | Counted in sections 9.5 and 14.1   | sign-off power and the     |
+|      | leaf each, 0.74 mW at the slow corner  |          | with the sign-off's figure on the  | core power goal (run so23) |
+|      | with every clock toggling, while plan  |          | workload. The leaves stay: the     |                            |
+|      | section 14.1 said that the spares draw |          | builder balances each gate as a    |                            |
+|      | only leakage.                          |          | sink, and a shared leaf would put  |                            |
+|      |                                        |          | the gate off its branch's arrival. |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| V24  | The tree grew from 1,238 to 1,390      | minor    | Counted in section 9.5 and run     | sign-off power (run so23)  |
+|      | buffers (+8,529 um2, wire +5.2%), and  |          | record cts3, with the workload's   |                            |
+|      | its clock group from 6.74 to 8.17 mW   |          | figure; the core power goal of     |                            |
+|      | at the slow corner with every clock    |          | 10.4 mW holds.                     |                            |
+|      | toggling, which the plan did not       |          |                                    |                            |
+|      | count.                                 |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| V25  | The sizing on the global routes        | minor    | The pass is undone where it widens | route stage figure         |
+|      | widened the spread from 0.195 to 0.218 |          | the spread (commit dda0f6a); run   | clk_balanced_global (run   |
+|      | ns (stage figure), and a control run   |          | lay18 undoes it and routes to      | lay18)                     |
+|      | without it reached 0.201 ns routed.    |          | 0.217 ns. The control ran at three |                            |
+|      |                                        |          | threads, and at eight the same     |                            |
+|      |                                        |          | stage gave 0.246 ns, so the        |                            |
+|      |                                        |          | difference lies within the         |                            |
+|      |                                        |          | router's draw.                     |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| V26  | The spare flops are clocked only in    | minor    | The text says that the base times  | whole sign-off of the      |
+|      | scan shift, since GATE is tied and     |          | them in the shift mode and a       | stand-in (run spare10)     |
+|      | scan_en is 0 in func and bist, so the  |          | change in every mode. They are not |                            |
+|      | balance, which reads func arrivals,    |          | balanced on shift arrivals: a      |                            |
+|      | never sees them; in shift they arrive  |          | change's flops are judged by its   |                            |
+|      | 0.174 ns early to 0.027 ns late        |          | own sign-off, which the stand-in   |                            |
+|      | against the mean. The text said that   |          | passes.                            |                            |
+|      | they are timed in every mode.          |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| V27  | The three status registers spread over | minor    | None. Their offset is listed in    | sign-off slack (run so23)  |
+|      | 0.092 ns among themselves (0.002 ns in |          | the sign-off, whose port budget    |                            |
+|      | release 1.7) and lead the mean by      |          | passes, and irq's output setup is  |                            |
+|      | 1.204 to 1.296 ns against the 1.1 ns   |          | +0.231 ns (run so23).              |                            |
+|      | scheduled.                             |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| V28  | Sections 9.5 and 14.1 on main still    | serious  | Both sections rewritten with the   | this review of the plan    |
+|      | described release 1.7, the draft had   |          | figures of run lay18; the builder  | against runs lay18 and     |
+|      | open figures, gave the 128 delay cells |          | makes every leaf buf_8 and the     | spare10                    |
+|      | as 698 um2 (they are 1,858 um2), and   |          | balance sizes some of them.        |                            |
+|      | said that every leaf is sg13g2_buf_8   |          |                                    |                            |
+|      | (696 of 1,044 were).                   |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| V29  | report_spare_enable_hold fails only    | minor    | None. It is a report; hold at      | sign-off slack (run so23)  |
+|      | where SCE is untimed or no spare flop  |          | every spare flop's SCE is judged   |                            |
+|      | is found, not on a negative slack.     |          | by the sign-off's hold check in    |                            |
+|      |                                        |          | the shift mode, since the flops    |                            |
+|      |                                        |          | are timed there.                   |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| V30  | Nothing in tests/ or make/ exercises   | minor    | The cluster rule has a case that   | spare-eco-bad; runs lay18  |
+|      | balance_clock_branches,                |          | must map (V22) and the refusal     | and so23                   |
+|      | balance_macro_leads or the stage's     |          | cases of spare-register-bad. The   |                            |
+|      | cluster rule.                          |          | balance is a flow step, judged by  |                            |
+|      |                                        |          | its figures and by the sign-off's  |                            |
+|      |                                        |          | clock checks in every layout run,  |                            |
+|      |                                        |          | since the project writes no tests  |                            |
+|      |                                        |          | of its build scripts.              |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+
+Cases worked that held: the SRAM lead of every macro (0.495 to 0.619 ns
+at the slow corner on extracted wires, inside 0.4 to 0.7 ns); the
+sign-off's clocks check (27 of 27, worst port skew in shift 0.572 of
+1.2 ns, adc_clk at the fast corner 0.420 of 0.6 ns); the falling-edge
+ADC registers and out_clk's phase; the scan enable at the spare flops
+(1.120 ns slow, 0.485 ns fast) and at the spare gates; all 128 delay cells
+joined to the stage's chain pairs on estimated wires (worst hold 0.209 ns
+into a spare flop and 0.127 ns out of it at the fast corner, while a pair
+with an adc_clk register, which the stage refuses, gave 0.031 ns); the
+clock gate, inversion and the GATE, SCE, SCD and RESET_B sources of all
+23,836 sequential pins, equal from placement to the final layout; the
+non-default rules and the fanout limit of the tree; the figures of the
+spare clusters. Equivalence, gate-level simulation and a whole metal-only
+change were left to runs so23 and spare10.
+

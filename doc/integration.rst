@@ -504,39 +504,39 @@ next run or reset.
 8.3 Spare cells
 ---------------
 
-The layout of release 1.4, like the base of release 1.3, carries 512 spare
-cells in 32 clusters, for a later change on the metal and via masks alone
-(plan section 14.1). No spare is in use in release 1.4: the change of
-review finding M1 is in the RTL, and the metal-only attempt on the 1.3
-base that used 43 spares (run spare5) was not taken. Every spare and tie
-cell is listed in build/ternion/final/spares.tsv (name, master, centre in
-um and the net on each pin), which ``make final`` writes. The clusters
-stand at the centres below, in um, named spare_c<column>_r<row>, and each
-holds the same cells.
+The layout of release 1.8 carries 640 spare cells in 32 clusters, for a
+later change on the metal and via masks alone (plan section 14.1). No
+spare is in use in the release: the stand-in change of the metal-only
+stage (eco/spare_registered.patch) is made and signed off beside it (run
+spare10), not taken. Every spare and tie cell is listed in
+build/ternion/final/spares.tsv (name, master, centre in um and the net on
+each pin), which ``make final`` writes. The clusters stand at the centres
+below, in um, named spare_c<column>_r<row>, and each holds the same cells.
 
-======  =========================================================================
+======  ============================================================================
 Row     Cluster centres (column: x, y)
-======  =========================================================================
-r0      c0: 488, 478   c1: 702, 482   c2: 915, 478   c3: 1131, 478
-r1      c0: 488, 694   c1: 702, 694   c2: 916, 697   c3: 1130, 694
-        c4: 1339, 690   c5: 1559, 694
-r2      c0: 488, 909   c1: 700, 905   c2: 916, 905   c3: 1131, 902
-        c4: 1348, 902   c5: 1558, 909
-r3      c0: 488, 1121   c1: 700, 1121   c2: 915, 1125   c3: 1127, 1117
-        c4: 1345, 1125   c5: 1558, 1125
-r4      c0: 488, 1340   c1: 702, 1336   c2: 916, 1340   c3: 1129, 1336
-        c4: 1344, 1389   c5: 1558, 1389
-r5      c0: 487, 1548   c1: 702, 1552   c2: 915, 1552   c3: 1130, 1552
-======  =========================================================================
+======  ============================================================================
+r0      c0: 486, 478   c1: 699, 482   c2: 909, 486   c3: 1131, 482
+r1      c0: 485, 701   c1: 701, 701   c2: 916, 694   c3: 1131, 694
+        c4: 1345, 701   c5: 1560, 697
+r2      c0: 484, 909   c1: 696, 909   c2: 915, 905   c3: 1128, 917
+        c4: 1342, 920   c5: 1556, 909
+r3      c0: 489, 1125   c1: 700, 1121   c2: 915, 1125   c3: 1132, 1128
+        c4: 1342, 1121   c5: 1564, 1128
+r4      c0: 486, 1344   c1: 702, 1336   c2: 913, 1355   c3: 1131, 1344
+        c4: 1338, 1404   c5: 1557, 1397
+r5      c0: 490, 1555   c1: 693, 1555   c2: 910, 1552   c3: 1129, 1552
+======  ============================================================================
 
 The centres are those of each cluster's clock gate in the final layout
-(run tag1). Each cluster holds the cells below, with five sg13g2_tielo cells
-that tie every input low, at most eight inputs to a tie cell.
+(run lay18). Each cluster holds the cells below, with five sg13g2_tielo
+cells that tie every input low, at most eight inputs to a tie cell.
 
 ====================  =====  ===================================================
 Cell                  Count  State in the base
 ====================  =====  ===================================================
-sg13g2_slgcp_1        1      CLK and GATE tied low, SCE on ``scan_en``
+sg13g2_slgcp_1        1      CLK on the clk tree, GATE tied low, SCE on
+                             ``scan_en``
 sg13g2_sdfrbpq_1      2      clocked by the cluster's gate, RESET_B on the core
                              reset, SCE on ``scan_en``, D and SCD tied low, out
                              of the scan chains
@@ -550,19 +550,21 @@ sg13g2_xor2_1         1      inputs tied low, output open
 sg13g2_xnor2_1        1      inputs tied low, output open
 sg13g2_mux2_1         1      inputs tied low, output open
 sg13g2_buf_2          1      input tied low, output open
+sg13g2_dlygate4sd1_1  4      input tied low, output open; cells 2n and 2n+1
+                             serve the shift paths of flop n
 ====================  =====  ===================================================
 
 u_coef_a (y 1,228 to 1,293 um over x 396 to 1,181 um) cannot be crossed by
 a wire upright, so clusters c0 to c3 of rows r0 to r3 serve logic south
 of it and those of rows r4 and r5 logic north of it, which includes the
 noise monitor and the register file. A change is made with ``make
-spare-eco`` from the patches of ECO_PATCHES (plan sections 14.3 to 14.6).
-A new register takes a spare flop: its cluster gate's CLK moves to a leaf
-net of clk, GATE to a spare inverter on a tie, RESET_B to the unit's reset,
-and the flop joins a scan chain, so the stage writes the chain list of the
-changed chip. On the 1.3 base such a flop missed hold in the shift mode at
-its scan enable by 0.133 ns (runs/spare5_registered.rst), which a change
-on spares must allow for.
+spare-eco`` from the patches of ECO_PATCHES (plan sections 14.3 to 14.6)
+and signed off in whole with ``make spare-signoff``. A new register takes
+a spare flop: its cluster gate keeps its clock and takes an enable, RESET_B
+moves to the unit's reset, and the flop joins a scan chain through its two
+delay cells, so the stage writes the chain list of the changed chip. The
+spare gates are sinks of the clk tree, so their latches draw clock power on
+every clk edge, and the spare flops toggle only in scan shift.
 
 8.4 Timing simulation
 ---------------------
@@ -726,10 +728,13 @@ Target                            Builds or checks                              
                                   one before
 ``check-floorplan``, ``picture``  the floorplan rules on the floorplan and the      make/layout.mk
                                   placement, and a picture of a stage
+``clock-picture``                 the clk tree over the floorplan, from the final   make/layout.mk
+                                  DEF
 ``eco-final``, ``patch-bad``      the functional ECO of the final layout, and the   make/eco.mk
                                   bad cases of its netlist comparison
-``spare-eco``, ``spare-signoff``  the metal-only ECO on spare cells, its timing     make/eco.mk
-                                  and its frozen and equivalence checks
+``spare-eco``, ``spare-signoff``  the metal-only ECO on spare cells, its timing,    make/eco.mk
+                                  and the whole sign-off of the changed chip with
+                                  the scan shift through its chains
 ``signoff-scripts``               scan shift, memory BIST, reset from X, macro      make/gate_checks.mk
                                   read slack and latency on a stage's netlist
 ``sdf``, ``timing-sim``           the SDF of each corner and the timing runs of     make/timing_sim.mk

@@ -842,8 +842,9 @@ builder places each gate as a sink of the free tree and builds its branch
 behind it, so a closed gate stops every buffer of its branch. The unit
 gates sit high in the tree (the array's gate hangs on the trunk), and the
 buffers that clock more than one unit number 59 (0.775 mW) against 123
-(2.350 mW) in release 1.1. The tree builder sizes every buffer for its
-load.
+(2.350 mW) in release 1.1. From release 1.8 the 32 spare clusters' gates
+are sinks of the tree too (section 14.1), and the tree builder sizes every
+buffer for its load except the leaves, which it builds from one cell.
 
 Two offsets are designed into the tree and scheduled in the tree builder,
 which is given a clock latency for each scheduled pin and builds it as
@@ -853,9 +854,11 @@ ahead of the tree, so that their pads meet the 1.0 ns output budget into
 configuration as registers clocked apart for pin timing. Each
 macro's clock pins are scheduled 0.5 ns ahead of the tree, so that they
 lead the capture registers of their read data by 0.4 to 0.7 ns on the
-routed wires (section 5.3). Where the extracted wires put a capture
-register outside the window, the ECO stage moves it to a nearby leaf of
-the tree.
+routed wires (section 5.3). The balancing below moves the capture
+registers with the rest of clk, so after each pass the leaf that drives an
+SRAM clock pin alone is sized to bring the middle of the pin's lead nearest
+0.55 ns. Where the extracted wires still put a capture register outside
+the window, the ECO stage moves it to a nearby leaf of the tree.
 
 The falling-edge registers of the ADC bus take the input pad's falling
 edge, 0.6 to 0.7 ns behind its rising edge at every corner, on an
@@ -876,7 +879,49 @@ periods.
 
 The builder is given a skew bound of 0.15 ns. The plain registers of clk,
 those with no designed offset, spread over 0.304 ns at the slow corner in
-release 1.5 (run grade3), 0.330 ns in release 1.2 (run power2).
+release 1.5 (run grade3), 0.330 ns in release 1.2 (run power2). Run cts2
+traced that spread to the builder's leaf sizing, where a leaf's delay
+followed its load, and to whole gated branches that the builder placed
+early or late, and showed that a repair of the routed tree could not
+remove it. From release 1.8 the tree is built in three steps, each judged
+on the clock stage's arrival report before the layout runs (run cts3):
+
+=====================  ================================================  ==============
+Step                   Action                                            Where
+=====================  ================================================  ==============
+one leaf cell          the builder makes every leaf sg13g2_buf_8, so a   tree builder
+                       leaf's delay no longer follows the size that it
+                       picks for the leaf's load; balancing then sizes
+                       some of them
+branch balance         against the median arrival of clk: each free      clock stage,
+                       register on a leaf of its own joins a leaf        two passes
+                       nearby; each clock gate, the outer ones first,
+                       is hung on its net or the one above, and the
+                       first buffer behind it is sized, so that the
+                       registers behind it arrive nearest the median;
+                       each leaf of plain registers is sized the same
+                       way; a register still 0.03 ns away moves to a
+                       net of its branch nearby
+balance on the         the gates' first buffers and the leaves are       route stage,
+global routes          sized once more on the global routes' wires,      before repair
+                       against the 80th percentile, since sizing slows
+                       a branch more easily than it speeds one up, and
+                       the pass is undone where it widens the spread;
+                       the SRAMs' leaves are sized to keep their lead
+=====================  ================================================  ==============
+
+On the extracted wires of release 1.8 (run lay18) the plain registers of
+clk spread over 0.217 ns at the slow corner and 0.102 ns at the fast one,
+against 0.304 and 0.110 ns in release 1.7, and adc_clk over 0.137 ns
+against 0.221 ns. The clk bound of 0.15 ns is still missed and stays open.
+What limits it is the estimate that the clock stage balances on: routing
+moves whole branches by up to 0.05 ns against it (a deviation of 0.026 ns
+over the branches), and the free registers' long wires by up to 0.13 ns.
+Estimates from the extraction rules did not converge, and a balance on the
+extracted wires would be the repair of the routed tree that run cts2 ruled
+out (runs/cts3_balanced_tree.rst). The tree has 1,391 buffers against
+1,239, and the clock power on the workload is 3.294 mW against 2.336 mW
+(run so23), within the core power goal.
 
 10. Test
 ========
@@ -1147,44 +1192,47 @@ random comparison only decides what is patched.
 
 From release 1.3 the layout carries clusters of spare cells, so that a later
 change of function can be made on the metal and via masks alone while every
-base mask is reused. Each cluster holds the 16 cells below. The mix follows
+base mask is reused. Each cluster holds the 20 cells below. The mix follows
 the cells that the synthesized netlist uses most, with a scan flop that has a
-reset, the clock gate of the design, a MUX2 for selections and a buffer for
-long new nets.
+reset, the clock gate of the design, a MUX2 for selections, a buffer for
+long new nets and, from release 1.8, a delay cell for each shift path of a
+spare flop.
 
-=============  ==================  ===========  ==========================
-Kind           Cell                Per cluster  Same cell in the netlist
-=============  ==================  ===========  ==========================
-gate           sg13g2_slgcp_1      1            every clock gate
-flop           sg13g2_sdfrbpq_1    2            5,684 flops
-inv            sg13g2_inv_1        2            1,961
-nand2          sg13g2_nand2_1      2            2,376
-nor2           sg13g2_nor2_1       2            2,062
-a21oi          sg13g2_a21oi_1      1            1,514
-o21ai          sg13g2_o21ai_1      1            2,488
-a22oi          sg13g2_a22oi_1      1            3,503
-xor2           sg13g2_xor2_1       1            947
-xnor2          sg13g2_xnor2_1      1            1,939
-mux2           sg13g2_mux2_1       1            7 (sg13g2_mux2_2)
-buf            sg13g2_buf_2        1            669
-=============  ==================  ===========  ==========================
+=============  ====================  ===========  ==========================
+Kind           Cell                  Per cluster  Same cell in the netlist
+=============  ====================  ===========  ==========================
+gate           sg13g2_slgcp_1        1            every clock gate
+flop           sg13g2_sdfrbpq_1      2            5,684 flops
+inv            sg13g2_inv_1          2            1,961
+nand2          sg13g2_nand2_1        2            2,376
+nor2           sg13g2_nor2_1         2            2,062
+a21oi          sg13g2_a21oi_1        1            1,514
+o21ai          sg13g2_o21ai_1        1            2,488
+a22oi          sg13g2_a22oi_1        1            3,503
+xor2           sg13g2_xor2_1         1            947
+xnor2          sg13g2_xnor2_1        1            1,939
+mux2           sg13g2_mux2_1         1            7 (sg13g2_mux2_2)
+buf            sg13g2_buf_2          1            669
+delay          sg13g2_dlygate4sd1_1  4            10 (hold repair)
+=============  ====================  ===========  ==========================
 
 The clusters stand on a grid of 6 by 6 over the core, with a pitch of 214 um,
 one in the middle of each grid cell. A cluster whose box (30 by 15 um) would
 come within 15 um of a macro is moved up or down inside its grid cell to the
 nearest clear place, and dropped where there is none, which leaves 32
-clusters. This gives 512 spare cells, 1.8% of the 29,059 logic cells of the
-netlist, and 160 tie cells. A cluster takes 283 um2 of spares and 36 um2 of
-tie cells, so the clusters take 10,217 um2, 2.0% of the synthesized cell
-area (510,467 um2). The clusters by region are given below.
+clusters. This gives 640 spare cells, 2.2% of the 29,059 logic cells of the
+netlist, and 160 tie cells. A cluster takes 341 um2 of spares and 36 um2 of
+tie cells, so the clusters take 12,076 um2, 2.4% of the synthesized cell
+area (510,467 um2). Release 1.8 added the 128 delay cells (1,858 um2) to the
+512 spares of release 1.3. The clusters by region are given below.
 
 =============  ========  ===========  ===========  ===================
 Region         Clusters  Spare flops  Clock gates  Other spare cells
 =============  ========  ===========  ===========  ===================
-lane band      16        32           16           208
-north-west     8         16           8            104
-east centre    6         12           6            78
-weight pair    2         4            2            26
+lane band      16        32           16           272
+north-west     8         16           8            136
+east centre    6         12           6            102
+weight pair    2         4            2            34
 =============  ========  ===========  ===========  ===================
 
 A correction of control logic, the usual case for a metal-only change, takes
@@ -1208,26 +1256,46 @@ leakage. Spares and tie cells are marked dont_touch, so that repair neither
 sizes, buffers nor removes them. The flops and the clock gate are left free,
 because the clock tree builder connects them.
 
-The two flops of a cluster take their clock from the cluster's clock gate,
-whose CLK and GATE are tied low and whose SCE is on ``scan_en``. Their
-RESET_B is on the core reset (the reset of BIST_DONE's register, released by
-the clk domain's synchronizer), SCE on ``scan_en``, and D and SCD are tied
-low. No spare is a sink of the clock tree, so the spares draw only leakage,
-and the spare flops are timed in no mode, which the sign-off notes. They stay
-out of the scan chains, so the chains and their balance (section 10.1) do
-not depend on the spares.
+The two flops of a cluster take their clock from the cluster's clock gate.
+From release 1.8 the gate's CLK is on the clk net before the tree is built,
+its GATE is tied low and its SCE is on ``scan_en``, so the tree builder
+builds each cluster's gate as a sink of clk, and the gate opens only in scan
+shift. The flops' RESET_B is on the core reset (the reset of BIST_DONE's
+register, released by the clk domain's synchronizer), SCE on ``scan_en``,
+and D and SCD are tied low. The base therefore times the spare flops in the
+shift mode, where its hold repair and the sign-off treat their SCE paths
+like those of every scan flop, and a change that enables a gate has its
+flops timed in every mode. In func and bist the gate stays closed, so the
+balance of section 9.5, which reads the func arrivals, does not see the
+spare flops; in the shift mode they arrive 0.174 ns early to 0.027 ns late
+against clk's mean (design review V26). In the shift mode the worst
+hold slack at SCE over the 64 spare flops is +1.110 ns at the slow corner
+and +0.482 ns at the fast one (run lay18, extracted wires,
+build/ternion/eco/spare_enable_hold.rpt). The gates' latches take every clk
+edge, so the 32 gates and their leaves draw about 0.74 mW at the slow
+corner with every edge counted (design review V23); their share of the
+clock power on the workload is counted in section 9.5.
+The flops stay out of the scan chains, so the chains and their balance
+(section 10.1) do not depend on the spares.
+
+Each flop has two delay cells of its own, with their inputs tied and their
+outputs open: cells 2n and 2n+1 of a cluster serve its flop n. A change that
+takes the flop into a chain passes both of its shift paths through them
+(rule Scan below), so their hold rests on the cell's delay, about 0.12 ns at
+the fast corner, and not on how the clock arrives at the chain's flops.
 
 A flop taken into use gets its D from the new logic. The cluster's gate
-gets its CLK from the nearest leaf net of the register's clock that drives
-fewer than eight sinks, and its GATE from the register's load enable, or,
-for a register that loads every cycle, from a spare inverter whose input
-stays on the tie net. The two flops of a
-cluster share that enable. RESET_B moves to the reset of the register's unit
-(the data path reset in every unit that the soft reset clears). The flop
-joins a chain between two rising-edge flops of the clk domain that follow
-each other, neither of them the last of its chain, by moving the successor's
-SCD to the new flop's Q and the new flop's SCD to the predecessor's Q, as in
-rule 4 of section 13. No cell is added for any of this.
+keeps its CLK and gets its GATE from a spare inverter whose input stays on
+the tie net, for a register on the free-running clk, or from the enable of
+the clock gate that the register sits behind, for a register behind one of
+the design's clock gates on clk. A register behind two gates is refused. The two flops of a cluster share that enable. RESET_B moves to
+the reset of the register's unit (the data path reset in every unit that the
+soft reset clears). The flop joins a chain between two rising-edge flops of
+the clk domain that follow each other, neither of them the last of its
+chain: the predecessor's Q drives the flop's first delay cell, whose output
+takes the flop's SCD off its tie, and the flop's Q drives its second delay
+cell, whose output takes the successor's SCD. No cell is added for any of
+this.
 
 From release 1.4 the metal-only stage makes these connections itself, as
 listed below. A register of the changed RTL that the base lacks must be a
@@ -1241,17 +1309,19 @@ Flop             the free spare flop nearest the mean of the combinational
                  nets that the D cone reads, or of its registers where it
                  reads none, within the reach. A cluster that the change
                  already clocks is taken first where it is in reach.
-Clock gate CLK   the nearest net of the clk tree, below the pad through
-                 buffers alone, whose loads are all clock pins and number
-                 fewer than eight
+Clock gate CLK   kept on the leaf of the clk tree that the base gave it,
+                 so no clock net changes; a cluster serves only registers
+                 of clk
 Clock gate GATE  a new net from the nearest free spare inverter, whose
-                 input stays on its tie
+                 input stays on its tie, or the net that enables the
+                 register's own clock gate
 RESET_B          the nearest net with fewer than eight loads of the reset
                  tree that the register's reset comes from in the new
                  netlist (rst_dp_n from u_clock_reset for the monitor)
-Scan             the pair of chain neighbours within twice the reach with
-                 the least wire, a pair whose first flop is clocked through
-                 a clock gate first, every chain kept within 5%
+Scan             the pair of chain neighbours on the cluster gate's clock
+                 root within twice the reach with the least wire, every
+                 chain kept within 5%, joined through the flop's two delay
+                 cells
 ===============  ==========================================================
 
 The stage writes the chain list of the change beside its plan
@@ -1260,9 +1330,12 @@ scan-shift check of the changed chip read. Run spare5 found that the
 nearest leaf net can be a leaf of registers. The cluster's gate then adds
 its delay to that leaf's arrival (0.08 ns fast, 0.20 ns slow), and the
 scan enable, which no spare was timed on before, reaches the flops too
-early for hold in the shift mode. A leaf that drives clock gates clocks
-the new flops with their neighbours (runs/spare5_registered.rst, section
-4).
+early for hold in the shift mode (runs/spare5_registered.rst, section 4).
+Release 1.8 removes the cause in the base: the gate is a balanced sink of
+the tree and the flops' SCE paths are repaired and signed off with the
+chip, so a change touches neither the clock nor the scan enable, and the
+delay cells cover the two new shift paths at every cluster. The rule is
+shown on a registered change in runs/spare10_registered.rst.
 
 A spare is found by name and by place. Each is named
 spare_c<column>_r<row>_<kind><n> (spare_c3_r2_nand2_1), and each tie cell
@@ -1348,8 +1421,15 @@ The random words only find the ways. Each way, cheapest first, is proved
 before it is taken: the miter of the patched cones and the new netlist's
 cones, from the boundary, at the changed pins and at every other pin that
 the mended net reaches, is built by synthesis with proof and must come out
-as a constant 0. The changed pins are copied one by one where no way is
-proved, and without reused nets where that copy is not proved either.
+as a constant 0. Pins whose cones share only logic that the change leaves
+alone, such as a bus decode, find no one net that mends them all. From
+release 1.8 each such pin then takes the cheapest way at a net of its own,
+and the ways are proved together, and again without each pin's way in
+turn, since a pin behind two mended nets needs none of its own. The
+changed pins are copied one by one where no way is proved, and without
+reused nets where that copy is not proved either. The registered stand-in
+change of release 1.8 copies 7 gates this way, against 124 pin by pin
+(run spare10).
 
 Synthesis then maps the copied cone onto the masters of the base's
 combinational spares (section 14.1). The cone falls into parts that share
@@ -1517,7 +1597,13 @@ Target                           Result
                                  length of 40 um and on a chain list with a
                                  flop missing, and the comparison must fail
                                  on the base with a moved cell; none needs
-                                 the change to fit
+                                 the change to fit; and a new register
+                                 behind u_noise_monitor's unit gate must map
+                                 (``make spare-gated-register``)
+``make spare-signoff``           the changed chip's GDS, the whole sign-off
+                                 of signoff/ternion_spare.toml against the
+                                 base's final layout, and the scan shift
+                                 through the changed chains
 ``make check-spare-fill``        both GDS files and their comparison by layer
 ``make check-spare-fill-bad``    the comparison must fail on a fill box added
                                  on TopMetal2 and without a file

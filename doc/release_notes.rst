@@ -1,15 +1,236 @@
 .. ============================================================================
-.. release_notes.rst : ternion-dcds releases 1.7 to 1.0, and rebuilds
+.. release_notes.rst : ternion-dcds releases 1.8 to 1.0, and rebuilds
 .. ============================================================================
 
 ==============================
 ternion-dcds release notes
 ==============================
 
-1. Release 1.7
+1. Release 1.8
 ==============
 
 1.1 Change
+----------
+
+Release 1.8 lays the chip out again from the RTL of release 1.7, with the
+same pad ring, pinout, outline, floorplan and spare plan, a clk tree built
+against its bound, and spare clusters whose flops a metal-only change can
+clock without a hold miss. No function changed, and the testbench is that
+of release 1.7.
+
+The tree builder now makes every leaf from one cell, sg13g2_buf_8, so that
+a leaf's delay no longer follows its load. The clock stage then balances
+the gated branches against clk's median arrival in two passes: a free
+register on a leaf of its own joins a leaf nearby, each clock gate is hung
+on its net or the one above and the first buffer behind it sized, the
+leaves are sized, and a register still far off moves to a net of its
+branch. The SRAMs' leaves are sized to keep their lead. On the global
+routes the route stage sizes the branches once more, and undoes the pass
+where it widens the spread (plan section 9.5, runs/cts3_balanced_tree.rst).
+The plain clk spread fell from 0.304 to 0.217 ns at the slow corner and
+from 0.110 to 0.102 ns at the fast one, still above the 0.15 ns bound,
+which stays open. Routing moves whole branches by up to 0.05 ns against
+the placement estimate, which the balance cannot foresee.
+
+Each spare cluster's clock gate now hangs on the clk net from placement
+on, with GATE tied low and SCE on ``scan_en``, so the tree builder
+balances it and the spare flops are timed in the shift mode, where the
+base's hold repair and sign-off cover their SCE paths (worst +0.482 ns at
+the fast corner). Four delay cells a cluster wait for the flops' shift
+paths. The metal-only stage keeps the gate's clock, enables the gate from
+a spare inverter or, for a register behind one of the design's clock
+gates, from that gate's enable, and joins a chain through the flop's two
+delay cells (plan section 14.1). It also mends pins whose cones share only
+logic that the change leaves alone at nets of their own, proved together.
+The ECO stage now repairs hold on the extracted wires where any mode
+misses the chip's 0.08 ns.
+
+The stand-in change of the metal-only stage is now a registered one,
+eco/spare_registered.patch: FIFO_OVERFLOW and MON_OVERFLOW were set by
+levels that hold until the data path reset and the next MON_START, so a
+write of 1 was undone in the next cycle and irq stayed asserted. Each flag
+is now set on the rise of its level, which two new registers on the
+free-running clock hold, as BIST_DONE already is. The patch carries its
+test, flag_levels, which fails on the unchanged RTL (FLAGS 0004 after a
+write of 1 to bit 2) and passes with the change (run spare10). Interface
+section 5.5 would then say that each of the two flags is set once a level
+rises; the patch does not change the interface document, which the stage
+does not copy.
+
+1.2 Sign-off
+------------
+
+The layout of record is run lay18 (commit 82f3d5d, final DEF
+850f0da867bd). ``signoff run signoff/ternion.toml --record`` on it gave
+SIGNOFF PASS, 29 passed, with runs/signoff.csv written anew (run so23), and
+at the 8.5106 ns of the 117.5 MHz part its slack check passed with +1.050
+ns of setup and +0.115 ns of hold (run mission2). ``make signoff`` on a clean checkout of 767bad8, beside the project's home,
+rebuilt the final DEF 850f0da867bd, gave SIGNOFF PASS, 30 passed, passed
+the project's own checks with their bad cases up to ``make
+spare-eco-bad`` and all 40 timing runs with their bad cases, and exited
+with status 2 in 1 h 25 min (run so24). The bad case spare-register-bad
+looks for the message of a missing spare flop, and the stage named the
+register's clock instead, so make stopped before the proofs of that step.
+Commit 2ac516c restores the message, and ``make spare-eco-bad`` passes on
+it in the home. A clean ``make signoff`` of 2ac516c was started and not
+completed before the release was landed. ``signoff run signoff/ternion.toml
+--release`` in the home on 767bad8 gave SIGNOFF PASS, 30 passed, the lock
+and the record compared, in 75 minutes while run so24 ran beside it (run
+rel10).
+
+The registered stand-in change was made by ``make spare-eco`` on that
+layout and judged by the whole of signoff/ternion_spare.toml on the
+changed chip's GDS (run spare10). Its first whole run passed 30 checks,
+the equivalence and the frozen check among them, and failed only the
+record check, since runs/signoff.csv had no row for ternion-spare. The whole run was made again with ``--record``,
+which wrote the change's rows into runs/signoff.csv, and gave SIGNOFF PASS,
+30 passed, in 93 minutes beside runs so24 and rel10.
+Its scan shift through the changed chains passed (8 chains, 1,696 steps
+at 40 ns). Row spare_eco_m1 left ``signoff/pending``, which is now empty.
+Release notes section 6 keep release 1.3's miss of run spare5, whose cause
+(a spare gate hung under a leaf of registers and a scan enable that no
+spare was timed on) the base of this release removes.
+
+Release 1.7 was built again from its own commit, with its final DEF
+78a9a90cfcc5 (run rb17, section 10). The landing checks (``.ci/run``) passed on a clean clone of 2ac516c with
+an empty HOME in 17 minutes (run ci19), the proofs of ``make proof``
+among them.
+
+1.3 Performance
+---------------
+
+The chip's figures beside those of release 1.7 are given below. The
+release 1.7 figures come from runs rel9, tsim5 and so22, those of release
+1.8 from runs lay18, so23, mission2, spare10, so24 and rel10.
+
++--------------------------------+------------------------+--------------------------------+
+| Figure                         | Release 1.7            | Release 1.8                    |
++================================+========================+================================+
+| Final DEF                      | 78a9a90cfcc5           | 850f0da867bd (run lay18)       |
++--------------------------------+------------------------+--------------------------------+
+| Setup slack                    | +0.156 ns              | +0.231 ns (so23)               |
++--------------------------------+------------------------+--------------------------------+
+| Hold slack                     | +0.081 ns              | +0.115 ns (so23)               |
++--------------------------------+------------------------+--------------------------------+
+| Setup and hold at 8.5106 ns    | +0.975 ns, +0.081 ns   | +1.050 ns, +0.115 ns           |
+|                                |                        | (mission2)                     |
++--------------------------------+------------------------+--------------------------------+
+| Core power on the workload     | 6.629 mW               | 7.642 mW (so23)                |
++--------------------------------+------------------------+--------------------------------+
+| Clock power on the workload    | 2.336 mW               | 3.294 mW (so23)                |
++--------------------------------+------------------------+--------------------------------+
+| Plain clk spread, slow and     | 0.304 ns, 0.110 ns     | 0.217 ns, 0.102 ns (lay18)     |
+| fast                           |                        |                                |
++--------------------------------+------------------------+--------------------------------+
+| Plain adc_clk spread, slow     | 0.221 ns               | 0.137 ns (lay18)               |
++--------------------------------+------------------------+--------------------------------+
+| Clock buffers of the tree      | 1,239                  | 1,391 (lay18)                  |
++--------------------------------+------------------------+--------------------------------+
+| Cells routed, without fill     | 36,212                 | 36,826 (lay18)                 |
++--------------------------------+------------------------+--------------------------------+
+| Macro read slack (least)       | 0.703 ns               | 0.724 ns (lay18)               |
++--------------------------------+------------------------+--------------------------------+
+| Static IR drop                 | 0.073%                 | 0.085% (so23)                  |
++--------------------------------+------------------------+--------------------------------+
+| Latency                        | 21 cycles              | 21 cycles (so23)               |
++--------------------------------+------------------------+--------------------------------+
+| Throughput                     | 50.0 MS/s              | 50.0 MS/s (so23)               |
++--------------------------------+------------------------+--------------------------------+
+| March C-                       | 5,133 cycles           | 5,133 cycles (so23)            |
++--------------------------------+------------------------+--------------------------------+
+| Scan chains                    | 717 to 718             | 717 to 718 (lay18)             |
++--------------------------------+------------------------+--------------------------------+
+| Mutants, all and control       | 30 of 30, 19 of 20     | 30 of 30, 19 of 20 (so23)      |
++--------------------------------+------------------------+--------------------------------+
+| Coverage, lines and branches   | 99.58%, 98.75%         | 99.58%, 98.75% (so23)          |
++--------------------------------+------------------------+--------------------------------+
+| Spare cells and ties           | 512 and 160            | 640 and 160 (lay18)            |
++--------------------------------+------------------------+--------------------------------+
+| SCE hold of the spare flops,   | not timed              | +0.482 ns worst (lay18)        |
+| shift, fast                    |                        |                                |
++--------------------------------+------------------------+--------------------------------+
+| Registered change on the       | hold missed by 0.133   | whole sign-off passes; shift   |
+| spares                         | ns in shift (spare5,   | hold at SCE and SCD +0.215 ns  |
+|                                | release 1.3)           | least, fast (spare10)          |
++--------------------------------+------------------------+--------------------------------+
+| Timing runs that pass          | 40 of 40               | 40 of 40 (so24)                |
++--------------------------------+------------------------+--------------------------------+
+| Output bus at the pins, least  | 11.206 ns setup, 3.302 | 11.281 ns setup, 3.283 ns hold |
+|                                | ns hold                | (so24)                         |
++--------------------------------+------------------------+--------------------------------+
+| make signoff                   | exit 0, 1 h 24 min     | exit 2 in 1 h 25 min, on a bad |
+|                                |                        | case (so24)                    |
++--------------------------------+------------------------+--------------------------------+
+
+1.4 Verification
+----------------
+
+The testbench, the model and the bench runs of design.json are those of
+release 1.7, and every file in tb/ equals its locked copy. The clock and
+spare change was reviewed before the layout runs (doc/design_review.rst
+section 11, findings V22 to V30), and V22 (a cluster for a register
+behind a design clock gate), V25 (the global sizing undone where it
+widens), V28 (the plan's figures) and the counting of V23 and V24 were
+taken into the release. The stage's rule for a register behind a design
+clock gate has a case that must map (``make spare-gated-register``, in
+``make spare-eco-bad``).
+
+1.5 Build and checks
+--------------------
+
+The build and checks are those of release 1.7 (section 2.5), with these
+changes. ``signoff/ternion_chip.toml`` holds the settings that the chip and
+its metal-only change share, and ``signoff/ternion_spare.toml`` judges the
+changed chip in whole, on its own GDS, against the chip's final layout.
+``make spare-signoff`` runs that sign-off and the scan shift through the
+changed chains. ``make clock-picture`` draws the clk tree over the
+floorplan from the final DEF. ``make spare-eco`` takes
+eco/spare_registered.patch by default, and ``make spare-eco-bad`` adds the
+case of a register behind a design clock gate.
+
+1.6 Closed and open
+-------------------
+
+Closed in this release:
+
+* spare clusters whose flops a metal-only change clocks without a hold
+  miss: each gate on the clk tree from the base, the flops' scan enable
+  repaired and signed off with the chip, and two delay cells a flop for
+  its shift paths (plan section 14.1);
+* a registered metal-only change signed off in whole on the changed
+  chip's own GDS, with the scan shift through its chains (run spare10),
+  so row spare_eco_m1 left ``signoff/pending``; release 1.3's miss stays
+  in section 6;
+* a register behind one of the design's clock gates on clk mapped onto
+  the spares (``make spare-gated-register``);
+* hold at +0.115 ns in every mode and corner, with a repair on the
+  extracted wires where a mode misses 0.08 ns;
+* release 1.7 rebuilt from its commit with its checksum (section 10).
+
+Open:
+
+* the clk plain register spread of 0.217 ns at the slow corner, above the
+  0.15 ns bound given to the tree builder, after the third attempt (runs
+  cts2 and cts3): routing moves whole branches by up to 0.05 ns against
+  the clock stage's estimate, and a balance on the extracted wires would
+  be a repair of the routed tree;
+* the spare flops are balanced by the builder alone, 0.174 ns early to
+  0.027 ns late in scan shift, since the balance reads the func arrivals,
+  where their gates are closed;
+* a reset with rst_n that falls within about 1 ns of a clk edge at which
+  a macro is accessed may corrupt that word (interface section 9.2);
+* the SRAM models' checks report without making X, and the 4,072
+  registers without a reset are not held to the known rule;
+* the test_mode run cannot check the order of a sample's bytes in test
+  mode, since a tester byte lasts a whole cycle;
+* the sign-off's macro power stays low for a reason of the command
+  (release 1.2, runs/power1_baseline.rst section 6);
+* the layout and sign-off read the platform's Liberty 0.1.3.
+
+2. Release 1.7
+==============
+
+2.1 Change
 ----------
 
 Release 1.7 hands off the 130 MHz chip of release 1.5 with its timing runs
@@ -85,15 +306,15 @@ First access after rst_n with delays       interface 9.2    six rising edges of 
 =========================================  ===============  ==============================================
 
 The README became short, with the history of every release moved into
-these notes, the table of rebuilt releases into section 9 and the sign-off
-details into section 1.5 (README 651 lines to 161). The Makefile was split
+these notes, the table of rebuilt releases into section 10 and the sign-off
+details into section 2.5 (README 651 lines to 161). The Makefile was split
 into make includes by area in make/, with the variables that every area
 reads and the main targets left at the top (1,552 lines to 103). ``make
 -n`` of ci, final and views prints the same commands before and after, and
 of signoff the same commands, with five of make's own error messages
 naming a new file and line (run make1, runs/make1_split.rst).
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 ``make signoff`` on a clean checkout of 74aa8fe, beside the project's home,
@@ -108,7 +329,7 @@ of 74aa8fe with an empty HOME in 17 minutes (run ci17). The rows
 timing_sim_test_mode and timing_sim_swaps_burst left ``signoff/pending``,
 since the runs that replace them pass, and row spare_eco_m1 stays.
 
-1.3 Performance
+2.3 Performance
 ---------------
 
 The chip's figures beside those of release 1.6 are given below. The
@@ -138,7 +359,7 @@ make signoff                    exit 2, 1 h 51 min  exit 0, 1 h 24 min
 README and Makefile lines       651 and 1,552       161 and 103
 ==============================  ==================  ==================
 
-1.4 Verification
+2.4 Verification
 ----------------
 
 Mutants are caught at 30 of 30 and 19 of 20 (bars 85% and 70%), with
@@ -152,7 +373,7 @@ section 12.1). The change was reviewed before its runs (doc/design_review.rst
 section 10, findings V11 to V19), with V20 and V21 found while the runs
 were read.
 
-1.5 Build and checks
+2.5 Build and checks
 --------------------
 
 Sign-off is the installed command ``signoff``, with the specification's
@@ -287,7 +508,7 @@ Command                     Result
                             8.5106 ns of the 117.5 MHz part
 ==========================  ===============================================
 
-1.6 Closed and open
+2.6 Closed and open
 -------------------
 
 Closed in this release:
@@ -320,10 +541,10 @@ Open:
   (release 1.2, runs/power1_baseline.rst section 6);
 * the layout and sign-off read the platform's Liberty 0.1.3.
 
-2. Release 1.6
+3. Release 1.6
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.6 closes the timing simulation of the release 1.5 chip (plan
@@ -372,7 +593,7 @@ tb/bist_gate_tb.sv, tb/reset_x_tb.sv        the period from +period_ns (design.j
 Every other check                           unchanged
 ==========================================  ===================================================
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 ``signoff run signoff/ternion.toml --record`` at commit 9ea2afe gave
@@ -397,9 +618,9 @@ signoff/ternion.toml --release`` in the project's home gave SIGNOFF PASS,
 30 passed, lock and record included, in 27 minutes (run rel8, commit
 1df815f). The landing checks (``.ci/run``) passed on a clean clone of
 1df815f with an empty HOME in 15 minutes. Release 1.5 was rebuilt from
-518df7b with its final DEF (run redo16, section 9).
+518df7b with its final DEF (run redo16, section 10).
 
-2.3 Performance
+3.3 Performance
 ---------------
 
 The chip's figures beside those of release 1.5 are given below. The
@@ -433,7 +654,7 @@ corner, at 7.6923 ns. Static timing gives 10.088 ns and 2.990 ns as the
 worst case, since it adds the clock uncertainty and derates that the SDF
 lacks.
 
-2.4 Verification
+3.4 Verification
 ----------------
 
 Mutants are caught at 30 of 30 and 19 of 20 (bars 85% and 70%). Control
@@ -445,7 +666,7 @@ section 9, findings V1 to V10). A rst_n that falls within about 1 ns of a
 clk edge at which a macro is accessed may corrupt that word (interface
 section 9.2).
 
-2.5 Closed and open
+3.5 Closed and open
 -------------------
 
 Closed in this release:
@@ -461,14 +682,14 @@ Closed in this release:
   synchronizers, with their list held to the RTL, and the scan enable's
   condition through each run's SDF;
 * X from violations, the windows that admitted any register in a reset
-  replaced by the rules of section 2.1, and the known rule after every
+  replaced by the rules of section 3.1, and the known rule after every
   reset;
 * the six infeasible negative-limit windows traced to the six SRAMs, whose
   setup limits the simulator takes as zero, a wider window
   (runs/tsim3_timing_simulation.rst section 3);
 * the bad cases of the timing runs, each failing as it should;
 * the gate-level BIST and reset testbenches at 7.6923 ns;
-* release 1.5 rebuilt from its commit with its checksum (section 9).
+* release 1.5 rebuilt from its commit with its checksum (section 10).
 
 Open:
 
@@ -489,10 +710,10 @@ Open:
   (release 1.2, runs/power1_baseline.rst section 6);
 * the layout and sign-off read the platform's Liberty 0.1.3.
 
-3. Release 1.5
+4. Release 1.5
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.5 is a 130 MHz speed grade of release 1.4, with the same
@@ -522,7 +743,7 @@ hung in the tree where out_clk's lag behind the bytes is least at both
 corners. The plan was reviewed before the first sign-off
 (doc/design_review.rst section 8, findings T1 to T10 with their answers).
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 ``signoff run signoff/ternion.toml --record`` gave SIGNOFF PASS, 29
@@ -536,7 +757,7 @@ its delays pass ten of sixteen runs; the workload, resets_data and bist
 runs at both corners fail on the locked testbench's check of out_clk's
 phase alone, which stays in signoff/pending (run tsim2).
 
-3.3 Performance
+4.3 Performance
 ---------------
 
 The chip's figures beside those of release 1.4 are given below. Those of
@@ -566,7 +787,7 @@ Mutants, all and control        30 of 30, 20 of 20  30 of 30, 20 of 20
 Timing simulation               not run             10 of 16 runs pass
 ==============================  ==================  ==================
 
-3.4 Verification
+4.4 Verification
 ----------------
 
 The bench runs of design.json pass at 7.6923 ns on the RTL and on the
@@ -575,7 +796,7 @@ in each macro fails BIST on that macro alone at 130 MHz, scan shift
 passes through every chain at 25 MHz, and resets_spi passes. Every timed
 instance is annotated and no timing check fires outside the allow list.
 
-3.5 Closed and open
+4.5 Closed and open
 -------------------
 
 Closed in this release:
@@ -593,7 +814,7 @@ Closed in this release:
 * BIST pass and a fail in each macro with delays at 130 MHz, and scan
   shift through every chain with delays at both corners (run tsim2);
 * the stand-in metal-only change on the new layout (run spare8);
-* release 1.4 rebuilt from its commit with its checksum (section 9).
+* release 1.4 rebuilt from its commit with its checksum (section 10).
 
 Open:
 
@@ -612,10 +833,10 @@ Open:
   (release 1.2, runs/power1_baseline.rst section 6);
 * the layout and sign-off read the platform's Liberty 0.1.3.
 
-4. Release 1.4
+5. Release 1.4
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.4 ends a noise monitor run with the last set of the last
@@ -650,7 +871,7 @@ the shift mode by 0.133 ns at the scan enable of the spare flops that it
 clocked (runs/spare5_registered.rst). It was the fourth miss, so the
 change was made on all layers instead.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 ``signoff run signoff/ternion.toml --record`` gave SIGNOFF PASS, 29 passed
@@ -659,7 +880,7 @@ change was made on all layers instead.
 so17), and the release run gave SIGNOFF PASS, 30 passed (run rel6). The metal-only
 attempt stays in signoff/pending with its four figures.
 
-4.3 Performance
+5.3 Performance
 ---------------
 
 The chip's figures beside those of the 1.3 base are given below (runs
@@ -685,7 +906,7 @@ Spare cells                     512, 160 ties       512, 160 ties
 Mutants, all and control        30 of 30, 19 of 20  30 of 30, 20 of 20
 ==============================  ==================  ==================
 
-4.4 Verification
+5.4 Verification
 ----------------
 
 The bench's monitor run passes at RTL and on the routed netlist from four
@@ -694,7 +915,7 @@ starts, with MON_DONE at 47 cycles from the FIFO against 56. Mutants 30 of
 dropped-pixel cases (run bench8), and mutant 90 of release 1.3 (run_seen
 without reset) is proved equivalent (run proof1).
 
-4.5 Closed and open
+5.5 Closed and open
 -------------------
 
 Closed in this release:
@@ -712,7 +933,7 @@ Closed in this release:
   miter with a broken copy that fails (run proof1), and survivor 111 of the
   new draw caught by the dropped-pixel cases (run bench8);
 * the releases 1.3 base, 1.2, 1.1 and 1.0 rebuilt from their commits with
-  their checksums (section 9).
+  their checksums (section 10).
 
 Open:
 
@@ -727,10 +948,10 @@ Open:
   (release 1.2, runs/power1_baseline.rst section 6);
 * the layout and sign-off read the platform's Liberty 0.1.3.
 
-5. Release 1.3
+6. Release 1.3
 ==============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.3 is a new layout of release 1.2's RTL that carries 512 spare
@@ -751,7 +972,7 @@ spares by the new metal-only ECO stage (plan sections 14.3 to 14.6), but it
 does not fit them: the chip as handed off is the base, without the M1
 change.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The base is signed off: ``signoff run signoff/ternion_base.toml --record``
@@ -764,7 +985,7 @@ signoff/pending, so the chip with it is not signed off
 it with no cell added, removed, moved or resized and the base layers
 unchanged, and passed the sign-off's frozen and equivalence checks.
 
-5.3 Performance
+6.3 Performance
 ---------------
 
 The base's figures beside release 1.2's are given below (runs base3 and
@@ -787,7 +1008,7 @@ clk plain register spread       0.330 ns        0.299 ns
 Spare cells                     none            512, and 160 tie cells
 ==============================  ==============  ======================
 
-5.4 Verification
+6.4 Verification
 ----------------
 
 The testbench catches mutant 3 (``reset_done`` without reset) with a
@@ -796,7 +1017,7 @@ P3); mutants 30 of 30 and 19 of 20 are caught. The M1 bench cases fail on
 the release 1.2 RTL and pass with the patch (run bench5). The simulator
 runs of tools/sim.mk clock at 8.5106 ns.
 
-5.5 Closed and open
+6.5 Closed and open
 -------------------
 
 Closed in this release:
@@ -830,10 +1051,10 @@ Open:
   (release 1.2, runs/power1_baseline.rst section 6);
 * the layout and sign-off read the platform's Liberty 0.1.3.
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.2 draws half the core power of release 1.1 on the testbench's
@@ -857,7 +1078,7 @@ back on the free clock for its pin's output budget (d895c35), and
 four-state compares in the noise monitor's gate assertions, which failed
 the reset check from X (ec766ca). The RTL is frozen again at ec766ca.
 
-6.2 Power
+7.2 Power
 ---------
 
 The workload power at the typical corner in mode func is given below (runs
@@ -882,7 +1103,7 @@ because it weighs the state energies by independent pin duties (run
 power1, section 6). The counted figures price the reads of the workload at
 the Liberty's read energies.
 
-6.3 Sign-off
+7.3 Sign-off
 ------------
 
 Release 1.2 is judged by signoff/ternion.toml on the main layout, with the
@@ -895,7 +1116,7 @@ and its bad case as required, and ``signoff run signoff/ternion.toml
 --release`` in the project's home (run rel3) gave SIGNOFF PASS with
 nothing open.
 
-6.4 Performance
+7.4 Performance
 ---------------
 
 The figures of release 1.2 against the specification's targets are given
@@ -926,10 +1147,10 @@ keep +0.399 ns of setup margin, and two mutants that lose a register's
 reset survive, since the locked testbench starts every register at its
 reset value (run power2).
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
-7.1 Change
+8.1 Change
 ----------
 
 Release 1.1 adds the result saturation flag. Bit 6 of byte 0 of every result
@@ -956,7 +1177,7 @@ The release also settles four findings on release 1.0:
   testbench checks both;
 * the test_mode run compares every byte of its pixel with the model.
 
-7.2 Functional ECO
+8.2 Functional ECO
 ------------------
 
 The flag is patched into the routed, filled layout of release 1.0 (plan
@@ -974,7 +1195,7 @@ cells_moved                 0
 nets_rerouted               447
 ==========================  =======
 
-7.3 Sign-off
+8.3 Sign-off
 ------------
 
 Two runs sign off release 1.1 (runs/release2.rst): ``make signoff`` from a
@@ -991,7 +1212,7 @@ The hand-off of release 1.1 holds the files of section 8.2.1, built by
 ``make views`` from the patched chip into build/ternion_eco/views. The scan
 chain list there holds the chains of release 1.1, 709 to 726 flops long.
 
-7.4 Performance
+8.4 Performance
 ---------------
 
 The figures of release 1.1 against the specification's targets are given
@@ -1024,10 +1245,10 @@ review, finding M1). The clk
 tree spreads its plain registers over 0.277 ns, 0.020 ns more than in
 release 1.0.
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
-8.1 Release
+9.1 Release
 -----------
 
 Release 1.0 of ternion is the full IHP SG13G2 chip: a sixteen-channel
@@ -1043,7 +1264,7 @@ its reset because the testbench failed from an all-ones start before the
 first reset (run bench2). The synthesized netlist is identical before and
 after it, so the routed chip rests on the frozen logic.
 
-8.2 Hand-off
+9.2 Hand-off
 ------------
 
 8.2.1 Contents
@@ -1099,7 +1320,7 @@ Command                     Result                                       Time
                             the project's own checks
 ==========================  ===========================================  ========
 
-8.3 Performance
+9.3 Performance
 ---------------
 
 The specification's targets against the figures of the release are given
@@ -1123,7 +1344,7 @@ Power, workload, typical corner            none                21.22 mW
 Standard cells                             about 31,000        29,332 synthesized, 34,503 routed
 =========================================  ==================  ==================================
 
-8.4 Verification
+9.4 Verification
 ----------------
 
 The release rests on the checks below, each run on the release's layout.
@@ -1147,7 +1368,7 @@ The release rests on the checks below, each run on the release's layout.
 The gate-level simulations run at zero delay, with the kit's cell models
 without their specify blocks. Timing is judged by static analysis alone.
 
-8.5 Known limitations
+9.5 Known limitations
 ---------------------
 
 The known limitations of the release are listed with their evidence in the
@@ -1170,8 +1391,8 @@ integration notes (section 9). In short:
   not time the end of a monitor run that it removes. Mutant 31 is proved
   equivalent (``make -C formal proof-lane``).
 
-9. Rebuilt releases
-===================
+10. Rebuilt releases
+====================
 
 Each release rebuilds from its own commit, in a worktree of it
 (``git worktree add ../ternion-X COMMIT``) or a tree from ``git archive
@@ -1180,6 +1401,7 @@ COMMIT``, with the final DEF checksums below.
 =============  ========  ===============================  =================
 Release        Commit    Command                          Final DEF (MD5)
 =============  ========  ===============================  =================
+1.7            c0e861d   ``make final``                   78a9a90cfcc5
 1.5            518df7b   ``make final``                   78a9a90cfcc5
 1.4            a2c2639   ``make final``                   6665d82bf72e
 1.3 base       b7c4a29   ``make final``                   cf35c58a667c
@@ -1188,6 +1410,10 @@ Release        Commit    Command                          Final DEF (MD5)
 1.0            a54fb7d   ``make eco-final``, its base     db8427727e91
 =============  ========  ===============================  =================
 
+During release 1.8, release 1.7 was built again from c0e861d in a clean
+clone with an empty build folder, and ``make final`` gave the final DEF
+78a9a90cfcc5 in 2 min 20 s (run rb17). Release 1.7 carries release
+1.5's layout, so its row gives the same checksum from its own commit.
 During release 1.6, release 1.5 was built again from 518df7b in a tree
 taken by ``git archive``, with an empty build folder. ``make final`` gave
 the final DEF 78a9a90cfcc5 in 1 min 50 s (run redo16). During release 1.5,

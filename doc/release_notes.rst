@@ -50,9 +50,11 @@ eco/spare_registered.patch: FIFO_OVERFLOW and MON_OVERFLOW were set by
 levels that hold until the data path reset and the next MON_START, so a
 write of 1 was undone in the next cycle and irq stayed asserted. Each flag
 is now set on the rise of its level, which two new registers on the
-free-running clock hold, as BIST_DONE already is. The patch carries its
-test, flag_levels, which fails on the unchanged RTL (FLAGS 0004 after a
-write of 1 to bit 2) and passes with the change (run spare10). Interface
+free-running clock hold, as BIST_DONE already is, while the flag gate's
+enable still follows the levels. The patch carries its test, the task
+run_flag_levels at the end of the saturation run, which fails on the
+unchanged RTL (FLAGS 0004 after a write of 1 to bit 2) and passes with the
+change (run spare10). Interface
 section 5.5 would then say that each of the two flags is set once a level
 rises; the patch does not change the interface document, which the stage
 does not copy.
@@ -60,41 +62,41 @@ does not copy.
 1.2 Sign-off
 ------------
 
-The layout of record is run lay18 (commit 82f3d5d, final DEF
-850f0da867bd). ``signoff run signoff/ternion.toml --record`` on it gave
-SIGNOFF PASS, 29 passed, with runs/signoff.csv written anew (run so23), and
-at the 8.5106 ns of the 117.5 MHz part its slack check passed with +1.050
-ns of setup and +0.115 ns of hold (run mission2). ``make signoff`` on a clean checkout of 767bad8, beside the project's home,
-rebuilt the final DEF 850f0da867bd, gave SIGNOFF PASS, 30 passed, passed
-the project's own checks with their bad cases up to ``make
-spare-eco-bad`` and all 40 timing runs with their bad cases, and exited
-with status 2 in 1 h 25 min (run so24). The bad case spare-register-bad
-looks for the message of a missing spare flop, and the stage named the
-register's clock instead, so make stopped before the proofs of that step.
-Commit 2ac516c restores the message, and ``make spare-eco-bad`` passes on
-it in the home. A clean ``make signoff`` of 2ac516c was started and not
-completed before the release was landed. ``signoff run signoff/ternion.toml
---release`` in the home on 767bad8 gave SIGNOFF PASS, 30 passed, the lock
-and the record compared, in 75 minutes while run so24 ran beside it (run
-rel10).
+The layout of record is run lay18 (commit 82f3d5d, final DEF 850f0da867bd).
+``signoff run signoff/ternion.toml --record`` on it gave SIGNOFF PASS, 29
+passed, with runs/signoff.csv written anew (run so23), and at the 8.5106 ns
+of the 117.5 MHz part its slack check passed with +1.050 ns of setup and
++0.115 ns of hold (run mission2). ``make signoff`` on a clean checkout of
+767bad8, beside the project's home, rebuilt the final DEF 850f0da867bd,
+gave SIGNOFF PASS, 30 passed, passed the project's own checks with their
+bad cases up to ``make spare-eco-bad`` and all 40 timing runs with their
+bad cases, and exited with status 2 in 1 h 25 min (run so24). The bad case
+spare-register-bad looks for the message of a missing spare flop, and the
+stage named the register's clock instead, so make stopped before the proofs
+of that step. Commit 2ac516c restores the message, and ``make
+spare-eco-bad`` passes on it in the home. A clean ``make signoff`` of
+2ac516c was started and not completed before the release was landed.
+``signoff run signoff/ternion.toml --release`` in the home on 767bad8 gave
+SIGNOFF PASS, 30 passed, the lock and the record compared, in 75 minutes
+while run so24 ran beside it (run rel10).
 
 The registered stand-in change was made by ``make spare-eco`` on that
-layout and judged by the whole of signoff/ternion_spare.toml on the
-changed chip's GDS (run spare10). Its first whole run passed 30 checks,
-the equivalence and the frozen check among them, and failed only the
-record check, since runs/signoff.csv had no row for ternion-spare. The whole run was made again with ``--record``,
-which wrote the change's rows into runs/signoff.csv, and gave SIGNOFF PASS,
-30 passed, in 93 minutes beside runs so24 and rel10.
-Its scan shift through the changed chains passed (8 chains, 1,696 steps
-at 40 ns). Row spare_eco_m1 left ``signoff/pending``, which is now empty.
-Release notes section 6 keep release 1.3's miss of run spare5, whose cause
-(a spare gate hung under a leaf of registers and a scan enable that no
-spare was timed on) the base of this release removes.
+layout and judged by the whole of signoff/ternion_spare.toml on the changed
+chip's GDS (run spare10). Its first whole run passed 30 checks, the
+equivalence and the frozen check among them, and failed only the record
+check, since runs/signoff.csv had no row for ternion-spare. The whole run
+was made again with ``--record``, which wrote the change's rows into
+runs/signoff.csv, and gave SIGNOFF PASS, 30 passed, in 93 minutes beside
+runs so24 and rel10. Its scan shift through the changed chains passed (8
+chains, 1,696 steps at 40 ns). Row spare_eco_m1 left ``signoff/pending``,
+which is now empty. Release notes section 6 keep release 1.3's miss of run
+spare5, whose cause (a spare gate hung under a leaf of registers and a scan
+enable that no spare was timed on) the base of this release removes.
 
 Release 1.7 was built again from its own commit, with its final DEF
-78a9a90cfcc5 (run rb17, section 10). The landing checks (``.ci/run``) passed on a clean clone of 2ac516c with
-an empty HOME in 17 minutes (run ci19), the proofs of ``make proof``
-among them.
+78a9a90cfcc5 (run rb17, section 10). The landing checks (``.ci/run``)
+passed on a clean clone of 2ac516c with an empty HOME in 17 minutes (run
+ci19), the proofs of ``make proof`` among them.
 
 1.3 Performance
 ---------------

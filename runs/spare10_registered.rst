@@ -18,7 +18,10 @@ flag now takes only the rise of its level, which two new registers on the
 free-running clock hold, as BIST_DONE already does. The patch carries its
 test in the saturation run, which fails on the unchanged RTL with 8 checks
 (the first: FLAGS 0004 after a write of 1 to bit 2) and passes with the
-change.
+change. A first try gave the test a bench run of its own, and the
+sign-off's design check failed it, since the specification allows at most
+12 runs; the test then moved to the end of the saturation run, after a
+reset.
 
 1. Mapping
 ==========

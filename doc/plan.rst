@@ -1268,15 +1268,15 @@ like those of every scan flop, and a change that enables a gate has its
 flops timed in every mode. In func and bist the gate stays closed, so the
 balance of section 9.5, which reads the func arrivals, does not see the
 spare flops; in the shift mode they arrive 0.174 ns early to 0.027 ns late
-against clk's mean (design review V26). In the shift mode the worst
-hold slack at SCE over the 64 spare flops is +1.110 ns at the slow corner
-and +0.482 ns at the fast one (run lay18, extracted wires,
+against clk's mean (design review V26). In the shift mode the worst hold
+slack at SCE over the 64 spare flops is +1.110 ns at the slow corner and
++0.482 ns at the fast one (run lay18, extracted wires,
 build/ternion/eco/spare_enable_hold.rpt). The gates' latches take every clk
-edge, so the 32 gates and their leaves draw about 0.74 mW at the slow
-corner with every edge counted (design review V23); their share of the
-clock power on the workload is counted in section 9.5.
-The flops stay out of the scan chains, so the chains and their balance
-(section 10.1) do not depend on the spares.
+edge, so the 32 gates and their leaves draw about 0.74 mW at the slow corner
+with every edge counted (design review V23); their share of the clock power
+on the workload is counted in section 9.5. The flops stay out of the scan
+chains, so the chains and their balance (section 10.1) do not depend on the
+spares.
 
 Each flop has two delay cells of its own, with their inputs tied and their
 outputs open: cells 2n and 2n+1 of a cluster serve its flop n. A change that
@@ -1288,14 +1288,14 @@ A flop taken into use gets its D from the new logic. The cluster's gate
 keeps its CLK and gets its GATE from a spare inverter whose input stays on
 the tie net, for a register on the free-running clk, or from the enable of
 the clock gate that the register sits behind, for a register behind one of
-the design's clock gates on clk. A register behind two gates is refused. The two flops of a cluster share that enable. RESET_B moves to
-the reset of the register's unit (the data path reset in every unit that the
-soft reset clears). The flop joins a chain between two rising-edge flops of
-the clk domain that follow each other, neither of them the last of its
-chain: the predecessor's Q drives the flop's first delay cell, whose output
-takes the flop's SCD off its tie, and the flop's Q drives its second delay
-cell, whose output takes the successor's SCD. No cell is added for any of
-this.
+the design's clock gates on clk. A register behind two gates is refused. The
+two flops of a cluster share that enable. RESET_B moves to the reset of the
+register's unit (the data path reset in every unit that the soft reset
+clears). The flop joins a chain between two rising-edge flops of the clk
+domain that follow each other, neither of them the last of its chain: the
+predecessor's Q drives the flop's first delay cell, whose output takes the
+flop's SCD off its tie, and the flop's Q drives its second delay cell, whose
+output takes the successor's SCD. No cell is added for any of this.
 
 From release 1.4 the metal-only stage makes these connections itself, as
 listed below. A register of the changed RTL that the base lacks must be a

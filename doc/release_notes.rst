@@ -96,7 +96,8 @@ enable that no spare was timed on) the base of this release removes.
 Release 1.7 was built again from its own commit, with its final DEF
 78a9a90cfcc5 (run rb17, section 10). The landing checks (``.ci/run``)
 passed on a clean clone of 2ac516c with an empty HOME in 17 minutes (run
-ci19), the proofs of ``make proof`` among them.
+ci19), the proofs of ``make proof`` among them, and again on b09d5ac in 16
+minutes (run ci20).
 
 1.3 Performance
 ---------------

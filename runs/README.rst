@@ -233,6 +233,8 @@ rb17      c0e861d      release 1.7 rebuilt in a clean       `cts3_balanced_tree.
                        min 20 s
 ci19      2ac516c      landing checks on a clean clone,     `spare10_registered.rst`_
                        passed in 17 minutes
+ci20      b09d5ac      landing checks on a clean clone,     `spare10_registered.rst`_
+                       passed in 16 minutes
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst

@@ -271,7 +271,8 @@ that the chip select enables.
 The clocks and their frequencies are given in section 1 of the interface
 document. The three input clocks are asynchronous to each other. ``clk`` must
 run for every register access, because the registers are clocked from it.
-``adc_clk`` may stop, and the chip then waits for samples.
+``adc_clk`` may stop at either level and at any point of a pixel, and the
+chip then waits for samples.
 
 5.1 Clock grade
 ---------------
@@ -279,7 +280,8 @@ run for every register access, because the registers are clocked from it.
 Release 1.5 is a 130 MHz grade. It is signed off with ``clk`` at 7.6923 ns
 at the slow corner (1.08 V, 125 C) in the functional and BIST modes, and
 also meets the 8.5106 ns of the 117.5 MHz part, so a board may clock the
-core at any period from 7.6923 ns up. Scan shift stays at 25 MHz at most.
+core at any period from 7.6923 ns to 8.5106 ns. The timing rules of the
+interface hold in that range only. Scan shift stays at 25 MHz at most.
 The figures that follow the core clock are given below for both
 frequencies.
 

@@ -15,9 +15,9 @@ listed below. Inputs use the PDK cell ``sg13g2_IOPadIn`` and outputs
 ``sg13g2_IOPadOut16mA``, at the 3.3 V levels of the I/O supply. Supply pads and
 the pad order are given in the pad map.
 
-==============  =====  =====  ==============================================================
+==============  =====  =====  =====================================================================
 Pin             Dir    Edge   Function
-==============  =====  =====  ==============================================================
+==============  =====  =====  =====================================================================
 adc_clk         in     west   ADC clock, 50 MHz, both edges used
 adc_data[7:0]   in     west   ADC sample bytes, double data rate
 adc_frame       in     west   frame strobe, valid only together with adc_pixel
@@ -25,7 +25,7 @@ adc_pixel       in     west   pixel strobe, marks channel 0 of the first set of 
 out_clk         out    east   forwarded output clock, clk divided by two
 out_data[7:0]   out    east   result bytes
 out_valid       out    east   high for each of the four bytes of a result
-clk             in     north  core clock, 130 MHz at most, 50% duty (25 MHz at most in test mode)
+clk             in     north  core clock, 117.5 to 130 MHz, 50% duty (25 MHz at most in test mode)
 rst_n           in     north  chip reset, active low
 spi_sck         in     north  SPI clock, 20 MHz at most
 spi_cs_n        in     north  SPI chip select, active low
@@ -36,7 +36,7 @@ bist_done       out    north  memory BIST finished, level
 bist_fail       out    north  memory BIST found a fault, level
 scan_en         in     north  scan shift enable, low in operation
 test_mode       in     north  test mode, low in operation
-==============  =====  =====  ==============================================================
+==============  =====  =====  =====================================================================
 
 ``spi_miso`` is never tri-stated. Every output drives a load of up to 10 pF.
 ``clk`` must run whenever the chip is reset, programmed or acquiring, because
@@ -81,11 +81,12 @@ marks the first pixel of a frame.
 Acquisition runs while CONTROL.ACQ_EN is 1 and BIST is not running. At other
 times every sample is taken from the input FIFO and discarded, and framing
 waits for the first pixel strobe after acquisition resumes. Samples that
-complete 100 ns or more after the last SPI bit of the write that sets ACQ_EN
-are acquired, and earlier ones may be discarded. When ACQ_EN is cleared, a
-pixel whose last sample completed 100 ns or more before the last bit of that
-write is finished and its results are sent. A pixel that is still unfinished
-100 ns after that bit is dropped without a flag.
+complete 100 ns or more after the last SPI bit of the write that sets ACQ_EN,
+and after the adc_clk side has left reset (section 9.2), are acquired, and
+earlier ones may be discarded. When ACQ_EN is cleared, a pixel whose last
+sample completed 100 ns or more before the last bit of that write is finished
+and its results are sent. A pixel that is still unfinished 100 ns after that
+bit is dropped without a flag.
 
 The outcomes of the strobes are given below.
 
@@ -112,12 +113,12 @@ The outcomes of the strobes are given below.
 |                                | handled as if adc_frame were 0.                      |               |
 +--------------------------------+------------------------------------------------------+---------------+
 | Any sample while ACQ_EN is 0   | The sample is discarded, and framing waits for the   | none          |
-| or BIST runs                   | next pixel strobe.                                   |               |
+| or BIST runs                   | next pixel strobe. Its strobes set no flag.          |               |
 +--------------------------------+------------------------------------------------------+---------------+
 | Sample lost because the input  | The results of the pixel being received are not      | FIFO_OVERFLOW |
-| FIFO is full                   | valid. If the next pixel strobe then arrives before  |               |
-|                                | that pixel is complete, the pixel is dropped and     |               |
-|                                | STROBE_ERR is set as well.                           |               |
+| FIFO is full, also while       | valid. If the next pixel strobe then arrives before  |               |
+| acquisition is off or BIST     | that pixel is complete, the pixel is dropped and     |               |
+| runs                           | STROBE_ERR is set as well.                           |               |
 +--------------------------------+------------------------------------------------------+---------------+
 
 2.3 Lines and overscan
@@ -204,10 +205,10 @@ Byte     Content
 4.2 Write
 ---------
 
-In a write, 16-bit data words follow the address, for A, A+1, A+2 and so on.
-A word takes effect when its 16th bit arrives, even if ``spi_cs_n`` rises right
-after it. A partial word at the end of a transaction is discarded. The address
-wraps from 0x7FFF to 0x0000.
+In a write, 16-bit data words follow the address, for A, A+1, A+2 and so on. A
+word takes effect within 100 ns of its 16th bit, even if ``spi_cs_n`` rises
+right after it. A partial word at the end of a transaction is discarded. The
+address wraps from 0x7FFF to 0x0000.
 
 4.3 Read
 --------
@@ -231,6 +232,8 @@ The SPI timing at the pins is given below, at 20 MHz.
 +====================================================================+==========+
 | spi_sck period, at least                                           | 50 ns    |
 +--------------------------------------------------------------------+----------+
+| spi_sck high time and low time, each at least                      | 25 ns    |
++--------------------------------------------------------------------+----------+
 | spi_mosi valid after a rising edge of spi_sck, at most             | 20 ns    |
 +--------------------------------------------------------------------+----------+
 | spi_mosi held after a rising edge of spi_sck, at least             | 0 ns     |
@@ -246,9 +249,8 @@ The SPI timing at the pins is given below, at 20 MHz.
 | spi_cs_n high between transactions, at least                       | 50 ns    |
 +--------------------------------------------------------------------+----------+
 
-The first bit of ``spi_mosi`` is set with the fall of ``spi_cs_n``. The 50 ns
-of ``spi_cs_n`` high time let the clk domain see the end of a transaction
-before the next one begins.
+The first bit of ``spi_mosi`` is set with the fall of ``spi_cs_n``.
+``spi_sck`` may pause at either level inside a transaction.
 
 5. Registers and tables
 =======================
@@ -286,8 +288,8 @@ R is read-only and ignores writes. W is write-only and reads 0. R/W1C reads
 the flags, and a 1 written to a bit clears it. Bits outside a register's
 fields read 0. Writes to them are ignored, except in the registers that check
 a range, where the range is checked on the whole 16-bit word. A refused write
-leaves the register unchanged. The table contents are not changed by any
-reset and are undefined after power-up.
+leaves the register unchanged, except as given for ACQ_EN in section 5.2. The
+table contents are not changed by any reset and are undefined after power-up.
 
 5.2 CONTROL
 -----------
@@ -298,7 +300,8 @@ CONTROL holds two level bits. Its fields are given below.
 Bit    Name        Function
 =====  ==========  ===================================================================
 0      ACQ_EN      1 enables acquisition (section 2.2). Writing 1 while BIST runs is
-                   refused, the bit stays 0 and ACQ_REFUSED is set.
+                   refused for this bit only. The bit stays 0, SOFT_RESET takes the
+                   written value, and ACQ_REFUSED is set.
 1      SOFT_RESET  1 holds the data path in reset (section 9).
 =====  ==========  ===================================================================
 
@@ -329,7 +332,9 @@ Bit    Name          Meaning
 1      SWAP_PENDING  a swap was requested and has not yet taken place
 2      WRITE_BUSY    the table write buffer holds a word
 3      DP_IDLE       no set is in the crosstalk array or the weighting unit, and no
-                     result is in the result queue or being sent
+                     result is in the result queue or being sent. A set counts from
+                     its first sample, so DP_IDLE can read 1 between the sets of an
+                     unfinished pixel.
 4      MON_RUNNING   a monitor run was started and has not finished
 5      BIST_RUNNING  the memory BIST runs
 6      BIST_DONE     the last BIST run has finished (same as pin bist_done)
@@ -341,13 +346,16 @@ Bit    Name          Meaning
 
 FLAGS holds sticky event flags. A flag is set by its event and stays set until
 the host writes 1 to it. A flag that is raised in the same cycle as the write
-that clears it stays set. The flags are given below.
+that clears it stays set. A refusal flag is set within 100 ns of the last bit
+of its write, and STROBE_ERR within 32 core cycles of the adc_clk edge that
+completes the sample that carries the strobe. The flags are given below.
 
 =====  ===============  ============================================================
 Bit    Name             Set when
 =====  ===============  ============================================================
 0      STROBE_ERR       a pixel strobe arrives before the pixel is complete, or
-                        adc_frame arrives without adc_pixel
+                        adc_frame arrives without adc_pixel, while acquisition
+                        runs (section 2.2)
 1      QUEUE_OVERFLOW   a result is dropped because the result queue is full
 2      FIFO_OVERFLOW    an ADC sample is lost because the input FIFO is full
 3      WRITE_REFUSED    a table write is refused (section 8)
@@ -512,9 +520,13 @@ take S_k outside the signed 48-bit range, S_k saturates at the limit and
 MON_OVERFLOW is set.
 
 A monitor run starts with a 1 written to COMMAND.MON_START. The sums are
-cleared and MON_RUNNING is set. The run waits for the next pixel in column 0
-and then accumulates the overscan pixels of MON_LINES lines, starting with that
-line. A line cut short by a frame strobe counts as one of these lines.
+cleared and MON_RUNNING is set. The run begins with the first column-0 pixel
+whose first set enters the monitor after the write, and then accumulates the
+overscan pixels of MON_LINES lines, starting with that pixel's line. A line
+begins when the first set of its column-0 pixel enters the monitor. A line cut
+short by a frame strobe counts as one of these lines. A write of 0 to ACQ_EN
+ends the line in progress, which counts as one of the MON_LINES lines. Before
+the last line has begun, the run goes on when acquisition resumes.
 
 The run ends with the last set of the last overscan pixel of its last line,
 which is the overscan pixel after which that line holds no further overscan
@@ -533,11 +545,12 @@ The last line can end before its last overscan column in two ways.
   when the first set of the new frame enters the monitor, whatever the time
   between that pixel and the strobe, and MON_DONE is set within the bound
   given below for a line without overscan pixels.
-- A write of 0 to ACQ_EN ends the line (section 2.2). The run then ends once
-  no set is left in the crosstalk array and the weighting unit, without
-  waiting for the result queue. MON_DONE is set at most 64 core cycles after
-  the last SPI bit of that write, or after the last sample of the last pixel
-  that the write lets finish leaves the input FIFO, if that is later.
+- A write of 0 to ACQ_EN after the last line has begun ends that line
+  (section 2.2). The run then ends once no set is left in the crosstalk
+  array and the weighting unit, without waiting for the result queue.
+  MON_DONE is set at most 64 core cycles after the last SPI bit of that
+  write, or after the last sample of the last pixel that the write lets
+  finish leaves the input FIFO, if that is later.
 
 If the last line holds no overscan pixel, the run ends when the first set of
 the following line enters the monitor, with its channel 0, and MON_DONE is set
@@ -557,8 +570,9 @@ reaches the monitor, the run ends as in a line without overscan pixels.
 A start while MON_RUNNING is 1 is refused and sets MON_REFUSED. A read of
 MON_SUM while MON_RUNNING is 1 returns 0 and sets MON_REFUSED, so a sum is
 never read while it changes. Whether the sets of an overscan pixel that is
-later dropped reach the monitor is unspecified. A run during which STROBE_ERR
-was set, or ACQ_EN was written to 0, should be discarded.
+later dropped reach the monitor is unspecified. A run during which ACQ_EN was
+written to 0 should be discarded, and so should a run during which STROBE_ERR
+was set, whose sums and number of lines are unspecified.
 
 7. Interrupt
 ============
@@ -595,15 +609,18 @@ table says so.
 | not running                    |                                                      |                |
 +--------------------------------+------------------------------------------------------+----------------+
 | Table word that arrives while  | The new word is dropped, and the word in the buffer  | WRITE_OVERRUN  |
-| the write buffer holds a word  | is written.                                          |                |
+| the write buffer holds a word  | is written. A refused write sets WRITE_REFUSED       |                |
+|                                | alone.                                               |                |
 +--------------------------------+------------------------------------------------------+----------------+
 | SWAP with ACQ_EN at 0 and      | The pages swap at once.                              | none           |
 | DP_IDLE at 1                   |                                                      |                |
 +--------------------------------+------------------------------------------------------+----------------+
 | SWAP while acquisition runs    | SWAP_PENDING is set, and the pages swap when the     | none           |
-|                                | next pixel starts. That pixel and every later one    |                |
-|                                | use the new active page, and pixels already started  |                |
-|                                | finish on the old one.                               |                |
+|                                | next pixel starts, or at once when ACQ_EN is 0 and   |                |
+|                                | DP_IDLE is 1, if that comes first. A pixel that      |                |
+|                                | starts at the swap and every later one use the new   |                |
+|                                | active page, and pixels already started finish on    |                |
+|                                | the old one.                                         |                |
 +--------------------------------+------------------------------------------------------+----------------+
 | SWAP while a swap is pending   | The swap is refused.                                 | SWAP_REFUSED   |
 | or BIST runs                   |                                                      |                |
@@ -703,8 +720,11 @@ What each of them does to the state of the chip is given below.
 +----------------------------------+--------------------+------------------------+------------------+
 | out_clk                          | held high          | held high              | runs             |
 +----------------------------------+--------------------+------------------------+------------------+
-| SPI bit counter and shift        | cleared, spi_miso  | kept                   | cleared,         |
-| register                         | low                |                        | spi_miso low     |
+| SPI bit counter and shift        | kept until         | kept                   | cleared,         |
+| register                         | spi_cs_n rises,    |                        | spi_miso low     |
+|                                  | and spi_miso       |                        |                  |
+|                                  | carries no data    |                        |                  |
+|                                  | until then         |                        |                  |
 +----------------------------------+--------------------+------------------------+------------------+
 | SPI word complete but not yet    | may be lost        | kept                   | kept, and        |
 | applied                          |                    |                        | applied          |
@@ -753,9 +773,13 @@ The clock divider shares the data path's reset, which makes ``out_clk``
 restart in a fixed phase to the result registers. The soft reset clears the input FIFO
 on both sides at once, also while ``adc_clk`` is stopped. SPI transactions
 during the soft reset are carried out as usual under the rules of section 8.
-Samples that complete 150 ns or more after the last bit of the releasing write
-are taken again, and framing starts at the first pixel strobe among them.
-Earlier samples may be discarded.
+The adc_clk side leaves the soft reset within three rising edges of
+``adc_clk`` after the release, as after ``rst_n``, so where ``adc_clk`` is
+stopped at the release, samples that complete at those edges are discarded.
+Samples that complete 150 ns or more after the last bit of the releasing
+write, and after the adc_clk side has left the soft reset, are taken again,
+and framing starts at the first pixel strobe among them. Earlier samples may
+be discarded.
 
 **spi_cs_n.** A rising edge of ``spi_cs_n`` ends the transaction and clears
 the bit counter and shift register at once. A word whose 16th bit has arrived
@@ -821,9 +845,9 @@ pin is a tester output. Each is timed against the rising edge of ``clk``.
 | tester output held after the next rising edge of clk, at least     | 0 ns     |
 +--------------------------------------------------------------------+----------+
 
-A tester therefore changes its inputs within 10 ns after each rising edge
-and strobes the outputs in the last 10 ns before the next one. In test mode
-the ADC capture registers are clocked from ``clk``, so the falling edge takes
-the byte on ``adc_data`` as the high byte of a sample and the next rising edge
-takes the same byte as the low byte. The functional timing of sections 2 to
-4 and the 130 MHz rating of ``clk`` hold with ``test_mode`` low only.
+A tester therefore changes its inputs within 10 ns after each rising edge and
+strobes the outputs in the last 10 ns before the next one. In test mode the
+ADC capture registers are clocked from ``clk``, so the falling edge takes the
+byte on ``adc_data`` as the high byte of a sample and the next rising edge
+takes the same byte as the low byte. The functional timing of sections 2 to 4
+and the 117.5 to 130 MHz rating of ``clk`` hold with ``test_mode`` low only.

@@ -385,9 +385,9 @@ with the soft reset bit, registered once on clk. The clk_half logic uses
 ``rst_dp_n`` as well. The soft reset also joins ``rst_n`` at the asynchronous
 clear of the adc_clk synchronizer, so both sides of the input FIFO enter reset
 together, and the adc_clk side stays in reset while its clock is stopped. The
-spi_sck bit counter and shift state are cleared by ``rst_n`` and while
-``spi_cs_n`` is high, while the request toggles and the held address and data
-are cleared by ``rst_n`` only. What each reset clears, its minimum length and
+spi_sck bit counter and shift state are cleared while ``spi_cs_n`` is high,
+and the request toggles and the held address and data are cleared by
+``rst_n`` only. What each reset clears, its minimum length and
 the fate of a transfer during it are specified in the interface document.
 
 6.4 Modes

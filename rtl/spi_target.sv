@@ -80,9 +80,10 @@ module spi_target (
       end
 
       // bus_rdata is held data from the clk domain. The word was requested at least eight
-      // spi_sck periods (400 ns) before this edge and is complete about ten clk cycles
-      // (85 ns) after its request. The next request leaves at the following rising edge
-      // and passes two synchronizer flops, so the word cannot change near this edge.
+      // spi_sck periods (400 ns) before this edge and, with clk at 117.5 to 130 MHz, is
+      // complete about ten clk cycles (85 ns at most) after its request. The next request
+      // leaves at the following rising edge and passes two synchronizer flops, so the word
+      // cannot change near this edge.
       if (read_load) begin
         shift_out <= bus_rdata;
       end else begin

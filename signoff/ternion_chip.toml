@@ -182,7 +182,7 @@ reason = "SPI address and data, held from before their request toggle until the 
 [[crossing]]
 scheme = "other"
 from   = ["u_core.u_reg_file.bus_rdata"]
-reason = "read data held for the SPI side, complete about ten clk cycles after its request and loaded into the shift register at least eight spi_sck periods after that request"
+reason = "read data held for the SPI side, complete about ten clk cycles after its request and loaded into the shift register at least eight spi_sck periods after that request, which holds with clk in the 117.5 to 130 MHz range of the interface specification, section 1"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -92,7 +92,7 @@ module ternion_tb;
   real          adc_period  = ADC_PERIOD_NS;
   real          adc_phase   = 3.217;
   real          spi_period  = SPI_PERIOD_NS;
-  real          watchdog_us = 3000.0;
+  real          watchdog_us = 6000.0;
 
   random_source rng;
   tables        table_set;
@@ -136,27 +136,35 @@ module ternion_tb;
   // Clocks
   // --------------------------------------------------------------------------
 
-  longint unsigned cycle_count = 0;
-  bit              adc_running = 1'b1;
+  longint unsigned cycle_count   = 0;
+  bit              clk_running   = 1'b1;
+  bit              adc_running   = 1'b1;
+  bit              adc_stop_high = 1'b0;
 
   always @(posedge clk)
     cycle_count <= cycle_count + 1;
 
+  // Stops only while low, after a whole low phase.
   task automatic run_core_clock();
     forever begin
       #(clk_period / 2.0) clk = 1'b1;
       #(clk_period / 2.0) clk = 1'b0;
+      if (!clk_running)
+        wait (clk_running);
     end
   endtask
 
-  // Stops only while low, so a stop never leaves a short pulse.
+  // Stops low, or high with adc_stop_high, and only at the end of a whole
+  // phase, so a stop never leaves a short pulse.
   task automatic run_adc_clock();
     #(adc_phase);
     forever begin
-      if (!adc_running)
+      if (!adc_running && !adc_stop_high)
         wait (adc_running);
       adc_clk = 1'b1;
       #(adc_period / 2.0);
+      if (!adc_running && adc_stop_high)
+        wait (adc_running);
       adc_clk = 1'b0;
       #(adc_period / 2.0);
     end
@@ -231,6 +239,8 @@ module ternion_tb;
   real     latency_max       = 0.0;
   int      results_checked   = 0;
   int      optional_dropped  = 0;
+  int      channel0_pixel    = 0;
+  realtime channel0_time     = 0.0;
 
   function automatic void expect_pixel();
     channel_int_t value;
@@ -401,6 +411,30 @@ module ternion_tb;
     wait (adc_sent >= adc_pushed);
   endtask
 
+  // Stops adc_clk after the rising edge that completes bus word last_word:
+  // high at once, or low after the next falling edge. completed is that edge.
+  task automatic stop_adc_after(longint last_word, bit high, output realtime completed);
+    wait (adc_sent >= last_word);
+    @(posedge adc_clk);
+    completed     = $realtime;
+    adc_stop_high = high;
+    adc_running   = 1'b0;
+  endtask
+
+  task automatic restart_adc_clock();
+    adc_running   = 1'b1;
+    adc_stop_high = 1'b0;
+  endtask
+
+  // Holds clk low for length_ns. Nothing reads the input FIFO meanwhile, so
+  // the samples that keep arriving are lost once it is full.
+  task automatic pause_core_clock(real length_ns);
+    @(negedge clk);
+    clk_running = 1'b0;
+    wait_ns(length_ns);
+    clk_running = 1'b1;
+  endtask
+
   // --------------------------------------------------------------------------
   // Output bus monitor
   // --------------------------------------------------------------------------
@@ -468,6 +502,8 @@ module ternion_tb;
 
     if (entry.result.channel == 0) begin
       real cycles;
+      channel0_pixel = entry.pixel;
+      channel0_time  = started;
       cycles = (started - entry.last_low) / clk_period;
       if (cycles > latency_max)
         latency_max = cycles;
@@ -2267,17 +2303,20 @@ module ternion_tb;
   // A run that reaches the last overscan column of its last line, which is
   // the line's last column where the overscan runs past it. The frame goes
   // on for one more line, or with frame_end it ends at that pixel and a new
-  // frame follows. The bus pauses for gap words after the pixel.
+  // frame follows. The bus pauses for gap words after the pixel. With
+  // stop_clock adc_clk stops high for 2 us right after the edge that
+  // completes that pixel's last sample.
   task automatic monitor_end_case(int line_length, int overscan_first, int overscan_last, int lines, int gap,
-                                  bit frame_end);
+                                  bit frame_end, bit stop_clock = 1'b0);
     string  what;
     int     last_column;
     int     last_pixel;
     int     frame_pixels;
     longint last_word;
 
-    what = $sformatf("overscan %0d to %0d of %0d, %0d lines, gap %0d%s", overscan_first, overscan_last,
-                     line_length, lines, gap, frame_end ? ", end of frame" : "");
+    what = $sformatf("overscan %0d to %0d of %0d, %0d lines, gap %0d%s%s", overscan_first, overscan_last,
+                     line_length, lines, gap, frame_end ? ", end of frame" : "",
+                     stop_clock ? ", adc_clk stopped after the last sample" : "");
     $display("%s", what);
     begin_monitor_run(line_length, overscan_first, overscan_last, lines);
     wait_adc_sent();
@@ -2295,7 +2334,15 @@ module ternion_tb;
     if (frame_end)
       for (int pixel = 0; pixel < line_length; pixel++)
         push_pixel(pixel == 0, MONITOR_SETS);
-    time_monitor_end(last_word, END_LAST_SET, 0.0, what);
+    fork
+      time_monitor_end(last_word, END_LAST_SET, 0.0, what);
+      if (stop_clock) begin
+        realtime completed;
+        stop_adc_after(last_word, 1'b1, completed);
+        wait_ns(2000.0);
+        restart_adc_clock();
+      end
+    join
     close_monitor_run(what);
   endtask
 
@@ -2388,6 +2435,8 @@ module ternion_tb;
     phase("bus paused after the last overscan pixel, in the middle of a line and at the end of a frame");
     monitor_end_case(8, 2, 3, 1, 200, 1'b0);
     monitor_end_case(8, 6, 7, 2, 200, 1'b1);
+    phase("adc_clk stopped right after the last overscan sample");
+    monitor_end_case(8, 6, 7, 1, 0, 1'b0, 1'b1);
     phase("ACQ_EN cleared after the last overscan pixel, and after an earlier one");
     monitor_stop_case(8, 5, 7, 1, 7, 150.0);
     monitor_stop_case(8, 5, 7, 2, 5, 150.0);
@@ -2561,6 +2610,145 @@ module ternion_tb;
   // Run: strobes
   // --------------------------------------------------------------------------
 
+  // A pixel's last sample leaves the input FIFO at most 8 core cycles after
+  // the adc_clk edge that completes it (56 against 64 cycles in interface
+  // section 6.4), and the first byte of its channel-0 result follows within
+  // the 32 cycles of the latency target.
+  localparam int LATENCY_CYCLES    = 32;
+  localparam int FIFO_ENTRY_CYCLES = 8;
+
+  // Waits up to limit_ns for the expected results and leaves the count to the caller.
+  task automatic await_results(real limit_ns);
+    realtime deadline;
+    deadline = $realtime + limit_ns;
+    while (expected.size() > 0 && $realtime < deadline)
+      wait_cycles(4);
+  endtask
+
+  // Times the first byte of the pixel's channel-0 result from the adc_clk
+  // edge that completed the pixel's last sample.
+  task automatic time_channel0(int pixel, realtime completed, string what);
+    realtime deadline;
+    real     cycles;
+    deadline = completed + 2000.0;
+    while (channel0_pixel != pixel && $realtime < deadline)
+      wait_cycles(2);
+    if (channel0_pixel != pixel) begin
+      fail($sformatf("%s: no channel-0 result %0.0f ns after the edge that completed the pixel", what,
+                     $realtime - completed));
+      return;
+    end
+    cycles = (channel0_time - completed) / clk_period;
+    $display("  channel 0 of pixel %0d left %0.1f cycles after the edge that completed the pixel", pixel, cycles);
+    check(cycles <= real'(LATENCY_CYCLES + FIFO_ENTRY_CYCLES),
+          $sformatf("%s: channel 0 left %0.1f cycles after the edge that completed the pixel, limit %0d", what,
+                    cycles, LATENCY_CYCLES + FIFO_ENTRY_CYCLES));
+  endtask
+
+  // One pixel, then adc_clk stops after the rising edge that completes its
+  // last sample, high at once or low after the next falling edge. With
+  // stop_ns above 0 the last SPI bit of a write of 0 to ACQ_EN comes stop_ns
+  // after that edge, early enough that the pixel must still finish.
+  task automatic stopped_clock_pixel(bit high, real stop_ns);
+    string   what;
+    longint  last_word;
+    realtime completed;
+    realtime stop_time;
+
+    what = $sformatf("adc_clk stopped %s after a pixel%s", high ? "high" : "low",
+                     stop_ns > 0.0 ? $sformatf(", ACQ_EN cleared %0.0f ns after its last sample", stop_ns) : "");
+    $display("%s", what);
+    wait_adc_sent();
+    push_gap(4);
+    push_pixel(1'b0, 4);
+    last_word = adc_pushed;
+    stop_time = 0.0;
+    fork
+      stop_adc_after(last_word, high, completed);
+      if (stop_ns > 0.0) begin
+        realtime anchor;
+
+        // The write starts before the pixel's last sample, so its time is
+        // taken from the edge of the last gap word, 64 words ahead.
+        wait (adc_sent >= last_word - 4 * CHANNELS);
+        @(posedge adc_clk);
+        anchor = $realtime + 4 * CHANNELS * adc_period;
+        wait_ns(anchor + stop_ns - (0.5 + 31.0) * spi_period - $realtime);
+        set_acquisition(1'b0);
+        stop_time = spi_word_time.size() > 0 ? spi_word_time[0] : $realtime;
+      end
+    join
+    if (stop_ns > 0.0)
+      check(stop_time - completed > stop_ns - 1.0 && stop_time - completed < stop_ns + 1.0,
+            $sformatf("bench: %s: ACQ_EN written %0.1f ns after the last sample", what, stop_time - completed));
+
+    time_channel0(pixel_count, completed, what);
+    await_results(completed + 4000.0 - $realtime);
+    check(expected.size() == 0,
+          $sformatf("%s: %0d of %0d results missing with adc_clk stopped", what, expected.size(), CHANNELS));
+    restart_adc_clock();
+    await_results(2000.0);
+    check(expected.size() == 0, $sformatf("%s: %0d results lost after adc_clk restarted", what, expected.size()));
+    flush_expected();
+    if (stop_ns > 0.0)
+      set_acquisition(1'b1);
+  endtask
+
+  // One pixel with adc_clk at period_ns, then the rated clock again.
+  task automatic slow_clock_pixel(real period_ns);
+    string   what;
+    real     rated_period;
+    longint  last_word;
+    realtime completed;
+
+    what = $sformatf("adc_clk at %0.0f ns", period_ns);
+    $display("%s", what);
+    wait_adc_sent();
+    rated_period = adc_period;
+    adc_period   = period_ns;
+    push_pixel(1'b0, 4);
+    last_word = adc_pushed;
+    wait (adc_sent >= last_word);
+    @(posedge adc_clk);
+    completed = $realtime;
+    time_channel0(pixel_count, completed, what);
+    adc_period = rated_period;
+    wait_results();
+  endtask
+
+  // clk stops with acquisition off while samples arrive, which fills the
+  // input FIFO and sets FIFO_OVERFLOW. The clear must hold through four
+  // pixels at the full rate, and a later loss must set the flag again.
+  task automatic lost_samples_case();
+    reg_write(REG_IRQ_MASK, 16'd1 << FLAG_FIFO_OVERFLOW);
+    set_acquisition(1'b0);
+    wait_cycles(20);
+    pause_core_clock(3000.0);
+    wait_cycles(100);
+    expect_reg(REG_FLAGS, 16'd1 << FLAG_FIFO_OVERFLOW, "clk stopped for 3 us");
+    check(irq === 1'b1, "irq low with FIFO_OVERFLOW set and unmasked");
+
+    reg_write(REG_FLAGS, FLAGS_ALL);
+    set_acquisition(1'b1);
+    push_pixel(1'b1, 4);
+    push_pixel(1'b0, 4);
+    push_pixel(1'b0, 4);
+    push_pixel(1'b0, 4);
+    wait_adc_sent();
+    wait_results();
+    expect_reg(REG_FLAGS, 16'h0000, "four pixels after FIFO_OVERFLOW was cleared");
+    check(irq === 1'b0, "irq high after FIFO_OVERFLOW was cleared");
+
+    set_acquisition(1'b0);
+    wait_cycles(20);
+    pause_core_clock(3000.0);
+    wait_cycles(100);
+    expect_reg(REG_FLAGS, 16'd1 << FLAG_FIFO_OVERFLOW, "clk stopped again after the clear");
+    check(irq === 1'b1, "irq low after samples were lost again");
+    reg_write(REG_FLAGS, FLAGS_ALL);
+    reg_write(REG_IRQ_MASK, 16'h0000);
+  endtask
+
   task automatic run_strobes();
     logic [15:0] value;
     real         core_period;
@@ -2638,6 +2826,13 @@ module ternion_tb;
     wait_results();
     expect_flags(16'h0000, "acquisition enabled mid-pixel");
 
+    phase("adc_clk stopped or slow after a pixel: its last sample is complete at the edge that captures it");
+    stopped_clock_pixel(1'b1, 0.0);
+    stopped_clock_pixel(1'b0, 0.0);
+    stopped_clock_pixel(1'b1, 500.0);
+    slow_clock_pixel(1000.0);
+    expect_flags(16'h0000, "adc_clk stopped or slow");
+
     // Runs with delays keep adc_clk at its rating and slow clk below the
     // array's rate instead, which is within every rating too.
     phase("input over-run: adc_clk far above the array's rate fills the FIFO");
@@ -2671,6 +2866,9 @@ module ternion_tb;
     wait_adc_sent();
     wait_results();
     expect_flags(16'h0000, "strobes end");
+
+    phase("clk stopped with acquisition off: samples lost, FIFO_OVERFLOW cleared, samples lost again");
+    lost_samples_case();
   endtask
 
   // --------------------------------------------------------------------------
@@ -3201,15 +3399,92 @@ module ternion_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Saturation case: sat_monitor
+  // --------------------------------------------------------------------------
+
+  // The tables of sat_result stay, so d_3 = x3 + x4 - x5 - x6 and pixels
+  // have 34 sets. Sets of d_3 = 131070 and -131070 by turns give results in
+  // range (-393210 on channel 3) and lag products of 131070^2, just under
+  // 2^34, whose sign alternates from lag to lag. A line of four overscan
+  // pixels adds 136 of them to S_0, which passes 2^47 with its 8193rd
+  // product, in line 61. Every later set saturates again, so a clear after
+  // line 61 must be followed by MON_OVERFLOW within 2 us, and a clear after
+  // the run must hold. No sum can saturate before 8192 sets have reached
+  // the monitor, which makes this the longest case of the run.
+  task automatic sat_monitor();
+    localparam int TARGET      = 3;
+    localparam int SETS        = 34;
+    localparam int LINE_LENGTH = 4;
+    localparam int LINES       = 62;
+    localparam int CLEAR_LINE  = 61;
+    localparam int LINE_WORDS  = LINE_LENGTH * SETS * CHANNELS;
+    sample_set_t pixel_sets [MAX_SETS];
+    longint      base;
+    logic [15:0] value;
+
+    set_acquisition(1'b0);
+    configure(SETS, LINE_LENGTH, 0, LINE_LENGTH - 1);
+    set_acquisition(1'b1);
+    reg_write(REG_IRQ_MASK, 16'd1 << FLAG_MON_OVERFLOW);
+    reg_write(REG_MON_CHANNEL, 16'(TARGET));
+    reg_write(REG_MON_LINES, 16'(LINES));
+    mon.channel = TARGET;
+    mon.lines   = LINES;
+    expect_flags(16'h0000, "before the saturating monitor run");
+    reg_write(REG_COMMAND, COMMAND_MON_START);
+    mon.start();
+    monitor_on    = 1'b1;
+    monitor_ended = 1'b0;
+
+    phase($sformatf("monitor sums of channel %0d saturate in line %0d of %0d", TARGET, CLEAR_LINE, LINES));
+    for (int p = 0; p < MAX_SETS; p++)
+      difference_set(pixel_sets[p], p % 2 == 0 ? 131070 : -131070);
+    base = adc_pushed;
+    fork
+      for (int line = 0; line < LINES; line++) begin
+        wait (adc_queue.size() < LINE_WORDS);
+        for (int pixel = 0; pixel < LINE_LENGTH; pixel++)
+          stream_pixel(line == 0 && pixel == 0, pixel_sets, 1'b0);
+      end
+      begin
+        wait (adc_sent >= base + CLEAR_LINE * LINE_WORDS);
+        check(mon.overflow, $sformatf("bench: the model's sums do not saturate in %0d lines", CLEAR_LINE));
+        expect_reg(REG_FLAGS, 16'd1 << FLAG_MON_OVERFLOW, "saturating monitor run");
+        reg_write(REG_FLAGS, 16'd1 << FLAG_MON_OVERFLOW);
+        wait_ns(2000.0);
+        expect_reg(REG_FLAGS, 16'd1 << FLAG_MON_OVERFLOW, "2 us after a clear in a saturating monitor run");
+        check(irq === 1'b1, "irq low after MON_OVERFLOW was cleared in a saturating monitor run");
+      end
+    join
+
+    wait_adc_sent();
+    wait_results();
+    check(monitor_ended, "bench: saturating monitor run: the model's run did not end");
+    monitor_on = 1'b0;
+    reg_read(REG_STATUS, value);
+    check(!value[STATUS_MON_RUNNING], $sformatf("STATUS %04h after the saturating monitor run", value));
+    expect_reg(REG_FLAGS, (16'd1 << FLAG_MON_DONE) | (16'd1 << FLAG_MON_OVERFLOW), "saturating monitor run end");
+    reg_write(REG_FLAGS, 16'd1 << FLAG_MON_DONE);
+    check(irq === 1'b1, "irq low with MON_OVERFLOW set and unmasked");
+    reg_write(REG_FLAGS, 16'd1 << FLAG_MON_OVERFLOW);
+    expect_reg(REG_FLAGS, 16'h0000, "MON_OVERFLOW cleared after the saturating monitor run");
+    check(irq === 1'b0, "irq high after MON_OVERFLOW was cleared after the run");
+    expect_mon_sums("saturated sums");
+    expect_flags(16'h0000, "saturated sums read");
+    reg_write(REG_IRQ_MASK, 16'h0000);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run: saturation
   // --------------------------------------------------------------------------
 
   // Three cases in sequence: xc, d and the result over and at their limits,
-  // each on its own channel and tables.
+  // each on its own channel and tables. The monitor's sums follow.
   task automatic run_saturation();
     sat_corrected();
     sat_difference();
     sat_result();
+    sat_monitor();
   endtask
 
   // --------------------------------------------------------------------------

@@ -364,7 +364,9 @@ from ``rst_n``. The bound follows the core period in the constraints.
 Signal                 Direction           Method
 =====================  ==================  =============================================
 samples and strobes    adc_clk to clk      input_fifo, Gray pointers through sync_2ff
-FIFO overflow          adc_clk to clk      sticky level through sync_2ff
+FIFO overflow          adc_clk to clk      toggle per report through sync_2ff, sent
+                                           again once the clk side's acknowledge,
+                                           through sync_2ff, has returned
 SPI requests           spi_sck to clk      request toggle through sync_2ff, address and
                                            data held until taken
 SPI read data          clk to spi_sck      held stable from 4 clk cycles after the
@@ -461,9 +463,11 @@ out_clk_q.
 
 The high byte and both strobes are launched at the rising edge of adc_clk and
 captured on the falling edge. The low byte is launched at the falling edge and
-captured on the next rising edge. Data are valid from 4.0 ns after the
-launching edge until 0.8 ns after the next edge, so each byte is taken on the
-edge that follows its launch. The margins at the pins follow.
+captured on the next rising edge by the input FIFO's row registers, so the edge
+that completes a sample also writes it into the FIFO and advances the write
+pointer. Data are valid from 4.0 ns after the launching edge until 0.8 ns after
+the next edge, so each byte is taken on the edge that follows its launch. The
+margins at the pins follow.
 
 =============================================  ======
 Term                                           ns
@@ -480,8 +484,9 @@ If the clock reaches the capture registers later than the data by a
 difference D (clock mux and tree against the data wire), the setup slack is
 5.75 ns + D less the register's setup time, and the hold slack is 0.75 ns - D
 less its hold time, both after the 0.25 ns and 0.05 ns uncertainties. Hold is
-therefore the tight side. The capture registers are placed next to the ADC
-pads to keep D small, and any remaining hold shortfall is mended with delay
+therefore the tight side, and for the low byte D includes the row's clock
+gate. The capture registers and the FIFO rows are placed next to the ADC pads
+to keep D small, and any remaining hold shortfall is mended with delay
 cells on the data pins, which costs setup slack one for one. A duty cycle away
 from 50% comes off one of the two margins.
 

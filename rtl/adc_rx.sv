@@ -39,21 +39,15 @@ module adc_rx (
   end
 
   // ---------------------------------------------------------------- rising edge
-  // Low byte completes the sample. high_valid keeps the first sample after a
-  // reset release back until its high byte has really been captured, which
-  // matters in test mode where the release is not aligned to adc_clk.
-  always_ff @(posedge adc_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_valid <= 1'b0;
-      sample_data  <= '0;
-      sample_frame <= 1'b0;
-      sample_pixel <= 1'b0;
-    end else begin
-      sample_valid <= high_valid;
-      sample_data  <= {high_byte, adc_data};
-      sample_frame <= high_frame & high_valid;
-      sample_pixel <= high_pixel & high_valid;
-    end
-  end
+  // The low byte is not registered here. The input FIFO writes its row from
+  // the pads at the rising edge that completes the sample, so a sample never
+  // waits for a later edge of adc_clk, which may stop. high_valid keeps the
+  // first sample after a reset release back until its high byte has really
+  // been captured, which matters in test mode where the release is not
+  // aligned to adc_clk.
+  assign sample_valid = high_valid;
+  assign sample_data  = {high_byte, adc_data};
+  assign sample_frame = high_frame & high_valid;
+  assign sample_pixel = high_pixel & high_valid;
 
 endmodule

@@ -30,7 +30,9 @@ module input_fifo
   // both pointers and all synchronizer stages are zero. Whichever side leaves
   // reset first sees zero from the other side, which is the true value. This
   // holds with adc_clk stopped too, since the asynchronous clear alone keeps
-  // the write side in reset.
+  // the write side in reset. The overflow toggle and its acknowledge are
+  // cleared the same way, and the overflow pulse, like the pointer, is formed
+  // from the second synchronizer stage alone, so the soft reset sends none.
 
   localparam int DEPTH      = 16;
   localparam int INDEX_BITS = 4;
@@ -50,7 +52,6 @@ module input_fifo
   logic                full;
   logic                push;
   logic [PTR_BITS-1:0] wr_bin_next;
-  logic                wr_overflow;
 
   assign full        = wr_gray == {~rd_gray_at_wr[PTR_BITS-1:PTR_BITS-2], rd_gray_at_wr[PTR_BITS-3:0]};
   assign push        = wr_valid & ~full;
@@ -58,17 +59,37 @@ module input_fifo
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      wr_bin      <= '0;
-      wr_gray     <= '0;
-      wr_overflow <= 1'b0;
-    end else begin
-      if (push) begin
-        wr_bin  <= wr_bin_next;
-        wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
-      end
-      if (wr_valid && full) begin
-        wr_overflow <= 1'b1;
-      end
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else if (push) begin
+      wr_bin  <= wr_bin_next;
+      wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+    end
+  end
+
+  // lost samples, reported by toggle
+  // A new toggle waits until the read side has acknowledged the last one, so
+  // that no change is missed while clk is stopped. Samples lost meanwhile are
+  // reported by the next toggle.
+  logic lost;
+  logic lost_toggle;
+  logic lost_waiting;
+  logic lost_ack;
+  logic lost_ack_at_wr;
+  logic report_free;
+
+  assign lost        = wr_valid & full;
+  assign report_free = lost_toggle == lost_ack_at_wr;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      lost_toggle  <= 1'b0;
+      lost_waiting <= 1'b0;
+    end else if (report_free && (lost || lost_waiting)) begin
+      lost_toggle  <= ~lost_toggle;
+      lost_waiting <= 1'b0;
+    end else if (lost) begin
+      lost_waiting <= 1'b1;
     end
   end
 
@@ -98,12 +119,19 @@ module input_fifo
     .q     (rd_gray_at_wr)
   );
 
+  sync_2ff #(.WIDTH(1)) u_sync_lost_ack (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     (lost_ack),
+    .q     (lost_ack_at_wr)
+  );
+
   // ================================================================ read side
 
   logic                empty;
   logic                load;
   logic [PTR_BITS-1:0] rd_bin_next;
-  logic                overflow_seen;
+  logic                lost_toggle_at_rd;
   logic                out_clk;
 
   sync_2ff #(.WIDTH(PTR_BITS)) u_sync_wr_ptr (
@@ -116,8 +144,8 @@ module input_fifo
   sync_2ff #(.WIDTH(1)) u_sync_overflow (
     .clk   (rd_clk),
     .rst_n (rd_rst_n),
-    .d     (wr_overflow),
-    .q     (overflow_seen)
+    .d     (lost_toggle),
+    .q     (lost_toggle_at_rd)
   );
 
   // output register, refilled whenever it is empty or being taken
@@ -130,7 +158,6 @@ module input_fifo
       rd_bin   <= '0;
       rd_gray  <= '0;
       rd_valid <= 1'b0;
-      overflow <= 1'b0;
     end else begin
       if (load) begin
         rd_bin  <= rd_bin_next;
@@ -141,9 +168,17 @@ module input_fifo
       end else if (rd_ready) begin
         rd_valid <= 1'b0;
       end
-      if (overflow_seen) begin
-        overflow <= 1'b1;
-      end
+    end
+  end
+
+  // one overflow pulse per toggle
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      lost_ack <= 1'b0;
+      overflow <= 1'b0;
+    end else begin
+      lost_ack <= lost_toggle_at_rd;
+      overflow <= lost_toggle_at_rd ^ lost_ack;
     end
   end
 

@@ -95,13 +95,14 @@ module noise_monitor
 
   // ---------------------------------------------------------------- unit clock
   // Out of a run only done, refused, the line flags and read_data change.
-  // The gate stays open in reset, so that the pipeline registers without a
+  // done, refused and overflow each open the gate for the cycle that ends
+  // their pulse. The gate stays open in reset, so that the pipeline registers without a
   // reset still settle on the cleared sums and engine.
   logic unit_enable;
   logic unit_clk;
 
   // verilator lint_off SYNCASYNCNET
-  assign unit_enable = running || start || done || refused || engine_busy
+  assign unit_enable = running || start || done || refused || overflow || engine_busy
                     || line_begin || read_request || !rst_n;
   // verilator lint_on SYNCASYNCNET
 
@@ -318,13 +319,12 @@ module noise_monitor
     assign sums[lag] = value;
   end
 
+  // one overflow pulse per saturating addition
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow <= 1'b0;
-    end else if (clear_sums) begin
-      overflow <= 1'b0;
-    end else if (lag_valid[3] && sum_over) begin
-      overflow <= 1'b1;
+    end else begin
+      overflow <= lag_valid[3] && sum_over && !clear_sums;
     end
   end
 

@@ -186,8 +186,9 @@ reason = "read data held for the SPI side, complete about ten clk cycles after i
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_input_fifo.wr_gray", "u_core.u_input_fifo.rd_gray", "u_core.u_input_fifo.wr_overflow"]
-reason = "input FIFO Gray pointers and sticky overflow flag, one bit changing per step"
+from   = ["u_core.u_input_fifo.wr_gray", "u_core.u_input_fifo.rd_gray", "u_core.u_input_fifo.lost_toggle",
+          "u_core.u_input_fifo.lost_ack"]
+reason = "input FIFO Gray pointers, and the lost-sample toggle and its acknowledge, one bit changing per step"
 
 [[crossing]]
 scheme = "qualified"

@@ -575,10 +575,18 @@ proc balance_clock_branches {clock pins target sizes moves} {
 # Balancing moves the capture registers of the SRAMs with the rest of the
 # clock, while the SRAMs' own clock pins stay. The leaf that drives an SRAM
 # clock pin alone is sized so that the middle of the pin's lead over its
-# capture registers comes nearest the middle of the window. Returns how many
-# leaves changed.
+# capture registers comes nearest the middle of the window. While the
+# shortest lead of the SRAM stays below the window's floor plus the guard,
+# each of its leaves hangs higher in the tree by the shortfall to the
+# middle, and is sized again, because the builder can put a leaf below
+# another leaf. Returns how many leaves changed.
 proc balance_macro_leads {macro_table window sizes} {
   set middle [expr {([lindex $window 0] + [lindex $window 1]) / 2.0}]
+  set floor [expr {[lindex $window 0] + $::macro_lead_guard}]
+  set lead_error {
+    lassign [macro_clock_lead $name] low high
+    expr {abs(($low + $high) / 2.0 - $middle)}
+  }
   set changed 0
   foreach {role pattern master orientation} $macro_table {
     set name [[find_macro $pattern $master] getName]
@@ -588,10 +596,17 @@ proc balance_macro_leads {macro_table window sizes} {
       if {![is_buffer_master [[$leaf getMaster] getName]] || [llength [$net getITerms]] != 2} {
         continue
       }
-      incr changed [size_for_least $leaf $sizes {
-        lassign [macro_clock_lead $name] low high
-        expr {abs(($low + $high) / 2.0 - $middle)}
-      }]
+      incr changed [size_for_least $leaf $sizes $lead_error]
+      lassign [macro_clock_lead $name] low high
+      if {$low >= $floor} {
+        continue
+      }
+      set input [input_iterm $leaf]
+      if {[lift_clock_pin [get_pins [$leaf getName]/[[$input getMTerm] getName]] [expr {$middle - $low}]]} {
+        estimate_parasitics -placement
+        size_for_least $leaf $sizes $lead_error
+        incr changed
+      }
     }
   }
   return $changed

@@ -10,12 +10,15 @@
 # final database, repaired by the ECO stage and written out by the final
 # stage, in ECO_DIR. With no patch the netlists are equal and the patch
 # stage stops. The chip has no change pending, so the patch is the
-# stand-in change of tests/cases, which keeps the stages in use.
+# stand-in change of tests/cases, which keeps the stages in use. The
+# registered change eco/spare_registered.patch and its whole sign-off
+# (make spare-signoff ECO_PATCHES=eco/spare_registered.patch) belong to
+# release 1.8 and run at commit 1e4ca8e only.
 .PHONY: eco-source eco-synth patch eco-repair eco-final
 
 ECO_DIR        := build/ternion_eco
 ECO_SOURCE     := build/eco/src
-ECO_PATCHES    ?= eco/spare_registered.patch
+ECO_PATCHES    ?= tests/cases/spare_standin.patch
 ECO_DESIGN     := $(ECO_SOURCE)/design.json
 ECO_COPIED     := $(wildcard rtl/*.sv model/*.sv tb/*.sv) design.json
 ECO_NETLIST    := $(ECO_DIR)/synth/synth.v

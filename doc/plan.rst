@@ -1026,12 +1026,14 @@ only report. Every register starts at X.
 A run with delays holds the chip to its specified timing. It drives each
 input within the rating that the interface specification gives it and
 samples each output inside the window given there. A stimulus beyond a
-rating (the swaps run's SPI burst at 4 ns, the strobes run's adc_clk at
-10 ns) stays in the zero-delay runs of the testbench, with all its checks,
-and is left out with delays, which the testbench's log states. The
-testbench's pin rating check fails a run with delays at any drive beyond
-a rating (interface sections 1, 2.1, 4.4, 9.2 and 11). The ratings are
-kept once, in tb/pin_ratings_pkg.sv.
+rating (the swaps run's SPI burst at 4 ns, the strobes run's adc_clk at 10
+ns) stays in the zero-delay runs of the testbench, with all its checks, and
+is left out with delays, which the testbench's log states. So is the
+saturation run's monitor case, whose 2.6 ms of input outlast the time-out of
+a timing run. Its flags are checked in the testbench's RTL and netlist runs
+without delays. The testbench's pin rating check fails a run with delays at
+any drive beyond a rating (interface sections 1, 2.1, 4.4, 9.2 and 11). The
+ratings are kept once, in tb/pin_ratings_pkg.sv.
 
 The runs are listed below. Each runs at the slow and at the fast corner, at
 the core period of the grade (7.6923 ns) unless stated.
@@ -1060,14 +1062,15 @@ Every run is also held to the rules below, and fails on any of them.
 * A timing violation fails the run unless a row of
   constraints/timing_sim_allow.tsv allows it. The rows allow any check
   during power-up (before ``rst_n`` first rises at the pin) and any check
-  but an SRAM's while ``rst_n`` is low. Those violations may make X. Three
-  narrower rows allow setup and hold on D of a register while its own reset
-  pin is low (as when the soft reset clears the adc_clk side at any phase
-  of adc_clk, a crossing that the constraints leave to this rule), setup
-  and hold on GATE of the input FIFO's row clock gates while the adc_clk
-  side's reset synchronizer is cleared (their enables come from registers
-  that it clears), and the width of clock pins in the 20 ns after
-  ``test_mode`` switches every clock mux. Each row gives its reason. No row covers a stimulus beyond a
+  but an SRAM's while ``rst_n`` is low. Those violations may make X. Four
+  narrower rows allow setup and hold on D of a register while its own
+  reset pin is low (as when the soft reset clears the adc_clk side at any
+  phase of adc_clk, a crossing that the constraints leave to this rule),
+  setup and hold on GATE of the input FIFO's row clock gates and on D of
+  its rows while the adc_clk side's reset synchronizer is cleared (their
+  enables and the high byte come from registers that it clears), and the
+  width of clock pins in the 20 ns after ``test_mode`` switches every
+  clock mux. Each row gives its reason. No row covers a stimulus beyond a
   rating, since no run with delays drives one.
 * 100 ns after each rise of ``rst_n``, each release of the adc_clk side's
   reset and each end of the data path reset, every register that a reset

@@ -3480,11 +3480,17 @@ module ternion_tb;
 
   // Three cases in sequence: xc, d and the result over and at their limits,
   // each on its own channel and tables. The monitor's sums follow.
+  // sat_monitor simulates 2.6 ms of input, which a timing run cannot finish
+  // within its time-out, so runs with delays leave it out. Its flags run at
+  // gate level without delays in the sign-off's netlist runs.
   task automatic run_saturation();
     sat_corrected();
     sat_difference();
     sat_result();
-    sat_monitor();
+    if (with_delays)
+      phase("sat_monitor: left out with delays, since its 2.6 ms of input outlast the timing run's time-out");
+    else
+      sat_monitor();
   endtask
 
   // --------------------------------------------------------------------------

@@ -872,3 +872,79 @@ non-default rules and the fanout limit of the tree; the figures of the
 spare clusters. Equivalence, gate-level simulation and a whole metal-only
 change were left to runs so23 and spare10.
 
+
+12. Release 1.9
+===============
+
+Release 1.9 writes a sample into the input FIFO at the adc_clk edge that
+completes it, and sets FIFO_OVERFLOW and MON_OVERFLOW once per event (plan
+sections 6.2 and 7.1). The plan and the interface as changed were read
+with the RTL of adc_rx, the input FIFO, the reset synchronizers, the noise
+monitor and the register file's flags, by a review that had no part in the
+change. It hunted for a port budget or hold that the new capture breaks, a
+lost, false or stuck overflow report, a flag set again after a clear with
+no event, and a reset case that the handshake misses. It simulated the
+input FIFO alone with a latch model of the clock gate and modelled the time
+for a sample to leave the FIFO. It ran no timing analysis, testbench or
+layout. Its findings are given below with their answers.
+
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| ID   | Failing case                           | Severity | Fix or reason for none             | Covered by                 |
++======+========================================+==========+====================================+============================+
+| V31  | clk stops with acquisition off while   | serious  | No change of the RTL in this       | none; open                 |
+|      | adc_clk runs, so the input FIFO fills, |          | release: the write side cannot see |                            |
+|      | and adc_clk stops before clk restarts  |          | the read pointer without adc_clk   |                            |
+|      | and drains it. The write side's copy   |          | edges. Interface section 1 asks    |                            |
+|      | of the read pointer still holds the    |          | the host for a soft reset after a  |                            |
+|      | full value, so the samples at the      |          | stop of clk while adc_clk runs,    |                            |
+|      | first two rising edges after adc_clk   |          | before it sets ACQ_EN, which       |                            |
+|      | restarts are lost from an empty FIFO,  |          | clears both sides. Listed open in  |                            |
+|      | a pixel strobe on them with them, and  |          | the README.                        |                            |
+|      | FIFO_OVERFLOW is set again after the   |          |                                    |                            |
+|      | host cleared it (the FIFO alone in     |          |                                    |                            |
+|      | simulation: losses at 7,960 and 7,980  |          |                                    |                            |
+|      | ns, empty since 1,000 ns). A slow      |          |                                    |                            |
+|      | adc_clk gives the same at its first    |          |                                    |                            |
+|      | two edges after clk restarts. The      |          |                                    |                            |
+|      | release 1.8 FIFO had the same copy.    |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| V32  | Interface section 9.2 said that with   | minor    | The sentence says that those       | interface section 9.2      |
+|      | adc_clk stopped at the release of a    |          | samples may be discarded.          |                            |
+|      | soft reset, the samples that complete  |          |                                    |                            |
+|      | at the first three rising edges are    |          |                                    |                            |
+|      | discarded, while the sample of the     |          |                                    |                            |
+|      | third edge is written, as the 150 ns   |          |                                    |                            |
+|      | rule of the same paragraph also gives. |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| V33  | Plan section 7.1 derived only the      | minor    | Section 7.1 gives the shift mode's | sign-off slack in shift    |
+|      | functional hold of the ADC inputs,     |          | hold and takes its delay from the  | and func (run so26)        |
+|      | while in scan shift the tester may     |          | setup margin.                      |                            |
+|      | change adc_data at the clk edge and    |          |                                    |                            |
+|      | the capture registers take clk through |          |                                    |                            |
+|      | the test clock mux about 2 ns later,   |          |                                    |                            |
+|      | so the shift mode sets the delay cells |          |                                    |                            |
+|      | on the data pins, which now also feed  |          |                                    |                            |
+|      | 16 FIFO rows.                          |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+| V34  | A lost sample or a saturating addition | minor    | None: the soft reset clears the    | none                       |
+|      | in the last cycles before a soft       |          | data path, and the interface does  |                            |
+|      | reset, whose report is still in the    |          | not say that an event just before  |                            |
+|      | FIFO's handshake or in the monitor's   |          | it sets its flag. Left as a corner |                            |
+|      | one-cycle pulse, is cleared with the   |          | of the specification.              |                            |
+|      | data path, and its flag is never set.  |          |                                    |                            |
++------+----------------------------------------+----------+------------------------------------+----------------------------+
+
+Cases worked that held: the ADC setup and hold budget at the FIFO rows,
+with the row's clock gate in D; the rows' gate enables (the falling-edge
+valid bit has half a period, the write pointer and the full flag a whole
+one); the row write and the Gray pointer at one edge, read two
+synchronizer stages later; test mode, where both edges on clk take the
+same byte; scan, with the falling-edge capture first in its chain; a reset
+asserted at any phase and released with adc_clk running, stopped high or
+stopped low (first write at the third rising edge); the 8 cycles from the
+completing edge to leaving the FIFO, at most 5.3 cycles at 117.5 and
+130 MHz; one set pulse per toggle of the lost-sample report, with losses
+during a report sent by the next one, with clk running or stopped; no
+false pulse from a soft reset at any state of the handshake; the end of
+the monitor's pulse, which opens the unit gate, and a pulse for each of
+two saturating additions in a row.

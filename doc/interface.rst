@@ -40,7 +40,12 @@ test_mode       in     north  test mode, low in operation
 
 ``spi_miso`` is never tri-stated. Every output drives a load of up to 10 pF.
 ``clk`` must run whenever the chip is reset, programmed or acquiring, because
-the registers and the data path are clocked from it.
+the registers and the data path are clocked from it. Where ``clk`` stops while
+``adc_clk`` runs, the input FIFO can fill, and the adc_clk side sees it
+drained only at its own rising edges after ``clk`` restarts. If ``adc_clk``
+has stopped meanwhile, or runs slowly, the samples at those first two rising
+edges can then be lost. The host therefore applies a soft reset (section 9.2)
+after such a stop of ``clk``, before it sets ACQ_EN again.
 
 2. ADC input
 ============
@@ -775,7 +780,7 @@ on both sides at once, also while ``adc_clk`` is stopped. SPI transactions
 during the soft reset are carried out as usual under the rules of section 8.
 The adc_clk side leaves the soft reset within three rising edges of
 ``adc_clk`` after the release, as after ``rst_n``, so where ``adc_clk`` is
-stopped at the release, samples that complete at those edges are discarded.
+stopped at the release, samples that complete at those edges may be discarded.
 Samples that complete 150 ns or more after the last bit of the releasing
 write, and after the adc_clk side has left the soft reset, are taken again,
 and framing starts at the first pixel strobe among them. Earlier samples may

@@ -480,15 +480,19 @@ Hold margin at the pins                        0.8
 =============================================  ======
 
 Clock and data enter through the same input pad cell, so the pad delays cancel.
-If the clock reaches the capture registers later than the data by a
-difference D (clock mux and tree against the data wire), the setup slack is
-5.75 ns + D less the register's setup time, and the hold slack is 0.75 ns - D
-less its hold time, both after the 0.25 ns and 0.05 ns uncertainties. Hold is
-therefore the tight side, and for the low byte D includes the row's clock
-gate. The capture registers and the FIFO rows are placed next to the ADC pads
-to keep D small, and any remaining hold shortfall is mended with delay
-cells on the data pins, which costs setup slack one for one. A duty cycle away
-from 50% comes off one of the two margins.
+If the clock reaches the capture registers later than the data by a difference
+D (clock mux and tree against the data wire), the setup slack is 5.75 ns + D
+less the register's setup time, and the hold slack is 0.75 ns - D less its hold
+time, both after the 0.25 ns and 0.05 ns uncertainties. Hold is therefore the
+tight side, and for the low byte D includes the row's clock gate. The capture
+registers and the FIFO rows are placed next to the ADC pads to keep D small,
+and any remaining hold shortfall is mended with delay cells on the data pins,
+which costs setup slack one for one. A duty cycle away from 50% comes off one
+of the two margins. In scan shift the tester may change ``adc_data`` at the clk
+edge itself, and the capture registers and FIFO rows take clk through the test
+clock mux and the tree, about 2 ns later at the slow corner, so the shift
+mode's hold sets the delay on the data pins. The functional setup slack of 5.75
+ns + D pays for that delay.
 
 7.2 Forwarded output clock
 --------------------------

@@ -391,7 +391,7 @@ proc late_latency {pin edges} {
 # How far an SRAM's clock pins (A_CLK for reads, A_BIST_CLK for BIST
 # reads) lead the clock pins of the registers that capture its read data,
 # in one scene: to the nearest and to the farthest of them.
-proc macro_clock_lead {name {scene slow}} {
+proc macro_clock_lead {name {scene slow} {pins {A_CLK A_BIST_CLK}}} {
   set edges [clock_edges]
   set captures {}
   foreach end [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only] {
@@ -404,7 +404,7 @@ proc macro_clock_lead {name {scene slow}} {
     error "no register captures the read data of $name"
   }
   set leads {}
-  foreach pin {A_CLK A_BIST_CLK} {
+  foreach pin $pins {
     set macro_arrival [lindex [pin_latencies [get_pins $name/$pin] $scene $edges] 0 3]
     foreach capture $captures {
       lappend leads [expr {$capture - $macro_arrival}]

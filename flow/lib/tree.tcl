@@ -17,6 +17,53 @@ proc remove_idle_buffers {net} {
   }
 }
 
+# ---------------------------------------------------------------- slew of the tree
+# Buffers of the ungated tree whose output slew at the slow corner exceeds
+# the limit take the smallest larger size that meets it, or else the
+# largest. The balance hangs clock gates on the net above their own, which
+# can load a small buffer of the builder with wires across the core. The
+# buffers behind clock gates keep the sizes that the balance chose. Returns
+# how many changed.
+proc size_tree_for_slew {sizes limit} {
+  set over {}
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![is_buffer_master $master] || [lsearch -exact $sizes $master] < 0} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[[[tree_source [[input_iterm $inst] getNet]] getMaster] getName] eq $::clock_gate_master} {
+      continue
+    }
+    set output [get_pins [$inst getName]/[[[driver_iterm $net] getMTerm] getName]]
+    set slew [get_property $output slew_max]
+    if {$slew > $limit} {
+      lappend over [list [$inst getName] $slew]
+    }
+  }
+  set changed 0
+  foreach row [lsort -real -decreasing -index 1 $over] {
+    set name [lindex $row 0]
+    set inst [[block] findInst $name]
+    set current [[$inst getMaster] getName]
+    set larger [lrange $sizes [expr {[lsearch -exact $sizes $current] + 1}] end]
+    foreach size $larger {
+      replace_cell [get_cells $name] $size
+      set output [get_pins $name/[[[driver_iterm [output_net $inst]] getMTerm] getName]]
+      if {[get_property $output slew_max] <= $limit} {
+        break
+      }
+    }
+    if {[llength $larger] > 0} {
+      incr changed
+    }
+  }
+  return $changed
+}
+
 # ---------------------------------------------------------------- SRAM capture registers
 # Registers that capture an SRAM's read data and trail its clock pin by
 # more than the limit move to a net of the tree nearby whose arrival lies
@@ -575,16 +622,19 @@ proc balance_clock_branches {clock pins target sizes moves} {
 # Balancing moves the capture registers of the SRAMs with the rest of the
 # clock, while the SRAMs' own clock pins stay. The leaf that drives an SRAM
 # clock pin alone is sized so that the middle of the pin's lead over its
-# capture registers comes nearest the middle of the window. While the
-# shortest lead of the SRAM stays below the window's floor plus the guard,
-# each of its leaves hangs higher in the tree by the shortfall to the
-# middle, and is sized again, because the builder can put a leaf below
-# another leaf. Returns how many leaves changed.
-proc balance_macro_leads {macro_table window sizes} {
-  set middle [expr {([lindex $window 0] + [lindex $window 1]) / 2.0}]
-  set floor [expr {[lindex $window 0] + $::macro_lead_guard}]
+# capture registers comes nearest the middle of the window. A pin whose
+# lead then leaves the window less its guard at either end tries the nets
+# above its leaf, up to lift_levels of them, each with the leaf sized
+# again, and keeps the one nearest the middle, because the builder can put
+# a leaf below another leaf. On global routes, with lift_levels 0, leaves
+# are only sized. Returns how many leaves changed.
+proc balance_macro_leads {macro_table window sizes {lift_levels 4}} {
+  lassign $window floor ceiling
+  set middle [expr {($floor + $ceiling) / 2.0}]
+  set floor [expr {$floor + $::macro_lead_guard}]
+  set ceiling [expr {$ceiling - $::macro_lead_guard}]
   set lead_error {
-    lassign [macro_clock_lead $name] low high
+    lassign [macro_clock_lead $name slow $pin] low high
     expr {abs(($low + $high) / 2.0 - $middle)}
   }
   set changed 0
@@ -597,14 +647,51 @@ proc balance_macro_leads {macro_table window sizes} {
         continue
       }
       incr changed [size_for_least $leaf $sizes $lead_error]
-      lassign [macro_clock_lead $name] low high
-      if {$low >= $floor} {
+      lassign [macro_clock_lead $name slow $pin] low high
+      if {$lift_levels == 0 || ($low >= $floor && $high <= $ceiling)} {
         continue
       }
+
+      # nets above the leaf, through buffers, with room for one more load
       set input [input_iterm $leaf]
-      if {[lift_clock_pin [get_pins [$leaf getName]/[[$input getMTerm] getName]] [expr {$middle - $low}]]} {
+      set own_net [$input getNet]
+      set nets {}
+      set upper $own_net
+      for {set level 0} {$level < $lift_levels} {incr level} {
+        set driver [[driver_iterm $upper] getInst]
+        if {![is_buffer_master [[$driver getMaster] getName]]} {
+          break
+        }
+        set upper [[input_iterm $driver] getNet]
+        if {![is_buffer_master [[[[driver_iterm $upper] getInst] getMaster] getName]]} {
+          break
+        }
+        if {[llength [$upper getITerms]] - 1 < $::clock_fanout} {
+          lappend nets $upper
+        }
+      }
+      set best [list $own_net [[$leaf getMaster] getName]]
+      set best_error [uplevel 0 $lead_error]
+      foreach upper $nets {
+        $input disconnect
+        $input connect $upper
         estimate_parasitics -placement
         size_for_least $leaf $sizes $lead_error
+        set error [uplevel 0 $lead_error]
+        if {$error < $best_error} {
+          set best [list $upper [[$leaf getMaster] getName]]
+          set best_error $error
+        }
+      }
+      lassign $best upper size
+      if {[$input getNet] ne $upper} {
+        $input disconnect
+        $input connect $upper
+      }
+      replace_cell [get_cells [$leaf getName]] $size
+      estimate_parasitics -placement
+      if {$upper ne $own_net} {
+        remove_idle_buffers $own_net
         incr changed
       }
     }

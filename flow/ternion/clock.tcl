@@ -131,7 +131,9 @@ estimate_parasitics -placement
 # estimate of their delay, and whole branches come out up to 0.1 ns early
 # or late. Each pass hangs and sizes the gates, sizes the leaves and moves
 # the stray registers against the clock's median arrival, and the placer
-# then legalizes the cells that changed size.
+# then legalizes the cells that changed size. Before the first pass and
+# after the last, the ungated tree's buffers are sized for slew.
+figure tree_sized_for_slew [size_tree_for_slew $clock_buffers $clock_tree_slew]
 for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
   foreach clock $clock_balance_clocks {
     estimate_parasitics -placement
@@ -148,6 +150,7 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
   }
 }
 estimate_parasitics -placement
+figure tree_sized_for_slew_balanced [size_tree_for_slew $clock_buffers $clock_tree_slew]
 figure macro_leaves_sized [balance_macro_leads $macro_table $macro_lead_window $clock_buffers]
 detailed_placement
 estimate_parasitics -placement

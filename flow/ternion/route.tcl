@@ -97,7 +97,7 @@ foreach clock $clock_balance_clocks {
   figure ${clock}_balanced_global "target [format %.3f $target], spread [format %.3f $spread_before] before,\
     [format %.3f $spread_after] after, $gates gates, $leaves leaves, [expr {$kept ? {kept} : {undone}}]"
 }
-figure macro_leaves_sized_global [balance_macro_leads $macro_table $macro_lead_window $clock_buffers]
+figure macro_leaves_sized_global [balance_macro_leads $macro_table $macro_lead_window $clock_buffers 0]
 
 # ---------------------------------------------------------------- repair on global routes
 report_mode_slacks global

@@ -159,6 +159,8 @@ set clock_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_cell    sg13g2_buf_8
 set clock_fanout       8
 set clock_max_skew     0.15
+# Output slew above which a buffer of the ungated tree is sized up.
+set clock_tree_slew    0.15
 # Balancing of the gated branches: passes of the clock stage, and where in
 # each clock's spread of arrivals the target lies, at the clock stage and
 # on the global routes.

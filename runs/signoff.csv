@@ -1,26 +1,26 @@
 name,figure,value
 ternion,bench_bist_cycles,5133
-ternion,bench_latency_cycles,21
-ternion,bench_monitor_drop_cycles,21
-ternion,bench_monitor_end_capture_cycles,49
-ternion,bench_monitor_end_cycles,47
-ternion,bench_monitor_line_cycles,19
-ternion,bench_monitor_stop_cycles,29
+ternion,bench_latency_cycles,18
+ternion,bench_monitor_drop_cycles,18
+ternion,bench_monitor_end_capture_cycles,46
+ternion,bench_monitor_end_cycles,44
+ternion,bench_monitor_line_cycles,17
+ternion,bench_monitor_stop_cycles,26
 ternion,bench_throughput_msps,50
-ternion,cell_area_um2,684109
+ternion,cell_area_um2,687636
 ternion,core_area_um2,1.65081e+06
-ternion,core_power_mw,7.6417
+ternion,core_power_mw,7.17356
 ternion,die_area_um2,4.18612e+06
-ternion,excepted_endpoints,4152
+ternion,excepted_endpoints,4254
 ternion,exceptions,13
-ternion,hold_slack_ns,0.115473
+ternion,hold_slack_ns,0.095445
 ternion,max_delays_ns,7.6923
 ternion,period_ns,7.6923
-ternion,power_mw,17.4837
-ternion,setup_slack_ns,0.231191
-ternion,synth_cells,30195
-ternion,timed_endpoints,48258
-ternion,wire_length_um,1.71344e+06
+ternion,power_mw,17.0124
+ternion,setup_slack_ns,0.3741
+ternion,synth_cells,30241
+ternion,timed_endpoints,48108
+ternion,wire_length_um,1.71429e+06
 ternion-base,bench_bist_cycles,5133
 ternion-base,bench_latency_cycles,21
 ternion-base,bench_monitor_end_cycles,56

@@ -441,19 +441,19 @@ falling-edge registers lead their chains.
 =====  ===========  ============  ======  =====================================
 Chain  Scan in      Scan out      Length  First register
 =====  ===========  ============  ======  =====================================
-0      adc_data[0]  out_data[0]   718     u_core.u_adc_rx.high_byte[1]
-1      adc_data[1]  out_data[1]   717     u_core.u_adc_rx.high_byte[2]
-2      adc_data[2]  out_data[2]   717     u_core.u_adc_rx.high_byte[3]
-3      adc_data[3]  out_data[3]   717     u_core.u_adc_rx.high_byte[4]
-4      adc_data[4]  out_data[4]   717     u_core.u_adc_rx.high_byte[7]
-5      adc_data[5]  out_data[5]   717     u_core.u_adc_rx.high_byte[6]
-6      adc_data[6]  out_data[6]   717     u_core.u_adc_rx.high_byte[5]
-7      adc_data[7]  out_data[7]   717     u_core.u_adc_rx.high_frame
+0      adc_data[0]  out_data[0]   716     u_core.u_adc_rx.high_byte[3]
+1      adc_data[1]  out_data[1]   716     u_core.u_adc_rx.high_byte[2]
+2      adc_data[2]  out_data[2]   716     u_core.u_adc_rx.high_pixel
+3      adc_data[3]  out_data[3]   716     u_core.u_adc_rx.high_byte[0]
+4      adc_data[4]  out_data[4]   716     u_core.u_adc_rx.high_byte[5]
+5      adc_data[5]  out_data[5]   716     u_core.u_adc_rx.high_byte[7]
+6      adc_data[6]  out_data[6]   716     u_core.u_adc_rx.high_frame
+7      adc_data[7]  out_data[7]   715     u_core.u_adc_rx.high_valid
 =====  ===========  ============  ======  =====================================
 
-These are the chains of release 1.2, stitched by location after global
+These are the chains of release 1.9, stitched by location after global
 placement. The lengths differ by 0.14%, and no link of any chain inverts
-the data. A load of the longest chain takes 28.7 us at the highest shift
+the data. A load of the longest chain takes 28.6 us at the highest shift
 rate. The order of
 every flop from the scan-in pad is given in ternion_scan_chains.txt, under the
 instance names of the netlist, which add the kind of register to the names

@@ -866,8 +866,12 @@ lead the capture registers of their read data by 0.4 to 0.7 ns on the
 routed wires (section 5.3). The balancing below moves the capture
 registers with the rest of clk, so after each pass the leaf that drives an
 SRAM clock pin alone is sized to bring the middle of the pin's lead nearest
-0.55 ns. Where the extracted wires still put a capture register outside
-the window, the ECO stage moves it to a nearby leaf of the tree.
+0.55 ns. A pin whose lead then stays outside the window less 0.02 ns tries
+the nets above its leaf, up to four, with the leaf sized again, and keeps
+the one nearest 0.55 ns, since the builder can put an SRAM's leaf below
+another leaf (run lay19). Where the extracted wires still put a capture
+register outside the window, the ECO stage moves it to a nearby leaf of
+the tree.
 
 The falling-edge registers of the ADC bus take the input pad's falling
 edge, 0.6 to 0.7 ns behind its rising edge at every corner, on an
@@ -902,6 +906,11 @@ one leaf cell          the builder makes every leaf sg13g2_buf_8, so a   tree bu
                        leaf's delay no longer follows the size that it
                        picks for the leaf's load; balancing then sizes
                        some of them
+slew of the ungated    each buffer of the ungated tree whose output      clock stage,
+tree                   slew exceeds 0.15 ns takes the smallest larger    before and
+                       size that meets it, since the balance hangs       after the
+                       gates on the net above their own; the buffers     balance
+                       behind the gates keep the balance's sizes
 branch balance         against the median arrival of clk: each free      clock stage,
                        register on a leaf of its own joins a leaf        two passes
                        nearby; each clock gate, the outer ones first,
@@ -919,18 +928,21 @@ global routes          sized once more on the global routes' wires,      before 
                        the SRAMs' leaves are sized to keep their lead
 =====================  ================================================  ==============
 
-On the extracted wires of release 1.8 (run lay18) the plain registers of
-clk spread over 0.217 ns at the slow corner and 0.102 ns at the fast one,
-against 0.304 and 0.110 ns in release 1.7, and adc_clk over 0.137 ns
-against 0.221 ns. The clk bound of 0.15 ns is still missed and stays open.
-What limits it is the estimate that the clock stage balances on: routing
-moves whole branches by up to 0.05 ns against it (a deviation of 0.026 ns
-over the branches), and the free registers' long wires by up to 0.13 ns.
-Estimates from the extraction rules did not converge, and a balance on the
-extracted wires would be the repair of the routed tree that run cts2 ruled
-out (runs/cts3_balanced_tree.rst). The tree has 1,391 buffers against
-1,239, and the clock power on the workload is 3.294 mW against 2.336 mW
-(run so23), within the core power goal.
+On the extracted wires of release 1.9 (run lay19d) the plain registers of
+clk spread over 0.297 ns at the slow corner and 0.108 ns at the fast one,
+against 0.217 and 0.102 ns in release 1.8, and adc_clk over 0.200 ns against
+0.137 ns, whose 16 FIFO row gates now take the low byte. The bound of 0.15
+ns is missed for both and stays open. What limits it is the estimate that
+the clock stage balances on: routing moves whole branches by up to 0.05 ns
+against it (a deviation of 0.026 ns over the branches in release 1.8), and
+the free registers' long wires by up to 0.13 ns. The gates that the balance
+hangs on the nets above their own also load the builder's buffers, which the
+slew sizing offsets only in part. Estimates from the extraction rules did
+not converge, and a balance on the extracted wires would be the repair of
+the routed tree that run cts2 ruled out (runs/cts3_balanced_tree.rst,
+runs/lay19_tree_slew.rst). The tree has 1,187 buffers on clock nets, and the
+clock power on the workload is 2.635 mW (run rec19d), within the core power
+goal.
 
 10. Test
 ========

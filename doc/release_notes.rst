@@ -1,15 +1,227 @@
 .. ============================================================================
-.. release_notes.rst : ternion-dcds releases 1.8 to 1.0, and rebuilds
+.. release_notes.rst : ternion-dcds releases 1.9 to 1.0, and rebuilds
 .. ============================================================================
 
 ==============================
 ternion-dcds release notes
 ==============================
 
-1. Release 1.8
+1. Release 1.9
 ==============
 
 1.1 Change
+----------
+
+Release 1.9 mends two defects of the release 1.8 RTL and lays the chip out
+again from synthesis, with the pad ring, pinout, outline, floorplan and
+spare plan of release 1.8.
+
+A completed ADC sample now enters the input FIFO at the rising edge of
+adc_clk that completes it. adc_rx had registered the sample at that edge
+and the FIFO wrote it one adc_clk period later, so a stopped adc_clk held a
+pixel's last sample back: no results until adc_clk ran again, the pixel
+dropped when ACQ_EN was cleared meanwhile, and MON_DONE late. adc_rx keeps
+only its falling-edge stage, and the FIFO's row registers take the low
+byte from the pads at the completing edge, which also advances the write
+pointer (plan section 7.1). Channel 0 now leaves 18.2 to 18.9 core cycles
+after the completing edge, with adc_clk stopped or at 1 MHz, and the
+latency figure fell from 21 to 18 cycles.
+
+FIFO_OVERFLOW and MON_OVERFLOW are now set by each event. Both were set
+from levels that hold until the data path reset or the next MON_START, so
+a write of 1 was undone at once. The FIFO's write side sends each lost
+sample as a toggle through the synchronizer and waits for the clk side's
+acknowledge before it sends the next, so that no report is missed while
+clk is stopped (plan section 6.2). The monitor sends one pulse per
+saturating addition. The other flag sources were read and are one-cycle
+pulses already (runs/bench9_completing_edge.rst).
+
+The clock stage changed twice for the new layout (runs/lay19_tree_slew.rst).
+An SRAM leaf whose lead leaves its window tries the nets above it and
+keeps the one nearest the middle, since the builder had put both leaves of
+u_coef_a below another leaf. The ungated tree's buffers are sized for a
+slew of 0.15 ns before and after the balance, since the balance had hung
+three gates and two leaves on one sg13g2_buf_4, whose 0.435 ns slew made
+196 registers up to 0.45 ns late. The plain clk spread is 0.297 ns at the
+slow corner, wider than release 1.8's 0.217 ns.
+
+The interface and integration notes were corrected where they disagreed
+with the design and completed where they left the outcome open: the soft
+reset and ACQ_EN with adc_clk stopped, the SPI frame state after rst_n,
+the core clock range of 117.5 to 130 MHz, when a write takes effect, the
+spi_sck high and low times, DP_IDLE inside a pixel, FIFO_OVERFLOW and
+strobes while acquisition is off, the start, lines and end of a monitor
+run, a pending swap when acquisition stops, a refused table write, a
+refused ACQ_EN, the bounds on setting a flag and the level at which
+adc_clk may stop. The SPI read's crossing reason and comment name the
+clock range as their condition.
+
+The metal-only stage takes the stand-in change tests/cases/spare_standin.patch
+again. The registered change eco/spare_registered.patch, which set the two
+overflow flags on the rise of their levels, no longer applies to this RTL
+and is not the repair, since a flag set that way misses every event after
+the first clear. It stays in the tree with signoff/ternion_spare.toml,
+outside ``make signoff`` and the landing checks, and runs at commit 1e4ca8e.
+
+1.2 Sign-off
+------------
+
+The layout of record is run lay19d (commit b660120, final DEF
+6985769f0e2c). The sign-off command with ``--record`` on its bench, size,
+placement, routing, power, slack, exceptions, constrained and goals checks
+wrote the chip's rows of runs/signoff.csv anew (run rec19d), and at the
+8.5106 ns of the 117.5 MHz part its slack check passed with +1.192 ns of
+setup and +0.095 ns of hold (run mission3). ``make signoff`` on a clean
+clone of 1c89686 rebuilt the final DEF 6985769f0e2c, gave SIGNOFF PASS, 29
+passed (the lock check has nothing to compare outside the project's home),
+passed the project's own checks with their bad cases, the proofs and all 40
+timing runs with their bad cases, and exited with status 0 in 2 h 2 min,
+with other runs beside it in its first hour (run so26).
+
+Release 1.8 was built again from its own commit, with its final DEF
+850f0da867bd (run rb18, section 11). The landing checks (``.ci/run``)
+passed on a clean clone of 1c89686 with an empty HOME in 18 minutes (run
+ci21).
+
+1.3 Performance
+---------------
+
+The chip's figures beside those of release 1.8 are given below. The
+release 1.8 figures come from runs lay18, so23, mission2 and so24, those of
+release 1.9 from the runs named in the table.
+
++--------------------------------+------------------------+--------------------------------+
+| Figure                         | Release 1.8            | Release 1.9                    |
++================================+========================+================================+
+| Final DEF                      | 850f0da867bd           | 6985769f0e2c (run lay19d)      |
++--------------------------------+------------------------+--------------------------------+
+| Setup slack                    | +0.231 ns              | +0.374 ns (rec19d)             |
++--------------------------------+------------------------+--------------------------------+
+| Hold slack                     | +0.115 ns              | +0.095 ns (rec19d)             |
++--------------------------------+------------------------+--------------------------------+
+| Setup and hold at 8.5106 ns    | +1.050 ns, +0.115 ns   | +1.192 ns, +0.095 ns           |
+|                                |                        | (mission3)                     |
++--------------------------------+------------------------+--------------------------------+
+| Core power on the workload     | 7.642 mW               | 7.174 mW (rec19d)              |
++--------------------------------+------------------------+--------------------------------+
+| Clock power on the workload    | 3.294 mW               | 2.635 mW (rec19d)              |
++--------------------------------+------------------------+--------------------------------+
+| Plain clk spread, slow and     | 0.217 ns, 0.102 ns     | 0.297 ns, 0.108 ns (lay19d)    |
+| fast                           |                        |                                |
++--------------------------------+------------------------+--------------------------------+
+| Plain adc_clk spread, slow     | 0.137 ns               | 0.200 ns (lay19d)              |
++--------------------------------+------------------------+--------------------------------+
+| Buffers on clock nets          | 1,391                  | 1,187 (lay19d)                 |
++--------------------------------+------------------------+--------------------------------+
+| Cells routed, without fill     | 36,826                 | 37,387 (lay19d)                |
++--------------------------------+------------------------+--------------------------------+
+| Macro read slack (least)       | 0.724 ns               | 0.826 ns, u_wgt_a (lay19d)     |
++--------------------------------+------------------------+--------------------------------+
+| Static IR drop                 | 0.085%                 | 0.083%, 0.996 mV (so26)        |
++--------------------------------+------------------------+--------------------------------+
+| Latency                        | 21 cycles              | 18 cycles (rec19d)             |
++--------------------------------+------------------------+--------------------------------+
+| Channel 0 after the completing | none until adc_clk     | 18.2 to 18.9 cycles (bench10)  |
+| edge, adc_clk stopped          | runs again             |                                |
++--------------------------------+------------------------+--------------------------------+
+| Throughput                     | 50.0 MS/s              | 50.0 MS/s (rec19d)             |
++--------------------------------+------------------------+--------------------------------+
+| March C-                       | 5,133 cycles           | 5,133 cycles (rec19d)          |
++--------------------------------+------------------------+--------------------------------+
+| Scan chains                    | 717 to 718             | 715 to 716 (lay19d)            |
++--------------------------------+------------------------+--------------------------------+
+| Mutants, all and control       | 30 of 30, 19 of 20     | 30 of 30, 19 of 20 (so26)      |
++--------------------------------+------------------------+--------------------------------+
+| Coverage, lines and branches   | 99.58%, 98.75%         | 100.00%, 99.75% (so26)         |
++--------------------------------+------------------------+--------------------------------+
+| SCE hold of the spare flops,   | +0.482 ns worst        | +0.503 ns worst (lay19d)       |
+| shift, fast                    |                        |                                |
++--------------------------------+------------------------+--------------------------------+
+| Timing runs that pass          | 40 of 40               | 40 of 40 (so26)                |
++--------------------------------+------------------------+--------------------------------+
+| Output bus at the pins, least  | 11.281 ns setup, 3.283 | 11.250 ns setup, 3.227 ns hold |
+|                                | ns hold                | (so26)                         |
++--------------------------------+------------------------+--------------------------------+
+| All 12 runs of the testbench   | 75 s                   | 104 s (rec19d)                 |
+| at RTL                         |                        |                                |
++--------------------------------+------------------------+--------------------------------+
+| make signoff                   | exit 2 in 1 h 25 min,  | exit 0 in 2 h 2 min (so26)     |
+|                                | on a bad case          |                                |
++--------------------------------+------------------------+--------------------------------+
+
+1.4 Verification
+----------------
+
+Cases for both defects went into the testbench before the RTL changed
+(commit 04eb3d0): adc_clk stopped high and stopped low after the edge that
+completes a pixel's last sample, the same followed by a write of 0 to
+ACQ_EN 500 ns later, the monitor's end with adc_clk stopped, an adc_clk of
+1 MHz, and a clear of FIFO_OVERFLOW and of MON_OVERFLOW each followed by
+a later event. They fail 16 checks on the release 1.8 RTL and pass on the
+mended one (runs bench9 and bench10). The monitor saturation case needs
+8,192 sets before a sum can saturate, so the testbench's 12 runs take about
+104 s at RTL, and the case is left out of the timing runs. The change was
+reviewed (doc/design_review.rst section 12, findings V31 to V34). V32 and
+V33 were taken into the interface and the plan, and V31, a loss of two
+samples after clk has stopped while adc_clk ran, stays open with a rule for
+the host in interface section 1.
+
+1.5 Build and checks
+--------------------
+
+The build and checks are those of release 1.8 (section 2.5), with these
+changes. The clock stage sizes the ungated tree's buffers for slew before
+and after the balance (``clock_tree_slew`` in flow/ternion/setup.tcl) and
+moves an SRAM leaf that misses its lead window up the tree. The timing
+runs allow setup and hold on D of the input FIFO's rows while the adc_clk
+side's reset synchronizer is cleared. ``make spare-eco`` takes
+tests/cases/spare_standin.patch by default, and ``make spare-signoff``
+is left out of ``make signoff`` and the landing checks as before.
+
+1.6 Closed and open
+-------------------
+
+Closed in this release:
+
+* a sample enters the input FIFO at the adc_clk edge that completes it,
+  so a stopped adc_clk holds back no result, no pixel is dropped when
+  ACQ_EN is cleared after its last sample, and MON_DONE keeps its bound;
+* FIFO_OVERFLOW and MON_OVERFLOW are set by each lost sample and each
+  saturating addition, and a clear holds until the next event;
+* the interface and integration notes state the design's behaviour where
+  they were wrong or left it open, and the core clock range of 117.5 to
+  130 MHz;
+* release 1.8 rebuilt from its commit with its checksum (section 11).
+
+Open:
+
+* the plain register spread of clk, 0.297 ns, and of adc_clk, 0.200 ns,
+  at the slow corner, above the 0.15 ns bound given to the tree builder
+  and wider than release 1.8's 0.217 and 0.137 ns (runs/lay19_tree_slew.rst);
+* after clk has stopped while adc_clk ran, a stopped or slow adc_clk can
+  lose the samples at its first two rising edges and set FIFO_OVERFLOW
+  again, which a soft reset avoids (interface section 1, review V31);
+* a lost sample or a saturating addition in the last cycles before a soft
+  reset may leave its flag unset (review V34);
+* the spare flops are balanced by the builder alone, since the balance
+  reads the func arrivals, where their gates are closed;
+* a reset with rst_n that falls within about 1 ns of a clk edge at which
+  a macro is accessed may corrupt that word (interface section 9.2);
+* the SRAM models' checks report without making X, and the registers
+  without a reset are not held to the known rule;
+* the test_mode run cannot check the order of a sample's bytes in test
+  mode, since a tester byte lasts a whole cycle;
+* the sign-off's macro power stays low for a reason of the command
+  (release 1.2, runs/power1_baseline.rst section 6);
+* the layout and sign-off read the platform's Liberty 0.1.3;
+* the testbench's 12 runs take about 104 s at RTL, over the 40 s that the
+  sign-off names in a note, and the saturation run's monitor case is left
+  out of the timing runs.
+
+2. Release 1.8
+==============
+
+2.1 Change
 ----------
 
 Release 1.8 lays the chip out again from the RTL of release 1.7, with the
@@ -59,7 +271,7 @@ section 5.5 would then say that each of the two flags is set once a level
 rises; the patch does not change the interface document, which the stage
 does not copy.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The layout of record is run lay18 (commit 82f3d5d, final DEF 850f0da867bd).
@@ -89,17 +301,17 @@ was made again with ``--record``, which wrote the change's rows into
 runs/signoff.csv, and gave SIGNOFF PASS, 30 passed, in 93 minutes beside
 runs so24 and rel10. Its scan shift through the changed chains passed (8
 chains, 1,696 steps at 40 ns). Row spare_eco_m1 left ``signoff/pending``,
-which is now empty. Release notes section 6 keep release 1.3's miss of run
+which is now empty. Release notes section 7 keep release 1.3's miss of run
 spare5, whose cause (a spare gate hung under a leaf of registers and a scan
 enable that no spare was timed on) the base of this release removes.
 
 Release 1.7 was built again from its own commit, with its final DEF
-78a9a90cfcc5 (run rb17, section 10). The landing checks (``.ci/run``)
+78a9a90cfcc5 (run rb17, section 11). The landing checks (``.ci/run``)
 passed on a clean clone of 2ac516c with an empty HOME in 17 minutes (run
 ci19), the proofs of ``make proof`` among them, and again on b09d5ac in 16
 minutes (run ci20).
 
-1.3 Performance
+2.3 Performance
 ---------------
 
 The chip's figures beside those of release 1.7 are given below. The
@@ -165,7 +377,7 @@ release 1.7 figures come from runs rel9, tsim5 and so22, those of release
 |                                |                        | case (so24)                    |
 +--------------------------------+------------------------+--------------------------------+
 
-1.4 Verification
+2.4 Verification
 ----------------
 
 The testbench, the model and the bench runs of design.json are those of
@@ -178,10 +390,10 @@ taken into the release. The stage's rule for a register behind a design
 clock gate has a case that must map (``make spare-gated-register``, in
 ``make spare-eco-bad``).
 
-1.5 Build and checks
+2.5 Build and checks
 --------------------
 
-The build and checks are those of release 1.7 (section 2.5), with these
+The build and checks are those of release 1.7 (section 3.5), with these
 changes. ``signoff/ternion_chip.toml`` holds the settings that the chip and
 its metal-only change share, and ``signoff/ternion_spare.toml`` judges the
 changed chip in whole, on its own GDS, against the chip's final layout.
@@ -191,7 +403,7 @@ floorplan from the final DEF. ``make spare-eco`` takes
 eco/spare_registered.patch by default, and ``make spare-eco-bad`` adds the
 case of a register behind a design clock gate.
 
-1.6 Closed and open
+2.6 Closed and open
 -------------------
 
 Closed in this release:
@@ -203,12 +415,12 @@ Closed in this release:
 * a registered metal-only change signed off in whole on the changed
   chip's own GDS, with the scan shift through its chains (run spare10),
   so row spare_eco_m1 left ``signoff/pending``; release 1.3's miss stays
-  in section 6;
+  in section 7;
 * a register behind one of the design's clock gates on clk mapped onto
   the spares (``make spare-gated-register``);
 * hold at +0.115 ns in every mode and corner, with a repair on the
   extracted wires where a mode misses 0.08 ns;
-* release 1.7 rebuilt from its commit with its checksum (section 10).
+* release 1.7 rebuilt from its commit with its checksum (section 11).
 
 Open:
 
@@ -230,10 +442,10 @@ Open:
   (release 1.2, runs/power1_baseline.rst section 6);
 * the layout and sign-off read the platform's Liberty 0.1.3.
 
-2. Release 1.7
+3. Release 1.7
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.7 hands off the 130 MHz chip of release 1.5 with its timing runs
@@ -309,15 +521,15 @@ First access after rst_n with delays       interface 9.2    six rising edges of 
 =========================================  ===============  ==============================================
 
 The README became short, with the history of every release moved into
-these notes, the table of rebuilt releases into section 10 and the sign-off
-details into section 2.5 (README 651 lines to 161). The Makefile was split
+these notes, the table of rebuilt releases into section 11 and the sign-off
+details into section 3.5 (README 651 lines to 161). The Makefile was split
 into make includes by area in make/, with the variables that every area
 reads and the main targets left at the top (1,552 lines to 103). ``make
 -n`` of ci, final and views prints the same commands before and after, and
 of signoff the same commands, with five of make's own error messages
 naming a new file and line (run make1, runs/make1_split.rst).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 ``make signoff`` on a clean checkout of 74aa8fe, beside the project's home,
@@ -332,7 +544,7 @@ of 74aa8fe with an empty HOME in 17 minutes (run ci17). The rows
 timing_sim_test_mode and timing_sim_swaps_burst left ``signoff/pending``,
 since the runs that replace them pass, and row spare_eco_m1 stays.
 
-2.3 Performance
+3.3 Performance
 ---------------
 
 The chip's figures beside those of release 1.6 are given below. The
@@ -362,7 +574,7 @@ make signoff                    exit 2, 1 h 51 min  exit 0, 1 h 24 min
 README and Makefile lines       651 and 1,552       161 and 103
 ==============================  ==================  ==================
 
-2.4 Verification
+3.4 Verification
 ----------------
 
 Mutants are caught at 30 of 30 and 19 of 20 (bars 85% and 70%), with
@@ -376,7 +588,7 @@ section 12.1). The change was reviewed before its runs (doc/design_review.rst
 section 10, findings V11 to V19), with V20 and V21 found while the runs
 were read.
 
-2.5 Build and checks
+3.5 Build and checks
 --------------------
 
 Sign-off is the installed command ``signoff``, with the specification's
@@ -511,7 +723,7 @@ Command                     Result
                             8.5106 ns of the 117.5 MHz part
 ==========================  ===============================================
 
-2.6 Closed and open
+3.6 Closed and open
 -------------------
 
 Closed in this release:
@@ -544,10 +756,10 @@ Open:
   (release 1.2, runs/power1_baseline.rst section 6);
 * the layout and sign-off read the platform's Liberty 0.1.3.
 
-3. Release 1.6
+4. Release 1.6
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.6 closes the timing simulation of the release 1.5 chip (plan
@@ -596,7 +808,7 @@ tb/bist_gate_tb.sv, tb/reset_x_tb.sv        the period from +period_ns (design.j
 Every other check                           unchanged
 ==========================================  ===================================================
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 ``signoff run signoff/ternion.toml --record`` at commit 9ea2afe gave
@@ -621,9 +833,9 @@ signoff/ternion.toml --release`` in the project's home gave SIGNOFF PASS,
 30 passed, lock and record included, in 27 minutes (run rel8, commit
 1df815f). The landing checks (``.ci/run``) passed on a clean clone of
 1df815f with an empty HOME in 15 minutes. Release 1.5 was rebuilt from
-518df7b with its final DEF (run redo16, section 10).
+518df7b with its final DEF (run redo16, section 11).
 
-3.3 Performance
+4.3 Performance
 ---------------
 
 The chip's figures beside those of release 1.5 are given below. The
@@ -657,7 +869,7 @@ corner, at 7.6923 ns. Static timing gives 10.088 ns and 2.990 ns as the
 worst case, since it adds the clock uncertainty and derates that the SDF
 lacks.
 
-3.4 Verification
+4.4 Verification
 ----------------
 
 Mutants are caught at 30 of 30 and 19 of 20 (bars 85% and 70%). Control
@@ -669,7 +881,7 @@ section 9, findings V1 to V10). A rst_n that falls within about 1 ns of a
 clk edge at which a macro is accessed may corrupt that word (interface
 section 9.2).
 
-3.5 Closed and open
+4.5 Closed and open
 -------------------
 
 Closed in this release:
@@ -685,14 +897,14 @@ Closed in this release:
   synchronizers, with their list held to the RTL, and the scan enable's
   condition through each run's SDF;
 * X from violations, the windows that admitted any register in a reset
-  replaced by the rules of section 3.1, and the known rule after every
+  replaced by the rules of section 4.1, and the known rule after every
   reset;
 * the six infeasible negative-limit windows traced to the six SRAMs, whose
   setup limits the simulator takes as zero, a wider window
   (runs/tsim3_timing_simulation.rst section 3);
 * the bad cases of the timing runs, each failing as it should;
 * the gate-level BIST and reset testbenches at 7.6923 ns;
-* release 1.5 rebuilt from its commit with its checksum (section 10).
+* release 1.5 rebuilt from its commit with its checksum (section 11).
 
 Open:
 
@@ -713,10 +925,10 @@ Open:
   (release 1.2, runs/power1_baseline.rst section 6);
 * the layout and sign-off read the platform's Liberty 0.1.3.
 
-4. Release 1.5
+5. Release 1.5
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.5 is a 130 MHz speed grade of release 1.4, with the same
@@ -746,7 +958,7 @@ hung in the tree where out_clk's lag behind the bytes is least at both
 corners. The plan was reviewed before the first sign-off
 (doc/design_review.rst section 8, findings T1 to T10 with their answers).
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 ``signoff run signoff/ternion.toml --record`` gave SIGNOFF PASS, 29
@@ -760,7 +972,7 @@ its delays pass ten of sixteen runs; the workload, resets_data and bist
 runs at both corners fail on the locked testbench's check of out_clk's
 phase alone, which stays in signoff/pending (run tsim2).
 
-4.3 Performance
+5.3 Performance
 ---------------
 
 The chip's figures beside those of release 1.4 are given below. Those of
@@ -790,7 +1002,7 @@ Mutants, all and control        30 of 30, 20 of 20  30 of 30, 20 of 20
 Timing simulation               not run             10 of 16 runs pass
 ==============================  ==================  ==================
 
-4.4 Verification
+5.4 Verification
 ----------------
 
 The bench runs of design.json pass at 7.6923 ns on the RTL and on the
@@ -799,7 +1011,7 @@ in each macro fails BIST on that macro alone at 130 MHz, scan shift
 passes through every chain at 25 MHz, and resets_spi passes. Every timed
 instance is annotated and no timing check fires outside the allow list.
 
-4.5 Closed and open
+5.5 Closed and open
 -------------------
 
 Closed in this release:
@@ -817,7 +1029,7 @@ Closed in this release:
 * BIST pass and a fail in each macro with delays at 130 MHz, and scan
   shift through every chain with delays at both corners (run tsim2);
 * the stand-in metal-only change on the new layout (run spare8);
-* release 1.4 rebuilt from its commit with its checksum (section 10).
+* release 1.4 rebuilt from its commit with its checksum (section 11).
 
 Open:
 
@@ -836,10 +1048,10 @@ Open:
   (release 1.2, runs/power1_baseline.rst section 6);
 * the layout and sign-off read the platform's Liberty 0.1.3.
 
-5. Release 1.4
+6. Release 1.4
 ==============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.4 ends a noise monitor run with the last set of the last
@@ -874,7 +1086,7 @@ the shift mode by 0.133 ns at the scan enable of the spare flops that it
 clocked (runs/spare5_registered.rst). It was the fourth miss, so the
 change was made on all layers instead.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 ``signoff run signoff/ternion.toml --record`` gave SIGNOFF PASS, 29 passed
@@ -883,7 +1095,7 @@ change was made on all layers instead.
 so17), and the release run gave SIGNOFF PASS, 30 passed (run rel6). The metal-only
 attempt stays in signoff/pending with its four figures.
 
-5.3 Performance
+6.3 Performance
 ---------------
 
 The chip's figures beside those of the 1.3 base are given below (runs
@@ -909,7 +1121,7 @@ Spare cells                     512, 160 ties       512, 160 ties
 Mutants, all and control        30 of 30, 19 of 20  30 of 30, 20 of 20
 ==============================  ==================  ==================
 
-5.4 Verification
+6.4 Verification
 ----------------
 
 The bench's monitor run passes at RTL and on the routed netlist from four
@@ -918,7 +1130,7 @@ starts, with MON_DONE at 47 cycles from the FIFO against 56. Mutants 30 of
 dropped-pixel cases (run bench8), and mutant 90 of release 1.3 (run_seen
 without reset) is proved equivalent (run proof1).
 
-5.5 Closed and open
+6.5 Closed and open
 -------------------
 
 Closed in this release:
@@ -936,7 +1148,7 @@ Closed in this release:
   miter with a broken copy that fails (run proof1), and survivor 111 of the
   new draw caught by the dropped-pixel cases (run bench8);
 * the releases 1.3 base, 1.2, 1.1 and 1.0 rebuilt from their commits with
-  their checksums (section 10).
+  their checksums (section 11).
 
 Open:
 
@@ -951,10 +1163,10 @@ Open:
   (release 1.2, runs/power1_baseline.rst section 6);
 * the layout and sign-off read the platform's Liberty 0.1.3.
 
-6. Release 1.3
+7. Release 1.3
 ==============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.3 is a new layout of release 1.2's RTL that carries 512 spare
@@ -975,7 +1187,7 @@ spares by the new metal-only ECO stage (plan sections 14.3 to 14.6), but it
 does not fit them: the chip as handed off is the base, without the M1
 change.
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The base is signed off: ``signoff run signoff/ternion_base.toml --record``
@@ -988,7 +1200,7 @@ signoff/pending, so the chip with it is not signed off
 it with no cell added, removed, moved or resized and the base layers
 unchanged, and passed the sign-off's frozen and equivalence checks.
 
-6.3 Performance
+7.3 Performance
 ---------------
 
 The base's figures beside release 1.2's are given below (runs base3 and
@@ -1011,7 +1223,7 @@ clk plain register spread       0.330 ns        0.299 ns
 Spare cells                     none            512, and 160 tie cells
 ==============================  ==============  ======================
 
-6.4 Verification
+7.4 Verification
 ----------------
 
 The testbench catches mutant 3 (``reset_done`` without reset) with a
@@ -1020,7 +1232,7 @@ P3); mutants 30 of 30 and 19 of 20 are caught. The M1 bench cases fail on
 the release 1.2 RTL and pass with the patch (run bench5). The simulator
 runs of tools/sim.mk clock at 8.5106 ns.
 
-6.5 Closed and open
+7.5 Closed and open
 -------------------
 
 Closed in this release:
@@ -1054,10 +1266,10 @@ Open:
   (release 1.2, runs/power1_baseline.rst section 6);
 * the layout and sign-off read the platform's Liberty 0.1.3.
 
-7. Release 1.2
+8. Release 1.2
 ==============
 
-7.1 Change
+8.1 Change
 ----------
 
 Release 1.2 draws half the core power of release 1.1 on the testbench's
@@ -1081,7 +1293,7 @@ back on the free clock for its pin's output budget (d895c35), and
 four-state compares in the noise monitor's gate assertions, which failed
 the reset check from X (ec766ca). The RTL is frozen again at ec766ca.
 
-7.2 Power
+8.2 Power
 ---------
 
 The workload power at the typical corner in mode func is given below (runs
@@ -1106,7 +1318,7 @@ because it weighs the state energies by independent pin duties (run
 power1, section 6). The counted figures price the reads of the workload at
 the Liberty's read energies.
 
-7.3 Sign-off
+8.3 Sign-off
 ------------
 
 Release 1.2 is judged by signoff/ternion.toml on the main layout, with the
@@ -1119,7 +1331,7 @@ and its bad case as required, and ``signoff run signoff/ternion.toml
 --release`` in the project's home (run rel3) gave SIGNOFF PASS with
 nothing open.
 
-7.4 Performance
+8.4 Performance
 ---------------
 
 The figures of release 1.2 against the specification's targets are given
@@ -1150,10 +1362,10 @@ keep +0.399 ns of setup margin, and two mutants that lose a register's
 reset survive, since the locked testbench starts every register at its
 reset value (run power2).
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
-8.1 Change
+9.1 Change
 ----------
 
 Release 1.1 adds the result saturation flag. Bit 6 of byte 0 of every result
@@ -1164,7 +1376,7 @@ with the channel from the lane's rounding to the result queue, as the plan
 describes in section 3.3, with 54 registers and no added cycle. Latency,
 throughput, macro read slack and every other figure of release 1.0 stay
 within their targets. The change request for the flag is named in commit
-a53a1c0, and the change stands as a patch in eco/ (section 7.2).
+a53a1c0, and the change stands as a patch in eco/ (section 9.2).
 
 The release also settles four findings on release 1.0:
 
@@ -1180,7 +1392,7 @@ The release also settles four findings on release 1.0:
   testbench checks both;
 * the test_mode run compares every byte of its pixel with the model.
 
-8.2 Functional ECO
+9.2 Functional ECO
 ------------------
 
 The flag is patched into the routed, filled layout of release 1.0 (plan
@@ -1198,7 +1410,7 @@ cells_moved                 0
 nets_rerouted               447
 ==========================  =======
 
-8.3 Sign-off
+9.3 Sign-off
 ------------
 
 Two runs sign off release 1.1 (runs/release2.rst): ``make signoff`` from a
@@ -1211,11 +1423,11 @@ registers, two clock leaf buffers and the three swept cells excepted for a
 written reason. Equivalence proves the patched netlist equal to the new
 synthesized netlist, and the rtl check proves it equal to the new RTL.
 
-The hand-off of release 1.1 holds the files of section 8.2.1, built by
+The hand-off of release 1.1 holds the files of section 10.2.1, built by
 ``make views`` from the patched chip into build/ternion_eco/views. The scan
 chain list there holds the chains of release 1.1, 709 to 726 flops long.
 
-8.4 Performance
+9.4 Performance
 ---------------
 
 The figures of release 1.1 against the specification's targets are given
@@ -1240,7 +1452,7 @@ Mutants caught, all and control        85% and 70%       96.7% and 95%     100% 
 Coverage, lines and branches           90% each          99.23%, 97.90%    99.56%, 98.69%
 =====================================  ================  ================  ================
 
-The known limitations of release 1.0 (section 8.5) still hold, except that
+The known limitations of release 1.0 (section 10.5) still hold, except that
 the end of a monitor run is now bounded and mutant 106 is caught. The bound
 needs a set after the run's last overscan pixel: a run that ends with the
 last line of a frame ends only with the next frame's first set (design
@@ -1248,11 +1460,11 @@ review, finding M1). The clk
 tree spreads its plain registers over 0.277 ns, 0.020 ns more than in
 release 1.0.
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
-9.1 Release
------------
+10.1 Release
+------------
 
 Release 1.0 of ternion is the full IHP SG13G2 chip: a sixteen-channel
 digital correlated-double-sampling processor with eight multiply-accumulate
@@ -1267,11 +1479,11 @@ its reset because the testbench failed from an all-ones start before the
 first reset (run bench2). The synthesized netlist is identical before and
 after it, so the routed chip rests on the frozen logic.
 
-9.2 Hand-off
-------------
+10.2 Hand-off
+-------------
 
-8.2.1 Contents
-~~~~~~~~~~~~~~
+10.2.1 Contents
+~~~~~~~~~~~~~~~
 
 The hand-off is the GDS, the scan-inserted netlist, the pad map and the SPI
 register map, with the views that integration needs beside them. Every view
@@ -1304,8 +1516,8 @@ ternion_scan_chains.txt     chains, scan pads, lengths and    traced in the fina
 The pad map is doc/pad_map.rst, the SPI register map doc/register_map.rst,
 and the ports, timing and resets are specified in doc/interface.rst.
 
-8.2.2 Rebuilding
-~~~~~~~~~~~~~~~~
+10.2.2 Rebuilding
+~~~~~~~~~~~~~~~~~
 
 Every view rebuilds from the repository and the installed tools. The
 commands are given below, in the order in which each one needs the one
@@ -1318,13 +1530,13 @@ Command                     Result                                       Time
 ``make final``              floorplan, scan, grid, placement, clock      2 min
                             tree, routing, ECO and the final database
 ``make gds``                filled GDS with seal ring                    10 min
-``make views``              the files of section 8.2.1                   1 min
+``make views``              the files of section 10.2.1                  1 min
 ``make signoff``            all of the above, the sign-off command and   30 min
                             the project's own checks
 ==========================  ===========================================  ========
 
-9.3 Performance
----------------
+10.3 Performance
+----------------
 
 The specification's targets against the figures of the release are given
 below, from runs signoff5, release1 and signoff6 (runs/release1.rst).
@@ -1347,8 +1559,8 @@ Power, workload, typical corner            none                21.22 mW
 Standard cells                             about 31,000        29,332 synthesized, 34,503 routed
 =========================================  ==================  ==================================
 
-9.4 Verification
-----------------
+10.4 Verification
+-----------------
 
 The release rests on the checks below, each run on the release's layout.
 
@@ -1371,8 +1583,8 @@ The release rests on the checks below, each run on the release's layout.
 The gate-level simulations run at zero delay, with the kit's cell models
 without their specify blocks. Timing is judged by static analysis alone.
 
-9.5 Known limitations
----------------------
+10.5 Known limitations
+----------------------
 
 The known limitations of the release are listed with their evidence in the
 integration notes (section 9). In short:
@@ -1394,7 +1606,7 @@ integration notes (section 9). In short:
   not time the end of a monitor run that it removes. Mutant 31 is proved
   equivalent (``make -C formal proof-lane``).
 
-10. Rebuilt releases
+11. Rebuilt releases
 ====================
 
 Each release rebuilds from its own commit, in a worktree of it
@@ -1404,6 +1616,7 @@ COMMIT``, with the final DEF checksums below.
 =============  ========  ===============================  =================
 Release        Commit    Command                          Final DEF (MD5)
 =============  ========  ===============================  =================
+1.8            82f3d5d   ``make final``                   850f0da867bd
 1.7            c0e861d   ``make final``                   78a9a90cfcc5
 1.5            518df7b   ``make final``                   78a9a90cfcc5
 1.4            a2c2639   ``make final``                   6665d82bf72e
@@ -1413,18 +1626,22 @@ Release        Commit    Command                          Final DEF (MD5)
 1.0            a54fb7d   ``make eco-final``, its base     db8427727e91
 =============  ========  ===============================  =================
 
-During release 1.8, release 1.7 was built again from c0e861d in a clean
+During release 1.9, release 1.8 was built again from 82f3d5d in a clean
 clone with an empty build folder, and ``make final`` gave the final DEF
-78a9a90cfcc5 in 2 min 20 s (run rb17). Release 1.7 carries release
-1.5's layout, so its row gives the same checksum from its own commit.
-During release 1.6, release 1.5 was built again from 518df7b in a tree
-taken by ``git archive``, with an empty build folder. ``make final`` gave
-the final DEF 78a9a90cfcc5 in 1 min 50 s (run redo16). During release 1.5,
-release 1.4 was built again from a2c2639 in the same way, with the final
-DEF 6665d82bf72e in 1 min 47 s (run redo15). During release 1.4 each
-earlier release was built again in the same way (run redo14). The 1.3 base
-came from 5692919, its release commit, whose flow and RTL of the base are
-those of b7c4a29, and 1.2, 1.1 and 1.0 from the commits above. Every
-checksum came out as listed. ``make signoff`` in such a tree runs that
-release's own sign-off configuration (runs/release1.rst, runs/release2.rst,
-runs/power2_gated.rst, runs/spare1_base.rst).
+850f0da867bd in 11 min 34 s, with synthesis and beside two other runs
+(run rb18). During release 1.8, release 1.7 was built again from c0e861d
+in a clean clone with an empty build folder, and ``make final`` gave the
+final DEF 78a9a90cfcc5 in 2 min 20 s (run rb17). Release 1.7 carries
+release 1.5's layout, so its row gives the same checksum from its own
+commit. During release 1.6, release 1.5 was built again from 518df7b in a
+tree taken by ``git archive``, with an empty build folder. ``make final``
+gave the final DEF 78a9a90cfcc5 in 1 min 50 s (run redo16). During
+release 1.5, release 1.4 was built again from a2c2639 in the same way,
+with the final DEF 6665d82bf72e in 1 min 47 s (run redo15). During
+release 1.4 each earlier release was built again in the same way (run
+redo14). The 1.3 base came from 5692919, its release commit, whose flow
+and RTL of the base are those of b7c4a29, and 1.2, 1.1 and 1.0 from the
+commits above. Every checksum came out as listed. ``make signoff`` in
+such a tree runs that release's own sign-off configuration
+(runs/release1.rst, runs/release2.rst, runs/power2_gated.rst,
+runs/spare1_base.rst).

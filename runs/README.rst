@@ -151,6 +151,17 @@ so24      767bad8      make signoff,      +0.231     0.000     +0.115   0       
                        exit 2
 rel10     767bad8      sign-off, release  +0.231     0.000     +0.115   0         0      684,109 cells  `cts3_balanced_tree.rst`_
                        in the home
+lay19     1ec0a29      ECO stage, SRAM    +0.019     0.000     +0.121   0         0      689,494 cells  `lay19_tree_slew.rst`_
+                       lead fault
+lay19c    22718f8      ECO stage          +0.016     0.000     +0.120   0         0      687,480 cells  `lay19_tree_slew.rst`_
+lay19d    b660120      ECO stage          +0.025     0.000     +0.117   0         0      687,636 cells  `lay19_tree_slew.rst`_
+rec19d    b660120      sign-off, 9        +0.374     0.000     +0.095   0         n/a    687,636 cells  `lay19_tree_slew.rst`_
+                       checks, --record
+mission3  b660120      sign-off slack at  +1.192     0.000     +0.095   n/a       n/a    687,636 cells  `lay19_tree_slew.rst`_
+                       8.5106 ns
+so26      1c89686      make signoff,      +0.374     0.000     +0.095   0         0      687,636 cells  `lay19_tree_slew.rst`_
+                       clean clone;
+                       exit 0
 ========  ===========  =================  =========  ========  =======  ========  =====  =============  =====================================
 
 The synthesis area includes the pad cells and the six macros. The placed
@@ -235,12 +246,27 @@ ci19      2ac516c      landing checks on a clean clone,     `spare10_registered.
                        passed in 17 minutes
 ci20      b09d5ac      landing checks on a clean clone,     `spare10_registered.rst`_
                        passed in 16 minutes
+bench9    04eb3d0 on   the new cases fail on the release    `bench9_completing_edge.rst`_
+          1e4ca8e RTL  1.8 RTL: strobes 10 checks, monitor
+                       3, saturation 3
+bench10   1ec0a29      12 of 12 runs pass, latency 18       `bench9_completing_edge.rst`_
+                       cycles
+tsim6     22718f8      38 of 40 timing runs pass on         `lay19_tree_slew.rst`_
+                       lay19c; row D in a soft reset and a
+                       time-out, mended in bbfb7b1
+rb18      82f3d5d      release 1.8 rebuilt in a clean       `lay19_tree_slew.rst`_
+                       clone, final DEF 850f0da867bd in 11
+                       min 34 s
+ci21      1c89686      landing checks on a clean clone,     `lay19_tree_slew.rst`_
+                       passed in 18 minutes
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst
 .. _place1_forwarded_clock.rst: place1_forwarded_clock.rst
 .. _early1_spi_cs_n.rst: early1_spi_cs_n.rst
 .. _bench1_first_pass.rst: bench1_first_pass.rst
+.. _bench9_completing_edge.rst: bench9_completing_edge.rst
+.. _lay19_tree_slew.rst: lay19_tree_slew.rst
 .. _mutants1.rst: mutants1.rst
 .. _cts1_clock_column.rst: cts1_clock_column.rst
 .. _route1_layer_adjustment.rst: route1_layer_adjustment.rst

@@ -259,6 +259,8 @@ rb18      82f3d5d      release 1.8 rebuilt in a clean       `lay19_tree_slew.rst
                        min 34 s
 ci21      1c89686      landing checks on a clean clone,     `lay19_tree_slew.rst`_
                        passed in 18 minutes
+ci22      1da8181      landing checks on a clean clone,     `lay19_tree_slew.rst`_
+                       passed in 21 minutes
 ========  ===========  ===================================  ==========================
 
 .. _synth1_trial.rst: synth1_trial.rst
